@@ -1,0 +1,21 @@
+# amber-ms build and test entry points
+SHELL := /bin/bash
+BUILD ?= build
+export TMPDIR ?= /tmp
+
+RTL_PKG := rtl/common/amber_pkg.sv
+RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
+RTL_SIM_FILES := $(filter-out rtl/host/host_port.sv,$(RTL_FILES))
+
+.PHONY: test lint model-test sim synth pack pnr model clean
+
+# the CI test command
+test: lint model-test sim synth pack
+
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+include formal/murphi.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,164 @@
+=====================
+Controller interface
+=====================
+
+The host sees the controller as a 32-bit register bus with a 20-bit word
+address. Bits 19:16 select a block, and each block lives in one clock domain.
+
+=======  =========  ======================================================
+Block    Domain     Contents
+=======  =========  ======================================================
+0        ctl        identity, status, control, domain resets, re-arm
+1        sram       segment upload, directory, sequence list, arm
+2        dsp        tones, updates, conditioning, abort, capture control
+3        link_l     links 0 and 1 status
+4        link_r     links 2 and 3 status
+5        ctl        capture buffers (read only)
+=======  =========  ======================================================
+
+Bus transfers
+=============
+
+Every access returns one of four statuses:
+
+======  ==============  =================================================
+Code    Status          Meaning
+======  ==============  =================================================
+0       ok              executed
+1       not ready       refused at once, the target domain is in reset or
+                        its clock is stopped; nothing was executed
+2       unknown         no acknowledge within the bridge timeout; the
+                        access may or may not have executed
+3       error           address not decoded, or the target refused the
+                        value (for example an update refused)
+======  ==============  =================================================
+
+Blocks 2, 3 and 4, and reads of block 1, pass through request and
+acknowledge bridges from ctl. Each bridge has one request outstanding, tags
+it with a 4-bit id that the acknowledge echoes, and refuses at once while its
+target's synchronized ready flag is clear. After a timeout of 2048 ctl cycles
+it returns unknown and sends no further request until the matching
+acknowledge or a reset of the target has been seen.
+
+Writes to block 1 are posted into the command FIFO and return ok as soon as
+they are queued. They are executed in order on sram. A write waits while the
+FIFO is full and is refused (not ready) while sram is in reset.
+
+Registers
+=========
+
+Block 0, ctl
+------------
+
+=========  ===================  ======  ============  =================================
+Address    Name                 Access  Reset         Fields
+=========  ===================  ======  ============  =================================
+0x0_0000   ID                   R       0x414D5331    "AMS1"
+0x0_0001   VERSION              R       build value
+0x0_0002   STATUS               R                     see below
+0x0_0003   DOMAIN_RESET         RW      0             1 holds a domain in reset: bit 0
+                                                      dsp, 1 sram, 2 link_l, 3 link_r,
+                                                      4 eth, 5 rgmii_rx
+0x0_0004   REARM                W                     any write asks to re-arm; error
+                                                      when refused
+0x0_0005   ERRORS               R/W1C  0              sticky errors, see below
+0x0_0006   REF_PERIOD           R       0             last reference period in eth
+                                                      cycles
+0x0_0007   REF_COUNT            R       0             reference edges in the last 1 ms
+0x0_0008   TRIGGER_REFUSED      R       0             refused start triggers
+=========  ===================  ======  ============  =================================
+
+STATUS bits: 0 reference good, 1 customer reference selected, 2 to 5 PLL A to
+D locked, 6 frame lost, 7 re-arm allowed, 8 armed, 9 playing, 10 dsp
+misaligned, 11 link_l misaligned, 12 link_r misaligned, 13 relock timeout.
+
+ERRORS bits: 0 reference loss seen, 1 dsp misalignment, 2 link_l
+misalignment, 3 link_r misalignment, 4 cache underrun, 5 segment error, 6
+cut, 7 update discarded by a frame start, 8 ring tag error.
+
+Block 1, sram
+-------------
+
+=========================  =================  ======  ======  =================================
+Address                    Name               Access  Reset   Fields
+=========================  =================  ======  ======  =================================
+0x1_0000                   SEG_ADDR           W       0       next segment address, 18 bits;
+                                                              increments after each segment
+0x1_0001 to 0x1_0005       SEG_DATA0 to 4     W               segment bits 31:0 to 143:128;
+                                                              the write to SEG_DATA4 posts it
+0x1_0010                   DIR_DURATION       W               staging gate duration, 24 bits
+0x1_0020 to 0x1_002F       DIR_TONE0 to 15    W               staging tone entry: 31:14 first
+                                                              segment, 13:0 count
+0x1_0030                   DIR_COMMIT         W               copies the staging entry to gate
+                                                              bits 7:0
+0x1_0040                   ARM                W               bit 0 arm, bit 1 repeat
+0x1_0041                   PREFETCH_STATUS    R       0       bit 0 armed, bit 1 busy, 25:16
+                                                              sequence entry being fetched
+0x1_0042                   SEGMENTS_WRITTEN   R       0       count of segments written to SRAM
+0x1_1000 to 0x1_13FF       SEQUENCE           RW      0       sequence entries
+0x1_2000 to 0x1_20FF       DIR_DURATION_RD    R       0       gate durations
+0x1_4000 to 0x1_4FFF       DIR_TONE_RD        R       0       gate ``g`` tone ``t`` at
+                                                              ``0x1_4000 + 16g + t``
+=========================  =================  ======  ======  =================================
+
+The segment bits are those of the four SRAM words taken as one 144-bit value
+with word 0 in bits 35:0. Bits 159:144 of SEG_DATA4 must be zero.
+
+Block 2, dsp
+------------
+
+=========================  =================  ======  ==========  ==============================
+Address                    Name               Access  Reset       Fields
+=========================  =================  ======  ==========  ==============================
+0x2_0000 + 8t              FTW_LO             RW      0           next ftw of tone t, 31:0
+0x2_0001 + 8t              FTW_HI             RW      0           next ftw of tone t, 47:32
+0x2_0002 + 8t              START_PHASE        RW      0           start phase of tone t
+0x2_0003 + 8t              DRIFT_SIGN         RW      0           ``s`` of tone t
+0x2_0100                   UPD_TIME_LO        RW      0           commit frame time 31:0
+0x2_0101                   UPD_TIME_HI        RW      0           commit frame time 47:32
+0x2_0102                   UPD_DELTA0_LO      RW      0           Δ0 31:0
+0x2_0103                   UPD_DELTA0_HI      RW      0           Δ0 47:32
+0x2_0104                   UPD_RATE           RW      0           r
+0x2_0105                   UPD_FIELDS         RW      0           bit 0 ftw, 1 Δ0, 2 r, 3 as soon
+                                                                  as possible
+0x2_0106                   UPD_SUBMIT         W                   queues an update; error when
+                                                                  refused
+0x2_0107                   UPD_STATUS         R       0           1 accepted, 2 too late or too
+                                                                  close, 3 spacing, 4 queue full
+0x2_0108                   FRAME_TIME_LO      R                   reading latches the high part
+0x2_0109                   FRAME_TIME_HI      R
+0x2_010A                   UPD_DISCARDED      R       0           updates discarded by a start
+0x2_0200 + 8i              GAIN_I             RW      0x10000     ion i
+0x2_0201 + 8i              GAIN_Q             RW      0x10000
+0x2_0202 + 8i              SKEW               RW      0
+0x2_0203 + 8i              OFFSET_I           RW      0
+0x2_0204 + 8i              OFFSET_Q           RW      0
+0x2_0400                   ABORT              W                   starts the abort ramp
+0x2_0401                   DSP_STATUS         R       0           0 armed, 1 playing, 2 waiting,
+                                                                  3 frame lost, 4 ramp active
+0x2_0402                   TONE_ERRORS        R/W1C   0           15:0 cut, 31:16 segment error
+0x2_0403                   UNDERRUN           R/W1C   0           15:0 cache underrun per tone
+0x2_0404                   CAPTURE_CTRL       W                   bit 0 start now, bit 1 start at
+                                                                  next frame start
+0x2_0405                   CAPTURE_STATUS     R       0           bit 0 busy, bit 1 done
+0x2_0406                   FRAMES_STARTED     R       0           count of accepted start
+                                                                  triggers
+=========================  =================  ======  ==========  ==============================
+
+Blocks 3 and 4, links
+---------------------
+
+=========  =================  ======  ======  ===========================================
+Address    Name               Access  Reset   Fields
+=========  =================  ======  ======  ===========================================
+0x_0000    LINK_STATUS        R       0       bit 0 divider aligned, 1 sample phase found,
+                                              2 misaligned, 3 tag error seen
+0x_0001    ALIGN_SLIPS        R       0       ALIGNWD pulses since the last lock
+0x_0002    TAG_ERRORS         R       0       count of unexpected tags
+=========  =================  ======  ======  ===========================================
+
+Block 5, capture buffers
+------------------------
+
+Sample ``k`` (0 to 2047) of ion ``i`` is at ``0x5_0000 + 2048i + k``, with I
+in bits 15:0 and Q in bits 31:16.

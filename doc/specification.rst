@@ -1,0 +1,683 @@
+=====================================
+Gate controller design specification
+=====================================
+
+The controller plays Mølmer-Sørensen gates on eight ions from one LFE5U-85F
+(grade 8, CABGA756). Sixteen tone engines, a red and a blue sideband for each
+ion, evaluate a cubic amplitude spline and a 48-bit phase accumulator at
+30 MS/s. Each ion's two tones are mixed, summed and corrected into one 16-bit
+complex stream, and four LVDS links carry two ions each to the DAC boards.
+Spline segments are read from one 1M×36 pipelined synchronous SRAM. A host
+reaches every register over gigabit Ethernet.
+
+Tone ``t`` (0 to 15) belongs to ion ``t / 2``. Even tones are the red
+sideband, odd tones the blue sideband. Link ``k`` (0 to 3) carries ions
+``2k`` and ``2k+1``.
+
+Clocks
+======
+
+Everything that touches a sample is derived from the customer's 10 MHz
+reference. Ethernet and control run from the local 25 MHz oscillator, which
+also watches the reference. No VCO frequency between 400 and 800 MHz is a
+multiple of both 90 and 300 MHz, so the datapath and the link serializers come
+from different PLLs and all four PLLs are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Use
+   * - ref
+     - 10 MHz
+     - LVDS25 input, bank 7, pin C5/D5 (ULC_GPLL0T/C)
+     - reference of PLL A, B and C, through the holdover switch
+   * - xo
+     - 25 MHz
+     - LVCMOS33 input, bank 1, pin B29 (URC_GPLL1T)
+     - reference of PLL D
+   * - dsp
+     - 90 MHz
+     - PLL A CLKOP
+     - datapath, three cycles per sample
+   * - sram
+     - 120 MHz
+     - PLL A CLKOS
+     - SRAM controller, prefetcher, tables
+   * - sram_rd
+     - 120 MHz, phase from the SRAM timing budget
+     - PLL A CLKOS2
+     - SRAM read-data capture
+   * - epoch_a
+     - 10 MHz
+     - PLL A CLKOS3, also the PLL A feedback
+     - sample phase of dsp
+   * - eclk_l, eclk_r
+     - 300 MHz
+     - PLL B (lower left) and PLL C (lower right) CLKOP, through ECLKSYNCB
+     - edge clocks of banks 6 and 3
+   * - link_l, link_r
+     - 150 MHz
+     - CLKDIVF (divide by 2) of each edge clock
+     - link framers, ODDRX2F system clock
+   * - epoch_b, epoch_c
+     - 10 MHz
+     - PLL B and C CLKOS, also their feedback
+     - sample phase of link_l and link_r
+   * - divcheck_l, divcheck_r
+     - 150 MHz
+     - PLL B and C CLKOS2
+     - checks the CLKDIVF phase after lock
+   * - eth
+     - 125 MHz
+     - PLL D CLKOP
+     - MAC transmit side, protocol engine, reference monitor
+   * - eth_txc
+     - 125 MHz at 90°
+     - PLL D CLKOS
+     - RGMII transmit clock
+   * - rgmii_rx
+     - 125 MHz
+     - RXC pin, bank 1 (PCLKT1_0)
+     - MAC receive side
+   * - ctl
+     - 50 MHz
+     - PLL D CLKOS2
+     - register bus, reset sequencer
+   * - holdover
+     - 10 MHz
+     - PLL D CLKOS3
+     - substitute reference while the customer's is lost
+
+PLL settings
+------------
+
+PLL A, B and C close their feedback through their 10 MHz epoch output with a
+feedback divider of 1. The epoch output is then phase-locked to the reference
+at the PLL input, and every other output of the PLL has a fixed phase to the
+epoch because the output dividers are reset together. With the usual CLKOP
+feedback the epoch divider could settle in any of 30 positions (9 for PLL A)
+after each lock, which would move the sample grid of each domain by multiples
+of 3.33 ns (11.1 ns) between power cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - Input
+     - VCO
+     - CLKI_DIV
+     - CLKFB_DIV
+     - Feedback
+     - CLKOP
+     - CLKOS
+     - CLKOS2
+     - CLKOS3
+   * - A
+     - ref (switched)
+     - 720 MHz
+     - 1
+     - 1
+     - CLKOS3
+     - 90 MHz (÷8)
+     - 120 MHz (÷6)
+     - 120 MHz (÷6, shifted)
+     - 10 MHz (÷72)
+   * - B, C
+     - ref (switched)
+     - 600 MHz
+     - 1
+     - 1
+     - CLKOS
+     - 300 MHz (÷2)
+     - 10 MHz (÷60)
+     - 150 MHz (÷4)
+     - unused
+   * - D
+     - xo
+     - 500 MHz
+     - 1
+     - 5
+     - CLKOP
+     - 125 MHz (÷4)
+     - 125 MHz (÷4, 90°)
+     - 50 MHz (÷10)
+     - 10 MHz (÷50)
+
+Sample timing
+=============
+
+A sample lasts three dsp cycles and five link cycles, and one reference period
+holds exactly three samples. Sample boundaries are fixed to the rising edge of
+the reference: a reference edge is always the start of a sample whose free
+running sample index is a multiple of three.
+
+Each reference domain (dsp, link_l, link_r) finds sample 0 once after its PLL
+locks by sampling its own epoch clock, then free-runs a cycle counter (0 to 2
+in dsp, 0 to 4 in the link domains) and a sample index modulo 3. Every epoch
+period it compares the sampled epoch edge with its counters. A mismatch sets
+that domain's misalignment flag, which is treated as a reference loss. The
+epoch edge is placed half a period of the sampling clock away from its edges
+by the PLL phase settings, which gives 5.5 ns of margin on either side in dsp
+and 3.3 ns in the link domains before routing skew.
+
+The CLKDIVF divider can start on either edge of its edge clock, so link_l can
+come up in one of two phases to the 300 MHz clock and to the reference. After
+each lock the link domain samples divcheck with link_l. If the sampled value
+is not the expected one it pulses ALIGNWD, which slips the divider by one edge
+clock cycle, and samples again after the divider settles. Only then does the
+phase finder look for sample 0.
+
+dsp-to-link ring
+----------------
+
+Each link side has a ring of three slots, indexed by the sample index modulo
+3. dsp writes slot ``p`` in the last cycle of its sample ``p``. The link side
+reads slot ``p`` during its own sample ``p+1`` (cycle 2 of 5), which is the
+same interval of time because both grids are fixed to the reference. The slot
+has then been steady for at least 20 ns and needs no synchronizer. Every slot
+carries an 8-bit tag from a free-running sample count that no trigger resets.
+The framer expects the tag one higher than the previous sample's. On any other
+tag it sends zero words (data zero, lost flag set) and sets its misalignment
+flag, and it resumes when two consecutive tags are in order.
+
+Datapath arithmetic
+===================
+
+This section is the bit-exact definition that the model and the RTL share.
+``>>>`` is an arithmetic shift right (floor division by a power of two),
+``sat(x, n)`` clamps ``x`` to the range of an ``n``-bit two's complement
+number, and every sum is taken modulo the width of its register.
+
+Per sample
+----------
+
+For each sample ``n`` the order of operations is:
+
+1. Apply the frame start (``n = 0``): every tone's phase is loaded from its
+   start phase and the frame time is set to 0.
+2. Apply an update whose commit time is ``n`` (ftw values, Δ and drift rate).
+3. Form every tone's amplitude and sin/cos from ``φ(n)`` and ``Y(n)`` and mix
+   and condition them into the outputs of sample ``n``.
+4. Advance ``φ(n+1) = φ(n) + ftw + s · (Δ >>> 16)`` for every tone,
+   ``Δ(n+1) = Δ(n) + r`` and the spline accumulators.
+
+Phase and drift
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - ``φ``, phase accumulator
+     - 48
+     - unsigned turns, ``2^48`` = one turn
+   * - ``ftw``, tuning word
+     - 48
+     - unsigned, frequency ``ftw · 30 MHz / 2^48``
+   * - start phase register
+     - 32
+     - ``φ(0) = start_phase << 16``
+   * - ``s``, drift sign of a tone
+     - 2
+     - ``0`` none, ``1`` plus, ``3`` minus (``2`` acts as none)
+   * - ``Δ``, drift accumulator
+     - 64
+     - signed, 16 bits below the ftw LSB
+   * - ``Δ0``, drift offset of an update
+     - 48
+     - signed ftw units, loads ``Δ = Δ0 << 16``
+   * - ``r``, drift rate
+     - 32
+     - signed, units of ``2^-16`` ftw LSB per sample
+
+Δ is accumulated rather than formed as ``r · (n − n0)``, so it has no wrap
+point except its own 64-bit range. The sum ``s · (Δ >>> 16)`` is taken modulo
+``2^48``. The frame unit computes ``Δ`` once and broadcasts ``Δ >>> 16`` to
+every tone engine.
+
+Sin and cos
+-----------
+
+The top 20 bits of ``φ`` select the angle, ``θ = φ[47:28]``, split into a
+quadrant ``q = θ[19:18]``, a table address ``a = θ[17:8]`` and a residual
+``f = θ[7:0]``. One quarter-wave table ``S`` and one slope table ``D`` of 1024
+entries each are sampled at the middle of each step::
+
+   K      = 131071
+   α(a)   = (a + 0.5) · (π/2) / 1024
+   S[a]   = round(K · sin α(a))                 17 bits unsigned
+   D[a]   = round(K · sin α(a) · 2π / 8)         17 bits unsigned
+
+The first-order correction uses the signed residual ``f − 128``::
+
+   corr_s = ((f − 128) · D[1023 − a] + 2^16) >>> 17
+   corr_c = ((f − 128) · D[a]        + 2^16) >>> 17
+   su     = S[a] + corr_s
+   cu     = S[1023 − a] − corr_c
+
+``su`` and ``cu`` stay within 0 to 131071 for every input, so no clamp is
+needed (the model's unit test checks all 2^18 combinations). The quadrant then
+gives the 18-bit signed outputs:
+
+=====  ==========  ==========
+``q``  sin         cos
+=====  ==========  ==========
+0      ``su``      ``cu``
+1      ``cu``      ``−su``
+2      ``−su``     ``−cu``
+3      ``−cu``     ``su``
+=====  ==========  ==========
+
+The tables are written by the model's table generator into
+``rtl/tables/sin_quarter.mem`` and ``rtl/tables/sin_slope.mem`` (1024 lines of
+5 hex digits each), so the RTL and the model use the same numbers.
+
+Spline evaluator
+----------------
+
+Each tone keeps four 48-bit signed accumulators ``Y``, ``D1``, ``D2`` and
+``D3``. The amplitude of a sample is the top 18 bits of ``Y``::
+
+   A(n) = Y(n) >>> 30                          18 bits signed
+
+so one amplitude LSB is ``2^30`` in ``Y``. The 16-bit output LSB is four
+amplitude LSBs, because one full-scale tone maps ``A = 2^17`` to ``2^15`` at
+the output. Loading a segment sets::
+
+   Y  = y0 << 27     (y0, 21 bits signed)
+   D1 = d1 << 12     (d1, 36 bits signed)
+   D2 = d2 << 9      (d2, 36 bits signed)
+   D3 = d3 << 5      (d3, 36 bits signed)
+
+and after each sample of the segment the accumulators advance with their old
+values::
+
+   Y  += D1
+   D1 += D2
+   D2 += D3
+
+In the RTL one adder does the three sums in the three cycles of a sample, in
+the order above, so each sum reads a value that has not yet changed.
+
+The envelope ``E`` is an 18-bit unsigned factor with unity at ``2^17``, common
+to all tones. The engine's amplitude output is::
+
+   A_env(n) = (A(n) · E(n)) >>> 17
+
+A tone that is holding (no segment, waiting, idle, or after its segments have
+ended) has ``A = 0``.
+
+Envelope ramp
+-------------
+
+A reference loss, a host abort, an sram reset during play and a cache
+underrun start the envelope ramp. Its step ``k`` counts from 0 at the first
+sample after the cause is seen in dsp, and::
+
+   E(k) = ((16 − k) · 2^17) >>> 4    for 0 ≤ k ≤ 16, and 0 after
+
+so the outputs reach zero 16 samples (533 ns) after the ramp starts. Without a
+ramp ``E = 2^17``. A ramp ends only at the next start trigger after a re-arm.
+
+Mixer and combiner
+------------------
+
+For ion ``i`` with red tone ``r = 2i`` and blue tone ``b = 2i+1``::
+
+   I_sum = A_env,r · cos φ_r + A_env,b · cos φ_b
+   Q_sum = A_env,r · sin φ_r + A_env,b · sin φ_b
+   I_m   = sat((I_sum + 2^16) >>> 17, 18)
+   Q_m   = sat((Q_sum + 2^16) >>> 17, 18)
+
+One full-scale tone gives ``|I_m| ≤ 131071``. Two tones whose amplitudes add
+past full scale saturate here.
+
+Output conditioning
+-------------------
+
+Gains and skew are 18-bit signed with unity at ``2^16``. Offsets are 16-bit
+signed output LSBs::
+
+   I_out = sat(((g_I · I_m + 2^17) >>> 18) + o_I, 16)
+   Q_out = sat(((g_Q · Q_m + k · I_m + 2^17) >>> 18) + o_Q, 16)
+
+Reset values are ``g_I = g_Q = 2^16``, ``k = 0``, ``o_I = o_Q = 0``. A register
+write takes effect from a sample boundary. Whether a write lands on one sample
+or the next is free.
+
+Segments
+========
+
+A segment is one SRAM burst of four 36-bit words at a segment address
+(18 bits, SRAM word address ``segment << 2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 35:32
+     - flags
+   * - 0
+     - 31:21
+     - duration in samples, 11 bits
+   * - 0
+     - 20:0
+     - ``y0``, 21 bits signed
+   * - 1
+     - 35:0
+     - ``d1``, 36 bits signed
+   * - 2
+     - 35:0
+     - ``d2``, 36 bits signed
+   * - 3
+     - 35:0
+     - ``d3``, 36 bits signed
+
+Flags code 0 is a spline segment. Codes 1 and 2 are kept for the phase step of
+a later release and play as code 0 in this one. Any other code plays the
+segment at zero amplitude for its duration and sets the segment error flag. A
+duration below 32 plays as 32 and sets the segment error flag. Durations from
+32 to 1424 are within the precision target. Longer ones (to 2047) play as
+written and set the segment error flag.
+
+Encoding
+--------
+
+The host (and the model's encoder) turns a cubic ``A(n) = c0 + c1·n + c2·n² +
+c3·n³`` in amplitude LSBs into forward differences and rounds each to its
+word::
+
+   y0 = round((c0 + 0.5) · 2^3)
+   d1 = round((c1 + c2 + c3) · 2^18)
+   d2 = round((2·c2 + 6·c3) · 2^21)
+   d3 = round(6·c3 · 2^25)
+
+The half LSB added to ``c0`` makes the floor in ``A = Y >>> 30`` a rounding.
+The alignments follow from the largest cubic that stays within full scale
+(``±2^17``) over the shortest segment of 32 samples. Its third difference is
+at most ``192 · 2^17 / 32^3 = 768`` LSBs, its second about ``12,288`` and its
+first about ``73,728``, which fit the 36-bit words at ``2^-25``, ``2^-21`` and
+``2^-18`` LSB per word LSB.
+
+Maximum segment duration
+------------------------
+
+Rounding each word leaves an error that the accumulation multiplies. After
+``m`` steps the error in ``A`` is at most::
+
+   0.5 + 2^-4 + m · 2^-19 + C(m,2) · 2^-22 + C(m,3) · 2^-26   LSBs of A
+
+(the rounding in ``A`` itself, ``y0``, ``d1``, ``d2`` and ``d3``). The target
+allows 2 output LSBs, which is 8 LSBs of ``A``. The bound stays at or below 8
+up to ``m = 1426`` (7.99 at the last sample of a 1427-sample segment), and
+the largest duration within the target is set at 1424 samples. The ``d3`` term
+alone is 7.1 of it.
+
+Gates and sequences
+===================
+
+Gate directory
+--------------
+
+The directory holds 256 gates. A gate has a duration in samples (24 bits,
+at least 1) and, for each tone, the first segment address (18 bits) and a
+segment count (14 bits). The host writes a gate into a staging entry and
+copies it to the directory with a commit write that names the gate. The copy
+is atomic with respect to the prefetcher, which never latches a half-written
+entry.
+
+Sequence list
+-------------
+
+The sequence list holds 1024 entries of 32 bits:
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+7:0        gate number
+8          wait for a trigger before the gate starts
+10:9       trigger input to wait for
+11         last entry of the sequence
+31:12      zero
+=========  =====================================================
+
+The start trigger starts entry 0, whose wait bit is ignored.
+
+Prefetching and play
+--------------------
+
+The prefetcher on sram is the only reader of the directory and the sequence
+list. It latches a sequence entry and its directory entry when it starts that
+gate, and passes a descriptor to dsp through the descriptor FIFO. A host write
+to an entry that is already latched changes only the next pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor field
+     - Width
+   * - gate duration
+     - 24
+   * - wait, trigger select
+     - 1, 2
+   * - last entry
+     - 1
+   * - per-tone segment count
+     - 16 × 14
+
+Within a gate, tone ``t`` plays its segments back to back from the gate's
+first sample. Segment ``j`` starts at ``c_j``, the sum of the (clamped)
+durations of segments 0 to ``j−1``. It is fetched and played only if ``j`` is
+below the tone's count and ``c_j`` is below the gate duration. A segment that
+runs past the gate end is cut there and sets the tone's cut flag. A tone whose
+segments end early holds zero amplitude until the gate ends. The prefetcher
+applies the same rule, reading each segment's duration as the burst arrives,
+so the cache never holds a segment that dsp will not play.
+
+The next entry starts on the sample after the gate ends. An entry with the
+wait bit holds every tone at zero amplitude from there. The frame time and
+every phase accumulator keep running through the wait. A rising edge of the
+selected trigger seen in sample ``m`` of the wait starts the gate at sample
+``m + L_wait``. Edges before the wait began are ignored.
+
+After the last entry the controller is idle and unarmed, unless the repeat
+bit of the arm register is set. With repeat, the prefetcher goes on from entry
+0 as soon as it has latched the last entry, the controller becomes armed again
+as soon as the caches are ready, and the next start trigger begins a new
+frame.
+
+Arming and the start trigger
+----------------------------
+
+An arm write flushes every cache and the descriptor FIFO and restarts the
+prefetcher at entry 0. The controller is armed when the first descriptor is
+in the descriptor FIFO and every cache either is full or holds every segment
+the prefetcher has latched for its tone. A start trigger (trigger input 0) is
+accepted only when the controller is armed, not playing and the frame is not
+lost. A start trigger whose rising edge is seen in dsp sample ``m`` makes
+sample ``m + L_start`` the first sample of the frame (frame time 0). A start
+trigger that is not accepted is counted in the refused-trigger counter and
+changes nothing else.
+
+Table writes, arm writes and segment writes pass through one posted command
+FIFO from ctl to sram and are executed in the order written. A directory
+commit, a sequence write or an arm therefore never overtakes a segment written
+before it.
+
+SRAM and prefetch
+=================
+
+The SRAM is a 1M×36 pipelined synchronous part with no bus turnaround cycles
+(NoBL type). A read returns data two clocks after its address, and a write
+takes its data two clocks after its address. The controller runs on sram with
+four-word bursts, one address per clock.
+
+The arbiter fetches for the emptiest cache first, round robin among equals,
+with at most one burst in flight per tone. Host segment writes take a slot only
+when no cache needs a burst or while no gate plays. Each write is a whole
+segment, so a read burst sees a segment either wholly old or wholly new. While
+a gate plays, sixteen tones with 32-sample segments need 60 M words/s of the
+120 M/s; the rest is left to host writes.
+
+Each tone's cache is a 16-segment FIFO in one block RAM, written on sram and
+read on dsp with Gray-coded segment pointers. A reset of either side flushes
+both pointers through a handshake. Until both sides have confirmed, the
+reader sees the cache empty and the writer sees it full.
+
+The SRAM clock is forwarded inverted through an ODDRX1F (D0 = 0, D1 = 1), so
+address, control and write data, which leave from I/O registers on sram,
+arrive about half a cycle before its rising edge. Read data are captured in
+input registers on sram_rd and moved to sram. The sram_rd phase is derived in
+the SRAM I/O timing budget.
+
+Common frame unit and updates
+=============================
+
+The frame unit keeps the 48-bit frame time, counted in samples from the
+frame start, and the drift accumulator ``Δ``. Before the first frame the frame
+time counts from reset. A start trigger sets it to 0 and discards every queued
+update, and counts them in the discarded-update counter.
+
+A host update carries a commit time (a frame time, or "as soon as possible"),
+a set of fields (base ftw of all sixteen tones, ``Δ0``, ``r``) and their
+values. "As soon as possible" is the frame time at acceptance plus
+``L_lead = 64`` samples. Pending updates wait in time order in a queue of 8
+entries in the frame unit's block RAM, and each stays queued until it commits.
+
+An update is refused, with its reason in the update status register, when:
+
+* its commit time is less than ``L_lead`` samples after the frame time at
+  acceptance (in the past or too close),
+* it is closer than ``L_space = 32`` samples to a queued update before or
+  after it,
+* or the queue is full.
+
+The shadow registers of every tone and of the drift unit always hold the
+earliest queued update's values. When an update arrives that is earlier than
+the queued head, the complete shadow set is reloaded for it. After each commit
+the complete set is reloaded for the next queued update. The commit strobe
+travels a second tree of the same depth as the shadow tree, so all sixteen
+tones switch on the same sample. ``L_lead`` and ``L_space`` cover the reload
+and both trees.
+
+Links
+=====
+
+Each link carries two ions on four data lanes. Lane 0 carries ion ``2k`` I,
+lane 1 ion ``2k`` Q, lane 2 ion ``2k+1`` I and lane 3 ion ``2k+1`` Q. Each
+lane sends one 20-bit word per sample, most significant bit first:
+
+=======  ===================================================
+Bits     Field
+=======  ===================================================
+19       parity, so that the 20 bits have even parity
+18       frame lost (also set in zero words)
+17       gate active (a gate is playing in this sample)
+16       frame start (first sample of the frame)
+15:0     sample, two's complement
+=======  ===================================================
+
+The clock pair carries the 30 MHz frame clock, ten ones followed by ten
+zeros, through the same kind of serializer, so its rising edge marks bit 19 of
+every word. Each lane is an ODDRX2F at 600 Mb/s. In link cycle ``c`` (0 to 4)
+of a sample it sends word bits ``19−4c`` to ``16−4c`` on D0 to D3, D0 first.
+Links 0 and 1 use bank 6 and links 2 and 3 use bank 3.
+
+Trigger latency and skew
+========================
+
+Trigger inputs are registered in their I/O cells on dsp, pass two more
+flip-flops and are edge-detected. The latencies in samples are fixed by the
+pipeline and do not depend on the lock or on power cycles, because every
+sample grid is fixed to the reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Samples
+   * - ``L_start``, start-trigger edge seen to frame sample 0 in dsp
+     - see the latency table below
+   * - ``L_wait``, wait-trigger edge seen to gate start
+     - see the latency table below
+   * - frame sample in dsp to the first bit of its word at the pins
+     - see the latency table below
+
+All eight ions pass through identical pipelines and both ring sides are read
+in the same link cycle, so every ion's word leaves in the same sample slot.
+The remaining skew is the routing and output delay difference between banks 3
+and 6.
+
+Reference loss
+==============
+
+The reference is watched on eth in two ways. Every reference period is timed
+to the nearest eth cycle (8 ns) and must lie within 100 ± 16 ns, which catches
+a missing edge, a stuck input and a floating input that chatters on noise. A
+frequency counter over a 1 ms gate catches a reference that is steady but
+wrong (11 MHz, say). A lock loss of PLL A, B or C, or a sample-phase mismatch
+in any domain, is a loss too, except between a reference switch and the
+relock that follows it, when they only block re-arming.
+
+On a loss the monitor switches the reference of PLL A, B and C to the
+holdover clock with a LUT multiplexer, because a glitchless clock switch waits
+for an edge that a stopped input never gives. The monitor also asserts the
+loss signal into dsp, which starts the envelope ramp. The frame is marked lost
+and triggers are refused until the host re-arms. Re-arming is refused until
+the reference has been good for 10 ms, has been selected again, and PLL A, B
+and C have relocked to it. A relock that takes longer than 10 ms after the
+switch is reported as a relock timeout.
+
+The chain from the last good reference edge to zero at the pins fits within
+the 2 µs limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - missing edge detected (116 ns period limit plus one eth cycle)
+     - 124 ns
+   * - loss synchronized into dsp (two dsp cycles plus one eth cycle)
+     - 31 ns
+   * - ramp to zero (16 samples)
+     - 533 ns
+   * - dsp pipeline and ring to the pins
+     - see the latency table below
+   * - Total
+     - see the latency table below
+
+Resets
+======
+
+The reset sequencer on ctl holds one reset per domain (ctl, eth, rgmii_rx,
+dsp, sram, link_l, link_r). Each is released after the domain's PLL has locked
+and is synchronized into its domain. A host can hold any domain except ctl in
+reset through the domain reset register. Every port into a domain refuses
+transfers while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain held in reset
+     - Effect
+   * - dsp
+     - outputs stop (links send zero words with the lost flag), frame lost,
+       caches and descriptor FIFO flushed from the dsp side, bridge refuses
+   * - sram
+     - prefetch stops; during play the envelope ramp starts and the frame is
+       marked lost after the current burst ends; caches flushed; posted
+       command FIFO writes refused
+   * - link_l, link_r
+     - that side's links send nothing until the phase finder has realigned;
+       misalignment flag set, which marks the frame lost
+   * - eth, rgmii_rx
+     - host port stops; the reference monitor (on eth) reports loss

@@ -1,0 +1,58 @@
+/* C interface to the reference model for the testbench (DPI) and tools */
+#ifndef AMBER_CASE_H
+#define AMBER_CASE_H
+
+#include <stdint.h>
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+/* operation kinds of a case, in the order the testbench performs them */
+enum amber_op_kind {
+  AMBER_OP_WRITE = 1,       /* bus write addr, data; expect status */
+  AMBER_OP_READ = 2,        /* bus read addr; check (value & mask) == data, expect status */
+  AMBER_OP_START = 3,       /* start trigger so that the frame starts at sample `at` */
+  AMBER_OP_TRIGGER = 4,     /* trigger input `arg` so that a waiting gate starts at `at` */
+  AMBER_OP_RESET = 5,       /* domain `arg` (DOMAIN_RESET bit) held in reset for `data` samples */
+  AMBER_OP_REFERENCE = 6,   /* reference event `arg`: 0 restore, 1 stop, 2 chatter, 3 frequency data kHz */
+  AMBER_OP_WAIT = 7,        /* wait until sample `at` before the next operation */
+  AMBER_OP_CHECK_ZERO = 8,  /* from `at` on, for `data` samples, every ion must be zero with the lost flag */
+  AMBER_OP_FORCE = 9        /* test hook `arg` (1 epoch mismatch in dsp, 2 CLKDIVF start phase data) */
+};
+
+typedef struct {
+  int64_t at;       /* sample index relative to the first frame start; INT64_MIN for setup */
+  int kind;
+  int arg;
+  uint32_t addr;    /* 20-bit word address */
+  uint32_t data;
+  uint32_t mask;
+  int status;       /* expected bus status, 0 ok, 1 not ready, 2 unknown, 3 error, -1 any */
+} amber_op;
+
+typedef struct amber_case amber_case;
+
+/* parse a case file and run the model; NULL on error with a message in err */
+amber_case *amber_case_load(const char *path, char *err, int err_len);
+void amber_case_free(amber_case *c);
+
+int amber_case_op_count(const amber_case *c);
+int amber_case_op(const amber_case *c, int index, amber_op *op);
+
+/* samples of the expected output, sample 0 is the first frame start */
+int64_t amber_case_length(const amber_case *c);
+
+/* compared window count and bounds; samples outside every window are not compared */
+int amber_case_window_count(const amber_case *c);
+int amber_case_window(const amber_case *c, int index, int64_t *first, int64_t *last);
+
+/* expected lane values of one ion at sample s: 16-bit I and Q and the status
+   bits (bit 2 lost, bit 1 gate active, bit 0 frame start) */
+int amber_case_expected(const amber_case *c, int64_t s, int ion, int32_t *i, int32_t *q, int32_t *status);
+
+#ifdef __cplusplus
+}
+#endif
+
+#endif
