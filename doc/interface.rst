@@ -65,7 +65,6 @@ Address    Name                 Access  Reset         Fields
 0x0_0006   REF_PERIOD           R       0             last reference period in eth
                                                       cycles
 0x0_0007   REF_COUNT            R       0             reference edges in the last 1 ms
-0x0_0008   TRIGGER_REFUSED      R       0             refused start triggers
 =========  ===================  ======  ============  =================================
 
 STATUS bits: 0 reference good, 1 customer reference selected, 2 to 5 PLL A to
@@ -142,6 +141,8 @@ Address                    Name               Access  Reset       Fields
                                                                   next frame start
 0x2_0405                   CAPTURE_STATUS     R       0           bit 0 busy, bit 1 done
 0x2_0406                   FRAMES_STARTED     R       0           count of accepted start
+                                                                  triggers
+0x2_0407                   TRIGGER_REFUSED    R       0           count of refused start
                                                                   triggers
 =========================  =================  ======  ==========  ==============================
 

@@ -87,3 +87,108 @@ Ring write port in dsp
 ``cycle == 2``, with the slot index (sample count modulo 3), the 8-bit tag
 (sample count modulo 256), the status bits (frame lost, gate active, frame
 start) and the I and Q samples of the side's four ions.
+
+Ports between cores
+===================
+
+These are the ports that ``amber_top`` connects. Inside a core the owner is
+free. Arrays are packed, index ``[t]`` for tones and ``[i]`` for ions.
+
+``sram_subsystem`` (sram, with ctl and dsp sides)
+-------------------------------------------------
+
+====================================  =====  ==========  =====================================================
+Port                                  Dir    Domain      Meaning
+====================================  =====  ==========  =====================================================
+``ctl_clk``, ``ctl_rst``              in     ctl
+``post_valid``, ``post_addr[15:0]``,  in     ctl         posted command port
+``post_data[31:0]``
+``post_ready``, ``post_refused``      out    ctl
+``sram_clk``, ``sram_rd_clk``         in
+``sram_rst_req``                      in     sram        reset request, already synchronized; the core applies
+                                                         it after the current burst
+``sram_in_reset``                     out    sram        internal reset applied
+``reg_*``                             both   sram        register target port (reads of block 1)
+``dsp_clk``, ``dsp_rst``              in     dsp
+``seg_valid[15:0]``,                  out    dsp         cache read ports
+``seg_data[15:0][143:0]``
+``seg_pop[15:0]``                     in     dsp
+``desc_valid``, ``desc_data``         out    dsp         descriptor FIFO (``descriptor_t``)
+``desc_pop``                          in     dsp
+``armed_dsp``                         out    dsp         armed flag
+``sram_ready_dsp``                    out    dsp         sram out of reset
+``playing_dsp``                       in     dsp         a frame is running (gate or wait)
+``sram_clk_out``                      out    pin         forwarded inverted clock (ODDRX1F)
+``sram_a[19:0]``, ``sram_ce_n``,      out    pin         from I/O registers
+``sram_we_n``, ``sram_adv_ld_n``,
+``sram_oe_n``, ``sram_bw_n[3:0]``,
+``sram_cke_n``, ``sram_zz``
+``sram_dq[35:0]``                     inout  pin
+====================================  =====  ==========  =====================================================
+
+``dsp_core`` (dsp)
+------------------
+
+====================================  =====  ==========  =====================================================
+Port                                  Dir    Domain      Meaning
+====================================  =====  ==========  =====================================================
+``clk``, ``rst``                      in     dsp
+``cycle[1:0]``, ``slot[1:0]``,        in     dsp         from the dsp sample phase finder: cycle in sample,
+``tag[7:0]``, ``phase_valid``                            sample count modulo 3 and 256, phase found
+``trigger_pin[3:0]``                  in     pin         raw trigger inputs
+``seg_*``, ``desc_*``, ``armed_dsp``,  both  dsp         to ``sram_subsystem``
+``sram_ready_dsp``, ``playing_dsp``
+``reference_loss``                    in     dsp         synchronized loss (reference, PLL or phase mismatch)
+``rearm``                             in     dsp         one-cycle pulse, host re-arm accepted by ctl
+``frame_lost``, ``armed``,            out    dsp         status levels
+``playing``, ``waiting``
+``error_summary``                     out    dsp         any sticky dsp error set
+``reg_*``                             both   dsp         register target port of block 2
+``cap_clk``, ``cap_rst``              in     ctl
+``cap_req``, ``cap_addr[13:0]``       in     ctl         capture read, ``addr = 2048i + k``
+``cap_ack``, ``cap_rdata[31:0]``      out    ctl
+``ring_we``, ``ring_slot[1:0]``,      out    dsp         ring write, once per sample in cycle 2
+``ring_tag[7:0]``,
+``ring_status``
+``ring_i[7:0][15:0]``,                out    dsp         ions 0 to 3 go to the left ring, 4 to 7 to the right
+``ring_q[7:0][15:0]``
+====================================  =====  ==========  =====================================================
+
+``dsp_datapath`` (dsp, inside ``dsp_core``)
+-------------------------------------------
+
+Every input below describes sample ``n`` and is registered in cycle 2 of
+sample ``n − 1``. The outputs of sample ``n`` appear ``LATENCY`` samples later
+(a localparam of the module), registered in cycle 2.
+
+====================================  =====  =====================================================
+Port                                  Dir    Meaning
+====================================  =====  =====================================================
+``clk``, ``rst``, ``cycle[1:0]``      in
+``frame_start``                       in     sample ``n`` is frame sample 0: load start phases,
+                                             clear the frame time, discard queued updates
+``seg_load[15:0]``                    in     tone ``t`` loads ``seg_words[t]``; ``A(n)`` comes from
+                                             the loaded ``y0``
+``seg_words[15:0][143:0]``            in     segment words, word 0 in 35:0
+``amp_zero[15:0]``                    in     tone ``t`` has ``A(n) = 0``
+``envelope[17:0]``                    in     ``E(n)``
+``status_in``                         in     ``sample_status_t`` of sample ``n``, delayed with the data
+``reg_*``                             both   register target port, offsets below 0x0400 of block 2
+``out_i[7:0][15:0]``,                 out    conditioned samples
+``out_q[7:0][15:0]``
+``status_out``                        out    ``status_in`` delayed by ``LATENCY``
+``frame_time[47:0]``                  out    frame time of the sample now entering
+``updates_discarded``                 out    one-cycle pulse per update discarded by a frame start
+====================================  =====  =====================================================
+
+``reg_bus`` (ctl)
+-----------------
+
+The master side takes ``m_req``, ``m_write``, ``m_addr[19:0]``, ``m_wdata``
+and returns ``m_ack``, ``m_rdata`` and ``m_status[1:0]`` (bus status codes in
+the package). The host port, or the testbench's bus-functional model, holds
+``m_req`` until ``m_ack``. Block 0 goes to ``ctl_regs`` and block 5 to the
+capture read port in ctl. Block 1 writes go to the posted command port and
+block 1 reads, blocks 2, 3 and 4 through ``reg_bridge`` instances to the
+target ports of sram, dsp, link_l and link_r. Each bridge takes its target's
+clock, reset and a ready flag (high when the target is out of reset).
