@@ -192,3 +192,69 @@ capture read port in ctl. Block 1 writes go to the posted command port and
 block 1 reads, blocks 2, 3 and 4 through ``reg_bridge`` instances to the
 target ports of sram, dsp, link_l and link_r. Each bridge takes its target's
 clock, reset and a ready flag (high when the target is out of reset).
+
+``host_port`` (eth, rgmii_rx, ctl)
+----------------------------------
+
+``host_port`` is the bus master. In this release it is idle: it drives no
+request, sends no frame and holds the PHY in reset. The testbench replaces it
+with a bus-functional model of the same ports.
+
+==============================================  =====  ==========  ==================================
+Port                                            Dir    Domain      Meaning
+==============================================  =====  ==========  ==================================
+``eth_clk``, ``eth_rst``                        in     eth
+``rx_clk``, ``rx_rst``                          in     rgmii_rx
+``ctl_clk``, ``ctl_rst``                        in     ctl
+``m_req``, ``m_write``, ``m_addr[19:0]``,       out    ctl         register bus master
+``m_wdata[31:0]``
+``m_ack``, ``m_rdata[31:0]``, ``m_status[1:0]``  in    ctl
+``tx_data_rise[3:0]``, ``tx_data_fall[3:0]``,   out    eth         to the RGMII output cells
+``tx_ctl_rise``, ``tx_ctl_fall``
+``rx_data_rise[3:0]``, ``rx_data_fall[3:0]``,   in     rgmii_rx    from the RGMII input cells
+``rx_ctl_rise``, ``rx_ctl_fall``
+``mdc``, ``mdio_out``, ``mdio_oe``              out    eth
+``mdio_in``                                     in     eth
+``phy_reset_n``                                 out    eth
+``eeprom_scl``, ``eeprom_sda_oe``               out    eth         open drain, low when set
+``eeprom_sda_in``                               in     eth
+``phy_int_n``                                   in     eth
+==============================================  =====  ==========  ==================================
+
+Top-level ports
+===============
+
+=====================================  =====  ==============  ====  ===========================
+Port                                   Dir    I/O standard    Bank  Use
+=====================================  =====  ==============  ====  ===========================
+``ref_clk``                            in     LVDS25          7     10 MHz reference, C5 (D5)
+``xo_clk``                             in     LVCMOS33        1     25 MHz oscillator, B29
+``sram_clk``                           out    LVCMOS33        0     forwarded SRAM clock
+``sram_a[19:0]``                       out    LVCMOS33        0
+``sram_ce_n``, ``sram_we_n``,          out    LVCMOS33        0
+``sram_adv_ld_n``, ``sram_oe_n``,
+``sram_bw_n[3:0]``, ``sram_cke_n``,
+``sram_zz``
+``sram_dq[17:0]``                      inout  LVCMOS33        0
+``sram_dq[35:18]``                     inout  LVCMOS33        1
+``rgmii_txc``, ``rgmii_tx_ctl``,       out    LVCMOS33        1
+``rgmii_txd[3:0]``
+``rgmii_rxc``                          in     LVCMOS33        1     PCLKT1_0 (A18)
+``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``   in     LVCMOS33        1
+``mdc``                                out    LVCMOS33        1
+``mdio``                               inout  LVCMOS33        1
+``trigger[3:0]``                       in     LVCMOS33        4     trigger 0 starts a frame
+``marker[1:0]``                        out    LVCMOS33        4     frame start, gate active
+``eeprom_scl``, ``eeprom_sda``         inout  LVCMOS33        4     open drain
+``phy_reset_n``                        out    LVCMOS33        4
+``phy_int_n``                          in     LVCMOS33        4
+``led[3:0]``                           out    LVCMOS33        4     reference good, frame lost,
+                                                                    playing, heartbeat
+``link_data[7:0]``                     out    LVDS25          6     links 0 and 1, lane ``4k+j``
+``link_clk[1:0]``                      out    LVDS25          6     frame clocks of links 0, 1
+``link_data[15:8]``                    out    LVDS25          3     links 2 and 3
+``link_clk[3:2]``                      out    LVDS25          3     frame clocks of links 2, 3
+=====================================  =====  ==============  ====  ===========================
+
+Only the true side of each LVDS pair is a port. The LPF gives it the pin of
+the pair's A side, and the complement takes the B side.
