@@ -401,6 +401,10 @@ word::
    d3 = round(6·c3 · 2^25)
 
 The half LSB added to ``c0`` makes the floor in ``A = Y >>> 30`` a rounding.
+The accumulated error can reach 8 amplitude LSBs, and ``Y`` wraps past
+``2^47``, so a cubic must stay within ``±(2^17 − 9)`` LSBs over its segment.
+The model's case loader rejects a segment whose encoded spline misses its
+cubic by more than 2 output LSBs.
 The alignments follow from the largest cubic that stays within full scale
 (``±2^17``) over the shortest segment of 32 samples. Its third difference is
 at most ``192 · 2^17 / 32^3 = 768`` LSBs, its second about ``12,288`` and its

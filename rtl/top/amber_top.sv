@@ -1,0 +1,677 @@
+// Gate controller top level.
+//
+// The top holds the PLLs, the edge-clock cells, the reset sequencer and the
+// reference monitor, and connects the domain cores: host port and register
+// bus on ctl, the SRAM subsystem on sram, the datapath on dsp, and one ring
+// and two framers on each link side. Every crossing between cores is made
+// here or inside the core that owns it, as listed in the clock plan.
+module amber_top
+  import amber_pkg::*;
+#(
+  parameter int MONITOR_GOOD_CYCLES = 1_250_000,
+  parameter int MONITOR_GATE_CYCLES = 125_000,
+  parameter int MONITOR_RELOCK_CYCLES = 1_250_000,
+  parameter int MONITOR_SETTLE_CYCLES = 125_000,
+  parameter int SRAM_RD_PHASE_DEG = 180
+) (
+  input  wire         ref_clk,
+  input  wire         xo_clk,
+
+  output wire         sram_clk,
+  output wire  [19:0] sram_a,
+  output wire         sram_ce_n,
+  output wire         sram_we_n,
+  output wire         sram_adv_ld_n,
+  output wire         sram_oe_n,
+  output wire  [3:0]  sram_bw_n,
+  output wire         sram_cke_n,
+  output wire         sram_zz,
+  inout  wire  [35:0] sram_dq,
+
+  output wire         rgmii_txc,
+  output wire         rgmii_tx_ctl,
+  output wire  [3:0]  rgmii_txd,
+  input  wire         rgmii_rxc,
+  input  wire         rgmii_rx_ctl,
+  input  wire  [3:0]  rgmii_rxd,
+  output wire         mdc,
+  inout  wire         mdio,
+
+  input  wire  [3:0]  trigger,
+  output wire  [1:0]  marker,
+  inout  wire         eeprom_scl,
+  inout  wire         eeprom_sda,
+  output wire         phy_reset_n,
+  input  wire         phy_int_n,
+  output wire  [3:0]  led,
+
+  output wire  [15:0] link_data,
+  output wire  [3:0]  link_clk
+);
+
+  // clocks
+  logic dsp_clk, sram_core_clk, sram_rd_clk, epoch_a;
+  logic eclk_pll_l, epoch_b, divcheck_l;
+  logic eclk_pll_r, epoch_c, divcheck_r;
+  logic eth_clk, eth_txc_clk, ctl_clk, rx_clk;
+  logic lock_a, lock_b, lock_c, lock_d;
+  logic holdover_select;
+
+  clock_plls #(
+    .SRAM_RD_PHASE_DEG(SRAM_RD_PHASE_DEG)
+  ) u_plls (
+    .ref_clk,
+    .xo_clk,
+    .holdover_select,
+    .dsp_clk,
+    .sram_clk(sram_core_clk),
+    .sram_rd_clk,
+    .epoch_a,
+    .eclk_pll_l,
+    .epoch_b,
+    .divcheck_l,
+    .eclk_pll_r,
+    .epoch_c,
+    .divcheck_r,
+    .eth_clk,
+    .eth_txc_clk,
+    .ctl_clk,
+    .lock_a,
+    .lock_b,
+    .lock_c,
+    .lock_d
+  );
+
+  // edge clocks and link clocks
+  logic eclk_l, link_l_clk, serializer_reset_l, aligned_l;
+  logic eclk_r, link_r_clk, serializer_reset_r, aligned_r;
+  logic [15:0] align_slips_l, align_slips_r;
+
+  link_clocking u_link_clocking_l (
+    .eclk_pll(eclk_pll_l),
+    .divcheck(divcheck_l),
+    .lock(lock_b),
+    .eclk(eclk_l),
+    .link_clk(link_l_clk),
+    .serializer_reset(serializer_reset_l),
+    .aligned(aligned_l),
+    .align_slips(align_slips_l)
+  );
+
+  link_clocking u_link_clocking_r (
+    .eclk_pll(eclk_pll_r),
+    .divcheck(divcheck_r),
+    .lock(lock_c),
+    .eclk(eclk_r),
+    .link_clk(link_r_clk),
+    .serializer_reset(serializer_reset_r),
+    .aligned(aligned_r),
+    .align_slips(align_slips_r)
+  );
+
+  // resets
+  logic ctl_rst, eth_rst, rx_rst, dsp_rst, sram_rst_req, link_l_rst, link_r_rst;
+  logic [5:0] domain_reset;
+
+  reset_sequencer u_resets (
+    .ctl_clk,
+    .lock_a,
+    .lock_b,
+    .lock_c,
+    .lock_d,
+    .domain_reset,
+    .eth_clk,
+    .rx_clk,
+    .dsp_clk,
+    .sram_clk(sram_core_clk),
+    .link_l_clk,
+    .link_r_clk,
+    .ctl_rst,
+    .eth_rst,
+    .rx_rst,
+    .dsp_rst,
+    .sram_rst_req,
+    .link_l_rst,
+    .link_r_rst
+  );
+
+  // sample phase in each reference domain
+  logic [1:0] dsp_cycle, dsp_slot;
+  logic [7:0] dsp_tag;
+  logic dsp_phase_valid, dsp_mismatch;
+  logic [2:0] link_l_cycle, link_r_cycle;
+  logic [1:0] link_l_slot, link_r_slot;
+  // the link sides take their tags from the ring, not from the finder
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] link_l_tag, link_r_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic link_l_phase_valid, link_r_phase_valid;
+  logic link_l_mismatch, link_r_mismatch;
+
+  // test hook, forced only by the testbench
+  logic force_epoch_mismatch /* verilator public_flat_rw */;
+  assign force_epoch_mismatch = 1'b0;
+
+  sample_phase_finder #(
+    .CYCLES(3)
+  ) u_phase_dsp (
+    .clk(dsp_clk),
+    .rst(dsp_rst),
+    .enable(lock_a),
+    .epoch(epoch_a),
+    .force_mismatch(force_epoch_mismatch),
+    .cycle(dsp_cycle),
+    .slot(dsp_slot),
+    .tag(dsp_tag),
+    .phase_valid(dsp_phase_valid),
+    .mismatch(dsp_mismatch)
+  );
+
+  sample_phase_finder #(
+    .CYCLES(5)
+  ) u_phase_link_l (
+    .clk(link_l_clk),
+    .rst(link_l_rst),
+    .enable(aligned_l),
+    .epoch(epoch_b),
+    .force_mismatch(1'b0),
+    .cycle(link_l_cycle),
+    .slot(link_l_slot),
+    .tag(link_l_tag),
+    .phase_valid(link_l_phase_valid),
+    .mismatch(link_l_mismatch)
+  );
+
+  sample_phase_finder #(
+    .CYCLES(5)
+  ) u_phase_link_r (
+    .clk(link_r_clk),
+    .rst(link_r_rst),
+    .enable(aligned_r),
+    .epoch(epoch_c),
+    .force_mismatch(1'b0),
+    .cycle(link_r_cycle),
+    .slot(link_r_slot),
+    .tag(link_r_tag),
+    .phase_valid(link_r_phase_valid),
+    .mismatch(link_r_mismatch)
+  );
+
+  // reference monitor
+  logic loss_eth, ref_good, ref_selected, rearm_allowed, relock_timeout;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] ref_period_eth, ref_count_eth;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] ref_period_ctl, ref_count_ctl;
+  logic [2:0] phase_good;
+
+  // a mismatch drops phase_valid until the finder has found sample 0 again
+  assign phase_good = {link_r_phase_valid, link_l_phase_valid, dsp_phase_valid};
+
+  ref_monitor #(
+    .GOOD_CYCLES(MONITOR_GOOD_CYCLES),
+    .GATE_CYCLES(MONITOR_GATE_CYCLES),
+    .RELOCK_CYCLES(MONITOR_RELOCK_CYCLES),
+    .SETTLE_CYCLES(MONITOR_SETTLE_CYCLES)
+  ) u_monitor (
+    .clk(eth_clk),
+    .rst(eth_rst),
+    .ref_clk,
+    .lock_a,
+    .lock_b,
+    .lock_c,
+    .phase_valid(phase_good),
+    .holdover_select,
+    .loss(loss_eth),
+    .ref_good,
+    .ref_selected,
+    .rearm_allowed,
+    .relock_timeout,
+    .ref_period(ref_period_eth),
+    .ref_count(ref_count_eth),
+    .ctl_clk,
+    .ctl_rst,
+    .ref_period_ctl,
+    .ref_count_ctl
+  );
+
+  // host port and RGMII cells
+  logic m_req, m_write, m_ack;
+  logic [19:0] m_addr;
+  logic [31:0] m_wdata, m_rdata;
+  logic [1:0] m_status;
+  logic [3:0] tx_data_rise, tx_data_fall, rx_data_rise, rx_data_fall;
+  logic tx_ctl_rise, tx_ctl_fall, rx_ctl_rise, rx_ctl_fall;
+  logic mdio_out, mdio_oe, mdio_in;
+  logic host_scl, host_sda_oe;
+  logic host_phy_reset_n;
+
+  host_port u_host (
+    .eth_clk,
+    .eth_rst,
+    .rx_clk,
+    .rx_rst,
+    .ctl_clk,
+    .ctl_rst,
+    .m_req,
+    .m_write,
+    .m_addr,
+    .m_wdata,
+    .m_ack,
+    .m_rdata,
+    .m_status,
+    .tx_data_rise,
+    .tx_data_fall,
+    .tx_ctl_rise,
+    .tx_ctl_fall,
+    .rx_data_rise,
+    .rx_data_fall,
+    .rx_ctl_rise,
+    .rx_ctl_fall,
+    .mdc,
+    .mdio_out,
+    .mdio_oe,
+    .mdio_in,
+    .phy_reset_n(host_phy_reset_n),
+    .eeprom_scl(host_scl),
+    .eeprom_sda_oe(host_sda_oe),
+    .eeprom_sda_in(eeprom_sda),
+    .phy_int_n
+  );
+
+  assign phy_reset_n = host_phy_reset_n;
+  assign eeprom_scl = host_scl ? 1'b0 : 1'bz;
+  assign eeprom_sda = host_sda_oe ? 1'b0 : 1'bz;
+
+  rgmii_io u_rgmii (
+    .eth_clk,
+    .eth_txc(eth_txc_clk),
+    .tx_data_rise,
+    .tx_data_fall,
+    .tx_ctl_rise,
+    .tx_ctl_fall,
+    .rx_clk,
+    .rx_data_rise,
+    .rx_data_fall,
+    .rx_ctl_rise,
+    .rx_ctl_fall,
+    .mdio_out,
+    .mdio_oe,
+    .mdio_in,
+    .rgmii_txc,
+    .rgmii_tx_ctl,
+    .rgmii_txd,
+    .rgmii_rxc,
+    .rgmii_rx_ctl,
+    .rgmii_rxd,
+    .mdio
+  );
+
+  // register bus
+  logic ctl_reg_req, ctl_reg_write, ctl_reg_ack, ctl_reg_error;
+  logic [15:0] ctl_reg_addr;
+  logic [31:0] ctl_reg_wdata, ctl_reg_rdata;
+  logic post_valid, post_ready, post_refused;
+  logic [15:0] post_addr;
+  logic [31:0] post_data;
+  logic cap_req, cap_ack;
+  logic [13:0] cap_addr;
+  logic [31:0] cap_rdata;
+  logic sram_reg_req, sram_reg_write, sram_reg_ack, sram_reg_error;
+  logic [15:0] sram_reg_addr;
+  logic [31:0] sram_reg_wdata, sram_reg_rdata;
+  logic dsp_reg_req, dsp_reg_write, dsp_reg_ack, dsp_reg_error;
+  logic [15:0] dsp_reg_addr;
+  logic [31:0] dsp_reg_wdata, dsp_reg_rdata;
+  logic link_l_reg_req, link_l_reg_write, link_l_reg_ack, link_l_reg_error;
+  logic [15:0] link_l_reg_addr;
+  logic [31:0] link_l_reg_wdata, link_l_reg_rdata;
+  logic link_r_reg_req, link_r_reg_write, link_r_reg_ack, link_r_reg_error;
+  logic [15:0] link_r_reg_addr;
+  logic [31:0] link_r_reg_wdata, link_r_reg_rdata;
+  logic sram_in_reset;
+
+  reg_bus u_bus (
+    .clk(ctl_clk),
+    .rst(ctl_rst),
+    .m_req,
+    .m_write,
+    .m_addr,
+    .m_wdata,
+    .m_ack,
+    .m_rdata,
+    .m_status,
+    .ctl_reg_req,
+    .ctl_reg_write,
+    .ctl_reg_addr,
+    .ctl_reg_wdata,
+    .ctl_reg_ack,
+    .ctl_reg_rdata,
+    .ctl_reg_error,
+    .post_valid,
+    .post_addr,
+    .post_data,
+    .post_ready,
+    .post_refused,
+    .cap_req,
+    .cap_addr,
+    .cap_ack,
+    .cap_rdata,
+    .sram_clk(sram_core_clk),
+    .sram_rst(sram_in_reset),
+    .sram_ready(~sram_in_reset),
+    .sram_reg_req,
+    .sram_reg_write,
+    .sram_reg_addr,
+    .sram_reg_wdata,
+    .sram_reg_ack,
+    .sram_reg_rdata,
+    .sram_reg_error,
+    .dsp_clk,
+    .dsp_rst,
+    .dsp_ready(~dsp_rst),
+    .dsp_reg_req,
+    .dsp_reg_write,
+    .dsp_reg_addr,
+    .dsp_reg_wdata,
+    .dsp_reg_ack,
+    .dsp_reg_rdata,
+    .dsp_reg_error,
+    .link_l_clk,
+    .link_l_rst,
+    .link_l_ready(~link_l_rst),
+    .link_l_reg_req,
+    .link_l_reg_write,
+    .link_l_reg_addr,
+    .link_l_reg_wdata,
+    .link_l_reg_ack,
+    .link_l_reg_rdata,
+    .link_l_reg_error,
+    .link_r_clk,
+    .link_r_rst,
+    .link_r_ready(~link_r_rst),
+    .link_r_reg_req,
+    .link_r_reg_write,
+    .link_r_reg_addr,
+    .link_r_reg_wdata,
+    .link_r_reg_ack,
+    .link_r_reg_rdata,
+    .link_r_reg_error
+  );
+
+  // ctl registers
+  logic frame_lost, dsp_armed, dsp_playing, dsp_error_summary;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic dsp_waiting;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic link_l_misaligned, link_r_misaligned;
+  logic link_l_tag_error_seen, link_r_tag_error_seen;
+  logic rearm_ctl;
+  logic [8:0] error_level, error_set;
+
+  // error sources from other domains, synchronized into ctl
+  sync_bit #(.WIDTH(9)) u_error_sync (.clk(ctl_clk), .rst(ctl_rst), .d(error_level), .q(error_set));
+
+  assign error_level = {link_l_tag_error_seen | link_r_tag_error_seen,
+                      1'b0,
+                      dsp_error_summary,
+                      1'b0,
+                      1'b0,
+                      link_r_misaligned,
+                      link_l_misaligned,
+                      dsp_mismatch,
+                      loss_eth};
+
+  ctl_regs u_ctl_regs (
+    .clk(ctl_clk),
+    .rst(ctl_rst),
+    .reg_req(ctl_reg_req),
+    .reg_write(ctl_reg_write),
+    .reg_addr(ctl_reg_addr),
+    .reg_wdata(ctl_reg_wdata),
+    .reg_ack(ctl_reg_ack),
+    .reg_rdata(ctl_reg_rdata),
+    .reg_error(ctl_reg_error),
+    .ref_good,
+    .ref_selected,
+    .pll_locked({lock_d, lock_c, lock_b, lock_a}),
+    .frame_lost,
+    .rearm_allowed,
+    .armed(dsp_armed),
+    .playing(dsp_playing),
+    .dsp_misaligned(dsp_mismatch),
+    .link_l_misaligned,
+    .link_r_misaligned,
+    .relock_timeout,
+    .error_set,
+    .ref_period(ref_period_ctl),
+    .ref_count(ref_count_ctl),
+    .domain_reset,
+    .rearm(rearm_ctl)
+  );
+
+  // SRAM subsystem
+  logic [TONES-1:0] seg_valid, seg_pop;
+  logic [TONES-1:0][SEGMENT_BITS-1:0] seg_data;
+  logic desc_valid, desc_pop;
+  descriptor_t desc_data;
+  logic armed_dsp, sram_ready_dsp, playing_dsp;
+
+  sram_subsystem u_sram (
+    .ctl_clk,
+    .ctl_rst,
+    .post_valid,
+    .post_addr,
+    .post_data,
+    .post_ready,
+    .post_refused,
+    .sram_clk(sram_core_clk),
+    .sram_rd_clk,
+    .sram_rst_req,
+    .sram_in_reset,
+    .reg_req(sram_reg_req),
+    .reg_write(sram_reg_write),
+    .reg_addr(sram_reg_addr),
+    .reg_wdata(sram_reg_wdata),
+    .reg_ack(sram_reg_ack),
+    .reg_rdata(sram_reg_rdata),
+    .reg_error(sram_reg_error),
+    .dsp_clk,
+    .dsp_rst,
+    .seg_valid,
+    .seg_data,
+    .seg_pop,
+    .desc_valid,
+    .desc_data,
+    .desc_pop,
+    .armed_dsp,
+    .sram_ready_dsp,
+    .playing_dsp,
+    .sram_clk_out(sram_clk),
+    .sram_a,
+    .sram_ce_n,
+    .sram_we_n,
+    .sram_adv_ld_n,
+    .sram_oe_n,
+    .sram_bw_n,
+    .sram_cke_n,
+    .sram_zz,
+    .sram_dq
+  );
+
+  // datapath
+  logic loss_dsp, rearm_dsp;
+  logic ring_we;
+  logic [1:0] ring_slot;
+  logic [7:0] ring_tag;
+  sample_status_t ring_status;
+  logic [IONS-1:0][SAMPLE_BITS-1:0] ring_i, ring_q;
+
+  sync_bit u_loss_sync (.clk(dsp_clk), .rst(dsp_rst), .d(loss_eth), .q(loss_dsp));
+
+  pulse_sync u_rearm_sync (
+    .src_clk(ctl_clk),
+    .src_rst(ctl_rst),
+    .src_pulse(rearm_ctl),
+    .dst_clk(dsp_clk),
+    .dst_rst(dsp_rst),
+    .dst_pulse(rearm_dsp)
+  );
+
+  dsp_core u_dsp (
+    .clk(dsp_clk),
+    .rst(dsp_rst),
+    .cycle(dsp_cycle),
+    .slot(dsp_slot),
+    .tag(dsp_tag),
+    .phase_valid(dsp_phase_valid),
+    .trigger_pin(trigger),
+    .seg_valid,
+    .seg_data,
+    .seg_pop,
+    .desc_valid,
+    .desc_data,
+    .desc_pop,
+    .armed_dsp,
+    .sram_ready_dsp,
+    .playing_dsp,
+    .reference_loss(loss_dsp),
+    .rearm(rearm_dsp),
+    .frame_lost,
+    .armed(dsp_armed),
+    .playing(dsp_playing),
+    .waiting(dsp_waiting),
+    .error_summary(dsp_error_summary),
+    .reg_req(dsp_reg_req),
+    .reg_write(dsp_reg_write),
+    .reg_addr(dsp_reg_addr),
+    .reg_wdata(dsp_reg_wdata),
+    .reg_ack(dsp_reg_ack),
+    .reg_rdata(dsp_reg_rdata),
+    .reg_error(dsp_reg_error),
+    .cap_clk(ctl_clk),
+    .cap_rst(ctl_rst),
+    .cap_req,
+    .cap_addr,
+    .cap_ack,
+    .cap_rdata,
+    .ring_we,
+    .ring_slot,
+    .ring_tag,
+    .ring_status,
+    .ring_i,
+    .ring_q
+  );
+
+  // markers, registered on dsp
+  logic [1:0] marker_q;
+
+  always_ff @(posedge dsp_clk) begin
+    if (dsp_rst) marker_q <= '0;
+    else if (ring_we) marker_q <= {ring_status.gate_active, ring_status.frame_start};
+  end
+
+  assign marker = marker_q;
+
+  // link sides
+  logic [4:0] lane_q [LINKS];
+  logic [LINKS-1:0] tag_misaligned, tag_error;
+
+  link_side u_side_l (
+    .dsp_clk,
+    .ring_we,
+    .ring_slot,
+    .ring_tag,
+    .ring_status,
+    .ring_i(ring_i[3:0]),
+    .ring_q(ring_q[3:0]),
+    .link_clk(link_l_clk),
+    .link_rst(link_l_rst),
+    .eclk(eclk_l),
+    .serializer_reset(serializer_reset_l),
+    .link_cycle(link_l_cycle),
+    .link_slot(link_l_slot),
+    .phase_valid(link_l_phase_valid),
+    .lanes_a(lane_q[0]),
+    .lanes_b(lane_q[1]),
+    .tag_misaligned(tag_misaligned[1:0]),
+    .tag_error(tag_error[1:0])
+  );
+
+  link_side u_side_r (
+    .dsp_clk,
+    .ring_we,
+    .ring_slot,
+    .ring_tag,
+    .ring_status,
+    .ring_i(ring_i[7:4]),
+    .ring_q(ring_q[7:4]),
+    .link_clk(link_r_clk),
+    .link_rst(link_r_rst),
+    .eclk(eclk_r),
+    .serializer_reset(serializer_reset_r),
+    .link_cycle(link_r_cycle),
+    .link_slot(link_r_slot),
+    .phase_valid(link_r_phase_valid),
+    .lanes_a(lane_q[2]),
+    .lanes_b(lane_q[3]),
+    .tag_misaligned(tag_misaligned[3:2]),
+    .tag_error(tag_error[3:2])
+  );
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_link_pins
+    assign link_data[4*k +: 4] = lane_q[k][3:0];
+    assign link_clk[k] = lane_q[k][4];
+  end
+
+  link_regs u_link_regs_l (
+    .clk(link_l_clk),
+    .rst(link_l_rst),
+    .reg_req(link_l_reg_req),
+    .reg_write(link_l_reg_write),
+    .reg_addr(link_l_reg_addr),
+    .reg_wdata(link_l_reg_wdata),
+    .reg_ack(link_l_reg_ack),
+    .reg_rdata(link_l_reg_rdata),
+    .reg_error(link_l_reg_error),
+    .aligned(aligned_l),
+    .align_slips(align_slips_l),
+    .phase_valid(link_l_phase_valid),
+    .phase_mismatch(link_l_mismatch),
+    .tag_misaligned(tag_misaligned[1:0]),
+    .tag_error(tag_error[1:0]),
+    .misaligned(link_l_misaligned),
+    .tag_error_seen(link_l_tag_error_seen)
+  );
+
+  link_regs u_link_regs_r (
+    .clk(link_r_clk),
+    .rst(link_r_rst),
+    .reg_req(link_r_reg_req),
+    .reg_write(link_r_reg_write),
+    .reg_addr(link_r_reg_addr),
+    .reg_wdata(link_r_reg_wdata),
+    .reg_ack(link_r_reg_ack),
+    .reg_rdata(link_r_reg_rdata),
+    .reg_error(link_r_reg_error),
+    .aligned(aligned_r),
+    .align_slips(align_slips_r),
+    .phase_valid(link_r_phase_valid),
+    .phase_mismatch(link_r_mismatch),
+    .tag_misaligned(tag_misaligned[3:2]),
+    .tag_error(tag_error[3:2]),
+    .misaligned(link_r_misaligned),
+    .tag_error_seen(link_r_tag_error_seen)
+  );
+
+  // status lights
+  logic [25:0] heartbeat;
+
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) heartbeat <= '0;
+    else heartbeat <= heartbeat + 26'd1;
+  end
+
+  assign led = {heartbeat[25], dsp_playing, frame_lost, ref_good};
+
+endmodule
