@@ -1,0 +1,411 @@
+=========================
+Clock and reset plan
+=========================
+
+Every clock that touches a sample comes from the customer's 10 MHz reference
+through PLL A, B and C, and Ethernet and control come from the 25 MHz
+oscillator through PLL D. The frequencies and uses of the clocks are those of
+the specification, and here we add the settings and timing behind them.
+
+PLLs
+====
+
+The PLLs are instantiated in ``clock_plls`` (``rtl/clocking/clock_plls.sv``).
+The module cannot be called ``clocking`` as the module table has it, because
+``clocking`` is a SystemVerilog keyword.
+
+PLL A, B and C take the reference through the holdover switch and close their
+loop through the 10 MHz epoch output with ``CLKFB_DIV = 1``. The epoch edge at
+the PLL is then aligned to the reference edge at the PLL input, and every
+other output keeps a fixed phase to it. PLL D uses the usual CLKOP feedback.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - Corner
+     - Output
+     - DIV
+     - CPHASE
+     - FPHASE
+     - Phase to the epoch
+   * - A
+     - upper left
+     - CLKOP, dsp
+     - 8
+     - 11
+     - 0
+     - 4 VCO cycles, 5.56 ns (180°)
+   * -
+     -
+     - CLKOS, sram
+     - 6
+     - 5
+     - 0
+     - 0
+   * -
+     -
+     - CLKOS2, sram_rd
+     - 6
+     - 5 + n / 8
+     - n mod 8
+     - ``SRAM_RD_PHASE_DEG``, 180° by default
+   * -
+     -
+     - CLKOS3, epoch_a (feedback)
+     - 72
+     - 71
+     - 0
+     - 0
+   * - B, C
+     - lower left, lower right
+     - CLKOP, eclk_l and eclk_r
+     - 2
+     - 1
+     - 0
+     - 0
+   * -
+     -
+     - CLKOS, epoch_b and epoch_c (feedback)
+     - 60
+     - 59
+     - 0
+     - 0
+   * -
+     -
+     - CLKOS2, divcheck_l and divcheck_r
+     - 4
+     - 6
+     - 0
+     - 3 VCO cycles, 5.0 ns (270°)
+   * - D
+     - upper right
+     - CLKOP, eth (feedback)
+     - 4
+     - 3
+     - 0
+     - 0
+   * -
+     -
+     - CLKOS, eth_txc
+     - 4
+     - 4
+     - 0
+     - 1 VCO cycle, 2.0 ns (90°)
+   * -
+     -
+     - CLKOS2, ctl
+     - 10
+     - 9
+     - 0
+     - 0
+   * -
+     -
+     - CLKOS3, holdover
+     - 50
+     - 49
+     - 0
+     - 0
+
+Here ``n = round(SRAM_RD_PHASE_DEG · 48 / 360)``, the sram_rd phase in eighths
+of a 720 MHz VCO cycle (7.5° steps). We write zero phase as ``CPHASE = DIV −
+1`` and count a shift in VCO cycles from there. Some tools instead count every
+output from the same base. For PLL A, B and C the two readings give the same
+phases, because every output divider divides the feedback divider, so the
+difference of the bases is a whole number of output periods. For PLL D they
+differ only for ctl and holdover, whose phase to eth is not used. The analog
+settings (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8) are the ones that the Trellis
+``ecppll`` tool writes. None of this has been checked on hardware.
+
+How nextpnr handles the PLLs
+----------------------------
+
+We ran nextpnr-ecp5 0.11.1 on ``clock_plls`` alone (``make -f
+flow/ooc/link.mk ooc-plls``). It derives the output constraints of a PLL from
+the frequency of the net on its CLKI and from ``FEEDBK_PATH``, and the CLKOS
+and CLKOS3 feedback of PLL A, B and C gives the right values (90, 120, 120,
+10, 300, 10 and 150 MHz). Two things need care:
+
+* The input of PLL A, B and C is the output of the holdover LUT, and nextpnr
+  does not carry the reference constraint through a LUT. Without a constraint
+  on that net every output of the three PLLs is timed at the 12 MHz default.
+  The LPF must therefore carry
+  ``FREQUENCY NET "u_clocking.pll_ref_mux" 10 MHz;`` (with the instance path
+  of the top level).
+* nextpnr ignores ``LOCATE COMP`` for PLL cells and placed PLL A in the lower
+  right corner. Each PLL now carries a ``BEL`` attribute with its corner.
+
+``runs/ooc-link/check_plls.py`` reads the nextpnr log and fails if a PLL was
+not fixed to its corner or a derived clock is missing or wrong.
+
+Holdover switch
+---------------
+
+The reference of PLL A, B and C is a LUT that selects the holdover clock while
+``holdover_select`` from the reference monitor is set. A glitchless clock
+switch waits for an edge on the clock it leaves, which a stopped reference
+never gives. The select comes straight from an eth flip-flop, so a switch can
+cut a period short. The PLLs either ride through the step or lose lock and
+lock again, and the monitor expects both.
+
+Sample grid
+===========
+
+Times below are taken from a reference rising edge at the PLL inputs, where
+the three epoch outputs are aligned to it. The example is the first sample
+after that edge, sample 0.
+
+============================  ==================================
+Edge                          Time (ns)
+============================  ==================================
+epoch rising edge             0
+first dsp edge, cycle 0       5.56, then every 11.11
+first link edge, cycle 0      3.33, then every 6.67
+divcheck rising edge          5.00, then every 6.67
+============================  ==================================
+
+The epoch edge therefore sits half a period from the edges of the clock that
+samples it, 5.56 ns in dsp and 3.33 ns in a link domain. A sample starts at
+the first edge of its clock after the reference edge.
+
+Link divider alignment
+----------------------
+
+``link_clocking`` drives ECLKSYNCB and CLKDIVF for one side. A sequencer on
+divcheck, which runs straight from the PLL, holds the edge clock stopped and
+the divider in reset until the PLL lock has been steady for 256 cycles, then
+releases the divider and starts the edge clock. The divider can start on
+either edge of the 300 MHz clock, so link edges fall at 3.33 ns (right) or at
+0 ns (wrong) in the table above. Sampled with the link clock, divcheck reads 0
+in the right phase and 1 in the wrong one, with 1.67 ns to either divcheck
+edge. After 16 settling cycles the link side samples divcheck. If the sample is
+1 it pulses ALIGNWD for one link cycle, counts the slip in ALIGN_SLIPS, waits
+16 cycles and samples again. The ODDRX2F cells leave reset one cycle after the
+divider is aligned. When the lock drops, the sequencer first holds the link
+side in reset for 16 cycles, then stops the edge clock and starts over at the
+next lock.
+
+Phase finder
+------------
+
+``sample_phase_finder`` samples its epoch through two flip-flops and detects
+the rising edge, which it sees in cycle 1 of a sample whose index is a
+multiple of three. Once its enable (PLL A lock in dsp, divider aligned in a
+link domain) has been steady for 64 cycles, the first edge seen loads cycle 2
+and slot 0, and ``phase_valid`` is set. The tag only counts samples and is
+never loaded. From then on the counters free-run, and every cycle the detected edge is compared with ``cycle == 1``
+and ``slot == 0``. An edge at another place, or a missing edge, sets the
+sticky ``mismatch`` flag, clears ``phase_valid`` and starts a new search. The
+wait for a steady enable is there because a PLL's outputs can be irregular for
+a few cycles around a lock.
+
+Sample ring
+-----------
+
+dsp writes slot ``p`` with the clock edge that ends cycle 2 of its sample
+``p``, at 5.56 + 33.33 ns after the reference edge of the example. The link
+side copies slot ``p`` with the edge that ends cycle 2 of its sample ``p+1``,
+at 3.33 + 33.33 + 20.00 = 56.67 ns. The slot has then been steady for
+17.78 ns, and it is written again 82.2 ns after the copy. Our unit simulation
+with the primitive models measured 17.78 ns at the least. The ring is built
+from flip-flops, so this path appears in nextpnr's cross-domain report.
+
+The framer checks each copied tag in cycle 3. A tag other than the previous
+one plus one sets ``tag_misaligned`` and turns the sample into zero words
+(data zero, lost flag and parity set). After an unexpected tag ``X``, sample
+``X+1`` is still sent as zero words and data resume with ``X+2`` if both were
+in order. The first two tags after the link phase is found are treated the
+same way. TAG_ERRORS and the tag error flag count only a tag that breaks an
+in-order run, so a stale slot that is read again and again while dsp is held
+in reset counts once, and the start-up does not count at all. The words
+are built in cycle 4 and leave the serializers in the next sample. While the
+link phase is not valid, every lane, the frame clock included, stays low.
+
+Resets
+======
+
+``reset_sequencer`` runs on ctl. Each domain has a reset request held in ctl,
+which passes a three-flop synchronizer (``reset_sync``) in its own clock, so
+both assertion and release are synchronous in the domain and the logic uses
+synchronous resets. A request is released once the domain's PLL lock has been
+steady for 1024 ctl cycles, and a later lock loss never asserts it again. The
+synchronizer flip-flops and the lock qualification start from their
+configuration values, so ctl itself can be held in reset until PLL D has
+locked.
+
+=========  ===========  ================  ===================
+Domain     Clock        Released after    DOMAIN_RESET bit
+=========  ===========  ================  ===================
+ctl        ctl          PLL D             none
+eth        eth          PLL D             4
+rgmii_rx   rgmii_rx     PLL D             5
+dsp        dsp          PLL A             0
+sram       sram         PLL A             1, a request
+link_l     link_l       PLL B             2
+link_r     link_r       PLL C             3
+=========  ===========  ================  ===================
+
+The sram output is a request, which the sram core applies after its current
+burst. A link domain reset reaches its logic only while its link clock runs,
+which it does once the divider sequencer has started it. The divider
+alignment and ALIGN_SLIPS follow the PLL lock, not the domain reset.
+
+Reference monitor
+=================
+
+``ref_monitor`` runs on eth and samples the reference through two flip-flops.
+
+=============================  ==========================================
+Check                          Limit
+=============================  ==========================================
+period between rising edges    11 to 14 eth cycles (88 to 112 ns)
+no edge                        loss as soon as the count passes 14
+frequency over a 1 ms gate     10,000 edges ± 10 (0.1 %)
+=============================  ==========================================
+
+A count of 14 without an edge already means a long period, so a stopped
+reference is reported 14 eth cycles after its last detected edge. With the two
+synchronizer cycles and the state register, a unit simulation with the
+primitive models showed ``loss`` 130 to 134 ns after the last rising edge at
+the pin. The specification's loss chain counts 124 ns for this step without
+the synchronizer, so about 10 ns more of the 2 µs budget is used.
+
+The monitor has three states. After reset it is in holdover, with the PLLs on
+the holdover clock and ``loss`` set. Once the reference has passed every check
+for 10 ms (``GOOD_CYCLES``) it selects the reference again and waits for PLL
+A, B and C and the three phase finders to stay locked and valid for 1 ms
+(``SETTLE_CYCLES``). Lock and phase drops in that wait only restart it, and a
+wait longer than 10 ms after the switch sets ``relock_timeout`` until the next
+switch. After the wait, ``loss`` clears and ``rearm_allowed`` is set. In that
+state any failed check, lock loss or phase drop switches back to holdover and
+sets ``loss``. REF_PERIOD and REF_COUNT reach ctl through a hold register and
+a toggle handshake, about once every 100 ns.
+
+Clock crossings
+===============
+
+Every crossing of the design is listed here. Synchronizer inputs must not be
+fed by logic. The bound is what the routed design must show, taken from the
+nextpnr cross-domain report or from the routed net delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+     - Bound in the routed design
+   * - ctl
+     - sram
+     - posted command FIFO
+     - Gray FIFO
+     - skew between pointer bits below one sram period (8.33 ns)
+   * - sram
+     - dsp
+     - segment caches, descriptor FIFO
+     - Gray FIFO
+     - skew between pointer bits below one sram period (8.33 ns)
+   * - sram
+     - dsp
+     - armed, sram ready
+     - two-flop
+     - delay to the first flop below one dsp period (11.1 ns)
+   * - dsp
+     - sram
+     - playing
+     - two-flop
+     - below one sram period (8.33 ns)
+   * - ctl
+     - dsp, sram, link_l, link_r
+     - register bridges, request and data
+     - request and acknowledge toggles, two-flop, data held
+     - data delay below two target periods minus setup
+   * - dsp, sram, link_l, link_r
+     - ctl
+     - register bridges, acknowledge and read data
+     - as above
+     - read data delay below two ctl periods (40 ns)
+   * - dsp
+     - ctl
+     - capture buffer
+     - dual-clock block RAM, read while capture is stopped
+     - none, the done flag is two-flop
+   * - dsp
+     - link_l, link_r
+     - sample ring
+     - slot timing, no synchronizer
+     - dsp flop to link flop below 17.78 ns minus setup, with clock skew
+   * - eth
+     - dsp
+     - reference loss
+     - two-flop
+     - below one dsp period (11.1 ns)
+   * - ctl
+     - dsp
+     - re-arm
+     - pulse by toggle, two-flop
+     - below one dsp period (11.1 ns)
+   * - any
+     - ctl
+     - STATUS levels and sticky error sources
+     - two-flop in ``ctl_regs``
+     - below one ctl period (20 ns)
+   * - eth
+     - ctl
+     - REF_PERIOD, REF_COUNT
+     - hold register and toggle handshake
+     - hold data below two ctl periods (40 ns)
+   * - ctl
+     - every domain
+     - domain resets
+     - three-flop synchronizer
+     - below one destination period
+   * - async
+     - ctl, eth, dsp, divcheck
+     - PLL locks
+     - two-flop
+     - none
+   * - PLL A
+     - dsp
+     - epoch_a, sampled as data
+     - designed phase, then two-flop
+     - epoch at the flop within 5.56 ns of the dsp edge, minus setup and hold
+   * - PLL B, C
+     - link_l, link_r
+     - epoch_b, epoch_c, sampled as data
+     - designed phase, then two-flop
+     - epoch at the flop within 3.33 ns of the link edge, minus setup and hold
+   * - PLL B, C
+     - link_l, link_r
+     - divcheck, sampled as data
+     - designed phase, then two-flop
+     - within 1.67 ns, including the CLKDIVF delay
+   * - divcheck
+     - link_l, link_r
+     - divider sequencer running
+     - three-flop synchronizer
+     - below one link period (6.67 ns)
+   * - dsp, link_l, link_r
+     - eth
+     - phase valid
+     - two-flop
+     - none
+   * - ref pin
+     - eth
+     - reference, sampled as data
+     - two-flop
+     - none
+   * - eth
+     - PLL A, B, C input
+     - holdover select
+     - LUT on the clock net, asynchronous
+     - none, a cut period is accepted
+   * - sram_rd
+     - sram
+     - SRAM read data
+     - same PLL, fixed phase
+     - set by the sram_rd phase in the SRAM I/O timing budget
+
+The host port keeps its own crossings between rgmii_rx, eth and ctl inside
+``host_port``, which is idle in this release.

@@ -1,0 +1,106 @@
+=====================================
+Link side and reference monitor runs
+=====================================
+
+These runs time the link side and the reference monitor out of context, a
+third faster than their clocks in the design, and check that yosys and
+nextpnr take the four PLLs as configured. Each run is one make target:
+
+.. code-block:: sh
+
+   make -f flow/ooc/link.mk ooc-link-all OOC_LINK_SEED=1 OOC_LINK_DIR=build/ooc-link/seed1
+
+The wrappers, constraint files and checkers are in ``flow/ooc/link/``.
+
+``ooc-link`` builds ``link_ooc_top``. That is one link side with a PLL whose
+dividers are scaled to a 400 MHz edge clock, so the CLKDIVF gives a 200 MHz
+link clock. The side has ``link_clocking``, the link phase finder, the ring
+with its dsp write side on a 90 MHz pin clock, both framers with their ten
+ODDRX2F in bank 6, and ``link_regs``. Wide inputs come from scan chains, so
+the wrapper needs few pins. ``check_link.py`` fails the run below 200 MHz or
+when the dsp-to-link path of the ring is missing or longer than 16.78 ns
+(17.78 ns of steady slot less 1 ns for setup). ``ooc-ref`` builds
+``ref_ooc_top`` with eth at 166 MHz and ctl at 66 MHz. ``ooc-plls`` places
+``clock_plls`` with a counter on each clock, and ``check_plls.py`` fails
+unless every PLL is fixed to its corner and all fourteen derived clocks have
+the planned frequency. nextpnr runs without ``--timing-allow-fail``, so any
+clock below its constraint fails the target.
+
+Results
+=======
+
+Tools: yosys 0.69 (``synth_ecp5 -nowidelut``), nextpnr-ecp5 0.11.1, LFE5U-85F
+grade 8, CABGA756.
+
+==========  ===========  ========  ========  ========  =====================
+Clock       Constraint   Seed 1    Seed 2    Seed 3    Run
+==========  ===========  ========  ========  ========  =====================
+link_clk    200 MHz      204.1     241.0     224.4     ``ooc-link``
+eth         166 MHz      231.3     224.8     230.6     ``ooc-ref``
+==========  ===========  ========  ========  ========  =====================
+
+The routed dsp-to-link path of the ring was 2.33, 2.31 and 2.34 ns. The link
+side used 1045 flip-flops and 839 LUTs, of which 556 flip-flops are the
+ring's three slots and its copy, and the monitor 244 flip-flops and 377 LUTs.
+Seed 1 is within 2 % of the link target. Its critical path runs from the tag
+state through the tag compare into the error flag, 1.40 ns of logic and
+3.50 ns of routing, and yosys has merged the identical tag logic of the two
+framers.
+
+.. code-block:: text
+
+   Info: Max frequency for clock '$glbnet$link_clk': 204.12 MHz (PASS at 200.00 MHz)
+   Info: Max delay posedge $glbnet$dsp_clk$TRELLIS_IO_IN -> posedge $glbnet$link_clk : 2.33 ns
+   Info: Max frequency for clock '$glbnet$eth_clk$TRELLIS_IO_IN': 231.27 MHz (PASS at 166.00 MHz)
+   PASS: 4 PLLs fixed, 14 derived clocks as planned
+
+What changed on the way
+=======================
+
+The first link run reached 127.2 MHz. Its critical path went from the
+previous tag through an 8-bit increment and compare, the misalignment state
+and the 19-bit parity into the word register. We now keep the expected tag
+(previous tag plus one) in a register, check the tag in cycle 3 and build the
+words in cycle 4 straight into the shift registers, which the five-cycle
+sample leaves room for. The next limit was the clear of the shift registers
+fanned out from the phase finder, so ``active`` is now registered in each
+framer.
+
+In that run the ring slots had become distributed RAM, and the dsp-to-link
+path did not show in the cross-domain report at all. The slots are now
+flip-flops (``ram_style = "logic"``), so the bound can be read from the
+routed design.
+
+Making the missing-edge check one cycle faster put the period compares on
+the path into the monitor's state machine, and eth fell to 145.8 and
+159.4 MHz on two of three seeds. The compares are now registered one count
+ahead.
+
+==========  ========================  ========================
+Clock       Before (seeds 1 to 3)     After (seeds 1 to 3)
+==========  ========================  ========================
+link_clk    127.2 (seed 1)            204.1, 241.0, 224.4
+eth         159.4, 176.6, 145.8       231.3, 224.8, 230.6
+==========  ========================  ========================
+
+PLLs in nextpnr
+===============
+
+nextpnr derives every PLL output constraint from the CLKI net and
+``FEEDBK_PATH``, and handles the CLKOS and CLKOS3 feedback correctly. It does
+not carry a constraint through the holdover LUT, so without
+``FREQUENCY NET "u_clocking.pll_ref_mux" 10 MHz`` PLL A, B and C were timed at
+its 12 MHz default. It also ignored ``LOCATE COMP`` on the PLL cells and
+placed PLL A in the lower right corner, which is why the PLLs carry ``BEL``
+attributes. The checker was run on the log of that first attempt and failed
+on both points.
+
+Not covered
+===========
+
+The out-of-context clocks come from pins or from a PLL of their own, so the
+clock skew between dsp and link, and between each epoch and its sampling
+clock, is not in these figures. Those bounds must be read from the routed top
+level. The ring figure above is only the data path. nextpnr reported no hold
+analysis in these logs. The PLL phases and the divider alignment were checked
+in simulation with the testbench's behavioural primitive models only.
