@@ -51,6 +51,9 @@ int amber_case_window(const amber_case *c, int index, int64_t *first, int64_t *l
    bits (bit 2 lost, bit 1 gate active, bit 0 frame start) */
 int amber_case_expected(const amber_case *c, int64_t s, int ion, int32_t *i, int32_t *q, int32_t *status);
 
+/* 20-bit lane word of a sample and its status bits, parity in bit 19 */
+uint32_t amber_lane_word(int32_t sample, int32_t status);
+
 #ifdef __cplusplus
 }
 #endif

@@ -1,0 +1,763 @@
+// Case parser, operation list and expected samples
+#include "amber_case.h"
+#include "amber_model.h"
+
+#include <algorithm>
+#include <cctype>
+#include <cerrno>
+#include <climits>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <memory>
+#include <sstream>
+#include <string>
+#include <vector>
+
+namespace {
+
+using namespace amber;
+
+// A write issued at sample S lands somewhere in S to S + kWriteWindow.
+constexpr int64_t kWriteWindow = 300;
+// Longest wait-trigger latency a case may rely on.
+constexpr int64_t kTriggerMargin = 64;
+// Samples the testbench waits after a setup update so that it commits.
+constexpr int kSetupSettle = 128;
+constexpr int64_t kMaxLength = int64_t(1) << 26;
+
+// register map
+constexpr uint32_t kSegAddr = 0x10000;
+constexpr uint32_t kSegData0 = 0x10001;
+constexpr uint32_t kDirDuration = 0x10010;
+constexpr uint32_t kDirTone0 = 0x10020;
+constexpr uint32_t kDirCommit = 0x10030;
+constexpr uint32_t kArm = 0x10040;
+constexpr uint32_t kSequence = 0x11000;
+constexpr uint32_t kFtwLo = 0x20000;
+constexpr uint32_t kFtwHi = 0x20001;
+constexpr uint32_t kStartPhase = 0x20002;
+constexpr uint32_t kDriftSign = 0x20003;
+constexpr uint32_t kUpdTimeLo = 0x20100;
+constexpr uint32_t kUpdTimeHi = 0x20101;
+constexpr uint32_t kUpdDelta0Lo = 0x20102;
+constexpr uint32_t kUpdDelta0Hi = 0x20103;
+constexpr uint32_t kUpdRate = 0x20104;
+constexpr uint32_t kUpdFields = 0x20105;
+constexpr uint32_t kUpdSubmit = 0x20106;
+constexpr uint32_t kUpdStatus = 0x20107;
+constexpr uint32_t kGainI = 0x20200;
+constexpr uint32_t kGainQ = 0x20201;
+constexpr uint32_t kSkew = 0x20202;
+constexpr uint32_t kOffsetI = 0x20203;
+constexpr uint32_t kOffsetQ = 0x20204;
+constexpr uint32_t kAbort = 0x20400;
+constexpr uint32_t kRearm = 0x00004;
+
+struct CaseError {
+  std::string message;
+};
+
+[[noreturn]] void fail(int line, const char *format, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, format);
+  std::vsnprintf(text, sizeof text, format, args);
+  va_end(args);
+  CaseError error;
+  error.message = line > 0 ? "line " + std::to_string(line) + ": " + text : text;
+  throw error;
+}
+
+// one host action or pin event, applied to the model at its sample
+struct Action {
+  enum Kind {
+    kSegment, kGate, kSequence, kTone, kCondition, kUpdate, kArm, kRearm, kAbort,
+    kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero
+  };
+  Kind kind;
+  int line = 0;
+  int64_t at = INT64_MIN;
+  int arg = 0;
+  int64_t value = 0;
+  uint32_t address = 0;
+  SegmentWords words;
+  GateEntry gate;
+  SequenceEntry entry;
+  ToneRegisters tone;
+  Conditioning cond;
+  Update update;
+  bool expect_refused = false;
+  uint32_t mask = 0xffffffffu;
+  int status = 0;
+};
+
+struct Window {
+  int64_t first;
+  int64_t last;
+  int line;
+};
+
+}  // namespace
+
+struct amber_case {
+  int64_t length = 0;
+  std::vector<amber_op> ops;
+  std::vector<Window> windows;
+  std::vector<SampleOut> samples;
+};
+
+namespace {
+
+// tokens and numbers
+std::vector<std::string> split(const std::string &text) {
+  std::vector<std::string> tokens;
+  std::istringstream stream(text);
+  std::string token;
+  while (stream >> token) tokens.push_back(token);
+  return tokens;
+}
+
+int64_t parse_int(const std::string &token, int line, const char *what) {
+  const char *text = token.c_str();
+  bool negative = false;
+  if (*text == '-' || *text == '+') negative = *text++ == '-';
+  int base = 10;
+  if (text[0] == '0' && (text[1] == 'x' || text[1] == 'X')) base = 16, text += 2;
+  if (!*text) fail(line, "%s: '%s' is not a number", what, token.c_str());
+  for (const char *c = text; *c; ++c) {
+    bool digit = base == 16 ? std::isxdigit(static_cast<unsigned char>(*c)) : std::isdigit(static_cast<unsigned char>(*c));
+    if (!digit) fail(line, "%s: '%s' is not a number", what, token.c_str());
+  }
+  errno = 0;
+  unsigned long long value = std::strtoull(text, nullptr, base);
+  if (errno == ERANGE || value > (1ull << 62)) fail(line, "%s: '%s' is out of range", what, token.c_str());
+  return negative ? -int64_t(value) : int64_t(value);
+}
+
+int64_t parse_range(const std::string &token, int line, const char *what, int64_t low, int64_t high) {
+  int64_t value = parse_int(token, line, what);
+  if (value < low || value > high)
+    fail(line, "%s %lld is outside %lld to %lld", what, (long long)value, (long long)low, (long long)high);
+  return value;
+}
+
+// a signed field: decimal in range, or hex as the field's raw bits
+int64_t parse_signed(const std::string &token, int line, const char *what, int bits) {
+  int64_t value = parse_int(token, line, what);
+  bool hex = token.find("0x") != std::string::npos || token.find("0X") != std::string::npos;
+  if (hex && value >= 0) {
+    if (uint64_t(value) >> bits) fail(line, "%s %s is wider than %d bits", what, token.c_str(), bits);
+    return sign_extend(uint64_t(value), bits);
+  }
+  int64_t limit = int64_t(1) << (bits - 1);
+  if (value < -limit || value >= limit) fail(line, "%s %s does not fit %d bits signed", what, token.c_str(), bits);
+  return value;
+}
+
+double parse_real(const std::string &token, int line, const char *what) {
+  char *end = nullptr;
+  errno = 0;
+  double value = std::strtod(token.c_str(), &end);
+  if (end == token.c_str() || *end || errno == ERANGE) fail(line, "%s: '%s' is not a number", what, token.c_str());
+  return value;
+}
+
+// setup and host directives, shared by setup lines and "at S" lines
+Action parse_directive(const std::vector<std::string> &t, size_t k, int line) {
+  Action action;
+  action.line = line;
+  const std::string &name = t[k];
+  size_t n = t.size() - k;
+
+  if (name == "segment") {
+    if (n != 7 && n != 9) fail(line, "segment needs A DUR C0 C1 C2 C3 [flags F]");
+    action.kind = Action::kSegment;
+    action.address = uint32_t(parse_range(t[k + 1], line, "segment address", 0, (1 << 18) - 1));
+    int duration = int(parse_range(t[k + 2], line, "segment duration", 0, 2047));
+    Cubic cubic;
+    cubic.c0 = parse_real(t[k + 3], line, "C0");
+    cubic.c1 = parse_real(t[k + 4], line, "C1");
+    cubic.c2 = parse_real(t[k + 5], line, "C2");
+    cubic.c3 = parse_real(t[k + 6], line, "C3");
+    int flags = 0;
+    if (n == 9) {
+      if (t[k + 7] != "flags") fail(line, "expected 'flags', found '%s'", t[k + 7].c_str());
+      flags = int(parse_range(t[k + 8], line, "flags", 0, 15));
+    }
+    Segment segment;
+    if (!encode_cubic(cubic, duration, flags, &segment)) fail(line, "the cubic does not fit the segment words");
+    // Y wraps when a cubic runs within the error bound of +2^17, which would
+    // give a full-scale step instead of the intended peak.
+    int sample = 0;
+    double error = flags <= 2 && duration >= kDurationMin && duration <= kDurationMax
+                       ? amplitude_error(cubic, duration, &sample)
+                       : 0;
+    if (error > 2.0) fail(line, "the segment misses its cubic by %.1f output LSBs at sample %d (out of full scale)", error, sample);
+    action.words = pack_segment(segment);
+  } else if (name == "segraw") {
+    if (n != 6) fail(line, "segraw needs A W0 W1 W2 W3");
+    action.kind = Action::kSegment;
+    action.address = uint32_t(parse_range(t[k + 1], line, "segment address", 0, (1 << 18) - 1));
+    for (int w = 0; w < 4; ++w)
+      action.words.word[w] = uint64_t(parse_range(t[k + 2 + w], line, "segment word", 0, (int64_t(1) << 36) - 1));
+  } else if (name == "gate") {
+    if (n < 3) fail(line, "gate needs G DUR T:A:N ...");
+    action.kind = Action::kGate;
+    action.arg = int(parse_range(t[k + 1], line, "gate", 0, kGates - 1));
+    action.gate.duration = uint32_t(parse_range(t[k + 2], line, "gate duration", 1, (1 << 24) - 1));
+    uint32_t named = 0;
+    for (size_t j = k + 3; j < t.size(); ++j) {
+      size_t first = t[j].find(':');
+      size_t second = first == std::string::npos ? first : t[j].find(':', first + 1);
+      if (second == std::string::npos || t[j].find(':', second + 1) != std::string::npos)
+        fail(line, "'%s' is not T:A:N", t[j].c_str());
+      int tone = int(parse_range(t[j].substr(0, first), line, "tone", 0, kTones - 1));
+      if (named & (1u << tone)) fail(line, "tone %d named twice", tone);
+      named |= 1u << tone;
+      action.gate.first[tone] =
+          uint32_t(parse_range(t[j].substr(first + 1, second - first - 1), line, "first segment", 0, (1 << 18) - 1));
+      action.gate.count[tone] = uint32_t(parse_range(t[j].substr(second + 1), line, "segment count", 0, (1 << 14) - 1));
+    }
+  } else if (name == "sequence") {
+    if (n < 3) fail(line, "sequence needs I G [wait K] [last]");
+    action.kind = Action::kSequence;
+    action.arg = int(parse_range(t[k + 1], line, "sequence entry", 0, kSequenceEntries - 1));
+    action.entry.gate = int(parse_range(t[k + 2], line, "gate", 0, kGates - 1));
+    for (size_t j = k + 3; j < t.size(); ++j) {
+      if (t[j] == "wait" && j + 1 < t.size() && !action.entry.wait) {
+        action.entry.wait = true;
+        action.entry.trigger = int(parse_range(t[++j], line, "trigger", 0, 3));
+      } else if (t[j] == "last" && !action.entry.last) {
+        action.entry.last = true;
+      } else {
+        fail(line, "unexpected '%s' in sequence", t[j].c_str());
+      }
+    }
+  } else if (name == "tone") {
+    if (n != 8 || t[k + 2] != "ftw" || t[k + 4] != "phase" || t[k + 6] != "sign")
+      fail(line, "tone needs T ftw F phase P sign S");
+    action.kind = Action::kTone;
+    action.arg = int(parse_range(t[k + 1], line, "tone", 0, kTones - 1));
+    action.tone.next_ftw = uint64_t(parse_range(t[k + 3], line, "ftw", 0, int64_t(kPhaseMask)));
+    action.tone.start_phase = uint32_t(parse_range(t[k + 5], line, "start phase", 0, 0xffffffffll));
+    action.tone.sign = int(parse_range(t[k + 7], line, "sign", 0, 3));
+  } else if (name == "condition") {
+    if (n != 7) fail(line, "condition needs ION GI GQ K OI OQ");
+    action.kind = Action::kCondition;
+    action.arg = int(parse_range(t[k + 1], line, "ion", 0, kIons - 1));
+    action.cond.gain_i = int32_t(parse_signed(t[k + 2], line, "GI", 18));
+    action.cond.gain_q = int32_t(parse_signed(t[k + 3], line, "GQ", 18));
+    action.cond.skew = int32_t(parse_signed(t[k + 4], line, "K", 18));
+    action.cond.offset_i = int32_t(parse_signed(t[k + 5], line, "OI", 16));
+    action.cond.offset_q = int32_t(parse_signed(t[k + 6], line, "OQ", 16));
+  } else if (name == "update") {
+    if (n < 2) fail(line, "update needs TIME or asap");
+    action.kind = Action::kUpdate;
+    if (t[k + 1] == "asap") action.update.fields |= kFieldAsap;
+    else action.update.time = uint64_t(parse_range(t[k + 1], line, "commit time", 0, int64_t(kPhaseMask)));
+    for (size_t j = k + 2; j < t.size(); ++j) {
+      if (t[j] == "ftw" && !(action.update.fields & kFieldFtw)) {
+        action.update.fields |= kFieldFtw;
+      } else if (t[j] == "delta0" && j + 1 < t.size() && !(action.update.fields & kFieldDelta0)) {
+        action.update.fields |= kFieldDelta0;
+        action.update.delta0 = parse_signed(t[++j], line, "delta0", 48);
+      } else if (t[j] == "rate" && j + 1 < t.size() && !(action.update.fields & kFieldRate)) {
+        action.update.fields |= kFieldRate;
+        action.update.rate = int32_t(parse_signed(t[++j], line, "rate", 32));
+      } else if (t[j] == "expect" && j + 1 < t.size() && t[j + 1] == "refused" && j + 2 == t.size()) {
+        action.expect_refused = true;
+        ++j;
+      } else {
+        fail(line, "unexpected '%s' in update", t[j].c_str());
+      }
+    }
+  } else if (name == "arm") {
+    if (n > 2 || (n == 2 && t[k + 1] != "repeat")) fail(line, "arm takes only 'repeat'");
+    action.kind = Action::kArm;
+    action.arg = n == 2;
+  } else if (name == "rearm") {
+    if (n != 1) fail(line, "rearm takes no arguments");
+    action.kind = Action::kRearm;
+  } else {
+    fail(line, "unknown directive '%s'", name.c_str());
+  }
+  return action;
+}
+
+Action parse_timed(const std::vector<std::string> &t, int line, int64_t at) {
+  Action action;
+  action.line = line;
+  const std::string &name = t[2];
+  size_t n = t.size() - 2;
+
+  if (name == "start") {
+    if (n != 1) fail(line, "start takes no arguments");
+    action.kind = Action::kStart;
+  } else if (name == "trigger") {
+    if (n != 2) fail(line, "trigger needs K");
+    action.kind = Action::kTrigger;
+    action.arg = int(parse_range(t[3], line, "trigger", 0, 3));
+  } else if (name == "reset") {
+    static const char *domains[] = {"dsp", "sram", "link_l", "link_r", "eth", "rgmii_rx"};
+    if (n != 3) fail(line, "reset needs DOMAIN SAMPLES");
+    action.kind = Action::kReset;
+    action.arg = -1;
+    for (int d = 0; d < 6; ++d)
+      if (t[3] == domains[d]) action.arg = d;
+    if (action.arg < 0) fail(line, "unknown domain '%s'", t[3].c_str());
+    action.value = parse_range(t[4], line, "reset samples", 1, kMaxLength);
+  } else if (name == "reference") {
+    action.kind = Action::kReference;
+    if (n == 2 && t[3] == "restore") action.arg = 0;
+    else if (n == 2 && t[3] == "stop") action.arg = 1;
+    else if (n == 2 && t[3] == "chatter") action.arg = 2;
+    else if (n == 3 && t[3] == "freq") action.arg = 3, action.value = parse_range(t[4], line, "frequency", 1, 1000000);
+    else fail(line, "reference needs stop, chatter, restore or freq KHZ");
+  } else if (name == "abort") {
+    if (n != 1) fail(line, "abort takes no arguments");
+    action.kind = Action::kAbort;
+  } else if (name == "read") {
+    if (n != 3 && n != 5 && n != 7) fail(line, "read needs ADDR VALUE [mask M] [status S]");
+    action.kind = Action::kRead;
+    action.address = uint32_t(parse_range(t[3], line, "address", 0, 0xfffff));
+    action.value = parse_range(t[4], line, "value", 0, 0xffffffffll);
+    bool have_mask = false, have_status = false;
+    for (size_t j = 5; j + 1 < t.size(); j += 2) {
+      if (t[j] == "mask" && !have_mask) {
+        have_mask = true;
+        action.mask = uint32_t(parse_range(t[j + 1], line, "mask", 0, 0xffffffffll));
+      } else if (t[j] == "status" && !have_status) {
+        have_status = true;
+        action.status = int(parse_range(t[j + 1], line, "status", -1, 3));
+      } else {
+        fail(line, "unexpected '%s' in read", t[j].c_str());
+      }
+    }
+  } else if (name == "force") {
+    action.kind = Action::kForce;
+    if (n == 2 && t[3] == "epoch_mismatch") action.arg = 1;
+    else if (n == 3 && t[3] == "divider_phase") action.arg = 2, action.value = parse_range(t[4], line, "phase", 0, 1);
+    else fail(line, "force needs epoch_mismatch or divider_phase P");
+  } else if (name == "expect") {
+    if (n != 3 || t[3] != "zero") fail(line, "expect needs 'zero N'");
+    action.kind = Action::kExpectZero;
+    action.value = parse_range(t[4], line, "samples", 1, kMaxLength);
+  } else {
+    action = parse_directive(t, 2, line);
+  }
+  action.at = at;
+  return action;
+}
+
+// operations for the testbench
+void emit_write(amber_case *c, int64_t at, uint32_t address, uint32_t data, int status = 0) {
+  amber_op op{};
+  op.at = at;
+  op.kind = AMBER_OP_WRITE;
+  op.addr = address;
+  op.data = data;
+  op.mask = 0xffffffffu;
+  op.status = status;
+  c->ops.push_back(op);
+}
+
+void emit(amber_case *c, int64_t at, int kind, int arg, uint32_t data = 0) {
+  amber_op op{};
+  op.at = at;
+  op.kind = kind;
+  op.arg = arg;
+  op.data = data;
+  op.mask = 0xffffffffu;
+  op.status = 0;
+  c->ops.push_back(op);
+}
+
+void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
+  bool host = a.kind <= Action::kAbort || a.kind == Action::kRead;
+  if (host && a.at != INT64_MIN) emit(c, a.at, AMBER_OP_WAIT, 0);
+
+  switch (a.kind) {
+    case Action::kSegment: {
+      emit_write(c, a.at, kSegAddr, a.address);
+      // 144-bit segment, word 0 in bits 35:0
+      uint32_t data[5] = {};
+      for (int bit = 0; bit < 144; ++bit) {
+        uint64_t word = a.words.word[bit / 36];
+        if ((word >> (bit % 36)) & 1) data[bit / 32] |= 1u << (bit % 32);
+      }
+      for (int w = 0; w < 5; ++w) emit_write(c, a.at, kSegData0 + w, data[w]);
+      break;
+    }
+    case Action::kGate:
+      emit_write(c, a.at, kDirDuration, a.gate.duration);
+      for (int t = 0; t < kTones; ++t) emit_write(c, a.at, kDirTone0 + t, (a.gate.first[t] << 14) | a.gate.count[t]);
+      emit_write(c, a.at, kDirCommit, uint32_t(a.arg));
+      break;
+    case Action::kSequence:
+      emit_write(c, a.at, kSequence + uint32_t(a.arg),
+                 uint32_t(a.entry.gate) | (a.entry.wait ? 1u << 8 : 0) | (uint32_t(a.entry.trigger) << 9) |
+                     (a.entry.last ? 1u << 11 : 0));
+      break;
+    case Action::kTone:
+      emit_write(c, a.at, kFtwLo + 8 * a.arg, uint32_t(a.tone.next_ftw));
+      emit_write(c, a.at, kFtwHi + 8 * a.arg, uint32_t(a.tone.next_ftw >> 32));
+      emit_write(c, a.at, kStartPhase + 8 * a.arg, a.tone.start_phase);
+      emit_write(c, a.at, kDriftSign + 8 * a.arg, uint32_t(a.tone.sign));
+      break;
+    case Action::kCondition:
+      emit_write(c, a.at, kGainI + 8 * a.arg, uint32_t(wrap_bits(a.cond.gain_i, 18)));
+      emit_write(c, a.at, kGainQ + 8 * a.arg, uint32_t(wrap_bits(a.cond.gain_q, 18)));
+      emit_write(c, a.at, kSkew + 8 * a.arg, uint32_t(wrap_bits(a.cond.skew, 18)));
+      emit_write(c, a.at, kOffsetI + 8 * a.arg, uint32_t(wrap_bits(a.cond.offset_i, 16)));
+      emit_write(c, a.at, kOffsetQ + 8 * a.arg, uint32_t(wrap_bits(a.cond.offset_q, 16)));
+      break;
+    case Action::kUpdate: {
+      uint64_t delta0 = wrap_bits(a.update.delta0, 48);
+      emit_write(c, a.at, kUpdTimeLo, uint32_t(a.update.time));
+      emit_write(c, a.at, kUpdTimeHi, uint32_t(a.update.time >> 32));
+      emit_write(c, a.at, kUpdDelta0Lo, uint32_t(delta0));
+      emit_write(c, a.at, kUpdDelta0Hi, uint32_t(delta0 >> 32));
+      emit_write(c, a.at, kUpdRate, uint32_t(a.update.rate));
+      emit_write(c, a.at, kUpdFields, uint32_t(a.update.fields));
+      emit_write(c, a.at, kUpdSubmit, 1, update_status == kStatusAccepted ? 0 : 3);
+      amber_op op{};
+      op.at = a.at;
+      op.kind = AMBER_OP_READ;
+      op.addr = kUpdStatus;
+      op.data = uint32_t(update_status);
+      op.mask = 0xffffffffu;
+      op.status = 0;
+      c->ops.push_back(op);
+      break;
+    }
+    case Action::kArm:
+      emit_write(c, a.at, kArm, 1u | (a.arg ? 2u : 0u));
+      break;
+    case Action::kRearm:
+      emit_write(c, a.at, kRearm, 1);
+      break;
+    case Action::kAbort:
+      emit_write(c, a.at, kAbort, 1);
+      break;
+    case Action::kRead: {
+      amber_op op{};
+      op.at = a.at;
+      op.kind = AMBER_OP_READ;
+      op.addr = a.address;
+      op.data = uint32_t(a.value);
+      op.mask = a.mask;
+      op.status = a.status;
+      c->ops.push_back(op);
+      break;
+    }
+    case Action::kStart:
+      emit(c, a.at, AMBER_OP_START, 0);
+      break;
+    case Action::kTrigger:
+      emit(c, a.at, AMBER_OP_TRIGGER, a.arg);
+      break;
+    case Action::kReset:
+      emit(c, a.at, AMBER_OP_RESET, a.arg, uint32_t(a.value));
+      break;
+    case Action::kReference:
+      emit(c, a.at, AMBER_OP_REFERENCE, a.arg, uint32_t(a.value));
+      break;
+    case Action::kForce:
+      emit(c, a.at, AMBER_OP_FORCE, a.arg, uint32_t(a.value));
+      break;
+    case Action::kExpectZero:
+      emit(c, a.at, AMBER_OP_CHECK_ZERO, 0, uint32_t(a.value));
+      break;
+  }
+}
+
+const char *status_name(UpdateStatus status) {
+  switch (status) {
+    case kStatusAccepted: return "accepted";
+    case kStatusTooLate: return "too late or too close";
+    case kStatusSpacing: return "spacing";
+    case kStatusQueueFull: return "queue full";
+    default: return "none";
+  }
+}
+
+// outcome of an update that lands at frame time `arrival`
+UpdateStatus try_update(const UpdateQueue &queue, const Update &update, uint64_t arrival) {
+  UpdateQueue copy;
+  for (const Update &queued : queue.entries())
+    if (queued.time >= arrival) copy.submit_unchecked(queued);
+  return copy.submit(update, arrival);
+}
+
+void check_update(const Action &a, UpdateStatus status) {
+  bool refused = status != kStatusAccepted;
+  if (refused && !a.expect_refused) fail(a.line, "the update is refused (%s); add 'expect refused'", status_name(status));
+  if (!refused && a.expect_refused) fail(a.line, "the update is accepted although the case expects it refused");
+}
+
+// Pin events act before the sample, host writes from the sample after.
+void apply_host(Controller &model, const Action &a) {
+  switch (a.kind) {
+    case Action::kSegment: model.write_segment(a.address, a.words); break;
+    case Action::kGate: model.write_gate(a.arg, a.gate); break;
+    case Action::kSequence: model.write_sequence(a.arg, a.entry); break;
+    case Action::kTone: model.write_tone(a.arg, a.tone); break;
+    case Action::kCondition: model.write_conditioning(a.arg, a.cond); break;
+    case Action::kArm: model.arm(a.arg != 0); break;
+    case Action::kRearm: model.rearm(); break;
+    case Action::kAbort: model.abort(); break;
+    default: break;
+  }
+}
+
+void build(amber_case *c, const std::string &path) {
+  std::ifstream in(path);
+  if (!in) fail(0, "cannot read %s", path.c_str());
+
+  std::vector<Action> setup;
+  std::vector<Action> timed;
+  std::vector<Window> compares;
+  bool have_length = false;
+  bool have_start = false;
+  int64_t last_at = 0;
+
+  // parse
+  std::string text;
+  int line = 0;
+  while (std::getline(in, text)) {
+    ++line;
+    size_t hash = text.find('#');
+    if (hash != std::string::npos) text.resize(hash);
+    std::vector<std::string> t = split(text);
+    if (t.empty()) continue;
+
+    if (t[0] == "length") {
+      if (t.size() != 2 || have_length) fail(line, "length needs N, once");
+      c->length = parse_range(t[1], line, "length", 1, kMaxLength);
+      have_length = true;
+    } else if (t[0] == "compare") {
+      if (t.size() != 3) fail(line, "compare needs FIRST LAST");
+      Window window{parse_range(t[1], line, "first", 0, kMaxLength), parse_range(t[2], line, "last", 0, kMaxLength), line};
+      if (window.last < window.first) fail(line, "compare window ends before it begins");
+      compares.push_back(window);
+    } else if (t[0] == "at") {
+      if (t.size() < 3) fail(line, "at needs S and a directive");
+      int64_t at = parse_range(t[1], line, "sample", 0, kMaxLength);
+      if (at < last_at) fail(line, "at %lld is earlier than the line before", (long long)at);
+      last_at = at;
+      Action action = parse_timed(t, line, at);
+      if (action.kind == Action::kStart && at == 0) have_start = true;
+      if (!have_start) fail(line, "the first timed line must be 'at 0 start'");
+      timed.push_back(action);
+    } else {
+      if (!timed.empty()) fail(line, "a setup directive after the first 'at' line needs 'at S'");
+      Action action = parse_directive(t, 0, line);
+      if (action.kind == Action::kUpdate) {
+        if (!(action.update.fields & kFieldAsap)) fail(line, "a setup update must be asap");
+        if ((action.update.fields & kFieldRate) && action.update.rate != 0)
+          fail(line, "a setup update with a nonzero rate leaves the drift at the start unknown");
+      }
+      setup.push_back(action);
+    }
+  }
+  if (!have_length) fail(0, "the case has no length");
+  if (!have_start) fail(0, "the case has no 'at 0 start'");
+  for (const Window &window : compares)
+    if (window.last >= c->length) fail(window.line, "compare window ends past the length");
+
+  auto model = std::make_unique<Controller>();
+
+  // setup, before the first start
+  for (const Action &a : setup) {
+    UpdateStatus status = kStatusNone;
+    if (a.kind == Action::kUpdate) {
+      status = model->submit_update(a.update);
+      check_update(a, status);
+    }
+    emit_action(c, a, status);
+    apply_host(*model, a);
+    if (a.kind == Action::kUpdate)
+      for (int s = 0; s < kSetupSettle; ++s) model->step();
+  }
+
+  // timed run
+  struct Uncertain {
+    int64_t first;
+    int64_t last;
+    int line;
+  };
+  std::vector<Uncertain> uncertain;
+  std::vector<size_t> open;     // until the next frame start
+  int64_t wait_began = -1;
+  size_t next = 0;
+  c->samples.resize(size_t(c->length));
+
+  auto open_until_start = [&](const Action &a) {
+    uncertain.push_back({a.at, c->length - 1, a.line});
+    open.push_back(uncertain.size() - 1);
+  };
+
+  for (int64_t s = 0; s < c->length; ++s) {
+    size_t first_host = next;
+
+    // pin events
+    for (size_t j = next; j < timed.size() && timed[j].at == s; ++j) {
+      const Action &a = timed[j];
+      switch (a.kind) {
+        case Action::kStart:
+          if (s == 0 && !(model->armed() && !model->playing() && !model->frame_lost()))
+            fail(a.line, "the first start is refused by the model (not armed)");
+          model->start_trigger();
+          break;
+        case Action::kTrigger:
+          if (model->waiting() && model->waiting_trigger() == a.arg && wait_began >= 0) {
+            if (s - wait_began < kTriggerMargin && s >= wait_began)
+              fail(a.line, "trigger %lld samples after the wait began; it needs at least %lld",
+                   (long long)(s - wait_began), (long long)kTriggerMargin);
+          }
+          model->trigger(a.arg);
+          break;
+        case Action::kReset:
+          if (a.arg == 0) model->dsp_reset(a.value);
+          else if (a.arg == 1) model->sram_reset();
+          else if (a.arg != 5) model->reference_loss();
+          if (a.arg != 5) open_until_start(a);
+          break;
+        case Action::kReference:
+          if (a.arg == 1 || a.arg == 2 || (a.arg == 3 && a.value != 10000)) {
+            model->reference_loss();
+            open_until_start(a);
+          }
+          break;
+        case Action::kForce:
+          if (a.arg == 1) {
+            model->reference_loss();
+            open_until_start(a);
+          }
+          break;
+        default:
+          break;
+      }
+      next = j + 1;
+    }
+
+    SampleOut out = model->step();
+    c->samples[size_t(s)] = out;
+    if (out.frame_start && s > 0) {
+      for (size_t index : open) uncertain[index].last = s - 1;
+      open.clear();
+    }
+    if (model->waiting() && wait_began < 0) wait_began = s + 1;
+    if (!model->waiting()) wait_began = -1;
+
+    // host writes
+    for (size_t j = first_host; j < next; ++j) {
+      const Action &a = timed[j];
+      if (a.kind > Action::kAbort && a.kind != Action::kRead && a.kind != Action::kExpectZero) {
+        emit_action(c, a, kStatusNone);
+        continue;
+      }
+      UpdateStatus status = kStatusNone;
+      if (a.kind == Action::kUpdate) {
+        if (a.update.fields & kFieldAsap) fail(a.line, "an asap update after the start depends on the arrival sample");
+        uint64_t now = model->frame_time();
+        UpdateStatus early = try_update(model->queue(), a.update, now);
+        UpdateStatus late = try_update(model->queue(), a.update, now + kWriteWindow);
+        if (early != late)
+          fail(a.line, "the outcome depends on the arrival sample (%s at once, %s %lld samples later)",
+               status_name(early), status_name(late), (long long)kWriteWindow);
+        Update update = a.update;
+        status = model->submit_update(update);
+        check_update(a, status);
+      } else if (a.kind == Action::kCondition) {
+        uncertain.push_back({s, s + kWriteWindow, a.line});
+      } else if (a.kind == Action::kTone) {
+        if (a.tone.sign != model->tone_registers(a.arg).sign) uncertain.push_back({s, s + kWriteWindow, a.line});
+      } else if (a.kind == Action::kAbort || (a.kind == Action::kArm && model->playing())) {
+        open_until_start(a);
+      }
+      emit_action(c, a, status);
+      apply_host(*model, a);
+    }
+  }
+  for (size_t j = next; j < timed.size(); ++j) fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+
+  // compare windows
+  if (compares.empty()) {
+    int64_t first = 0;
+    std::vector<Uncertain> sorted = uncertain;
+    std::sort(sorted.begin(), sorted.end(), [](const Uncertain &x, const Uncertain &y) { return x.first < y.first; });
+    for (const Uncertain &u : sorted) {
+      if (u.first > first) c->windows.push_back({first, u.first - 1, 0});
+      first = std::max(first, u.last + 1);
+    }
+    if (first < c->length) c->windows.push_back({first, c->length - 1, 0});
+  } else {
+    for (const Window &window : compares) {
+      for (const Uncertain &u : uncertain)
+        if (window.first <= u.last && u.first <= window.last)
+          fail(window.line, "compare window %lld to %lld overlaps samples %lld to %lld made uncertain by line %d",
+               (long long)window.first, (long long)window.last, (long long)u.first, (long long)u.last, u.line);
+      c->windows.push_back(window);
+    }
+  }
+}
+
+}  // namespace
+
+extern "C" {
+
+amber_case *amber_case_load(const char *path, char *err, int err_len) {
+  auto c = std::make_unique<amber_case>();
+  try {
+    build(c.get(), path);
+  } catch (const CaseError &error) {
+    if (err && err_len > 0) std::snprintf(err, size_t(err_len), "%s:%s", path, (" " + error.message).c_str());
+    return nullptr;
+  } catch (const std::exception &error) {
+    if (err && err_len > 0) std::snprintf(err, size_t(err_len), "%s: %s", path, error.what());
+    return nullptr;
+  }
+  if (err && err_len > 0) err[0] = 0;
+  return c.release();
+}
+
+void amber_case_free(amber_case *c) { delete c; }
+
+uint32_t amber_lane_word(int32_t sample, int32_t status) {
+  uint32_t word = ((uint32_t(status) & 7u) << 16) | (uint32_t(sample) & 0xffffu);
+  return word | (uint32_t(__builtin_parity(word)) << 19);
+}
+
+int amber_case_op_count(const amber_case *c) { return int(c->ops.size()); }
+
+int amber_case_op(const amber_case *c, int index, amber_op *op) {
+  if (index < 0 || size_t(index) >= c->ops.size()) return -1;
+  *op = c->ops[size_t(index)];
+  return 0;
+}
+
+int64_t amber_case_length(const amber_case *c) { return c->length; }
+
+int amber_case_window_count(const amber_case *c) { return int(c->windows.size()); }
+
+int amber_case_window(const amber_case *c, int index, int64_t *first, int64_t *last) {
+  if (index < 0 || size_t(index) >= c->windows.size()) return -1;
+  *first = c->windows[size_t(index)].first;
+  *last = c->windows[size_t(index)].last;
+  return 0;
+}
+
+int amber_case_expected(const amber_case *c, int64_t s, int ion, int32_t *i, int32_t *q, int32_t *status) {
+  if (s < 0 || s >= c->length || ion < 0 || ion >= kIons) return -1;
+  const SampleOut &out = c->samples[size_t(s)];
+  *i = out.ion[size_t(ion)].i;
+  *q = out.ion[size_t(ion)].q;
+  *status = out.status_bits();
+  return 0;
+}
+
+}  // extern "C"

@@ -1,0 +1,257 @@
+// Sample-level model of the sequencer, players, frame unit and datapath
+#include "amber_model.h"
+
+namespace amber {
+
+// update queue
+UpdateStatus UpdateQueue::submit(const Update &update, uint64_t frame_time) {
+  Update entry = update;
+  if (entry.fields & kFieldAsap) entry.time = frame_time + kUpdateLead;
+  entry.time &= kPhaseMask;
+
+  if (entry.time < frame_time + kUpdateLead) return kStatusTooLate;
+  for (const Update &queued : entries_) {
+    uint64_t gap = queued.time > entry.time ? queued.time - entry.time : entry.time - queued.time;
+    if (gap < uint64_t(kUpdateSpacing)) return kStatusSpacing;
+  }
+  if (int(entries_.size()) >= kUpdateQueueDepth) return kStatusQueueFull;
+
+  submit_unchecked(entry);
+  return kStatusAccepted;
+}
+
+bool UpdateQueue::pop_due(uint64_t frame_time, Update *update) {
+  if (entries_.empty() || entries_.front().time != frame_time) return false;
+  *update = entries_.front();
+  entries_.erase(entries_.begin());
+  return true;
+}
+
+void UpdateQueue::submit_unchecked(const Update &update) {
+  auto position = entries_.begin();
+  while (position != entries_.end() && position->time < update.time) ++position;
+  entries_.insert(position, update);
+}
+
+int UpdateQueue::discard_all() {
+  int count = int(entries_.size());
+  entries_.clear();
+  return count;
+}
+
+// controller
+Controller::Controller()
+    : sram_(size_t(1) << 18), gates_(kGates), sequence_(kSequenceEntries) {}
+
+void Controller::write_segment(uint32_t address, const SegmentWords &words) {
+  sram_[address & ((1u << 18) - 1)] = words;
+}
+
+void Controller::write_gate(int gate, const GateEntry &entry) { gates_[gate & 0xff] = entry; }
+
+void Controller::write_sequence(int index, const SequenceEntry &entry) {
+  sequence_[index & 0x3ff] = entry;
+}
+
+void Controller::write_tone(int tone, const ToneRegisters &regs) { tone_regs_[tone] = regs; }
+
+void Controller::write_conditioning(int ion, const Conditioning &cond) { cond_[ion] = cond; }
+
+void Controller::arm(bool repeat) {
+  armed_ = true;
+  repeat_ = repeat;
+}
+
+void Controller::rearm() { lost_ = false; }
+
+void Controller::abort() {
+  if (ramp_step_ < 0) ramp_step_ = 0;
+}
+
+UpdateStatus Controller::submit_update(Update update) {
+  for (int t = 0; t < kTones; ++t) update.ftw[t] = tone_regs_[t].next_ftw & kPhaseMask;
+  return queue_.submit(update, frame_time_);
+}
+
+void Controller::start_trigger() { start_pending_ = true; }
+
+void Controller::trigger(int input) { trigger_pending_[input & 3] = true; }
+
+void Controller::reference_loss() {
+  lost_ = true;
+  if (ramp_step_ < 0) ramp_step_ = 0;
+}
+
+// caches flushed, and a gate in play loses its segments
+void Controller::sram_reset() {
+  armed_ = false;
+  if (playing()) reference_loss();
+}
+
+void Controller::dsp_reset(int64_t samples) {
+  reset_remaining_ = samples;
+  reset_dsp_state();
+}
+
+// Every dsp register goes back to its reset value, so the ftw, drift, start
+// phases and conditioning must be written again after a dsp reset.
+void Controller::reset_dsp_state() {
+  tone_regs_ = {};
+  cond_ = {};
+  ftw_ = {};
+  phase_ = {};
+  delta_ = 0;
+  rate_ = 0;
+  queue_.discard_all();
+  armed_ = false;
+  in_gate_ = false;
+  waiting_ = false;
+  lost_ = true;
+  start_pending_ = false;
+  trigger_pending_ = {};
+  ramp_step_ = -1;
+  for (TonePlay &play : play_) play = TonePlay();
+}
+
+void Controller::begin_entry(uint32_t index, bool first) {
+  entry_ = index & 0x3ff;
+  current_ = sequence_[entry_];
+  gate_ = gates_[current_.gate & 0xff];
+  if (current_.wait && !first) {
+    waiting_ = true;
+    in_gate_ = false;
+  } else {
+    begin_gate();
+  }
+}
+
+void Controller::begin_gate() {
+  waiting_ = false;
+  in_gate_ = true;
+  gate_sample_ = 0;
+  for (int t = 0; t < kTones; ++t) {
+    TonePlay &play = play_[t];
+    play = TonePlay();
+    play.done = gate_.count[t] == 0 || gate_.duration == 0;
+  }
+}
+
+void Controller::end_gate() {
+  in_gate_ = false;
+  for (TonePlay &play : play_) play = TonePlay();
+  if (current_.last) {
+    armed_ = repeat_;
+    return;
+  }
+  begin_entry(entry_ + 1, false);
+}
+
+// start a segment on every tone whose previous one has ended
+void Controller::load_segments() {
+  for (int t = 0; t < kTones; ++t) {
+    TonePlay &play = play_[t];
+    if (play.active || play.done) continue;
+
+    uint32_t address = (gate_.first[t] + play.index) & ((1u << 18) - 1);
+    Segment segment = unpack_segment(sram_[address]);
+    uint32_t duration = uint32_t(played_duration(segment));
+    play.active = true;
+    play.silent = segment_silent(segment);
+    play.remaining = duration;
+    play.spline.load(segment);
+    if (segment_error(segment)) segment_error_flags_ |= 1u << t;
+    if (play.start + duration > gate_.duration) cut_flags_ |= 1u << t;
+  }
+}
+
+void Controller::commit(const Update &update) {
+  if (update.fields & kFieldFtw) ftw_ = update.ftw;
+  if (update.fields & kFieldDelta0) delta_ = drift_load(update.delta0);
+  if (update.fields & kFieldRate) rate_ = update.rate;
+}
+
+SampleOut Controller::step() {
+  SampleOut out;
+
+  // dsp held in reset sends zero words
+  if (reset_remaining_ > 0) {
+    --reset_remaining_;
+    out.lost = true;
+    return out;
+  }
+
+  // start trigger
+  if (start_pending_) {
+    start_pending_ = false;
+    if (armed_ && !playing() && !lost_) {
+      out.frame_start = true;
+      ++frames_started_;
+      for (int t = 0; t < kTones; ++t) phase_[t] = uint64_t(tone_regs_[t].start_phase) << 16;
+      frame_time_ = 0;
+      updates_discarded_ += uint32_t(queue_.discard_all());
+      ramp_step_ = -1;
+      armed_ = false;
+      begin_entry(0, true);
+    } else {
+      ++triggers_refused_;
+    }
+  }
+
+  // wait triggers
+  for (int input = 0; input < 4; ++input) {
+    if (!trigger_pending_[input]) continue;
+    trigger_pending_[input] = false;
+    if (waiting_ && current_.trigger == input) begin_gate();
+  }
+
+  // update commit
+  Update update;
+  if (queue_.pop_due(frame_time_, &update)) commit(update);
+
+  // amplitudes
+  if (in_gate_) load_segments();
+  int64_t envelope = envelope_at(ramp_step_);
+  std::array<int32_t, kTones> amplitude{};
+  for (int t = 0; t < kTones; ++t) {
+    const TonePlay &play = play_[t];
+    if (in_gate_ && play.active && !play.silent)
+      amplitude[t] = apply_envelope(play.spline.amplitude(), envelope);
+  }
+
+  // mixer and conditioning
+  for (int ion = 0; ion < kIons; ++ion) {
+    SinCos red = sincos_phase(phase_[2 * ion]);
+    SinCos blue = sincos_phase(phase_[2 * ion + 1]);
+    out.ion[ion] = condition(mix(amplitude[2 * ion], red, amplitude[2 * ion + 1], blue), cond_[ion]);
+  }
+  out.lost = lost_;
+  out.gate_active = in_gate_;
+
+  // phase and drift
+  for (int t = 0; t < kTones; ++t) phase_[t] = phase_step(phase_[t], ftw_[t], tone_regs_[t].sign, delta_);
+  delta_ = drift_step(delta_, rate_);
+  frame_time_ = (frame_time_ + 1) & kPhaseMask;
+  if (ramp_step_ >= 0 && ramp_step_ <= 16) ++ramp_step_;
+
+  // splines and gate progress
+  if (in_gate_) {
+    for (TonePlay &play : play_) {
+      if (!play.active) continue;
+      play.spline.step();
+      if (--play.remaining == 0) play.active = false;
+    }
+    ++gate_sample_;
+    for (int t = 0; t < kTones; ++t) {
+      TonePlay &play = play_[t];
+      if (play.active || play.done) continue;
+      play.index += 1;
+      play.start = gate_sample_;
+      play.done = play.index >= gate_.count[t] || play.start >= gate_.duration;
+    }
+    if (gate_sample_ >= gate_.duration) end_gate();
+  }
+
+  return out;
+}
+
+}  // namespace amber

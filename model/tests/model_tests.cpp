@@ -1,0 +1,527 @@
+// Unit tests of the reference model
+#include "amber_case.h"
+#include "amber_model.h"
+
+#include <cmath>
+#include <cstdio>
+#include <cstring>
+#include <fstream>
+#include <functional>
+#include <sstream>
+#include <string>
+#include <vector>
+
+using namespace amber;
+
+namespace {
+
+// runner
+struct Test {
+  const char *name;
+  std::function<void()> body;
+};
+
+std::vector<Test> &registry() {
+  static std::vector<Test> tests;
+  return tests;
+}
+
+struct Register {
+  Register(const char *name, std::function<void()> body) { registry().push_back({name, body}); }
+};
+
+int failures = 0;
+std::string table_dir;
+
+#define TEST(name)                                 \
+  void test_##name();                              \
+  Register register_##name(#name, test_##name);    \
+  void test_##name()
+
+#define CHECK(condition, ...)                                              \
+  do {                                                                     \
+    if (!(condition)) {                                                    \
+      ++failures;                                                          \
+      std::printf("  %s:%d: %s: ", __FILE__, __LINE__, #condition);        \
+      std::printf(__VA_ARGS__);                                            \
+      std::printf("\n");                                                   \
+      return;                                                              \
+    }                                                                      \
+  } while (0)
+
+// helpers
+std::string write_temp(const std::string &name, const std::string &text) {
+  std::string path = "/tmp/amber_model_test_" + name + ".case";
+  std::ofstream out(path);
+  out << text;
+  return path;
+}
+
+Segment constant_segment(int duration, double level, int flags = 0) {
+  Segment segment;
+  encode_cubic(Cubic{level, 0, 0, 0}, duration, flags, &segment);
+  return segment;
+}
+
+// sin and cos
+TEST(sincos_all_inputs) {
+  const double pi = std::acos(-1.0);
+  double worst = 0;
+  for (uint32_t theta = 0; theta < (1u << 20); ++theta) {
+    if ((theta >> 18) == 0) {
+      // quadrant 0 gives su and cu directly
+      SinCos v = sincos_index(theta);
+      CHECK(v.sin >= 0 && v.sin <= 131071 && v.cos >= 0 && v.cos <= 131071, "theta %u su %d cu %d", theta, v.sin,
+            v.cos);
+    }
+    SinCos v = sincos_index(theta);
+    double angle = double(theta) * 2 * pi / double(1u << 20);
+    worst = std::max(worst, std::fabs(v.sin - 131071 * std::sin(angle)));
+    worst = std::max(worst, std::fabs(v.cos - 131071 * std::cos(angle)));
+  }
+  std::printf("  sin/cos worst error %.3f LSB over 2^20 angles\n", worst);
+  CHECK(worst <= 1.1, "worst %.3f", worst);
+}
+
+TEST(table_values) {
+  const SinTables &t = sin_tables();
+  CHECK(t.quarter[0] == 0x65 && t.quarter[1023] == 0x1ffff, "%x %x", t.quarter[0], t.quarter[1023]);
+  CHECK(t.slope[1023] == 0x1921f && t.slope[0] == 0x4f, "%x %x", t.slope[1023], t.slope[0]);
+  for (int a = 0; a < kTableSize; ++a) CHECK(t.quarter[a] < (1u << 17) && t.slope[a] < (1u << 17), "a %d", a);
+}
+
+TEST(committed_tables) {
+  CHECK(!table_dir.empty(), "no --tables DIR given, the committed tables were not checked");
+  const char *names[2] = {"sin_quarter.mem", "sin_slope.mem"};
+  const std::array<uint32_t, kTableSize> *tables[2] = {&sin_tables().quarter, &sin_tables().slope};
+  for (int k = 0; k < 2; ++k) {
+    std::ifstream in(table_dir + "/" + names[k], std::ios::binary);
+    CHECK(in.good(), "cannot read %s/%s", table_dir.c_str(), names[k]);
+    std::stringstream text;
+    text << in.rdbuf();
+    CHECK(text.str() == table_file_text(*tables[k]), "%s differs from the generator", names[k]);
+  }
+}
+
+// segments and splines
+TEST(segment_packing) {
+  Segment segment{5, 1424, -1, -(int64_t(1) << 35), (int64_t(1) << 35) - 1, 12345};
+  SegmentWords words = pack_segment(segment);
+  Segment back = unpack_segment(words);
+  CHECK(back.flags == 5 && back.duration == 1424 && back.y0 == -1 && back.d1 == segment.d1 && back.d2 == segment.d2 &&
+            back.d3 == 12345,
+        "round trip");
+  CHECK(words.word[0] == ((5ull << 32) | (1424ull << 21) | 0x1fffff), "word 0 %llx", (unsigned long long)words.word[0]);
+  Segment wide;
+  CHECK(!encode_cubic(Cubic{200000, 0, 0, 0}, 32, 0, &wide), "y0 out of range was accepted");
+}
+
+TEST(encoder_against_double) {
+  // error bound of the specification, per sample
+  auto bound = [](double m) {
+    return 0.5 + 1.0 / 16 + m / (1 << 19) + m * (m - 1) / 2 / (1 << 22) + m * (m - 1) * (m - 2) / 6 / (1 << 26);
+  };
+  const Cubic cubics[] = {
+      {0, 0, 0, 0},
+      {-131072, 262143.0 / 31, 0, 0},
+      {1000.25, -3.5, 0.125, -0.001},
+      {0, 24575.0, -1536.0, 32.0},
+      {-50000.7, 310.0, -0.62, 0.00027},
+  };
+  for (const Cubic &cubic : cubics) {
+    for (int duration : {32, 100, 1424}) {
+      Segment segment;
+      if (!encode_cubic(cubic, duration, 0, &segment)) continue;
+      Spline spline;
+      spline.load(segment);
+      for (int n = 0; n < duration; ++n) {
+        double ideal = cubic.at(n);
+        if (std::fabs(ideal) > 131000) break;
+        double error = std::fabs(spline.amplitude() - ideal);
+        CHECK(error <= bound(n) + 1e-9, "duration %d n %d error %.4f bound %.4f", duration, n, error, bound(n));
+        spline.step();
+      }
+    }
+  }
+}
+
+TEST(envelope_and_mixer) {
+  CHECK(envelope_at(-1) == 131072 && envelope_at(0) == 131072 && envelope_at(8) == 65536 && envelope_at(16) == 0 &&
+            envelope_at(40) == 0,
+        "envelope");
+  CHECK(apply_envelope(-131072, 65536) == -65536, "envelope product");
+  IonSample m = mix(131071, SinCos{0, 131071}, 131071, SinCos{0, 131071});
+  CHECK(m.i == 131071 && m.q == 0, "saturation %d %d", m.i, m.q);
+  IonSample out = condition(IonSample{131071, -131072}, Conditioning{});
+  CHECK(out.i == 32767 && out.q == -32768, "unity %d %d", out.i, out.q);
+  Conditioning cond;
+  cond.skew = 1 << 16;
+  cond.offset_q = -5;
+  out = condition(IonSample{400, 0}, cond);
+  CHECK(out.i == 100 && out.q == 95, "skew %d %d", out.i, out.q);
+}
+
+// drift accumulator past 2^36 samples
+TEST(drift_past_36_bits) {
+  const int64_t delta0 = -123456789012ll;
+  const int32_t rate = -1987654321;
+  const int64_t k = 1000;
+  const uint64_t n0 = 5000;
+  const uint64_t elapsed = (uint64_t(1) << 36) - uint64_t(k);
+
+  auto closed_form = [&](uint64_t samples) {
+    return int64_t(uint64_t(delta0) * 65536u + uint64_t(int64_t(rate)) * samples);
+  };
+
+  Controller model;
+  ToneRegisters plus, minus;
+  plus.sign = 1;
+  minus.sign = 3;
+  model.write_tone(0, plus);
+  model.write_tone(1, minus);
+  model.preload_drift(n0 + elapsed, closed_form(elapsed), rate);
+
+  uint64_t phase_plus = model.phase(0), phase_minus = model.phase(1);
+  for (int64_t j = 0; j < 2 * k; ++j) {
+    uint64_t samples = elapsed + uint64_t(j);
+    CHECK(model.delta() == closed_form(samples), "sample n0 + %llu", (unsigned long long)samples);
+    __int128 exact = __int128(delta0) * 65536 + __int128(rate) * __int128(samples);
+    uint64_t step = uint64_t(int64_t(exact >> 16));
+    phase_plus = (phase_plus + step) & kPhaseMask;
+    phase_minus = (phase_minus - step) & kPhaseMask;
+    model.step();
+    CHECK(model.phase(0) == phase_plus && model.phase(1) == phase_minus, "phase at n0 + %llu",
+          (unsigned long long)(samples + 1));
+  }
+
+  // a 36-bit (n - n0) operand gives the wrong drift after the wrap
+  uint64_t after = (uint64_t(1) << 36) + 10;
+  int64_t wrapped = int64_t(uint64_t(delta0) * 65536u + uint64_t(int64_t(rate)) * (after & ((uint64_t(1) << 36) - 1)));
+  CHECK(wrapped != closed_form(after), "the 36-bit product does not wrap");
+  CHECK(closed_form(after) - wrapped == int64_t(uint64_t(int64_t(rate)) << 36), "wrap step");
+}
+
+// update queue
+Update timed(uint64_t time, int fields = kFieldFtw) {
+  Update update;
+  update.time = time;
+  update.fields = fields;
+  return update;
+}
+
+TEST(update_lead) {
+  UpdateQueue queue;
+  CHECK(queue.submit(timed(900), 1000) == kStatusTooLate, "past");
+  CHECK(queue.submit(timed(1063), 1000) == kStatusTooLate, "too close");
+  CHECK(queue.submit(timed(1064), 1000) == kStatusAccepted, "lead");
+  Update asap = timed(0, kFieldAsap | kFieldRate);
+  CHECK(queue.submit(asap, 5000) == kStatusAccepted && queue.entries()[1].time == 5064, "asap");
+}
+
+TEST(update_spacing) {
+  UpdateQueue queue;
+  CHECK(queue.submit(timed(1000), 0) == kStatusAccepted, "first");
+  CHECK(queue.submit(timed(2000), 0) == kStatusAccepted, "second");
+  CHECK(queue.submit(timed(1031), 0) == kStatusSpacing, "after the earlier neighbour");
+  CHECK(queue.submit(timed(1969), 0) == kStatusSpacing, "before the later neighbour");
+  CHECK(queue.submit(timed(969), 0) == kStatusSpacing, "before the head");
+  CHECK(queue.submit(timed(1032), 0) == kStatusAccepted, "exact spacing after");
+  CHECK(queue.submit(timed(1968), 0) == kStatusAccepted, "exact spacing before");
+  CHECK(queue.size() == 4, "size %d", queue.size());
+}
+
+TEST(update_queue_full) {
+  UpdateQueue queue;
+  for (int k = 0; k < kUpdateQueueDepth; ++k)
+    CHECK(queue.submit(timed(1000 + 100 * uint64_t(k)), 0) == kStatusAccepted, "entry %d", k);
+  CHECK(queue.submit(timed(5000), 0) == kStatusQueueFull, "ninth");
+  CHECK(queue.submit(timed(1010), 0) == kStatusSpacing, "spacing comes before full");
+  CHECK(queue.submit(timed(10), 0) == kStatusTooLate, "lead comes first");
+  Update due;
+  CHECK(queue.pop_due(1000, &due) && due.time == 1000, "pop");
+  CHECK(queue.submit(timed(5000), 0) == kStatusAccepted, "room again");
+}
+
+TEST(update_earlier_after_later) {
+  Controller model;
+  auto set_ftw = [&](uint64_t ftw) {
+    for (int t = 0; t < kTones; ++t) {
+      ToneRegisters regs;
+      regs.next_ftw = ftw + uint64_t(t);
+      model.write_tone(t, regs);
+    }
+  };
+  set_ftw(0x1000);
+  Update later = timed(2000, kFieldFtw | kFieldRate);
+  later.rate = 7;
+  CHECK(model.submit_update(later) == kStatusAccepted, "later");
+  for (int s = 0; s < 100; ++s) model.step();
+  set_ftw(0x2000);
+  Update earlier = timed(1000, kFieldFtw | kFieldDelta0);
+  earlier.delta0 = -3;
+  CHECK(model.submit_update(earlier) == kStatusAccepted, "earlier");
+  set_ftw(0x3000);
+
+  while (model.frame_time() < 1000) {
+    model.step();
+    if (model.frame_time() <= 1000) CHECK(model.ftw(5) == 0, "committed early at %llu", (unsigned long long)model.frame_time());
+  }
+  model.step();
+  CHECK(model.ftw(5) == 0x2005 && model.delta() == -3 * 65536 && model.rate() == 0, "earlier values");
+  while (model.frame_time() < 2000) model.step();
+  CHECK(model.ftw(5) == 0x2005, "later committed early");
+  model.step();
+  CHECK(model.ftw(5) == 0x1005 && model.rate() == 7 && model.delta() == -3 * 65536 + 7, "later values");
+}
+
+// sequencing
+struct Bench {
+  Controller model;
+  std::vector<SampleOut> out;
+
+  Bench() {
+    for (int t = 0; t < kTones; ++t) model.write_tone(t, ToneRegisters());
+  }
+  void segment(uint32_t address, const Segment &segment) { model.write_segment(address, pack_segment(segment)); }
+  void run(int samples) {
+    for (int s = 0; s < samples; ++s) out.push_back(model.step());
+  }
+  int32_t amp(int64_t s, int ion) const { return out[size_t(s)].ion[size_t(ion)].i; }
+};
+
+TEST(hold_and_cut) {
+  Bench b;
+  // tone 0: two segments of 32, then hold; tone 2: 3 × 40 cut at 100;
+  // tone 4: 5 × 50, only two start; tone 6: duration 10 plays 32; tone 8: flags 5 silent
+  b.segment(0, constant_segment(32, 4000));
+  b.segment(1, constant_segment(32, 8000));
+  for (uint32_t a = 10; a < 13; ++a) b.segment(a, constant_segment(40, 4000));
+  for (uint32_t a = 20; a < 25; ++a) b.segment(a, constant_segment(50, 4000));
+  b.segment(30, constant_segment(10, 4000));
+  b.segment(31, constant_segment(32, 8000));
+  b.segment(40, constant_segment(40, 4000, 5));
+  b.segment(41, constant_segment(40, 8000));
+
+  GateEntry gate;
+  gate.duration = 100;
+  gate.first[0] = 0, gate.count[0] = 2;
+  gate.first[2] = 10, gate.count[2] = 3;
+  gate.first[4] = 20, gate.count[4] = 5;
+  gate.first[6] = 30, gate.count[6] = 2;
+  gate.first[8] = 40, gate.count[8] = 2;
+  b.model.write_gate(3, gate);
+  b.model.write_sequence(0, SequenceEntry{3, true, 0, true});
+  b.model.arm(false);
+  b.model.start_trigger();
+  b.run(120);
+
+  CHECK(b.out[0].frame_start && b.out[0].gate_active && !b.out[1].frame_start, "flags at 0");
+  CHECK(b.out[99].gate_active && !b.out[100].gate_active, "gate end");
+  CHECK(b.amp(0, 0) == 1000 && b.amp(31, 0) == 1000 && b.amp(32, 0) == 2000 && b.amp(63, 0) == 2000, "tone 0 play");
+  CHECK(b.amp(64, 0) == 0 && b.amp(99, 0) == 0, "tone 0 hold");
+  CHECK(b.amp(80, 1) == 1000 && b.amp(99, 1) == 1000 && b.amp(100, 1) == 0, "tone 2 cut");
+  CHECK(b.amp(99, 2) == 1000, "tone 4");
+  CHECK(b.amp(31, 3) == 1000 && b.amp(32, 3) == 2000, "tone 6 clamp");
+  CHECK(b.amp(0, 4) == 0 && b.amp(39, 4) == 0 && b.amp(40, 4) == 2000, "tone 8 silent");
+  CHECK(b.model.cut_flags() == (1u << 2), "cut flags %x", b.model.cut_flags());
+  CHECK(b.model.segment_error_flags() == ((1u << 6) | (1u << 8)), "segment errors %x", b.model.segment_error_flags());
+  CHECK(!b.model.armed() && !b.model.playing(), "idle after the last entry");
+}
+
+TEST(wait_trigger_and_repeat) {
+  Bench b;
+  b.segment(0, constant_segment(32, 4000));
+  GateEntry gate;
+  gate.duration = 40;
+  gate.first[0] = 0, gate.count[0] = 1;
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, false});
+  b.model.write_sequence(1, SequenceEntry{0, true, 2, true});
+  b.model.arm(true);
+  b.model.start_trigger();
+  b.run(100);
+  CHECK(b.model.waiting() && !b.out[40].gate_active && b.amp(45, 0) == 0, "waiting");
+  b.model.trigger(1);
+  b.run(10);
+  CHECK(b.model.waiting(), "wrong trigger started the gate");
+  b.model.trigger(2);
+  b.run(50);
+  CHECK(b.out[110].gate_active && b.amp(110, 0) == 1000 && !b.out[150].gate_active, "gate after the trigger");
+  CHECK(b.model.armed() && !b.model.playing(), "repeat re-arms");
+  b.model.start_trigger();
+  b.run(1);
+  CHECK(b.out[160].frame_start && b.model.frame_time() == 1 && b.model.frames_started() == 2, "second frame");
+}
+
+TEST(frame_start_discards_updates) {
+  Bench b;
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  GateEntry gate;
+  gate.duration = 1;
+  b.model.write_gate(0, gate);
+  CHECK(b.model.submit_update(timed(500)) == kStatusAccepted && b.model.submit_update(timed(600)) == kStatusAccepted,
+        "queued");
+  b.model.start_trigger();
+  b.run(1);
+  CHECK(b.model.triggers_refused() == 1 && b.model.queue().size() == 2, "start refused while unarmed");
+  b.model.arm(false);
+  b.model.start_trigger();
+  b.run(1);
+  CHECK(b.model.updates_discarded() == 2 && b.model.queue().size() == 0, "discarded %u", b.model.updates_discarded());
+}
+
+// case files
+TEST(case_ops_and_samples) {
+  std::string path = write_temp("good",
+                                "length 200\n"
+                                "tone 0 ftw 0 phase 0 sign 0\n"
+                                "segment 5 40 4000 0 0 0   # constant\n"
+                                "gate 1 50 0:5:1\n"
+                                "sequence 0 1 last\n"
+                                "update asap ftw\n"
+                                "arm\n"
+                                "at 0 start\n"
+                                "at 10 update 1000 delta0 -5\n"
+                                "at 20 update 1010 rate 3 expect refused\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+
+  std::vector<amber_op> ops(size_t(amber_case_op_count(c)));
+  for (size_t k = 0; k < ops.size(); ++k) amber_case_op(c, int(k), &ops[k]);
+  // tone 4, segment 6, gate 18, sequence 1, update 8, arm 1, start 1, two timed updates 2 × (wait + 8)
+  CHECK(ops.size() == 4 + 6 + 18 + 1 + 8 + 1 + 1 + 18, "op count %zu", ops.size());
+  CHECK(ops[4].addr == 0x10000 && ops[4].data == 5, "SEG_ADDR");
+  // word 0 = duration 40 << 21 | y0 = 32004
+  CHECK(ops[5].addr == 0x10001 && ops[5].data == ((40u << 21) | 32004u), "SEG_DATA0 %08x", ops[5].data);
+  CHECK(ops[9].addr == 0x10005 && ops[9].data == 0, "SEG_DATA4");
+  CHECK(ops[10].addr == 0x10010 && ops[10].data == 50 && ops[11].addr == 0x10020 && ops[11].data == ((5u << 14) | 1),
+        "gate");
+  CHECK(ops[27].addr == 0x10030 && ops[27].data == 1, "DIR_COMMIT");
+  CHECK(ops[28].addr == 0x11000 && ops[28].data == (1u | (1u << 11)), "sequence");
+  CHECK(ops[34].addr == 0x20105 && ops[34].data == 9 && ops[35].addr == 0x20106 && ops[35].status == 0, "update");
+  CHECK(ops[36].kind == AMBER_OP_READ && ops[36].addr == 0x20107 && ops[36].data == 1, "UPD_STATUS");
+  CHECK(ops[38].kind == AMBER_OP_START && ops[38].at == 0 && ops[37].at == INT64_MIN, "start");
+  CHECK(ops.back().kind == AMBER_OP_READ && ops.back().data == 3 && ops[ops.size() - 2].status == 3,
+        "refused update");
+  CHECK(ops[40].addr == 0x20100 && ops[40].data == 1000 && ops[42].data == uint32_t(-5) && ops[43].data == 0xffff,
+        "update words");
+
+  int32_t i, q, status;
+  CHECK(amber_case_expected(c, 0, 0, &i, &q, &status) == 0 && i == 1000 && status == 3, "sample 0: %d %d", i, status);
+  CHECK(amber_case_expected(c, 45, 0, &i, &q, &status) == 0 && i == 0 && status == 2, "sample 45: %d %d", i, status);
+  CHECK(amber_case_expected(c, 60, 0, &i, &q, &status) == 0 && i == 0 && status == 0, "sample 60");
+  CHECK(amber_case_expected(c, 200, 0, &i, &q, &status) != 0, "past the length");
+  int64_t first, last;
+  CHECK(amber_case_window_count(c) == 1 && amber_case_window(c, 0, &first, &last) == 0 && first == 0 && last == 199,
+        "window");
+  amber_case_free(c);
+}
+
+TEST(case_rejects_malformed) {
+  struct Bad {
+    const char *text;
+    const char *message;
+  };
+  const Bad bad[] = {
+      {"length 10\narm\nbogus 3\nat 0 start\n", "line 3"},
+      {"length 10\nsegment 1 40 1 2 3\nat 0 start\n", "line 2"},
+      {"length 10\ntone 0 ftw 0x1g phase 0 sign 0\nat 0 start\n", "line 2"},
+      {"length 10\ngate 1 50 0:5\nat 0 start\n", "line 2"},
+      {"length 10\narm\nat 0 start\nat 5 trigger 7\n", "line 4"},
+      {"length 10\narm\nat 0 start\nsequence 0 1\n", "line 4"},
+      {"length 10\nupdate 100 ftw\narm\nat 0 start\n", "line 2"},
+      {"length 10\nat 0 start\n", "line 2"},
+      {"length 10\narm\nat 0 start\ncompare 5 20\n", "line 4"},
+      {"arm\nat 0 start\n", "no length"},
+      {"length 10\nsegment 0 1424 131060 0.01 0 0\narm\nat 0 start\n", "line 2"},
+  };
+  int index = 0;
+  for (const Bad &b : bad) {
+    std::string path = write_temp("bad" + std::to_string(index++), b.text);
+    char err[512];
+    amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+    if (c) amber_case_free(c);
+    CHECK(!c, "case %d was accepted", index - 1);
+    CHECK(std::strstr(err, b.message), "case %d: message '%s'", index - 1, err);
+  }
+  char err[512];
+  CHECK(!amber_case_load("/nonexistent/case", err, sizeof err), "missing file");
+}
+
+TEST(case_segment_packing) {
+  std::string path = write_temp("segraw", "length 10\nsegraw 7 0xfedcba987 0x123456789 0xabcdef012 0x8000000f1\narm\nat 0 start\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  amber_op op[6];
+  for (int k = 0; k < 6; ++k) amber_case_op(c, k, &op[k]);
+  amber_case_free(c);
+  // word 0 in 35:0, word 1 in 71:36, word 2 in 107:72, word 3 in 143:108
+  CHECK(op[0].addr == 0x10000 && op[0].data == 7, "SEG_ADDR");
+  CHECK(op[1].data == 0xedcba987u, "bits 31:0 %08x", op[1].data);
+  CHECK(op[2].data == 0x3456789fu, "bits 63:32 %08x", op[2].data);
+  CHECK(op[3].data == 0xdef01212u, "bits 95:64 %08x", op[3].data);
+  CHECK(op[4].data == 0x000f1abcu, "bits 127:96 %08x", op[4].data);
+  CHECK(op[5].addr == 0x10005 && op[5].data == 0x8000u, "bits 143:128 %08x", op[5].data);
+}
+
+TEST(case_uncertain_samples) {
+  const char *body = "length 2000\narm\nat 0 start\nat 100 condition 0 0x10000 0x10000 0 5 0\nat 1500 abort\n";
+  std::string path = write_temp("uncertain", body);
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  int64_t first[3] = {}, last[3] = {};
+  int count = amber_case_window_count(c);
+  for (int k = 0; k < count && k < 3; ++k) amber_case_window(c, k, &first[k], &last[k]);
+  amber_case_free(c);
+  CHECK(count == 2 && first[0] == 0 && last[0] == 99 && first[1] == 401 && last[1] == 1499, "windows %d", count);
+
+  path = write_temp("overlap", std::string(body) + "compare 300 450\n");
+  c = amber_case_load(path.c_str(), err, sizeof err);
+  if (c) amber_case_free(c);
+  CHECK(!c && std::strstr(err, "line 6") && std::strstr(err, "line 4"), "overlap: %s", c ? "accepted" : err);
+}
+
+TEST(lane_word) {
+  CHECK(amber_lane_word(0, 0) == 0, "zero");
+  CHECK(amber_lane_word(0, 4) == ((1u << 19) | (4u << 16)), "lost zero word");
+  CHECK(amber_lane_word(-1, 3) == ((3u << 16) | 0xffffu), "even already");
+  CHECK(amber_lane_word(1, 0) == ((1u << 19) | 1u), "odd");
+}
+
+TEST(fft_single_bin) {
+  std::vector<double> re(64), im(64);
+  const double pi = std::acos(-1.0);
+  for (int n = 0; n < 64; ++n) re[size_t(n)] = std::cos(2 * pi * 5 * n / 64), im[size_t(n)] = std::sin(2 * pi * 5 * n / 64);
+  fft(re, im);
+  for (int k = 0; k < 64; ++k) {
+    double magnitude = std::hypot(re[size_t(k)], im[size_t(k)]);
+    CHECK(k == 5 ? std::fabs(magnitude - 64) < 1e-9 : magnitude < 1e-9, "bin %d %.3g", k, magnitude);
+  }
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+  for (int k = 1; k < argc; ++k) {
+    if (std::strcmp(argv[k], "--tables") == 0 && k + 1 < argc) {
+      table_dir = argv[++k];
+    } else {
+      std::fprintf(stderr, "usage: model_tests [--tables DIR]\n");
+      return 2;
+    }
+  }
+
+  int passed = 0, failed = 0;
+  for (const Test &test : registry()) {
+    int before = failures;
+    std::printf("%s\n", test.name);
+    test.body();
+    if (failures == before) ++passed;
+    else ++failed, std::printf("  FAILED\n");
+  }
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed == 0 ? 0 : 1;
+}
