@@ -1,0 +1,238 @@
+==============
+Pins and banks
+==============
+
+The controller uses 117 signal pins of the LFE5U-85F in the CABGA756
+package, in six of its I/O banks. Single-ended signals are LVCMOS33 in three
+banks at 3.3 V. The four links and the reference are LVDS25 in three banks at
+2.5 V, because true LVDS outputs exist only on the left and right banks and
+need a 2.5 V VCCIO. The LPF is ``constraints/amber.lpf``.
+
+=====  ======  ==============================================  ====  =========
+Bank   VCCIO   Signals                                         Used  Available
+=====  ======  ==============================================  ====  =========
+0      3.3 V   SRAM clock, address, control, DQ[17:0]          49    56
+1      3.3 V   SRAM DQ[35:18], RGMII, MDC, MDIO, 25 MHz xo     33    48
+2              unused                                          0     48
+3      2.5 V   links 2 and 3, 10 LVDS25 output pairs           20    64
+4      3.3 V   triggers, markers, EEPROM, PHY reset and        14    24
+               interrupt, LEDs
+6      2.5 V   links 0 and 1, 10 LVDS25 output pairs           20    64
+7      2.5 V   10 MHz reference, LVDS25 input pair             2     48
+8              configuration flash                             0     13
+=====  ======  ==============================================  ====  =========
+
+The counts include the complement pin of every LVDS pair.
+
+Clock inputs
+============
+
+Each clock comes in on a pin with a dedicated path to its destination:
+
+===============  ====  =================  ===================================
+Port             Pin   Function           Destination
+===============  ====  =================  ===================================
+``ref_clk``      C5    ULC_GPLL0T_IN      PLL A (upper left), complement D5
+``xo_clk``       B29   URC_GPLL1T_IN      PLL D (upper right)
+``rgmii_rxc``    A18   PCLKT1_0           primary clock network (rgmii_rx)
+===============  ====  =================  ===================================
+
+The reference reaches PLL A, B and C through the holdover switch, which is
+logic, so only the pin choice of C5 is fixed by the dedicated input. The LPF
+gives the reference, the oscillator and RXC their frequencies (10, 25 and
+125 MHz), and nextpnr derives the constraints of every PLL output from the
+frequency at the PLL input. It derives nothing through a LUT, so the LPF also
+gives the switched reference (``u_plls.pll_ref_mux``) 10 MHz. Without that
+line the outputs of PLL A, B and C are timed at the nextpnr default of
+12 MHz, and the run record marks such a clock as a failure.
+
+Signal placement
+================
+
+Bank 0 holds the SRAM address and control pins in order from column 11, then
+the forwarded clock, then DQ[17:0] towards bank 1, so the two halves of the
+data bus sit next to each other at the middle of the top edge. Seven pins at
+the left end of bank 0 stay free, among them the ULC_GPLL1 input pair B3/B4.
+
+In bank 1 the RGMII receive pins sit right beside RXC on A18, followed by the
+transmit pins, MDC and MDIO, and then DQ[35:18]. The oscillator takes B29 at
+the far end of the bank, and its complement B30 stays free.
+
+Every link uses five neighbouring pairs on the A side of a PIO pair, in the
+order lane 0, lane 1, frame clock, lane 2, lane 3, so the frame clock sits in
+the middle of its lanes. Links 0 and 2 take the rows from 47 to 59 of banks 6
+and 3, and links 1 and 3 the rows from 62 to 74. Only the true side of each
+pair is a port. nextpnr places the complement on the B pin of the same pair,
+and that pin must not carry any other signal.
+
+The SRAM pins and the RGMII transmit pins are set to the fast slew rate
+(``SLEWRATE=FAST``), because they carry 120 MHz and 125 MHz DDR edges. The
+other outputs keep the default slew rate.
+
+In the LPF the LVDS25 standard is written ``IO_TYPE=LVDS``, the Lattice name
+for it. nextpnr 0.11.1 accepts ``LVDS25`` in the LPF but then stops with an
+"unknown IO type" assertion when it writes the bitstream configuration.
+
+Reference input
+===============
+
+The reference receiver uses the on-chip 100 Ω differential termination
+(``DIFFRESISTOR=100``), which needs the 2.5 V VCCIO of bank 7. We assume that
+the board biases the reference input fail-safe, so that an open or unplugged
+cable gives a steady level instead of noise. The reference monitor does not
+depend on this, because its period check also catches a chattering input,
+but a fail-safe input turns that case into a clean loss.
+
+Checks
+======
+
+``make pin-check`` runs ``flow/pin_check.py``, which reads the LPF, the port
+list of ``rtl/top/amber_top.sv`` (or, before that file exists, the port table
+in ``doc/structure.rst``) and the package data of the Trellis database
+(``ECP5/LFE5U-85F/iodb.json``). It fails when:
+
+* a port bit has no pin, more than one pin, or no IO_TYPE,
+* the LPF constrains a name that is not a top-level port,
+* a pin does not exist in CABGA756 or is used twice,
+* a pin is in another bank than the port table gives, or its IO_TYPE does
+  not match the port's I/O standard,
+* a clock input is not on the pin that the port table fixes,
+* an LVDS pin is not the A side of a pair on banks 2, 3, 6 or 7, or its B
+  complement is used,
+* an IO_TYPE needs another VCCIO than its bank has (3.3 V for banks 0, 1 and
+  4, 2.5 V for banks 3, 6 and 7),
+* the frequency of ``ref_clk``, ``xo_clk`` or ``rgmii_rxc`` is missing or
+  wrong,
+* any LPF line cannot be parsed.
+
+It was run against broken copies of the LPF (reference moved to its B pin,
+a pin used twice, a trigger moved to bank 1, MDIO as LVCMOS25, an LED left
+out, an extra port on a link complement, an unsupported LPF command and a
+wrong RXC frequency), and it failed on each with the expected messages.
+
+Pin table
+=========
+
+The table below is the output of ``python3 flow/pin_check.py --table``.
+
+=================  ====  ====  ========  =========================================
+Port               Pin   Bank  IO_TYPE   Notes
+=================  ====  ====  ========  =========================================
+``sram_a[0]``      C7    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[1]``      B7    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[2]``      A7    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[3]``      F8    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[4]``      E8    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[5]``      D8    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[6]``      C8    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[7]``      B8    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[8]``      A8    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[9]``      F9    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[10]``     D9    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[11]``     C9    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[12]``     A9    0     LVCMOS33  SLEWRATE=FAST
+``sram_a[13]``     F10   0     LVCMOS33  SLEWRATE=FAST
+``sram_a[14]``     E10   0     LVCMOS33  SLEWRATE=FAST
+``sram_a[15]``     D10   0     LVCMOS33  SLEWRATE=FAST
+``sram_a[16]``     C10   0     LVCMOS33  SLEWRATE=FAST
+``sram_a[17]``     B10   0     LVCMOS33  SLEWRATE=FAST
+``sram_a[18]``     A10   0     LVCMOS33  SLEWRATE=FAST
+``sram_a[19]``     F11   0     LVCMOS33  SLEWRATE=FAST
+``sram_adv_ld_n``  C11   0     LVCMOS33  SLEWRATE=FAST
+``sram_bw_n[0]``   A11   0     LVCMOS33  SLEWRATE=FAST
+``sram_bw_n[1]``   F13   0     LVCMOS33  SLEWRATE=FAST
+``sram_bw_n[2]``   D13   0     LVCMOS33  SLEWRATE=FAST
+``sram_bw_n[3]``   C13   0     LVCMOS33  SLEWRATE=FAST
+``sram_ce_n``      E11   0     LVCMOS33  SLEWRATE=FAST
+``sram_cke_n``     A13   0     LVCMOS33  SLEWRATE=FAST
+``sram_clk``       E14   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[0]``     D14   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[1]``     C14   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[2]``     B14   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[3]``     A14   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[4]``     F15   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[5]``     D15   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[6]``     C15   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[7]``     A15   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[8]``     F16   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[9]``     E16   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[10]``    D16   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[11]``    C16   0     LVCMOS33  SLEWRATE=FAST
+``sram_dq[12]``    B16   0     LVCMOS33  SLEWRATE=FAST GR_PCLK0_1
+``sram_dq[13]``    A16   0     LVCMOS33  SLEWRATE=FAST GR_PCLK0_0
+``sram_dq[14]``    A17   0     LVCMOS33  SLEWRATE=FAST PCLKT0_1
+``sram_dq[15]``    B17   0     LVCMOS33  SLEWRATE=FAST PCLKC0_1
+``sram_dq[16]``    C17   0     LVCMOS33  SLEWRATE=FAST PCLKT0_0
+``sram_dq[17]``    D17   0     LVCMOS33  SLEWRATE=FAST PCLKC0_0
+``sram_oe_n``      B11   0     LVCMOS33  SLEWRATE=FAST
+``sram_we_n``      D11   0     LVCMOS33  SLEWRATE=FAST
+``sram_zz``        F14   0     LVCMOS33  SLEWRATE=FAST
+``mdc``            D20   1     LVCMOS33
+``mdio``           F20   1     LVCMOS33
+``rgmii_rx_ctl``   C18   1     LVCMOS33  PCLKC1_0
+``rgmii_rxc``      A18   1     LVCMOS33  PCLKT1_0
+``rgmii_rxd[0]``   D18   1     LVCMOS33  GR_PCLK1_0
+``rgmii_rxd[1]``   F18   1     LVCMOS33  GR_PCLK1_1
+``rgmii_rxd[2]``   A19   1     LVCMOS33
+``rgmii_rxd[3]``   B19   1     LVCMOS33
+``rgmii_tx_ctl``   D19   1     LVCMOS33  SLEWRATE=FAST
+``rgmii_txc``      C19   1     LVCMOS33  SLEWRATE=FAST
+``rgmii_txd[0]``   E19   1     LVCMOS33  SLEWRATE=FAST
+``rgmii_txd[1]``   F19   1     LVCMOS33  SLEWRATE=FAST
+``rgmii_txd[2]``   A20   1     LVCMOS33  SLEWRATE=FAST
+``rgmii_txd[3]``   C20   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[18]``    A22   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[19]``    B22   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[20]``    C22   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[21]``    D22   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[22]``    E22   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[23]``    F22   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[24]``    A23   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[25]``    B23   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[26]``    C23   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[27]``    D23   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[28]``    E23   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[29]``    F23   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[30]``    A24   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[31]``    C24   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[32]``    D24   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[33]``    F24   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[34]``    A25   1     LVCMOS33  SLEWRATE=FAST
+``sram_dq[35]``    B25   1     LVCMOS33  SLEWRATE=FAST
+``xo_clk``         B29   1     LVCMOS33  URC_GPLL1T_IN
+``link_clk[2]``    R29   3     LVDS      pair R29/T28
+``link_clk[3]``    T32   3     LVDS      pair T32/U32
+``link_data[8]``   P28   3     LVDS      PCLKT3_1 pair P28/P29
+``link_data[9]``   R27   3     LVDS      GR_PCLK3_0 pair R27/T27
+``link_data[10]``  U29   3     LVDS      pair U29/V29
+``link_data[11]``  P31   3     LVDS      pair P31/P30
+``link_data[12]``  N32   3     LVDS      pair N32/P32
+``link_data[13]``  R32   3     LVDS      pair R32/T31
+``link_data[14]``  Y26   3     LVDS      pair Y26/Y27
+``link_data[15]``  Y29   3     LVDS      pair Y29/W29
+``eeprom_scl``     AJ28  4     LVCMOS33
+``eeprom_sda``     AH28  4     LVCMOS33
+``led[0]``         AM30  4     LVCMOS33
+``led[1]``         AL30  4     LVCMOS33
+``led[2]``         AK31  4     LVCMOS33
+``led[3]``         AJ31  4     LVCMOS33
+``marker[0]``      AK32  4     LVCMOS33
+``marker[1]``      AJ32  4     LVCMOS33
+``phy_int_n``      AG29  4     LVCMOS33
+``phy_reset_n``    AG28  4     LVCMOS33
+``trigger[0]``     AM28  4     LVCMOS33
+``trigger[1]``     AM29  4     LVCMOS33
+``trigger[2]``     AL28  4     LVCMOS33
+``trigger[3]``     AK28  4     LVCMOS33
+``link_clk[0]``    R4    6     LVDS      pair R4/T5
+``link_clk[1]``    T1    6     LVDS      pair T1/U1
+``link_data[0]``   P5    6     LVDS      PCLKT6_1 pair P5/P4
+``link_data[1]``   R6    6     LVDS      GR_PCLK6_0 pair R6/T6
+``link_data[2]``   U4    6     LVDS      pair U4/V4
+``link_data[3]``   P2    6     LVDS      pair P2/P3
+``link_data[4]``   N1    6     LVDS      pair N1/P1
+``link_data[5]``   R1    6     LVDS      pair R1/T2
+``link_data[6]``   Y7    6     LVDS      pair Y7/Y6
+``link_data[7]``   Y4    6     LVDS      pair Y4/W4
+``ref_clk``        C5    7     LVDS      DIFFRESISTOR=100 ULC_GPLL0T_IN pair C5/D5
+=================  ====  ====  ========  =========================================

@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+"""Write the run record of one place-and-route run: summary, report excerpts, placement picture."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import placement_png  # noqa: E402
+
+UTILIZATION = [
+    ('LUT4 and carry (TRELLIS_COMB)', 'TRELLIS_COMB'),
+    ('flip-flops (TRELLIS_FF)', 'TRELLIS_FF'),
+    ('distributed RAM (TRELLIS_RAMW)', 'TRELLIS_RAMW'),
+    ('block RAM (DP16KD)', 'DP16KD'),
+    ('multipliers (MULT18X18D)', 'MULT18X18D'),
+    ('ALU54B', 'ALU54B'),
+    ('PLLs (EHXPLLL)', 'EHXPLLL'),
+    ('I/O pins (TRELLIS_IO)', 'TRELLIS_IO'),
+    ('DDR I/O cells (IOLOGIC)', 'IOLOGIC'),
+    ('DDR I/O cells (SIOLOGIC)', 'SIOLOGIC'),
+    ('edge clocks (ECLKSYNCB)', 'ECLKSYNCB'),
+    ('clock dividers (CLKDIVF)', 'CLKDIVF'),
+    ('global buffers (DCCA)', 'DCCA'),
+]
+
+RE_FMAX = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+RE_XDELAY = re.compile(r'^Info: Max delay (.+?)\s+->\s+(.+?)\s*:\s+([0-9.]+) ns$')
+RE_CONSTRAINT = re.compile(r"^Info: constraining clock net '([^']+)' to ([0-9.]+) MHz$")
+RE_DERIVED = re.compile(r'^Info:\s+Derived frequency constraint of ([0-9.]+) MHz for net (\S+)$')
+RE_HOLD = re.compile(r'^Info: (\d+) Hold/min time violations')
+RE_PLL = re.compile(r"^Info: placed PLL '([^']+)' at bel '([^']+)'$")
+RE_ECLK = re.compile(r"^Info: Promoted '([^']+)' to bank (\d+) ECLK(\d)\.$")
+
+
+class ParseError(Exception):
+    pass
+
+
+def clock_name(name):
+    return re.sub(r'^(posedge |negedge )?\$glbnet\$', r'\1', name)
+
+
+def parse_log(path):
+    """The last timing report of the log, constraints and clocking facts."""
+    if not os.path.isfile(path):
+        raise ParseError(f'no log {path}')
+    lines = []
+    for line in open(path, encoding='utf-8', errors='replace').read().splitlines():
+        # nextpnr can write an error message twice on one line
+        lines += re.split(r'(?<=.)(?=ERROR: )', line)
+    result = {'fmax': {}, 'xdelay': [], 'constraints': {}, 'hold_violations': 0,
+              'hold_lines': [], 'plls': [], 'eclks': [], 'errors': [], 'excerpt': []}
+    fmax_groups = []
+    xdelay_groups = []
+    previous = None
+    for line in lines:
+        if 'Max frequency for clock' in line:
+            m = RE_FMAX.match(line)
+            if not m:
+                raise ParseError(f'cannot parse {line!r}')
+            if previous != 'fmax':
+                fmax_groups.append({})
+            fmax_groups[-1][m.group(1)] = (float(m.group(2)), m.group(3), float(m.group(4)))
+            previous = 'fmax'
+            continue
+        if line.startswith('Info: Max delay '):
+            m = RE_XDELAY.match(line)
+            if not m:
+                raise ParseError(f'cannot parse {line!r}')
+            if previous != 'xdelay':
+                xdelay_groups.append([])
+            xdelay_groups[-1].append((m.group(1), m.group(2), float(m.group(3))))
+            previous = 'xdelay'
+            continue
+        if line.strip() and line.strip() != 'Info:':
+            previous = None
+        m = RE_CONSTRAINT.match(line)
+        if m:
+            result['constraints'][m.group(1)] = float(m.group(2))
+        m = RE_DERIVED.match(line)
+        if m:
+            result['constraints'][m.group(2)] = float(m.group(1))
+        m = RE_HOLD.match(line)
+        if m:
+            result['hold_violations'] = int(m.group(1))
+        if 'Hold/min time violation for' in line:
+            result['hold_lines'].append(line)
+        m = RE_PLL.match(line)
+        if m:
+            result['plls'].append((m.group(1), m.group(2)))
+        m = RE_ECLK.match(line)
+        if m:
+            result['eclks'].append((m.group(1), int(m.group(2)), int(m.group(3))))
+        if line.startswith('ERROR'):
+            result['errors'].append(line)
+    if fmax_groups:
+        result['fmax'] = fmax_groups[-1]
+    if xdelay_groups:
+        result['xdelay'] = xdelay_groups[-1]
+
+    # excerpts: utilisation, clocking and the final timing summary
+    keep = False
+    for line in lines:
+        if line.startswith('Info: Device utilisation:'):
+            keep = True
+        elif keep and not line.strip():
+            keep = False
+        if keep and not re.search(r':\s+0/\s*\d+\s+0%$', line):
+            result['excerpt'].append(line)
+    for line in lines:
+        if RE_PLL.match(line) or RE_ECLK.match(line) or RE_DERIVED.match(line) or RE_CONSTRAINT.match(line):
+            result['excerpt'].append(line)
+    final = [line for line in lines if RE_FMAX.match(line)][-len(result['fmax']):] if result['fmax'] else []
+    result['excerpt'] += final
+    result['excerpt'] += [line for line in lines if RE_XDELAY.match(line)][-len(result['xdelay']):] \
+        if result['xdelay'] else []
+    result['excerpt'] += result['hold_lines'][:10]
+    result['excerpt'] += result['errors'][:20]
+    return result
+
+
+def parse_report(path):
+    if not os.path.isfile(path):
+        raise ParseError(f'no report {path}')
+    report = json.load(open(path))
+    for key in ('utilization', 'fmax', 'critical_paths'):
+        if key not in report:
+            raise ParseError(f'{path}: no "{key}" section')
+    cross = []
+    for path_report in report['critical_paths']:
+        start, end = path_report['from'], path_report['to']
+        if start == end:
+            continue
+        delay = sum(step['delay'] for step in path_report['path'])
+        first = path_report['path'][0]['from']['cell'] if path_report['path'] else '-'
+        last = path_report['path'][-1]['to']['cell'] if path_report['path'] else '-'
+        cross.append((start, end, delay, first, last))
+    return report, cross
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--work', required=True)
+    parser.add_argument('--record', required=True)
+    parser.add_argument('--seed', required=True)
+    parser.add_argument('--placer', required=True)
+    parser.add_argument('--pnr-status', type=int, required=True)
+    parser.add_argument('--pack-status', required=True)
+    parser.add_argument('--runtime', type=int, required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.record, exist_ok=True)
+    problems = []
+    if args.pnr_status != 0:
+        problems.append(f'nextpnr exited with status {args.pnr_status}')
+    if args.pack_status != 'ok':
+        problems.append(f'ecppack {args.pack_status}')
+
+    log = None
+    report = None
+    cross = []
+    try:
+        log = parse_log(os.path.join(args.work, 'pnr.log'))
+        if not log['fmax']:
+            raise ParseError('no "Max frequency for clock" section in the log')
+    except ParseError as error:
+        problems.append(f'log: {error}')
+    try:
+        report, cross = parse_report(os.path.join(args.work, 'report.json'))
+        if not report['fmax']:
+            raise ParseError('report has an empty "fmax" section')
+    except (ParseError, ValueError, KeyError) as error:
+        problems.append(f'report: {error}')
+        report = None
+
+    out = []
+    out.append(f'# Place and route, seed {args.seed}')
+    out.append('')
+    out.append(f'nextpnr-ecp5 --85k --package CABGA756 --speed 8, placer {args.placer}, seed {args.seed}, '
+               f'one thread. Run time {args.runtime} s (place, route and report). '
+               f'nextpnr exit status {args.pnr_status}, ecppack {args.pack_status}.')
+    out.append('')
+
+    if report:
+        out.append('## Utilization')
+        out.append('')
+        out.append('| Resource | Used | Available | Use |')
+        out.append('|---|---:|---:|---:|')
+        for label, key in UTILIZATION:
+            entry = report['utilization'].get(key)
+            if entry is None:
+                problems.append(f'report: no utilization entry {key}')
+                continue
+            share = 100.0 * entry['used'] / entry['available'] if entry['available'] else 0.0
+            out.append(f'| {label} | {entry["used"]} | {entry["available"]} | {share:.1f}% |')
+        out.append('')
+
+    if log and log['fmax']:
+        out.append('## Clocks')
+        out.append('')
+        out.append('Worst setup slack is the constraint period minus the period at the achieved Fmax.')
+        out.append('')
+        out.append('| Clock | Constraint (MHz) | Fmax (MHz) | Worst setup slack (ns) | Result |')
+        out.append('|---|---:|---:|---:|---|')
+        for clock, (achieved, verdict, target) in sorted(log['fmax'].items()):
+            slack = 1000.0 / target - 1000.0 / achieved
+            out.append(f'| {clock_name(clock)} | {target:.2f} | {achieved:.2f} | {slack:.3f} | {verdict} |')
+            if verdict != 'PASS':
+                problems.append(f'clock {clock_name(clock)} fails: {achieved:.2f} MHz at {target:.2f} MHz')
+            if clock_name(clock).split(' ')[-1] not in log['constraints']:
+                problems.append(f'clock {clock_name(clock)} has no constraint of its own and was timed '
+                                f'at the nextpnr default of {target:.2f} MHz')
+        timed = {clock_name(c).split(' ')[-1] for c in log['fmax']}
+        idle = sorted(n for n in log['constraints'] if n not in timed)
+        if idle:
+            out.append('')
+            out.append('Constrained clock nets without a register-to-register path of their own: '
+                       + ', '.join(f'{n} ({log["constraints"][n]:g} MHz)' for n in idle) + '.')
+        out.append('')
+        out.append(f'Hold: {log["hold_violations"]} hold/min-time violations reported. nextpnr prints hold '
+                   'paths only when they violate, so no worst hold slack per clock is available.')
+        if log['hold_violations']:
+            problems.append(f'{log["hold_violations"]} hold violations')
+        out.append('')
+
+    if log and log['fmax']:
+        out.append('## Cross-clock paths')
+        out.append('')
+        if log['xdelay'] or cross:
+            out.append('nextpnr reports these paths between clock domains and does not check them. '
+                       'Each must be a synchronizer, a handshake payload or a static signal.')
+            out.append('')
+            out.append('| From | To | Max delay (ns) | Start cell | End cell |')
+            out.append('|---|---|---:|---|---|')
+            cells = {(a, b): (c, d) for a, b, _, c, d in cross}
+            for start, end, delay in log['xdelay']:
+                first, last = cells.get((start, end), ('-', '-'))
+                out.append(f'| {clock_name(start)} | {clock_name(end)} | {delay:.2f} | `{first}` | `{last}` |')
+            listed = {(a, b) for a, b, _ in log['xdelay']}
+            for start, end, delay, first, last in cross:
+                if (start, end) not in listed:
+                    out.append(f'| {clock_name(start)} | {clock_name(end)} | {delay:.2f} | `{first}` | `{last}` |')
+        else:
+            out.append('None reported.')
+        out.append('')
+        if log['plls'] or log['eclks']:
+            out.append('## Clock resources')
+            out.append('')
+            for name, bel in log['plls']:
+                out.append(f'- PLL `{name}` placed at `{bel}`')
+            for net, bank, index in log['eclks']:
+                out.append(f'- edge clock `{net}` promoted to bank {bank} ECLK{index}')
+            out.append('')
+
+    # placement picture
+    dump = os.path.join(args.work, 'placement.txt')
+    picture = os.path.join(args.record, 'placement.png')
+    if os.path.isfile(dump):
+        try:
+            legend = placement_png.draw(dump, picture)
+            out.append('## Placement')
+            out.append('')
+            out.append('![placement](placement.png)')
+            out.append('')
+            out.append('One block per tile, row 0 of the device at the top. A logic tile takes the colour '
+                       'of the top-level instance with most cells in it.')
+            out.append('')
+            out.append('| Colour | Cells |')
+            out.append('|---|---|')
+            out += [f'| {colour} | {name} |' for name, colour in legend]
+            out.append('')
+        except (ValueError, OSError) as error:
+            problems.append(f'placement picture: {error}')
+    else:
+        problems.append('no placement dump (nextpnr stopped before the end of routing)')
+        if os.path.exists(picture):
+            os.remove(picture)
+
+    out.append('## Result')
+    out.append('')
+    if problems:
+        out.append('FAIL')
+        out.append('')
+        out += [f'- {p}' for p in problems]
+        if log and log['errors']:
+            out += ['', 'Errors in the nextpnr log:', '']
+            out += [f'    {line}' for line in log['errors'][:10]]
+    else:
+        out.append('PASS: every clock meets its constraint, the bitstream packs, no hold violation reported.')
+    out.append('')
+
+    with open(os.path.join(args.record, 'summary.md'), 'w') as f:
+        f.write('\n'.join(out))
+    if log:
+        with open(os.path.join(args.record, 'excerpts.txt'), 'w') as f:
+            f.write('\n'.join(log['excerpt']) + '\n')
+    summary = {
+        'seed': args.seed, 'placer': args.placer, 'runtime_s': args.runtime,
+        'pnr_status': args.pnr_status, 'pack_status': args.pack_status, 'problems': problems,
+        'fmax': {clock_name(c): {'achieved': a, 'target': t, 'result': v}
+                 for c, (a, v, t) in (log['fmax'].items() if log else [])},
+        'utilization': {k: report['utilization'][k]['used'] for _, k in UTILIZATION
+                        if k in report['utilization']} if report else {},
+    }
+    with open(os.path.join(args.record, 'summary.json'), 'w') as f:
+        json.dump(summary, f, indent=1, sort_keys=True)
+        f.write('\n')
+
+    for p in problems:
+        print(f'pnr_report: {p}')
+    return 1 if problems else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,9 @@
+# yosys -c flow/synth.tcl, with FLOW_RTL, FLOW_JSON and FLOW_STAT set by flow.mk
+
+# The ECP5 cells go in as a library so that read_slang sees their parameters.
+set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
+yosys read_slang -v $cells {*}$::env(FLOW_RTL) --top amber_top
+
+yosys synth_ecp5 -top amber_top -nowidelut -json $::env(FLOW_JSON)
+
+yosys tee -q -o $::env(FLOW_STAT) stat -json
