@@ -12,7 +12,7 @@ module amber_top
   parameter int MONITOR_GATE_CYCLES = 125_000,
   parameter int MONITOR_RELOCK_CYCLES = 1_250_000,
   parameter int MONITOR_SETTLE_CYCLES = 125_000,
-  parameter int SRAM_RD_PHASE_DEG = 180
+  parameter int SRAM_RD_PHASE_DEG = 255
 ) (
   input  wire         ref_clk,
   input  wire         xo_clk,

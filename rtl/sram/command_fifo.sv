@@ -1,0 +1,59 @@
+// Posted command FIFO for block 1 writes, ctl to sram
+module command_fifo (
+  input  logic        ctl_clk,
+  input  logic        ctl_rst,
+  input  logic        post_valid,
+  input  logic [15:0] post_addr,
+  input  logic [31:0] post_data,
+  output logic        post_ready,
+  output logic        post_refused,
+
+  input  logic        sram_clk,
+  input  logic        sram_rst,
+  output logic        command_valid,
+  output logic [15:0] command_addr,
+  output logic [31:0] command_data,
+  input  logic        command_pop
+);
+
+  localparam int DEPTH_BITS = 9;
+
+  logic in_reset_seen;
+  logic fifo_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic fifo_run;
+  logic fifo_reader_flush;
+  logic [DEPTH_BITS:0] fifo_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // sram reset state back into ctl
+  sync_bit #(.RESET_VALUE(1'b1)) u_in_reset (
+    .clk(ctl_clk), .rst(ctl_rst), .d(sram_rst), .q(in_reset_seen)
+  );
+
+  assign post_refused = in_reset_seen;
+  assign post_ready = fifo_ready && !in_reset_seen;
+
+  async_fifo #(
+    .WIDTH(48),
+    .DEPTH_BITS(DEPTH_BITS),
+    .WORDS(1),
+    .BLOCK_RAM(1'b1)
+  ) u_fifo (
+    .wr_clk(ctl_clk),
+    .wr_rst(ctl_rst),
+    .wr_flush(1'b0),
+    .wr_valid(post_valid && post_ready),
+    .wr_data({post_addr, post_data}),
+    .wr_ready(fifo_ready),
+    .wr_run(fifo_run),
+    .wr_count(fifo_count),
+    .wr_reader_flush(fifo_reader_flush),
+    .rd_clk(sram_clk),
+    .rd_rst(sram_rst),
+    .rd_valid(command_valid),
+    .rd_data({command_addr, command_data}),
+    .rd_pop(command_pop)
+  );
+
+endmodule

@@ -1,0 +1,49 @@
+// Gate descriptors from the prefetcher to the gate sequencer
+module descriptor_fifo
+  import amber_pkg::*;
+(
+  input  logic        sram_clk,
+  input  logic        sram_rst,
+  input  logic        flush,
+  input  logic        push,
+  input  descriptor_t push_data,
+  output logic        ready,
+  output logic        run,
+  output logic        reader_flush,
+
+  input  logic        dsp_clk,
+  input  logic        dsp_rst,
+  output logic        desc_valid,
+  output descriptor_t desc_data,
+  input  logic        desc_pop
+);
+
+  localparam int DEPTH_BITS = 4;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DEPTH_BITS:0] count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  async_fifo #(
+    .WIDTH($bits(descriptor_t)),
+    .DEPTH_BITS(DEPTH_BITS),
+    .WORDS(1),
+    .BLOCK_RAM(1'b0)
+  ) u_fifo (
+    .wr_clk(sram_clk),
+    .wr_rst(sram_rst),
+    .wr_flush(flush),
+    .wr_valid(push),
+    .wr_data(push_data),
+    .wr_ready(ready),
+    .wr_run(run),
+    .wr_count(count),
+    .wr_reader_flush(reader_flush),
+    .rd_clk(dsp_clk),
+    .rd_rst(dsp_rst),
+    .rd_valid(desc_valid),
+    .rd_data(desc_data),
+    .rd_pop(desc_pop)
+  );
+
+endmodule

@@ -1,0 +1,368 @@
+// Prefetcher and arbiter. The prefetcher walks the sequence list one gate at a
+// time: it latches the entry and its directory entry, pushes the descriptor
+// and fetches each tone's segments while the segment is below the tone's count
+// and its start time is below the gate duration, reading each duration as the
+// burst returns. The arbiter picks the emptiest eligible cache, round robin
+// among equals, and gives host writes the slots that no cache needs, or every
+// slot while no frame plays.
+module prefetcher
+  import amber_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst,
+
+  input  logic                                   arm,
+  input  logic                                   arm_run,
+  input  logic                                   arm_repeat,
+  input  logic                                   playing,
+  input  logic                                   hold,
+  output logic                                   armed,
+  output logic                                   busy,
+  output logic [9:0]                             entry,
+  output logic                                   flush,
+
+  output logic                                   latch_request,
+  input  logic                                   latch_grant,
+  output logic [9:0]                             sequence_index,
+  output logic [7:0]                             duration_gate,
+  output logic [11:0]                            tone_index,
+  input  logic [11:0]                            sequence_entry,
+  input  logic [GATE_DURATION_BITS-1:0]          duration,
+  input  logic [31:0]                            tone_entry,
+
+  input  logic                                   desc_ready,
+  output logic                                   desc_push,
+  output descriptor_t                            desc_data,
+
+  input  logic [TONES-1:0]                       cache_run,
+  input  logic [TONES-1:0][4:0]                  cache_count,
+  input  logic                                   reader_flush,
+
+  input  logic                                   write_pending,
+  input  logic [SEGMENT_ADDR_BITS-1:0]           write_segment,
+  output logic                                   write_taken,
+
+  output logic                                   request_valid,
+  output logic                                   request_write,
+  output logic [SEGMENT_ADDR_BITS-1:0]           request_segment,
+  output logic [3:0]                             request_tone,
+  input  logic                                   request_ready,
+
+  input  logic                                   return_valid,
+  input  logic [3:0]                             return_tone,
+  input  logic [1:0]                             return_word,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0]                            return_data
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam int ELAPSED_BITS = GATE_DURATION_BITS + 1;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    LATCH,
+    FETCH
+  } state_t;
+
+  state_t state;
+  logic [4:0] step;
+  logic repeat_mode;
+  logic pass_start;
+  logic pass_pending;
+  logic [7:0] gate;
+  logic gate_wait;
+  logic [1:0] gate_trigger;
+  logic gate_last;
+  logic [GATE_DURATION_BITS-1:0] gate_duration;
+  logic [SEGMENT_COUNT_BITS-1:0] counts [TONES];
+
+  // per-tone state
+  (* ram_style = "distributed" *) logic [SEGMENT_ADDR_BITS-1:0] next_segment [TONES];
+  (* ram_style = "distributed" *) logic [SEGMENT_COUNT_BITS-1:0] segments_left [TONES];
+  (* ram_style = "distributed" *) logic [ELAPSED_BITS-1:0] elapsed [TONES];
+  logic [TONES-1:0] done;
+  logic [TONES-1:0] in_flight;
+
+  logic restart;
+  logic all_done;
+  logic [3:0] landing_tone;
+  logic landing;
+  logic latch_end;
+
+  // The flush is registered because it reaches every cache and most of the
+  // prefetcher, and restart follows it in the same cycle.
+  logic arm_seen;
+  logic run_seen;
+  logic repeat_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush <= 1'b0;
+      arm_seen <= 1'b0;
+    end else begin
+      flush <= arm || reader_flush;
+      arm_seen <= arm;
+    end
+    run_seen <= arm_run;
+    repeat_seen <= arm_repeat;
+  end
+
+  assign restart = flush;
+  assign busy = state != IDLE;
+  assign all_done = &done && in_flight == '0;
+
+  // table reads: sequence entry at step 0, directory from step 3
+  assign sequence_index = entry;
+  assign duration_gate = gate;
+  assign tone_index = {gate, 4'(step - 5'd3)};
+  assign landing_tone = 4'(step - 5'd5);
+  assign landing = state == LATCH && step >= 5'd5 && step <= 5'd20;
+  assign latch_end = state == LATCH && step == 5'd21;
+  assign latch_request = (state == WAIT && desc_ready) || state == LATCH;
+
+  assign desc_push = latch_end;
+
+  logic [TONES*SEGMENT_COUNT_BITS-1:0] count_bits;
+
+  for (genvar t = 0; t < TONES; t++) begin : g_count
+    assign count_bits[SEGMENT_COUNT_BITS*t +: SEGMENT_COUNT_BITS] = counts[t];
+  end
+
+  assign desc_data = {gate_duration, gate_wait, gate_trigger, gate_last, count_bits};
+
+  // gate walk
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      entry <= '0;
+      repeat_mode <= 1'b0;
+      pass_start <= 1'b0;
+      step <= '0;
+    end else if (restart) begin
+      if (arm_seen && run_seen) state <= WAIT;
+      else state <= IDLE;
+      entry <= '0;
+      repeat_mode <= arm_seen && repeat_seen;
+      pass_start <= arm_seen && run_seen;
+    end else begin
+      case (state)
+        WAIT: begin
+          step <= '0;
+          if (latch_grant && desc_ready) state <= LATCH;
+        end
+        LATCH: begin
+          step <= step + 1'b1;
+          if (step == 5'd2) begin
+            gate <= sequence_entry[7:0];
+            gate_wait <= sequence_entry[8];
+            gate_trigger <= sequence_entry[10:9];
+            gate_last <= sequence_entry[11];
+          end
+          if (step == 5'd5) begin
+            gate_duration <= duration;
+          end
+          if (landing) counts[landing_tone] <= tone_entry[SEGMENT_COUNT_BITS-1:0];
+          if (latch_end) begin
+            state <= FETCH;
+            pass_start <= 1'b0;
+          end
+        end
+        FETCH: begin
+          if (all_done) begin
+            if (!gate_last) begin
+              entry <= entry + 1'b1;
+              state <= WAIT;
+            end else if (repeat_mode) begin
+              entry <= '0;
+              pass_start <= 1'b1;
+              state <= WAIT;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Arbiter, four register stages: eligible caches and their fill, the fill
+  // levels present, the lowest level, the caches at that level. The pick then
+  // takes the first of them after the last grant and drops any tone already
+  // in flight, so a result a few cycles old never grants a tone twice.
+  logic [TONES-1:0] eligible_0;
+  logic [15:0] level_0 [TONES];
+  logic [3:0] fill_0 [TONES];
+  logic [TONES-1:0] eligible_1;
+  logic [3:0] fill_1 [TONES];
+  logic [15:0] present_1;
+  logic [TONES-1:0] eligible_2;
+  logic [3:0] fill_2 [TONES];
+  logic [3:0] lowest_2;
+  logic [TONES-1:0] match_3;
+  logic [TONES-1:0] after_3;
+  logic [3:0] last_grant;
+  logic [15:0] after_last;
+  logic [3:0] winner_tone;
+  logic winner_valid;
+  logic read_grant;
+  logic write_grant;
+
+  for (genvar t = 0; t < TONES; t++) begin : g_candidate
+    logic [4:0] count;
+    assign count = cache_count[t];
+    always_ff @(posedge clk) begin
+      eligible_0[t] <= state == FETCH && !restart && !done[t] && !in_flight[t] && cache_run[t]
+                       && !count[4];
+      level_0[t] <= 16'(1) << count[3:0];
+      fill_0[t] <= count[3:0];
+      eligible_1[t] <= eligible_0[t];
+      eligible_2[t] <= eligible_1[t];
+      match_3[t] <= eligible_2[t] && fill_2[t] == lowest_2;
+      after_3[t] <= eligible_2[t] && fill_2[t] == lowest_2 && after_last[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      present_1[c] <= 1'b0;
+      for (int t = 0; t < TONES; t++)
+        if (eligible_0[t] && level_0[t][c]) present_1[c] <= 1'b1;
+    end
+    for (int t = 0; t < TONES; t++) begin
+      fill_1[t] <= fill_0[t];
+      fill_2[t] <= fill_1[t];
+    end
+    lowest_2 <= first_set(present_1);
+  end
+
+  assign after_last = 16'hFFFE << last_grant;
+
+  function automatic logic [3:0] first_set(input logic [15:0] bits);
+    logic [3:0] index;
+    index = 4'd15;
+    for (int i = 15; i >= 0; i--) if (bits[i]) index = 4'(i);
+    return index;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [TONES-1:0] open_after;
+    logic [TONES-1:0] open_all;
+    open_after = after_3 & ~in_flight;
+    open_all = match_3 & ~in_flight;
+    winner_valid <= open_all != '0;
+    winner_tone <= (open_after != '0) ? first_set(open_after) : first_set(open_all);
+  end
+
+  assign write_grant = request_ready && !hold && !restart && write_pending
+                       && (!playing || !winner_valid);
+  assign read_grant = request_ready && !hold && !restart && state == FETCH && winner_valid
+                      && !in_flight[winner_tone] && !write_grant;
+
+  assign request_valid = write_grant || read_grant;
+  assign request_write = write_grant;
+  assign request_segment = write_grant ? write_segment : next_segment[winner_tone];
+  assign request_tone = winner_tone;
+  assign write_taken = write_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) last_grant <= 4'd15;
+    else if (read_grant) last_grant <= winner_tone;
+  end
+
+  // returns: the duration in word 0 updates the tone in two steps
+  logic progress_valid;
+  logic [3:0] progress_tone;
+  logic [10:0] progress_duration;
+  logic [SEGMENT_COUNT_BITS-1:0] progress_left;
+  logic [ELAPSED_BITS-1:0] progress_elapsed;
+  logic update_valid;
+  logic [3:0] update_tone;
+  logic [SEGMENT_COUNT_BITS-1:0] update_left;
+  logic [ELAPSED_BITS-1:0] update_elapsed;
+  logic [10:0] returned_duration;
+
+  assign returned_duration = return_data[31:21];
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      progress_valid <= 1'b0;
+      update_valid <= 1'b0;
+    end else begin
+      progress_valid <= return_valid && return_word == 2'd0;
+      update_valid <= progress_valid;
+    end
+    progress_tone <= return_tone;
+    progress_duration <= (returned_duration < 11'(SEGMENT_DURATION_MIN))
+                         ? 11'(SEGMENT_DURATION_MIN) : returned_duration;
+    progress_left <= segments_left[return_tone];
+    progress_elapsed <= elapsed[return_tone];
+    update_tone <= progress_tone;
+    update_left <= progress_left - 1'b1;
+    update_elapsed <= progress_elapsed + ELAPSED_BITS'(progress_duration);
+  end
+
+  // tone state writes
+  always_ff @(posedge clk) begin
+    if (landing) begin
+      next_segment[landing_tone] <= tone_entry[31:14];
+    end else if (read_grant) begin
+      next_segment[winner_tone] <= next_segment[winner_tone] + 1'b1;
+    end
+    if (landing) begin
+      segments_left[landing_tone] <= tone_entry[SEGMENT_COUNT_BITS-1:0];
+      elapsed[landing_tone] <= '0;
+    end else if (update_valid) begin
+      segments_left[update_tone] <= update_left;
+      elapsed[update_tone] <= update_elapsed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      done <= '1;
+      in_flight <= '0;
+    end else begin
+      if (latch_end) begin
+        for (int t = 0; t < TONES; t++)
+          done[t] <= counts[t] == '0 || gate_duration == '0;
+      end
+      if (update_valid)
+        done[update_tone] <= update_left == '0 || update_elapsed >= ELAPSED_BITS'(gate_duration);
+      if (read_grant) in_flight[winner_tone] <= 1'b1;
+      if (return_valid && return_word == 2'd3) in_flight[return_tone] <= 1'b0;
+    end
+  end
+
+  // armed: a pass is ready once its first gate is latched and every cache is
+  // full or holds every segment latched for its tone
+  logic [TONES-1:0] tone_ready;
+  logic [4:0] passes_ready;
+  logic [4:0] passes_started;
+  logic playing_before;
+
+  for (genvar t = 0; t < TONES; t++) begin : g_ready
+    assign tone_ready[t] = (done[t] && !in_flight[t]) || (cache_run[t] && cache_count[t][4]);
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      pass_pending <= 1'b0;
+      passes_ready <= '0;
+      passes_started <= '0;
+    end else begin
+      if (latch_end && pass_start) pass_pending <= 1'b1;
+      else if (pass_pending && state == FETCH && &tone_ready) begin
+        pass_pending <= 1'b0;
+        passes_ready <= passes_ready + 1'b1;
+      end
+      if (playing && !playing_before && passes_ready != passes_started)
+        passes_started <= passes_started + 1'b1;
+    end
+    playing_before <= playing;
+    armed <= !rst && !restart && passes_ready != passes_started;
+  end
+
+endmodule

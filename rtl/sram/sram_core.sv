@@ -1,0 +1,384 @@
+// sram domain core. It executes the posted block 1 writes in order, answers
+// block 1 reads, and shares the tables between the prefetcher, the command
+// executor and register reads. A reset request is applied only once the
+// controller has finished its burst, so a segment is never half written.
+module sram_core
+  import amber_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_req,
+  output logic                          in_reset,
+
+  input  logic                          command_valid,
+  input  logic [15:0]                   command_addr,
+  input  logic [31:0]                   command_data,
+  output logic                          command_pop,
+
+  input  logic                          reg_req,
+  input  logic                          reg_write,
+  input  logic [15:0]                   reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                   reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                          reg_ack,
+  output logic [31:0]                   reg_rdata,
+  output logic                          reg_error,
+
+  input  logic                          playing,
+  output logic                          armed,
+
+  input  logic                          desc_ready,
+  output logic                          desc_push,
+  output descriptor_t                   desc_data,
+
+  input  logic [TONES-1:0]              cache_run,
+  input  logic [TONES-1:0][4:0]         cache_count,
+  input  logic                          reader_flush,
+  output logic                          flush,
+  output logic [TONES-1:0]              cache_write,
+  output logic [35:0]                   cache_word,
+
+  output logic                          sram_command_valid,
+  output logic                          sram_command_write,
+  output logic [19:0]                   sram_command_addr,
+  output logic                          sram_write_enable,
+  output logic [35:0]                   sram_write_data,
+  input  logic [35:0]                   sram_read_data
+);
+
+  logic rst;
+  logic controller_busy;
+  // The reset flop and the burst flag take their configuration values at
+  // power-up, so the drain below also works before any reset was applied.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_applied = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  // reset after the current burst
+  always_ff @(posedge clk) begin
+    reset_applied <= rst_req && (reset_applied || !controller_busy);
+  end
+
+  assign rst = reset_applied;
+  assign in_reset = reset_applied;
+
+  // command decode
+  logic is_segment_addr;
+  logic is_segment_data;
+  logic is_segment_post;
+  logic is_dir_duration;
+  logic is_dir_tone;
+  logic is_commit;
+  logic is_arm;
+  logic is_sequence;
+
+  assign is_segment_addr = command_addr == 16'h0000;
+  assign is_segment_data = command_addr >= 16'h0001 && command_addr <= 16'h0004;
+  assign is_segment_post = command_addr == 16'h0005;
+  assign is_dir_duration = command_addr == 16'h0010;
+  assign is_dir_tone = command_addr[15:4] == 12'h002;
+  assign is_commit = command_addr == 16'h0030;
+  assign is_arm = command_addr == 16'h0040;
+  assign is_sequence = command_addr[15:10] == 6'b000100;
+
+  // table users
+  typedef enum logic [1:0] {
+    OWNER_NONE,
+    OWNER_READ,
+    OWNER_EXEC,
+    OWNER_LATCH
+  } owner_t;
+
+  owner_t owner;
+  logic clearing;
+  logic commit_busy;
+  logic staging_duration_write;
+  logic staging_tone_write;
+  logic commit_start;
+  logic sequence_write;
+  logic [9:0] table_addr;
+  logic [31:0] table_data;
+  logic exec_started;
+  logic exec_wanted;
+  logic read_wanted;
+  logic latch_request;
+  logic [1:0] read_step;
+
+  // executor
+  logic [127:0] holding;
+  logic [SEGMENT_ADDR_BITS-1:0] segment_addr;
+  logic write_pending;
+  logic write_taken;
+  logic [SEGMENT_ADDR_BITS-1:0] write_segment;
+  logic [SEGMENT_BITS-1:0] write_data;
+  logic arm;
+  logic blocked;
+
+  // Anything that can reach the tables or the SRAM waits for an earlier
+  // segment write, so it never overtakes it.
+  assign blocked = write_pending || commit_busy || owner == OWNER_EXEC;
+  assign exec_wanted = command_valid && (is_commit || is_sequence) && !write_pending
+                       && !commit_busy && !clearing;
+
+  always_comb begin
+    command_pop = 1'b0;
+    arm = 1'b0;
+    if (command_valid) begin
+      if (is_segment_post || is_arm) begin
+        command_pop = !blocked;
+        arm = is_arm && !blocked;
+      end else if (is_commit || is_sequence) begin
+        command_pop = owner == OWNER_EXEC && !exec_started;
+      end else if (!commit_busy && owner != OWNER_EXEC) begin
+        command_pop = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_addr <= '0;
+      write_pending <= 1'b0;
+    end else begin
+      if (command_pop && is_segment_addr) segment_addr <= command_data[SEGMENT_ADDR_BITS-1:0];
+      if (command_pop && is_segment_data) holding[32*(int'(command_addr[2:0])-1) +: 32] <= command_data;
+      if (command_pop && is_segment_post) begin
+        write_pending <= 1'b1;
+        write_segment <= segment_addr;
+        write_data <= {command_data[15:0], holding};
+        segment_addr <= segment_addr + 1'b1;
+      end else if (write_taken) begin
+        write_pending <= 1'b0;
+      end
+    end
+  end
+
+  // table ownership, register reads first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner <= OWNER_NONE;
+      exec_started <= 1'b0;
+      read_step <= '0;
+    end else begin
+      case (owner)
+        OWNER_NONE: begin
+          exec_started <= 1'b0;
+          read_step <= '0;
+          if (read_wanted && !clearing) owner <= OWNER_READ;
+          else if (exec_wanted) owner <= OWNER_EXEC;
+          else if (latch_request && !clearing) owner <= OWNER_LATCH;
+        end
+        OWNER_READ: begin
+          read_step <= read_step + 1'b1;
+          if (read_step == 2'd2) owner <= OWNER_NONE;
+        end
+        OWNER_EXEC: begin
+          exec_started <= 1'b1;
+          if (exec_started && !commit_busy && !commit_start) owner <= OWNER_NONE;
+        end
+        default: if (!latch_request) owner <= OWNER_NONE;
+      endcase
+    end
+  end
+
+  // table writes, one cycle after the command leaves the FIFO
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staging_duration_write <= 1'b0;
+      staging_tone_write <= 1'b0;
+      commit_start <= 1'b0;
+      sequence_write <= 1'b0;
+    end else begin
+      staging_duration_write <= command_pop && is_dir_duration;
+      staging_tone_write <= command_pop && is_dir_tone;
+      commit_start <= command_pop && is_commit;
+      sequence_write <= command_pop && is_sequence;
+    end
+    table_addr <= command_addr[9:0];
+    table_data <= command_data;
+  end
+
+  // tables
+  logic [9:0] prefetch_sequence_index;
+  logic [7:0] prefetch_duration_gate;
+  logic [11:0] prefetch_tone_index;
+  logic [11:0] sequence_entry;
+  logic [GATE_DURATION_BITS-1:0] duration;
+  logic [31:0] tone_entry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] read_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  gate_tables u_tables (
+    .clk(clk),
+    .rst(rst),
+    .clearing(clearing),
+    .staging_duration_write(staging_duration_write),
+    .staging_tone_write(staging_tone_write),
+    .staging_tone(table_addr[3:0]),
+    .staging_data(table_data),
+    .commit_start(commit_start),
+    .commit_gate(table_data[7:0]),
+    .commit_busy(commit_busy),
+    .sequence_write(sequence_write),
+    .sequence_write_index(table_addr[9:0]),
+    .sequence_write_data(table_data[11:0]),
+    .sequence_index(owner == OWNER_READ ? read_addr[9:0] : prefetch_sequence_index),
+    .duration_gate(owner == OWNER_READ ? read_addr[7:0] : prefetch_duration_gate),
+    .tone_index(owner == OWNER_READ ? read_addr[11:0] : prefetch_tone_index),
+    .sequence_entry(sequence_entry),
+    .duration(duration),
+    .tone_entry(tone_entry)
+  );
+
+  // prefetcher and controller
+  logic prefetch_busy;
+  logic [9:0] prefetch_entry;
+  logic request_valid;
+  logic request_write;
+  logic [SEGMENT_ADDR_BITS-1:0] request_segment;
+  logic [3:0] request_tone;
+  logic request_ready;
+  logic return_valid;
+  logic [3:0] return_tone;
+  logic [1:0] return_word;
+  logic [35:0] return_data;
+
+  prefetcher u_prefetcher (
+    .clk(clk),
+    .rst(rst),
+    .arm(arm),
+    .arm_run(command_data[0]),
+    .arm_repeat(command_data[1]),
+    .playing(playing),
+    .hold(rst_req),
+    .armed(armed),
+    .busy(prefetch_busy),
+    .entry(prefetch_entry),
+    .flush(flush),
+    .latch_request(latch_request),
+    .latch_grant(owner == OWNER_LATCH),
+    .sequence_index(prefetch_sequence_index),
+    .duration_gate(prefetch_duration_gate),
+    .tone_index(prefetch_tone_index),
+    .sequence_entry(sequence_entry),
+    .duration(duration),
+    .tone_entry(tone_entry),
+    .desc_ready(desc_ready),
+    .desc_push(desc_push),
+    .desc_data(desc_data),
+    .cache_run(cache_run),
+    .cache_count(cache_count),
+    .reader_flush(reader_flush),
+    .write_pending(write_pending),
+    .write_segment(write_segment),
+    .write_taken(write_taken),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_segment(request_segment),
+    .request_tone(request_tone),
+    .request_ready(request_ready),
+    .return_valid(return_valid),
+    .return_tone(return_tone),
+    .return_word(return_word),
+    .return_data(return_data)
+  );
+
+  sram_controller u_controller (
+    .clk(clk),
+    .rst(rst),
+    .kill(flush),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_segment(request_segment),
+    .request_data(write_data),
+    .request_tone(request_tone),
+    .request_ready(request_ready),
+    .busy(controller_busy),
+    .command_valid(sram_command_valid),
+    .command_write(sram_command_write),
+    .command_addr(sram_command_addr),
+    .write_enable(sram_write_enable),
+    .write_data(sram_write_data),
+    .read_data(sram_read_data),
+    .return_valid(return_valid),
+    .return_tone(return_tone),
+    .return_word(return_word),
+    .return_data(return_data)
+  );
+
+  always_comb begin
+    for (int t = 0; t < TONES; t++) cache_write[t] = return_valid && return_tone == 4'(t);
+  end
+
+  assign cache_word = return_data;
+
+  // register target
+  typedef enum logic [1:0] {
+    READ_LOCAL,
+    READ_SEQUENCE,
+    READ_DURATION,
+    READ_TONE
+  } read_kind_t;
+
+  read_kind_t read_kind;
+  logic [31:0] segments_written;
+  logic [31:0] local_data;
+  logic local_valid;
+  logic table_read;
+
+  assign table_read = reg_addr[15:10] == 6'b000100 || reg_addr[15:8] == 8'h20
+                      || reg_addr[15:12] == 4'h4;
+
+  always_comb begin
+    local_valid = 1'b1;
+    local_data = '0;
+    case (reg_addr)
+      16'h0041: local_data = {6'd0, prefetch_entry, 14'd0, prefetch_busy, armed};
+      16'h0042: local_data = segments_written;
+      default: local_valid = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segments_written <= '0;
+    end else if (write_taken) begin
+      segments_written <= segments_written + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reg_ack <= 1'b0;
+    reg_error <= 1'b0;
+    if (rst) begin
+      read_wanted <= 1'b0;
+    end else if (reg_req) begin
+      if (!reg_write && table_read) begin
+        read_wanted <= 1'b1;
+        read_addr <= reg_addr;
+        if (reg_addr[14]) read_kind <= READ_TONE;
+        else if (reg_addr[13]) read_kind <= READ_DURATION;
+        else read_kind <= READ_SEQUENCE;
+      end else begin
+        reg_ack <= 1'b1;
+        reg_error <= reg_write || !local_valid;
+        reg_rdata <= reg_write ? '0 : local_data;
+      end
+    end else if (read_wanted && clearing) begin
+      // every table reads zero while it is being swept
+      read_wanted <= 1'b0;
+      reg_ack <= 1'b1;
+      reg_rdata <= '0;
+    end else if (owner == OWNER_READ && read_step == 2'd2) begin
+      read_wanted <= 1'b0;
+      reg_ack <= 1'b1;
+      case (read_kind)
+        READ_SEQUENCE: reg_rdata <= {20'd0, sequence_entry};
+        READ_DURATION: reg_rdata <= {8'd0, duration};
+        default: reg_rdata <= tone_entry;
+      endcase
+    end
+  end
+
+endmodule
