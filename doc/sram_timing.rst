@@ -2,14 +2,15 @@
 SRAM I/O timing budget
 =======================
 
-The SRAM runs from sram (120 MHz, ``T`` = 8.333 ns). Address, control and
-write data leave from ODDRX1F cells used as output registers (D0 = D1), and
-the SRAM clock is an ODDRX1F with D0 = 0 and D1 = 1, so the part sees a clock
+The SRAM runs from sram (120 MHz, ``T`` = 8.333 ns). Address and control
+leave from ODDRX1F cells used as output registers (D0 = D1), write data from
+fabric flops on sram (an I/O logic block has one clock, and the DQ blocks hold
+the IDDRX1F on sram_rd), and the SRAM clock is an ODDRX1F with D0 = 0 and D1 = 1, so the part sees a clock
 inverted to sram and every signal we launch on a rising edge of sram arrives
 about half a cycle before the SRAM samples it. Read data are captured by
 IDDRX1F cells on sram_rd, another output of PLL A at the same frequency, and
-the rising-edge output Q0 is taken into an sram register at the next rising
-edge of sram. This document derives the sram_rd phase and the margins of
+the rising-edge sample appears on Q0 at the following rising edge of sram_rd
+and is taken into an sram register at the next rising edge of sram. This document derives the sram_rd phase and the margins of
 every path at the pins.
 
 Figures
@@ -48,18 +49,20 @@ Address, control and write data
 Take a rising edge of sram at time 0. The address it launches reaches the
 SRAM between 2.858 and 3.436 ns, and the SRAM clock edge that samples it
 arrives at ``T/2`` plus the same kind of output path, between 7.025 and
-7.603 ns. Write data go through the same cells two cycles later and see the
-same margins.
+7.603 ns. Write data leave two cycles later from fabric flops, so their path
+to the pad is the fabric figure plus the output buffer and the trace, 2.5 to
+4.3 ns.
 
-========================================  ==========
-Check                                     Slack (ns)
-========================================  ==========
-SRAM setup (7.025 − 3.436 − 1.4)          2.19
-SRAM hold (2.858 + T − 7.603 − 0.4)       3.19
-========================================  ==========
+=================================================  ==========
+Check                                              Slack (ns)
+=================================================  ==========
+Address SRAM setup (7.025 − 3.436 − 1.4)           2.19
+Address SRAM hold (2.858 + T − 7.603 − 0.4)        3.19
+Write data SRAM setup (7.025 − 4.293 − 1.4)        1.33
+Write data SRAM hold (2.519 + T − 7.603 − 0.4)     2.85
+=================================================  ==========
 
-The output enable comes from a fabric register, because an IDDRX1F and an
-ODDRX1F already fill the DQ cell. For the first word of a write after a read
+The output enable comes from a fabric register too. For the first word of a write after a read
 or an idle cycle the pad turns on by 1.6 + 2.542 + 0.5 = 4.64 ns, which
 leaves 0.98 ns before the setup point at 7.025 − 1.4 ns. This is the
 tightest output path and must be confirmed once the placement of the DQ
