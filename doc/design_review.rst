@@ -1,0 +1,194 @@
+=============
+Design review
+=============
+
+The architecture was reviewed before any design work by working concrete
+cases through it and recomputing its budgets. Every finding below was found
+by reading the plan, with nothing run. Rows 1 to 11 came from the review
+itself, and rows 12 to 17 were found later by reading the plan while the
+specification was written. Each fix is in the specification or the documents
+named in the last column. "Exists" means the test or run is in the
+repository now, and "planned" means it is not written or cannot run yet.
+
+The points settled while model checking the host protocol (the echoed
+session, the stale refusal in the current session, the check stall and the
+second reply buffer) are listed in the host register protocol document, not
+here, because a run found them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - CLKDIVF can start on either 300 MHz edge, so link edges fall at 0 or
+       3.33 ns. An epoch sampled half a period from one set hits an edge of
+       the other, and sample 0 is found metastably, samples run 4 or 6 link
+       cycles and the output timing moves between locks.
+     - high
+     - After lock, compare the link clock with a 150 MHz PLL output and
+       slip CLKDIVF with ALIGNWD until it is right. Find sample 0 once per
+       lock, then free-run the counter and check it every epoch.
+     - ``divider_phase_0.case``, ``divider_phase_1.case`` and
+       ``epoch_mismatch.case`` (exist). Routed epoch-to-sampler delay in the
+       crossing report of the release timing runs (planned).
+   * - 2
+     - A dsp reset with read pointer 9 and write pointer 14 leaves five
+       stale segments that satisfy the next arm. An sram reset can capture
+       a Gray pointer mid-change, and a reset inside a host burst leaves
+       half a segment new.
+     - high
+     - Either reset flushes both pointers through a handshake, an arm
+       flushes every cache, and an sram reset during play ramps down, marks
+       the frame lost and waits for the end of the burst.
+     - ``reset_dsp.case`` and ``reset_sram.case``, each a reset in
+       mid-traffic followed by an access in the first cycle after it
+       (exist).
+   * - 3
+     - An unplugged reference input chatters on noise and keeps a
+       missing-edge monitor quiet. A 5 or 11 MHz reference passes too, and a
+       re-arm could start on the holdover clock.
+     - high
+     - Every period is timed to 100 ± 16 ns, a 1 ms frequency count runs
+       beside it, PLL lock loss and phase mismatch count as loss, and re-arm
+       needs 10 ms of good reference, reselected and relocked. Fail-safe
+       bias of the receiver is a board assumption.
+     - ``reference_stop.case``, ``reference_chatter.case``,
+       ``reference_5mhz.case``, ``reference_11mhz.case`` and
+       ``reference_flap.case``, each measuring the ramp against 2 µs
+       (exist).
+   * - 4
+     - A write to dsp times out just as dsp leaves reset and then executes.
+       The host resends it and it executes twice, and a stale acknowledge
+       returns the previous read's data.
+     - medium
+     - A bridge refuses at once while its target's ready flag is clear,
+       tags each request with an id that the acknowledge echoes, and after
+       a timeout reports unknown and waits for the matching acknowledge or
+       a reset of the target.
+     - The domain reset cases (``reset_dsp``, ``reset_sram``,
+       ``reset_link_l``, ``reset_link_r``), with accesses during and in the
+       first cycle after each reset (exist). The host's read-back rule in
+       the protocol model and ``protocol_unknown_readback.txt`` (exist; the
+       RTL test waits for the host port).
+   * - 5
+     - The register-bus rate assumed one access per ctl cycle (1.6 Gb/s),
+       but a bridge round trip takes 80 to 200 ns, so uploads would run at
+       0.15 to 0.4 Gb/s.
+     - medium
+     - Segment uploads go through a posted dual-clock command FIFO behind
+       one auto-incrementing address register, and the budget row for
+       bridge accesses is restated.
+     - ``tones_back_to_back.case`` posts segments during play (exists). A
+       measured full-rate upload in the Verilator rate run (planned).
+   * - 6
+     - Duplicate suppression that remembers one request lets a delayed
+       original of request 41 arrive after 42 and append a second sequence
+       entry.
+     - medium
+     - A stored reply for the last executed number, a stale status for
+       older numbers and a session number. The execution window of the
+       first fix was replaced by the rule of row 16.
+     - The protocol model in ``make model`` and the protocol cases (exist;
+       the RTL test waits for the host port).
+   * - 7
+     - The host rewrites entry 7 from gate 3 (2 segments) to gate 9 (4
+       segments) after prefetch. dsp then pops four segments and every later
+       gate on that tone shifts.
+     - high
+     - The prefetcher is the only reader of the tables. It latches an entry
+       when it prefetches it and passes gate descriptors to dsp through a
+       dual-clock FIFO.
+     - ``rewrite_latched.case`` (exists).
+   * - 8
+     - The frame time restarts at each trigger, so a ring tag taken from it
+       jumps on three starts in four and the framer zeroes sample 0.
+     - medium
+     - Tag ring words with a free-running sample count.
+     - ``start_back_to_back.case`` (exists).
+   * - 9
+     - Update U2, scheduled 3000 samples after U1, overwrites the one shadow
+       set before U1 commits, so U2's Δ0 applies 3000 samples early.
+     - medium
+     - A time-ordered update queue in the frame unit's block RAM, shadows
+       reloaded only after the previous commit, and late or too-close
+       updates refused.
+     - ``updates_queued.case`` and the ``update_*`` unit tests of ``make
+       model-test`` (exist).
+   * - 10
+     - A 36-bit ``(n − n0)`` operand wraps after 2^36 samples (38 minutes)
+       and steps every detuning by ``r·2^36``.
+     - high
+     - Accumulate ``Δ += r`` every sample with 16 fraction bits, which also
+       frees four multipliers.
+     - The ``drift_past_36_bits`` unit test of ``make model-test``, which
+       preloads ``n − n0`` past 2^36 (exists).
+   * - 11
+     - With the SRAM clock forwarded in phase, ODDRX1F output at 0.74 ns
+       against OREG at 1.02 ns leaves 0.28 ns of hold where about 0.5 ns is
+       needed.
+     - medium
+     - Forward the clock inverted (about 3.9 ns setup and 4.4 ns hold) and
+       derive the sram_rd phase from the budget.
+     - The SRAM I/O timing budget with its assumed figures marked (exists).
+       The SRAM model checks setup and hold in every case (exists).
+   * - 12
+     - With the usual CLKOP feedback, each epoch divider can settle in any
+       of 30 positions (9 for PLL A) after a lock, so the sample grid and the
+       trigger latency move between power cycles.
+     - high
+     - PLL A, B and C close their feedback through their epoch outputs. The
+       PLL model starts its dividers at a random phase at every lock, so the
+       testbench sees the failure if the feedback is wrong.
+     - ``divider_phase_0.case``, ``divider_phase_1.case`` and the latency
+       checks of ``start_back_to_back.case`` (exist).
+   * - 13
+     - After a loss the monitor switches to the holdover clock. When it
+       switches back to a restored reference, the PLLs lose lock during
+       relock, which counts as a new loss and switches away again, forever.
+     - medium
+     - From a switch until relock, lock loss and phase mismatch only block
+       re-arming and do not switch. A relock that takes longer than 10 ms
+       is reported as a relock timeout.
+     - ``reference_flap.case`` (exists).
+   * - 14
+     - An urgent update queued ahead of a later one commits with the later
+       update's shadow values, because the shadows were loaded for the
+       later one.
+     - high
+     - Each update stays queued until it commits, the complete shadow set
+       is reloaded when an earlier update arrives, and spacing is checked
+       against both neighbours.
+     - ``update_urgent_before_later.case`` and the
+       ``update_earlier_after_later`` unit test (exist).
+   * - 15
+     - A directory commit or arm written straight after a segment upload
+       takes a faster path and overtakes the posted segment writes, so the
+       gate plays old segments.
+     - medium
+     - Table writes and arm writes pass through the same posted command
+       FIFO as segment writes and execute in order.
+     - ``upload_then_commit.case`` (exists).
+   * - 16
+     - With the window rule, request A (SEG_ADDR and a segment) is lost,
+       request B (the next segments) executes at the address A left behind,
+       and the retry of A is then refused as stale.
+     - high
+     - Execute only the number after the last executed one, refuse a gap,
+       and return the last executed number in every refusal.
+     - The protocol model and its broken window variants in ``make model``,
+       and ``protocol_window_reorder.txt`` and ``protocol_window_lost.txt``
+       run against the rules (exist). The RTL test waits for the host port
+       (planned).
+   * - 17
+     - The prefetcher latches a directory entry while the host is half way
+       through writing it, and plays a gate with the new first segments and
+       the old counts.
+     - medium
+     - The host writes a staging entry, and a commit write copies it to the
+       directory atomically with respect to the prefetcher.
+     - ``directory_commit_race.case`` (exists).

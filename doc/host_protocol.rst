@@ -1,0 +1,387 @@
+=========================
+Host register protocol
+=========================
+
+The host reaches the register bus described in "Controller interface"
+through one UDP port, 19795 (0x4D53), at the controller's IP address. Each
+request datagram carries a session number, a sequence number and a list of
+register reads and writes, and the controller answers each request with one
+reply datagram. The
+controller executes requests strictly one after the other in sequence-number
+order, and it never executes a request twice, so a host can retry any request
+without fear of a second write. The host port RTL is not part of this
+release. This document fixes the rules it must follow, and the Murphi models
+in ``formal/`` check them.
+
+Sessions and sequence numbers
+=============================
+
+The controller keeps three things between requests: its session number, the
+sequence number of the last request it executed, and the reply to that
+request (the stored reply).
+
+The session is a 32-bit number that the host port takes when it leaves reset.
+It latches a free-running count of eth cycles at the first frame it receives,
+and it takes 1 in place of 0, so 0 is never a session. The count is not
+cleared by a reset of eth, so a new session equals an earlier one only if the
+count has come round to the same value. At the same moment the last executed
+number is set to 0 and the stored reply becomes an empty reply to sequence
+number 0.
+
+A request is judged in this order:
+
+#. A session that is not the current one is refused as stale.
+#. Otherwise the distance ``d = (seq − last) mod 2^16`` decides:
+
+   ===============  ==========================================================
+   ``d``            Outcome
+   ===============  ==========================================================
+   1                executed, and its reply is sent and becomes the stored one
+   0                answered with the stored reply, nothing is executed
+   2 to 32767       refused as gap (ahead of the next number)
+   32768 to 65535   refused as stale (behind the last number)
+   ===============  ==========================================================
+
+A refusal executes nothing. It echoes the request's session and sequence
+number and carries the current session and the last executed number, so the
+host always learns where to resume. Only an executed request moves the last
+executed number on, and it moves by exactly one.
+
+A host that starts, or that has lost track, sends an empty request with
+session 0 (a hello). It is refused as stale and the refusal gives the
+current session and the last executed number, so the next request is sent
+with that session and ``last + 1``.
+
+Datagram format
+===============
+
+Every field is big-endian. A request and its reply have the same header.
+
+======  =====  ======================  ===========================  ==========================
+Offset  Bytes  Field                   Request                      Reply
+======  =====  ======================  ===========================  ==========================
+0       2      magic                   0x414D                       0x414D
+2       1      version                 1                            1
+3       1      kind                    1                            2
+4       4      session                 the host's session           echo of the request's
+8       2      sequence                the request's number         echo of the request's
+10      1      count                   accesses that follow         results that follow
+11      1      status                  0                            0 done, 1 stale, 2 gap,
+                                                                    3 malformed
+12      4      current session         0                            the controller's session
+16      2      last executed           0                            last executed number
+18      2      reserved                0                            0
+======  =====  ======================  ===========================  ==========================
+
+The header is followed by ``count`` accesses of 8 bytes each:
+
+======  =====  =================================  =================================
+Offset  Bytes  Request access                     Reply result
+======  =====  =================================  =================================
+0       4      bit 31 write, bits 19:0 address,   bit 31 and bits 19:0 echoed,
+               other bits 0                       bits 25:24 bus status
+4       4      write data, 0 for a read           read data of a read with status
+                                                  ok, otherwise 0
+======  =====  =================================  =================================
+
+A standard 1500-byte MTU leaves 1472 bytes of UDP payload after the IPv4 and
+UDP headers, so a request carries at most ``(1472 − 20) / 8 = 181`` accesses
+and a reply is at most 1468 bytes long. One stored reply then fits one block
+RAM of 512 words of 32 bits.
+
+The host port drops a datagram with the wrong magic or kind without an
+answer. A request of another version, with more than 181 accesses, whose
+length is not ``20 + 8·count`` bytes, or with a nonzero bit where the table
+says 0, is refused with status malformed, executes nothing and does not move
+the last executed number.
+
+Executing the accesses
+======================
+
+An executed request runs its accesses one by one on the register bus, in the
+order given, and stops after the first access whose bus status is not ok.
+The reply carries one result for each access that was attempted, so a short
+count tells the host where it stopped. The request still counts as executed,
+and its reply is stored like any other.
+
+=========== ============================================================
+Bus status  What the host does
+=========== ============================================================
+ok          nothing more
+not ready   nothing was executed by that access or after it, and the
+            host sends the rest again in a new request once the domain
+            is out of reset (STATUS and DOMAIN_RESET tell)
+error       the access had no effect and the rest was not attempted
+unknown     see below
+=========== ============================================================
+
+An unknown status comes from a bridge timeout, after which the write may or
+may not have reached its target, and the bridge may still deliver it later.
+The host must read back before it writes again. It reads, in a new request, a
+register that shows the write's effect (the register itself for a read-write
+register, DSP_STATUS for ABORT, CAPTURE_STATUS for CAPTURE_CTRL), and only
+when that shows no effect does it send the write again. While the bridge
+still waits for its acknowledge the read-back itself can come back not ready
+or unknown, and the host repeats it later. UPD_SUBMIT has no register that
+shows whether a given submission was queued. An update with an explicit
+commit time may be submitted again, because a copy of a queued update is
+refused by the spacing rule. An "as soon as possible" update must not be
+submitted again after an unknown outcome.
+
+Writes to block 1 are posted and never return unknown, so segment uploads
+need no read-back.
+
+Two requests in flight
+======================
+
+A host may have at most two requests without a reply. It retries a request
+with the same session, sequence number and contents after its reply timeout,
+and it never reuses a sequence number for other contents within a session.
+
+The controller stores one reply only, so a request whose reply was lost can
+find that the request after it has already executed. Its retry is then
+refused as stale in the same session. The host knows from this that the
+request executed, but not the statuses of its accesses, so it treats every
+write in it as an unknown outcome and sends its reads again.
+
+Because the second request executes even when the first stopped early, two
+requests in flight must not depend on each other. In particular every request
+that writes SEG_DATA starts with its own SEG_ADDR write, and a DIR_COMMIT,
+sequence write or ARM that depends on segments goes either in the same
+request as the last of those segments, where an earlier failure stops it, or
+after the uploads' replies have come back ok.
+
+When a refusal names a current session other than the one the host used, the
+controller has restarted. Every request the host sent in the old session
+without getting a reply has an unknown outcome, including one that was on the
+bus when the host port was reset, and the host reads back before it writes
+again. A reply whose echoed session is not the host's session answers an
+older request and is dropped. This is why a reply carries the echoed session
+apart from the current one. A stale refusal from before a restart would
+otherwise send the host back to the old session.
+
+Segment uploads
+===============
+
+A segment upload is a request of writes to block 1, one SEG_ADDR write
+followed by SEG_DATA0 to SEG_DATA4 for each segment. The write to SEG_DATA4
+posts the segment and moves SEG_ADDR on by one, so 181 accesses carry 36
+segments. For example a request that loads segments 0x100 to 0x123 holds::
+
+   write 0x1_0000  0x00000100        SEG_ADDR
+   write 0x1_0001  bits 31:0         segment 0x100
+   write 0x1_0002  bits 63:32
+   write 0x1_0003  bits 95:64
+   write 0x1_0004  bits 127:96
+   write 0x1_0005  bits 143:128      posts segment 0x100
+   ...                               35 more segments
+
+Each write returns ok as soon as it is queued in the posted command FIFO, and
+the execute stage waits while that FIFO is full. Table writes and arm writes
+go through the same FIFO and are executed on sram in the order written, and
+requests execute in sequence order, so a DIR_COMMIT or ARM in a later request
+never overtakes a segment written by an earlier one (see "Arming and the
+start trigger" in the specification).
+
+Request pipeline
+================
+
+The host port handles a request in five stages:
+
+=============  ========  ======================================================
+Stage          Domain    Work
+=============  ========  ======================================================
+receive        rgmii_rx  checks the frame, IPv4 header, UDP port and checksum,
+                         and writes a request into a free receive buffer
+check          eth       reads the header of the oldest unchecked request and
+                         judges its session and sequence number
+execute        ctl       runs the accesses on the register bus and writes each
+                         result into the working reply buffer
+commit         eth       sets the last executed number and makes the working
+                         buffer the stored one
+transmit       eth       sends one reply at a time, from a reply buffer or built
+                         from a refusal record
+=============  ========  ======================================================
+
+It keeps these tables:
+
+=======================  ============================================================
+Table                    Contents
+=======================  ============================================================
+session                  32 bits, set at start-up
+last executed            16 bits, written only by commit
+two receive buffers      one request each, freed when the request has been checked,
+                         or for an executed one when it has been committed
+two reply buffers        one holds the stored reply, the other is the working buffer
+stored pointer           which reply buffer holds the stored reply
+transmit job register    one queued job: a reply buffer, or a refusal record
+=======================  ============================================================
+
+The stages stall in exactly these places:
+
+* Check waits from the moment it accepts a request for execution until that
+  request has committed, so every request is judged against the last
+  executed number as its predecessor left it.
+* Execute does not start while transmit is sending from, or has queued a job
+  on, the working reply buffer.
+* Commit, a replay and a refusal each wait until the transmit job register
+  is free.
+* A request that arrives while both receive buffers are taken is dropped.
+
+There are two bypasses. A refusal is built by check from the request's
+header, the current session and the last executed number as check read them,
+and never touches a reply buffer. A replay goes from check straight to
+transmit with the stored reply buffer and skips execute.
+
+Where two requests meet on one resource the outcome is fixed:
+
+================================================  ================================================
+Meeting                                           Outcome
+================================================  ================================================
+a request arrives while the one before executes   it waits in the second receive buffer and is
+                                                  checked after the commit
+a retry of the executing request arrives          it waits, is checked after the commit and gets
+                                                  the stored reply, so the reply goes out twice
+a retry arrives while transmit sends the stored   the replay is queued behind it and the same
+reply                                             buffer is read twice
+the next request would execute into the buffer    execute waits until transmit is done with it
+that transmit is still sending (a reply or a
+replay of the number before last)
+a refusal and a reply both ready                  they go out in the order check judged them
+eth reset while an access is on the bus           the access completes or times out on the bus,
+                                                  the rest of the request is not executed and no
+                                                  reply is sent; the next request meets the new
+                                                  session
+================================================  ================================================
+
+The order in which a datagram is dropped by receive and a retry of it
+arrives is free, because the retry is judged like any other request.
+
+Model checking
+==============
+
+Two Murphi models are checked with rumur. ``make model`` generates and
+compiles them (``-O2 -mcx16``), runs them one at a time on three threads with
+a limit of 300 s each, and fails when a model reports an error or does not
+finish. It also builds a broken variant for each rule below, runs it on one
+thread so that its counterexample is the shortest, and fails unless it
+violates the named property. Both models check that no write executes
+twice, that every reply the host takes belongs to its request, that requests
+execute in issue order, and that the host can always go on to finish (a
+rumur liveness property). The figures of the last run are kept in
+``runs/model-check/``.
+
+=========  ==========================================  ==========  ===========
+Model      Contents                                    States      Run time
+=========  ==========================================  ==========  ===========
+protocol   host, network, controller, bridge, restart  6,876,273   138 s
+pipeline   host, network, the five stages by cycle     1,271,090   59 s
+=========  ==========================================  ==========  ===========
+
+Both models also check that a write the host counts as finished has
+executed, and the protocol model checks that no datagram in the network is
+more than half the sequence range behind the host, which stands for the
+datagram lifetime that 16-bit numbers need.
+
+The protocol model (``formal/protocol.m``) has one host that sends two
+writes with two requests in flight, a network of three datagrams that loses
+one, duplicates one and reorders freely, one controller restart and one bus
+fault (not ready, or a timeout whose write arrives late or is dropped by a
+target reset). Sequence numbers count modulo 64 and start at 62, so they
+wrap in the run. A request carries one access. The host repeats a datagram
+only after it or its answer was lost, which stands for a reply timeout longer
+than any network delay, and it repeats a not-ready access only after the
+bridge has cleared, which stands for waiting out the bridge timeout. The
+model does not cover requests that stop part way, malformed requests,
+sessions that repeat, or more losses, restarts and faults than those above.
+
+The pipeline model (``formal/pipeline.m``) runs the stages above on one
+clock, with the bus acknowledge and the transmit progress chosen freely in
+every cycle, three requests of two accesses each, and a network of three
+datagrams with one loss and one duplication. The crossings between rgmii_rx,
+eth and ctl only add cycles, which the free choices cover. It leaves out the
+session, restarts and bus faults, which the protocol model covers, and its
+host may retry while its request is still inside the host port.
+
+The models found the following, and the rules above are the result.
+
+=====================================  =========================================  ============================
+Broken variant                         Counterexample                             Rule
+=====================================  =========================================  ============================
+execute any number within two of the   the second request overtakes the first     execute only ``last + 1``,
+last (``protocol_window``)             and executes before it, so an upload       refuse a gap
+                                       lands at the wrong address
+the same, order check off              the first request then arrives and is      same
+(``protocol_window_retry``)            refused as stale although it never ran
+retry a write after an unknown status  the bridge delivers the timed-out write    read back first
+(``protocol_blind_retry``)             late and the retry writes it again
+check during execute                   a duplicate of the executing request is    check waits for the commit
+(``pipeline_no_check_stall``)          judged ``last + 1`` and executes again
+one reply buffer                       a replay is read while the next request    two reply buffers
+(``pipeline_one_buffer``)              overwrites it
+no stall on the working buffer         a replay of the number before last is      execute waits for transmit
+(``pipeline_no_buffer_stall``)         overwritten by the next request
+=====================================  =========================================  ============================
+
+The last counterexample sends a wrong reply only to a request the host has
+already finished, which a host with two requests in flight drops. The stall
+stays, because a reply on the wire must be a true copy whatever the host
+does with it.
+
+Writing the models settled three points. A reply echoes the request's
+session apart from the current one, because a host that took the session from
+any refusal went back to the old session when an old refusal arrived late.
+A stale refusal in the current session is taken as "executed, statuses lost"
+and leads to a read-back. And the host's rules for unknown outcomes and
+restarts are the same read-back, which the protocol model checks with the
+bridge delivering the write late.
+
+Protocol cases
+==============
+
+Each counterexample is also a case in ``tests/cases/protocol_*.txt``, to be
+run against the host port once it exists. Until then ``make model`` runs
+them against ``formal/protocol_cases.py``, a sequential model of the rules in
+this document, and runs them once more with the window rule in place of
+``last + 1`` to show that they catch it.
+
+A case is a list of steps, one per line, and ``#`` starts a comment. Numbers
+are decimal, or hexadecimal with ``0x``, and an address may be written with
+an underscore (``0x1_0000``).
+
+=============================================  ================================================
+Directive                                      Meaning
+=============================================  ================================================
+``start SESSION LAST``                         the host port starts with this session and last
+                                               executed number (a test hook)
+``request NAME SESSION SEQ``                   defines request NAME; the ``write`` and ``read``
+                                               lines after it are its accesses, in order.
+                                               SESSION may be ``S``, the session of the last
+                                               refusal seen
+``write ADDR DATA``                            a write access
+``read ADDR``                                  a read access
+``send NAME``                                  the request reaches the host port
+``lose NAME``                                  the request is sent and lost
+``lose reply NAME``                            the next reply to NAME is lost
+``expect NAME STATUS [count N] [last N]``      the next reply answers NAME with this status
+                                               (done, stale, gap, malformed)
+``result I STATUS [DATA]``                     result I of that reply has this bus status
+                                               (ok, not_ready, unknown, error) and, when DATA
+                                               is given, this read data
+``timeout ADDR``                               the next access to ADDR gets no acknowledge
+                                               within the bridge timeout
+``acknowledge ADDR``                           the acknowledge of that access arrives late, so
+                                               it has executed
+``reset eth``                                  the host port is reset and takes a new session
+``hello``                                      sends an empty request with session 0 and
+                                               expects a stale refusal with a current session,
+                                               which becomes ``S``
+``drain``                                      waits until the posted command FIFO is empty
+``segment ADDR W0 W1 W2 W3``                   the SRAM model holds these four 36-bit words at
+                                               segment address ADDR
+=============================================  ================================================
+
+Consecutive ``send`` lines go out back to back, and any other step waits for
+the replies expected before it. A done reply to a request that was answered
+before must be identical to the earlier one. A case fails on a reply that no
+``expect`` line names, on a missing reply and on any mismatch.
