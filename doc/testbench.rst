@@ -44,6 +44,7 @@ Directive                                              Meaning
 ``update TIME|asap [ftw] [delta0 V] [rate V]``         queue an update (``ftw`` takes the current tone values);
                                                        ``expect refused`` may follow
 ``arm [repeat]``                                       arm write
+``rearm``                                              re-arm write (REARM), expected to be accepted
 ``at S start``                                         start trigger so that a frame starts at sample S
 ``at S trigger K``                                     trigger K so that a waiting gate starts at S
 ``at S <setup directive>``                             a host write issued at about sample S
@@ -60,3 +61,205 @@ sample S. Cases only use such writes where the outcome does not depend on the
 exact sample, for example an update with an explicit commit time, a rewrite
 of a sequence entry that is already latched, or a segment outside the gates
 in play.
+
+A comment line of the form ``# sim: +name=value ...`` passes plusargs to the
+simulator for that case only, for example a reference drift
+(``+ref_ppm=30``) or a forced divider start phase (``+divider_phase=1``).
+The reference model ignores it like any other comment.
+
+Running the cases
+=================
+
+``make sim`` builds the Verilator model of ``amber_top`` with the RTL, the
+primitive models and the testbench, links the reference model, and runs every
+case in ``tests/cases/``, three at a time. It prints one line per case and a
+last line ``N passed, N failed``, and it fails when a case fails or when no
+case ran. ``make sim-case CASE=name`` runs one case and shows its whole log.
+Every log is kept in ``build/tb/logs/``.
+
+``make sim-coverage`` runs every case again in a build with line coverage
+and prints the RTL line coverage per file and in total. It fails below
+``TB_COVERAGE_MIN`` (90 %), but not on failing cases, which ``make sim``
+reports. ``TB_PLUSARGS`` passes plusargs to every case of ``sim``,
+``sim-case`` and ``sim-coverage``, for example ``TB_PLUSARGS=+seed=7``.
+
+``make lint`` is the lint step of CI. It runs ``verilator --lint-only -Wall``
+on every RTL file with the primitive models in ``tb/models/``, and the waived
+warnings are listed with their reasons in ``tb/lint_waivers.vlt``.
+``make tb-lint-models`` lints the primitive models alone. ``make sim-x`` runs
+the design with the real host port under Icarus in four-state mode and fails
+if any output other than the SRAM data bus is unknown or floating during the
+2 µs from 60 µs after power-up (``+x_check_us``). It fails with Icarus's
+message when Icarus cannot build the design.
+
+Models
+======
+
+The primitive models in ``tb/models/`` have the ports and parameters of the
+Yosys black boxes, so the RTL instantiates them unchanged.
+
+``EHXPLLL`` measures CLKI and locks once it has seen steady periods for the
+settle time (``+pll_lock_ns``, 2 µs by default). The rising edges of the
+feedback output then coincide with those of CLKI, and every other output is
+placed from its CPHASE and FPHASE, with zero phase at ``CPHASE = DIV - 1``. The
+model moves its grid to the reference on every edge where all output grids
+repeat together (every edge for PLL A, B and C, every fifth for PLL D), so
+the outputs follow the reference's drift. A period that steps by more than 0.5 % or a missing edge
+drops LOCK, the outputs free-run until the next lock, and there they jump to
+the new grid without a pulse shorter than a quarter period. The output
+dividers restart together at a random feedback edge at every lock, so an
+output whose period does not divide the feedback period comes up in a random
+phase (``+seed``), as the real part does with the usual CLKOP feedback. The
+model does not lock when the VCO would leave 400 to 800 MHz, it reports an
+unconnected CLKFB, and ``+pll_trace`` prints every lock and lock loss.
+
+``CLKDIVF`` (DIV ``"2.0"`` only) starts in phase 0 or 1 after RST or after
+its input clock resumes: it first toggles on the first or the second input
+edge. The phase is random unless ``+divider_phase`` or the ``force
+divider_phase`` hook sets it. Each rising edge of ALIGNWD holds the output for
+one input cycle. ``ECLKSYNCB``, ``DCCA``, ``ODDRX1F``, ``ODDRX2F`` and
+``IDDRX1F`` are plain register models. ``ODDRX2F`` sends D0 first, starting
+one SCLK cycle after the SCLK edge that took the word.
+
+The ``force epoch_mismatch`` hook makes the PLL whose feedback is CLKOS3
+(PLL A) drop one CLKOP cycle, so the dsp sample counter no longer matches the
+epoch.
+
+The reference source keeps an ideal 10 MHz grid (``+ref_ppm`` drift) that
+runs on through every fault, and the testbench counts samples on it. A
+stopped reference stays low, a chattering one toggles at random intervals of
+1 to 40 ns, and a frequency step of more than 0.1 % runs the output at the
+new frequency while the grid keeps the old one. The oscillator and RXC run
+at 25 and 125 MHz (``+xo_ppm``, ``+rxc_ppm``).
+
+The SRAM model is a pipelined NoBL part of 1M × 36. A cycle is registered at
+the rising edge with ADV/LD low, and ADV/LD high continues a linear burst.
+Read data are driven from clock-to-output after the next edge until the
+output hold after the edge that follows, with inverted data in between, so a
+capture outside the valid window reads wrong data. Write data are taken at
+the second edge after the address, with the byte enables given with the
+address. Every input is checked against the setup and hold windows from the
+sixteenth regular clock edge on. The FPGA pins and the board have no delay in
+simulation, so the delay from an sram edge out to the SRAM and back into the
+input buffer is added to the read data times instead.
+
+``make sim`` takes the windows from the assumed figures of the SRAM I/O
+timing budget (``doc/sram_timing.rst``) and fails every case when a figure
+cannot be read there. The round trip is the sum of the middle values of the
+ODDRX1F and output buffer delays, two board traces and the input buffer.
+
+=================================  =======  ==================================
+Plusarg                            Default  Meaning
+=================================  =======  ==================================
+``+sram_setup_ns``                 1.4      input setup before the clock edge
+``+sram_hold_ns``                  0.4      input hold after the clock edge
+``+sram_clock_to_output_ns``       3.0      read data valid after the edge
+``+sram_output_hold_ns``           1.0      read data held after the next edge
+``+sram_round_trip_ns``            4.5      delay out to the SRAM and back
+=================================  =======  ==================================
+
+Each link receiver records the transitions of its lanes and decodes every
+word at the middle of its 20 bit times, timed from the rising edges of the
+frame-clock lane. A word that is not followed by the next frame-clock edge on
+time was cut short by a stopped link and is dropped. Words after a gap are
+placed in the sample slot of their arrival time.
+
+The host bus-functional model ``tb/host_port.sv`` replaces the RTL module of
+the same name in the Verilator build. It raises ``m_req`` with the address
+and data, holds it until it sees ``m_ack`` and drops it on that edge, so the
+bus sees ``m_req`` still high in the acknowledge cycle and then at least one
+idle cycle. It fails on an acknowledge without a request and on none within
+4096 ctl cycles. It drives no Ethernet frame and holds the PHY in reset.
+
+Checks
+======
+
+At power-up the testbench waits until ID reads back, STATUS shows the
+reference good and selected, all four PLLs locked and no misalignment, both
+link blocks show the divider aligned and the sample phase found, and the dsp
+and sram blocks answer. If the frame is lost it re-arms. It clears ERRORS and
+notes both TAG_ERRORS counts. It then performs the operations in order. Bus
+operations run one after the other, while triggers, reference events and
+test hooks are scheduled at their samples and run beside them.
+
+A trigger edge is placed 11.1 ns after the start of its sample, midway
+between two dsp edges, because the epoch sits half a dsp cycle from them.
+The first start trigger waits until STATUS shows the controller armed, and
+its sample ``n0`` fixes the grid of the case:
+
+=============================  ==================================================
+Operation at frame sample S    Grid sample
+=============================  ==================================================
+start trigger                  ``n0 + S``
+wait trigger                   ``n0 + S + L_start - L_wait``
+write or read                  ``n0 + L_start + S``, and it may be up to 300
+                               samples late
+reset, reference event, hook   ``n0 + LATENCY_PINS + S``, when sample S is at the
+                               pins
+=============================  ==================================================
+
+Resets and reference events act when their sample is at the pins because a
+link that stops loses the samples still in its pipeline, while the model
+counts only the samples from S on as uncertain. Writes may be late by up to
+300 samples because the model only accepts cases whose outcome does not
+depend on that.
+
+For a domain reset the testbench sets the domain's bit in DOMAIN_RESET and,
+when the reset lasts more than 60 samples, reads a register of the domain's
+block 1 µs later and expects not ready. After the release it reads the block
+again from the next ctl cycle on. Only not ready and ok may come back there,
+and ok must follow within 100 µs. After a reference restore it writes REARM
+at once and expects an error, then polls STATUS and fails if re-arming
+becomes allowed sooner than the good time.
+
+At the end it reads STATUS, ERRORS, both LINK_STATUS registers and both
+TAG_ERRORS counts. Misalignment in STATUS, ERRORS or LINK_STATUS, or more tag
+errors than at power-up, fails the case unless a loss of some kind happened
+in it (a reference event, an epoch slip or a domain reset), because every
+loss switches the PLLs to the holdover clock and back. The case also fails
+on:
+
+* a sample of any ion inside a compare window that differs from the model or
+  did not arrive, or no compared sample at all,
+* a parity error, a frame-clock word other than ``0xFFC00`` or lanes of one
+  link with different status bits,
+* frame-start words of the four links more than one sample apart,
+* a trigger-to-first-sample latency other than ``LATENCY_PINS``,
+* a word that is not a zero word with the lost flag, from 2 µs after the last
+  good reference edge until the next accepted re-arm or start trigger (for a
+  wrong frequency inside the period window, from twice the frequency gate
+  plus 2 µs),
+* an ``expect zero`` sample that is not a zero word with the lost flag,
+* an SRAM setup or hold violation, a bus protocol error, an operation that
+  came too late, or the simulation time limit (``+timeout_us``, 20 ms).
+
+A link that stops sends no words, and the loss check counts that as zero.
+The time it prints, from the last good reference edge to the end of the last
+nonzero word, is therefore the time to the link stop when the PLLs lose lock
+first, as they do on every reference fault in the models.
+
+Latencies and monitor times
+===========================
+
+``tb/latency.svh`` holds the fixed latencies and the shortened monitor times
+of the simulation build in one place, each with a plusarg to override it.
+While a value the case needs is still -1 the case fails.
+
+=====================  ==============================================================
+Value                  Meaning
+=====================  ==============================================================
+``LATENCY_START``      ``L_start`` in samples
+``LATENCY_WAIT``       ``L_wait`` in samples
+``LATENCY_PINS``       samples from the sample holding the start-trigger edge to the
+                       sample slot of the frame-start word's first bit at the pins
+``REF_GOOD_NS``        good time of the reference before re-arming, as shortened
+``REF_GATE_NS``        frequency-counter gate, as shortened
+=====================  ==============================================================
+
+The macro ``AMBER_TOP_PARAMETERS`` carries the parameter overrides of
+``amber_top`` that shorten the monitor times. The simulation build runs the
+monitor with a good time of 20 µs, a frequency gate of 10 µs (100 reference
+edges, so the tolerance of two counts still catches 11 MHz), a relock
+timeout of 20 µs and a settle wait of 5 µs, and the reference and reset cases
+leave room for these. Every case prints the measured trigger-to-first-sample
+latency in ns and samples.

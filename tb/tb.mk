@@ -1,1 +1,74 @@
-# placeholder
+# Top-level testbench: lint, case runs under Verilator, four-state run under Icarus
+
+TB_BUILD := $(BUILD)/tb
+TB_SIM_DIR := $(TB_BUILD)/sim
+TB_SIM := $(TB_SIM_DIR)/Vtb_top
+TB_MODELS := tb/models/ecp5_sim_hooks.sv $(filter-out tb/models/ecp5_sim_hooks.sv,$(sort $(wildcard tb/models/*.sv)))
+TB_SOURCES := tb/tb_pkg.sv tb/host_port.sv tb/reference_source.sv tb/sram_model.sv tb/link_rx.sv tb/tb_top.sv
+TB_CASES := $(sort $(wildcard tests/cases/*.case))
+TB_JOBS ?= 3
+TB_CASE_TIMEOUT ?= 900
+TB_PLUSARGS ?=
+
+# Sim builds leave style to the lint step, and the behavioural models and
+# testbench wait for delays computed at run time.
+TB_VERILATOR_FLAGS := --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --top-module tb_top -Itb -CFLAGS -I$(abspath model/include)
+
+.PHONY: sim sim-case sim-build sim-x sim-coverage tb-lint-models
+
+sim-build: $(TB_SIM)
+
+$(TB_SIM): $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/latency.svh tb/dpi/case_dpi.cpp $(MODEL_LIB)
+	@mkdir -p $(TB_SIM_DIR)
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(TB_SIM_DIR) \
+	  $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/dpi/case_dpi.cpp $(abspath $(MODEL_LIB)) \
+	  > $(TB_BUILD)/sim-build.log 2>&1 || { tail -40 $(TB_BUILD)/sim-build.log; exit 1; }
+
+sim: $(TB_SIM)
+	python3 tb/run_cases.py --sim $(TB_SIM) --logs $(TB_BUILD)/logs --jobs $(TB_JOBS) \
+	  --timeout $(TB_CASE_TIMEOUT) --sram-timing doc/sram_timing.rst \
+	  $(addprefix --plusarg=,$(TB_PLUSARGS)) $(TB_CASES)
+
+sim-case: $(TB_SIM)
+	@test -n "$(CASE)" || { echo "sim-case: give CASE=name"; exit 1; }
+	python3 tb/run_cases.py --sim $(TB_SIM) --logs $(TB_BUILD)/logs --jobs 1 \
+	  --timeout $(TB_CASE_TIMEOUT) --sram-timing doc/sram_timing.rst \
+	  $(addprefix --plusarg=,$(TB_PLUSARGS)) --show tests/cases/$(basename $(CASE)).case
+
+# Line coverage of the RTL over every case, in a separate build
+TB_COV_DIR := $(TB_BUILD)/coverage
+TB_COVERAGE_MIN ?= 90
+
+$(TB_COV_DIR)/Vtb_top: $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/latency.svh tb/dpi/case_dpi.cpp $(MODEL_LIB)
+	@mkdir -p $(TB_COV_DIR)
+	verilator $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_COV_DIR) \
+	  $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/dpi/case_dpi.cpp $(abspath $(MODEL_LIB)) \
+	  > $(TB_BUILD)/coverage-build.log 2>&1 || { tail -40 $(TB_BUILD)/coverage-build.log; exit 1; }
+
+sim-coverage: $(TB_COV_DIR)/Vtb_top
+	rm -rf $(TB_COV_DIR)/data
+	-python3 tb/run_cases.py --sim $(TB_COV_DIR)/Vtb_top --logs $(TB_COV_DIR)/logs --jobs $(TB_JOBS) \
+	  --timeout $(TB_CASE_TIMEOUT) --sram-timing doc/sram_timing.rst --coverage $(TB_COV_DIR)/data \
+	  $(addprefix --plusarg=,$(TB_PLUSARGS)) $(TB_CASES)
+	verilator_coverage --write-info $(TB_COV_DIR)/coverage.info $(TB_COV_DIR)/data/*.dat
+	python3 tb/coverage_summary.py --minimum $(TB_COVERAGE_MIN) $(TB_COV_DIR)/coverage.info
+
+# CI lint: every RTL file with the primitive models, waivers in tb/lint_waivers.vlt
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module amber_top \
+	  tb/lint_waivers.vlt $(TB_MODELS) $(RTL_FILES)
+
+tb-lint-models:
+	verilator --lint-only -Wall --timing --top-module tb_models_lint \
+	  tb/lint_waivers.vlt $(TB_MODELS) tb/tb_models_lint.sv
+
+# Four-state check of the outputs after reset, with the real host port
+sim-x:
+	@mkdir -p $(TB_BUILD)/x
+	iverilog -g2012 -o $(TB_BUILD)/x/tb_x.vvp -s tb_x tb/timescale.sv $(TB_MODELS) $(RTL_FILES) tb/tb_x.sv \
+	  > $(TB_BUILD)/x/build.log 2>&1 || \
+	  { cat $(TB_BUILD)/x/build.log; echo "sim-x: Icarus cannot build the design, see the messages above"; exit 1; }
+	timeout 1800 vvp -n $(TB_BUILD)/x/tb_x.vvp | tee $(TB_BUILD)/x/run.log
+	@grep -q "^X PASS" $(TB_BUILD)/x/run.log || { echo "sim-x: failed"; exit 1; }

@@ -1,0 +1,59 @@
+// DPI functions of tb_top over the model's case interface
+#include <cstdio>
+
+#include "amber_case.h"
+
+namespace {
+amber_case *current = nullptr;
+}
+
+extern "C" {
+
+int tb_case_open(const char *path) {
+  char err[1024];
+  if (current) amber_case_free(current);
+  current = amber_case_load(path, err, int(sizeof err));
+  if (!current) {
+    std::fprintf(stderr, "case load failed: %s\n", err);
+    return 0;
+  }
+  return 1;
+}
+
+int tb_case_op_count() { return current ? amber_case_op_count(current) : 0; }
+
+int tb_case_op(int index, long long *at, int *kind, int *arg, int *addr, int *data, int *mask, int *status) {
+  amber_op op;
+  if (!current || amber_case_op(current, index, &op) != 0) return -1;
+  *at = op.at;
+  *kind = op.kind;
+  *arg = op.arg;
+  *addr = int(op.addr);
+  *data = int(op.data);
+  *mask = int(op.mask);
+  *status = op.status;
+  return 0;
+}
+
+long long tb_case_length() { return current ? amber_case_length(current) : 0; }
+
+int tb_case_window_count() { return current ? amber_case_window_count(current) : 0; }
+
+int tb_case_window(int index, long long *first, long long *last) {
+  int64_t a = 0, b = -1;
+  if (!current || amber_case_window(current, index, &a, &b) != 0) return -1;
+  *first = a;
+  *last = b;
+  return 0;
+}
+
+int tb_case_expected(long long sample, int ion, int *i, int *q, int *status) {
+  int32_t vi = 0, vq = 0, vs = 0;
+  if (!current || amber_case_expected(current, sample, ion, &vi, &vq, &vs) != 0) return -1;
+  *i = vi;
+  *q = vq;
+  *status = vs;
+  return 0;
+}
+
+}  // extern "C"

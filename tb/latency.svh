@@ -1,0 +1,32 @@
+// Fixed latencies and shortened monitor times of the design under test.
+// The testbench fails while a value it needs is still -1. Every value can be
+// overridden at run time with the plusarg named beside it.
+
+// L_start: start-trigger edge seen in dsp sample m, frame sample 0 at m + L_start
+// (2 in gate_sequencer, likewise L_wait)
+localparam int LATENCY_START = 2;            // +latency_start=
+
+// L_wait: wait-trigger edge seen in sample m, gate start at m + L_wait
+localparam int LATENCY_WAIT = 2;             // +latency_wait=
+
+// Start trigger placed 11.1 ns into sample n: the frame-start word's first
+// bit leaves the link pins in sample slot n + LATENCY_PINS
+localparam int LATENCY_PINS = 11;           // +latency_pins=
+
+// reference good time before re-arm is allowed, as shortened for simulation
+localparam int REF_GOOD_NS = 20000;          // +ref_good_ns=
+
+// frequency-counter gate, as shortened for simulation
+localparam int REF_GATE_NS = 10000;          // +ref_gate_ns=
+
+// Monitor times of amber_top in eth cycles (8 ns), shortened so that a case
+// stays within a few hundred microseconds. The gate of 1250 cycles counts
+// 100 reference edges, so the monitor's tolerance of two counts still
+// catches 11 MHz.
+`ifndef AMBER_TOP_PARAMETERS
+`define AMBER_TOP_PARAMETERS #( \
+  .MONITOR_GOOD_CYCLES(2500), \
+  .MONITOR_GATE_CYCLES(1250), \
+  .MONITOR_RELOCK_CYCLES(2500), \
+  .MONITOR_SETTLE_CYCLES(625))
+`endif

@@ -1,0 +1,33 @@
+`timescale 1ns / 1ps
+// State shared between the testbench, the host bus-functional model and the
+// link receivers
+package tb_pkg;
+
+  localparam int MAX_SAMPLES = 1 << 16;
+  localparam int LANES = 16;
+
+  // one register access, handed from the testbench to host_port
+  bit          bus_request;
+  bit          bus_done;
+  bit          bus_write;
+  bit   [19:0] bus_addr;
+  bit   [31:0] bus_wdata;
+  bit   [31:0] bus_rdata;
+  bit   [1:0]  bus_status;
+  int          bus_cycles;
+  int          bus_errors;
+
+  // received lane words, indexed by frame sample from the first frame start
+  bit          collect;
+  bit   [19:0] lane_word [LANES][MAX_SAMPLES];
+  bit          lane_valid [LANES][MAX_SAMPLES];
+  realtime     word_time [4][MAX_SAMPLES];
+  realtime     start_time [4];
+  bit          start_seen [4];
+  int          received [4];
+  int          parity_errors [4];
+  int          clock_errors [4];
+  int          status_mismatches [4];
+  int          overflows [4];
+
+endpackage

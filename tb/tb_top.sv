@@ -1,0 +1,799 @@
+`timescale 1ns / 1ps
+// Top-level testbench. It loads a case through the reference model, brings
+// the controller up, performs the case's operations against the sample grid
+// of the reference, and compares every received sample inside the compare
+// windows with the model. It ends with one line, TB PASS or TB FAIL.
+module tb_top;
+
+  `include "latency.svh"
+
+  localparam realtime SAMPLE_NS = 100.0 / 3.0;
+  localparam realtime DSP_CYCLE_NS = SAMPLE_NS / 3.0;
+  localparam realtime TRIGGER_WIDTH_NS = 100.0;
+  localparam realtime LOSS_LIMIT_NS = 2000.0;
+  localparam realtime WRITE_SLACK_NS = 300 * SAMPLE_NS;
+
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_START = 3;
+  localparam int OP_TRIGGER = 4;
+  localparam int OP_RESET = 5;
+  localparam int OP_REFERENCE = 6;
+  localparam int OP_WAIT = 7;
+  localparam int OP_CHECK_ZERO = 8;
+  localparam int OP_FORCE = 9;
+
+  localparam logic [19:0] REG_ID = 20'h0_0000;
+  localparam logic [19:0] REG_STATUS = 20'h0_0002;
+  localparam logic [19:0] REG_DOMAIN_RESET = 20'h0_0003;
+  localparam logic [19:0] REG_REARM = 20'h0_0004;
+  localparam logic [19:0] REG_ERRORS = 20'h0_0005;
+  localparam logic [19:0] REG_PREFETCH_STATUS = 20'h1_0041;
+  localparam logic [19:0] REG_DSP_STATUS = 20'h2_0401;
+  localparam logic [19:0] REG_LINK_STATUS_L = 20'h3_0000;
+  localparam logic [19:0] REG_LINK_STATUS_R = 20'h4_0000;
+  localparam logic [19:0] REG_TAG_ERRORS_L = 20'h3_0002;
+  localparam logic [19:0] REG_TAG_ERRORS_R = 20'h4_0002;
+
+  import "DPI-C" function int tb_case_open(input string path);
+  import "DPI-C" function int tb_case_op_count();
+  import "DPI-C" function int tb_case_op(input int index, output longint at, output int kind,
+                                         output int arg, output int addr, output int data,
+                                         output int mask, output int status);
+  import "DPI-C" function longint tb_case_length();
+  import "DPI-C" function int tb_case_window_count();
+  import "DPI-C" function int tb_case_window(input int index, output longint first, output longint last);
+  import "DPI-C" function int tb_case_expected(input longint sample, input int ion, output int i,
+                                               output int q, output int status);
+
+  // pins
+  wire        ref_clk;
+  reg         xo_clk;
+  reg         rgmii_rxc;
+  wire        sram_clk;
+  wire [19:0] sram_a;
+  wire        sram_ce_n;
+  wire        sram_we_n;
+  wire        sram_adv_ld_n;
+  wire        sram_oe_n;
+  wire [3:0]  sram_bw_n;
+  wire        sram_cke_n;
+  wire        sram_zz;
+  wire [35:0] sram_dq;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  reg         rgmii_rx_ctl;
+  reg  [3:0]  rgmii_rxd;
+  wire        mdc;
+  wire        mdio;
+  reg  [3:0]  trigger;
+  wire [1:0]  marker;
+  wire        eeprom_scl;
+  wire        eeprom_sda;
+  wire        phy_reset_n;
+  reg         phy_int_n;
+  wire [3:0]  led;
+  wire [15:0] link_data;
+  wire [3:0]  link_clk;
+
+  pullup (mdio);
+  pullup (eeprom_scl);
+  pullup (eeprom_sda);
+
+  reference_source reference (.ref_clk(ref_clk));
+
+  amber_top `AMBER_TOP_PARAMETERS dut (
+    .ref_clk(ref_clk),
+    .xo_clk(xo_clk),
+    .sram_clk(sram_clk),
+    .sram_a(sram_a),
+    .sram_ce_n(sram_ce_n),
+    .sram_we_n(sram_we_n),
+    .sram_adv_ld_n(sram_adv_ld_n),
+    .sram_oe_n(sram_oe_n),
+    .sram_bw_n(sram_bw_n),
+    .sram_cke_n(sram_cke_n),
+    .sram_zz(sram_zz),
+    .sram_dq(sram_dq),
+    .rgmii_txc(rgmii_txc),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .rgmii_txd(rgmii_txd),
+    .rgmii_rxc(rgmii_rxc),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rgmii_rxd(rgmii_rxd),
+    .mdc(mdc),
+    .mdio(mdio),
+    .trigger(trigger),
+    .marker(marker),
+    .eeprom_scl(eeprom_scl),
+    .eeprom_sda(eeprom_sda),
+    .phy_reset_n(phy_reset_n),
+    .phy_int_n(phy_int_n),
+    .led(led),
+    .link_data(link_data),
+    .link_clk(link_clk)
+  );
+
+  sram_model sram (
+    .clk(sram_clk),
+    .a(sram_a),
+    .ce_n(sram_ce_n),
+    .we_n(sram_we_n),
+    .adv_ld_n(sram_adv_ld_n),
+    .oe_n(sram_oe_n),
+    .bw_n(sram_bw_n),
+    .cke_n(sram_cke_n),
+    .zz(sram_zz),
+    .dq(sram_dq)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : gen_link
+    link_rx #(.LINK(k)) receiver (.frame_clk(link_clk[k]), .lane(link_data[4 * k +: 4]));
+  end
+
+  // local clocks
+  realtime xo_half_ns;
+  realtime rxc_half_ns;
+
+  initial begin
+    real ppm;
+    if (!$value$plusargs("xo_ppm=%f", ppm))
+      ppm = 0.0;
+    xo_half_ns = 20.0 / (1.0 + ppm * 1.0e-6);
+    if (!$value$plusargs("rxc_ppm=%f", ppm))
+      ppm = 0.0;
+    rxc_half_ns = 4.0 / (1.0 + ppm * 1.0e-6);
+    xo_clk = 1'b0;
+    rgmii_rxc = 1'b0;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = 4'd0;
+    phy_int_n = 1'b1;
+    trigger = 4'd0;
+  end
+
+  always #(xo_half_ns) xo_clk = ~xo_clk;
+  always #(rxc_half_ns) rgmii_rxc = ~rgmii_rxc;
+
+  // run state
+  string   case_path;
+  string   case_name;
+  int      failures;
+  int      latency_start;
+  int      latency_wait;
+  int      latency_pins;
+  int      ref_good_ns;
+  int      ref_gate_ns;
+  int      verbose;
+  longint  length;
+  longint  frame_base;
+  realtime first_trigger_sample_time;
+  bit      bus_locked;
+  bit [5:0] domain_reset;
+  int      late_ops;
+  logic [31:0] tag_errors_start [2];
+
+  // A loss of any kind switches PLL A, B and C to the holdover clock and
+  // back, so after one every domain may have seen a misalignment.
+  bit      misalign_allowed;
+
+  // checks collected while the operations run
+  longint  zero_first [$];
+  longint  zero_count [$];
+  realtime loss_edge [$];
+  realtime loss_deadline [$];
+  realtime start_trigger_times [$];
+  realtime rearm_times [$];
+
+  task automatic fail(input string message);
+    $display("%t FAIL: %s", $realtime, message);
+    failures = failures + 1;
+  endtask
+
+  task automatic note(input string message);
+    if (verbose)
+      $display("%t %s", $realtime, message);
+  endtask
+
+  // one register access through host_port
+  task automatic bus_access(input bit write, input logic [19:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic [1:0] status);
+    while (bus_locked)
+      #(10.0);
+    bus_locked = 1'b1;
+    tb_pkg::bus_write = write;
+    tb_pkg::bus_addr = addr;
+    tb_pkg::bus_wdata = wdata;
+    tb_pkg::bus_done = 1'b0;
+    tb_pkg::bus_request = 1'b1;
+    wait (tb_pkg::bus_done);
+    tb_pkg::bus_request = 1'b0;
+    rdata = tb_pkg::bus_rdata;
+    status = tb_pkg::bus_status;
+    bus_locked = 1'b0;
+  endtask
+
+  task automatic bus_write(input logic [19:0] addr, input logic [31:0] wdata, output logic [1:0] status);
+    logic [31:0] unused;
+    bus_access(1'b1, addr, wdata, unused, status);
+  endtask
+
+  task automatic bus_read(input logic [19:0] addr, output logic [31:0] rdata, output logic [1:0] status);
+    bus_access(1'b0, addr, 32'd0, rdata, status);
+  endtask
+
+  task automatic read_register(input logic [19:0] addr, output logic [31:0] value);
+    logic [1:0] status;
+    bus_read(addr, value, status);
+    if (status != 2'd0)
+      fail($sformatf("read 0x%05x returned status %0d", addr, status));
+  endtask
+
+  // poll a register until (value & mask) == expected and the status is ok
+  task automatic poll(input logic [19:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                      input realtime limit_ns, input string what, output bit ok);
+    logic [31:0] value;
+    logic [1:0] status;
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    ok = 1'b0;
+    while (!ok && $realtime < give_up) begin
+      bus_read(addr, value, status);
+      if (status == 2'd0 && (value & mask) == expected)
+        ok = 1'b1;
+      else
+        #(500.0);
+    end
+    if (!ok)
+      fail($sformatf("%s: 0x%05x read 0x%08x status %0d after %.0f ns, expected 0x%08x under mask 0x%08x",
+                     what, addr, value, status, limit_ns, expected, mask));
+  endtask
+
+  // Sample grid of the reference. Pin events must come on time, while a
+  // write may land up to WRITE_SLACK_NS after its sample, because the model
+  // only accepts cases whose outcome does not depend on that.
+  task automatic wait_for_sample(input longint n, input realtime offset, input string what,
+                                 input realtime slack = 0.0);
+    realtime target;
+    while (3 * reference.ideal_edges + 3 <= n)
+      @(reference.ideal_edge);
+    target = reference.sample_time(n) + offset;
+    if (target + slack < $realtime) begin
+      if (late_ops < 4)
+        $display("%t %s is %.0f ns late", $realtime, what, $realtime - target);
+      late_ops = late_ops + 1;
+    end else if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  function automatic longint dsp_sample(input longint frame_sample);
+    return frame_base + latency_start + frame_sample;
+  endfunction
+
+  // Resets, reference events and clock hooks act when frame sample S is at
+  // the pins, because a link that stops loses the samples still in its
+  // pipeline, and the model counts only the samples after S as uncertain.
+  function automatic longint pins_sample(input longint frame_sample);
+    return frame_base + (latency_pins > latency_start ? latency_pins : latency_start) + frame_sample;
+  endfunction
+
+  // A trigger edge is placed 11.1 ns into its sample, midway between two dsp
+  // edges, because the epoch sits half a dsp cycle away from them.
+  task automatic pulse_trigger(input int input_index, input longint n);
+    wait_for_sample(n, DSP_CYCLE_NS, $sformatf("trigger %0d", input_index));
+    if (input_index == 0)
+      start_trigger_times.push_back($realtime);
+    note($sformatf("trigger %0d in sample %0d", input_index, n));
+    trigger[input_index] = 1'b1;
+    #(TRIGGER_WIDTH_NS);
+    trigger[input_index] = 1'b0;
+  endtask
+
+  // block of a domain's registers, for the access checks around its reset
+  function automatic logic [19:0] domain_register(input int domain);
+    case (domain)
+      0: return REG_DSP_STATUS;
+      1: return REG_PREFETCH_STATUS;
+      2: return REG_LINK_STATUS_L;
+      3: return REG_LINK_STATUS_R;
+      default: return REG_STATUS;
+    endcase
+  endfunction
+
+  // Hold a domain in reset, check that its block refuses at once while it
+  // is held, then release it and access the block again from the first ctl
+  // cycle after the release: only not-ready or ok may come back, and ok
+  // must follow within 100 us.
+  task automatic domain_reset_op(input int domain, input longint samples, input longint at);
+    logic [1:0] status;
+    logic [31:0] value;
+    realtime released, give_up;
+    bit has_block;
+    has_block = domain <= 3;
+    domain_reset[domain] = 1'b1;
+    bus_write(REG_DOMAIN_RESET, {26'd0, domain_reset}, status);
+    if (status != 2'd0)
+      fail($sformatf("DOMAIN_RESET write returned status %0d", status));
+
+    if (has_block && samples > 60) begin
+      #(1000.0);
+      bus_read(domain_register(domain), value, status);
+      if (status != 2'd1)
+        fail($sformatf("access to domain %0d in reset returned status %0d, expected not ready",
+                       domain, status));
+    end
+
+    wait_for_sample(pins_sample(at + samples), 0.0, "reset release", WRITE_SLACK_NS);
+    domain_reset[domain] = 1'b0;
+    bus_write(REG_DOMAIN_RESET, {26'd0, domain_reset}, status);
+    if (status != 2'd0)
+      fail($sformatf("DOMAIN_RESET write returned status %0d", status));
+    released = $realtime;
+
+    if (has_block) begin
+      give_up = released + 100000.0;
+      do begin
+        bus_read(domain_register(domain), value, status);
+        if (status != 2'd0 && status != 2'd1)
+          fail($sformatf("access to domain %0d after its reset returned status %0d", domain, status));
+      end while (status == 2'd1 && $realtime < give_up);
+      if (status != 2'd0)
+        fail($sformatf("domain %0d still refuses 100 us after its reset", domain));
+      else
+        note($sformatf("domain %0d answers %.0f ns after the release", domain, $realtime - released));
+    end
+  endtask
+
+  // After a restore the first re-arm must be refused, and STATUS must not
+  // allow re-arming before the reference has been good for REF_GOOD_NS.
+  task automatic watch_rearm(input realtime restored);
+    logic [1:0] status;
+    logic [31:0] value;
+    bus_write(REG_REARM, 32'd1, status);
+    if (status != 2'd3)
+      fail($sformatf("re-arm right after the reference returned returned status %0d, expected error", status));
+    do begin
+      #(1000.0);
+      bus_read(REG_STATUS, value, status);
+    end while (!(status == 2'd0 && value[7]) && reference.mode == 0 && $realtime - restored < 1.0e6);
+    if (reference.mode != 0)
+      return;
+    if (!(status == 2'd0 && value[7])) begin
+      fail("re-arm not allowed 1 ms after the reference returned");
+      return;
+    end
+    $display("re-arm allowed %.0f ns after the reference returned", $realtime - restored);
+    if (ref_good_ns < 0)
+      fail("ref_good_ns is not set, so the re-arm delay cannot be checked");
+    else if ($realtime - restored < ref_good_ns)
+      fail($sformatf("re-arm allowed after %.0f ns, before the good time of %0d ns",
+                     $realtime - restored, ref_good_ns));
+  endtask
+
+  task automatic reference_op(input int event_kind, input int khz, input longint at);
+    realtime deadline;
+    wait_for_sample(pins_sample(at), 20.0, "reference event");
+    case (event_kind)
+      0: begin
+        reference.restore();
+        note("reference restored");
+        fork
+          watch_rearm($realtime);
+        join_none
+      end
+      1: reference.stop();
+      2: reference.chatter();
+      3: reference.frequency(khz);
+      default: fail($sformatf("unknown reference event %0d", event_kind));
+    endcase
+    if (event_kind != 0 && reference.mode != 0) begin
+      misalign_allowed = 1'b1;
+      // A steady wrong frequency inside the period window is only caught by
+      // the frequency counter at the end of its gate.
+      deadline = LOSS_LIMIT_NS;
+      if (event_kind == 3 && 1.0e6 / khz > 84.0 && 1.0e6 / khz < 116.0) begin
+        if (ref_gate_ns < 0)
+          fail("ref_gate_ns is not set, so the loss time of a wrong frequency cannot be checked");
+        deadline = deadline + 2 * ref_gate_ns;
+      end
+      loss_edge.push_back(reference.last_good_edge);
+      loss_deadline.push_back(reference.last_good_edge + deadline);
+      note($sformatf("reference event %0d, last good edge at %.1f ns", event_kind, reference.last_good_edge));
+    end
+  endtask
+
+  task automatic force_op(input int hook, input int value, input longint at);
+    wait_for_sample(pins_sample(at), 0.0, "force");
+    if (hook == 1) begin
+      ecp5_sim_hooks::epoch_slip = ecp5_sim_hooks::epoch_slip + 1;
+      misalign_allowed = 1'b1;
+    end else if (hook == 2)
+      ecp5_sim_hooks::divider_phase = value;
+    else
+      fail($sformatf("unknown force hook %0d", hook));
+  endtask
+
+  // power-up: clocks locked, phases found, reference selected, errors clear
+  task automatic bring_up();
+    logic [31:0] value;
+    logic [1:0] status;
+    bit ok;
+    realtime limit;
+    if (!$value$plusargs("startup_us=%f", limit))
+      limit = 2000.0;
+    limit = limit * 1000.0;
+
+    poll(REG_ID, 32'hFFFF_FFFF, 32'h414D_5331, limit, "ID", ok);
+    if (!ok) return;
+    poll(REG_STATUS, 32'h0000_1C3F, 32'h0000_003F, limit, "STATUS after power-up", ok);
+    if (!ok) return;
+    poll(REG_LINK_STATUS_L, 32'h3, 32'h3, limit, "LINK_STATUS of link_l", ok);
+    poll(REG_LINK_STATUS_R, 32'h3, 32'h3, limit, "LINK_STATUS of link_r", ok);
+    poll(REG_DSP_STATUS, 32'h0, 32'h0, limit, "DSP_STATUS", ok);
+    poll(REG_PREFETCH_STATUS, 32'h0, 32'h0, limit, "PREFETCH_STATUS", ok);
+    bus_read(REG_STATUS, value, status);
+    if (value[6]) begin
+      poll(REG_STATUS, 32'h80, 32'h80, limit, "re-arm allowed after power-up", ok);
+      bus_write(REG_REARM, 32'd1, status);
+      if (status != 2'd0)
+        fail($sformatf("re-arm after power-up returned status %0d", status));
+    end
+    bus_write(REG_ERRORS, 32'hFFFF_FFFF, status);
+    read_register(REG_ERRORS, value);
+    read_register(REG_TAG_ERRORS_L, tag_errors_start[0]);
+    read_register(REG_TAG_ERRORS_R, tag_errors_start[1]);
+    $display("controller up at %.0f ns, ERRORS 0x%08x after clearing, TAG_ERRORS %0d %0d",
+             $realtime, value, tag_errors_start[0], tag_errors_start[1]);
+  endtask
+
+  task automatic run_operations();
+    int count;
+    longint at;
+    int kind, arg, addr, data, mask, status;
+    logic [31:0] value;
+    logic [1:0] got;
+    bit ok;
+    count = tb_case_op_count();
+    for (int index = 0; index < count; index++) begin
+      if (tb_case_op(index, at, kind, arg, addr, data, mask, status) != 0) begin
+        fail($sformatf("operation %0d cannot be read", index));
+        return;
+      end
+      case (kind)
+        OP_WRITE: begin
+          bus_write(addr[19:0], data, got);
+          if (addr[19:0] == REG_REARM && got == 2'd0)
+            rearm_times.push_back($realtime);
+          if (status >= 0 && got != status[1:0])
+            fail($sformatf("write 0x%05x = 0x%08x returned status %0d, expected %0d", addr, data, got, status));
+        end
+        OP_READ: begin
+          bus_read(addr[19:0], value, got);
+          if (status >= 0 && got != status[1:0])
+            fail($sformatf("read 0x%05x returned status %0d, expected %0d", addr, got, status));
+          else if (got == 2'd0 && (value & mask) != (data & mask))
+            fail($sformatf("read 0x%05x returned 0x%08x, expected 0x%08x under mask 0x%08x",
+                           addr, value, data, mask));
+        end
+        OP_WAIT:
+          if (frame_base >= 0)
+            wait_for_sample(dsp_sample(at), 0.0, "write", WRITE_SLACK_NS);
+        OP_START: begin
+          if (frame_base < 0) begin
+            poll(REG_STATUS, 32'h100, 32'h100, 200000.0, "armed before the first start", ok);
+            if (latency_start < 0) begin
+              fail("latency_start is not set");
+              return;
+            end
+            frame_base = reference.sample_now() + 6 - at;
+            first_trigger_sample_time = reference.sample_time(frame_base + at);
+            tb_pkg::collect = 1'b1;
+          end
+          fork
+            pulse_trigger(0, frame_base + at);
+          join_none
+        end
+        OP_TRIGGER: begin
+          if (latency_wait < 0) begin
+            fail("latency_wait is not set");
+            return;
+          end
+          fork
+            pulse_trigger(arg, frame_base + at + latency_start - latency_wait);
+          join_none
+        end
+        OP_RESET: begin
+          wait_for_sample(pins_sample(at), 0.0, "reset", WRITE_SLACK_NS);
+          if (arg != 5)
+            misalign_allowed = 1'b1;
+          domain_reset_op(arg, data, at);
+        end
+        OP_REFERENCE:
+          fork
+            reference_op(arg, data, at);
+          join_none
+        OP_CHECK_ZERO: begin
+          zero_first.push_back(at);
+          zero_count.push_back(longint'(unsigned'(data)));
+        end
+        OP_FORCE:
+          fork
+            force_op(arg, data, at);
+          join_none
+        default:
+          fail($sformatf("unknown operation kind %0d", kind));
+      endcase
+    end
+  endtask
+
+  // received sample of an ion, -1 when nothing arrived in that slot
+  function automatic bit received(input int ion, input longint s, output logic [15:0] i,
+                                  output logic [15:0] q, output logic [2:0] status);
+    int lane;
+    lane = 4 * (ion / 2) + 2 * (ion % 2);
+    if (s < 0 || s >= tb_pkg::MAX_SAMPLES || !tb_pkg::lane_valid[lane][s] || !tb_pkg::lane_valid[lane + 1][s])
+      return 1'b0;
+    i = tb_pkg::lane_word[lane][s][15:0];
+    q = tb_pkg::lane_word[lane + 1][s][15:0];
+    status = tb_pkg::lane_word[lane][s][18:16];
+    return 1'b1;
+  endfunction
+
+  // +dump_ion=N prints the first 64 received and expected samples of ion N
+  task automatic dump_ion();
+    int ion, expected_i, expected_q, expected_status;
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    if (!$value$plusargs("dump_ion=%d", ion))
+      return;
+    for (longint s = 0; s < 64 && s < length; s++) begin
+      void'(tb_case_expected(s, ion, expected_i, expected_q, expected_status));
+      if (received(ion, s, got_i, got_q, got_status))
+        $display("ion %0d sample %0d: got %0d %0d %b expected %0d %0d %b", ion, s, $signed(got_i),
+                 $signed(got_q), got_status, $signed(expected_i[15:0]), $signed(expected_q[15:0]),
+                 expected_status[2:0]);
+    end
+  endtask
+
+  task automatic compare_samples();
+    longint first, last, compared;
+    int expected_i, expected_q, expected_status;
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    int mismatches;
+    compared = 0;
+    mismatches = 0;
+    for (int w = 0; w < tb_case_window_count(); w++) begin
+      void'(tb_case_window(w, first, last));
+      for (longint s = first; s <= last; s++)
+        for (int ion = 0; ion < 8; ion++) begin
+          void'(tb_case_expected(s, ion, expected_i, expected_q, expected_status));
+          compared = compared + 1;
+          if (!received(ion, s, got_i, got_q, got_status)) begin
+            if (mismatches < 10)
+              $display("sample %0d ion %0d: nothing received", s, ion);
+            mismatches = mismatches + 1;
+          end else if (got_i != expected_i[15:0] || got_q != expected_q[15:0] ||
+                       got_status != expected_status[2:0]) begin
+            if (mismatches < 10)
+              $display("sample %0d ion %0d: got I %0d Q %0d status %b, expected I %0d Q %0d status %b",
+                       s, ion, $signed(got_i), $signed(got_q), got_status,
+                       $signed(expected_i[15:0]), $signed(expected_q[15:0]), expected_status[2:0]);
+            mismatches = mismatches + 1;
+          end
+        end
+    end
+    $display("compared %0d samples of 8 ions in %0d windows, %0d mismatches",
+             compared / 8, tb_case_window_count(), mismatches);
+    if (compared == 0)
+      fail("nothing was compared");
+    if (mismatches > 0)
+      fail($sformatf("%0d samples differ from the model", mismatches));
+  endtask
+
+  // expect zero: zero data with the lost flag on every ion
+  task automatic check_zero_runs();
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    int bad;
+    for (int k = 0; k < zero_first.size(); k++) begin
+      bad = 0;
+      for (longint s = zero_first[k]; s < zero_first[k] + zero_count[k]; s++)
+        for (int ion = 0; ion < 8; ion++)
+          if (received(ion, s, got_i, got_q, got_status) && (got_i != 0 || got_q != 0 || !got_status[2]))
+            bad = bad + 1;
+      if (bad > 0)
+        fail($sformatf("%0d samples from %0d are not zero words with the lost flag", bad, zero_first[k]));
+    end
+  endtask
+
+  // every lane at zero within the loss limit after the last good edge, until
+  // the next accepted re-arm or start trigger
+  task automatic check_loss_times();
+    realtime window_end, last_nonzero;
+    int bad;
+    for (int k = 0; k < loss_edge.size(); k++) begin
+      window_end = 1.0e18;
+      foreach (start_trigger_times[j])
+        if (start_trigger_times[j] > loss_edge[k] && start_trigger_times[j] < window_end)
+          window_end = start_trigger_times[j];
+      foreach (rearm_times[j])
+        if (rearm_times[j] > loss_edge[k] && rearm_times[j] < window_end)
+          window_end = rearm_times[j];
+      last_nonzero = loss_edge[k];
+      bad = 0;
+      for (int link = 0; link < 4; link++)
+        for (int s = 0; s < tb_pkg::MAX_SAMPLES; s++) begin
+          realtime t;
+          bit nonzero;
+          t = tb_pkg::word_time[link][s];
+          if (!tb_pkg::lane_valid[4 * link][s] || t < loss_edge[k] || t >= window_end)
+            continue;
+          nonzero = 1'b0;
+          for (int j = 0; j < 4; j++)
+            if (tb_pkg::lane_word[4 * link + j][s][15:0] != 16'd0)
+              nonzero = 1'b1;
+          if (nonzero && t > last_nonzero)
+            last_nonzero = t;
+          if (t >= loss_deadline[k] && (nonzero || !tb_pkg::lane_word[4 * link][s][18])) begin
+            if (bad < 4)
+              $display("link %0d sample %0d at %.1f ns: lane 0 word 0x%05x after the loss limit",
+                       link, s, t, tb_pkg::lane_word[4 * link][s]);
+            bad = bad + 1;
+          end
+        end
+      $display("outputs at zero %.0f ns after the last good reference edge (limit %.0f ns)",
+               last_nonzero + SAMPLE_NS - loss_edge[k], loss_deadline[k] - loss_edge[k]);
+      if (bad > 0)
+        fail($sformatf("%0d words after the loss limit are not zero words with the lost flag", bad));
+    end
+  endtask
+
+  task automatic check_links();
+    realtime earliest, latest, latency_ns;
+    int latency_samples;
+    for (int link = 0; link < 4; link++) begin
+      if (tb_pkg::parity_errors[link] > 0)
+        fail($sformatf("link %0d: %0d parity errors", link, tb_pkg::parity_errors[link]));
+      if (tb_pkg::clock_errors[link] > 0)
+        fail($sformatf("link %0d: %0d frame clock errors", link, tb_pkg::clock_errors[link]));
+      if (tb_pkg::status_mismatches[link] > 0)
+        fail($sformatf("link %0d: %0d words with unequal lane status", link, tb_pkg::status_mismatches[link]));
+      if (tb_pkg::overflows[link] > 0)
+        fail($sformatf("link %0d: words past the receive buffer", link));
+      if (!tb_pkg::start_seen[link]) begin
+        fail($sformatf("link %0d: no frame-start word", link));
+        return;
+      end
+    end
+
+    earliest = tb_pkg::start_time[0];
+    latest = earliest;
+    for (int link = 1; link < 4; link++) begin
+      if (tb_pkg::start_time[link] < earliest)
+        earliest = tb_pkg::start_time[link];
+      if (tb_pkg::start_time[link] > latest)
+        latest = tb_pkg::start_time[link];
+    end
+    $display("frame-start word skew across the links %.3f ns", latest - earliest);
+    if (latest - earliest > SAMPLE_NS - 1.0)
+      fail("the ions leave in different sample slots");
+
+    latency_ns = earliest - start_trigger_times[0];
+    latency_samples = int'($floor((earliest - first_trigger_sample_time) / SAMPLE_NS + 0.001));
+    $display("trigger to first sample at the pins %.1f ns, %0d samples (expected %0d)",
+             latency_ns, latency_samples, latency_pins);
+    if (latency_pins < 0)
+      fail("latency_pins is not set");
+    else if (latency_samples != latency_pins)
+      fail("trigger-to-first-sample latency differs from the fixed one");
+  endtask
+
+  task automatic check_flags();
+    logic [31:0] status_value, errors, link_status [2], tag_errors [2];
+    logic [1:0] status [4];
+    bus_read(REG_STATUS, status_value, status[0]);
+    bus_read(REG_ERRORS, errors, status[1]);
+    bus_read(REG_LINK_STATUS_L, link_status[0], status[2]);
+    bus_read(REG_LINK_STATUS_R, link_status[1], status[3]);
+    for (int k = 0; k < 4; k++)
+      if (status[k] != 2'd0)
+        fail($sformatf("end-of-case register read %0d returned status %0d", k, status[k]));
+    $display("STATUS 0x%08x ERRORS 0x%08x LINK_STATUS 0x%08x 0x%08x",
+             status_value, errors, link_status[0], link_status[1]);
+    read_register(REG_TAG_ERRORS_L, tag_errors[0]);
+    read_register(REG_TAG_ERRORS_R, tag_errors[1]);
+    $display("TAG_ERRORS %0d %0d", tag_errors[0], tag_errors[1]);
+    if (!misalign_allowed && (status_value[10] || errors[1]))
+      fail("unexpected dsp misalignment");
+    for (int side = 0; side < 2; side++) begin
+      if (!misalign_allowed && (status_value[11 + side] || errors[2 + side] || link_status[side][2]))
+        fail($sformatf("unexpected misalignment on link side %0d", side));
+      if (!misalign_allowed && tag_errors[side] != tag_errors_start[side])
+        fail($sformatf("unexpected ring tag errors on link side %0d", side));
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("timeout_us=%f", limit_us))
+      limit_us = 20000.0;
+    #(limit_us * 1000.0);
+    $display("%t FAIL: simulation time limit of %.0f us", $realtime, limit_us);
+    $display("TB FAIL %s", case_name);
+    $fatal(1);
+  end
+
+  initial begin : main
+    longint end_sample;
+    failures = 0;
+    late_ops = 0;
+    frame_base = -1;
+    bus_locked = 1'b0;
+    domain_reset = '0;
+    misalign_allowed = 1'b0;
+    if (!$value$plusargs("latency_start=%d", latency_start))
+      latency_start = LATENCY_START;
+    if (!$value$plusargs("latency_wait=%d", latency_wait))
+      latency_wait = LATENCY_WAIT;
+    if (!$value$plusargs("latency_pins=%d", latency_pins))
+      latency_pins = LATENCY_PINS;
+    if (!$value$plusargs("ref_good_ns=%d", ref_good_ns))
+      ref_good_ns = REF_GOOD_NS;
+    if (!$value$plusargs("ref_gate_ns=%d", ref_gate_ns))
+      ref_gate_ns = REF_GATE_NS;
+    if (!$value$plusargs("verbose=%d", verbose))
+      verbose = 0;
+    if ($value$plusargs("divider_phase=%d", ecp5_sim_hooks::divider_phase))
+      $display("CLKDIVF start phase forced to %0d", ecp5_sim_hooks::divider_phase);
+
+    if (!$value$plusargs("case=%s", case_path)) begin
+      $display("TB FAIL no +case= given");
+      $fatal(1);
+    end
+    case_name = case_path;
+    if (tb_case_open(case_path) == 0) begin
+      $display("TB FAIL %s: the model cannot load the case", case_name);
+      $fatal(1);
+    end
+    length = tb_case_length();
+    $display("case %s: %0d samples, %0d operations", case_name, length, tb_case_op_count());
+
+    bring_up();
+    if (failures == 0)
+      run_operations();
+
+    if (frame_base < 0) begin
+      fail("no start trigger was given");
+    end else begin
+      end_sample = frame_base + (latency_pins > 0 ? latency_pins : 0) + length + 16;
+      wait_for_sample(end_sample, 0.0, "end of case");
+      #(2000.0);
+      tb_pkg::collect = 1'b0;
+      check_flags();
+      check_links();
+      check_zero_runs();
+      check_loss_times();
+      dump_ion();
+      compare_samples();
+    end
+    if (late_ops > 0)
+      fail($sformatf("%0d operations came late; give the case more time between them", late_ops));
+    if (tb_pkg::bus_errors > 0)
+      fail($sformatf("%0d bus protocol errors", tb_pkg::bus_errors));
+    if (sram.violations > 0)
+      fail($sformatf("%0d SRAM setup or hold violations", sram.violations));
+    $display("SRAM %0d reads, %0d writes, %0d reads of unwritten words", sram.reads, sram.writes,
+             sram.unwritten_reads);
+
+    if (failures == 0) begin
+      $display("TB PASS %s", case_name);
+      $finish;
+    end else begin
+      $display("TB FAIL %s (%0d failures)", case_name, failures);
+      $fatal(1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,115 @@
+// Four-state check: after reset, no output of amber_top other than the SRAM
+// data bus may be unknown or floating.
+module tb_x;
+
+  reg         ref_clk;
+  reg         xo_clk;
+  reg         rgmii_rxc;
+  reg  [3:0]  trigger;
+  wire        sram_clk;
+  wire [19:0] sram_a;
+  wire        sram_ce_n;
+  wire        sram_we_n;
+  wire        sram_adv_ld_n;
+  wire        sram_oe_n;
+  wire [3:0]  sram_bw_n;
+  wire        sram_cke_n;
+  wire        sram_zz;
+  wire [35:0] sram_dq;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  wire        mdc;
+  wire        mdio;
+  wire [1:0]  marker;
+  wire        eeprom_scl;
+  wire        eeprom_sda;
+  wire        phy_reset_n;
+  wire [3:0]  led;
+  wire [15:0] link_data;
+  wire [3:0]  link_clk;
+
+  pullup (mdio);
+  pullup (eeprom_scl);
+  pullup (eeprom_sda);
+
+  amber_top dut (
+    .ref_clk(ref_clk), .xo_clk(xo_clk),
+    .sram_clk(sram_clk), .sram_a(sram_a), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n),
+    .sram_adv_ld_n(sram_adv_ld_n), .sram_oe_n(sram_oe_n), .sram_bw_n(sram_bw_n),
+    .sram_cke_n(sram_cke_n), .sram_zz(sram_zz), .sram_dq(sram_dq),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'd0), .mdc(mdc), .mdio(mdio),
+    .trigger(trigger), .marker(marker), .eeprom_scl(eeprom_scl), .eeprom_sda(eeprom_sda),
+    .phy_reset_n(phy_reset_n), .phy_int_n(1'b1), .led(led),
+    .link_data(link_data), .link_clk(link_clk)
+  );
+
+  initial begin
+    ref_clk = 1'b0;
+    xo_clk = 1'b0;
+    rgmii_rxc = 1'b0;
+    trigger = 4'd0;
+  end
+
+  always #50 ref_clk = ~ref_clk;
+  always #20 xo_clk = ~xo_clk;
+  always #4 rgmii_rxc = ~rgmii_rxc;
+
+  integer unknown;
+  integer checks;
+
+  task check(input [255:0] name, input integer width, input [63:0] value);
+    integer k;
+    begin
+      for (k = 0; k < width; k = k + 1)
+        if (value[k] !== 1'b0 && value[k] !== 1'b1) begin
+          if (unknown < 20)
+            $display("%t %0s[%0d] is %b", $realtime, name, k, value[k]);
+          unknown = unknown + 1;
+        end
+    end
+  endtask
+
+  // The outputs are sampled at odd times over several reference periods
+  // once the controller has had time to leave reset (+x_check_us).
+  initial begin : run
+    real start_us;
+    unknown = 0;
+    checks = 0;
+    if (!$value$plusargs("x_check_us=%f", start_us))
+      start_us = 60.0;
+    #(start_us * 1000.0);
+    repeat (300) begin
+      #(7.3);
+      checks = checks + 1;
+      check("sram_clk", 1, sram_clk);
+      check("sram_a", 20, sram_a);
+      check("sram_ce_n", 1, sram_ce_n);
+      check("sram_we_n", 1, sram_we_n);
+      check("sram_adv_ld_n", 1, sram_adv_ld_n);
+      check("sram_oe_n", 1, sram_oe_n);
+      check("sram_bw_n", 4, sram_bw_n);
+      check("sram_cke_n", 1, sram_cke_n);
+      check("sram_zz", 1, sram_zz);
+      check("rgmii_txc", 1, rgmii_txc);
+      check("rgmii_tx_ctl", 1, rgmii_tx_ctl);
+      check("rgmii_txd", 4, rgmii_txd);
+      check("mdc", 1, mdc);
+      check("mdio", 1, mdio);
+      check("marker", 2, marker);
+      check("eeprom_scl", 1, eeprom_scl);
+      check("eeprom_sda", 1, eeprom_sda);
+      check("phy_reset_n", 1, phy_reset_n);
+      check("led", 4, led);
+      check("link_data", 16, link_data);
+      check("link_clk", 4, link_clk);
+    end
+    if (unknown == 0)
+      $display("X PASS %0d samples of every output from %.0f us on", checks, start_us);
+    else
+      $display("X FAIL %0d unknown output bits", unknown);
+    $finish;
+  end
+
+endmodule
