@@ -1,6 +1,8 @@
-// Gate directory, staging entry and sequence list. After reset every table is
-// swept to zero, and the copy of the staging entry into the directory takes
-// one cycle per tone. Reads return data two cycles after the address.
+// Gate directory, staging entry and sequence list. After the first reset every
+// table is swept to zero, and later resets keep the contents, because they are
+// the host's configuration. The copy of the staging entry into the directory
+// takes one cycle per tone and runs to its end through a reset, so an entry is
+// never left half written. Reads return data two cycles after the address.
 module gate_tables
   import amber_pkg::*;
 (
@@ -48,28 +50,38 @@ module gate_tables
 
   assign commit_word = staging_tones[commit_tone];
 
-  // zero sweep and commit sequence
+  // zero sweep after the first reset
+  /* verilator lint_off PROCASSINIT */
+  logic swept = 1'b0;
+  logic commit_running = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep <= '0;
-      clearing <= 1'b1;
-      commit_busy <= 1'b0;
-      commit_tone <= '0;
-    end else begin
-      if (clearing) begin
-        sweep <= sweep + 1'b1;
-        if (sweep == 13'(GATES * TONES - 1)) clearing <= 1'b0;
-      end
-      if (commit_start) begin
-        commit_busy <= 1'b1;
-        commit_target <= commit_gate;
-        commit_tone <= '0;
-      end else if (commit_busy) begin
-        commit_tone <= commit_tone + 1'b1;
-        if (commit_tone == 4'(TONES - 1)) commit_busy <= 1'b0;
+      clearing <= !swept;
+    end else if (clearing) begin
+      sweep <= sweep + 1'b1;
+      if (sweep == 13'(GATES * TONES - 1)) begin
+        clearing <= 1'b0;
+        swept <= 1'b1;
       end
     end
   end
+
+  // commit sequence
+  always_ff @(posedge clk) begin
+    if (commit_start) begin
+      commit_running <= 1'b1;
+      commit_target <= commit_gate;
+      commit_tone <= '0;
+    end else if (commit_running) begin
+      commit_tone <= commit_tone + 1'b1;
+      if (commit_tone == 4'(TONES - 1)) commit_running <= 1'b0;
+    end
+  end
+
+  assign commit_busy = commit_running;
 
   // table writes
   always_ff @(posedge clk) begin
