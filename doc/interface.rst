@@ -163,3 +163,74 @@ Block 5, capture buffers
 
 Sample ``k`` (0 to 2047) of ion ``i`` is at ``0x5_0000 + 2048i + k``, with I
 in bits 15:0 and Q in bits 31:16.
+
+Where requests meet
+===================
+
+The outcomes below hold wherever two requests can reach one address or
+resource. Where the order is free, both outcomes are correct and the host
+must not depend on either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Host segment write to a segment that is being prefetched or played
+     - Each segment write is one whole four-word burst and a read burst is
+       never interleaved with it, so a tone plays the segment wholly old or
+       wholly new. A segment already in a cache plays its old contents. Which
+       of the two a fetch in flight sees is free.
+   * - Segment writes, then a directory commit, sequence write or arm
+     - Executed in the order written, because all of them pass through the
+       posted command FIFO. The table write or arm acts only after every
+       earlier segment is in the SRAM.
+   * - Rewrite of a sequence entry or directory entry already latched
+     - Changes only the next pass. The prefetcher latches an entry once per
+       pass, when it starts that gate.
+   * - Directory commit while the prefetcher latches the same gate
+     - The copy of the staging entry and the latch never overlap, so the
+       latch sees the whole old entry or the whole new one. Which one is free.
+       Writes to the staging entry never reach the directory without a
+       commit.
+   * - Block 1 read after a posted block 1 write
+     - The read goes through the sram bridge and can overtake writes still
+       in the command FIFO. SEGMENTS_WRITTEN tells when posted segments have
+       landed.
+   * - Two updates for the same or nearby samples
+     - The second one submitted is refused (status 3) when it is closer than
+       ``L_space`` to any queued update, before or after it. Updates farther
+       apart each commit their own values on their own sample, in time
+       order, whatever the order of submission.
+   * - An update whose commit time is in the past or within ``L_lead``
+     - Refused with status 2. Nothing is queued.
+   * - A start trigger while updates are queued
+     - Every queued update is discarded and counted in UPD_DISCARDED, and
+       ERRORS bit 7 is set.
+   * - Register access while the target domain is held in reset
+     - Refused at once with "not ready" and nothing executed. Block 1
+       writes are refused the same way while sram is in reset.
+   * - Register access in the first cycle after a domain reset ends
+     - The ready flag crosses into ctl through two flip-flops, so an access
+       in the first three ctl cycles may still be refused with "not ready".
+       It is then never executed. After that it executes normally. An access
+       is never executed twice or half.
+   * - A domain entering reset while an access to it is in flight
+     - The access returns "unknown". The bridge sends nothing further until
+       the target's reset has been seen.
+   * - Start trigger while not armed, while playing, or while the frame is
+       lost
+     - Ignored and counted in TRIGGER_REFUSED. A playing sequence continues
+       unchanged.
+   * - Wait trigger while no entry is waiting for it
+     - Ignored. Only an edge seen during the wait starts the gate.
+   * - Conditioning register write during play
+     - Takes effect from one sample boundary. Which sample is free.
+   * - ABORT while idle
+     - Starts the ramp, which has nothing to bring down. The next start
+       trigger plays normally.
+   * - REARM while re-arming is not allowed
+     - Refused with error. The frame stays lost.
+   * - Capture buffer read while a capture runs
+     - Returns the sample held at that address, old or new. The order is
+       free.

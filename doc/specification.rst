@@ -608,12 +608,20 @@ sample grid is fixed to the reference:
 
    * - Latency
      - Samples
-   * - ``L_start``, start-trigger edge seen to frame sample 0 in dsp
-     - see the latency table below
-   * - ``L_wait``, wait-trigger edge seen to gate start
-     - see the latency table below
-   * - frame sample in dsp to the first bit of its word at the pins
-     - see the latency table below
+   * - ``L_start``, start-trigger edge seen in dsp sample ``m`` to frame
+       sample 0 in dsp
+     - 2
+   * - ``L_wait``, wait-trigger edge seen in sample ``m`` to the gate start
+     - 2
+   * - ``dsp_datapath``, segment and frame inputs to conditioned outputs
+     - 6
+   * - start trigger at the pin, in the first third of sample ``n``, to the
+       frame's first word at the link pins
+     - 11
+
+The testbench measures the last figure on every case as 372.2 ns from the
+trigger edge, the same for every PLL seed, both divider start phases and a
+reference drift of ±50 ppm.
 
 All eight ions pass through identical pipelines and both ring sides are read
 in the same link cycle, so every ion's word leaves in the same sample slot.
@@ -654,10 +662,15 @@ the 2 µs limit:
      - 31 ns
    * - ramp to zero (16 samples)
      - 533 ns
-   * - dsp pipeline and ring to the pins
-     - see the latency table below
+   * - dsp pipeline, ring and framer to the pins (9 samples)
+     - 300 ns
    * - Total
-     - see the latency table below
+     - 988 ns
+
+The missing-edge detection was measured in a unit simulation of the monitor
+at 130 to 134 ns after the last edge at the pin, 10 ns more than the row
+above because of the input synchronizer. The total stays below half of the
+2 µs limit.
 
 Resets
 ======
@@ -679,7 +692,8 @@ transfers while the logic behind it is in reset.
    * - sram
      - prefetch stops; during play the envelope ramp starts and the frame is
        marked lost after the current burst ends; caches flushed; posted
-       command FIFO writes refused
+       command FIFO writes refused; the directory and sequence list keep
+       their contents and a directory commit in progress completes
    * - link_l, link_r
      - that side's links send nothing until the phase finder has realigned;
        misalignment flag set, which marks the frame lost
