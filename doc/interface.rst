@@ -72,8 +72,9 @@ D locked, 6 frame lost, 7 re-arm allowed, 8 armed, 9 playing, 10 dsp
 misaligned, 11 link_l misaligned, 12 link_r misaligned, 13 relock timeout.
 
 ERRORS bits: 0 reference loss seen, 1 dsp misalignment, 2 link_l
-misalignment, 3 link_r misalignment, 4 cache underrun, 5 segment error, 6
-cut, 7 update discarded by a frame start, 8 ring tag error.
+misalignment, 3 link_r misalignment, 4 tone error (cache underrun, segment
+error or cut, with the details in TONE_ERRORS and UNDERRUN), 8 ring tag error.
+Bits 5 to 7 read as zero.
 
 Block 1, sram
 -------------
@@ -205,8 +206,7 @@ must not depend on either.
    * - An update whose commit time is in the past or within ``L_lead``
      - Refused with status 2. Nothing is queued.
    * - A start trigger while updates are queued
-     - Every queued update is discarded and counted in UPD_DISCARDED, and
-       ERRORS bit 7 is set.
+     - Every queued update is discarded and counted in UPD_DISCARDED.
    * - Register access while the target domain is held in reset
      - Refused at once with "not ready" and nothing executed. Block 1
        writes are refused the same way while sram is in reset.

@@ -413,10 +413,8 @@ module amber_top
   sync_bit #(.WIDTH(9)) u_error_sync (.clk(ctl_clk), .rst(ctl_rst), .d(error_level), .q(error_set));
 
   assign error_level = {link_l_tag_error_seen | link_r_tag_error_seen,
-                      1'b0,
+                      3'b000,
                       dsp_error_summary,
-                      1'b0,
-                      1'b0,
                       link_r_misaligned,
                       link_l_misaligned,
                       dsp_mismatch,
