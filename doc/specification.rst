@@ -350,6 +350,36 @@ Reset values are ``g_I = g_Q = 2^16``, ``k = 0``, ``o_I = o_Q = 0``. A register
 write takes effect from a sample boundary. Whether a write lands on one sample
 or the next is free.
 
+Precision targets
+-----------------
+
+Two targets are fixed for the model's output and are never eased:
+
+* Every spur is at least 90 dB below a single full-scale tone in the 16-bit
+  output, at any ftw.
+* The amplitude differs from a double-precision evaluation of the intended
+  spline by at most 2 output LSBs peak, for every segment duration from 32 to
+  1424 samples.
+
+A spur is measured on the complex output ``I + jQ`` of one ion with one tone
+at ``A = 131071``, the other tone at zero, unity gain and no offsets or skew.
+The record is 65,536 samples with a 7-term Blackman-Harris window. The spur is
+the largest bin outside ±12 bins of the tone, DC and images included, in dB
+below the tone's bin. The sweep takes the listed tones that stress rounding
+(fractions of the sample rate, Nyquist, powers of two, words with long runs of
+ones) and random tones, each with a random start phase.
+
+The amplitude error is ``|A − A_ideal| / 4`` in output LSBs, taken at every
+sample of every measured segment, where ``A`` is the 18-bit amplitude and
+``A_ideal`` the cubic evaluated in double precision. Every duration from 32
+to 1424 is measured with full-range Chebyshev cubics, ramps and random cubics,
+each also with its coefficients nudged so that all four words round the same
+way.
+
+The figures of the latest full run are in the model's run record
+(``runs/model/figures.md``): 1.946 LSB worst amplitude error and −93.3 dB
+worst spur.
+
 Segments
 ========
 
