@@ -7,15 +7,16 @@ RTL_PKG := rtl/common/amber_pkg.sv
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 RTL_SIM_FILES := $(filter-out rtl/host/host_port.sv,$(RTL_FILES))
 
-.PHONY: test lint model-test sim synth pack pnr model clean
+.PHONY: test lint model-test sim sim-unit pin-check synth pack pnr model mutation clean
 
 # the CI test command
-test: lint model-test sim synth pack
+test: lint model-test sim sim-unit pin-check synth pack mutation
 
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include formal/murphi.mk
+include flow/mutation.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -47,6 +47,10 @@ FIFO is full and is refused (not ready) while sram is in reset.
 Registers
 =========
 
+A field narrower than 32 bits reads back zero-extended, and write bits above
+it are ignored. Signed fields are written and read in two's complement of
+their own width.
+
 Block 0, ctl
 ------------
 

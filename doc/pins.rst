@@ -103,7 +103,9 @@ in ``doc/structure.rst``) and the package data of the Trellis database
   4, 2.5 V for banks 3, 6 and 7),
 * the frequency of ``ref_clk``, ``xo_clk`` or ``rgmii_rxc`` is missing or
   wrong,
-* any LPF line cannot be parsed.
+* any LPF line cannot be parsed,
+* a port's pin or IO_TYPE in the LPF differs from the pin table below, which
+  is the plan the board is laid out from.
 
 It was run against broken copies of the LPF (reference moved to its B pin,
 a pin used twice, a trigger moved to bank 1, MDIO as LVCMOS25, an LED left

@@ -206,6 +206,8 @@ def main():
     parser.add_argument('--lpf', default='constraints/amber.lpf')
     parser.add_argument('--top', default='rtl/top/amber_top.sv')
     parser.add_argument('--structure', default='doc/structure.rst')
+    parser.add_argument('--plan', default='doc/pins.rst',
+                        help='pin plan whose pin table the LPF must match')
     parser.add_argument('--table', action='store_true',
                         help='print the pin table of doc/pins.rst instead of the summary line')
     parser.add_argument('--database', default=os.environ.get(
@@ -251,6 +253,28 @@ def main():
     for name in set(locate) | set(iobuf) | set(frequency):
         if name not in top:
             check.fail(f'{name}: constrained in the LPF but not a top-level port')
+
+    # LPF against the published pin plan, which the board is laid out from
+    if not args.table:
+        if not os.path.isfile(args.plan):
+            print(f'pin_check: missing {args.plan}')
+            return 1
+        plan = {}
+        with open(args.plan) as f:
+            for line in f:
+                m = re.match(r'^``([\w\[\]]+)``\s+(\w+)\s+(\d+)\s+(\w+)', line)
+                if m:
+                    plan[m.group(1)] = (m.group(2), m.group(4))
+        if not plan:
+            check.fail(f'no pin table found in {args.plan}')
+        for bit, site in sorted(locate.items()):
+            io_type = iobuf.get(bit, {}).get('IO_TYPE')
+            if bit not in plan:
+                check.fail(f'{bit}: not in the pin table of {args.plan}')
+            elif plan[bit] != (site, io_type):
+                check.fail(f'{bit}: LPF has {site} {io_type}, the pin plan has {plan[bit][0]} {plan[bit][1]}')
+        for bit in sorted(set(plan) - set(locate)):
+            check.fail(f'{bit}: in the pin plan but not located in the LPF')
 
     # pins
     used = {}

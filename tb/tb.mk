@@ -16,7 +16,7 @@ TB_VERILATOR_FLAGS := --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module tb_top -Itb -CFLAGS -I$(abspath model/include)
 
-.PHONY: sim sim-case sim-build sim-x sim-coverage tb-lint-models
+.PHONY: sim sim-case sim-build sim-x sim-coverage tb-lint-models sim-unit
 
 sim-build: $(TB_SIM)
 
@@ -72,3 +72,25 @@ sim-x:
 	  { cat $(TB_BUILD)/x/build.log; echo "sim-x: Icarus cannot build the design, see the messages above"; exit 1; }
 	timeout 1800 vvp -n $(TB_BUILD)/x/tb_x.vvp | tee $(TB_BUILD)/x/run.log
 	@grep -q "^X PASS" $(TB_BUILD)/x/run.log || { echo "sim-x: failed"; exit 1; }
+
+# Unit benches of rules that the top-level cases cannot reach on a given sample
+TB_UNITS := $(sort $(wildcard tb/unit/*_tb.sv))
+
+sim-unit:
+	@mkdir -p $(TB_BUILD)/unit
+	@test -n "$(TB_UNITS)" || { echo "sim-unit: no unit benches"; exit 1; }
+	@passed=0; failed=0; \
+	for bench in $(TB_UNITS); do \
+	  name=$$(basename $$bench .sv); \
+	  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	       --top-module $$name -Mdir $(TB_BUILD)/unit/$$name $(TB_MODELS) $(RTL_SIM_FILES) $$bench \
+	       > $(TB_BUILD)/unit/$$name.build.log 2>&1 \
+	     && timeout 300 $(TB_BUILD)/unit/$$name/V$$name > $(TB_BUILD)/unit/$$name.log 2>&1 \
+	     && grep -q "^UNIT PASS" $(TB_BUILD)/unit/$$name.log; then \
+	    echo "PASS $$name"; passed=$$((passed+1)); \
+	  else \
+	    echo "FAIL $$name"; tail -20 $(TB_BUILD)/unit/$$name.log $(TB_BUILD)/unit/$$name.build.log 2>/dev/null | grep -v "^$$" | tail -20; \
+	    failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

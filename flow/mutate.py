@@ -1,0 +1,663 @@
+#!/usr/bin/env python3
+"""Planted faults: draw rows of the fault table, or run each row's check on a mutated copy."""
+
+import argparse
+import glob
+import json
+import os
+import random
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+COLUMNS = ['id', 'file', 'occurrence', 'original', 'operator', 'mutated', 'check', 'status', 'draw']
+CHECKS = ('sim', 'sim-unit', 'lint', 'model-test', 'pin-check', 'pack')
+STATUSES = ('active', 'equivalent')
+
+# what a copy of the design needs for every make target
+COPY_ITEMS = ['Makefile', 'rtl', 'constraints', 'tb', 'tests', 'model', 'flow', 'doc', 'formal']
+REQUIRED_ITEMS = ['Makefile', 'rtl', 'constraints', 'tb', 'model', 'flow']
+
+# The testbench replaces the host port by its own model, so only lint sees it.
+NOT_SIMULATED = {'rtl/host/host_port.sv'}
+
+PACKAGE = 'CABGA756'
+DEVICE = 'LFE5U-85F'
+
+IO_TYPE_SWAP = {'LVCMOS33': 'LVCMOS25', 'LVCMOS25': 'LVCMOS33', 'LVCMOS18': 'LVCMOS25',
+                'LVDS': 'LVCMOS25', 'SUBLVDS': 'LVDS'}
+
+UNARY_AFTER = {'return', 'assign', 'begin', 'else', 'case', 'default', 'if', 'or', 'and'}
+
+
+class TableError(Exception):
+    pass
+
+
+# Table
+
+def escape(text):
+    return text.replace('\\', '\\\\').replace('\t', '\\t')
+
+
+def unescape(text):
+    return re.sub(r'\\(.)', lambda m: '\t' if m.group(1) == 't' else m.group(1), text)
+
+
+def read_table(path):
+    if not os.path.isfile(path):
+        raise TableError(f'{path}: no such table')
+    rows = []
+    header = None
+    for number, raw in enumerate(open(path, encoding='utf-8'), 1):
+        line = raw.rstrip('\n')
+        if not line.strip() or line.startswith('#'):
+            continue
+        cells = line.split('\t')
+        if header is None:
+            if cells != COLUMNS:
+                raise TableError(f'{path}:{number}: header must be {" ".join(COLUMNS)}')
+            header = cells
+            continue
+        if len(cells) != len(COLUMNS):
+            raise TableError(f'{path}:{number}: {len(cells)} cells, expected {len(COLUMNS)}')
+        row = dict(zip(COLUMNS, (unescape(c) for c in cells)))
+        if not row['occurrence'].isdigit() or int(row['occurrence']) < 1:
+            raise TableError(f'{path}:{number}: occurrence must be a number from 1')
+        row['occurrence'] = int(row['occurrence'])
+        if row['operator'] not in OPERATORS:
+            raise TableError(f'{path}:{number}: unknown operator {row["operator"]!r}')
+        if row['check'] not in CHECKS:
+            raise TableError(f'{path}:{number}: unknown check {row["check"]!r}')
+        if row['status'] not in STATUSES:
+            raise TableError(f'{path}:{number}: unknown status {row["status"]!r}')
+        if any(r['id'] == row['id'] for r in rows):
+            raise TableError(f'{path}:{number}: id {row["id"]} used twice')
+        rows.append(row)
+    if header is None:
+        raise TableError(f'{path}: no header line')
+    return rows
+
+
+def append_rows(path, rows):
+    new_file = not os.path.exists(path)
+    with open(path, 'a', encoding='utf-8') as out:
+        if new_file:
+            out.write('\t'.join(COLUMNS) + '\n')
+        for row in rows:
+            out.write('\t'.join(escape(str(row[c])) for c in COLUMNS) + '\n')
+
+
+# Comments and strings become spaces, so that operators are only found in code
+
+def mask_sv(line, in_block):
+    out = []
+    i = 0
+    in_string = False
+    while i < len(line):
+        two = line[i:i + 2]
+        if in_block:
+            if two == '*/':
+                in_block = False
+                out.append('  ')
+                i += 2
+            else:
+                out.append(' ')
+                i += 1
+        elif in_string:
+            if line[i] == '\\':
+                out.append('  ')
+                i += 2
+                continue
+            if line[i] == '"':
+                in_string = False
+            out.append(' ')
+            i += 1
+        elif two == '//':
+            out.append(' ' * (len(line) - i))
+            break
+        elif two == '/*':
+            in_block = True
+            out.append('  ')
+            i += 2
+        elif line[i] == '"':
+            in_string = True
+            out.append(' ')
+            i += 1
+        else:
+            out.append(line[i])
+            i += 1
+    return ''.join(out)[:len(line)], in_block
+
+
+def depths(masked, opening, closing):
+    level = 0
+    result = []
+    for ch in masked:
+        if ch == opening:
+            level += 1
+        result.append(level)
+        if ch == closing:
+            level = max(0, level - 1)
+    return result
+
+
+# Operators. Each returns the sites of a line as (start, end, replacement or
+# a function of the random generator giving the replacement).
+
+def sites_plus_minus(masked, context):
+    brackets = depths(masked, '[', ']')
+    sites = []
+    for m in re.finditer(r'[+\-]', masked):
+        p = m.start()
+        if brackets[p] or masked[p - 1:p] in ('+', '-') or masked[p + 1:p + 2] in ('+', '-', ':', '=', '>'):
+            continue
+        before = masked[:p].rstrip()
+        if not before or not re.search(r"[\w)\]}]$", before):
+            continue
+        word = re.search(r'(\w+)$', before)
+        if word and word.group(1) in UNARY_AFTER:
+            continue
+        sites.append((p, p + 1, '-' if m.group() == '+' else '+'))
+    return sites
+
+
+def sites_relational(masked, context):
+    parens = depths(masked, '(', ')')
+    brackets = depths(masked, '[', ']')
+    sites = []
+    for m in re.finditer(r'(?<![<>=!\-|])(<=|>=|<|>)(?![<>=])', masked):
+        p = m.start()
+        if brackets[p]:
+            continue
+        op = m.group()
+        # a <= at the top level of a line is a nonblocking assignment
+        if op == '<=' and parens[p] == 0:
+            continue
+        swap = {'<': '<=', '<=': '<', '>': '>=', '>=': '>'}[op]
+        sites.append((p, m.end(), swap))
+    return sites
+
+
+def sites_equality(masked, context):
+    return [(m.start(), m.end(), '!=' if m.group() == '==' else '==')
+            for m in re.finditer(r'(?<![=!<>])(==|!=)(?!=)', masked)]
+
+
+def sites_and_or(masked, context):
+    sites = []
+    for m in re.finditer(r'&&|\|\||(?<![&|])&(?![&=])|(?<![&|])\|(?![|=\-])', masked):
+        swap = {'&&': '||', '||': '&&', '&': '|', '|': '&'}[m.group()]
+        sites.append((m.start(), m.end(), swap))
+    return sites
+
+
+def sites_bit_flip(masked, context):
+    return [(m.start(), m.end(), "1'b1" if m.group() == "1'b0" else "1'b0")
+            for m in re.finditer(r"(?<![\w'$])1'b[01](?!\w)", masked)]
+
+
+def step_based(size, signed, base, digits):
+    radix = {'d': 10, 'h': 16, 'b': 2, 'o': 8}[base.lower()]
+    value = int(digits.replace('_', ''), radix)
+
+    def mutate(rng):
+        delta = 1 if value == 0 else rng.choice((-1, 1))
+        new = value + delta
+        if size:
+            new %= 1 << int(size)
+        width = len(digits.replace('_', ''))
+        if radix == 10:
+            text = str(new)
+        else:
+            text = format(new, {16: 'x', 2: 'b', 8: 'o'}[radix]).zfill(width)
+            if radix == 16 and digits.upper() == digits:
+                text = text.upper()
+        return f"{size or ''}'{signed}{base}{text}"
+    return mutate
+
+
+def step_decimal(digits):
+    value = int(digits)
+
+    def mutate(rng):
+        return str(value + (1 if value == 0 else rng.choice((-1, 1))))
+    return mutate
+
+
+def sites_constant(masked, context):
+    brackets = depths(masked, '[', ']')
+    sites = []
+    based = re.compile(r"(?<![\w'$])(\d+)?'([sS]?)([dDhHbBoO])([0-9a-fA-F_]+)(?![\w])")
+    taken = []
+    for m in based.finditer(masked):
+        taken.append((m.start(), m.end()))
+        if brackets[m.start()] or (m.group(1) == '1' and m.group(3).lower() == 'b'):
+            continue
+        sites.append((m.start(), m.end(), step_based(m.group(1), m.group(2), m.group(3), m.group(4))))
+    for m in re.finditer(r"(?<![\w'.$])(\d+)(?![\w'.])", masked):
+        if brackets[m.start()] or any(a <= m.start() < b for a, b in taken):
+            continue
+        sites.append((m.start(), m.end(), step_decimal(m.group(1))))
+    return sites
+
+
+def sites_drop_not(masked, context):
+    return [(m.start(), m.end(), '') for m in re.finditer(r'~|!(?!=)', masked)]
+
+
+def sites_io_type(masked, context):
+    return [(m.start(1), m.end(1), IO_TYPE_SWAP[m.group(1)])
+            for m in re.finditer(r'\bIO_TYPE=(\w+)', masked) if m.group(1) in IO_TYPE_SWAP]
+
+
+def sites_frequency(masked, context):
+    m = re.search(r'\bFREQUENCY\s+(?:PORT|NET)\s+"[^"]+"\s+([0-9]+(?:\.[0-9]+)?)\s*MHZ', masked, re.I)
+    if not m:
+        return []
+    value = float(m.group(1))
+
+    def mutate(rng):
+        new = value + (1 if value <= 1 else rng.choice((-1, 1)))
+        return f'{new:g}'
+    return [(m.start(1), m.end(1), mutate)]
+
+
+def sites_locate(masked, context):
+    m = re.search(r'\bLOCATE\s+COMP\s+"[^"]+"\s+SITE\s+"(\w+)"', masked)
+    if not m:
+        return []
+    pins = context['pins']()
+    site = m.group(1)
+    if site not in pins:
+        return []
+    others = sorted(p for p, bank in pins.items() if bank == pins[site] and p != site)
+    if not others:
+        return []
+    return [(m.start(1), m.end(1), lambda rng: rng.choice(others))]
+
+
+OPERATORS = {
+    'plus-minus': ('sv', sites_plus_minus),
+    'relational': ('sv', sites_relational),
+    'equality': ('sv', sites_equality),
+    'and-or': ('sv', sites_and_or),
+    'bit-flip': ('sv', sites_bit_flip),
+    'constant-step': ('sv', sites_constant),
+    'drop-not': ('sv', sites_drop_not),
+    'io-type': ('lpf', sites_io_type),
+    'frequency': ('lpf', sites_frequency),
+    'locate-bank': ('lpf', sites_locate),
+}
+
+
+def bonded_pins(database):
+    path = os.path.join(database, 'ECP5', DEVICE, 'iodb.json')
+    if not os.path.isfile(path):
+        raise TableError(f'no Trellis database at {path}, needed for locate-bank')
+    db = json.load(open(path))
+    bank = {(m['row'], m['col'], m['pio']): m.get('bank') for m in db['pio_metadata']}
+    return {pin: bank.get((loc['row'], loc['col'], loc['pio']))
+            for pin, loc in db['packages'][PACKAGE].items()}
+
+
+def file_kind(path):
+    if path.endswith('.sv') or path.endswith('.v'):
+        return 'sv'
+    if path.endswith('.lpf'):
+        return 'lpf'
+    return None
+
+
+def check_for(path):
+    if file_kind(path) == 'lpf':
+        return 'pin-check'
+    return 'lint' if path in NOT_SIMULATED else 'sim'
+
+
+def candidate_lines(root, path, context):
+    kind = file_kind(path)
+    lines = open(os.path.join(root, path), encoding='utf-8').read().split('\n')
+    in_block = False
+    seen = {}
+    result = []
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        seen[text] = seen.get(text, 0) + 1
+        if kind == 'sv':
+            masked, in_block = mask_sv(line, in_block)
+            if masked.lstrip().startswith('`'):
+                continue
+        else:
+            masked = line.split('#', 1)[0]
+            masked += ' ' * (len(line) - len(masked))
+        if not masked.strip():
+            continue
+        operators = {}
+        for name, (op_kind, finder) in OPERATORS.items():
+            if op_kind == kind:
+                sites = finder(masked, context)
+                if sites:
+                    operators[name] = sites
+        if operators:
+            result.append({'file': path, 'number': number, 'line': line,
+                           'occurrence': seen[text], 'operators': operators})
+    return result
+
+
+def draw(args):
+    root = args.root
+    paths = []
+    for pattern in args.files:
+        matches = sorted(glob.glob(os.path.join(root, pattern), recursive=True))
+        if not matches:
+            print(f'draw: {pattern} matches no file')
+            return 1
+        for match in matches:
+            rel = os.path.relpath(match, root)
+            if file_kind(rel) is None:
+                print(f'draw: {rel} is neither SystemVerilog nor an LPF')
+                return 1
+            if rel not in paths:
+                paths.append(rel)
+
+    cache = {}
+
+    def pins():
+        if 'pins' not in cache:
+            cache['pins'] = bonded_pins(args.database)
+        return cache['pins']
+
+    context = {'pins': pins}
+    candidates = []
+    for path in paths:
+        candidates += candidate_lines(root, path, context)
+
+    existing = read_table(args.table) if os.path.exists(args.table) else []
+    known = {(r['file'], r['original'], r['occurrence'], r['operator'], r['mutated']) for r in existing}
+    numbers = [int(m.group(1)) for r in existing for m in [re.fullmatch(r'M(\d+)', r['id'])] if m]
+    next_number = max(numbers, default=0) + 1
+
+    rng = random.Random(args.seed)
+    note = f'seed {args.seed} from ' + ' '.join(args.files)
+    rows = []
+    while len(rows) < args.count and candidates:
+        line = candidates.pop(rng.randrange(len(candidates)))
+        operator = rng.choice(sorted(line['operators']))
+        start, end, replacement = rng.choice(line['operators'][operator])
+        if callable(replacement):
+            replacement = replacement(rng)
+        text = line['line']
+        mutated = (text[:start] + replacement + text[end:]).strip()
+        key = (line['file'], text.strip(), line['occurrence'], operator, mutated)
+        if key in known:
+            continue
+        known.add(key)
+        rows.append({'id': f'M{next_number:02d}', 'file': line['file'], 'occurrence': line['occurrence'],
+                     'original': text.strip(), 'operator': operator, 'mutated': mutated,
+                     'check': check_for(line['file']), 'status': 'active', 'draw': note})
+        next_number += 1
+    if len(rows) < args.count:
+        print(f'draw: only {len(rows)} of {args.count} faults could be drawn')
+        return 1
+    append_rows(args.table, rows)
+    for row in rows:
+        print(f'{row["id"]}  {row["file"]}  {row["operator"]}  {row["check"]}')
+        print(f'    - {row["original"]}')
+        print(f'    + {row["mutated"]}')
+    return 0
+
+
+# Runs
+
+def copy_design(root, target):
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    os.makedirs(target)
+    ignore = shutil.ignore_patterns('__pycache__', '*.pyc')
+    for item in COPY_ITEMS:
+        source = os.path.join(root, item)
+        if not os.path.exists(source):
+            if item in REQUIRED_ITEMS:
+                raise TableError(f'{source} missing, cannot copy the design')
+            continue
+        if os.path.isdir(source):
+            shutil.copytree(source, os.path.join(target, item), symlinks=True, ignore=ignore)
+        else:
+            shutil.copy2(source, os.path.join(target, item))
+
+
+def apply_row(copy, row):
+    path = os.path.join(copy, row['file'])
+    if not os.path.isfile(path):
+        raise TableError(f'{row["file"]} not found')
+    lines = open(path, encoding='utf-8').read().split('\n')
+    matches = [n for n, line in enumerate(lines) if line.strip() == row['original']]
+    if len(matches) < row['occurrence']:
+        raise TableError(f'{row["file"]}: line {row["original"]!r} occurs {len(matches)} times, '
+                         f'row needs occurrence {row["occurrence"]}; the table needs a follow-up')
+    index = matches[row['occurrence'] - 1]
+    indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + row['mutated']
+    with open(path, 'w', encoding='utf-8') as out:
+        out.write('\n'.join(lines))
+    return index + 1
+
+
+def make(copy, target, args, log):
+    command = ['make', '-C', copy, target, f'BUILD={os.path.join(copy, "build")}',
+               f'TB_JOBS={args.jobs}', f'TB_CASE_TIMEOUT={args.case_timeout}']
+    if args.cases:
+        command.append('TB_CASES=' + ' '.join(f'tests/cases/{c}.case' for c in args.cases))
+    environment = {k: v for k, v in os.environ.items()
+                   if k not in ('MAKEFLAGS', 'MFLAGS', 'MAKELEVEL', 'MAKEOVERRIDES')}
+    environment.setdefault('TMPDIR', '/tmp')
+    with open(log, 'a') as out:
+        out.write('$ ' + ' '.join(command) + '\n')
+        out.flush()
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT,
+                                   env=environment, start_new_session=True)
+        try:
+            code = process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            out.write(f'\nno result within {args.timeout} s\n')
+            return None
+    return code
+
+
+def prepare_build(copy, row_file, args):
+    build = os.path.join(copy, 'build')
+    os.makedirs(build, exist_ok=True)
+    if args.model_build:
+        if not os.path.isfile(os.path.join(args.model_build, 'libamber_model.a')):
+            raise TableError(f'no model library in {args.model_build}')
+        # copies keep their times, so make takes the objects as up to date
+        model = os.path.join(build, 'model')
+        shutil.copytree(os.path.join(args.model_build, 'obj'), os.path.join(model, 'obj'), symlinks=True)
+        shutil.copy2(os.path.join(args.model_build, 'libamber_model.a'), model)
+    # only a mutant outside the RTL may take the netlist of the unmutated design
+    if args.netlist and (row_file is None or not row_file.startswith('rtl/')):
+        if not os.path.isfile(args.netlist):
+            raise TableError(f'no netlist {args.netlist}')
+        os.makedirs(os.path.join(build, 'flow'), exist_ok=True)
+        target = os.path.join(build, 'flow', 'amber_top.json')
+        shutil.copyfile(args.netlist, target)
+        os.utime(target)
+
+
+def lint_verdict(log, row_file):
+    """Lint flags the mutant only through warnings; errors mean it does not build."""
+    text = open(log, encoding='utf-8', errors='replace').read()
+    errors = [l for l in text.splitlines() if l.startswith('%Error') and 'Exiting due to' not in l]
+    if errors:
+        return 'no-build', errors[0]
+    warnings = [l for l in text.splitlines() if l.startswith('%Warning')]
+    own = [l for l in warnings if row_file and row_file in l]
+    return 'caught', ((own or warnings or [''])[0])[:100]
+
+
+def run_check(copy, check, row_file, args, log):
+    """Returns (outcome, detail) with outcome pass, fail, no-build or error."""
+    if check == 'sim':
+        code = make(copy, 'sim-build', args, log)
+        if code is None:
+            return 'error', 'sim build timed out'
+        if code != 0:
+            return 'no-build', 'Verilator build failed'
+    code = make(copy, check, args, log)
+    if code is None:
+        return 'error', f'{check} timed out after {args.timeout} s'
+    if code == 0:
+        return 'pass', ''
+    if check == 'lint':
+        outcome, detail = lint_verdict(log, row_file)
+        return ('fail' if outcome == 'caught' else outcome), detail
+    return 'fail', last_failure(log)
+
+
+def last_failure(log):
+    lines = open(log, encoding='utf-8', errors='replace').read().splitlines()
+    for pattern in (r'^FAIL ', r'^pin_check: ', r'^%Warning', r'^ERROR'):
+        found = [l for l in lines if re.search(pattern, l)]
+        if found:
+            return found[0].strip()[:100]
+    return ''
+
+
+def run(args):
+    try:
+        rows = read_table(args.table)
+    except TableError as error:
+        print(f'mutation: {error}')
+        print('0 passed, 1 failed')
+        return 1
+    if args.ids:
+        unknown = set(args.ids) - {r['id'] for r in rows}
+        if unknown:
+            print(f'mutation: no rows {" ".join(sorted(unknown))} in {args.table}')
+            print('0 passed, 1 failed')
+            return 1
+        rows = [r for r in rows if r['id'] in args.ids]
+    active = [r for r in rows if r['status'] == 'active']
+    for row in rows:
+        if row['status'] == 'equivalent':
+            print(f'{row["id"]} equivalent  {row["file"]} {row["operator"]}: listed, not run')
+    if not active:
+        print('mutation: no active rows to run')
+        print('0 passed, 1 failed')
+        return 1
+
+    root = os.path.abspath(args.root)
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    if args.model_build:
+        args.model_build = os.path.abspath(args.model_build)
+    if args.netlist:
+        args.netlist = os.path.abspath(args.netlist)
+    passed = failed = 0
+
+    # baseline: every check must pass on the unmutated copy
+    broken = {}
+    if not args.no_baseline:
+        baseline = os.path.join(out, 'baseline')
+        log = os.path.join(out, 'baseline.log')
+        open(log, 'w').close()
+        try:
+            copy_design(root, baseline)
+            prepare_build(baseline, None, args)
+        except (OSError, TableError) as error:
+            print(f'mutation: baseline copy failed: {error}')
+            print(f'0 passed, {len(active)} failed')
+            return 1
+        for check in sorted({r['check'] for r in active}):
+            start = time.time()
+            outcome, detail = run_check(baseline, check, None, args, log)
+            print(f'baseline {check}: {outcome} ({time.time() - start:.0f} s) {detail}'.rstrip(), flush=True)
+            if outcome != 'pass':
+                broken[check] = outcome
+
+    for row in active:
+        start = time.time()
+        copy = os.path.join(out, row['id'])
+        log = os.path.join(out, row['id'] + '.log')
+        open(log, 'w').close()
+        where = f'{row["id"]} {row["check"]:9} {row["file"]} {row["operator"]}'
+        if row['check'] in broken:
+            print(f'{where}: ERROR, {row["check"]} does not pass on the unmutated design')
+            failed += 1
+            continue
+        try:
+            copy_design(root, copy)
+            number = apply_row(copy, row)
+            prepare_build(copy, row['file'], args)
+        except (OSError, TableError) as error:
+            print(f'{where}: ERROR, {error}')
+            failed += 1
+            continue
+        outcome, detail = run_check(copy, row['check'], row['file'], args, log)
+        elapsed = time.time() - start
+        where = f'{row["id"]} {row["check"]:9} {row["file"]}:{number} {row["operator"]}'
+        if outcome == 'fail':
+            print(f'{where}: caught ({elapsed:.0f} s) {detail}'.rstrip(), flush=True)
+            passed += 1
+        elif outcome == 'pass':
+            print(f'{where}: MISSED ({elapsed:.0f} s), {row["check"]} passes on the mutant', flush=True)
+            failed += 1
+        elif outcome == 'no-build':
+            print(f'{where}: ERROR, the mutant does not build ({detail}); the row leaves the table', flush=True)
+            failed += 1
+        else:
+            print(f'{where}: ERROR, {detail}', flush=True)
+            failed += 1
+        if outcome == 'fail' and not args.keep:
+            shutil.rmtree(copy, ignore_errors=True)
+
+    print(f'{passed} passed, {failed} failed')
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--root', default='.', help='repository to copy and draw from')
+    commands = parser.add_subparsers(dest='command', required=True)
+
+    d = commands.add_parser('draw', help='append randomly drawn faults to the table')
+    d.add_argument('--seed', type=int, required=True)
+    d.add_argument('--count', type=int, required=True)
+    d.add_argument('--files', nargs='+', required=True, help='globs relative to the repository')
+    d.add_argument('--table', default='tests/mutation/faults.tsv')
+    d.add_argument('--database', default=os.environ.get('TRELLIS_DB', '/usr/local/share/trellis/database'))
+
+    r = commands.add_parser('run', help='run the check of each row on a mutated copy')
+    r.add_argument('--table', default='tests/mutation/faults.tsv')
+    r.add_argument('--out', required=True)
+    r.add_argument('--ids', nargs='+', help='run only these rows')
+    r.add_argument('--cases', nargs='+', help='sim cases by name, all cases when not given')
+    r.add_argument('--model-build', help='model build folder to reuse instead of compiling the model')
+    r.add_argument('--netlist', help='netlist of the unmutated design, for pack on non-RTL rows')
+    r.add_argument('--jobs', type=int, default=3)
+    r.add_argument('--timeout', type=int, default=900, help='seconds for each make step')
+    r.add_argument('--case-timeout', type=int, default=120, help='wall-clock seconds for each sim case')
+    r.add_argument('--no-baseline', action='store_true')
+    r.add_argument('--keep', action='store_true', help='keep the copies of caught mutants')
+
+    args = parser.parse_args()
+    if args.command == 'draw':
+        if args.count < 1:
+            print('draw: --count must be at least 1')
+            return 1
+        try:
+            return draw(args)
+        except TableError as error:
+            print(f'draw: {error}')
+            return 1
+    return run(args)
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,110 @@
+# Planted faults
+
+`faults.tsv` lists faults that we plant, one at a time, in copies of the
+design. `make mutation` runs `flow/mutate.py run` on the table and fails
+unless the check named in each row catches its fault.
+
+## The table
+
+A row names its line by file, by the line's text with the leading and
+trailing blanks removed, and by an occurrence index counted from 1 among
+the lines of that file with the same text. The runner finds the line by that
+text, so a row survives lines moving around. When the line is renamed or
+rewritten, the row's `original` and `mutated` cells are edited by hand so that
+the same fault follows it. The runner stops with an error when it cannot find
+the text, so a stale row is never skipped.
+
+Rows are only added, by `flow/mutate.py draw`. A row leaves the table only
+when its mutant does not build or its logic is deleted from the design. A
+fault shown to be equivalent keeps its row with `equivalent` in the `status`
+column and the argument below, and we draw another one with a new seed.
+
+The `draw` column keeps the seed and file list of the draw that made the
+row. The draw picks a line at random among those where at least one operator
+applies, then one of those operators, then one of its sites on the line.
+Comments and strings are never mutated.
+
+| Operator | Files | Fault |
+|---|---|---|
+| `plus-minus` | RTL | a binary `+` becomes `-` or the reverse |
+| `relational` | RTL | `<` and `<=`, `>` and `>=` swapped; a `<=` outside parentheses is taken as an assignment and left alone |
+| `equality` | RTL | `==` and `!=` swapped |
+| `and-or` | RTL | `&` and `\|`, `&&` and `\|\|` swapped |
+| `bit-flip` | RTL | `1'b0` and `1'b1` swapped |
+| `constant-step` | RTL | a decimal or based constant one up or down, outside bit selects |
+| `drop-not` | RTL | a `~` or `!` removed |
+| `io-type` | LPF | IO_TYPE changed, LVCMOS33 and LVCMOS25 swapped, LVDS to LVCMOS25 |
+| `frequency` | LPF | a FREQUENCY value one MHz up or down |
+| `locate-bank` | LPF | a LOCATE moved to another bonded pin of the same bank |
+
+RTL rows are checked by `sim`, except for files that the testbench replaces
+(the host port), which get `lint`. LPF rows are checked by `pin-check`. The
+runner also accepts `model-test` and `pack`.
+
+The current rows came from these draws:
+
+    python3 flow/mutate.py draw --seed 1 --count 2 --files rtl/dsp/dsp_datapath.sv rtl/dsp/mixer.sv \
+      rtl/dsp/tone_engine.sv rtl/dsp/conditioning.sv rtl/dsp/segment_player.sv rtl/dsp/sincos_table.sv
+    python3 flow/mutate.py draw --seed 1 --count 1 --files rtl/link/link_framer.sv rtl/link/sample_ring.sv
+    python3 flow/mutate.py draw --seed 1 --count 1 --files rtl/dsp/gate_sequencer.sv
+    python3 flow/mutate.py draw --seed 1 --count 1 --files constraints/amber.lpf
+
+## The runner
+
+For each check in the table the runner first runs it on an unmutated copy,
+and a check that fails there fails every row that uses it. Each row then gets
+a fresh copy of `Makefile`, `rtl/`, `constraints/`, `tb/`, `tests/`,
+`model/`, `flow/`, `doc/` and `formal/` under `build/mutation/<id>/`, with
+exactly that row's line replaced, and the runner calls
+`make <check> BUILD=<copy>/build` there. The model library is copied from the
+main build instead of compiled again. A sim row first builds the simulator,
+and a mutant that does not build is reported as an error, not as caught.
+A lint row counts as caught only through warnings, since an error means the
+mutant does not build. A row counts as passed only when its check fails on
+the mutant. A missed mutant, a row whose text is not found, a baseline that
+fails, and a step over its time limit all count as failed, and the runner
+then exits with status 1. Sim rows run every case, three at a time, and
+`MUTATION_CASES` in `flow/mutation.mk` can name fewer.
+
+## Results
+
+`make -f Makefile -f flow/mutation.mk mutation` on the rows above took
+3 min 50 s of wall time. The baseline sim passed in 47 s and the baseline
+pin check in under a second.
+
+| Row | File | Operator | Check | Result | Time (s) |
+|---|---|---|---|---|---:|
+| M01 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | missed | 48 |
+| M02 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | missed | 45 |
+| M03 | `rtl/link/link_framer.sv` | `and-or` | sim | missed | 44 |
+| M04 | `rtl/dsp/gate_sequencer.sv` | `and-or` | sim | caught, 22 of 22 cases fail | 44 |
+| M05 | `constraints/amber.lpf` | `locate-bank` | pin-check | missed | 0 |
+
+The run closed with `1 passed, 4 failed` and exit status 1. None of the four
+misses is equivalent.
+
+| Row | Why the check misses it | What would catch it |
+|---|---|---|
+| M01, M02 | They set bit 18, the lowest unused bit, of the GAIN_Q and GAIN_I readback. No case reads a conditioning register. | a case that reads GAIN_I and GAIN_Q back |
+| M03 | The framer resumes data after three in-order tags instead of two, so one more zero word follows each tag break. All cases pass, so none checks the sample at which the data resume. | a compare of the samples right after a tag break |
+| M05 | It moves `mdio` from F20 to A26, a free pin of bank 1. The pin check tests banks, standards and clash of pins, but not the pins of the table in `doc/pins.rst`. | comparing the LPF with the pin table |
+
+## The runner fails on a missed fault
+
+We ran a hand-written table under `build/mutation/selftest/` with
+`python3 flow/mutate.py run --table build/mutation/selftest/faults.tsv --out build/mutation/selftest/out`.
+
+| Row | What it does | Check | Result |
+|---|---|---|---|
+| X01 | the `mdio` IOBUF line replaced by itself | pin-check | missed |
+| X02 | `mdio` IO_TYPE LVCMOS33 to LVCMOS25 | pin-check | caught |
+| X03 | original text that is not in the LPF | pin-check | error, text not found |
+| X04 | marked `equivalent` | - | listed, not run |
+
+It printed `1 passed, 2 failed` and exited with status 1. Two more runs
+covered lint and a missing tool. With `rtl/host/host_port.sv` under lint,
+`mdc` tied to `1'b1` instead of `1'b0` was missed, a syntax error was
+reported as a mutant that does not build, and `2'b0` was caught by a width
+warning (`1 passed, 2 failed`, status 1). With Verilator taken off the
+`PATH`, the baseline sim could not build and the sim row failed
+(`0 passed, 1 failed`, status 1).
