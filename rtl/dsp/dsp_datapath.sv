@@ -1,0 +1,225 @@
+// Sixteen tone engines, the common frame unit, and per ion a mixer and an
+// output conditioning unit, with the block 2 registers below offset 0x0400.
+// The sample of the inputs registered in cycle 2 of sample n - 1 leaves on
+// out_i, out_q and status_out registered in cycle 2 of sample n - 1 + LATENCY.
+// LATENCY is 6: 4 samples in the tone engines (the phase runs one sample
+// behind the spline, and the table and correction take two), 1 in the mixer
+// and 1 in the conditioning.
+module dsp_datapath
+  import amber_pkg::*;
+#(
+  parameter string SINE_FILE = "rtl/tables/sin_quarter.mem",
+  parameter string SLOPE_FILE = "rtl/tables/sin_slope.mem"
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic [1:0]                          cycle,
+
+  input  logic                                frame_start,
+  input  logic [TONES-1:0]                    seg_load,
+  input  logic [TONES-1:0][SEGMENT_BITS-1:0]  seg_words,
+  input  logic [TONES-1:0]                    amp_zero,
+  input  logic [17:0]                         envelope,
+  input  sample_status_t                      status_in,
+
+  input  logic                                reg_req,
+  input  logic                                reg_write,
+  input  logic [15:0]                         reg_addr,
+  input  logic [31:0]                         reg_wdata,
+  output logic                                reg_ack,
+  output logic [31:0]                         reg_rdata,
+  output logic                                reg_error,
+
+  output logic [IONS-1:0][SAMPLE_BITS-1:0]    out_i,
+  output logic [IONS-1:0][SAMPLE_BITS-1:0]    out_q,
+  output sample_status_t                      status_out,
+  output logic [PHASE_BITS-1:0]               frame_time,
+  output logic                                updates_discarded
+);
+
+  localparam int LATENCY = 6;
+
+  // register decode
+  logic tone_hit;
+  logic frame_hit;
+  logic ion_hit;
+  logic frame_req;
+  logic frame_ack;
+  logic [31:0] frame_rdata;
+  logic frame_error;
+  logic [3:0] tone_index;
+  logic [2:0] ion_index;
+
+  assign tone_hit = reg_addr[15:7] == '0;
+  assign frame_hit = reg_addr[15:8] == 8'h01 || (tone_hit && reg_addr[2:1] == 2'd0);
+  assign ion_hit = reg_addr[15:6] == 10'h008;
+  assign frame_req = reg_req && frame_hit;
+  assign tone_index = reg_addr[6:3];
+  assign ion_index = reg_addr[5:3];
+
+  // tone and conditioning registers
+  logic [TONES-1:0][31:0]        start_phase;
+  logic [TONES-1:0][1:0]         drift_sign;
+  logic [IONS-1:0][17:0]         gain_i;
+  logic [IONS-1:0][17:0]         gain_q;
+  logic [IONS-1:0][17:0]         skew;
+  logic [IONS-1:0][15:0]         offset_i;
+  logic [IONS-1:0][15:0]         offset_q;
+  logic                          local_ack;
+  logic [31:0]                   local_rdata;
+  logic                          local_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_phase <= '0;
+      drift_sign <= '0;
+      gain_i <= {IONS{GAIN_UNITY}};
+      gain_q <= {IONS{GAIN_UNITY}};
+      skew <= '0;
+      offset_i <= '0;
+      offset_q <= '0;
+      local_ack <= 1'b0;
+      local_rdata <= '0;
+      local_error <= 1'b0;
+    end else begin
+      local_ack <= reg_req && !frame_hit;
+      local_rdata <= '0;
+      local_error <= 1'b0;
+      if (reg_req && !frame_hit) begin
+        if (tone_hit && reg_addr[2:0] == 3'd2) begin
+          if (reg_write)
+            start_phase[tone_index] <= reg_wdata;
+          else
+            local_rdata <= start_phase[tone_index];
+        end else if (tone_hit && reg_addr[2:0] == 3'd3) begin
+          if (reg_write)
+            drift_sign[tone_index] <= reg_wdata[1:0];
+          else
+            local_rdata <= {30'b0, drift_sign[tone_index]};
+        end else if (ion_hit && reg_addr[2:0] <= 3'd4) begin
+          case (reg_addr[2:0])
+            3'd0: if (reg_write) gain_i[ion_index] <= reg_wdata[17:0];
+                  else local_rdata <= {14'b0, gain_i[ion_index]};
+            3'd1: if (reg_write) gain_q[ion_index] <= reg_wdata[17:0];
+                  else local_rdata <= {14'b0, gain_q[ion_index]};
+            3'd2: if (reg_write) skew[ion_index] <= reg_wdata[17:0];
+                  else local_rdata <= {14'b0, skew[ion_index]};
+            3'd3: if (reg_write) offset_i[ion_index] <= reg_wdata[15:0];
+                  else local_rdata <= {16'b0, offset_i[ion_index]};
+            default: if (reg_write) offset_q[ion_index] <= reg_wdata[15:0];
+                     else local_rdata <= {16'b0, offset_q[ion_index]};
+          endcase
+        end else begin
+          local_error <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign reg_ack = local_ack || frame_ack;
+  assign reg_rdata = local_rdata | frame_rdata;
+  assign reg_error = local_error || frame_error;
+
+  // frame unit
+  logic [TONES-1:0][PHASE_BITS-1:0] tone_ftw_shadow;
+  logic [TONES-1:0]                 tone_ftw_commit;
+  logic [TONES-1:0][PHASE_BITS-1:0] tone_drift_step;
+
+  frame_unit u_frame (
+    .clk(clk),
+    .rst(rst),
+    .cycle(cycle),
+    .frame_start(frame_start),
+    .frame_time(frame_time),
+    .updates_discarded(updates_discarded),
+    .reg_req(frame_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(frame_ack),
+    .reg_rdata(frame_rdata),
+    .reg_error(frame_error),
+    .tone_ftw_shadow(tone_ftw_shadow),
+    .tone_ftw_commit(tone_ftw_commit),
+    .tone_drift_step(tone_drift_step)
+  );
+
+  // tone engines
+  logic signed [TONES-1:0][17:0] amplitude;
+  logic signed [TONES-1:0][17:0] sine;
+  logic signed [TONES-1:0][17:0] cosine;
+
+  for (genvar t = 0; t < TONES; t++) begin : g_tone
+    tone_engine #(
+      .SINE_FILE(SINE_FILE),
+      .SLOPE_FILE(SLOPE_FILE)
+    ) u_tone (
+      .clk(clk),
+      .rst(rst),
+      .cycle(cycle),
+      .frame_start(frame_start),
+      .seg_load(seg_load[t]),
+      .seg_words(seg_words[t]),
+      .amp_zero(amp_zero[t]),
+      .envelope(envelope),
+      .start_phase(start_phase[t]),
+      .drift_sign(drift_sign[t]),
+      .ftw_shadow(tone_ftw_shadow[t]),
+      .ftw_commit(tone_ftw_commit[t]),
+      .drift_step(tone_drift_step[t]),
+      .amplitude(amplitude[t]),
+      .sine(sine[t]),
+      .cosine(cosine[t])
+    );
+  end
+
+  // mixers and conditioning
+  for (genvar i = 0; i < IONS; i++) begin : g_ion
+    logic signed [17:0] mix_i;
+    logic signed [17:0] mix_q;
+
+    mixer u_mixer (
+      .clk(clk),
+      .cycle(cycle),
+      .red_amplitude(amplitude[2 * i]),
+      .red_sine(sine[2 * i]),
+      .red_cosine(cosine[2 * i]),
+      .blue_amplitude(amplitude[2 * i + 1]),
+      .blue_sine(sine[2 * i + 1]),
+      .blue_cosine(cosine[2 * i + 1]),
+      .mix_i(mix_i),
+      .mix_q(mix_q)
+    );
+
+    conditioning u_conditioning (
+      .clk(clk),
+      .cycle(cycle),
+      .gain_i(gain_i[i]),
+      .gain_q(gain_q[i]),
+      .skew(skew[i]),
+      .offset_i(offset_i[i]),
+      .offset_q(offset_q[i]),
+      .mix_i(mix_i),
+      .mix_q(mix_q),
+      .out_i(out_i[i]),
+      .out_q(out_q[i])
+    );
+  end
+
+  // status
+  sample_status_t status_delay [LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < LATENCY; k++)
+        status_delay[k] <= '0;
+    end else if (cycle == 2'd2) begin
+      status_delay[0] <= status_in;
+      for (int k = 1; k < LATENCY; k++)
+        status_delay[k] <= status_delay[k - 1];
+    end
+  end
+
+  assign status_out = status_delay[LATENCY - 1];
+
+endmodule
