@@ -36,7 +36,7 @@ type
   Status : enum { DONE, STALE, GAP };
   BusStatus : enum { OK, NOT_READY, UNKNOWN };
   Outcome : enum { BUS_OK, BUS_REFUSE, BUS_TIMEOUT };
-  WriteState : enum { TODO, RETRY, SENT, CHECK, RECHECK, CHECKING, FINISHED };
+  WriteState : enum { UNSENT, RETRY, SENT, CHECK, RECHECK, CHECKING, FINISHED };
 
   -- a datagram, whose reply fields stay undefined in a request
   Message : record
@@ -241,14 +241,14 @@ begin
   elsif READ_BACK_RULE then
     writes[w] := CHECK;
   else
-    writes[w] := TODO;
+    writes[w] := UNSENT;
   end;
 end;
 
 procedure read_back_reply(w : WriteId; bus : BusStatus; data : boolean);
 begin
   if bus = OK then
-    if data then writes[w] := FINISHED; else writes[w] := TODO; end;
+    if data then writes[w] := FINISHED; else writes[w] := UNSENT; end;
   else
     writes[w] := RECHECK;
   end;
@@ -298,7 +298,7 @@ end;
 
 function waiting(w : WriteId) : boolean;
 begin
-  return writes[w] = TODO | writes[w] = RETRY | writes[w] = CHECK
+  return writes[w] = UNSENT | writes[w] = RETRY | writes[w] = CHECK
     | writes[w] = RECHECK;
 end;
 
@@ -357,7 +357,7 @@ begin
   undefine next_seq;
   issued := 0;
   for l : Lane do undefine outstanding[l]; end;
-  for w : WriteId do writes[w] := TODO; end;
+  for w : WriteId do writes[w] := UNSENT; end;
   for s : Session do undefine first_issue[s]; end;
 
   session := 1;
@@ -417,7 +417,7 @@ begin
   q.seq := next_seq;
   q.id := w;
   q.issue := issued;
-  if writes[w] = TODO | writes[w] = RETRY then
+  if writes[w] = UNSENT | writes[w] = RETRY then
     q.op := WRITE;
     writes[w] := SENT;
   else
