@@ -8,8 +8,8 @@
 module dsp_datapath
   import amber_pkg::*;
 #(
-  parameter string SINE_FILE = "rtl/tables/sin_quarter.mem",
-  parameter string SLOPE_FILE = "rtl/tables/sin_slope.mem"
+  parameter SINE_FILE = "rtl/tables/sin_quarter.mem",
+  parameter SLOPE_FILE = "rtl/tables/sin_slope.mem"
 ) (
   input  logic                                clk,
   input  logic                                rst,

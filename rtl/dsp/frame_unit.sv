@@ -197,7 +197,7 @@ module frame_unit
   end
 
   // register file
-  logic [TONES-1:0][PHASE_BITS-1:0] ftw_next;
+  logic [PHASE_BITS-1:0] ftw_next [TONES];
   logic [PHASE_BITS-1:0]            upd_time;
   logic [PHASE_BITS-1:0]            upd_delta0;
   logic [RATE_BITS-1:0]             upd_rate;
@@ -317,7 +317,7 @@ module frame_unit
       reg_ack <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= '0;
-      ftw_next <= '0;
+      for (int t = 0; t < TONES; t++) ftw_next[t] <= '0;
       upd_time <= '0;
       upd_delta0 <= '0;
       upd_rate <= '0;
@@ -350,9 +350,9 @@ module frame_unit
             if (ftw_hit) begin
               if (reg_write) begin
                 if (reg_addr[0])
-                  ftw_next[reg_addr[6:3]][47:32] <= reg_wdata[15:0];
+                  ftw_next[reg_addr[6:3]] <= {reg_wdata[15:0], ftw_next[reg_addr[6:3]][31:0]};
                 else
-                  ftw_next[reg_addr[6:3]][31:0] <= reg_wdata;
+                  ftw_next[reg_addr[6:3]] <= {ftw_next[reg_addr[6:3]][47:32], reg_wdata};
               end else begin
                 reg_rdata <= reg_addr[0] ? {16'b0, ftw_next[reg_addr[6:3]][47:32]}
                                          : ftw_next[reg_addr[6:3]][31:0];
@@ -466,8 +466,10 @@ module frame_unit
 
   assign insert_live = insert && !submit_discarded && !discard_now;
   assign insert_first = !head_valid || submit_time < head_time;
-  assign rescan = commit_now || (insert_live && (reload_state inside {RELOAD_SCAN, RELOAD_SCAN_LAST,
-                                                                     RELOAD_SCAN_DONE} || insert_first));
+  assign rescan = commit_now || (insert_live && (reload_state == RELOAD_SCAN
+                                                 || reload_state == RELOAD_SCAN_LAST
+                                                 || reload_state == RELOAD_SCAN_DONE
+                                                 || insert_first));
 
   always_comb begin
     ram_read = reload_state == RELOAD_READ;

@@ -1,7 +1,7 @@
 // Quarter-wave sine and slope tables of one tone
 module sincos_table #(
-  parameter string SINE_FILE = "rtl/tables/sin_quarter.mem",
-  parameter string SLOPE_FILE = "rtl/tables/sin_slope.mem"
+  parameter SINE_FILE = "rtl/tables/sin_quarter.mem",
+  parameter SLOPE_FILE = "rtl/tables/sin_slope.mem"
 ) (
   input  logic        clk,
   input  logic        read,
