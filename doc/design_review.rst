@@ -2,9 +2,9 @@
 Design review
 =============
 
-The architecture was reviewed before any design work by working concrete
-cases through it and recomputing its budgets. Every finding below was found
-by reading the plan, with nothing run. Rows 1 to 11 came from the review
+Each row below is a fault in the plan, shown by working a concrete case
+through it or by recomputing one of its budgets. Every one was found by
+reading the plan, with nothing run. Rows 1 to 11 came from the review
 itself, and rows 12 to 17 were found later by reading the plan while the
 specification was written. Each fix is in the specification or the documents
 named in the last column. "Exists" means the test or run is in the
@@ -59,8 +59,10 @@ here, because a run found them.
        bias of the receiver is a board assumption.
      - ``reference_stop.case``, ``reference_chatter.case``,
        ``reference_5mhz.case``, ``reference_11mhz.case`` and
-       ``reference_flap.case``, each measuring the ramp against 2 µs
-       (exist).
+       ``reference_flap.case``, each checking that every output is zero
+       within 2 µs of the last good edge (exist). In the PLL model the links
+       stop when the lock drops, so these cases see zero words before the
+       ramp ends and do not time the ramp itself (see known issues).
    * - 4
      - A write to dsp times out just as dsp leaves reset and then executes.
        The host resends it and it executes twice, and a stale acknowledge
