@@ -9,6 +9,9 @@ FREQUENCY PORT "ref_clk" 10 MHZ;
 # unless the switched reference has a frequency of its own.
 FREQUENCY NET "u_plls.pll_ref_mux" 10 MHZ;
 
+# JTAG test clock of the register bridge, through the configuration port
+FREQUENCY NET "jtck" 25 MHZ;
+
 # xo, 25 MHz, bank 1
 LOCATE COMP "xo_clk" SITE "B29";
 IOBUF PORT "xo_clk" IO_TYPE=LVCMOS33;

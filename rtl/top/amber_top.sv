@@ -236,6 +236,9 @@ module amber_top
   );
 
   // host port and RGMII cells
+  logic host_req, host_write, host_ack;
+  logic [19:0] host_addr;
+  logic [31:0] host_wdata;
   logic m_req, m_write, m_ack;
   logic [19:0] m_addr;
   logic [31:0] m_wdata, m_rdata;
@@ -253,11 +256,11 @@ module amber_top
     .rx_rst,
     .ctl_clk,
     .ctl_rst,
-    .m_req,
-    .m_write,
-    .m_addr,
-    .m_wdata,
-    .m_ack,
+    .m_req(host_req),
+    .m_write(host_write),
+    .m_addr(host_addr),
+    .m_wdata(host_wdata),
+    .m_ack(host_ack),
     .m_rdata,
     .m_status,
     .tx_data_rise,
@@ -306,6 +309,79 @@ module amber_top
     .rgmii_rxd,
     .mdio
   );
+
+  // JTAG bridge, the second bus master for bring-up
+  logic jtck, jtdi, jshift, jupdate, jce1, jrstn, jtdo1;
+  logic jtag_req, jtag_write, jtag_ack;
+  logic [19:0] jtag_addr;
+  logic [31:0] jtag_wdata;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  JTAGG u_jtag (
+    .TCK(),
+    .TMS(),
+    .TDI(),
+    .JTDO2(1'b0),
+    .JTDO1(jtdo1),
+    .TDO(),
+    .JTDI(jtdi),
+    .JTCK(jtck),
+    .JRTI2(),
+    .JRTI1(),
+    .JSHIFT(jshift),
+    .JUPDATE(jupdate),
+    .JRSTN(jrstn),
+    .JCE2(),
+    .JCE1(jce1)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  jtag_bridge u_jtag_bridge (
+    .jtck,
+    .jtdi,
+    .jshift,
+    .jupdate,
+    .jce1,
+    .jrstn,
+    .jtdo1,
+    .ctl_clk,
+    .ctl_rst,
+    .m_req(jtag_req),
+    .m_write(jtag_write),
+    .m_addr(jtag_addr),
+    .m_wdata(jtag_wdata),
+    .m_ack(jtag_ack),
+    .m_rdata,
+    .m_status
+  );
+
+  // Bus arbiter. A master holds its request until its acknowledge, and the
+  // owner is kept until then, so the host port wins only between accesses.
+  logic bus_busy, bus_jtag;
+
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      bus_busy <= 1'b0;
+      bus_jtag <= 1'b0;
+    end else if (!bus_busy) begin
+      if (host_req) begin
+        bus_busy <= 1'b1;
+        bus_jtag <= 1'b0;
+      end else if (jtag_req) begin
+        bus_busy <= 1'b1;
+        bus_jtag <= 1'b1;
+      end
+    end else if (m_ack) begin
+      bus_busy <= 1'b0;
+    end
+  end
+
+  assign m_req = bus_busy && (bus_jtag ? jtag_req : host_req);
+  assign m_write = bus_jtag ? jtag_write : host_write;
+  assign m_addr = bus_jtag ? jtag_addr : host_addr;
+  assign m_wdata = bus_jtag ? jtag_wdata : host_wdata;
+  assign host_ack = m_ack && !bus_jtag;
+  assign jtag_ack = m_ack && bus_jtag;
 
   // register bus
   logic ctl_reg_req, ctl_reg_write, ctl_reg_ack, ctl_reg_error;
