@@ -406,6 +406,18 @@ nextpnr cross-domain report or from the routed net delays.
      - SRAM read data
      - same PLL, fixed phase
      - set by the sram_rd phase in the SRAM I/O timing budget
+   * - jtck
+     - ctl
+     - JTAG bridge command
+     - request toggle, two-flop, command held since Update-DR
+     - command delay below two ctl periods (40 ns); JTAG shifts for at
+       least 56 TCK periods before it changes the command again
+   * - ctl
+     - jtck
+     - JTAG bridge result
+     - done toggle, two-flop, result held
+     - none, the result is loaded at the next Capture-DR, many TCK periods
+       after the done toggle
 
 The host port keeps its own crossings between rgmii_rx, eth and ctl inside
 ``host_port``, which is idle in this release.

@@ -19,6 +19,7 @@ Module                         Domain    Contents
 ``reg_bus``                    ctl       block decode, posted writes, bridges
 ``reg_bridge``                 ctl/any   request and acknowledge crossing
 ``host_port``                  eth       Ethernet host port (idle in this release)
+``jtag_bridge``                jtck/ctl  register access over JTAG (ER1), second bus master
 ``sram_core``                  sram      controller, prefetcher, tables, arbiter
 ``command_fifo``               ctl/sram  posted command FIFO
 ``segment_cache``              sram/dsp  16-segment FIFO per tone
@@ -184,7 +185,10 @@ Port                                  Dir    Meaning
 ``reg_bus`` (ctl)
 -----------------
 
-The master side takes ``m_req``, ``m_write``, ``m_addr[19:0]``, ``m_wdata``
+An arbiter in ``amber_top`` puts ``host_port`` and ``jtag_bridge`` in front
+of the bus. The owner is decided between accesses and kept until its
+acknowledge, and the host port wins when both ask at once. The master side
+takes ``m_req``, ``m_write``, ``m_addr[19:0]``, ``m_wdata``
 and returns ``m_ack``, ``m_rdata`` and ``m_status[1:0]`` (bus status codes in
 the package). The host port, or the testbench's bus-functional model, holds
 ``m_req`` until ``m_ack``. Block 0 goes to ``ctl_regs`` and block 5 to the
