@@ -44,6 +44,29 @@ Writes to block 1 are posted into the command FIFO and return ok as soon as
 they are queued. They are executed in order on sram. A write waits while the
 FIFO is full and is refused (not ready) while sram is in reset.
 
+JTAG access
+===========
+
+The same bus can be reached through the FPGA's JTAG port, for bring-up
+without Ethernet. The ER1 user instruction selects a 56-bit data register,
+shifted least significant bit first. A shift with bit 0 set starts one access
+at Update-DR:
+
+=======  ===========================================================
+Bits     Command shifted in
+=======  ===========================================================
+0        go
+1        write
+21:2     word address
+53:22    write data
+=======  ===========================================================
+
+The next Capture-DR loads the result of the last access: bit 0 is set when
+it has completed, bits 2:1 hold its bus status and bits 34:3 its read data.
+A shift with bit 0 clear only reads the result. The host port wins the bus
+when both ask at once, and neither master waits for more than one access of
+the other.
+
 Registers
 =========
 
