@@ -16,6 +16,16 @@ Block    Domain     Contents
 5        ctl        capture buffers (read only)
 =======  =========  ======================================================
 
+Register protocol over UDP
+==========================
+
+The host port carries bus accesses in UDP datagrams. The session number, the
+sequence rule (only the request after the last one executed runs, a repeat of
+it gets the stored reply, and every refusal returns the last executed
+number), the stale and gap statuses and the replies for an unknown outcome are
+specified in "Host register protocol". The host port is not built in this
+release, so the register bus is reached over JTAG.
+
 Bus transfers
 =============
 
@@ -261,3 +271,46 @@ must not depend on either.
    * - Capture buffer read while a capture runs
      - Returns the sample held at that address, old or new. The order is
        free.
+
+Ports
+=====
+
+Every top-level port with its pins, banks and I/O standard, as printed by
+``python3 flow/pin_check.py --ports`` from the LPF. LVDS ports list the true
+pin of each pair, and the complement is the B pin beside it. The pin plan
+gives every bit with its pin function, and the clocks and their frequencies
+are in the clock plan.
+
+===================  =====  ========  ====  ===============================================================================================================================================
+Port                 Dir    IO_TYPE   Bank  Pins, most significant bit first
+===================  =====  ========  ====  ===============================================================================================================================================
+``ref_clk``          in     LVDS      7     C5
+``xo_clk``           in     LVCMOS33  1     B29
+``sram_clk``         out    LVCMOS33  0     E14
+``sram_a[19:0]``     out    LVCMOS33  0     F11 A10 B10 C10 D10 E10 F10 A9 C9 D9 F9 A8 B8 C8 D8 E8 F8 A7 B7 C7
+``sram_ce_n``        out    LVCMOS33  0     E11
+``sram_we_n``        out    LVCMOS33  0     D11
+``sram_adv_ld_n``    out    LVCMOS33  0     C11
+``sram_oe_n``        out    LVCMOS33  0     B11
+``sram_bw_n[3:0]``   out    LVCMOS33  0     C13 D13 F13 A11
+``sram_cke_n``       out    LVCMOS33  0     A13
+``sram_zz``          out    LVCMOS33  0     F14
+``sram_dq[35:0]``    inout  LVCMOS33  0, 1  B25 A25 F24 D24 C24 A24 F23 E23 D23 C23 B23 A23 F22 E22 D22 C22 B22 A22 D17 C17 B17 A17 A16 B16 C16 D16 E16 F16 A15 C15 D15 F15 A14 B14 C14 D14
+``rgmii_txc``        out    LVCMOS33  1     C19
+``rgmii_tx_ctl``     out    LVCMOS33  1     D19
+``rgmii_txd[3:0]``   out    LVCMOS33  1     C20 A20 F19 E19
+``rgmii_rxc``        in     LVCMOS33  1     A18
+``rgmii_rx_ctl``     in     LVCMOS33  1     C18
+``rgmii_rxd[3:0]``   in     LVCMOS33  1     B19 A19 F18 D18
+``mdc``              out    LVCMOS33  1     D20
+``mdio``             inout  LVCMOS33  1     F20
+``trigger[3:0]``     in     LVCMOS33  4     AK28 AL28 AM29 AM28
+``marker[1:0]``      out    LVCMOS33  4     AJ32 AK32
+``eeprom_scl``       inout  LVCMOS33  4     AJ28
+``eeprom_sda``       inout  LVCMOS33  4     AH28
+``phy_reset_n``      out    LVCMOS33  4     AG28
+``phy_int_n``        in     LVCMOS33  4     AG29
+``led[3:0]``         out    LVCMOS33  4     AJ31 AK31 AL30 AM30
+``link_data[15:0]``  out    LVDS      3, 6  Y29 Y26 R32 N32 P31 U29 R27 P28 Y4 Y7 R1 N1 P2 U4 R6 P5
+``link_clk[3:0]``    out    LVDS      3, 6  T32 R29 T1 R4
+===================  =====  ========  ====  ===============================================================================================================================================

@@ -201,11 +201,37 @@ def print_table(locate, iobuf, pins):
     print(border)
 
 
+def print_ports(top, locate, iobuf, pins):
+    groups = {}
+    for bit in top:
+        m = re.fullmatch(r'(\w+?)(?:\[(\d+)\])?', bit)
+        groups.setdefault(m.group(1), []).append((int(m.group(2) or 0), bit))
+    cells = []
+    for name, bits in groups.items():
+        bits.sort()
+        sites = [locate.get(bit, '-') for _, bit in bits]
+        banks = sorted({str(pins[site]['bank']) for site in sites if site in pins})
+        io_type = iobuf.get(bits[0][1], {}).get('IO_TYPE', '-')
+        label = f'``{name}[{bits[-1][0]}:{bits[0][0]}]``' if len(bits) > 1 else f'``{name}``'
+        cells.append((label, top[bits[0][1]]['dir'], io_type, ', '.join(banks), ' '.join(reversed(sites))))
+    header = ('Port', 'Dir', 'IO_TYPE', 'Bank', 'Pins, most significant bit first')
+    widths = [max(len(header[i]), *(len(c[i]) for c in cells)) for i in range(len(header))]
+    border = '  '.join('=' * w for w in widths)
+    print(border)
+    print('  '.join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+    print(border)
+    for c in cells:
+        print('  '.join(x.ljust(w) for x, w in zip(c, widths)).rstrip())
+    print(border)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--lpf', default='constraints/amber.lpf')
     parser.add_argument('--top', default='rtl/top/amber_top.sv')
     parser.add_argument('--structure', default='doc/structure.rst')
+    parser.add_argument('--ports', action='store_true',
+                        help='print the port table of doc/interface.rst instead of the summary line')
     parser.add_argument('--plan', default='doc/pins.rst',
                         help='pin plan whose pin table the LPF must match')
     parser.add_argument('--table', action='store_true',
@@ -255,7 +281,7 @@ def main():
             check.fail(f'{name}: constrained in the LPF but not a top-level port')
 
     # LPF against the published pin plan, which the board is laid out from
-    if not args.table:
+    if not args.table and not args.ports:
         if not os.path.isfile(args.plan):
             print(f'pin_check: missing {args.plan}')
             return 1
@@ -343,6 +369,8 @@ def main():
         print(f'pin_check: {message}', file=sys.stderr if args.table else sys.stdout)
     if args.table:
         print_table(locate, iobuf, pins)
+    elif args.ports:
+        print_ports(top, locate, iobuf, pins)
         return 1 if check.errors else 0
     banks = {}
     for site in used:
