@@ -44,13 +44,16 @@ ooc-datapath-synth:
 	python3 flow/ooc/ooc_check.py --unit datapath --stat $(OOC_DIR)/datapath/stat.json \
 	  --summary $(OOC_DIR)/datapath/summary.txt
 
-# whole datapath placed and routed alone, for reference (about half an hour)
+# Whole datapath placed and routed alone, for reference (over an hour). It is
+# placed against the unit constraint but checked against the dsp clock.
+OOC_DATAPATH_TARGET ?= 90
+
 ooc-datapath: ooc-datapath-synth
 	rm -rf $(OOC_DIR)/datapath_pnr && mkdir -p $(OOC_DIR)/datapath_pnr
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
 	  --freq $(OOC_FREQ) --seed $(OOC_SEED) --timing-allow-fail \
 	  --json $(OOC_DIR)/datapath/datapath.json --report $(OOC_DIR)/datapath_pnr/report.json \
 	  > $(OOC_DIR)/datapath_pnr/pnr.log 2>&1
-	python3 flow/ooc/ooc_check.py --unit datapath --target $(OOC_FREQ) \
+	python3 flow/ooc/ooc_check.py --unit datapath --target $(OOC_DATAPATH_TARGET) \
 	  --stat $(OOC_DIR)/datapath/stat.json --report $(OOC_DIR)/datapath_pnr/report.json \
 	  --summary $(OOC_DIR)/datapath_pnr/summary.txt

@@ -19,30 +19,34 @@ module conditioning (
   // cycle flags
   // The unit keeps its own registered decode of the cycle, one cycle ahead,
   // so that no single net enables the registers of the whole datapath.
-  logic [2:0] at_cycle;
+  logic in_cycle0;
+  logic in_cycle1;
+  logic in_cycle2;
 
   (* keep *)
-  always_ff @(posedge clk)
-    at_cycle <= {cycle == 2'd1, cycle == 2'd0, cycle == 2'd2};
+  always_ff @(posedge clk) begin
+    in_cycle0 <= cycle == 2'd2;
+    in_cycle1 <= cycle == 2'd0;
+    in_cycle2 <= cycle == 2'd1;
+  end
 
-  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] scaled_i;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [35:0] scaled_q;
   logic signed [35:0] skewed;
+  logic signed [35:0] scaled_q_late;
+  logic signed [35:0] skewed_late;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] scaled_i_late;
   logic signed [36:0] sum_q;
   logic signed [20:0] round_i;
   logic signed [20:0] round_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [19:0] high_i;
-  logic signed [19:0] high_q;
 
-  assign sum_q = 37'(scaled_q) + 37'(skewed);
+  assign sum_q = 37'(scaled_q_late) + 37'(skewed_late);
 
-  // ((sum + 2^17) >>> 18) + o is (sum[36:17] + 2o + 1) >>> 1, one adder
-  assign round_i = 21'(high_i) + {{4{offset_i[15]}}, offset_i, 1'b1};
-  assign round_q = 21'(high_q) + {{4{offset_q[15]}}, offset_q, 1'b1};
+  // ((sum + 2^17) >>> 18) + o is (sum[36:17] + 2o + 1) >>> 1
+  assign round_i = 21'($signed(scaled_i_late[35:17])) + {{4{offset_i[15]}}, offset_i, 1'b1};
+  assign round_q = 21'($signed(sum_q[36:17])) + {{4{offset_q[15]}}, offset_q, 1'b1};
 
   function automatic logic signed [15:0] saturate(input logic signed [19:0] value);
     if (value > 20'sd32767)
@@ -53,16 +57,18 @@ module conditioning (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (at_cycle[0]) begin
+    if (in_cycle0) begin
       scaled_i <= gain_i * mix_i;
       scaled_q <= gain_q * mix_q;
       skewed <= skew * mix_i;
     end
-    if (at_cycle[1]) begin
-      high_i <= 20'($signed(scaled_i[35:17]));
-      high_q <= sum_q[36:17];
+    // the products get a register next to each multiplier
+    if (in_cycle1) begin
+      scaled_i_late <= scaled_i;
+      scaled_q_late <= scaled_q;
+      skewed_late <= skewed;
     end
-    if (at_cycle[2]) begin
+    if (in_cycle2) begin
       out_i <= saturate(round_i[20:1]);
       out_q <= saturate(round_q[20:1]);
     end

@@ -46,11 +46,16 @@ module frame_unit
   // cycle flags
   // The unit keeps its own registered decode of the cycle, one cycle ahead,
   // so that no single net enables the registers of the whole datapath.
-  logic [2:0] at_cycle;
+  logic in_cycle0;
+  logic in_cycle1;
+  logic in_cycle2;
 
   (* keep *)
-  always_ff @(posedge clk)
-    at_cycle <= {cycle == 2'd1, cycle == 2'd0, cycle == 2'd2};
+  always_ff @(posedge clk) begin
+    in_cycle0 <= cycle == 2'd2;
+    in_cycle1 <= cycle == 2'd0;
+    in_cycle2 <= cycle == 2'd1;
+  end
 
   // frame time
   logic [PHASE_BITS-1:0] time_count;
@@ -60,7 +65,7 @@ module frame_unit
   always_ff @(posedge clk) begin
     if (rst)
       time_count <= '0;
-    else if (at_cycle[2])
+    else if (in_cycle2)
       time_count <= frame_time + 1'b1;
   end
 
@@ -84,7 +89,7 @@ module frame_unit
   logic commit_drift;
   logic commit_ftw;
 
-  assign commit_now = at_cycle[1] && head_valid && shadow_ready && !frame_start && time_match;
+  assign commit_now = in_cycle1 && head_valid && shadow_ready && !frame_start && time_match;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,7 +98,7 @@ module frame_unit
       commit_ftw <= 1'b0;
     end else begin
       time_match <= head_time == time_count;
-      if (at_cycle[1]) begin
+      if (in_cycle1) begin
         commit_drift <= commit_now;
         commit_ftw <= commit_now && shadow_fields[0];
       end
@@ -111,12 +116,12 @@ module frame_unit
       drift_next <= '0;
       rate <= '0;
     end else begin
-      if (at_cycle[2]) begin
+      if (in_cycle2) begin
         drift <= commit_drift && shadow_fields[1] ? {shadow_delta0, 16'b0} : drift_next;
         if (commit_drift && shadow_fields[2])
           rate <= shadow_rate;
       end
-      if (at_cycle[0])
+      if (in_cycle0)
         drift_next <= drift + DRIFT_BITS'(rate);
     end
   end
@@ -287,7 +292,7 @@ module frame_unit
   logic [3:0] discard_total;
   logic [4:0] pulses_left;
 
-  assign discard_now = at_cycle[0] && frame_start;
+  assign discard_now = in_cycle0 && frame_start;
 
   always_comb begin
     discard_total = 4'(insert && (submit_discarded || discard_now));

@@ -17,31 +17,38 @@ module mixer (
   // cycle flags
   // The unit keeps its own registered decode of the cycle, one cycle ahead,
   // so that no single net enables the registers of the whole datapath.
-  logic [2:0] at_cycle;
+  logic in_cycle0;
+  logic in_cycle1;
+  logic in_cycle2;
 
   (* keep *)
-  always_ff @(posedge clk)
-    at_cycle <= {cycle == 2'd1, cycle == 2'd0, cycle == 2'd2};
+  always_ff @(posedge clk) begin
+    in_cycle0 <= cycle == 2'd2;
+    in_cycle1 <= cycle == 2'd0;
+    in_cycle2 <= cycle == 2'd1;
+  end
 
   logic signed [35:0] red_i;
   logic signed [35:0] red_q;
   logic signed [35:0] blue_i;
   logic signed [35:0] blue_q;
+  logic signed [35:0] red_i_late;
+  logic signed [35:0] red_q_late;
+  logic signed [35:0] blue_i_late;
+  logic signed [35:0] blue_q_late;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] sum_i;
   logic signed [36:0] sum_q;
   logic signed [20:0] round_i;
   logic signed [20:0] round_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [20:0] high_i;
-  logic signed [20:0] high_q;
 
-  assign sum_i = 37'(red_i) + 37'(blue_i);
-  assign sum_q = 37'(red_q) + 37'(blue_q);
+  assign sum_i = 37'(red_i_late) + 37'(blue_i_late);
+  assign sum_q = 37'(red_q_late) + 37'(blue_q_late);
 
   // (sum + 2^16) >>> 17, taken as (sum[36:16] + 1) >>> 1
-  assign round_i = high_i + 21'sd1;
-  assign round_q = high_q + 21'sd1;
+  assign round_i = sum_i[36:16] + 21'sd1;
+  assign round_q = sum_q[36:16] + 21'sd1;
 
   function automatic logic signed [17:0] saturate(input logic signed [19:0] value);
     if (value > 20'sd131071)
@@ -52,17 +59,20 @@ module mixer (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (at_cycle[0]) begin
+    if (in_cycle0) begin
       red_i <= red_amplitude * red_cosine;
       red_q <= red_amplitude * red_sine;
       blue_i <= blue_amplitude * blue_cosine;
       blue_q <= blue_amplitude * blue_sine;
     end
-    if (at_cycle[1]) begin
-      high_i <= sum_i[36:16];
-      high_q <= sum_q[36:16];
+    // the products get a register next to each multiplier
+    if (in_cycle1) begin
+      red_i_late <= red_i;
+      red_q_late <= red_q;
+      blue_i_late <= blue_i;
+      blue_q_late <= blue_q;
     end
-    if (at_cycle[2]) begin
+    if (in_cycle2) begin
       mix_i <= saturate(round_i[20:1]);
       mix_q <= saturate(round_q[20:1]);
     end

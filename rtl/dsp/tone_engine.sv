@@ -42,11 +42,16 @@ module tone_engine
   // cycle flags
   // The unit keeps its own registered decode of the cycle, one cycle ahead,
   // so that no single net enables the registers of the whole datapath.
-  logic [2:0] at_cycle;
+  logic in_cycle0;
+  logic in_cycle1;
+  logic in_cycle2;
 
   (* keep *)
-  always_ff @(posedge clk)
-    at_cycle <= {cycle == 2'd1, cycle == 2'd0, cycle == 2'd2};
+  always_ff @(posedge clk) begin
+    in_cycle0 <= cycle == 2'd2;
+    in_cycle1 <= cycle == 2'd0;
+    in_cycle2 <= cycle == 2'd1;
+  end
 
   // segment fields
   logic signed [47:0] load_y;
@@ -70,10 +75,10 @@ module tone_engine
   logic signed [17:0] level;
 
   always_comb begin
-    if (at_cycle[0]) begin
+    if (in_cycle0) begin
       term_a = seg_load ? load_y : acc_y;
       term_b = seg_load ? load_d1 : acc_d1;
-    end else if (at_cycle[1]) begin
+    end else if (in_cycle1) begin
       term_a = acc_d1;
       term_b = acc_d2;
     end else begin
@@ -85,7 +90,7 @@ module tone_engine
   assign spline_sum = term_a + term_b;
 
   always_ff @(posedge clk) begin
-    if (at_cycle[0]) begin
+    if (in_cycle0) begin
       acc_y <= spline_sum;
       if (seg_load) begin
         acc_d1 <= load_d1;
@@ -94,9 +99,9 @@ module tone_engine
       end
       level <= amp_zero ? '0 : term_a[47:30];
     end
-    if (at_cycle[1])
+    if (in_cycle1)
       acc_d1 <= spline_sum;
-    if (at_cycle[2])
+    if (in_cycle2)
       acc_d2 <= spline_sum;
   end
 
@@ -110,12 +115,21 @@ module tone_engine
   logic signed [17:0] amp_scaled;
   logic signed [17:0] amp_delay [3];
 
+  // A local copy of E sits next to the multiplier instead of one register
+  // fanning out to all sixteen.
+  logic [17:0] envelope_local;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (in_cycle0)
+      envelope_local <= envelope;
+
   always_ff @(posedge clk) begin
-    if (at_cycle[1]) begin
-      enveloped <= level * $signed({1'b0, envelope[16:0]});
-      envelope_unity <= envelope[17];
+    if (in_cycle1) begin
+      enveloped <= level * $signed({1'b0, envelope_local[16:0]});
+      envelope_unity <= envelope_local[17];
     end
-    if (at_cycle[2]) begin
+    if (in_cycle2) begin
       amp_scaled <= envelope_unity ? level : enveloped[34:17];
       amp_delay[0] <= amp_scaled;
       amp_delay[1] <= amp_delay[0];
@@ -158,7 +172,7 @@ module tone_engine
   always_ff @(posedge clk) begin
     if (rst)
       frame_start_late <= 1'b0;
-    else if (at_cycle[2])
+    else if (in_cycle2)
       frame_start_late <= frame_start;
   end
 
@@ -169,12 +183,12 @@ module tone_engine
       phase_now <= '0;
       phase <= '0;
     end else begin
-      if (at_cycle[2]) begin
+      if (in_cycle2) begin
         ftw_active <= ftw_now;
         phase_step <= step_sum[PHASE_BITS:1];
         phase_now <= frame_start_late ? {start_phase, 16'b0} : phase;
       end
-      if (at_cycle[0])
+      if (in_cycle0)
         phase <= phase_now + phase_step;
     end
   end
@@ -190,7 +204,7 @@ module tone_engine
     .SLOPE_FILE(SLOPE_FILE)
   ) u_table (
     .clk(clk),
-    .read(at_cycle[0]),
+    .read(in_cycle0),
     .addr(phase_now[45:36]),
     .sine(table_sine),
     .sine_mirror(table_sine_mirror),
@@ -199,7 +213,9 @@ module tone_engine
   );
 
   // first-order correction
-  logic [7:0]         fraction;
+  // The multipliers take their operands straight from registers and feed a
+  // register of their own, so that both can be placed next to the
+  // multiplier block wherever it lands.
   logic [1:0]         quadrant;
   logic [1:0]         quadrant_late;
   logic [16:0]        sine_base;
@@ -209,23 +225,26 @@ module tone_engine
   logic signed [7:0]  residual;
   logic signed [25:0] product_sine;
   logic signed [25:0] product_cosine;
+  logic signed [25:0] product_sine_late;
+  logic signed [25:0] product_cosine_late;
   logic signed [8:0]  correction_sine;
   logic signed [8:0]  correction_cosine;
   logic signed [17:0] sine_first;
   logic signed [17:0] cosine_first;
 
-  // f - 128 is f with its top bit inverted, read as signed
-  assign residual = {~fraction[7], fraction[6:0]};
+  assign correction_sine = 9'((product_sine_late + 26'sd65536) >>> 17);
+  assign correction_cosine = 9'((product_cosine_late + 26'sd65536) >>> 17);
 
   always_ff @(posedge clk) begin
-    if (at_cycle[0]) begin
-      fraction <= phase_now[35:28];
+    if (in_cycle0) begin
+      // f - 128 is f with its top bit inverted, read as signed
+      residual <= {~phase_now[35], phase_now[34:28]};
       quadrant <= phase_now[47:46];
-      correction_sine <= 9'((product_sine + 26'sd65536) >>> 17);
-      correction_cosine <= 9'((product_cosine + 26'sd65536) >>> 17);
+      product_sine_late <= product_sine;
+      product_cosine_late <= product_cosine;
       quadrant_late <= quadrant;
     end
-    if (at_cycle[1]) begin
+    if (in_cycle1) begin
       sine_base <= table_sine;
       sine_mirror_base <= table_sine_mirror;
       slope_base <= {1'b0, table_slope};
@@ -233,7 +252,7 @@ module tone_engine
       sine_first <= $signed({1'b0, sine_base}) + 18'(correction_sine);
       cosine_first <= $signed({1'b0, sine_mirror_base}) - 18'(correction_cosine);
     end
-    if (at_cycle[2]) begin
+    if (in_cycle2) begin
       product_sine <= 26'(residual * slope_mirror_base);
       product_cosine <= 26'(residual * slope_base);
     end
@@ -247,7 +266,7 @@ module tone_engine
   assign cosine_magnitude = quadrant_late[0] ? sine_first : cosine_first;
 
   always_ff @(posedge clk) begin
-    if (at_cycle[2]) begin
+    if (in_cycle2) begin
       sine <= quadrant_late[1] ? -sine_magnitude : sine_magnitude;
       cosine <= (quadrant_late[0] ^ quadrant_late[1]) ? -cosine_magnitude : cosine_magnitude;
     end
