@@ -18,17 +18,18 @@ done
 # place and route, static placer first, heap placer if the static one fails
 # A failing clock makes nextpnr exit non-zero; that is recorded and the run
 # goes on to the report, which then fails.
+router=${PNR_ROUTER:-router1}
 place_and_route() {
   PLACEMENT_OUT="$work/placement.txt" nextpnr-ecp5 $device --lpf $lpf --json "$netlist" \
-    --placer "$1" --seed "$seed" --threads 1 \
+    --placer "$1" --router "$router" --seed "$seed" --threads 1 \
     --report "$work/report.json" --detailed-timing-report \
     --textcfg "$work/amber.config" --post-route flow/placement_dump.py \
     -q -l "$work/pnr.log"
 }
 
 start=$(date +%s)
-placer=static
-place_and_route static
+placer=${PNR_PLACER:-static}
+place_and_route $placer
 pnr_status=$?
 if [ $pnr_status -ne 0 ] && grep -q "Running Static placer" "$work/pnr.log" \
     && ! grep -q "Routing globals" "$work/pnr.log"; then
@@ -49,7 +50,7 @@ if [ -f "$work/amber.config" ]; then
   fi
 fi
 
-python3 flow/pnr_report.py --work "$work" --record "$record" --seed "$seed" --placer "$placer" \
+python3 flow/pnr_report.py --work "$work" --record "$record" --seed "$seed" --placer "$placer, $router" \
   --pnr-status $pnr_status --pack-status $pack_status --runtime $runtime
 report_status=$?
 
