@@ -17,6 +17,13 @@ include tb/tb.mk
 include flow/flow.mk
 include formal/murphi.mk
 include flow/mutation.mk
+include flow/ooc/ooc.mk
+
+# out-of-context timing of every unit, each against a third more than its clock
+ooc-all: ooc
+	$(MAKE) -f flow/ooc/link.mk ooc-link-all BUILD=$(BUILD)
+	$(MAKE) -f flow/ooc/sram.mk ooc-sram BUILD=$(BUILD)
+	$(MAKE) -f flow/ooc/dspcore.mk ooc-dspcore BUILD=$(BUILD)
 
 clean:
 	rm -rf $(BUILD)/*
