@@ -8,7 +8,8 @@ ion, evaluate a cubic amplitude spline and a 48-bit phase accumulator at
 30 MS/s. Each ion's two tones are mixed, summed and corrected into one 16-bit
 complex stream, and four LVDS links carry two ions each to the DAC boards.
 Spline segments are read from one 1M×36 pipelined synchronous SRAM. A host
-reaches every register over gigabit Ethernet.
+reaches every register over gigabit Ethernet, and for bring-up over the
+FPGA's JTAG port.
 
 Tone ``t`` (0 to 15) belongs to ion ``t / 2``. Even tones are the red
 sideband, odd tones the blue sideband. Link ``k`` (0 to 3) carries ions
