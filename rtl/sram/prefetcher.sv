@@ -116,8 +116,13 @@ module prefetcher
   assign sequence_index = entry;
   assign duration_gate = gate;
   assign tone_index = {gate, 4'(step - 5'd3)};
-  assign landing_tone = 4'(step - 5'd5);
-  assign landing = state == LATCH && step >= 5'd5 && step <= 5'd20;
+
+  // directory entries land at steps 5 to 20, flagged a step ahead
+  always_ff @(posedge clk) begin
+    landing <= !rst && !restart && state == LATCH && step >= 5'd4 && step <= 5'd19;
+    landing_tone <= 4'(step - 5'd4);
+  end
+
   assign latch_end = state == LATCH && step == 5'd21;
   assign latch_request = (state == WAIT && desc_ready) || state == LATCH;
 
@@ -255,20 +260,42 @@ module prefetcher
     winner_tone <= (open_after != '0) ? first_set(open_after) : first_set(open_all);
   end
 
-  assign write_grant = request_ready && !hold && !restart && write_pending
-                       && (!playing || !winner_valid);
-  assign read_grant = request_ready && !hold && !restart && state == FETCH && winner_valid
-                      && !in_flight[winner_tone] && !write_grant;
+  // The next request is picked a cycle ahead of the controller's ready, from
+  // the previous cycle's state. A grant keeps the controller busy for three
+  // more cycles, so the tone state a pick reads already holds every earlier
+  // grant. The ready, the hold and the flush still gate the grant itself.
+  logic pick_read;
+  logic pick_write;
+  logic [3:0] pick_tone;
+  logic [SEGMENT_ADDR_BITS-1:0] pick_segment;
+
+  always_ff @(posedge clk) begin
+    logic write_first;
+    write_first = write_pending && (!playing || !winner_valid);
+    if (rst) begin
+      pick_read <= 1'b0;
+      pick_write <= 1'b0;
+    end else begin
+      pick_read <= !restart && state == FETCH && winner_valid && !in_flight[winner_tone]
+                   && !write_first;
+      pick_write <= write_first;
+    end
+    pick_tone <= winner_tone;
+    pick_segment <= write_first ? write_segment : next_segment[winner_tone];
+  end
+
+  assign write_grant = request_ready && !hold && !restart && pick_write;
+  assign read_grant = request_ready && !hold && !restart && pick_read;
 
   assign request_valid = write_grant || read_grant;
-  assign request_write = write_grant;
-  assign request_segment = write_grant ? write_segment : next_segment[winner_tone];
-  assign request_tone = winner_tone;
+  assign request_write = pick_write;
+  assign request_segment = pick_segment;
+  assign request_tone = pick_tone;
   assign write_taken = write_grant;
 
   always_ff @(posedge clk) begin
     if (rst || restart) last_grant <= 4'd15;
-    else if (read_grant) last_grant <= winner_tone;
+    else if (read_grant) last_grant <= pick_tone;
   end
 
   // returns: the duration in word 0 updates the tone in two steps
@@ -308,7 +335,7 @@ module prefetcher
     if (landing) begin
       next_segment[landing_tone] <= tone_entry[31:14];
     end else if (read_grant) begin
-      next_segment[winner_tone] <= next_segment[winner_tone] + 1'b1;
+      next_segment[pick_tone] <= pick_segment + 1'b1;
     end
     if (landing) begin
       segments_left[landing_tone] <= tone_entry[SEGMENT_COUNT_BITS-1:0];
@@ -330,22 +357,30 @@ module prefetcher
       end
       if (update_valid)
         done[update_tone] <= update_left == '0 || update_elapsed >= ELAPSED_BITS'(gate_duration);
-      if (read_grant) in_flight[winner_tone] <= 1'b1;
+      if (read_grant) in_flight[pick_tone] <= 1'b1;
       if (return_valid && return_word == 2'd3) in_flight[return_tone] <= 1'b0;
     end
   end
 
   // armed: a pass is ready once its first gate is latched and every cache is
-  // full or holds every segment latched for its tone
+  // full or holds every segment latched for its tone. The tone flags and the
+  // fetch state are taken a cycle late together, so the flags of the gate
+  // before never count once the next one is latched.
   logic [TONES-1:0] tone_ready;
+  logic fetch_seen;
   logic [4:0] passes_ready;
   logic [4:0] passes_started;
   logic playing_before;
 
   for (genvar t = 0; t < TONES; t++) begin : g_ready
-    assign tone_ready[t] = (done[t] && !in_flight[t]) || (cache_run[t] && cache_count[t][4]);
+    always_ff @(posedge clk) begin
+      tone_ready[t] <= (done[t] && !in_flight[t]) || (cache_run[t] && cache_count[t][4]);
+    end
   end
 
+  always_ff @(posedge clk) begin
+    fetch_seen <= state == FETCH;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -354,7 +389,7 @@ module prefetcher
       passes_started <= '0;
     end else begin
       if (latch_end && pass_start) pass_pending <= 1'b1;
-      else if (pass_pending && state == FETCH && &tone_ready) begin
+      else if (pass_pending && fetch_seen && &tone_ready) begin
         pass_pending <= 1'b0;
         passes_ready <= passes_ready + 1'b1;
       end

@@ -27,7 +27,8 @@ module sram_controller
   output logic                          return_valid,
   output logic [3:0]                    return_tone,
   output logic [1:0]                    return_word,
-  output logic [35:0]                   return_data
+  output logic [35:0]                   return_data,
+  output logic [TONES-1:0]              return_strobe
 );
 
   // Command register to sram-domain read register: ODDRX1F at +1, SRAM
@@ -39,6 +40,7 @@ module sram_controller
 
   /* verilator lint_off PROCASSINIT */
   logic active = 1'b0;
+  logic ready = 1'b1;
   /* verilator lint_on PROCASSINIT */
   logic [1:0] word;
   logic [SEGMENT_ADDR_BITS-1:0] segment;
@@ -54,7 +56,7 @@ module sram_controller
   logic [3:0] tag_tone [READ_DELAY];
   logic [1:0] tag_word [READ_DELAY];
 
-  assign request_ready = !active || word == 2'd3;
+  assign request_ready = ready;
   assign accept = request_valid && request_ready;
   assign busy = active || write_stage || write_enable;
 
@@ -62,28 +64,38 @@ module sram_controller
   assign command_write = active && writing;
   assign command_addr = {segment, word};
 
+  // The ready is a flop. It rises on the edge after word 2, so it equals
+  // !active || word == 3 in every cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      ready <= 1'b1;
       word <= '0;
       segment <= '0;
       returning <= 1'b0;
     end else begin
       if (accept) begin
         active <= 1'b1;
+        ready <= 1'b0;
         word <= '0;
         segment <= request_segment;
-        data <= request_data;
         tone <= request_tone;
         writing <= request_write;
         returning <= !request_write;
       end else begin
         if (word == 2'd3) active <= 1'b0;
+        ready <= !active || word[1];
         word <= word + 1'b1;
-        data <= data >> 36;
       end
       if (kill) returning <= 1'b0;
     end
+  end
+
+  // Burst data are loaded in every free slot, so the wide register does not
+  // wait for the grant. A slot left unused is never written.
+  always_ff @(posedge clk) begin
+    if (request_ready) data <= request_data;
+    else data <= data >> 36;
   end
 
   // write words, two cycles behind their addresses
@@ -108,6 +120,16 @@ module sram_controller
     for (int i = 1; i < READ_DELAY; i++) begin
       tag_tone[i] <= tag_tone[i-1];
       tag_word[i] <= tag_word[i-1];
+    end
+  end
+
+  // Per-tone copy of return_valid, decoded a stage early, so the cache
+  // write strobes leave straight from flops.
+  always_ff @(posedge clk) begin
+    if (rst || kill) return_strobe <= '0;
+    else begin
+      for (int t = 0; t < TONES; t++)
+        return_strobe[t] <= tag_valid[READ_DELAY-2] && tag_tone[READ_DELAY-2] == 4'(t);
     end
   end
 

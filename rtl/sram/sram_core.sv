@@ -62,6 +62,81 @@ module sram_core
   assign rst = reset_applied;
   assign in_reset = reset_applied;
 
+  // Command stage. The FIFO head moves into a register with its decode, and
+  // a spare entry takes the head while the stage waits, so the pop back to
+  // the FIFO depends on one flop and the FIFO's own valid. The staged kind
+  // is all zero while the stage is empty.
+  typedef struct packed {
+    logic segment_addr;
+    logic segment_data;
+    logic segment_post;
+    logic dir_duration;
+    logic dir_tone;
+    logic commit;
+    logic arm;
+    logic list_entry;
+    logic after_writes;
+    logic exec_owned;
+    logic direct;
+  } command_kind_t;
+
+  function automatic command_kind_t decode(input logic [15:0] addr);
+    command_kind_t kind;
+    kind.segment_addr = addr == 16'h0000;
+    kind.segment_data = addr >= 16'h0001 && addr <= 16'h0004;
+    kind.segment_post = addr == 16'h0005;
+    kind.dir_duration = addr == 16'h0010;
+    kind.dir_tone = addr[15:4] == 12'h002;
+    kind.commit = addr == 16'h0030;
+    kind.arm = addr == 16'h0040;
+    kind.list_entry = addr[15:10] == 6'b000100;
+    kind.after_writes = kind.segment_post || kind.arm;
+    kind.exec_owned = kind.commit || kind.list_entry;
+    kind.direct = !kind.after_writes && !kind.exec_owned;
+    return kind;
+  endfunction
+
+  logic staged_valid;
+  logic [9:0] staged_addr;
+  logic [31:0] staged_data;
+  command_kind_t staged_kind;
+  logic spare_valid;
+  logic [9:0] spare_addr;
+  logic [31:0] spare_data;
+  command_kind_t spare_kind;
+  logic take;
+  logic stage_load;
+
+  assign command_pop = command_valid && !spare_valid;
+  assign stage_load = !staged_valid || take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid <= 1'b0;
+      staged_kind <= '0;
+      spare_valid <= 1'b0;
+    end else if (stage_load) begin
+      staged_valid <= spare_valid || command_pop;
+      if (spare_valid) staged_kind <= spare_kind;
+      else if (command_pop) staged_kind <= decode(command_addr);
+      else staged_kind <= '0;
+      spare_valid <= 1'b0;
+    end else if (command_pop) begin
+      spare_valid <= 1'b1;
+    end
+
+    if (stage_load) begin
+      staged_addr <= spare_valid ? spare_addr : command_addr[9:0];
+      staged_data <= spare_valid ? spare_data : command_data;
+    end
+
+    if (!spare_valid) begin
+      spare_addr <= command_addr[9:0];
+      spare_data <= command_data;
+      spare_kind <= decode(command_addr);
+    end
+  end
+
   // command decode
   logic is_segment_addr;
   logic is_segment_data;
@@ -72,14 +147,14 @@ module sram_core
   logic is_arm;
   logic is_sequence;
 
-  assign is_segment_addr = command_addr == 16'h0000;
-  assign is_segment_data = command_addr >= 16'h0001 && command_addr <= 16'h0004;
-  assign is_segment_post = command_addr == 16'h0005;
-  assign is_dir_duration = command_addr == 16'h0010;
-  assign is_dir_tone = command_addr[15:4] == 12'h002;
-  assign is_commit = command_addr == 16'h0030;
-  assign is_arm = command_addr == 16'h0040;
-  assign is_sequence = command_addr[15:10] == 6'b000100;
+  assign is_segment_addr = staged_kind.segment_addr;
+  assign is_segment_data = staged_kind.segment_data;
+  assign is_segment_post = staged_kind.segment_post;
+  assign is_dir_duration = staged_kind.dir_duration;
+  assign is_dir_tone = staged_kind.dir_tone;
+  assign is_commit = staged_kind.commit;
+  assign is_arm = staged_kind.arm;
+  assign is_sequence = staged_kind.list_entry;
 
   // table users
   typedef enum logic [1:0] {
@@ -113,43 +188,42 @@ module sram_core
   logic [SEGMENT_BITS-1:0] write_data;
   logic arm;
   logic blocked;
+  logic exec_owner;
 
   // Anything that can reach the tables or the SRAM waits for an earlier
   // segment write, so it never overtakes it.
-  assign blocked = write_pending || commit_busy || owner == OWNER_EXEC;
-  assign exec_wanted = command_valid && (is_commit || is_sequence) && !write_pending
-                       && !commit_busy && !clearing;
+  assign exec_owner = owner == OWNER_EXEC;
+  assign blocked = write_pending || commit_busy || exec_owner;
+  assign exec_wanted = staged_kind.exec_owned && !write_pending && !commit_busy && !clearing;
 
-  always_comb begin
-    command_pop = 1'b0;
-    arm = 1'b0;
-    if (command_valid) begin
-      if (is_segment_post || is_arm) begin
-        command_pop = !blocked;
-        arm = is_arm && !blocked;
-      end else if (is_commit || is_sequence) begin
-        command_pop = owner == OWNER_EXEC && !exec_started;
-      end else if (!commit_busy && owner != OWNER_EXEC) begin
-        command_pop = 1'b1;
-      end
-    end
-  end
+  // take the staged command
+  assign take = (staged_kind.after_writes && !blocked)
+                || (staged_kind.exec_owned && exec_owner && !exec_started)
+                || (staged_kind.direct && !commit_busy && !exec_owner);
+  assign arm = is_arm && !blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       segment_addr <= '0;
       write_pending <= 1'b0;
     end else begin
-      if (command_pop && is_segment_addr) segment_addr <= command_data[SEGMENT_ADDR_BITS-1:0];
-      if (command_pop && is_segment_data) holding[32*(int'(command_addr[2:0])-1) +: 32] <= command_data;
-      if (command_pop && is_segment_post) begin
+      if (take && is_segment_addr) segment_addr <= staged_data[SEGMENT_ADDR_BITS-1:0];
+      if (take && is_segment_data) holding[32*(int'(staged_addr[2:0])-1) +: 32] <= staged_data;
+      if (take && is_segment_post) begin
         write_pending <= 1'b1;
-        write_segment <= segment_addr;
-        write_data <= {command_data[15:0], holding};
         segment_addr <= segment_addr + 1'b1;
       end else if (write_taken) begin
         write_pending <= 1'b0;
       end
+    end
+  end
+
+  // The posted segment follows the stage until the post is taken and then
+  // holds while the write is pending. Nothing reads it in between.
+  always_ff @(posedge clk) begin
+    if (!write_pending) begin
+      write_segment <= segment_addr;
+      write_data <= {staged_data[15:0], holding};
     end
   end
 
@@ -181,7 +255,7 @@ module sram_core
     end
   end
 
-  // table writes, one cycle after the command leaves the FIFO
+  // table writes, one cycle after the command leaves the stage
   always_ff @(posedge clk) begin
     if (rst) begin
       staging_duration_write <= 1'b0;
@@ -189,13 +263,13 @@ module sram_core
       commit_start <= 1'b0;
       sequence_write <= 1'b0;
     end else begin
-      staging_duration_write <= command_pop && is_dir_duration;
-      staging_tone_write <= command_pop && is_dir_tone;
-      commit_start <= command_pop && is_commit;
-      sequence_write <= command_pop && is_sequence;
+      staging_duration_write <= take && is_dir_duration;
+      staging_tone_write <= take && is_dir_tone;
+      commit_start <= take && is_commit;
+      sequence_write <= take && is_sequence;
     end
-    table_addr <= command_addr[9:0];
-    table_data <= command_data;
+    table_addr <= staged_addr;
+    table_data <= staged_data;
   end
 
   // tables
@@ -248,8 +322,8 @@ module sram_core
     .clk(clk),
     .rst(rst),
     .arm(arm),
-    .arm_run(command_data[0]),
-    .arm_repeat(command_data[1]),
+    .arm_run(staged_data[0]),
+    .arm_repeat(staged_data[1]),
     .playing(playing),
     .hold(rst_req),
     .armed(armed),
@@ -304,12 +378,9 @@ module sram_core
     .return_valid(return_valid),
     .return_tone(return_tone),
     .return_word(return_word),
-    .return_data(return_data)
+    .return_data(return_data),
+    .return_strobe(cache_write)
   );
-
-  always_comb begin
-    for (int t = 0; t < TONES; t++) cache_write[t] = return_valid && return_tone == 4'(t);
-  end
 
   assign cache_word = return_data;
 
