@@ -666,7 +666,7 @@ The reference is watched on eth in two ways. Every reference period is timed
 to the nearest eth cycle (8 ns) and must lie within 100 ± 16 ns, which catches
 a missing edge, a stuck input and a floating input that chatters on noise. A
 frequency counter over a 1 ms gate catches a reference that is steady but
-wrong (11 MHz, say). A lock loss of PLL A, B or C, or a sample-phase mismatch
+wrong (11 MHz, say). It must count 10,000 ± 10 edges, which is ±0.1 %. A lock loss of PLL A, B or C, or a sample-phase mismatch
 in any domain, is a loss too, except between a reference switch and the
 relock that follows it, when they only block re-arming.
 
