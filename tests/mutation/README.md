@@ -39,7 +39,7 @@ Comments and strings are never mutated.
 
 RTL rows are checked by `sim`, except for files that the testbench replaces
 (the host port), which get `lint`. LPF rows are checked by `pin-check`. The
-runner also accepts `model-test` and `pack`.
+runner also accepts `sim-unit`, `model-test` and `pack`.
 
 The current rows came from these draws:
 
@@ -68,26 +68,28 @@ then exits with status 1. Sim rows run every case, three at a time, and
 
 ## Results
 
-`make -f Makefile -f flow/mutation.mk mutation` on the rows above took
-3 min 50 s of wall time. The baseline sim passed in 47 s and the baseline
-pin check in under a second.
+The first run on these rows caught only M04 and closed with `1 passed,
+4 failed`. None of the four misses was equivalent, and each showed a gap in
+the checks:
 
-| Row | File | Operator | Check | Result | Time (s) |
-|---|---|---|---|---|---:|
-| M01 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | missed | 48 |
-| M02 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | missed | 45 |
-| M03 | `rtl/link/link_framer.sv` | `and-or` | sim | missed | 44 |
-| M04 | `rtl/dsp/gate_sequencer.sv` | `and-or` | sim | caught, 22 of 22 cases fail | 44 |
-| M05 | `constraints/amber.lpf` | `locate-bank` | pin-check | missed | 0 |
-
-The run closed with `1 passed, 4 failed` and exit status 1. None of the four
-misses is equivalent.
-
-| Row | Why the check misses it | What would catch it |
+| Row | Why the check missed it | What was added |
 |---|---|---|
-| M01, M02 | They set bit 18, the lowest unused bit, of the GAIN_Q and GAIN_I readback. No case reads a conditioning register. | a case that reads GAIN_I and GAIN_Q back |
-| M03 | The framer resumes data after three in-order tags instead of two, so one more zero word follows each tag break. All cases pass, so none checks the sample at which the data resume. | a compare of the samples right after a tag break |
-| M05 | It moves `mdio` from F20 to A26, a free pin of bank 1. The pin check tests banks, standards and clash of pins, but not the pins of the table in `doc/pins.rst`. | comparing the LPF with the pin table |
+| M01, M02 | They set bit 18, the lowest unused bit, of the GAIN_Q and GAIN_I readback, and no case read a conditioning register. | `conditioning.case`, which plays every ion with its own gain, skew and offsets and reads every conditioning register back in full |
+| M03 | The framer resumes data after three in-order tags instead of two. The top-level cases cannot pin the sample of a resume, because it follows a link's own realignment. | the unit bench `tb/unit/link_framer_tb.sv`, run by `make sim-unit`, and M03's check set to `sim-unit` |
+| M05 | It moves `mdio` from F20 to A26, a free pin of bank 1, and the pin check did not compare the LPF with the pin plan. | `flow/pin_check.py` now fails when a pin or IO_TYPE differs from the table in `doc/pins.rst` |
+
+After those additions, `make mutation` in a clean clone (the last step of
+`make test` run by `.ci/run`) caught every row:
+
+| Row | File | Operator | Check | Result |
+|---|---|---|---|---|
+| M01 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | caught, `conditioning` reads 0x0005173f for 0x0001173f |
+| M02 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | caught, `conditioning` reads 0x0004fe8b for 0x0000fe8b |
+| M03 | `rtl/link/link_framer.sv` | `and-or` | sim-unit | caught, `link_framer_tb` fails |
+| M04 | `rtl/dsp/gate_sequencer.sv` | `and-or` | sim | caught, every case differs from the model |
+| M05 | `constraints/amber.lpf` | `locate-bank` | pin-check | caught, mdio on A26 where the plan has F20 |
+
+It closed with `5 passed, 0 failed` in about four minutes.
 
 ## The runner fails on a missed fault
 
