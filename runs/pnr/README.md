@@ -46,4 +46,29 @@ are not in the report and were not extracted.
 
 ## Other seeds
 
-SEEDS_PLACEHOLDER
+`seeds.md` has every seed side by side.
+
+| Seed | Result |
+|---|---|
+| 1 | every clock met |
+| 2 | routing stopped after about 45 minutes with 152,000 arcs left and the count no longer falling |
+| 3 | likewise, 149,000 arcs left |
+| 4 | routed in 2492 s; every clock met but dsp, 81.24 MHz |
+
+Seed 4's dsp path starts at the dsp sample-phase counter, goes through a
+decode of the cycle placed 34 columns away and the ring write enable, and
+ends in the gate sequencer, 10.5 ns of its 12.3 ns in routing:
+
+    clk-to-q  0.40  0.40 Source u_phase_dsp.cycle_TRELLIS_FF_Q.Q
+    routing  3.30  4.80 Net u_phase_dsp.cycle_LUT4_C_Z[2] (28,65) -> (61,35)
+    routing  2.15  7.14 Net ring_we (61,35) -> (27,28)
+    routing  1.62  8.94 Net u_dsp.u_sequencer.pop_planned_LUT4_C_Z[2] (27,28) -> (22,41)
+    setup    0.00 12.31 Source u_dsp.u_sequencer.gate_last_TRELLIS_FF_Q.DI
+
+The dsp core decodes its plan, prepare and step flags from the finder's
+counter with logic, while the datapath units already register their own.
+Registering the core's flags a cycle ahead is the fix that follows.
+
+The stalled routes of seeds 2 and 3 mean that the release rule (every clock
+met on the committed seed and on at least one of three others) is not met by
+this run.
