@@ -71,8 +71,10 @@ Full-size runs outside CI:
 
 ## Status
 
-Figures below come from the commit named with each, and every one names the
-run record it is taken from.
+The simulation, model and check figures come from a run of `.ci/run` in a
+clean clone of commit 3b77843 (814 s), whose RTL, model, tests and flow are
+unchanged in this commit. The full-run figures come from commit fcc077f, as
+said in that section. Each figure names the record it is taken from.
 
 ### Met
 
