@@ -49,7 +49,7 @@ other output keeps a fixed phase to it. PLL D uses the usual CLKOP feedback.
      - 6
      - 5 + n / 8
      - n mod 8
-     - ``SRAM_RD_PHASE_DEG``, 180° by default
+     - ``SRAM_RD_PHASE_DEG``, 255° in ``amber_top`` from the SRAM I/O timing budget (n = 34)
    * -
      -
      - CLKOS3, epoch_a (feedback)
