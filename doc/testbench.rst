@@ -263,3 +263,28 @@ edges, so the tolerance of two counts still catches 11 MHz), a relock
 timeout of 20 µs and a settle wait of 5 µs, and the reference and reset cases
 leave room for these. Every case prints the measured trigger-to-first-sample
 latency in ns and samples.
+
+Unit benches
+============
+
+Two rules cannot be pinned on a given sample from the top level, so they have
+benches of their own in ``tb/unit/``, run by ``make sim-unit``, each ending
+in ``UNIT PASS`` or ``UNIT FAIL``:
+
+=============================  ==================================================
+Bench                          What it checks
+=============================  ==================================================
+``link_framer_tb.sv``          after an unexpected tag the framer sends zero
+                               words with the lost flag until two consecutive
+                               tags are in order, and data resume with the
+                               second, at start-up, after a jump, a repeat and
+                               the tag wrap
+``jtag_bridge_tb.sv``          a write and a read shifted through ER1 reach the
+                               bus once each, a scan with go clear reaches it
+                               never, and Capture-DR returns done, status and
+                               read data
+=============================  ==================================================
+
+The JTAG bridge bench failed, as it should, on a copy of the bridge that
+starts an access on every Update-DR, and the framer bench catches the planted
+fault M03 of ``tests/mutation/faults.tsv``.
