@@ -149,9 +149,11 @@ Each entry is open in this release, with its reason.
 2. **Full place and route.** See the section above for what each seed met.
    The release rule asks for every clock met on the committed seed and on at
    least one of three others. Only seed 1 meets every clock: seed 4 misses
-   dsp at 81.24 MHz, and router1 stalled on seeds 2 and 3. The dsp core's
-   cycle flags are decoded by logic from the finder's counter, and
-   registering them a cycle ahead, as the datapath units do, is the next fix.
+   dsp at 81.24 MHz, and router1 stalled on seeds 2 and 3. A trial with the
+   dsp core's cycle flags registered a cycle ahead took seed 4 to 87.69 MHz,
+   where the datapath's register write decode limits it
+   (`runs/pnr-history/05-cycle-flags-trial/`). Both changes go in together
+   once the committed seed has passed a full run with them.
 3. **SRAM subsystem margin out of context.** The sram clock reaches 160.4 MHz
    on seed 1 against 160, and 159.7 MHz on seed 3.
 4. **Envelope ramp not checked at the pins.** In the PLL model the outputs

@@ -1,7 +1,7 @@
 # Trial after the current run: dsp core cycle flags registered
 
 This trial is not in the committed RTL. It applies `cycle_flags.patch` to
-commit 3b77843 (the dsp core's plan, prepare and step flags decoded a cycle
+commit 1446e06, whose RTL, constraints and flow are those of fcc077f (the dsp core's plan, prepare and step flags decoded a cycle
 ahead into registers of their own), which passed lint, all 23 cases, both
 unit benches and the four-state run. Seeds 1, 4 and 5 were placed and routed
 side by side.
