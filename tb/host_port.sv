@@ -3,7 +3,13 @@
 // tb_pkg, holds m_req until m_ack and drops it on the edge where the
 // acknowledge is seen, so the bus sees at least one idle cycle between
 // accesses. The Ethernet side is idle and the PHY is held in reset.
-module host_port (
+module host_port #(
+  parameter int PHY_RESET_CYCLES = 1,
+  parameter int PHY_SETTLE_CYCLES = 1,
+  parameter int MDC_DIVIDER = 1,
+  parameter int I2C_DIVIDER = 1,
+  parameter int LINK_POLL_CYCLES = 1
+) (
   input  logic        eth_clk,
   input  logic        eth_rst,
   input  logic        rx_clk,
@@ -18,6 +24,14 @@ module host_port (
   input  logic        m_ack,
   input  logic [31:0] m_rdata,
   input  logic [1:0]  m_status,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_error,
 
   output logic [3:0]  tx_data_rise,
   output logic [3:0]  tx_data_fall,
@@ -35,8 +49,10 @@ module host_port (
   output logic        phy_reset_n,
   output logic        eeprom_scl,
   output logic        eeprom_sda_oe,
+  input  logic        eeprom_scl_in,
   input  logic        eeprom_sda_in,
-  input  logic        phy_int_n
+  input  logic        phy_int_n,
+  output logic        status_led
 );
 
   // an acknowledge normally arrives within the bridge timeout of 2048 cycles
@@ -108,5 +124,13 @@ module host_port (
   assign phy_reset_n = 1'b0;
   assign eeprom_scl = 1'b0;
   assign eeprom_sda_oe = 1'b0;
+  assign status_led = 1'b0;
+
+  // block 6 answers error
+  always @(posedge ctl_clk) begin
+    reg_ack <= reg_req;
+    reg_rdata <= '0;
+    reg_error <= 1'b1;
+  end
 
 endmodule

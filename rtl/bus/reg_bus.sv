@@ -1,5 +1,5 @@
 // Register bus on ctl. One access at a time is decoded by block (address
-// bits 19:16) and sent to ctl_regs, the posted command port, the capture read
+// bits 19:16) and sent to ctl_regs, the host port registers, the posted command port, the capture read
 // port or one of the four bridges, and its status goes back to the master.
 // The master holds m_req until m_ack, so a new access starts only in a cycle
 // without m_ack. Local targets and posted writes have the same timeout as the
@@ -35,6 +35,12 @@ module reg_bus #(
   output logic [31:0] post_data,
   input  logic        post_ready,
   input  logic        post_refused,
+
+  // block 6, host port registers
+  output logic        host_reg_req,
+  input  logic        host_reg_ack,
+  input  logic [31:0] host_reg_rdata,
+  input  logic        host_reg_error,
 
   // block 5, capture read port
   output logic        cap_req,
@@ -94,7 +100,7 @@ module reg_bus #(
   import amber_pkg::BUS_OK, amber_pkg::BUS_NOT_READY, amber_pkg::BUS_UNKNOWN,
          amber_pkg::BUS_ERROR;
   import amber_pkg::BLOCK_CTL, amber_pkg::BLOCK_SRAM, amber_pkg::BLOCK_DSP,
-         amber_pkg::BLOCK_LINK_L, amber_pkg::BLOCK_LINK_R, amber_pkg::BLOCK_CAPTURE;
+         amber_pkg::BLOCK_LINK_L, amber_pkg::BLOCK_LINK_R, amber_pkg::BLOCK_CAPTURE, amber_pkg::BLOCK_HOST;
 
   localparam int TIMER_BITS = $clog2(TIMEOUT) + 1;
 
@@ -108,6 +114,7 @@ module reg_bus #(
   logic [31:0]           wdata;
   logic [3:0]            bridge_req;
   logic                  capture;
+  logic                  host;
 
   logic [3:0]            bridge_ack;
   logic [3:0][31:0]      bridge_rdata;
@@ -122,6 +129,7 @@ module reg_bus #(
   always_ff @(posedge clk) begin
     m_ack <= 1'b0;
     ctl_reg_req <= 1'b0;
+    host_reg_req <= 1'b0;
     cap_req <= 1'b0;
     bridge_req <= '0;
     if (rst) begin
@@ -142,6 +150,13 @@ module reg_bus #(
             BLOCK_CTL: begin
               ctl_reg_req <= 1'b1;
               capture <= 1'b0;
+              host <= 1'b0;
+              state <= LOCAL;
+            end
+            BLOCK_HOST: begin
+              host_reg_req <= 1'b1;
+              capture <= 1'b0;
+              host <= 1'b1;
               state <= LOCAL;
             end
             BLOCK_SRAM: begin
@@ -175,6 +190,7 @@ module reg_bus #(
               end else begin
                 cap_req <= 1'b1;
                 capture <= 1'b1;
+                host <= 1'b0;
                 state <= LOCAL;
               end
             end
@@ -195,10 +211,15 @@ module reg_bus #(
         end
 
         LOCAL: begin
-          if (ctl_reg_ack && !capture) begin
+          if (ctl_reg_ack && !capture && !host) begin
             m_ack <= 1'b1;
             m_rdata <= ctl_reg_rdata;
             m_status <= ctl_reg_error ? BUS_ERROR : BUS_OK;
+            state <= IDLE;
+          end else if (host_reg_ack && host) begin
+            m_ack <= 1'b1;
+            m_rdata <= host_reg_rdata;
+            m_status <= host_reg_error ? BUS_ERROR : BUS_OK;
             state <= IDLE;
           end else if (cap_ack && capture) begin
             m_ack <= 1'b1;

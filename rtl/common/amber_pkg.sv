@@ -42,6 +42,44 @@ package amber_pkg;
   localparam logic [3:0] BLOCK_LINK_L = 4'd3;
   localparam logic [3:0] BLOCK_LINK_R = 4'd4;
   localparam logic [3:0] BLOCK_CAPTURE = 4'd5;
+  localparam logic [3:0] BLOCK_HOST = 4'd6;
+
+  // host port
+  localparam logic [15:0] HOST_UDP_PORT = 16'h4D53;
+  localparam int HOST_REQUEST_WORDS = 512;
+  localparam int HOST_MAX_ACCESSES = 181;
+
+  // receive MAC events, rgmii_rx
+  localparam int RX_EVENT_FRAME_OK = 0;
+  localparam int RX_EVENT_CRC_ERROR = 1;
+  localparam int RX_EVENT_RUNT = 2;
+  localparam int RX_EVENT_OVERSIZE = 3;
+  localparam int RX_EVENT_FILTERED = 4;
+  localparam int RX_EVENT_OVERFLOW = 5;
+  localparam int RX_EVENT_ERROR = 6;
+  localparam int RX_EVENTS = 8;
+
+  // network and protocol events, eth
+  localparam int ETH_EVENT_ARP_REPLIED = 0;
+  localparam int ETH_EVENT_ARP_IGNORED = 1;
+  localparam int ETH_EVENT_IP_HEADER_ERROR = 2;
+  localparam int ETH_EVENT_IP_FRAGMENT = 3;
+  localparam int ETH_EVENT_IP_WRONG_ADDRESS = 4;
+  localparam int ETH_EVENT_OTHER_PROTOCOL = 5;
+  localparam int ETH_EVENT_ICMP_REPLIED = 6;
+  localparam int ETH_EVENT_ICMP_DROPPED = 7;
+  localparam int ETH_EVENT_UDP_ERROR = 8;
+  localparam int ETH_EVENT_REQUEST_BUSY = 9;
+  localparam int ETH_EVENT_EXECUTED = 10;
+  localparam int ETH_EVENT_REPLAYED = 11;
+  localparam int ETH_EVENT_STALE = 12;
+  localparam int ETH_EVENT_GAP = 13;
+  localparam int ETH_EVENT_MALFORMED = 14;
+  localparam int ETH_EVENT_IGNORED = 15;
+  localparam int ETH_EVENT_SESSION = 16;
+  localparam int ETH_EVENT_FRAME_SENT = 17;
+  localparam int ETH_EVENT_LINK_CHANGE = 18;
+  localparam int ETH_EVENTS = 24;
 
   // bus status codes
   localparam logic [1:0] BUS_OK = 2'd0;

@@ -12,7 +12,12 @@ module amber_top
   parameter int MONITOR_GATE_CYCLES = 125_000,
   parameter int MONITOR_RELOCK_CYCLES = 1_250_000,
   parameter int MONITOR_SETTLE_CYCLES = 125_000,
-  parameter int SRAM_RD_PHASE_DEG = 255
+  parameter int SRAM_RD_PHASE_DEG = 255,
+  parameter int HOST_PHY_RESET_CYCLES = 1_250_000,
+  parameter int HOST_PHY_SETTLE_CYCLES = 6_250_000,
+  parameter int HOST_MDC_DIVIDER = 25,
+  parameter int HOST_I2C_DIVIDER = 313,
+  parameter int HOST_LINK_POLL_CYCLES = 1_250_000
 ) (
   input  wire         ref_clk,
   input  wire         xo_clk,
@@ -236,6 +241,9 @@ module amber_top
   );
 
   // host port and RGMII cells
+  logic ctl_reg_req, ctl_reg_write, ctl_reg_ack, ctl_reg_error;
+  logic [15:0] ctl_reg_addr;
+  logic [31:0] ctl_reg_wdata, ctl_reg_rdata;
   logic host_req, host_write, host_ack;
   logic [19:0] host_addr;
   logic [31:0] host_wdata;
@@ -249,7 +257,16 @@ module amber_top
   logic host_scl, host_sda_oe;
   logic host_phy_reset_n;
 
-  host_port u_host (
+  logic host_reg_req, host_reg_ack, host_reg_error, host_led;
+  logic [31:0] host_reg_rdata;
+
+  host_port #(
+    .PHY_RESET_CYCLES(HOST_PHY_RESET_CYCLES),
+    .PHY_SETTLE_CYCLES(HOST_PHY_SETTLE_CYCLES),
+    .MDC_DIVIDER(HOST_MDC_DIVIDER),
+    .I2C_DIVIDER(HOST_I2C_DIVIDER),
+    .LINK_POLL_CYCLES(HOST_LINK_POLL_CYCLES)
+  ) u_host (
     .eth_clk,
     .eth_rst,
     .rx_clk,
@@ -263,6 +280,13 @@ module amber_top
     .m_ack(host_ack),
     .m_rdata,
     .m_status,
+    .reg_req(host_reg_req),
+    .reg_write(ctl_reg_write),
+    .reg_addr(ctl_reg_addr),
+    .reg_wdata(ctl_reg_wdata),
+    .reg_ack(host_reg_ack),
+    .reg_rdata(host_reg_rdata),
+    .reg_error(host_reg_error),
     .tx_data_rise,
     .tx_data_fall,
     .tx_ctl_rise,
@@ -278,8 +302,10 @@ module amber_top
     .phy_reset_n(host_phy_reset_n),
     .eeprom_scl(host_scl),
     .eeprom_sda_oe(host_sda_oe),
+    .eeprom_scl_in(eeprom_scl),
     .eeprom_sda_in(eeprom_sda),
-    .phy_int_n
+    .phy_int_n,
+    .status_led(host_led)
   );
 
   assign phy_reset_n = host_phy_reset_n;
@@ -384,9 +410,6 @@ module amber_top
   assign jtag_ack = m_ack && bus_jtag;
 
   // register bus
-  logic ctl_reg_req, ctl_reg_write, ctl_reg_ack, ctl_reg_error;
-  logic [15:0] ctl_reg_addr;
-  logic [31:0] ctl_reg_wdata, ctl_reg_rdata;
   logic post_valid, post_ready, post_refused;
   logic [15:0] post_addr;
   logic [31:0] post_data;
@@ -424,6 +447,10 @@ module amber_top
     .ctl_reg_ack,
     .ctl_reg_rdata,
     .ctl_reg_error,
+    .host_reg_req,
+    .host_reg_ack,
+    .host_reg_rdata,
+    .host_reg_error,
     .post_valid,
     .post_addr,
     .post_data,
@@ -738,14 +765,7 @@ module amber_top
     .tag_error_seen(link_r_tag_error_seen)
   );
 
-  // status lights
-  logic [25:0] heartbeat;
-
-  always_ff @(posedge ctl_clk) begin
-    if (ctl_rst) heartbeat <= '0;
-    else heartbeat <= heartbeat + 26'd1;
-  end
-
-  assign led = {heartbeat[25], dsp_playing, frame_lost, ref_good};
+  // status lights, led[3] blinks with the host port state
+  assign led = {host_led, dsp_playing, frame_lost, ref_good};
 
 endmodule
