@@ -1,4 +1,8 @@
-// PHY and address management, stub: ports only
+// PHY and address management on eth. After reset we hold the PHY in reset,
+// wait for it to settle, advertise only 1000BASE-T full duplex and restart
+// auto-negotiation, then poll the link every LINK_POLL_CYCLES. The EEPROM is
+// read in parallel and its addresses, or the build default, are published
+// once with address_valid. Host MDIO accesses run between polls.
 module host_mgmt #(
   parameter int PHY_RESET_CYCLES = 1_250_000,
   parameter int PHY_SETTLE_CYCLES = 6_250_000,
@@ -42,4 +46,315 @@ module host_mgmt #(
   output logic        mdio_done,
   output logic [15:0] mdio_rdata
 );
+
+  localparam int LONGEST = (PHY_SETTLE_CYCLES > PHY_RESET_CYCLES)
+                         ? ((PHY_SETTLE_CYCLES > LINK_POLL_CYCLES) ? PHY_SETTLE_CYCLES : LINK_POLL_CYCLES)
+                         : ((PHY_RESET_CYCLES > LINK_POLL_CYCLES) ? PHY_RESET_CYCLES : LINK_POLL_CYCLES);
+  localparam int TIMER_BITS = $clog2(LONGEST + 1);
+
+  localparam logic [2:0] OUTCOME_GOOD = 3'd1;
+
+  // speed codes, as the speed bits of register 0
+  localparam logic [1:0] SPEED_10 = 2'd0;
+  localparam logic [1:0] SPEED_100 = 2'd1;
+  localparam logic [1:0] SPEED_1000 = 2'd2;
+  localparam logic [1:0] SPEED_NONE = 2'd3;
+
+  typedef enum logic [3:0] {
+    PHY_RESET,
+    PHY_SETTLE,
+    ADVERTISE,
+    READ_MASTER,
+    WRITE_MASTER,
+    READ_CONTROL,
+    RESTART,
+    WAIT,
+    POLL_STATUS,
+    POLL_MASTER,
+    POLL_MASTER_STATUS,
+    POLL_PARTNER,
+    POLL_CONTROL,
+    HOST,
+    HOST_END
+  } step_t;
+
+  step_t                 step;
+  logic [TIMER_BITS-1:0] timer;
+  logic                  timer_end;
+  logic                  poll_due;
+
+  logic        frame_start, frame_write, frame_busy, frame_done, frame_silent;
+  logic [4:0]  frame_register;
+  logic [15:0] frame_wdata, frame_rdata, saved;
+
+  logic        eeprom_finished;
+  logic [2:0]  eeprom_outcome;
+  logic [47:0] eeprom_mac;
+  logic [31:0] eeprom_ip;
+
+  logic        phy_ready, setup_done, phy_link, phy_silent, full_duplex;
+  logic        negotiated, master_1000;
+  logic [1:0]  speed;
+  logic        from_eeprom;
+  logic [2:0]  outcome;
+  logic [26:0] blink;
+
+  // frame fields for each step
+  always_comb begin
+    frame_write = 1'b0;
+    frame_register = 5'd1;
+    frame_wdata = '0;
+    case (step)
+      ADVERTISE: begin
+        frame_write = 1'b1;
+        frame_register = 5'd4;
+        frame_wdata = 16'h0001;
+      end
+      READ_MASTER, POLL_MASTER: frame_register = 5'd9;
+      WRITE_MASTER: begin
+        frame_write = 1'b1;
+        frame_register = 5'd9;
+        frame_wdata = (saved & ~16'h0100) | 16'h0200;
+      end
+      READ_CONTROL, POLL_CONTROL: frame_register = 5'd0;
+      RESTART: begin
+        frame_write = 1'b1;
+        frame_register = 5'd0;
+        frame_wdata = (saved & ~16'h8C00) | 16'h1200;
+      end
+      POLL_MASTER_STATUS: frame_register = 5'd10;
+      POLL_PARTNER: frame_register = 5'd5;
+      HOST: begin
+        frame_write = mdio_write;
+        frame_register = mdio_register;
+        frame_wdata = mdio_wdata;
+      end
+      default: ;
+    endcase
+  end
+
+  mgmt_mdio #(.DIVIDER(MDC_DIVIDER)) u_mdio (
+    .clk,
+    .rst,
+    .start(frame_start),
+    .write(frame_write),
+    .register(frame_register),
+    .wdata(frame_wdata),
+    .busy(frame_busy),
+    .done(frame_done),
+    .rdata(frame_rdata),
+    .silent(frame_silent),
+    .mdc,
+    .mdio_out,
+    .mdio_oe,
+    .mdio_in
+  );
+
+  assign timer_end = (timer == '0);
+
+  // PHY sequence and polling
+  always_ff @(posedge clk) begin
+    frame_start <= 1'b0;
+    mdio_done <= 1'b0;
+    link_change <= 1'b0;
+    if (rst) begin
+      step <= PHY_RESET;
+      timer <= TIMER_BITS'(PHY_RESET_CYCLES - 1);
+      poll_due <= 1'b0;
+      phy_reset_n <= 1'b0;
+      phy_ready <= 1'b0;
+      setup_done <= 1'b0;
+      saved <= '0;
+      mdio_rdata <= '0;
+      link_up <= 1'b0;
+      phy_link <= 1'b0;
+      phy_silent <= 1'b0;
+      negotiated <= 1'b0;
+      master_1000 <= 1'b0;
+      speed <= SPEED_NONE;
+      full_duplex <= 1'b0;
+    end else begin
+      if (step >= WAIT) begin
+        timer <= timer_end ? TIMER_BITS'(LINK_POLL_CYCLES - 1) : timer - 1'b1;
+        if (timer_end) poll_due <= 1'b1;
+      end else if (!timer_end) begin
+        timer <= timer - 1'b1;
+      end
+
+      case (step)
+        PHY_RESET: if (timer_end) begin
+          step <= PHY_SETTLE;
+          timer <= TIMER_BITS'(PHY_SETTLE_CYCLES - 1);
+          phy_reset_n <= 1'b1;
+        end
+        PHY_SETTLE: if (timer_end) begin
+          step <= ADVERTISE;
+          frame_start <= 1'b1;
+          phy_ready <= 1'b1;
+        end
+        ADVERTISE: if (frame_done) begin
+          step <= READ_MASTER;
+          frame_start <= 1'b1;
+        end
+        READ_MASTER: if (frame_done) begin
+          step <= WRITE_MASTER;
+          frame_start <= 1'b1;
+          saved <= frame_rdata;
+        end
+        WRITE_MASTER: if (frame_done) begin
+          step <= READ_CONTROL;
+          frame_start <= 1'b1;
+        end
+        READ_CONTROL: if (frame_done) begin
+          step <= RESTART;
+          frame_start <= 1'b1;
+          saved <= frame_rdata;
+        end
+        RESTART: if (frame_done) begin
+          step <= WAIT;
+          timer <= TIMER_BITS'(LINK_POLL_CYCLES - 1);
+          setup_done <= 1'b1;
+        end
+        WAIT: begin
+          if (poll_due) begin
+            step <= POLL_STATUS;
+            frame_start <= 1'b1;
+            poll_due <= 1'b0;
+          end else if (mdio_request) begin
+            step <= HOST;
+            frame_start <= 1'b1;
+          end
+        end
+
+        // The link bit latches low, so one read that shows it set means the
+        // link has stayed up since the last poll.
+        POLL_STATUS: if (frame_done) begin
+          phy_silent <= frame_silent;
+          negotiated <= frame_rdata[5];
+          if (frame_silent || !frame_rdata[2]) begin
+            step <= WAIT;
+            phy_link <= 1'b0;
+            speed <= SPEED_NONE;
+            full_duplex <= 1'b0;
+            link_up <= 1'b0;
+            link_change <= link_up;
+          end else begin
+            step <= POLL_MASTER;
+            frame_start <= 1'b1;
+            phy_link <= 1'b1;
+          end
+        end
+        POLL_MASTER: if (frame_done) begin
+          step <= POLL_MASTER_STATUS;
+          frame_start <= 1'b1;
+          master_1000 <= frame_rdata[9] && !frame_silent;
+        end
+        POLL_MASTER_STATUS: if (frame_done) begin
+          if (master_1000 && frame_rdata[11] && !frame_silent && negotiated) begin
+            step <= WAIT;
+            speed <= SPEED_1000;
+            full_duplex <= 1'b1;
+            link_up <= 1'b1;
+            link_change <= !link_up;
+          end else begin
+            step <= POLL_PARTNER;
+            frame_start <= 1'b1;
+          end
+        end
+        POLL_PARTNER: if (frame_done) begin
+          step <= POLL_CONTROL;
+          frame_start <= 1'b1;
+          saved <= frame_silent ? 16'h0000 : frame_rdata;
+        end
+
+        // Forced speed from register 0, otherwise the partner's ability that
+        // parallel detection or a one-sided advertisement left in register 5
+        POLL_CONTROL: if (frame_done) begin
+          step <= WAIT;
+          link_up <= 1'b0;
+          link_change <= link_up;
+          if (frame_silent) begin
+            speed <= SPEED_NONE;
+            full_duplex <= 1'b0;
+          end else if (!frame_rdata[12]) begin
+            speed <= {frame_rdata[6], frame_rdata[13]};
+            full_duplex <= frame_rdata[8];
+          end else if (saved[8] || saved[7]) begin
+            speed <= SPEED_100;
+            full_duplex <= saved[8];
+          end else if (saved[6] || saved[5]) begin
+            speed <= SPEED_10;
+            full_duplex <= saved[6];
+          end else begin
+            speed <= SPEED_NONE;
+            full_duplex <= 1'b0;
+          end
+        end
+
+        // host_regs drops its request in the cycle after mdio_done, which
+        // HOST_END lets pass before WAIT looks again
+        HOST: if (frame_done) begin
+          step <= HOST_END;
+          mdio_done <= 1'b1;
+          mdio_rdata <= frame_rdata;
+        end
+        HOST_END: step <= WAIT;
+        default: step <= WAIT;
+      endcase
+    end
+  end
+
+  // addresses
+  mgmt_eeprom #(.DIVIDER(I2C_DIVIDER)) u_eeprom (
+    .clk,
+    .rst,
+    .scl_low(eeprom_scl_low),
+    .sda_low(eeprom_sda_low),
+    .sda_in(eeprom_sda_in),
+    .finished(eeprom_finished),
+    .outcome(eeprom_outcome),
+    .mac(eeprom_mac),
+    .ip(eeprom_ip)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_mac <= DEFAULT_MAC;
+      own_ip <= DEFAULT_IP;
+      address_valid <= 1'b0;
+      from_eeprom <= 1'b0;
+      outcome <= '0;
+    end else if (eeprom_finished && !address_valid) begin
+      address_valid <= 1'b1;
+      outcome <= eeprom_outcome;
+      if (eeprom_outcome == OUTCOME_GOOD) begin
+        own_mac <= eeprom_mac;
+        own_ip <= eeprom_ip;
+        from_eeprom <= 1'b1;
+      end
+    end
+  end
+
+  // Dark without a link, steady on a link that is not 1000 Mb/s full
+  // duplex, slow blink with the EEPROM addresses, fast with the default.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blink <= '0;
+      status_led <= 1'b0;
+    end else begin
+      blink <= blink + 1'b1;
+      if (!phy_link) status_led <= 1'b0;
+      else if (!link_up) status_led <= 1'b1;
+      else if (from_eeprom) status_led <= blink[26];
+      else status_led <= blink[24];
+    end
+  end
+
+  assign status = {3'b000, phy_silent, full_duplex, speed, phy_link, link_up, setup_done,
+                   phy_ready, outcome, from_eeprom, address_valid};
+
+  // The PHY's interrupt mask is vendor specific, so we poll and leave the
+  // interrupt unused. The EEPROM never stretches the clock.
+  wire unused = &{1'b0, phy_int_n, eeprom_scl_in, frame_busy};
+
 endmodule

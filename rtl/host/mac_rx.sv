@@ -1,4 +1,8 @@
-// Receive MAC, stub: ports only
+// Receive MAC. Bytes from the RGMII input cells are checked for preamble,
+// length, FCS and destination on the PHY's clock. Frame bytes reach the frame
+// FIFO five bytes late, so the FCS never enters it and the last data byte
+// carries the end flag, and the frame is committed or rewound once the checks
+// are done. Every frame seen on the line ends in exactly one rx_events pulse.
 module mac_rx (
   // rgmii_rx
   input  logic        rx_clk,
@@ -19,4 +23,217 @@ module mac_rx (
   output logic        frame_last,
   input  logic        frame_ready
 );
+
+  import amber_pkg::*;
+
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+  localparam int MIN_LENGTH = 64;
+  localparam int MAX_LENGTH = 1518;
+  localparam int DELAY = 5;
+
+  // The input register keeps sampling through a reset, so that S_WAIT_IDLE
+  // sees the frame that the reset cut and waits for its end.
+  logic       in_valid;
+  logic       in_error;
+  logic [7:0] in_byte;
+
+  always_ff @(posedge rx_clk) begin
+    in_valid <= rx_ctl_rise;
+    in_error <= rx_ctl_rise ^ rx_ctl_fall;
+    in_byte <= {rx_data_fall, rx_data_rise};
+  end
+
+  // own_mac holds still while enable is high, so it is copied once, in the
+  // cycle the synchronized enable rises.
+  logic        enable_seen;
+  logic        enabled;
+  logic [47:0] station;
+
+  sync_bit u_enable (.clk(rx_clk), .rst(rx_rst), .d(enable), .q(enable_seen));
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) enabled <= 1'b0;
+    else enabled <= enable_seen;
+    if (enable_seen && !enabled) station <= own_mac;
+  end
+
+  // frame state
+  typedef enum logic [2:0] {
+    S_WAIT_IDLE,
+    S_IDLE,
+    S_PREAMBLE,
+    S_DATA,
+    S_SKIP
+  } state_t;
+
+  state_t      state;
+  logic [10:0] length;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic        unicast;
+  logic        broadcast;
+  logic        bad;
+  logic        overflow;
+  logic        accepting;
+  logic        writing;
+  logic [7:0]  delay [DELAY];
+  logic [5:0]  filled;
+  logic [7:0]  station_byte;
+  logic        frame_end;
+  logic        data_byte;
+  logic        delay_full;
+  logic        want_write;
+
+  // FIFO write side
+  logic fifo_write;
+  logic fifo_last;
+  logic fifo_commit;
+  logic fifo_rewind;
+  logic fifo_room;
+  logic fifo_flushing;
+
+  mac_crc32 u_crc (.crc, .data(in_byte), .next(crc_next));
+
+  always_comb begin
+    case (length[2:0])
+      3'd0: station_byte = station[47:40];
+      3'd1: station_byte = station[39:32];
+      3'd2: station_byte = station[31:24];
+      3'd3: station_byte = station[23:16];
+      3'd4: station_byte = station[15:8];
+      default: station_byte = station[7:0];
+    endcase
+  end
+
+  assign frame_end = (state == S_PREAMBLE || state == S_DATA || state == S_SKIP) && !in_valid;
+  assign data_byte = state == S_DATA && in_valid;
+  assign delay_full = filled[DELAY-1];
+  assign want_write = (data_byte || (state == S_DATA && frame_end)) && delay_full && writing;
+  assign fifo_write = want_write && fifo_room && !fifo_flushing;
+  assign fifo_last = !in_valid;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      state <= S_WAIT_IDLE;
+    end else begin
+      case (state)
+        S_WAIT_IDLE: if (!in_valid) state <= S_IDLE;
+        S_IDLE: if (in_valid) state <= in_byte == 8'h55 ? S_PREAMBLE : S_SKIP;
+        S_PREAMBLE: begin
+          if (!in_valid) state <= S_IDLE;
+          else if (in_byte == 8'hD5) state <= S_DATA;
+          else if (in_byte != 8'h55) state <= S_SKIP;
+        end
+        default: if (!in_valid) state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // per-frame checks
+  always_ff @(posedge rx_clk) begin
+    if (state == S_IDLE) begin
+      length <= '0;
+      filled <= '0;
+      crc <= '1;
+      unicast <= 1'b1;
+      broadcast <= 1'b1;
+      bad <= in_valid && (in_error || in_byte != 8'h55);
+      overflow <= 1'b0;
+      accepting <= enabled;
+      writing <= enabled;
+    end else begin
+      if (in_valid && in_error) bad <= 1'b1;
+      if (state == S_PREAMBLE && in_valid && in_byte != 8'h55 && in_byte != 8'hD5) bad <= 1'b1;
+
+      if (data_byte) begin
+        crc <= crc_next;
+        if (length != 11'(MAX_LENGTH + 1)) length <= length + 1'b1;
+        filled <= {filled[4:0], 1'b1};
+        if (!filled[5]) begin
+          if (in_byte != station_byte) unicast <= 1'b0;
+          if (in_byte != 8'hFF) broadcast <= 1'b0;
+        end
+      end
+
+      // Writing stops at the first reason to drop, and the frame is rewound
+      // at its end.
+      if (in_valid && in_error) writing <= 1'b0;
+      if (data_byte && length == 11'(MAX_LENGTH)) writing <= 1'b0;
+      if (!unicast && !broadcast) writing <= 1'b0;
+      if (want_write && (!fifo_room || fifo_flushing)) begin
+        overflow <= 1'b1;
+        writing <= 1'b0;
+      end
+      if (fifo_flushing && state != S_WAIT_IDLE) begin
+        overflow <= 1'b1;
+        writing <= 1'b0;
+      end
+    end
+  end
+
+  // delay line
+  always_ff @(posedge rx_clk) begin
+    if (data_byte) begin
+      delay[0] <= in_byte;
+      for (int i = 1; i < DELAY; i++) delay[i] <= delay[i-1];
+    end
+  end
+
+  // verdict, a cycle after the frame ends
+  logic verdict;
+  logic verdict_bad;
+  logic verdict_runt;
+  logic verdict_oversize;
+  logic verdict_crc;
+  logic verdict_filtered;
+  logic verdict_overflow;
+  logic verdict_ok;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) verdict <= 1'b0;
+    else verdict <= frame_end;
+    verdict_bad <= bad || state != S_DATA;
+    verdict_runt <= length < 11'(MIN_LENGTH);
+    verdict_oversize <= length > 11'(MAX_LENGTH);
+    verdict_crc <= crc != CRC_RESIDUE;
+    verdict_filtered <= !accepting || !(unicast || broadcast);
+    verdict_overflow <= overflow || fifo_flushing || (want_write && !fifo_room);
+  end
+
+  assign verdict_ok = !(verdict_bad || verdict_runt || verdict_oversize || verdict_crc
+                        || verdict_filtered || verdict_overflow || fifo_flushing);
+  assign fifo_commit = verdict && verdict_ok;
+  assign fifo_rewind = verdict && !verdict_ok;
+
+  always_ff @(posedge rx_clk) begin
+    rx_events <= '0;
+    if (!rx_rst && verdict) begin
+      if (verdict_bad) rx_events[RX_EVENT_ERROR] <= 1'b1;
+      else if (verdict_runt) rx_events[RX_EVENT_RUNT] <= 1'b1;
+      else if (verdict_oversize) rx_events[RX_EVENT_OVERSIZE] <= 1'b1;
+      else if (verdict_crc) rx_events[RX_EVENT_CRC_ERROR] <= 1'b1;
+      else if (verdict_filtered) rx_events[RX_EVENT_FILTERED] <= 1'b1;
+      else if (verdict_overflow || fifo_flushing) rx_events[RX_EVENT_OVERFLOW] <= 1'b1;
+      else rx_events[RX_EVENT_FRAME_OK] <= 1'b1;
+    end
+  end
+
+  mac_frame_fifo u_fifo (
+    .wr_clk(rx_clk),
+    .wr_rst(rx_rst),
+    .wr_valid(fifo_write),
+    .wr_data(delay[DELAY-1]),
+    .wr_last(fifo_last),
+    .wr_commit(fifo_commit),
+    .wr_rewind(fifo_rewind),
+    .wr_room(fifo_room),
+    .wr_flushing(fifo_flushing),
+    .rd_clk(eth_clk),
+    .rd_rst(eth_rst),
+    .frame_valid,
+    .frame_data,
+    .frame_last,
+    .frame_ready
+  );
+
 endmodule
