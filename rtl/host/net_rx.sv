@@ -1,8 +1,16 @@
-// Receive network layer, stub: ports only
+// Receive network layer on eth. We parse each frame from mac_rx as it streams
+// past, one byte per cycle, and capture the fields and partial checksums we
+// need at fixed offsets. UDP payload to the register port is written into the
+// engine's receive buffer while it arrives, and ICMP echo messages go into our
+// own echo buffer. The checks that need the whole frame are settled in the
+// three cycles after its last byte, the only cycles in which frame_ready is low.
 module net_rx (
   input  logic        clk,
   input  logic        rst,
+  // mac_rx has already filtered on the destination address
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0] own_mac,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] own_ip,
 
   // frames from mac_rx
@@ -38,4 +46,507 @@ module net_rx (
 
   output logic [9:0]  events
 );
+
+  import amber_pkg::*;
+
+  localparam logic [15:0] ETHERTYPE_IPV4 = 16'h0800;
+  localparam logic [15:0] ETHERTYPE_ARP = 16'h0806;
+  localparam logic [7:0] PROTOCOL_ICMP = 8'd1;
+  localparam logic [7:0] PROTOCOL_UDP = 8'd17;
+  localparam logic [15:0] ECHO_LENGTH_MAX = 16'd1480;
+
+  typedef enum logic [1:0] {
+    RECEIVE,
+    DRAIN,
+    FOLD,
+    DECIDE
+  } state_t;
+
+  state_t      state;
+  logic        beat;
+  logic [7:0]  data;
+  logic [10:0] offset;
+
+  assign frame_ready = state == RECEIVE;
+  assign beat = frame_valid && frame_ready;
+  assign data = frame_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= RECEIVE;
+    end else begin
+      case (state)
+        RECEIVE: if (beat && frame_last) state <= DRAIN;
+        DRAIN:   state <= FOLD;
+        FOLD:    state <= DECIDE;
+        default: state <= RECEIVE;
+      endcase
+    end
+  end
+
+  // Byte position, held at its maximum on an oversize frame. The header
+  // fields are all in the first 64 bytes, so their decodes use the low bits.
+  logic       frame_start, head, first;
+  logic [5:0] low;
+  // one decode per header position, of which only some are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] at;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign low = offset[5:0];
+  assign first = beat && frame_start;
+
+  always_comb begin
+    at = '0;
+    at[low] = head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offset <= '0;
+      frame_start <= 1'b1;
+      head <= 1'b1;
+    end else if (beat) begin
+      frame_start <= frame_last;
+      if (frame_last) offset <= '0;
+      else if (offset != '1) offset <= offset + 11'd1;
+      if (frame_last) head <= 1'b1;
+      else if (low == 6'd63) head <= 1'b0;
+    end
+  end
+
+  // own IP byte that belongs at this offset (30 to 33 and 38 to 41)
+  logic [1:0] ip_index;
+  logic [7:0] own_ip_byte;
+
+  assign ip_index = offset[1:0] ^ 2'b10;
+
+  always_comb begin
+    case (ip_index)
+      2'd0: own_ip_byte = own_ip[31:24];
+      2'd1: own_ip_byte = own_ip[23:16];
+      2'd2: own_ip_byte = own_ip[15:8];
+      default: own_ip_byte = own_ip[7:0];
+    endcase
+  end
+
+  // fixed ARP bytes of an Ethernet/IPv4 request
+  logic       arp_checked;
+  logic [7:0] arp_expected;
+
+  always_comb begin
+    arp_checked = head;
+    arp_expected = 8'h00;
+    case (low)
+      6'd14: arp_expected = 8'h00;
+      6'd15: arp_expected = 8'h01;
+      6'd16: arp_expected = 8'h08;
+      6'd17: arp_expected = 8'h00;
+      6'd18: arp_expected = 8'h06;
+      6'd19: arp_expected = 8'h04;
+      6'd20: arp_expected = 8'h00;
+      6'd21: arp_expected = 8'h01;
+      6'd38, 6'd39, 6'd40, 6'd41: arp_expected = own_ip_byte;
+      default: arp_checked = 1'b0;
+    endcase
+  end
+
+  // frame fields
+  logic [15:0] ether_type;
+  logic [47:0] source_mac;
+  logic        arp_match, arp_complete, arp_free, echo_free;
+  logic [3:0]  version, ihl;
+  logic [15:0] total_length;
+  logic        fragment;
+  logic [7:0]  protocol;
+  logic [31:0] source_ip;
+  logic        destination_match;
+  logic [7:0]  header_before_last;
+  logic        header_end_next;
+  logic [16:0] datagram_before_last;
+  logic        datagram_end_next;
+  logic        in_header, header_complete, in_datagram, datagram_complete;
+  logic        past_ip_header;
+  logic [7:0]  icmp_type, icmp_code;
+  logic [15:0] source_port, destination_port, udp_length;
+  logic        udp_checksum_used;
+  logic        at_header_end, at_datagram_end;
+
+  assign at_header_end = in_header && header_end_next;
+  assign at_datagram_end = in_datagram && datagram_end_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ether_type <= '0;
+      source_mac <= '0;
+      arp_match <= 1'b0;
+      arp_complete <= 1'b0;
+      arp_free <= 1'b0;
+      echo_free <= 1'b0;
+      version <= '0;
+      ihl <= '0;
+      total_length <= '0;
+      fragment <= 1'b0;
+      protocol <= '0;
+      source_ip <= '0;
+      destination_match <= 1'b0;
+      header_before_last <= '1;
+      header_end_next <= 1'b0;
+      datagram_before_last <= '1;
+      datagram_end_next <= 1'b0;
+      in_header <= 1'b0;
+      header_complete <= 1'b0;
+      in_datagram <= 1'b0;
+      datagram_complete <= 1'b0;
+      past_ip_header <= 1'b0;
+      icmp_type <= '0;
+      icmp_code <= '0;
+      source_port <= '0;
+      destination_port <= '0;
+      udp_length <= '0;
+      udp_checksum_used <= 1'b0;
+    end else if (beat) begin
+      if (frame_start) begin
+        ether_type <= '0;
+        arp_match <= 1'b1;
+        arp_complete <= 1'b0;
+        arp_free <= !arp_valid;
+        echo_free <= !echo_valid;
+        fragment <= 1'b0;
+        destination_match <= 1'b1;
+        header_before_last <= '1;
+        datagram_before_last <= '1;
+        header_complete <= 1'b0;
+        datagram_complete <= 1'b0;
+        past_ip_header <= 1'b0;
+        icmp_type <= '0;
+        icmp_code <= '0;
+        destination_port <= '0;
+        udp_checksum_used <= 1'b0;
+      end
+
+      // Ethernet
+      if (head && low >= 6'd6 && low <= 6'd11) source_mac <= {source_mac[39:0], data};
+      if (at[12]) ether_type[15:8] <= data;
+      if (at[13]) ether_type[7:0] <= data;
+
+      // ARP
+      if (arp_checked && data != arp_expected) arp_match <= 1'b0;
+      if (at[41]) arp_complete <= 1'b1;
+
+      // IPv4 header
+      if (at[14]) begin
+        version <= data[7:4];
+        ihl <= data[3:0];
+        header_before_last <= 8'd12 + {2'b00, data[3:0], 2'b00};
+      end
+      if (at[16]) total_length[15:8] <= data;
+      if (at[17]) begin
+        total_length[7:0] <= data;
+        datagram_before_last <= 17'd12 + {1'b0, total_length[15:8], data};
+      end
+      if (at[20] && (data[5] || data[4:0] != 5'd0)) fragment <= 1'b1;
+      if (at[21] && data != 8'h00) fragment <= 1'b1;
+      if (at[23]) protocol <= data;
+      if (head && low >= 6'd26 && low <= 6'd29) source_ip <= {source_ip[23:0], data};
+      if (head && low >= 6'd30 && low <= 6'd33 && data != own_ip_byte) destination_match <= 1'b0;
+
+      if (at[13]) in_header <= 1'b1;
+      else if (at_header_end || frame_last) in_header <= 1'b0;
+      if (at_header_end) header_complete <= 1'b1;
+
+      // The ends of the header and the datagram are found a byte ahead to
+      // keep the comparisons out of the capture and request write paths.
+      header_end_next <= offset == {3'b000, header_before_last};
+      datagram_end_next <= {6'b000000, offset} == datagram_before_last;
+      if (at[13]) in_datagram <= 1'b1;
+      else if (at_datagram_end || frame_last) in_datagram <= 1'b0;
+      if (at_datagram_end) datagram_complete <= 1'b1;
+
+      if (at[33]) past_ip_header <= 1'b1;
+
+      // ICMP and UDP headers, only where the datagram holds them
+      if (at[34]) source_port[15:8] <= data;
+      if (at[35]) source_port[7:0] <= data;
+      if (in_datagram) begin
+        if (at[34]) icmp_type <= data;
+        if (at[35]) icmp_code <= data;
+        if (at[36]) destination_port[15:8] <= data;
+        if (at[37]) destination_port[7:0] <= data;
+        if (at[38]) udp_length[15:8] <= data;
+        if (at[39]) udp_length[7:0] <= data;
+        if ((at[40] || at[41]) && data != 8'h00) udp_checksum_used <= 1'b1;
+      end
+    end
+  end
+
+  // Payload checksum terms are added a cycle after their byte to keep the
+  // offset decode out of the adder path. The UDP pseudo-header takes the
+  // protocol byte at offset 23 and the addresses, and the UDP length counts
+  // twice because it is in both the pseudo-header and the UDP header.
+  logic        term_payload, term_double, term_high;
+  logic [7:0]  term_byte;
+  logic [15:0] term;
+  logic [20:0] header_sum;
+  logic [27:0] payload_sum;
+  logic [16:0] header_fold, payload_fold;
+  logic        is_udp;
+
+  assign is_udp = protocol == PROTOCOL_UDP;
+  assign term = term_high ? {term_byte, 8'h00} : {8'h00, term_byte};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_payload <= 1'b0;
+      term_double <= 1'b0;
+      term_high <= 1'b0;
+      term_byte <= '0;
+    end else begin
+      term_payload <= beat && ((at[23] && data == PROTOCOL_UDP)
+                               || (head && low >= 6'd26 && low <= 6'd33 && is_udp)
+                               || (past_ip_header && in_datagram));
+      term_double <= is_udp && (at[38] || at[39]);
+      term_high <= !offset[0];
+      term_byte <= data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_sum <= '0;
+      payload_sum <= '0;
+      header_fold <= '0;
+      payload_fold <= '0;
+    end else begin
+      if (first) header_sum <= '0;
+      else if (beat && in_header) header_sum <= header_sum + (offset[0] ? {13'd0, data} : {5'd0, data, 8'h00});
+
+      if (first) payload_sum <= '0;
+      else if (term_payload) payload_sum <= payload_sum + (term_double ? {11'd0, term, 1'b0} : {12'd0, term});
+
+      header_fold <= {1'b0, header_sum[15:0]} + {12'd0, header_sum[20:16]};
+      payload_fold <= {1'b0, payload_sum[15:0]} + {5'd0, payload_sum[27:16]};
+    end
+  end
+
+  // A correct checksum leaves the sum at zero modulo 0xFFFF. Below 0x1FFFE
+  // that means a fold of 0xFFFF, because an all-zero sum cannot occur here
+  // (the version, the ICMP type or the UDP protocol number is never zero).
+  logic header_sum_ok, payload_sum_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) header_sum_ok <= 1'b0;
+    else header_sum_ok <= header_fold == 17'h0FFFF;
+  end
+
+  assign payload_sum_ok = payload_fold == 17'h0FFFF;
+
+  // request path
+  logic        request_eligible, request_active, request_busy, request_start;
+  logic        first_payload;
+  logic        payload_byte;
+  logic [1:0]  lane;
+  logic [23:0] word;
+  logic [31:0] word_next;
+  logic [8:0]  word_count;
+
+  assign request_start = beat && first_payload && request_eligible;
+  assign payload_byte = request_active ? beat && in_datagram : request_start && request_free;
+  assign lane = offset[1:0] ^ 2'b10;
+
+  always_comb begin
+    case (lane)
+      2'd0: word_next = {data, 24'h000000};
+      2'd1: word_next = {word[23:16], data, 16'h0000};
+      2'd2: word_next = {word[23:8], data, 8'h00};
+      default: word_next = {word, data};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_eligible <= 1'b0;
+      first_payload <= 1'b0;
+      request_active <= 1'b0;
+      request_busy <= 1'b0;
+      request_write <= 1'b0;
+      request_waddr <= '0;
+      request_wdata <= '0;
+      word <= '0;
+      word_count <= '0;
+    end else begin
+      request_write <= 1'b0;
+
+      if (first) begin
+        request_active <= 1'b0;
+        request_busy <= 1'b0;
+        word_count <= '0;
+      end
+
+      if (beat) first_payload <= at[41] && !frame_last && in_datagram && !at_datagram_end;
+
+      if (beat && at[41]) begin
+        request_eligible <= ether_type == ETHERTYPE_IPV4 && version == 4'd4 && ihl == 4'd5
+                            && !fragment && destination_match && header_complete && header_sum_ok
+                            && is_udp && destination_port == HOST_UDP_PORT;
+      end
+
+      if (request_start) begin
+        if (request_free) request_active <= 1'b1;
+        else request_busy <= 1'b1;
+      end
+
+      if (payload_byte) begin
+        word <= word_next[31:8];
+        if (lane == 2'd3 || at_datagram_end) begin
+          request_write <= 1'b1;
+          request_waddr <= word_count;
+          request_wdata <= word_next;
+          word_count <= word_count + 9'd1;
+        end
+      end
+    end
+  end
+
+  // echo buffer, one DP16KD
+  logic [7:0]  echo_memory [2048];
+  logic [10:0] echo_waddr;
+  logic        echo_write;
+
+  assign echo_write = beat && echo_free && protocol == PROTOCOL_ICMP && past_ip_header && in_datagram;
+
+  always_ff @(posedge clk) begin
+    if (echo_write) echo_memory[echo_waddr] <= data;
+    echo_rdata <= echo_memory[echo_raddr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) echo_waddr <= '0;
+    else if (first) echo_waddr <= '0;
+    else if (echo_write) echo_waddr <= echo_waddr + 11'd1;
+  end
+
+  // The frame is classified in FOLD, and DECIDE adds the payload checksum.
+  typedef enum logic [2:0] {
+    OUTCOME_OTHER,
+    OUTCOME_ARP_REPLY,
+    OUTCOME_ARP_IGNORED,
+    OUTCOME_HEADER_ERROR,
+    OUTCOME_FRAGMENT,
+    OUTCOME_WRONG_ADDRESS,
+    OUTCOME_ECHO,
+    OUTCOME_REQUEST
+  } outcome_t;
+
+  outcome_t outcome;
+  logic     udp_length_ok, echo_possible;
+  logic     header_error, ip_fragment, echo_request, port_match;
+
+  assign header_error = version != 4'd4 || ihl < 4'd5 || !header_complete || header_fold != 17'h0FFFF
+                        || total_length < {10'd0, ihl, 2'b00} || !datagram_complete;
+  assign ip_fragment = ihl != 4'd5 || fragment;
+  assign echo_request = protocol == PROTOCOL_ICMP && icmp_type == 8'd8 && icmp_code == 8'd0;
+  assign port_match = destination_port == HOST_UDP_PORT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outcome <= OUTCOME_OTHER;
+      udp_length_ok <= 1'b0;
+      echo_possible <= 1'b0;
+    end else if (state == FOLD) begin
+      if (ether_type == ETHERTYPE_ARP)
+        outcome <= arp_match && arp_complete && arp_free ? OUTCOME_ARP_REPLY : OUTCOME_ARP_IGNORED;
+      else if (ether_type != ETHERTYPE_IPV4) outcome <= OUTCOME_OTHER;
+      else if (header_error) outcome <= OUTCOME_HEADER_ERROR;
+      else if (ip_fragment) outcome <= OUTCOME_FRAGMENT;
+      else if (!destination_match) outcome <= OUTCOME_WRONG_ADDRESS;
+      else if (echo_request) outcome <= OUTCOME_ECHO;
+      else if (is_udp && port_match) outcome <= OUTCOME_REQUEST;
+      else outcome <= OUTCOME_OTHER;
+
+      udp_length_ok <= udp_length == total_length - 16'd20;
+      echo_possible <= echo_free && total_length >= 16'd28 && total_length - 16'd20 <= ECHO_LENGTH_MAX;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events <= '0;
+      request_done <= 1'b0;
+      request_abort <= 1'b0;
+      arp_valid <= 1'b0;
+      echo_valid <= 1'b0;
+    end else begin
+      events <= '0;
+      request_done <= 1'b0;
+      request_abort <= 1'b0;
+      if (arp_valid && arp_ready) arp_valid <= 1'b0;
+      if (echo_done) echo_valid <= 1'b0;
+
+      if (state == DECIDE) begin
+        case (outcome)
+          OUTCOME_ARP_REPLY: begin
+            arp_valid <= 1'b1;
+            events[ETH_EVENT_ARP_REPLIED] <= 1'b1;
+          end
+          OUTCOME_ARP_IGNORED: events[ETH_EVENT_ARP_IGNORED] <= 1'b1;
+          OUTCOME_HEADER_ERROR: begin
+            events[ETH_EVENT_IP_HEADER_ERROR] <= 1'b1;
+            request_abort <= request_active;
+          end
+          OUTCOME_FRAGMENT: events[ETH_EVENT_IP_FRAGMENT] <= 1'b1;
+          OUTCOME_WRONG_ADDRESS: events[ETH_EVENT_IP_WRONG_ADDRESS] <= 1'b1;
+          OUTCOME_ECHO: begin
+            if (echo_possible && payload_sum_ok) begin
+              echo_valid <= 1'b1;
+              events[ETH_EVENT_ICMP_REPLIED] <= 1'b1;
+            end else begin
+              events[ETH_EVENT_ICMP_DROPPED] <= 1'b1;
+            end
+          end
+          OUTCOME_REQUEST: begin
+            if (request_busy) begin
+              events[ETH_EVENT_REQUEST_BUSY] <= 1'b1;
+            end else if (!request_active || !udp_length_ok || (udp_checksum_used && !payload_sum_ok)) begin
+              events[ETH_EVENT_UDP_ERROR] <= 1'b1;
+              request_abort <= request_active;
+            end else begin
+              request_done <= 1'b1;
+            end
+          end
+          default: events[ETH_EVENT_OTHER_PROTOCOL] <= 1'b1;
+        endcase
+      end
+    end
+  end
+
+  // job and request fields
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arp_mac <= '0;
+      arp_ip <= '0;
+      echo_mac <= '0;
+      echo_ip <= '0;
+      echo_length <= '0;
+      request_length <= '0;
+    end else begin
+      if (beat && arp_free) begin
+        if (head && low >= 6'd22 && low <= 6'd27) arp_mac <= {arp_mac[39:0], data};
+        if (head && low >= 6'd28 && low <= 6'd31) arp_ip <= {arp_ip[23:0], data};
+      end
+      if (beat && echo_free) begin
+        if (head && low >= 6'd6 && low <= 6'd11) echo_mac <= {echo_mac[39:0], data};
+        if (head && low >= 6'd26 && low <= 6'd29) echo_ip <= {echo_ip[23:0], data};
+      end
+      if (state == FOLD) begin
+        request_length <= total_length[10:0] - 11'd28;
+        if (echo_free) echo_length <= total_length[10:0] - 11'd20;
+      end
+    end
+  end
+
+  assign request_mac = source_mac;
+  assign request_ip = source_ip;
+  assign request_port = source_port;
+
 endmodule
