@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 
 RTL_PKG := rtl/common/amber_pkg.sv
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
-RTL_SIM_FILES := $(filter-out rtl/host/host_port.sv,$(RTL_FILES))
+RTL_SIM_FILES := $(RTL_FILES)
 
 .PHONY: test lint model-test sim sim-unit pin-check synth pack pnr model mutation clean
 

@@ -90,3 +90,836 @@ and ``host_regs`` counts them. The event numbers are in ``amber_pkg``
 The engine's bus master holds ``m_req``, ``m_write``, ``m_addr`` and
 ``m_wdata`` steady until ``m_ack`` and drops ``m_req`` in the cycle after the
 acknowledge, like every master of the register bus.
+
+Receive and transmit MAC
+========================
+
+``mac_rx`` assembles a byte per rgmii_rx cycle from the two nibbles of the
+input cells, finds the preamble and SFD, and then runs the checks while it
+writes the frame into a dual-clock frame FIFO. The bytes enter the FIFO five
+bytes late, so the FCS never enters it and the last data byte can carry the
+end flag. When the frame ends, the frame is either committed, which makes it
+visible to eth, or rewound, which frees its words again. ``mac_tx`` turns
+each frame from ``net_tx`` into preamble, SFD, data, padding and FCS on eth.
+The CRC-32 step is shared by both (``mac_crc32``), and the FIFO is
+``mac_frame_fifo``.
+
+Receive checks and events
+-------------------------
+
+A frame starts when RX_DV rises and ends when it falls. The preamble may be
+of any length from one 0x55 byte up, and it must end in 0xD5. Every frame
+ends in exactly one ``rx_events`` pulse, two cycles after RX_DV falls. When
+several reasons apply, the first one in this table is reported.
+
+========================  =====================================================
+Event                     Condition
+========================  =====================================================
+``RX_EVENT_ERROR``        RX_ER during the frame, or a byte other than 0x55
+                          before the SFD, or no SFD
+``RX_EVENT_RUNT``         fewer than 64 bytes from destination through FCS
+``RX_EVENT_OVERSIZE``     more than 1518 bytes
+``RX_EVENT_CRC_ERROR``    wrong FCS (CRC-32 of IEEE 802.3)
+``RX_EVENT_FILTERED``     destination neither ``own_mac`` nor broadcast, or
+                          ``enable`` low at the start of the frame
+``RX_EVENT_OVERFLOW``     no room in the FIFO, or the FIFO being emptied after
+                          an eth reset
+``RX_EVENT_FRAME_OK``     none of the above, the frame is committed
+========================  =====================================================
+
+Multicast destinations are filtered. A frame cut by a reset of rgmii_rx gives
+no event, and after that reset the receiver waits for RX_DV to fall before
+it looks for the next frame, so the rest of the cut frame gives none either.
+
+Frame FIFO
+----------
+
+The FIFO holds 4096 words of 9 bits in two DP16KD, one bank of 2048 words
+each, with bit 8 marking the last byte of a frame. The writer keeps a
+working write pointer and a commit pointer. A good frame moves the commit
+pointer to the write pointer, and any other frame sets the write pointer
+back to the commit pointer.
+
+A commit can move the pointer by up to 1514 words at once, which a Gray
+code cannot carry across clocks. A publish pointer therefore follows the
+commit pointer one word per rgmii_rx cycle, and only its Gray code crosses
+into eth. Every word below the published pointer belongs to a committed
+frame, so eth may present it at once, and it reads the frame at line rate
+while the frame is being published. On an eth clock faster than RXC such a
+reader would now and then catch up with the publisher and leave a gap in
+``frame_valid``. The reader therefore shows the first byte of a frame only
+once eight more words of it are published, about 20 eth cycles after the
+commit. Over a maximum frame this lead absorbs about six words of drift, so
+``frame_valid`` stays high from the first byte to ``frame_last`` while
+``frame_ready`` is high, for clock offsets up to about 0.4 %. The writer
+counts free words against the read pointer, which crosses back in Gray
+code, and keeps three words spare because its room flag is a cycle late.
+
+A DP16KD inferred from an array has no output register, and its data appear
+4.26 ns after the clock. The reader therefore reads both banks at once and
+takes each bank's output straight into a flop, selects the bank in the next
+cycle and passes the word through a four-word queue to the output register.
+A word is fetched only while the queue has room for every word in flight.
+
+With maximum frames back to back, a frame occupies 7 + 1 + 1518 + 12 = 1538
+byte times on the line and leaves 1514 words in the FIFO. With the PHY clock
+100 ppm faster than eth, these 1538 rgmii_rx cycles last 1537.85 eth cycles.
+
+==============================================  ============================
+Figure                                          Value
+==============================================  ============================
+eth cycles to read a maximum frame              1514
+spare eth cycles per frame at +100 ppm          23.8 (1.55 %)
+largest clock offset the reader can follow      1538 / 1514, that is 1.58 %
+peak FIFO use, back to back (unit bench)        1514 words
+room left at that peak                          4093 − 1514 = 2579 words
+==============================================  ============================
+
+So while maximum frames arrive back to back, ``net_rx`` can lose up to 23
+cycles in every frame for good, or stop for about 2600 cycles (21 µs) at a
+time, without an overflow. Two maximum frames fit in the FIFO together and a
+third does not, which the unit bench uses to provoke an overflow.
+
+Resets
+------
+
+The commit and publish pointers have no rgmii_rx reset. They start from
+zero at configuration and are cleared only by the flush that an eth reset
+starts. The eth read pointer is likewise cleared only by the flush.
+
+================  ========================================  ==========================
+Reset             FIFO pointers                             Result
+================  ========================================  ==========================
+rgmii_rx alone    write pointer back to the commit pointer  frame in progress dropped,
+                  at once, commit and publish pointers      committed frames read whole,
+                  kept, the publisher keeps stepping        the one being read included
+eth alone         reader stops and requests a flush, the    FIFO empty, a frame that
+                  writer clears write, commit and publish   overlaps the flush counted
+                  pointers and acknowledges, the reader     as overflow
+                  clears its pointer and releases
+================  ========================================  ==========================
+
+The reader clears its pointer three cycles before it drops the request, so
+the writer sees the new read pointer settled before it writes again. The
+flush needs RXC running and rgmii_rx out of reset. Until it completes, eth
+presents no frame, and it completes by itself once RXC runs. eth never
+presents a partial frame, because it reads only published words and the
+publisher survives every reset except the flush. After either reset the next
+frame is received normally.
+
+Clock crossings
+---------------
+
+========  ========  ===================  ==============================  ===========================
+From      To        Signal               Scheme                          Bound in the routed design
+========  ========  ===================  ==============================  ===========================
+eth       rgmii_rx  ``enable``           two-flop                        none
+eth       rgmii_rx  ``own_mac``          copied once, when the           own_mac settled at the copy
+                                         synchronized enable rises       within two rgmii_rx periods
+                                                                         (16 ns) of enable
+rgmii_rx  eth       publish pointer      Gray, one step a cycle,         skew between bits below one
+                                         two-flop                        eth period (8 ns)
+eth       rgmii_rx  read pointer         Gray, one step a cycle,         skew between bits below one
+                                         two-flop                        rgmii_rx period (8 ns)
+eth       rgmii_rx  flush request        two-flop                        none
+rgmii_rx  eth       flush acknowledge    two-flop                        none
+rgmii_rx  eth       frame memory         dual-clock DP16KD, a word is    none
+                                         read only after its pointer
+                                         is published
+========  ========  ===================  ==============================  ===========================
+
+``own_mac`` has no synchronizer because it changes only while ``enable`` is
+low (``address_valid`` low). The copy is taken in the cycle the synchronized
+enable rises, at least two rgmii_rx cycles after the rise in eth, and the
+copy is what the filter uses until the next rise.
+
+Transmit
+--------
+
+On ``frame_valid`` in idle, ``mac_tx`` sends seven 0x55 bytes and the SFD
+while ``frame_ready`` stays low. It then raises ``frame_ready`` and takes
+one byte in every cycle until ``frame_last``, pads with zeros to 60 bytes,
+appends the FCS and keeps the line idle for 12 byte times before it looks
+at ``frame_valid`` again. ``frame_sent`` pulses with the last FCS byte.
+While ``enable`` is low at the start of a frame, ``frame_ready`` is high
+from the next cycle, the frame is taken and dropped, the line stays idle and
+``frame_sent`` does not pulse. TX_ER is never set.
+
+Verification and timing
+-----------------------
+
+The unit bench ``tb/unit/mac_tb.sv`` loops ``mac_tx`` into ``mac_rx`` at the
+nibble ports through a wire model on the receive clock, with that clock
+100 ppm fast and then 100 ppm slow against eth. It checks every frame on
+the line (preamble, SFD, data, padding, FCS, gap of at least 12 byte times,
+``frame_ready`` held through a frame), every frame out of ``mac_rx`` byte by
+byte, and the count of each event. Each phase runs random traffic with
+random destinations and lengths, the faults of the event table, a disabled
+receiver and transmitter, 16 maximum frames back to back read one byte per
+cycle, an overflow, a reset of rgmii_rx in the middle of a frame while eth
+is part way through another, and an eth reset in the same position. It runs
+under Verilator in the way ``make sim-unit`` runs every unit bench. Each
+check was seen to fail on a mutated copy of the RTL or of the bench's
+stimulus.
+
+Out of context with nextpnr (speed grade 8, target 166 MHz, seed 1):
+
+==========  ========  =============  ===============================================
+Block       Clock     Max frequency  Cells
+==========  ========  =============  ===============================================
+``mac_rx``  rgmii_rx  196.0 MHz      289 LUT4, 59 CCU2C, 382 FF, 3 DPR16X4, 2 DP16KD
+``mac_rx``  eth       174.4 MHz
+``mac_tx``  eth       260.8 MHz      141 LUT4, 6 CCU2C, 83 FF
+==========  ========  =============  ===============================================
+
+``mac_rx`` was placed with the heap placer, because the static placer
+still had the two DP16KD on one site after 15 and 25 minutes in two runs. ``mac_tx`` was placed with
+the static placer. The longest eth path is the block RAM output into its
+flop (4.26 ns plus routing), which only the DP16KD output register would
+shorten. The longest rgmii_rx path runs from the byte count through the
+destination compare.
+
+Management and registers
+========================
+
+``host_mgmt`` runs on eth. It resets the PHY, sets it up over MDIO and then
+polls the link, and in parallel it reads the address record from the EEPROM
+once. ``host_regs`` serves block 6 on ctl. It counts the events of the other
+blocks in their own domains and brings the counts, the addresses and the
+management status into ctl as whole snapshots. The register map is in
+"Controller interface", section "Block 6, host port".
+
+PHY start-up and polling
+------------------------
+
+``phy_reset_n`` is low during the eth reset and for ``PHY_RESET_CYCLES``
+after it. We then wait ``PHY_SETTLE_CYCLES`` before the first MDIO frame and
+run five set-up frames:
+
+=========  ========  ================================================
+Register   Access    Value
+=========  ========  ================================================
+4          write     0x0001, selector 1 and no 10 or 100 Mb/s ability
+9          read      kept for the write below
+9          write     the value read, bit 9 set (1000BASE-T full duplex)
+                     and bit 8 cleared (half duplex)
+0          read      kept for the write below
+0          write     the value read with bits 12 and 9 set (enable and
+                     restart auto-negotiation), bits 15, 11 and 10
+                     cleared (reset, power down, isolate)
+=========  ========  ================================================
+
+The read-modify-write keeps the PHY's strap settings in the bits we do not
+own, such as the master and slave preference in register 9. No pause
+ability is advertised because the MAC does not act on pause frames.
+
+============================  ==========  ==============================
+Parameter                     Default     At eth (125 MHz)
+============================  ==========  ==============================
+``PHY_RESET_CYCLES``          1,250,000   10 ms
+``PHY_SETTLE_CYCLES``         6,250,000   50 ms
+``MDC_DIVIDER``               25          MDC 2.5 MHz, 25.6 µs a frame
+``I2C_DIVIDER``               313         SCL 99.8 kHz
+``LINK_POLL_CYCLES``          1,250,000   10 ms
+============================  ==========  ==============================
+
+After set-up a free-running timer requests a poll every
+``LINK_POLL_CYCLES``. A poll reads register 1 first. Its link status bit
+latches low, so a single read that shows it set means that the link has
+stayed up since the previous poll, and a loss of any length between two
+polls takes ``link_up`` down for at least one poll. With the link bit set we
+read register 9 and register 10, and ``link_up`` is set when bit 9 of
+register 9, bit 11 of register 10 and the auto-negotiation complete bit
+(register 1 bit 5) are all set. Otherwise we read register 5 and register 0
+to report the other speed. With auto-negotiation off, register 0 gives the
+forced speed and duplex. With it on, our advertisement leaves no common
+100 or 10 Mb/s mode, so a link at those speeds comes from parallel
+detection, and we report the highest ability that register 5 shows. A poll
+takes one to five frames, at most 128 µs.
+
+``link_change`` pulses in the cycle in which ``link_up`` changes. A PHY
+that does not drive the turnaround bit to zero is reported as silent and
+its link as down, so an absent PHY (all ones on MDIO) never looks like a
+link. ``phy_int_n`` is not used. The PHY's interrupt mask is in vendor
+registers, and the 10 ms poll is fast enough for the host port.
+
+We change MDIO with the falling edge of MDC, which gives the PHY 200 ns of
+setup and hold. A PHY drives read data up to 300 ns after the
+rising edge, and we sample MDIO through two flip-flops at the next rising
+edge, that is 16 ns before it, which leaves 84 ns. MDC stays low between
+frames.
+
+Host MDIO access
+----------------
+
+A write of MDIO_COMMAND in ctl raises a request level that ``host_regs``
+synchronizes into eth. There it copies the command fields, which ctl holds
+still until the access has finished, and raises ``mdio_request``. It holds
+``mdio_request``, ``mdio_write``, ``mdio_register`` and ``mdio_wdata`` until
+``host_mgmt`` pulses ``mdio_done`` with ``mdio_rdata``, and drops the request
+in the next cycle. ``host_mgmt`` takes a request only between polls and
+waits one cycle after ``mdio_done`` before it looks again, so a request is
+never served twice. The finished flag goes back to ctl with the read data
+held beside it, and ctl drops its request once it has copied the data. A
+reset of ctl leaves an access in flight to finish on eth, and the request
+level stays low afterwards, so nothing is started again. A reset of eth cuts
+a frame in flight, and the pending access runs again after the PHY start-up,
+on a PHY that has itself been reset.
+
+EEPROM
+------
+
+The transfer starts with nine clocks with SDA released and a stop. An EEPROM
+left in the middle of a read by an eth reset shifts out the rest of its byte,
+sees no acknowledge and lets go of SDA, so the following start is always
+seen. Then we write the device address 0xA0 and the offset 0, send a
+repeated start and the address 0xA1, and read 16 bytes, acknowledging all
+but the last, followed by a stop. A missing acknowledge ends the transfer at
+once with a stop. No acknowledge of the first address byte means the device
+is absent, and any later one is reported as no acknowledge.
+
+Every bit takes four quarter periods of ``I2C_DIVIDER`` cycles, with SCL low
+in the first and last quarter and SDA changed at the start of the first and
+sampled at the end of the third. Starts and stops take eight quarters. At
+the default each quarter lasts 2.5 µs, so SCL is high and low for 5.0 µs,
+the start and stop setup and hold times are 5.0 µs and the bus is free for
+10 µs after a stop. The whole read takes 752 quarters, 1.88 ms. We never
+drive either line high, and SCL is not read back because an EEPROM does not
+stretch the clock.
+
+Magic, version and checksum are checked while the bytes arrive. The record
+is judged in this order: missing acknowledge, bad magic or version, bad
+checksum, bad address. Bytes 13 and 14 are not checked. On any outcome but
+good, ``own_mac`` and ``own_ip`` keep the build default they hold from
+reset. Both are set in the cycle ``address_valid`` rises and stay until the
+next eth reset.
+
+Status light
+------------
+
+The light is driven from a free-running 27-bit count of eth cycles. It
+follows bit 26 for the slow blink (1.07 s period) and bit 24 for the fast one
+(268 ms period). The patterns are given in "Gate controller design
+specification", section "Host port".
+
+Register crossings
+------------------
+
+Every counter is a 16-bit register in its event's domain behind one
+register stage for the pulses. The seven rgmii_rx counters form one snapshot
+of 112 bits, and the nineteen eth counters form one of 448 bits together with
+``own_mac``, ``own_ip``, ``mgmt_status``, ``session`` and ``last_executed``.
+Each snapshot crosses in ``mgmt_snapshot``, a hold register and toggle
+handshake like ``handshake_sync``. The source loads its hold register only
+when the previous load has been acknowledged, and the destination copies it
+once for each load, so a copy is always one whole source value. Unlike
+``handshake_sync``, the hold register has no reset, because a source reset
+that cleared it could change it under a copy in flight.
+
+The handshake runs continuously. A load reaches ctl after at most three ctl
+cycles (60 ns), the acknowledge returns in at most three eth cycles (24 ns),
+and the next copy lands at most 60 ns after the next load. A value that ctl
+holds is therefore at most 144 ns old when it is replaced, and the pulse
+register adds one source cycle. A register read takes the snapshot that ctl
+holds, so it is answered in the next cycle.
+
+While a domain is held in reset its counters are zero but its handshake
+stops, so ctl keeps the last snapshot taken before the reset. The first load
+after the reset brings the zeros. A reset of ctl clears only the ctl copy,
+which the next handshake refills within 150 ns. A source reset must last
+several ctl cycles for the restart to be clean, which every reset from the
+reset sequencer does.
+
+=========  ========  ================================  ================================
+From       To        Signal                            Scheme
+=========  ========  ================================  ================================
+rgmii_rx   ctl       receive counters                  ``mgmt_snapshot``
+eth        ctl       eth counters and state            ``mgmt_snapshot``
+ctl        eth       MDIO request and command fields   two-flop level, fields held
+eth        ctl       MDIO finished and read data       two-flop level, data held
+=========  ========  ================================  ================================
+
+Verification and timing
+-----------------------
+
+The unit bench ``tb/unit/mgmt_tb.sv`` runs ``host_mgmt`` with short
+parameters (PHY reset 50 cycles, settling 100, ``MDC_DIVIDER`` and
+``I2C_DIVIDER`` 4, poll 4000) against a clause 22 PHY model with a latched
+link bit and an I2C EEPROM model, both written for the bench, and
+``host_regs`` on its own ctl and rgmii_rx clocks. It checks the PHY reset
+length, that MDC stays quiet until the PHY has settled, the three set-up
+writes, the link at 1000 Mb/s full duplex, at 100 Mb/s full duplex and at a
+forced 10 Mb/s half duplex (``link_up`` low, speed and duplex reported), a
+link loss shorter than a poll, a lasting loss, ``link_change`` against every
+change of ``link_up``, the light in each of its four patterns, one MDIO write
+and one read from ctl with the busy refusals, every register and the refused
+accesses, and the EEPROM outcomes good, absent, no acknowledge of the offset
+and of the read address, bad checksum, version and magic, a multicast MAC,
+IP 0.0.0.0 and 255.255.255.255, and an eth reset in the middle of the read.
+The counters are read from ctl while random events arrive in both domains,
+and every value read must be one that the counter held at most 25 source
+cycles before ctl took the read. The oldest seen was 22 eth cycles and 21
+rgmii_rx cycles, which include the two cycles by which the bench's count
+leads the counter. The bench then checks exact counts, a ctl reset that
+keeps them, the old reading while rgmii_rx is held in reset, zero after that
+reset on the RX counters only, and a wrap. A zero
+delay simulation cannot show a torn value, so the snapshot's freedom from
+tearing rests on the handshake alone.
+
+The bench runs under Verilator (``make sim-unit`` builds it the same way).
+Each of these mutations of the RTL or the bench was seen to make it fail:
+no bus clear, link bit ignored, any speed accepted, no checksum check, PHY
+reset one cycle short, MDIO read data not copied, the two blink rates
+swapped, multicast MAC accepted, and an age limit of 10 cycles.
+
+Out of context with nextpnr (speed grade 8, target 166 MHz, static placer,
+seed 1):
+
+=============  ========  =============  ==========================
+Block          Clock     Max frequency  Cells
+=============  ========  =============  ==========================
+``host_mgmt``  eth       194.7 MHz      367 LUT4, 43 CCU2C, 528 FF
+``host_regs``  ctl       204.0 MHz      603 LUT4, 228 CCU2C,
+                                        1675 FF
+``host_regs``  eth       268.1 MHz
+``host_regs``  rgmii_rx  306.5 MHz
+=============  ========  =============  ==========================
+
+The longest ``host_regs`` paths between domains were 2.06 ns (eth to ctl),
+1.36 ns (rgmii_rx to ctl) and 1.21 ns (ctl to eth). Neither block uses a
+block RAM. The first ``host_mgmt`` run reached 166.8 MHz, limited by the
+EEPROM quarter count compare feeding the transfer sequence. That compare is
+now a registered tick, like the MDC half-period compare, and the longest
+path left runs from the EEPROM step register to the enable of its receive
+shift register. The two snapshots take 1,120 of the 1,675 flip-flops of
+``host_regs`` and the 26 counters most of its carry cells.
+
+Protocol engine
+===============
+
+``proto_engine`` runs the check, commit and transmit stages of "Host
+register protocol" on eth and the execute stage (``proto_execute``) on ctl.
+It holds two receive buffers and two reply buffers, each a 512 x 32 block RAM
+(``proto_buffer``) written on one clock and read on the other. net_rx writes
+a request into the receive buffer at the fill pointer, and while the words go
+by the engine captures the header fields and flags any reserved bit that is
+set, so check never reads the receive buffer itself. Only execute reads it,
+on ctl. Execute writes the results and then the header of the reply into the
+working reply buffer, and commit makes that buffer the stored one. Replays
+are read from the stored buffer, and refusals are sent from a record in
+``reply_header``.
+
+Check
+-----
+
+The two receive buffers fill and free in turn, and check only looks at the
+one at the head pointer, which is always the oldest. A request it accepts
+stays at the head, marked accepted, until its commit, so check waits for the
+commit of every request it executes. A judgement takes three eth cycles,
+which compare the captured header with the tables, pick the outcome and act
+on it. The length is compared when ``request_done`` arrives, against the
+expected length that was computed as the count went by. The first request
+with the right magic and kind after a reset spends one more cycle to start
+the session. The outcomes are taken in this order:
+
+=====================================================  ===================  ============
+Condition                                              Outcome              Event bit
+=====================================================  ===================  ============
+magic is not 0x414D or kind is not 1                   dropped, no answer   5 ignored
+session register is 0 (first request)                  session starts       6 session
+version not 1, count above 181, length not             malformed refusal    4 malformed
+``20 + 8·count``, or a reserved bit set
+session differs from the current one                   stale refusal        2 stale
+``d = 1``                                              accepted for         0 executed
+                                                       execute              (at commit)
+``d = 0``                                              replay               1 replayed
+``d`` from 2 to 32767                                  gap refusal          3 gap
+``d`` from 32768 to 65535                              stale refusal        2 stale
+=====================================================  ===================  ============
+
+The reserved bits are the request's status byte, current session, last
+executed and reserved fields, bits 30:20 of every access word and the data
+word of every read. A short datagram echoes zeros for the fields it did not
+carry, because the captured header is cleared whenever a buffer is freed or
+net_rx aborts a datagram.
+
+The session register is 0 after an eth reset, and the first request loads it
+from a free-running 32-bit count of eth cycles (1 in place of 0). The count
+has an initial value of 0 and no reset. At the same moment last executed
+becomes 0 and the stored reply becomes the empty done reply, which is kept as
+a flag rather than in a reply buffer. A replay of it is sent through
+``reply_header`` like a refusal, with status done and ``reply_refusal``
+high. The ``session`` and ``last_executed`` ports are the registers
+themselves, so a testbench can preset both right after a reset.
+
+Execute
+-------
+
+Check hands an accepted request to ctl as a four-phase handshake. eth loads
+the job fields (receive buffer, working reply buffer, session, sequence
+number and count) and raises ``job_request``. Execute copies the fields once
+it sees the request, runs the accesses and raises ``exec_done``, and eth
+commits and drops the request. Execute then returns to idle, and eth starts
+the next job only when it sees ctl idle again.
+
+While an access is on the bus, execute reads the next access word and data
+word from the receive buffer into a one-access slot, so the next access
+starts in the cycle after ``m_req`` has dropped. Each result goes into the
+working buffer as two words in the two cycles after its acknowledge, with
+the bus status in bits 25:24 and the read data only for a read that returned
+ok. Execute stops after the first status that is not ok, writes the five
+header words with the count of results and reports done.
+
+With a posted write acknowledged in the cycle after the bus takes it, a
+write takes 4 ctl cycles (request, bus decode, acknowledge, ``m_req`` low).
+A request adds 17 ctl cycles: 10 from ``request_done`` to the first access
+(check, the request synchronizer and the first fetch), and 7 after the last
+write until ``reply_valid`` (the last result word, five header words and the
+done synchronizer). The testbench measures a segment upload of 181 posted
+writes at 741 ctl cycles (4 x 181 + 17), 14.8 µs at 50 MHz.
+
+Commit and transmit
+-------------------
+
+Commit sets last executed to the request's sequence number, swaps the
+stored and working buffers, frees the receive buffer and loads the transmit
+job register with the new stored buffer and a length of ``20 + 8·results``.
+A replay loads the stored buffer and its length, and a refusal loads the
+record (echoed session and sequence number, status, and the current session
+and last executed number as check read them). The job register drives
+``reply_valid`` and the job fields until ``reply_taken``. The engine also
+keeps the jobs net_tx has taken until their ``reply_done``, at most two,
+and holds ``reply_valid`` low while two are open.
+
+The pipeline stalls of "Host register protocol", section "Request pipeline",
+are enforced here:
+
+=========================================  ==============================================
+Rule                                       Where
+=========================================  ==============================================
+check waits for the commit                 check only judges a full buffer at the head,
+                                           and the accepted one stays there until commit
+execute waits for the working buffer       the launch waits while the job register or a
+                                           taken job holds the working buffer
+commit, replay and refusal wait for the    ``commit`` and ``answer`` need the job
+job register                               register empty
+a request finding both buffers taken is    ``request_free`` is low, net_rx drops it
+dropped
+replies and refusals keep the check order  one job register for all three kinds of job
+eth reset during an access                 execute sees the request drop, starts no
+                                           further access and reports nothing
+=========================================  ==============================================
+
+Resets
+------
+
+An eth reset clears the receive buffers, the tables, the job register and
+the taken jobs, and drops ``job_request``. Execute lets the access on the bus
+finish, which the register bus bounds with its timeout, starts no other and
+returns to idle without writing a header. The engine treats ctl as busy from
+its reset until the synchronized state says otherwise, so the first job of
+the new session cannot start while execute still finishes the old one. An
+eth reset shorter than about three ctl cycles may go unseen by execute,
+which then runs the rest of the request, and its reply is dropped all the
+same.
+
+A ctl reset drops ``m_req`` at once. Execute leaves reset in a failed state
+and stays there until it sees the request low, so it never starts a request
+again that it may have partly run. eth sees failed, frees the receive buffer
+without a reply and clears the session, so the next request meets a new
+session. The request synchronizer on ctl resets to high for the same reason.
+Neither reset leaves a buffer marked busy: every buffer state is in eth and
+is cleared by an eth reset, and a ctl reset ends the job in eth through the
+failed state.
+
+Clock crossings
+---------------
+
+=====  =====  ==========================  ===============================  ==========================
+From   To     Signal                      Scheme                           Bound in the routed design
+=====  =====  ==========================  ===============================  ==========================
+eth    ctl    ``job_request``             two-flop (``sync_bit``), reset   none
+                                          value high
+eth    ctl    job fields                  held from the launch until the   below two ctl periods
+                                          request drops, copied once the   (40 ns)
+                                          synchronized request is seen
+ctl    eth    busy, done, failed          two-flop each (``sync_bit``),    none
+                                          busy resets high
+ctl    eth    result count                held while done is high          below two eth periods
+                                                                           (16 ns)
+eth    ctl    receive buffer words        dual-clock DP16KD, written       none
+                                          before ``request_done`` and not
+                                          written again until the buffer
+                                          is freed
+ctl    eth    reply buffer words          dual-clock DP16KD, written       none
+                                          before done, and execute never
+                                          starts on a buffer that is held
+                                          by a transmit job
+=====  =====  ==========================  ===============================  ==========================
+
+Each of the three ctl state bits is meaningful alone (done and failed imply
+busy), so their synchronizers need no common handshake. The job fields and
+the result count change only while their qualifier is low. We do not use
+``handshake_sync`` here, because the job must be taken exactly once.
+
+Verification and timing
+-----------------------
+
+The unit bench ``tb/unit/proto_tb.sv`` writes requests into the request port
+as net_rx does, reads replies as net_tx does (refusals from the header,
+others word by word with a programmable delay), and answers the bus with a
+target whose status and delay can be set per address. It checks the
+hello, execution with read data, replay, stale and gap refusals on both
+sides of the half range, eight malformed requests, two ignored datagrams, an
+aborted datagram, a stop after an error and after a not-ready status, a
+missing acknowledge answered unknown after 2048 cycles, two requests in
+flight, a retry during a late acknowledge with a third datagram dropped, a
+replay while transmit is busy with a commit waiting for the job register,
+the working-buffer stall, an eth reset and a ctl reset during an access, the
+181-write upload rate, and the session preset. It also checks on every ctl
+cycle that execute never writes the buffer that transmit is reading, and
+that ``m_req`` is low in the cycle after each acknowledge. For the ctl reset
+it slows eth to 100 ns, so that execute cannot rely on eth reacting first.
+It runs under Verilator as ``make sim-unit`` runs every unit bench::
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+     --timescale 1ns/1ps --top-module proto_tb -Mdir BUILD/proto_tb \
+     rtl/common/amber_pkg.sv rtl/common/sync_bit.sv rtl/host/proto_buffer.sv \
+     rtl/host/proto_execute.sv rtl/host/proto_engine.sv tb/unit/proto_tb.sv
+   BUILD/proto_tb/Vproto_tb
+
+Sixteen mutated copies of the RTL were run, and the bench failed on every
+one. They remove each rule of the stall table, the window rule, the stop
+rule, the length and read-data checks, the session count, the session
+restart after a ctl reset, the failed state and the reset value of the
+request synchronizer, and they move the status bits and send the empty
+stored reply from a buffer.
+
+Out of context with nextpnr (speed grade 8, heap placer, seed 1), with eth
+constrained at 166 MHz and ctl at 67 MHz in a small LPF:
+
+==================  =====  =============  ===============================================
+Block               Clock  Max frequency  Cells
+==================  =====  =============  ===============================================
+``proto_engine``    eth    178.3 MHz      622 LUT4, 54 CCU2C, 826 FF, 24 TRELLIS_DPR16X4,
+                                          4 DP16KD
+``proto_engine``    ctl    161.4 MHz
+==================  =====  =============  ===============================================
+
+The longest eth path runs from the head pointer through the check enables to
+the stored pointer (5.61 ns, 4.31 ns of it routing). The longest ctl path is
+the receive buffer read (4.10 ns clock to output of the DP16KD) through the
+buffer select into the access slot. The routed paths between the domains
+were 1.41 ns (job fields, eth to ctl) and 3.09 ns (result count to the
+reply length, ctl to eth), well inside their bounds. A first run reached
+147.5 MHz on eth, limited by the head multiplexer, the sequence subtraction
+and the judgement in one cycle, so check now registers the comparisons
+first, and the length check moved to ``request_done``. ``reply_rdata``
+leaves the reply buffers through a two-way multiplexer without a register,
+as the one-cycle read of the interface requires, so net_tx should register
+it before any logic. The static placer had not legalized the four DP16KD
+after 20 minutes, as with ``mac_rx``.
+
+Network layer
+=============
+
+``net_rx`` reads each frame from ``mac_rx`` as it streams past, one byte per
+cycle, and keeps the fields and partial checksums it needs as they go by.
+It writes the payload of a register request into the engine's receive buffer
+while the datagram arrives, and it answers ARP and ICMP echo requests by
+handing a job to ``net_tx``. ``net_tx`` takes one job at a time, from the
+engine, from the ARP slot or from the echo buffer of ``net_rx``, and builds
+the whole frame for ``mac_tx``.
+
+Receive
+-------
+
+All header fields lie in the first 64 bytes of a frame, so ``net_rx`` decodes
+them from the low six bits of its byte count. After the last byte of a frame
+``frame_ready`` is low for three cycles, in which the payload checksum is
+folded and the frame is judged. No other cycle stalls the stream. On the
+line every frame is followed by at least 24 byte times of FCS, gap, preamble
+and SFD, so ``net_rx`` keeps up with frames back to back.
+
+Every frame ends in at most one event, one cycle after the judgement. When
+several rows apply, the first one counts.
+
+==============================  ===============================================
+Event                           Frame
+==============================  ===============================================
+``ETH_EVENT_ARP_REPLIED``       ARP request (hardware 1, protocol 0x0800,
+                                lengths 6 and 4, operation 1) for ``own_ip``,
+                                with the ARP slot free when the frame started
+``ETH_EVENT_ARP_IGNORED``       any other ARP frame
+``ETH_EVENT_OTHER_PROTOCOL``    ethertype neither 0x0806 nor 0x0800
+``ETH_EVENT_IP_HEADER_ERROR``   version not 4, IHL below 5, wrong header
+                                checksum, or a total length below the header
+                                or beyond the end of the frame
+``ETH_EVENT_IP_FRAGMENT``       IHL above 5 (options), MF set or a fragment
+                                offset other than 0
+``ETH_EVENT_IP_WRONG_ADDRESS``  destination not ``own_ip``, broadcast included
+``ETH_EVENT_ICMP_REPLIED``      echo request (type 8, code 0) of 8 to 1480
+                                bytes with a correct checksum, and the echo
+                                buffer free when the frame started
+``ETH_EVENT_ICMP_DROPPED``      any other echo request
+``ETH_EVENT_REQUEST_BUSY``      UDP to port 19795 with ``request_free`` low at
+                                the first payload byte
+``ETH_EVENT_UDP_ERROR``         UDP to port 19795 with no payload, a UDP length
+                                other than the total length less 20, or a
+                                nonzero checksum that is wrong
+(none)                          a request delivered with ``request_done``
+``ETH_EVENT_OTHER_PROTOCOL``    any other IP protocol, ICMP type or UDP port
+==============================  ===============================================
+
+The checksums are summed as plain binary numbers and folded to 16 bits after
+the header or the frame, which gives the one's complement sum. The UDP sum
+takes the pseudo-header from the protocol byte, both addresses and the UDP
+length field, which it therefore adds twice. Padding after the IPv4 total
+length is neither summed nor written anywhere.
+
+The ARP slot holds one reply job (``arp_valid`` with the request's sender
+hardware and protocol addresses) until ``net_tx`` takes it with
+``arp_ready``. A request that starts while the slot is full is ignored, so a
+storm of broadcast requests costs the request path nothing but the three
+cycles per frame, and it queues at most one reply at a time. The reply goes
+to the sender hardware address of the request, which for an ordinary
+request is also its Ethernet source.
+
+The echo buffer is one DP16KD used as 2048 bytes. The ICMP message is written
+from address 0 as it arrives, but only when the buffer was free at the start
+of the frame. An accepted echo sets ``echo_valid`` with ``echo_length``
+(total length less 20), ``echo_mac`` (the Ethernet source) and ``echo_ip``,
+and all of them hold until ``echo_done``. ``echo_rdata`` follows
+``echo_raddr`` by one cycle.
+
+A datagram is known to be a request at the last byte of its UDP header:
+IPv4 with a good header so far, no fragment, addressed to ``own_ip``, UDP to
+port 19795. ``request_free`` is sampled at the next byte, the first of the
+payload, and each word is written as its fourth byte or the last payload
+byte arrives. ``request_length`` is the total length less 28, and the UDP
+length must agree with it. A request whose frame ends before its total
+length is aborted with ``ETH_EVENT_IP_HEADER_ERROR``, and one that fails the
+UDP checks with ``ETH_EVENT_UDP_ERROR``. A busy engine is reported ahead of
+the UDP checks, which are then not made. A datagram without payload never
+takes a buffer, so it gives ``ETH_EVENT_UDP_ERROR`` without an abort.
+
+Transmit
+--------
+
+``net_tx`` sends a reply when the engine offers one, unless the frame before
+was a reply and an echo or ARP job is waiting. Echo and ARP jobs take turns
+with each other. A steady stream of replies thus leaves every other frame to
+a waiting echo or ARP job, and neither of those can starve the other.
+
+A job is taken in one cycle (``reply_taken`` or ``arp_ready`` pulses and the
+destination fields and the refusal header are copied, while an echo job
+stays in ``net_rx``). The next 11 cycles work out the lengths and the IPv4
+header checksum with one adder, and for an echo they read bytes 2 and 3 of
+the echo buffer. The frame is then generated in three stages: the byte is
+issued and the buffer addressed, the buffer data goes straight into a
+register (the reply buffers and the echo buffer answer late in the cycle
+from their DP16KD), and the byte is selected. A four-byte FIFO feeds
+``mac_tx``. A byte is issued only while the FIFO and the two later stages
+hold fewer than four, which is enough for one byte per cycle, so
+``frame_valid`` stays high from the first byte that ``mac_tx`` takes to
+``frame_last``. The first byte is offered 15 cycles after the job was taken.
+``reply_done`` and ``echo_done`` pulse in the cycle after the last byte
+leaves the third stage, when the last buffer word has been read.
+
+The Ethernet destination is the job's MAC and the source is ``own_mac``.
+The IPv4 header of a reply or an echo reply is:
+
+======================  ======================================================
+Field                   Value
+======================  ======================================================
+version, IHL            4, 5
+type of service         0
+total length            28 + payload (reply), 20 + ICMP length (echo)
+identification          16-bit count of the IPv4 frames sent, 0 after reset
+flags                   don't fragment, fragment offset 0
+TTL                     64
+protocol                17 (reply), 1 (echo)
+source, destination     ``own_ip``, the job's IP
+======================  ======================================================
+
+The UDP header carries source port 19795, the request's port as destination,
+the length (8 + payload) and a checksum of 0. IPv4 allows 0, meaning no
+checksum, and we use it because the payload is read from the reply buffer
+only while the frame goes out, after the checksum field. The Ethernet FCS
+still covers the frame on the link. The payload is ``reply_length`` bytes of
+the reply buffer, or for a refusal the 20 bytes of ``reply_header``
+(``reply_length`` is not used then).
+
+The echo reply copies the request's ICMP message with type 0 and a checksum
+of the request's checksum plus 0x0800 in one's complement, since the type
+word falls by 0x0800. This equals the checksum computed afresh, except for a
+message whose other words sum to 0xFFFF, where we send 0xFFFF and a fresh
+computation can give 0x0000. Both are correct. For example the request
+checksum 0xF7FF of an empty echo with identifier and sequence 0 becomes
+0xFFFF.
+
+The ARP reply has hardware 1, protocol 0x0800, lengths 6 and 4, operation 2,
+``own_mac`` and ``own_ip`` as sender and the requester's addresses as target.
+It is 42 bytes long and ``mac_tx`` pads it.
+
+Verification and timing
+-----------------------
+
+The unit bench ``tb/unit/net_tb.sv`` joins ``net_rx`` and ``net_tx`` as the
+host port does, with a model of the engine (receive buffer, auto-replies,
+two reply buffers with a one-cycle read, a refusal path) and a model of
+``mac_tx`` that leaves a gap before each frame and flags any cycle without
+``frame_valid`` inside one. The bench builds every frame itself and checks
+each frame sent byte for byte, with fresh IPv4, UDP and ICMP checksums and
+the identification in transmit order. It covers every row of the event
+table, requests of 1 to 5, 17, 18, 20 to 23, 28 and 1472 payload bytes with and
+without a UDP checksum, refusals, replies of 20 to 23, 28 and 1468 bytes, an
+IPv4 header sum that carries twice, echoes of 0, 33, 56 and 1472 data bytes,
+the request checksums 0xF7FF (twice), 0xFFFE and 0x0000, an ARP and an echo that arrive
+while the slot or buffer is busy, the transmit order with replies, an echo
+and an ARP job waiting together, and a storm of 400 frames back to back
+(320 broadcast ARP requests, a third of them for us, between 80 requests).
+In the storm it checks that every request arrives intact, that every ARP
+request gives one event and every reply event one ARP frame, and that the
+stream was held for at most three cycles per frame (it measured two, the
+third falling into the source's own gap). It runs under Verilator and
+prints ``UNIT PASS``::
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+     --top-module net_tb -Mdir build/net_tb \
+     rtl/common/amber_pkg.sv rtl/host/net_rx.sv rtl/host/net_tx.sv tb/unit/net_tb.sv
+   build/net_tb/Vnet_tb
+
+``make sim-unit`` builds it the same way with the whole RTL. It was not run
+under Icarus. Each of these mutations of the RTL or the bench was seen to
+make it fail: the echo update wrong at 0xF7FF, one carry fold of the IPv4
+sum, TTL 65, the UDP length summed once, ``request_free`` ignored, the ARP
+slot always free, no turn for echo and ARP, a starved FIFO, a zero UDP
+checksum checked, padding summed, the low fragment offset byte ignored, the
+echo buffer always free, the ARP target address unchecked, a broadcast
+destination accepted, the header checksum ignored, the last partial word not
+written, ``reply_done`` for every byte, two events at once, ``request_done``
+with ``request_abort``, a receive path that hangs (caught by the time-out)
+and an allowance of one stall cycle per frame in the storm check.
+
+Out of context with nextpnr (speed grade 8, target 166 MHz, static placer,
+seed 1):
+
+===========  =====  =============  ===========================================
+Block        Clock  Max frequency  Cells
+===========  =====  =============  ===========================================
+``net_rx``   eth    176.8 MHz      472 LUT4, 113 CCU2C, 665 FF, 1 DP16KD
+``net_tx``   eth    208.0 MHz      858 LUT4, 76 CCU2C, 661 FF
+===========  =====  =============  ===========================================
+
+An earlier run of the same ``net_tx`` netlist gave 216.8 MHz, so the static
+placer does not repeat itself exactly. The longest ``net_rx`` path runs from
+the payload checksum fold through its compare to ``echo_valid``, and the
+longest ``net_tx`` path is the echo checksum update. Out of context the buffer data arrives
+at the start of the cycle, so these figures cannot show the in-context path
+from the DP16KD outputs, which ends in the second-stage register. The first
+runs reached 158.2 MHz in ``net_rx``, limited by the byte count compare
+feeding the request write enable, and 157.2 MHz in ``net_tx``, limited by the
+header byte multiplexer. The datagram and header ends are now found a byte
+ahead, the frame is classified a cycle before the judgement, and the header
+byte is selected in two steps.

@@ -14,6 +14,7 @@ Block    Domain     Contents
 3        link_l     links 0 and 1 status
 4        link_r     links 2 and 3 status
 5        ctl        capture buffers (read only)
+6        ctl        host port status, addresses, MDIO access, event counters
 =======  =========  ======================================================
 
 Register protocol over UDP
@@ -201,6 +202,80 @@ Block 5, capture buffers
 
 Sample ``k`` (0 to 2047) of ion ``i`` is at ``0x5_0000 + 2048i + k``, with I
 in bits 15:0 and Q in bits 31:16.
+
+Block 6, host port
+------------------
+
+The host port's registers answer in the cycle after the request. Everything
+but the MDIO registers is read only.
+
+=========================  =================  ======  ========  ======================================
+Address                    Name               Access  Reset     Fields
+=========================  =================  ======  ========  ======================================
+0x6_0000                   HOST_STATUS        R       0         see below
+0x6_0001                   MAC_HIGH           R       default   MAC address bits 47:32
+0x6_0002                   MAC_LOW            R       default   MAC address bits 31:0
+0x6_0003                   IP_ADDRESS         R       default   IPv4 address, first byte in 31:24
+0x6_0004                   SESSION            R       0         current session
+0x6_0005                   LAST_EXECUTED      R       0         last executed sequence number
+0x6_0008                   MDIO_COMMAND       RW      0         a write starts an access: 4:0
+                                                                register, 8 write; bit 16 reads busy
+0x6_0009                   MDIO_DATA          RW      0         15:0 data for a write, the value
+                                                                read after a read
+0x6_0010 to 0x6_0013       RX_EVENTS0 to 3    R       0         event counters, see below
+0x6_0020 to 0x6_0029       ETH_EVENTS0 to 9   R       0         event counters, see below
+=========================  =================  ======  ========  ======================================
+
+HOST_STATUS bits:
+
+=======  ==========================================================================
+Bits     Meaning
+=======  ==========================================================================
+0        addresses valid (the EEPROM outcome is known)
+1        addresses from the EEPROM, 0 for the build default
+4:2      EEPROM outcome: 0 reading, 1 good, 2 absent, 3 no acknowledge, 4 bad magic
+         or version, 5 bad checksum, 6 bad address
+5        PHY reset and settling time over
+6        PHY set up (advertisement written, auto-negotiation restarted)
+7        link up at 1000 Mb/s full duplex, frames pass
+8        the PHY reports a link, at any speed
+10:9     speed the PHY reports: 0 10 Mb/s, 1 100 Mb/s, 2 1000 Mb/s, 3 none
+11       full duplex
+12       the PHY did not answer the last poll
+=======  ==========================================================================
+
+An MDIO access reads or writes one clause 22 register of the PHY at address
+1. Write MDIO_DATA first for a write, then MDIO_COMMAND, and read
+MDIO_COMMAND until bit 16 is clear. A read leaves the register's value in
+MDIO_DATA. Writes to either register are refused with error while bit 16 is
+set.
+
+Each event counter register holds two 16-bit counters that wrap, event ``2k``
+in bits 15:0 and event ``2k+1`` in bits 31:16, numbered as in ``amber_pkg``.
+Counters without an event read as zero.
+
+===========  ====================  ====================
+Register     Bits 15:0             Bits 31:16
+===========  ====================  ====================
+RX_EVENTS0   ``FRAME_OK``          ``CRC_ERROR``
+RX_EVENTS1   ``RUNT``              ``OVERSIZE``
+RX_EVENTS2   ``FILTERED``          ``OVERFLOW``
+RX_EVENTS3   ``ERROR``             zero
+ETH_EVENTS0  ``ARP_REPLIED``       ``ARP_IGNORED``
+ETH_EVENTS1  ``IP_HEADER_ERROR``   ``IP_FRAGMENT``
+ETH_EVENTS2  ``IP_WRONG_ADDRESS``  ``OTHER_PROTOCOL``
+ETH_EVENTS3  ``ICMP_REPLIED``      ``ICMP_DROPPED``
+ETH_EVENTS4  ``UDP_ERROR``         ``REQUEST_BUSY``
+ETH_EVENTS5  ``EXECUTED``          ``REPLAYED``
+ETH_EVENTS6  ``STALE``             ``GAP``
+ETH_EVENTS7  ``MALFORMED``         ``IGNORED``
+ETH_EVENTS8  ``SESSION``           ``FRAME_SENT``
+ETH_EVENTS9  ``LINK_CHANGE``       zero
+===========  ====================  ====================
+
+The RX counters count on rgmii_rx and the ETH counters on eth. How old a
+reading can be and what clears the counters is given in "Gate controller
+design specification", section "Host port".
 
 Where requests meet
 ===================

@@ -626,6 +626,113 @@ every word. Each lane is an ODDRX2F at 600 Mb/s. In link cycle ``c`` (0 to 4)
 of a sample it sends word bits ``19−4c`` to ``16−4c`` on D0 to D3, D0 first.
 Links 0 and 1 use bank 6 and links 2 and 3 use bank 3.
 
+Host port
+=========
+
+The host reaches the register bus over gigabit Ethernet with the protocol of
+"Host register protocol". The port works only on a 1000BASE-T full-duplex
+link. It takes its MAC and IP addresses from an I2C EEPROM on the board, or
+from the build default when the EEPROM cannot be used, and a status light
+shows the link and the address source.
+
+Link
+----
+
+After every eth reset the PHY is held in reset for 10 ms and given 50 ms to
+settle. It is then told to advertise 1000BASE-T full duplex only, and
+auto-negotiation is restarted. From then on the link is polled over MDIO
+every 10 ms. Frames are received and sent only while the PHY reports a link
+at 1000 Mb/s full duplex. On a link at any other speed or duplex, which
+arises from a partner without 1000BASE-T that the PHY finds by parallel
+detection or from a PHY forced to another speed, the port neither receives
+nor sends. HOST_STATUS then shows the speed and duplex the PHY reports and
+the light is steady. The PHY's interrupt output is not used.
+
+=================================================  ==============================
+Event                                              Time
+=================================================  ==============================
+first MDIO frame after the eth reset ends          60 ms
+link loss of any length to link down               at most 10.06 ms
+link back at 1000 Mb/s to link up                  at most 20.2 ms
+=================================================  ==============================
+
+The PHY's link bit latches low, so a loss shorter than a poll interval is
+still seen and takes the link down for at least one poll. The first poll
+after a loss only clears the latch, which is why a returning link takes up
+to two polls. Every change of the link is counted in ``LINK_CHANGE``.
+
+Addresses
+---------
+
+The EEPROM (bus address 0x50) is read from offset 0 once after every eth
+reset, which takes 1.9 ms. The 16-byte record is:
+
+=======  ===================================================
+Bytes    Contents
+=======  ===================================================
+0, 1     magic, 0x41 0x4D
+2        layout version, 1
+3 to 8   MAC address, first byte first
+9 to 12  IP address, first byte first
+13, 14   zero
+15       checksum, making the sum of all 16 bytes 0 mod 256
+=======  ===================================================
+
+The outcome is shown in HOST_STATUS. Only a good record is used, and every
+other outcome gives the build default, MAC 02:41:4D:53:00:01 and IP
+192.168.1.100. When several faults apply, the first one in the table is
+reported.
+
+====  ===================  ==============================================
+Code  Outcome              Condition
+====  ===================  ==============================================
+2     absent               no acknowledge of the device address
+3     no acknowledge       no acknowledge of the offset or of the read
+                           address
+4     bad magic or         bytes 0 to 2 wrong
+      version
+5     bad checksum         sum of the 16 bytes not 0
+6     bad address          multicast MAC (bit 0 of byte 3 set), IP
+                           0.0.0.0 or 255.255.255.255
+1     good                 none of the above
+====  ===================  ==============================================
+
+The addresses are used from the moment the outcome is known and do not
+change until the next eth reset. A new EEPROM is therefore read by holding
+eth in reset for a moment (DOMAIN_RESET bit 4).
+
+Status light
+------------
+
+====================  ==========================================================
+Light                 Meaning
+====================  ==========================================================
+dark                  no link
+steady                link at a speed or duplex other than 1000 Mb/s full
+                      duplex, nothing received or sent
+slow blink, 0.93 Hz   link up, addresses from the EEPROM
+fast blink, 3.7 Hz    link up, build default addresses
+====================  ==========================================================
+
+The light is also dark until the PHY has reported its first link after an
+eth reset.
+
+Counters and MDIO access
+------------------------
+
+Block 6 has a 16-bit wrapping counter for every receive MAC event and every
+network and protocol event. A counter is cleared by the reset of its own
+domain (rgmii_rx for the RX counters, eth for the ETH counters) and by
+nothing else, neither by a read nor by a ctl reset. A read returns a value
+that the counter held at most 200 ns before the register bus took the read,
+and never a mix of two values. While its domain is held in reset, a counter
+reads as it was when the reset began, and after the reset it counts from
+zero.
+
+An MDIO access from the host reads or writes one register of the PHY. It
+runs between two polls and finishes within about 160 µs. Before the PHY has
+been set up after an eth reset it waits, up to 60 ms.
+
 Trigger latency and skew
 ========================
 

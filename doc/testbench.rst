@@ -5,9 +5,10 @@ Testbench and cases
 The top-level testbench runs ``amber_top`` under Verilator with behavioural
 models of the PLLs, edge-clock cells and serializers, a pipelined SRAM model
 that checks its setup and hold windows, and one receiver per link that
-recovers words from the frame-clock lane. The host port is replaced by a
-bus-functional model at its master boundary (module ``host_port`` in
-``tb/``), which drives the register bus as the protocol engine will.
+recovers words from the frame-clock lane. Every register access of a case
+travels as a UDP request of "Host register protocol" from a host model
+through a PHY model at the RGMII pins, and the host port reads its addresses
+from an EEPROM model.
 
 A case in ``tests/cases/`` is read by the reference model through its C
 interface (``model/include/amber_case.h``). The model turns the case into a
@@ -57,7 +58,7 @@ Directive                                              Meaning
 =====================================================  =====================================================
 
 A write issued ``at S`` reaches the controller within a few microseconds of
-sample S. Cases only use such writes where the outcome does not depend on the
+sample S (see "Register traffic" below for the Ethernet figures). Cases only use such writes where the outcome does not depend on the
 exact sample, for example an update with an explicit commit time, a rewrite
 of a sequence entry that is already latched, or a segment outside the gates
 in play.
@@ -87,10 +88,13 @@ reports. ``TB_PLUSARGS`` passes plusargs to every case of ``sim``,
 on every RTL file with the primitive models in ``tb/models/``, and the waived
 warnings are listed with their reasons in ``tb/lint_waivers.vlt``.
 ``make tb-lint-models`` lints the primitive models alone. ``make sim-x`` runs
-the design with the real host port under Icarus in four-state mode and fails
-if any output other than the SRAM data bus is unknown or floating during the
-2 µs from 60 µs after power-up (``+x_check_us``). It fails with Icarus's
-message when Icarus cannot build the design.
+the design with the host port, the PHY model and the EEPROM model under
+Icarus in four-state mode, with the host port's shortened times of
+``tb/latency.svh``. It sends an ARP request every 7.3 µs and fails if any
+output other than the SRAM data bus is unknown or floating during the 20 µs
+from 60 µs after power-up (``+x_check_us``), if no good ARP reply arrives in
+that time, or if the PHY or EEPROM model counts an error. It fails with
+Icarus's message when Icarus cannot build the design.
 
 Models
 ======
@@ -129,8 +133,8 @@ The reference source keeps an ideal 10 MHz grid (``+ref_ppm`` drift) that
 runs on through every fault, and the testbench counts samples on it. A
 stopped reference stays low, a chattering one toggles at random intervals of
 1 to 40 ns, and a frequency step of more than 0.1 % runs the output at the
-new frequency while the grid keeps the old one. The oscillator and RXC run
-at 25 and 125 MHz (``+xo_ppm``, ``+rxc_ppm``).
+new frequency while the grid keeps the old one. The oscillator runs at
+25 MHz (``+xo_ppm``).
 
 The SRAM model is a pipelined NoBL part of 1M × 36. A cycle is registered at
 the rising edge with ADV/LD low, and ADV/LD high continues a linear burst.
@@ -164,12 +168,143 @@ frame-clock lane. A word that is not followed by the next frame-clock edge on
 time was cut short by a stopped link and is dropped. Words after a gap are
 placed in the sample slot of their arrival time.
 
-The host bus-functional model ``tb/host_port.sv`` replaces the RTL module of
-the same name in the Verilator build. It raises ``m_req`` with the address
-and data, holds it until it sees ``m_ack`` and drops it on that edge, so the
-bus sees ``m_req`` still high in the acknowledge cycle and then at least one
-idle cycle. It fails on an acknowledge without a request and on none within
-4096 ctl cycles. It drives no Ethernet frame and holds the PHY in reset.
+Ethernet models
+===============
+
+The PHY model (``tb/phy_model.sv``) stands for a gigabit PHY with its
+internal receive clock delay. It runs its own 125 MHz clock, 300 ppm fast of
+nominal with a sinusoidal wander of ±20 ppm over 40 µs, and the testbench
+keeps the oscillator at nominal, so the two never share an edge. RXD and
+RX_CTL change on the PHY's clock and RXC follows a quarter period later, in
+the middle of the data eye. Between frames RXD carries the in-band link
+status. The model adds preamble, SFD, padding and FCS to each frame handed
+to it and keeps a gap of 12 bytes, so frames queued together go out back to
+back. Frames handed to it while the link is down are dropped and counted.
+
+On the transmit side it samples TXD and TX_CTL on both edges of TXC and
+checks every frame from the controller: seven preamble bytes and the SFD,
+64 to 1518 bytes with the FCS, a good FCS, no TX_ER, no unknown bit, at least
+12 idle bytes before it, and 1 ns of setup and hold around each TXC edge.
+Every fault counts as an error and the frame is not passed on. Frames sent
+while the PHY is in reset or its link is down are ignored, as a real PHY
+does.
+
+The MDIO side answers clause 22 frames at PHY address 1 after a preamble of
+32 ones and drives read data 5 ns after the rising MDC edge. It counts an
+error for an unknown MDIO bit inside a frame, a wrong start or operation
+code, and a write turnaround other than 10.
+
+========  ==================  ==============================================
+Register  Reset value         Behaviour
+========  ==================  ==============================================
+0         0x1140              bit 15 resets every register and restarts
+                              auto-negotiation, bit 9 restarts it (both clear
+                              themselves), bit 11 powers down
+1         0x7909              bit 2 latches low on every link loss and reads
+                              the present link after a read, bit 5 is set
+                              once auto-negotiation completes
+2, 3      0x4D53, 0x5C11      identifier
+4         0x01E1              advertisement, writable
+5         0                   partner's page after negotiation: 0xC5E1, or
+                              0x41E1 for a 100 Mb/s partner
+9         0x0300              1000BASE-T advertisement, writable
+10        0                   0x3C00 after negotiation with a 1000BASE-T
+                              partner (bit 11 partner full duplex), else 0
+15        0x3000              1000BASE-T full and half duplex
+========  ==================  ==============================================
+
+While ``phy_reset_n`` is low the registers hold their reset values and the
+link is down. The link comes up ``+phy_negotiation_us`` after the reset is
+released or auto-negotiation restarts, at 1000 Mb/s when both sides
+advertise 1000BASE-T full duplex, and at 100 Mb/s otherwise, with RXC at
+25 MHz and no frames either way.
+
+The EEPROM model (``tb/eeprom_model.sv``) is a 256-byte I2C part at bus
+address 0x50 with a one-byte word address. It supports byte and page writes,
+random reads with a repeated start and sequential reads that wrap at 256. It
+pulls SDA low 10 ns after the falling SCL edge and counts an error for an
+unknown SDA or SCL. The testbench loads the record of "Host port", section
+"Addresses", with MAC 02:54:42:45:00:07 and IP 10.77.0.23, so an address
+taken from anywhere else is caught. The rest of the part reads 0xFF.
+
+The host model (``tb/eth_host.sv``) holds the PHY model and plays the host
+(MAC 02:48:4F:53:54:01, IP 10.77.0.1, UDP port 50123). It builds ARP
+requests, ICMP echo requests and register requests with a correct UDP
+checksum, and it checks every frame that arrives: addressed to the host from
+the controller's MAC, a correct IPv4 header checksum, no fragment, the
+controller's IP, ARP and echo replies that answer the request sent, UDP
+source port 19795, destination port 50123, UDP checksum 0, and a reply header
+of "Host register protocol", section "Datagram format". A second copy of a
+done reply must equal the first. Every result must echo its access, carry
+zero data for a write or a failed access, and a reply that stops early must
+end on a status other than ok.
+
+It follows the host's rules of "Host register protocol". A hello learns the
+session, and each request takes ``last + 1``. A request without an answer
+is repeated unchanged after 60 µs plus 1 µs per access (``+host_timeout_us``
+sets the 60), at most four times. A gap refusal, or a stale refusal that
+names a new session for a request sent only once, makes the host resume at
+the refusal's ``last + 1``. A request repeated before a restart has an
+unknown outcome, and so does a request answered by a stale refusal in the
+same session.
+
+=============================  =========  ====================================================
+Plusarg                        Default    Meaning
+=============================  =========  ====================================================
+``+phy_ppm``                   300        PHY clock offset from nominal, ppm
+``+phy_wander_ppm``            20         amplitude of the sinusoidal wander, ppm
+``+phy_wander_us``             40         period of the wander
+``+phy_phase_ns``              1.3        time of the PHY's first data edge
+``+phy_negotiation_us``        4          auto-negotiation time
+``+phy_partner``               1000       partner speed, 1000 or 100
+``+phy_drop_us``               none       pull the cable at this time
+``+phy_drop_hold_us``          10         and put it back this much later
+``+phy_gap``                   12         idle bytes between frames to the controller
+``+phy_in_band``               1          0 sends zero RXD between frames
+``+eeprom``                    good       ``absent`` (no acknowledge) or ``bad_checksum``;
+                                          the host then uses the build default addresses
+``+host_timeout_us``           60         reply timeout before the per-access allowance
+``+phy_verbose``,              0          print the PHY's link changes, register writes and
+``+host_verbose``,                        frames, the host's requests, and the EEPROM's bytes
+``+eeprom_verbose``
+=============================  =========  ====================================================
+
+Register traffic
+================
+
+Before the first register access the host sends an ARP request every 2 µs
+until it is answered, then one echo request of 32 bytes, then the hello.
+It then reads HOST_STATUS, the addresses, SESSION and LAST_EXECUTED in one
+request and checks the EEPROM outcome, the address source, the link, the
+addresses and the session.
+
+The operations of a case go through the host in three ways:
+
+* Reads and writes that follow each other in the case are posted together,
+  also across waits for samples that have already passed, and sent in
+  requests of at most 181 accesses, cut before a SEG_ADDR write. An access
+  that the case expects to fail ends its group, so a request never stops
+  with accesses left over. Up to two requests are in flight, and results are
+  checked as their replies arrive. A request holding DIR_COMMIT, ARM or a
+  SEQUENCE write is sent only when no other request is in flight, so that it
+  cannot overtake a failed upload.
+* A domain reset posts the DOMAIN_RESET write, 1 µs later the read that
+  must be refused, and at the release sample the release together with the
+  first read of the block, in one request. Set and release meet the same
+  delay, so the reset lasts the samples the case asks for.
+* Polls, the re-arm watch and the end-of-case reads wait for every posted
+  request and then go one request at a time.
+
+A request of one access takes 2.6 µs from the host's send to its reply in
+the cases. A request of ``n`` accesses crosses the cable and the receive
+frame FIFO in about ``2 × 8n × 8 ns`` before it executes, so a group of 67
+block 1 writes needs about 15 µs before its last access runs. Accepted REARM
+writes are timed at the host port's bus master, since the reply arrives
+later than the write.
+
+A case also fails on an error counted by the host, PHY or EEPROM model, on a
+request repeated after its reply timeout, and on any refusal after the
+hello, because nothing is lost on the simulated cable.
 
 Checks
 ======
@@ -230,8 +365,8 @@ on:
   wrong frequency inside the period window, from twice the frequency gate
   plus 2 µs),
 * an ``expect zero`` sample that is not a zero word with the lost flag,
-* an SRAM setup or hold violation, a bus protocol error, an operation that
-  came too late, or the simulation time limit (``+timeout_us``, 20 ms).
+* an SRAM setup or hold violation, an operation that came too late, or the
+  simulation time limit (``+timeout_us``, 20 ms).
 
 A link that stops sends no words, and the loss check counts that as zero.
 The time it prints, from the last good reference edge to the end of the last
@@ -264,12 +399,19 @@ timeout of 20 µs and a settle wait of 5 µs, and the reference and reset cases
 leave room for these. Every case prints the measured trigger-to-first-sample
 latency in ns and samples.
 
+The same macro shortens the host port's start-up. It holds the PHY in reset
+for 1 µs (``HOST_PHY_RESET_CYCLES`` 125) and lets it settle for 2 µs (250),
+polls the link every 5 µs (625), and runs MDC and SCL with dividers of 2,
+far faster than a real PHY or EEPROM allows, which the models accept. With
+the PHY's negotiation time of 4 µs the host port answers its first ARP
+request about 60 µs after power-up.
+
 Unit benches
 ============
 
-Two rules cannot be pinned on a given sample from the top level, so they have
-benches of their own in ``tb/unit/``, run by ``make sim-unit``, each ending
-in ``UNIT PASS`` or ``UNIT FAIL``:
+Rules that cannot be pinned on a given sample from the top level, and the
+testbench's own Ethernet models, have benches of their own in ``tb/unit/``,
+run by ``make sim-unit``, each ending in ``UNIT PASS`` or ``UNIT FAIL``:
 
 =============================  ==================================================
 Bench                          What it checks
@@ -283,8 +425,29 @@ Bench                          What it checks
                                bus once each, a scan with go clear reaches it
                                never, and Capture-DR returns done, status and
                                read data
+``phy_loop_tb.sv``             the PHY, EEPROM and host models against a loop
+                               station with a clock of its own (see below)
 =============================  ==================================================
 
 The JTAG bridge bench failed, as it should, on a copy of the bridge that
 starts an access on every Update-DR, and the framer bench catches the planted
 fault M03 of ``tests/mutation/faults.tsv``.
+
+The loop station of ``phy_loop_tb.sv`` stands where the controller would. It
+samples the PHY's RXD on both RXC edges and sends on its own clock (200 ppm
+slow, ±30 ppm over 23 µs, so the two clocks drift apart both ways) with TXC
+a quarter period after the data. The bench first reads the EEPROM model
+over I2C (the record, a random read from byte 9, and no acknowledge when
+absent) and runs the PHY's registers over MDIO through reset, negotiation,
+the latched link bit, a restart, a 100 Mb/s partner, a register reset and
+the reset pin. It then loops 17 frames of 60 to 1514 bytes, queued back to
+back, through the station unchanged and compares them. With the station
+answering as a small controller of "Host register protocol", it runs ARP,
+echo, the hello, 400 accesses in three requests, a batch that stops on an
+error and on not ready, a lost reply, a restart, a gap, and 365 posted
+accesses with two requests in flight and a DIR_COMMIT that waits for both.
+
+Each check of the models was seen to fail on a bad input in the same bench:
+a looped frame with a bad FCS, a runt, a 1604-byte frame, a short preamble,
+a gap of 8 bytes, TXC 0.3 ns after the data, an MDIO write with turnaround
+11, and a reply with a UDP checksum each count exactly the expected errors.

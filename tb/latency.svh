@@ -22,11 +22,18 @@ localparam int REF_GATE_NS = 10000;          // +ref_gate_ns=
 // Monitor times of amber_top in eth cycles (8 ns), shortened so that a case
 // stays within a few hundred microseconds. The gate of 1250 cycles counts
 // 100 reference edges, so the monitor's tolerance of two counts still
-// catches 11 MHz.
+// catches 11 MHz. The host port holds the PHY in reset for 1 us, waits 2 us
+// before its first MDIO frame and polls the link every 5 us, and MDC and SCL
+// run far faster than a real PHY or EEPROM allows, which the models accept.
 `ifndef AMBER_TOP_PARAMETERS
 `define AMBER_TOP_PARAMETERS #( \
   .MONITOR_GOOD_CYCLES(2500), \
   .MONITOR_GATE_CYCLES(1250), \
   .MONITOR_RELOCK_CYCLES(2500), \
-  .MONITOR_SETTLE_CYCLES(625))
+  .MONITOR_SETTLE_CYCLES(625), \
+  .HOST_PHY_RESET_CYCLES(125), \
+  .HOST_PHY_SETTLE_CYCLES(250), \
+  .HOST_MDC_DIVIDER(2), \
+  .HOST_I2C_DIVIDER(2), \
+  .HOST_LINK_POLL_CYCLES(625))
 `endif

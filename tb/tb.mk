@@ -4,7 +4,8 @@ TB_BUILD := $(BUILD)/tb
 TB_SIM_DIR := $(TB_BUILD)/sim
 TB_SIM := $(TB_SIM_DIR)/Vtb_top
 TB_MODELS := tb/models/ecp5_sim_hooks.sv $(filter-out tb/models/ecp5_sim_hooks.sv,$(sort $(wildcard tb/models/*.sv)))
-TB_SOURCES := tb/tb_pkg.sv tb/host_port.sv tb/reference_source.sv tb/sram_model.sv tb/link_rx.sv tb/tb_top.sv
+TB_SOURCES := tb/tb_pkg.sv tb/phy_model.sv tb/eeprom_model.sv tb/eth_host.sv tb/reference_source.sv \
+  tb/sram_model.sv tb/link_rx.sv tb/tb_top.sv
 TB_CASES := $(sort $(wildcard tests/cases/*.case))
 TB_JOBS ?= 3
 TB_CASE_TIMEOUT ?= 900
@@ -67,7 +68,8 @@ tb-lint-models:
 # Four-state check of the outputs after reset, with the real host port
 sim-x:
 	@mkdir -p $(TB_BUILD)/x
-	iverilog -g2012 -o $(TB_BUILD)/x/tb_x.vvp -s tb_x tb/timescale.sv $(TB_MODELS) $(RTL_FILES) tb/tb_x.sv \
+	iverilog -g2012 -Itb -o $(TB_BUILD)/x/tb_x.vvp -s tb_x tb/timescale.sv $(TB_MODELS) $(RTL_FILES) \
+	  tb/phy_model.sv tb/eeprom_model.sv tb/tb_x.sv \
 	  > $(TB_BUILD)/x/build.log 2>&1 || \
 	  { cat $(TB_BUILD)/x/build.log; echo "sim-x: Icarus cannot build the design, see the messages above"; exit 1; }
 	timeout 1800 vvp -n $(TB_BUILD)/x/tb_x.vvp | tee $(TB_BUILD)/x/run.log
@@ -75,6 +77,7 @@ sim-x:
 
 # Unit benches of rules that the top-level cases cannot reach on a given sample
 TB_UNITS := $(sort $(wildcard tb/unit/*_tb.sv))
+TB_UNIT_MODELS := tb/phy_model.sv tb/eeprom_model.sv tb/eth_host.sv
 
 sim-unit:
 	@mkdir -p $(TB_BUILD)/unit
@@ -83,7 +86,7 @@ sim-unit:
 	for bench in $(TB_UNITS); do \
 	  name=$$(basename $$bench .sv); \
 	  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	       --top-module $$name -Mdir $(TB_BUILD)/unit/$$name $(TB_MODELS) $(RTL_SIM_FILES) $$bench \
+	       --top-module $$name -Mdir $(TB_BUILD)/unit/$$name $(TB_MODELS) $(RTL_SIM_FILES) $(TB_UNIT_MODELS) $$bench \
 	       > $(TB_BUILD)/unit/$$name.build.log 2>&1 \
 	     && timeout 300 $(TB_BUILD)/unit/$$name/V$$name > $(TB_BUILD)/unit/$$name.log 2>&1 \
 	     && grep -q "^UNIT PASS" $(TB_BUILD)/unit/$$name.log; then \

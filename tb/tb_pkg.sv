@@ -1,21 +1,9 @@
 `timescale 1ns / 1ps
-// State shared between the testbench, the host bus-functional model and the
-// link receivers
+// State shared between the testbench and the link receivers
 package tb_pkg;
 
   localparam int MAX_SAMPLES = 1 << 16;
   localparam int LANES = 16;
-
-  // one register access, handed from the testbench to host_port
-  bit          bus_request;
-  bit          bus_done;
-  bit          bus_write;
-  bit   [19:0] bus_addr;
-  bit   [31:0] bus_wdata;
-  bit   [31:0] bus_rdata;
-  bit   [1:0]  bus_status;
-  int          bus_cycles;
-  int          bus_errors;
 
   // received lane words, indexed by frame sample from the first frame start
   bit          collect;

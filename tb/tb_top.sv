@@ -2,7 +2,8 @@
 // Top-level testbench. It loads a case through the reference model, brings
 // the controller up, performs the case's operations against the sample grid
 // of the reference, and compares every received sample inside the compare
-// windows with the model. It ends with one line, TB PASS or TB FAIL.
+// windows with the model. Register accesses travel as UDP requests through a
+// PHY model at the RGMII pins. It ends with one line, TB PASS or TB FAIL.
 module tb_top;
 
   `include "latency.svh"
@@ -34,6 +35,7 @@ module tb_top;
   localparam logic [19:0] REG_LINK_STATUS_R = 20'h4_0000;
   localparam logic [19:0] REG_TAG_ERRORS_L = 20'h3_0002;
   localparam logic [19:0] REG_TAG_ERRORS_R = 20'h4_0002;
+  localparam logic [19:0] REG_HOST_STATUS = 20'h6_0000;
 
   import "DPI-C" function int tb_case_open(input string path);
   import "DPI-C" function int tb_case_op_count();
@@ -49,7 +51,7 @@ module tb_top;
   // pins
   wire        ref_clk;
   reg         xo_clk;
-  reg         rgmii_rxc;
+  wire        rgmii_rxc;
   wire        sram_clk;
   wire [19:0] sram_a;
   wire        sram_ce_n;
@@ -63,8 +65,8 @@ module tb_top;
   wire        rgmii_txc;
   wire        rgmii_tx_ctl;
   wire [3:0]  rgmii_txd;
-  reg         rgmii_rx_ctl;
-  reg  [3:0]  rgmii_rxd;
+  wire        rgmii_rx_ctl;
+  wire [3:0]  rgmii_rxd;
   wire        mdc;
   wire        mdio;
   reg  [3:0]  trigger;
@@ -132,33 +134,67 @@ module tb_top;
     link_rx #(.LINK(k)) receiver (.frame_clk(link_clk[k]), .lane(link_data[4 * k +: 4]));
   end
 
-  // local clocks
+  // the host and its PHY at the far end of the cable
+  eth_host host (
+    .rxc(rgmii_rxc),
+    .rx_ctl(rgmii_rx_ctl),
+    .rxd(rgmii_rxd),
+    .txc(rgmii_txc),
+    .tx_ctl(rgmii_tx_ctl),
+    .txd(rgmii_txd),
+    .mdc(mdc),
+    .mdio(mdio),
+    .reset_n(phy_reset_n)
+  );
+
+  eeprom_model eeprom (.scl(eeprom_scl), .sda(eeprom_sda));
+
+  // The EEPROM holds addresses of its own, so that an address the host port
+  // takes from anywhere else is caught. With +eeprom=absent or bad_checksum
+  // the host port must fall back on its build default.
+  localparam logic [47:0] EEPROM_MAC = 48'h02_54_42_45_00_07;
+  localparam logic [31:0] EEPROM_IP = {8'd10, 8'd77, 8'd0, 8'd23};
+  localparam logic [47:0] DEFAULT_MAC = 48'h02_41_4D_53_00_01;
+  localparam logic [31:0] DEFAULT_IP = {8'd192, 8'd168, 8'd1, 8'd100};
+
+  int eeprom_outcome;
+
+  initial begin
+    string contents;
+    if (!$value$plusargs("eeprom=%s", contents))
+      contents = "good";
+    eeprom_outcome = contents == "good" ? 1 : contents == "absent" ? 2 : 5;
+    if (contents != "good" && contents != "absent" && contents != "bad_checksum") begin
+      $display("TB FAIL +eeprom=%s is not good, absent or bad_checksum", contents);
+      $fatal(1);
+    end
+    eeprom.load(EEPROM_MAC, EEPROM_IP, contents == "bad_checksum");
+    eeprom.present = contents != "absent";
+    host.target_mac = contents == "good" ? EEPROM_MAC : DEFAULT_MAC;
+    host.target_ip = contents == "good" ? EEPROM_IP : DEFAULT_IP;
+  end
+
+  // local clock
   realtime xo_half_ns;
-  realtime rxc_half_ns;
 
   initial begin
     real ppm;
     if (!$value$plusargs("xo_ppm=%f", ppm))
       ppm = 0.0;
     xo_half_ns = 20.0 / (1.0 + ppm * 1.0e-6);
-    if (!$value$plusargs("rxc_ppm=%f", ppm))
-      ppm = 0.0;
-    rxc_half_ns = 4.0 / (1.0 + ppm * 1.0e-6);
     xo_clk = 1'b0;
-    rgmii_rxc = 1'b0;
-    rgmii_rx_ctl = 1'b0;
-    rgmii_rxd = 4'd0;
     phy_int_n = 1'b1;
     trigger = 4'd0;
   end
 
   always #(xo_half_ns) xo_clk = ~xo_clk;
-  always #(rxc_half_ns) rgmii_rxc = ~rgmii_rxc;
 
-  // run state
+  // Run state. The initial values are given here and not in main, because
+  // the life optimization of Verilator 5.046 carries a constant set in main
+  // past the task calls that change it.
   string   case_path;
   string   case_name;
-  int      failures;
+  int      failures = 0;
   int      latency_start;
   int      latency_wait;
   int      latency_pins;
@@ -166,16 +202,23 @@ module tb_top;
   int      ref_gate_ns;
   int      verbose;
   longint  length;
-  longint  frame_base;
+  longint  frame_base = -1;
   realtime first_trigger_sample_time;
-  bit      bus_locked;
-  bit [5:0] domain_reset;
-  int      late_ops;
+  bit      bus_locked = 1'b0;
+  bit [5:0] domain_reset = '0;
+  int      late_ops = 0;
   logic [31:0] tag_errors_start [2];
 
   // A loss of any kind switches PLL A, B and C to the holdover clock and
   // back, so after one every domain may have seen a misalignment.
-  bit      misalign_allowed;
+  bit      misalign_allowed = 1'b0;
+
+  // posted accesses and what each must return, READY_OR_NOT for ok or not ready
+  localparam int READY_OR_NOT = -2;
+  int next_operation;
+  int checked = 0;
+  bit expect_write [$];
+  int expect_addr [$], expect_data [$], expect_mask [$], expect_status [$];
 
   // checks collected while the operations run
   longint  zero_first [$];
@@ -195,21 +238,13 @@ module tb_top;
       $display("%t %s", $realtime, message);
   endtask
 
-  // one register access through host_port
+  // one register access, alone in its request
   task automatic bus_access(input bit write, input logic [19:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic [1:0] status);
     while (bus_locked)
       #(10.0);
     bus_locked = 1'b1;
-    tb_pkg::bus_write = write;
-    tb_pkg::bus_addr = addr;
-    tb_pkg::bus_wdata = wdata;
-    tb_pkg::bus_done = 1'b0;
-    tb_pkg::bus_request = 1'b1;
-    wait (tb_pkg::bus_done);
-    tb_pkg::bus_request = 1'b0;
-    rdata = tb_pkg::bus_rdata;
-    status = tb_pkg::bus_status;
+    host.access(write, addr, wdata, rdata, status);
     bus_locked = 1'b0;
   endtask
 
@@ -309,38 +344,46 @@ module tb_top;
     logic [31:0] value;
     realtime released, give_up;
     bit has_block;
+    int first_read;
     has_block = domain <= 3;
-    domain_reset[domain] = 1'b1;
-    bus_write(REG_DOMAIN_RESET, {26'd0, domain_reset}, status);
-    if (status != 2'd0)
-      fail($sformatf("DOMAIN_RESET write returned status %0d", status));
-
-    if (has_block && samples > 60) begin
-      #(1000.0);
-      bus_read(domain_register(domain), value, status);
-      if (status != 2'd1)
-        fail($sformatf("access to domain %0d in reset returned status %0d, expected not ready",
-                       domain, status));
+    if (domain >= 4) begin
+      fail($sformatf("domain %0d carries the register requests, so its reset cannot be released", domain));
+      return;
     end
 
+    // The set, the read while held and the release go out without waiting
+    // for each other's replies, so the reset lasts as long as the case asks.
+    domain_reset[domain] = 1'b1;
+    post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0);
+    if (has_block && samples > 60) begin
+      #(1000.0);
+      post_access(1'b0, domain_register(domain), 32'd0, 1);
+    end
+
+    // The first read after the release goes in the release's own request,
+    // so it reaches the block a few ctl cycles after the release.
     wait_for_sample(pins_sample(at + samples), 0.0, "reset release", WRITE_SLACK_NS);
     domain_reset[domain] = 1'b0;
-    bus_write(REG_DOMAIN_RESET, {26'd0, domain_reset}, status);
-    if (status != 2'd0)
-      fail($sformatf("DOMAIN_RESET write returned status %0d", status));
+    post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, 1'b0);
+    if (has_block) begin
+      first_read = host.posted_write.size();
+      post_access(1'b0, domain_register(domain), 32'd0, READY_OR_NOT);
+    end
+    finish_accesses();
     released = $realtime;
 
     if (has_block) begin
+      status = host.posted_status[first_read];
       give_up = released + 100000.0;
-      do begin
+      while (status == 2'd1 && $realtime < give_up) begin
         bus_read(domain_register(domain), value, status);
         if (status != 2'd0 && status != 2'd1)
           fail($sformatf("access to domain %0d after its reset returned status %0d", domain, status));
-      end while (status == 2'd1 && $realtime < give_up);
+      end
       if (status != 2'd0)
         fail($sformatf("domain %0d still refuses 100 us after its reset", domain));
       else
-        note($sformatf("domain %0d answers %.0f ns after the release", domain, $realtime - released));
+        note($sformatf("domain %0d answers %.0f ns after the release reply", domain, $realtime - released));
     end
   endtask
 
@@ -414,6 +457,13 @@ module tb_top;
   endtask
 
   // power-up: clocks locked, phases found, reference selected, errors clear
+  localparam logic [19:0] up_address [6] = '{REG_ID, REG_STATUS, REG_LINK_STATUS_L, REG_LINK_STATUS_R,
+                                             REG_DSP_STATUS, REG_PREFETCH_STATUS};
+  localparam logic [31:0] up_mask [6] = '{32'hFFFF_FFFF, 32'h0000_1C3F, 32'h3, 32'h3, 32'h0, 32'h0};
+  localparam logic [31:0] up_value [6] = '{32'h414D_5331, 32'h0000_003F, 32'h3, 32'h3, 32'h0, 32'h0};
+  string up_name [6] = '{"ID", "STATUS after power-up", "LINK_STATUS of link_l", "LINK_STATUS of link_r",
+                         "DSP_STATUS", "PREFETCH_STATUS"};
+
   task automatic bring_up();
     logic [31:0] value;
     logic [1:0] status;
@@ -423,14 +473,57 @@ module tb_top;
       limit = 2000.0;
     limit = limit * 1000.0;
 
-    poll(REG_ID, 32'hFFFF_FFFF, 32'h414D_5331, limit, "ID", ok);
-    if (!ok) return;
-    poll(REG_STATUS, 32'h0000_1C3F, 32'h0000_003F, limit, "STATUS after power-up", ok);
-    if (!ok) return;
-    poll(REG_LINK_STATUS_L, 32'h3, 32'h3, limit, "LINK_STATUS of link_l", ok);
-    poll(REG_LINK_STATUS_R, 32'h3, 32'h3, limit, "LINK_STATUS of link_r", ok);
-    poll(REG_DSP_STATUS, 32'h0, 32'h0, limit, "DSP_STATUS", ok);
-    poll(REG_PREFETCH_STATUS, 32'h0, 32'h0, limit, "PREFETCH_STATUS", ok);
+    // Ethernet first: address, echo, session
+    host.resolve(limit, 2000.0, ok);
+    if (!ok) begin
+      fail($sformatf("no ARP reply for %0d.%0d.%0d.%0d", host.target_ip[31:24], host.target_ip[23:16],
+                     host.target_ip[15:8], host.target_ip[7:0]));
+      return;
+    end
+    host.ping(32, 50000.0, ok);
+    if (!ok)
+      fail("no ICMP echo reply");
+    host.hello(ok);
+    if (!ok) begin
+      fail("no session from the hello");
+      return;
+    end
+    $display("host port up at %.0f ns, session 0x%08x, next request %0d", $realtime, host.session,
+             host.next_sequence);
+
+    // the host port's own view of its addresses, link and session
+    host.batch_clear();
+    for (int k = 0; k < 6; k++)
+      host.batch_add(1'b0, REG_HOST_STATUS + k, 32'd0);
+    host.batch_run();
+    for (int k = 0; k < 6; k++)
+      if (host.batch_status[k] != 2'd0)
+        fail($sformatf("read 0x%05x returned status %0d", REG_HOST_STATUS + k, host.batch_status[k]));
+    value = host.batch_rdata[0];
+    $display("HOST_STATUS 0x%08x", value);
+    if (!value[0] || value[1] != (eeprom_outcome == 1) || value[4:2] != eeprom_outcome || !value[7])
+      fail($sformatf("HOST_STATUS 0x%08x, expected addresses valid, EEPROM outcome %0d and the link up", value,
+                     eeprom_outcome));
+    if ({host.batch_rdata[1][15:0], host.batch_rdata[2]} != host.target_mac || host.batch_rdata[3] != host.target_ip
+        || host.batch_rdata[1][31:16] != 16'd0)
+      fail($sformatf("MAC_HIGH, MAC_LOW and IP_ADDRESS read 0x%08x 0x%08x 0x%08x", host.batch_rdata[1],
+                     host.batch_rdata[2], host.batch_rdata[3]));
+    // the request that reads them is not yet committed
+    if (host.batch_rdata[4] != host.session || host.batch_rdata[5] != 32'(host.next_sequence - 16'd2))
+      fail($sformatf("SESSION 0x%08x and LAST_EXECUTED %0d, expected 0x%08x and %0d", host.batch_rdata[4],
+                     host.batch_rdata[5], host.session, host.next_sequence - 16'd2));
+
+    // all six in one request, then a poll of each that is not yet as it should be
+    host.batch_clear();
+    foreach (up_address[k])
+      host.batch_add(1'b0, up_address[k], 32'd0);
+    host.batch_run();
+    foreach (up_address[k])
+      if (host.batch_status[k] != 2'd0 || (host.batch_rdata[k] & up_mask[k]) != up_value[k]) begin
+        poll(up_address[k], up_mask[k], up_value[k], limit, up_name[k], ok);
+        if (!ok && k < 2)
+          return;
+      end
     bus_read(REG_STATUS, value, status);
     if (value[6]) begin
       poll(REG_STATUS, 32'h80, 32'h80, limit, "re-arm allowed after power-up", ok);
@@ -438,42 +531,137 @@ module tb_top;
       if (status != 2'd0)
         fail($sformatf("re-arm after power-up returned status %0d", status));
     end
-    bus_write(REG_ERRORS, 32'hFFFF_FFFF, status);
-    read_register(REG_ERRORS, value);
-    read_register(REG_TAG_ERRORS_L, tag_errors_start[0]);
-    read_register(REG_TAG_ERRORS_R, tag_errors_start[1]);
+    host.batch_clear();
+    host.batch_add(1'b1, REG_ERRORS, 32'hFFFF_FFFF);
+    host.batch_add(1'b0, REG_ERRORS, 32'd0);
+    host.batch_add(1'b0, REG_TAG_ERRORS_L, 32'd0);
+    host.batch_add(1'b0, REG_TAG_ERRORS_R, 32'd0);
+    host.batch_run();
+    for (int k = 0; k < 4; k++)
+      if (host.batch_status[k] != 2'd0)
+        fail($sformatf("access %0d after power-up returned status %0d", k, host.batch_status[k]));
+    value = host.batch_rdata[1];
+    tag_errors_start[0] = host.batch_rdata[2];
+    tag_errors_start[1] = host.batch_rdata[3];
     $display("controller up at %.0f ns, ERRORS 0x%08x after clearing, TAG_ERRORS %0d %0d",
              $realtime, value, tag_errors_start[0], tag_errors_start[1]);
   endtask
 
-  task automatic run_operations();
-    int count;
-    longint at;
-    int kind, arg, addr, data, mask, status;
+  // Consecutive reads and writes go out together in as few requests as the
+  // host allows, across waits for samples that have already passed, and
+  // the host keeps up to two requests in flight. An access expected to fail
+  // ends its group, so no request stops with accesses left over. Results
+  // are checked as they come back.
+
+  task automatic check_results();
     logic [31:0] value;
     logic [1:0] got;
+    while (checked < host.posted_done.size() && host.posted_done[checked]) begin
+      got = host.posted_status[checked];
+      value = host.posted_rdata[checked];
+      if (expect_status[checked] == READY_OR_NOT) begin
+        if (got != 2'd0 && got != 2'd1)
+          fail($sformatf("access to 0x%05x returned status %0d, expected ok or not ready", expect_addr[checked],
+                         got));
+      end else if (expect_write[checked]) begin
+        if (expect_status[checked] >= 0 && got != expect_status[checked][1:0])
+          fail($sformatf("write 0x%05x = 0x%08x returned status %0d, expected %0d", expect_addr[checked],
+                         expect_data[checked], got, expect_status[checked]));
+      end else if (expect_status[checked] >= 0 && got != expect_status[checked][1:0])
+        fail($sformatf("read 0x%05x returned status %0d, expected %0d", expect_addr[checked], got,
+                       expect_status[checked]));
+      else if (got == 2'd0 && (value & expect_mask[checked]) != (expect_data[checked] & expect_mask[checked]))
+        fail($sformatf("read 0x%05x returned 0x%08x, expected 0x%08x under mask 0x%08x", expect_addr[checked],
+                       value, expect_data[checked], expect_mask[checked]));
+      checked = checked + 1;
+    end
+  endtask
+
+  // one access posted on its own, sent at once unless told to wait
+  task automatic post_access(input bit write, input logic [19:0] addr, input logic [31:0] data, input int status,
+                             input bit send = 1'b1);
+    while (bus_locked)
+      #(10.0);
+    bus_locked = 1'b1;
+    host.post(write, addr, data);
+    expect_write.push_back(write);
+    expect_addr.push_back(addr);
+    expect_data.push_back(data);
+    expect_mask.push_back(32'h0);
+    expect_status.push_back(status);
+    if (send)
+      host.post_send();
+    bus_locked = 1'b0;
+    check_results();
+  endtask
+
+  task automatic run_accesses(input int first);
+    longint at;
+    int kind, arg, addr, data, mask, status;
+    while (bus_locked)
+      #(10.0);
+    bus_locked = 1'b1;
+    next_operation = first;
+    while (next_operation < tb_case_op_count()) begin
+      if (tb_case_op(next_operation, at, kind, arg, addr, data, mask, status) != 0)
+        break;
+      if (kind == OP_WAIT && (frame_base < 0 || reference.sample_time(dsp_sample(at)) <= $realtime + 0.01)) begin
+        if (frame_base >= 0)
+          wait_for_sample(dsp_sample(at), 0.0, "write", WRITE_SLACK_NS);
+        next_operation = next_operation + 1;
+        continue;
+      end
+      if (kind != OP_WRITE && kind != OP_READ)
+        break;
+      host.post(kind == OP_WRITE, addr[19:0], data);
+      expect_write.push_back(kind == OP_WRITE);
+      expect_addr.push_back(addr);
+      expect_data.push_back(data);
+      expect_mask.push_back(mask);
+      expect_status.push_back(status);
+      next_operation = next_operation + 1;
+      if (status != 0)
+        break;
+    end
+    host.post_send();
+    bus_locked = 1'b0;
+    check_results();
+  endtask
+
+  task automatic finish_accesses();
+    while (bus_locked)
+      #(10.0);
+    bus_locked = 1'b1;
+    host.drain();
+    bus_locked = 1'b0;
+    check_results();
+    if (checked != expect_write.size())
+      fail($sformatf("%0d accesses have no result", expect_write.size() - checked));
+  endtask
+
+  // accepted re-arm writes, seen at the host port's bus master
+  always @(posedge dut.u_host.ctl_clk)
+    if (dut.u_host.m_req && dut.u_host.m_ack && dut.u_host.m_write && dut.u_host.m_addr == REG_REARM
+        && dut.u_host.m_status == 2'd0)
+      rearm_times.push_back($realtime);
+
+  task automatic run_operations();
+    int count, index;
+    longint at;
+    int kind, arg, addr, data, mask, status;
     bit ok;
     count = tb_case_op_count();
-    for (int index = 0; index < count; index++) begin
+    index = 0;
+    while (index < count) begin
       if (tb_case_op(index, at, kind, arg, addr, data, mask, status) != 0) begin
         fail($sformatf("operation %0d cannot be read", index));
         return;
       end
+      index = index + 1;
       case (kind)
-        OP_WRITE: begin
-          bus_write(addr[19:0], data, got);
-          if (addr[19:0] == REG_REARM && got == 2'd0)
-            rearm_times.push_back($realtime);
-          if (status >= 0 && got != status[1:0])
-            fail($sformatf("write 0x%05x = 0x%08x returned status %0d, expected %0d", addr, data, got, status));
-        end
-        OP_READ: begin
-          bus_read(addr[19:0], value, got);
-          if (status >= 0 && got != status[1:0])
-            fail($sformatf("read 0x%05x returned status %0d, expected %0d", addr, got, status));
-          else if (got == 2'd0 && (value & mask) != (data & mask))
-            fail($sformatf("read 0x%05x returned 0x%08x, expected 0x%08x under mask 0x%08x",
-                           addr, value, data, mask));
+        OP_WRITE, OP_READ: begin
+          run_accesses(index - 1);
+          index = next_operation;
         end
         OP_WAIT:
           if (frame_base >= 0)
@@ -524,6 +712,7 @@ module tb_top;
           fail($sformatf("unknown operation kind %0d", kind));
       endcase
     end
+    finish_accesses();
   endtask
 
   // received sample of an ion, -1 when nothing arrived in that slot
@@ -600,8 +789,12 @@ module tb_top;
       bad = 0;
       for (longint s = zero_first[k]; s < zero_first[k] + zero_count[k]; s++)
         for (int ion = 0; ion < 8; ion++)
-          if (received(ion, s, got_i, got_q, got_status) && (got_i != 0 || got_q != 0 || !got_status[2]))
+          if (received(ion, s, got_i, got_q, got_status) && (got_i != 0 || got_q != 0 || !got_status[2])) begin
+            if (bad < 4)
+              $display("sample %0d ion %0d: I %0d Q %0d status %b, expected zero with the lost flag", s, ion,
+                       $signed(got_i), $signed(got_q), got_status);
             bad = bad + 1;
+          end
       if (bad > 0)
         fail($sformatf("%0d samples from %0d are not zero words with the lost flag", bad, zero_first[k]));
     end
@@ -691,18 +884,27 @@ module tb_top;
 
   task automatic check_flags();
     logic [31:0] status_value, errors, link_status [2], tag_errors [2];
-    logic [1:0] status [4];
-    bus_read(REG_STATUS, status_value, status[0]);
-    bus_read(REG_ERRORS, errors, status[1]);
-    bus_read(REG_LINK_STATUS_L, link_status[0], status[2]);
-    bus_read(REG_LINK_STATUS_R, link_status[1], status[3]);
-    for (int k = 0; k < 4; k++)
-      if (status[k] != 2'd0)
-        fail($sformatf("end-of-case register read %0d returned status %0d", k, status[k]));
+    logic [19:0] addresses [6];
+    addresses = '{REG_STATUS, REG_ERRORS, REG_LINK_STATUS_L, REG_LINK_STATUS_R, REG_TAG_ERRORS_L, REG_TAG_ERRORS_R};
+    while (bus_locked)
+      #(10.0);
+    bus_locked = 1'b1;
+    host.batch_clear();
+    foreach (addresses[k])
+      host.batch_add(1'b0, addresses[k], 32'd0);
+    host.batch_run();
+    bus_locked = 1'b0;
+    foreach (addresses[k])
+      if (host.batch_status[k] != 2'd0)
+        fail($sformatf("end-of-case read 0x%05x returned status %0d", addresses[k], host.batch_status[k]));
+    status_value = host.batch_rdata[0];
+    errors = host.batch_rdata[1];
+    link_status[0] = host.batch_rdata[2];
+    link_status[1] = host.batch_rdata[3];
+    tag_errors[0] = host.batch_rdata[4];
+    tag_errors[1] = host.batch_rdata[5];
     $display("STATUS 0x%08x ERRORS 0x%08x LINK_STATUS 0x%08x 0x%08x",
              status_value, errors, link_status[0], link_status[1]);
-    read_register(REG_TAG_ERRORS_L, tag_errors[0]);
-    read_register(REG_TAG_ERRORS_R, tag_errors[1]);
     $display("TAG_ERRORS %0d %0d", tag_errors[0], tag_errors[1]);
     if (!misalign_allowed && (status_value[10] || errors[1]))
       fail("unexpected dsp misalignment");
@@ -712,6 +914,25 @@ module tb_top;
       if (!misalign_allowed && tag_errors[side] != tag_errors_start[side])
         fail($sformatf("unexpected ring tag errors on link side %0d", side));
     end
+  endtask
+
+  // Nothing is lost on the cable, so a repeated request or a refusal after
+  // the hello means the host port dropped or misjudged a request.
+  task automatic check_ethernet();
+    $display("Ethernet: %0d requests, %0d replies, %0d repeated, %0d refused, %0d ARP and %0d echo replies",
+             host.requests, host.replies, host.retries, host.refusals, host.arp_replies, host.echo_replies);
+    $display("PHY: %0d frames sent, %0d received, %0d dropped while the link was down; EEPROM: %0d bytes read",
+             host.phy.frames_sent, host.phy.frames_received, host.phy.frames_dropped, eeprom.reads);
+    if (host.errors > 0)
+      fail($sformatf("%0d errors in the frames from the controller", host.errors));
+    if (host.phy.errors > 0)
+      fail($sformatf("%0d errors at the PHY", host.phy.errors));
+    if (eeprom.errors > 0)
+      fail($sformatf("%0d errors at the EEPROM", eeprom.errors));
+    if (host.retries > 0)
+      fail($sformatf("%0d requests were repeated after the reply timeout", host.retries));
+    if (host.refusals > 0 || host.restarts > 0)
+      fail($sformatf("%0d requests refused, %0d restarts", host.refusals, host.restarts));
   endtask
 
   // watchdog
@@ -727,12 +948,6 @@ module tb_top;
 
   initial begin : main
     longint end_sample;
-    failures = 0;
-    late_ops = 0;
-    frame_base = -1;
-    bus_locked = 1'b0;
-    domain_reset = '0;
-    misalign_allowed = 1'b0;
     if (!$value$plusargs("latency_start=%d", latency_start))
       latency_start = LATENCY_START;
     if (!$value$plusargs("latency_wait=%d", latency_wait))
@@ -780,8 +995,7 @@ module tb_top;
     end
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));
-    if (tb_pkg::bus_errors > 0)
-      fail($sformatf("%0d bus protocol errors", tb_pkg::bus_errors));
+    check_ethernet();
     if (sram.violations > 0)
       fail($sformatf("%0d SRAM setup or hold violations", sram.violations));
     $display("SRAM %0d reads, %0d writes, %0d reads of unwritten words", sram.reads, sram.writes,
