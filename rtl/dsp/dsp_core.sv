@@ -61,13 +61,18 @@ module dsp_core
 );
 
   // sample phases: plan in cycle 0, prepare loads in cycle 1, step in cycle 2
-  logic plan_tick;
-  logic prepare_tick;
-  logic step;
+  // The flags are decoded a cycle ahead into registers of their own, because
+  // a decode of the finder's counter fanned out across the core set the dsp
+  // critical path on some placements.
+  (* keep *) logic plan_tick;
+  (* keep *) logic prepare_tick;
+  (* keep *) logic step;
 
-  assign plan_tick = phase_valid && cycle == 2'd0;
-  assign prepare_tick = phase_valid && cycle == 2'd1;
-  assign step = phase_valid && cycle == 2'd2 && !rst;
+  always_ff @(posedge clk) begin
+    plan_tick <= phase_valid && cycle == 2'd2;
+    prepare_tick <= phase_valid && cycle == 2'd0;
+    step <= phase_valid && cycle == 2'd1 && !rst;
+  end
 
   // triggers
   logic [3:0] trigger_rise;

@@ -69,6 +69,32 @@ module dsp_datapath
   logic [31:0]                   local_rdata;
   logic                          local_error;
 
+  // The offset decode is registered for one cycle ahead of the write
+  // enables, because the bridge's address bits fan out through several LUT
+  // levels to every conditioning register. The bridge holds the address and
+  // data until it has the acknowledge, so both are still valid a cycle later.
+  logic       local_req;
+  logic       select_phase;
+  logic       select_sign;
+  logic       select_ion;
+  logic [2:0] select_field;
+  logic [3:0] select_tone;
+  logic [2:0] select_ion_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_req <= 1'b0;
+    end else begin
+      local_req <= reg_req && !frame_hit;
+    end
+    select_phase <= tone_hit && reg_addr[2:0] == 3'd2;
+    select_sign <= tone_hit && reg_addr[2:0] == 3'd3;
+    select_ion <= ion_hit && reg_addr[2:0] <= 3'd4;
+    select_field <= reg_addr[2:0];
+    select_tone <= tone_index;
+    select_ion_index <= ion_index;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       start_phase <= '0;
@@ -82,32 +108,32 @@ module dsp_datapath
       local_rdata <= '0;
       local_error <= 1'b0;
     end else begin
-      local_ack <= reg_req && !frame_hit;
+      local_ack <= local_req;
       local_rdata <= '0;
       local_error <= 1'b0;
-      if (reg_req && !frame_hit) begin
-        if (tone_hit && reg_addr[2:0] == 3'd2) begin
+      if (local_req) begin
+        if (select_phase) begin
           if (reg_write)
-            start_phase[tone_index] <= reg_wdata;
+            start_phase[select_tone] <= reg_wdata;
           else
-            local_rdata <= start_phase[tone_index];
-        end else if (tone_hit && reg_addr[2:0] == 3'd3) begin
+            local_rdata <= start_phase[select_tone];
+        end else if (select_sign) begin
           if (reg_write)
-            drift_sign[tone_index] <= reg_wdata[1:0];
+            drift_sign[select_tone] <= reg_wdata[1:0];
           else
-            local_rdata <= {30'b0, drift_sign[tone_index]};
-        end else if (ion_hit && reg_addr[2:0] <= 3'd4) begin
-          case (reg_addr[2:0])
-            3'd0: if (reg_write) gain_i[ion_index] <= reg_wdata[17:0];
-                  else local_rdata <= {14'b0, gain_i[ion_index]};
-            3'd1: if (reg_write) gain_q[ion_index] <= reg_wdata[17:0];
-                  else local_rdata <= {14'b0, gain_q[ion_index]};
-            3'd2: if (reg_write) skew[ion_index] <= reg_wdata[17:0];
-                  else local_rdata <= {14'b0, skew[ion_index]};
-            3'd3: if (reg_write) offset_i[ion_index] <= reg_wdata[15:0];
-                  else local_rdata <= {16'b0, offset_i[ion_index]};
-            default: if (reg_write) offset_q[ion_index] <= reg_wdata[15:0];
-                     else local_rdata <= {16'b0, offset_q[ion_index]};
+            local_rdata <= {30'b0, drift_sign[select_tone]};
+        end else if (select_ion) begin
+          case (select_field)
+            3'd0: if (reg_write) gain_i[select_ion_index] <= reg_wdata[17:0];
+                  else local_rdata <= {14'b0, gain_i[select_ion_index]};
+            3'd1: if (reg_write) gain_q[select_ion_index] <= reg_wdata[17:0];
+                  else local_rdata <= {14'b0, gain_q[select_ion_index]};
+            3'd2: if (reg_write) skew[select_ion_index] <= reg_wdata[17:0];
+                  else local_rdata <= {14'b0, skew[select_ion_index]};
+            3'd3: if (reg_write) offset_i[select_ion_index] <= reg_wdata[15:0];
+                  else local_rdata <= {16'b0, offset_i[select_ion_index]};
+            default: if (reg_write) offset_q[select_ion_index] <= reg_wdata[15:0];
+                     else local_rdata <= {16'b0, offset_q[select_ion_index]};
           endcase
         end else begin
           local_error <= 1'b1;
