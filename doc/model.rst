@@ -24,6 +24,7 @@ File                                      Contents
 ``model/tools/amber_tables.cpp``          writes or checks ``rtl/tables/*.mem``
 ``model/tools/amber_expect.cpp``          expected samples of a case
 ``model/tools/amber_measure.cpp``         amplitude error and spur sweeps
+``model/tools/amber_encode.cpp``          segment words of cubics, for the host client's tests
 ``model/tests/model_tests.cpp``           unit tests
 ========================================  ====================================================
 
@@ -127,6 +128,9 @@ Command                                        Result
                                                status of each ion
 ``build/model/amber_expect CASE --ops``        the operation list and the compare windows
 ``build/model/amber_measure [--quick]``        exits non-zero when a target is missed
+``build/model/amber_encode < LINES``           per line of ``DURATION FLAGS C0 C1 C2 C3``, the
+                                               four segment words, the five SEG_DATA words and
+                                               the amplitude error, or ``refused``
 ``build/model/model_tests --tables DIR``       ends with ``N passed, N failed``
 =============================================  ==============================================
 

@@ -7,7 +7,7 @@ MODEL_CXXFLAGS := -std=c++17 -O2 -fPIC -Wall -Wextra -Werror -Imodel/include
 
 MODEL_LIB_SOURCES := $(wildcard model/src/*.cpp)
 MODEL_LIB_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_BUILD)/obj/%.o,$(MODEL_LIB_SOURCES))
-MODEL_TOOLS := amber_tables amber_expect amber_measure
+MODEL_TOOLS := amber_tables amber_expect amber_measure amber_encode
 MODEL_TOOL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_TOOLS))
 MODEL_TESTS := $(MODEL_BUILD)/model_tests
 

@@ -1,0 +1,304 @@
+===========
+Host client
+===========
+
+``amber_host`` is the Python package that a host uses to run the controller
+over Ethernet. It needs Python 3.11 and nothing beyond the standard library.
+It has three layers. ``Client`` speaks the register protocol of "Host register
+protocol" over one UDP socket and hides sessions, sequence numbers, retries,
+refusals and unknown outcomes behind plain reads and writes. ``Controller``
+builds on it to upload gates, arm, set tones, updates and conditioning, and
+read back captures. ``amber_host.segments`` encodes cubic envelopes into
+segment words, bit for bit as the reference model does.
+
+Installing
+==========
+
+The package is the folder ``host/amber_host``. Either put ``host`` on the
+module path::
+
+   export PYTHONPATH=/path/to/amber-ms/host
+
+or install it with pip, which needs ``setuptools`` and ``wheel`` to build it::
+
+   python3 -m pip install /path/to/amber-ms/host
+
+Only the first way was run for this release. The pip installation was tried
+on a machine without ``wheel`` and stopped at the build step.
+
+Connecting
+==========
+
+A controller whose EEPROM holds no valid addresses uses its build defaults:
+
+=============  ======================
+Setting        Value
+=============  ======================
+MAC address    02:41:4D:53:00:01
+IP address     192.168.1.100
+UDP port       19795
+=============  ======================
+
+Replies carry a UDP checksum of 0 (no checksum, which IPv4 allows). The host
+needs an address in the controller's subnet and nothing else.
+
+.. code-block:: python
+
+   from amber_host import Controller
+
+   with Controller.connect("192.168.1.100") as amber:
+       print(hex(amber.identify()))       # VERSION
+       print(amber.status())              # STATUS, ERRORS, DSP_STATUS, ...
+
+``Controller.connect`` opens a ``Client``, sends a hello and checks that ID
+reads "AMS1". The hello is an empty request with session 0, and its stale
+refusal tells the client the current session and the last executed number.
+The client then numbers its requests from ``last + 1``.
+
+The same operations are available from a shell:
+
+.. code-block:: console
+
+   $ python3 -m amber_host hello
+   $ python3 -m amber_host read ID
+   0x00000 0x414D5331
+   $ python3 -m amber_host write UPD_RATE 0 0x2_0105 4
+   $ python3 -m amber_host status
+
+``hello`` prints the session and the last executed number. Register names are
+those of "Controller interface". The command prints a
+one-line message and exits with 1 on a bus error, a lost connection or an
+unknown outcome it cannot settle.
+
+Uploading a gate
+================
+
+A gate is built in a ``GateLibrary``, which places segments at consecutive
+SRAM segment addresses and keeps the directory entries and the sequence that
+go with them. A segment is a cubic in amplitude LSBs with its duration in
+samples (a ``(Cubic, duration)`` pair), an encoded ``Segment``, or four 36-bit
+words.
+
+.. code-block:: python
+
+   from amber_host import Cubic, GateLibrary
+
+   library = GateLibrary(first_segment=0x100)
+   rise = [(Cubic(0.0, 250.0, 0.0, 0.0), 400)]          # 0 to 100,000 LSBs
+   hold = [(Cubic(100000.0), 1000)]
+   fall = [(Cubic(100000.0, -250.0, 0.0, 0.0), 400)]
+   library.add_gate(0, 1800, {tone: rise + hold + fall for tone in range(16)})
+   library.add_gate(1, 64, {})                           # 64 samples of silence
+   library.add_entry(0)
+   library.add_entry(1, wait=1)                          # wait for trigger input 1
+   library.add_entry(0, last=True)
+   amber.upload(library)
+
+``upload`` sends the segments first, 36 to a request and two requests in
+flight, each request starting with its own SEG_ADDR write. The directory
+entries (DIR_DURATION, all sixteen DIR_TONE and DIR_COMMIT in one request)
+and the sequence entries go out only after every segment reply has come back
+ok. ``read_gate`` reads a directory entry back.
+
+The encoder refuses a cubic whose words do not fit their fields
+(``EncodingError``, a ``ValueError``). ``GateLibrary`` also refuses a cubic
+whose played spline misses it by more than 2 output LSBs, which is what
+happens when a cubic comes within the error bound of full scale and ``Y``
+wraps. A cubic must stay within ``±(2^17 − 9)`` LSBs over its segment.
+
+Arming and triggering
+=====================
+
+The start trigger is trigger input 0, driven by the experiment. The host arms
+the controller and watches the start counters:
+
+.. code-block:: python
+
+   started, refused = amber.trigger_counts()   # FRAMES_STARTED, TRIGGER_REFUSED
+   amber.arm()                                  # ARM bit 0; amber.arm(repeat=True) sets bit 1
+   amber.wait_armed()                           # STATUS bit 8
+   # ... the experiment raises trigger input 0 ...
+   amber.wait_started(started)
+
+A trigger that comes while the controller is not armed, is playing or has
+lost its frame is counted in TRIGGER_REFUSED and changes nothing else. After
+a reference loss the frame stays lost until ``amber.rearm()`` succeeds, which
+the controller refuses with a bus error until the reference has recovered.
+``amber.abort()`` starts the envelope ramp.
+
+Tones, updates and conditioning
+===============================
+
+.. code-block:: python
+
+   amber.set_tone(4, ftw=0x1C71C71C71C7, start_phase=0, drift_sign=1)
+   amber.submit_update(ftw=True)                       # as soon as possible
+   now = amber.frame_time()
+   amber.submit_update(now + 30000, delta0=-12, rate=5) # at an explicit frame time
+   amber.set_conditioning(2, gain_i=65536, gain_q=65210, skew=-140, offset_i=3)
+
+A base ftw takes effect only through an update with the ftw field.
+``submit_update`` raises ``UpdateRefused`` with the UPD_STATUS code (2 too
+late or too close, 3 spacing, 4 queue full). Gains and skew are 18-bit signed
+with unity at 65536 (``GAIN_UNITY``), and offsets are 16-bit signed output
+LSBs.
+
+Reading back a capture
+======================
+
+.. code-block:: python
+
+   amber.capture()                  # CAPTURE_CTRL bit 0, start now
+   amber.wait_capture()             # CAPTURE_STATUS done and not busy
+   samples = amber.read_capture(3)  # 2048 (I, Q) pairs of ion 3
+
+``amber.capture(at_frame=True)`` starts the capture at the next frame start.
+The 2048 reads go in twelve requests, two in flight.
+
+Requests and batching
+=====================
+
+``Client.read``, ``write``, ``read_many``, ``write_many`` and ``transfer``
+take any number of accesses and split them into requests of at most 181. The
+controller executes requests strictly in sequence order, but the second of
+two requests in flight executes even when the first stopped early, so only
+reads, segment uploads and other independent requests are pipelined.
+``write_many`` and ``transfer`` send one request at a time unless
+``pipelined=True`` is given. A request that stops on a bus status other than
+ok stops the call, and the accesses after it are returned as ``SKIPPED``.
+
+The reply timeout starts at 50 ms and doubles on every retry up to 1 s. After
+eight attempts without a reply the client raises ``ConnectionLost``, whose
+``outcomes`` give the status of every access, unknown for those in flight.
+The next call starts with a hello, and ``client.settle(outcomes)`` resolves
+the unknown ones as below. ``client.stats`` counts requests, retries, gaps,
+stale refusals, restarts, dropped datagrams, read-backs and writes sent again.
+
+Refusals
+========
+
+=================================  ============================================================
+Reply                              What the client does
+=================================  ============================================================
+done                               takes the results; a short count means the request stopped
+                                   at the last result
+stale, another current session     the controller has restarted; every request in flight has
+                                   an unknown outcome, and the client goes on in the new
+                                   session from ``last + 1``
+stale, same session                the request executed and its stored reply was replaced by
+                                   the next one; its writes have unknown outcomes and its reads
+                                   are sent again
+gap                                the request before it was lost; the client sends that one
+                                   again at once and this one as soon as that one is answered
+malformed                          raises ``ProtocolError``, because the client built a wrong
+                                   request
+a reply echoing another session    dropped, since it answers a request of an earlier session
+a reply to no request in flight    dropped, since it is a duplicate or a late copy
+=================================  ============================================================
+
+A stale refusal in the current session whose last executed number is ahead of
+anything the client sent means that another host uses the same session. The
+client raises ``ProtocolError`` and sends a hello before its next request.
+
+Unknown outcomes
+================
+
+A write has an unknown outcome when its bus status is unknown (a bridge
+timeout), when its request was refused as stale in the same session, or when
+it was in flight at a restart. The bridge may still deliver a timed-out write
+later, so the client never sends such a write again before a read-back has
+come back ok. The read-back itself can return not ready or unknown while the
+bridge still waits, and the client repeats it with a growing pause, up to 50
+times, before it raises ``UnknownOutcome``. Only writes whose effect the
+read-back does not show are sent again.
+
+=================================  ================================  =================================
+Write                              Read back                         Effect shown when
+=================================  ================================  =================================
+read-write register                the register                      it holds the written field
+ERRORS, TONE_ERRORS, UNDERRUN      the register                      the written bits are clear
+ABORT                              DSP_STATUS                        bit 4, ramp active
+CAPTURE_CTRL                       CAPTURE_STATUS                    busy or done
+ARM                                PREFETCH_STATUS                   armed or busy
+REARM                              STATUS                            bit 6, frame lost, is clear
+UPD_SUBMIT, explicit time          UPD_STATUS, to wait out the       never, so it is submitted again
+                                   bridge
+UPD_SUBMIT, as soon as possible    none                              the client raises
+                                                                     ``UnknownOutcome``
+SEG_ADDR, SEG_DATA, DIR_*          none                              block 1 writes are posted and
+                                                                     never late, so they are sent
+                                                                     again as they were
+any other address (block 6)        none                              the client raises
+                                                                     ``UnknownOutcome``
+=================================  ================================  =================================
+
+A submission sent again that is refused with status 3 (spacing) is taken as
+"the first copy was queued", because a copy of a queued update is refused by
+the spacing rule. For an as-soon-as-possible update the caller must decide
+from FRAME_TIME and the tone registers whether it took effect. A CAPTURE_CTRL
+write after an earlier capture finds done set either way, so a capture of
+unknown outcome counts as started. When a register is written twice in one
+unknown request, only the last write is read back, and a register that a
+later pipelined request wrote with an ok status is left alone so that the
+newer value stays.
+
+A read of unknown outcome is simply sent again. Example, a write to
+START_PHASE of tone 0 whose acknowledge arrives late:
+
+.. code-block:: text
+
+   request 17  write 0x2_0002 0x00333333     result unknown
+   request 18  read 0x2_0002                 result not ready (the bridge still waits)
+   request 19  read 0x2_0002                 result ok, 0x00333333: the write took effect
+
+A restart of the host port changes only the session. A power cycle also loses
+the directory, the sequence and the segments, and the host must then upload
+again. SEGMENTS_WRITTEN starts again from 0 after it.
+
+Block 6
+=======
+
+Block 6 is reserved for the host port's status, addresses and event
+counters. Its layout is not fixed in this client. ``amber.host_port()`` returns
+its first words raw, or ``None`` when the controller answers block 6 with a
+bus error.
+
+Tests
+=====
+
+``make client-test`` runs the package's unit tests (``host/tests``) with
+``unittest``. It needs only the model library that ``make model-test``
+builds, from which it links ``build/model/amber_encode``. That tool reads
+lines of duration, flags and four coefficients (hex floats keep every bit)
+and prints the four packed words, the five SEG_DATA words and the amplitude
+error, or ``refused``.
+
+===================  ==================================================================
+Test file            What it checks
+===================  ==================================================================
+``test_segments``    the encoder against ``amber_encode`` on 126 edge cases (each word
+                     at and past its field limit, halves, durations, flags, NaN and
+                     infinity) and 2000 random cubics, all bit for bit
+``test_protocol``    the datagram layout, malformed requests, and the seven protocol
+                     cases of ``tests/cases`` run on the fake controller's rules
+``test_client``      the client against a fake controller on a loopback socket: loss,
+                     duplication, reordering across the sequence wrap, a gap, a stale
+                     retry, restarts before and during a request, late and lost bridge
+                     writes, at most two requests in flight, and 30 rounds on a network
+                     that loses, duplicates and reorders 10 % of datagrams each, with
+                     every write executed exactly once
+``test_controller``  gate upload (also under loss), arming and start counters, tones,
+                     updates, conditioning, capture read-back and the command line
+===================  ==================================================================
+
+The fake controller (``host/tests/fake_controller.py``) judges sessions and
+sequence numbers as "Host register protocol" says, keeps one stored reply, and
+models posted block 1 writes, a bridge that times out and delivers a write
+late or never, domain resets and the update rules. It executes requests as
+they arrive, so it does not model the host port's pipeline stages. The target
+fails when a test fails or errs, when the tool cannot be built, and when no
+test runs. It took 6.7 s on a build folder where ``make model-test`` had run,
+and 14.7 s from an empty build folder, compiling the model library.
+
+Nothing here has run against the host port RTL, which is not built in this
+release, or against a controller on a network.

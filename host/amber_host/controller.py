@@ -1,0 +1,299 @@
+"""Gate library upload, arming, tones, updates, conditioning and capture."""
+import logging
+import time
+from dataclasses import dataclass, field
+
+from . import registers as reg
+from .client import BusError, Client, ClientError
+from .protocol import SEGMENTS_PER_REQUEST, BusStatus, read, write
+from .segments import Cubic, Segment, checked_segment, data_words, pack_segment
+
+log = logging.getLogger("amber_host")
+
+GAIN_UNITY = 1 << 16
+
+
+class UpdateRefused(ClientError):
+    def __init__(self, status):
+        super().__init__("update refused: %s" % reg.UPDATE_STATUS_NAMES.get(status, "status %d" % status))
+        self.status = status
+
+
+def _signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def _segment_words(segment):
+    if isinstance(segment, Segment):
+        return pack_segment(segment)
+    if isinstance(segment, tuple) and len(segment) == 2 and isinstance(segment[0], Cubic):
+        return pack_segment(checked_segment(segment[0], segment[1]))
+    words = tuple(segment)
+    if len(words) != 4 or any(not 0 <= word < 1 << 36 for word in words):
+        raise ValueError("a segment is a Segment, a (Cubic, duration) pair or four 36-bit words")
+    return words
+
+
+@dataclass
+class Gate:
+    duration: int
+    tones: dict = field(default_factory=dict)    # tone -> (first segment, count)
+
+
+@dataclass
+class SequenceEntry:
+    gate: int
+    wait: int = None    # trigger input 0 to 3, or None
+    last: bool = False
+
+    def word(self):
+        value = self.gate & 0xFF
+        if self.wait is not None:
+            value |= (1 << 8) | ((self.wait & 3) << 9)
+        if self.last:
+            value |= 1 << 11
+        return value
+
+
+class GateLibrary:
+    """Segments, gates and a sequence laid out in SRAM for one upload."""
+
+    def __init__(self, first_segment=0):
+        self.segments = {}     # address -> four words
+        self.gates = {}
+        self.sequence = []
+        self._next = first_segment
+
+    def add_segments(self, segments):
+        """Places segments at consecutive addresses; returns (first, count)."""
+        first = self._next
+        for segment in segments:
+            if self._next >= reg.SEGMENT_ADDRESSES:
+                raise ValueError("segment addresses run out")
+            self.segments[self._next] = _segment_words(segment)
+            self._next += 1
+        return first, self._next - first
+
+    def add_gate(self, gate, duration, tones):
+        """tones maps a tone to its list of segments, each a Segment or a (Cubic, duration) pair."""
+        if not 0 <= gate < reg.GATES:
+            raise ValueError("gate %d is not 0 to 255" % gate)
+        if not 1 <= duration < 1 << 24:
+            raise ValueError("gate duration %d is not 1 to 2^24 - 1" % duration)
+        entry = Gate(duration)
+        for tone, segments in tones.items():
+            if not 0 <= tone < reg.TONES:
+                raise ValueError("tone %d is not 0 to 15" % tone)
+            entry.tones[tone] = self.add_segments(segments)
+        self.gates[gate] = entry
+        return entry
+
+    def add_entry(self, gate, wait=None, last=False):
+        if len(self.sequence) >= reg.SEQUENCE_ENTRIES:
+            raise ValueError("the sequence list holds 1024 entries")
+        self.sequence.append(SequenceEntry(gate, wait, last))
+
+
+class Controller:
+    def __init__(self, client):
+        self.client = client
+
+    @classmethod
+    def connect(cls, *args, **kwargs):
+        controller = cls(Client(*args, **kwargs))
+        controller.identify()
+        return controller
+
+    def close(self):
+        self.client.close()
+
+    def __enter__(self):
+        return self
+
+    def __exit__(self, *exc):
+        self.close()
+
+    # identity and status
+    def identify(self):
+        identity, version = self.client.read_many([reg.ID, reg.VERSION])
+        if identity != reg.ID_VALUE:
+            raise ClientError("ID reads 0x%08X, not an amber-ms controller" % identity)
+        return version
+
+    def status(self):
+        names = ["STATUS", "ERRORS", "DSP_STATUS", "PREFETCH_STATUS", "SEGMENTS_WRITTEN", "FRAMES_STARTED",
+                 "TRIGGER_REFUSED", "TONE_ERRORS", "UNDERRUN", "UPD_DISCARDED", "CAPTURE_STATUS", "REF_COUNT"]
+        values = self.client.read_many([getattr(reg, name) for name in names])
+        return dict(zip(names, values))
+
+    def host_port(self, count=16):
+        """Raw words of block 6, or None when this controller has no host port block."""
+        outcomes = self.client.settle(self.client.execute([read(reg.HOST_PORT_BLOCK + k) for k in range(count)]))
+        if outcomes and outcomes[0].status == BusStatus.ERROR:
+            return None
+        return [outcome.data if outcome.ok else None for outcome in outcomes]
+
+    # segments and tables
+    def upload_segments(self, segments):
+        """segments maps a segment address to its words; 36 segments per request, two requests in flight."""
+        runs = []
+        for address in sorted(segments):
+            if runs and address == runs[-1][-1][0] + 1 and len(runs[-1]) < SEGMENTS_PER_REQUEST:
+                runs[-1].append((address, segments[address]))
+            else:
+                runs.append([(address, segments[address])])
+        requests = []
+        for run in runs:
+            accesses = [write(reg.SEG_ADDR, run[0][0])]
+            for _, words in run:
+                accesses.extend(write(reg.SEG_DATA0 + k, data) for k, data in enumerate(data_words(_segment_words(words))))
+            requests.append(accesses)
+        self._check(self.client.settle(self.client.execute_requests(requests, pipelined=True)))
+
+    def write_gate(self, gate, entry):
+        words = [0] * reg.TONES
+        for tone, (first, count) in entry.tones.items():
+            if not 0 <= count < 1 << 14:
+                raise ValueError("tone %d has %d segments, at most 16383" % (tone, count))
+            words[tone] = (first << 14) | count
+        accesses = [write(reg.DIR_DURATION, entry.duration)]
+        accesses += [write(reg.DIR_TONE0 + tone, word) for tone, word in enumerate(words)]
+        accesses.append(write(reg.DIR_COMMIT, gate))
+        self.client.transfer(accesses)
+
+    def write_sequence(self, entries, start=0):
+        self.client.transfer([write(reg.SEQUENCE + start + k, entry.word()) for k, entry in enumerate(entries)])
+
+    def upload(self, library):
+        # tables go out only after every segment reply came back ok
+        self.upload_segments(library.segments)
+        for gate, entry in sorted(library.gates.items()):
+            self.write_gate(gate, entry)
+        if library.sequence:
+            self.write_sequence(library.sequence)
+
+    def read_gate(self, gate):
+        values = self.client.read_many([reg.DIR_DURATION_RD + gate] +
+                                       [reg.DIR_TONE_RD + 16 * gate + tone for tone in range(reg.TONES)])
+        tones = {tone: (word >> 14, word & 0x3FFF) for tone, word in enumerate(values[1:]) if word & 0x3FFF}
+        return Gate(values[0], tones)
+
+    # arming and the start trigger
+    def arm(self, repeat=False):
+        self.client.write(reg.ARM, 1 | (2 if repeat else 0))
+
+    def wait_armed(self, timeout=1.0, poll=0.001):
+        return self._wait_for(reg.STATUS, lambda value: value & reg.STATUS_ARMED, timeout, poll)
+
+    def trigger_counts(self):
+        started, refused = self.client.read_many([reg.FRAMES_STARTED, reg.TRIGGER_REFUSED])
+        return started, refused
+
+    def wait_started(self, frames_before, timeout=1.0, poll=0.001):
+        """Waits until FRAMES_STARTED has moved past frames_before."""
+        return self._wait_for(reg.FRAMES_STARTED, lambda value: (value - frames_before) & 0xFFFFFFFF, timeout, poll)
+
+    def abort(self):
+        self.client.write(reg.ABORT, 1)
+
+    def rearm(self):
+        self.client.write(reg.REARM, 1)
+
+    def clear_errors(self):
+        self.client.write_many([(reg.ERRORS, 0xFFFFFFFF), (reg.TONE_ERRORS, 0xFFFFFFFF), (reg.UNDERRUN, 0xFFFF)])
+
+    # tones and updates
+    def set_tone(self, tone, ftw, start_phase=0, drift_sign=0):
+        if drift_sign not in (0, 1, -1):
+            raise ValueError("drift sign is 0, 1 or -1")
+        self.client.write_many([
+            (reg.tone_register(reg.FTW_LO, tone), ftw & 0xFFFFFFFF),
+            (reg.tone_register(reg.FTW_HI, tone), (ftw >> 32) & 0xFFFF),
+            (reg.tone_register(reg.START_PHASE, tone), start_phase & 0xFFFFFFFF),
+            (reg.tone_register(reg.DRIFT_SIGN, tone), {0: 0, 1: 1, -1: 3}[drift_sign]),
+        ])
+
+    def frame_time(self):
+        # reading the low half latches the high half, so both go in one request in this order
+        low, high = [outcome.data for outcome in self.client.transfer([read(reg.FRAME_TIME_LO),
+                                                                        read(reg.FRAME_TIME_HI)])]
+        return (high << 32) | low
+
+    def submit_update(self, at=None, ftw=False, delta0=None, rate=None):
+        """Queues an update for frame time `at`, or as soon as possible when at is None."""
+        fields = (reg.FIELD_FTW if ftw else 0) | (reg.FIELD_DELTA0 if delta0 is not None else 0) | \
+            (reg.FIELD_RATE if rate is not None else 0) | (reg.FIELD_ASAP if at is None else 0)
+        pairs = []
+        if at is not None:
+            pairs += [(reg.UPD_TIME_LO, at & 0xFFFFFFFF), (reg.UPD_TIME_HI, (at >> 32) & 0xFFFF)]
+        if delta0 is not None:
+            pairs += [(reg.UPD_DELTA0_LO, delta0 & 0xFFFFFFFF), (reg.UPD_DELTA0_HI, (delta0 >> 32) & 0xFFFF)]
+        if rate is not None:
+            pairs.append((reg.UPD_RATE, rate & 0xFFFFFFFF))
+        pairs += [(reg.UPD_FIELDS, fields), (reg.UPD_SUBMIT, 1)]
+        outcomes = self.client.settle(self.client.execute([write(address, data) for address, data in pairs]))
+        submit = outcomes[-1]
+        if submit.ok:
+            return
+        self._check(outcomes[:-1])
+        if submit.status != BusStatus.ERROR:
+            self._check(outcomes)
+        status = self.client.read(reg.UPD_STATUS)
+        if submit.repeated and status == 3:
+            # a copy of a queued update is refused by the spacing rule, so the first one was queued
+            log.info("update sent again after an unknown outcome was already queued")
+            return
+        raise UpdateRefused(status)
+
+    # conditioning
+    def set_conditioning(self, ion, gain_i=GAIN_UNITY, gain_q=GAIN_UNITY, skew=0, offset_i=0, offset_q=0):
+        for name, value, bits in (("gain_i", gain_i, 18), ("gain_q", gain_q, 18), ("skew", skew, 18),
+                                  ("offset_i", offset_i, 16), ("offset_q", offset_q, 16)):
+            if not -(1 << (bits - 1)) <= value < 1 << (bits - 1):
+                raise ValueError("%s = %d does not fit %d bits signed" % (name, value, bits))
+        self.client.write_many([
+            (reg.ion_register(reg.GAIN_I, ion), gain_i & 0x3FFFF),
+            (reg.ion_register(reg.GAIN_Q, ion), gain_q & 0x3FFFF),
+            (reg.ion_register(reg.SKEW, ion), skew & 0x3FFFF),
+            (reg.ion_register(reg.OFFSET_I, ion), offset_i & 0xFFFF),
+            (reg.ion_register(reg.OFFSET_Q, ion), offset_q & 0xFFFF),
+        ])
+
+    def conditioning(self, ion):
+        values = self.client.read_many([reg.ion_register(base, ion) for base in
+                                        (reg.GAIN_I, reg.GAIN_Q, reg.SKEW, reg.OFFSET_I, reg.OFFSET_Q)])
+        return tuple(_signed(value, bits) for value, bits in zip(values, (18, 18, 18, 16, 16)))
+
+    # capture
+    def capture(self, at_frame=False):
+        self.client.write(reg.CAPTURE_CTRL, reg.CAPTURE_AT_FRAME if at_frame else reg.CAPTURE_NOW)
+
+    def wait_capture(self, timeout=1.0, poll=0.001):
+        return self._wait_for(reg.CAPTURE_STATUS,
+                              lambda value: value & reg.CAPTURE_DONE and not value & reg.CAPTURE_BUSY, timeout, poll)
+
+    def read_capture(self, ion, samples=reg.CAPTURE_DEPTH):
+        """The captured samples of an ion as (I, Q) pairs of 16-bit signed integers."""
+        if not 0 <= ion < reg.IONS or not 0 < samples <= reg.CAPTURE_DEPTH:
+            raise ValueError("ion 0 to 7 and 1 to 2048 samples")
+        words = self.client.read_many([reg.capture_address(ion, k) for k in range(samples)])
+        return [(_signed(word, 16), _signed(word >> 16, 16)) for word in words]
+
+    # helpers
+    def _wait_for(self, address, condition, timeout, poll):
+        deadline = time.monotonic() + timeout
+        while True:
+            value = self.client.read(address)
+            if condition(value):
+                return value
+            if time.monotonic() > deadline:
+                raise TimeoutError("0x%05X reads 0x%08X after %.3f s" % (address, value, timeout))
+            time.sleep(poll)
+
+    @staticmethod
+    def _check(outcomes):
+        for index, outcome in enumerate(outcomes):
+            if not outcome.ok:
+                raise BusError("%s: %s" % (outcome.access, outcome.status.name.lower().replace("_", " ")),
+                               outcomes, index)
