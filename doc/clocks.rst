@@ -214,10 +214,19 @@ The framer checks each copied tag in cycle 3. A tag other than the previous
 one plus one sets ``tag_misaligned`` and turns the sample into zero words
 (data zero, lost flag and parity set). After an unexpected tag ``X``, sample
 ``X+1`` is still sent as zero words and data resume with ``X+2`` if both were
-in order. The first two tags after the link phase is found are treated the
-same way. TAG_ERRORS and the tag error flag count only a tag that breaks an
-in-order run, so a stale slot that is read again and again while dsp is held
-in reset counts once, and the start-up does not count at all. The words
+in order. TAG_ERRORS and the tag error flag count only a tag that breaks an
+in-order run.
+
+When dsp stops writing (lock loss, phase loss, dsp reset) the link side reads
+stale slots, the first of which carries the tag of three samples before. The
+three stale slots read in turn look in order, so a framer that resumed on the
+second in-order tag would send the last stale sample as data and count a tag
+error every three samples. A stale tag therefore counts as no error, and after
+it, as at start-up when the ring may still hold what dsp wrote before a lock
+loss, data resume only on the third in-order tag, which a stale ring never
+gives. At the switch from holdover to the reference during power-up, dsp
+stops a sample or two before the link sides do, and before this rule that
+stale read set ERRORS bit 8 after every power-up on most PLL seeds. The words
 are built in cycle 4 and leave the serializers in the next sample. While the
 link phase is not valid, every lane, the frame clock included, stays low.
 

@@ -59,10 +59,11 @@ here, because a run found them.
        bias of the receiver is a board assumption.
      - ``reference_stop.case``, ``reference_chatter.case``,
        ``reference_5mhz.case``, ``reference_11mhz.case`` and
-       ``reference_flap.case``, each checking that every output is zero
-       within 2 µs of the last good edge (exist). In the PLL model the links
-       stop when the lock drops, so these cases see zero words before the
-       ramp ends and do not time the ramp itself (see known issues).
+       ``reference_flap.case``, each checking at the link receivers that
+       every ion follows the model's ramp and is zero within 2 µs of the last
+       good edge, with the PLL model running unlocked for an assumed 1.6 µs
+       before LOCK drops (exist). ``reference_stop.case`` also checks the
+       frame-lost flag and a refused start trigger.
    * - 4
      - A write to dsp times out just as dsp leaves reset and then executes.
        The host resends it and it executes twice, and a stale acknowledge

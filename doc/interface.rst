@@ -132,6 +132,9 @@ Address                    Name               Access  Reset   Fields
 0x1_0041                   PREFETCH_STATUS    R       0       bit 0 armed, bit 1 busy, 25:16
                                                               sequence entry being fetched
 0x1_0042                   SEGMENTS_WRITTEN   R       0       count of segments written to SRAM
+0x1_0043                   DIR_STATUS         R       0       last DIR_COMMIT: 7:0 gate, 8 refused
+                                                              (shorter than 32 samples with
+                                                              segments)
 0x1_1000 to 0x1_13FF       SEQUENCE           RW      0       sequence entries
 0x1_2000 to 0x1_20FF       DIR_DURATION_RD    R       0       gate durations
 0x1_4000 to 0x1_4FFF       DIR_TONE_RD        R       0       gate ``g`` tone ``t`` at
@@ -223,6 +226,11 @@ must not depend on either.
      - Executed in the order written, because all of them pass through the
        posted command FIFO. The table write or arm acts only after every
        earlier segment is in the SRAM.
+   * - DIR_COMMIT of a gate shorter than 32 samples that names segments
+     - Refused. The directory entry keeps its old contents and DIR_STATUS
+       shows the gate with bit 8 set. The write itself returns ok, because
+       block 1 writes are posted, so the host reads DIR_STATUS before it
+       arms.
    * - Rewrite of a sequence entry or directory entry already latched
      - Changes only the next pass. The prefetcher latches an entry once per
        pass, when it starts that gate.

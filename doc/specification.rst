@@ -469,6 +469,14 @@ copies it to the directory with a commit write that names the gate. The copy
 is atomic with respect to the prefetcher, which never latches a half-written
 entry.
 
+A gate that carries segments (any tone with a nonzero count) must last at
+least 32 samples, the shortest segment. Shorter gates with segments are not
+supported, because their tones would load segments faster than a cache can
+hand them to dsp (one segment per four dsp cycles) and faster than the fetch
+budget below allows. The commit of such a gate is refused: the directory
+entry keeps its old contents, and DIR_STATUS shows the gate with its refused
+bit. Gates without segments may be as short as one sample.
+
 Sequence list
 -------------
 
@@ -701,7 +709,14 @@ the 2 µs limit:
 The missing-edge detection was measured in a unit simulation of the monitor
 at 130 to 134 ns after the last edge at the pin, 10 ns more than the row
 above because of the input synchronizer. The total stays below half of the
-2 µs limit.
+2 µs limit. The testbench measures 988 ns (1021 ns for a chattering input)
+at the link receivers, with every ion following the ramp above.
+
+The PLLs must keep running, unlocked, until the ramp has reached the pins.
+When LOCK of PLL A drops, dsp stops at once and the links stop soon after, so
+a lock detector that reports the loss sooner than about 1 µs after the last
+good edge cuts the ramp short. The outputs are still zero well within 2 µs,
+but without the ramp.
 
 Resets
 ======

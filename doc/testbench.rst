@@ -104,9 +104,26 @@ feedback output then coincide with those of CLKI, and every other output is
 placed from its CPHASE and FPHASE, with zero phase at ``CPHASE = DIV - 1``. The
 model moves its grid to the reference on every edge where all output grids
 repeat together (every edge for PLL A, B and C, every fifth for PLL D), so
-the outputs follow the reference's drift. A period that steps by more than 0.5 % or a missing edge
-drops LOCK, the outputs free-run until the next lock, and there they jump to
-the new grid without a pulse shorter than a quarter period. The output
+the outputs follow the reference's drift. After a period that steps by more
+than 0.5 % or a missing edge the model stops following its input. The VCO
+runs on from its last period and drifts, LOCK stays high for the unlock
+detection time after the last good edge and then drops, and at the next lock
+the outputs jump to the new grid without a pulse shorter than a quarter
+period. The datasheet gives no figures for this, so the model uses assumed
+ones:
+
+===============================  =======  ============================================
+Figure (assumed)                 Default  Plusarg
+===============================  =======  ============================================
+unlock detection time            1.6 µs   ``+pll_unlock_ns``, 16 periods of the 10 MHz
+                                          feedback
+VCO drift while unlocked         1 %/µs   ``+pll_drift_per_us``, slower when the input
+                                          stopped or slowed, faster when it sped up,
+                                          at most 10 %
+===============================  =======  ============================================
+
+With ``+pll_unlock_ns=0`` the model behaves as it did before these figures,
+and the links stop about 180 ns after the last good edge. The output
 dividers restart together at a random feedback edge at every lock, so an
 output whose period does not divide the feedback period comes up in a random
 phase (``+seed``), as the real part does with the usual CLKOP feedback. The
@@ -178,7 +195,9 @@ At power-up the testbench waits until ID reads back, STATUS shows the
 reference good and selected, all four PLLs locked and no misalignment, both
 link blocks show the divider aligned and the sample phase found, and the dsp
 and sram blocks answer. If the frame is lost it re-arms. It clears ERRORS and
-notes both TAG_ERRORS counts. It then performs the operations in order. Bus
+notes both TAG_ERRORS counts. The monitor starts in holdover, so ERRORS bit 0 is set at power-up. After
+that one clear, ERRORS, both TAG_ERRORS counts and LINK_STATUS bit 3 must
+read zero, or the case fails. It then performs the operations in order. Bus
 operations run one after the other, while triggers, reference events and
 test hooks are scheduled at their samples and run beside them.
 
@@ -234,9 +253,19 @@ on:
   came too late, or the simulation time limit (``+timeout_us``, 20 ms).
 
 A link that stops sends no words, and the loss check counts that as zero.
-The time it prints, from the last good reference edge to the end of the last
-nonzero word, is therefore the time to the link stop when the PLLs lose lock
-first, as they do on every reference fault in the models.
+The time it prints runs from the last good reference edge to the end of the
+last nonzero word. Words after a gap are placed by their time on the
+reference grid, because the PLLs drift before the links stop.
+
+The ramp check takes the first ramp cause of the case (a reference event or
+an abort write). It runs the model with that cause moved past the end to find
+the first received sample that differs, then with the cause moved to each of
+the four samples up to it, and one of these runs must match every ion, I, Q
+and status, from the cause through the 17 ramp steps and 24 samples after
+them. It fails when none matches or when fewer than the 17 steps arrived. The
+gate-active bit is not compared once the ramp is at zero, because the
+sequencer ends the gate there while the model keeps the flag to the gate's
+end.
 
 Latencies and monitor times
 ===========================
@@ -264,6 +293,30 @@ timeout of 20 µs and a settle wait of 5 µs, and the reference and reset cases
 leave room for these. Every case prints the measured trigger-to-first-sample
 latency in ns and samples.
 
+Ramp and gate cases
+===================
+
+The reference cases and the abort case measure the ramp at the link
+receivers with the check above. Every reference case also expects zero words
+with the lost flag, a refused re-arm just after the reference returns, and no
+re-arm before the good time.
+
+==========================  ==============================================================
+Case                        What it checks
+==========================  ==============================================================
+``reference_stop``          ramp after a stopped reference, zero at 988 ns, STATUS frame
+                            lost, a start trigger refused and counted in TRIGGER_REFUSED
+``reference_chatter``       the same for a chattering input (1021 ns)
+``reference_5mhz``          the same for a 5 MHz reference, caught by the period check
+``reference_11mhz``         the same for 11 MHz, caught at the switch by the period check
+``reference_flap``          ramp after the first of several stops, restores and chatter
+``ramp_abort``              ramp after an ABORT write, frame not lost, DSP_STATUS ramp
+                            active, a new arm and start play normally
+``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
+                            DIR_STATUS, old entries kept and played, a 1-sample gate
+                            without segments played, no underrun
+==========================  ==============================================================
+
 Unit benches
 ============
 
@@ -277,8 +330,11 @@ Bench                          What it checks
 ``link_framer_tb.sv``          after an unexpected tag the framer sends zero
                                words with the lost flag until two consecutive
                                tags are in order, and data resume with the
-                               second, at start-up, after a jump, a repeat and
-                               the tag wrap
+                               second, after a jump, a repeat and the tag wrap;
+                               at start-up and when dsp stops writing (stale
+                               slots) only the third resumes, the stale slots
+                               never do, and exactly the jump, the repeat and
+                               the wrap count as tag errors
 ``jtag_bridge_tb.sv``          a write and a read shifted through ER1 reach the
                                bus once each, a scan with go clear reaches it
                                never, and Capture-DR returns done, status and

@@ -98,8 +98,12 @@ module link_rx #(
       tb_pkg::start_seen[LINK] = 1'b1;
       tb_pkg::start_time[LINK] = t;
     end else begin
-      // a link that sent nothing for a while resumes in the slot of its time
+      // A link that sent nothing for a while resumes in the slot of its time
+      // on the reference grid, because a PLL that lost its input may have
+      // drifted before the link stopped.
       gap = int'((t - tb_pkg::word_time[LINK][index]) / period);
+      if (gap > 1)
+        gap = int'((t - tb_pkg::start_time[LINK]) / tb_pkg::sample_ns) - index;
       index = index + (gap < 1 ? 1 : gap);
     end
 

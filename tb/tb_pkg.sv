@@ -19,6 +19,7 @@ package tb_pkg;
 
   // received lane words, indexed by frame sample from the first frame start
   bit          collect;
+  realtime     sample_ns = 100.0 / 3.0;
   bit   [19:0] lane_word [LANES][MAX_SAMPLES];
   bit          lane_valid [LANES][MAX_SAMPLES];
   realtime     word_time [4][MAX_SAMPLES];

@@ -30,6 +30,7 @@ module tb_top;
   localparam logic [19:0] REG_ERRORS = 20'h0_0005;
   localparam logic [19:0] REG_PREFETCH_STATUS = 20'h1_0041;
   localparam logic [19:0] REG_DSP_STATUS = 20'h2_0401;
+  localparam logic [19:0] REG_ABORT = 20'h2_0400;
   localparam logic [19:0] REG_LINK_STATUS_L = 20'h3_0000;
   localparam logic [19:0] REG_LINK_STATUS_R = 20'h4_0000;
   localparam logic [19:0] REG_TAG_ERRORS_L = 20'h3_0002;
@@ -45,6 +46,9 @@ module tb_top;
   import "DPI-C" function int tb_case_window(input int index, output longint first, output longint last);
   import "DPI-C" function int tb_case_expected(input longint sample, input int ion, output int i,
                                                output int q, output int status);
+  import "DPI-C" function int tb_case_moved_open(input string path, input longint from, input longint to);
+  import "DPI-C" function int tb_case_moved_expected(input longint sample, input int ion, output int i,
+                                                     output int q, output int status);
 
   // pins
   wire        ref_clk;
@@ -413,6 +417,23 @@ module tb_top;
       fail($sformatf("unknown force hook %0d", hook));
   endtask
 
+  // Power-up errors. The monitor starts in holdover, so ERRORS bit 0 is set
+  // until the first clear, and after that clear nothing may be left.
+  task automatic check_power_up_errors(input logic [31:0] errors);
+    logic [31:0] link_status [2];
+    read_register(REG_LINK_STATUS_L, link_status[0]);
+    read_register(REG_LINK_STATUS_R, link_status[1]);
+    if (errors != 32'd0)
+      fail($sformatf("ERRORS reads 0x%08x after power-up and one clear, expected 0", errors));
+    for (int side = 0; side < 2; side++) begin
+      if (tag_errors_start[side] != 32'd0)
+        fail($sformatf("TAG_ERRORS of link side %0d reads %0d after power-up, expected 0",
+                       side, tag_errors_start[side]));
+      if (link_status[side][3])
+        fail($sformatf("LINK_STATUS of link side %0d shows a tag error after power-up", side));
+    end
+  endtask
+
   // power-up: clocks locked, phases found, reference selected, errors clear
   task automatic bring_up();
     logic [31:0] value;
@@ -444,6 +465,7 @@ module tb_top;
     read_register(REG_TAG_ERRORS_R, tag_errors_start[1]);
     $display("controller up at %.0f ns, ERRORS 0x%08x after clearing, TAG_ERRORS %0d %0d",
              $realtime, value, tag_errors_start[0], tag_errors_start[1]);
+    check_power_up_errors(value);
   endtask
 
   task automatic run_operations();
@@ -649,6 +671,90 @@ module tb_top;
     end
   endtask
 
+  // Envelope ramp at the pins. The first ramp cause of the case (a reference
+  // event or an abort) is moved in the model until it matches what arrived:
+  // first past the end, to find the first sample that left the undisturbed
+  // output, then to each sample just before it. The matching model run must
+  // agree on every ion through the 17 ramp steps and the zero words after
+  // them, for as long as the links keep sending.
+  localparam int RAMP_STEPS = 17;
+  localparam int RAMP_TAIL = 24;
+
+  task automatic check_ramp();
+    longint cause, first_change, ramp_at, at, last;
+    int kind, arg, addr, data, mask, status, expected_i, expected_q, expected_status;
+    int mismatches, ramp_received;
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    cause = -1;
+    for (int index = 0; index < tb_case_op_count() && cause < 0; index++) begin
+      void'(tb_case_op(index, at, kind, arg, addr, data, mask, status));
+      if ((kind == OP_REFERENCE && arg != 0 && !(arg == 3 && data >= 9990 && data <= 10010)) ||
+          (kind == OP_WRITE && addr[19:0] == REG_ABORT))
+        cause = at;
+    end
+    if (cause < 0)
+      return;
+
+    if (tb_case_moved_open(case_path, cause, length + 1000) == 0) begin
+      fail("the model cannot run the case without its ramp cause");
+      return;
+    end
+    first_change = -1;
+    for (longint s = cause; s < length && first_change < 0; s++)
+      for (int ion = 0; ion < 8; ion++) begin
+        void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
+        if (received(ion, s, got_i, got_q, got_status) &&
+            (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]))
+          first_change = s;
+      end
+    if (first_change < 0) begin
+      fail($sformatf("no ramp at the pins after the cause at sample %0d", cause));
+      return;
+    end
+
+    ramp_at = -1;
+    for (longint candidate = first_change - 3; candidate <= first_change && ramp_at < 0; candidate++) begin
+      if (candidate < cause || tb_case_moved_open(case_path, cause, candidate) == 0)
+        continue;
+      mismatches = 0;
+      ramp_received = 0;
+      last = candidate + RAMP_STEPS + RAMP_TAIL;
+      for (longint s = cause; s < last && s < length; s++)
+        for (int ion = 0; ion < 8; ion++) begin
+          void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
+          if (!received(ion, s, got_i, got_q, got_status))
+            continue;
+          if (ion == 0 && s >= candidate && s < candidate + RAMP_STEPS)
+            ramp_received = ramp_received + 1;
+          // The sequencer ends the gate once the ramp is at zero, while the
+          // model keeps its gate-active flag until the gate would have ended.
+          if (s >= candidate + RAMP_STEPS - 1) begin
+            got_status[1] = 1'b0;
+            expected_status[1] = 1'b0;
+          end
+          if (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]) begin
+            if (verbose && mismatches < 3)
+              $display("ramp from %0d, sample %0d ion %0d: got I %0d Q %0d status %b, expected I %0d Q %0d status %b",
+                       candidate, s, ion, $signed(got_i), $signed(got_q), got_status,
+                       $signed(expected_i[15:0]), $signed(expected_q[15:0]), expected_status[2:0]);
+            mismatches = mismatches + 1;
+          end
+        end
+      if (mismatches == 0)
+        ramp_at = candidate;
+    end
+    if (ramp_at < 0) begin
+      fail($sformatf("the outputs after sample %0d follow no ramp of the model started at samples %0d to %0d",
+                     first_change, first_change - 3, first_change));
+      return;
+    end
+    $display("ramp at the pins from sample %0d (cause at %0d), %0d of %0d steps received, every ion as the model",
+             ramp_at, cause, ramp_received, RAMP_STEPS);
+    if (ramp_received < RAMP_STEPS)
+      fail($sformatf("the links stopped %0d steps into the ramp", ramp_received));
+  endtask
+
   task automatic check_links();
     realtime earliest, latest, latency_ns;
     int latency_samples;
@@ -761,6 +867,7 @@ module tb_top;
     $display("case %s: %0d samples, %0d operations", case_name, length, tb_case_op_count());
 
     bring_up();
+    tb_pkg::sample_ns = reference.period / 3.0;
     if (failures == 0)
       run_operations();
 
@@ -775,6 +882,7 @@ module tb_top;
       check_links();
       check_zero_runs();
       check_loss_times();
+      check_ramp();
       dump_ion();
       compare_samples();
     end

@@ -183,7 +183,7 @@ class Controller {
 
   // host writes, effective from the next sample
   void write_segment(uint32_t address, const SegmentWords &words);
-  void write_gate(int gate, const GateEntry &entry);
+  bool write_gate(int gate, const GateEntry &entry);  // false when refused
   void write_sequence(int index, const SequenceEntry &entry);
   void write_tone(int tone, const ToneRegisters &regs);
   void write_conditioning(int ion, const Conditioning &cond);

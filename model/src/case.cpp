@@ -208,8 +208,13 @@ Action parse_directive(const std::vector<std::string> &t, size_t k, int line) {
     action.kind = Action::kGate;
     action.arg = int(parse_range(t[k + 1], line, "gate", 0, kGates - 1));
     action.gate.duration = uint32_t(parse_range(t[k + 2], line, "gate duration", 1, (1 << 24) - 1));
+    size_t end = t.size();
+    if (end >= k + 5 && t[end - 2] == "expect" && t[end - 1] == "refused") {
+      action.expect_refused = true;
+      end -= 2;
+    }
     uint32_t named = 0;
-    for (size_t j = k + 3; j < t.size(); ++j) {
+    for (size_t j = k + 3; j < end; ++j) {
       size_t first = t[j].find(':');
       size_t second = first == std::string::npos ? first : t[j].find(':', first + 1);
       if (second == std::string::npos || t[j].find(':', second + 1) != std::string::npos)
@@ -502,7 +507,13 @@ void check_update(const Action &a, UpdateStatus status) {
 void apply_host(Controller &model, const Action &a) {
   switch (a.kind) {
     case Action::kSegment: model.write_segment(a.address, a.words); break;
-    case Action::kGate: model.write_gate(a.arg, a.gate); break;
+    case Action::kGate: {
+      bool committed = model.write_gate(a.arg, a.gate);
+      if (!committed && !a.expect_refused)
+        fail(a.line, "the gate is refused (shorter than %d samples with segments); add 'expect refused'", kDurationMin);
+      if (committed && a.expect_refused) fail(a.line, "the gate is committed although the case expects it refused");
+      break;
+    }
     case Action::kSequence: model.write_sequence(a.arg, a.entry); break;
     case Action::kTone: model.write_tone(a.arg, a.tone); break;
     case Action::kCondition: model.write_conditioning(a.arg, a.cond); break;
@@ -513,7 +524,14 @@ void apply_host(Controller &model, const Action &a) {
   }
 }
 
-void build(amber_case *c, const std::string &path) {
+// A cause moved to another sample stands for the testbench's measured start
+// of the ramp. Moved past the length it stands for no ramp at all.
+bool ramp_cause(const Action &a) {
+  return a.kind == Action::kAbort || a.kind == Action::kReference || a.kind == Action::kReset ||
+         a.kind == Action::kForce;
+}
+
+void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64_t move_to = -1) {
   std::ifstream in(path);
   if (!in) fail(0, "cannot read %s", path.c_str());
 
@@ -567,6 +585,11 @@ void build(amber_case *c, const std::string &path) {
   if (!have_start) fail(0, "the case has no 'at 0 start'");
   for (const Window &window : compares)
     if (window.last >= c->length) fail(window.line, "compare window ends past the length");
+  if (move_from >= 0) {
+    for (Action &a : timed)
+      if (a.at == move_from && ramp_cause(a)) a.at = move_to;
+    std::stable_sort(timed.begin(), timed.end(), [](const Action &x, const Action &y) { return x.at < y.at; });
+  }
 
   auto model = std::make_unique<Controller>();
 
@@ -683,7 +706,9 @@ void build(amber_case *c, const std::string &path) {
       apply_host(*model, a);
     }
   }
-  for (size_t j = next; j < timed.size(); ++j) fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+  for (size_t j = next; j < timed.size(); ++j)
+    if (move_from < 0 || timed[j].at != move_to)
+      fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
 
   // compare windows
   if (compares.empty()) {
@@ -711,9 +736,13 @@ void build(amber_case *c, const std::string &path) {
 extern "C" {
 
 amber_case *amber_case_load(const char *path, char *err, int err_len) {
+  return amber_case_load_moved(path, -1, -1, err, err_len);
+}
+
+amber_case *amber_case_load_moved(const char *path, int64_t from, int64_t to, char *err, int err_len) {
   auto c = std::make_unique<amber_case>();
   try {
-    build(c.get(), path);
+    build(c.get(), path, from, to);
   } catch (const CaseError &error) {
     if (err && err_len > 0) std::snprintf(err, size_t(err_len), "%s:%s", path, (" " + error.message).c_str());
     return nullptr;

@@ -47,7 +47,15 @@ void Controller::write_segment(uint32_t address, const SegmentWords &words) {
   sram_[address & ((1u << 18) - 1)] = words;
 }
 
-void Controller::write_gate(int gate, const GateEntry &entry) { gates_[gate & 0xff] = entry; }
+// A gate shorter than the shortest segment may not carry segments, and its
+// commit leaves the directory entry unchanged.
+bool Controller::write_gate(int gate, const GateEntry &entry) {
+  if (entry.duration < uint32_t(kDurationMin))
+    for (int t = 0; t < kTones; ++t)
+      if (entry.count[t] != 0) return false;
+  gates_[gate & 0xff] = entry;
+  return true;
+}
 
 void Controller::write_sequence(int index, const SequenceEntry &entry) {
   sequence_[index & 0x3ff] = entry;

@@ -7,9 +7,12 @@
 // the frame clock. A tag that is not one above the previous one turns the
 // words into zero words with the lost flag, and data resume once two
 // consecutive tags are in order. Only a tag that breaks an in-order run is
-// reported as an error, so a stale slot read again and again, as while dsp
-// is held in reset, counts once. While the sample phase is not valid every
-// lane, the frame clock included, stays low.
+// reported as an error. A stale slot, the tag of three samples before, means
+// that dsp has stopped writing, which is not an error. Its three slots read in
+// turn look in order, so after a stale slot, and at start-up when the ring
+// may still hold what dsp wrote before it stopped, data resume only on the
+// third in-order tag. While the sample phase is not valid every lane, the
+// frame clock included, stays low.
 //
 // Port                Dir  Domain  Meaning
 // link_clk, rst       in   link    link clock and domain reset
@@ -51,7 +54,10 @@ module link_framer
   logic have_tag;
   logic [7:0] expected_tag;
   logic [1:0] in_order_count;
+  logic ring_stale;
   logic tag_in_order;
+  logic tag_stale;
+  logic resume;
   logic send_data;
   logic send;
   logic [3:0][15:0] lane_sample;
@@ -64,7 +70,9 @@ module link_framer
 
   // Tag order
   assign tag_in_order = have_tag && read_tag == expected_tag;
-  assign send_data = tag_in_order && (in_order_count != 2'd0 || !tag_misaligned);
+  assign tag_stale = have_tag && read_tag == expected_tag - 8'd3;
+  assign resume = ring_stale ? in_order_count == 2'd2 : in_order_count != 2'd0;
+  assign send_data = tag_in_order && (resume || !tag_misaligned);
 
   always_ff @(posedge link_clk) begin
     tag_error <= 1'b0;
@@ -72,6 +80,7 @@ module link_framer
       have_tag <= 1'b0;
       expected_tag <= '0;
       in_order_count <= '0;
+      ring_stale <= 1'b1;
       tag_misaligned <= 1'b1;
       send <= 1'b0;
     end else if (read_valid) begin
@@ -81,10 +90,14 @@ module link_framer
       if (!tag_in_order) begin
         in_order_count <= '0;
         tag_misaligned <= 1'b1;
-        tag_error <= have_tag && (!tag_misaligned || in_order_count != 2'd0);
+        ring_stale <= tag_stale || !have_tag;
+        tag_error <= have_tag && !tag_stale && (!tag_misaligned || in_order_count != 2'd0);
       end else if (tag_misaligned) begin
         in_order_count <= in_order_count + 2'd1;
-        if (in_order_count != 2'd0) tag_misaligned <= 1'b0;
+        if (resume) begin
+          tag_misaligned <= 1'b0;
+          ring_stale <= 1'b0;
+        end
       end
     end
   end

@@ -2,7 +2,10 @@
 // table is swept to zero, and later resets keep the contents, because they are
 // the host's configuration. The copy of the staging entry into the directory
 // takes one cycle per tone and runs to its end through a reset, so an entry is
-// never left half written. Reads return data two cycles after the address.
+// never left half written. A commit of a gate shorter than the shortest
+// segment that names any segment is refused and leaves the directory as it
+// was, because its tones would load segments faster than the caches deliver
+// them. Reads return data two cycles after the address.
 module gate_tables
   import amber_pkg::*;
 (
@@ -18,6 +21,7 @@ module gate_tables
   input  logic                          commit_start,
   input  logic [7:0]                    commit_gate,
   output logic                          commit_busy,
+  output logic [8:0]                    commit_status,
 
   input  logic                          sequence_write,
   input  logic [9:0]                    sequence_write_index,
@@ -36,6 +40,8 @@ module gate_tables
   (* ram_style = "block", no_rw_check *) logic [31:0] tone_ram [GATES * TONES];
   (* ram_style = "distributed" *) logic [31:0] staging_tones [TONES];
   logic [GATE_DURATION_BITS-1:0] staging_duration;
+  logic [TONES-1:0] staging_segments;
+  logic commit_refused;
 
   logic [12:0] sweep;
   logic [7:0] commit_target;
@@ -45,8 +51,12 @@ module gate_tables
   // staging entry
   always_ff @(posedge clk) begin
     if (staging_tone_write) staging_tones[staging_tone] <= staging_data;
+    if (staging_tone_write) staging_segments[staging_tone] <= staging_data[13:0] != '0;
     if (staging_duration_write) staging_duration <= staging_data[GATE_DURATION_BITS-1:0];
   end
+
+  assign commit_refused = |staging_segments
+                          && staging_duration < GATE_DURATION_BITS'(SEGMENT_DURATION_MIN);
 
   assign commit_word = staging_tones[commit_tone];
 
@@ -54,6 +64,8 @@ module gate_tables
   /* verilator lint_off PROCASSINIT */
   logic swept = 1'b0;
   logic commit_running = 1'b0;
+  initial commit_status = '0;
+  initial staging_segments = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
@@ -72,9 +84,10 @@ module gate_tables
   // commit sequence
   always_ff @(posedge clk) begin
     if (commit_start) begin
-      commit_running <= 1'b1;
+      commit_running <= !commit_refused;
       commit_target <= commit_gate;
       commit_tone <= '0;
+      commit_status <= {commit_refused, commit_gate};
     end else if (commit_running) begin
       commit_tone <= commit_tone + 1'b1;
       if (commit_tone == 4'(TONES - 1)) commit_running <= 1'b0;

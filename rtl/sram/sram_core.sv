@@ -167,6 +167,7 @@ module sram_core
   owner_t owner;
   logic clearing;
   logic commit_busy;
+  logic [8:0] commit_status;
   logic staging_duration_write;
   logic staging_tone_write;
   logic commit_start;
@@ -294,6 +295,7 @@ module sram_core
     .commit_start(commit_start),
     .commit_gate(table_data[7:0]),
     .commit_busy(commit_busy),
+    .commit_status(commit_status),
     .sequence_write(sequence_write),
     .sequence_write_index(table_addr[9:0]),
     .sequence_write_data(table_data[11:0]),
@@ -407,6 +409,7 @@ module sram_core
     case (reg_addr)
       16'h0041: local_data = {6'd0, prefetch_entry, 14'd0, prefetch_busy, armed};
       16'h0042: local_data = segments_written;
+      16'h0043: local_data = {23'd0, commit_status};
       default: local_valid = 1'b0;
     endcase
   end

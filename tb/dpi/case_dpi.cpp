@@ -5,6 +5,7 @@
 
 namespace {
 amber_case *current = nullptr;
+amber_case *moved = nullptr;
 }
 
 extern "C" {
@@ -44,6 +45,26 @@ int tb_case_window(int index, long long *first, long long *last) {
   if (!current || amber_case_window(current, index, &a, &b) != 0) return -1;
   *first = a;
   *last = b;
+  return 0;
+}
+
+int tb_case_moved_open(const char *path, long long from, long long to) {
+  char err[1024];
+  if (moved) amber_case_free(moved);
+  moved = amber_case_load_moved(path, from, to, err, int(sizeof err));
+  if (!moved) {
+    std::fprintf(stderr, "case load failed: %s\n", err);
+    return 0;
+  }
+  return 1;
+}
+
+int tb_case_moved_expected(long long sample, int ion, int *i, int *q, int *status) {
+  int32_t vi = 0, vq = 0, vs = 0;
+  if (!moved || amber_case_expected(moved, sample, ion, &vi, &vq, &vs) != 0) return -1;
+  *i = vi;
+  *q = vq;
+  *status = vs;
   return 0;
 }
 

@@ -1,12 +1,13 @@
 `timescale 1ns / 1ps
 // Behavioural ECP5 PLL. It measures CLKI, locks after a settle time of steady
 // periods, aligns the rising edges of the feedback output to CLKI and then
-// follows the reference edge by edge. A period that steps by more than 0.5 %
-// or a missing edge drops LOCK, and the outputs free-run on their last grid
-// until the next lock, where they jump to the new one. An output is at zero
-// phase with CPHASE = DIV - 1, and each CPHASE step delays it by one VCO
-// cycle and each FPHASE step by an eighth. The epoch-slip hook makes the PLL
-// with CLKOS3 feedback skip one CLKOP cycle.
+// follows the reference edge by edge. After a period that steps by more than
+// 0.5 % or a missing edge the VCO runs on by itself and drifts, and LOCK drops
+// once the unlock detection time has passed since the last good edge. The
+// outputs keep running through all of this and jump to the new grid at the
+// next lock. An output is at zero phase with CPHASE = DIV - 1, and each CPHASE
+// step delays it by one VCO cycle and each FPHASE step by an eighth. The
+// epoch-slip hook makes the PLL with CLKOS3 feedback skip one CLKOP cycle.
 module EHXPLLL #(
   parameter integer CLKI_DIV = 1,
   parameter integer CLKFB_DIV = 1,
@@ -70,6 +71,7 @@ module EHXPLLL #(
 );
 
   localparam real STEP_LIMIT = 0.005;
+  localparam real DRIFT_LIMIT = 0.1;
   localparam real VCO_MIN_MHZ = 400.0;
   localparam real VCO_MAX_MHZ = 800.0;
 
@@ -79,6 +81,7 @@ module EHXPLLL #(
 
   reg [3:0] level;
   bit       locked;
+  bit       tracking;
   bit       running;
   realtime  anchor;
   realtime  anchor_previous;
@@ -87,6 +90,11 @@ module EHXPLLL #(
   realtime  clki_last;
   realtime  clki_period;
   realtime  settle_ns;
+  realtime  unlock_ns;
+  realtime  drift_per_ns;
+  realtime  last_good_edge;
+  realtime  free_period;
+  real      drift_sign;
   integer   good_periods;
   integer   edges;
   integer   lock_edge;
@@ -104,8 +112,12 @@ module EHXPLLL #(
   initial begin
     level = 4'b0;
     locked = 1'b0;
+    tracking = 1'b0;
     running = 1'b0;
     anchor = 0.0;
+    last_good_edge = 0.0;
+    free_period = 1.0;
+    drift_sign = 1.0;
     vco_period = 1.0;
     clki_last = -1.0;
     clki_period = 0.0;
@@ -178,6 +190,11 @@ module EHXPLLL #(
     trace = $test$plusargs("pll_trace");
     if (!$value$plusargs("pll_lock_ns=%f", settle_ns))
       settle_ns = 2000.0;
+    if (!$value$plusargs("pll_unlock_ns=%f", unlock_ns))
+      unlock_ns = 1600.0;
+    if (!$value$plusargs("pll_drift_per_us=%f", drift_per_ns))
+      drift_per_ns = 0.01;
+    drift_per_ns = drift_per_ns / 1000.0;
     if (!enabled[fb_index])
       $error("%m: feedback output %0d is disabled, the PLL cannot lock", fb_index);
     if (CLKI_DIV < 1 || CLKFB_DIV < 1)
@@ -231,12 +248,24 @@ module EHXPLLL #(
     return vco_mhz >= VCO_MIN_MHZ && vco_mhz <= VCO_MAX_MHZ;
   endfunction
 
+  // The loop has lost the input. The VCO runs on from its last period and
+  // drifts, slower when the input stopped or slowed and faster when it sped up.
+  task automatic lose_input(input realtime now, input real direction, input string why);
+    if (trace)
+      $display("%t %m: %s, running free, LOCK drops at %.1f ns", now, why, last_good_edge + unlock_ns);
+    tracking = 1'b0;
+    good_periods = 0;
+    free_period = vco_period;
+    drift_sign = direction;
+  endtask
+
   // reference measurement and lock
   always @(posedge CLKI or posedge held_in_reset) begin
     realtime now, period;
     now = $realtime;
     if (held_in_reset) begin
       locked = 1'b0;
+      tracking = 1'b0;
       running = 1'b0;
       good_periods = 0;
       clki_last = -1.0;
@@ -244,11 +273,11 @@ module EHXPLLL #(
       edges = edges + 1;
       if (clki_last >= 0.0) begin
         period = now - clki_last;
-        if (locked && magnitude(period - clki_period) > STEP_LIMIT * clki_period) begin
-          if (trace)
-            $display("%t %m: reference period %.3f ns after %.3f ns, lock lost", now, period, clki_period);
-          locked = 1'b0;
-          good_periods = 0;
+        if (tracking && magnitude(period - clki_period) > STEP_LIMIT * clki_period) begin
+          lose_input(now, period > clki_period ? 1.0 : -1.0,
+                     $sformatf("reference period %.3f ns after %.3f ns", period, clki_period));
+        end else if (tracking) begin
+          last_good_edge = now;
         end else if (!locked) begin
           if (magnitude(period - clki_period) <= STEP_LIMIT * clki_period)
             good_periods = good_periods + 1;
@@ -265,7 +294,7 @@ module EHXPLLL #(
         slips_seen = ecp5_sim_hooks::epoch_slip;
       end
 
-      if (locked && (edges - lock_edge) % anchor_edges == 0) begin
+      if (tracking && (edges - lock_edge) % anchor_edges == 0) begin
         anchor = now;
         vco_period = (now - anchor_previous) / anchor_edges * CLKI_DIV / (CLKFB_DIV * divide[fb_index]);
         anchor_previous = now;
@@ -280,20 +309,30 @@ module EHXPLLL #(
         slips_seen = ecp5_sim_hooks::epoch_slip;
         running = 1'b1;
         locked = 1'b1;
+        tracking = 1'b1;
+        last_good_edge = now;
         if (trace)
           $display("%t %m: locked to a period of %.3f ns", now, clki_period);
       end
     end
   end
 
-  // missing reference edge
+  // missing reference edge, VCO drift and the unlock detection
   always begin
+    realtime lost_for;
     #20;
-    if (locked && $realtime - clki_last > 1.5 * clki_period) begin
-      if (trace)
-        $display("%t %m: reference edge missing, lock lost", $realtime);
-      locked = 1'b0;
-      good_periods = 0;
+    if (tracking && $realtime - clki_last > 1.5 * clki_period)
+      lose_input($realtime, 1.0, "reference edge missing");
+    if (running && !tracking) begin
+      lost_for = $realtime - last_good_edge;
+      vco_period = free_period * (1.0 + drift_sign * (drift_per_ns * lost_for < DRIFT_LIMIT ?
+                                                      drift_per_ns * lost_for : DRIFT_LIMIT));
+      if (locked && lost_for >= unlock_ns) begin
+        if (trace)
+          $display("%t %m: lock lost", $realtime);
+        locked = 1'b0;
+        good_periods = 0;
+      end
     end
   end
 
@@ -303,7 +342,7 @@ module EHXPLLL #(
 
   always @(posedge CLKI) begin
     integer expected;
-    if (external_feedback && locked && edges - lock_edge >= 32 && (edges - lock_edge) % 16 == 0) begin
+    if (external_feedback && tracking && edges - lock_edge >= 32 && (edges - lock_edge) % 16 == 0) begin
       expected = 16 * CLKFB_DIV / CLKI_DIV;
       if (feedback_edges < expected - 1 || feedback_edges > expected + 1)
         $error("%m: CLKFB saw %0d edges in 16 input periods, expected %0d from %s",
@@ -321,6 +360,7 @@ module EHXPLLL #(
   task automatic run_output(input integer k);
     realtime period, base, earliest, next_edge, last_edge;
     real steps;
+    bit dropped;
     last_edge = -1.0e9;
     forever begin
       if (!running || !enabled[k]) begin
@@ -331,15 +371,22 @@ module EHXPLLL #(
       earliest = $realtime;
       if (last_edge + 0.25 * period > earliest)
         earliest = last_edge + 0.25 * period;
-      if (drop_cycle[k] && !level[k]) begin
+      dropped = drop_cycle[k] && !level[k];
+      if (dropped) begin
         earliest = earliest + period;
         drop_cycle[k] = 1'b0;
       end
-      base = anchor + offset[k] + (level[k] ? 0.5 * period : 0.0);
-      steps = $floor((earliest - base) / period);
-      next_edge = base + steps * period;
-      if (next_edge < earliest)
-        next_edge = next_edge + period;
+
+      // on the grid of the input while tracking, edge after edge when free
+      if (tracking) begin
+        base = anchor + offset[k] + (level[k] ? 0.5 * period : 0.0);
+        steps = $floor((earliest - base) / period);
+        next_edge = base + steps * period;
+        if (next_edge < earliest)
+          next_edge = next_edge + period;
+      end else begin
+        next_edge = last_edge + (dropped ? 1.5 : 0.5) * period;
+      end
       if (next_edge > $realtime)
         #(next_edge - $realtime);
       if (running) begin

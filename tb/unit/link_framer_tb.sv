@@ -40,6 +40,10 @@ module link_framer_tb;
 
   int errors = 0;
   int checked = 0;
+  int tag_errors = 0;
+
+  always @(posedge link_clk)
+    if (tag_error) tag_errors++;
 
   // one sample: the ring output arrives in cycle 3, the words are loaded at
   // the end of cycle 4
@@ -80,10 +84,10 @@ module link_framer_tb;
     phase_valid = 1'b1;
     repeat (3) @(posedge link_clk);
 
-    // start-up: the first tag has nothing to follow, the next is the first in order
+    // start-up: the ring may be stale, so data resume on the third in-order tag
     sample(8'd10, 1'b0);
     sample(8'd11, 1'b0);
-    sample(8'd12, 1'b1);
+    sample(8'd12, 1'b0);
     sample(8'd13, 1'b1);
 
     // a jump, then recovery on the second in-order tag
@@ -97,13 +101,28 @@ module link_framer_tb;
     sample(8'd54, 1'b0);
     sample(8'd55, 1'b1);
 
+    // dsp stops writing: its three slots come round again and never resume
+    sample(8'd56, 1'b1);
+    sample(8'd54, 1'b0);
+    sample(8'd55, 1'b0);
+    sample(8'd56, 1'b0);
+    sample(8'd54, 1'b0);
+    sample(8'd55, 1'b0);
+    sample(8'd56, 1'b0);
+
     // wrap of the tag count
     sample(8'd254, 1'b0);
     sample(8'd255, 1'b0);
     sample(8'd0, 1'b1);
     sample(8'd1, 1'b1);
 
-    if (errors == 0 && checked == 15) $display("UNIT PASS link_framer_tb, %0d samples", checked);
+    // the jump, the repeat and the wrap count, the start-up and the stale slots do not
+    if (tag_errors != 3) begin
+      $display("%0d tag errors counted, expected 3", tag_errors);
+      errors++;
+    end
+
+    if (errors == 0 && checked == 22) $display("UNIT PASS link_framer_tb, %0d samples", checked);
     else $display("UNIT FAIL link_framer_tb, %0d errors in %0d samples", errors, checked);
     $finish;
   end
