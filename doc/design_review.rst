@@ -74,7 +74,9 @@ here, because a run found them.
        a reset of the target.
      - The domain reset cases (``reset_dsp``, ``reset_sram``,
        ``reset_link_l``, ``reset_link_r``), with accesses during and in the
-       first cycle after each reset (exist). The host's read-back rule in
+       first cycle after each reset, and ``capture_register_start.case``,
+       which resets dsp during a capture and reads CAPTURE_STATUS and the
+       buffer after it (exist). The host's read-back rule in
        the protocol model and ``protocol_unknown_readback.txt`` (exist; the
        RTL test waits for the host port).
    * - 5
@@ -146,8 +148,10 @@ here, because a run found them.
      - PLL A, B and C close their feedback through their epoch outputs. The
        PLL model starts its dividers at a random phase at every lock, so the
        testbench sees the failure if the feedback is wrong.
-     - ``divider_phase_0.case``, ``divider_phase_1.case`` and the latency
-       checks of ``start_back_to_back.case`` (exist).
+     - ``divider_phase_0.case``, ``divider_phase_1.case``, the latency
+       checks of ``start_back_to_back.case``, and ``trigger_sweep.case``,
+       which checks the exact latency of every trigger edge in the
+       synchronous window across one sample period (exist).
    * - 13
      - After a loss the monitor switches to the holdover clock. When it
        switches back to a restored reference, the PLLs lose lock during

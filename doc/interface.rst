@@ -202,6 +202,19 @@ Block 5, capture buffers
 Sample ``k`` (0 to 2047) of ion ``i`` is at ``0x5_0000 + 2048i + k``, with I
 in bits 15:0 and Q in bits 31:16.
 
+A capture takes 2048 consecutive samples of all eight ions at once, as they
+leave the output conditioning. These are the values the links carry, with
+every saturation applied. Bit 1 of CAPTURE_CTRL starts the capture with the
+next frame-start sample (frame time 0). Bit 0 starts it with a sample that
+leaves the conditioning while the write is in flight. Which sample that is
+is free, and it can be up to six samples before the one the datapath takes
+in when the write is issued. A new CAPTURE_CTRL write restarts the capture
+from address 0. CAPTURE_STATUS shows busy from the write until the last
+sample is written and done after it.
+
+Block 5 is read only. A write to it, or a read above ``0x5_3FFF``, returns
+error. The buffers keep their contents through a dsp reset.
+
 Where requests meet
 ===================
 
@@ -271,6 +284,13 @@ must not depend on either.
    * - Capture buffer read while a capture runs
      - Returns the sample held at that address, old or new. The order is
        free.
+   * - Capture buffer read during play, with no capture running
+     - Returns the captured sample. Play does not change the buffers.
+   * - dsp held in reset while a capture runs
+     - The capture stops, and CAPTURE_STATUS reads neither busy nor done
+       once the reset ends. Every ion keeps the samples captured before the
+       reset at the low addresses and the earlier contents from the stop
+       on. Which sample is the last one captured is free.
 
 Ports
 =====

@@ -646,13 +646,71 @@ sample grid is fixed to the reference:
      - 2
    * - ``dsp_datapath``, segment and frame inputs to conditioned outputs
      - 6
-   * - start trigger at the pin, in the first third of sample ``n``, to the
+   * - start trigger at the pin, seen in sample ``n`` (see below), to the
        frame's first word at the link pins
      - 11
 
 The testbench measures the last figure on every case as 372.2 ns from the
 trigger edge, the same for every PLL seed, both divider start phases and a
 reference drift of ±50 ppm.
+
+Trigger timing at the pins
+--------------------------
+
+The trigger pins are sampled on the rising edges of dsp. Because the epoch
+sits half a dsp cycle from them, these edges fall 5.6 ns before the start of
+every sample and 5.6, 16.7 and 27.8 ns after it. A trigger edge is seen in
+sample ``n`` when it arrives after the dsp edge 5.6 ns before sample ``n``
+starts and no later than the one 27.8 ns after. The first bit of the
+frame-start word then leaves the link pins 383.3 ns (11.5 sample periods)
+after the start of sample ``n``. An edge ``t`` ns after the start of its
+sample therefore comes out 383.3 − ``t`` ns later, and an edge after the
+27.8 ns dsp edge counts in the next sample and comes out one sample later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Latency, trigger edge to the first bit of the frame-start word at the
+       link pins, for a trigger asynchronous to the reference
+     - 355.6 to 388.9 ns, spread evenly over one sample period (372.2 ns
+       on average)
+   * - Setup window of a trigger synchronous to the reference, relative to
+       the start of a sample
+     - 3.5 ns before to 25.7 ns after
+   * - Latency of an edge ``t`` ns after the start of sample ``n`` inside
+       that window (``t`` negative before it)
+     - exactly 383.3 − ``t`` ns, the frame-start word in sample slot
+       ``n + 11``
+
+Samples start at the reference's rising edge and 33.3 and 66.7 ns after it,
+so a trigger derived from the reference must put its edge within the setup
+window of one of these three. The window keeps 2 ns from each of the two
+capturing dsp edges. This is an allowance for the setup and hold of the
+trigger's input register, the input buffer delay and the static phase error
+of PLL A, which the simulation does not model and which have not been
+measured. The figures above are those of the simulation with ideal pins, so
+the output buffer delay of the links adds to every latency.
+
+A testbench case sweeps the trigger edge across one sample period in steps
+of 0.5 ns and checks every latency against the asynchronous window and every
+edge inside the setup window against its exact latency. It measured 355.8
+to 388.7 ns, with the step from 11 to 12 samples between 27.5 and 28.0 ns.
+
+Markers
+-------
+
+The two marker outputs (LVCMOS33, bank 4) follow the samples on the links.
+``marker[0]`` is high for the one sample period of every frame start, and
+``marker[1]`` for every sample in which a gate is active, as flagged in the
+link words. Both are registered on dsp from the status that goes into the
+ring, so each marker edge leads the first bit of the same sample's word at
+the link pins by 44.4 ns (four dsp cycles), with ideal pins. A frame-start
+pulse is therefore high from 44.4 ns before the frame-start word begins
+until 44.4 ns before the next word begins. A dsp reset holds both markers
+low. The testbench checks both edges of both markers against the link words
+in every case without a loss.
 
 All eight ions pass through identical pipelines and both ring sides are read
 in the same link cycle, so every ion's word leaves in the same sample slot.

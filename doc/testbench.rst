@@ -52,6 +52,11 @@ Directive                                              Meaning
 ``at S reference stop|chatter|restore|freq KHZ``       reference event
 ``at S abort``                                         abort write
 ``at S read ADDR VALUE [mask M] [status S]``           read and check a register
+``capture now|frame``                                  start a capture now (only with ``at S``) or at the next
+                                                       frame start
+``at S readback ION|A-B|all [FIRST COUNT]``            read the capture buffer of one ion, a range of ions or
+                                                       all eight, addresses FIRST to FIRST + COUNT − 1 (all
+                                                       2048 by default), and check it against the model
 ``at S force epoch_mismatch|divider_phase P``          test hooks of the clock models
 ``at S expect zero N``                                 from S, N samples of zero words with the lost flag
 =====================================================  =====================================================
@@ -238,6 +243,92 @@ The time it prints, from the last good reference edge to the end of the last
 nonzero word, is therefore the time to the link stop when the PLLs lose lock
 first, as they do on every reference fault in the models.
 
+Capture read-back
+=================
+
+The model follows the capture buffer through the case. A ``capture`` line
+becomes a CAPTURE_CTRL write, and the model tells the testbench with which
+samples the capture may begin. For ``capture frame`` that is the next
+frame-start sample. For ``capture now`` at sample S it is any sample from
+S − 8 to S + 300, because the datapath still holds six earlier samples when
+the write is issued and a write may land up to 300 samples late.
+
+A ``readback`` line is one call of the testbench's list read, which is given
+every address of the line at once so that a transport can pack the reads
+into a few large requests. The data are checked at the end of the case, in
+the way the model picks from the state of the buffer at the read:
+
+=====================  ============================================================
+Buffer at the read     Check
+=====================  ============================================================
+settled                every sample equals the model's sample of the capture. For a
+                       capture started by a write, the first start in its window
+                       that fits every sample fixes the start for later read-backs.
+running                every sample equals the one of this capture or of the
+                       capture before it. The read runs from the top address down
+                       to meet the capture, and it fails if the two captures agree
+                       on every address read.
+stopped by a reset     one stop address for every ion, with this capture's samples
+                       below it and the earlier capture's from it on. The first
+                       sample not captured must lie from S − 8 to S + 308 for a
+                       reset at S, and the check fails without samples of both
+                       kinds.
+=====================  ============================================================
+
+The loader refuses a read-back that depends on uncertain samples or samples
+past the length, a read-back while the buffer holds no known capture, a
+capture started while another may still run, a frame-start capture with a
+frame start within 300 samples of its write, and a dsp reset that stops a
+capture while a gate plays, because the samples around the stop are then
+unknown. A capture read takes about 160 ns in this testbench, so a case must
+leave about 10,000 samples for 2048 reads before its next operation.
+
+Trigger sweep and markers
+=========================
+
+With ``+trigger_sweep_ps=STEP`` every start trigger after the first is placed
+STEP later in its sample than the one before, wrapping at the sample period.
+The testbench times each edge to the next frame-start word on link 0, checks
+the latency against ``TRIGGER_PINS_MIN_NS`` and ``TRIGGER_PINS_MAX_NS``, and
+checks that an edge from ``TRIGGER_SYNC_BEFORE_NS`` before to
+``TRIGGER_SYNC_AFTER_NS`` after the start of a sample comes out exactly
+``LATENCY_PINS`` samples after that start. It fails when the edges do not
+cover a whole sample period or none falls in the window. Only the first
+frame of such a case can be compared with the model, because an edge late
+in its sample starts the frame one sample later than the model's.
+
+In every case without a loss the testbench records both edges of both
+markers and compares them with the frame-start and gate-active bits of the
+link 0 words. Every change of either bit must have its marker edge
+``MARKER_LEAD_NS`` ± 0.1 ns before the word's first bit, and a marker must
+have no other edges. A loss stops the links while dsp runs on, so a case with
+one does not compare the markers and says so in its log.
+
+Each of these checks failed, as it should, on a bad input: the settled and
+stopped read-backs on a copy of the capture buffer that reads one address
+too high, the stopped read-back and CAPTURE_STATUS on a copy whose capture
+goes on through a dsp reset, the running read-back with one read value
+altered in the testbench, both trigger windows and the sweep's span with
+narrowed plusargs, and the markers with a lead 1.1 ns off and on a copy that
+pulses marker 0 at every 256th sample.
+
+=================================  ==================================================
+Case                               What it checks
+=================================  ==================================================
+``capture_frame_start.case``       a capture from the frame start, ions 0 to 3 read
+                                   in full while the gate plays, ion 3 saturating in
+                                   the mixer, CAPTURE_STATUS busy and done, a read
+                                   past the buffers refused
+``capture_register_start.case``    ions 4 to 7 of a frame-start capture in full with
+                                   ion 7 saturating in the conditioning, a capture
+                                   started by a register write read during and after
+                                   it, a capture stopped by a dsp reset, and
+                                   CAPTURE_STATUS after the reset
+``trigger_sweep.case``             67 start triggers 0.5 ns apart across one sample
+                                   period against both trigger windows, and the
+                                   markers of 68 frames
+=================================  ==================================================
+
 Latencies and monitor times
 ===========================
 
@@ -245,16 +336,24 @@ Latencies and monitor times
 of the simulation build in one place, each with a plusarg to override it.
 While a value the case needs is still -1 the case fails.
 
-=====================  ==============================================================
-Value                  Meaning
-=====================  ==============================================================
-``LATENCY_START``      ``L_start`` in samples
-``LATENCY_WAIT``       ``L_wait`` in samples
-``LATENCY_PINS``       samples from the sample holding the start-trigger edge to the
-                       sample slot of the frame-start word's first bit at the pins
-``REF_GOOD_NS``        good time of the reference before re-arming, as shortened
-``REF_GATE_NS``        frequency-counter gate, as shortened
-=====================  ==============================================================
+============================  ==============================================================
+Value                         Meaning
+============================  ==============================================================
+``LATENCY_START``             ``L_start`` in samples
+``LATENCY_WAIT``              ``L_wait`` in samples
+``LATENCY_PINS``              samples from the sample holding the start-trigger edge to the
+                              sample slot of the frame-start word's first bit at the pins
+``REF_GOOD_NS``               good time of the reference before re-arming, as shortened
+``REF_GATE_NS``               frequency-counter gate, as shortened
+``TRIGGER_PINS_MIN_NS``       shortest latency from a start-trigger edge to the frame-start
+                              word's first bit at the pins
+``TRIGGER_PINS_MAX_NS``       longest such latency
+``TRIGGER_SYNC_BEFORE_NS``    start of the setup window of a synchronous trigger, before the
+                              start of a sample
+``TRIGGER_SYNC_AFTER_NS``     end of that window, after the start of the sample
+``MARKER_LEAD_NS``            lead of every marker edge on the first bit of the same
+                              sample's word at the link pins
+============================  ==============================================================
 
 The macro ``AMBER_TOP_PARAMETERS`` carries the parameter overrides of
 ``amber_top`` that shorten the monitor times. The simulation build runs the

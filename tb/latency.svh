@@ -13,6 +13,18 @@ localparam int LATENCY_WAIT = 2;             // +latency_wait=
 // bit leaves the link pins in sample slot n + LATENCY_PINS
 localparam int LATENCY_PINS = 11;           // +latency_pins=
 
+// Start trigger at the pin to the first bit of the frame-start word at the
+// link pins: every edge within MIN to MAX, and an edge from BEFORE ahead of
+// a sample's start to AFTER past it exactly LATENCY_PINS samples from that
+// start
+localparam realtime TRIGGER_PINS_MIN_NS = 355.55;  // +trigger_pins_min_ns=
+localparam realtime TRIGGER_PINS_MAX_NS = 388.89;  // +trigger_pins_max_ns=
+localparam realtime TRIGGER_SYNC_BEFORE_NS = 3.5;  // +trigger_sync_before_ns=
+localparam realtime TRIGGER_SYNC_AFTER_NS = 25.7;  // +trigger_sync_after_ns=
+
+// marker edges ahead of the first bit of the same sample's link word
+localparam realtime MARKER_LEAD_NS = 44.44;        // +marker_lead_ns=
+
 // reference good time before re-arm is allowed, as shortened for simulation
 localparam int REF_GOOD_NS = 20000;          // +ref_good_ns=
 

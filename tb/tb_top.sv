@@ -22,6 +22,8 @@ module tb_top;
   localparam int OP_WAIT = 7;
   localparam int OP_CHECK_ZERO = 8;
   localparam int OP_FORCE = 9;
+  localparam int OP_CAPTURE = 10;
+  localparam int OP_READBACK = 11;
 
   localparam logic [19:0] REG_ID = 20'h0_0000;
   localparam logic [19:0] REG_STATUS = 20'h0_0002;
@@ -45,6 +47,12 @@ module tb_top;
   import "DPI-C" function int tb_case_window(input int index, output longint first, output longint last);
   import "DPI-C" function int tb_case_expected(input longint sample, input int ion, output int i,
                                                output int q, output int status);
+  import "DPI-C" function int tb_case_capture(input int index, output int kind, output longint first,
+                                              output longint last);
+  import "DPI-C" function int tb_case_readback(input int index, output int ions, output int first,
+                                               output int count, output int capture, output int previous,
+                                               output int mode, output longint cut_first,
+                                               output longint cut_last);
 
   // pins
   wire        ref_clk;
@@ -280,7 +288,7 @@ module tb_top;
   // A trigger edge is placed 11.1 ns into its sample, midway between two dsp
   // edges, because the epoch sits half a dsp cycle away from them.
   task automatic pulse_trigger(input int input_index, input longint n);
-    wait_for_sample(n, DSP_CYCLE_NS, $sformatf("trigger %0d", input_index));
+    wait_for_sample(n, trigger_offset(input_index), $sformatf("trigger %0d", input_index));
     if (input_index == 0)
       start_trigger_times.push_back($realtime);
     note($sformatf("trigger %0d in sample %0d", input_index, n));
@@ -520,6 +528,10 @@ module tb_top;
           fork
             force_op(arg, data, at);
           join_none
+        OP_CAPTURE:
+          capture_op(arg, addr[19:0], data);
+        OP_READBACK:
+          readback_op(arg);
         default:
           fail($sformatf("unknown operation kind %0d", kind));
       endcase
@@ -714,6 +726,435 @@ module tb_top;
     end
   endtask
 
+  // capture read-back
+
+  localparam logic [19:0] CAPTURE_BASE = 20'h5_0000;
+  localparam int CAPTURE_DEPTH = 2048;
+  localparam int READBACK_SETTLED = 0;
+  localparam int READBACK_RUNNING = 1;
+  localparam int READBACK_CUT = 2;
+
+  longint      capture_start [int];
+  logic [19:0] readback_address [int][$];
+  logic [31:0] readback_value [int][$];
+
+  // The list is handed over whole so that a transport can carry it in a few
+  // large requests. Here the reads run one after the other.
+  task automatic bus_read_list(input logic [19:0] addresses [$], output logic [31:0] values [$],
+                               output logic [1:0] statuses [$]);
+    logic [31:0] value;
+    logic [1:0] status;
+    values = {};
+    statuses = {};
+    foreach (addresses[k]) begin
+      bus_read(addresses[k], value, status);
+      values.push_back(value);
+      statuses.push_back(status);
+    end
+  endtask
+
+  task automatic capture_op(input int index, input logic [19:0] addr, input logic [31:0] data);
+    logic [1:0] status;
+    bus_write(addr, data, status);
+    if (status != 2'd0)
+      fail($sformatf("CAPTURE_CTRL write for capture %0d returned status %0d", index, status));
+  endtask
+
+  // A read-back of a running capture goes from the top address down, so
+  // that it meets the capture coming up.
+  task automatic readback_op(input int index);
+    int ions, first, count, capture, previous, mode;
+    longint cut_first, cut_last;
+    logic [19:0] addresses [$];
+    logic [31:0] values [$];
+    logic [1:0] statuses [$];
+    int refused;
+    if (tb_case_readback(index, ions, first, count, capture, previous, mode, cut_first, cut_last) != 0) begin
+      fail($sformatf("read-back %0d cannot be read from the case", index));
+      return;
+    end
+    for (int ion = 0; ion < 8; ion++)
+      if (ions[ion])
+        for (int j = 0; j < count; j++)
+          addresses.push_back(CAPTURE_BASE + 20'(CAPTURE_DEPTH * ion) +
+                              20'(mode == READBACK_RUNNING ? first + count - 1 - j : first + j));
+    bus_read_list(addresses, values, statuses);
+    refused = 0;
+    foreach (statuses[k])
+      if (statuses[k] != 2'd0) begin
+        if (refused < 4)
+          $display("capture read 0x%05x returned status %0d", addresses[k], statuses[k]);
+        refused = refused + 1;
+      end
+    if (refused > 0)
+      fail($sformatf("%0d of %0d capture reads of read-back %0d did not return ok", refused,
+                     addresses.size(), index));
+    readback_address[index] = addresses;
+    readback_value[index] = values;
+    note($sformatf("read-back %0d: %0d reads", index, addresses.size()));
+  endtask
+
+  // word a capture that began with `start` leaves at an address; bit 32 set
+  // when the model has no such sample
+  function automatic logic [32:0] captured_word(input longint start, input logic [19:0] address);
+    int i, q, status, ion, k;
+    ion = int'(address[13:11]);
+    k = int'(address[10:0]);
+    if (start < 0 || tb_case_expected(start + k, ion, i, q, status) != 0)
+      return {1'b1, 32'd0};
+    return {1'b0, q[15:0], i[15:0]};
+  endfunction
+
+  // Count the reads that fit one start of the capture and, for a cut, the
+  // range of cut addresses they allow (lowest and highest).
+  function automatic int readback_fit(input int index, input int mode, input longint start, input longint old_start,
+                                      input longint cut_first, input longint cut_last, output int cut_low,
+                                      output int cut_high);
+    logic [32:0] fresh, old;
+    int fits, k;
+    fits = 0;
+    cut_low = 0;
+    cut_high = CAPTURE_DEPTH;
+    foreach (readback_value[index][j]) begin
+      fresh = captured_word(start, readback_address[index][j]);
+      k = int'(readback_address[index][j][10:0]);
+      if (mode == READBACK_SETTLED) begin
+        if (!fresh[32] && fresh[31:0] == readback_value[index][j])
+          fits = fits + 1;
+      end else begin
+        old = captured_word(old_start, readback_address[index][j]);
+        if (mode == READBACK_RUNNING) begin
+          if ((!fresh[32] && fresh[31:0] == readback_value[index][j]) ||
+              (!old[32] && old[31:0] == readback_value[index][j]))
+            fits = fits + 1;
+        end else begin
+          fits = fits + 1;
+          if (fresh[32] || fresh[31:0] != readback_value[index][j])
+            cut_high = k < cut_high ? k : cut_high;
+          if (old[32] || old[31:0] != readback_value[index][j])
+            cut_low = k + 1 > cut_low ? k + 1 : cut_low;
+        end
+      end
+    end
+    if (mode == READBACK_CUT) begin
+      if (cut_first - start > cut_low)
+        cut_low = int'(cut_first - start);
+      if (cut_last - start < cut_high)
+        cut_high = int'(cut_last - start);
+      if (cut_low > cut_high)
+        fits = 0;
+    end
+    return fits;
+  endfunction
+
+  task automatic check_readback(input int index);
+    int ions, first, count, capture, previous, mode, kind;
+    longint cut_first, cut_last, first_start, last_start, old_start, chosen;
+    int fits, best_fits, cut_low, cut_high, shown, limits, fresh_count, old_count, differ;
+    longint best;
+    logic [32:0] fresh, old;
+    logic [31:0] value;
+    void'(tb_case_readback(index, ions, first, count, capture, previous, mode, cut_first, cut_last));
+    if (!readback_value.exists(index)) begin
+      fail($sformatf("read-back %0d did not run", index));
+      return;
+    end
+    void'(tb_case_capture(capture, kind, first_start, last_start));
+    if (capture_start.exists(capture))
+      first_start = capture_start[capture];
+    if (capture_start.exists(capture))
+      last_start = capture_start[capture];
+    old_start = -1;
+    if (mode != READBACK_SETTLED) begin
+      if (!capture_start.exists(previous)) begin
+        fail($sformatf("read-back %0d: the start of the earlier capture %0d is not known", index, previous));
+        return;
+      end
+      old_start = capture_start[previous];
+    end
+
+    // the first start in the window that every read fits
+    chosen = -1;
+    best = first_start;
+    best_fits = -1;
+    for (longint start = first_start; start <= last_start && chosen < 0; start++) begin
+      fits = readback_fit(index, mode, start, old_start, cut_first, cut_last, cut_low, cut_high);
+      if (fits == readback_value[index].size())
+        chosen = start;
+      else if (fits > best_fits) begin
+        best = start;
+        best_fits = fits;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("read-back %0d of capture %0d fits no start from %0d to %0d", index, capture,
+                     first_start, last_start));
+      shown = 0;
+      foreach (readback_value[index][j]) begin
+        fresh = captured_word(best, readback_address[index][j]);
+        old = captured_word(old_start, readback_address[index][j]);
+        if (shown < 8 && (fresh[32] || fresh[31:0] != readback_value[index][j])) begin
+          $display("  start %0d, 0x%05x: read 0x%08x, capture 0x%08x, earlier 0x%08x", best,
+                   readback_address[index][j], readback_value[index][j], fresh[31:0], old[31:0]);
+          shown = shown + 1;
+        end
+      end
+      return;
+    end
+    if (mode == READBACK_SETTLED && !capture_start.exists(capture)) begin
+      capture_start[capture] = chosen;
+      if (kind == 1)
+        $display("capture %0d, started by a register write, begins with sample %0d (window %0d to %0d)", capture,
+                 chosen, first_start, last_start);
+      else
+        $display("capture %0d, started at the frame start, begins with sample %0d", capture, chosen);
+    end
+
+    // what the reads saw
+    limits = 0;
+    fresh_count = 0;
+    old_count = 0;
+    differ = 0;
+    foreach (readback_value[index][j]) begin
+      value = readback_value[index][j];
+      if (value[15:0] == 16'h7FFF || value[15:0] == 16'h8000 || value[31:16] == 16'h7FFF || value[31:16] == 16'h8000)
+        limits = limits + 1;
+      if (mode != READBACK_SETTLED) begin
+        fresh = captured_word(chosen, readback_address[index][j]);
+        old = captured_word(old_start, readback_address[index][j]);
+        if (fresh[31:0] != old[31:0]) begin
+          differ = differ + 1;
+          if (value == fresh[31:0])
+            fresh_count = fresh_count + 1;
+          else
+            old_count = old_count + 1;
+        end
+      end
+    end
+    if (mode == READBACK_SETTLED)
+      $display("read-back %0d: %0d samples equal to capture %0d, %0d at the 16-bit limits", index,
+               readback_value[index].size(), capture, limits);
+    else begin
+      void'(readback_fit(index, mode, chosen, old_start, cut_first, cut_last, cut_low, cut_high));
+      $display("read-back %0d: %0d samples from capture %0d or %0d, %0d differ between them, %0d read new, %0d old%s",
+               index, readback_value[index].size(), capture, previous, differ, fresh_count, old_count,
+               mode == READBACK_CUT ? $sformatf(", cut between addresses %0d and %0d", cut_low, cut_high) : "");
+      // A check where both captures agree everywhere would prove nothing.
+      if (differ == 0)
+        fail($sformatf("read-back %0d cannot tell capture %0d from %0d", index, capture, previous));
+      if (mode == READBACK_CUT && (fresh_count == 0 || old_count == 0))
+        fail($sformatf("read-back %0d shows no cut: %0d new and %0d old samples", index, fresh_count, old_count));
+    end
+  endtask
+
+  // settled read-backs first, because they fix the start of a capture
+  task automatic check_readbacks();
+    int ions, first, count, capture, previous, mode;
+    longint cut_first, cut_last;
+    int total;
+    total = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int index = 0; tb_case_readback(index, ions, first, count, capture, previous, mode, cut_first,
+                                           cut_last) == 0; index++)
+        if ((mode == READBACK_SETTLED) == (pass == 0)) begin
+          check_readback(index);
+          total = total + 1;
+        end
+    if (total > 0)
+      $display("%0d capture read-backs checked", total);
+  endtask
+
+  // trigger sweep
+
+  // With +trigger_sweep_ps=STEP every start trigger after the first is
+  // placed STEP later in its sample than the one before, wrapping at the
+  // sample period.
+  int      sweep_step_ps = -1;
+  int      start_requests = 0;
+  realtime sweep_offset [$];
+  realtime trigger_pins_min_ns;
+  realtime trigger_pins_max_ns;
+  realtime trigger_sync_before_ns;
+  realtime trigger_sync_after_ns;
+  realtime marker_lead_ns;
+
+  initial begin
+    if (!$value$plusargs("trigger_pins_min_ns=%f", trigger_pins_min_ns))
+      trigger_pins_min_ns = TRIGGER_PINS_MIN_NS;
+    if (!$value$plusargs("trigger_pins_max_ns=%f", trigger_pins_max_ns))
+      trigger_pins_max_ns = TRIGGER_PINS_MAX_NS;
+    if (!$value$plusargs("trigger_sync_before_ns=%f", trigger_sync_before_ns))
+      trigger_sync_before_ns = TRIGGER_SYNC_BEFORE_NS;
+    if (!$value$plusargs("trigger_sync_after_ns=%f", trigger_sync_after_ns))
+      trigger_sync_after_ns = TRIGGER_SYNC_AFTER_NS;
+    if (!$value$plusargs("marker_lead_ns=%f", marker_lead_ns))
+      marker_lead_ns = MARKER_LEAD_NS;
+  end
+
+  function automatic realtime trigger_offset(input int input_index);
+    realtime offset;
+    if (sweep_step_ps < 0 && !$value$plusargs("trigger_sweep_ps=%d", sweep_step_ps))
+      sweep_step_ps = 0;
+    offset = DSP_CYCLE_NS;
+    if (input_index == 0) begin
+      if (sweep_step_ps > 0 && start_requests > 0) begin
+        offset = ((start_requests - 1) * sweep_step_ps) / 1000.0;
+        offset = offset - SAMPLE_NS * $floor(offset / SAMPLE_NS);
+      end
+      sweep_offset.push_back(offset);
+      start_requests = start_requests + 1;
+    end
+    return offset;
+  endfunction
+
+  // Latency from each swept trigger edge to the next frame-start word on
+  // link 0. Every latency must lie in the asynchronous window. An edge from
+  // TRIGGER_SYNC_BEFORE_NS before to TRIGGER_SYNC_AFTER_NS after the start
+  // of a sample must come out exactly LATENCY_PINS samples after that start,
+  // so an edge late in one sample is counted from the next.
+  task automatic check_trigger_sweep();
+    realtime edge_time, sample_start, word, latency_ns, lowest, highest, covered, offset;
+    int samples, checked, exact, outside;
+    if (sweep_step_ps <= 0)
+      return;
+    if (trigger_pins_min_ns < 0 || trigger_pins_max_ns < 0 || trigger_sync_before_ns < 0 || trigger_sync_after_ns < 0) begin
+      fail("the trigger windows of latency.svh are not set");
+      return;
+    end
+    checked = 0;
+    exact = 0;
+    outside = 0;
+    lowest = 1.0e9;
+    highest = 0.0;
+    covered = 0.0;
+    for (int k = 1; k < start_trigger_times.size() && k < sweep_offset.size(); k++) begin
+      edge_time = start_trigger_times[k];
+      sample_start = edge_time - sweep_offset[k];
+      word = -1.0;
+      for (int s = 0; s < tb_pkg::MAX_SAMPLES && word < 0.0; s++)
+        if (tb_pkg::lane_valid[0][s] && tb_pkg::lane_word[0][s][16] && tb_pkg::word_time[0][s] > edge_time)
+          word = tb_pkg::word_time[0][s];
+      if (word < 0.0) begin
+        fail($sformatf("no frame-start word after the trigger at %.3f ns", edge_time));
+        continue;
+      end
+      latency_ns = word - edge_time;
+      offset = sweep_offset[k];
+      if (offset >= SAMPLE_NS - trigger_sync_before_ns) begin
+        offset = offset - SAMPLE_NS;
+        sample_start = sample_start + SAMPLE_NS;
+      end
+      samples = int'($floor((word - sample_start) / SAMPLE_NS + 0.001));
+      note($sformatf("trigger %.3f ns from the start of its sample: %.3f ns, %0d samples", offset, latency_ns, samples));
+      checked = checked + 1;
+      if (sweep_offset[k] > covered)
+        covered = sweep_offset[k];
+      if (latency_ns < lowest)
+        lowest = latency_ns;
+      if (latency_ns > highest)
+        highest = latency_ns;
+      if (latency_ns < trigger_pins_min_ns - 0.01 || latency_ns > trigger_pins_max_ns + 0.01) begin
+        fail($sformatf("trigger %.3f ns into its sample: latency %.3f ns outside %.1f to %.1f ns",
+                       sweep_offset[k], latency_ns, trigger_pins_min_ns, trigger_pins_max_ns));
+        outside = outside + 1;
+      end
+      if (offset >= -trigger_sync_before_ns && offset <= trigger_sync_after_ns) begin
+        exact = exact + 1;
+        if (samples != latency_pins)
+          fail($sformatf("trigger %.3f ns from the start of its sample: %0d samples, expected %0d", offset,
+                         samples, latency_pins));
+      end
+    end
+    $display("trigger sweep: %0d edges from 0 to %.3f ns into the sample, latency %.3f to %.3f ns, %0d in the synchronous window",
+             checked, covered, lowest, highest, exact);
+    if (covered + sweep_step_ps / 1000.0 < SAMPLE_NS - 0.001)
+      fail($sformatf("the trigger sweep covers only %.3f ns of the sample", covered));
+    if (exact == 0)
+      fail("no swept trigger fell in the synchronous window");
+  endtask
+
+  // markers
+
+  realtime marker_rise [2][$];
+  realtime marker_fall [2][$];
+
+  always @(posedge marker[0]) if (tb_pkg::collect) marker_rise[0].push_back($realtime);
+  always @(negedge marker[0]) if (tb_pkg::collect) marker_fall[0].push_back($realtime);
+  always @(posedge marker[1]) if (tb_pkg::collect) marker_rise[1].push_back($realtime);
+  always @(negedge marker[1]) if (tb_pkg::collect) marker_fall[1].push_back($realtime);
+
+  // one marker edge expected at `at`, within 0.1 ns
+  function automatic bit marker_edge_at(input int index, input bit rising, input realtime at);
+    if (rising) begin
+      foreach (marker_rise[index][k])
+        if (marker_rise[index][k] > at - 0.1 && marker_rise[index][k] < at + 0.1)
+          return 1'b1;
+    end else begin
+      foreach (marker_fall[index][k])
+        if (marker_fall[index][k] > at - 0.1 && marker_fall[index][k] < at + 0.1)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Marker 0 is high for the sample of every frame start and marker 1 for
+  // every sample with a gate active, each MARKER_LEAD_NS ahead of the first
+  // bit of the same sample's word at the link pins. Both directions are
+  // checked: every link edge has its marker edge and no marker edge is left.
+  task automatic check_markers();
+    int edges [2], missing;
+    bit now_bit, before_bit, before_valid;
+    realtime at;
+    if (marker_lead_ns < 0) begin
+      fail("MARKER_LEAD_NS is not set");
+      return;
+    end
+    if (misalign_allowed) begin
+      $display("markers not compared: a loss in this case stops the links while dsp runs on");
+      return;
+    end
+    missing = 0;
+    edges[0] = 0;
+    edges[1] = 0;
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      before_valid = 1'b0;
+      before_bit = 1'b0;
+      for (int s = 0; s < tb_pkg::MAX_SAMPLES; s++) begin
+        if (!tb_pkg::lane_valid[0][s]) begin
+          before_valid = 1'b0;
+          continue;
+        end
+        now_bit = tb_pkg::lane_word[0][s][16 + bit_index];
+        at = tb_pkg::word_time[0][s] - marker_lead_ns;
+        // the first word stored is a frame start, so marker 1 may rise there
+        if (s == 0)
+          before_valid = 1'b1;
+        if (before_valid && now_bit != before_bit) begin
+          edges[bit_index] = edges[bit_index] + 1;
+          if (!marker_edge_at(bit_index, now_bit, at)) begin
+            if (missing < 6)
+              $display("marker %0d: no %s edge at %.3f ns for sample %0d", bit_index, now_bit ? "rising" : "falling",
+                       at, s);
+            missing = missing + 1;
+          end
+        end
+        before_bit = now_bit;
+        before_valid = 1'b1;
+      end
+    end
+    $display("markers: %0d frame-start and %0d gate-active edges on link 0, markers %.3f ns ahead; marker edges %0d %0d",
+             edges[0], edges[1], marker_lead_ns, marker_rise[0].size() + marker_fall[0].size(),
+             marker_rise[1].size() + marker_fall[1].size());
+    if (missing > 0)
+      fail($sformatf("%0d link edges have no marker edge %.3f ns ahead", missing, marker_lead_ns));
+    if (edges[0] != marker_rise[0].size() + marker_fall[0].size())
+      fail($sformatf("marker 0 has %0d edges, link 0 %0d", marker_rise[0].size() + marker_fall[0].size(), edges[0]));
+    if (edges[1] != marker_rise[1].size() + marker_fall[1].size())
+      fail($sformatf("marker 1 has %0d edges, link 0 %0d", marker_rise[1].size() + marker_fall[1].size(), edges[1]));
+    if (edges[0] == 0)
+      fail("no frame-start edge to time the markers against");
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -777,6 +1218,9 @@ module tb_top;
       check_loss_times();
       dump_ion();
       compare_samples();
+      check_readbacks();
+      check_trigger_sweep();
+      check_markers();
     end
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));

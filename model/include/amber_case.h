@@ -18,7 +18,9 @@ enum amber_op_kind {
   AMBER_OP_REFERENCE = 6,   /* reference event `arg`: 0 restore, 1 stop, 2 chatter, 3 frequency data kHz */
   AMBER_OP_WAIT = 7,        /* wait until sample `at` before the next operation */
   AMBER_OP_CHECK_ZERO = 8,  /* from `at` on, for `data` samples, every ion must be zero with the lost flag */
-  AMBER_OP_FORCE = 9        /* test hook `arg` (1 epoch mismatch in dsp, 2 CLKDIVF start phase data) */
+  AMBER_OP_FORCE = 9,       /* test hook `arg` (1 epoch mismatch in dsp, 2 CLKDIVF start phase data) */
+  AMBER_OP_CAPTURE = 10,    /* CAPTURE_CTRL write `data` that starts capture `arg` */
+  AMBER_OP_READBACK = 11    /* capture buffer read-back `arg`, see amber_case_readback */
 };
 
 typedef struct {
@@ -50,6 +52,40 @@ int amber_case_window(const amber_case *c, int index, int64_t *first, int64_t *l
 /* expected lane values of one ion at sample s: 16-bit I and Q and the status
    bits (bit 2 lost, bit 1 gate active, bit 0 frame start) */
 int amber_case_expected(const amber_case *c, int64_t s, int ion, int32_t *i, int32_t *q, int32_t *status);
+
+/* captures: the first captured sample lies in first..last (equal for a
+   frame-start capture) */
+enum amber_capture_kind { AMBER_CAPTURE_NOW = 1, AMBER_CAPTURE_FRAME = 2 };
+
+typedef struct {
+  int kind;
+  int64_t first;
+  int64_t last;
+} amber_capture;
+
+/* what a read-back finds in the buffer */
+enum amber_readback_mode {
+  AMBER_READBACK_SETTLED = 0,   /* every sample from `capture` */
+  AMBER_READBACK_RUNNING = 1,   /* each sample from `capture` or `previous` */
+  AMBER_READBACK_CUT = 2        /* `capture` below the cut, `previous` from it on; the cut sample
+                                   (first one not captured) lies in cut_first..cut_last */
+};
+
+typedef struct {
+  int ions;         /* bit i: ion i is read */
+  int first;        /* buffer addresses first .. first + count - 1 of every ion read */
+  int count;
+  int capture;
+  int previous;     /* -1 when the mode needs none */
+  int mode;
+  int64_t cut_first;
+  int64_t cut_last;
+} amber_readback;
+
+int amber_case_capture_count(const amber_case *c);
+int amber_case_capture(const amber_case *c, int index, amber_capture *capture);
+int amber_case_readback_count(const amber_case *c);
+int amber_case_readback(const amber_case *c, int index, amber_readback *readback);
 
 /* 20-bit lane word of a sample and its status bits, parity in bit 19 */
 uint32_t amber_lane_word(int32_t sample, int32_t status);

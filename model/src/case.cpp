@@ -27,6 +27,10 @@ constexpr int64_t kTriggerMargin = 64;
 // Samples the testbench waits after a setup update so that it commits.
 constexpr int kSetupSettle = 128;
 constexpr int64_t kMaxLength = int64_t(1) << 26;
+constexpr int64_t kCaptureDepth = 2048;
+// The datapath holds six samples, so a capture write issued at sample S can
+// already take the outputs of sample S - 6.
+constexpr int64_t kCaptureLead = 8;
 
 // register map
 constexpr uint32_t kSegAddr = 0x10000;
@@ -54,6 +58,7 @@ constexpr uint32_t kSkew = 0x20202;
 constexpr uint32_t kOffsetI = 0x20203;
 constexpr uint32_t kOffsetQ = 0x20204;
 constexpr uint32_t kAbort = 0x20400;
+constexpr uint32_t kCaptureCtrl = 0x20404;
 constexpr uint32_t kRearm = 0x00004;
 
 struct CaseError {
@@ -75,7 +80,7 @@ struct CaseError {
 struct Action {
   enum Kind {
     kSegment, kGate, kSequence, kTone, kCondition, kUpdate, kArm, kRearm, kAbort,
-    kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero
+    kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback
   };
   Kind kind;
   int line = 0;
@@ -107,6 +112,8 @@ struct amber_case {
   std::vector<amber_op> ops;
   std::vector<Window> windows;
   std::vector<SampleOut> samples;
+  std::vector<amber_capture> captures;
+  std::vector<amber_readback> readbacks;
 };
 
 namespace {
@@ -281,6 +288,10 @@ Action parse_directive(const std::vector<std::string> &t, size_t k, int line) {
   } else if (name == "rearm") {
     if (n != 1) fail(line, "rearm takes no arguments");
     action.kind = Action::kRearm;
+  } else if (name == "capture") {
+    if (n != 2 || (t[k + 1] != "now" && t[k + 1] != "frame")) fail(line, "capture needs 'now' or 'frame'");
+    action.kind = Action::kCapture;
+    action.arg = t[k + 1] == "now" ? AMBER_CAPTURE_NOW : AMBER_CAPTURE_FRAME;
   } else {
     fail(line, "unknown directive '%s'", name.c_str());
   }
@@ -336,6 +347,26 @@ Action parse_timed(const std::vector<std::string> &t, int line, int64_t at) {
         fail(line, "unexpected '%s' in read", t[j].c_str());
       }
     }
+  } else if (name == "readback") {
+    if (n != 2 && n != 4) fail(line, "readback needs ION|A-B|all [FIRST COUNT]");
+    action.kind = Action::kReadback;
+    const std::string &ions = t[3];
+    size_t dash = ions.find('-');
+    if (ions == "all") {
+      action.arg = (1 << kIons) - 1;
+    } else if (dash != std::string::npos) {
+      int low = int(parse_range(ions.substr(0, dash), line, "ion", 0, kIons - 1));
+      int high = int(parse_range(ions.substr(dash + 1), line, "ion", low, kIons - 1));
+      action.arg = ((1 << (high + 1)) - 1) & ~((1 << low) - 1);
+    } else {
+      action.arg = 1 << parse_range(ions, line, "ion", 0, kIons - 1);
+    }
+    action.address = 0;
+    action.value = kCaptureDepth;
+    if (n == 4) {
+      action.address = uint32_t(parse_range(t[4], line, "first address", 0, kCaptureDepth - 1));
+      action.value = parse_range(t[5], line, "count", 1, kCaptureDepth - action.address);
+    }
   } else if (name == "force") {
     action.kind = Action::kForce;
     if (n == 2 && t[3] == "epoch_mismatch") action.arg = 1;
@@ -376,7 +407,8 @@ void emit(amber_case *c, int64_t at, int kind, int arg, uint32_t data = 0) {
 }
 
 void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
-  bool host = a.kind <= Action::kAbort || a.kind == Action::kRead;
+  bool host = a.kind <= Action::kAbort || a.kind == Action::kRead || a.kind == Action::kCapture ||
+              a.kind == Action::kReadback;
   if (host && a.at != INT64_MIN) emit(c, a.at, AMBER_OP_WAIT, 0);
 
   switch (a.kind) {
@@ -471,6 +503,28 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
     case Action::kExpectZero:
       emit(c, a.at, AMBER_OP_CHECK_ZERO, 0, uint32_t(a.value));
       break;
+    case Action::kCapture: {
+      amber_op op{};
+      op.at = a.at;
+      op.kind = AMBER_OP_CAPTURE;
+      op.arg = int(c->captures.size()) - 1;
+      op.addr = kCaptureCtrl;
+      op.data = a.arg == AMBER_CAPTURE_NOW ? 1u : 2u;
+      op.mask = 0xffffffffu;
+      c->ops.push_back(op);
+      break;
+    }
+    case Action::kReadback: {
+      amber_op op{};
+      op.at = a.at;
+      op.kind = AMBER_OP_READBACK;
+      op.arg = int(c->readbacks.size()) - 1;
+      op.addr = a.address;
+      op.data = uint32_t(a.value);
+      op.mask = uint32_t(a.arg);
+      c->ops.push_back(op);
+      break;
+    }
   }
 }
 
@@ -570,6 +624,94 @@ void build(amber_case *c, const std::string &path) {
 
   auto model = std::make_unique<Controller>();
 
+  // capture buffer
+  struct CaptureState {
+    int line;
+    int previous;
+    bool cut;
+    int64_t cut_first;
+    int64_t cut_last;
+  };
+  struct ReadbackState {
+    int line;
+  };
+  std::vector<CaptureState> capture_states;
+  std::vector<ReadbackState> readback_states;
+  int filling = -1;
+  int held = -1;
+  bool waiting_frame = false;
+  int64_t frame_after = -1;
+
+  auto capture_complete = [&](int index, int64_t s) {
+    return s - kCaptureLead > c->captures[size_t(index)].last + kCaptureDepth - 1;
+  };
+
+  auto begin_capture = [&](const Action &a, int64_t s) {
+    if (waiting_frame) fail(a.line, "the capture before still waits for a frame start");
+    if (filling >= 0 && !capture_states[size_t(filling)].cut) {
+      if (!capture_complete(filling, s)) fail(a.line, "the capture before may still run");
+      held = filling;
+    } else if (filling >= 0) {
+      held = -1;
+    }
+    amber_capture capture{a.arg, -1, -1};
+    if (a.arg == AMBER_CAPTURE_NOW) {
+      if (s == INT64_MIN) fail(a.line, "capture now needs a time, 'at S capture now'");
+      capture.first = std::max<int64_t>(0, s - kCaptureLead);
+      capture.last = s + kWriteWindow;
+    } else {
+      waiting_frame = true;
+      frame_after = s == INT64_MIN ? -1 : s + kWriteWindow;
+    }
+    c->captures.push_back(capture);
+    capture_states.push_back({a.line, held, false, 0, 0});
+    filling = int(c->captures.size()) - 1;
+  };
+
+  auto begin_readback = [&](const Action &a, int64_t s) {
+    amber_readback r{};
+    r.ions = a.arg;
+    r.first = int(a.address);
+    r.count = int(a.value);
+    r.previous = -1;
+    if (waiting_frame || filling < 0) {
+      r.capture = waiting_frame ? held : -1;
+      r.mode = AMBER_READBACK_SETTLED;
+      if (r.capture < 0) fail(a.line, "the buffer holds no known capture yet");
+    } else if (capture_states[size_t(filling)].cut) {
+      r.capture = filling;
+      r.previous = capture_states[size_t(filling)].previous;
+      r.mode = AMBER_READBACK_CUT;
+      r.cut_first = capture_states[size_t(filling)].cut_first;
+      r.cut_last = capture_states[size_t(filling)].cut_last;
+    } else if (capture_complete(filling, s)) {
+      r.capture = filling;
+      r.mode = AMBER_READBACK_SETTLED;
+    } else {
+      r.capture = filling;
+      r.previous = capture_states[size_t(filling)].previous;
+      r.mode = AMBER_READBACK_RUNNING;
+    }
+    if (r.mode != AMBER_READBACK_SETTLED && r.previous < 0)
+      fail(a.line, "the buffer held no known capture before the one that is running or cut");
+    c->readbacks.push_back(r);
+    readback_states.push_back({a.line});
+  };
+
+  // A dsp reset stops a running capture somewhere in its write window, and
+  // the samples around it are only known when no gate plays.
+  auto cut_capture = [&](const Action &a, int64_t s) {
+    if (waiting_frame) fail(a.line, "a dsp reset while a capture waits for a frame start");
+    if (filling < 0 || capture_states[size_t(filling)].cut || capture_complete(filling, s)) return;
+    if (s <= c->captures[size_t(filling)].last + kCaptureLead)
+      fail(a.line, "the dsp reset may come before the capture starts");
+    if (model->playing()) fail(a.line, "a dsp reset that stops a capture must come while no gate plays");
+    CaptureState &state = capture_states[size_t(filling)];
+    state.cut = true;
+    state.cut_first = s - kCaptureLead;
+    state.cut_last = s + kWriteWindow + kCaptureLead;
+  };
+
   // setup, before the first start
   for (const Action &a : setup) {
     UpdateStatus status = kStatusNone;
@@ -577,6 +719,7 @@ void build(amber_case *c, const std::string &path) {
       status = model->submit_update(a.update);
       check_update(a, status);
     }
+    if (a.kind == Action::kCapture) begin_capture(a, INT64_MIN);
     emit_action(c, a, status);
     apply_host(*model, a);
     if (a.kind == Action::kUpdate)
@@ -621,6 +764,7 @@ void build(amber_case *c, const std::string &path) {
           model->trigger(a.arg);
           break;
         case Action::kReset:
+          if (a.arg == 0) cut_capture(a, s);
           if (a.arg == 0) model->dsp_reset(a.value);
           else if (a.arg == 1) model->sram_reset();
           else if (a.arg != 5) model->reference_loss();
@@ -650,13 +794,22 @@ void build(amber_case *c, const std::string &path) {
       for (size_t index : open) uncertain[index].last = s - 1;
       open.clear();
     }
+    if (waiting_frame && out.frame_start) {
+      if (s <= frame_after)
+        fail(capture_states[size_t(filling)].line, "a frame starts at %lld, within %lld samples of the capture write",
+             (long long)s, (long long)kWriteWindow);
+      c->captures[size_t(filling)].first = s;
+      c->captures[size_t(filling)].last = s;
+      waiting_frame = false;
+    }
     if (model->waiting() && wait_began < 0) wait_began = s + 1;
     if (!model->waiting()) wait_began = -1;
 
     // host writes
     for (size_t j = first_host; j < next; ++j) {
       const Action &a = timed[j];
-      if (a.kind > Action::kAbort && a.kind != Action::kRead && a.kind != Action::kExpectZero) {
+      if (a.kind > Action::kAbort && a.kind != Action::kRead && a.kind != Action::kExpectZero &&
+          a.kind != Action::kCapture && a.kind != Action::kReadback) {
         emit_action(c, a, kStatusNone);
         continue;
       }
@@ -678,12 +831,45 @@ void build(amber_case *c, const std::string &path) {
         if (a.tone.sign != model->tone_registers(a.arg).sign) uncertain.push_back({s, s + kWriteWindow, a.line});
       } else if (a.kind == Action::kAbort || (a.kind == Action::kArm && model->playing())) {
         open_until_start(a);
+      } else if (a.kind == Action::kCapture) {
+        begin_capture(a, s);
+      } else if (a.kind == Action::kReadback) {
+        begin_readback(a, s);
       }
       emit_action(c, a, status);
       apply_host(*model, a);
     }
   }
   for (size_t j = next; j < timed.size(); ++j) fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+
+  // samples a read-back compares must be known
+  if (waiting_frame) fail(capture_states[size_t(filling)].line, "no frame starts after the capture write");
+  auto check_known = [&](int64_t first, int64_t last, int line) {
+    if (first > last) return;
+    if (last >= c->length) fail(line, "the read-back needs sample %lld, past the length", (long long)last);
+    for (const Uncertain &u : uncertain)
+      if (first <= u.last && u.first <= last)
+        fail(line, "the read-back needs samples %lld to %lld, made uncertain by line %d", (long long)std::max(first, u.first),
+             (long long)std::min(last, u.last), u.line);
+  };
+  for (size_t k = 0; k < c->readbacks.size(); ++k) {
+    const amber_readback &r = c->readbacks[k];
+    int line = readback_states[k].line;
+    const amber_capture &capture = c->captures[size_t(r.capture)];
+    int64_t last = capture.last + r.first + r.count - 1;
+    if (r.mode == AMBER_READBACK_CUT) {
+      last = std::min(last, r.cut_first - 1);
+      for (int64_t s = r.cut_first; s <= r.cut_last && s < c->length; ++s)
+        for (int ion = 0; ion < kIons; ++ion)
+          if (c->samples[size_t(s)].ion[size_t(ion)].i != 0 || c->samples[size_t(s)].ion[size_t(ion)].q != 0)
+            fail(line, "ion %d is not zero at sample %lld, where the dsp reset may stop the capture", ion, (long long)s);
+    }
+    check_known(capture.first + r.first, last, line);
+    if (r.previous >= 0) {
+      const amber_capture &previous = c->captures[size_t(r.previous)];
+      check_known(previous.first + r.first, previous.last + r.first + r.count - 1, line);
+    }
+  }
 
   // compare windows
   if (compares.empty()) {
@@ -748,6 +934,22 @@ int amber_case_window(const amber_case *c, int index, int64_t *first, int64_t *l
   if (index < 0 || size_t(index) >= c->windows.size()) return -1;
   *first = c->windows[size_t(index)].first;
   *last = c->windows[size_t(index)].last;
+  return 0;
+}
+
+int amber_case_capture_count(const amber_case *c) { return int(c->captures.size()); }
+
+int amber_case_capture(const amber_case *c, int index, amber_capture *capture) {
+  if (index < 0 || size_t(index) >= c->captures.size()) return -1;
+  *capture = c->captures[size_t(index)];
+  return 0;
+}
+
+int amber_case_readback_count(const amber_case *c) { return int(c->readbacks.size()); }
+
+int amber_case_readback(const amber_case *c, int index, amber_readback *readback) {
+  if (index < 0 || size_t(index) >= c->readbacks.size()) return -1;
+  *readback = c->readbacks[size_t(index)];
   return 0;
 }
 

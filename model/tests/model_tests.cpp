@@ -484,6 +484,84 @@ TEST(case_uncertain_samples) {
   CHECK(!c && std::strstr(err, "line 6") && std::strstr(err, "line 4"), "overlap: %s", c ? "accepted" : err);
 }
 
+TEST(case_capture_readback) {
+  const char *body =
+      "length 9000\n"
+      "tone 0 ftw 1000000000000 phase 0 sign 0\n"
+      "update asap ftw\n"
+      "segment 0 1000 20000 0 0 0\n"
+      "gate 0 3000 0:0:1\n"
+      "gate 1 1000 0:0:1\n"
+      "sequence 0 0\n"
+      "sequence 1 1 wait 1 last\n"
+      "capture frame\n"
+      "arm\n"
+      "at 0 start\n"
+      "at 2500 readback all\n"
+      "at 3000 capture now\n"
+      "at 3100 readback 1-2 1000 48\n"
+      "at 4000 trigger 1\n"
+      "at 5100 reset dsp 50\n"
+      "at 6200 readback 0\n";
+  std::string path = write_temp("capture", body);
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  if (!c) return;
+  amber_capture capture[2];
+  CHECK(amber_case_capture_count(c) == 2, "captures %d", amber_case_capture_count(c));
+  amber_case_capture(c, 0, &capture[0]);
+  amber_case_capture(c, 1, &capture[1]);
+  CHECK(capture[0].kind == AMBER_CAPTURE_FRAME && capture[0].first == 0 && capture[0].last == 0, "frame capture");
+  CHECK(capture[1].kind == AMBER_CAPTURE_NOW && capture[1].first == 2992 && capture[1].last == 3300, "capture now");
+  amber_readback r[3];
+  CHECK(amber_case_readback_count(c) == 3, "read-backs %d", amber_case_readback_count(c));
+  for (int k = 0; k < 3; ++k) amber_case_readback(c, k, &r[k]);
+  CHECK(r[0].mode == AMBER_READBACK_SETTLED && r[0].capture == 0 && r[0].ions == 0xff && r[0].count == 2048,
+        "settled read-back");
+  CHECK(r[1].mode == AMBER_READBACK_RUNNING && r[1].capture == 1 && r[1].previous == 0 && r[1].ions == 6 &&
+            r[1].first == 1000 && r[1].count == 48,
+        "running read-back");
+  CHECK(r[2].mode == AMBER_READBACK_CUT && r[2].previous == 0 && r[2].cut_first == 5092 && r[2].cut_last == 5408,
+        "cut read-back %lld %lld", (long long)r[2].cut_first, (long long)r[2].cut_last);
+  int capture_ops = 0, readback_ops = 0;
+  for (int k = 0; k < amber_case_op_count(c); ++k) {
+    amber_op op;
+    amber_case_op(c, k, &op);
+    if (op.kind == AMBER_OP_CAPTURE) capture_ops += op.addr == 0x20404 && op.data == (capture_ops ? 1u : 2u);
+    if (op.kind == AMBER_OP_READBACK) readback_ops += op.arg == readback_ops;
+  }
+  CHECK(capture_ops == 2 && readback_ops == 3, "ops %d %d", capture_ops, readback_ops);
+  amber_case_free(c);
+}
+
+TEST(case_capture_rejects) {
+  struct Bad {
+    const char *text;
+    const char *message;
+  };
+  const char *head = "length 6000\ntone 0 ftw 1000000000000 phase 0 sign 0\nupdate asap ftw\n"
+                     "segment 0 1000 20000 0 0 0\ngate 0 3000 0:0:1\nsequence 0 0 last\n";
+  const Bad bad[] = {
+      {"capture now\narm\nat 0 start\n", "line 7"},
+      {"arm\nat 0 start\nat 100 readback 0\n", "line 9"},
+      {"capture frame\narm\nat 0 start\nat 1000 capture now\n", "line 10"},
+      {"capture frame\narm\nat 0 start\nat 2500 capture now\nat 2900 reset dsp 50\n", "line 11"},
+      {"capture frame\narm\nat 0 start\nat 100 readback 9\n", "line 10"},
+      {"capture frame\narm\nat 0 start\nat 1000 readback 0\n", "line 10"},
+      {"capture frame\narm\nat 0 start\nat 5000 capture now\nat 5100 readback 0\n", "past the length"},
+  };
+  int index = 0;
+  for (const Bad &b : bad) {
+    std::string path = write_temp("capture_bad" + std::to_string(index++), std::string(head) + b.text);
+    char err[512];
+    amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+    if (c) amber_case_free(c);
+    CHECK(!c, "case %d was accepted", index - 1);
+    CHECK(std::strstr(err, b.message), "case %d: message '%s'", index - 1, err);
+  }
+}
+
 TEST(lane_word) {
   CHECK(amber_lane_word(0, 0) == 0, "zero");
   CHECK(amber_lane_word(0, 4) == ((1u << 19) | (4u << 16)), "lost zero word");

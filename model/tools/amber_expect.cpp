@@ -16,6 +16,8 @@ static const char *kind_name(int kind) {
     case AMBER_OP_WAIT: return "wait";
     case AMBER_OP_CHECK_ZERO: return "check_zero";
     case AMBER_OP_FORCE: return "force";
+    case AMBER_OP_CAPTURE: return "capture";
+    case AMBER_OP_READBACK: return "readback";
     default: return "?";
   }
 }

@@ -47,6 +47,30 @@ int tb_case_window(int index, long long *first, long long *last) {
   return 0;
 }
 
+int tb_case_capture(int index, int *kind, long long *first, long long *last) {
+  amber_capture capture;
+  if (!current || amber_case_capture(current, index, &capture) != 0) return -1;
+  *kind = capture.kind;
+  *first = capture.first;
+  *last = capture.last;
+  return 0;
+}
+
+int tb_case_readback(int index, int *ions, int *first, int *count, int *capture, int *previous, int *mode,
+                     long long *cut_first, long long *cut_last) {
+  amber_readback r;
+  if (!current || amber_case_readback(current, index, &r) != 0) return -1;
+  *ions = r.ions;
+  *first = r.first;
+  *count = r.count;
+  *capture = r.capture;
+  *previous = r.previous;
+  *mode = r.mode;
+  *cut_first = r.cut_first;
+  *cut_last = r.cut_last;
+  return 0;
+}
+
 int tb_case_expected(long long sample, int ion, int *i, int *q, int *status) {
   int32_t vi = 0, vq = 0, vs = 0;
   if (!current || amber_case_expected(current, sample, ion, &vi, &vq, &vs) != 0) return -1;
