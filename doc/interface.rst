@@ -98,7 +98,7 @@ Address    Name                 Access  Reset         Fields
                                                       4 eth, 5 rgmii_rx
 0x0_0004   REARM                W                     any write asks to re-arm; error
                                                       when refused
-0x0_0005   ERRORS               R/W1C  0              sticky errors, see below
+0x0_0005   ERRORS               R/W1C   0             sticky errors, see below
 0x0_0006   REF_PERIOD           R       0             last reference period in eth
                                                       cycles
 0x0_0007   REF_COUNT            R       0             reference edges in the last 1 ms

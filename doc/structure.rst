@@ -137,8 +137,9 @@ Port                                  Dir    Domain      Meaning
 ``cycle[1:0]``, ``slot[1:0]``,        in     dsp         from the dsp sample phase finder: cycle in sample,
 ``tag[7:0]``, ``phase_valid``                            sample count modulo 3 and 256, phase found
 ``trigger_pin[3:0]``                  in     pin         raw trigger inputs
-``seg_*``, ``desc_*``, ``armed_dsp``,  both  dsp         to ``sram_subsystem``
-``sram_ready_dsp``, ``playing_dsp``
+``seg_*``, ``desc_*``,                both   dsp         to ``sram_subsystem``
+``armed_dsp``, ``sram_ready_dsp``,
+``playing_dsp``
 ``reference_loss``                    in     dsp         synchronized loss (reference, PLL or phase mismatch)
 ``rearm``                             in     dsp         one-cycle pulse, host re-arm accepted by ctl
 ``frame_lost``, ``armed``,            out    dsp         status levels
