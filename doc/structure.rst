@@ -213,7 +213,7 @@ Port                                            Dir    Domain      Meaning
 ``ctl_clk``, ``ctl_rst``                        in     ctl
 ``m_req``, ``m_write``, ``m_addr[19:0]``,       out    ctl         register bus master
 ``m_wdata[31:0]``
-``m_ack``, ``m_rdata[31:0]``,                  in     ctl
+``m_ack``, ``m_rdata[31:0]``,                   in     ctl
 ``m_status[1:0]``
 ``tx_data_rise[3:0]``, ``tx_data_fall[3:0]``,   out    eth         to the RGMII output cells
 ``tx_ctl_rise``, ``tx_ctl_fall``
