@@ -128,7 +128,8 @@ Address                    Name               Access  Reset   Fields
                                                               segment, 13:0 count
 0x1_0030                   DIR_COMMIT         W               copies the staging entry to gate
                                                               bits 7:0
-0x1_0040                   ARM                W               bit 0 arm, bit 1 repeat
+0x1_0040                   ARM                W               bit 0 arm (clear to disarm),
+                                                              bit 1 repeat
 0x1_0041                   PREFETCH_STATUS    R       0       bit 0 armed, bit 1 busy, 25:16
                                                               sequence entry being fetched
 0x1_0042                   SEGMENTS_WRITTEN   R       0       count of segments written to SRAM
@@ -284,6 +285,10 @@ must not depend on either.
      - Ignored. Only an edge seen during the wait starts the gate.
    * - Conditioning register write during play
      - Takes effect from one sample boundary. Which sample is free.
+   * - ARM with bit 0 clear while a gate plays
+     - The caches and the descriptor FIFO are flushed and stay empty, so each
+       tone underruns at its next segment, holds zero to the end of the
+       frame and starts the envelope ramp. UNDERRUN names the tones.
    * - ABORT while idle
      - Starts the ramp, which has nothing to bring down. The next start
        trigger plays normally.

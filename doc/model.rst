@@ -155,8 +155,11 @@ The figures and the commands that produced them are in
 Not modelled
 ============
 
-The model has no cache underrun, no SRAM timing and no reference monitor
-timing. After a loss it keeps playing the sequence at zero envelope and
+The model has no SRAM timing and no reference monitor timing. Its only
+cache underrun is that of a disarm in play, where every later segment of the
+frame finds its cache empty. The loader refuses a case in which a segment is
+due within the disarm's write window, because the outcome would then depend
+on when the write lands. After a loss it keeps playing the sequence at zero envelope and
 marks the frame lost, which is why those samples are uncertain until the next
 frame start. Segment, directory and sequence writes issued at S take effect
 in the model at S, so a case must only rewrite entries that are not about to

@@ -325,6 +325,19 @@ sample after the cause is seen in dsp, and::
 so the outputs reach zero 16 samples (533 ns) after the ramp starts. Without a
 ramp ``E = 2^17``. A ramp ends only at the next start trigger after a re-arm.
 
+A loss marks the frame lost from step 0 of its ramp. An underrun is seen at
+the sample in which a tone finds its cache empty. That tone holds zero from
+this sample to the end of the frame, and step 0 of the ramp is the sample
+after it.
+
+When the ramp reaches zero (step 16) with a gate playing or waiting, the
+sequencer ends the gate and the sequence. From that sample on the
+gate-active flag and ``marker[1]`` are low, the controller no longer reports
+playing and no further entry starts, so a new frame needs an arm (and a
+re-arm after a loss). For example, a ramp with step 0 in sample 301 of a
+1200-sample gate is at zero in sample 317, which is also the first sample
+without the gate-active flag.
+
 Mixer and combiner
 ------------------
 
@@ -541,9 +554,12 @@ Arming and the start trigger
 ----------------------------
 
 An arm write flushes every cache and the descriptor FIFO and restarts the
-prefetcher at entry 0. The controller is armed when the first descriptor is
-in the descriptor FIFO and every cache either is full or holds every segment
-the prefetcher has latched for its tone. A start trigger (trigger input 0) is
+prefetcher at entry 0. A write with bit 0 clear flushes them in the same way
+and leaves the prefetcher idle. A frame in play then underruns at the next
+segment of each tone, and at the next gate if the sequence goes on. The
+controller is armed when the first descriptor is in the descriptor FIFO and
+every cache either is full or holds every segment the prefetcher has latched
+for its tone. A start trigger (trigger input 0) is
 accepted only when the controller is armed, not playing and the frame is not
 lost. A start trigger whose rising edge is seen in dsp sample ``m`` makes
 sample ``m + L_start`` the first sample of the frame (frame time 0). A start
@@ -767,14 +783,44 @@ the 2 µs limit:
 The missing-edge detection was measured in a unit simulation of the monitor
 at 130 to 134 ns after the last edge at the pin, 10 ns more than the row
 above because of the input synchronizer. The total stays below half of the
-2 µs limit. The testbench measures 988 ns (1021 ns for a chattering input)
+2 µs limit. The testbench measures 988 ns (913 ns for a chattering input)
 at the link receivers, with every ion following the ramp above.
 
 The PLLs must keep running, unlocked, until the ramp has reached the pins.
-When LOCK of PLL A drops, dsp stops at once and the links stop soon after, so
-a lock detector that reports the loss sooner than about 1 µs after the last
-good edge cuts the ramp short. The outputs are still zero well within 2 µs,
-but without the ramp.
+A lock loss of PLL A stops dsp at once, because its sample phase finder drops
+the grid, and a lock loss of PLL B or C stops that side's links, because the
+link clocking stops the edge clock. The links send nothing from within
+100 ns of LOCK dropping until they run again from the holdover clock, and
+then only zero words with the lost flag until the next re-arm. Whatever had not reached the pins by then is cut,
+so a lock detector that reports the loss sooner than about 1 µs after the last
+good edge cuts the ramp short.
+
+A wrong frequency inside the period limits (11 MHz, say) is found by the
+frequency counter at the end of a gate, up to two gates after the step, so
+its limit is twice the gate plus 2 µs. If PLL A, B and C cannot follow the
+step, they lose lock long before that. The lock loss is then the loss: it
+marks the frame lost and starts the ramp, but it also stops dsp and the links,
+so the outputs are cut without a ramp. Only the period that spans the step
+can fall outside the limits, depending on its phase to the reference and to
+eth, and the period check then catches it and the ramp runs as for a stopped
+reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference
+     - Found by
+     - Outputs
+   * - stopped, chattering, or a frequency outside the period limits
+     - period check
+     - ramp, zero within 2 µs
+   * - wrong frequency inside the period limits, PLLs still locked
+     - frequency counter
+     - ramp, zero within two gates plus 2 µs
+   * - wrong frequency inside the period limits, PLLs unlocked first
+     - lock loss
+     - cut at the lock loss, then zero words with the lost flag, within two
+       gates plus 2 µs
 
 Resets
 ======

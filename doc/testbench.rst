@@ -44,6 +44,7 @@ Directive                                              Meaning
 ``update TIME|asap [ftw] [delta0 V] [rate V]``         queue an update (``ftw`` takes the current tone values);
                                                        ``expect refused`` may follow
 ``arm [repeat]``                                       arm write
+``disarm``                                             arm write with bit 0 clear
 ``rearm``                                              re-arm write (REARM), expected to be accepted
 ``at S start``                                         start trigger so that a frame starts at sample S
 ``at S trigger K``                                     trigger K so that a waiting gate starts at S
@@ -262,15 +263,23 @@ The time it prints runs from the last good reference edge to the end of the
 last nonzero word. Words after a gap are placed by their time on the
 reference grid, because the PLLs drift before the links stop.
 
-The ramp check takes the first ramp cause of the case (a reference event or
-an abort write). It runs the model with that cause moved past the end to find
-the first received sample that differs, then with the cause moved to each of
-the four samples up to it, and one of these runs must match every ion, I, Q
-and status, from the cause through the 17 ramp steps and 24 samples after
-them. It fails when none matches or when fewer than the 17 steps arrived. The
-gate-active bit is not compared once the ramp is at zero, because the
-sequencer ends the gate there while the model keeps the flag to the gate's
-end.
+The ramp check takes the first ramp cause of the case (a reference event, an
+abort write or a disarm). It runs the model with that cause moved past the
+end to find the first received sample that differs, then with the cause
+moved to each of the four samples up to it, and one of these runs must match
+every ion, I, Q and status, from the cause through the 17 ramp steps and 24
+samples after them. It fails when none matches or when fewer than the 17
+steps arrived.
+
+A lock loss of PLL A, B or C stops the links. The testbench records every
+falling LOCK edge of the three, and the outputs count as cut when a link
+stops sending in a slot that begins from one sample before to 100 ns after
+the first lock loss after the cause. The ramp check then compares only the
+samples before the cut. The matching run may be the one without a ramp, and
+fewer than 17 steps are accepted when the cut ends them. Every word from the
+cut until the next accepted re-arm or start trigger must be a zero word with
+the lost flag. A link that stops anywhere else is not a cut, so a ramp that
+breaks off there still fails.
 
 Capture read-back
 =================
@@ -332,6 +341,12 @@ link 0 words. Every change of either bit must have its marker edge
 ``MARKER_LEAD_NS`` ± 0.1 ns before the word's first bit, and a marker must
 have no other edges. A loss stops the links while dsp runs on, so a case with
 one does not compare the markers and says so in its log.
+
+The ramp and cut checks failed, as they should, on a copy of the sequencer
+that sets the lost flag a sample after a loss first seen in the step cycle,
+on one whose ramp never ends the gate, on one that does not ramp on an
+underrun, with one word after the cut altered in the testbench, and with
+every recorded lock loss moved 500 ns later.
 
 Each of these checks failed, as it should, on a bad input: the settled and
 stopped read-backs on a copy of the capture buffer that reads one address
@@ -395,8 +410,8 @@ latency in ns and samples.
 Ramp and gate cases
 ===================
 
-The reference cases and the abort case measure the ramp at the link
-receivers with the check above. Every reference case also expects zero words
+The reference cases, the abort case and the underrun case measure the ramp
+at the link receivers with the check above. Every reference case also expects zero words
 with the lost flag, a refused re-arm just after the reference returns, and no
 re-arm before the good time.
 
@@ -405,12 +420,17 @@ Case                        What it checks
 ==========================  ==============================================================
 ``reference_stop``          ramp after a stopped reference, zero at 988 ns, STATUS frame
                             lost, a start trigger refused and counted in TRIGGER_REFUSED
-``reference_chatter``       the same for a chattering input (1021 ns)
+``reference_chatter``       the same for a chattering input (913 ns)
 ``reference_5mhz``          the same for a 5 MHz reference, caught by the period check
-``reference_11mhz``         the same for 11 MHz, caught at the switch by the period check
+``reference_11mhz``         11 MHz, inside the period limits, outputs cut at the PLL lock loss
+                            1.6 µs after the last good edge, or a ramp when the period check
+                            catches the period of the switch
 ``reference_flap``          ramp after the first of several stops, restores and chatter
 ``ramp_abort``              ramp after an ABORT write, frame not lost, DSP_STATUS ramp
                             active, a new arm and start play normally
+``ramp_underrun``           a disarm during play, the even tones underrun at their second
+                            segment and hold zero, the odd tones ramp, UNDERRUN 0x5555,
+                            the gate ended at zero, a new arm and start play normally
 ``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
                             DIR_STATUS, old entries kept and played, a 1-sample gate
                             without segments played, no underrun

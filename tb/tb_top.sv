@@ -30,6 +30,7 @@ module tb_top;
   localparam logic [19:0] REG_DOMAIN_RESET = 20'h0_0003;
   localparam logic [19:0] REG_REARM = 20'h0_0004;
   localparam logic [19:0] REG_ERRORS = 20'h0_0005;
+  localparam logic [19:0] REG_ARM = 20'h1_0040;
   localparam logic [19:0] REG_PREFETCH_STATUS = 20'h1_0041;
   localparam logic [19:0] REG_DSP_STATUS = 20'h2_0401;
   localparam logic [19:0] REG_ABORT = 20'h2_0400;
@@ -196,6 +197,12 @@ module tb_top;
   realtime loss_deadline [$];
   realtime start_trigger_times [$];
   realtime rearm_times [$];
+  realtime lock_drops [$];
+
+  // lock losses of PLL A, B and C, which stop dsp and the links
+  always @(negedge dut.lock_a or negedge dut.lock_b or negedge dut.lock_c)
+    if (tb_pkg::collect)
+      lock_drops.push_back($realtime);
 
   task automatic fail(input string message);
     $display("%t FAIL: %s", $realtime, message);
@@ -684,42 +691,126 @@ module tb_top;
   endtask
 
   // Envelope ramp at the pins. The first ramp cause of the case (a reference
-  // event or an abort) is moved in the model until it matches what arrived:
-  // first past the end, to find the first sample that left the undisturbed
-  // output, then to each sample just before it. The matching model run must
-  // agree on every ion through the 17 ramp steps and the zero words after
-  // them, for as long as the links keep sending.
+  // event, an abort or a disarm) is moved in the model until it matches what
+  // arrived: first past the end, to find the first sample that left the
+  // undisturbed output, then to each sample just before it. The matching
+  // model run must agree on every ion through the 17 ramp steps and the zero
+  // words after them, for as long as the links keep sending.
+  //
+  // A lock loss of PLL A, B or C stops dsp and the links. When the links stop
+  // within LOCK_STOP_NS of one, the outputs are cut there: the words before
+  // the cut must follow the model, with the ramp or without it, and every
+  // word after it must be a zero word with the lost flag.
   localparam int RAMP_STEPS = 17;
   localparam int RAMP_TAIL = 24;
+  localparam realtime LOCK_STOP_NS = 3 * SAMPLE_NS;
+
+  function automatic realtime slot_time(input longint s);
+    return tb_pkg::start_time[0] + s * tb_pkg::sample_ns;
+  endfunction
+
+  function automatic bit all_links_sent(input longint s);
+    for (int link = 0; link < 4; link++)
+      if (!tb_pkg::lane_valid[4 * link][s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // first slot from `first` on in which some link stopped sending
+  function automatic longint first_gap(input longint first);
+    for (longint s = first > 1 ? first : 1; s < length && s < tb_pkg::MAX_SAMPLES; s++)
+      if (!all_links_sent(s) && all_links_sent(s - 1))
+        return s;
+    return -1;
+  endfunction
+
+  // slot at which the outputs were cut by a lock loss after `from`, or -1
+  task automatic find_cut(input realtime from, output longint cut, output realtime drop);
+    longint gap;
+    cut = -1;
+    drop = -1.0;
+    foreach (lock_drops[j])
+      if (lock_drops[j] > from && drop < 0.0)
+        drop = lock_drops[j];
+    if (drop < 0.0)
+      return;
+    gap = first_gap(0);
+    while (gap >= 0 && slot_time(gap) < drop - SAMPLE_NS)
+      gap = first_gap(gap + 1);
+    if (gap >= 0 && slot_time(gap) <= drop + LOCK_STOP_NS)
+      cut = gap;
+  endtask
+
+  // every received word from slot `first` until the next re-arm or start
+  task automatic check_zero_after_cut(input longint first, input realtime from);
+    realtime window_end;
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    int bad;
+    window_end = 1.0e18;
+    foreach (start_trigger_times[j])
+      if (start_trigger_times[j] > from && start_trigger_times[j] < window_end)
+        window_end = start_trigger_times[j];
+    foreach (rearm_times[j])
+      if (rearm_times[j] > from && rearm_times[j] < window_end)
+        window_end = rearm_times[j];
+    bad = 0;
+    for (longint s = first; s < length && s < tb_pkg::MAX_SAMPLES; s++)
+      for (int ion = 0; ion < 8; ion++)
+        if (received(ion, s, got_i, got_q, got_status) && tb_pkg::word_time[ion / 2][s] < window_end &&
+            (got_i != 0 || got_q != 0 || !got_status[2])) begin
+          if (bad < 4)
+            $display("sample %0d ion %0d after the cut: got I %0d Q %0d status %b", s, ion,
+                     $signed(got_i), $signed(got_q), got_status);
+          bad = bad + 1;
+        end
+    if (bad > 0)
+      fail($sformatf("%0d samples after the cut are not zero words with the lost flag", bad));
+  endtask
 
   task automatic check_ramp();
-    longint cause, first_change, ramp_at, at, last;
+    longint cause, first_change, ramp_at, at, last, cut, stop;
     int kind, arg, addr, data, mask, status, expected_i, expected_q, expected_status;
     int mismatches, ramp_received;
+    realtime cause_time, drop;
     logic [15:0] got_i, got_q;
     logic [2:0] got_status;
     cause = -1;
     for (int index = 0; index < tb_case_op_count() && cause < 0; index++) begin
       void'(tb_case_op(index, at, kind, arg, addr, data, mask, status));
       if ((kind == OP_REFERENCE && arg != 0 && !(arg == 3 && data >= 9990 && data <= 10010)) ||
-          (kind == OP_WRITE && addr[19:0] == REG_ABORT))
+          (kind == OP_WRITE && addr[19:0] == REG_ABORT) ||
+          (kind == OP_WRITE && addr[19:0] == REG_ARM && data[0] == 1'b0))
         cause = at;
     end
     if (cause < 0)
       return;
+
+    cause_time = loss_edge.size() > 0 ? loss_edge[0] : slot_time(cause);
+    find_cut(cause_time, cut, drop);
+    stop = cut >= 0 ? cut : length;
+    if (cut >= 0) begin
+      $display("outputs cut at sample %0d, the links stopped %.0f ns after a PLL lock loss %.0f ns after the last good reference edge",
+               cut, slot_time(cut) - drop, drop - cause_time);
+      check_zero_after_cut(cut, cause_time);
+    end
 
     if (tb_case_moved_open(case_path, cause, length + 1000) == 0) begin
       fail("the model cannot run the case without its ramp cause");
       return;
     end
     first_change = -1;
-    for (longint s = cause; s < length && first_change < 0; s++)
+    for (longint s = cause; s < stop && first_change < 0; s++)
       for (int ion = 0; ion < 8; ion++) begin
         void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
         if (received(ion, s, got_i, got_q, got_status) &&
             (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]))
           first_change = s;
       end
+    if (first_change < 0 && cut >= 0) begin
+      $display("no ramp step reached the pins before the cut, every ion as the model until then");
+      return;
+    end
     if (first_change < 0) begin
       fail($sformatf("no ramp at the pins after the cause at sample %0d", cause));
       return;
@@ -732,6 +823,8 @@ module tb_top;
       mismatches = 0;
       ramp_received = 0;
       last = candidate + RAMP_STEPS + RAMP_TAIL;
+      if (last > stop)
+        last = stop;
       for (longint s = cause; s < last && s < length; s++)
         for (int ion = 0; ion < 8; ion++) begin
           void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
@@ -739,12 +832,6 @@ module tb_top;
             continue;
           if (ion == 0 && s >= candidate && s < candidate + RAMP_STEPS)
             ramp_received = ramp_received + 1;
-          // The sequencer ends the gate once the ramp is at zero, while the
-          // model keeps its gate-active flag until the gate would have ended.
-          if (s >= candidate + RAMP_STEPS - 1) begin
-            got_status[1] = 1'b0;
-            expected_status[1] = 1'b0;
-          end
           if (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]) begin
             if (verbose && mismatches < 3)
               $display("ramp from %0d, sample %0d ion %0d: got I %0d Q %0d status %b, expected I %0d Q %0d status %b",
@@ -763,7 +850,7 @@ module tb_top;
     end
     $display("ramp at the pins from sample %0d (cause at %0d), %0d of %0d steps received, every ion as the model",
              ramp_at, cause, ramp_received, RAMP_STEPS);
-    if (ramp_received < RAMP_STEPS)
+    if (ramp_received < RAMP_STEPS && !(cut >= 0 && ramp_received == cut - ramp_at))
       fail($sformatf("the links stopped %0d steps into the ramp", ramp_received));
   endtask
 

@@ -39,7 +39,7 @@ typedef struct amber_case amber_case;
 amber_case *amber_case_load(const char *path, char *err, int err_len);
 void amber_case_free(amber_case *c);
 
-/* the same case with every ramp cause at sample `from` (reference event,
+/* the same case with every ramp cause at sample `from` (reference event, disarm,
    abort, reset, hook) moved to sample `to`; past the length it never acts */
 amber_case *amber_case_load_moved(const char *path, int64_t from, int64_t to, char *err, int err_len);
 

@@ -188,6 +188,7 @@ class Controller {
   void write_tone(int tone, const ToneRegisters &regs);
   void write_conditioning(int ion, const Conditioning &cond);
   void arm(bool repeat);
+  void disarm();
   void rearm();
   void abort();
   UpdateStatus submit_update(Update update);   // at the frame time of the next sample
@@ -216,6 +217,7 @@ class Controller {
   const ToneRegisters &tone_registers(int tone) const { return tone_regs_[tone]; }
   uint32_t cut_flags() const { return cut_flags_; }
   uint32_t segment_error_flags() const { return segment_error_flags_; }
+  uint32_t underrun_flags() const { return underrun_flags_; }
   uint32_t updates_discarded() const { return updates_discarded_; }
   uint32_t frames_started() const { return frames_started_; }
   uint32_t triggers_refused() const { return triggers_refused_; }
@@ -243,7 +245,9 @@ class Controller {
   void begin_entry(uint32_t index, bool first);
   void begin_gate();
   void end_gate();
+  void end_sequence();
   void load_segments();
+  void underrun(uint32_t tones);
   void commit(const Update &update);
 
   std::vector<SegmentWords> sram_;
@@ -267,7 +271,13 @@ class Controller {
   bool start_pending_ = false;
   std::array<bool, 4> trigger_pending_{};
   int64_t ramp_step_ = -1;
+  bool underrun_seen_ = false;
   int64_t reset_remaining_ = 0;
+
+  // Caches and descriptor FIFO flushed with no pass behind them, so every
+  // later load of this frame finds them empty.
+  bool flushed_ = false;
+  uint32_t starved_ = 0;
 
   uint32_t entry_ = 0;
   SequenceEntry current_{};
@@ -277,6 +287,7 @@ class Controller {
 
   uint32_t cut_flags_ = 0;
   uint32_t segment_error_flags_ = 0;
+  uint32_t underrun_flags_ = 0;
   uint32_t updates_discarded_ = 0;
   uint32_t frames_started_ = 0;
   uint32_t triggers_refused_ = 0;

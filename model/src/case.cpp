@@ -22,6 +22,8 @@ using namespace amber;
 
 // A write issued at sample S lands somewhere in S to S + kWriteWindow.
 constexpr int64_t kWriteWindow = 300;
+// Samples from an arm write's arrival until dsp sees the caches flushed.
+constexpr int64_t kFlushMargin = 8;
 // Longest wait-trigger latency a case may rely on.
 constexpr int64_t kTriggerMargin = 64;
 // Samples the testbench waits after a setup update so that it commits.
@@ -79,7 +81,7 @@ struct CaseError {
 // one host action or pin event, applied to the model at its sample
 struct Action {
   enum Kind {
-    kSegment, kGate, kSequence, kTone, kCondition, kUpdate, kArm, kRearm, kAbort,
+    kSegment, kGate, kSequence, kTone, kCondition, kUpdate, kArm, kDisarm, kRearm, kAbort,
     kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback
   };
   Kind kind;
@@ -290,6 +292,9 @@ Action parse_directive(const std::vector<std::string> &t, size_t k, int line) {
     if (n > 2 || (n == 2 && t[k + 1] != "repeat")) fail(line, "arm takes only 'repeat'");
     action.kind = Action::kArm;
     action.arg = n == 2;
+  } else if (name == "disarm") {
+    if (n != 1) fail(line, "disarm takes no arguments");
+    action.kind = Action::kDisarm;
   } else if (name == "rearm") {
     if (n != 1) fail(line, "rearm takes no arguments");
     action.kind = Action::kRearm;
@@ -473,6 +478,9 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
     case Action::kArm:
       emit_write(c, a.at, kArm, 1u | (a.arg ? 2u : 0u));
       break;
+    case Action::kDisarm:
+      emit_write(c, a.at, kArm, 0);
+      break;
     case Action::kRearm:
       emit_write(c, a.at, kRearm, 1);
       break;
@@ -572,6 +580,7 @@ void apply_host(Controller &model, const Action &a) {
     case Action::kTone: model.write_tone(a.arg, a.tone); break;
     case Action::kCondition: model.write_conditioning(a.arg, a.cond); break;
     case Action::kArm: model.arm(a.arg != 0); break;
+    case Action::kDisarm: model.disarm(); break;
     case Action::kRearm: model.rearm(); break;
     case Action::kAbort: model.abort(); break;
     default: break;
@@ -581,8 +590,8 @@ void apply_host(Controller &model, const Action &a) {
 // A cause moved to another sample stands for the testbench's measured start
 // of the ramp. Moved past the length it stands for no ramp at all.
 bool ramp_cause(const Action &a) {
-  return a.kind == Action::kAbort || a.kind == Action::kReference || a.kind == Action::kReset ||
-         a.kind == Action::kForce;
+  return a.kind == Action::kAbort || a.kind == Action::kDisarm || a.kind == Action::kReference ||
+         a.kind == Action::kReset || a.kind == Action::kForce;
 }
 
 void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64_t move_to = -1) {
@@ -766,6 +775,11 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     open.push_back(uncertain.size() - 1);
   };
 
+  // A disarm lands anywhere in its write window, so no cache may be found
+  // empty there. The testbench's moved runs stand for one arrival and skip this.
+  int64_t flush_last = -1;
+  int flush_line = 0;
+
   for (int64_t s = 0; s < c->length; ++s) {
     size_t first_host = next;
 
@@ -811,8 +825,11 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       next = j + 1;
     }
 
+    uint32_t underruns = model->underrun_flags();
     SampleOut out = model->step();
     c->samples[size_t(s)] = out;
+    if (move_from < 0 && s <= flush_last && model->underrun_flags() != underruns)
+      fail(flush_line, "a cache underruns at sample %lld, inside the arrival window of the disarm", (long long)s);
     if (out.frame_start && s > 0) {
       for (size_t index : open) uncertain[index].last = s - 1;
       open.clear();
@@ -854,6 +871,10 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
         if (a.tone.sign != model->tone_registers(a.arg).sign) uncertain.push_back({s, s + kWriteWindow, a.line});
       } else if (a.kind == Action::kAbort || (a.kind == Action::kArm && model->playing())) {
         open_until_start(a);
+      } else if (a.kind == Action::kDisarm) {
+        if (model->playing()) open_until_start(a);
+        flush_last = s + kWriteWindow + kFlushMargin;
+        flush_line = a.line;
       } else if (a.kind == Action::kCapture) {
         begin_capture(a, s);
       } else if (a.kind == Action::kReadback) {

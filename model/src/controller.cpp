@@ -68,6 +68,12 @@ void Controller::write_conditioning(int ion, const Conditioning &cond) { cond_[i
 void Controller::arm(bool repeat) {
   armed_ = true;
   repeat_ = repeat;
+  flushed_ = false;
+}
+
+void Controller::disarm() {
+  armed_ = false;
+  flushed_ = true;
 }
 
 void Controller::rearm() { lost_ = false; }
@@ -118,6 +124,8 @@ void Controller::reset_dsp_state() {
   start_pending_ = false;
   trigger_pending_ = {};
   ramp_step_ = -1;
+  underrun_seen_ = false;
+  starved_ = 0;
   for (TonePlay &play : play_) play = TonePlay();
 }
 
@@ -151,7 +159,27 @@ void Controller::end_gate() {
     armed_ = repeat_;
     return;
   }
+  if (flushed_) {
+    underrun((1u << kTones) - 1);
+    end_sequence();
+    return;
+  }
   begin_entry(entry_ + 1, false);
+}
+
+// The ramp at zero and a missing descriptor both end the sequence.
+void Controller::end_sequence() {
+  in_gate_ = false;
+  waiting_ = false;
+  for (TonePlay &play : play_) play = TonePlay();
+}
+
+// An underrunning tone holds zero to the end of the frame, and the ramp
+// starts on the sample after the one that found the cache empty.
+void Controller::underrun(uint32_t tones) {
+  starved_ |= tones;
+  underrun_flags_ |= tones;
+  underrun_seen_ = true;
 }
 
 // start a segment on every tone whose previous one has ended
@@ -159,6 +187,11 @@ void Controller::load_segments() {
   for (int t = 0; t < kTones; ++t) {
     TonePlay &play = play_[t];
     if (play.active || play.done) continue;
+    if (flushed_ || (starved_ >> t & 1)) {
+      if (!(starved_ >> t & 1)) underrun(1u << t);
+      play.done = true;
+      continue;
+    }
 
     uint32_t address = (gate_.first[t] + play.index) & ((1u << 18) - 1);
     Segment segment = unpack_segment(sram_[address]);
@@ -199,6 +232,7 @@ SampleOut Controller::step() {
       updates_discarded_ += uint32_t(queue_.discard_all());
       ramp_step_ = -1;
       armed_ = false;
+      starved_ = 0;
       begin_entry(0, true);
     } else {
       ++triggers_refused_;
@@ -240,6 +274,9 @@ SampleOut Controller::step() {
   delta_ = drift_step(delta_, rate_);
   frame_time_ = (frame_time_ + 1) & kPhaseMask;
   if (ramp_step_ >= 0 && ramp_step_ <= 16) ++ramp_step_;
+  if (underrun_seen_ && ramp_step_ < 0) ramp_step_ = 0;
+  underrun_seen_ = false;
+  if (ramp_step_ == 16 && playing()) end_sequence();
 
   // splines and gate progress
   if (in_gate_) {

@@ -328,6 +328,32 @@ TEST(hold_and_cut) {
   CHECK(!b.model.armed() && !b.model.playing(), "idle after the last entry");
 }
 
+TEST(underrun_ramp_ends_gate) {
+  Bench b;
+  // tone 0 needs its second segment at 64 after the disarm, tone 2 plays on
+  b.segment(0, constant_segment(64, 4000));
+  b.segment(1, constant_segment(64, 8000));
+  b.segment(10, constant_segment(200, 4000));
+  GateEntry gate;
+  gate.duration = 200;
+  gate.first[0] = 0, gate.count[0] = 2;
+  gate.first[2] = 10, gate.count[2] = 1;
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  b.model.arm(false);
+  b.model.start_trigger();
+  b.run(40);
+  b.model.disarm();
+  b.run(160);
+
+  CHECK(b.amp(63, 0) == 1000 && b.amp(64, 0) == 0 && b.amp(150, 0) == 0, "tone 0 holds zero from its underrun");
+  CHECK(b.model.underrun_flags() == 1u, "underrun flags %x", b.model.underrun_flags());
+  CHECK(b.amp(64, 1) == 1000 && b.amp(65, 1) == 1000 && b.amp(66, 1) == 938, "ramp starts after the underrun");
+  CHECK(b.amp(80, 1) == 63 && b.amp(81, 1) == 0, "ramp reaches zero");
+  CHECK(b.out[80].gate_active && !b.out[81].gate_active && !b.model.playing(), "gate ends at zero");
+  CHECK(!b.out[81].lost, "an underrun does not lose the frame");
+}
+
 TEST(wait_trigger_and_repeat) {
   Bench b;
   b.segment(0, constant_segment(32, 4000));

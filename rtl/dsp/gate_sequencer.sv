@@ -222,7 +222,9 @@ module gate_sequencer
       end
 
       frame_start <= plan_frame;
-      sample_lost <= frame_lost;
+      // A loss first seen in the step cycle starts the ramp at this step, so
+      // the lost flag must come with it and not a sample later.
+      sample_lost <= frame_lost || reference_loss || sram_lost;
 
       if (plan_begin) begin
         state <= GATE;

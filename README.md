@@ -156,11 +156,11 @@ Each entry is open in this release, with its reason.
    once the committed seed has passed a full run with them.
 3. **SRAM subsystem margin out of context.** The sram clock reaches 160.4 MHz
    on seed 1 against 160, and 159.7 MHz on seed 3.
-4. **Envelope ramp not checked at the pins.** In the PLL model the outputs
-   stop when the lock drops, so the reference-loss cases see zero words
-   183 ns after the last good edge, before the ramp ends. The 988 ns loss
-   chain of the specification is derived, not measured, and no committed
-   case checks the ramp shape after an abort or an underrun either.
+4. **Wrong frequency inside the period limits.** An 11 MHz reference is
+   found only by the frequency counter, and in the PLL model the PLLs lose
+   lock 1.6 µs after the step, so the outputs are cut there without the
+   ramp, as the specification allows. The unlock detection time and the
+   VCO drift of the PLL model are assumed figures, not measured ones.
 5. **Crossing bounds in the routed design.** Each run record lists every
    cross-clock path with its routed delay, but no script compares them with
    the bounds of the clock plan, and the skew of each epoch and divcheck net
