@@ -59,10 +59,11 @@ here, because a run found them.
        bias of the receiver is a board assumption.
      - ``reference_stop.case``, ``reference_chatter.case``,
        ``reference_5mhz.case``, ``reference_11mhz.case`` and
-       ``reference_flap.case``, each checking that every output is zero
-       within 2 µs of the last good edge (exist). In the PLL model the links
-       stop when the lock drops, so these cases see zero words before the
-       ramp ends and do not time the ramp itself (see known issues).
+       ``reference_flap.case``, each checking at the link receivers that
+       every ion follows the model's ramp and is zero within 2 µs of the last
+       good edge, with the PLL model running unlocked for an assumed 1.6 µs
+       before LOCK drops (exist). ``reference_stop.case`` also checks the
+       frame-lost flag and a refused start trigger.
    * - 4
      - A write to dsp times out just as dsp leaves reset and then executes.
        The host resends it and it executes twice, and a stale acknowledge
@@ -74,7 +75,9 @@ here, because a run found them.
        a reset of the target.
      - The domain reset cases (``reset_dsp``, ``reset_sram``,
        ``reset_link_l``, ``reset_link_r``), with accesses during and in the
-       first cycle after each reset (exist). The host's read-back rule in
+       first cycle after each reset, and ``capture_register_start.case``,
+       which resets dsp during a capture and reads CAPTURE_STATUS and the
+       buffer after it (exist). The host's read-back rule in
        the protocol model and ``protocol_unknown_readback.txt`` (exist; the
        RTL test waits for the host port).
    * - 5
@@ -146,8 +149,10 @@ here, because a run found them.
      - PLL A, B and C close their feedback through their epoch outputs. The
        PLL model starts its dividers at a random phase at every lock, so the
        testbench sees the failure if the feedback is wrong.
-     - ``divider_phase_0.case``, ``divider_phase_1.case`` and the latency
-       checks of ``start_back_to_back.case`` (exist).
+     - ``divider_phase_0.case``, ``divider_phase_1.case``, the latency
+       checks of ``start_back_to_back.case``, and ``trigger_sweep.case``,
+       which checks the exact latency of every trigger edge in the
+       synchronous window across one sample period (exist).
    * - 13
      - After a loss the monitor switches to the holdover clock. When it
        switches back to a restored reference, the PLLs lose lock during

@@ -99,7 +99,7 @@ Address    Name                 Access  Reset         Fields
                                                       4 eth, 5 rgmii_rx
 0x0_0004   REARM                W                     any write asks to re-arm; error
                                                       when refused
-0x0_0005   ERRORS               R/W1C  0              sticky errors, see below
+0x0_0005   ERRORS               R/W1C   0             sticky errors, see below
 0x0_0006   REF_PERIOD           R       0             last reference period in eth
                                                       cycles
 0x0_0007   REF_COUNT            R       0             reference edges in the last 1 ms
@@ -129,10 +129,14 @@ Address                    Name               Access  Reset   Fields
                                                               segment, 13:0 count
 0x1_0030                   DIR_COMMIT         W               copies the staging entry to gate
                                                               bits 7:0
-0x1_0040                   ARM                W               bit 0 arm, bit 1 repeat
+0x1_0040                   ARM                W               bit 0 arm (clear to disarm),
+                                                              bit 1 repeat
 0x1_0041                   PREFETCH_STATUS    R       0       bit 0 armed, bit 1 busy, 25:16
                                                               sequence entry being fetched
 0x1_0042                   SEGMENTS_WRITTEN   R       0       count of segments written to SRAM
+0x1_0043                   DIR_STATUS         R       0       last DIR_COMMIT: 7:0 gate, 8 refused
+                                                              (shorter than 32 samples with
+                                                              segments)
 0x1_1000 to 0x1_13FF       SEQUENCE           RW      0       sequence entries
 0x1_2000 to 0x1_20FF       DIR_DURATION_RD    R       0       gate durations
 0x1_4000 to 0x1_4FFF       DIR_TONE_RD        R       0       gate ``g`` tone ``t`` at
@@ -202,6 +206,19 @@ Block 5, capture buffers
 
 Sample ``k`` (0 to 2047) of ion ``i`` is at ``0x5_0000 + 2048i + k``, with I
 in bits 15:0 and Q in bits 31:16.
+
+A capture takes 2048 consecutive samples of all eight ions at once, as they
+leave the output conditioning. These are the values the links carry, with
+every saturation applied. Bit 1 of CAPTURE_CTRL starts the capture with the
+next frame-start sample (frame time 0). Bit 0 starts it with a sample that
+leaves the conditioning while the write is in flight. Which sample that is
+is free, and it can be up to six samples before the one the datapath takes
+in when the write is issued. A new CAPTURE_CTRL write restarts the capture
+from address 0. CAPTURE_STATUS shows busy from the write until the last
+sample is written and done after it.
+
+Block 5 is read only. A write to it, or a read above ``0x5_3FFF``, returns
+error. The buffers keep their contents through a dsp reset.
 
 Block 6, host port
 ------------------
@@ -298,6 +315,11 @@ must not depend on either.
      - Executed in the order written, because all of them pass through the
        posted command FIFO. The table write or arm acts only after every
        earlier segment is in the SRAM.
+   * - DIR_COMMIT of a gate shorter than 32 samples that names segments
+     - Refused. The directory entry keeps its old contents and DIR_STATUS
+       shows the gate with bit 8 set. The write itself returns ok, because
+       block 1 writes are posted, so the host reads DIR_STATUS before it
+       arms.
    * - Rewrite of a sequence entry or directory entry already latched
      - Changes only the next pass. The prefetcher latches an entry once per
        pass, when it starts that gate.
@@ -338,6 +360,10 @@ must not depend on either.
      - Ignored. Only an edge seen during the wait starts the gate.
    * - Conditioning register write during play
      - Takes effect from one sample boundary. Which sample is free.
+   * - ARM with bit 0 clear while a gate plays
+     - The caches and the descriptor FIFO are flushed and stay empty, so each
+       tone underruns at its next segment, holds zero to the end of the
+       frame and starts the envelope ramp. UNDERRUN names the tones.
    * - ABORT while idle
      - Starts the ramp, which has nothing to bring down. The next start
        trigger plays normally.
@@ -346,6 +372,13 @@ must not depend on either.
    * - Capture buffer read while a capture runs
      - Returns the sample held at that address, old or new. The order is
        free.
+   * - Capture buffer read during play, with no capture running
+     - Returns the captured sample. Play does not change the buffers.
+   * - dsp held in reset while a capture runs
+     - The capture stops, and CAPTURE_STATUS reads neither busy nor done
+       once the reset ends. Every ion keeps the samples captured before the
+       reset at the low addresses and the earlier contents from the stop
+       on. Which sample is the last one captured is free.
 
 Ports
 =====

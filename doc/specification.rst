@@ -325,6 +325,19 @@ sample after the cause is seen in dsp, and::
 so the outputs reach zero 16 samples (533 ns) after the ramp starts. Without a
 ramp ``E = 2^17``. A ramp ends only at the next start trigger after a re-arm.
 
+A loss marks the frame lost from step 0 of its ramp. An underrun is seen at
+the sample in which a tone finds its cache empty. That tone holds zero from
+this sample to the end of the frame, and step 0 of the ramp is the sample
+after it.
+
+When the ramp reaches zero (step 16) with a gate playing or waiting, the
+sequencer ends the gate and the sequence. From that sample on the
+gate-active flag and ``marker[1]`` are low, the controller no longer reports
+playing and no further entry starts, so a new frame needs an arm (and a
+re-arm after a loss). For example, a ramp with step 0 in sample 301 of a
+1200-sample gate is at zero in sample 317, which is also the first sample
+without the gate-active flag.
+
 Mixer and combiner
 ------------------
 
@@ -469,6 +482,14 @@ copies it to the directory with a commit write that names the gate. The copy
 is atomic with respect to the prefetcher, which never latches a half-written
 entry.
 
+A gate that carries segments (any tone with a nonzero count) must last at
+least 32 samples, the shortest segment. Shorter gates with segments are not
+supported, because their tones would load segments faster than a cache can
+hand them to dsp (one segment per four dsp cycles) and faster than the fetch
+budget below allows. The commit of such a gate is refused: the directory
+entry keeps its old contents, and DIR_STATUS shows the gate with its refused
+bit. Gates without segments may be as short as one sample.
+
 Sequence list
 -------------
 
@@ -533,9 +554,12 @@ Arming and the start trigger
 ----------------------------
 
 An arm write flushes every cache and the descriptor FIFO and restarts the
-prefetcher at entry 0. The controller is armed when the first descriptor is
-in the descriptor FIFO and every cache either is full or holds every segment
-the prefetcher has latched for its tone. A start trigger (trigger input 0) is
+prefetcher at entry 0. A write with bit 0 clear flushes them in the same way
+and leaves the prefetcher idle. A frame in play then underruns at the next
+segment of each tone, and at the next gate if the sequence goes on. The
+controller is armed when the first descriptor is in the descriptor FIFO and
+every cache either is full or holds every segment the prefetcher has latched
+for its tone. A start trigger (trigger input 0) is
 accepted only when the controller is armed, not playing and the frame is not
 lost. A start trigger whose rising edge is seen in dsp sample ``m`` makes
 sample ``m + L_start`` the first sample of the frame (frame time 0). A start
@@ -753,13 +777,71 @@ sample grid is fixed to the reference:
      - 2
    * - ``dsp_datapath``, segment and frame inputs to conditioned outputs
      - 6
-   * - start trigger at the pin, in the first third of sample ``n``, to the
+   * - start trigger at the pin, seen in sample ``n`` (see below), to the
        frame's first word at the link pins
      - 11
 
 The testbench measures the last figure on every case as 372.2 ns from the
 trigger edge, the same for every PLL seed, both divider start phases and a
 reference drift of ±50 ppm.
+
+Trigger timing at the pins
+--------------------------
+
+The trigger pins are sampled on the rising edges of dsp. Because the epoch
+sits half a dsp cycle from them, these edges fall 5.6 ns before the start of
+every sample and 5.6, 16.7 and 27.8 ns after it. A trigger edge is seen in
+sample ``n`` when it arrives after the dsp edge 5.6 ns before sample ``n``
+starts and no later than the one 27.8 ns after. The first bit of the
+frame-start word then leaves the link pins 383.3 ns (11.5 sample periods)
+after the start of sample ``n``. An edge ``t`` ns after the start of its
+sample therefore comes out 383.3 − ``t`` ns later, and an edge after the
+27.8 ns dsp edge counts in the next sample and comes out one sample later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Latency, trigger edge to the first bit of the frame-start word at the
+       link pins, for a trigger asynchronous to the reference
+     - 355.6 to 388.9 ns, spread evenly over one sample period (372.2 ns
+       on average)
+   * - Setup window of a trigger synchronous to the reference, relative to
+       the start of a sample
+     - 3.5 ns before to 25.7 ns after
+   * - Latency of an edge ``t`` ns after the start of sample ``n`` inside
+       that window (``t`` negative before it)
+     - exactly 383.3 − ``t`` ns, the frame-start word in sample slot
+       ``n + 11``
+
+Samples start at the reference's rising edge and 33.3 and 66.7 ns after it,
+so a trigger derived from the reference must put its edge within the setup
+window of one of these three. The window keeps 2 ns from each of the two
+capturing dsp edges. This is an allowance for the setup and hold of the
+trigger's input register, the input buffer delay and the static phase error
+of PLL A, which the simulation does not model and which have not been
+measured. The figures above are those of the simulation with ideal pins, so
+the output buffer delay of the links adds to every latency.
+
+A testbench case sweeps the trigger edge across one sample period in steps
+of 0.5 ns and checks every latency against the asynchronous window and every
+edge inside the setup window against its exact latency. It measured 355.8
+to 388.7 ns, with the step from 11 to 12 samples between 27.5 and 28.0 ns.
+
+Markers
+-------
+
+The two marker outputs (LVCMOS33, bank 4) follow the samples on the links.
+``marker[0]`` is high for the one sample period of every frame start, and
+``marker[1]`` for every sample in which a gate is active, as flagged in the
+link words. Both are registered on dsp from the status that goes into the
+ring, so each marker edge leads the first bit of the same sample's word at
+the link pins by 44.4 ns (four dsp cycles), with ideal pins. A frame-start
+pulse is therefore high from 44.4 ns before the frame-start word begins
+until 44.4 ns before the next word begins. A dsp reset holds both markers
+low. The testbench checks both edges of both markers against the link words
+in every case without a loss.
 
 All eight ions pass through identical pipelines and both ring sides are read
 in the same link cycle, so every ion's word leaves in the same sample slot.
@@ -808,7 +890,44 @@ the 2 µs limit:
 The missing-edge detection was measured in a unit simulation of the monitor
 at 130 to 134 ns after the last edge at the pin, 10 ns more than the row
 above because of the input synchronizer. The total stays below half of the
-2 µs limit.
+2 µs limit. The testbench measures 988 ns (913 ns for a chattering input)
+at the link receivers, with every ion following the ramp above.
+
+The PLLs must keep running, unlocked, until the ramp has reached the pins.
+A lock loss of PLL A stops dsp at once, because its sample phase finder drops
+the grid, and a lock loss of PLL B or C stops that side's links, because the
+link clocking stops the edge clock. The links send nothing from within
+100 ns of LOCK dropping until they run again from the holdover clock, and
+then only zero words with the lost flag until the next re-arm. Whatever had not reached the pins by then is cut,
+so a lock detector that reports the loss sooner than about 1 µs after the last
+good edge cuts the ramp short.
+
+A wrong frequency inside the period limits (11 MHz, say) is found by the
+frequency counter at the end of a gate, up to two gates after the step, so
+its limit is twice the gate plus 2 µs. If PLL A, B and C cannot follow the
+step, they lose lock long before that. The lock loss is then the loss: it
+marks the frame lost and starts the ramp, but it also stops dsp and the links,
+so the outputs are cut without a ramp. Only the period that spans the step
+can fall outside the limits, depending on its phase to the reference and to
+eth, and the period check then catches it and the ramp runs as for a stopped
+reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference
+     - Found by
+     - Outputs
+   * - stopped, chattering, or a frequency outside the period limits
+     - period check
+     - ramp, zero within 2 µs
+   * - wrong frequency inside the period limits, PLLs still locked
+     - frequency counter
+     - ramp, zero within two gates plus 2 µs
+   * - wrong frequency inside the period limits, PLLs unlocked first
+     - lock loss
+     - cut at the lock loss, then zero words with the lost flag, within two
+       gates plus 2 µs
 
 Resets
 ======

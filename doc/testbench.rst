@@ -45,6 +45,7 @@ Directive                                              Meaning
 ``update TIME|asap [ftw] [delta0 V] [rate V]``         queue an update (``ftw`` takes the current tone values);
                                                        ``expect refused`` may follow
 ``arm [repeat]``                                       arm write
+``disarm``                                             arm write with bit 0 clear
 ``rearm``                                              re-arm write (REARM), expected to be accepted
 ``at S start``                                         start trigger so that a frame starts at sample S
 ``at S trigger K``                                     trigger K so that a waiting gate starts at S
@@ -53,6 +54,11 @@ Directive                                              Meaning
 ``at S reference stop|chatter|restore|freq KHZ``       reference event
 ``at S abort``                                         abort write
 ``at S read ADDR VALUE [mask M] [status S]``           read and check a register
+``capture now|frame``                                  start a capture now (only with ``at S``) or at the next
+                                                       frame start
+``at S readback ION|A-B|all [FIRST COUNT]``            read the capture buffer of one ion, a range of ions or
+                                                       all eight, addresses FIRST to FIRST + COUNT − 1 (all
+                                                       2048 by default), and check it against the model
 ``at S force epoch_mismatch|divider_phase P``          test hooks of the clock models
 ``at S expect zero N``                                 from S, N samples of zero words with the lost flag
 =====================================================  =====================================================
@@ -108,9 +114,26 @@ feedback output then coincide with those of CLKI, and every other output is
 placed from its CPHASE and FPHASE, with zero phase at ``CPHASE = DIV - 1``. The
 model moves its grid to the reference on every edge where all output grids
 repeat together (every edge for PLL A, B and C, every fifth for PLL D), so
-the outputs follow the reference's drift. A period that steps by more than 0.5 % or a missing edge
-drops LOCK, the outputs free-run until the next lock, and there they jump to
-the new grid without a pulse shorter than a quarter period. The output
+the outputs follow the reference's drift. After a period that steps by more
+than 0.5 % or a missing edge the model stops following its input. The VCO
+runs on from its last period and drifts, LOCK stays high for the unlock
+detection time after the last good edge and then drops, and at the next lock
+the outputs jump to the new grid without a pulse shorter than a quarter
+period. The datasheet gives no figures for this, so the model uses assumed
+ones:
+
+===============================  =======  ============================================
+Figure (assumed)                 Default  Plusarg
+===============================  =======  ============================================
+unlock detection time            1.6 µs   ``+pll_unlock_ns``, 16 periods of the 10 MHz
+                                          feedback
+VCO drift while unlocked         1 %/µs   ``+pll_drift_per_us``, slower when the input
+                                          stopped or slowed, faster when it sped up,
+                                          at most 10 %
+===============================  =======  ============================================
+
+With ``+pll_unlock_ns=0`` the model behaves as it did before these figures,
+and the links stop about 180 ns after the last good edge. The output
 dividers restart together at a random feedback edge at every lock, so an
 output whose period does not divide the feedback period comes up in a random
 phase (``+seed``), as the real part does with the usual CLKOP feedback. The
@@ -313,7 +336,9 @@ At power-up the testbench waits until ID reads back, STATUS shows the
 reference good and selected, all four PLLs locked and no misalignment, both
 link blocks show the divider aligned and the sample phase found, and the dsp
 and sram blocks answer. If the frame is lost it re-arms. It clears ERRORS and
-notes both TAG_ERRORS counts. It then performs the operations in order. Bus
+notes both TAG_ERRORS counts. The monitor starts in holdover, so ERRORS bit 0 is set at power-up. After
+that one clear, ERRORS, both TAG_ERRORS counts and LINK_STATUS bit 3 must
+read zero, or the case fails. It then performs the operations in order. Bus
 operations run one after the other, while triggers, reference events and
 test hooks are scheduled at their samples and run beside them.
 
@@ -369,9 +394,119 @@ on:
   simulation time limit (``+timeout_us``, 20 ms).
 
 A link that stops sends no words, and the loss check counts that as zero.
-The time it prints, from the last good reference edge to the end of the last
-nonzero word, is therefore the time to the link stop when the PLLs lose lock
-first, as they do on every reference fault in the models.
+The time it prints runs from the last good reference edge to the end of the
+last nonzero word. Words after a gap are placed by their time on the
+reference grid, because the PLLs drift before the links stop.
+
+The ramp check takes the first ramp cause of the case (a reference event, an
+abort write or a disarm). It runs the model with that cause moved past the
+end to find the first received sample that differs, then with the cause
+moved to each of the four samples up to it, and one of these runs must match
+every ion, I, Q and status, from the cause through the 17 ramp steps and 24
+samples after them. It fails when none matches or when fewer than the 17
+steps arrived.
+
+A lock loss of PLL A, B or C stops the links. The testbench records every
+falling LOCK edge of the three, and the outputs count as cut when a link
+stops sending in a slot that begins from one sample before to 100 ns after
+the first lock loss after the cause. The ramp check then compares only the
+samples before the cut. The matching run may be the one without a ramp, and
+fewer than 17 steps are accepted when the cut ends them. Every word from the
+cut until the next accepted re-arm or start trigger must be a zero word with
+the lost flag. A link that stops anywhere else is not a cut, so a ramp that
+breaks off there still fails.
+
+Capture read-back
+=================
+
+The model follows the capture buffer through the case. A ``capture`` line
+becomes a CAPTURE_CTRL write, and the model tells the testbench with which
+samples the capture may begin. For ``capture frame`` that is the next
+frame-start sample. For ``capture now`` at sample S it is any sample from
+S − 8 to S + 300, because the datapath still holds six earlier samples when
+the write is issued and a write may land up to 300 samples late.
+
+A ``readback`` line is one call of the testbench's list read, which is given
+every address of the line at once so that a transport can pack the reads
+into a few large requests. The data are checked at the end of the case, in
+the way the model picks from the state of the buffer at the read:
+
+=====================  ============================================================
+Buffer at the read     Check
+=====================  ============================================================
+settled                every sample equals the model's sample of the capture. For a
+                       capture started by a write, the first start in its window
+                       that fits every sample fixes the start for later read-backs.
+running                every sample equals the one of this capture or of the
+                       capture before it. The read runs from the top address down
+                       to meet the capture, and it fails if the two captures agree
+                       on every address read.
+stopped by a reset     one stop address for every ion, with this capture's samples
+                       below it and the earlier capture's from it on. The first
+                       sample not captured must lie from S − 8 to S + 308 for a
+                       reset at S, and the check fails without samples of both
+                       kinds.
+=====================  ============================================================
+
+The loader refuses a read-back that depends on uncertain samples or samples
+past the length, a read-back while the buffer holds no known capture, a
+capture started while another may still run, a frame-start capture with a
+frame start within 300 samples of its write, and a dsp reset that stops a
+capture while a gate plays, because the samples around the stop are then
+unknown. A capture read takes about 160 ns in this testbench, so a case must
+leave about 10,000 samples for 2048 reads before its next operation.
+
+Trigger sweep and markers
+=========================
+
+With ``+trigger_sweep_ps=STEP`` every start trigger after the first is placed
+STEP later in its sample than the one before, wrapping at the sample period.
+The testbench times each edge to the next frame-start word on link 0, checks
+the latency against ``TRIGGER_PINS_MIN_NS`` and ``TRIGGER_PINS_MAX_NS``, and
+checks that an edge from ``TRIGGER_SYNC_BEFORE_NS`` before to
+``TRIGGER_SYNC_AFTER_NS`` after the start of a sample comes out exactly
+``LATENCY_PINS`` samples after that start. It fails when the edges do not
+cover a whole sample period or none falls in the window. Only the first
+frame of such a case can be compared with the model, because an edge late
+in its sample starts the frame one sample later than the model's.
+
+In every case without a loss the testbench records both edges of both
+markers and compares them with the frame-start and gate-active bits of the
+link 0 words. Every change of either bit must have its marker edge
+``MARKER_LEAD_NS`` ± 0.1 ns before the word's first bit, and a marker must
+have no other edges. A loss stops the links while dsp runs on, so a case with
+one does not compare the markers and says so in its log.
+
+The ramp and cut checks failed, as they should, on a copy of the sequencer
+that sets the lost flag a sample after a loss first seen in the step cycle,
+on one whose ramp never ends the gate, on one that does not ramp on an
+underrun, with one word after the cut altered in the testbench, and with
+every recorded lock loss moved 500 ns later.
+
+Each of these checks failed, as it should, on a bad input: the settled and
+stopped read-backs on a copy of the capture buffer that reads one address
+too high, the stopped read-back and CAPTURE_STATUS on a copy whose capture
+goes on through a dsp reset, the running read-back with one read value
+altered in the testbench, both trigger windows and the sweep's span with
+narrowed plusargs, and the markers with a lead 1.1 ns off and on a copy that
+pulses marker 0 at every 256th sample.
+
+=================================  ==================================================
+Case                               What it checks
+=================================  ==================================================
+``capture_frame_start.case``       a capture from the frame start, ions 0 to 3 read
+                                   in full while the gate plays, ion 3 saturating in
+                                   the mixer, CAPTURE_STATUS busy and done, a read
+                                   past the buffers refused
+``capture_register_start.case``    ions 4 to 7 of a frame-start capture in full with
+                                   ion 7 saturating in the conditioning, a capture
+                                   started by a register write read during and after
+                                   it, a capture stopped by a dsp reset, and
+                                   CAPTURE_STATUS after the reset
+``trigger_sweep.case``             67 start triggers 0.5 ns apart across one sample
+                                   period against both trigger windows, and the
+                                   markers of 68 frames
+=================================  ==================================================
 
 Latencies and monitor times
 ===========================
@@ -380,16 +515,24 @@ Latencies and monitor times
 of the simulation build in one place, each with a plusarg to override it.
 While a value the case needs is still -1 the case fails.
 
-=====================  ==============================================================
-Value                  Meaning
-=====================  ==============================================================
-``LATENCY_START``      ``L_start`` in samples
-``LATENCY_WAIT``       ``L_wait`` in samples
-``LATENCY_PINS``       samples from the sample holding the start-trigger edge to the
-                       sample slot of the frame-start word's first bit at the pins
-``REF_GOOD_NS``        good time of the reference before re-arming, as shortened
-``REF_GATE_NS``        frequency-counter gate, as shortened
-=====================  ==============================================================
+============================  ==============================================================
+Value                         Meaning
+============================  ==============================================================
+``LATENCY_START``             ``L_start`` in samples
+``LATENCY_WAIT``              ``L_wait`` in samples
+``LATENCY_PINS``              samples from the sample holding the start-trigger edge to the
+                              sample slot of the frame-start word's first bit at the pins
+``REF_GOOD_NS``               good time of the reference before re-arming, as shortened
+``REF_GATE_NS``               frequency-counter gate, as shortened
+``TRIGGER_PINS_MIN_NS``       shortest latency from a start-trigger edge to the frame-start
+                              word's first bit at the pins
+``TRIGGER_PINS_MAX_NS``       longest such latency
+``TRIGGER_SYNC_BEFORE_NS``    start of the setup window of a synchronous trigger, before the
+                              start of a sample
+``TRIGGER_SYNC_AFTER_NS``     end of that window, after the start of the sample
+``MARKER_LEAD_NS``            lead of every marker edge on the first bit of the same
+                              sample's word at the link pins
+============================  ==============================================================
 
 The macro ``AMBER_TOP_PARAMETERS`` carries the parameter overrides of
 ``amber_top`` that shorten the monitor times. The simulation build runs the
@@ -406,6 +549,35 @@ far faster than a real PHY or EEPROM allows, which the models accept. With
 the PHY's negotiation time of 4 µs the host port answers its first ARP
 request about 60 µs after power-up.
 
+Ramp and gate cases
+===================
+
+The reference cases, the abort case and the underrun case measure the ramp
+at the link receivers with the check above. Every reference case also expects zero words
+with the lost flag, a refused re-arm just after the reference returns, and no
+re-arm before the good time.
+
+==========================  ==============================================================
+Case                        What it checks
+==========================  ==============================================================
+``reference_stop``          ramp after a stopped reference, zero at 988 ns, STATUS frame
+                            lost, a start trigger refused and counted in TRIGGER_REFUSED
+``reference_chatter``       the same for a chattering input (913 ns)
+``reference_5mhz``          the same for a 5 MHz reference, caught by the period check
+``reference_11mhz``         11 MHz, inside the period limits, outputs cut at the PLL lock loss
+                            1.6 µs after the last good edge, or a ramp when the period check
+                            catches the period of the switch
+``reference_flap``          ramp after the first of several stops, restores and chatter
+``ramp_abort``              ramp after an ABORT write, frame not lost, DSP_STATUS ramp
+                            active, a new arm and start play normally
+``ramp_underrun``           a disarm during play, the even tones underrun at their second
+                            segment and hold zero, the odd tones ramp, UNDERRUN 0x5555,
+                            the gate ended at zero, a new arm and start play normally
+``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
+                            DIR_STATUS, old entries kept and played, a 1-sample gate
+                            without segments played, no underrun
+==========================  ==============================================================
+
 Unit benches
 ============
 
@@ -419,8 +591,11 @@ Bench                          What it checks
 ``link_framer_tb.sv``          after an unexpected tag the framer sends zero
                                words with the lost flag until two consecutive
                                tags are in order, and data resume with the
-                               second, at start-up, after a jump, a repeat and
-                               the tag wrap
+                               second, after a jump, a repeat and the tag wrap;
+                               at start-up and when dsp stops writing (stale
+                               slots) only the third resumes, the stale slots
+                               never do, and exactly the jump, the repeat and
+                               the wrap count as tag errors
 ``jtag_bridge_tb.sv``          a write and a read shifted through ER1 reach the
                                bus once each, a scan with go clear reaches it
                                never, and Capture-DR returns done, status and

@@ -23,14 +23,18 @@ module tb_top;
   localparam int OP_WAIT = 7;
   localparam int OP_CHECK_ZERO = 8;
   localparam int OP_FORCE = 9;
+  localparam int OP_CAPTURE = 10;
+  localparam int OP_READBACK = 11;
 
   localparam logic [19:0] REG_ID = 20'h0_0000;
   localparam logic [19:0] REG_STATUS = 20'h0_0002;
   localparam logic [19:0] REG_DOMAIN_RESET = 20'h0_0003;
   localparam logic [19:0] REG_REARM = 20'h0_0004;
   localparam logic [19:0] REG_ERRORS = 20'h0_0005;
+  localparam logic [19:0] REG_ARM = 20'h1_0040;
   localparam logic [19:0] REG_PREFETCH_STATUS = 20'h1_0041;
   localparam logic [19:0] REG_DSP_STATUS = 20'h2_0401;
+  localparam logic [19:0] REG_ABORT = 20'h2_0400;
   localparam logic [19:0] REG_LINK_STATUS_L = 20'h3_0000;
   localparam logic [19:0] REG_LINK_STATUS_R = 20'h4_0000;
   localparam logic [19:0] REG_TAG_ERRORS_L = 20'h3_0002;
@@ -47,6 +51,15 @@ module tb_top;
   import "DPI-C" function int tb_case_window(input int index, output longint first, output longint last);
   import "DPI-C" function int tb_case_expected(input longint sample, input int ion, output int i,
                                                output int q, output int status);
+  import "DPI-C" function int tb_case_moved_open(input string path, input longint from, input longint to);
+  import "DPI-C" function int tb_case_moved_expected(input longint sample, input int ion, output int i,
+                                                     output int q, output int status);
+  import "DPI-C" function int tb_case_capture(input int index, output int kind, output longint first,
+                                              output longint last);
+  import "DPI-C" function int tb_case_readback(input int index, output int ions, output int first,
+                                               output int count, output int capture, output int previous,
+                                               output int mode, output longint cut_first,
+                                               output longint cut_last);
 
   // pins
   wire        ref_clk;
@@ -227,6 +240,12 @@ module tb_top;
   realtime loss_deadline [$];
   realtime start_trigger_times [$];
   realtime rearm_times [$];
+  realtime lock_drops [$];
+
+  // lock losses of PLL A, B and C, which stop dsp and the links
+  always @(negedge dut.lock_a or negedge dut.lock_b or negedge dut.lock_c)
+    if (tb_pkg::collect)
+      lock_drops.push_back($realtime);
 
   task automatic fail(input string message);
     $display("%t FAIL: %s", $realtime, message);
@@ -315,7 +334,7 @@ module tb_top;
   // A trigger edge is placed 11.1 ns into its sample, midway between two dsp
   // edges, because the epoch sits half a dsp cycle away from them.
   task automatic pulse_trigger(input int input_index, input longint n);
-    wait_for_sample(n, DSP_CYCLE_NS, $sformatf("trigger %0d", input_index));
+    wait_for_sample(n, trigger_offset(input_index), $sformatf("trigger %0d", input_index));
     if (input_index == 0)
       start_trigger_times.push_back($realtime);
     note($sformatf("trigger %0d in sample %0d", input_index, n));
@@ -456,6 +475,23 @@ module tb_top;
       fail($sformatf("unknown force hook %0d", hook));
   endtask
 
+  // Power-up errors. The monitor starts in holdover, so ERRORS bit 0 is set
+  // until the first clear, and after that clear nothing may be left.
+  task automatic check_power_up_errors(input logic [31:0] errors);
+    logic [31:0] link_status [2];
+    read_register(REG_LINK_STATUS_L, link_status[0]);
+    read_register(REG_LINK_STATUS_R, link_status[1]);
+    if (errors != 32'd0)
+      fail($sformatf("ERRORS reads 0x%08x after power-up and one clear, expected 0", errors));
+    for (int side = 0; side < 2; side++) begin
+      if (tag_errors_start[side] != 32'd0)
+        fail($sformatf("TAG_ERRORS of link side %0d reads %0d after power-up, expected 0",
+                       side, tag_errors_start[side]));
+      if (link_status[side][3])
+        fail($sformatf("LINK_STATUS of link side %0d shows a tag error after power-up", side));
+    end
+  endtask
+
   // power-up: clocks locked, phases found, reference selected, errors clear
   localparam logic [19:0] up_address [6] = '{REG_ID, REG_STATUS, REG_LINK_STATUS_L, REG_LINK_STATUS_R,
                                              REG_DSP_STATUS, REG_PREFETCH_STATUS};
@@ -545,6 +581,7 @@ module tb_top;
     tag_errors_start[1] = host.batch_rdata[3];
     $display("controller up at %.0f ns, ERRORS 0x%08x after clearing, TAG_ERRORS %0d %0d",
              $realtime, value, tag_errors_start[0], tag_errors_start[1]);
+    check_power_up_errors(value);
   endtask
 
   // Consecutive reads and writes go out together in as few requests as the
@@ -708,6 +745,10 @@ module tb_top;
           fork
             force_op(arg, data, at);
           join_none
+        OP_CAPTURE:
+          capture_op(arg, addr[19:0], data);
+        OP_READBACK:
+          readback_op(arg);
         default:
           fail($sformatf("unknown operation kind %0d", kind));
       endcase
@@ -842,6 +883,170 @@ module tb_top;
     end
   endtask
 
+  // Envelope ramp at the pins. The first ramp cause of the case (a reference
+  // event, an abort or a disarm) is moved in the model until it matches what
+  // arrived: first past the end, to find the first sample that left the
+  // undisturbed output, then to each sample just before it. The matching
+  // model run must agree on every ion through the 17 ramp steps and the zero
+  // words after them, for as long as the links keep sending.
+  //
+  // A lock loss of PLL A, B or C stops dsp and the links. When the links stop
+  // within LOCK_STOP_NS of one, the outputs are cut there: the words before
+  // the cut must follow the model, with the ramp or without it, and every
+  // word after it must be a zero word with the lost flag.
+  localparam int RAMP_STEPS = 17;
+  localparam int RAMP_TAIL = 24;
+  localparam realtime LOCK_STOP_NS = 3 * SAMPLE_NS;
+
+  function automatic realtime slot_time(input longint s);
+    return tb_pkg::start_time[0] + s * tb_pkg::sample_ns;
+  endfunction
+
+  function automatic bit all_links_sent(input longint s);
+    for (int link = 0; link < 4; link++)
+      if (!tb_pkg::lane_valid[4 * link][s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // first slot from `first` on in which some link stopped sending
+  function automatic longint first_gap(input longint first);
+    for (longint s = first > 1 ? first : 1; s < length && s < tb_pkg::MAX_SAMPLES; s++)
+      if (!all_links_sent(s) && all_links_sent(s - 1))
+        return s;
+    return -1;
+  endfunction
+
+  // slot at which the outputs were cut by a lock loss after `from`, or -1
+  task automatic find_cut(input realtime from, output longint cut, output realtime drop);
+    longint gap;
+    cut = -1;
+    drop = -1.0;
+    foreach (lock_drops[j])
+      if (lock_drops[j] > from && drop < 0.0)
+        drop = lock_drops[j];
+    if (drop < 0.0)
+      return;
+    gap = first_gap(0);
+    while (gap >= 0 && slot_time(gap) < drop - SAMPLE_NS)
+      gap = first_gap(gap + 1);
+    if (gap >= 0 && slot_time(gap) <= drop + LOCK_STOP_NS)
+      cut = gap;
+  endtask
+
+  // every received word from slot `first` until the next re-arm or start
+  task automatic check_zero_after_cut(input longint first, input realtime from);
+    realtime window_end;
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    int bad;
+    window_end = 1.0e18;
+    foreach (start_trigger_times[j])
+      if (start_trigger_times[j] > from && start_trigger_times[j] < window_end)
+        window_end = start_trigger_times[j];
+    foreach (rearm_times[j])
+      if (rearm_times[j] > from && rearm_times[j] < window_end)
+        window_end = rearm_times[j];
+    bad = 0;
+    for (longint s = first; s < length && s < tb_pkg::MAX_SAMPLES; s++)
+      for (int ion = 0; ion < 8; ion++)
+        if (received(ion, s, got_i, got_q, got_status) && tb_pkg::word_time[ion / 2][s] < window_end &&
+            (got_i != 0 || got_q != 0 || !got_status[2])) begin
+          if (bad < 4)
+            $display("sample %0d ion %0d after the cut: got I %0d Q %0d status %b", s, ion,
+                     $signed(got_i), $signed(got_q), got_status);
+          bad = bad + 1;
+        end
+    if (bad > 0)
+      fail($sformatf("%0d samples after the cut are not zero words with the lost flag", bad));
+  endtask
+
+  task automatic check_ramp();
+    longint cause, first_change, ramp_at, at, last, cut, stop;
+    int kind, arg, addr, data, mask, status, expected_i, expected_q, expected_status;
+    int mismatches, ramp_received;
+    realtime cause_time, drop;
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    cause = -1;
+    for (int index = 0; index < tb_case_op_count() && cause < 0; index++) begin
+      void'(tb_case_op(index, at, kind, arg, addr, data, mask, status));
+      if ((kind == OP_REFERENCE && arg != 0 && !(arg == 3 && data >= 9990 && data <= 10010)) ||
+          (kind == OP_WRITE && addr[19:0] == REG_ABORT) ||
+          (kind == OP_WRITE && addr[19:0] == REG_ARM && data[0] == 1'b0))
+        cause = at;
+    end
+    if (cause < 0)
+      return;
+
+    cause_time = loss_edge.size() > 0 ? loss_edge[0] : slot_time(cause);
+    find_cut(cause_time, cut, drop);
+    stop = cut >= 0 ? cut : length;
+    if (cut >= 0) begin
+      $display("outputs cut at sample %0d, the links stopped %.0f ns after a PLL lock loss %.0f ns after the last good reference edge",
+               cut, slot_time(cut) - drop, drop - cause_time);
+      check_zero_after_cut(cut, cause_time);
+    end
+
+    if (tb_case_moved_open(case_path, cause, length + 1000) == 0) begin
+      fail("the model cannot run the case without its ramp cause");
+      return;
+    end
+    first_change = -1;
+    for (longint s = cause; s < stop && first_change < 0; s++)
+      for (int ion = 0; ion < 8; ion++) begin
+        void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
+        if (received(ion, s, got_i, got_q, got_status) &&
+            (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]))
+          first_change = s;
+      end
+    if (first_change < 0 && cut >= 0) begin
+      $display("no ramp step reached the pins before the cut, every ion as the model until then");
+      return;
+    end
+    if (first_change < 0) begin
+      fail($sformatf("no ramp at the pins after the cause at sample %0d", cause));
+      return;
+    end
+
+    ramp_at = -1;
+    for (longint candidate = first_change - 3; candidate <= first_change && ramp_at < 0; candidate++) begin
+      if (candidate < cause || tb_case_moved_open(case_path, cause, candidate) == 0)
+        continue;
+      mismatches = 0;
+      ramp_received = 0;
+      last = candidate + RAMP_STEPS + RAMP_TAIL;
+      if (last > stop)
+        last = stop;
+      for (longint s = cause; s < last && s < length; s++)
+        for (int ion = 0; ion < 8; ion++) begin
+          void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
+          if (!received(ion, s, got_i, got_q, got_status))
+            continue;
+          if (ion == 0 && s >= candidate && s < candidate + RAMP_STEPS)
+            ramp_received = ramp_received + 1;
+          if (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]) begin
+            if (verbose && mismatches < 3)
+              $display("ramp from %0d, sample %0d ion %0d: got I %0d Q %0d status %b, expected I %0d Q %0d status %b",
+                       candidate, s, ion, $signed(got_i), $signed(got_q), got_status,
+                       $signed(expected_i[15:0]), $signed(expected_q[15:0]), expected_status[2:0]);
+            mismatches = mismatches + 1;
+          end
+        end
+      if (mismatches == 0)
+        ramp_at = candidate;
+    end
+    if (ramp_at < 0) begin
+      fail($sformatf("the outputs after sample %0d follow no ramp of the model started at samples %0d to %0d",
+                     first_change, first_change - 3, first_change));
+      return;
+    end
+    $display("ramp at the pins from sample %0d (cause at %0d), %0d of %0d steps received, every ion as the model",
+             ramp_at, cause, ramp_received, RAMP_STEPS);
+    if (ramp_received < RAMP_STEPS && !(cut >= 0 && ramp_received == cut - ramp_at))
+      fail($sformatf("the links stopped %0d steps into the ramp", ramp_received));
+  endtask
+
   task automatic check_links();
     realtime earliest, latest, latency_ns;
     int latency_samples;
@@ -935,6 +1140,442 @@ module tb_top;
       fail($sformatf("%0d requests refused, %0d restarts", host.refusals, host.restarts));
   endtask
 
+  // capture read-back
+
+  localparam logic [19:0] CAPTURE_BASE = 20'h5_0000;
+  localparam int CAPTURE_DEPTH = 2048;
+  localparam int READBACK_SETTLED = 0;
+  localparam int READBACK_RUNNING = 1;
+  localparam int READBACK_CUT = 2;
+
+  longint      capture_start [int];
+  logic [19:0] readback_address [int][$];
+  logic [31:0] readback_value [int][$];
+
+  // The list is handed over whole so that a transport can carry it in a few
+  // large requests. Here the reads run one after the other.
+  task automatic bus_read_list(input logic [19:0] addresses [$], output logic [31:0] values [$],
+                               output logic [1:0] statuses [$]);
+    // one batch, sent in requests of up to 181 reads
+    while (bus_locked)
+      #(10.0);
+    bus_locked = 1'b1;
+    host.drain();
+    host.batch_clear();
+    foreach (addresses[k])
+      host.batch_add(1'b0, addresses[k], 32'd0);
+    host.batch_run();
+    values = {};
+    statuses = {};
+    foreach (addresses[k]) begin
+      values.push_back(host.batch_rdata[k]);
+      statuses.push_back(host.batch_status[k]);
+    end
+    bus_locked = 1'b0;
+  endtask
+
+  task automatic capture_op(input int index, input logic [19:0] addr, input logic [31:0] data);
+    logic [1:0] status;
+    bus_write(addr, data, status);
+    if (status != 2'd0)
+      fail($sformatf("CAPTURE_CTRL write for capture %0d returned status %0d", index, status));
+  endtask
+
+  // A read-back of a running capture goes from the top address down, so
+  // that it meets the capture coming up.
+  task automatic readback_op(input int index);
+    int ions, first, count, capture, previous, mode;
+    longint cut_first, cut_last;
+    logic [19:0] addresses [$];
+    logic [31:0] values [$];
+    logic [1:0] statuses [$];
+    int refused;
+    if (tb_case_readback(index, ions, first, count, capture, previous, mode, cut_first, cut_last) != 0) begin
+      fail($sformatf("read-back %0d cannot be read from the case", index));
+      return;
+    end
+    for (int ion = 0; ion < 8; ion++)
+      if (ions[ion])
+        for (int j = 0; j < count; j++)
+          addresses.push_back(CAPTURE_BASE + 20'(CAPTURE_DEPTH * ion) +
+                              20'(mode == READBACK_RUNNING ? first + count - 1 - j : first + j));
+    bus_read_list(addresses, values, statuses);
+    refused = 0;
+    foreach (statuses[k])
+      if (statuses[k] != 2'd0) begin
+        if (refused < 4)
+          $display("capture read 0x%05x returned status %0d", addresses[k], statuses[k]);
+        refused = refused + 1;
+      end
+    if (refused > 0)
+      fail($sformatf("%0d of %0d capture reads of read-back %0d did not return ok", refused,
+                     addresses.size(), index));
+    readback_address[index] = addresses;
+    readback_value[index] = values;
+    note($sformatf("read-back %0d: %0d reads", index, addresses.size()));
+  endtask
+
+  // word a capture that began with `start` leaves at an address; bit 32 set
+  // when the model has no such sample
+  function automatic logic [32:0] captured_word(input longint start, input logic [19:0] address);
+    int i, q, status, ion, k;
+    ion = int'(address[13:11]);
+    k = int'(address[10:0]);
+    if (start < 0 || tb_case_expected(start + k, ion, i, q, status) != 0)
+      return {1'b1, 32'd0};
+    return {1'b0, q[15:0], i[15:0]};
+  endfunction
+
+  // Count the reads that fit one start of the capture and, for a cut, the
+  // range of cut addresses they allow (lowest and highest).
+  function automatic int readback_fit(input int index, input int mode, input longint start, input longint old_start,
+                                      input longint cut_first, input longint cut_last, output int cut_low,
+                                      output int cut_high);
+    logic [32:0] fresh, old;
+    int fits, k;
+    fits = 0;
+    cut_low = 0;
+    cut_high = CAPTURE_DEPTH;
+    foreach (readback_value[index][j]) begin
+      fresh = captured_word(start, readback_address[index][j]);
+      k = int'(readback_address[index][j][10:0]);
+      if (mode == READBACK_SETTLED) begin
+        if (!fresh[32] && fresh[31:0] == readback_value[index][j])
+          fits = fits + 1;
+      end else begin
+        old = captured_word(old_start, readback_address[index][j]);
+        if (mode == READBACK_RUNNING) begin
+          if ((!fresh[32] && fresh[31:0] == readback_value[index][j]) ||
+              (!old[32] && old[31:0] == readback_value[index][j]))
+            fits = fits + 1;
+        end else begin
+          fits = fits + 1;
+          if (fresh[32] || fresh[31:0] != readback_value[index][j])
+            cut_high = k < cut_high ? k : cut_high;
+          if (old[32] || old[31:0] != readback_value[index][j])
+            cut_low = k + 1 > cut_low ? k + 1 : cut_low;
+        end
+      end
+    end
+    if (mode == READBACK_CUT) begin
+      if (cut_first - start > cut_low)
+        cut_low = int'(cut_first - start);
+      if (cut_last - start < cut_high)
+        cut_high = int'(cut_last - start);
+      if (cut_low > cut_high)
+        fits = 0;
+    end
+    return fits;
+  endfunction
+
+  task automatic check_readback(input int index);
+    int ions, first, count, capture, previous, mode, kind;
+    longint cut_first, cut_last, first_start, last_start, old_start, chosen;
+    int fits, best_fits, cut_low, cut_high, shown, limits, fresh_count, old_count, differ;
+    longint best;
+    logic [32:0] fresh, old;
+    logic [31:0] value;
+    void'(tb_case_readback(index, ions, first, count, capture, previous, mode, cut_first, cut_last));
+    if (!readback_value.exists(index)) begin
+      fail($sformatf("read-back %0d did not run", index));
+      return;
+    end
+    void'(tb_case_capture(capture, kind, first_start, last_start));
+    if (capture_start.exists(capture))
+      first_start = capture_start[capture];
+    if (capture_start.exists(capture))
+      last_start = capture_start[capture];
+    old_start = -1;
+    if (mode != READBACK_SETTLED) begin
+      if (!capture_start.exists(previous)) begin
+        fail($sformatf("read-back %0d: the start of the earlier capture %0d is not known", index, previous));
+        return;
+      end
+      old_start = capture_start[previous];
+    end
+
+    // the first start in the window that every read fits
+    chosen = -1;
+    best = first_start;
+    best_fits = -1;
+    for (longint start = first_start; start <= last_start && chosen < 0; start++) begin
+      fits = readback_fit(index, mode, start, old_start, cut_first, cut_last, cut_low, cut_high);
+      if (fits == readback_value[index].size())
+        chosen = start;
+      else if (fits > best_fits) begin
+        best = start;
+        best_fits = fits;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("read-back %0d of capture %0d fits no start from %0d to %0d", index, capture,
+                     first_start, last_start));
+      shown = 0;
+      foreach (readback_value[index][j]) begin
+        fresh = captured_word(best, readback_address[index][j]);
+        old = captured_word(old_start, readback_address[index][j]);
+        if (shown < 8 && (fresh[32] || fresh[31:0] != readback_value[index][j])) begin
+          $display("  start %0d, 0x%05x: read 0x%08x, capture 0x%08x, earlier 0x%08x", best,
+                   readback_address[index][j], readback_value[index][j], fresh[31:0], old[31:0]);
+          shown = shown + 1;
+        end
+      end
+      return;
+    end
+    if (mode == READBACK_SETTLED && !capture_start.exists(capture)) begin
+      capture_start[capture] = chosen;
+      if (kind == 1)
+        $display("capture %0d, started by a register write, begins with sample %0d (window %0d to %0d)", capture,
+                 chosen, first_start, last_start);
+      else
+        $display("capture %0d, started at the frame start, begins with sample %0d", capture, chosen);
+    end
+
+    // what the reads saw
+    limits = 0;
+    fresh_count = 0;
+    old_count = 0;
+    differ = 0;
+    foreach (readback_value[index][j]) begin
+      value = readback_value[index][j];
+      if (value[15:0] == 16'h7FFF || value[15:0] == 16'h8000 || value[31:16] == 16'h7FFF || value[31:16] == 16'h8000)
+        limits = limits + 1;
+      if (mode != READBACK_SETTLED) begin
+        fresh = captured_word(chosen, readback_address[index][j]);
+        old = captured_word(old_start, readback_address[index][j]);
+        if (fresh[31:0] != old[31:0]) begin
+          differ = differ + 1;
+          if (value == fresh[31:0])
+            fresh_count = fresh_count + 1;
+          else
+            old_count = old_count + 1;
+        end
+      end
+    end
+    if (mode == READBACK_SETTLED)
+      $display("read-back %0d: %0d samples equal to capture %0d, %0d at the 16-bit limits", index,
+               readback_value[index].size(), capture, limits);
+    else begin
+      void'(readback_fit(index, mode, chosen, old_start, cut_first, cut_last, cut_low, cut_high));
+      $display("read-back %0d: %0d samples from capture %0d or %0d, %0d differ between them, %0d read new, %0d old%s",
+               index, readback_value[index].size(), capture, previous, differ, fresh_count, old_count,
+               mode == READBACK_CUT ? $sformatf(", cut between addresses %0d and %0d", cut_low, cut_high) : "");
+      // A check where both captures agree everywhere would prove nothing.
+      if (differ == 0)
+        fail($sformatf("read-back %0d cannot tell capture %0d from %0d", index, capture, previous));
+      if (mode == READBACK_CUT && (fresh_count == 0 || old_count == 0))
+        fail($sformatf("read-back %0d shows no cut: %0d new and %0d old samples", index, fresh_count, old_count));
+    end
+  endtask
+
+  // settled read-backs first, because they fix the start of a capture
+  task automatic check_readbacks();
+    int ions, first, count, capture, previous, mode;
+    longint cut_first, cut_last;
+    int total;
+    total = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int index = 0; tb_case_readback(index, ions, first, count, capture, previous, mode, cut_first,
+                                           cut_last) == 0; index++)
+        if ((mode == READBACK_SETTLED) == (pass == 0)) begin
+          check_readback(index);
+          total = total + 1;
+        end
+    if (total > 0)
+      $display("%0d capture read-backs checked", total);
+  endtask
+
+  // trigger sweep
+
+  // With +trigger_sweep_ps=STEP every start trigger after the first is
+  // placed STEP later in its sample than the one before, wrapping at the
+  // sample period.
+  int      sweep_step_ps = -1;
+  int      start_requests = 0;
+  realtime sweep_offset [$];
+  realtime trigger_pins_min_ns;
+  realtime trigger_pins_max_ns;
+  realtime trigger_sync_before_ns;
+  realtime trigger_sync_after_ns;
+  realtime marker_lead_ns;
+
+  initial begin
+    if (!$value$plusargs("trigger_pins_min_ns=%f", trigger_pins_min_ns))
+      trigger_pins_min_ns = TRIGGER_PINS_MIN_NS;
+    if (!$value$plusargs("trigger_pins_max_ns=%f", trigger_pins_max_ns))
+      trigger_pins_max_ns = TRIGGER_PINS_MAX_NS;
+    if (!$value$plusargs("trigger_sync_before_ns=%f", trigger_sync_before_ns))
+      trigger_sync_before_ns = TRIGGER_SYNC_BEFORE_NS;
+    if (!$value$plusargs("trigger_sync_after_ns=%f", trigger_sync_after_ns))
+      trigger_sync_after_ns = TRIGGER_SYNC_AFTER_NS;
+    if (!$value$plusargs("marker_lead_ns=%f", marker_lead_ns))
+      marker_lead_ns = MARKER_LEAD_NS;
+  end
+
+  function automatic realtime trigger_offset(input int input_index);
+    realtime offset;
+    if (sweep_step_ps < 0 && !$value$plusargs("trigger_sweep_ps=%d", sweep_step_ps))
+      sweep_step_ps = 0;
+    offset = DSP_CYCLE_NS;
+    if (input_index == 0) begin
+      if (sweep_step_ps > 0 && start_requests > 0) begin
+        offset = ((start_requests - 1) * sweep_step_ps) / 1000.0;
+        offset = offset - SAMPLE_NS * $floor(offset / SAMPLE_NS);
+      end
+      sweep_offset.push_back(offset);
+      start_requests = start_requests + 1;
+    end
+    return offset;
+  endfunction
+
+  // Latency from each swept trigger edge to the next frame-start word on
+  // link 0. Every latency must lie in the asynchronous window. An edge from
+  // TRIGGER_SYNC_BEFORE_NS before to TRIGGER_SYNC_AFTER_NS after the start
+  // of a sample must come out exactly LATENCY_PINS samples after that start,
+  // so an edge late in one sample is counted from the next.
+  task automatic check_trigger_sweep();
+    realtime edge_time, sample_start, word, latency_ns, lowest, highest, covered, offset;
+    int samples, checked, exact, outside;
+    if (sweep_step_ps <= 0)
+      return;
+    if (trigger_pins_min_ns < 0 || trigger_pins_max_ns < 0 || trigger_sync_before_ns < 0 || trigger_sync_after_ns < 0) begin
+      fail("the trigger windows of latency.svh are not set");
+      return;
+    end
+    checked = 0;
+    exact = 0;
+    outside = 0;
+    lowest = 1.0e9;
+    highest = 0.0;
+    covered = 0.0;
+    for (int k = 1; k < start_trigger_times.size() && k < sweep_offset.size(); k++) begin
+      edge_time = start_trigger_times[k];
+      sample_start = edge_time - sweep_offset[k];
+      word = -1.0;
+      for (int s = 0; s < tb_pkg::MAX_SAMPLES && word < 0.0; s++)
+        if (tb_pkg::lane_valid[0][s] && tb_pkg::lane_word[0][s][16] && tb_pkg::word_time[0][s] > edge_time)
+          word = tb_pkg::word_time[0][s];
+      if (word < 0.0) begin
+        fail($sformatf("no frame-start word after the trigger at %.3f ns", edge_time));
+        continue;
+      end
+      latency_ns = word - edge_time;
+      offset = sweep_offset[k];
+      if (offset >= SAMPLE_NS - trigger_sync_before_ns) begin
+        offset = offset - SAMPLE_NS;
+        sample_start = sample_start + SAMPLE_NS;
+      end
+      samples = int'($floor((word - sample_start) / SAMPLE_NS + 0.001));
+      note($sformatf("trigger %.3f ns from the start of its sample: %.3f ns, %0d samples", offset, latency_ns, samples));
+      checked = checked + 1;
+      if (sweep_offset[k] > covered)
+        covered = sweep_offset[k];
+      if (latency_ns < lowest)
+        lowest = latency_ns;
+      if (latency_ns > highest)
+        highest = latency_ns;
+      if (latency_ns < trigger_pins_min_ns - 0.01 || latency_ns > trigger_pins_max_ns + 0.01) begin
+        fail($sformatf("trigger %.3f ns into its sample: latency %.3f ns outside %.1f to %.1f ns",
+                       sweep_offset[k], latency_ns, trigger_pins_min_ns, trigger_pins_max_ns));
+        outside = outside + 1;
+      end
+      if (offset >= -trigger_sync_before_ns && offset <= trigger_sync_after_ns) begin
+        exact = exact + 1;
+        if (samples != latency_pins)
+          fail($sformatf("trigger %.3f ns from the start of its sample: %0d samples, expected %0d", offset,
+                         samples, latency_pins));
+      end
+    end
+    $display("trigger sweep: %0d edges from 0 to %.3f ns into the sample, latency %.3f to %.3f ns, %0d in the synchronous window",
+             checked, covered, lowest, highest, exact);
+    if (covered + sweep_step_ps / 1000.0 < SAMPLE_NS - 0.001)
+      fail($sformatf("the trigger sweep covers only %.3f ns of the sample", covered));
+    if (exact == 0)
+      fail("no swept trigger fell in the synchronous window");
+  endtask
+
+  // markers
+
+  realtime marker_rise [2][$];
+  realtime marker_fall [2][$];
+
+  always @(posedge marker[0]) if (tb_pkg::collect) marker_rise[0].push_back($realtime);
+  always @(negedge marker[0]) if (tb_pkg::collect) marker_fall[0].push_back($realtime);
+  always @(posedge marker[1]) if (tb_pkg::collect) marker_rise[1].push_back($realtime);
+  always @(negedge marker[1]) if (tb_pkg::collect) marker_fall[1].push_back($realtime);
+
+  // one marker edge expected at `at`, within 0.1 ns
+  function automatic bit marker_edge_at(input int index, input bit rising, input realtime at);
+    if (rising) begin
+      foreach (marker_rise[index][k])
+        if (marker_rise[index][k] > at - 0.1 && marker_rise[index][k] < at + 0.1)
+          return 1'b1;
+    end else begin
+      foreach (marker_fall[index][k])
+        if (marker_fall[index][k] > at - 0.1 && marker_fall[index][k] < at + 0.1)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Marker 0 is high for the sample of every frame start and marker 1 for
+  // every sample with a gate active, each MARKER_LEAD_NS ahead of the first
+  // bit of the same sample's word at the link pins. Both directions are
+  // checked: every link edge has its marker edge and no marker edge is left.
+  task automatic check_markers();
+    int edges [2], missing;
+    bit now_bit, before_bit, before_valid;
+    realtime at;
+    if (marker_lead_ns < 0) begin
+      fail("MARKER_LEAD_NS is not set");
+      return;
+    end
+    if (misalign_allowed) begin
+      $display("markers not compared: a loss in this case stops the links while dsp runs on");
+      return;
+    end
+    missing = 0;
+    edges[0] = 0;
+    edges[1] = 0;
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      before_valid = 1'b0;
+      before_bit = 1'b0;
+      for (int s = 0; s < tb_pkg::MAX_SAMPLES; s++) begin
+        if (!tb_pkg::lane_valid[0][s]) begin
+          before_valid = 1'b0;
+          continue;
+        end
+        now_bit = tb_pkg::lane_word[0][s][16 + bit_index];
+        at = tb_pkg::word_time[0][s] - marker_lead_ns;
+        // the first word stored is a frame start, so marker 1 may rise there
+        if (s == 0)
+          before_valid = 1'b1;
+        if (before_valid && now_bit != before_bit) begin
+          edges[bit_index] = edges[bit_index] + 1;
+          if (!marker_edge_at(bit_index, now_bit, at)) begin
+            if (missing < 6)
+              $display("marker %0d: no %s edge at %.3f ns for sample %0d", bit_index, now_bit ? "rising" : "falling",
+                       at, s);
+            missing = missing + 1;
+          end
+        end
+        before_bit = now_bit;
+        before_valid = 1'b1;
+      end
+    end
+    $display("markers: %0d frame-start and %0d gate-active edges on link 0, markers %.3f ns ahead; marker edges %0d %0d",
+             edges[0], edges[1], marker_lead_ns, marker_rise[0].size() + marker_fall[0].size(),
+             marker_rise[1].size() + marker_fall[1].size());
+    if (missing > 0)
+      fail($sformatf("%0d link edges have no marker edge %.3f ns ahead", missing, marker_lead_ns));
+    if (edges[0] != marker_rise[0].size() + marker_fall[0].size())
+      fail($sformatf("marker 0 has %0d edges, link 0 %0d", marker_rise[0].size() + marker_fall[0].size(), edges[0]));
+    if (edges[1] != marker_rise[1].size() + marker_fall[1].size())
+      fail($sformatf("marker 1 has %0d edges, link 0 %0d", marker_rise[1].size() + marker_fall[1].size(), edges[1]));
+    if (edges[0] == 0)
+      fail("no frame-start edge to time the markers against");
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -976,6 +1617,7 @@ module tb_top;
     $display("case %s: %0d samples, %0d operations", case_name, length, tb_case_op_count());
 
     bring_up();
+    tb_pkg::sample_ns = reference.period / 3.0;
     if (failures == 0)
       run_operations();
 
@@ -990,8 +1632,12 @@ module tb_top;
       check_links();
       check_zero_runs();
       check_loss_times();
+      check_ramp();
       dump_ion();
       compare_samples();
+      check_readbacks();
+      check_trigger_sweep();
+      check_markers();
     end
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));

@@ -118,7 +118,10 @@ module mac_rx (
     end else begin
       case (state)
         S_WAIT_IDLE: if (!in_valid) state <= S_IDLE;
-        S_IDLE: if (in_valid) state <= in_byte == 8'h55 ? S_PREAMBLE : S_SKIP;
+        S_IDLE: begin
+          if (in_valid && in_byte == 8'h55) state <= S_PREAMBLE;
+          else if (in_valid) state <= S_SKIP;
+        end
         S_PREAMBLE: begin
           if (!in_valid) state <= S_IDLE;
           else if (in_byte == 8'hD5) state <= S_DATA;

@@ -52,6 +52,7 @@ module mac_tx (
     if (rst) begin
       state <= T_IDLE;
       line_enable <= 1'b0;
+      line_byte <= '0;
       frame_sent <= 1'b0;
     end else begin
       frame_sent <= 1'b0;

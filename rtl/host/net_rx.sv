@@ -454,9 +454,10 @@ module net_rx (
       udp_length_ok <= 1'b0;
       echo_possible <= 1'b0;
     end else if (state == FOLD) begin
-      if (ether_type == ETHERTYPE_ARP)
-        outcome <= arp_match && arp_complete && arp_free ? OUTCOME_ARP_REPLY : OUTCOME_ARP_IGNORED;
-      else if (ether_type != ETHERTYPE_IPV4) outcome <= OUTCOME_OTHER;
+      if (ether_type == ETHERTYPE_ARP) begin
+        if (arp_match && arp_complete && arp_free) outcome <= OUTCOME_ARP_REPLY;
+        else outcome <= OUTCOME_ARP_IGNORED;
+      end else if (ether_type != ETHERTYPE_IPV4) outcome <= OUTCOME_OTHER;
       else if (header_error) outcome <= OUTCOME_HEADER_ERROR;
       else if (ip_fragment) outcome <= OUTCOME_FRAGMENT;
       else if (!destination_match) outcome <= OUTCOME_WRONG_ADDRESS;

@@ -400,8 +400,11 @@ module net_tx (
   assign fifo_pop = frame_valid && frame_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) fifo <= '{default: '0};
-    else if (s3_valid) fifo[fifo_write] <= {s3_last, s3_byte};
+    if (rst) begin
+      for (int k = 0; k < 4; k++) fifo[k] <= '0;
+    end else if (s3_valid) begin
+      fifo[fifo_write] <= {s3_last, s3_byte};
+    end
   end
 
   always_ff @(posedge clk) begin

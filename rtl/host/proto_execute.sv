@@ -101,7 +101,10 @@ module proto_execute (
     state_next = state;
     case (state)
       IDLE: if (request_seen) state_next = RUN;
-      RUN: if (run_end) state_next = request_seen ? HEADER : IDLE;
+      RUN: begin
+        if (run_end && request_seen) state_next = HEADER;
+        else if (run_end) state_next = IDLE;
+      end
       HEADER: if (header_word == 3'd4) state_next = DONE;
       DONE, FAILED: if (!request_seen) state_next = IDLE;
       default: state_next = IDLE;
