@@ -12,8 +12,8 @@ NETLIST_TIMEOUT ?= 3600
 # the shortened monitor and host times of tb/latency.svh, as -G overrides
 NETLIST_PARAMETERS = $(shell sed -n 's/^ *\.\([A-Z_]*\)(\([0-9_]*\)).*/\1=\2/p' tb/latency.svh)
 
-# modules that the testbench supplies in place of the RTL
-NETLIST_BLACKBOX ?= host_port
+# modules that a testbench would supply in place of the RTL, none by default
+NETLIST_BLACKBOX ?=
 
 .PHONY: sim-netlist netlist
 
@@ -27,14 +27,12 @@ $(NETLIST_V): $(RTL_FILES) $(wildcard rtl/tables/*.mem) flow/netlist.tcl tb/late
 	  || { grep -A6 -E '(error|ERROR):' $(NETLIST_DIR)/netlist.log | head -40; exit 1; }
 	mv $@.partial $@
 
-NETLIST_TB_SOURCES := $(if $(filter host_port,$(NETLIST_BLACKBOX)),$(TB_SOURCES),$(filter-out tb/host_port.sv,$(TB_SOURCES)))
-
 $(NETLIST_SIM): $(NETLIST_V) $(NETLIST_MODELS) $(TB_MODELS) $(TB_SOURCES) tb/latency.svh tb/dpi/case_dpi.cpp $(MODEL_LIB)
 	@mkdir -p $(NETLIST_DIR)/sim
 	@test -d $(NETLIST_LIB) || { echo "sim-netlist: yosys cell library not found"; exit 1; }
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(NETLIST_DIR)/sim -I$(NETLIST_LIB) \
-	  +define+AMBER_TOP_PARAMETERS= -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-	  $(TB_MODELS) $(NETLIST_MODELS) $(RTL_PKG) $(NETLIST_V) $(NETLIST_TB_SOURCES) \
+	  +define+AMBER_TOP_PARAMETERS= +define+AMBER_NETLIST -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+	  $(TB_MODELS) $(NETLIST_MODELS) $(RTL_PKG) $(NETLIST_V) $(TB_SOURCES) \
 	  tb/dpi/case_dpi.cpp $(abspath $(MODEL_LIB)) \
 	  > $(NETLIST_DIR)/sim-build.log 2>&1 || { tail -40 $(NETLIST_DIR)/sim-build.log; exit 1; }
 

@@ -242,10 +242,14 @@ module tb_top;
   realtime rearm_times [$];
   realtime lock_drops [$];
 
+  // The netlist run has no hierarchy below the top, so it does without the
+  // lock and re-arm times, which only the loss cases need.
+`ifndef AMBER_NETLIST
   // lock losses of PLL A, B and C, which stop dsp and the links
   always @(negedge dut.lock_a or negedge dut.lock_b or negedge dut.lock_c)
     if (tb_pkg::collect)
       lock_drops.push_back($realtime);
+`endif
 
   task automatic fail(input string message);
     $display("%t FAIL: %s", $realtime, message);
@@ -676,11 +680,13 @@ module tb_top;
       fail($sformatf("%0d accesses have no result", expect_write.size() - checked));
   endtask
 
+`ifndef AMBER_NETLIST
   // accepted re-arm writes, seen at the host port's bus master
   always @(posedge dut.u_host.ctl_clk)
     if (dut.u_host.m_req && dut.u_host.m_ack && dut.u_host.m_write && dut.u_host.m_addr == REG_REARM
         && dut.u_host.m_status == 2'd0)
       rearm_times.push_back($realtime);
+`endif
 
   task automatic run_operations();
     int count, index;
