@@ -1,0 +1,26 @@
+# Netlist smoke runs
+
+`make sim-netlist` synthesizes the whole design with the simulation
+build's shortened monitor and host times (top-level parameter overrides,
+so the netlist differs from the placed one only in those constants), builds
+the Verilator testbench on it with yosys's ECP5 cell library and our
+DP16KD and MULT18X18D models, and runs one case, `wait_trigger` by default.
+The models are checked against yosys's own mapping by
+`make netlist-cells-check`, which is part of `make test`.
+
+| Commit | Host port | Case | Result | Wall time |
+|---|---|---|---|---|
+| b117745 | bus-level model of the testbench in place of the host port (black box) | wait_trigger | PASS, 1100 samples compared with the model | 26 min 32 s (synthesis about 10 min, Verilator build about 15 min, case 22 s) |
+
+```
+PASS wait_trigger (22 s) 1100 samples compared
+1 passed, 0 failed
+real	26m31.825s
+```
+
+The netlist run does not go into the test command, because the synthesis
+and the Verilator build of 35,000 flip-flops and 21,000 LUTs take about 25
+minutes, longer than the whole of CI may. It is run with each full place
+and route. The loss cases cannot run on the netlist, because the testbench
+times them with two probes inside the design, which the flat netlist does
+not have.
