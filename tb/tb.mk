@@ -82,18 +82,8 @@ TB_UNIT_MODELS := tb/phy_model.sv tb/eeprom_model.sv tb/eth_host.sv
 sim-unit:
 	@mkdir -p $(TB_BUILD)/unit
 	@test -n "$(TB_UNITS)" || { echo "sim-unit: no unit benches"; exit 1; }
-	@passed=0; failed=0; \
-	for bench in $(TB_UNITS); do \
-	  name=$$(basename $$bench .sv); \
-	  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	       --top-module $$name -Mdir $(TB_BUILD)/unit/$$name $(TB_MODELS) $(RTL_SIM_FILES) $(TB_UNIT_MODELS) $$bench \
-	       > $(TB_BUILD)/unit/$$name.build.log 2>&1 \
-	     && timeout 300 $(TB_BUILD)/unit/$$name/V$$name > $(TB_BUILD)/unit/$$name.log 2>&1 \
-	     && grep -q "^UNIT PASS" $(TB_BUILD)/unit/$$name.log; then \
-	    echo "PASS $$name"; passed=$$((passed+1)); \
-	  else \
-	    echo "FAIL $$name"; tail -20 $(TB_BUILD)/unit/$$name.log $(TB_BUILD)/unit/$$name.build.log 2>/dev/null | grep -v "^$$" | tail -20; \
-	    failed=$$((failed+1)); \
-	  fi; \
-	done; \
+	@printf '%s\n' $(TB_UNITS) | xargs -P $(TB_JOBS) -I{} tb/run_unit.sh $(TB_BUILD)/unit {} \
+	  $(TB_MODELS) $(RTL_SIM_FILES) $(TB_UNIT_MODELS) | tee $(TB_BUILD)/unit/results.txt
+	@passed=$$(grep -c "^PASS " $(TB_BUILD)/unit/results.txt); \
+	failed=$$(( $(words $(TB_UNITS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
