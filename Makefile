@@ -16,6 +16,7 @@ include model/model.mk
 include host/client.mk
 include tb/tb.mk
 include tb/netlist.mk
+include tb/rate.mk
 include tb/netlist/cells.mk
 include flow/flow.mk
 include formal/murphi.mk

@@ -626,3 +626,59 @@ Each check of the models was seen to fail on a bad input in the same bench:
 a looped frame with a bad FCS, a runt, a 1604-byte frame, a short preamble,
 a gap of 8 bytes, TXC 0.3 ns after the data, an MDIO write with turnaround
 11, and a reply with a UDP checksum each count exactly the expected errors.
+
+Rate run
+========
+
+``make rate-run`` runs one long case that keeps the SRAM, the host port and
+the links at the specification's rates together, outside CI.
+``tb/rate_run.py`` writes the case into ``build/tb/rate/rate.case``, runs it
+in a build of its own (``build/tb/rate/sim``) that binds
+``tb/rate_monitor.sv`` into the testbench, and writes the figures to
+``build/tb/rate/figures.txt``.
+
+In the case all sixteen tones play 32 back-to-back gates of 1024 samples,
+each holding 32 segments of 32 samples for every tone. The gates take their
+segments in four arrangements from 64 segments per tone, so every tone plays
+1024 segments and passes through its 16-segment cache 64 times. From sample
+1024 the host posts 900 segments (25 requests of 36 segments, two in flight)
+at addresses that no gate uses, and once the play has ended it posts 900
+more. UNDERRUN, TONE_ERRORS and ERRORS bit 4 must read zero after the play
+and at the end, SEGMENTS_WRITTEN must count every segment, and every sample
+of the case is compared with the model as in any other case.
+
+The monitor logs every word registered at the SRAM pins and, once the
+testbench stops collecting, the words of each link lane and the contents of
+every written SRAM address. The script takes the figures from that log:
+
+======================  ==================================================================
+Figure                  How it is measured
+======================  ==================================================================
+SRAM read rate          read words at the SRAM pins after the start trigger. Every tone
+                        starts a segment on the same sample, so the reads come in rounds
+                        of 16 bursts, and the rate is the words of every round but the
+                        last over the time from the first round to the last. It must
+                        reach 60 M words/s, and the reads must be exactly the 65,536
+                        words of the played segments.
+Upload rate             segments after the first over the time from the first word of the
+                        first segment to that of the last, at the SRAM pins, with 144 bits
+                        of payload a segment. The upload while playing must lie within the
+                        play's reads, the idle one after them and after the last
+                        gate-active word. Every uploaded word must be written exactly once
+                        and must be in the SRAM model at the end.
+Link word rate          words after the first on each lane over the time from the first
+                        word to the last, from the frame start to the end of the case,
+                        times four lanes, with 16 payload bits a word. It must reach
+                        1.92 Gb/s, and every slot must hold a word.
+======================  ==================================================================
+
+The run ends with ``RATE PASS`` or ``RATE FAIL`` and fails on a failed
+testbench check (a sample that differs from the model, a register read, a
+late operation), on a figure below its requirement, which is printed as
+``MISS``, on a figure that cannot be made, on a log that cannot be read or
+ends early, and when ``RATE_TIMEOUT`` (3600 s of wall time) passes.
+``RATE_PLUSARGS`` passes plusargs to the simulator and ``RATE_OUT`` names
+another output folder. With ``+rate_sram_slot=N`` the monitor holds the ready
+between the SRAM controller and the prefetcher low in all but one sram cycle
+of N, as a slower SRAM would, and with N = 10 the bursts fall to 12 M/s, below
+the 15 M/s that play needs.

@@ -13,3 +13,4 @@ the command that made them. Failed runs stay, with the fix that followed.
 | `ooc-link/` | out-of-context timing of a link side, the reference monitor and the PLLs |
 | `pnr-history/` | full-design runs before the current one, each with its cause and fix |
 | `pnr/` | the current full-design run on the committed seed and three others (`make pnr-seeds`) |
+| `rate/` | full-length rate run in Verilator: SRAM reads, host uploads and link words at the specification's rates (`make rate-run`) |
