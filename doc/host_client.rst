@@ -300,5 +300,6 @@ fails when a test fails or errs, when the tool cannot be built, and when no
 test runs. It took 6.7 s on a build folder where ``make model-test`` had run,
 and 14.7 s from an empty build folder, compiling the model library.
 
-Nothing here has run against the host port RTL, which is not built in this
-release, or against a controller on a network.
+The client has not run against the host port RTL in simulation or against a
+controller on a network. The testbench's own host model, which follows the
+same rules, is what runs against the RTL.

@@ -9,9 +9,9 @@ register reads and writes, and the controller answers each request with one
 reply datagram. The
 controller executes requests strictly one after the other in sequence-number
 order, and it never executes a request twice, so a host can retry any request
-without fear of a second write. The host port RTL is not part of this
-release. This document fixes the rules it must follow, and the Murphi models
-in ``formal/`` check them.
+without fear of a second write. This document fixes the rules that the host
+port follows ("Host port" describes its RTL), and the Murphi models in
+``formal/`` check them.
 
 Sessions and sequence numbers
 =============================

@@ -24,8 +24,8 @@ The host port carries bus accesses in UDP datagrams. The session number, the
 sequence rule (only the request after the last one executed runs, a repeat of
 it gets the stored reply, and every refusal returns the last executed
 number), the stale and gap statuses and the replies for an unknown outcome are
-specified in "Host register protocol". The host port is not built in this
-release, so the register bus is reached over JTAG.
+specified in "Host register protocol". The same bus can also be reached
+over JTAG.
 
 Bus transfers
 =============

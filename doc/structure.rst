@@ -18,7 +18,7 @@ Module                         Domain    Contents
 ``ref_monitor``                eth       period and frequency checks, re-arm rules
 ``reg_bus``                    ctl       block decode, posted writes, bridges
 ``reg_bridge``                 ctl/any   request and acknowledge crossing
-``host_port``                  eth       Ethernet host port (idle in this release)
+``host_port``                  eth       Ethernet host port, block 6 registers
 ``jtag_bridge``                jtck/ctl  register access over JTAG (ER1), second bus master
 ``sram_core``                  sram      controller, prefetcher, tables, arbiter
 ``command_fifo``               ctl/sram  posted command FIFO
@@ -201,9 +201,8 @@ clock, reset and a ready flag (high when the target is out of reset).
 ``host_port`` (eth, rgmii_rx, ctl)
 ----------------------------------
 
-``host_port`` is the bus master. In this release it is idle: it drives no
-request, sends no frame and holds the PHY in reset. The testbench replaces it
-with a bus-functional model of the same ports.
+``host_port`` is the bus master of the register protocol and the target of
+block 6. Its blocks and their interfaces are described in "Host port".
 
 ==============================================  =====  ==========  ==================================
 Port                                            Dir    Domain      Meaning
@@ -215,6 +214,10 @@ Port                                            Dir    Domain      Meaning
 ``m_wdata[31:0]``
 ``m_ack``, ``m_rdata[31:0]``,                   in     ctl
 ``m_status[1:0]``
+``reg_req``, ``reg_write``,                     in     ctl         block 6 target port
+``reg_addr[15:0]``, ``reg_wdata[31:0]``
+``reg_ack``, ``reg_rdata[31:0]``,               out    ctl
+``reg_error``
 ``tx_data_rise[3:0]``, ``tx_data_fall[3:0]``,   out    eth         to the RGMII output cells
 ``tx_ctl_rise``, ``tx_ctl_fall``
 ``rx_data_rise[3:0]``, ``rx_data_fall[3:0]``,   in     rgmii_rx    from the RGMII input cells
@@ -223,8 +226,9 @@ Port                                            Dir    Domain      Meaning
 ``mdio_in``                                     in     eth
 ``phy_reset_n``                                 out    eth
 ``eeprom_scl``, ``eeprom_sda_oe``               out    eth         open drain, low when set
-``eeprom_sda_in``                               in     eth
+``eeprom_scl_in``, ``eeprom_sda_in``            in     eth
 ``phy_int_n``                                   in     eth
+``status_led``                                  out    eth         ``led[3]``
 ==============================================  =====  ==========  ==================================
 
 Top-level ports
