@@ -626,3 +626,29 @@ Each check of the models was seen to fail on a bad input in the same bench:
 a looped frame with a bad FCS, a runt, a 1604-byte frame, a short preamble,
 a gap of 8 bytes, TXC 0.3 ns after the data, an MDIO write with turnaround
 11, and a reply with a UDP checksum each count exactly the expected errors.
+
+Planted faults
+==============
+
+``make mutation`` plants each fault of ``tests/mutation/faults.tsv`` in its
+own copy of the design and runs the row's check there, as described in
+"Planted faults". Every case's register traffic passes through the host
+port, so host port rows are checked by ``make sim`` like the rest of the RTL.
+On a mutant the run stops at the first failing case, since one is enough to
+catch it. The host port rows are these:
+
+=====  ==========================  ==========  ==================================================
+Row    Fault                       Check       Result
+=====  ==========================  ==========  ==================================================
+M06    ``host_regs`` sets the      sim         caught at the bring-up of ``conditioning``, the
+       error of every block 6                  first case run, where the HOST_STATUS read
+       access                                  returns status 3
+M07    ``host_regs`` pads the      none        equivalent, both conditions hold for 19 events
+       event view on ``>=``
+M08    ``host_mgmt`` never sets    sim         missed, every case passes
+       the set-up bit
+=====  ==========================  ==========  ==================================================
+
+The bring-up checks HOST_STATUS bits 0 to 4 and 7 but not 5 and 6, so M08
+runs through every case. The unit bench ``mgmt_tb.sv`` requires both bits
+and catches the same fault under ``make sim-unit``.

@@ -18,11 +18,11 @@ CHECKS = ('sim', 'sim-unit', 'lint', 'model-test', 'pin-check', 'pack')
 STATUSES = ('active', 'equivalent')
 
 # what a copy of the design needs for every make target
-COPY_ITEMS = ['Makefile', 'rtl', 'constraints', 'tb', 'tests', 'model', 'flow', 'doc', 'formal']
-REQUIRED_ITEMS = ['Makefile', 'rtl', 'constraints', 'tb', 'model', 'flow']
+COPY_ITEMS = ['Makefile', 'rtl', 'constraints', 'tb', 'tests', 'model', 'host', 'flow', 'doc', 'formal']
+REQUIRED_ITEMS = ['Makefile', 'rtl', 'constraints', 'tb', 'model', 'host', 'flow']
 
-# The testbench replaces the host port by its own model, so only lint sees it.
-NOT_SIMULATED = {'rtl/host/host_port.sv'}
+# RTL files that the testbench replaces by a model, checked by lint instead of sim
+NOT_SIMULATED = set()
 
 PACKAGE = 'CABGA756'
 DEVICE = 'LFE5U-85F'
@@ -447,7 +447,7 @@ def apply_row(copy, row):
     return index + 1
 
 
-def make(copy, target, args, log):
+def make(copy, target, args, log, stop_at_failure=False):
     command = ['make', '-C', copy, target, f'BUILD={os.path.join(copy, "build")}',
                f'TB_JOBS={args.jobs}', f'TB_CASE_TIMEOUT={args.case_timeout}']
     if args.cases:
@@ -458,16 +458,38 @@ def make(copy, target, args, log):
     with open(log, 'a') as out:
         out.write('$ ' + ' '.join(command) + '\n')
         out.flush()
+        offset = out.tell()
         process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT,
                                    env=environment, start_new_session=True)
-        try:
-            code = process.wait(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            out.write(f'\nno result within {args.timeout} s\n')
-            return None
-    return code
+        deadline = time.time() + args.timeout
+        while True:
+            try:
+                return process.wait(timeout=5)
+            except subprocess.TimeoutExpired:
+                pass
+
+            # One failing case is enough to catch a mutant, so the other cases are not
+            # waited for. The lines after a unit bench's FAIL get two seconds to arrive.
+            if stop_at_failure and failure_since(log, offset):
+                try:
+                    return process.wait(timeout=2)
+                except subprocess.TimeoutExpired:
+                    pass
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                out.write('\nstopped at the first failing case\n')
+                return 1
+            if time.time() > deadline:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                out.write(f'\nno result within {args.timeout} s\n')
+                return None
+
+
+def failure_since(log, offset):
+    with open(log, encoding='utf-8', errors='replace') as text:
+        text.seek(offset)
+        return re.search(r'^FAIL ', text.read(), re.M) is not None
 
 
 def prepare_build(copy, row_file, args):
@@ -509,7 +531,7 @@ def run_check(copy, check, row_file, args, log):
             return 'error', 'sim build timed out'
         if code != 0:
             return 'no-build', 'Verilator build failed'
-    code = make(copy, check, args, log)
+    code = make(copy, check, args, log, stop_at_failure=row_file is not None)
     if code is None:
         return 'error', f'{check} timed out after {args.timeout} s'
     if code == 0:

@@ -37,9 +37,11 @@ Comments and strings are never mutated.
 | `frequency` | LPF | a FREQUENCY value one MHz up or down |
 | `locate-bank` | LPF | a LOCATE moved to another bonded pin of the same bank |
 
-RTL rows are checked by `sim`, except for files that the testbench replaces
-(the host port), which get `lint`. LPF rows are checked by `pin-check`. The
-runner also accepts `sim-unit`, `model-test` and `pack`.
+RTL rows are checked by `sim`. A file that the testbench replaces by a model
+of its own would be listed in `NOT_SIMULATED` in `flow/mutate.py` and get
+`lint`, but the testbench now runs every RTL file, the host port included, and
+the list is empty. LPF rows are checked by `pin-check`. The runner also
+accepts `sim-unit`, `model-test` and `pack`.
 
 The current rows came from these draws:
 
@@ -48,13 +50,27 @@ The current rows came from these draws:
     python3 flow/mutate.py draw --seed 1 --count 1 --files rtl/link/link_framer.sv rtl/link/sample_ring.sv
     python3 flow/mutate.py draw --seed 1 --count 1 --files rtl/dsp/gate_sequencer.sv
     python3 flow/mutate.py draw --seed 1 --count 1 --files constraints/amber.lpf
+    python3 flow/mutate.py draw --seed 1 --count 2 --files 'rtl/host/*.sv'
+    python3 flow/mutate.py draw --seed 2 --count 1 --files 'rtl/host/*.sv'
+
+The host port draws take every file of `rtl/host/`. The second replaces M07,
+which is equivalent.
+
+## Equivalent rows
+
+M07 changes the pad of the Ethernet event view in `host_regs` from
+`2 * ETH_PAIRS > ETH_COUNTED` to `>=`. There are 19 counted events, so
+ETH_PAIRS is 10 and both conditions hold for 20 against 19. The pad is
+generated either way and the elaborated design does not change. The two
+differ only for an even count of events, and then the mutant would assign an
+empty range.
 
 ## The runner
 
 For each check in the table the runner first runs it on an unmutated copy,
 and a check that fails there fails every row that uses it. Each row then gets
 a fresh copy of `Makefile`, `rtl/`, `constraints/`, `tb/`, `tests/`,
-`model/`, `flow/`, `doc/` and `formal/` under `build/mutation/<id>/`, with
+`model/`, `host/`, `flow/`, `doc/` and `formal/` under `build/mutation/<id>/`, with
 exactly that row's line replaced, and the runner calls
 `make <check> BUILD=<copy>/build` there. The model library is copied from the
 main build instead of compiled again. A sim row first builds the simulator,
@@ -64,7 +80,10 @@ mutant does not build. A row counts as passed only when its check fails on
 the mutant. A missed mutant, a row whose text is not found, a baseline that
 fails, and a step over its time limit all count as failed, and the runner
 then exits with status 1. Sim rows run every case, three at a time, and
-`MUTATION_CASES` in `flow/mutation.mk` can name fewer.
+`MUTATION_CASES` in `flow/mutation.mk` can name fewer. On a mutant the
+runner stops `sim` and `sim-unit` at the first `FAIL` line, since one failing
+case or bench is enough to catch it. The baseline always runs to the end, so
+a missed mutant still costs a full run.
 
 ## Results
 
@@ -90,6 +109,51 @@ After those additions, `make mutation` in a clean clone (the last step of
 | M05 | `constraints/amber.lpf` | `locate-bank` | pin-check | caught, mdio on A26 where the plan has F20 |
 
 It closed with `5 passed, 0 failed` in about four minutes.
+
+### Host port rows
+
+With the host port in the simulated design we ran `make mutation` on the
+current table (M01 to M08) and, to see the new rows checked, again with
+`MUTATION_CASES` naming every case except the two capture cases. Both runs
+used 3 jobs on a shared machine.
+
+| Row | File | Operator | Check | Result |
+|---|---|---|---|---|
+| M06 | `rtl/host/host_regs.sv` | `bit-flip` | sim | caught, `conditioning` reads 0x60000 with status 3 (122 s) |
+| M07 | `rtl/host/host_regs.sv` | `relational` | - | equivalent, not run |
+| M08 | `rtl/host/host_mgmt.sv` | `bit-flip` | sim | missed, every case passes (285 s) |
+
+M08 leaves bit 6 of HOST_STATUS (PHY set up) clear. Nothing else in the
+design reads that bit, and the bring-up of every case checks bits 0 to 4 and
+7 only, so the cases pass. The unit bench `mgmt_tb.sv` requires bits 5 and 6
+after the set-up, and the same fault run under `sim-unit` from a scratch
+table was caught there (`FAIL mgmt_tb`). A check of bits 5 and 6 in the
+bring-up of `tb/tb_top.sv` would catch it under `sim`.
+
+Neither run closed clean, for reasons outside the host port rows:
+
+| Finding | Effect |
+|---|---|
+| `capture_frame_start` and `capture_register_start` fail on the unmutated design (operations about 1.66 ms late, words past the receive buffer), and under load the first also reaches the 120 s case limit | the baseline sim fails, so every sim row of the full run is an error |
+| The lines of M01, M02 and M03 were rewritten (`select_ion_index` in `dsp_datapath`, `resume` in `link_framer`) | the runner stops those rows with text not found, and their `original` and `mutated` cells need the follow-up described above |
+
+The runner used to leave `host/` out of its copies, although the Makefile
+includes `host/client.mk`, and every check then failed in under a second. The
+before run had that corrected and nothing else.
+
+| Run | Rows | Result | Time |
+|---|---|---|---|
+| full, before the host port rows | M01 to M05 | `1 passed, 4 failed` | 716 s |
+| full, with the host port rows | M01 to M08 | `1 passed, 6 failed` | 924 s |
+| without the capture cases | M01 to M08 | `3 passed, 4 failed` (M04, M05, M06 caught) | 1328 s |
+
+The two full runs differ only by the load of the machine (baseline sim
+225 s and 312 s, baseline sim-unit 489 s and 610 s), since the new sim rows
+stop at the failed baseline. A caught host port row costs about two minutes,
+most of it the Verilator build, because its run stops at the first failing
+case. A missed row such as M08 costs the build and every case. These runs
+stopped a unit bench's run at its `FAIL` line, and the two seconds given to
+the lines after it were added afterwards.
 
 ## The runner fails on a missed fault
 
