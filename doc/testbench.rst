@@ -682,3 +682,29 @@ another output folder. With ``+rate_sram_slot=N`` the monitor holds the ready
 between the SRAM controller and the prefetcher low in all but one sram cycle
 of N, as a slower SRAM would, and with N = 10 the bursts fall to 12 M/s, below
 the 15 M/s that play needs.
+
+Planted faults
+==============
+
+``make mutation`` plants each fault of ``tests/mutation/faults.tsv`` in its
+own copy of the design and runs the row's check there, as described in
+"Planted faults". Every case's register traffic passes through the host
+port, so host port rows are checked by ``make sim`` like the rest of the RTL.
+On a mutant the run stops at the first failing case, since one is enough to
+catch it. The host port rows are these:
+
+=====  ==========================  ==========  ==================================================
+Row    Fault                       Check       Result
+=====  ==========================  ==========  ==================================================
+M06    ``host_regs`` sets the      sim         caught at the bring-up of ``conditioning``, the
+       error of every block 6                  first case run, where the HOST_STATUS read
+       access                                  returns status 3
+M07    ``host_regs`` pads the      none        equivalent, both conditions hold for 19 events
+       event view on ``>=``
+M08    ``host_mgmt`` never sets    sim         missed, every case passes
+       the set-up bit
+=====  ==========================  ==========  ==================================================
+
+The bring-up checks HOST_STATUS bits 0 to 4 and 7 but not 5 and 6, so M08
+runs through every case. The unit bench ``mgmt_tb.sv`` requires both bits
+and catches the same fault under ``make sim-unit``.
