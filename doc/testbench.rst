@@ -301,7 +301,7 @@ It then reads HOST_STATUS, the addresses, SESSION and LAST_EXECUTED in one
 request and checks the EEPROM outcome, the address source, the link, the
 addresses and the session.
 
-The operations of a case go through the host in three ways:
+The operations of a case go through the host in four ways:
 
 * Reads and writes that follow each other in the case are posted together,
   also across waits for samples that have already passed, and sent in
@@ -317,6 +317,11 @@ The operations of a case go through the host in three ways:
   delay, so the reset lasts the samples the case asks for.
 * Polls, the re-arm watch and the end-of-case reads wait for every posted
   request and then go one request at a time.
+* A capture read-back waits for every posted request and then posts all its
+  reads at once. No read depends on another, so they go with two requests
+  in flight, in an even number of requests of nearly equal size and at most
+  181 reads each (12 of up to 171 reads for 2048 reads, 4 of 128 for 512),
+  so that both requests in flight carry the same work.
 
 A request of one access takes 2.6 µs from the host's send to its reply in
 the cases. A request of ``n`` accesses crosses the cable and the receive
@@ -324,6 +329,38 @@ frame FIFO in about ``2 × 8n × 8 ns`` before it executes, so a group of 67
 block 1 writes needs about 15 µs before its last access runs. Accepted REARM
 writes are timed at the host port's bus master, since the reply arrives
 later than the write.
+
+A request of 181 capture reads (a frame of 1510 bytes) spends its time as
+follows, measured at the RGMII pins and at the host port's internal
+signals (``rx_events``, ``request_done``, ``job_request``, ``m_req``,
+``exec_done``, ``reply_valid``):
+
+===========================================================  ========  ========
+Stage                                                        Time      Per read
+===========================================================  ========  ========
+request on the wire, 1522 byte times with preamble and FCS   12.17 µs  67 ns
+FCS check and commit into the receive frame FIFO             0.03 µs
+FIFO to the receive buffer at line rate (store and forward)  12.24 µs  67 ns
+check, launch into ctl and the first access                  0.17 µs
+execute on the register bus, 8 ctl cycles a read             29.10 µs  161 ns
+commit, ``reply_valid``, reply header and preamble           0.16 µs
+reply on the wire                                            12.18 µs  67 ns
+PHY model and host to the next request                       0.06 µs
+one request at a time                                        66.1 µs   365 ns
+===========================================================  ========  ========
+
+With one request at a time the bus is busy for 44 % of that, and the wire
+and the store and forward of the receive FIFO take the rest. With two in
+flight each request waits only for its own reply, so a read-back runs as
+two chains of requests. The second request of a read-back waits in the
+second receive buffer while the first executes, which sets the two chains
+one execute apart. A pair of requests then takes 66 µs, in which the bus
+executes for 58 µs and idles for 8 µs, so a read costs 182 ns. The first
+request's trip to the bus and the last reply are not overlapped, so 512
+reads take 116 µs, 1024 reads 215 µs, 2048 reads 402 µs (196 ns a read) and
+8192 reads 1.52 ms (186 ns a read). Only a third request in flight could
+hide the rest of the wire and FIFO time, and the protocol allows two, so
+this is the fastest the register path reads.
 
 A case also fails on an error counted by the host, PHY or EEPROM model, on a
 request repeated after its reply timeout, and on any refusal after the
@@ -427,9 +464,10 @@ S − 8 to S + 300, because the datapath still holds six earlier samples when
 the write is issued and a write may land up to 300 samples late.
 
 A ``readback`` line is one call of the testbench's list read, which is given
-every address of the line at once so that a transport can pack the reads
-into a few large requests. The data are checked at the end of the case, in
-the way the model picks from the state of the buffer at the read:
+every address of the line at once, and the host sends the reads with two
+requests in flight (see "Register traffic"). The data are checked at the
+end of the case, in the way the model picks from the state of the buffer at
+the read:
 
 =====================  ============================================================
 Buffer at the read     Check
@@ -453,8 +491,13 @@ past the length, a read-back while the buffer holds no known capture, a
 capture started while another may still run, a frame-start capture with a
 frame start within 300 samples of its write, and a dsp reset that stops a
 capture while a gate plays, because the samples around the stop are then
-unknown. A capture read takes about 160 ns in this testbench, so a case must
-leave about 10,000 samples for 2048 reads before its next operation.
+unknown. Over Ethernet a read-back of one ion (2048 reads) takes about
+402 µs, or 12,070 sample periods, and one of four ions about 1.52 ms
+(45,700), so a case must leave that much before its next operation and
+inside its length. The link receivers hold 65,536 samples from the first
+frame start (``MAX_SAMPLES``), so the eight ions of a frame-start capture
+are read back in two cases of four ions each, and the captures started by
+register writes have a case of their own.
 
 Trigger sweep and markers
 =========================
@@ -489,7 +532,9 @@ too high, the stopped read-back and CAPTURE_STATUS on a copy whose capture
 goes on through a dsp reset, the running read-back with one read value
 altered in the testbench, both trigger windows and the sweep's span with
 narrowed plusargs, and the markers with a lead 1.1 ns off and on a copy that
-pulses marker 0 at every 256th sample.
+pulses marker 0 at every 256th sample. The three read-back faults were run
+again on the cases of the table below after the reads moved to two requests
+in flight, with the same outcome.
 
 =================================  ==================================================
 Case                               What it checks
@@ -498,11 +543,12 @@ Case                               What it checks
                                    in full while the gate plays, ion 3 saturating in
                                    the mixer, CAPTURE_STATUS busy and done, a read
                                    past the buffers refused
-``capture_register_start.case``    ions 4 to 7 of a frame-start capture in full with
-                                   ion 7 saturating in the conditioning, a capture
-                                   started by a register write read during and after
-                                   it, a capture stopped by a dsp reset, and
-                                   CAPTURE_STATUS after the reset
+``capture_conditioning.case``      ions 4 to 7 of a frame-start capture in full with
+                                   ion 7 saturating in the conditioning
+``capture_register_start.case``    a quarter of ion 5 of a frame-start capture read
+                                   after it, a capture started by a register write
+                                   read during and after it, a capture stopped by a
+                                   dsp reset, and CAPTURE_STATUS after the reset
 ``trigger_sweep.case``             67 start triggers 0.5 ns apart across one sample
                                    period against both trigger windows, and the
                                    markers of 68 frames

@@ -764,18 +764,26 @@ module eth_host (
     end
   end
 
-  // Sends one request of posted accesses from first, at most 181 and ending
-  // before a SEG_ADDR write when it must be cut, once a slot is free.
+  // Accesses per request of posted accesses, at most 181. A caller with a
+  // long list of independent reads may set it lower for the length of the
+  // list, so that the list splits into an even number of nearly equal
+  // requests.
+  int posted_limit = MAX_ACCESSES;
+
+  // Sends one request of posted accesses from first, at most posted_limit
+  // and ending before a SEG_ADDR write when it must be cut, once a slot is
+  // free.
   task automatic send_posted(input int first, input int last, output int next);
-    int count, slot;
+    int count, slot, limit;
     bit alone;
+    limit = posted_limit > 0 && posted_limit < MAX_ACCESSES ? posted_limit : MAX_ACCESSES;
     count = last - first;
-    if (count > MAX_ACCESSES) begin
-      count = MAX_ACCESSES;
+    if (count > limit) begin
+      count = limit;
       while (count > 1 && !(posted_write[first + count] && posted_address[first + count] == SEG_ADDR))
         count = count - 1;
       if (count == 1)
-        count = MAX_ACCESSES;
+        count = limit;
     end
     alone = 1'b0;
     for (int k = first; k < first + count; k++)

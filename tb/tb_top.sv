@@ -1153,25 +1153,45 @@ module tb_top;
   logic [31:0] readback_value [int][$];
 
   // The list is handed over whole so that a transport can carry it in a few
-  // large requests. Here the reads run one after the other.
+  // large requests. The reads go out as posted accesses, in requests of up
+  // to 181 with two requests in flight, which "Host register protocol"
+  // allows because no read depends on another. A read that stops its
+  // request on not ready or error is not checked here: its status comes
+  // back to the caller, and the rest of its request is sent again.
   task automatic bus_read_list(input logic [19:0] addresses [$], output logic [31:0] values [$],
                                output logic [1:0] statuses [$]);
-    // one batch, sent in requests of up to 181 reads
+    int first, pairs;
     while (bus_locked)
       #(10.0);
     bus_locked = 1'b1;
     host.drain();
-    host.batch_clear();
-    foreach (addresses[k])
-      host.batch_add(1'b0, addresses[k], 32'd0);
-    host.batch_run();
+    check_results();
+    // Each of the two requests in flight waits for its own reply before the
+    // next one goes out in its place, so the list runs as two chains of
+    // requests. An even number of requests of nearly equal size, each at
+    // most 181 reads, gives both chains the same work.
+    pairs = (addresses.size() + 2 * 181 - 1) / (2 * 181);
+    host.posted_limit = pairs > 0 ? (addresses.size() + 2 * pairs - 1) / (2 * pairs) : 181;
+    first = host.posted_write.size();
+    foreach (addresses[k]) begin
+      host.post(1'b0, addresses[k], 32'd0);
+      expect_write.push_back(1'b0);
+      expect_addr.push_back(addresses[k]);
+      expect_data.push_back(32'd0);
+      expect_mask.push_back(32'd0);
+      expect_status.push_back(-1);
+    end
+    host.post_send();
+    host.drain();
+    host.posted_limit = 181;
     values = {};
     statuses = {};
     foreach (addresses[k]) begin
-      values.push_back(host.batch_rdata[k]);
-      statuses.push_back(host.batch_status[k]);
+      values.push_back(host.posted_rdata[first + k]);
+      statuses.push_back(host.posted_status[first + k]);
     end
     bus_locked = 1'b0;
+    check_results();
   endtask
 
   task automatic capture_op(input int index, input logic [19:0] addr, input logic [31:0] data);
