@@ -20,7 +20,8 @@ done
 # goes on to the report, which then fails.
 router=${PNR_ROUTER:-router1}
 place_and_route() {
-  PLACEMENT_OUT="$work/placement.txt" nextpnr-ecp5 $device --lpf $lpf --json "$netlist" \
+  PLACEMENT_OUT="$work/placement.txt" ROUTE_DELAYS_OUT="$work/route_delays.tsv" \
+    nextpnr-ecp5 $device --lpf $lpf --json "$netlist" \
     --placer "$1" --router "$router" --seed "$seed" --threads 1 \
     --report "$work/report.json" --detailed-timing-report \
     --textcfg "$work/amber.config" --post-route flow/placement_dump.py \

@@ -150,6 +150,7 @@ def main():
     parser.add_argument('--pnr-status', type=int, required=True)
     parser.add_argument('--pack-status', required=True)
     parser.add_argument('--runtime', type=int, required=True)
+    parser.add_argument('--doc', default='doc/clocks.rst')
     args = parser.parse_args()
 
     os.makedirs(args.record, exist_ok=True)
@@ -255,6 +256,22 @@ def main():
                 out.append(f'- edge clock `{net}` promoted to bank {bank} ECLK{index}')
             out.append('')
 
+    # clock crossings against the crossing table of the clock and reset plan
+    # crossing_check takes the log parser from this file, so it is imported
+    # here and not at the top, where the two imports would go round in a circle.
+    import crossing_check
+    crossings, crossing_failures = crossing_check.run_check(args.work, args.doc)
+    with open(os.path.join(args.record, 'crossings.md'), 'w') as f:
+        f.write(crossings)
+    out.append('## Clock crossings')
+    out.append('')
+    if crossing_failures:
+        out.append(f'{len(crossing_failures)} crossing failures, listed in [crossings.md](crossings.md).')
+        problems += [f'crossing: {failure}' for failure in crossing_failures]
+    else:
+        out.append('Every bounded crossing is within its bound, see [crossings.md](crossings.md).')
+    out.append('')
+
     # placement picture
     dump = os.path.join(args.work, 'placement.txt')
     picture = os.path.join(args.record, 'placement.png')
@@ -289,7 +306,8 @@ def main():
             out += ['', 'Errors in the nextpnr log:', '']
             out += [f'    {line}' for line in log['errors'][:10]]
     else:
-        out.append('PASS: every clock meets its constraint, the bitstream packs, no hold violation reported.')
+        out.append('PASS: every clock meets its constraint, the bitstream packs, no hold violation reported, '
+                   'and every bounded clock crossing is within its bound.')
     out.append('')
 
     with open(os.path.join(args.record, 'summary.md'), 'w') as f:
