@@ -55,7 +55,7 @@ module link_clocking #(
   logic lock_sync;
   logic eclk_stop;
   logic divider_reset;
-  logic running;
+  logic stopped;
 
   align_state_t align_state;
   logic [SETTLE_BITS-1:0] settle_count;
@@ -72,7 +72,7 @@ module link_clocking #(
     start_count = '0;
     eclk_stop = 1'b1;
     divider_reset = 1'b1;
-    running = 1'b0;
+    stopped = 1'b1;
   end
 
   sync_bit u_lock_sync (.clk(divcheck), .rst(1'b0), .d(lock), .q(lock_sync));
@@ -83,7 +83,7 @@ module link_clocking #(
       START_STOPPED: begin
         eclk_stop <= 1'b1;
         divider_reset <= 1'b1;
-        running <= 1'b0;
+        stopped <= 1'b1;
         if (!lock_sync) start_count <= '0;
         else if (start_count == WAIT_BITS'(LOCK_WAIT)) begin
           start_state <= START_DIVIDER;
@@ -105,13 +105,13 @@ module link_clocking #(
         end
       end
       START_RUNNING: begin
-        running <= 1'b1;
+        stopped <= 1'b0;
         start_count <= '0;
         if (!lock_sync) start_state <= START_DRAIN;
       end
       default: begin
         // Let the link domain see the reset before its clock stops.
-        running <= 1'b0;
+        stopped <= 1'b1;
         if (start_count == WAIT_BITS'(SETTLE_CYCLES)) begin
           start_state <= START_STOPPED;
           start_count <= '0;
@@ -137,7 +137,8 @@ module link_clocking #(
   );
 
   // Alignment on the link clock
-  reset_sync u_link_reset (.clk(link_clk), .request(!running), .rst(link_rst));
+  // a flop, so that the reset synchronizer follows no logic
+  reset_sync u_link_reset (.clk(link_clk), .request(stopped), .rst(link_rst));
 
   sync_bit u_divcheck_sample (.clk(link_clk), .rst(link_rst), .d(divcheck), .q(divcheck_q));
 

@@ -154,7 +154,9 @@ module ref_monitor #(
     end
   end
 
-  assign ref_good = period_ok && freq_ok;
+  logic reference_ok;
+
+  assign reference_ok = period_ok && freq_ok;
 
   // Holdover, relock and re-arm
   // The PLLs start on the holdover clock, also before eth leaves reset.
@@ -175,7 +177,7 @@ module ref_monitor #(
       case (state)
         HOLDOVER: begin
           holdover_select <= 1'b1;
-          if (!ref_good || period_error) good_count <= '0;
+          if (!reference_ok || period_error) good_count <= '0;
           else if (good_count == ($bits(good_count))'(GOOD_CYCLES)) begin
             state <= RELOCK;
             holdover_select <= 1'b0;
@@ -190,7 +192,7 @@ module ref_monitor #(
           else relock_count <= relock_count + 1'b1;
           if (!all_locked) settle_count <= '0;
           else if (settle_count != ($bits(settle_count))'(SETTLE_CYCLES)) settle_count <= settle_count + 1'b1;
-          if (!ref_good || period_error) begin
+          if (!reference_ok || period_error) begin
             state <= HOLDOVER;
             holdover_select <= 1'b1;
           end else if (settle_count == ($bits(settle_count))'(SETTLE_CYCLES)) begin
@@ -198,7 +200,7 @@ module ref_monitor #(
           end
         end
         default: begin
-          if (!ref_good || period_error || !all_locked) begin
+          if (!reference_ok || period_error || !all_locked) begin
             state <= HOLDOVER;
             holdover_select <= 1'b1;
           end
@@ -207,9 +209,21 @@ module ref_monitor #(
     end
   end
 
-  assign loss = state != LOCKED;
-  assign ref_selected = !holdover_select;
-  assign rearm_allowed = state == LOCKED;
+  // The status outputs come from flops of their own, because each is
+  // synchronized into another domain and a synchronizer must not follow logic.
+  initial begin
+    loss = 1'b1;
+    ref_good = 1'b0;
+    ref_selected = 1'b0;
+    rearm_allowed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    loss <= state != LOCKED;
+    ref_good <= reference_ok;
+    ref_selected <= !holdover_select;
+    rearm_allowed <= state == LOCKED;
+  end
 
   // Figures to ctl
   handshake_sync u_figures (

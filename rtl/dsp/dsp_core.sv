@@ -138,7 +138,11 @@ module dsp_core
     .descriptor_underrun(descriptor_underrun)
   );
 
-  assign playing_dsp = playing;
+  // registered, because sram and ctl synchronize it
+  always_ff @(posedge clk) begin
+    if (rst) playing_dsp <= 1'b0;
+    else playing_dsp <= playing;
+  end
 
   // segment players
   logic [TONES-1:0] seg_load;

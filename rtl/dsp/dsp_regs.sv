@@ -81,7 +81,11 @@ module dsp_regs
     end
   end
 
-  assign error_summary = |{cut_flags, error_flags, underrun_flags};
+  // registered, because ctl synchronizes it
+  always_ff @(posedge clk) begin
+    if (rst) error_summary <= 1'b0;
+    else error_summary <= |{cut_flags, error_flags, underrun_flags};
+  end
 
   // counters
   always_ff @(posedge clk) begin

@@ -41,7 +41,11 @@ module link_regs (
 
   logic [31:0] tag_errors;
 
-  assign misaligned = phase_mismatch || (phase_valid && |tag_misaligned);
+  // registered, because ctl synchronizes it
+  always_ff @(posedge clk) begin
+    if (rst) misaligned <= 1'b0;
+    else misaligned <= phase_mismatch || (phase_valid && |tag_misaligned);
+  end
 
   // Tag errors
   // Both framers read the same ring, so one error is counted per sample.

@@ -98,7 +98,12 @@ module sram_subsystem
   // level crossings
   sync_bit u_playing (.clk(sram_clk), .rst(rst), .d(playing_dsp), .q(playing));
   sync_bit u_armed (.clk(dsp_clk), .rst(dsp_rst), .d(armed), .q(armed_dsp));
-  sync_bit u_ready (.clk(dsp_clk), .rst(dsp_rst), .d(!rst), .q(sram_ready_dsp));
+  // the ready flag is a flop of sram, so the synchronizer follows no logic
+  logic ready;
+
+  always_ff @(posedge sram_clk) ready <= !rst;
+
+  sync_bit u_ready (.clk(dsp_clk), .rst(dsp_rst), .d(ready), .q(sram_ready_dsp));
 
   sram_core u_core (
     .clk(sram_clk),

@@ -430,6 +430,15 @@ module amber_top
   logic [31:0] link_r_reg_wdata, link_r_reg_rdata;
   logic sram_in_reset;
 
+  // Target ready flags, each a flop of its own domain, because the bridges
+  // synchronize them into ctl and a synchronizer must not follow logic.
+  logic sram_ready_flag, dsp_ready_flag, link_l_ready_flag, link_r_ready_flag;
+
+  always_ff @(posedge sram_core_clk) sram_ready_flag <= !sram_in_reset;
+  always_ff @(posedge dsp_clk) dsp_ready_flag <= !dsp_rst;
+  always_ff @(posedge link_l_clk) link_l_ready_flag <= !link_l_rst;
+  always_ff @(posedge link_r_clk) link_r_ready_flag <= !link_r_rst;
+
   reg_bus u_bus (
     .clk(ctl_clk),
     .rst(ctl_rst),
@@ -462,7 +471,7 @@ module amber_top
     .cap_rdata,
     .sram_clk(sram_core_clk),
     .sram_rst(sram_in_reset),
-    .sram_ready(~sram_in_reset),
+    .sram_ready(sram_ready_flag),
     .sram_reg_req,
     .sram_reg_write,
     .sram_reg_addr,
@@ -472,7 +481,7 @@ module amber_top
     .sram_reg_error,
     .dsp_clk,
     .dsp_rst,
-    .dsp_ready(~dsp_rst),
+    .dsp_ready(dsp_ready_flag),
     .dsp_reg_req,
     .dsp_reg_write,
     .dsp_reg_addr,
@@ -482,7 +491,7 @@ module amber_top
     .dsp_reg_error,
     .link_l_clk,
     .link_l_rst,
-    .link_l_ready(~link_l_rst),
+    .link_l_ready(link_l_ready_flag),
     .link_l_reg_req,
     .link_l_reg_write,
     .link_l_reg_addr,
@@ -492,7 +501,7 @@ module amber_top
     .link_l_reg_error,
     .link_r_clk,
     .link_r_rst,
-    .link_r_ready(~link_r_rst),
+    .link_r_ready(link_r_ready_flag),
     .link_r_reg_req,
     .link_r_reg_write,
     .link_r_reg_addr,
@@ -504,18 +513,26 @@ module amber_top
 
   // ctl registers
   logic frame_lost, dsp_armed, dsp_playing, dsp_error_summary;
+  logic armed_dsp, sram_ready_dsp, playing_dsp;
   /* verilator lint_off UNUSEDSIGNAL */
   logic dsp_waiting;
   /* verilator lint_on UNUSEDSIGNAL */
   logic link_l_misaligned, link_r_misaligned;
   logic link_l_tag_error_seen, link_r_tag_error_seen;
   logic rearm_ctl;
-  logic [8:0] error_level, error_set;
+  logic [9:0] error_level;
+  logic [8:0] error_set;
 
   // error sources from other domains, synchronized into ctl
-  sync_bit #(.WIDTH(9)) u_error_sync (.clk(ctl_clk), .rst(ctl_rst), .d(error_level), .q(error_set));
+  logic [9:0] error_synced;
 
-  assign error_level = {link_l_tag_error_seen | link_r_tag_error_seen,
+  sync_bit #(.WIDTH(10)) u_error_sync (.clk(ctl_clk), .rst(ctl_rst), .d(error_level), .q(error_synced));
+
+  // the two link sides' tag errors cross apart and are combined in ctl
+  assign error_set = {error_synced[9] | error_synced[8], error_synced[7:0]};
+
+  assign error_level = {link_r_tag_error_seen,
+                      link_l_tag_error_seen,
                       3'b000,
                       dsp_error_summary,
                       link_r_misaligned,
@@ -539,7 +556,7 @@ module amber_top
     .frame_lost,
     .rearm_allowed,
     .armed(dsp_armed),
-    .playing(dsp_playing),
+    .playing(playing_dsp),
     .dsp_misaligned(dsp_mismatch),
     .link_l_misaligned,
     .link_r_misaligned,
@@ -556,7 +573,6 @@ module amber_top
   logic [TONES-1:0][SEGMENT_BITS-1:0] seg_data;
   logic desc_valid, desc_pop;
   descriptor_t desc_data;
-  logic armed_dsp, sram_ready_dsp, playing_dsp;
 
   sram_subsystem u_sram (
     .ctl_clk,
