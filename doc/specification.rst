@@ -878,20 +878,21 @@ the 2 µs limit:
      - Time
    * - missing edge detected (116 ns period limit plus one eth cycle)
      - 124 ns
-   * - loss synchronized into dsp (two dsp cycles plus one eth cycle)
-     - 31 ns
+   * - loss registered and synchronized into dsp (two dsp cycles plus two eth
+       cycles)
+     - 39 ns
    * - ramp to zero (16 samples)
      - 533 ns
    * - dsp pipeline, ring and framer to the pins (9 samples)
      - 300 ns
    * - Total
-     - 988 ns
+     - 996 ns
 
 The missing-edge detection was measured in a unit simulation of the monitor
 at 130 to 134 ns after the last edge at the pin, 10 ns more than the row
 above because of the input synchronizer. The total stays below half of the
 2 µs limit. The testbench measures 988 ns (913 ns for a chattering input)
-at the link receivers, with every ion following the ramp above.
+at the link receivers, because the pins move in whole samples, with every ion following the ramp above.
 
 The PLLs must keep running, unlocked, until the ramp has reached the pins.
 A lock loss of PLL A stops dsp at once, because its sample phase finder drops
