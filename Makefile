@@ -10,11 +10,12 @@ RTL_SIM_FILES := $(RTL_FILES)
 .PHONY: test lint model-test sim sim-unit pin-check synth pack pnr model mutation clean
 
 # the CI test command
-test: lint model-test client-test sim sim-unit sim-x sim-coverage netlist-cells-check pin-check synth pack mutation
+test: lint model-test client-test sim sim-host sim-unit sim-x sim-coverage netlist-cells-check pin-check synth pack mutation
 
 include model/model.mk
 include host/client.mk
 include tb/tb.mk
+include tb/host.mk
 include tb/netlist.mk
 include tb/netlist/cells.mk
 include flow/flow.mk

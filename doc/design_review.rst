@@ -78,8 +78,11 @@ here, because a run found them.
        first cycle after each reset, and ``capture_register_start.case``,
        which resets dsp during a capture and reads CAPTURE_STATUS and the
        buffer after it (exist). The host's read-back rule in
-       the protocol model and ``protocol_unknown_readback.txt`` (exist; the
-       RTL test waits for the host port).
+       the protocol model and ``protocol_unknown_readback.txt``, which
+       ``make sim-host`` runs against the RTL with the dsp bridge's
+       acknowledge withheld past its timeout and delivered late, and
+       ``host_reset_eth.host`` and ``host_reset_rgmii_rx.host`` with a
+       request at the pins in the first cycle after each reset (exist).
    * - 5
      - The register-bus rate assumed one access per ctl cycle (1.6 Gb/s),
        but a bridge round trip takes 80 to 200 ns, so uploads would run at
@@ -98,8 +101,11 @@ here, because a run found them.
      - A stored reply for the last executed number, a stale status for
        older numbers and a session number. The execution window of the
        first fix was replaced by the rule of row 16.
-     - The protocol model in ``make model`` and the protocol cases (exist;
-       the RTL test waits for the host port).
+     - The protocol model in ``make model``, and the protocol cases in
+       ``make model`` and against the RTL in ``make sim-host``, among them
+       ``protocol_retry_during_execute.txt``,
+       ``protocol_reply_replaced.txt``, ``protocol_replay_during_next.txt``
+       and ``protocol_session_restart.txt`` (exist).
    * - 7
      - The host rewrites entry 7 from gate 3 (2 segments) to gate 9 (4
        segments) after prefetch. dsp then pops four segments and every later
@@ -189,8 +195,11 @@ here, because a run found them.
        and return the last executed number in every refusal.
      - The protocol model and its broken window variants in ``make model``,
        and ``protocol_window_reorder.txt`` and ``protocol_window_lost.txt``
-       run against the rules (exist). The RTL test waits for the host port
-       (planned).
+       run against the rules (exist). ``make sim-host`` runs both against
+       the RTL at the RGMII pins, and ``protocol_window_lost.txt`` there
+       checks that the lost upload's retry executes first, the second upload
+       follows it, a late copy is stale, and SEGMENTS_WRITTEN reads 2
+       (exist).
    * - 17
      - The prefetcher latches a directory entry while the host is half way
        through writing it, and plays a gate with the new first segments and

@@ -9,9 +9,8 @@ register reads and writes, and the controller answers each request with one
 reply datagram. The
 controller executes requests strictly one after the other in sequence-number
 order, and it never executes a request twice, so a host can retry any request
-without fear of a second write. The host port RTL is not part of this
-release. This document fixes the rules it must follow, and the Murphi models
-in ``formal/`` check them.
+without fear of a second write. This document fixes the rules
+the host port follows, and the Murphi models in ``formal/`` check them.
 
 Sessions and sequence numbers
 =============================
@@ -339,11 +338,12 @@ bridge delivering the write late.
 Protocol cases
 ==============
 
-Each counterexample is also a case in ``tests/cases/protocol_*.txt``, to be
-run against the host port once it exists. Until then ``make model`` runs
-them against ``formal/protocol_cases.py``, a sequential model of the rules in
-this document, and runs them once more with the window rule in place of
-``last + 1`` to show that they catch it.
+Each counterexample is also a case in ``tests/cases/protocol_*.txt``.
+``make model`` runs them against ``formal/protocol_cases.py``, a sequential
+model of the rules in this document, and runs them once more with the window
+rule in place of ``last + 1`` to show that they catch it. ``make sim-host``
+runs the same files against the host port RTL at the RGMII pins, as
+described in "Testbench and cases", section "Host port cases".
 
 A case is a list of steps, one per line, and ``#`` starts a comment. Numbers
 are decimal, or hexadecimal with ``0x``, and an address may be written with
@@ -379,9 +379,14 @@ Directive                                      Meaning
 ``drain``                                      waits until the posted command FIFO is empty
 ``segment ADDR W0 W1 W2 W3``                   the SRAM model holds these four 36-bit words at
                                                segment address ADDR
+``pause US``                                   the host waits US microseconds before the next
+                                               step (the sequential model ignores it)
 =============================================  ================================================
 
 Consecutive ``send`` lines go out back to back, and any other step waits for
-the replies expected before it. A done reply to a request that was answered
-before must be identical to the earlier one. A case fails on a reply that no
-``expect`` line names, on a missing reply and on any mismatch.
+the replies expected before it. On the RTL a request that arrives while both
+receive buffers are taken is dropped, so a case that needs a third request to
+arrive while two are inside the host port spaces it with ``pause``. A done
+reply to a request that was answered before must be identical to the earlier
+one. A case fails on a reply that no ``expect`` line names, on a missing
+reply and on any mismatch.

@@ -578,6 +578,207 @@ Case                        What it checks
                             without segments played, no underrun
 ==========================  ==============================================================
 
+Host port cases
+===============
+
+A second testbench top, ``tb/tb_host.sv``, holds ``amber_top`` with the same
+PHY, host, EEPROM, SRAM and reference clock models, but without link
+receivers and the C++ reference model. ``make sim-host`` builds it and runs every
+``tests/cases/protocol_*.txt`` and every ``tests/cases/*.host`` file through
+``tb/host_cases.py``, and ``make test`` calls it. Each case ends in
+``TB PASS`` or ``TB FAIL``, and a case that does not parse, crashes or runs
+out of time fails. Logs are kept in ``build/tb/host/logs/``.
+
+The testbench brings the port up with the host model (ARP and an echo
+request), then takes the controller's frames from the PHY model itself and
+builds every request with the host model's frame code. Requests are sent at
+the RGMII pins exactly as a case gives them, with no retry, so a drop or a
+refusal shows as a reply the case did not expect.
+
+Protocol cases
+--------------
+
+``tb/host_cases.py`` translates a protocol case (format in "Host register
+protocol", section "Protocol cases") into numbered steps, and a line it
+cannot parse fails the case. The steps run as follows:
+
+=================  ==============================================================
+Step               In the testbench
+=================  ==============================================================
+``start``          ``session`` and ``last_executed`` of ``proto_engine`` are set by
+                   hierarchical assignment after bring-up, before any request
+``send``           the request is queued at the PHY model, so consecutive sends go
+                   out with the minimum gap
+``lose``           nothing is sent
+``lose reply``     the next reply with that request's session and number is
+                   discarded as it arrives
+``expect``         waits up to 300 µs for the next reply and compares the echoed
+                   session and number, status, count, last executed number and every
+                   result's echoed access. A done reply to a request answered
+                   before must be byte for byte the same.
+``timeout``        the next request of the dsp bridge to that address is kept from
+                   dsp by forcing ``dsp_reg_req`` low, so the bridge times out and
+                   returns unknown
+``acknowledge``    the force is released and the bridge's target side is made to
+                   see the stalled request again, which it delivers with the same
+                   id. dsp executes it and acknowledges, and the stalled ctl side
+                   takes that as the late acknowledge.
+``reset eth``      DOMAIN_RESET bit 4 set and cleared by hierarchical assignment
+                   2 µs apart, then a wait for the link and the addresses
+``hello``          an empty request with session 0, which must be refused as stale
+``drain``          waits until the posted command FIFO has been empty for 200 ns
+``segment``        compares the four SRAM model words at ``4·ADDR`` to ``4·ADDR + 3``
+``pause``          waits
+=================  ==============================================================
+
+After the last step the testbench waits 100 µs and fails on any reply
+left over. The timeout hook covers block 2 only, and a case that names
+another block fails.
+
+In ``protocol_replay_during_next.txt`` the first request is 181 SEG_DATA0
+writes, which take about 18.6 µs to execute, longer than its copy takes to
+arrive (12.3 µs). Sent back to back, B and C then found both receive buffers
+taken (``REQUEST_BUSY`` twice) and were dropped, as "Host register protocol"
+requires. The case therefore pauses 45 µs before B and C, so that they arrive
+after A's commit while A's first reply is on the line and the replay waits
+behind it. C then executes only after the replay has left (126.3 µs against
+125.8 µs).
+
+Host port scenarios
+-------------------
+
+A ``.host`` file names a scenario of the testbench in a line
+``scenario NAME`` and may pass plusargs in ``# sim:`` lines. The EEPROM
+model takes ``+eeprom=good``, ``absent``, ``no_ack`` (it acknowledges the
+device address and the offset but not the read address) or
+``bad_checksum``. The PHY model has three hooks for these scenarios: a hold
+that keeps queued frames back, frames sent without padding, and delivery of
+frames whatever the link state. On a 100 Mb/s link the delivered frames keep
+the gigabit nibble order on the 25 MHz RXC, which is enough to show that
+the port passes nothing.
+
+Event counters are read in one request of the fourteen block 6 counter
+registers. Between two such reads around a spoilt frame there are two good
+requests, so every check expects ``FRAME_OK``, ``EXECUTED`` and
+``FRAME_SENT`` to move by two plus the spoilt frame's own events, and every
+other counter not to move.
+
+The status light is checked without waiting for its half periods of 2^26 and
+2^24 eth cycles. The testbench sets the blink counter of ``host_mgmt`` 64
+cycles short of a step of bit 24 and then of bit 26, and the light must
+follow the bit of its pattern (or stay on, or off) across the step.
+
+In the reset scenarios DOMAIN_RESET is set by a write over Ethernet, sent as
+the second of two requests in flight behind 16 dsp writes. The release
+cannot go over Ethernet, because the reset stops the frames that would
+carry it, and the JTAG port's model has no cable. The testbench therefore
+clears the bit by hierarchical assignment to ``domain_reset`` of
+``ctl_regs`` 2 µs later, where a JTAG write would land. The next request is
+held in the PHY model until ``eth_rst`` or ``rx_rst`` falls and must reach
+the pins within 8 ns, one cycle.
+
+The ARP storm runs in the top-level testbench, so that the upload is played
+and compared. With ``+arp_storm=N`` the host model sends a broadcast ARP
+request of another station whenever it has nothing queued, which keeps the
+line almost full, and every Nth request asks for the controller's address
+from the host. By 20 µs after the kth of those, k ARP replies must have
+arrived. The port holds one ARP reply job, which can wait behind a reply of
+1468 bytes (12.3 µs), and ignores a request that finds it still waiting, so
+``host_arp_storm.case`` asks every 24th frame, about 16 µs apart. With every
+8th (5.4 µs apart) one request in 18 went unanswered.
+
+=================================  =============================================
+Case                               What it checks
+=================================  =============================================
+``protocol_window_reorder``        B across the sequence wrap before A is
+                                   refused as a gap, both then execute, and both
+                                   segments land at their addresses
+``protocol_window_lost``           A lost, B refused as a gap, A and B executed
+                                   in order, a late copy of A stale, two
+                                   segments written, not three
+``protocol_reply_replaced``        two requests in flight, the first reply lost,
+                                   its retry stale in the same session, the
+                                   read-back finds both writes
+``protocol_retry_during_execute``  a copy of A during its execution waits and
+                                   gets the stored reply, one segment posted
+``protocol_replay_during_next``    a 181-result replay queued behind the first
+                                   reply stays a true copy, and C waits until it
+                                   has left
+``protocol_unknown_readback``      a dsp write timed out in the bridge returns
+                                   unknown, its retry gets the stored reply, the
+                                   late acknowledge, the read-back finds it
+``protocol_session_restart``       an eth reset between requests, the old
+                                   session refused with the new one and last 0,
+                                   hello, read-back in the new session
+``host_frame_errors``              bad FCS, runt (54 bytes), oversize (1519
+                                   bytes), another destination MAC, another IP
+                                   address, an IP fragment (MF), IP options (IHL
+                                   6), a bad IP checksum, a bad UDP checksum and
+                                   UDP port 19796, each dropped without a reply
+                                   and counted exactly, and the good request of
+                                   the same number executes and finds the spoilt
+                                   frame's write not done; the slow blink
+``host_reset_eth``                 eth reset in mid-traffic, the request at the
+                                   pins in the first cycle after it dropped
+                                   (``FILTERED``, the link and addresses are not
+                                   back), its retry stale with a new session and
+                                   last 0, the writes before the reset read
+                                   back, ETH counters from zero
+``host_reset_rgmii_rx``            rgmii_rx reset in mid-traffic, both requests
+                                   in flight answered, the request at the pins
+                                   in the first cycle after it executed at once,
+                                   RX counters from zero, ETH counters going on
+``host_eeprom_absent``             build default addresses, HOST_STATUS outcome
+                                   2, the fast blink, a write and read at the
+                                   default address
+``host_eeprom_no_ack``             the same with outcome 3
+``host_eeprom_checksum``           the same with outcome 5
+``host_partner_100``               a link at 100 Mb/s: HOST_STATUS (read from
+                                   ``host_mgmt``, since no request can reach the
+                                   port) shows the PHY's link, 100 Mb/s and full
+                                   duplex without bit 7, the light is steady,
+                                   and ARP, echo and a hello put on the line
+                                   bring no frame back and reach no engine
+``host_arp_storm.case``            the upload of ``upload_then_commit`` under an
+                                   ARP storm, played and compared, with no
+                                   repeated request, and every request for our
+                                   address answered (top-level testbench, ``make
+                                   sim``)
+=================================  =============================================
+
+Each new check was seen to fail on a planted fault in a throw-away copy:
+
+==============================================  ================================
+Fault                                           Cases that failed
+==============================================  ================================
+``last + 2`` also executed                      window_reorder, window_lost
+no execute stall on the working buffer          replay_during_next (the next
+                                                reply answers C, not the replay)
+distance 0 refused as a gap, not replayed       retry_during_execute,
+                                                unknown_readback,
+                                                replay_during_next
+session kept through an eth reset               session_restart, host_reset_eth
+stale refused as a gap                          reply_replaced, window_lost
+runt counted as ``CRC_ERROR``                   host_frame_errors
+RX counters kept through a rgmii_rx reset       host_reset_rgmii_rx
+EEPROM no acknowledge reported as absent        host_eeprom_no_ack
+blink bits 24 and 26 swapped                    host_frame_errors,
+                                                host_eeprom_absent
+EEPROM addresses used whatever the outcome      all three EEPROM cases
+receive MAC enabled without the link            host_partner_100
+light dark, not steady, without the link        host_partner_100
+spoilt frame sent unspoilt (stimulus)           host_frame_errors
+request released 20 ns late (stimulus)          host_reset_eth,
+                                                host_reset_rgmii_rx
+request released in the reset (stimulus)        host_reset_rgmii_rx (not
+                                                answered)
+first reply altered when stored (stimulus)      retry_during_execute,
+                                                unknown_readback (repeated reply
+                                                differs)
+one segment word altered (stimulus)             window_reorder
+storm requests for us sent for another address  host_arp_storm (stimulus)
+==============================================  ================================
+
 Unit benches
 ============
 

@@ -202,6 +202,8 @@ def run(path):
                 learnt_session = reply[4]
             elif op == "drain" and not args:
                 pass
+            elif op == "pause" and len(args) == 1:
+                number(args[0])
             elif op == "segment" and len(args) == 5:
                 words = port.bus.sram.get(number(args[0]))
                 if words != [number(w) for w in args[1:]]:

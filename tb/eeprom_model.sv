@@ -12,6 +12,7 @@ module eeprom_model #(
   // set by the testbench at time 0
   byte unsigned memory [256];
   bit           present = 1'b1;
+  bit           refuse_read = 1'b0;
   bit           loaded;
 
   int           errors = 0;
@@ -110,7 +111,7 @@ module eeprom_model #(
       if (bit_count == 8) begin
         case (state)
           DEVICE:
-            if (present && shift[7:1] == ADDRESS) begin
+            if (present && shift[7:1] == ADDRESS && !(refuse_read && shift[0])) begin
               sda_low <= #(HOLD_NS) 1'b1;
               next_state = shift[0] ? READ : WORD;
             end else

@@ -830,4 +830,74 @@ module eth_host (
     status = batch_status[0];
   endtask
 
+  // ---------------------------------------------------------------------
+  // ARP storm
+
+  // With +arp_storm=N the line carries broadcast ARP requests from other
+  // stations whenever the host has nothing queued, from the first session
+  // on, and every Nth asks for the controller's address from this host. Each
+  // of those must be answered within 20 us. They are spaced so that the
+  // ARP slot is free again, because the port ignores a request that finds
+  // its one reply job still queued.
+  int storm_every = 0;
+  int storm_sent = 0;
+  int storm_ours = 0;
+
+  task automatic send_storm_request(input int index);
+    logic [47:0] mac;
+    logic [31:0] ip;
+    mac = {16'h0200, 16'h5354, 16'(index)};
+    ip = {8'd10, 8'd77, 8'd1, 8'(index % 200 + 2)};
+    ethernet_header(48'hFFFF_FFFF_FFFF, 16'h0806);
+    put(6, 6, mac);
+    put(14, 8, 64'h0001_0800_0604_0001);
+    put(22, 6, mac);
+    put(28, 4, ip);
+    put(32, 6, 48'h0);
+    put(38, 4, {8'd10, 8'd77, 8'd2, 8'(index % 250 + 1)});
+    for (int k = 42; k < 60; k++)
+      frame[k] = 8'h00;
+    frame_length = 60;
+    send_frame();
+  endtask
+
+  int      storm_base;
+  int      storm_checked = 0;
+  realtime storm_deadline [$];
+
+  initial begin : storm
+    if (!$value$plusargs("arp_storm=%d", storm_every))
+      storm_every = 0;
+    if (storm_every > 0) begin
+      wait (session != 32'd0);
+      storm_base = arp_replies;
+      forever begin
+        wait (phy.send_pending == 0);
+        storm_sent = storm_sent + 1;
+        if (storm_sent % storm_every == 0) begin
+          storm_ours = storm_ours + 1;
+          storm_deadline.push_back($realtime + 20000.0);
+          send_arp_request();
+        end else begin
+          send_storm_request(storm_sent);
+        end
+        #(1.0);
+      end
+    end
+  end
+
+  // the nth request for our address must have its reply by its deadline
+  initial begin : storm_check
+    forever begin
+      #(100.0);
+      while (storm_deadline.size() > 0 && $realtime > storm_deadline[0]) begin
+        void'(storm_deadline.pop_front());
+        storm_checked = storm_checked + 1;
+        if (arp_replies - storm_base < storm_checked)
+          error($sformatf("%0d ARP replies to the storm's first %0d requests for our address",
+                          arp_replies - storm_base, storm_checked));
+      end
+    end
+  end
+
 endmodule

@@ -319,6 +319,12 @@ module phy_model #(
   int           send_pending = 0;
   int           send_count = 0;
 
+  // test hooks: hold queued frames back, send runts unpadded, deliver
+  // frames whatever the link state
+  bit           hold = 1'b0;
+  bit           pad = 1'b1;
+  bit           deliver_always = 1'b0;
+
   task automatic send_byte(input byte unsigned value);
     send_bytes.push_back(value);
     send_count = send_count + 1;
@@ -340,7 +346,7 @@ module phy_model #(
   task automatic next_line_byte(output logic dv, output logic [7:0] value);
     int length;
     logic [31:0] crc;
-    if (!sending && send_pending > 0 && idle_bytes >= gap_bytes) begin
+    if (!sending && send_pending > 0 && idle_bytes >= gap_bytes && !hold) begin
       length = send_lengths.pop_front();
       line.delete();
       for (int k = 0; k < 7; k++)
@@ -351,7 +357,7 @@ module phy_model #(
         line.push_back(send_bytes[0]);
         crc = crc_step(crc, send_bytes.pop_front());
       end
-      for (int k = length; k < MIN_FRAME - 4; k++) begin
+      for (int k = length; pad && k < MIN_FRAME - 4; k++) begin
         line.push_back(8'h00);
         crc = crc_step(crc, 8'h00);
       end
@@ -361,7 +367,7 @@ module phy_model #(
       for (int k = 0; k < 4; k++)
         line.push_back(crc[8 * k +: 8]);
       send_pending = send_pending - 1;
-      if (!link_1000) begin
+      if (!link_1000 && !deliver_always) begin
         frames_dropped = frames_dropped + 1;
         if (verbose)
           $display("%t phy: frame of %0d bytes dropped, the link is down", $realtime, length);

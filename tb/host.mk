@@ -1,0 +1,19 @@
+# Host port testbench: the protocol cases and the host port scenarios at the RGMII pins
+
+TB_HOST_DIR := $(TB_BUILD)/host
+TB_HOST_SIM := $(TB_HOST_DIR)/Vtb_host
+TB_HOST_SOURCES := tb/tb_pkg.sv tb/phy_model.sv tb/eeprom_model.sv tb/eth_host.sv tb/reference_source.sv \
+  tb/sram_model.sv tb/tb_host.sv
+TB_HOST_CASES := $(sort $(wildcard tests/cases/protocol_*.txt) $(wildcard tests/cases/*.host))
+
+.PHONY: sim-host
+
+$(TB_HOST_SIM): $(TB_MODELS) $(RTL_SIM_FILES) $(TB_HOST_SOURCES) tb/latency.svh
+	@mkdir -p $(TB_HOST_DIR)
+	verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module tb_host -Itb -Mdir $(TB_HOST_DIR) $(TB_MODELS) $(RTL_SIM_FILES) $(TB_HOST_SOURCES) \
+	  > $(TB_BUILD)/host-build.log 2>&1 || { tail -40 $(TB_BUILD)/host-build.log; exit 1; }
+
+sim-host: $(TB_HOST_SIM)
+	python3 tb/host_cases.py --sim $(TB_HOST_SIM) --logs $(TB_HOST_DIR)/logs --jobs $(TB_JOBS) \
+	  --timeout $(TB_CASE_TIMEOUT) $(addprefix --plusarg=,$(TB_PLUSARGS)) $(TB_HOST_CASES)

@@ -1,0 +1,1179 @@
+`timescale 1ns / 1ps
+// Host port testbench at the RGMII pins, for the protocol cases and the host port scenarios
+module tb_host;
+
+  `include "latency.svh"
+
+  localparam logic [19:0] REG_DOMAIN_RESET = 20'h0_0003;
+  localparam logic [19:0] REG_HOST_STATUS = 20'h6_0000;
+  localparam logic [19:0] REG_RX_EVENTS = 20'h6_0010;
+  localparam logic [19:0] REG_ETH_EVENTS = 20'h6_0020;
+  localparam int RX_COUNTERS = 8;
+  localparam int ETH_COUNTERS = 20;
+
+  localparam int STATUS_DONE = 0;
+  localparam int STATUS_STALE = 1;
+
+  // pins
+  wire        ref_clk;
+  reg         xo_clk;
+  wire        sram_clk;
+  wire [19:0] sram_a;
+  wire        sram_ce_n;
+  wire        sram_we_n;
+  wire        sram_adv_ld_n;
+  wire        sram_oe_n;
+  wire [3:0]  sram_bw_n;
+  wire        sram_cke_n;
+  wire        sram_zz;
+  wire [35:0] sram_dq;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  wire        rgmii_rxc;
+  wire        rgmii_rx_ctl;
+  wire [3:0]  rgmii_rxd;
+  wire        mdc;
+  wire        mdio;
+  reg  [3:0]  trigger;
+  wire [1:0]  marker;
+  wire        eeprom_scl;
+  wire        eeprom_sda;
+  wire        phy_reset_n;
+  reg         phy_int_n;
+  wire [3:0]  led;
+  wire [15:0] link_data;
+  wire [3:0]  link_clk;
+
+  pullup (mdio);
+  pullup (eeprom_scl);
+  pullup (eeprom_sda);
+
+  reference_source reference (.ref_clk(ref_clk));
+
+  amber_top `AMBER_TOP_PARAMETERS dut (
+    .ref_clk(ref_clk),
+    .xo_clk(xo_clk),
+    .sram_clk(sram_clk),
+    .sram_a(sram_a),
+    .sram_ce_n(sram_ce_n),
+    .sram_we_n(sram_we_n),
+    .sram_adv_ld_n(sram_adv_ld_n),
+    .sram_oe_n(sram_oe_n),
+    .sram_bw_n(sram_bw_n),
+    .sram_cke_n(sram_cke_n),
+    .sram_zz(sram_zz),
+    .sram_dq(sram_dq),
+    .rgmii_txc(rgmii_txc),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .rgmii_txd(rgmii_txd),
+    .rgmii_rxc(rgmii_rxc),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rgmii_rxd(rgmii_rxd),
+    .mdc(mdc),
+    .mdio(mdio),
+    .trigger(trigger),
+    .marker(marker),
+    .eeprom_scl(eeprom_scl),
+    .eeprom_sda(eeprom_sda),
+    .phy_reset_n(phy_reset_n),
+    .phy_int_n(phy_int_n),
+    .led(led),
+    .link_data(link_data),
+    .link_clk(link_clk)
+  );
+
+  sram_model sram (
+    .clk(sram_clk),
+    .a(sram_a),
+    .ce_n(sram_ce_n),
+    .we_n(sram_we_n),
+    .adv_ld_n(sram_adv_ld_n),
+    .oe_n(sram_oe_n),
+    .bw_n(sram_bw_n),
+    .cke_n(sram_cke_n),
+    .zz(sram_zz),
+    .dq(sram_dq)
+  );
+
+  eth_host host (
+    .rxc(rgmii_rxc),
+    .rx_ctl(rgmii_rx_ctl),
+    .rxd(rgmii_rxd),
+    .txc(rgmii_txc),
+    .tx_ctl(rgmii_tx_ctl),
+    .txd(rgmii_txd),
+    .mdc(mdc),
+    .mdio(mdio),
+    .reset_n(phy_reset_n)
+  );
+
+  eeprom_model eeprom (.scl(eeprom_scl), .sda(eeprom_sda));
+
+  localparam logic [47:0] EEPROM_MAC = 48'h02_54_42_45_00_07;
+  localparam logic [31:0] EEPROM_IP = {8'd10, 8'd77, 8'd0, 8'd23};
+  localparam logic [47:0] DEFAULT_MAC = 48'h02_41_4D_53_00_01;
+  localparam logic [31:0] DEFAULT_IP = {8'd192, 8'd168, 8'd1, 8'd100};
+
+  // EEPROM contents, and the outcome code HOST_STATUS must show
+  string eeprom_contents;
+  int    eeprom_outcome;
+
+  initial begin
+    if (!$value$plusargs("eeprom=%s", eeprom_contents))
+      eeprom_contents = "good";
+    case (eeprom_contents)
+      "good": eeprom_outcome = 1;
+      "absent": eeprom_outcome = 2;
+      "no_ack": eeprom_outcome = 3;
+      "bad_checksum": eeprom_outcome = 5;
+      default: begin
+        $display("TB FAIL +eeprom=%s is not good, absent, no_ack or bad_checksum", eeprom_contents);
+        $fatal(1);
+      end
+    endcase
+    eeprom.load(EEPROM_MAC, EEPROM_IP, eeprom_contents == "bad_checksum");
+    eeprom.present = eeprom_contents != "absent";
+    eeprom.refuse_read = eeprom_contents == "no_ack";
+    host.target_mac = eeprom_outcome == 1 ? EEPROM_MAC : DEFAULT_MAC;
+    host.target_ip = eeprom_outcome == 1 ? EEPROM_IP : DEFAULT_IP;
+  end
+
+  initial begin
+    xo_clk = 1'b0;
+    phy_int_n = 1'b1;
+    trigger = 4'd0;
+  end
+
+  always #(20.0) xo_clk = ~xo_clk;
+
+  string case_name;
+  int    failures = 0;
+  int    verbose;
+
+  task automatic fail(input string message);
+    $display("%t FAIL: %s", $realtime, message);
+    failures = failures + 1;
+  endtask
+
+  task automatic note(input string message);
+    if (verbose)
+      $display("%t %s", $realtime, message);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // frames from the controller, once the host model stops listening
+
+  typedef byte unsigned bytes_t [$];
+
+  bytes_t      replies [$];
+  logic [47:0] lost_keys [$];
+  int          arp_answers = 0;
+  int          replies_seen = 0;
+  int          replies_lost = 0;
+
+  function automatic logic [31:0] word_of(input bytes_t data, input int offset);
+    return {data[offset], data[offset + 1], data[offset + 2], data[offset + 3]};
+  endfunction
+
+  initial begin : receiver
+    byte unsigned rx [2048];
+    int length, total;
+    logic [47:0] key;
+    bytes_t payload;
+    bit lost;
+    forever begin
+      wait (!host.listening && host.phy.received_pending > 0);
+      host.phy.take_frame(length);
+      for (int k = 0; k < length; k++)
+        rx[k] = host.phy.take_byte();
+      if ({rx[12], rx[13]} == 16'h0806 && {rx[20], rx[21]} == 16'h0002
+          && {rx[32], rx[33], rx[34], rx[35], rx[36], rx[37]} == host.host_mac) begin
+        arp_answers = arp_answers + 1;
+        continue;
+      end
+      total = {rx[16], rx[17]};
+      if ({rx[12], rx[13]} != 16'h0800 || rx[23] != 8'd17 || {rx[34], rx[35]} != 16'h4D53
+          || total < 48 || 14 + total > length) begin
+        fail($sformatf("frame of %0d bytes, type 0x%02x%02x, is neither an ARP reply nor a register reply",
+                       length, rx[12], rx[13]));
+        continue;
+      end
+      payload.delete();
+      for (int k = 42; k < 14 + total; k++)
+        payload.push_back(rx[k]);
+      replies_seen = replies_seen + 1;
+      key = {word_of(payload, 4), payload[8], payload[9]};
+      lost = 1'b0;
+      foreach (lost_keys[k])
+        if (!lost && lost_keys[k] == key) begin
+          lost_keys.delete(k);
+          lost = 1'b1;
+        end
+      if (lost) begin
+        replies_lost = replies_lost + 1;
+        note($sformatf("reply to 0x%08x/%0d lost on purpose", key[47:16], key[15:0]));
+      end else begin
+        replies.push_back(payload);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // requests
+
+  task automatic send_request(input logic [31:0] session, input logic [15:0] sequence_number,
+                              input bit write [$], input logic [19:0] address [$],
+                              input logic [31:0] wdata [$]);
+    host.batch_clear();
+    foreach (write[k])
+      host.batch_add(write[k], address[k], wdata[k]);
+    host.build_request(session, sequence_number, 0, write.size());
+    host.send_frame();
+  endtask
+
+  task automatic next_reply(input realtime limit_ns, output bit ok, output bytes_t reply);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (replies.size() == 0 && $realtime < give_up)
+      #(100.0);
+    ok = replies.size() > 0;
+    if (ok)
+      reply = replies.pop_front();
+  endtask
+
+  // session and next sequence number of the scenarios
+  logic [31:0] session = 32'd0;
+  logic [15:0] next_sequence = 16'd1;
+
+  // One request, sent until answered, at most four times. The accesses are
+  // given in the call lists and the results come back in them.
+  bit          call_write [$];
+  logic [19:0] call_address [$];
+  logic [31:0] call_wdata [$];
+  logic [31:0] call_rdata [$];
+  logic [1:0]  call_status [$];
+
+  task automatic call_clear();
+    call_write.delete();
+    call_address.delete();
+    call_wdata.delete();
+    call_rdata.delete();
+    call_status.delete();
+  endtask
+
+  task automatic call_add(input bit write, input logic [19:0] address, input logic [31:0] wdata);
+    call_write.push_back(write);
+    call_address.push_back(address);
+    call_wdata.push_back(write ? wdata : 32'd0);
+  endtask
+
+  task automatic call(input string what, output bit ok);
+    bytes_t reply;
+    bit got;
+    int attempts;
+    ok = 1'b0;
+    attempts = 0;
+    got = 1'b0;
+    while (!got && attempts < 4) begin
+      send_request(session, next_sequence, call_write, call_address, call_wdata);
+      attempts = attempts + 1;
+      next_reply(80000.0, got, reply);
+    end
+    if (!got) begin
+      fail($sformatf("%s: no reply to request %0d after %0d attempts", what, next_sequence, attempts));
+      return;
+    end
+    if (attempts > 1)
+      fail($sformatf("%s: request %0d answered only after %0d attempts", what, next_sequence, attempts));
+    if (word_of(reply, 4) != session || {reply[8], reply[9]} != next_sequence || reply[11] != STATUS_DONE
+        || reply[10] != call_write.size()) begin
+      fail($sformatf("%s: request 0x%08x/%0d answered by 0x%08x/%0d status %0d with %0d results", what,
+                     session, next_sequence, word_of(reply, 4), {reply[8], reply[9]}, reply[11], reply[10]));
+      return;
+    end
+    next_sequence = next_sequence + 16'd1;
+    call_rdata.delete();
+    call_status.delete();
+    foreach (call_write[k]) begin
+      call_status.push_back(reply[20 + 8 * k][1:0]);
+      call_rdata.push_back(word_of(reply, 24 + 8 * k));
+      if (call_status[k] != 2'd0)
+        fail($sformatf("%s: access %0d to 0x%05x returned status %0d", what, k, call_address[k],
+                       call_status[k]));
+    end
+    ok = 1'b1;
+  endtask
+
+  task automatic expect_silence(input string what, input realtime span_ns);
+    #(span_ns);
+    if (replies.size() != 0) begin
+      fail($sformatf("%s: %0d unexpected replies, the first to 0x%08x/%0d with status %0d", what,
+                     replies.size(), word_of(replies[0], 4), {replies[0][8], replies[0][9]},
+                     replies[0][11]));
+      replies.delete();
+    end
+  endtask
+
+  // hello: session 0 is refused as stale and gives the current session
+  task automatic hello(output bit ok);
+    bytes_t reply;
+    bit got;
+    bit none [$];
+    logic [19:0] no_address [$];
+    logic [31:0] no_data [$];
+    ok = 1'b0;
+    send_request(32'd0, 16'd0, none, no_address, no_data);
+    next_reply(80000.0, got, reply);
+    if (!got) begin
+      fail("no answer to the hello");
+      return;
+    end
+    if (word_of(reply, 4) != 32'd0 || reply[11] != STATUS_STALE || word_of(reply, 12) == 32'd0) begin
+      fail($sformatf("hello answered for 0x%08x/%0d with status %0d and session 0x%08x", word_of(reply, 4),
+                     {reply[8], reply[9]}, reply[11], word_of(reply, 12)));
+      return;
+    end
+    session = word_of(reply, 12);
+    next_sequence = {reply[16], reply[17]} + 16'd1;
+    ok = 1'b1;
+  endtask
+
+  // the fourteen event counter registers, split into 16-bit counters
+  task automatic read_counters(input string what, output int rx [RX_COUNTERS], output int eth [ETH_COUNTERS]);
+    bit ok;
+    call_clear();
+    for (int k = 0; k < RX_COUNTERS / 2; k++)
+      call_add(1'b0, REG_RX_EVENTS + 20'(k), 32'd0);
+    for (int k = 0; k < ETH_COUNTERS / 2; k++)
+      call_add(1'b0, REG_ETH_EVENTS + 20'(k), 32'd0);
+    call(what, ok);
+    for (int k = 0; k < RX_COUNTERS; k++)
+      rx[k] = ok ? int'(call_rdata[k / 2] >> (16 * (k % 2))) & 16'hFFFF : -1;
+    for (int k = 0; k < ETH_COUNTERS; k++)
+      eth[k] = ok ? int'(call_rdata[RX_COUNTERS / 2 + k / 2] >> (16 * (k % 2))) & 16'hFFFF : -1;
+  endtask
+
+  string rx_name [RX_COUNTERS] = '{"FRAME_OK", "CRC_ERROR", "RUNT", "OVERSIZE", "FILTERED", "OVERFLOW",
+                                   "ERROR", "zero"};
+  string eth_name [ETH_COUNTERS] = '{"ARP_REPLIED", "ARP_IGNORED", "IP_HEADER_ERROR", "IP_FRAGMENT",
+                                     "IP_WRONG_ADDRESS", "OTHER_PROTOCOL", "ICMP_REPLIED", "ICMP_DROPPED",
+                                     "UDP_ERROR", "REQUEST_BUSY", "EXECUTED", "REPLAYED", "STALE", "GAP",
+                                     "MALFORMED", "IGNORED", "SESSION", "FRAME_SENT", "LINK_CHANGE",
+                                     "zero"};
+
+  task automatic check_counts(input string what, input int rx_before [RX_COUNTERS],
+                              input int eth_before [ETH_COUNTERS], input int rx_after [RX_COUNTERS],
+                              input int eth_after [ETH_COUNTERS], input int rx_delta [RX_COUNTERS],
+                              input int eth_delta [ETH_COUNTERS]);
+    for (int k = 0; k < RX_COUNTERS; k++)
+      if (((rx_after[k] - rx_before[k]) & 16'hFFFF) != rx_delta[k])
+        fail($sformatf("%s: %s moved by %0d, expected %0d", what, rx_name[k],
+                       (rx_after[k] - rx_before[k]) & 16'hFFFF, rx_delta[k]));
+    for (int k = 0; k < ETH_COUNTERS; k++)
+      if (((eth_after[k] - eth_before[k]) & 16'hFFFF) != eth_delta[k])
+        fail($sformatf("%s: %s moved by %0d, expected %0d", what, eth_name[k],
+                       (eth_after[k] - eth_before[k]) & 16'hFFFF, eth_delta[k]));
+  endtask
+
+  // event trace
+  always @(posedge dut.eth_clk)
+    if (verbose > 1)
+      for (int k = 0; k < ETH_COUNTERS; k++)
+        if (dut.u_host.eth_events[k])
+          $display("%t event %s", $realtime, eth_name[k]);
+
+  always @(posedge dut.rx_clk)
+    if (verbose > 1)
+      for (int k = 0; k < RX_COUNTERS; k++)
+        if (dut.u_host.rx_events[k])
+          $display("%t event %s", $realtime, rx_name[k]);
+
+  // ---------------------------------------------------------------------
+  // test hooks
+
+  // A write to DOMAIN_RESET from the JTAG port, whose model has no cable.
+  task automatic jtag_domain_reset(input logic [5:0] value);
+    @(negedge dut.ctl_clk);
+    dut.u_ctl_regs.domain_reset = value;
+  endtask
+
+  task automatic wait_port_up(input string what, output bit ok);
+    realtime give_up;
+    give_up = $realtime + 200000.0;
+    while (!(dut.u_host.u_mgmt.link_up && dut.u_host.u_mgmt.address_valid) && $realtime < give_up)
+      #(100.0);
+    ok = dut.u_host.u_mgmt.link_up && dut.u_host.u_mgmt.address_valid;
+    if (!ok)
+      fail($sformatf("%s: no link and addresses within 200 us", what));
+    // the receive MAC takes the enable through two flops
+    #(100.0);
+  endtask
+
+  // The dsp bridge's acknowledge is withheld by keeping the request from
+  // the target until the case lets it through. The bridge then delivers
+  // the same access again by a fresh toggle, with the same id, which the
+  // stalled ctl side accepts as the late acknowledge.
+  logic [19:0] withhold_address;
+  bit          withhold_armed = 1'b0;
+  bit          withheld = 1'b0;
+
+  always @(dut.u_bus.u_dsp_bridge.req_toggle)
+    if (withhold_armed) begin
+      #(0.5);
+      if ({4'h2, dut.u_bus.u_dsp_bridge.req_addr} == withhold_address) begin
+        force dut.u_bus.dsp_reg_req = 1'b0;
+        withhold_armed = 1'b0;
+        withheld = 1'b1;
+        note($sformatf("acknowledge of 0x%05x withheld", withhold_address));
+      end
+    end
+
+  task automatic release_acknowledge(input logic [19:0] address, output bit ok);
+    ok = withheld && address == withhold_address;
+    if (!ok)
+      return;
+    @(negedge dut.u_bus.u_dsp_bridge.tgt_clk);
+    release dut.u_bus.dsp_reg_req;
+    dut.u_bus.u_dsp_bridge.req_toggle_seen = !dut.u_bus.u_dsp_bridge.req_toggle_sync;
+    withheld = 1'b0;
+    repeat (10) @(posedge dut.u_bus.u_dsp_bridge.tgt_clk);
+  endtask
+
+  // posted command FIFO empty for 200 ns
+  task automatic drain(output bit ok);
+    realtime give_up, quiet_since;
+    give_up = $realtime + 100000.0;
+    quiet_since = $realtime;
+    while ($realtime - quiet_since < 200.0 && $realtime < give_up) begin
+      #(10.0);
+      if (dut.u_sram.u_command_fifo.command_valid)
+        quiet_since = $realtime;
+    end
+    ok = $realtime - quiet_since >= 200.0;
+  endtask
+
+  // The light's half periods are 2^26 and 2^24 eth cycles, too long to
+  // simulate, so the blink counter is set just short of a step of either
+  // bit and the light must follow exactly the bit of its pattern.
+  task automatic check_light(input string pattern);
+    bit first, second;
+    logic [26:0] starts [2] = '{27'h0FF_FFC0, 27'h3FF_FFC0};
+    for (int k = 0; k < 2; k++) begin
+      @(negedge dut.eth_clk);
+      dut.u_host.u_mgmt.blink = starts[k];
+      repeat (8) @(posedge dut.eth_clk);
+      first = led[3];
+      repeat (80) @(posedge dut.eth_clk);
+      second = led[3];
+      case (pattern)
+        "dark": if (first || second)
+          fail($sformatf("status light %b then %b, expected dark", first, second));
+        "steady": if (!first || !second)
+          fail($sformatf("status light %b then %b, expected steady", first, second));
+        "fast": if (first != (k == 1) || second != (k == 0))
+          fail($sformatf("status light %b then %b across a step of blink bit 24 or 26, expected the fast blink",
+                         first, second));
+        "slow": if (first != 1'b0 || second != (k == 1))
+          fail($sformatf("status light %b then %b across a step of blink bit 24 or 26, expected the slow blink",
+                         first, second));
+        default: fail($sformatf("no light pattern %s", pattern));
+      endcase
+    end
+    note($sformatf("status light shows the %s pattern", pattern));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // bring-up: ARP, echo and hello through the host model, then the
+  // testbench takes the frames itself
+
+  task automatic bring_up(output bit ok);
+    host.resolve(200000.0, 2000.0, ok);
+    if (!ok) begin
+      fail($sformatf("no ARP reply for %0d.%0d.%0d.%0d", host.target_ip[31:24], host.target_ip[23:16],
+                     host.target_ip[15:8], host.target_ip[7:0]));
+      return;
+    end
+    host.ping(32, 50000.0, ok);
+    if (!ok) begin
+      fail("no ICMP echo reply");
+      return;
+    end
+    host.listening = 1'b0;
+    $display("host port up at %.0f ns", $realtime);
+  endtask
+
+  // HOST_STATUS and the addresses, with the outcome of the EEPROM
+  task automatic check_addresses(output bit ok);
+    logic [31:0] status;
+    call_clear();
+    for (int k = 0; k < 4; k++)
+      call_add(1'b0, REG_HOST_STATUS + 20'(k), 32'd0);
+    call("HOST_STATUS", ok);
+    if (!ok)
+      return;
+    status = call_rdata[0];
+    $display("HOST_STATUS 0x%08x", status);
+    if (!status[0] || status[1] != (eeprom_outcome == 1) || status[4:2] != eeprom_outcome || status[8:5] != 4'hF
+        || status[10:9] != 2'd2 || !status[11] || status[12])
+      fail($sformatf("HOST_STATUS 0x%08x, expected outcome %0d, from the EEPROM %0d, a 1000 Mb/s full duplex link",
+                     status, eeprom_outcome, eeprom_outcome == 1));
+    if ({call_rdata[1][15:0], call_rdata[2]} != host.target_mac || call_rdata[3] != host.target_ip
+        || call_rdata[1][31:16] != 16'd0)
+      fail($sformatf("MAC_HIGH, MAC_LOW and IP_ADDRESS read 0x%08x 0x%08x 0x%08x", call_rdata[1],
+                     call_rdata[2], call_rdata[3]));
+  endtask
+
+  // a write and its read-back at the controller's address
+  task automatic check_write(input string what, input logic [19:0] address, input logic [31:0] value);
+    bit ok;
+    call_clear();
+    call_add(1'b1, address, value);
+    call_add(1'b0, address, 32'd0);
+    call(what, ok);
+    if (ok && call_rdata[1] != value)
+      fail($sformatf("%s: 0x%05x reads 0x%08x after a write of 0x%08x", what, address, call_rdata[1], value));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // protocol cases
+
+  int          op_file;
+  int          request_count = 0;
+  logic [31:0] request_session [int];
+  bit          request_learnt [int];
+  logic [15:0] request_sequence [int];
+  bit          request_write [int][$];
+  logic [19:0] request_address [int][$];
+  logic [31:0] request_wdata [int][$];
+  string       request_name [int];
+  logic [31:0] sent_session [int];
+  bytes_t      done_reply [int];
+
+  task automatic read_numbers(input int count, output logic [31:0] value [10]);
+    for (int k = 0; k < count; k++)
+      if ($fscanf(op_file, "%h", value[k]) != 1) begin
+        $display("TB FAIL %s: the translated case ends in the middle of a step", case_name);
+        $fatal(1);
+      end
+  endtask
+
+  task automatic run_protocol(input string path);
+    string op, name;
+    logic [31:0] v [10];
+    logic [31:0] learnt;
+    bit have_learnt, ok, got, started, checked_done;
+    bytes_t reply, last_reply;
+    int index, line, have_reply;
+    learnt = 32'd0;
+    have_learnt = 1'b0;
+    started = 1'b0;
+    checked_done = 1'b0;
+    have_reply = 0;
+    op_file = $fopen(path, "r");
+    if (op_file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(op_file, "%s", op) == 1 && failures == 0) begin
+      read_numbers(1, v);
+      line = v[0];
+      if (op == "start") begin
+        read_numbers(2, v);
+        @(negedge dut.eth_clk);
+        dut.u_host.u_engine.session = v[0];
+        dut.u_host.u_engine.last_executed = v[1][15:0];
+        started = 1'b1;
+        note($sformatf("line %0d: host port preset to session 0x%08x, last %0d", line, v[0], v[1]));
+      end else if (op == "request") begin
+        if ($fscanf(op_file, "%s", name) != 1) begin
+          fail("request without a name");
+          break;
+        end
+        read_numbers(4, v);
+        index = v[0];
+        request_name[index] = name;
+        request_learnt[index] = v[1] != 0;
+        request_session[index] = v[2];
+        request_sequence[index] = v[3][15:0];
+        request_write[index] = {};
+        request_address[index] = {};
+        request_wdata[index] = {};
+      end else if (op == "access") begin
+        read_numbers(4, v);
+        request_write[v[0]].push_back(v[1][0]);
+        request_address[v[0]].push_back(v[2][19:0]);
+        request_wdata[v[0]].push_back(v[3]);
+      end else if (op == "send" || op == "lose") begin
+        read_numbers(1, v);
+        index = v[0];
+        if (request_learnt[index] && !have_learnt) begin
+          fail($sformatf("line %0d: request %s uses S before any refusal", line, request_name[index]));
+          break;
+        end
+        sent_session[index] = request_learnt[index] ? learnt : request_session[index];
+        if (op == "send")
+          send_request(sent_session[index], request_sequence[index], request_write[index],
+                       request_address[index], request_wdata[index]);
+      end else if (op == "lose_reply") begin
+        read_numbers(1, v);
+        index = v[0];
+        lost_keys.push_back({request_learnt[index] ? learnt : request_session[index], request_sequence[index]});
+      end else if (op == "expect") begin
+        read_numbers(6, v);
+        index = v[0];
+        next_reply(300000.0, got, reply);
+        if (!got) begin
+          fail($sformatf("line %0d: no reply to %s within 300 us", line, request_name[index]));
+          break;
+        end
+        have_reply = 1;
+        last_reply = reply;
+        if (!sent_session.exists(index) || word_of(reply, 4) != sent_session[index]
+            || {reply[8], reply[9]} != request_sequence[index]) begin
+          fail($sformatf("line %0d: the next reply answers 0x%08x/%0d, not %s", line, word_of(reply, 4),
+                         {reply[8], reply[9]}, request_name[index]));
+          break;
+        end
+        if (reply[11] != v[1])
+          fail($sformatf("line %0d: %s got status %0d, expected %0d", line, request_name[index], reply[11], v[1]));
+        if (v[2] != 0 && reply[10] != v[3])
+          fail($sformatf("line %0d: %s has %0d results, expected %0d", line, request_name[index], reply[10], v[3]));
+        if (v[4] != 0 && {reply[16], reply[17]} != v[5][15:0])
+          fail($sformatf("line %0d: %s carries last %0d, expected %0d", line, request_name[index],
+                         {reply[16], reply[17]}, v[5]));
+        if (reply.size() != 20 + 8 * reply[10])
+          fail($sformatf("line %0d: reply of %0d bytes with %0d results", line, reply.size(), reply[10]));
+        if (reply[11] == STATUS_DONE) begin
+          if (done_reply.exists(index) && done_reply[index] != reply)
+            fail($sformatf("line %0d: repeated reply to %s differs from the first", line, request_name[index]));
+          done_reply[index] = reply;
+          checked_done = 1'b1;
+          for (int k = 0; k < reply[10]; k++)
+            if ((word_of(reply, 20 + 8 * k) & 32'hFCFF_FFFF)
+                != {request_write[index][k], 11'd0, request_address[index][k]})
+              fail($sformatf("line %0d: result %0d of %s echoes 0x%08x", line, k, request_name[index],
+                             word_of(reply, 20 + 8 * k)));
+        end else begin
+          learnt = word_of(reply, 12);
+          have_learnt = 1'b1;
+        end
+      end else if (op == "result") begin
+        read_numbers(4, v);
+        if (!have_reply || v[0] >= last_reply[10]) begin
+          fail($sformatf("line %0d: no result %0d", line, v[0]));
+          break;
+        end
+        if (last_reply[20 + 8 * v[0]][1:0] != v[1][1:0])
+          fail($sformatf("line %0d: result %0d has bus status %0d, expected %0d", line, v[0],
+                         last_reply[20 + 8 * v[0]][1:0], v[1]));
+        if (v[2] != 0 && word_of(last_reply, 24 + 8 * v[0]) != v[3])
+          fail($sformatf("line %0d: result %0d reads 0x%08x, expected 0x%08x", line, v[0],
+                         word_of(last_reply, 24 + 8 * v[0]), v[3]));
+      end else if (op == "timeout") begin
+        read_numbers(1, v);
+        if (v[0][19:16] != 4'h2) begin
+          fail($sformatf("line %0d: the acknowledge hook covers block 2 only", line));
+          break;
+        end
+        withhold_address = v[0][19:0];
+        withhold_armed = 1'b1;
+      end else if (op == "acknowledge") begin
+        read_numbers(1, v);
+        release_acknowledge(v[0][19:0], ok);
+        if (!ok) begin
+          fail($sformatf("line %0d: no withheld access to 0x%05x", line, v[0]));
+          break;
+        end
+      end else if (op == "reset_eth") begin
+        jtag_domain_reset(6'h10);
+        #(2000.0);
+        jtag_domain_reset(6'h00);
+        wait_port_up($sformatf("line %0d", line), ok);
+        if (!ok)
+          break;
+      end else if (op == "hello") begin
+        hello(ok);
+        if (!ok)
+          break;
+        learnt = session;
+        have_learnt = 1'b1;
+      end else if (op == "drain") begin
+        drain(ok);
+        if (!ok)
+          fail($sformatf("line %0d: the posted command FIFO did not drain within 100 us", line));
+      end else if (op == "segment") begin
+        read_numbers(9, v);
+        for (int k = 0; k < 4; k++)
+          if (sram.memory[{v[0][17:0], 2'(k)}] != {v[1 + 2 * k][3:0], v[2 + 2 * k]})
+            fail($sformatf("line %0d: segment 0x%05x word %0d holds 0x%09x, expected 0x%09x", line, v[0], k,
+                           sram.memory[{v[0][17:0], 2'(k)}], {v[1 + 2 * k][3:0], v[2 + 2 * k]}));
+      end else if (op == "pause") begin
+        read_numbers(1, v);
+        #(1000.0 * v[0]);
+      end else if (op == "end") begin
+        break;
+      end else begin
+        fail($sformatf("line %0d: step %s unknown to the testbench", line, op));
+        break;
+      end
+    end
+    $fclose(op_file);
+    if (op != "end" && failures == 0)
+      fail("the translated case has no end line");
+    if (!started)
+      fail("the case has no start line");
+    if (!checked_done)
+      fail("no executed reply was checked");
+    expect_silence("end of case", 100000.0);
+    $display("%0d replies, %0d lost on purpose", replies_seen, replies_lost);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // frame errors
+
+  localparam int KINDS = 11;
+  string kind_name [KINDS] = '{"none", "bad FCS", "runt", "oversize", "wrong destination MAC", "wrong IP",
+                               "IP fragment", "IP options", "bad IP checksum", "UDP checksum error",
+                               "other UDP port"};
+
+  // Sends a request for the next sequence number that writes a marker,
+  // spoilt in the way of the kind.
+  task automatic send_spoilt(input int kind);
+    byte unsigned line [$];
+    logic [31:0] saved_ip, sum;
+    logic [15:0] length;
+    host.batch_clear();
+    host.batch_add(1'b1, 20'h2_0008, 32'hBAD0_0000 + kind);
+    if (kind == 5) begin
+      saved_ip = host.target_ip;
+      host.target_ip = {8'd10, 8'd77, 8'd0, 8'd99};
+    end
+    host.build_request(session, next_sequence, 0, 1);
+    if (kind == 5)
+      host.target_ip = saved_ip;
+    for (int k = 0; k < host.frame_length; k++)
+      line.push_back(host.frame[k]);
+    case (kind)
+      2: line = line[0:49];
+      3: repeat (1519 - 4 - line.size()) line.push_back(8'h00);
+      4: line[5] = 8'h99;
+      6: begin
+        line[20] = 8'h20;
+        {line[24], line[25]} = 16'h0000;
+        sum = 0;
+        for (int k = 14; k < 34; k += 2)
+          sum = sum + {line[k], line[k + 1]};
+        {line[24], line[25]} = ~host.fold(sum);
+      end
+      7: begin
+        line.insert(34, 8'h01);
+        line.insert(34, 8'h01);
+        line.insert(34, 8'h01);
+        line.insert(34, 8'h01);
+        line[14] = 8'h46;
+        length = {line[16], line[17]} + 16'd4;
+        {line[16], line[17]} = length;
+        {line[24], line[25]} = 16'h0000;
+        sum = 0;
+        for (int k = 14; k < 38; k += 2)
+          sum = sum + {line[k], line[k + 1]};
+        {line[24], line[25]} = ~host.fold(sum);
+      end
+      8: line[25] = line[25] ^ 8'h01;
+      9: line[41] = line[41] ^ 8'h01;
+      10: begin
+        {line[36], line[37]} = 16'h4D54;
+        {line[40], line[41]} = 16'h0000;
+        length = {line[38], line[39]};
+        sum = 32'd17 + length;
+        for (int k = 26; k < 34; k += 2)
+          sum = sum + {line[k], line[k + 1]};
+        for (int k = 34; k < 34 + length; k += 2)
+          sum = sum + {line[k], k + 1 < 34 + length ? line[k + 1] : 8'h00};
+        {line[40], line[41]} = ~host.fold(sum) == 16'h0000 ? 16'hFFFF : ~host.fold(sum);
+      end
+      default: ;
+    endcase
+    host.phy.pad = kind != 2;
+    foreach (line[k])
+      host.phy.send_byte(line[k]);
+    host.phy.send_end(kind == 1);
+    wait (host.phy.send_pending == 0);
+    #(100.0);
+    host.phy.pad = 1'b1;
+  endtask
+
+  task automatic scenario_frames();
+    int rx_before [RX_COUNTERS], eth_before [ETH_COUNTERS];
+    int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
+    int rx_delta [RX_COUNTERS], eth_delta [ETH_COUNTERS];
+    bit ok;
+    check_light("slow");
+    for (int kind = 0; kind < KINDS; kind++) begin
+      read_counters($sformatf("counters before the %s frame", kind_name[kind]), rx_before, eth_before);
+      if (kind > 0)
+        send_spoilt(kind);
+      expect_silence(kind_name[kind], 20000.0);
+
+      // the good request of the same number executes, and the marker was never written
+      call_clear();
+      call_add(1'b1, 20'h2_0010, 32'h600D_0000 + kind);
+      call_add(1'b0, 20'h2_0010, 32'd0);
+      call_add(1'b0, 20'h2_0008, 32'd0);
+      call($sformatf("request after the %s frame", kind_name[kind]), ok);
+      if (ok && (call_rdata[1] != 32'h600D_0000 + kind || call_rdata[2] != 32'd0))
+        fail($sformatf("after the %s frame 0x2_0010 reads 0x%08x and 0x2_0008 0x%08x", kind_name[kind],
+                       call_rdata[1], call_rdata[2]));
+      read_counters($sformatf("counters after the %s frame", kind_name[kind]), rx_after, eth_after);
+
+      // Two requests in between, each counted as received, executed and
+      // answered, and the spoilt frame's own event.
+      rx_delta = '{default: 0};
+      eth_delta = '{default: 0};
+      rx_delta[0] = 2;
+      eth_delta[10] = 2;
+      eth_delta[17] = 2;
+      case (kind)
+        1: rx_delta[1] += 1;
+        2: rx_delta[2] += 1;
+        3: rx_delta[3] += 1;
+        4: rx_delta[4] += 1;
+        5: begin rx_delta[0] += 1; eth_delta[4] += 1; end
+        6, 7: begin rx_delta[0] += 1; eth_delta[3] += 1; end
+        8: begin rx_delta[0] += 1; eth_delta[2] += 1; end
+        9: begin rx_delta[0] += 1; eth_delta[8] += 1; end
+        10: begin rx_delta[0] += 1; eth_delta[5] += 1; end
+        default: ;
+      endcase
+      check_counts(kind_name[kind], rx_before, eth_before, rx_after, eth_after, rx_delta, eth_delta);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // domain resets in mid-traffic
+
+  // P writes sixteen dsp registers, then R sets a DOMAIN_RESET bit. Both go
+  // out back to back, as two requests in flight.
+  task automatic send_traffic(input logic [5:0] reset_bits, input logic [31:0] base,
+                              output logic [15:0] first);
+    bit write [$];
+    logic [19:0] address [$];
+    logic [31:0] wdata [$];
+    first = next_sequence;
+    for (int k = 0; k < 16; k++) begin
+      write.push_back(1'b1);
+      address.push_back(20'h2_0000 + 20'(8 * k));
+      wdata.push_back(base + k);
+    end
+    send_request(session, next_sequence, write, address, wdata);
+    write = '{1'b1};
+    address = '{REG_DOMAIN_RESET};
+    wdata = '{{26'd0, reset_bits}};
+    send_request(session, next_sequence + 16'd1, write, address, wdata);
+    next_sequence = next_sequence + 16'd2;
+  endtask
+
+  task automatic check_traffic(input string what, input logic [31:0] base);
+    bit ok;
+    call_clear();
+    for (int k = 0; k < 16; k++)
+      call_add(1'b0, 20'h2_0000 + 20'(8 * k), 32'd0);
+    call_add(1'b0, REG_DOMAIN_RESET, 32'd0);
+    call(what, ok);
+    if (!ok)
+      return;
+    for (int k = 0; k < 16; k++)
+      if (call_rdata[k] != base + k)
+        fail($sformatf("%s: 0x%05x reads 0x%08x, written 0x%08x", what, 20'h2_0000 + 20'(8 * k), call_rdata[k],
+                       base + k));
+    if (call_rdata[16] != 32'd0)
+      fail($sformatf("%s: DOMAIN_RESET reads 0x%08x after the release", what, call_rdata[16]));
+  endtask
+
+  // Holds the next request back, releases the reset through the JTAG
+  // stand-in and lets the request onto the line as the reset ends, so its
+  // preamble is at the pins in the first cycle after the reset.
+  task automatic release_into_request(input logic [15:0] sequence_number, input bit rx_domain);
+    bit write [$] = '{1'b1};
+    logic [19:0] address [$] = '{20'h2_0002};
+    logic [31:0] wdata [$] = '{32'h0F1A_57C0 + sequence_number};
+    realtime released;
+    host.phy.hold = 1'b1;
+    send_request(session, sequence_number, write, address, wdata);
+    jtag_domain_reset(6'h00);
+    if (rx_domain)
+      @(negedge dut.rx_rst);
+    else
+      @(negedge dut.eth_rst);
+    released = $realtime;
+    host.phy.hold = 1'b0;
+    fork
+      @(posedge rgmii_rx_ctl);
+      #(100.0);
+    join_any
+    disable fork;
+    $display("%t reset of %s ended at %.1f ns, request %0d at the pins %.1f ns later", $realtime,
+             rx_domain ? "rgmii_rx" : "eth", released, sequence_number, $realtime - released);
+    if ($realtime - released > 8.0)
+      fail($sformatf("request %0d reached the pins %.1f ns after the reset ended, later than one cycle",
+                     sequence_number, $realtime - released));
+  endtask
+
+  task automatic scenario_reset_eth();
+    int rx_before [RX_COUNTERS], eth_before [ETH_COUNTERS];
+    int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
+    logic [15:0] first;
+    logic [31:0] old_session;
+    bytes_t reply;
+    bit ok, got;
+    read_counters("counters before the eth reset", rx_before, eth_before);
+    old_session = session;
+
+    // the host port is reset by the second request
+    send_traffic(6'h10, 32'h0E70_0000, first);
+    fork
+      begin
+        @(posedge dut.eth_rst);
+        ok = 1'b1;
+      end
+      begin
+        #(100000.0);
+        ok = 1'b0;
+      end
+    join_any
+    disable fork;
+    if (!ok) begin
+      fail("eth is not reset 100 us after the DOMAIN_RESET write was sent");
+      return;
+    end
+    $display("%t eth reset by request %0d", $realtime, first + 16'd1);
+    #(2000.0);
+
+    // A reply to the first request may have left before the reset and none
+    // to the second can. The PHY is held in reset too, so the model puts
+    // the held request onto the line whatever its link, as a PHY without a
+    // reset line would, and the port must drop it.
+    replies.delete();
+    host.phy.deliver_always = 1'b1;
+    release_into_request(next_sequence, 1'b0);
+    #(3000.0);
+    host.phy.deliver_always = 1'b0;
+    if (dut.u_host.u_engine.session != 32'd0)
+      fail($sformatf("the request released with the end of the eth reset reached the engine, session 0x%08x",
+                     dut.u_host.u_engine.session));
+    wait_port_up("after the eth reset", ok);
+    if (!ok)
+      return;
+    expect_silence("after the eth reset", 20000.0);
+
+    // the retry meets a new session
+    call_clear();
+    call_add(1'b1, 20'h2_0002, 32'h0F1A_57C0 + next_sequence);
+    send_request(session, next_sequence, call_write, call_address, call_wdata);
+    next_reply(80000.0, got, reply);
+    if (!got) begin
+      fail("no answer to the retry after the eth reset");
+      return;
+    end
+    if (word_of(reply, 4) != old_session || reply[11] != STATUS_STALE || word_of(reply, 12) == old_session
+        || word_of(reply, 12) == 32'd0 || {reply[16], reply[17]} != 16'd0)
+      fail($sformatf("retry after the eth reset answered for 0x%08x with status %0d, session 0x%08x, last %0d",
+                     word_of(reply, 4), reply[11], word_of(reply, 12), {reply[16], reply[17]}));
+    session = word_of(reply, 12);
+    next_sequence = 16'd1;
+    $display("new session 0x%08x after the eth reset, old 0x%08x", session, old_session);
+
+    // the first request ran before the reset, the held one never did
+    check_traffic("read-back after the eth reset", 32'h0E70_0000);
+    call_clear();
+    call_add(1'b0, 20'h2_0002, 32'd0);
+    call("read of the held request's register", ok);
+    if (ok && call_rdata[0] != 32'd0)
+      fail($sformatf("0x2_0002 reads 0x%08x, the held request executed", call_rdata[0]));
+    read_counters("counters after the eth reset", rx_after, eth_after);
+
+    // RX counters keep counting and take the held request as filtered, ETH
+    // counters start from zero
+    if (rx_after[4] - rx_before[4] != 1)
+      fail($sformatf("FILTERED moved by %0d across the eth reset, expected 1", rx_after[4] - rx_before[4]));
+    if (eth_after[16] != 1 || eth_after[12] != 1 || eth_after[10] != 2)
+      fail($sformatf("after the eth reset SESSION %0d, STALE %0d and EXECUTED %0d, expected 1, 1 and 2",
+                     eth_after[16], eth_after[12], eth_after[10]));
+  endtask
+
+  task automatic scenario_reset_rx();
+    int rx_before [RX_COUNTERS], eth_before [ETH_COUNTERS];
+    int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
+    int rx_delta [RX_COUNTERS], eth_delta [ETH_COUNTERS];
+    logic [15:0] first;
+    bytes_t reply;
+    bit ok, got;
+    read_counters("counters before the rgmii_rx reset", rx_before, eth_before);
+
+    // eth stays up, so both requests are answered
+    send_traffic(6'h20, 32'h0A50_0000, first);
+    for (int k = 0; k < 2; k++) begin
+      next_reply(80000.0, got, reply);
+      if (!got || word_of(reply, 4) != session || {reply[8], reply[9]} != first + 16'(k)
+          || reply[11] != STATUS_DONE || reply[20][1:0] != 2'd0) begin
+        fail($sformatf("request %0d before the rgmii_rx reset not answered done and ok", first + 16'(k)));
+        return;
+      end
+    end
+    if (!dut.rx_rst) begin
+      fail("rgmii_rx is not in reset after the DOMAIN_RESET write");
+      return;
+    end
+    #(2000.0);
+
+    // After either reset the next frame is received normally.
+    release_into_request(next_sequence, 1'b1);
+    next_reply(80000.0, got, reply);
+    if (!got) begin
+      fail($sformatf("request %0d, at the pins in the first cycle after the rgmii_rx reset, not answered",
+                     next_sequence));
+      return;
+    end
+    if (word_of(reply, 4) != session || {reply[8], reply[9]} != next_sequence || reply[11] != STATUS_DONE
+        || reply[10] != 8'd1 || reply[20][1:0] != 2'd0)
+      fail($sformatf("request %0d after the rgmii_rx reset answered for %0d with status %0d", next_sequence,
+                     {reply[8], reply[9]}, reply[11]));
+    next_sequence = next_sequence + 16'd1;
+
+    check_traffic("read-back after the rgmii_rx reset", 32'h0A50_0000);
+    read_counters("counters after the rgmii_rx reset", rx_after, eth_after);
+
+    // RX counters start from zero with three good frames, ETH counters go on
+    rx_delta = '{default: 0};
+    rx_delta[0] = 3;
+    for (int k = 0; k < RX_COUNTERS; k++)
+      if (rx_after[k] != rx_delta[k])
+        fail($sformatf("%s reads %0d after the rgmii_rx reset, expected %0d", rx_name[k], rx_after[k],
+                       rx_delta[k]));
+    rx_delta = '{default: 0};
+    eth_delta = '{default: 0};
+    eth_delta[10] = 5;
+    eth_delta[17] = 5;
+    check_counts("across the rgmii_rx reset", rx_after, eth_before, rx_after, eth_after, rx_delta, eth_delta);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // a link partner without 1000BASE-T
+
+  task automatic scenario_partner_100();
+    logic [31:0] status;
+    bit ok;
+    realtime give_up;
+    give_up = $realtime + 200000.0;
+    while (!dut.u_host.u_mgmt.status[8] && $realtime < give_up)
+      #(100.0);
+    #(20000.0);
+
+    // HOST_STATUS as the register shows it; the port cannot be reached
+    status = 32'(dut.u_host.u_mgmt.status);
+    $display("HOST_STATUS 0x%08x", status);
+    if (!status[0] || status[7] || !status[8] || status[10:9] != 2'd1 || !status[11])
+      fail($sformatf("HOST_STATUS 0x%08x, expected addresses valid, a link at 100 Mb/s full duplex and no frames",
+                     status));
+    check_light("steady");
+
+    // The PHY puts ARP and echo requests and a hello onto the line at its
+    // own speed. Nothing may come back and nothing may reach the engine.
+    host.phy.deliver_always = 1'b1;
+    host.send_arp_request();
+    host.ping(32, 20000.0, ok);
+    if (ok)
+      fail("echo reply on a 100 Mb/s link");
+    hello_silent();
+    #(20000.0);
+    if (host.arp_replies != 0 || host.phy.frames_received != 0 || host.phy.frames_ignored != 0)
+      fail($sformatf("%0d ARP replies, %0d frames received and %0d sent at 100 Mb/s", host.arp_replies,
+                     host.phy.frames_received, host.phy.frames_ignored));
+    if (dut.u_host.u_engine.session != 32'd0)
+      fail("a request reached the engine on a 100 Mb/s link");
+  endtask
+
+  task automatic hello_silent();
+    bit none [$];
+    logic [19:0] no_address [$];
+    logic [31:0] no_data [$];
+    send_request(32'd0, 16'd0, none, no_address, no_data);
+  endtask
+
+  // the TX pins stay idle on a link other than 1000 Mb/s
+  int tx_active = 0;
+
+  always @(posedge rgmii_txc)
+    if (rgmii_tx_ctl === 1'b1)
+      tx_active = tx_active + 1;
+
+  // ---------------------------------------------------------------------
+
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("timeout_us=%f", limit_us))
+      limit_us = 3000.0;
+    #(limit_us * 1000.0);
+    $display("%t FAIL: simulation time limit of %.0f us", $realtime, limit_us);
+    $display("TB FAIL %s", case_name);
+    $fatal(1);
+  end
+
+  initial begin : main
+    string path, scenario;
+    bit ok;
+    if (!$value$plusargs("verbose=%d", verbose))
+      verbose = 0;
+    if ($value$plusargs("protocol=%s", path))
+      case_name = path;
+    else if ($value$plusargs("scenario=%s", scenario))
+      case_name = scenario;
+    else begin
+      $display("TB FAIL give +protocol= or +scenario=");
+      $fatal(1);
+    end
+
+    if (scenario == "partner_100") begin
+      scenario_partner_100();
+      if (tx_active != 0)
+        fail($sformatf("TX_CTL high in %0d TXC cycles on a 100 Mb/s link", tx_active));
+    end else begin
+      bring_up(ok);
+      if (ok && path != "") begin
+        run_protocol(path);
+      end else if (ok) begin
+        hello(ok);
+        if (ok)
+          check_addresses(ok);
+        if (ok)
+          case (scenario)
+            "frames": scenario_frames();
+            "reset_eth": scenario_reset_eth();
+            "reset_rgmii_rx": scenario_reset_rx();
+            "eeprom": begin
+              check_light("fast");
+              check_write("write at the default address", 20'h2_0010, 32'h00DE_FA17);
+            end
+            default: fail($sformatf("no scenario %s", scenario));
+          endcase
+        expect_silence("end of scenario", 20000.0);
+      end
+    end
+
+    if (host.errors > 0)
+      fail($sformatf("%0d errors in the frames from the controller", host.errors));
+    if (host.phy.errors > 0)
+      fail($sformatf("%0d errors at the PHY", host.phy.errors));
+    if (eeprom.errors > 0)
+      fail($sformatf("%0d errors at the EEPROM", eeprom.errors));
+    if (failures == 0) begin
+      $display("TB PASS %s", case_name);
+      $finish;
+    end else begin
+      $display("TB FAIL %s (%0d failures)", case_name, failures);
+      $fatal(1);
+    end
+  end
+
+endmodule
