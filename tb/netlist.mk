@@ -10,7 +10,7 @@ NETLIST_CASE ?= wait_trigger
 NETLIST_TIMEOUT ?= 3600
 
 # the shortened monitor and host times of tb/latency.svh, as -G overrides
-NETLIST_PARAMETERS = $(shell sed -n 's/^ *\.\([A-Z_]*\)(\([0-9_]*\)).*/\1=\2/p' tb/latency.svh)
+NETLIST_PARAMETERS = $(shell sed -n 's/^ *\.\([A-Z0-9_]*\)(\([0-9_]*\)).*/\1=\2/p' tb/latency.svh)
 
 # modules that a testbench would supply in place of the RTL, none by default
 NETLIST_BLACKBOX ?=
