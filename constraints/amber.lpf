@@ -31,6 +31,9 @@ IOBUF PORT "rgmii_rxd[2]" IO_TYPE=LVCMOS33;
 LOCATE COMP "rgmii_rxd[3]" SITE "B19";
 IOBUF PORT "rgmii_rxd[3]" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "rgmii_rxc" 125 MHZ;
+# The port constraint stops at the input buffer, so the rgmii_rx domain is
+# constrained on the output of its global buffer.
+FREQUENCY NET "rx_clk" 125 MHZ;
 
 # RGMII transmit and MDIO, bank 1
 LOCATE COMP "rgmii_txc" SITE "C19";

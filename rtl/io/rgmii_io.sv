@@ -1,7 +1,7 @@
 // RGMII and MDIO pin cells. TXC is an ODDRX1F on eth_txc (D0 = 1, D1 = 0),
 // so the PHY sees the 90 degree clock. TX_CTL and TXD leave from ODDRX1F
 // cells on eth_clk, and RX_CTL and RXD are captured by IDDRX1F cells on the
-// RXC pin clock, which is also the rgmii_rx domain clock.
+// RXC pin clock after its global buffer, which is also the rgmii_rx domain clock.
 module rgmii_io (
   // transmit, eth
   input  logic       eth_clk,
@@ -33,7 +33,8 @@ module rgmii_io (
   inout  wire        mdio
 );
 
-  assign rx_clk = rgmii_rxc;
+  // receive clock buffer, whose output net carries the frequency constraint
+  DCCA u_rxc_buffer (.CLKI(rgmii_rxc), .CE(1'b1), .CLKO(rx_clk));
 
   // transmit clock
   ODDRX1F u_txc (.SCLK(eth_txc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
@@ -48,11 +49,11 @@ module rgmii_io (
   end
 
   // receive data and control
-  IDDRX1F u_rx_ctl (.SCLK(rgmii_rxc), .RST(1'b0), .D(rgmii_rx_ctl), .Q0(rx_ctl_rise),
+  IDDRX1F u_rx_ctl (.SCLK(rx_clk), .RST(1'b0), .D(rgmii_rx_ctl), .Q0(rx_ctl_rise),
                     .Q1(rx_ctl_fall));
 
   for (genvar b = 0; b < 4; b++) begin : g_rxd
-    IDDRX1F u_rxd (.SCLK(rgmii_rxc), .RST(1'b0), .D(rgmii_rxd[b]), .Q0(rx_data_rise[b]),
+    IDDRX1F u_rxd (.SCLK(rx_clk), .RST(1'b0), .D(rgmii_rxd[b]), .Q0(rx_data_rise[b]),
                    .Q1(rx_data_fall[b]));
   end
 
