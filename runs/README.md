@@ -11,6 +11,7 @@ the command that made them. Failed runs stay, with the fix that followed.
 | `ooc-dspcore/` | out-of-context timing of the dsp core's control logic |
 | `ooc-sram/` | out-of-context timing of the SRAM subsystem |
 | `ooc-link/` | out-of-context timing of a link side, the reference monitor and the PLLs |
+| `netlist/` | smoke runs of one case on the synthesized netlist (`make sim-netlist`) |
 | `pnr-history/` | full-design runs before the current one, each with its cause and fix |
 | `pnr/` | the current full-design run on the committed seed and three others (`make pnr-seeds`) |
 | `rate/` | full-length rate run in Verilator: SRAM reads, host uploads and link words at the specification's rates (`make rate-run`) |
