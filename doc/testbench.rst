@@ -948,10 +948,31 @@ M06    ``host_regs`` sets the      sim         caught at the bring-up of ``condi
        access                                  returns status 3
 M07    ``host_regs`` pads the      none        equivalent, both conditions hold for 19 events
        event view on ``>=``
-M08    ``host_mgmt`` never sets    sim         missed, every case passes
+M08    ``host_mgmt`` never sets    sim         caught at the bring-up, HOST_STATUS 0x00000da7
        the set-up bit
 =====  ==========================  ==========  ==================================================
 
-The bring-up checks HOST_STATUS bits 0 to 4 and 7 but not 5 and 6, so M08
-runs through every case. The unit bench ``mgmt_tb.sv`` requires both bits
-and catches the same fault under ``make sim-unit``.
+M08 first ran through every case, because the bring-up checked HOST_STATUS
+bits 0 to 4 and 7 only. The bring-up now checks every bit that a good 1000
+Mb/s link sets (5, 6, 8, 9 to 10, 11) and bit 12 clear, and catches it.
+
+Netlist smoke test
+==================
+
+``make sim-netlist`` synthesizes the whole design with the shortened monitor
+and host times of ``tb/latency.svh`` as top-level parameter overrides,
+writes the netlist with yosys, and builds this testbench on it with yosys's
+ECP5 cell library (LUT4, flip-flop, carry and distributed RAM models) and
+our own models of DP16KD and MULT18X18D in ``tb/netlist/``, which that
+library leaves as black boxes. It then runs one case (``NETLIST_CASE``,
+``wait_trigger`` by default) through the host port at the RGMII pins and
+compares its link words with the model. The loss cases cannot run on the
+netlist, because the testbench times them with two probes inside the design.
+
+``make netlist-cells-check`` keeps the two models honest. It synthesizes 21
+small memories and multipliers (every width, write mode, reset mode, byte
+enable and signedness that yosys's mapping can produce), simulates each
+beside its netlist for 40,000 cycles and fails on any difference. It is part
+of ``make test``. The smoke test itself takes about half an hour (the
+synthesis and the Verilator build of the flat netlist) and is run with each
+full place and route.
