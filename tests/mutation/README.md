@@ -155,6 +155,28 @@ case. A missed row such as M08 costs the build and every case. These runs
 stopped a unit bench's run at its `FAIL` line, and the two seconds given to
 the lines after it were added afterwards.
 
+### After the follow-up
+
+The capture cases were retimed for the Ethernet path, M01 to M03 were moved
+to their rewritten lines with the same fault (M01 and M02 now read
+`gain_q[select_ion_index]` and `gain_i[select_ion_index]`, M03 `resume` in
+place of `in_order_count != 2'd0`), and the bring-up of `tb/tb_top.sv` now
+checks every HOST_STATUS bit of a good 1000 Mb/s link. `make mutation` in a
+clean clone of commit ecc2fbc then caught every active row:
+
+| Row | Check | Result |
+|---|---|---|
+| M01 | sim | caught, `conditioning` reads 0x0005173f for 0x0001173f (160 s) |
+| M02 | sim | caught, `conditioning` reads 0x0004fe8b for 0x0000fe8b (145 s) |
+| M03 | sim-unit | caught, `link_framer_tb` fails (37 s) |
+| M04 | sim | caught, `capture_conditioning` differs from the model (170 s) |
+| M05 | pin-check | caught, mdio on A26 where the plan has F20 (0 s) |
+| M06 | sim | caught, the HOST_STATUS read returns status 3 (87 s) |
+| M07 | - | equivalent, not run |
+| M08 | sim | caught, HOST_STATUS 0x00000da7 fails the bring-up (92 s) |
+
+It closed with `7 passed, 0 failed` in 18 min 11 s on the shared machine.
+
 ## The runner fails on a missed fault
 
 We ran a hand-written table under `build/mutation/selftest/` with
