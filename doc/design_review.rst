@@ -91,8 +91,11 @@ here, because a run found them.
      - Segment uploads go through a posted dual-clock command FIFO behind
        one auto-incrementing address register, and the budget row for
        bridge accesses is restated.
-     - ``tones_back_to_back.case`` posts segments during play (exists). A
-       measured full-rate upload in the Verilator rate run (planned).
+     - ``tones_back_to_back.case`` posts segments during play (exists). The
+       Verilator rate run measures 1.12 M segments/s (161 Mb/s of payload)
+       while playing and idle (exists). That is the register bus rate of the
+       posted writes, six per segment at four to five ctl cycles each, and
+       below the plan's 0.9 Gb/s, so the row stays open.
    * - 6
      - Duplicate suppression that remembers one request lets a delayed
        original of request 41 arrive after 42 and append a second sequence
