@@ -10,6 +10,7 @@ the command that made them. Failed runs stay, with the fix that followed.
 | `ooc/` | out-of-context timing of the tone engine, frame unit and mixer with conditioning, four runs |
 | `ooc-dspcore/` | out-of-context timing of the dsp core's control logic |
 | `ooc-sram/` | out-of-context timing of the SRAM subsystem |
+| `ooc-host/` | out-of-context timing of the host port's blocks |
 | `ooc-link/` | out-of-context timing of a link side, the reference monitor and the PLLs |
 | `netlist/` | smoke runs of one case on the synthesized netlist (`make sim-netlist`) |
 | `pnr-history/` | full-design runs before the current one, each with its cause and fix |
