@@ -11,12 +11,19 @@ The models are checked against yosys's own mapping by
 | Commit | Host port | Case | Result | Wall time |
 |---|---|---|---|---|
 | b117745 | bus-level model of the testbench in place of the host port (black box) | wait_trigger | PASS, 1100 samples compared with the model | 26 min 32 s (synthesis about 10 min, Verilator build about 15 min, case 22 s) |
+| 1aaa5b9 | real, register traffic as UDP requests at the RGMII pins | wait_trigger | PASS, 1100 samples compared with the model | 39 min 16 s on a loaded machine, case 250 s |
+| 5996f50 | real, as above | wait_trigger | PASS, 1100 samples compared with the model | 27 min 4 s, case 37 s |
 
 ```
-PASS wait_trigger (22 s) 1100 samples compared
+PASS wait_trigger (37 s) 1100 samples compared
 1 passed, 0 failed
-real	26m31.825s
+real	27m4.499s
 ```
+
+The 1aaa5b9 run left HOST_I2C_DIVIDER out of the parameter overrides (the
+name pattern took no digits), so its EEPROM ran at the default 100 kHz and
+the host port came up at 1.9 ms instead of 60 µs. The pattern was fixed
+before the 5996f50 run, whose RTL is that of the full run in `runs/pnr/`.
 
 The netlist run does not go into the test command, because the synthesis
 and the Verilator build of 35,000 flip-flops and 21,000 LUTs take about 25
