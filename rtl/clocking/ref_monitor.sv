@@ -155,8 +155,16 @@ module ref_monitor #(
   end
 
   logic reference_ok;
+  logic period_error_seen;
 
   assign reference_ok = period_ok && freq_ok;
+
+  // The state machine takes the period error a cycle late, because the
+  // path from the synchronized reference into its enables was eth's longest.
+  always_ff @(posedge clk) begin
+    if (rst) period_error_seen <= 1'b0;
+    else period_error_seen <= period_error;
+  end
 
   // Holdover, relock and re-arm
   // The PLLs start on the holdover clock, also before eth leaves reset.
@@ -177,7 +185,7 @@ module ref_monitor #(
       case (state)
         HOLDOVER: begin
           holdover_select <= 1'b1;
-          if (!reference_ok || period_error) good_count <= '0;
+          if (!reference_ok || period_error_seen) good_count <= '0;
           else if (good_count == ($bits(good_count))'(GOOD_CYCLES)) begin
             state <= RELOCK;
             holdover_select <= 1'b0;
@@ -192,7 +200,7 @@ module ref_monitor #(
           else relock_count <= relock_count + 1'b1;
           if (!all_locked) settle_count <= '0;
           else if (settle_count != ($bits(settle_count))'(SETTLE_CYCLES)) settle_count <= settle_count + 1'b1;
-          if (!reference_ok || period_error) begin
+          if (!reference_ok || period_error_seen) begin
             state <= HOLDOVER;
             holdover_select <= 1'b1;
           end else if (settle_count == ($bits(settle_count))'(SETTLE_CYCLES)) begin
@@ -200,7 +208,7 @@ module ref_monitor #(
           end
         end
         default: begin
-          if (!reference_ok || period_error || !all_locked) begin
+          if (!reference_ok || period_error_seen || !all_locked) begin
             state <= HOLDOVER;
             holdover_select <= 1'b1;
           end

@@ -94,16 +94,11 @@ module mac_rx (
 
   mac_crc32 u_crc (.crc, .data(in_byte), .next(crc_next));
 
-  always_comb begin
-    case (length[2:0])
-      3'd0: station_byte = station[47:40];
-      3'd1: station_byte = station[39:32];
-      3'd2: station_byte = station[31:24];
-      3'd3: station_byte = station[23:16];
-      3'd4: station_byte = station[15:8];
-      default: station_byte = station[7:0];
-    endcase
-  end
+  // The destination is compared against a shift register of our address,
+  // because a byte select on the length counter was the longest rgmii_rx path.
+  logic [47:0] station_shift;
+
+  assign station_byte = station_shift[47:40];
 
   assign frame_end = (state == S_PREAMBLE || state == S_DATA || state == S_SKIP) && !in_valid;
   assign data_byte = state == S_DATA && in_valid;
@@ -136,6 +131,7 @@ module mac_rx (
   always_ff @(posedge rx_clk) begin
     if (state == S_IDLE) begin
       length <= '0;
+      station_shift <= station;
       filled <= '0;
       crc <= '1;
       unicast <= 1'b1;
@@ -152,6 +148,7 @@ module mac_rx (
         crc <= crc_next;
         if (length != 11'(MAX_LENGTH + 1)) length <= length + 1'b1;
         filled <= {filled[4:0], 1'b1};
+        station_shift <= {station_shift[39:0], 8'h00};
         if (!filled[5]) begin
           if (in_byte != station_byte) unicast <= 1'b0;
           if (in_byte != 8'hFF) broadcast <= 1'b0;
