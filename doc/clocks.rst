@@ -560,6 +560,298 @@ three columns are therefore read by the check and follow a fixed form:
        the names of the JTAG data nets)
    * - rgmii_rx
      - eth
+     - host port frame FIFO, publish pointer and flush acknowledge
+     - Gray pointer and toggle, two-flop
+     - data delay
+     - 8.0 (one eth period, which also bounds the skew between pointer bits)
+     - ``u_host.u_mac_rx.*``
+   * - eth, ctl
+     - rgmii_rx
+     - host port receive enable, MAC address and flush request, counter
+       snapshot acknowledge
+     - two-flop, address held while the receiver is disabled
+     - data delay
+     - 8.0 (one rgmii_rx period)
+     - ``u_host.u_mac_rx.*`` ``u_host.u_regs.*``
+   * - eth, rgmii_rx
+     - ctl
+     - host port protocol engine handshakes and the counter snapshots
+     - request and acknowledge toggles, two-flop, data held
+     - data delay
+     - 20.0 (one ctl period)
+     - ``u_host.*``
+   * - ctl
+     - eth
+     - host port protocol engine handshakes and MDIO access
+     - request and acknowledge toggles, two-flop, data held
+     - data delay
+     - 8.0 (one eth period)
+     - ``u_host.*``
+
+Checking the routed crossings" below). The last
+three columns are therefore read by the check and follow a fixed form:
+
+* Routed figure names what is measured. ``sync delay`` is the worst arrival
+  at the first flop of a synchronizer, counted from the launching clock edge
+  (clock to output and routing), and that flop must be fed straight from a
+  flop. ``data delay`` is the same for held data, where logic is allowed.
+  ``pointer skew`` is the spread of the arrivals at the first flops of one
+  Gray-coded pointer. ``clock skew`` is the difference between the routed
+  delays from the PLL to the data pin and to the clock pin of a flop that
+  samples a PLL output. ``none`` rows carry no bound, and ``not routed`` rows
+  are not yet in the design.
+* Bound (ns) starts with the number that the figure must stay below, and the
+  derivation follows in parentheses. Where the text asks for setup and hold,
+  we keep 0.5 ns for them.
+* First flops are cell name patterns in the routed netlist, where ``*``
+  matches any text. A row takes every crossing endpoint that one of its
+  patterns matches and that no earlier row has taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+     - Routed figure
+     - Bound (ns)
+     - First flops
+   * - ctl
+     - sram
+     - posted command FIFO, write pointer
+     - Gray FIFO
+     - pointer skew
+     - 8.33 (one sram period)
+     - ``u_sram.u_command_fifo.u_fifo.u_write_pointer.meta*``
+   * - sram
+     - ctl
+     - posted command FIFO, read pointer
+     - Gray FIFO
+     - pointer skew
+     - 8.33 (one sram period)
+     - ``u_sram.u_command_fifo.u_fifo.u_read_pointer.meta*``
+   * - sram
+     - dsp
+     - segment caches, descriptor FIFO, write pointers
+     - Gray FIFO
+     - pointer skew
+     - 8.33 (one sram period)
+     - ``u_sram.g_cache*.u_write_pointer.meta*``
+       ``u_sram.u_descriptors.u_fifo.u_write_pointer.meta*``
+   * - dsp
+     - sram
+     - segment caches, descriptor FIFO, read pointers
+     - Gray FIFO
+     - pointer skew
+     - 8.33 (one sram period)
+     - ``u_sram.g_cache*.u_read_pointer.meta*``
+       ``u_sram.u_descriptors.u_fifo.u_read_pointer.meta*``
+   * - ctl, sram, dsp
+     - ctl, sram, dsp
+     - FIFO flush request and acknowledge
+     - two-flop
+     - sync delay
+     - 8.33 (one sram period)
+     - ``u_sram.*u_fifo.u_read_flag.meta*``
+       ``u_sram.*u_fifo.u_write_flags.meta*``
+   * - sram
+     - ctl
+     - sram in reset, command FIFO
+     - two-flop
+     - sync delay
+     - 20.0 (one ctl period)
+     - ``u_sram.u_command_fifo.u_in_reset.meta*``
+   * - sram
+     - dsp
+     - armed, sram ready
+     - two-flop
+     - sync delay
+     - 11.1 (one dsp period)
+     - ``u_sram.u_armed.meta*`` ``u_sram.u_ready.meta*``
+   * - dsp
+     - sram
+     - playing
+     - two-flop
+     - sync delay
+     - 8.33 (one sram period)
+     - ``u_sram.u_playing.meta*``
+   * - ctl
+     - dsp, sram, link_l, link_r
+     - register bridges, request toggle
+     - two-flop
+     - sync delay
+     - 6.67 (one link period, the shortest target period)
+     - ``u_bus.*_bridge.u_req_sync.meta*``
+   * - ctl
+     - dsp, sram, link_l, link_r
+     - register bridges, address and write data
+     - held from the request toggle until the acknowledge
+     - data delay
+     - 12.8 (two link periods minus setup)
+     - ``u_bus.*_bridge.*``
+   * - dsp, sram, link_l, link_r
+     - ctl
+     - register bridges, acknowledge toggle and target ready
+     - two-flop
+     - sync delay
+     - 20.0 (one ctl period)
+     - ``u_bus.*_bridge.u_ack_sync.meta*`` ``u_bus.*_bridge.u_ready_sync.meta*``
+   * - dsp, sram, link_l, link_r
+     - ctl
+     - register bridges, read data and status
+     - held, as above
+     - data delay
+     - 40.0 (two ctl periods)
+     - ``u_bus.*_bridge.*``
+   * - dsp
+     - ctl
+     - capture buffer
+     - dual-clock block RAM, read while capture is stopped
+     - none
+     - none, the done flag is two-flop
+     - ``u_dsp.*capture*``
+   * - dsp
+     - link_l, link_r
+     - sample ring
+     - slot timing, no synchronizer
+     - data delay
+     - 17.28 (slot steady for 17.78, minus setup)
+     - ``u_side_l.u_ring.*`` ``u_side_r.u_ring.*``
+   * - eth
+     - dsp
+     - reference loss
+     - two-flop
+     - sync delay
+     - 11.1 (one dsp period)
+     - ``u_loss_sync.meta*``
+   * - ctl
+     - dsp
+     - re-arm
+     - pulse by toggle, two-flop
+     - sync delay
+     - 11.1 (one dsp period)
+     - ``u_rearm_sync.u_sync.meta*``
+   * - any
+     - ctl
+     - STATUS levels and sticky error sources
+     - two-flop in ``ctl_regs`` and the top level
+     - sync delay
+     - 20.0 (one ctl period)
+     - ``u_ctl_regs.u_status_sync.meta*`` ``u_error_sync.meta*``
+   * - eth, ctl
+     - ctl, eth
+     - REF_PERIOD and REF_COUNT request and acknowledge
+     - toggle handshake, two-flop
+     - sync delay
+     - 8.0 (one eth period)
+     - ``u_monitor.u_figures.u_request_sync.meta*``
+       ``u_monitor.u_figures.u_ack_sync.meta*``
+   * - eth
+     - ctl
+     - REF_PERIOD, REF_COUNT
+     - hold register
+     - data delay
+     - 40.0 (two ctl periods)
+     - ``u_monitor.u_figures.*``
+   * - ctl
+     - every domain
+     - domain resets
+     - three-flop synchronizer
+     - sync delay
+     - 6.67 (one link period, the shortest destination period)
+     - ``u_resets.u_*_reset.chain*``
+   * - async
+     - ctl, eth, dsp, divcheck
+     - PLL locks
+     - two-flop
+     - none
+     - none
+     - ``u_resets.u_lock_sync.meta*`` ``u_link_clocking_*.u_lock_sync.meta*``
+       ``u_phase_*.u_enable_sync.meta*``
+   * - PLL A
+     - dsp
+     - epoch_a, sampled as data
+     - designed phase, then two-flop
+     - clock skew
+     - 5.06 (the epoch edge is 5.56 from the dsp edge, minus setup and hold)
+     - ``u_phase_dsp.u_epoch_sync.meta*``
+   * - PLL B, C
+     - link_l, link_r
+     - epoch_b, epoch_c, sampled as data
+     - designed phase, then two-flop
+     - clock skew
+     - 2.83 (the epoch edge is 3.33 from the link edge, minus setup and hold)
+     - ``u_phase_link_l.u_epoch_sync.meta*`` ``u_phase_link_r.u_epoch_sync.meta*``
+   * - PLL B, C
+     - link_l, link_r
+     - divcheck, sampled as data
+     - designed phase, then two-flop
+     - clock skew
+     - 1.17 (1.67 to either divcheck edge, minus setup and hold, with the
+       CLKDIVF delay included)
+     - ``u_link_clocking_*.u_divcheck_sample.meta*``
+   * - divcheck
+     - link_l, link_r
+     - divider sequencer running
+     - three-flop synchronizer
+     - sync delay
+     - 6.67 (one link period)
+     - ``u_link_clocking_*.u_link_reset.chain*``
+   * - dsp, link_l, link_r
+     - eth
+     - phase valid
+     - two-flop
+     - none
+     - none
+     - ``u_monitor.u_status_sync.meta*``
+   * - ref pin
+     - eth
+     - reference, sampled as data
+     - two-flop
+     - none
+     - none
+     - ``u_monitor.u_ref_sync.meta*``
+   * - eth
+     - PLL A, B, C input
+     - holdover select
+     - LUT on the clock net, asynchronous
+     - none
+     - none, a cut period is accepted
+     - ``u_plls.u_pll_*``
+   * - sram_rd
+     - sram
+     - SRAM read data
+     - same PLL, fixed phase
+     - data delay
+     - 2.43 (transfer time at 255° in the SRAM I/O timing budget)
+     - ``u_sram.u_io.read_data*``
+   * - jtck
+     - ctl
+     - JTAG bridge request toggle
+     - two-flop
+     - sync delay
+     - 20.0 (one ctl period)
+     - ``u_jtag_bridge.u_request_sync.meta*``
+   * - jtck
+     - ctl
+     - JTAG bridge command
+     - held since Update-DR
+     - data delay
+     - 40.0 (two ctl periods, and JTAG shifts for at least 56 TCK periods
+       before it changes the command again)
+     - ``u_jtag_bridge.*``
+   * - ctl
+     - jtck
+     - JTAG bridge result
+     - done toggle, two-flop, result held
+     - none
+     - none, the result is loaded at the next Capture-DR, many TCK periods
+       after the done toggle
+     - ``u_jtag_bridge.*`` ``jtdi_*`` ``jtdo1*`` (the result shift flops take
+       the names of the JTAG data nets)
+   * - rgmii_rx
+     - eth
      - host port frame FIFO, publish pointer
      - Gray FIFO
      - not routed
@@ -638,7 +930,8 @@ times one. ``flow/pnr.sh`` runs the check after every run and writes
 ``crossings.md`` into the run record, and a failure there fails the record.
 ``make crossing-check RUN=<run folder>`` runs it on an existing run.
 
-The host port rows are the crossings of ``host_port`` as it is being
-integrated (the receiver ``u_host.u_mac_rx``, the protocol engine
-``u_host.u_engine`` and the registers ``u_host.u_regs``). The port is idle in
-this release, so none of them has been routed yet.
+The host port rows are checked as held data, with every endpoint of the
+port between the two clocks held to one destination period. That bound is
+tighter than the handshakes need, and it also bounds the skew of the frame
+FIFO's Gray pointer. The rule that a synchronizer follows a flop is not
+checked for the host port's own synchronizers.
