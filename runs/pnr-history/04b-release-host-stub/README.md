@@ -1,4 +1,4 @@
-# Current full run
+# Release run with the host port idle (commit fcc077f)
 
 `make pnr-seeds` on the RTL, constraints and flow of commit fcc077f, which
 later commits leave unchanged (they touch documents, run records and the
