@@ -34,8 +34,11 @@ here, because a run found them.
        slip CLKDIVF with ALIGNWD until it is right. Find sample 0 once per
        lock, then free-run the counter and check it every epoch.
      - ``divider_phase_0.case``, ``divider_phase_1.case`` and
-       ``epoch_mismatch.case`` (exist). Routed epoch-to-sampler delay in the
-       crossing report of the release timing runs (planned).
+       ``epoch_mismatch.case`` (exist). The routed crossing check of every
+       full run measures the skew between each epoch or divcheck net and
+       its sampling clock (exists). It exceeds its bound in nextpnr's model
+       of the PLL outputs (3.65 ns against 2.83 for epoch_c, 1.93 ns against
+       1.17 for divcheck), so the row stays open.
    * - 2
      - A dsp reset with read pointer 9 and write pointer 14 leaves five
        stale segments that satisfy the next arm. An sram reset can capture
