@@ -38,7 +38,8 @@ here, because a run found them.
        full run measures the skew between each epoch or divcheck net and
        its sampling clock (exists). It exceeds its bound in nextpnr's model
        of the PLL outputs (3.65 ns against 2.83 for epoch_c, 1.93 ns against
-       1.17 for divcheck), so the row stays open.
+       1.17 for divcheck on seed 2 of the run recorded in
+       ``runs/pnr-history/08-host-port-constrained``), so the row stays open.
    * - 2
      - A dsp reset with read pointer 9 and write pointer 14 leaves five
        stale segments that satisfy the next arm. An sram reset can capture
@@ -95,7 +96,7 @@ here, because a run found them.
        one auto-incrementing address register, and the budget row for
        bridge accesses is restated.
      - ``tones_back_to_back.case`` posts segments during play (exists). The
-       Verilator rate run measures 1.12 M segments/s (161 Mb/s of payload)
+       Verilator rate run (``runs/rate/``) measures 1.12 M segments/s (161 Mb/s of payload)
        while playing and idle (exists). That is the register bus rate of the
        posted writes, six per segment at four to five ctl cycles each, and
        below the plan's 0.9 Gb/s, so the row stays open.
