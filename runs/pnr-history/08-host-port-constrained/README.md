@@ -10,7 +10,7 @@ routed crossing check (`crossings.md`).
 | 1 | 95.78 | 130.77 | 167.79 | 163.72 | 124.05 | 118.78 | 99.38 | eth and rx_clk miss |
 | 2 | 91.68 | 139.96 | 171.76 | 175.32 | 140.33 | 125.87 | 108.84 | every clock met |
 | 4 | 95.13 | 132.45 | 191.24 | 159.18 | 128.16 | 119.75 | 98.39 | rx_clk misses |
-| 3 | | | | | | | | still routing when the next run started, see below |
+| 3 | | | | | | | | router1 stalled, about 56,000 arcs left after 2890 s, stopped |
 
 No seed reports a hold violation. Seeds 1, 2 and 4 took 2895, 2967 and
 2876 s. With rx_clk constrained at last, the host port's receive side shows
