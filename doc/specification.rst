@@ -741,6 +741,17 @@ fast blink, 3.7 Hz    link up, build default addresses
 The light is also dark until the PHY has reported its first link after an
 eth reset.
 
+ARP and ICMP echo
+-----------------
+
+The port answers ARP requests for its own IP address and ICMP echo requests
+with up to 1480 bytes of ICMP message. It holds one ARP reply and one echo
+at a time. A request that arrives while the previous one still waits, for
+example behind a long register reply, is dropped and counted (ARP_IGNORED,
+ICMP_DROPPED), and the host's ARP or ping retry gets the answer. Every other
+frame that is not a register request (IP fragments, IP options, other
+protocols and UDP ports, other IP addresses) is dropped and counted.
+
 Counters and MDIO access
 ------------------------
 
