@@ -99,7 +99,7 @@ here, because a run found them.
        Verilator rate run (``runs/rate/``) measures 1.12 M segments/s (161 Mb/s of payload)
        while playing and idle (exists). That is the register bus rate of the
        posted writes, six per segment at four to five ctl cycles each, and
-       below the plan's 0.9 Gb/s, so the row stays open.
+       well below what the cable carries, so the row stays open.
    * - 6
      - Duplicate suppression that remembers one request lets a delayed
        original of request 41 arrive after 42 and append a second sequence

@@ -11,12 +11,15 @@ registers over gigabit Ethernet, and over JTAG for bring-up.
 | `doc/specification.rst` | the design: clocks, sample timing, arithmetic, segments, gates, updates, links, latency, reference loss, resets, precision targets |
 | `doc/interface.rst` | register map, bus statuses, JTAG access, outcomes where requests meet |
 | `doc/host_protocol.rst` | register protocol over UDP and the host request pipeline, with their model checking |
+| `doc/host_port.rst` | the Ethernet host port: MAC, network layer, protocol engine, PHY and EEPROM management, block 6 |
+| `doc/host_client.rst` | the Python host client and its use |
+| `doc/rgmii_timing.rst` | RGMII I/O timing budget, assumed PHY figures marked |
 | `doc/pins.rst` | pin and bank plan, checked against the Trellis database |
 | `doc/clocks.rst` | clock and reset plan, every clock crossing with its scheme and bound |
 | `doc/sram_timing.rst` | SRAM I/O timing budget, assumed datasheet figures marked |
 | `doc/structure.rst` | RTL modules and the ports between the cores |
 | `doc/model.rst` | the bit-exact reference model and its front ends |
-| `doc/testbench.rst` | testbench, models, checks and the case format |
+| `doc/testbench.rst` | testbench, models, checks, the case format, the rate run and the netlist smoke test |
 | `doc/design_review.rst` | the review table: every finding, its fix and the test or run that covers it |
 
 ## Layout
@@ -26,8 +29,9 @@ registers over gigabit Ethernet, and over JTAG for bring-up.
 | `rtl/` | SystemVerilog, one folder per area, `rtl/top/amber_top.sv` at the top |
 | `constraints/` | LPF: pins, I/O standards, clock frequencies |
 | `model/` | bit-exact C++ reference model, front ends and unit tests |
-| `tb/` | Verilator top-level testbench, ECP5 primitive models, unit benches, Icarus four-state run |
-| `tests/cases/` | testbench and protocol cases written for this project |
+| `tb/` | Verilator top-level testbenches (`tb_top` for the cases, `tb_host` for the host port cases), the PHY, EEPROM, SRAM and link models, ECP5 primitive models, netlist cell models, unit benches, Icarus four-state run, rate run |
+| `host/` | `amber_host`, the Python host client (standard library only), and its tests |
+| `tests/cases/` | testbench cases (`.case`), host port cases (`.host`) and protocol cases (`protocol_*.txt`) written for this project |
 | `tests/mutation/` | the table of planted faults |
 | `formal/` | Murphi models of the register protocol and the host request pipeline |
 | `flow/` | synthesis, place and route, reports, pin check, fault planting, out-of-context unit timing |
@@ -48,10 +52,13 @@ The test command, which CI runs through `.ci/run`:
 |---|---|
 | `lint` | Verilator `-Wall` on every RTL file, waivers in `tb/lint_waivers.vlt` |
 | `model-test` | model unit tests, committed sine tables, short measurement of both precision targets |
-| `sim` | every case in `tests/cases/` on the full design under Verilator, sample for sample against the model |
-| `sim-unit` | unit benches of the framer's tag rule and the JTAG bridge |
+| `client-test` | the host client against a fake controller on a loopback socket, and its segment encoder against the model's |
+| `sim` | every case in `tests/cases/*.case` on the full design under Verilator, register traffic as UDP requests through the host port at the RGMII pins, sample for sample against the model |
+| `sim-host` | the protocol cases, frame errors, domain resets, EEPROM outcomes and a 100 Mb/s partner at the RGMII pins |
+| `sim-unit` | unit benches: framer tag rule, JTAG bridge, MAC, network layer, protocol engine, PHY and EEPROM management, PHY model loopback |
 | `sim-x` | Icarus four-state run: no unknown output after reset |
 | `sim-coverage` | RTL line coverage of the cases, at least 90 % |
+| `netlist-cells-check` | our DP16KD and MULT18X18D simulation models against yosys's own mapping |
 | `pin-check` | every port against the LPF, the pin plan and the Trellis package database |
 | `synth` | Yosys `synth_ecp5` of the whole design |
 | `pack` | nextpnr `--pack-only` for the device and package |
@@ -61,8 +68,11 @@ Full-size runs outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr` | place and route of the whole design on the committed seed, record in `runs/pnr/` |
+| `make pnr` | place and route of the whole design on the committed seed, record in `runs/pnr/` with the routed crossing check |
 | `make pnr-seeds` | the committed seed and three others side by side |
+| `make crossing-check RUN=dir` | every clock crossing of the clock plan against one routed run |
+| `make sim-netlist` | one case on the synthesized netlist, about half an hour (`runs/netlist/`) |
+| `make rate-run` | sixteen tones of 32-sample segments with uploads at the RGMII pins, SRAM, upload and link rates (`runs/rate/`) |
 | `make model-figures` | full amplitude-error and spur measurement |
 | `make model` | Murphi models (needs Debian's `rumur`) |
 | `make -f flow/ooc/ooc.mk ooc` and the other `flow/ooc/*.mk` | out-of-context timing of single units |
@@ -72,9 +82,11 @@ Full-size runs outside CI:
 ## Status
 
 The simulation, model and check figures come from a run of `.ci/run` in a
-clean clone of commit 3b77843 (814 s), whose RTL, model, tests and flow are
-unchanged in this commit. The full-run figures come from commit fcc077f, as
-said in that section. Each figure names the record it is taken from.
+clean clone of commit bfeb4e6 with an empty HOME (27 min 27 s, of which
+`make test` 1647 s), whose RTL, model, tests and flow are those of this
+commit except where a row names another record. The full-run figures come
+from commit ebc326c, whose RTL and constraints this commit keeps. Each
+figure names the record it is taken from.
 
 ### Met
 
@@ -82,14 +94,20 @@ said in that section. Each figure names the record it is taken from.
 |---|---|---|
 | Amplitude error at most 2 output LSBs, every duration 32 to 1424 | 1.946 LSB worst | `runs/model/figures.md` |
 | Every spur at least 90 dB below one full-scale tone | −93.3 dB worst (DC spur at Nyquist), random tones −104.7 dB | `runs/model/figures.md` |
-| Outputs match the model sample for sample | 23 of 23 cases, every ion and sample in their windows | `make sim` |
-| Fixed trigger-to-first-sample latency | 11 samples, 372.2 ns, every case, 13 PLL seeds, both divider phases, ±50 ppm drift | `make sim` |
+| Outputs match the model sample for sample | 31 of 31 cases, every ion and sample in their windows, with every register access a UDP request through the host port at the RGMII pins | `make sim` |
+| Host port at the RGMII pins | 14 of 14 host cases: the seven protocol cases (including the lost datagram of the sequence window), ten frame errors each dropped and counted, eth and rgmii_rx resets in mid-traffic, EEPROM absent, not acknowledging and with a bad checksum, a 100 Mb/s partner | `make sim-host` |
+| Capture read-back of any ion | all eight ions, 2048 samples each, equal to the model, with saturation in the mixer and in the conditioning, reads during play and capture, a dsp reset during a capture | `make sim` (capture cases) |
+| Fixed trigger-to-first-sample latency | 11 samples, 372.2 ns, every case, both divider phases; trigger pin to the first word at the link pins 355.8 to 388.7 ns for a trigger asynchronous to the reference, exactly 11 samples inside the synchronous setup window | `make sim` (`trigger_sweep`) |
 | Ions within one sample of each other | frame-start words 0.000 ns apart on all 16 lanes in simulation | `make sim` |
-| Testbench line coverage at least 90 % | 92.7 % (1477 of 1594 lines) | `make sim-coverage` |
-| No unknown output after reset (Icarus, four-state) | passes | `make sim-x` |
-| Planted faults caught | 5 of 5, one in the constraints | `tests/mutation/README.md` |
+| Lost reference: outputs at zero within 2 µs, frame lost, triggers refused | 988 ns for a stopped, 5 MHz or flapping reference and 913 ns for a chattering one, every ion following the model's ramp at the link receivers; re-arm only after the specification's conditions | `make sim` (reference cases) |
+| Testbench line coverage at least 90 % | 92.4 % (2958 of 3203 lines) | `make sim-coverage` |
+| No unknown output after reset (Icarus, four-state) | passes, RGMII, MDIO, EEPROM and status lights included | `make sim-x` |
+| Smoke test on the synthesized netlist | `wait_trigger` passes on the netlist of commit 1aaa5b9, register traffic through the host port | `runs/netlist/` |
+| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s on each link, uploads 1.12 M segments/s while playing | `runs/rate/` (RTL of commit 68136ca) |
+| Planted faults caught | 7 of 7 active rows caught, three of them in the host port, one in the constraints; M07 equivalent | `tests/mutation/README.md` |
 | Register protocol and host pipeline model-checked | both clean, six broken variants caught, each under 3 minutes | `runs/model-check/` |
 | Every port with its pin and I/O standard | 117 port bits checked against the LPF, the pin plan and the Trellis database | `make pin-check` |
+| Host client | 49 unit tests against a fake controller, encoder bit-exact with the model on 2,126 cubics | `make client-test` |
 | Bitstream packs | ecppack on every routed run | `runs/pnr/` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
@@ -103,90 +121,109 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 | SRAM subsystem, sram clock | 160 | 160.4 (seed 1), 166.7 (seed 2), 159.7 (seed 3) | `runs/ooc-sram/` |
 | link side | 200 | 204.1, 241.0, 224.4 (seeds 1 to 3) | `runs/ooc-link/` |
 | reference monitor | 166 | 231.3 | `runs/ooc-link/` |
+| host port blocks, eth and rgmii_rx | 166 | 174.4 to 306.5 | `runs/ooc-host/` |
+| host port blocks, ctl | 67 | 161.4 and 204.0 | `runs/ooc-host/` |
 
 ### Full place and route
 
-The whole design, placed and routed by `make pnr-seeds` on the RTL,
-constraints and flow of commit fcc077f (static placer, router1, no
-allow-fail or allow-unconstrained option). Record: `runs/pnr/`, with the
-earlier runs and their fixes in `runs/pnr-history/`.
+The whole design with the host port, placed and routed by `make pnr-seeds`
+on the RTL, constraints and flow of commit ebc326c (static placer, router1,
+no allow-fail or allow-unconstrained option). Record: `runs/pnr/`, with the
+earlier runs and their fixes in `runs/pnr-history/` (07 and 08 are the
+first two runs with the host port).
 
-| Clock | Constraint (MHz) | Seed 1 (committed) Fmax (MHz) | Slack (ns) |
-|---|---:|---:|---:|
-| dsp | 90.00 | 97.73 | 0.879 |
-| sram | 120.00 | 140.94 | 1.238 |
-| link_l | 150.01 | 180.18 | 1.116 |
-| link_r | 150.01 | 185.29 | 1.269 |
-| eth | 125.00 | 153.47 | 1.484 |
-| ctl | 50.00 | 118.57 | 11.566 |
-| divcheck_l, divcheck_r | 150.01 | 204.96, 237.93 | 1.787, 2.463 |
-| jtck | 25.00 | 352.98 | 37.167 |
+| Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| dsp | 90.00 | **86.56** | 92.27 | 94.65 | routing |
+| sram | 120.00 | 135.12 | 132.28 | 126.87 | routing |
+| link_l | 150.01 | 187.97 | 184.43 | 195.05 | routing |
+| link_r | 150.01 | 150.15 | **142.15** | 164.74 | routing |
+| eth | 125.00 | 136.46 | **121.51** | 134.32 | routing |
+| rgmii_rx | 125.00 | **118.50** | **123.95** | **123.41** | routing |
+| ctl | 50.00 | 90.60 | 102.35 | 105.73 | routing |
 
-Seed 1 meets every clock with no hold violation reported, and the bitstream
-packs. It uses 31,303 LUT4 and carry cells (37 %), 35,498 flip-flops, 94 of
-208 block RAMs, 104 of 156 multipliers, all four PLLs and 117 I/O pins, and
-took 1943 s. The routed cross-clock paths of the report were compared by hand
-with the bounds of the clock plan and are all below them (sample ring 2.7 ns
-against 16.78, SRAM read data 1.77 ns against 2.43).
-
-Of the three other seeds, seed 4 routed and met every clock but dsp (81.24
-MHz, a cycle decode placed far from the gate sequencer), and seeds 2 and 3
-were stopped after about 45 minutes of routing with some 150,000 arcs left
-and the count no longer falling (`runs/pnr/seeds.md`).
-
+No seed reports a hold violation, and the bitstream packs on every routed
+seed. Seed 1 uses 36,450 LUT4 and carry cells (44 %), 40,338 flip-flops, 101
+of 208 block RAMs, 104 of 156 multipliers, all four PLLs and 117 I/O pins.
+The host port alone takes 3294 LUT4, 579 carry cells, 4754 flip-flops and 7
+block RAMs (`runs/ooc-host/`). What limits each clock is in the record.
 
 ### Known issues
 
 Each entry is open in this release, with its reason.
 
-1. **Host port not built.** The Ethernet MAC, ARP, ICMP echo, the IPv4 and
-   UDP register protocol engine and the EEPROM address read are later work.
-   `host_port` is an idle stub that holds the PHY in reset, and the register
-   bus is reached over the JTAG bridge. The testbench drives the bus through a
-   bus-functional model at the host port's master boundary. The protocol
-   cases (`tests/cases/protocol_*.txt`) run only against a Python model of
-   the rules until the host port exists.
-2. **Full place and route.** See the section above for what each seed met.
-   The release rule asks for every clock met on the committed seed and on at
-   least one of three others. Only seed 1 meets every clock: seed 4 misses
-   dsp at 81.24 MHz, and router1 stalled on seeds 2 and 3. A trial with the
-   dsp core's cycle flags registered a cycle ahead took seed 4 to 87.69 MHz,
-   where the datapath's register write decode limits it
-   (`runs/pnr-history/05-cycle-flags-trial/`). Both changes go in together
-   once the committed seed has passed a full run with them.
-3. **SRAM subsystem margin out of context.** The sram clock reaches 160.4 MHz
+1. **RGMII receive timing not closed.** The receive budget of "RGMII I/O
+   timing budget" closes only if the RXC delay from the pin through its
+   global buffer to the input cells is below 0.85 ns, and no routed figure
+   for that delay has been extracted. The transmit side has 0.22 ns of setup
+   and hold margin at the PHY, both on assumed PHY figures.
+2. **Upload rate.** Segment uploads run at 1.12 M segments/s (161 Mb/s of
+   payload) in the rate run, while playing and idle alike. The limit is the
+   register bus: six posted writes a segment at four to five ctl cycles each
+   (50 MHz). The cable could carry about 2.9 M segments/s, and reaching
+   that needs a segment path from the host port to the command FIFO that
+   bypasses the bus. The
+   rate run also left the SRAM's write share mostly unused (about 4.5 M
+   words/s).
+3. **Full place and route.** No seed of the current run meets every clock
+   (table above), so the release rule of the committed seed and one of
+   three others is not met. The host port's receive side misses on every
+   seed, limited by the fan-out of its reset into the frame FIFO's write
+   pointer; dsp misses on seed 1 (86.56 MHz), limited by the routes to and
+   from the tone engines' unregistered multipliers; eth and link_r miss on
+   seed 2. Every limiting path is mostly routing. The paths that failed the
+   run before (`runs/pnr-history/08-host-port-constrained/`, where seed 2
+   met every clock) were pipelined at their cause and no longer limit. The
+   next steps are a registered reset tree for rgmii_rx, a register stage at
+   the multiplier inputs, and placement regions for the host port. Router1
+   stalled on at least one seed in each of the runs 06 to 08.
+4. **SRAM subsystem margin out of context.** The sram clock reaches 160.4 MHz
    on seed 1 against 160, and 159.7 MHz on seed 3.
-4. **Wrong frequency inside the period limits.** An 11 MHz reference is
+5. **Wrong frequency inside the period limits.** An 11 MHz reference is
    found only by the frequency counter, and in the PLL model the PLLs lose
    lock 1.6 µs after the step, so the outputs are cut there without the
-   ramp, as the specification allows. The unlock detection time and the
-   VCO drift of the PLL model are assumed figures, not measured ones.
-5. **Crossing bounds in the routed design.** Each run record lists every
-   cross-clock path with its routed delay, but no script compares them with
-   the bounds of the clock plan, and the skew of each epoch and divcheck net
-   to its sampling clock is not extracted. The dsp-to-link ring bound was
-   checked only out of context (2.3 ns against 16.78 ns).
-6. **Hold slack.** nextpnr prints hold paths only when they violate, so the
+   ramp, as the specification now states and the testbench checks. The
+   unlock detection time and the VCO drift of the PLL model are assumed
+   figures, not measured ones.
+6. **Crossings in the routed design.** Every full-run record now carries
+   the routed crossing check, and every record fails it on two rows: the
+   skew between the epoch and divcheck outputs of PLL B and C and their
+   sampling clocks, in nextpnr's model of the PLL outputs (4.36 ns against 2.83 and 1.52 ns
+   against 1.17 on seed 1 of the current run).
+   Whether the part shows that skew has not been measured, and the sampling
+   phases of the clock plan assume it does not. The host port's crossings
+   are checked as held data, so the rule that a synchronizer follows a flop
+   is not checked for the host port's own synchronizers.
+7. **Hold slack.** nextpnr prints hold paths only when they violate, so the
    records give the count of violations and no worst hold slack per clock.
-7. **No smoke test on the synthesized netlist.**
-8. **No full-length rate run.** The cases are a few thousand samples long.
-   Sixteen tones of 32-sample segments at 60 M words/s and a full-rate
-   upload have not been run in Verilator.
-9. **Very short gates.** A tone cannot load a segment in three consecutive
-   samples, because a cache shows its next segment a few cycles after a pop.
-   Gates of one or two samples that carry segments read as an underrun.
-10. **Tag error at power-up.** For some PLL seeds a framer counts one tag
-    error before dsp writes the ring, which sets ERRORS bit 8 and LINK_STATUS
-    bit 3. The testbench checks the change in TAG_ERRORS instead.
-11. **Assumed SRAM and I/O figures.** The SRAM timing budget uses a typical
-    part's datasheet figures, marked as assumed, and the design and the
-    IDDRX1F model take Q0 one sram_rd edge after the capture. Neither has been
-    measured.
+8. **Netlist smoke test outside CI.** Its synthesis and Verilator build take
+   about half an hour, so it runs with each full place and route, not in
+   `make test`. The loss cases cannot run on the netlist, because the
+   testbench times them with two probes inside the design.
+9. **ARP under load.** The network layer holds one ARP reply. A request for
+   our address that arrives while the previous reply still waits behind a
+   long frame is dropped and counted (one in 18 at 5.4 µs spacing during an
+   upload); `host_arp_storm` spaces them 16 µs apart. The specification sets
+   no ARP rate.
+10. **ARM during play.** An ARM write with bit 0 set while a sequence plays
+    refills the caches from entry 0, so the playing frame can load the wrong
+    segments. The model marks those samples uncertain, and no case checks
+    the outcome. The end of a repeating sequence at the ramp's zero is not
+    modelled either.
+11. **Assumed SRAM, RGMII and I/O figures.** The SRAM and RGMII timing
+    budgets use typical parts' datasheet figures, marked as assumed, and the
+    design and the IDDRX1F model take Q0 one sram_rd edge after the capture.
+    None has been measured.
 12. **Model-check scope.** The protocol model leaves out requests that stop
     part way, malformed requests and repeated sessions, and the pipeline model
-    leaves out sessions, restarts and bus faults.
-13. **Planned review coverage.** The review table names tests that do not
-    exist yet: the routed epoch skew, the Verilator rate run and the protocol
-    cases on RTL.
-
-
+    leaves out sessions, restarts and bus faults. The protocol case
+    `protocol_replay_during_next` pauses 45 µs before its second and third
+    requests so that the stall it checks is reached at today's bus rate.
+13. **Host client.** `amber_host` has run only against its fake controller;
+    the testbench's own host model is what runs against the RTL. `pip
+    install ./host` was not tried, because the machine has no `wheel`.
+14. **CI time.** `.ci/run` took 27 min 27 s in a clean clone of commit
+    bfeb4e6, with eight simulation jobs, on a machine shared with four
+    place-and-route runs. The aim is twenty minutes. The planted-fault step
+    takes about a third of it, because every mutant rebuilds the Verilator
+    model.
