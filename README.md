@@ -134,13 +134,13 @@ first two runs with the host port).
 
 | Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| dsp | 90.00 | **86.56** | 92.27 | 94.65 | routing |
-| sram | 120.00 | 135.12 | 132.28 | 126.87 | routing |
-| link_l | 150.01 | 187.97 | 184.43 | 195.05 | routing |
-| link_r | 150.01 | 150.15 | **142.15** | 164.74 | routing |
-| eth | 125.00 | 136.46 | **121.51** | 134.32 | routing |
-| rgmii_rx | 125.00 | **118.50** | **123.95** | **123.41** | routing |
-| ctl | 50.00 | 90.60 | 102.35 | 105.73 | routing |
+| dsp | 90.00 | **86.56** | 92.27 | 94.65 | 90.50 |
+| sram | 120.00 | 135.12 | 132.28 | 126.87 | 148.88 |
+| link_l | 150.01 | 187.97 | 184.43 | 195.05 | 184.71 |
+| link_r | 150.01 | 150.15 | **142.15** | 164.74 | 186.39 |
+| eth | 125.00 | 136.46 | **121.51** | 134.32 | 133.65 |
+| rgmii_rx | 125.00 | **118.50** | **123.95** | **123.41** | 125.88 |
+| ctl | 50.00 | 90.60 | 102.35 | 105.73 | 86.82 |
 
 No seed reports a hold violation, and the bitstream packs on every routed
 seed. Seed 1 uses 36,450 LUT4 and carry cells (44 %), 40,338 flip-flops, 101
@@ -165,10 +165,11 @@ Each entry is open in this release, with its reason.
    bypasses the bus. The
    rate run also left the SRAM's write share mostly unused (about 4.5 M
    words/s).
-3. **Full place and route.** No seed of the current run meets every clock
-   (table above), so the release rule of the committed seed and one of
-   three others is not met. The host port's receive side misses on every
-   seed, limited by the fan-out of its reset into the frame FIFO's write
+3. **Full place and route.** In the current run only seed 4 meets every
+   clock (table above, with 0.06 ns to spare on dsp and rgmii_rx), and the
+   committed seed does not, so the release rule of the committed seed and
+   one of three others is not met. The host port's receive side misses on seeds 1
+   to 3, limited by the fan-out of its reset into the frame FIFO's write
    pointer; dsp misses on seed 1 (86.56 MHz), limited by the routes to and
    from the tone engines' unregistered multipliers; eth and link_r miss on
    seed 2. Every limiting path is mostly routing. The paths that failed the

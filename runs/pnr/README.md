@@ -10,23 +10,24 @@ were settled after this run started.
 
 | Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| dsp | 90.00 | **86.56** | 92.27 | 94.65 | routing |
-| sram | 120.00 | 135.12 | 132.28 | 126.87 | routing |
-| link_l | 150.01 | 187.97 | 184.43 | 195.05 | routing |
-| link_r | 150.01 | 150.15 | **142.15** | 164.74 | routing |
-| eth | 125.00 | 136.46 | **121.51** | 134.32 | routing |
-| rgmii_rx (rx_clk) | 125.00 | **118.50** | **123.95** | **123.41** | routing |
-| ctl | 50.00 | 90.60 | 102.35 | 105.73 | routing |
+| dsp | 90.00 | **86.56** | 92.27 | 94.65 | 90.50 |
+| sram | 120.00 | 135.12 | 132.28 | 126.87 | 148.88 |
+| link_l | 150.01 | 187.97 | 184.43 | 195.05 | 184.71 |
+| link_r | 150.01 | 150.15 | **142.15** | 164.74 | 186.39 |
+| eth | 125.00 | 136.46 | **121.51** | 134.32 | 133.65 |
+| rgmii_rx (rx_clk) | 125.00 | **118.50** | **123.95** | **123.41** | 125.88 |
+| ctl | 50.00 | 90.60 | 102.35 | 105.73 | 86.82 |
 
-No seed meets every clock, so the release rule (the committed seed and one
+Seed 4 meets every clock, with 0.06 ns to spare on dsp and rgmii_rx, and
+the committed seed does not, so the release rule (the committed seed and one
 of three others) is not met. No seed reports a hold violation, and the
-bitstream packs on every routed seed. Seeds 1 to 3 took 3006, 2443 and
-3154 s with the machine shared.
+bitstream packs on every routed seed. Seeds 1 to 4 took 3006, 2443, 3154
+and 3553 s with the machine shared.
 
 The two fixes of commit ebc326c worked where they were aimed: the receiver's
 destination compare and the monitor's period-error path no longer appear,
 and eth passes on seeds 1 and 3. The host port's receive side still misses
-on every seed, now on the fan-out of its reset:
+on seeds 1 to 3, now on the fan-out of its reset:
 
     rx_clk:  rx_rst -> u_host.u_mac_rx.u_fifo.write_pointer (CE)   2.02 ns logic, 6.42 ns routing (seed 1)
 
@@ -53,6 +54,6 @@ the tone engines, and placement regions that keep the host port in the top
 right corner beside PLL D.
 
 Crossings: with the host port's rows given their bounds, 28 rows pass and
-two fail on every seed, the skew of PLL B's and C's epoch and divcheck
+two fail on seeds 1 to 3 (29 and one on seed 4), the skew of PLL B's and C's epoch and divcheck
 outputs at their sampling flops in nextpnr's model (4.36 ns against 2.83
 and 1.52 ns against 1.17 on seed 1).

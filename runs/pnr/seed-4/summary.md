@@ -1,0 +1,154 @@
+# Place and route, seed 4
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8, placer static, router1, seed 4, one thread. Run time 3553 s (place, route and report). nextpnr exit status 0, ecppack ok.
+
+## Utilization
+
+| Resource | Used | Available | Use |
+|---|---:|---:|---:|
+| LUT4 and carry (TRELLIS_COMB) | 36450 | 83640 | 43.6% |
+| flip-flops (TRELLIS_FF) | 40338 | 83640 | 48.2% |
+| distributed RAM (TRELLIS_RAMW) | 114 | 10455 | 1.1% |
+| block RAM (DP16KD) | 101 | 208 | 48.6% |
+| multipliers (MULT18X18D) | 104 | 156 | 66.7% |
+| ALU54B | 0 | 78 | 0.0% |
+| PLLs (EHXPLLL) | 4 | 4 | 100.0% |
+| I/O pins (TRELLIS_IO) | 117 | 365 | 32.1% |
+| DDR I/O cells (IOLOGIC) | 20 | 224 | 8.9% |
+| DDR I/O cells (SIOLOGIC) | 82 | 141 | 58.2% |
+| edge clocks (ECLKSYNCB) | 2 | 10 | 20.0% |
+| clock dividers (CLKDIVF) | 2 | 4 | 50.0% |
+| global buffers (DCCA) | 12 | 56 | 21.4% |
+
+## Clocks
+
+Worst setup slack is the constraint period minus the period at the achieved Fmax.
+
+| Clock | Constraint (MHz) | Fmax (MHz) | Worst setup slack (ns) | Result |
+|---|---:|---:|---:|---|
+| ctl_clk | 50.00 | 86.82 | 8.482 | PASS |
+| divcheck_l | 150.01 | 223.91 | 2.200 | PASS |
+| divcheck_r | 150.01 | 246.61 | 2.611 | PASS |
+| dsp_clk | 90.00 | 90.50 | 0.061 | PASS |
+| eth_clk | 125.00 | 133.65 | 0.518 | PASS |
+| jtck | 25.00 | 184.47 | 34.579 | PASS |
+| link_l_clk | 150.01 | 184.71 | 1.252 | PASS |
+| link_r_clk | 150.01 | 186.39 | 1.301 | PASS |
+| sram_core_clk | 120.00 | 148.88 | 1.617 | PASS |
+| rx_clk | 125.00 | 125.88 | 0.056 | PASS |
+
+Constrained clock nets without a register-to-register path of their own: eclk_l (300 MHz), eclk_l$eclk6_0 (300 MHz), eclk_pll_l (300 MHz), eclk_pll_r (300 MHz), eclk_r (300 MHz), eclk_r$eclk3_0 (300 MHz), epoch_a (10 MHz), epoch_b (10 MHz), epoch_c (10 MHz), eth_txc_clk (125 MHz), ref_clk (10 MHz), rgmii_rxc (125 MHz), sram_rd_clk (120 MHz), u_plls.holdover_clk (10 MHz), u_plls.pll_ref_mux (10 MHz), xo_clk (25 MHz).
+
+Hold: 0 hold/min-time violations reported. nextpnr prints hold paths only when they violate, so no worst hold slack per clock is available.
+
+## Cross-clock paths
+
+nextpnr reports these paths between clock domains and does not check them. Each must be a synchronizer, a handshake payload or a static signal.
+
+| From | To | Max delay (ns) | Start cell | End cell |
+|---|---|---:|---|---|
+| <async> | posedge eth_clk | 5.07 | `ref_clk$tr_io` | `u_monitor.u_ref_sync.meta_TRELLIS_FF_Q` |
+| <async> | posedge jtck | 7.57 | `u_jtag` | `u_jtag_bridge.shift_TRELLIS_FF_Q_32` |
+| posedge ctl_clk | posedge dsp_clk | 2.15 | `u_bus.u_dsp_bridge.req_wdata_TRELLIS_FF_Q_19` | `u_bus.u_dsp_bridge.reg_wdata_TRELLIS_FF_Q_19` |
+| posedge ctl_clk | posedge eth_clk | 2.93 | `u_host.u_engine.u_execute.exec_results_TRELLIS_FF_Q_4` | `u_host.u_engine.reply_length_TRELLIS_FF_Q_6` |
+| posedge ctl_clk | posedge jtck | 2.00 | `u_jtag_bridge.rdata_ctl_TRELLIS_FF_Q_5` | `u_jtag_bridge.shift_TRELLIS_FF_Q_46` |
+| posedge ctl_clk | posedge link_l_clk | 1.87 | `u_bus.u_link_l_bridge.req_addr_TRELLIS_FF_Q_13` | `u_bus.u_link_l_bridge.reg_addr_TRELLIS_FF_Q_13` |
+| posedge ctl_clk | posedge link_r_clk | 1.35 | `u_bus.u_link_r_bridge.req_addr_TRELLIS_FF_Q_9` | `u_bus.u_link_r_bridge.reg_addr_TRELLIS_FF_Q_9` |
+| posedge ctl_clk | posedge sram_core_clk | 1.32 | `u_bus.u_sram_bridge.req_addr_TRELLIS_FF_Q_10` | `u_bus.u_sram_bridge.reg_addr_TRELLIS_FF_Q_10` |
+| posedge ctl_clk | posedge rx_clk | 1.24 | `u_resets.u_rx_reset.request_TRELLIS_FF_Q` | `u_resets.u_rx_reset.chain_TRELLIS_FF_Q_1` |
+| posedge divcheck_l | <async> | 1.21 | `u_link_clocking_l.eclk_stop_TRELLIS_FF_Q` | `u_link_clocking_l.u_eclksync` |
+| posedge divcheck_l | posedge link_l_clk | 0.91 | `u_link_clocking_l.stopped_TRELLIS_FF_Q` | `u_link_clocking_l.u_link_reset.chain_TRELLIS_FF_Q_1` |
+| posedge divcheck_r | <async> | 1.36 | `u_link_clocking_r.eclk_stop_TRELLIS_FF_Q` | `u_link_clocking_r.u_eclksync` |
+| posedge divcheck_r | posedge link_r_clk | 0.91 | `u_link_clocking_r.stopped_TRELLIS_FF_Q` | `u_link_clocking_r.u_link_reset.chain_TRELLIS_FF_Q_1` |
+| posedge dsp_clk | <async> | 6.22 | `u_dsp.u_sequencer.state_TRELLIS_FF_Q_1` | `led[2]$tr_io` |
+| posedge dsp_clk | posedge ctl_clk | 4.71 | `u_bus.u_dsp_bridge.ack_id_TRELLIS_FF_Q` | `u_bus.u_dsp_bridge.timer_TRELLIS_FF_Q_9` |
+| posedge dsp_clk | posedge eth_clk | 1.86 | `u_phase_dsp.phase_valid_TRELLIS_FF_Q` | `u_monitor.u_status_sync.meta_TRELLIS_FF_Q_4` |
+| posedge dsp_clk | posedge link_l_clk | 2.54 | `u_side_l.u_ring.slots[1]_TRELLIS_FF_Q_43` | `u_side_l.u_ring.read_q_TRELLIS_FF_Q_42` |
+| posedge dsp_clk | posedge link_r_clk | 3.41 | `u_side_r.u_ring.slots[1]_TRELLIS_FF_Q_59` | `u_side_r.u_ring.read_q_TRELLIS_FF_Q_54` |
+| posedge dsp_clk | posedge sram_core_clk | 1.60 | `u_sram.g_cache[4].u_cache.u_fifo.read_gray_TRELLIS_FF_Q_1` | `u_sram.g_cache[4].u_cache.u_fifo.u_read_pointer.meta_TRELLIS_FF_Q` |
+| posedge eth_clk | <async> | 5.93 | `u_host.u_mgmt.u_mdio.mdio_oe_TRELLIS_FF_Q` | `mdio$tr_io` |
+| posedge eth_clk | posedge ctl_clk | 2.18 | `u_host.u_regs.mdio_result_TRELLIS_FF_Q` | `u_host.u_regs.mdio_data_TRELLIS_FF_Q_1` |
+| posedge eth_clk | posedge dsp_clk | 0.76 | `u_monitor.loss_TRELLIS_FF_Q` | `u_loss_sync.meta_TRELLIS_FF_Q` |
+| posedge eth_clk | posedge rx_clk | 1.60 | `u_host.u_mgmt.link_up_TRELLIS_FF_Q` | `u_host.u_mac_rx.u_enable.meta_TRELLIS_FF_Q` |
+| posedge jtck | <async> | 2.75 | `jtdo1_TRELLIS_FF_Q` | `u_jtag` |
+| posedge jtck | posedge ctl_clk | 1.49 | `u_jtag_bridge.command_TRELLIS_FF_Q` | `u_jtag_bridge.m_write_TRELLIS_FF_Q` |
+| posedge link_l_clk | <async> | 2.44 | `u_link_clocking_l.align_word_TRELLIS_FF_Q` | `u_link_clocking_l.u_clkdiv` |
+| posedge link_l_clk | posedge ctl_clk | 4.70 | `u_bus.u_link_l_bridge.ack_id_TRELLIS_FF_Q_2` | `u_bus.u_link_l_bridge.status_TRELLIS_FF_Q_1` |
+| posedge link_l_clk | posedge eth_clk | 1.98 | `u_phase_link_l.phase_valid_TRELLIS_FF_Q` | `u_monitor.u_status_sync.meta_TRELLIS_FF_Q_5` |
+| posedge link_r_clk | <async> | 2.83 | `u_link_clocking_r.align_word_TRELLIS_FF_Q` | `u_link_clocking_r.u_clkdiv` |
+| posedge link_r_clk | posedge ctl_clk | 4.81 | `u_bus.u_link_r_bridge.ack_id_TRELLIS_FF_Q` | `u_bus.u_link_r_bridge.rdata_TRELLIS_FF_Q_9` |
+| posedge link_r_clk | posedge eth_clk | 1.49 | `u_phase_link_r.phase_valid_TRELLIS_FF_Q` | `u_monitor.u_status_sync.meta_TRELLIS_FF_Q` |
+| posedge sram_core_clk | <async> | 4.69 | `u_sram.u_io.drive_TRELLIS_FF_Q` | `sram_dq[30]$tr_io` |
+| posedge sram_core_clk | posedge ctl_clk | 6.16 | `u_bus.u_sram_bridge.ack_id_TRELLIS_FF_Q_2` | `u_bus.u_sram_bridge.timer_TRELLIS_FF_Q_4` |
+| posedge sram_core_clk | posedge dsp_clk | 1.84 | `u_sram.g_cache[10].u_cache.u_fifo.write_gray_TRELLIS_FF_Q_3` | `u_sram.g_cache[10].u_cache.u_fifo.u_write_pointer.meta_TRELLIS_FF_Q_3` |
+| posedge sram_rd_clk | posedge sram_core_clk | 1.95 | `sram_dq[35]$tr_io$IOL` | `u_sram.u_io.read_data_TRELLIS_FF_Q_18` |
+| posedge rx_clk | posedge ctl_clk | 1.63 | `u_host.u_regs.u_rx_snapshot.request_TRELLIS_FF_Q` | `u_host.u_regs.u_rx_snapshot.u_request_sync.meta_TRELLIS_FF_Q` |
+| posedge rx_clk | posedge eth_clk | 1.11 | `u_host.u_mac_rx.u_fifo.publish_gray_TRELLIS_FF_Q` | `u_host.u_mac_rx.u_fifo.u_publish_pointer.meta_TRELLIS_FF_Q_1` |
+
+## Clock resources
+
+- edge clock `eclk_l` promoted to bank 6 ECLK0
+- edge clock `eclk_r` promoted to bank 3 ECLK0
+
+## Clock crossings
+
+30 crossing failures, listed in [crossings.md](crossings.md).
+
+## Placement
+
+![placement](placement.png)
+
+One block per tile, row 0 of the device at the top. A logic tile takes the colour of the top-level instance with most cells in it.
+
+| Colour | Cells |
+|---|---|
+| blue | `u_dsp` |
+| orange | `u_sram` |
+| green | `u_host` |
+| red | `u_side_l` |
+| purple | `u_bus` |
+| cyan | `u_side_r` |
+| olive | `u_monitor` |
+| pink | `u_phase_link_l` |
+| light brown | `u_jtag_bridge` |
+| navy | `u_resets` |
+| pale lilac | other or unnamed logic |
+| grey | I/O |
+| dark brown | block RAM |
+| black | multiplier |
+| magenta | clock |
+
+## Result
+
+FAIL
+
+- crossing: PLL B, C to link_l, link_r, divcheck, sampled as data: 1.56 ns, not below 1.17 ns
+- crossing: rgmii_rx to eth, host port frame FIFO, publish pointer: 14 routed endpoints, but the row is marked as not routed
+- crossing: eth to rgmii_rx, host port receive enable and MAC address: 63 routed endpoints, but the row is marked as not routed
+- crossing: eth, ctl to ctl, eth, host port protocol engine handshakes: 78 routed endpoints, but the row is marked as not routed
+- crossing: rgmii_rx, eth to ctl, host port counter snapshots: 576 routed endpoints, but the row is marked as not routed
+- crossing: unlisted crossing ctl to rgmii_rx: u_host.u_regs.u_rx_snapshot.u_acknowledge_sync.meta_TRELLIS_FF_Q.M from u_host.u_regs.u_rx_snapshot.acknowledge_TRELLIS_FF_Q
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_register_TRELLIS_FF_Q.M from u_host.u_regs.mdio_command_register_TRELLIS_FF_Q_1
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_register_TRELLIS_FF_Q_1.M from u_host.u_regs.mdio_command_register_TRELLIS_FF_Q_2
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_register_TRELLIS_FF_Q_2.M from u_host.u_regs.mdio_command_register_TRELLIS_FF_Q_3
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_register_TRELLIS_FF_Q_3.M from u_host.u_regs.mdio_command_register_TRELLIS_FF_Q_4
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_register_TRELLIS_FF_Q_4.M from u_host.u_regs.mdio_command_register_TRELLIS_FF_Q
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_1
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_1.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_2
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_10.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_11
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_11.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_12
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_12.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_13
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_13.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_14
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_14.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_15
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_15.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_2.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_3
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_3.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_4
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_4.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_5
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_5.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_6
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_6.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_7
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_7.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_8
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_8.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_9
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_wdata_TRELLIS_FF_Q_9.M from u_host.u_regs.mdio_data_TRELLIS_FF_Q_10
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.mdio_write_TRELLIS_FF_Q.M from u_host.u_regs.mdio_command_write_TRELLIS_FF_Q
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.u_eth_snapshot.u_acknowledge_sync.meta_TRELLIS_FF_Q.M from u_host.u_regs.u_eth_snapshot.acknowledge_TRELLIS_FF_Q
+- crossing: unlisted crossing ctl to eth: u_host.u_regs.u_go_sync.meta_TRELLIS_FF_Q.M from u_host.u_regs.mdio_go_TRELLIS_FF_Q
