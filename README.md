@@ -187,8 +187,8 @@ Each entry is open in this release, with its reason.
    unlock detection time and the VCO drift of the PLL model are assumed
    figures, not measured ones.
 6. **Crossings in the routed design.** Every full-run record now carries
-   the routed crossing check, and every record fails it on two rows: the
-   skew between the epoch and divcheck outputs of PLL B and C and their
+   the routed crossing check, and every record fails it on one or both of
+   two rows: the skew between the epoch and divcheck outputs of PLL B and C and their
    sampling clocks, in nextpnr's model of the PLL outputs (4.36 ns against 2.83 and 1.52 ns
    against 1.17 on seed 1 of the current run).
    Whether the part shows that skew has not been measured, and the sampling
