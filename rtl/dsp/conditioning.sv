@@ -1,4 +1,4 @@
-// Gain, skew and offset correction of one ion, latency 1 sample
+// Gain, skew and offset correction of one ion, latency 1 sample and one cycle
 module conditioning (
   input  logic               clk,
   input  logic [1:0]         cycle,
@@ -56,19 +56,31 @@ module conditioning (
     return value[15:0];
   endfunction
 
+  // The mixer's outputs are copied next to the multipliers in cycle 0, so
+  // every step runs a cycle later than in the mixer and the outputs are
+  // registered in cycle 0 of the next sample. Their readers take them in
+  // cycle 2 of that sample.
+  logic signed [17:0] mix_i_local;
+  logic signed [17:0] mix_q_local;
+
   always_ff @(posedge clk) begin
     if (in_cycle0) begin
-      scaled_i <= gain_i * mix_i;
-      scaled_q <= gain_q * mix_q;
-      skewed <= skew * mix_i;
+      mix_i_local <= mix_i;
+      mix_q_local <= mix_q;
     end
-    // the products get a register next to each multiplier
     if (in_cycle1) begin
+      scaled_i <= gain_i * mix_i_local;
+      scaled_q <= gain_q * mix_q_local;
+      skewed <= skew * mix_i_local;
+    end
+
+    // the products get a register next to each multiplier
+    if (in_cycle2) begin
       scaled_i_late <= scaled_i;
       scaled_q_late <= scaled_q;
       skewed_late <= skewed;
     end
-    if (in_cycle2) begin
+    if (in_cycle0) begin
       out_i <= saturate(round_i[20:1]);
       out_q <= saturate(round_q[20:1]);
     end

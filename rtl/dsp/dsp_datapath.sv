@@ -1,7 +1,9 @@
 // Sixteen tone engines, the common frame unit, and per ion a mixer and an
 // output conditioning unit, with the block 2 registers below offset 0x0400.
 // The sample of the inputs registered in cycle 2 of sample n - 1 leaves on
-// out_i, out_q and status_out registered in cycle 2 of sample n - 1 + LATENCY.
+// status_out registered in cycle 2 of sample n - 1 + LATENCY and on out_i and
+// out_q registered a cycle later, in cycle 0 of sample n + LATENCY, so all
+// three are read together in cycle 2 of that sample.
 // LATENCY is 6: 4 samples in the tone engines (the phase runs one sample
 // behind the spline, and the table and correction take two), 1 in the mixer
 // and 1 in the conditioning.

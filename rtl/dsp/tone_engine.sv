@@ -7,8 +7,9 @@
 //
 // Inputs of sample n are registered in cycle 2 of sample n - 1, the tree
 // inputs (ftw_shadow, ftw_commit, drift_step) are valid in cycle 2 of sample
-// n + 1, and the outputs of sample n are registered in cycle 2 of sample
-// n + 3, a latency of 4 samples.
+// n + 1, and the outputs of sample n are registered in cycle 1 of sample
+// n + 3, a latency of 4 samples. The outputs come a cycle before the sample
+// ends so that the mixer can register them next to its multipliers.
 module tone_engine
   import amber_pkg::*;
 #(
@@ -42,15 +43,28 @@ module tone_engine
   // cycle flags
   // The unit keeps its own registered decode of the cycle, one cycle ahead,
   // so that no single net enables the registers of the whole datapath.
+  // The spline and the phase path each get their own copy, because the
+  // spline sits by its block of segment logic and the phase path by its
+  // table and multipliers.
   logic in_cycle0;
   logic in_cycle1;
   logic in_cycle2;
+  logic phase_cycle0;
+  logic phase_cycle1;
+  logic phase_cycle2;
 
   (* keep *)
   always_ff @(posedge clk) begin
     in_cycle0 <= cycle == 2'd2;
     in_cycle1 <= cycle == 2'd0;
     in_cycle2 <= cycle == 2'd1;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    phase_cycle0 <= cycle == 2'd2;
+    phase_cycle1 <= cycle == 2'd0;
+    phase_cycle2 <= cycle == 2'd1;
   end
 
   // segment fields
@@ -65,28 +79,24 @@ module tone_engine
   assign load_d3 = {{7{seg_words[143]}}, seg_words[143:108], 5'b0};
 
   // spline evaluator
+  // The operands of the next cycle's sum are registered a cycle ahead, so
+  // only a segment load, known in cycle 0 itself, is selected in front of
+  // the adder.
   logic signed [47:0] acc_y;
   logic signed [47:0] acc_d1;
   logic signed [47:0] acc_d2;
   logic signed [47:0] acc_d3;
+  logic signed [47:0] operand_a;
+  logic signed [47:0] operand_b;
   logic signed [47:0] term_a;
   logic signed [47:0] term_b;
   logic signed [47:0] spline_sum;
+  logic               loading;
   logic signed [17:0] level;
 
-  always_comb begin
-    if (in_cycle0) begin
-      term_a = seg_load ? load_y : acc_y;
-      term_b = seg_load ? load_d1 : acc_d1;
-    end else if (in_cycle1) begin
-      term_a = acc_d1;
-      term_b = acc_d2;
-    end else begin
-      term_a = acc_d2;
-      term_b = acc_d3;
-    end
-  end
-
+  assign loading = in_cycle0 && seg_load;
+  assign term_a = loading ? load_y : operand_a;
+  assign term_b = loading ? load_d1 : operand_b;
   assign spline_sum = term_a + term_b;
 
   always_ff @(posedge clk) begin
@@ -103,6 +113,22 @@ module tone_engine
       acc_d1 <= spline_sum;
     if (in_cycle2)
       acc_d2 <= spline_sum;
+  end
+
+  // Y + D1 in cycle 0, D1 + D2 in cycle 1, D2 + D3 in cycle 2
+  always_ff @(posedge clk) begin
+    if (in_cycle2) begin
+      operand_a <= acc_y;
+      operand_b <= acc_d1;
+    end
+    if (in_cycle0) begin
+      operand_a <= seg_load ? load_d1 : acc_d1;
+      operand_b <= seg_load ? load_d2 : acc_d2;
+    end
+    if (in_cycle1) begin
+      operand_a <= acc_d2;
+      operand_b <= acc_d3;
+    end
   end
 
   // envelope
@@ -133,8 +159,11 @@ module tone_engine
       amp_scaled <= envelope_unity ? level : enveloped[34:17];
       amp_delay[0] <= amp_scaled;
       amp_delay[1] <= amp_delay[0];
-      amp_delay[2] <= amp_delay[1];
     end
+
+    // same value as in cycle 2, a cycle earlier
+    if (in_cycle1)
+      amp_delay[2] <= amp_delay[1];
   end
 
   assign amplitude = amp_delay[2];
@@ -172,7 +201,7 @@ module tone_engine
   always_ff @(posedge clk) begin
     if (rst)
       frame_start_late <= 1'b0;
-    else if (in_cycle2)
+    else if (phase_cycle2)
       frame_start_late <= frame_start;
   end
 
@@ -183,12 +212,12 @@ module tone_engine
       phase_now <= '0;
       phase <= '0;
     end else begin
-      if (in_cycle2) begin
+      if (phase_cycle2) begin
         ftw_active <= ftw_now;
         phase_step <= step_sum[PHASE_BITS:1];
         phase_now <= frame_start_late ? {start_phase, 16'b0} : phase;
       end
-      if (in_cycle0)
+      if (phase_cycle0)
         phase <= phase_now + phase_step;
     end
   end
@@ -204,7 +233,7 @@ module tone_engine
     .SLOPE_FILE(SLOPE_FILE)
   ) u_table (
     .clk(clk),
-    .read(in_cycle0),
+    .read(phase_cycle0),
     .addr(phase_now[45:36]),
     .sine(table_sine),
     .sine_mirror(table_sine_mirror),
@@ -212,63 +241,85 @@ module tone_engine
     .slope_mirror(table_slope_mirror)
   );
 
-  // first-order correction
+  // first-order correction and quadrant
   // The multipliers take their operands straight from registers and feed a
   // register of their own, so that both can be placed next to the
-  // multiplier block wherever it lands.
+  // multiplier block wherever it lands. The quadrant's sign is applied to
+  // the table value and to the correction separately, in the cycle after
+  // the products, and the two terms are added in the cycle after that. This
+  // gives the same result modulo 2^18 as adding first and then negating.
   logic [1:0]         quadrant;
-  logic [1:0]         quadrant_late;
   logic [16:0]        sine_base;
   logic [16:0]        sine_mirror_base;
   logic signed [17:0] slope_base;
   logic signed [17:0] slope_mirror_base;
   logic signed [7:0]  residual;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [25:0] product_sine;
   logic signed [25:0] product_cosine;
-  logic signed [25:0] product_sine_late;
-  logic signed [25:0] product_cosine_late;
-  logic signed [8:0]  correction_sine;
-  logic signed [8:0]  correction_cosine;
-  logic signed [17:0] sine_first;
-  logic signed [17:0] cosine_first;
-
-  assign correction_sine = 9'((product_sine_late + 26'sd65536) >>> 17);
-  assign correction_cosine = 9'((product_cosine_late + 26'sd65536) >>> 17);
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    if (in_cycle0) begin
+    if (phase_cycle0) begin
       // f - 128 is f with its top bit inverted, read as signed
       residual <= {~phase_now[35], phase_now[34:28]};
       quadrant <= phase_now[47:46];
-      product_sine_late <= product_sine;
-      product_cosine_late <= product_cosine;
-      quadrant_late <= quadrant;
     end
-    if (in_cycle1) begin
+    if (phase_cycle1) begin
       sine_base <= table_sine;
       sine_mirror_base <= table_sine_mirror;
       slope_base <= {1'b0, table_slope};
       slope_mirror_base <= {1'b0, table_slope_mirror};
-      sine_first <= $signed({1'b0, sine_base}) + 18'(correction_sine);
-      cosine_first <= $signed({1'b0, sine_mirror_base}) - 18'(correction_cosine);
     end
-    if (in_cycle2) begin
+    if (phase_cycle2) begin
       product_sine <= 26'(residual * slope_mirror_base);
       product_cosine <= 26'(residual * slope_base);
     end
   end
 
-  // quadrant
-  logic signed [17:0] sine_magnitude;
-  logic signed [17:0] cosine_magnitude;
+  // signed terms
+  // The correction is (product + 2^16) >>> 17, which is product[25:17] plus
+  // the rounding bit product[16]. Negating it is the ones' complement plus
+  // the inverted rounding bit.
+  logic               sine_negate;
+  logic               cosine_negate;
+  logic [16:0]        sine_table_term;
+  logic [16:0]        cosine_table_term;
+  logic signed [9:0]  sine_correction;
+  logic signed [9:0]  cosine_correction;
+  logic signed [17:0] sine_table_signed;
+  logic signed [17:0] cosine_table_signed;
+  logic signed [17:0] sine_correction_signed;
+  logic signed [17:0] cosine_correction_signed;
 
-  assign sine_magnitude = quadrant_late[0] ? cosine_first : sine_first;
-  assign cosine_magnitude = quadrant_late[0] ? sine_first : cosine_first;
+  // q0 swaps sine and cosine, the cosine's correction is subtracted, and
+  // q1 (sine) or q0 ^ q1 (cosine) negates the result
+  assign sine_negate = quadrant[1];
+  assign cosine_negate = quadrant[0] ^ quadrant[1];
+  assign sine_table_term = quadrant[0] ? sine_mirror_base : sine_base;
+  assign cosine_table_term = quadrant[0] ? sine_base : sine_mirror_base;
+  assign sine_correction = quadrant[0] ? product_cosine[25:16] : product_sine[25:16];
+  assign cosine_correction = quadrant[0] ? product_sine[25:16] : product_cosine[25:16];
+
+  // {product[25:17], product[16]} to +/-(product[25:17] + product[16])
+  function automatic logic signed [17:0] rounded(input logic signed [9:0] bits, input logic negate);
+    logic signed [17:0] upper;
+    upper = 18'($signed(bits[9:1]));
+    return negate ? ~upper + 18'(!bits[0]) : upper + 18'(bits[0]);
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (in_cycle2) begin
-      sine <= quadrant_late[1] ? -sine_magnitude : sine_magnitude;
-      cosine <= (quadrant_late[0] ^ quadrant_late[1]) ? -cosine_magnitude : cosine_magnitude;
+    if (phase_cycle0) begin
+      sine_table_signed <= sine_negate ? -$signed({1'b0, sine_table_term})
+                                       : $signed({1'b0, sine_table_term});
+      cosine_table_signed <= cosine_negate ? -$signed({1'b0, cosine_table_term})
+                                           : $signed({1'b0, cosine_table_term});
+      sine_correction_signed <= rounded(sine_correction, sine_negate ^ quadrant[0]);
+      cosine_correction_signed <= rounded(cosine_correction, !quadrant[1]);
+    end
+    if (phase_cycle1) begin
+      sine <= sine_table_signed + sine_correction_signed;
+      cosine <= cosine_table_signed + cosine_correction_signed;
     end
   end
 
