@@ -267,8 +267,8 @@ Out of context with nextpnr (speed grade 8, target 166 MHz, seed 1):
 ==========  ========  =============  ===============================================
 Block       Clock     Max frequency  Cells
 ==========  ========  =============  ===============================================
-``mac_rx``  rgmii_rx  196.0 MHz      289 LUT4, 59 CCU2C, 382 FF, 3 DPR16X4, 2 DP16KD
-``mac_rx``  eth       174.4 MHz
+``mac_rx``  rgmii_rx  205.0 MHz      298 LUT4, 59 CCU2C, 435 FF, 3 DPR16X4, 2 DP16KD
+``mac_rx``  eth       172.2 MHz
 ``mac_tx``  eth       260.8 MHz      141 LUT4, 6 CCU2C, 83 FF
 ==========  ========  =============  ===============================================
 
@@ -276,8 +276,13 @@ Block       Clock     Max frequency  Cells
 still had the two DP16KD on one site after 15 and 25 minutes in two runs. ``mac_tx`` was placed with
 the static placer. The longest eth path is the block RAM output into its
 flop (4.26 ns plus routing), which only the DP16KD output register would
-shorten. The longest rgmii_rx path runs from the byte count through the
-destination compare.
+shorten. The longest rgmii_rx path is the FIFO's room compare. In the whole
+design the receive side takes its reset through two local flops, one for
+the verdict and the events and one a cycle later for the FIFO, and the
+FIFO commits or rewinds a frame from flops a cycle after the verdict, so
+that no path runs from the reset sequencer or the verdict logic into the
+write pointer. The figures are in the out-of-context record of the host
+port.
 
 Management and registers
 ========================

@@ -849,11 +849,23 @@ Bench                          What it checks
                                read data
 ``phy_loop_tb.sv``             the PHY, EEPROM and host models against a loop
                                station with a clock of its own (see below)
+``tone_engine_tb.sv``          sine, cosine and amplitude of one tone engine
+                               match a reference of "Datapath arithmetic" bit
+                               for bit in every sample, over every table
+                               address at f = 0 and 255, the quadrant edges,
+                               fast, random and drifting phases, commits, and
+                               segments under holds and envelopes from 0 to
+                               unity
 =============================  ==================================================
 
 The JTAG bridge bench failed, as it should, on a copy of the bridge that
 starts an access on every Update-DR, and the framer bench catches the planted
-fault M03 of ``tests/mutation/faults.tsv``.
+fault M03 of ``tests/mutation/faults.tsv``. The tone engine bench failed on a
+copy of the engine with the cosine negated in quadrant 3 (first at the first
+sample of that quadrant) and on one without the unity bypass of the envelope
+(amplitude mismatches only). Its reference takes a tone's start phase and
+drift sign with the tree inputs, in cycle 2 of the sample after, which is
+when the engine reads them.
 
 The loop station of ``phy_loop_tb.sv`` stands where the controller would. It
 samples the PHY's RXD on both RXC edges and sends on its own clock (200 ppm

@@ -13,5 +13,5 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1
   echo "PASS $name"
 else
   echo "FAIL $name"
-  tail -20 "$build/$name.log" "$build/$name.build.log" 2>/dev/null | grep -v "^$" | tail -20
+  tail -n 20 "$build/$name.log" "$build/$name.build.log" 2>/dev/null | grep -v "^$" | tail -n 20
 fi

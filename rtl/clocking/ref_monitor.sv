@@ -155,15 +155,25 @@ module ref_monitor #(
   end
 
   logic reference_ok;
-  logic period_error_seen;
+  logic reference_bad;
+  logic period_ok_next;
+  logic freq_ok_next;
 
   assign reference_ok = period_ok && freq_ok;
 
   // The state machine takes the period error a cycle late, because the
   // path from the synchronized reference into its enables was eth's longest.
+  // It sees one flop, reference_bad, equal to !reference_ok ||
+  // period_error_seen (period_error_seen being period_error a cycle late),
+  // worked out a cycle ahead from the next values of period_ok and freq_ok,
+  // so that its enables are a few LUT levels from flops.
+  assign period_ok_next = period_error ? 1'b0 : ref_rise ? 1'b1 : period_ok;
+  assign freq_ok_next = gate_count == ($clog2(GATE_CYCLES))'(GATE_CYCLES - 1)
+                        ? edge_count >= COUNT_MIN && edge_count <= COUNT_MAX : freq_ok;
+
   always_ff @(posedge clk) begin
-    if (rst) period_error_seen <= 1'b0;
-    else period_error_seen <= period_error;
+    if (rst) reference_bad <= 1'b1;
+    else reference_bad <= !(period_ok_next && freq_ok_next) || period_error;
   end
 
   // Holdover, relock and re-arm
@@ -173,6 +183,14 @@ module ref_monitor #(
     holdover_select = 1'b1;
   end
 
+  // good_full, relock_full and settle_full are flags of good_count,
+  // relock_count and settle_count at their limits, kept with the counts so
+  // that no wide compare sits in front of the state machine's enables. They
+  // assume limits above zero.
+  logic good_full;
+  logic relock_full;
+  logic settle_full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= HOLDOVER;
@@ -181,34 +199,53 @@ module ref_monitor #(
       good_count <= '0;
       relock_count <= '0;
       settle_count <= '0;
+      good_full <= 1'b0;
+      relock_full <= 1'b0;
+      settle_full <= 1'b0;
     end else begin
       case (state)
         HOLDOVER: begin
           holdover_select <= 1'b1;
-          if (!reference_ok || period_error_seen) good_count <= '0;
-          else if (good_count == ($bits(good_count))'(GOOD_CYCLES)) begin
+          if (reference_bad) begin
+            good_count <= '0;
+            good_full <= 1'b0;
+          end else if (good_full) begin
             state <= RELOCK;
             holdover_select <= 1'b0;
             relock_timeout <= 1'b0;
             relock_count <= '0;
+            relock_full <= 1'b0;
             settle_count <= '0;
-          end else good_count <= good_count + 1'b1;
+            settle_full <= 1'b0;
+          end else begin
+            good_count <= good_count + 1'b1;
+            good_full <= good_count == ($bits(good_count))'(GOOD_CYCLES - 1);
+          end
         end
         RELOCK: begin
           good_count <= '0;
-          if (relock_count == ($bits(relock_count))'(RELOCK_CYCLES)) relock_timeout <= 1'b1;
-          else relock_count <= relock_count + 1'b1;
-          if (!all_locked) settle_count <= '0;
-          else if (settle_count != ($bits(settle_count))'(SETTLE_CYCLES)) settle_count <= settle_count + 1'b1;
-          if (!reference_ok || period_error_seen) begin
+          good_full <= 1'b0;
+          if (relock_full) relock_timeout <= 1'b1;
+          else begin
+            relock_count <= relock_count + 1'b1;
+            relock_full <= relock_count == ($bits(relock_count))'(RELOCK_CYCLES - 1);
+          end
+          if (!all_locked) begin
+            settle_count <= '0;
+            settle_full <= 1'b0;
+          end else if (!settle_full) begin
+            settle_count <= settle_count + 1'b1;
+            settle_full <= settle_count == ($bits(settle_count))'(SETTLE_CYCLES - 1);
+          end
+          if (reference_bad) begin
             state <= HOLDOVER;
             holdover_select <= 1'b1;
-          end else if (settle_count == ($bits(settle_count))'(SETTLE_CYCLES)) begin
+          end else if (settle_full) begin
             state <= LOCKED;
           end
         end
         default: begin
-          if (!reference_ok || period_error_seen || !all_locked) begin
+          if (reference_bad || !all_locked) begin
             state <= HOLDOVER;
             holdover_select <= 1'b1;
           end

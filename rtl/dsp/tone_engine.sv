@@ -6,8 +6,8 @@
 // first-order correction take two more samples.
 //
 // Inputs of sample n are registered in cycle 2 of sample n - 1, the tree
-// inputs (ftw_shadow, ftw_commit, drift_step) are valid in cycle 2 of sample
-// n + 1, and the outputs of sample n are registered in cycle 1 of sample
+// inputs (ftw_shadow, ftw_commit, drift_step) and the tone's start_phase and
+// drift_sign are valid in cycle 2 of sample n + 1, and the outputs of sample n are registered in cycle 1 of sample
 // n + 3, a latency of 4 samples. The outputs come a cycle before the sample
 // ends so that the mixer can register them next to its multipliers.
 module tone_engine

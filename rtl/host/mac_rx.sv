@@ -3,6 +3,17 @@
 // FIFO five bytes late, so the FCS never enters it and the last data byte
 // carries the end flag, and the frame is committed or rewound once the checks
 // are done. Every frame seen on the line ends in exactly one rx_events pulse.
+//
+// rx_rst resets the frame state machine and the enable directly, as a plain
+// synchronous reset with no logic in front of it, so that a frame at the pins
+// in the first cycle after the reset is still received. The verdict and the
+// events take it through a local copy, rst, one cycle later, and the FIFO
+// through a second flop, wr_rst, one cycle after that, so the top-level reset
+// flop feeds no logic of the verdict or the FIFO. The verdict decides in the
+// cycle after the frame ends, as before, and the FIFO commits or rewinds from
+// flops one cycle after that. The FIFO's reset lags by the same cycle, so a
+// frame whose event has been given is never cut from the FIFO by a reset that
+// arrives in between.
 module mac_rx (
   // rgmii_rx
   input  logic        rx_clk,
@@ -30,6 +41,20 @@ module mac_rx (
   localparam int MIN_LENGTH = 64;
   localparam int MAX_LENGTH = 1518;
   localparam int DELAY = 5;
+
+  // local copies of the reset for the verdict, the events and the FIFO
+  (* keep *) logic rst;
+  (* keep *) logic wr_rst;
+
+  initial begin
+    rst = 1'b1;
+    wr_rst = 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    rst <= rx_rst;
+    wr_rst <= rst;
+  end
 
   // The input register keeps sampling through a reset, so that S_WAIT_IDLE
   // sees the frame that the reset cut and waits for its end.
@@ -100,10 +125,16 @@ module mac_rx (
 
   assign station_byte = station_shift[47:40];
 
+  // in_data is a flop equal to state == S_DATA, which keeps the state decode
+  // out of the FIFO's write enable.
+  logic in_data;
+
   assign frame_end = (state == S_PREAMBLE || state == S_DATA || state == S_SKIP) && !in_valid;
-  assign data_byte = state == S_DATA && in_valid;
+  assign data_byte = in_data && in_valid;
   assign delay_full = filled[DELAY-1];
-  assign want_write = (data_byte || (state == S_DATA && frame_end)) && delay_full && writing;
+  // In S_DATA a cycle is either a data byte or the frame's end, so this is
+  // (data_byte || (state == S_DATA && frame_end)) && delay_full && writing.
+  assign want_write = in_data && delay_full && writing;
   assign fifo_write = want_write && fifo_room && !fifo_flushing;
   assign fifo_last = !in_valid;
 
@@ -125,6 +156,11 @@ module mac_rx (
         default: if (!in_valid) state <= S_IDLE;
       endcase
     end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) in_data <= 1'b0;
+    else in_data <= in_valid && ((state == S_PREAMBLE && in_byte == 8'hD5) || state == S_DATA);
   end
 
   // per-frame checks
@@ -190,7 +226,7 @@ module mac_rx (
   logic verdict_ok;
 
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) verdict <= 1'b0;
+    if (rst) verdict <= 1'b0;
     else verdict <= frame_end;
     verdict_bad <= bad || state != S_DATA;
     verdict_runt <= length < 11'(MIN_LENGTH);
@@ -202,12 +238,32 @@ module mac_rx (
 
   assign verdict_ok = !(verdict_bad || verdict_runt || verdict_oversize || verdict_crc
                         || verdict_filtered || verdict_overflow || fifo_flushing);
-  assign fifo_commit = verdict && verdict_ok;
-  assign fifo_rewind = verdict && !verdict_ok;
+
+  // Commit or rewind a cycle after the verdict, from flops. Nothing is
+  // written in that cycle or the one before (the state machine has left
+  // S_DATA, and a new frame writes only after five data bytes), so the write
+  // pointer still ends at the frame's last byte.
+  // The commit is decided under the same reset condition as the event, and
+  // the FIFO's reset, a cycle later than rst, cannot cut it.
+  logic commit_next;
+  logic rewind_next;
+
+  always_ff @(posedge rx_clk) begin
+    if (rst) begin
+      commit_next <= 1'b0;
+      rewind_next <= 1'b0;
+    end else begin
+      commit_next <= verdict && verdict_ok;
+      rewind_next <= verdict && !verdict_ok;
+    end
+  end
+
+  assign fifo_commit = commit_next;
+  assign fifo_rewind = rewind_next;
 
   always_ff @(posedge rx_clk) begin
     rx_events <= '0;
-    if (!rx_rst && verdict) begin
+    if (!rst && verdict) begin
       if (verdict_bad) rx_events[RX_EVENT_ERROR] <= 1'b1;
       else if (verdict_runt) rx_events[RX_EVENT_RUNT] <= 1'b1;
       else if (verdict_oversize) rx_events[RX_EVENT_OVERSIZE] <= 1'b1;
@@ -220,7 +276,7 @@ module mac_rx (
 
   mac_frame_fifo u_fifo (
     .wr_clk(rx_clk),
-    .wr_rst(rx_rst),
+    .wr_rst(wr_rst),
     .wr_valid(fifo_write),
     .wr_data(delay[DELAY-1]),
     .wr_last(fifo_last),

@@ -85,70 +85,80 @@ module net_rx (
   end
 
   // Byte position, held at its maximum on an oversize frame. The header
-  // fields are all in the first 64 bytes, so their decodes use the low bits.
-  logic       frame_start, head, first;
-  logic [5:0] low;
-  // one decode per header position, of which only some are used
+  // fields are all in the first 64 bytes. Their positions are decoded a byte
+  // ahead into flops: at[k] is high while the byte at offset k is shown,
+  // a one moving up a shift register from offset 0 and leaving it after
+  // offset 41, and the ranges and the expected ARP and address bytes are
+  // registered the same way, so the enables of the field flops are a few
+  // LUT levels from flops.
+  logic        frame_start, first;
+  // one flop per header position up to 41, of which only some are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] at;
+  logic [41:0] at;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        at_source_mac;          // offsets 6 to 11
+  logic        at_source_ip;           // 26 to 29
+  logic        at_arp_mac;             // 22 to 27, ARP sender MAC
+  logic        at_arp_ip;              // 28 to 31, ARP sender IP
+  logic        at_destination_ip;      // 30 to 33
+  logic        arp_checked;            // 14 to 21 and 38 to 41
+  logic [7:0]  expected_byte;          // the fixed ARP byte or own IP byte there
 
-  assign low = offset[5:0];
   assign first = beat && frame_start;
 
+  // own IP byte that belongs at an offset (30 to 33 and 38 to 41), selected
+  // by the position before it, and the fixed ARP bytes of an Ethernet/IPv4
+  // request, likewise. own_ip holds still while frames are accepted.
+  logic [7:0] expected_next;
+
   always_comb begin
-    at = '0;
-    at[low] = head;
+    expected_next = 8'h00;
+    if (at[14] || at[20]) expected_next = 8'h01;     // offsets 15, 21
+    if (at[15]) expected_next = 8'h08;               // 16
+    if (at[17]) expected_next = 8'h06;               // 18
+    if (at[18]) expected_next = 8'h04;               // 19
+    if (at[29] || at[37]) expected_next = own_ip[31:24];  // 30, 38
+    if (at[30] || at[38]) expected_next = own_ip[23:16];  // 31, 39
+    if (at[31] || at[39]) expected_next = own_ip[15:8];   // 32, 40
+    if (at[32] || at[40]) expected_next = own_ip[7:0];    // 33, 41
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       offset <= '0;
       frame_start <= 1'b1;
-      head <= 1'b1;
+      at <= 42'd1;
+      at_source_mac <= 1'b0;
+      at_source_ip <= 1'b0;
+      at_arp_mac <= 1'b0;
+      at_arp_ip <= 1'b0;
+      at_destination_ip <= 1'b0;
+      arp_checked <= 1'b0;
+      expected_byte <= 8'h00;
     end else if (beat) begin
       frame_start <= frame_last;
       if (frame_last) offset <= '0;
       else if (offset != '1) offset <= offset + 11'd1;
-      if (frame_last) head <= 1'b1;
-      else if (low == 6'd63) head <= 1'b0;
+      if (frame_last) begin
+        at <= 42'd1;
+        at_source_mac <= 1'b0;
+        at_source_ip <= 1'b0;
+        at_arp_mac <= 1'b0;
+        at_arp_ip <= 1'b0;
+        at_destination_ip <= 1'b0;
+        arp_checked <= 1'b0;
+        expected_byte <= 8'h00;
+      end else begin
+        at <= {at[40:0], 1'b0};
+        at_source_mac <= |at[10:5];
+        at_source_ip <= |at[28:25];
+        at_arp_mac <= |at[26:21];
+        at_arp_ip <= |at[30:27];
+        at_destination_ip <= |at[32:29];
+        arp_checked <= |at[20:13] || |at[40:37];
+        expected_byte <= expected_next;
+      end
     end
-  end
-
-  // own IP byte that belongs at this offset (30 to 33 and 38 to 41)
-  logic [1:0] ip_index;
-  logic [7:0] own_ip_byte;
-
-  assign ip_index = offset[1:0] ^ 2'b10;
-
-  always_comb begin
-    case (ip_index)
-      2'd0: own_ip_byte = own_ip[31:24];
-      2'd1: own_ip_byte = own_ip[23:16];
-      2'd2: own_ip_byte = own_ip[15:8];
-      default: own_ip_byte = own_ip[7:0];
-    endcase
-  end
-
-  // fixed ARP bytes of an Ethernet/IPv4 request
-  logic       arp_checked;
-  logic [7:0] arp_expected;
-
-  always_comb begin
-    arp_checked = head;
-    arp_expected = 8'h00;
-    case (low)
-      6'd14: arp_expected = 8'h00;
-      6'd15: arp_expected = 8'h01;
-      6'd16: arp_expected = 8'h08;
-      6'd17: arp_expected = 8'h00;
-      6'd18: arp_expected = 8'h06;
-      6'd19: arp_expected = 8'h04;
-      6'd20: arp_expected = 8'h00;
-      6'd21: arp_expected = 8'h01;
-      6'd38, 6'd39, 6'd40, 6'd41: arp_expected = own_ip_byte;
-      default: arp_checked = 1'b0;
-    endcase
   end
 
   // frame fields
@@ -226,12 +236,12 @@ module net_rx (
       end
 
       // Ethernet
-      if (head && low >= 6'd6 && low <= 6'd11) source_mac <= {source_mac[39:0], data};
+      if (at_source_mac) source_mac <= {source_mac[39:0], data};
       if (at[12]) ether_type[15:8] <= data;
       if (at[13]) ether_type[7:0] <= data;
 
       // ARP
-      if (arp_checked && data != arp_expected) arp_match <= 1'b0;
+      if (arp_checked && data != expected_byte) arp_match <= 1'b0;
       if (at[41]) arp_complete <= 1'b1;
 
       // IPv4 header
@@ -248,8 +258,8 @@ module net_rx (
       if (at[20] && (data[5] || data[4:0] != 5'd0)) fragment <= 1'b1;
       if (at[21] && data != 8'h00) fragment <= 1'b1;
       if (at[23]) protocol <= data;
-      if (head && low >= 6'd26 && low <= 6'd29) source_ip <= {source_ip[23:0], data};
-      if (head && low >= 6'd30 && low <= 6'd33 && data != own_ip_byte) destination_match <= 1'b0;
+      if (at_source_ip) source_ip <= {source_ip[23:0], data};
+      if (at_destination_ip && data != expected_byte) destination_match <= 1'b0;
 
       if (at[13]) in_header <= 1'b1;
       else if (at_header_end || frame_last) in_header <= 1'b0;
@@ -303,7 +313,7 @@ module net_rx (
       term_byte <= '0;
     end else begin
       term_payload <= beat && ((at[23] && data == PROTOCOL_UDP)
-                               || (head && low >= 6'd26 && low <= 6'd33 && is_udp)
+                               || ((at_source_ip || at_destination_ip) && is_udp)
                                || (past_ip_header && in_datagram));
       term_double <= is_udp && (at[38] || at[39]);
       term_high <= !offset[0];
@@ -532,12 +542,12 @@ module net_rx (
       request_length <= '0;
     end else begin
       if (beat && arp_free) begin
-        if (head && low >= 6'd22 && low <= 6'd27) arp_mac <= {arp_mac[39:0], data};
-        if (head && low >= 6'd28 && low <= 6'd31) arp_ip <= {arp_ip[23:0], data};
+        if (at_arp_mac) arp_mac <= {arp_mac[39:0], data};
+        if (at_arp_ip) arp_ip <= {arp_ip[23:0], data};
       end
       if (beat && echo_free) begin
-        if (head && low >= 6'd6 && low <= 6'd11) echo_mac <= {echo_mac[39:0], data};
-        if (head && low >= 6'd26 && low <= 6'd29) echo_ip <= {echo_ip[23:0], data};
+        if (at_source_mac) echo_mac <= {echo_mac[39:0], data};
+        if (at_source_ip) echo_ip <= {echo_ip[23:0], data};
       end
       if (state == FOLD) begin
         request_length <= total_length[10:0] - 11'd28;

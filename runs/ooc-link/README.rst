@@ -83,6 +83,38 @@ link_clk    127.2 (seed 1)            204.1, 241.0, 224.4
 eth         159.4, 176.6, 145.8       231.3, 224.8, 230.6
 ==========  ========================  ========================
 
+Reference monitor after the full run of commit ebc326c
+=======================================================
+
+In that run eth missed on seed 2 (121.5 MHz) on the path from ``period_ok``
+through ``reference_ok``, the ``period_error_seen`` term and the state logic
+into the enable of ``relock_count`` (4 LUT levels, 6.93 ns of routing). The
+state machine now sees one flop, ``reference_bad``, equal to
+``!reference_ok || period_error_seen`` at every cycle: it is set a cycle
+ahead from the next values of ``period_ok`` and ``freq_ok`` and from
+``period_error``, so the decisions fall on the same cycles as before. The
+wide compares of ``good_count``, ``relock_count`` and ``settle_count`` with
+their limits are flags kept with the counts (``good_full``, ``relock_full``,
+``settle_full``). ``make -f flow/ooc/link.mk ooc-ref`` on the RTL of commit
+63cc00a, before and with the changes of this record:
+
+==========  ========================  ========================
+Clock       Before (seeds 1 to 3)     After (seeds 1 to 3)
+==========  ========================  ========================
+eth         225.6, 214.6, 223.1       219.0, 244.5, 247.5
+==========  ========================  ========================
+
+Before, every seed was limited by ``good_count`` into the enable of
+``relock_count`` or ``settle_count``, 5 LUT levels. After, the enable of
+``relock_count`` is at most 3 LUT levels from flops (2 from
+``reference_bad``, 1 from ``relock_full``), and the limits are the gate
+counter's wrap into its own and ``edge_count``'s reset (4 LUT levels,
+seeds 1 and 2, logic not changed) and the frequency compare into
+``reference_bad`` (seed 3, the compare that fed ``freq_ok`` before). Levels
+are LUT4 and CCU2C cells between flops in the yosys netlist. The monitor
+and its wrapper take 252 flip-flops, 174 LUT4 and 85 CCU2C (249, 163 and 92
+before). The reference cases of ``make sim`` pass unchanged.
+
 PLLs in nextpnr
 ===============
 

@@ -41,3 +41,70 @@ first runs fell short and were fixed at their causes before these figures:
 The whole host port synthesized alone (all of `rtl/host` but the JTAG
 bridge) takes 3294 LUT4, 579 CCU2C, 27 DPR16X4, 4754 flip-flops and 7 DP16KD
 (yosys `stat` on commit 68136ca).
+
+## Reset copy, registered commit and registered decodes
+
+The full run of commit ebc326c (`runs/pnr/`) missed rgmii_rx on every seed
+on one path, from the top-level `rx_rst` flop through the verdict logic of
+`mac_rx` (8 LUT levels, 6.42 ns of routing) into the enable of the FIFO's
+write pointer, and eth on seed 2 from `period_ok` of the reference monitor
+into the enable of `relock_count` (covered in `runs/ooc-link/`), with the
+`net_rx` path from `offset` through the header decode into the enable of
+`arp_match` as the eth limit of seed 1 (8 LUT levels). The changes:
+
+- `mac_rx`: `rx_rst` now resets only the frame state machine, `in_data`
+  and the enable synchronizer, straight into their reset inputs, and one
+  local flop `rst` (kept), which resets the verdict and the events and
+  drives a second kept flop `wr_rst`, the FIFO's reset. The commit and the
+  rewind are flops set from the verdict and act a cycle after it, and
+  `in_data`, a flop equal to `state == S_DATA`, keeps the state decode out
+  of the write enable.
+- `net_rx`: the header positions are a one-hot shift register, one flop per
+  offset up to 41, and the byte ranges and the expected ARP or own IP byte
+  are registered a byte ahead, so the field enables no longer decode
+  `offset`.
+
+Figures with the RTL of commit 63cc00a, before and with the changes of this
+record, same commands as above (heap placer for `mac_rx`, static for
+`net_rx`, `--seed 1`; `mac_rx` also with `--seed 2`). LUT levels are LUT4
+and CCU2C cells between flops in the yosys netlist of the block, counted
+with a script over its JSON.
+
+| Block | Clock | Before (MHz) | After (MHz) | Path | LUT levels before | after |
+|---|---|---:|---:|---|---:|---:|
+| `mac_rx` | rgmii_rx | 209.5 (seed 2: 211.9) | 205.0 (seed 2: 216.6) | `rx_rst` into the write pointer enable | 2 (9 in the whole design) | none: `rx_rst` feeds only reset inputs and the `rst` flop |
+| | | | | verdict flags into the write pointer enable | 4 (8 to 9 in the whole design) | commit and rewind are flops, 1 |
+| | | | | any flop into the write pointer enable | 4 | 3 |
+| `mac_rx` | eth | 172.6 (seed 2: 172.0) | 172.2 (seed 2: 167.1) | unchanged: block RAM output into its flop, 4.26 ns plus 1.5 to 1.8 ns of routing | 0 | 0 |
+| `net_rx` | eth | 176.1 | 182.3 | `offset` into the enable of `arp_match` and `destination_match` | 7 | 4, from the data byte and `expected_byte` |
+
+`mac_rx` now takes 298 LUT4, 59 CCU2C, 435 FF, 3 DPR16X4 and 2 DP16KD (286,
+59, 430 before in the same run), `net_rx` 483 LUT4, 98 CCU2C, 719 FF and 1
+DP16KD (469, 118, 665 before). Out of context the rgmii_rx limit of
+`mac_rx` before and after is the room compare of the FIFO (write pointer
+minus read pointer through a carry chain into `wr_room`, 2.0 to 2.2 ns of
+logic), and that of `net_rx` after is the echo length check in FOLD
+(`total_length` into `echo_possible`). The eth figure of `mac_rx` moves by
+placement alone: its limit is the same unchanged block RAM path in all four
+runs, and a first run of an intermediate version on seed 1 reached only
+165.7 MHz on it, with 1.77 ns of routing.
+
+In the whole design (`make synth`, yosys netlist of the changed RTL, against
+the netlist of the ebc326c run in the same way) `rx_rst` now feeds only
+reset inputs in `mac_rx` and the `rst` flop (9 LUT levels into the write
+pointer enable before), the write pointer enable is at most 3 levels from
+flops and the commit pointer enable 1, `arp_match` and
+`destination_match` 4 (8 before), and `relock_count` of the monitor 3 (6
+before). The design then takes 24,300 LUT4, 4686 CCU2C and 40,400 FF
+(24,293, 4682 and 40,338 before). The full place and route has not been
+rerun.
+
+Behaviour: a frame's event still comes two cycles after RX_DV falls and
+comes with its commit or rewind, which is a cycle later than before; the
+FIFO's reset lags `rst` by the same cycle, so a reset that arrives between
+an event and its commit cannot cut the frame from the FIFO. A frame that
+ended in the last cycle before the reset is now committed and counted
+rather than dropped without an event. An intermediate version that also put
+the state machine on the local copy failed `host_reset_rgmii_rx` (the
+request at the pins in the first cycle after the reset was not answered),
+which is why the state machine keeps `rx_rst`.
