@@ -60,26 +60,59 @@ module link_regs (
   end
 
   // Access decode
+  // The decode takes two registered steps and the read data a third, so
+  // reg_ack follows reg_req by three cycles. No cone then has more than six
+  // inputs, which keeps it within two LUTs even where area recovery chains the
+  // logic. Decoded in one cycle, the 16-bit compare and the read multiplexer
+  // had become a chain of seven LUTs in the full design. A domain reset drops
+  // an access in flight, which the bridge answers from its ready flag.
+  logic [1:0] pending;
+  logic [3:1] nibble_clear;
+  logic       read_status;
+  logic       read_slips;
+  logic       read_tag_errors;
+  logic       select_status;
+  logic       select_slips;
+  logic       select_tag_errors;
+
+  always_ff @(posedge clk) begin
+    if (rst) pending <= '0;
+    else pending <= {pending[0], reg_req};
+  end
+
+  // offset nibbles, every register is in the first sixteen
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      for (int n = 1; n < 4; n++) nibble_clear[n] <= reg_addr[4*n +: 4] == 4'd0;
+      read_status <= !reg_write && reg_addr[3:0] == ADDR_LINK_STATUS[3:0];
+      read_slips <= !reg_write && reg_addr[3:0] == ADDR_ALIGN_SLIPS[3:0];
+      read_tag_errors <= !reg_write && reg_addr[3:0] == ADDR_TAG_ERRORS[3:0];
+    end
+  end
+
+  // register select
+  always_ff @(posedge clk) begin
+    if (pending[0]) begin
+      select_status <= &nibble_clear && read_status;
+      select_slips <= &nibble_clear && read_slips;
+      select_tag_errors <= &nibble_clear && read_tag_errors;
+    end
+  end
+
+  // Read data
+  // A write selects nothing, so it is answered with error and zero data.
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
       reg_error <= 1'b0;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req) begin
-        reg_rdata <= '0;
-        reg_error <= 1'b0;
-        if (reg_write) begin
-          reg_error <= 1'b1;
-        end else begin
-          case (reg_addr)
-            ADDR_LINK_STATUS: reg_rdata <= {28'd0, tag_error_seen, misaligned, phase_valid, aligned};
-            ADDR_ALIGN_SLIPS: reg_rdata <= {16'd0, align_slips};
-            ADDR_TAG_ERRORS: reg_rdata <= tag_errors;
-            default: reg_error <= 1'b1;
-          endcase
-        end
+      reg_ack <= pending[1];
+      if (pending[1]) begin
+        reg_error <= !(select_status || select_slips || select_tag_errors);
+        reg_rdata <= ({32{select_status}} & {28'd0, tag_error_seen, misaligned, phase_valid, aligned})
+                   | ({32{select_slips}} & {16'd0, align_slips})
+                   | ({32{select_tag_errors}} & tag_errors);
       end
     end
   end

@@ -30,27 +30,30 @@ Results
 =======
 
 Tools: yosys 0.69 (``synth_ecp5 -nowidelut``), nextpnr-ecp5 0.11.1, LFE5U-85F
-grade 8, CABGA756.
+grade 8, CABGA756. The ``ooc-link`` figures come from the RTL of commit
+63cc00a with the changes of this record, seeds 1 to 3 run side by side. The
+``ooc-ref`` figures are those of the earlier run and were not repeated.
 
 ==========  ===========  ========  ========  ========  =====================
 Clock       Constraint   Seed 1    Seed 2    Seed 3    Run
 ==========  ===========  ========  ========  ========  =====================
-link_clk    200 MHz      204.1     241.0     224.4     ``ooc-link``
+link_clk    200 MHz      202.8     212.6     209.2     ``ooc-link``
 eth         166 MHz      231.3     224.8     230.6     ``ooc-ref``
 ==========  ===========  ========  ========  ========  =====================
 
-The routed dsp-to-link path of the ring was 2.33, 2.31 and 2.34 ns. The link
-side used 1045 flip-flops and 839 LUTs, of which 556 flip-flops are the
-ring's three slots and its copy, and the monitor 244 flip-flops and 377 LUTs.
-Seed 1 is within 2 % of the link target. Its critical path runs from the tag
-state through the tag compare into the error flag, 1.40 ns of logic and
-3.50 ns of routing, and yosys has merged the identical tag logic of the two
-framers.
+The routed dsp-to-link path of the ring was 2.40, 2.40 and 2.54 ns. The link
+side used 1059 flip-flops and 842 TRELLIS_COMB cells, of which 556
+flip-flops are the ring's three slots and its copy, and the monitor 244
+flip-flops and 377 LUTs. Seed 1 is within 1.4 % of the link target. On every
+seed the critical path runs from the framers' expected tag through the tag
+compare into ``tag_misaligned`` or ``ring_stale``, 1.29 to 1.75 ns of logic
+and 3.03 to 3.64 ns of routing, and yosys has merged the identical tag logic
+of the two framers.
 
 .. code-block:: text
 
-   Info: Max frequency for clock '$glbnet$link_clk': 204.12 MHz (PASS at 200.00 MHz)
-   Info: Max delay posedge $glbnet$dsp_clk$TRELLIS_IO_IN -> posedge $glbnet$link_clk : 2.33 ns
+   Info: Max frequency for clock              '$glbnet$link_clk': 202.80 MHz (PASS at 200.00 MHz)
+   Info: Max delay posedge $glbnet$dsp_clk$TRELLIS_IO_IN -> posedge $glbnet$link_clk             : 2.40 ns
    Info: Max frequency for clock '$glbnet$eth_clk$TRELLIS_IO_IN': 231.27 MHz (PASS at 166.00 MHz)
    PASS: 4 PLLs fixed, 14 derived clocks as planned
 
@@ -114,6 +117,71 @@ seeds 1 and 2, logic not changed) and the frequency compare into
 are LUT4 and CCU2C cells between flops in the yosys netlist. The monitor
 and its wrapper take 252 flip-flops, 174 LUT4 and 85 CCU2C (249, 163 and 92
 before). The reference cases of ``make sim`` pass unchanged.
+
+Register read path after the full run of commit ebc326c
+========================================================
+
+In the full run of commit ebc326c, link_r missed on seed 2 (142.15 MHz) and
+passed by 0.006 ns on seed 1, both on the register read of the link side.
+The path ran from the bridge's ``reg_addr`` through the offset compare and
+the read multiplexer of ``link_regs`` into ``reg_rdata``, a chain of seven
+LUTs with 1.65 ns of logic and 5.01 to 5.38 ns of routing. link_l has the
+same logic (six LUTs in that netlist).
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.40  0.40 Source u_bus.u_link_r_bridge.reg_addr_TRELLIS_FF_Q_4.Q
+   Info:      logic  0.18  6.54 Source u_link_regs_r.misaligned_LUT4_B_Z_LUT4_D_Z_LUT4_Z_28.F
+   Info:      setup  0.00  6.66 Source u_link_regs_r.reg_rdata_TRELLIS_FF_Q_13.DI
+   Info: 1.65 ns logic, 5.01 ns routing
+
+ABC maps for the depth of the deepest path and then recovers area on the
+paths with slack, so a wide compare can be chained far deeper than it needs
+(seven LUTs in the full design, four out of context). We now split the
+decode over two registered steps and take the read data in a third, so no
+cone has more than six inputs. The first step registers a zero flag for each
+of the three upper offset nibbles and a read select for each register from
+the low nibble and ``reg_write``. The second combines them into a one-hot
+select, and the third forms ``reg_rdata`` and ``reg_error`` from the select
+and raises ``reg_ack``. The acknowledge now comes three link cycles after
+the request instead of one. The bridge waits for it without a cycle count,
+and every request still gets exactly one acknowledge. A domain reset in those
+cycles drops the access, and the bridge answers it from the ready flag as
+before. Reads have no side effects in this block, and a write or an
+undecoded offset is still answered with error and zero data.
+
+The read path figures below are the longest routed path into the read flops
+(``reg_rdata``, ``reg_error`` and the decode registers). nextpnr prints only
+the worst path of each clock, which is the framers' tag path in all six
+runs, so the read path was summed from an SDF that nextpnr wrote for the
+same netlist and seed (same fmax), with the maximum delays that nextpnr's
+own report uses. The LUT levels of the full design were counted in the
+netlist of that full run and in the netlist of ``make synth`` with this
+change.
+
+==============================  ========================  ========================
+Figure                          Before (seeds 1 to 3)     After (seeds 1 to 3)
+==============================  ========================  ========================
+link_clk (MHz)                  221.5, **196.5**, 210.0   202.8, 212.6, 209.2
+read path, routed (ns)          4.28, 4.09, 4.10          2.86, 2.49, 2.71
+read path, LUT levels           4                         2
+full design, LUT levels         6 (link_l), 7 (link_r)    2, 2
+==============================  ========================  ========================
+
+Before is the RTL of commit 63cc00a. Its seed 2 failed at 196.50 MHz on the
+framers' tag path into the reset of ``tag_error``, not on the read path, and
+the change does not touch that logic. The tag path limits link_clk in both
+columns, so its spread follows the placement. The full design has not been
+placed and routed with this change.
+
+``make sim`` (31 of 31 cases), ``make sim-unit``, ``make sim-x`` and ``make
+lint`` pass with the change. The cases read LINK_STATUS, ALIGN_SLIPS and
+TAG_ERRORS of both sides, but none writes to blocks 3 and 4 or reads an
+undecoded offset there. Those answers were checked only in a module-level
+Icarus comparison outside the test suite, where the old module, fed every
+request two cycles late, gave the same acknowledges, data and errors as the
+new one over 200,000 cycles of random traffic, apart from the cycles around
+a reset.
 
 PLLs in nextpnr
 ===============

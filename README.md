@@ -119,7 +119,7 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 | mixer and conditioning, one ion | 120 | 136.4 | `runs/ooc/` |
 | dsp core control logic | 120 | 177.3 | `runs/ooc-dspcore/` |
 | SRAM subsystem, sram clock | 160 | 160.4 (seed 1), 166.7 (seed 2), 159.7 (seed 3) | `runs/ooc-sram/` |
-| link side | 200 | 204.1, 241.0, 224.4 (seeds 1 to 3) | `runs/ooc-link/` |
+| link side | 200 | 202.8, 212.6, 209.2 (seeds 1 to 3) | `runs/ooc-link/` |
 | reference monitor | 166 | 231.3 | `runs/ooc-link/` |
 | host port blocks, eth and rgmii_rx | 166 | 174.4 to 306.5 | `runs/ooc-host/` |
 | host port blocks, ctl | 67 | 161.4 and 204.0 | `runs/ooc-host/` |
