@@ -59,19 +59,29 @@ module conditioning (
   // The mixer's outputs are copied next to the multipliers in cycle 0, so
   // every step runs a cycle later than in the mixer and the outputs are
   // registered in cycle 0 of the next sample. Their readers take them in
-  // cycle 2 of that sample.
-  logic signed [17:0] mix_i_local;
+  // cycle 2 of that sample. mix_i feeds two multipliers and gets a copy for
+  // each.
+  logic signed [17:0] mix_i_gain;
+  logic signed [17:0] mix_i_skew;
   logic signed [17:0] mix_q_local;
 
+  (* keep *)
+  always_ff @(posedge clk)
+    if (in_cycle0)
+      mix_i_gain <= mix_i;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (in_cycle0)
+      mix_i_skew <= mix_i;
+
   always_ff @(posedge clk) begin
-    if (in_cycle0) begin
-      mix_i_local <= mix_i;
+    if (in_cycle0)
       mix_q_local <= mix_q;
-    end
     if (in_cycle1) begin
-      scaled_i <= gain_i * mix_i_local;
+      scaled_i <= gain_i * mix_i_gain;
       scaled_q <= gain_q * mix_q_local;
-      skewed <= skew * mix_i_local;
+      skewed <= skew * mix_i_skew;
     end
 
     // the products get a register next to each multiplier

@@ -59,28 +59,46 @@ module mixer (
   endfunction
 
   // The tone outputs are taken in cycle 2, a cycle after they settle, into
-  // registers that are placed next to the multipliers.
-  logic signed [17:0] red_amplitude_local;
+  // registers that are placed next to the multipliers. Each amplitude is
+  // copied once per multiplier, because the two multipliers of a tone can
+  // land far apart.
+  logic signed [17:0] red_amplitude_i;
+  logic signed [17:0] red_amplitude_q;
+  logic signed [17:0] blue_amplitude_i;
+  logic signed [17:0] blue_amplitude_q;
   logic signed [17:0] red_sine_local;
   logic signed [17:0] red_cosine_local;
-  logic signed [17:0] blue_amplitude_local;
   logic signed [17:0] blue_sine_local;
   logic signed [17:0] blue_cosine_local;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (in_cycle2) begin
-      red_amplitude_local <= red_amplitude;
+      red_amplitude_i <= red_amplitude;
+      blue_amplitude_i <= blue_amplitude;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (in_cycle2) begin
+      red_amplitude_q <= red_amplitude;
+      blue_amplitude_q <= blue_amplitude;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_cycle2) begin
       red_sine_local <= red_sine;
       red_cosine_local <= red_cosine;
-      blue_amplitude_local <= blue_amplitude;
       blue_sine_local <= blue_sine;
       blue_cosine_local <= blue_cosine;
     end
     if (in_cycle0) begin
-      red_i <= red_amplitude_local * red_cosine_local;
-      red_q <= red_amplitude_local * red_sine_local;
-      blue_i <= blue_amplitude_local * blue_cosine_local;
-      blue_q <= blue_amplitude_local * blue_sine_local;
+      red_i <= red_amplitude_i * red_cosine_local;
+      red_q <= red_amplitude_q * red_sine_local;
+      blue_i <= blue_amplitude_i * blue_cosine_local;
+      blue_q <= blue_amplitude_q * blue_sine_local;
     end
     // the products get a register next to each multiplier
     if (in_cycle1) begin

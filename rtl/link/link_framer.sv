@@ -53,6 +53,7 @@ module link_framer
   logic active;
   logic have_tag;
   logic [7:0] expected_tag;
+  logic [7:0] stale_tag;
   logic [1:0] in_order_count;
   logic ring_stale;
   logic tag_in_order;
@@ -70,7 +71,7 @@ module link_framer
 
   // Tag order
   assign tag_in_order = have_tag && read_tag == expected_tag;
-  assign tag_stale = have_tag && read_tag == expected_tag - 8'd3;
+  assign tag_stale = have_tag && read_tag == stale_tag;
   assign resume = ring_stale ? in_order_count == 2'd2 : in_order_count != 2'd0;
   assign send_data = tag_in_order && (resume || !tag_misaligned);
 
@@ -79,6 +80,7 @@ module link_framer
     if (!active) begin
       have_tag <= 1'b0;
       expected_tag <= '0;
+      stale_tag <= 8'hFD;
       in_order_count <= '0;
       ring_stale <= 1'b1;
       tag_misaligned <= 1'b1;
@@ -86,6 +88,9 @@ module link_framer
     end else if (read_valid) begin
       have_tag <= 1'b1;
       expected_tag <= read_tag + 8'd1;
+      // expected_tag - 3, kept as a flop to keep the subtraction off the
+      // tag compare
+      stale_tag <= read_tag - 8'd2;
       send <= send_data;
       if (!tag_in_order) begin
         in_order_count <= '0;
