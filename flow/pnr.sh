@@ -24,7 +24,7 @@ place_and_route() {
     nextpnr-ecp5 $device --lpf $lpf --json "$netlist" \
     --placer "$1" --router "$router" --seed "$seed" --threads 1 \
     --report "$work/report.json" --detailed-timing-report \
-    --textcfg "$work/amber.config" --post-route flow/placement_dump.py \
+    --textcfg "$work/amber.config" --pre-place flow/regions.py --post-route flow/placement_dump.py \
     -q -l "$work/pnr.log"
 }
 
