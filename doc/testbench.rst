@@ -399,7 +399,26 @@ Resets and reference events act when their sample is at the pins because a
 link that stops loses the samples still in its pipeline, while the model
 counts only the samples from S on as uncertain. Writes may be late by up to
 300 samples because the model only accepts cases whose outcome does not
-depend on that.
+depend on that. The testbench times this at the host port's bus master,
+where it notes the session, request and position of each access as the
+execute stage takes its acknowledge. A read or write with a sample (the
+case's own accesses, the reset writes and the capture write) must pass there
+within 300 samples of it and any other posted access must pass there at all,
+or the case fails with the access, its sample and how late it came. The
+netlist run cannot see the bus master and takes the arrival of the reply
+instead, which is later.
+
+The host path sets how closely a case can place its accesses. A request of
+16 dsp writes reaches the bus about 3.7 µs (111 samples) after its sample
+and then takes about 225 ns (6.75 samples) a write, so on its own it ends
+about 213 samples after its sample. Block 1 writes take about 100 ns each.
+With two requests in flight a stream of 16-write requests completes one
+every 138 samples or so. The accesses that fall due together go in one
+request, so groups that come more often than about every 130 samples build
+a backlog that grows with every group. The cases are spaced so that every
+access lands within the slack, and each case prints its latest access. The
+latest of all is the arm of ``host_arp_storm`` at about 250 samples, because
+its request waits behind the storm's frames.
 
 For a domain reset the testbench sets the domain's bit in DOMAIN_RESET and,
 when the reset lasts more than 60 samples, reads a register of the domain's

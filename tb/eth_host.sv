@@ -439,12 +439,22 @@ module eth_host (
   logic [31:0] batch_rdata [$];
   logic [1:0]  batch_status [$];
 
+  // request that executed each access, and when its reply came back
+  logic [31:0] batch_session [$];
+  logic [15:0] batch_request [$];
+  int          batch_position [$];
+  realtime     batch_reply_time [$];
+
   task automatic batch_clear();
     batch_write.delete();
     batch_address.delete();
     batch_wdata.delete();
     batch_rdata.delete();
     batch_status.delete();
+    batch_session.delete();
+    batch_request.delete();
+    batch_position.delete();
+    batch_reply_time.delete();
   endtask
 
   task automatic batch_add(input bit write, input logic [19:0] address, input logic [31:0] wdata);
@@ -453,6 +463,10 @@ module eth_host (
     batch_wdata.push_back(write ? wdata : 32'd0);
     batch_rdata.push_back(32'd0);
     batch_status.push_back(2'd2);
+    batch_session.push_back(32'd0);
+    batch_request.push_back(16'd0);
+    batch_position.push_back(-1);
+    batch_reply_time.push_back(-1.0);
   endtask
 
   task automatic build_request(input logic [31:0] request_session, input logic [15:0] sequence_number,
@@ -599,6 +613,10 @@ module eth_host (
                         expected));
       batch_status[first + k] = echo[25:24];
       batch_rdata[first + k] = reply_word(24 + 8 * k);
+      batch_session[first + k] = session;
+      batch_request[first + k] = sequence_number;
+      batch_position[first + k] = k;
+      batch_reply_time[first + k] = $realtime;
       if ((batch_write[first + k] || echo[25:24] != 2'd0) && batch_rdata[first + k] != 32'd0)
         error($sformatf("result %0d of request %0d carries data 0x%08x", k, sequence_number,
                         batch_rdata[first + k]));
@@ -639,6 +657,10 @@ module eth_host (
   logic [31:0] posted_rdata [$];
   logic [1:0]  posted_status [$];
   bit          posted_done [$];
+  logic [31:0] posted_session [$];
+  logic [15:0] posted_request [$];
+  int          posted_position [$];
+  realtime     posted_reply_time [$];
   int          posted_sent = 0;
   int          overlapped = 0;
 
@@ -665,6 +687,10 @@ module eth_host (
     posted_rdata.push_back(32'd0);
     posted_status.push_back(2'd2);
     posted_done.push_back(1'b0);
+    posted_session.push_back(32'd0);
+    posted_request.push_back(16'd0);
+    posted_position.push_back(-1);
+    posted_reply_time.push_back(-1.0);
   endtask
 
   task automatic send_slot(input int slot);
@@ -725,6 +751,10 @@ module eth_host (
       if ((posted_write[first + k] || echo[25:24] != 2'd0) && posted_rdata[first + k] != 32'd0)
         error($sformatf("result %0d of request %0d carries data 0x%08x", k, slot_sequence[slot],
                         posted_rdata[first + k]));
+      posted_session[first + k] = session;
+      posted_request[first + k] = slot_sequence[slot];
+      posted_position[first + k] = k;
+      posted_reply_time[first + k] = $realtime;
       posted_done[first + k] = 1'b1;
     end
     if (returned < count && returned > 0) begin

@@ -233,6 +233,21 @@ module tb_top;
   bit expect_write [$];
   int expect_addr [$], expect_data [$], expect_mask [$], expect_status [$];
 
+  // case sample of each posted access and its time on the grid, -1 without one
+  localparam longint NO_SAMPLE = -1;
+  longint  expect_sample [$];
+  realtime expect_due [$];
+
+  // accesses that passed the host port's bus master, by session, request and position
+  realtime     executed_time [longint];
+  logic [20:0] executed_access [longint];
+  int          timed_accesses = 0;
+  int          late_accesses = 0;
+  int          late_samples = 0;
+  longint      late_sample_shown = NO_SAMPLE;
+  realtime     latest_delay = 0.0;
+  string       latest_access;
+
   // checks collected while the operations run
   longint  zero_first [$];
   longint  zero_count [$];
@@ -365,7 +380,7 @@ module tb_top;
   task automatic domain_reset_op(input int domain, input longint samples, input longint at);
     logic [1:0] status;
     logic [31:0] value;
-    realtime released, give_up;
+    realtime released, give_up, set_due, release_due;
     bit has_block;
     int first_read;
     has_block = domain <= 3;
@@ -376,21 +391,23 @@ module tb_top;
 
     // The set, the read while held and the release go out without waiting
     // for each other's replies, so the reset lasts as long as the case asks.
+    set_due = reference.sample_time(pins_sample(at));
     domain_reset[domain] = 1'b1;
-    post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0);
+    post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, at, set_due);
     if (has_block && samples > 60) begin
       #(1000.0);
-      post_access(1'b0, domain_register(domain), 32'd0, 1);
+      post_access(1'b0, domain_register(domain), 32'd0, 1, at, set_due + 1000.0);
     end
 
     // The first read after the release goes in the release's own request,
     // so it reaches the block a few ctl cycles after the release.
     wait_for_sample(pins_sample(at + samples), 0.0, "reset release", WRITE_SLACK_NS);
+    release_due = reference.sample_time(pins_sample(at + samples));
     domain_reset[domain] = 1'b0;
-    post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, 1'b0);
+    post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, at + samples, release_due, 1'b0);
     if (has_block) begin
       first_read = host.posted_write.size();
-      post_access(1'b0, domain_register(domain), 32'd0, READY_OR_NOT);
+      post_access(1'b0, domain_register(domain), 32'd0, READY_OR_NOT, at + samples, release_due);
     end
     finish_accesses();
     released = $realtime;
@@ -597,10 +614,75 @@ module tb_top;
   // ends its group, so no request stops with accesses left over. Results
   // are checked as they come back.
 
+  function automatic longint executed_key(input logic [31:0] session, input logic [15:0] request, input int position);
+    return longint'({session, request, 8'(position)});
+  endfunction
+
+  // An access that the host got a result for must have passed the bus
+  // master, and one with a case sample no later than WRITE_SLACK_NS after it.
+  task automatic check_execution(input bit write, input logic [19:0] addr, input logic [31:0] data,
+                                 input longint sample, input realtime due, input logic [31:0] session,
+                                 input logic [15:0] request, input int position, input realtime reply_time);
+    string what, seen;
+    realtime executed, delay;
+    longint key;
+    what = write ? $sformatf("write 0x%05x = 0x%08x", addr, data) : $sformatf("read 0x%05x", addr);
+    if (position < 0) begin
+      fail($sformatf("%s has no execution time, its request never returned a result for it", what));
+      return;
+    end
+`ifdef AMBER_NETLIST
+    // The netlist has no bus master to probe, so the arrival of the reply
+    // is taken as the execution time. It is an upper bound, so the check can
+    // only be stricter there.
+    executed = reply_time;
+`else
+    key = executed_key(session, request, position);
+    if (!executed_time.exists(key)) begin
+      fail($sformatf("%s, access %0d of request %0d, never passed the host port's bus master", what, position,
+                     request));
+      return;
+    end
+    if (executed_access[key] != {write, addr}) begin
+      if (executed_access[key][20])
+        seen = $sformatf("write 0x%05x", executed_access[key][19:0]);
+      else
+        seen = $sformatf("read 0x%05x", executed_access[key][19:0]);
+      fail($sformatf("%s, access %0d of request %0d, passed the bus master as %s", what, position, request, seen));
+      return;
+    end
+    executed = executed_time[key];
+`endif
+    if (due < 0.0)
+      return;
+    delay = executed - due;
+    timed_accesses = timed_accesses + 1;
+    if (delay > latest_delay) begin
+      latest_delay = delay;
+      latest_access = $sformatf("%s for sample %0d", what, sample);
+    end
+    note($sformatf("%s for sample %0d executed %.0f ns (%.1f samples) after its sample", what, sample, delay,
+                   delay / SAMPLE_NS));
+    // one line for the first late access of each sample
+    if (delay > WRITE_SLACK_NS) begin
+      late_accesses = late_accesses + 1;
+      if (sample != late_sample_shown && late_samples < 8) begin
+        late_sample_shown = sample;
+        late_samples = late_samples + 1;
+        fail($sformatf("%s for sample %0d executed %.0f ns (%.1f samples) after its sample, beyond the write slack of %.0f samples",
+                       what, sample, delay, delay / SAMPLE_NS, WRITE_SLACK_NS / SAMPLE_NS));
+      end
+    end
+  endtask
+
   task automatic check_results();
     logic [31:0] value;
     logic [1:0] got;
     while (checked < host.posted_done.size() && host.posted_done[checked]) begin
+      check_execution(expect_write[checked], expect_addr[checked][19:0], expect_data[checked],
+                      expect_sample[checked], expect_due[checked], host.posted_session[checked],
+                      host.posted_request[checked], host.posted_position[checked],
+                      host.posted_reply_time[checked]);
       got = host.posted_status[checked];
       value = host.posted_rdata[checked];
       if (expect_status[checked] == READY_OR_NOT) begin
@@ -623,7 +705,7 @@ module tb_top;
 
   // one access posted on its own, sent at once unless told to wait
   task automatic post_access(input bit write, input logic [19:0] addr, input logic [31:0] data, input int status,
-                             input bit send = 1'b1);
+                             input longint sample, input realtime due, input bit send = 1'b1);
     while (bus_locked)
       #(10.0);
     bus_locked = 1'b1;
@@ -633,6 +715,8 @@ module tb_top;
     expect_data.push_back(data);
     expect_mask.push_back(32'h0);
     expect_status.push_back(status);
+    expect_sample.push_back(sample);
+    expect_due.push_back(due);
     if (send)
       host.post_send();
     bus_locked = 1'b0;
@@ -663,6 +747,14 @@ module tb_top;
       expect_data.push_back(data);
       expect_mask.push_back(mask);
       expect_status.push_back(status);
+      // setup accesses run before the first start and have no sample
+      if (frame_base >= 0 && at >= 0) begin
+        expect_sample.push_back(at);
+        expect_due.push_back(reference.sample_time(dsp_sample(at)));
+      end else begin
+        expect_sample.push_back(NO_SAMPLE);
+        expect_due.push_back(-1.0);
+      end
       next_operation = next_operation + 1;
       if (status != 0)
         break;
@@ -689,6 +781,16 @@ module tb_top;
     if (dut.u_host.m_req && dut.u_host.m_ack && dut.u_host.m_write && dut.u_host.m_addr == REG_REARM
         && dut.u_host.m_status == 2'd0)
       rearm_times.push_back($realtime);
+
+  // every access of the host port as the execute stage takes its acknowledge
+  always @(posedge dut.u_host.ctl_clk)
+    if (dut.u_host.m_req && dut.u_host.m_ack) begin
+      longint key;
+      key = executed_key(dut.u_host.u_engine.u_execute.session, dut.u_host.u_engine.u_execute.seq,
+                         int'(dut.u_host.u_engine.u_execute.exec_results));
+      executed_time[key] = $realtime;
+      executed_access[key] = {dut.u_host.m_write, dut.u_host.m_addr};
+    end
 `endif
 
   task automatic run_operations();
@@ -755,7 +857,7 @@ module tb_top;
             force_op(arg, data, at);
           join_none
         OP_CAPTURE:
-          capture_op(arg, addr[19:0], data);
+          capture_op(arg, addr[19:0], data, at);
         OP_READBACK:
           readback_op(arg);
         default:
@@ -1182,6 +1284,8 @@ module tb_top;
     pairs = (addresses.size() + 2 * 181 - 1) / (2 * 181);
     host.posted_limit = pairs > 0 ? (addresses.size() + 2 * pairs - 1) / (2 * pairs) : 181;
     first = host.posted_write.size();
+    // The reads have no sample. A list takes far longer than the write
+    // slack, and the model accepts either capture wherever the two meet.
     foreach (addresses[k]) begin
       host.post(1'b0, addresses[k], 32'd0);
       expect_write.push_back(1'b0);
@@ -1189,6 +1293,8 @@ module tb_top;
       expect_data.push_back(32'd0);
       expect_mask.push_back(32'd0);
       expect_status.push_back(-1);
+      expect_sample.push_back(NO_SAMPLE);
+      expect_due.push_back(-1.0);
     end
     host.post_send();
     host.drain();
@@ -1203,9 +1309,15 @@ module tb_top;
     check_results();
   endtask
 
-  task automatic capture_op(input int index, input logic [19:0] addr, input logic [31:0] data);
+  // The write goes alone, after every posted request, and is timed like a
+  // posted one because the model places the capture start by its sample.
+  task automatic capture_op(input int index, input logic [19:0] addr, input logic [31:0] data, input longint at);
     logic [1:0] status;
+    realtime due;
+    due = frame_base >= 0 && at >= 0 ? reference.sample_time(dsp_sample(at)) : -1.0;
     bus_write(addr, data, status);
+    check_execution(1'b1, addr, data, frame_base >= 0 && at >= 0 ? at : NO_SAMPLE, due, host.batch_session[0],
+                    host.batch_request[0], host.batch_position[0], host.batch_reply_time[0]);
     if (status != 2'd0)
       fail($sformatf("CAPTURE_CTRL write for capture %0d returned status %0d", index, status));
   endtask
@@ -1670,6 +1782,12 @@ module tb_top;
     end
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));
+    if (timed_accesses > 0)
+      $display("%0d accesses timed against the write slack, the latest %.0f ns (%.1f samples) after its sample: %s",
+               timed_accesses, latest_delay, latest_delay / SAMPLE_NS, latest_access);
+    if (late_accesses > 0)
+      fail($sformatf("%0d accesses executed more than %.0f samples after their sample", late_accesses,
+                     WRITE_SLACK_NS / SAMPLE_NS));
     check_ethernet();
     if (sram.violations > 0)
       fail($sformatf("%0d SRAM setup or hold violations", sram.violations));
