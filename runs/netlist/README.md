@@ -23,7 +23,7 @@ real	27m4.499s
 The 1aaa5b9 run left HOST_I2C_DIVIDER out of the parameter overrides (the
 name pattern took no digits), so its EEPROM ran at the default 100 kHz and
 the host port came up at 1.9 ms instead of 60 µs. The pattern was fixed
-before the 5996f50 run, whose RTL is that of the full run in `runs/pnr/`.
+before the 5996f50 run, whose RTL is that of the full run in `runs/pnr-history/09-release-host-port/`.
 
 The netlist run does not go into the test command, because the synthesis
 and the Verilator build of 35,000 flip-flops and 21,000 LUTs take about 25

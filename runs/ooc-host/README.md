@@ -44,7 +44,7 @@ bridge) takes 3294 LUT4, 579 CCU2C, 27 DPR16X4, 4754 flip-flops and 7 DP16KD
 
 ## Reset copy, registered commit and registered decodes
 
-The full run of commit ebc326c (`runs/pnr/`) missed rgmii_rx on every seed
+The full run of commit ebc326c (`runs/pnr-history/09-release-host-port/`) missed rgmii_rx on every seed
 on one path, from the top-level `rx_rst` flop through the verdict logic of
 `mac_rx` (8 LUT levels, 6.42 ns of routing) into the enable of the FIFO's
 write pointer, and eth on seed 2 from `period_ok` of the reference monitor

@@ -1,6 +1,6 @@
 # OOC run 5: registers at the multiplier inputs
 
-The full run of commit ebc326c (`runs/pnr/`) missed dsp on seed 1 at 86.56
+The full run of commit ebc326c (`runs/pnr-history/09-release-host-port/`) missed dsp on seed 1 at 86.56
 MHz, on a path that the unit runs cannot show: a tone's output register,
 placed by its own logic, drove a mixer multiplier 65 columns away, and the
 product went on to a mixer register as far again.

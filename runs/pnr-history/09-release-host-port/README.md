@@ -1,12 +1,12 @@
-# Current full run
+# Run 09: the release run with the host port
 
-`make pnr-seeds PNR_JOBS=4` in a clean clone of commit ebc326c, whose RTL,
-constraints and flow this release keeps (later commits touch documents, run
-records and the host rows of the crossing table only). The committed seed is
-1. Each seed's record holds its summary, report excerpts, placement picture
-and routed crossing check; `crossings-with-host-rows.md` is the same check
-run again with the host port's crossing bounds of the clock plan, which
-were settled after this run started.
+`make pnr-seeds PNR_JOBS=4` in a clean clone of commit ebc326c, the first
+release run with the host port at full function. Its misses were pipelined
+at their causes for run 10. The committed seed is 1. Each seed's record holds
+its summary, report excerpts, placement picture and routed crossing check;
+`crossings-with-host-rows.md` is the same check run again with the host
+port's crossing bounds of the clock plan, which were settled after this run
+started.
 
 | Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
