@@ -7,10 +7,29 @@ RTL_PKG := rtl/common/amber_pkg.sv
 RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 RTL_SIM_FILES := $(RTL_FILES)
 
-.PHONY: test lint model-test sim sim-unit pin-check synth pack pnr model mutation clean
+.PHONY: test test-sim test-flow lint model-test sim sim-unit pin-check synth pack pnr model mutation clean
 
-# the CI test command
-test: lint model-test client-test sim sim-host sim-unit sim-x sim-coverage netlist-cells-check pin-check synth pack mutation
+# The CI test command. Under make -j2 the single-threaded flow steps and the
+# four-state run go beside the simulations, which keep their own TB_JOBS.
+test: test-sim test-flow
+
+test-sim: lint model-test .WAIT client-test .WAIT sim .WAIT sim-host .WAIT sim-unit .WAIT sim-coverage \
+  .WAIT netlist-cells-check .WAIT pin-check .WAIT mutation
+
+test-flow: synth .WAIT pack .WAIT sim-x
+
+# Compiler cache of the Verilator builds. The mutant copies share the cache of
+# the main build, and paths under each copy are hashed relative to it. The
+# header times are not checked, because Verilator writes the headers just
+# before their first compile and ccache would otherwise skip its direct mode.
+SIM_CACHE ?= $(BUILD)/ccache
+ifneq ($(shell command -v ccache),)
+export OBJCACHE := ccache
+export CCACHE_DIR := $(abspath $(SIM_CACHE))
+export CCACHE_BASEDIR := $(CURDIR)
+export CCACHE_SLOPPINESS := pch_defines,time_macros,include_file_mtime,include_file_ctime
+export CCACHE_MAXSIZE := 8G
+endif
 
 include model/model.mk
 include host/client.mk

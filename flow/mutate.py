@@ -2,6 +2,7 @@
 """Planted faults: draw rows of the fault table, or run each row's check on a mutated copy."""
 
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -447,9 +448,11 @@ def apply_row(copy, row):
     return index + 1
 
 
-def make(copy, target, args, log, stop_at_failure=False):
+def make(copy, target, args, log, stop_at_failure=False, jobs=None):
     command = ['make', '-C', copy, target, f'BUILD={os.path.join(copy, "build")}',
-               f'TB_JOBS={args.jobs}', f'TB_CASE_TIMEOUT={args.case_timeout}']
+               f'TB_JOBS={jobs or args.jobs}', f'TB_CASE_TIMEOUT={args.case_timeout}']
+    if args.sim_cache:
+        command.append(f'SIM_CACHE={args.sim_cache}')
     if args.cases:
         command.append('TB_CASES=' + ' '.join(f'tests/cases/{c}.case' for c in args.cases))
     environment = {k: v for k, v in os.environ.items()
@@ -523,15 +526,15 @@ def lint_verdict(log, row_file):
     return 'caught', ((own or warnings or [''])[0])[:100]
 
 
-def run_check(copy, check, row_file, args, log):
+def run_check(copy, check, row_file, args, log, jobs=None):
     """Returns (outcome, detail) with outcome pass, fail, no-build or error."""
     if check == 'sim':
-        code = make(copy, 'sim-build', args, log)
+        code = make(copy, 'sim-build', args, log, jobs=jobs)
         if code is None:
             return 'error', 'sim build timed out'
         if code != 0:
             return 'no-build', 'Verilator build failed'
-    code = make(copy, check, args, log, stop_at_failure=row_file is not None)
+    code = make(copy, check, args, log, stop_at_failure=row_file is not None, jobs=jobs)
     if code is None:
         return 'error', f'{check} timed out after {args.timeout} s'
     if code == 0:
@@ -549,6 +552,37 @@ def last_failure(log):
         if found:
             return found[0].strip()[:100]
     return ''
+
+
+def run_row(row, out, root, broken, args, jobs):
+    """Returns the outcome of one row and its result line."""
+    start = time.time()
+    copy = os.path.join(out, row['id'])
+    log = os.path.join(out, row['id'] + '.log')
+    open(log, 'w').close()
+    where = f'{row["id"]} {row["check"]:9} {row["file"]} {row["operator"]}'
+    if row['check'] in broken:
+        return 'error', f'{where}: ERROR, {row["check"]} does not pass on the unmutated design'
+    try:
+        copy_design(root, copy)
+        number = apply_row(copy, row)
+        prepare_build(copy, row['file'], args)
+    except (OSError, TableError) as error:
+        return 'error', f'{where}: ERROR, {error}'
+    outcome, detail = run_check(copy, row['check'], row['file'], args, log, jobs)
+    elapsed = time.time() - start
+    where = f'{row["id"]} {row["check"]:9} {row["file"]}:{number} {row["operator"]}'
+    if outcome == 'fail':
+        message = f'{where}: caught ({elapsed:.0f} s) {detail}'.rstrip()
+    elif outcome == 'pass':
+        message = f'{where}: MISSED ({elapsed:.0f} s), {row["check"]} passes on the mutant'
+    elif outcome == 'no-build':
+        message = f'{where}: ERROR, the mutant does not build ({detail}); the row leaves the table'
+    else:
+        message = f'{where}: ERROR, {detail}'
+    if outcome == 'fail' and not args.keep:
+        shutil.rmtree(copy, ignore_errors=True)
+    return outcome, message
 
 
 def run(args):
@@ -581,6 +615,8 @@ def run(args):
         args.model_build = os.path.abspath(args.model_build)
     if args.netlist:
         args.netlist = os.path.abspath(args.netlist)
+    if args.sim_cache:
+        args.sim_cache = os.path.abspath(args.sim_cache)
     passed = failed = 0
 
     # baseline: every check must pass on the unmutated copy
@@ -603,41 +639,19 @@ def run(args):
             if outcome != 'pass':
                 broken[check] = outcome
 
-    for row in active:
-        start = time.time()
-        copy = os.path.join(out, row['id'])
-        log = os.path.join(out, row['id'] + '.log')
-        open(log, 'w').close()
-        where = f'{row["id"]} {row["check"]:9} {row["file"]} {row["operator"]}'
-        if row['check'] in broken:
-            print(f'{where}: ERROR, {row["check"]} does not pass on the unmutated design')
-            failed += 1
-            continue
-        try:
-            copy_design(root, copy)
-            number = apply_row(copy, row)
-            prepare_build(copy, row['file'], args)
-        except (OSError, TableError) as error:
-            print(f'{where}: ERROR, {error}')
-            failed += 1
-            continue
-        outcome, detail = run_check(copy, row['check'], row['file'], args, log)
-        elapsed = time.time() - start
-        where = f'{row["id"]} {row["check"]:9} {row["file"]}:{number} {row["operator"]}'
-        if outcome == 'fail':
-            print(f'{where}: caught ({elapsed:.0f} s) {detail}'.rstrip(), flush=True)
-            passed += 1
-        elif outcome == 'pass':
-            print(f'{where}: MISSED ({elapsed:.0f} s), {row["check"]} passes on the mutant', flush=True)
-            failed += 1
-        elif outcome == 'no-build':
-            print(f'{where}: ERROR, the mutant does not build ({detail}); the row leaves the table', flush=True)
-            failed += 1
-        else:
-            print(f'{where}: ERROR, {detail}', flush=True)
-            failed += 1
-        if outcome == 'fail' and not args.keep:
-            shutil.rmtree(copy, ignore_errors=True)
+    # The rows run side by side, four jobs each, so that a sim row still runs the
+    # first four cases at once. Results are printed in table order.
+    workers = max(1, min(len(active), args.jobs // 4))
+    row_jobs = max(1, args.jobs // workers)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = [pool.submit(run_row, row, out, root, broken, args, row_jobs) for row in active]
+        for future in futures:
+            outcome, message = future.result()
+            print(message, flush=True)
+            if outcome == 'fail':
+                passed += 1
+            else:
+                failed += 1
 
     print(f'{passed} passed, {failed} failed')
     return 0 if failed == 0 and passed > 0 else 1
@@ -661,6 +675,7 @@ def main():
     r.add_argument('--ids', nargs='+', help='run only these rows')
     r.add_argument('--cases', nargs='+', help='sim cases by name, all cases when not given')
     r.add_argument('--model-build', help='model build folder to reuse instead of compiling the model')
+    r.add_argument('--sim-cache', help='compiler cache folder of the main build, shared by every copy')
     r.add_argument('--netlist', help='netlist of the unmutated design, for pack on non-RTL rows')
     r.add_argument('--jobs', type=int, default=3)
     r.add_argument('--timeout', type=int, default=900, help='seconds for each make step')

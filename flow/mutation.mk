@@ -13,6 +13,6 @@ MUTATION_CASES ?=
 
 mutation: model-lib
 	python3 flow/mutate.py run --table $(MUTATION_TABLE) --out $(MUTATION_OUT) \
-	  --model-build $(MODEL_BUILD) --jobs $(MUTATION_JOBS) \
+	  --model-build $(MODEL_BUILD) --sim-cache $(abspath $(SIM_CACHE)) --jobs $(MUTATION_JOBS) \
 	  --timeout $(MUTATION_TIMEOUT) --case-timeout $(MUTATION_CASE_TIMEOUT) \
 	  $(if $(strip $(MUTATION_CASES)),--cases $(MUTATION_CASES))

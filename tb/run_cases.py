@@ -131,7 +131,8 @@ def main():
     present = [case for case in args.cases if case not in missing]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(run, args.sim, case, args.logs, args.timeout, args.show, extra, args.coverage) for case in present]
-        for future in futures:
+        # printed as they end, so that a failure shows before the long cases finish
+        for future in concurrent.futures.as_completed(futures):
             name, ok, detail, elapsed = future.result()
             print(f"{'PASS' if ok else 'FAIL'} {name} ({elapsed:.0f} s) {detail}", flush=True)
             if ok:

@@ -79,11 +79,15 @@ sim-x:
 TB_UNITS := $(sort $(wildcard tb/unit/*_tb.sv))
 TB_UNIT_MODELS := tb/phy_model.sv tb/eeprom_model.sv tb/eth_host.sv
 
+# Each bench runs for a few seconds, so its model is compiled without
+# optimization, which more than halves its build time.
+TB_UNIT_BUILD_FLAGS := -MAKEFLAGS OPT_FAST=-O0
+
 sim-unit:
 	@mkdir -p $(TB_BUILD)/unit
 	@test -n "$(TB_UNITS)" || { echo "sim-unit: no unit benches"; exit 1; }
 	@printf '%s\n' $(TB_UNITS) | xargs -P $(TB_JOBS) -I{} tb/run_unit.sh $(TB_BUILD)/unit {} \
-	  $(TB_MODELS) $(RTL_SIM_FILES) $(TB_UNIT_MODELS) | tee $(TB_BUILD)/unit/results.txt
+	  $(TB_UNIT_BUILD_FLAGS) $(TB_MODELS) $(RTL_SIM_FILES) $(TB_UNIT_MODELS) | tee $(TB_BUILD)/unit/results.txt
 	@passed=$$(grep -c "^PASS " $(TB_BUILD)/unit/results.txt); \
 	failed=$$(( $(words $(TB_UNITS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

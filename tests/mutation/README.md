@@ -75,11 +75,20 @@ exactly that row's line replaced, and the runner calls
 `make <check> BUILD=<copy>/build` there. The model library is copied from the
 main build instead of compiled again. A sim row first builds the simulator,
 and a mutant that does not build is reported as an error, not as caught.
+Every copy compiles its Verilator models through the compiler cache of the
+main build (`SIM_CACHE`, when ccache is installed), so a mutant recompiles
+only the generated C++ files that its fault changes, and the baseline reuses
+the objects of `make sim` and `make sim-unit`. The cache is keyed on the
+content of each file and its compiler options, so it cannot hand a mutant the
+objects of the unmutated design.
 A lint row counts as caught only through warnings, since an error means the
 mutant does not build. A row counts as passed only when its check fails on
 the mutant. A missed mutant, a row whose text is not found, a baseline that
 fails, and a step over its time limit all count as failed, and the runner
-then exits with status 1. Sim rows run every case, three at a time, and
+then exits with status 1. The baseline runs first with all `MUTATION_JOBS`.
+The rows then run side by side with four jobs each (two rows at a time under
+the eight jobs of CI), so a sim row still starts the first four cases at once.
+The results are printed in table order. Sim rows run every case, and
 `MUTATION_CASES` in `flow/mutation.mk` can name fewer. On a mutant the
 runner stops `sim` and `sim-unit` at the first `FAIL` line, since one failing
 case or bench is enough to catch it. The baseline always runs to the end, so
