@@ -82,11 +82,13 @@ Full-size runs outside CI:
 ## Status
 
 The simulation, model and check figures come from a run of `.ci/run` in a
-clean clone of commit bfeb4e6 with an empty HOME (27 min 27 s, of which
-`make test` 1647 s), whose RTL, model, tests and flow are those of this
-commit except where a row names another record. The full-run figures come
-from commit ebc326c, whose RTL and constraints this commit keeps. Each
-figure names the record it is taken from.
+clean clone of commit bfeb4e6 with an empty HOME, whose RTL, model and tests
+are those of this commit except where a row names another record. The
+latest run of `.ci/run`, in a clean clone of commit 5707fe4 with an empty
+HOME, passed in 14 min 53 s (`make test` 893 s) on a machine with a load
+average of 12 to 13, that run included. The full-run figures come from
+commit ebc326c, whose RTL and constraints this commit keeps. Each figure
+names the record it is taken from.
 
 ### Met
 
@@ -223,8 +225,15 @@ Each entry is open in this release, with its reason.
 13. **Host client.** `amber_host` has run only against its fake controller;
     the testbench's own host model is what runs against the RTL. `pip
     install ./host` was not tried, because the machine has no `wheel`.
-14. **CI time.** `.ci/run` took 27 min 27 s in a clean clone of commit
-    bfeb4e6, with eight simulation jobs, on a machine shared with four
-    place-and-route runs. The aim is twenty minutes. The planted-fault step
-    takes about a third of it, because every mutant rebuilds the Verilator
-    model.
+14. **CI time.** `.ci/run` took 14 min 53 s in a clean clone of commit
+    5707fe4 with eight simulation jobs, against 27 min 27 s for commit
+    bfeb4e6, on a shared machine with a load average of 12 to 13. That run
+    met the aim of twenty minutes, but the time follows the load of the
+    machine. The Verilator builds go through ccache, so a mutant recompiles
+    only the files that its fault changes (one of 41 for M01), the mutant
+    rows run two at a time, the unit benches are compiled without
+    optimization, and synthesis, packing and the four-state run go beside
+    the simulations. The planted-fault step took 237 s, of which the
+    baseline sim 105 s. Its simulator build still compiled every file again
+    instead of taking the objects of `make sim` from the cache, and we have
+    not found why.
