@@ -911,6 +911,15 @@ read:
   delay that its bound names is not part of it.
 * The two PLL outputs are taken to leave the PLL at their designed phases.
 
+Left to itself the placer puts an epoch or divcheck synchronizer wherever
+its loads pull it, and the PLL output then crosses the die on general
+routing (figures of 1.50 to 5.14 ns in run 10 of the place-and-route
+history, against bounds of 1.17 to 5.06 ns). The place-and-route flow therefore confines the
+two flops of each of these synchronizers to the 4 by 4 logic tiles beside
+their PLL (``flow/regions.py``, a pre-place hook that fails when a
+synchronizer is not found). A test design with the PLL in the lower right
+corner routed CLKOS to such a flop in 0.81 ns.
+
 An insertion delay ``T`` of the real global network moves the clock side
 later. A figure ``F`` from the model then becomes ``|F − T|``, which stays
 within ``F`` as long as ``T`` is below ``2F``. We have no figure for ``T`` of

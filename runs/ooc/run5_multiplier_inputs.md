@@ -47,3 +47,12 @@ multiplier, product register, 5.93 ns) and the mixer unit by the
 conditioning's Q sum, rounding and saturation (7.25 ns). The unit runs
 cannot show whether the full run gains, because their multipliers sit next
 to their registers anyway.
+
+Run 10 of the full design (`runs/pnr-history/10-pipelined-at-cause/`)
+placed the two mixer multipliers of one tone 100 columns apart, so the one
+copy of the tone's amplitude that fed both could sit beside only one of
+them (5.61 ns of routing to the other). Each multiplier now has its own copy
+of every operand, kept apart by `(* keep *)`, and the conditioning has two
+copies of the mixer's I output. Out of context the mixer unit then reaches
+132.96 MHz with 742 flip-flops (seed 1, same command), limited by the same
+conditioning sum.
