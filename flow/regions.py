@@ -28,18 +28,20 @@ for region, (box, prefixes) in SYNCHRONIZERS.items():
 # Left to itself the placer scatters the 104 multipliers over the three
 # multiplier rows (y 10, 34 and 58, 52 sites each), up to 100 columns from
 # the registers around them. Each ion's 13 (three for each of its two
-# tones, four in the mixer, three in the conditioning) are kept to one
-# stretch of one row, the ions of the left links on the left, and the
-# registers and logic then gather around them.
+# tones, four in the mixer, three in the conditioning) are kept to a
+# stretch of exactly 13 sites of the middle rows, the ions of the left links
+# on the left, and the registers and logic then gather around them. The top
+# row stays free, because ions there push the SRAM subsystem away from its
+# pins.
 ION_ROWS = {
-    0: (4, 10, 59, 10),
-    4: (62, 10, 119, 10),
-    1: (4, 34, 40, 34),
-    2: (41, 34, 82, 34),
-    5: (83, 34, 119, 34),
-    3: (4, 58, 40, 58),
-    6: (41, 58, 82, 58),
-    7: (83, 58, 119, 58),
+    0: (4, 34, 31, 34),
+    1: (32, 34, 59, 34),
+    4: (62, 34, 91, 34),
+    5: (92, 34, 119, 34),
+    2: (4, 58, 31, 58),
+    3: (32, 58, 59, 58),
+    6: (62, 58, 91, 58),
+    7: (92, 58, 119, 58),
 }
 
 for ion, box in ION_ROWS.items():
