@@ -923,7 +923,11 @@ segments in four arrangements from 64 segments per tone, so every tone plays
 at addresses that no gate uses, and once the play has ended it posts 900
 more. UNDERRUN, TONE_ERRORS and ERRORS bit 4 must read zero after the play
 and at the end, SEGMENTS_WRITTEN must count every segment, and every sample
-of the case is compared with the model as in any other case.
+of the case is compared with the model as in any other case. The uploads are
+posted in bulk to measure the path's rate, so they run far behind their
+sample by design. The script passes ``+bulk_accesses``, with which the
+testbench still requires every access to pass the bus master but does not
+time it against the write slack.
 
 The monitor logs every word registered at the SRAM pins and, once the
 testbench stops collecting, the words of each link lane and the contents of

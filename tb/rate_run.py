@@ -176,7 +176,8 @@ def main():
         print(f"RATE FAIL cannot take the SRAM windows: {error}")
         return 1
     uploads = generate(case)
-    command = [args.sim, f"+case={case}", f"+rate_log={rate_log}"] + windows + args.plusarg
+    # the uploads are posted in bulk, so their accesses are not timed against the write slack
+    command = [args.sim, f"+case={case}", f"+rate_log={rate_log}", "+bulk_accesses"] + windows + args.plusarg
 
     # run
     began = time.time()

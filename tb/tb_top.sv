@@ -243,6 +243,7 @@ module tb_top;
   logic [20:0] executed_access [longint];
   int          timed_accesses = 0;
   int          late_accesses = 0;
+  bit          bulk_accesses = 1'b0;
   int          late_samples = 0;
   longint      late_sample_shown = NO_SAMPLE;
   realtime     latest_delay = 0.0;
@@ -653,7 +654,9 @@ module tb_top;
     end
     executed = executed_time[key];
 `endif
-    if (due < 0.0)
+    // The rate run posts its uploads in bulk to measure the path's rate, so
+    // only their execution is required there.
+    if (due < 0.0 || bulk_accesses)
       return;
     delay = executed - due;
     timed_accesses = timed_accesses + 1;
@@ -1742,6 +1745,10 @@ module tb_top;
       ref_gate_ns = REF_GATE_NS;
     if (!$value$plusargs("verbose=%d", verbose))
       verbose = 0;
+    if ($test$plusargs("bulk_accesses")) begin
+      bulk_accesses = 1'b1;
+      $display("accesses in bulk: executed, not timed against the write slack");
+    end
     if ($value$plusargs("divider_phase=%d", ecp5_sim_hooks::divider_phase))
       $display("CLKDIVF start phase forced to %0d", ecp5_sim_hooks::divider_phase);
 

@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 | `client-test` | the host client against a fake controller on a loopback socket, and its segment encoder against the model's |
 | `sim` | every case in `tests/cases/*.case` on the full design under Verilator, register traffic as UDP requests through the host port at the RGMII pins, sample for sample against the model |
 | `sim-host` | the protocol cases, frame errors, domain resets, EEPROM outcomes and a 100 Mb/s partner at the RGMII pins |
-| `sim-unit` | unit benches: framer tag rule, JTAG bridge, MAC, network layer, protocol engine, PHY and EEPROM management, PHY model loopback |
+| `sim-unit` | unit benches: tone engine against the specification's arithmetic, framer tag rule, JTAG bridge, MAC, network layer, protocol engine, PHY and EEPROM management, PHY model loopback |
 | `sim-x` | Icarus four-state run: no unknown output after reset |
 | `sim-coverage` | RTL line coverage of the cases, at least 90 % |
 | `netlist-cells-check` | our DP16KD and MULT18X18D simulation models against yosys's own mapping |
@@ -82,13 +82,12 @@ Full-size runs outside CI:
 ## Status
 
 The simulation, model and check figures come from a run of `.ci/run` in a
-clean clone of commit bfeb4e6 with an empty HOME, whose RTL, model and tests
-are those of this commit except where a row names another record. The
-latest run of `.ci/run`, in a clean clone of commit 5707fe4 with an empty
-HOME, passed in 14 min 53 s (`make test` 893 s) on a machine with a load
-average of 12 to 13, that run included. The full-run figures come from
-commit ebc326c, whose RTL and constraints this commit keeps. Each figure
-names the record it is taken from.
+clean clone of commit f487209 with an empty HOME, which passed in 16 min 59
+s (`make test` 1020 s) on a machine with a load average of 11 to 16, four
+place-and-route runs included. Later commits change documents, run records
+and the place-and-route flow's placement regions only. The full-run figures
+come from FULLRUN_COMMIT, whose RTL is that of this commit. Each figure names
+the record it is taken from.
 
 ### Met
 
@@ -96,34 +95,35 @@ names the record it is taken from.
 |---|---|---|
 | Amplitude error at most 2 output LSBs, every duration 32 to 1424 | 1.946 LSB worst | `runs/model/figures.md` |
 | Every spur at least 90 dB below one full-scale tone | −93.3 dB worst (DC spur at Nyquist), random tones −104.7 dB | `runs/model/figures.md` |
-| Outputs match the model sample for sample | 31 of 31 cases, every ion and sample in their windows, with every register access a UDP request through the host port at the RGMII pins | `make sim` |
+| Outputs match the model sample for sample | 31 of 31 cases, every ion and sample in their windows, with every register access a UDP request through the host port at the RGMII pins, timed at the host port's bus master within the 300-sample write slack | `make sim` |
 | Host port at the RGMII pins | 14 of 14 host cases: the seven protocol cases (including the lost datagram of the sequence window), ten frame errors each dropped and counted, eth and rgmii_rx resets in mid-traffic, EEPROM absent, not acknowledging and with a bad checksum, a 100 Mb/s partner | `make sim-host` |
 | Capture read-back of any ion | all eight ions, 2048 samples each, equal to the model, with saturation in the mixer and in the conditioning, reads during play and capture, a dsp reset during a capture | `make sim` (capture cases) |
 | Fixed trigger-to-first-sample latency | 11 samples, 372.2 ns, every case, both divider phases; trigger pin to the first word at the link pins 355.8 to 388.7 ns for a trigger asynchronous to the reference, exactly 11 samples inside the synchronous setup window | `make sim` (`trigger_sweep`) |
 | Ions within one sample of each other | frame-start words 0.000 ns apart on all 16 lanes in simulation | `make sim` |
 | Lost reference: outputs at zero within 2 µs, frame lost, triggers refused | 988 ns for a stopped, 5 MHz or flapping reference and 913 ns for a chattering one, every ion following the model's ramp at the link receivers; re-arm only after the specification's conditions | `make sim` (reference cases) |
-| Testbench line coverage at least 90 % | 92.4 % (2958 of 3203 lines) | `make sim-coverage` |
+| Testbench line coverage at least 90 % | 92.6 % (3049 of 3292 lines) | `make sim-coverage` |
 | No unknown output after reset (Icarus, four-state) | passes, RGMII, MDIO, EEPROM and status lights included | `make sim-x` |
-| Smoke test on the synthesized netlist | `wait_trigger` passes on the netlist of commit 1aaa5b9, register traffic through the host port | `runs/netlist/` |
-| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s on each link, uploads 1.12 M segments/s while playing | `runs/rate/` (RTL of commit 68136ca) |
+| Smoke test on the synthesized netlist | `wait_trigger` passes on the netlist of commit 35e558d (RTL of 4be293d), register traffic through the host port | `runs/netlist/` |
+| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s on each link, uploads 1.12 M segments/s while playing | `runs/rate/` (RTL of commit 4be293d) |
 | Planted faults caught | 7 of 7 active rows caught, three of them in the host port, one in the constraints; M07 equivalent | `tests/mutation/README.md` |
 | Register protocol and host pipeline model-checked | both clean, six broken variants caught, each under 3 minutes | `runs/model-check/` |
 | Every port with its pin and I/O standard | 117 port bits checked against the LPF, the pin plan and the Trellis database | `make pin-check` |
 | Host client | 49 unit tests against a fake controller, encoder bit-exact with the model on 2,126 cubics | `make client-test` |
+| CI within about twenty minutes | 16 min 59 s for `.ci/run` on commit f487209 (27 min 27 s on commit bfeb4e6), with ccache for the Verilator builds, mutant rows two at a time and the flow steps beside the simulations | `.ci/run` |
 | Bitstream packs | ecppack on every routed run | `runs/pnr/` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
 
 | Unit | Target (MHz) | Fmax (MHz) | Record |
 |---|---:|---:|---|
-| tone engine | 120 | 166.1 | `runs/ooc/` |
+| tone engine | 120 | 168.6 | `runs/ooc/` (run 5) |
 | frame unit | 120 | 134.4 | `runs/ooc/` |
-| mixer and conditioning, one ion | 120 | 136.4 | `runs/ooc/` |
+| mixer and conditioning, one ion | 120 | 133.0 | `runs/ooc/` (run 5) |
 | dsp core control logic | 120 | 177.3 | `runs/ooc-dspcore/` |
 | SRAM subsystem, sram clock | 160 | 160.4 (seed 1), 166.7 (seed 2), 159.7 (seed 3) | `runs/ooc-sram/` |
 | link side | 200 | 202.8, 212.6, 209.2 (seeds 1 to 3) | `runs/ooc-link/` |
-| reference monitor | 166 | 231.3 | `runs/ooc-link/` |
-| host port blocks, eth and rgmii_rx | 166 | 174.4 to 306.5 | `runs/ooc-host/` |
+| reference monitor | 166 | 219.0, 244.5, 247.5 (seeds 1 to 3) | `runs/ooc-link/` |
+| host port blocks, eth and rgmii_rx | 166 | 172.2 to 306.5 | `runs/ooc-host/` |
 | host port blocks, ctl | 67 | 161.4 and 204.0 | `runs/ooc-host/` |
 
 ### Full place and route
@@ -166,7 +166,15 @@ Each entry is open in this release, with its reason.
    that needs a segment path from the host port to the command FIFO that
    bypasses the bus. The
    rate run also left the SRAM's write share mostly unused (about 4.5 M
-   words/s).
+   words/s). Register writes into the dsp block take about 225 ns each, and a
+   request reaches the bus about 3.7 µs after it is due, so a host that
+   sends 16 tone writes every 100 samples falls behind by about 35 samples
+   a request. The testbench times every access of a case against its
+   300-sample write slack since commit 3c973d6. Six cases had run ahead of
+   the register path (up to 652 samples beyond the slack, and
+   `update_urgent_before_later` had its update refused by one sample of
+   lead) and were retimed with their intent kept (`doc/testbench.rst`,
+   "Checks").
 3. **Full place and route.** In the current run only seed 4 meets every
    clock (table above, with 0.06 ns to spare on dsp and rgmii_rx), and the
    committed seed does not, so the release rule of the committed seed and
@@ -225,15 +233,3 @@ Each entry is open in this release, with its reason.
 13. **Host client.** `amber_host` has run only against its fake controller;
     the testbench's own host model is what runs against the RTL. `pip
     install ./host` was not tried, because the machine has no `wheel`.
-14. **CI time.** `.ci/run` took 14 min 53 s in a clean clone of commit
-    5707fe4 with eight simulation jobs, against 27 min 27 s for commit
-    bfeb4e6, on a shared machine with a load average of 12 to 13. That run
-    met the aim of twenty minutes, but the time follows the load of the
-    machine. The Verilator builds go through ccache, so a mutant recompiles
-    only the files that its fault changes (one of 41 for M01), the mutant
-    rows run two at a time, the unit benches are compiled without
-    optimization, and synthesis, packing and the four-state run go beside
-    the simulations. The planted-fault step took 237 s, of which the
-    baseline sim 105 s. Its simulator build still compiled every file again
-    instead of taking the objects of `make sim` from the cache, and we have
-    not found why.

@@ -1,9 +1,8 @@
 # Rate run
 
 The full-length rate run of "Testbench and cases", section "Rate run", under
-Verilator 5.046 on the RTL and testbench of commit 68136ca, with
-`tb/rate_monitor.sv`, `tb/rate_run.py` and `tb/rate.mk` added to the working
-tree (not yet committed, the RTL unchanged).
+Verilator 5.046 on the RTL of commit 4be293d and the testbench of the
+commit that carries this record.
 
     make rate-run
 
@@ -12,18 +11,29 @@ The case (`build/tb/rate/rate.case`, written by `tb/rate_run.py`) has
 each tone 32 segments of 32 samples a gate, so every tone plays 1024
 segments and cycles its 16-segment cache 64 times. The host posts 900
 segments in 25 requests of 36 from sample 1024 while the gates play, and 900
-more from sample 33536 with the controller idle. The run took 3106 µs of
-simulated time and 103 s of wall time, 104 s for the whole target after a
-build of 76 s (`RATE PASS`, exit 0). Run beside other simulations it took
-up to 151 s.
+more from sample 33536 with the controller idle. The run took 3107 µs of
+simulated time and 90 s of wall time, 120 s for the whole target with the
+build (`RATE PASS`, exit 0), and compared all 60,136 samples of the eight
+ions with the model without a mismatch.
+
+Two things changed in the testbench since the first record (commit 68136ca).
+The testbench now times every case access against the 300-sample write
+slack, and the rate run's uploads, posted in bulk to measure the path's
+rate, run 700 samples and more behind their sample by design, so the rate
+run passes `+bulk_accesses`, which keeps the check that every access
+executed and drops only the timing. And with the link register decode of
+commit 834e414 the Verilator scheduler needed more than its default 100
+zero-delay passes at the end of the play (`DIDNOTCONVERGE`), so the rate
+build raises the limit to 1000. A build with the limit at 10,000 on commit
+834e414 also passed, and commit b37250d and fd8aef1 passed at the default.
 
 ## Figures
 
 | Figure | Measured | Requirement | Result |
 |---|---|---|---|
 | SRAM reads while playing | 60.000 M words/s | 60 M words/s, no underrun | met |
-| Upload while playing | 1.1176 M segments/s, 160.9 Mb/s of payload | none | |
-| Upload while idle | 1.1174 M segments/s, 160.9 Mb/s of payload | none | |
+| Upload while playing | 1.1174 M segments/s, 160.9 Mb/s of payload | none | |
+| Upload while idle | 1.1172 M segments/s, 160.9 Mb/s of payload | none | |
 | Each of links 0 to 3 | 120.0000 M words/s, 1.920000 Gb/s of payload | 1.92 Gb/s | met |
 
 The SRAM reads were counted at the SRAM pins by the monitor. After the start
@@ -36,8 +46,8 @@ words of the 16,384 played segments, and none went elsewhere.
 The upload rates are the segments after the first over the time from the
 first word of the first segment to that of the last, at the SRAM pins, with
 144 payload bits a segment. The upload while playing reached the SRAM from
-1158.5 to 1962.9 µs, inside the play's reads, and the idle one from 2242.1 to
-3046.7 µs, after the last gate-active word. Every one of the 7200 uploaded
+1158.8 to 1963.4 µs, inside the play's reads, and the idle one from 2242.5 to
+3047.1 µs, after the last gate-active word. Every one of the 7200 uploaded
 words was written once and read back equal from the SRAM model at the end.
 In the span of the play's reads the writes averaged 3.36 M words/s, so the
 SRAM carried about 64 of its 120 M words/s while both ran.
