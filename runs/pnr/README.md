@@ -1,4 +1,4 @@
-# Run 12: synchronizers of the PLL outputs placed beside their PLLs
+# Current full run (run 12): synchronizers of the PLL outputs beside their PLLs
 
 `make pnr-seeds PNR_JOBS=4` in a clean clone of commit f41455d (static
 placer, router1, no allow-fail or allow-unconstrained option). The RTL is
@@ -6,8 +6,10 @@ that of commit 4be293d, which adds to run 10 a copy of every multiplier
 operand per multiplier, the stale tag of the framers kept as a flop, and the
 link register read decode over two registered steps. The flow adds a
 pre-place hook (`flow/regions.py`) that confines the epoch and divcheck
-synchronizers to the 4 by 4 logic tiles beside their PLL. Run 11 is the same
-RTL without the hook.
+synchronizers to the 4 by 4 logic tiles beside their PLL. Later commits
+change documents, run records and the testbench, and the flow is that of
+this run again after the trials of runs 13 and 14. Run 11 in
+`runs/pnr-history/` is the same RTL without the hook.
 
 Seeds 1 (committed) and 4 pass every check, so the release rule of the
 committed seed and one of three others is met by this run. Seeds 2 and 3
@@ -70,5 +72,7 @@ Info:    routing  4.22  12.07 Net u_dsp.u_datapath.g_tone[6].u_tone.slope_base_M
 and on seed 3 a mixer multiplier at column 45 sits between operand and
 product registers at column 109. A register next to a multiplier cannot
 help when the placer puts the multiplier itself far from everything it
-connects to, so the next run keeps each ion's 13 multipliers to one stretch
-of one multiplier row.
+connects to. Runs 13 and 14 kept each ion's 13 multipliers to one stretch
+of one multiplier row, which took dsp above 100 MHz on every seed but moved
+the SRAM prefetcher away from the SRAM pins, so that sram missed on the
+committed seed of both. The release keeps this run's flow.
