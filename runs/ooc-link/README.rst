@@ -204,3 +204,23 @@ clock, is not in these figures. Those bounds must be read from the routed top
 level. The ring figure above is only the data path. nextpnr reported no hold
 analysis in these logs. The PLL phases and the divider alignment were checked
 in simulation with the testbench's behavioural primitive models only.
+
+Stale tag kept as a flop
+========================
+
+Run 10 of the full design (``runs/pnr-history/10-pipelined-at-cause/``)
+reached 151.1 MHz on link_r on seed 2, on the framers' stale-tag compare,
+which subtracted 3 from the expected tag in front of an 8-bit compare. The
+framer now keeps ``expected_tag - 3`` as a flop of its own, set with the
+expected tag. ``make -f flow/ooc/link.mk ooc-link`` on the RTL of commit
+4be293d, seeds 1 to 3 side by side:
+
+==========  ========================  ========================
+Clock       Before (seeds 1 to 3)     After (seeds 1 to 3)
+==========  ========================  ========================
+link_clk    202.8, 212.6, 209.2       236.2, 215.2, 225.9
+==========  ========================  ========================
+
+The limit is now the in-order tag compare into ``tag_error`` or
+``tag_misaligned`` (1.29 to 1.40 ns of logic, 2.83 to 3.35 ns of routing).
+The routed dsp-to-link path of the ring was 2.33, 2.28 and 2.48 ns.

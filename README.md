@@ -86,7 +86,8 @@ clean clone of commit f487209 with an empty HOME, which passed in 16 min 59
 s (`make test` 1020 s) on a machine with a load average of 11 to 16, four
 place-and-route runs included. Later commits change documents, run records
 and the place-and-route flow's placement regions only. The full-run figures
-come from FULLRUN_COMMIT, whose RTL is that of this commit. Each figure names
+come from run 12 on the RTL of commit 4be293d, which is that of this
+commit, with the flow of this commit. Each figure names
 the record it is taken from.
 
 ### Met
@@ -121,7 +122,7 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 | mixer and conditioning, one ion | 120 | 133.0 | `runs/ooc/` (run 5) |
 | dsp core control logic | 120 | 177.3 | `runs/ooc-dspcore/` |
 | SRAM subsystem, sram clock | 160 | 160.4 (seed 1), 166.7 (seed 2), 159.7 (seed 3) | `runs/ooc-sram/` |
-| link side | 200 | 202.8, 212.6, 209.2 (seeds 1 to 3) | `runs/ooc-link/` |
+| link side | 200 | 236.2, 215.2, 225.9 (seeds 1 to 3) | `runs/ooc-link/` |
 | reference monitor | 166 | 219.0, 244.5, 247.5 (seeds 1 to 3) | `runs/ooc-link/` |
 | host port blocks, eth and rgmii_rx | 166 | 172.2 to 306.5 | `runs/ooc-host/` |
 | host port blocks, ctl | 67 | 161.4 and 204.0 | `runs/ooc-host/` |
@@ -129,25 +130,32 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 ### Full place and route
 
 The whole design with the host port, placed and routed by `make pnr-seeds`
-on the RTL, constraints and flow of commit ebc326c (static placer, router1,
-no allow-fail or allow-unconstrained option). Record: `runs/pnr/`, with the
-earlier runs and their fixes in `runs/pnr-history/` (07 and 08 are the
-first two runs with the host port).
+on the RTL of commit 4be293d with the flow of commit f41455d (static placer,
+router1, no allow-fail or allow-unconstrained option, and the epoch and
+divcheck synchronizers placed beside their PLLs). Record: `runs/pnr/` (run
+12), with the earlier runs and their fixes in `runs/pnr-history/`.
+
+The committed seed (1) and seed 4 pass every clock, every crossing row, the
+hold check and the packing, so the release rule of the committed seed and
+one of three others is met. Seeds 2 and 3 miss dsp.
 
 | Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| dsp | 90.00 | **86.56** | 92.27 | 94.65 | 90.50 |
-| sram | 120.00 | 135.12 | 132.28 | 126.87 | 148.88 |
-| link_l | 150.01 | 187.97 | 184.43 | 195.05 | 184.71 |
-| link_r | 150.01 | 150.15 | **142.15** | 164.74 | 186.39 |
-| eth | 125.00 | 136.46 | **121.51** | 134.32 | 133.65 |
-| rgmii_rx | 125.00 | **118.50** | **123.95** | **123.41** | 125.88 |
-| ctl | 50.00 | 90.60 | 102.35 | 105.73 | 86.82 |
+| dsp | 90.00 | 94.72 | **82.84** | **90.00** | 106.55 |
+| sram | 120.00 | 140.55 | 145.79 | 133.44 | 132.93 |
+| link_l | 150.01 | 191.98 | 181.00 | 198.06 | 192.27 |
+| link_r | 150.01 | 171.67 | 187.93 | 181.16 | 150.42 |
+| eth | 125.00 | 145.75 | 143.14 | 132.50 | 143.74 |
+| rgmii_rx | 125.00 | 151.88 | 142.09 | 141.22 | 151.72 |
+| ctl | 50.00 | 108.99 | 110.20 | 116.96 | 110.36 |
 
-No seed reports a hold violation, and the bitstream packs on every routed
-seed. Seed 1 uses 36,450 LUT4 and carry cells (44 %), 40,338 flip-flops, 101
-of 208 block RAMs, 104 of 156 multipliers, all four PLLs and 117 I/O pins.
-The host port alone takes 3294 LUT4, 579 carry cells, 4754 flip-flops and 7
+Seed 3 reaches 90.00 MHz with a negative slack below the printed precision.
+Every crossing row passes on every seed, the epoch and divcheck rows with
+0.45 to 0.85 ns against bounds of 1.17 to 5.06 ns in nextpnr's model. No
+seed reports a hold violation, and the bitstream packs on every seed. Seed
+1 uses 39,756 LUT4 and carry cells (48 %), 43,830 flip-flops, 101 of 208
+block RAMs, 104 of 156 multipliers, all four PLLs and 117 I/O pins. The host
+port alone takes about 3300 LUT4, 580 carry cells, 4800 flip-flops and 7
 block RAMs (`runs/ooc-host/`). What limits each clock is in the record.
 
 ### Known issues
@@ -175,36 +183,37 @@ Each entry is open in this release, with its reason.
    `update_urgent_before_later` had its update refused by one sample of
    lead) and were retimed with their intent kept (`doc/testbench.rst`,
    "Checks").
-3. **Full place and route.** In the current run only seed 4 meets every
-   clock (table above, with 0.06 ns to spare on dsp and rgmii_rx), and the
-   committed seed does not, so the release rule of the committed seed and
-   one of three others is not met. The host port's receive side misses on seeds 1
-   to 3, limited by the fan-out of its reset into the frame FIFO's write
-   pointer; dsp misses on seed 1 (86.56 MHz), limited by the routes to and
-   from the tone engines' unregistered multipliers; eth and link_r miss on
-   seed 2. Every limiting path is mostly routing. The paths that failed the
-   run before (`runs/pnr-history/08-host-port-constrained/`, where seed 2
-   met every clock) were pipelined at their cause and no longer limit. The
-   next steps are a registered reset tree for rgmii_rx, a register stage at
-   the multiplier inputs, and placement regions for the host port. Router1
-   stalled on at least one seed in each of the runs 06 to 08.
-4. **SRAM subsystem margin out of context.** The sram clock reaches 160.4 MHz
-   on seed 1 against 160, and 159.7 MHz on seed 3.
+3. **dsp on two of four seeds.** The current run meets the release rule
+   on seeds 1 and 4, but seeds 2 and 3 miss dsp (82.84 and 90.00 MHz). Both
+   misses, and every dsp miss of runs 10 to 12, are a multiplier that the
+   placer puts far from the registers around it, up to 95 columns from
+   both. Keeping each ion's 13 multipliers to one stretch of a multiplier
+   row (runs 13 and 14 in `runs/pnr-history/`) took dsp above 100 MHz on
+   every seed, but moved the SRAM prefetcher away from the SRAM pins, so
+   that sram missed on the committed seed of both runs (116.48 and 119.99
+   MHz). The prefetcher decodes a segment's duration straight from the
+   read-data registers in the I/O cells. A register stage between the two
+   would let the multiplier rows be used. It has not been built, so the
+   release keeps the flow without them.
+4. **SRAM subsystem margin.** Out of context the sram clock reaches 160.4
+   MHz on seed 1 against 160, and 159.7 MHz on seed 3. In the full runs the
+   path from the read-data registers to the prefetcher limits sram whenever
+   the prefetcher is placed away from the top edge (item 3).
 5. **Wrong frequency inside the period limits.** An 11 MHz reference is
    found only by the frequency counter, and in the PLL model the PLLs lose
    lock 1.6 µs after the step, so the outputs are cut there without the
    ramp, as the specification now states and the testbench checks. The
    unlock detection time and the VCO drift of the PLL model are assumed
    figures, not measured ones.
-6. **Crossings in the routed design.** Every full-run record now carries
-   the routed crossing check, and every record fails it on one or both of
-   two rows: the skew between the epoch and divcheck outputs of PLL B and C and their
-   sampling clocks, in nextpnr's model of the PLL outputs (4.36 ns against 2.83 and 1.52 ns
-   against 1.17 on seed 1 of the current run).
-   Whether the part shows that skew has not been measured, and the sampling
-   phases of the clock plan assume it does not. The host port's crossings
-   are checked as held data, so the rule that a synchronizer follows a flop
-   is not checked for the host port's own synchronizers.
+6. **Crossings in the routed design.** Every crossing row passes on every
+   seed of the current run, with the epoch and divcheck synchronizers
+   placed beside their PLLs (0.45 to 0.85 ns against bounds of 1.17 to 5.06
+   ns). These are figures of nextpnr's delay model, in which the global
+   clock network has no delay. Whether the part shows a different skew has
+   not been measured, and the sampling phases of the clock plan assume it
+   does not. The host port's crossings are checked as held data, so the
+   rule that a synchronizer follows a flop is not checked for the host
+   port's own synchronizers.
 7. **Hold slack.** nextpnr prints hold paths only when they violate, so the
    records give the count of violations and no worst hold slack per clock.
 8. **Netlist smoke test outside CI.** Its synthesis and Verilator build take
