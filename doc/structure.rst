@@ -161,7 +161,10 @@ Port                                  Dir    Domain      Meaning
 
 Every input below describes sample ``n`` and is registered in cycle 2 of
 sample ``n − 1``. The outputs of sample ``n`` appear ``LATENCY`` samples later
-(a localparam of the module), registered in cycle 2.
+(a localparam of the module): ``status_out`` registered in cycle 2, and
+``out_i`` and ``out_q`` a cycle later, in cycle 0 of the next sample, because
+the conditioning copies its inputs next to its multipliers first. The rings
+and the capture buffer read all three in cycle 2 of that sample.
 
 ====================================  =====  =====================================================
 Port                                  Dir    Meaning
