@@ -82,13 +82,11 @@ Full-size runs outside CI:
 ## Status
 
 The simulation, model and check figures come from a run of `.ci/run` in a
-clean clone of commit f487209 with an empty HOME, which passed in 16 min 59
-s (`make test` 1020 s) on a machine with a load average of 11 to 16, four
-place-and-route runs included. Later commits change documents, run records
-and the place-and-route flow's placement regions only. The full-run figures
-come from run 12 on the RTL of commit 4be293d, which is that of this
-commit, with the flow of this commit. Each figure names
-the record it is taken from.
+clean clone of commit 19b8b74 with an empty HOME, which passed in 14 min 24
+s (`make test` 864 s). Later commits change the README only. The full-run
+figures come from run 12 on the RTL of commit 4be293d, which is that of this
+commit, with the place-and-route flow of this commit. Each figure names the
+record it is taken from.
 
 ### Met
 
@@ -110,7 +108,9 @@ the record it is taken from.
 | Register protocol and host pipeline model-checked | both clean, six broken variants caught, each under 3 minutes | `runs/model-check/` |
 | Every port with its pin and I/O standard | 117 port bits checked against the LPF, the pin plan and the Trellis database | `make pin-check` |
 | Host client | 49 unit tests against a fake controller, encoder bit-exact with the model on 2,126 cubics | `make client-test` |
-| CI within about twenty minutes | 16 min 59 s for `.ci/run` on commit f487209 (27 min 27 s on commit bfeb4e6), with ccache for the Verilator builds, mutant rows two at a time and the flow steps beside the simulations | `.ci/run` |
+| CI within about twenty minutes | 14 min 24 s for `.ci/run` on commit 19b8b74, 16 min 59 s on commit f487209 with four place-and-route runs beside it (27 min 27 s on commit bfeb4e6), with ccache for the Verilator builds, mutant rows two at a time and the flow steps beside the simulations | `.ci/run` |
+| nextpnr meets every clock on the committed seed and one of three others | seeds 1 and 4 of run 12, hold included, no allow-fail option (seeds 2 and 3 miss dsp, known issue 3) | `runs/pnr/` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the clock plan on all four seeds of run 12, in nextpnr's delay model (known issue 6) | `runs/pnr/seed-*/crossings.md` |
 | Bitstream packs | ecppack on every routed run | `runs/pnr/` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
