@@ -1,16 +1,19 @@
 # nextpnr --pre-place hook: placement regions
+import re
+
+# Synchronizers of PLL outputs
 # The flops that sample a PLL output as data (epoch and divcheck) sit in the
 # logic tiles next to that PLL, so the output reaches them over a short local
 # route instead of general routing across the die. The boxes are the 4 by 4
 # logic tiles in the corner of each PLL (PLL A upper left, B lower left, C
 # lower right).
-REGIONS = {
+SYNCHRONIZERS = {
     'pll_a_corner': ((2, 2, 5, 5), ('u_phase_dsp.u_epoch_sync.',)),
     'pll_b_corner': ((2, 90, 5, 93), ('u_phase_link_l.u_epoch_sync.', 'u_link_clocking_l.u_divcheck_sample.')),
     'pll_c_corner': ((121, 90, 124, 93), ('u_phase_link_r.u_epoch_sync.', 'u_link_clocking_r.u_divcheck_sample.')),
 }
 
-for region, (box, prefixes) in REGIONS.items():
+for region, (box, prefixes) in SYNCHRONIZERS.items():
     ctx.createRectangularRegion(region, *box)
     placed = 0
     for name, cell in ctx.cells:
@@ -20,4 +23,44 @@ for region, (box, prefixes) in REGIONS.items():
     # every prefix names a two-flop synchronizer
     if placed != 2 * len(prefixes):
         raise RuntimeError(f'regions: {region} matched {placed} flops, expected {2 * len(prefixes)}')
-    print(f'regions: {region} holds {placed} flops')
+
+# Multipliers of one ion
+# Left to itself the placer scatters the 104 multipliers over the three
+# multiplier rows (y 10, 34 and 58, 52 sites each), up to 100 columns from
+# the registers around them. Each ion's 13 (three for each of its two
+# tones, four in the mixer, three in the conditioning) are kept to a
+# stretch of exactly 13 sites of the middle rows, the ions of the left links
+# on the left, and the registers and logic then gather around them. The top
+# row stays free, because ions there push the SRAM subsystem away from its
+# pins.
+ION_ROWS = {
+    0: (4, 34, 31, 34),
+    1: (32, 34, 59, 34),
+    4: (62, 34, 91, 34),
+    5: (92, 34, 119, 34),
+    2: (4, 58, 31, 58),
+    3: (32, 58, 59, 58),
+    6: (62, 58, 91, 58),
+    7: (92, 58, 119, 58),
+}
+
+for ion, box in ION_ROWS.items():
+    ctx.createRectangularRegion(f'ion_{ion}', *box)
+
+counts = dict.fromkeys(ION_ROWS, 0)
+for name, cell in ctx.cells:
+    if cell.type != 'MULT18X18D':
+        continue
+    tone = re.search(r'g_tone\[(\d+)\]', name)
+    ion = re.search(r'g_ion\[(\d+)\]', name)
+    if tone:
+        owner = int(tone.group(1)) // 2
+    elif ion:
+        owner = int(ion.group(1))
+    else:
+        raise RuntimeError(f'regions: multiplier {name} belongs to no ion')
+    ctx.constrainCellToRegion(name, f'ion_{owner}')
+    counts[owner] += 1
+
+if any(count != 13 for count in counts.values()):
+    raise RuntimeError(f'regions: multipliers per ion {counts}, expected 13 each')

@@ -298,7 +298,15 @@ module prefetcher
     else if (read_grant) last_grant <= pick_tone;
   end
 
-  // returns: the duration in word 0 updates the tone in two steps
+  // returns: the duration in word 0 updates the tone in three steps
+  // The first step only registers the returned fields, so that the read-data
+  // registers in the I/O cells at the top edge drive nothing but a flop. The
+  // tone's state is then written at the end of the cycle in which word 3
+  // returns, as its in-flight flag is cleared, which is before the tone can
+  // be picked again.
+  logic return_head;
+  logic [3:0] head_tone;
+  logic [10:0] head_duration;
   logic progress_valid;
   logic [3:0] progress_tone;
   logic [10:0] progress_duration;
@@ -314,17 +322,21 @@ module prefetcher
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
+      return_head <= 1'b0;
       progress_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      progress_valid <= return_valid && return_word == 2'd0;
+      return_head <= return_valid && return_word == 2'd0;
+      progress_valid <= return_head;
       update_valid <= progress_valid;
     end
-    progress_tone <= return_tone;
-    progress_duration <= (returned_duration < 11'(SEGMENT_DURATION_MIN))
-                         ? 11'(SEGMENT_DURATION_MIN) : returned_duration;
-    progress_left <= segments_left[return_tone];
-    progress_elapsed <= elapsed[return_tone];
+    head_tone <= return_tone;
+    head_duration <= returned_duration;
+    progress_tone <= head_tone;
+    progress_duration <= (head_duration < 11'(SEGMENT_DURATION_MIN))
+                         ? 11'(SEGMENT_DURATION_MIN) : head_duration;
+    progress_left <= segments_left[head_tone];
+    progress_elapsed <= elapsed[head_tone];
     update_tone <= progress_tone;
     update_left <= progress_left - 1'b1;
     update_elapsed <= progress_elapsed + ELAPSED_BITS'(progress_duration);
