@@ -84,8 +84,8 @@ Full-size runs outside CI:
 The simulation, model and check figures come from a run of `.ci/run` in a
 clean clone of commit 19b8b74 with an empty HOME, which passed in 14 min 24
 s (`make test` 864 s). Later commits change the README only. The full-run
-figures come from run 12 on the RTL of commit 4be293d, which is that of this
-commit, with the place-and-route flow of this commit. Each figure names the
+figures come from run 15 on the RTL and flow of commit 01f628e, which are
+those of this commit. Each figure names the
 record it is taken from.
 
 ### Met
@@ -102,15 +102,15 @@ record it is taken from.
 | Lost reference: outputs at zero within 2 µs, frame lost, triggers refused | 988 ns for a stopped, 5 MHz or flapping reference and 913 ns for a chattering one, every ion following the model's ramp at the link receivers; re-arm only after the specification's conditions | `make sim` (reference cases) |
 | Testbench line coverage at least 90 % | 92.6 % (3049 of 3292 lines) | `make sim-coverage` |
 | No unknown output after reset (Icarus, four-state) | passes, RGMII, MDIO, EEPROM and status lights included | `make sim-x` |
-| Smoke test on the synthesized netlist | `wait_trigger` passes on the netlist of commit 35e558d (RTL of 4be293d), register traffic through the host port | `runs/netlist/` |
-| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s on each link, uploads 1.12 M segments/s while playing | `runs/rate/` (RTL of commit 4be293d) |
+| Smoke test on the synthesized netlist | `wait_trigger` passes on the netlist of commit 01f628e, register traffic through the host port | `runs/netlist/` |
+| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s on each link, uploads 1.12 M segments/s while playing | `runs/rate/` (RTL of commit 01f628e) |
 | Planted faults caught | 7 of 7 active rows caught, three of them in the host port, one in the constraints; M07 equivalent | `tests/mutation/README.md` |
 | Register protocol and host pipeline model-checked | both clean, six broken variants caught, each under 3 minutes | `runs/model-check/` |
 | Every port with its pin and I/O standard | 117 port bits checked against the LPF, the pin plan and the Trellis database | `make pin-check` |
 | Host client | 49 unit tests against a fake controller, encoder bit-exact with the model on 2,126 cubics | `make client-test` |
 | CI within about twenty minutes | 14 min 24 s for `.ci/run` on commit 19b8b74, 16 min 59 s on commit f487209 with four place-and-route runs beside it (27 min 27 s on commit bfeb4e6), with ccache for the Verilator builds, mutant rows two at a time and the flow steps beside the simulations | `.ci/run` |
-| nextpnr meets every clock on the committed seed and one of three others | seeds 1 and 4 of run 12, hold included, no allow-fail option (seeds 2 and 3 miss dsp, known issue 3) | `runs/pnr/` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the clock plan on all four seeds of run 12, in nextpnr's delay model (known issue 6) | `runs/pnr/seed-*/crossings.md` |
+| nextpnr meets every clock on the committed seed and one of three others | all four seeds of run 15, hold included, no allow-fail option (dsp 103.98 MHz worst against 90) | `runs/pnr/` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every row of the clock plan on all four seeds of run 15, in nextpnr's delay model (known issue 5) | `runs/pnr/seed-*/crossings.md` |
 | Bitstream packs | ecppack on every routed run | `runs/pnr/` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
@@ -121,7 +121,7 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 | frame unit | 120 | 134.4 | `runs/ooc/` |
 | mixer and conditioning, one ion | 120 | 133.0 | `runs/ooc/` (run 5) |
 | dsp core control logic | 120 | 177.3 | `runs/ooc-dspcore/` |
-| SRAM subsystem, sram clock | 160 | 160.4 (seed 1), 166.7 (seed 2), 159.7 (seed 3) | `runs/ooc-sram/` |
+| SRAM subsystem, sram clock | 160 | 168.5 (seed 1), 159.69 (seed 2), 158.55 (seed 3) | `runs/ooc-sram/` |
 | link side | 200 | 236.2, 215.2, 225.9 (seeds 1 to 3) | `runs/ooc-link/` |
 | reference monitor | 166 | 219.0, 244.5, 247.5 (seeds 1 to 3) | `runs/ooc-link/` |
 | host port blocks, eth and rgmii_rx | 166 | 172.2 to 306.5 | `runs/ooc-host/` |
@@ -130,33 +130,34 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 ### Full place and route
 
 The whole design with the host port, placed and routed by `make pnr-seeds`
-on the RTL of commit 4be293d with the flow of commit f41455d (static placer,
-router1, no allow-fail or allow-unconstrained option, and the epoch and
-divcheck synchronizers placed beside their PLLs). Record: `runs/pnr/` (run
-12), with the earlier runs and their fixes in `runs/pnr-history/`.
+on the RTL and flow of commit 01f628e (static placer, router1, no
+allow-fail or allow-unconstrained option, the epoch and divcheck
+synchronizers beside their PLLs, each ion's multipliers on one stretch of a
+multiplier row). Record: `runs/pnr/` (run 15), with the earlier runs and
+their fixes in `runs/pnr-history/`.
 
-The committed seed (1) and seed 4 pass every clock, every crossing row, the
-hold check and the packing, so the release rule of the committed seed and
-one of three others is met. Seeds 2 and 3 miss dsp.
+All four seeds pass every clock, every crossing row, the hold check and the
+packing, so the release rule of the committed seed and one of three others
+is met.
 
 | Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| dsp | 90.00 | 94.72 | **82.84** | **90.00** | 106.55 |
-| sram | 120.00 | 140.55 | 145.79 | 133.44 | 132.93 |
-| link_l | 150.01 | 191.98 | 181.00 | 198.06 | 192.27 |
-| link_r | 150.01 | 171.67 | 187.93 | 181.16 | 150.42 |
-| eth | 125.00 | 145.75 | 143.14 | 132.50 | 143.74 |
-| rgmii_rx | 125.00 | 151.88 | 142.09 | 141.22 | 151.72 |
-| ctl | 50.00 | 108.99 | 110.20 | 116.96 | 110.36 |
+| dsp | 90.00 | 107.18 | 105.91 | 108.26 | 103.98 |
+| sram | 120.00 | 132.17 | 137.23 | 139.68 | 127.96 |
+| link_l | 150.01 | 199.84 | 179.47 | 174.64 | 167.50 |
+| link_r | 150.01 | 162.68 | 164.93 | 150.56 | 164.83 |
+| eth | 125.00 | 142.11 | 140.41 | 141.92 | 139.33 |
+| rgmii_rx | 125.00 | 173.91 | 171.53 | 181.13 | 169.00 |
+| ctl | 50.00 | 128.06 | 126.31 | 122.61 | 129.10 |
 
-Seed 3 reaches 90.00 MHz with a negative slack below the printed precision.
-Every crossing row passes on every seed, the epoch and divcheck rows with
-0.45 to 0.85 ns against bounds of 1.17 to 5.06 ns in nextpnr's model. No
-seed reports a hold violation, and the bitstream packs on every seed. Seed
-1 uses 39,756 LUT4 and carry cells (48 %), 43,830 flip-flops, 101 of 208
-block RAMs, 104 of 156 multipliers, all four PLLs and 117 I/O pins. The host
-port alone takes about 3300 LUT4, 580 carry cells, 4800 flip-flops and 7
-block RAMs (`runs/ooc-host/`). What limits each clock is in the record.
+The epoch and divcheck rows read 0.43 to 0.87 ns against bounds of 1.17 to
+5.06 ns, and the SRAM read data 2.10 to 2.33 ns against 2.43, in nextpnr's
+model. No seed reports a hold violation, and the bitstream packs on every
+seed. Seed 1 uses 39,825 LUT4 and carry cells (48 %), 43,846 flip-flops, 101
+of 208 block RAMs, 104 of 156 multipliers, all four PLLs and 117 I/O pins.
+The host port alone takes about 3300 LUT4, 580 carry cells, 4800 flip-flops
+and 7 block RAMs (`runs/ooc-host/`). What limits each clock is in the
+record.
 
 ### Known issues
 
@@ -183,62 +184,51 @@ Each entry is open in this release, with its reason.
    `update_urgent_before_later` had its update refused by one sample of
    lead) and were retimed with their intent kept (`doc/testbench.rst`,
    "Checks").
-3. **dsp on two of four seeds.** The current run meets the release rule
-   on seeds 1 and 4, but seeds 2 and 3 miss dsp (82.84 and 90.00 MHz). Both
-   misses, and every dsp miss of runs 10 to 12, are a multiplier that the
-   placer puts far from the registers around it, up to 95 columns from
-   both. Keeping each ion's 13 multipliers to one stretch of a multiplier
-   row (runs 13 and 14 in `runs/pnr-history/`) took dsp above 100 MHz on
-   every seed, but moved the SRAM prefetcher away from the SRAM pins, so
-   that sram missed on the committed seed of both runs (116.48 and 119.99
-   MHz). The prefetcher decodes a segment's duration straight from the
-   read-data registers in the I/O cells. A register stage between the two
-   would let the multiplier rows be used. It has not been built, so the
-   release keeps the flow without them.
-4. **SRAM subsystem margin.** Out of context the sram clock reaches 160.4
-   MHz on seed 1 against 160, and 159.7 MHz on seed 3. In the full runs the
-   path from the read-data registers to the prefetcher limits sram whenever
-   the prefetcher is placed away from the top edge (item 3).
-5. **Wrong frequency inside the period limits.** An 11 MHz reference is
+3. **SRAM subsystem margin out of context.** The sram clock reaches 168.5,
+   159.69 and 158.55 MHz against 160 on seeds 1 to 3 (`runs/ooc-sram/`),
+   limited by the duration table's block RAM output into its register and
+   by the descriptor FIFO into the prefetcher's state. The full runs pass
+   sram with 128 MHz or more.
+4. **Wrong frequency inside the period limits.** An 11 MHz reference is
    found only by the frequency counter, and in the PLL model the PLLs lose
    lock 1.6 µs after the step, so the outputs are cut there without the
    ramp, as the specification now states and the testbench checks. The
    unlock detection time and the VCO drift of the PLL model are assumed
    figures, not measured ones.
-6. **Crossings in the routed design.** Every crossing row passes on every
+5. **Crossings in the routed design.** Every crossing row passes on every
    seed of the current run, with the epoch and divcheck synchronizers
-   placed beside their PLLs (0.45 to 0.85 ns against bounds of 1.17 to 5.06
+   placed beside their PLLs (0.43 to 0.87 ns against bounds of 1.17 to 5.06
    ns). These are figures of nextpnr's delay model, in which the global
    clock network has no delay. Whether the part shows a different skew has
    not been measured, and the sampling phases of the clock plan assume it
    does not. The host port's crossings are checked as held data, so the
    rule that a synchronizer follows a flop is not checked for the host
    port's own synchronizers.
-7. **Hold slack.** nextpnr prints hold paths only when they violate, so the
+6. **Hold slack.** nextpnr prints hold paths only when they violate, so the
    records give the count of violations and no worst hold slack per clock.
-8. **Netlist smoke test outside CI.** Its synthesis and Verilator build take
+7. **Netlist smoke test outside CI.** Its synthesis and Verilator build take
    about half an hour, so it runs with each full place and route, not in
    `make test`. The loss cases cannot run on the netlist, because the
    testbench times them with two probes inside the design.
-9. **ARP under load.** The network layer holds one ARP reply. A request for
+8. **ARP under load.** The network layer holds one ARP reply. A request for
    our address that arrives while the previous reply still waits behind a
    long frame is dropped and counted (one in 18 at 5.4 µs spacing during an
    upload); `host_arp_storm` spaces them 16 µs apart. The specification sets
    no ARP rate.
-10. **ARM during play.** An ARM write with bit 0 set while a sequence plays
+9. **ARM during play.** An ARM write with bit 0 set while a sequence plays
     refills the caches from entry 0, so the playing frame can load the wrong
     segments. The model marks those samples uncertain, and no case checks
     the outcome. The end of a repeating sequence at the ramp's zero is not
     modelled either.
-11. **Assumed SRAM, RGMII and I/O figures.** The SRAM and RGMII timing
+10. **Assumed SRAM, RGMII and I/O figures.** The SRAM and RGMII timing
     budgets use typical parts' datasheet figures, marked as assumed, and the
     design and the IDDRX1F model take Q0 one sram_rd edge after the capture.
     None has been measured.
-12. **Model-check scope.** The protocol model leaves out requests that stop
+11. **Model-check scope.** The protocol model leaves out requests that stop
     part way, malformed requests and repeated sessions, and the pipeline model
     leaves out sessions, restarts and bus faults. The protocol case
     `protocol_replay_during_next` pauses 45 µs before its second and third
     requests so that the stall it checks is reached at today's bus rate.
-13. **Host client.** `amber_host` has run only against its fake controller;
+12. **Host client.** `amber_host` has run only against its fake controller;
     the testbench's own host model is what runs against the RTL. `pip
     install ./host` was not tried, because the machine has no `wheel`.

@@ -110,3 +110,25 @@ clock-to-out, the rest routing). The other paths near the limit are the
 descriptor FIFO count to the gate walk (`desc_ready` into the state and the
 table owner) and the duration table RAM to its register, so the tables'
 read registers are the next thing to look at.
+
+## Registered return in the prefetcher
+
+In runs 13 and 14 of the full design the prefetcher was placed 35 to 60 rows
+below the SRAM pins, and the path from the read-data registers in the I/O
+cells through the duration clamp into `progress_duration` limited sram
+(116.48 MHz). The prefetcher now registers the returned tone, duration and
+first-word flag before the progress step, which moves its state update one
+sram cycle later, to the edge at which the tone's in-flight flag clears on
+the fourth word. `make -f flow/ooc/sram.mk ooc-sram` on commit 01f628e,
+seeds 1 to 3 side by side:
+
+| Seed | sram_clk (MHz) | Limit |
+|---|---:|---|
+| 1 | 168.5 | |
+| 2 | 159.69 (fail) | duration table RAM output into its register, 4.10 ns of clock-to-out |
+| 3 | 158.55 (fail) | descriptor FIFO write entry into the prefetcher state enable, 1.76 ns logic, 4.54 ns routing |
+
+The limits of seeds 2 and 3 are the table and FIFO paths named above, which
+the change does not touch, and out of context the read-data path was never
+the limit, because the I/O registers sit next to the logic there. In the
+full run 15 sram passes on every seed with 127.96 MHz or more.

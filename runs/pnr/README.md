@@ -1,78 +1,71 @@
-# Current full run (run 12): synchronizers of the PLL outputs beside their PLLs
+# Current full run (run 15): multiplier rows with a registered SRAM return
 
-`make pnr-seeds PNR_JOBS=4` in a clean clone of commit f41455d (static
-placer, router1, no allow-fail or allow-unconstrained option). The RTL is
-that of commit 4be293d, which adds to run 10 a copy of every multiplier
-operand per multiplier, the stale tag of the framers kept as a flop, and the
-link register read decode over two registered steps. The flow adds a
-pre-place hook (`flow/regions.py`) that confines the epoch and divcheck
-synchronizers to the 4 by 4 logic tiles beside their PLL. Later commits
-change documents, run records and the testbench, and the flow is that of
-this run again after the trials of runs 13 and 14. Run 11 in
-`runs/pnr-history/` is the same RTL without the hook.
+`make pnr-seeds PNR_JOBS=4` in a clean clone of the tree of commit 01f628e
+(static placer, router1, no allow-fail or allow-unconstrained option). The
+RTL adds to run 12 one register stage in the SRAM prefetcher: the returned
+fields of a segment's first word are registered before the progress step,
+so the read-data registers in the I/O cells at the top edge drive only a
+flop. The flow is that of run 14: the epoch and divcheck synchronizers
+beside their PLLs, and each ion's 13 multipliers on a stretch of exactly 13
+sites of the middle multiplier rows. Later commits change documents and run
+records only.
 
-Seeds 1 (committed) and 4 pass every check, so the release rule of the
-committed seed and one of three others is met by this run. Seeds 2 and 3
-miss dsp.
+Every seed passes every clock, every crossing row, the hold check and the
+packing, so the release rule of the committed seed and one of three others
+is met with all four.
 
 | Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| dsp | 90.00 | 94.72 | **82.84** | **90.00** | 106.55 |
-| sram | 120.00 | 140.55 | 145.79 | 133.44 | 132.93 |
-| link_l | 150.01 | 191.98 | 181.00 | 198.06 | 192.27 |
-| link_r | 150.01 | 171.67 | 187.93 | 181.16 | 150.42 |
-| eth | 125.00 | 145.75 | 143.14 | 132.50 | 143.74 |
-| rgmii_rx | 125.00 | 151.88 | 142.09 | 141.22 | 151.72 |
-| ctl | 50.00 | 108.99 | 110.20 | 116.96 | 110.36 |
+| dsp | 90.00 | 107.18 | 105.91 | 108.26 | 103.98 |
+| sram | 120.00 | 132.17 | 137.23 | 139.68 | 127.96 |
+| link_l | 150.01 | 199.84 | 179.47 | 174.64 | 167.50 |
+| link_r | 150.01 | 162.68 | 164.93 | 150.56 | 164.83 |
+| eth | 125.00 | 142.11 | 140.41 | 141.92 | 139.33 |
+| rgmii_rx | 125.00 | 173.91 | 171.53 | 181.13 | 169.00 |
+| ctl | 50.00 | 128.06 | 126.31 | 122.61 | 129.10 |
 
-Seed 3 reaches 90.00 MHz against 90.00 with a negative slack below the
-printed precision. No seed reports a hold violation, and the bitstream packs
-on all four. Seeds 1 to 4 took 2322, 2621, 2232 and 3760 s on a machine
-shared with two other runs. Seed 1 uses 39,756 LUT4 and carry cells, 43,830
-flip-flops, 101 block RAMs and 104 multipliers.
+| Crossing row | Bound (ns) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| PLL A, epoch_a | 5.06 | 0.64 | 0.64 | 0.64 | 0.64 |
+| PLL B and C, epoch_b and epoch_c | 2.83 | 0.62 | 0.87 | 0.75 | 0.85 |
+| PLL B and C, divcheck | 1.17 | 0.45 | 0.58 | 0.58 | 0.43 |
+| sram_rd to sram, SRAM read data | 2.43 | 2.10 | 2.33 | 2.30 | 2.10 |
 
-Every crossing row passes on every seed. The three rows that failed in run
-10 now read:
-
-| Row | Bound (ns) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Run 10, seed 1 |
-|---|---:|---:|---:|---:|---:|---:|
-| PLL A, epoch_a | 5.06 | 0.64 | 0.64 | 0.64 | 0.64 | 3.29 |
-| PLL B and C, epoch_b and epoch_c | 2.83 | 0.69 | 0.62 | 0.76 | 0.85 | 3.61 |
-| PLL B and C, divcheck | 1.17 | 0.45 | 0.45 | 0.58 | 0.45 | 1.74 |
-
-```
-| PLL B, C to link_l, link_r, divcheck, sampled as data | clock skew | 0.45 | 1.17 | 0.72 | PASS | `u_link_clocking_r.u_divcheck_sample.meta_TRELLIS_FF_Q.M (u_plls.u_pll_c.CLKOS2 0.85, u_plls.u_pll_c.CLKOP 0.40)` |
-```
-
-These are figures of nextpnr's delay model, whose global network has no
-delay (see the clock plan, "Checking the routed crossings").
+Every other row of the clock plan passes on every seed as well
+(`seed-*/crossings.md`). These are figures of nextpnr's delay model, whose
+global network has no delay (see the clock plan, "Checking the routed
+crossings"). No seed reports a hold violation, and the bitstream packs on
+all four. Seeds 1 to 4 took 1519, 1556, 1545 and 1739 s. Seed 1 uses 39,825
+LUT4 and carry cells (48 %), 43,846 flip-flops, 101 of 208 block RAMs, 104
+of 156 multipliers, all four PLLs and 117 I/O pins.
 
 What limits each clock on seed 1 (logic and routing in ns):
 
 | Clock | From | To | Logic | Routing |
 |---|---|---|---:|---:|
-| dsp | `u_datapath.select_ion_index` | `u_datapath.local_rdata` | 2.02 | 8.54 |
-| sram | `u_core.write_pending` | `u_core.holding` (CE) | 1.29 | 5.82 |
-| link_l | `u_framer_b.expected_tag` | `u_framer_a.ring_stale` (CE) | 1.48 | 3.73 |
-| link_r | `u_ring.read_tag` | `u_framer_a.ring_stale` (CE) | 1.65 | 4.17 |
-| eth | `u_net_tx.s3_lane` | `u_net_tx.fifo[2]` | 1.48 | 5.39 |
-| rgmii_rx | `u_mac_rx.in_byte` | `u_mac_rx.bad` (LSR) | 1.58 | 5.00 |
-| ctl | `u_bus.offset` | `u_host.u_regs.reg_rdata` | 2.31 | 6.86 |
+| dsp | `u_datapath.select_ion_index` | `u_datapath.local_rdata` | 2.02 | 7.32 |
+| sram | `u_prefetcher.in_flight` | `u_prefetcher.winner_tone` | 2.02 | 5.55 |
+| link_l | `u_framer_a.send` | `u_framer_a.shift` | 1.29 | 3.71 |
+| link_r | `u_ring.read_tag` | `u_framer_b.tag_error` | 1.65 | 4.49 |
+| eth | `u_net_tx.s3_lane` | `u_net_tx.fifo[1]` | 1.48 | 5.56 |
+| rgmii_rx | `u_mac_rx.state` | `u_mac_rx.writing` (LSR) | 1.58 | 4.17 |
+| ctl | `u_command_fifo.write_entry` | `u_bus.m_status` (CE) | 2.27 | 5.54 |
 
-The dsp misses of seeds 2 and 3 are the multiplier placement again. On seed
-2 a tone's correction multiplier sits at column 114 while both of its
-registers are at columns 19 and 21:
+No limiting path runs through a multiplier any more, and the SRAM read data
+no longer limits sram. The dsp limit is now the datapath's register read
+decode of block 2, with 1.78 ns to spare on seed 1.
 
-```
-Info:    routing  4.39  4.78 Net u_dsp.u_datapath.g_tone[6].u_tone.residual[4] (19,59) -> (114,58)
-Info:      logic  3.07  7.85 Source u_dsp.u_datapath.g_tone[6].u_tone.slope_base_MULT18X18D_A9.P16
-Info:    routing  4.22  12.07 Net u_dsp.u_datapath.g_tone[6].u_tone.slope_base_MULT18X18D_A9_P9[16] (114,58) -> (21,59)
-```
+Before and after, committed seed and worst of four:
 
-and on seed 3 a mixer multiplier at column 45 sits between operand and
-product registers at column 109. A register next to a multiplier cannot
-help when the placer puts the multiplier itself far from everything it
-connects to. Runs 13 and 14 kept each ion's 13 multipliers to one stretch
-of one multiplier row, which took dsp above 100 MHz on every seed but moved
-the SRAM prefetcher away from the SRAM pins, so that sram missed on the
-committed seed of both. The release keeps this run's flow.
+| Run | dsp, seed 1 | dsp, worst | sram, seed 1 | sram, worst | Seeds passing |
+|---|---:|---:|---:|---:|---:|
+| 12 (synchronizer regions) | 94.72 | 82.84 | 140.55 | 132.93 | 1, 4 |
+| 14 (multiplier rows) | 104.55 | 100.42 | 119.99 | 119.99 | 3, 4 |
+| 15 (rows and registered return) | 107.18 | 103.98 | 132.17 | 127.96 | all |
+
+The register stage moves the prefetcher's update of a tone's remaining
+segments and elapsed time one sram cycle later, to the edge at which the
+tone's in-flight flag clears on the fourth word, so the tone cannot be
+picked before its state is written. All 31 cases, the 14 host cases, the
+rate run (60.000 M words/s, no read outside the played segments) and the
+netlist smoke test pass on this RTL.

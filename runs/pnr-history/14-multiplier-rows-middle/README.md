@@ -11,8 +11,7 @@ dsp stays above 100 MHz on every seed and the runs take under 1750 s, but
 sram is now the clock with the least margin. Seeds 3 and 4 pass every
 check. The committed seed misses sram by a few picoseconds, and seed 2
 fails the SRAM read-data crossing row, so this run does not meet the
-release rule, while run 12 does. The release therefore keeps the flow of
-run 12, without the multiplier rows.
+release rule, while run 12 does.
 
 | Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
@@ -43,5 +42,5 @@ Info: 1.54 ns logic, 6.79 ns routing
 
 The prefetcher decodes a segment's duration straight from the read-data
 registers. A register stage between the two, with the prefetcher's
-schedule moved by one sram cycle, would let the multiplier rows be used
-without this path; it has not been built.
+schedule moved by one sram cycle, lets the multiplier rows be used without
+this path. Run 15 (`runs/pnr/`) adds it and passes on every seed.
