@@ -1,0 +1,73 @@
+=========
+Floorplan
+=========
+
+The LFE5U-85F has 126 columns by 95 rows of tiles. Logic tiles fill the
+core from column 2 to 124 and row 2 to 93, the four PLLs sit in the corners
+(A upper left, B lower left, C lower right, D upper right), and the 156
+MULT18X18D sites lie in three rows at y 10, 34 and 58, 52 sites each in
+pairs from column 4 to 119. The banks of the pins are given in "Pins and
+banks".
+
+Most of the design is placed freely by nextpnr. The place-and-route flow
+adds two kinds of region in a pre-place hook (``flow/regions.py``), which
+fails when a cell it constrains is not found or a count is wrong.
+
+Synchronizers of PLL outputs
+============================
+
+The flops that sample a PLL output as data sit in the 4 by 4 logic tiles
+beside that PLL, so the output reaches them over a short local route:
+
+===================  ===============  ====================================================
+Region               Tiles (x, y)     Flops
+===================  ===============  ====================================================
+PLL A corner         2 to 5, 2 to 5   dsp epoch synchronizer
+PLL B corner         2 to 5, 90 to 93 link_l epoch synchronizer, link_l divcheck sample
+PLL C corner         121 to 124,      link_r epoch synchronizer, link_r divcheck sample
+                     90 to 93
+===================  ===============  ====================================================
+
+Without them the PLL output crossed the die on general routing and the
+clock-skew rows of the clock plan failed on every seed (run 10 in
+``runs/pnr-history/``).
+
+Multipliers of each ion
+=======================
+
+Each ion uses 13 multipliers: three in each of its two tone engines (the
+envelope and the two correction products), four in the mixer and three in
+the conditioning. Left free, the placer put some of them up to 95 columns
+from both of their registers, and dsp missed on some seeds of every run
+(runs 9 to 12). Each ion's 13 now take a stretch of exactly 13 sites of the
+middle rows, the ions of the left links on the left:
+
+====  ==========  ==================
+Row   Columns     Ion
+====  ==========  ==================
+34    4 to 31     0
+34    32 to 59    1
+34    62 to 91    4
+34    92 to 119   5
+58    4 to 31     2
+58    32 to 59    3
+58    62 to 91    6
+58    92 to 119   7
+====  ==========  ==================
+
+The registers and logic of each ion gather around its stretch. The top row
+stays free, because ions there pushed the SRAM prefetcher away from the
+SRAM pins (run 13), and the prefetcher registers the returned words once
+before it decodes them, so that it may sit some rows below the pins.
+
+Result
+======
+
+The placement of the committed seed is drawn in
+``runs/pnr/seed-1/placement.png``, one block per tile and a colour per
+top-level instance. In run 15 the dsp core fills most of the die around the
+multiplier rows, the SRAM subsystem lies in patches in the upper half and
+the centre, the host port takes the right side between rows 5 and 60, and
+the two link sides sit in the middle rows at the left and centre. Only the
+regions above are fixed, so another seed or netlist places the rest
+differently.

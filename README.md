@@ -16,6 +16,7 @@ registers over gigabit Ethernet, and over JTAG for bring-up.
 | `doc/rgmii_timing.rst` | RGMII I/O timing budget, assumed PHY figures marked |
 | `doc/pins.rst` | pin and bank plan, checked against the Trellis database |
 | `doc/clocks.rst` | clock and reset plan, every clock crossing with its scheme and bound |
+| `doc/floorplan.rst` | placement regions of the flow: synchronizers beside their PLLs, each ion's multipliers on one stretch of a row |
 | `doc/sram_timing.rst` | SRAM I/O timing budget, assumed datasheet figures marked |
 | `doc/structure.rst` | RTL modules and the ports between the cores |
 | `doc/model.rst` | the bit-exact reference model and its front ends |

@@ -14,6 +14,7 @@ The models are checked against yosys's own mapping by
 | 1aaa5b9 | real, register traffic as UDP requests at the RGMII pins | wait_trigger | PASS, 1100 samples compared with the model | 39 min 16 s on a loaded machine, case 250 s |
 | 5996f50 | real, as above | wait_trigger | PASS, 1100 samples compared with the model | 27 min 4 s, case 37 s |
 | 35e558d | real, as above (RTL of commit 4be293d) | wait_trigger | PASS, 1100 samples compared with the model | 29 min 35 s on a machine shared with eight place-and-route jobs, case 26 s |
+| 01f628e | real, as above | wait_trigger | PASS, 1100 samples compared with the model | 24 min 45 s, case 32 s |
 
 ```
 PASS wait_trigger (37 s) 1100 samples compared

@@ -1,8 +1,9 @@
 # Rate run
 
 The full-length rate run of "Testbench and cases", section "Rate run", under
-Verilator 5.046 on the RTL of commit 4be293d and the testbench of the
-commit that carries this record.
+Verilator 5.046 on the RTL of commit 01f628e and the testbench of the
+commit that carries this record. The same run on the RTL of commit 4be293d,
+before the prefetcher's return register, gave the same figures.
 
     make rate-run
 
@@ -12,8 +13,8 @@ each tone 32 segments of 32 samples a gate, so every tone plays 1024
 segments and cycles its 16-segment cache 64 times. The host posts 900
 segments in 25 requests of 36 from sample 1024 while the gates play, and 900
 more from sample 33536 with the controller idle. The run took 3107 µs of
-simulated time and 90 s of wall time, 120 s for the whole target with the
-build (`RATE PASS`, exit 0), and compared all 60,136 samples of the eight
+simulated time and 85 s of wall time, about 120 s for the whole target
+with the build (`RATE PASS`, exit 0), and compared all 60,136 samples of the eight
 ions with the model without a mismatch.
 
 Two things changed in the testbench since the first record (commit 68136ca).
