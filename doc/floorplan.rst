@@ -38,8 +38,8 @@ Multipliers of each ion
 Each ion uses 13 multipliers: three in each of its two tone engines (the
 envelope and the two correction products), four in the mixer and three in
 the conditioning. Left free, the placer put some of them up to 95 columns
-from both of their registers, and dsp missed on some seeds of every run
-(runs 9 to 12). Each ion's 13 now take a stretch of exactly 13 sites of the
+from both of their registers, and dsp missed on one to three seeds of
+runs 9, 11 and 12. Each ion's 13 now take a stretch of exactly 13 sites of the
 middle rows, the ions of the left links on the left:
 
 ====  ==========  ==================
