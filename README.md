@@ -83,11 +83,10 @@ Full-size runs outside CI:
 ## Status
 
 The simulation, model and check figures come from a run of `.ci/run` in a
-clean clone of commit 19b8b74 with an empty HOME, which passed in 14 min 24
-s (`make test` 864 s). Later commits change the README only. The full-run
+clean clone of commit f6eb330 with an empty HOME, which passed in 14 min 18
+s (`make test` 858 s). Later commits change documents only. The full-run
 figures come from run 15 on the RTL and flow of commit 01f628e, which are
-those of this commit. Each figure names the
-record it is taken from.
+those of this commit. Each figure names the record it is taken from.
 
 ### Met
 
@@ -101,7 +100,7 @@ record it is taken from.
 | Fixed trigger-to-first-sample latency | 11 samples, 372.2 ns, every case, both divider phases; trigger pin to the first word at the link pins 355.8 to 388.7 ns for a trigger asynchronous to the reference, exactly 11 samples inside the synchronous setup window | `make sim` (`trigger_sweep`) |
 | Ions within one sample of each other | frame-start words 0.000 ns apart on all 16 lanes in simulation | `make sim` |
 | Lost reference: outputs at zero within 2 µs, frame lost, triggers refused | 988 ns for a stopped, 5 MHz or flapping reference and 913 ns for a chattering one, every ion following the model's ramp at the link receivers; re-arm only after the specification's conditions | `make sim` (reference cases) |
-| Testbench line coverage at least 90 % | 92.6 % (3049 of 3292 lines) | `make sim-coverage` |
+| Testbench line coverage at least 90 % | 92.6 % (3053 of 3296 lines) | `make sim-coverage` |
 | No unknown output after reset (Icarus, four-state) | passes, RGMII, MDIO, EEPROM and status lights included | `make sim-x` |
 | Smoke test on the synthesized netlist | `wait_trigger` passes on the netlist of commit 01f628e, register traffic through the host port | `runs/netlist/` |
 | Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s on each link, uploads 1.12 M segments/s while playing | `runs/rate/` (RTL of commit 01f628e) |
@@ -109,7 +108,7 @@ record it is taken from.
 | Register protocol and host pipeline model-checked | both clean, six broken variants caught, each under 3 minutes | `runs/model-check/` |
 | Every port with its pin and I/O standard | 117 port bits checked against the LPF, the pin plan and the Trellis database | `make pin-check` |
 | Host client | 49 unit tests against a fake controller, encoder bit-exact with the model on 2,126 cubics | `make client-test` |
-| CI within about twenty minutes | 14 min 24 s for `.ci/run` on commit 19b8b74, 16 min 59 s on commit f487209 with four place-and-route runs beside it (27 min 27 s on commit bfeb4e6), with ccache for the Verilator builds, mutant rows two at a time and the flow steps beside the simulations | `.ci/run` |
+| CI within about twenty minutes | 14 min 18 s for `.ci/run` on commit f6eb330, 16 min 59 s on commit f487209 with four place-and-route runs beside it (27 min 27 s on commit bfeb4e6), with ccache for the Verilator builds, mutant rows two at a time and the flow steps beside the simulations | `.ci/run` |
 | nextpnr meets every clock on the committed seed and one of three others | all four seeds of run 15, hold included, no allow-fail option (dsp 103.98 MHz worst against 90) | `runs/pnr/` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | every row of the clock plan on all four seeds of run 15, in nextpnr's delay model (known issue 5) | `runs/pnr/seed-*/crossings.md` |
 | Bitstream packs | ecppack on every routed run | `runs/pnr/` |
