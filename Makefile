@@ -45,6 +45,7 @@ include formal/murphi.mk
 include flow/mutation.mk
 include flow/ooc/ooc.mk
 include flow/release.mk
+include flow/budget.mk
 
 # out-of-context timing of every unit, each against a third more than its clock
 ooc-all: ooc
