@@ -350,6 +350,22 @@ def candidate_lines(root, path, context):
     return result
 
 
+def changed_lines(root, commit, paths):
+    """Line numbers, in the working tree, of the lines added or rewritten since commit."""
+    result = {}
+    for path in paths:
+        diff = subprocess.run(['git', '-C', root, 'diff', '-U0', commit, '--', path],
+                              capture_output=True, text=True)
+        if diff.returncode != 0:
+            raise TableError(f'git diff against {commit} failed: {diff.stderr.strip()}')
+        lines = set()
+        for match in re.finditer(r'^@@ -\S+ \+(\d+)(?:,(\d+))? @@', diff.stdout, re.M):
+            start, count = int(match.group(1)), int(match.group(2) or 1)
+            lines.update(range(start, start + count))
+        result[path] = lines
+    return result
+
+
 def draw(args):
     root = args.root
     paths = []
@@ -378,6 +394,14 @@ def draw(args):
     for path in paths:
         candidates += candidate_lines(root, path, context)
 
+    # only the lines that a change wrote, when the draw is asked for them
+    if args.changed_since:
+        changed = changed_lines(root, args.changed_since, paths)
+        candidates = [c for c in candidates if c['number'] in changed.get(c['file'], set())]
+        if not candidates:
+            print(f'draw: no mutable line of {" ".join(args.files)} changed since {args.changed_since}')
+            return 1
+
     existing = read_table(args.table) if os.path.exists(args.table) else []
     known = {(r['file'], r['original'], r['occurrence'], r['operator'], r['mutated']) for r in existing}
     numbers = [int(m.group(1)) for r in existing for m in [re.fullmatch(r'M(\d+)', r['id'])] if m]
@@ -385,6 +409,8 @@ def draw(args):
 
     rng = random.Random(args.seed)
     note = f'seed {args.seed} from ' + ' '.join(args.files)
+    if args.changed_since:
+        note += f', lines changed since {args.changed_since}'
     rows = []
     while len(rows) < args.count and candidates:
         line = candidates.pop(rng.randrange(len(candidates)))
@@ -687,6 +713,7 @@ def main():
     d.add_argument('--count', type=int, required=True)
     d.add_argument('--files', nargs='+', required=True, help='globs relative to the repository')
     d.add_argument('--table', default='tests/mutation/faults.tsv')
+    d.add_argument('--changed-since', help='draw only from lines added or rewritten since this commit')
     d.add_argument('--database', default=os.environ.get('TRELLIS_DB', '/usr/local/share/trellis/database'))
 
     r = commands.add_parser('run', help='run the check of each row on a mutated copy')
