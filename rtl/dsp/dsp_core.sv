@@ -207,6 +207,8 @@ module dsp_core
     .amp_zero(amp_zero),
     .envelope(envelope),
     .status_in(status_in),
+    .armed(armed_dsp),
+    .playing(playing),
     .reg_req(datapath_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -23,6 +23,8 @@ module dsp_datapath
   input  logic [TONES-1:0]                    amp_zero,
   input  logic [17:0]                         envelope,
   input  sample_status_t                      status_in,
+  input  logic                                armed,
+  input  logic                                playing,
 
   input  logic                                reg_req,
   input  logic                                reg_write,
@@ -62,6 +64,8 @@ module dsp_datapath
   // tone and conditioning registers
   logic [TONES-1:0][31:0]        start_phase;
   logic [TONES-1:0][1:0]         drift_sign;
+  logic [TONES-1:0][31:0]        phase_step_a;
+  logic [TONES-1:0][31:0]        phase_step_b;
   logic [IONS-1:0][17:0]         gain_i;
   logic [IONS-1:0][17:0]         gain_q;
   logic [IONS-1:0][17:0]         skew;
@@ -82,6 +86,7 @@ module dsp_datapath
   logic       local_req;
   logic       select_phase;
   logic       select_sign;
+  logic       select_step;
   logic       select_ion;
   logic [2:0] select_field;
   logic [3:0] select_tone;
@@ -95,20 +100,51 @@ module dsp_datapath
     end
     select_phase <= tone_hit && reg_addr[2:0] == 3'd2;
     select_sign <= tone_hit && reg_addr[2:0] == 3'd3;
+    select_step <= tone_hit && reg_addr[2:1] == 2'd2;
     select_ion <= ion_hit && reg_addr[2:0] <= 3'd4;
     select_field <= reg_addr[2:0];
     select_tone <= tone_index;
     select_ion_index <= ion_index;
   end
 
+  // Phase step writes are refused while the controller is armed or playing,
+  // as seen in the request cycle, where the address is decoded. An allowed
+  // write lands two cycles later, which is the end of cycle 2 at the earliest
+  // after the last sample played. The tone engines add that sample's step at
+  // the same edge, so they still add the old value.
+  logic step_allowed;
+  logic step_commit;
+  logic step_refused;
+  logic step_write;
+
+  assign step_write = local_req && reg_write && select_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_allowed <= 1'b0;
+      step_commit <= 1'b0;
+      step_refused <= 1'b0;
+    end else begin
+      step_allowed <= !armed && !playing;
+      step_commit <= step_write && step_allowed;
+      step_refused <= step_write && !step_allowed;
+    end
+  end
+
   // Register writes act in the cycle after the decode. A read takes one
   // cycle more: the tone and ion fields are gathered into two registers
   // first, because the conditioning registers are placed with their ions
   // across the whole die, and the field select is made from those.
+  logic tone_selected;
+
+  assign tone_selected = select_phase || select_sign || select_step;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       start_phase <= '0;
       drift_sign <= '0;
+      phase_step_a <= '0;
+      phase_step_b <= '0;
       gain_i <= {IONS{GAIN_UNITY}};
       gain_q <= {IONS{GAIN_UNITY}};
       skew <= '0;
@@ -118,9 +154,14 @@ module dsp_datapath
       local_error <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      local_ack <= read_pending || (local_req && (reg_write || !(select_phase || select_sign || select_ion)));
-      local_error <= 1'b0;
-      read_pending <= local_req && !reg_write && (select_phase || select_sign || select_ion);
+      local_ack <= read_pending || step_commit || step_refused
+                   || (local_req && (reg_write ? !select_step : !(tone_selected || select_ion)));
+      local_error <= step_refused;
+      read_pending <= local_req && !reg_write && (tone_selected || select_ion);
+      if (step_commit) begin
+        if (select_field[0]) phase_step_b[select_tone] <= reg_wdata;
+        else phase_step_a[select_tone] <= reg_wdata;
+      end
       if (local_req) begin
         if (select_phase) begin
           if (reg_write) start_phase[select_tone] <= reg_wdata;
@@ -135,7 +176,7 @@ module dsp_datapath
               3'd3: offset_i[select_ion_index] <= reg_wdata[15:0];
               default: offset_q[select_ion_index] <= reg_wdata[15:0];
             endcase
-        end else begin
+        end else if (!select_step) begin
           local_error <= 1'b1;
         end
       end
@@ -144,8 +185,9 @@ module dsp_datapath
 
   // read gather, then select
   always_ff @(posedge clk) begin
-    if (select_phase) tone_read <= start_phase[select_tone];
-    else tone_read <= {30'b0, drift_sign[select_tone]};
+    if (select_field[2]) tone_read <= select_field[0] ? phase_step_b[select_tone] : phase_step_a[select_tone];
+    else if (select_field[0]) tone_read <= {30'b0, drift_sign[select_tone]};
+    else tone_read <= start_phase[select_tone];
     read_ion <= select_ion;
     case (select_field)
       3'd0: ion_read <= {14'b0, gain_i[select_ion_index]};
@@ -210,6 +252,8 @@ module dsp_datapath
       .envelope(envelope),
       .start_phase(start_phase[t]),
       .drift_sign(drift_sign[t]),
+      .phase_step_a(phase_step_a[t]),
+      .phase_step_b(phase_step_b[t]),
       .ftw_shadow(tone_ftw_shadow[t]),
       .ftw_commit(tone_ftw_commit[t]),
       .drift_step(tone_drift_step[t]),

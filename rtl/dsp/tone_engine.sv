@@ -3,11 +3,14 @@
 // describe, with one adder doing Y, D1 and D2 in cycles 0, 1 and 2. The phase
 // runs one sample behind, because the frame unit's commit strobe and drift
 // broadcast for sample n arrive during sample n + 1; the table read and the
-// first-order correction take two more samples.
+// first-order correction take two more samples. The table is addressed with
+// the accumulator plus the phase step of the segment in play (A for flag code
+// 1, B for code 2), which never enters the accumulator itself.
 //
 // Inputs of sample n are registered in cycle 2 of sample n - 1, the tree
-// inputs (ftw_shadow, ftw_commit, drift_step) and the tone's start_phase and
-// drift_sign are valid in cycle 2 of sample n + 1, and the outputs of sample n are registered in cycle 1 of sample
+// inputs (ftw_shadow, ftw_commit, drift_step) and the tone's start_phase,
+// drift_sign, phase_step_a and phase_step_b are valid in cycle 2 of sample
+// n + 1, and the outputs of sample n are registered in cycle 1 of sample
 // n + 3, a latency of 4 samples. The outputs come a cycle before the sample
 // ends so that the mixer can register them next to its multipliers.
 module tone_engine
@@ -30,6 +33,8 @@ module tone_engine
 
   input  logic [31:0]              start_phase,
   input  logic [1:0]               drift_sign,
+  input  logic [31:0]              phase_step_a,
+  input  logic [31:0]              phase_step_b,
 
   input  logic [PHASE_BITS-1:0]    ftw_shadow,
   input  logic                     ftw_commit,
@@ -168,6 +173,36 @@ module tone_engine
 
   assign amplitude = amp_delay[2];
 
+  // phase step of the segment in play
+  // The flag code is kept from the segment's load, and the choice for sample
+  // n is registered in cycle 2 of sample n, so it reaches the phase path
+  // together with that sample. A holding tone and the zero-amplitude codes
+  // take no step.
+  logic segment_step_a;
+  logic segment_step_b;
+  logic take_step_a;
+  logic take_step_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_step_a <= 1'b0;
+      segment_step_b <= 1'b0;
+    end else if (in_cycle0 && seg_load) begin
+      segment_step_a <= seg_words[35:32] == 4'd1;
+      segment_step_b <= seg_words[35:32] == 4'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_step_a <= 1'b0;
+      take_step_b <= 1'b0;
+    end else if (phase_cycle2) begin
+      take_step_a <= segment_step_a && !amp_zero;
+      take_step_b <= segment_step_b && !amp_zero;
+    end
+  end
+
   // phase accumulator, sample n during sample n + 1
   logic                  frame_start_late;
   logic [PHASE_BITS-1:0] ftw_active;
@@ -177,8 +212,9 @@ module tone_engine
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PHASE_BITS:0]   step_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [PHASE_BITS-1:0] phase_step;
+  logic [PHASE_BITS-1:0] phase_advance;
   logic [PHASE_BITS-1:0] phase;
+  logic [PHASE_BITS-1:0] phase_entering;
   logic [PHASE_BITS-1:0] phase_now;
 
   assign ftw_now = ftw_commit ? ftw_shadow : ftw_active;
@@ -205,20 +241,36 @@ module tone_engine
       frame_start_late <= frame_start;
   end
 
+  assign phase_entering = frame_start_late ? {start_phase, 16'b0} : phase;
+
+  // table angle
+  // The step lands on bits 47:16 and only bits 47:28 address the table, so
+  // the lower twelve bits of the sum are needed for their carry alone.
+  logic [31:0] step_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] angle_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [19:0] angle;
+
+  assign step_offset = ({32{take_step_a}} & phase_step_a) | ({32{take_step_b}} & phase_step_b);
+  assign angle_sum = phase_entering[47:16] + step_offset;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ftw_active <= '0;
-      phase_step <= '0;
+      phase_advance <= '0;
       phase_now <= '0;
       phase <= '0;
+      angle <= '0;
     end else begin
       if (phase_cycle2) begin
         ftw_active <= ftw_now;
-        phase_step <= step_sum[PHASE_BITS:1];
-        phase_now <= frame_start_late ? {start_phase, 16'b0} : phase;
+        phase_advance <= step_sum[PHASE_BITS:1];
+        phase_now <= phase_entering;
+        angle <= angle_sum[31:12];
       end
       if (phase_cycle0)
-        phase <= phase_now + phase_step;
+        phase <= phase_now + phase_advance;
     end
   end
 
@@ -234,7 +286,7 @@ module tone_engine
   ) u_table (
     .clk(clk),
     .read(phase_cycle0),
-    .addr(phase_now[45:36]),
+    .addr(angle[17:8]),
     .sine(table_sine),
     .sine_mirror(table_sine_mirror),
     .slope(table_slope),
@@ -262,8 +314,8 @@ module tone_engine
   always_ff @(posedge clk) begin
     if (phase_cycle0) begin
       // f - 128 is f with its top bit inverted, read as signed
-      residual <= {~phase_now[35], phase_now[34:28]};
-      quadrant <= phase_now[47:46];
+      residual <= {~angle[7], angle[6:0]};
+      quadrant <= angle[19:18];
     end
     if (phase_cycle1) begin
       sine_base <= table_sine;
