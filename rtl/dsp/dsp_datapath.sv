@@ -183,11 +183,47 @@ module dsp_datapath
     end
   end
 
+  // phase step read-back
+  // The tone engines need all 32 steps at once, so they are flip-flops, but
+  // a read multiplexer over those 1024 bits would take about 700 LUTs. Reads
+  // come instead from a copy in distributed RAM that every write updates
+  // too. The RAM has no reset, so a flag per register, cleared by the dsp
+  // reset, makes it read zero until its first write.
+  logic [31:0]      step_copy_a [TONES];
+  logic [31:0]      step_copy_b [TONES];
+  logic [TONES-1:0] step_written_a;
+  logic [TONES-1:0] step_written_b;
+  logic             step_written;
+
+  always_ff @(posedge clk) begin
+    if (step_commit) begin
+      if (select_field[0]) step_copy_b[select_tone] <= reg_wdata;
+      else step_copy_a[select_tone] <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_written_a <= '0;
+      step_written_b <= '0;
+    end else if (step_commit) begin
+      if (select_field[0]) step_written_b[select_tone] <= 1'b1;
+      else step_written_a[select_tone] <= 1'b1;
+    end
+  end
+
+  assign step_written = select_field[0] ? step_written_b[select_tone] : step_written_a[select_tone];
+
   // read gather, then select
   always_ff @(posedge clk) begin
-    if (select_field[2]) tone_read <= select_field[0] ? phase_step_b[select_tone] : phase_step_a[select_tone];
-    else if (select_field[0]) tone_read <= {30'b0, drift_sign[select_tone]};
-    else tone_read <= start_phase[select_tone];
+    if (select_field[2]) begin
+      if (!step_written) tone_read <= '0;
+      else tone_read <= select_field[0] ? step_copy_b[select_tone] : step_copy_a[select_tone];
+    end else if (select_field[0]) begin
+      tone_read <= {30'b0, drift_sign[select_tone]};
+    end else begin
+      tone_read <= start_phase[select_tone];
+    end
     read_ion <= select_ion;
     case (select_field)
       3'd0: ion_read <= {14'b0, gain_i[select_ion_index]};
