@@ -30,7 +30,8 @@ Module                         Domain    Contents
 ``sram_io``                    sram      I/O registers, forwarded clock
 ``dsp_core``                   dsp       sequencer, players, ramp, capture, registers
 ``dsp_datapath``               dsp       tone engines, frame unit, mixers, conditioning
-``tone_engine``                dsp       spline evaluator, phase accumulator, sin/cos
+``tone_engine``                dsp       spline evaluator, phase accumulator, phase
+                                         step, sin/cos
 ``frame_unit``                 dsp       frame time, drift, update queue, trees
 ``capture_buffer``             dsp/ctl   2048 complex samples per ion
 ``sample_ring``                dsp/link  three-slot ring per side
@@ -45,6 +46,45 @@ sample count. A sample-rate signal is registered in the cycle where ``cycle ==
 2`` and holds for the three cycles of the next sample. A stage that takes
 such a signal and registers its result the same way adds one sample of
 latency. Every module documents its latency in samples at its ports.
+
+Tone engine
+===========
+
+Each tone engine evaluates its spline in the sample that its inputs
+describe. Its phase path runs one sample behind, because the frame unit's
+commit strobe and drift step for sample ``n`` only arrive during sample
+``n + 1``, and the table read and the first-order correction take two more
+samples. The sine, cosine and amplitude of sample ``n`` are therefore
+registered in cycle 1 of sample ``n + 3``.
+
+The phase step of a segment moves only the angle that addresses the table.
+The accumulator never sees it, so a step does not add up from one segment
+to the next. The engine keeps the flag code of every segment it loads, and
+in cycle 2 of sample ``n`` it registers which step sample ``n`` takes: A for
+code 1, B for code 2, and none for code 0, for codes 3 to 15 and for a tone
+that holds (``amp_zero`` set). A sample travels down the phase path as
+follows:
+
+==================  =========================================================
+Sample, cycle       Phase path of sample ``n``
+==================  =========================================================
+``n``, 2            step choice registered
+``n + 1``, 2        ``φ(n)`` (or the start phase) into ``phase_now``, and bits
+                    31:12 of ``φ(n)[47:16]`` plus the chosen step into the
+                    20-bit ``angle`` register
+``n + 2``, 0        table read at ``angle[17:8]``, residual and quadrant
+                    registered from ``angle``, ``φ(n + 1)`` formed from
+                    ``phase_now``
+``n + 2``, 1 to     table outputs, products, signed terms, sum
+``n + 3``, 1
+==================  =========================================================
+
+The angle is ``θ[47:28]`` of the specification, and the twelve bits of the
+sum below it are there only for their carry. It takes the place that
+``phase_now[47:28]`` had in release 1.0, so the engine's latency, the
+datapath's ``LATENCY`` and the trigger latency are unchanged. The start
+phase and both step registers are read from ``dsp_datapath`` in cycle 2 of
+sample ``n + 1``, the same cycle in which the tree inputs are valid.
 
 Register target port
 ====================
@@ -65,6 +105,46 @@ Signal           Dir   Meaning
 ===============  ====  ===================================================
 
 A target acknowledges within 64 of its cycles. Requests never overlap.
+
+Block 2 decode in dsp
+---------------------
+
+``dsp_regs`` answers offsets from 0x0400 up and passes the lower ones to
+``dsp_datapath`` in the same cycle. The datapath hands the ftw words (tone
+offsets 0 and 1) and the frame registers to the frame unit and keeps the
+tone and ion registers. We call the cycle in which ``reg_req`` is high the
+request cycle ``r``. The datapath decodes the address in cycle ``r`` into
+registers, writes at the end of ``r + 1`` and acknowledges in ``r + 2``. A
+read gathers the tone and ion fields at the end of ``r + 1`` and
+acknowledges in ``r + 3``.
+
+Writes to PHASE_STEP_A and PHASE_STEP_B take one more cycle, because of
+the rule that refuses them while the controller is armed or playing:
+
+=========  ==================================================================
+Cycle      Phase step write
+=========  ==================================================================
+``r``      ``armed`` and ``playing`` sampled, the levels that a DSP_STATUS
+           read requested in the same cycle returns
+``r + 1``  commit or refusal registered
+``r + 2``  step register and its read-back copy written at the end of the
+           cycle
+``r + 3``  acknowledge, ok or error
+=========  ==================================================================
+
+``playing`` falls at the end of cycle 2 of the last sample played, ``n``.
+The first request cycle that can pass the rule is therefore cycle 0 of
+sample ``n + 1``, and its write lands at the end of cycle 2 of that sample.
+That is the edge at which the tone engines register the angle of sample
+``n``, so they still add the old step. A write landing at the end of
+``r + 1`` would have changed the last played sample.
+
+The tone engines need all 32 step registers at once, so they are
+flip-flops. A read multiplexer over their 1024 bits would have cost about
+700 LUTs, so reads come from a copy in distributed RAM (16 DPR16X4) that
+every allowed write also updates. The RAM has no reset, and a flag per
+register, cleared by the dsp reset, makes it read zero until its first
+write after the reset.
 
 Posted command port
 ===================
@@ -223,6 +303,8 @@ Port                                  Dir    Meaning
 ``amp_zero[15:0]``                    in     tone ``t`` has ``A(n) = 0``
 ``envelope[17:0]``                    in     ``E(n)``
 ``status_in``                         in     ``sample_status_t`` of sample ``n``, delayed with the data
+``armed``, ``playing``                in     the levels of DSP_STATUS bits 0 and 1, for the phase step
+                                             write rule
 ``reg_*``                             both   register target port, offsets below 0x0400 of block 2
 ``out_i[7:0][15:0]``,                 out    conditioned samples
 ``out_q[7:0][15:0]``
