@@ -136,15 +136,15 @@ Cycle      Phase step write
 The first request cycle that can pass the rule is therefore cycle 0 of
 sample ``n + 1``, and its write lands at the end of cycle 2 of that sample.
 That is the edge at which the tone engines register the angle of sample
-``n``, so they still add the old step. A write landing at the end of
-``r + 1`` would have changed the last played sample.
+``n``, so they still add the old step. A write landing a cycle earlier
+would reach the angle of sample ``n``.
 
 The tone engines need all 32 step registers at once, so they are
-flip-flops. A read multiplexer over their 1024 bits would have cost about
-700 LUTs, so reads come from a copy in distributed RAM (16 DPR16X4) that
-every allowed write also updates. The RAM has no reset, and a flag per
-register, cleared by the dsp reset, makes it read zero until its first
-write after the reset.
+flip-flops. Reads come from a copy in distributed RAM (16 DPR16X4) that
+every allowed write also updates, which in the unit budget's synthesis
+takes 678 LUT4 positions fewer than a read multiplexer over the 1024
+flip-flops. The RAM has no reset, and a flag per register, cleared by the
+dsp reset, makes it read zero until its first write after the reset.
 
 Posted command port
 ===================

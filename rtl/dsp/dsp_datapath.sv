@@ -184,11 +184,11 @@ module dsp_datapath
   end
 
   // phase step read-back
-  // The tone engines need all 32 steps at once, so they are flip-flops, but
-  // a read multiplexer over those 1024 bits would take about 700 LUTs. Reads
-  // come instead from a copy in distributed RAM that every write updates
-  // too. The RAM has no reset, so a flag per register, cleared by the dsp
-  // reset, makes it read zero until its first write.
+  // The tone engines need all 32 steps at once, so they are flip-flops. A
+  // read multiplexer over those 1024 bits costs about 680 LUT4 positions
+  // more than a copy in distributed RAM, so reads come from a copy that every
+  // write updates too. The RAM has no reset, and a flag per register, cleared
+  // by the dsp reset, makes it read zero until its first write.
   logic [31:0]      step_copy_a [TONES];
   logic [31:0]      step_copy_b [TONES];
   logic [TONES-1:0] step_written_a;
