@@ -107,6 +107,21 @@ module dsp_datapath
     select_ion_index <= ion_index;
   end
 
+  // The read multiplexers take their own copies of the selects. Shared with
+  // the write enables, which reach every tone engine and ion, the select
+  // registers and their decode were placed across the die from the read
+  // gather, and its paths set the dsp clock of the full design.
+  logic [2:0] read_field;
+  logic [3:0] read_tone;
+  logic [2:0] read_ion_index;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    read_field <= reg_addr[2:0];
+    read_tone <= tone_index;
+    read_ion_index <= ion_index;
+  end
+
   // Phase step writes are refused while the controller is armed or playing,
   // as seen in the request cycle, where the address is decoded. An allowed
   // write lands two cycles later, which is the end of cycle 2 at the earliest
@@ -212,25 +227,25 @@ module dsp_datapath
     end
   end
 
-  assign step_written = select_field[0] ? step_written_b[select_tone] : step_written_a[select_tone];
+  assign step_written = read_field[0] ? step_written_b[read_tone] : step_written_a[read_tone];
 
   // read gather, then select
   always_ff @(posedge clk) begin
-    if (select_field[2]) begin
+    if (read_field[2]) begin
       if (!step_written) tone_read <= '0;
-      else tone_read <= select_field[0] ? step_copy_b[select_tone] : step_copy_a[select_tone];
-    end else if (select_field[0]) begin
-      tone_read <= {30'b0, drift_sign[select_tone]};
+      else tone_read <= read_field[0] ? step_copy_b[read_tone] : step_copy_a[read_tone];
+    end else if (read_field[0]) begin
+      tone_read <= {30'b0, drift_sign[read_tone]};
     end else begin
-      tone_read <= start_phase[select_tone];
+      tone_read <= start_phase[read_tone];
     end
     read_ion <= select_ion;
-    case (select_field)
-      3'd0: ion_read <= {14'b0, gain_i[select_ion_index]};
-      3'd1: ion_read <= {14'b0, gain_q[select_ion_index]};
-      3'd2: ion_read <= {14'b0, skew[select_ion_index]};
-      3'd3: ion_read <= {16'b0, offset_i[select_ion_index]};
-      default: ion_read <= {16'b0, offset_q[select_ion_index]};
+    case (read_field)
+      3'd0: ion_read <= {14'b0, gain_i[read_ion_index]};
+      3'd1: ion_read <= {14'b0, gain_q[read_ion_index]};
+      3'd2: ion_read <= {14'b0, skew[read_ion_index]};
+      3'd3: ion_read <= {16'b0, offset_i[read_ion_index]};
+      default: ion_read <= {16'b0, offset_q[read_ion_index]};
     endcase
   end
 
