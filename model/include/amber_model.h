@@ -46,6 +46,8 @@ struct SinCos {
 };
 SinCos sincos_index(uint32_t theta);   // theta = phi[47:28], 20 bits
 SinCos sincos_phase(uint64_t phase);
+// angle of a tone, (phi + (offset << 16)) mod 2^48
+uint64_t offset_phase(uint64_t phase, uint32_t offset);
 
 // segments
 struct SegmentWords {
@@ -72,10 +74,24 @@ struct Cubic {
 // false when a word does not fit its field
 bool encode_cubic(const Cubic &cubic, int duration, int flags, Segment *segment);
 
+// flag codes of word 0
+enum SegmentCode {
+  kCodeFramePhase = 0,
+  kCodeOffsetA = 1,
+  kCodeOffsetB = 2,
+};
+
 // segment play rules
 int played_duration(const Segment &segment);    // clamped to 32 at the low end
 bool segment_error(const Segment &segment);
 bool segment_silent(const Segment &segment);    // flag codes 3 and above
+
+// phase step registers of a tone, 2^-32 turn
+struct PhaseSteps {
+  uint32_t a = 0;
+  uint32_t b = 0;
+};
+uint32_t segment_offset(const Segment &segment, const PhaseSteps &steps);
 
 // spline accumulators, 48-bit signed
 struct Spline {
@@ -187,6 +203,8 @@ class Controller {
   void write_sequence(int index, const SequenceEntry &entry);
   void write_tone(int tone, const ToneRegisters &regs);
   void write_conditioning(int ion, const Conditioning &cond);
+  // PHASE_STEP_A (which 0) or PHASE_STEP_B (which 1); false when refused
+  bool write_phase_step(int tone, int which, uint32_t value);
   bool arm(bool repeat);   // false when refused
   void disarm();
   void rearm();
@@ -210,12 +228,19 @@ class Controller {
   int32_t rate() const { return rate_; }
   bool armed() const { return armed_; }
   bool arm_locked() const { return armed_ || playing(); }
+  // DSP_STATUS bits 0 and 1 both clear, so a phase step write is taken
+  bool steps_writable() const { return !armed_ && !playing(); }
+  bool in_reset() const { return reset_remaining_ > 0; }
   bool playing() const { return in_gate_ || waiting_; }
   bool in_gate() const { return in_gate_; }
   bool waiting() const { return waiting_; }
   int waiting_trigger() const { return current_.trigger; }
   bool frame_lost() const { return lost_; }
   const ToneRegisters &tone_registers(int tone) const { return tone_regs_[tone]; }
+  const PhaseSteps &phase_steps(int tone) const { return steps_[tone]; }
+  // offset and angle of the sample step() last returned
+  uint32_t offset(int tone) const { return offset_[tone]; }
+  uint64_t theta(int tone) const { return theta_[tone]; }
   uint32_t cut_flags() const { return cut_flags_; }
   uint32_t segment_error_flags() const { return segment_error_flags_; }
   uint32_t underrun_flags() const { return underrun_flags_; }
@@ -237,6 +262,7 @@ class Controller {
     bool active = false;
     bool done = true;
     bool silent = false;
+    uint32_t offset = 0;
     uint32_t index = 0;       // segment index in the gate
     uint32_t start = 0;       // gate sample of the segment start
     uint32_t remaining = 0;   // samples left in the segment
@@ -257,10 +283,13 @@ class Controller {
   std::vector<GateEntry> gates_;
   std::vector<SequenceEntry> sequence_;
   std::array<ToneRegisters, kTones> tone_regs_{};
+  std::array<PhaseSteps, kTones> steps_{};
   std::array<Conditioning, kIons> cond_{};
 
   std::array<uint64_t, kTones> ftw_{};
   std::array<uint64_t, kTones> phase_{};
+  std::array<uint32_t, kTones> offset_{};
+  std::array<uint64_t, kTones> theta_{};
   int64_t delta_ = 0;
   int32_t rate_ = 0;
   uint64_t frame_time_ = 0;

@@ -65,6 +65,15 @@ void Controller::write_tone(int tone, const ToneRegisters &regs) { tone_regs_[to
 
 void Controller::write_conditioning(int ion, const Conditioning &cond) { cond_[ion] = cond; }
 
+// Taken only while DSP_STATUS shows neither armed nor playing, so no frame
+// ever sees a phase step change.
+bool Controller::write_phase_step(int tone, int which, uint32_t value) {
+  if (!steps_writable()) return false;
+  if (which == 0) steps_[tone].a = value;
+  else steps_[tone].b = value;
+  return true;
+}
+
 // An arm is refused from the arm until the sequence has ended, while a pass
 // is armed or plays, and changes nothing but the refusal count.
 bool Controller::arm(bool repeat) {
@@ -124,6 +133,7 @@ void Controller::dsp_reset(int64_t samples) {
 // phases and conditioning must be written again after a dsp reset.
 void Controller::reset_dsp_state() {
   tone_regs_ = {};
+  steps_ = {};
   cond_ = {};
   ftw_ = {};
   phase_ = {};
@@ -211,6 +221,7 @@ void Controller::load_segments() {
     uint32_t duration = uint32_t(played_duration(segment));
     play.active = true;
     play.silent = segment_silent(segment);
+    play.offset = segment_offset(segment, steps_[t]);
     play.remaining = duration;
     play.spline.load(segment);
     if (segment_error(segment)) segment_error_flags_ |= 1u << t;
@@ -230,6 +241,8 @@ SampleOut Controller::step() {
   // dsp held in reset sends zero words
   if (reset_remaining_ > 0) {
     --reset_remaining_;
+    offset_ = {};
+    theta_ = phase_;
     out.lost = true;
     return out;
   }
@@ -273,10 +286,17 @@ SampleOut Controller::step() {
       amplitude[t] = apply_envelope(play.spline.amplitude(), envelope);
   }
 
+  // angles, with the offset of the segment in play
+  for (int t = 0; t < kTones; ++t) {
+    const TonePlay &play = play_[t];
+    offset_[t] = in_gate_ && play.active ? play.offset : 0;
+    theta_[t] = offset_phase(phase_[t], offset_[t]);
+  }
+
   // mixer and conditioning
   for (int ion = 0; ion < kIons; ++ion) {
-    SinCos red = sincos_phase(phase_[2 * ion]);
-    SinCos blue = sincos_phase(phase_[2 * ion + 1]);
+    SinCos red = sincos_phase(theta_[2 * ion]);
+    SinCos blue = sincos_phase(theta_[2 * ion + 1]);
     out.ion[ion] = condition(mix(amplitude[2 * ion], red, amplitude[2 * ion + 1], blue), cond_[ion]);
   }
   out.lost = lost_;

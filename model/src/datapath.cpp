@@ -81,6 +81,10 @@ SinCos sincos_phase(uint64_t phase) {
   return sincos_index(uint32_t((phase >> 28) & 0xfffff));
 }
 
+uint64_t offset_phase(uint64_t phase, uint32_t offset) {
+  return (phase + (uint64_t(offset) << 16)) & kPhaseMask;
+}
+
 // segment words
 SegmentWords pack_segment(const Segment &segment) {
   SegmentWords words;
@@ -134,6 +138,14 @@ bool segment_error(const Segment &segment) {
 }
 
 bool segment_silent(const Segment &segment) { return segment.flags > 2; }
+
+uint32_t segment_offset(const Segment &segment, const PhaseSteps &steps) {
+  switch (segment.flags) {
+    case kCodeOffsetA: return steps.a;
+    case kCodeOffsetB: return steps.b;
+    default: return 0;
+  }
+}
 
 // spline evaluator
 static int64_t wrap48(int64_t value) { return sign_extend(uint64_t(value), 48); }

@@ -437,6 +437,215 @@ TEST(ramp_end_leaves_repeat_unarmed) {
   CHECK(b.model.triggers_refused() == 2 && b.model.frames_started() == 2, "start refused after the abort");
 }
 
+// phase step
+TEST(phase_step_arithmetic) {
+  const uint64_t turn = uint64_t(1) << 48;
+  CHECK(offset_phase(turn - 1, 1) == 0xffff, "wrap from 2^48 - 1: %llx", (unsigned long long)offset_phase(turn - 1, 1));
+  CHECK(offset_phase(turn - 0x10000, 1) == 0, "wrap to zero");
+  CHECK(offset_phase(0x1234, 0xffffffffu) == turn - 0x10000 + 0x1234, "minus one");
+  CHECK(offset_phase(0, 0xc0000000u) == turn - (turn >> 2), "minus a quarter turn");
+
+  // Half a turn moves only the quadrant by two, so sin and cos change sign
+  // exactly, and minus a quarter turn moves it back by one.
+  uint64_t phase = 0x5deece66d;
+  for (int k = 0; k < 20000; ++k) {
+    phase = (phase * 6364136223846793005ull + 1442695040888963407ull) & kPhaseMask;
+    SinCos plain = sincos_phase(phase);
+    SinCos half = sincos_phase(offset_phase(phase, 0x80000000u));
+    SinCos back = sincos_phase(offset_phase(phase, 0xc0000000u));
+    CHECK(half.sin == -plain.sin && half.cos == -plain.cos, "half a turn at %llx", (unsigned long long)phase);
+    CHECK(back.sin == -plain.cos && back.cos == plain.sin, "minus a quarter turn at %llx", (unsigned long long)phase);
+  }
+}
+
+// Ion i plays tone 2i alone, so every output sample follows from one angle.
+struct StepBench : Bench {
+  std::vector<std::array<uint32_t, kTones>> offsets;
+  std::vector<std::array<uint64_t, kTones>> thetas;
+
+  void set_ftw(int tone, uint64_t ftw, uint32_t start_phase) {
+    ToneRegisters regs;
+    regs.next_ftw = ftw;
+    regs.start_phase = start_phase;
+    model.write_tone(tone, regs);
+  }
+  void commit_ftw() {
+    Update update;
+    update.fields = kFieldFtw | kFieldAsap;
+    model.submit_update(update);
+    for (int s = 0; s < 2 * kUpdateLead; ++s) model.step();
+  }
+  void run(int samples) {
+    for (int s = 0; s < samples; ++s) {
+      out.push_back(model.step());
+      std::array<uint32_t, kTones> offset{};
+      std::array<uint64_t, kTones> theta{};
+      for (int t = 0; t < kTones; ++t) offset[t] = model.offset(t), theta[t] = model.theta(t);
+      offsets.push_back(offset);
+      thetas.push_back(theta);
+    }
+  }
+  // sample s of ion tone / 2 as the arithmetic gives it
+  bool matches(int64_t s, int tone, int32_t amplitude, uint64_t phase, uint32_t offset) const {
+    uint64_t theta = (phase + (uint64_t(offset) << 16)) & kPhaseMask;
+    IonSample expected = condition(mix(amplitude, sincos_phase(theta), 0, SinCos{0, 0}), Conditioning());
+    const IonSample &got = out[size_t(s)].ion[size_t(tone / 2)];
+    return got.i == expected.i && got.q == expected.q && offsets[size_t(s)][size_t(tone)] == offset &&
+           thetas[size_t(s)][size_t(tone)] == theta;
+  }
+};
+
+TEST(phase_step_in_play) {
+  StepBench b;
+  const uint64_t ftw[4] = {0x7fff, 0x123456789ab, 0x800000000001, 0xfedcba987};
+  const uint32_t start[4] = {0xffffffffu, 0x40000000u, 0x12345678u, 0};
+  for (int t = 0; t < kTones; t += 2) b.set_ftw(t, ftw[t / 2 % 4], start[t / 2 % 4]);
+  b.commit_ftw();
+
+  // tone 0: code 1 with A = 1, its phase passing 2^48 - 1 at sample 2, then holding
+  // tone 2: code 1, A half a turn; tone 4: code 1, A = -1
+  // tone 6: code 2, B = -2^30; tone 8: code 0 with A and B set
+  // tone 10: code 2 of duration 10 clamped to 32, then code 0 cut at the gate end
+  // tone 12: code 1 of 80 cut at the gate end of 60
+  // tone 14: code 5 silent, then code 1 clamped to 32 and cut
+  const uint32_t a[8] = {1, 0x80000000u, 0xffffffffu, 0x11111111u, 0x22222222u, 0x33333333u, 0x44444444u, 0x55555555u};
+  const uint32_t bstep[8] = {7, 0, 0, 0xc0000000u, 0x66666666u, 0x77777777u, 0x88888888u, 0x99999999u};
+  for (int t = 0; t < kTones; t += 2) {
+    CHECK(b.model.write_phase_step(t, 0, a[t / 2]) && b.model.write_phase_step(t, 1, bstep[t / 2]), "tone %d", t);
+  }
+  b.segment(0, constant_segment(40, 30000, kCodeOffsetA));
+  b.segment(2, constant_segment(60, -25000, kCodeOffsetA));
+  b.segment(4, constant_segment(60, 20000, kCodeOffsetA));
+  b.segment(6, constant_segment(60, 15000, kCodeOffsetB));
+  b.segment(8, constant_segment(60, 10000, kCodeFramePhase));
+  b.segment(10, constant_segment(10, 5000, kCodeOffsetB));
+  b.segment(11, constant_segment(28, 6000, kCodeFramePhase));
+  b.segment(12, constant_segment(80, 7000, kCodeOffsetA));
+  b.segment(14, constant_segment(32, 8000, 5));
+  b.segment(15, constant_segment(28, 9000, kCodeOffsetA));
+  GateEntry gate;
+  gate.duration = 60;
+  const uint32_t first[8] = {0, 2, 4, 6, 8, 10, 12, 14};
+  const uint32_t count[8] = {1, 1, 1, 1, 1, 2, 1, 2};
+  for (int t = 0; t < kTones; t += 2) gate.first[t] = first[t / 2], gate.count[t] = count[t / 2];
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  CHECK(b.model.arm(false), "arm");
+  b.model.start_trigger();
+  b.run(70);
+
+  auto phase = [&](int tone, int64_t n) {
+    return ((uint64_t(start[tone / 2 % 4]) << 16) + uint64_t(n) * ftw[tone / 2 % 4]) & kPhaseMask;
+  };
+  CHECK(phase(0, 2) == kPhaseMask - 1 && phase(0, 3) < 0x10000, "tone 0 passes 2^48 - 1");
+  for (int64_t s = 0; s < 70; ++s) {
+    bool gate_on = s < 60;
+    CHECK(b.matches(s, 0, s < 40 ? 30000 : 0, phase(0, s), s < 40 ? 1 : 0), "tone 0 sample %lld", (long long)s);
+    CHECK(b.matches(s, 2, gate_on ? -25000 : 0, phase(2, s), gate_on ? 0x80000000u : 0), "tone 2 sample %lld", (long long)s);
+    CHECK(b.matches(s, 4, gate_on ? 20000 : 0, phase(4, s), gate_on ? 0xffffffffu : 0), "tone 4 sample %lld", (long long)s);
+    CHECK(b.matches(s, 6, gate_on ? 15000 : 0, phase(6, s), gate_on ? 0xc0000000u : 0), "tone 6 sample %lld", (long long)s);
+    CHECK(b.matches(s, 8, gate_on ? 10000 : 0, phase(8, s), 0), "tone 8 sample %lld", (long long)s);
+    CHECK(b.matches(s, 10, s < 32 ? 5000 : gate_on ? 6000 : 0, phase(10, s), s < 32 ? 0x77777777u : 0),
+          "tone 10 sample %lld", (long long)s);
+    CHECK(b.matches(s, 12, gate_on ? 7000 : 0, phase(12, s), gate_on ? 0x44444444u : 0), "tone 12 sample %lld", (long long)s);
+    CHECK(b.matches(s, 14, s >= 32 && gate_on ? 9000 : 0, phase(14, s), s >= 32 && gate_on ? 0x55555555u : 0),
+          "tone 14 sample %lld", (long long)s);
+  }
+  // the odd tones hold through the whole gate
+  for (int t = 1; t < kTones; t += 2) CHECK(b.offsets[10][size_t(t)] == 0, "holding tone %d", t);
+  CHECK(b.model.cut_flags() == ((1u << 10) | (1u << 12) | (1u << 14)), "cut flags %x", b.model.cut_flags());
+  CHECK(b.model.segment_error_flags() == ((1u << 10) | (1u << 14)), "segment errors %x", b.model.segment_error_flags());
+}
+
+TEST(phase_step_bad_codes) {
+  for (int code = 0; code < 16; ++code) {
+    StepBench b;
+    b.model.write_phase_step(0, 0, 0x40000000u);
+    b.model.write_phase_step(0, 1, 0x20000000u);
+    b.segment(0, constant_segment(40, 12000, code));
+    GateEntry gate;
+    gate.duration = 40;
+    gate.first[0] = 0, gate.count[0] = 1;
+    b.model.write_gate(0, gate);
+    b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+    b.model.arm(false);
+    b.model.start_trigger();
+    b.run(40);
+    bool plays = code <= 2;
+    uint32_t offset = code == 1 ? 0x40000000u : code == 2 ? 0x20000000u : 0;
+    for (int64_t s = 0; s < 40; ++s)
+      CHECK(b.matches(s, 0, plays ? 12000 : 0, 0, offset), "code %d sample %lld", code, (long long)s);
+    CHECK(b.model.segment_error_flags() == (plays ? 0u : 1u), "code %d error flags %x", code,
+          b.model.segment_error_flags());
+  }
+}
+
+TEST(phase_step_write_rule) {
+  StepBench b;
+  b.segment(0, constant_segment(50, 20000, kCodeOffsetA));
+  b.segment(1, constant_segment(50, 20000, kCodeOffsetB));
+  GateEntry gate;
+  gate.duration = 100;
+  gate.first[0] = 0, gate.count[0] = 2;
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  auto steps = [&](uint32_t a, uint32_t bvalue) {
+    return b.model.phase_steps(0).a == a && b.model.phase_steps(0).b == bvalue;
+  };
+
+  CHECK(b.model.write_phase_step(0, 0, 0x80000000u) && b.model.write_phase_step(0, 1, 0x40000000u) &&
+            steps(0x80000000u, 0x40000000u),
+        "idle write");
+  CHECK(b.model.arm(false) && !b.model.write_phase_step(0, 0, 1) && steps(0x80000000u, 0x40000000u), "armed");
+  b.model.start_trigger();
+  b.run(30);
+  CHECK(!b.model.write_phase_step(0, 1, 2) && steps(0x80000000u, 0x40000000u), "playing");
+  b.run(70);
+  CHECK(b.offsets[49][0] == 0x80000000u && b.offsets[50][0] == 0x40000000u, "offsets in play");
+  CHECK(!b.model.playing() && b.model.write_phase_step(0, 1, 3) && steps(0x80000000u, 3), "after the last gate");
+
+  // an abort ramp ends the frame at its zero, and the write is taken there
+  CHECK(b.model.arm(false), "second arm");
+  b.model.start_trigger();
+  b.run(10);
+  b.model.abort();
+  b.run(15);
+  CHECK(b.model.playing() && !b.model.write_phase_step(0, 0, 4), "ramp not yet at zero");
+  b.run(1);
+  CHECK(b.out[125].gate_active && !b.model.playing() && b.model.write_phase_step(0, 0, 4) && steps(4, 3),
+        "after the ramp's zero");
+  b.run(1);
+  CHECK(!b.out[126].gate_active, "zero sample");
+
+  // a dsp reset returns both to zero
+  b.model.dsp_reset(10);
+  CHECK(steps(0, 0), "dsp reset");
+  b.run(10);
+  CHECK(!b.model.in_reset() && b.model.write_phase_step(0, 0, 5) && steps(5, 0), "after the dsp reset");
+}
+
+TEST(phase_step_repeat_keeps_offsets) {
+  StepBench b;
+  b.set_ftw(0, 0x0123456789ab, 0x9abcdef0u);
+  b.commit_ftw();
+  b.model.write_phase_step(0, 0, 0x2aaaaaaau);
+  b.segment(0, constant_segment(40, 20000, kCodeOffsetA));
+  GateEntry gate;
+  gate.duration = 50;
+  gate.first[0] = 0, gate.count[0] = 1;
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  b.model.arm(true);
+  b.model.start_trigger();
+  b.run(60);
+  CHECK(b.model.armed() && !b.model.write_phase_step(0, 0, 0), "armed again by repeat");
+  b.model.start_trigger();
+  b.run(60);
+  for (int64_t s = 0; s < 50; ++s)
+    CHECK(b.out[size_t(s)].ion[0].i == b.out[size_t(s + 60)].ion[0].i && b.offsets[size_t(s + 60)][0] == (s < 40 ? 0x2aaaaaaau : 0),
+          "second pass sample %lld", (long long)s);
+}
+
 TEST(frame_start_discards_updates) {
   Bench b;
   b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
