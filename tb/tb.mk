@@ -24,8 +24,11 @@ TB_VERILATOR_FLAGS := --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps --conv
 
 sim-build: $(TB_SIM)
 
+# Verilator's own makefile does not list the model library, so the old
+# binary is removed to have a changed library linked in.
 $(TB_SIM): $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/latency.svh tb/dpi/case_dpi.cpp $(MODEL_LIB)
 	@mkdir -p $(TB_SIM_DIR)
+	@rm -f $@
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(TB_SIM_DIR) \
 	  $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/dpi/case_dpi.cpp $(abspath $(MODEL_LIB)) \
 	  > $(TB_BUILD)/sim-build.log 2>&1 || { tail -40 $(TB_BUILD)/sim-build.log; exit 1; }
@@ -47,6 +50,7 @@ TB_COVERAGE_MIN ?= 90
 
 $(TB_COV_DIR)/Vtb_top: $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/latency.svh tb/dpi/case_dpi.cpp $(MODEL_LIB)
 	@mkdir -p $(TB_COV_DIR)
+	@rm -f $@
 	verilator $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_COV_DIR) \
 	  $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/dpi/case_dpi.cpp $(abspath $(MODEL_LIB)) \
 	  > $(TB_BUILD)/coverage-build.log 2>&1 || { tail -40 $(TB_BUILD)/coverage-build.log; exit 1; }

@@ -25,6 +25,10 @@ module tb_top;
   localparam int OP_FORCE = 9;
   localparam int OP_CAPTURE = 10;
   localparam int OP_READBACK = 11;
+  localparam int OP_HOOK = 12;
+
+  localparam int HOOK_SEQUENCE_END = 1;
+  localparam int HOOK_DSP_RESET_END = 2;
 
   localparam logic [19:0] REG_ID = 20'h0_0000;
   localparam logic [19:0] REG_STATUS = 20'h0_0002;
@@ -226,8 +230,10 @@ module tb_top;
   // back, so after one every domain may have seen a misalignment.
   bit      misalign_allowed = 1'b0;
 
-  // posted accesses and what each must return, READY_OR_NOT for ok or not ready
+  // posted accesses and what each must return, READY_OR_NOT for ok or not
+  // ready, OK_OR_ERROR for a phase step write whose acceptance is free
   localparam int READY_OR_NOT = -2;
+  localparam int OK_OR_ERROR = -3;
   int next_operation;
   int checked = 0;
   bit expect_write [$];
@@ -731,7 +737,15 @@ module tb_top;
                         host.posted_request[checked], host.posted_position[checked],
                         host.posted_reply_time[checked], host.posted_direct[checked], got == 2'd0);
       value = host.posted_rdata[checked];
-      if (expect_status[checked] == READY_OR_NOT) begin
+      if (expect_status[checked] == OK_OR_ERROR) begin
+        if (got != 2'd0 && got != 2'd3)
+          fail($sformatf("write 0x%05x = 0x%08x returned status %0d, expected ok or error", expect_addr[checked],
+                         expect_data[checked], got));
+        else
+          $display("write 0x%05x = 0x%08x %0s returned %0s, either allowed", expect_addr[checked],
+                   expect_data[checked], expect_sample[checked] == NO_SAMPLE ? "in the setup" :
+                   $sformatf("for sample %0d", expect_sample[checked]), got == 2'd0 ? "ok" : "error");
+      end else if (expect_status[checked] == READY_OR_NOT) begin
         if (got != 2'd0 && got != 2'd1)
           fail($sformatf("access to 0x%05x returned status %0d, expected ok or not ready", expect_addr[checked],
                          got));
@@ -871,12 +885,141 @@ module tb_top;
     end
 `endif
 
+  // "on" lines: register writes driven straight into the dsp block's register
+  // port, below the bridge, so that they meet their event to the dsp cycle.
+  // Each group of writes with one anchor and event runs in its own process.
+  int      hook_first [$];
+  int      hook_count [$];
+  longint  hook_anchor [$];
+  int      hook_event [$];
+  longint  hook_model_sample [$];
+  longint  hook_sample [$];
+
+  task automatic collect_hooks();
+    longint at;
+    int kind, arg, addr, data, mask, status, last;
+    for (int index = 0; index < tb_case_op_count(); index++) begin
+      void'(tb_case_op(index, at, kind, arg, addr, data, mask, status));
+      if (kind != OP_HOOK)
+        continue;
+      last = hook_first.size() - 1;
+      if (last >= 0 && hook_first[last] + hook_count[last] == index && hook_anchor[last] == at && hook_event[last] == arg) begin
+        hook_count[last] = hook_count[last] + 1;
+        continue;
+      end
+      hook_first.push_back(index);
+      hook_count.push_back(1);
+      hook_anchor.push_back(at);
+      hook_event.push_back(arg);
+      hook_model_sample.push_back(longint'(unsigned'(mask)));
+      hook_sample.push_back(NO_SAMPLE);
+    end
+  endtask
+
+`ifndef AMBER_NETLIST
+  // One write at the dsp side of the bridge. The bridge must have nothing in
+  // flight, and its ready flag is held low on ctl meanwhile, so that a host
+  // access to block 2 is answered not ready rather than meet this one.
+  task automatic dsp_port_write(input logic [19:0] addr, input logic [31:0] data, output logic [1:0] status);
+    int cycles;
+    if (dut.u_bus.u_dsp_bridge.busy || dut.u_bus.u_dsp_bridge.waiting)
+      fail($sformatf("a host access to block 2 was in flight when the write 0x%05x of an 'on' line was due", addr));
+    force dut.u_bus.u_dsp_bridge.ready = 1'b0;
+    force dut.dsp_reg_write = 1'b1;
+    force dut.dsp_reg_addr = addr[15:0];
+    force dut.dsp_reg_wdata = data;
+    force dut.dsp_reg_req = 1'b1;
+    @(negedge dut.dsp_clk);
+    force dut.dsp_reg_req = 1'b0;
+    cycles = 0;
+    while (!dut.dsp_reg_ack && cycles < 64) begin
+      @(negedge dut.dsp_clk);
+      cycles = cycles + 1;
+    end
+    status = !dut.dsp_reg_ack ? 2'd2 : dut.dsp_reg_error ? 2'd3 : 2'd0;
+    release dut.dsp_reg_req;
+    release dut.dsp_reg_write;
+    release dut.dsp_reg_addr;
+    release dut.dsp_reg_wdata;
+    release dut.u_bus.u_dsp_bridge.ready;
+    if (status == 2'd2)
+      fail($sformatf("the write 0x%05x of an 'on' line saw no acknowledge in 64 dsp cycles", addr));
+  endtask
+`endif
+
+  // Waits from the anchor sample for the event, then writes in the first dsp
+  // cycle of it: for a sequence end the first with DSP_STATUS bits 0 and 1
+  // clear after play, for a dsp reset the first after its release.
+  task automatic run_hook(input int group);
+    longint at;
+    int kind, arg, addr, data, mask, status, expected;
+    logic [1:0] got;
+`ifdef AMBER_NETLIST
+    fail("'on' lines write at the dsp block's register port, which the netlist does not show");
+`else
+    wait (frame_base >= 0);
+    wait_for_sample(dsp_sample(hook_anchor[group]), 0.0, "'on' line");
+    if (hook_event[group] == HOOK_SEQUENCE_END) begin
+      if (!dut.dsp_playing)
+        wait (dut.dsp_playing);
+      do
+        @(negedge dut.dsp_clk);
+      while (dut.dsp_playing || dut.dsp_armed);
+    end else begin
+      if (!dut.dsp_rst)
+        wait (dut.dsp_rst);
+      do
+        @(negedge dut.dsp_clk);
+      while (dut.dsp_rst);
+    end
+    hook_sample[group] = reference.sample_now() - frame_base - latency_start;
+    for (int index = hook_first[group]; index < hook_first[group] + hook_count[group]; index++) begin
+      void'(tb_case_op(index, at, kind, arg, addr, data, mask, expected));
+      dsp_port_write(addr[19:0], data, got);
+      if (expected == OK_OR_ERROR && (got == 2'd0 || got == 2'd3))
+        $display("'on' write 0x%05x = 0x%08x at sample %0d returned %0s, either allowed", addr[19:0], data,
+                 hook_sample[group], got == 2'd0 ? "ok" : "error");
+      else if (expected != OK_OR_ERROR && got != expected[1:0])
+        fail($sformatf("'on' write 0x%05x = 0x%08x at sample %0d returned status %0d, expected %0d", addr[19:0], data,
+                       hook_sample[group], got, expected));
+    end
+    $display("'on' line of sample %0d: event %0d seen at sample %0d (model %0d), %0d writes at the dsp register port",
+             hook_anchor[group], hook_event[group], hook_sample[group], hook_model_sample[group], hook_count[group]);
+`endif
+  endtask
+
+  // The sequence ends in dsp within a sample of the model's end. A dsp reset
+  // ends when the host's release arrives, up to the write slack late.
+  task automatic check_hooks();
+    longint early, late;
+    foreach (hook_first[group]) begin
+      if (hook_sample[group] == NO_SAMPLE) begin
+        fail($sformatf("the 'on' line of sample %0d never saw its event %0d (model: sample %0d)", hook_anchor[group],
+                       hook_event[group], hook_model_sample[group]));
+        continue;
+      end
+      early = hook_model_sample[group] - 2;
+      late = hook_event[group] == HOOK_SEQUENCE_END ? hook_model_sample[group] + 2 :
+             hook_model_sample[group] + latency_pins - latency_start + longint'(WRITE_SLACK_NS / SAMPLE_NS) + 16;
+      if (hook_sample[group] < early || hook_sample[group] > late)
+        fail($sformatf("the 'on' line of sample %0d saw its event at sample %0d, the model at %0d (%0d to %0d allowed)",
+                       hook_anchor[group], hook_sample[group], hook_model_sample[group], early, late));
+    end
+  endtask
+
   task automatic run_operations();
     int count, index;
     longint at;
     int kind, arg, addr, data, mask, status;
     bit ok;
     count = tb_case_op_count();
+    collect_hooks();
+    foreach (hook_first[group]) begin
+      automatic int one = group;
+      fork
+        run_hook(one);
+      join_none
+    end
     index = 0;
     while (index < count) begin
       if (tb_case_op(index, at, kind, arg, addr, data, mask, status) != 0) begin
@@ -938,6 +1081,7 @@ module tb_top;
           capture_op(arg, addr[19:0], data, at);
         OP_READBACK:
           readback_op(arg);
+        OP_HOOK: ;
         default:
           fail($sformatf("unknown operation kind %0d", kind));
       endcase
@@ -1858,6 +2002,7 @@ module tb_top;
       check_zero_runs();
       check_loss_times();
       check_ramp();
+      check_hooks();
       dump_ion();
       compare_samples();
       check_readbacks();

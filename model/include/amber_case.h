@@ -20,8 +20,19 @@ enum amber_op_kind {
   AMBER_OP_CHECK_ZERO = 8,  /* from `at` on, for `data` samples, every ion must be zero with the lost flag */
   AMBER_OP_FORCE = 9,       /* test hook `arg` (1 epoch mismatch in dsp, 2 CLKDIVF start phase data) */
   AMBER_OP_CAPTURE = 10,    /* CAPTURE_CTRL write `data` that starts capture `arg` */
-  AMBER_OP_READBACK = 11    /* capture buffer read-back `arg`, see amber_case_readback */
+  AMBER_OP_READBACK = 11,   /* capture buffer read-back `arg`, see amber_case_readback */
+  AMBER_OP_HOOK = 12        /* write addr, data straight at the dsp register port on event `arg`, the first
+                               after sample `at`; `mask` holds the model's sample of the event */
 };
+
+/* events of AMBER_OP_HOOK */
+enum amber_hook_event {
+  AMBER_HOOK_SEQUENCE_END = 1,    /* first dsp cycle with DSP_STATUS bits 0 and 1 clear after a sequence */
+  AMBER_HOOK_DSP_RESET_END = 2    /* first dsp cycle after a dsp reset */
+};
+
+/* expected status of a write whose acceptance is free: ok or error, logged */
+enum { AMBER_STATUS_OK_OR_ERROR = -3 };
 
 typedef struct {
   int64_t at;       /* sample index relative to the first frame start; INT64_MIN for setup */
@@ -30,7 +41,8 @@ typedef struct {
   uint32_t addr;    /* 20-bit word address */
   uint32_t data;
   uint32_t mask;
-  int status;       /* expected bus status, 0 ok, 1 not ready, 2 unknown, 3 error, -1 any */
+  int status;       /* expected bus status, 0 ok, 1 not ready, 2 unknown, 3 error, -1 any,
+                       AMBER_STATUS_OK_OR_ERROR */
 } amber_op;
 
 typedef struct amber_case amber_case;

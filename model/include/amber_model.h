@@ -205,6 +205,8 @@ class Controller {
   void write_conditioning(int ion, const Conditioning &cond);
   // PHASE_STEP_A (which 0) or PHASE_STEP_B (which 1); false when refused
   bool write_phase_step(int tone, int which, uint32_t value);
+  // the same without the write rule, for a write whose outcome the case leaves free
+  void load_phase_step(int tone, int which, uint32_t value);
   bool arm(bool repeat);   // false when refused
   void disarm();
   void rearm();

@@ -27,6 +27,9 @@ constexpr int64_t kFlushMargin = 8;
 // Samples by which the sram side may see the end of a sequence later than
 // dsp, through the playing flag and the flush at the ramp's zero.
 constexpr int64_t kLockMargin = 16;
+// Samples by which DSP_STATUS may show the end of a sequence, or the flush
+// of a disarm or an sram reset that has landed, later than the model.
+constexpr int64_t kStatusMargin = 16;
 // Longest wait-trigger latency a case may rely on.
 constexpr int64_t kTriggerMargin = 64;
 // Samples the testbench waits after a setup update so that it commits.
@@ -49,6 +52,8 @@ constexpr uint32_t kFtwLo = 0x20000;
 constexpr uint32_t kFtwHi = 0x20001;
 constexpr uint32_t kStartPhase = 0x20002;
 constexpr uint32_t kDriftSign = 0x20003;
+constexpr uint32_t kPhaseStepA = 0x20004;
+constexpr uint32_t kPhaseStepB = 0x20005;
 constexpr uint32_t kUpdTimeLo = 0x20100;
 constexpr uint32_t kUpdTimeHi = 0x20101;
 constexpr uint32_t kUpdDelta0Lo = 0x20102;
@@ -63,6 +68,7 @@ constexpr uint32_t kSkew = 0x20202;
 constexpr uint32_t kOffsetI = 0x20203;
 constexpr uint32_t kOffsetQ = 0x20204;
 constexpr uint32_t kAbort = 0x20400;
+constexpr uint32_t kDspStatus = 0x20401;
 constexpr uint32_t kCaptureCtrl = 0x20404;
 constexpr uint32_t kRearm = 0x00004;
 
@@ -84,7 +90,7 @@ struct CaseError {
 // one host action or pin event, applied to the model at its sample
 struct Action {
   enum Kind {
-    kSegment, kGate, kSequence, kTone, kCondition, kUpdate, kArm, kDisarm, kRearm, kAbort,
+    kSegment, kGate, kSequence, kTone, kCondition, kSteps, kUpdate, kArm, kDisarm, kRearm, kAbort,
     kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback
   };
   Kind kind;
@@ -98,8 +104,11 @@ struct Action {
   SequenceEntry entry;
   ToneRegisters tone;
   Conditioning cond;
+  PhaseSteps steps;
   Update update;
   bool expect_refused = false;
+  bool expect_either = false;
+  int hook = 0;   // amber_hook_event of an "on" line
   uint32_t mask = 0xffffffffu;
   int status = 0;
 };
@@ -119,6 +128,8 @@ struct amber_case {
   std::vector<SampleOut> samples;
   std::vector<amber_capture> captures;
   std::vector<amber_readback> readbacks;
+  std::vector<Window> uncertain;
+  std::vector<int> either_lines;
 };
 
 namespace {
@@ -261,6 +272,20 @@ Action parse_directive(const std::vector<std::string> &t, size_t k, int line) {
     action.tone.next_ftw = uint64_t(parse_range(t[k + 3], line, "ftw", 0, int64_t(kPhaseMask)));
     action.tone.start_phase = uint32_t(parse_range(t[k + 5], line, "start phase", 0, 0xffffffffll));
     action.tone.sign = int(parse_range(t[k + 7], line, "sign", 0, 3));
+  } else if (name == "steps") {
+    if (n != 4 && n != 6) fail(line, "steps needs T A B [expect refused|either]");
+    action.kind = Action::kSteps;
+    action.arg = int(parse_range(t[k + 1], line, "tone", 0, kTones - 1));
+    // negative values are taken modulo 2^32
+    const int64_t limit = (int64_t(1) << 32) - 1;
+    action.steps.a = uint32_t(parse_range(t[k + 2], line, "phase step A", -limit, limit));
+    action.steps.b = uint32_t(parse_range(t[k + 3], line, "phase step B", -limit, limit));
+    if (n == 6) {
+      if (t[k + 4] != "expect") fail(line, "expected 'expect', found '%s'", t[k + 4].c_str());
+      if (t[k + 5] == "refused") action.expect_refused = true;
+      else if (t[k + 5] == "either") action.expect_either = true;
+      else fail(line, "steps expects 'refused' or 'either', not '%s'", t[k + 5].c_str());
+    }
   } else if (name == "condition") {
     if (n != 7) fail(line, "condition needs ION GI GQ K OI OQ");
     action.kind = Action::kCondition;
@@ -422,7 +447,7 @@ void emit(amber_case *c, int64_t at, int kind, int arg, uint32_t data = 0) {
 void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
   bool host = a.kind <= Action::kAbort || a.kind == Action::kRead || a.kind == Action::kCapture ||
               a.kind == Action::kReadback;
-  if (host && a.at != INT64_MIN) emit(c, a.at, AMBER_OP_WAIT, 0);
+  if (host && a.at != INT64_MIN && !a.hook) emit(c, a.at, AMBER_OP_WAIT, 0);
 
   switch (a.kind) {
     case Action::kSegment: {
@@ -459,6 +484,26 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
       emit_write(c, a.at, kOffsetI + 8 * a.arg, uint32_t(wrap_bits(a.cond.offset_i, 16)));
       emit_write(c, a.at, kOffsetQ + 8 * a.arg, uint32_t(wrap_bits(a.cond.offset_q, 16)));
       break;
+    case Action::kSteps: {
+      int status = a.expect_refused ? 3 : a.expect_either ? AMBER_STATUS_OK_OR_ERROR : 0;
+      const uint32_t address[2] = {kPhaseStepA + 8 * uint32_t(a.arg), kPhaseStepB + 8 * uint32_t(a.arg)};
+      const uint32_t value[2] = {a.steps.a, a.steps.b};
+      for (int w = 0; w < 2; ++w) {
+        if (!a.hook) {
+          emit_write(c, a.at, address[w], value[w], status);
+          continue;
+        }
+        amber_op op{};
+        op.at = a.at;
+        op.kind = AMBER_OP_HOOK;
+        op.arg = a.hook;
+        op.addr = address[w];
+        op.data = value[w];
+        op.status = status;
+        c->ops.push_back(op);
+      }
+      break;
+    }
     case Action::kUpdate: {
       uint64_t delta0 = wrap_bits(a.update.delta0, 48);
       emit_write(c, a.at, kUpdTimeLo, uint32_t(a.update.time));
@@ -597,7 +642,10 @@ bool ramp_cause(const Action &a) {
          a.kind == Action::kReset || a.kind == Action::kForce;
 }
 
-void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64_t move_to = -1) {
+// With apply_either, every write of 'expect either' is taken, at the first
+// sample of its window without play, or at the event of its "on" line.
+void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64_t move_to = -1,
+           bool apply_either = false) {
   std::ifstream in(path);
   if (!in) fail(0, "cannot read %s", path.c_str());
 
@@ -635,6 +683,18 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       Action action = parse_timed(t, line, at);
       if (action.kind == Action::kStart && at == 0) have_start = true;
       if (!have_start) fail(line, "the first timed line must be 'at 0 start'");
+      timed.push_back(action);
+    } else if (t[0] == "on") {
+      // an "on" line waits for its event from the sample of the line before it
+      if (!have_start) fail(line, "an 'on' line needs a timed line before it");
+      if (t.size() < 3) fail(line, "on needs sequence_end or dsp_reset_end and a steps directive");
+      int hook = t[1] == "sequence_end" ? AMBER_HOOK_SEQUENCE_END : t[1] == "dsp_reset_end" ? AMBER_HOOK_DSP_RESET_END : 0;
+      if (!hook) fail(line, "unknown event '%s', expected sequence_end or dsp_reset_end", t[1].c_str());
+      Action action = parse_directive(t, 2, line);
+      if (action.kind != Action::kSteps) fail(line, "an 'on' line takes only a steps directive");
+      if (action.expect_refused) fail(line, "an 'on' write comes while DSP_STATUS shows neither armed nor playing, so it cannot be refused");
+      action.hook = hook;
+      action.at = last_at;
       timed.push_back(action);
     } else {
       if (!timed.empty()) fail(line, "a setup directive after the first 'at' line needs 'at S'");
@@ -747,12 +807,85 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     state.cut_last = s + kWriteWindow + kCaptureLead;
   };
 
+  // Phase step writes. A write issued at S lands somewhere in S to S + 300,
+  // so what DSP_STATUS may show over that window decides its outcome. The
+  // moved runs of the testbench stand for one arrival and skip the checks.
+  enum StepState { kStepFree, kStepLocked, kStepUnsure, kStepReset };
+  struct StepWindow {
+    const Action *action;
+    int64_t last;
+    bool reset_only;
+  };
+  struct Hook {
+    const Action *action;
+    size_t first_op;
+    bool seen;
+    int64_t event;
+  };
+  const bool checking = move_from < 0;
+  bool armed_shown = false;
+  int64_t unsettled_until = -1;
+  int64_t reset_until = -1;
+  int64_t release_until = -1;
+  int64_t dsp_reset_at = -1;
+  int64_t play_changed = INT64_MIN / 2;
+  std::vector<StepWindow> step_windows;
+  std::vector<Hook> hooks;
+  std::vector<StepWindow> free_writes;
+
+  auto step_state = [&](int64_t s) {
+    if (model->in_reset() || s <= reset_until) return kStepReset;
+    if (model->playing()) return kStepLocked;
+    if (model->armed()) return armed_shown ? kStepLocked : kStepUnsure;
+    return s <= unsettled_until ? kStepUnsure : kStepFree;
+  };
+
+  auto check_window = [&](const StepWindow &window, int64_t s) {
+    const Action &a = *window.action;
+    StepState state = step_state(s);
+    if (state == kStepReset)
+      fail(a.line, "the dsp block may be held in reset at sample %lld, where the write is answered not ready",
+           (long long)s);
+    if (a.expect_either || window.reset_only) return;
+    if (a.expect_refused && state != kStepLocked)
+      fail(a.line, "DSP_STATUS may show neither armed nor playing at sample %lld, inside the arrival window, so "
+           "the write may be taken; use 'expect either'", (long long)s);
+    if (!a.expect_refused && state != kStepFree)
+      fail(a.line, "DSP_STATUS %s at sample %lld, inside the arrival window, so the write may be refused; use "
+           "'expect refused' or 'expect either'", state == kStepLocked ? "shows armed or playing" :
+           "may show armed or playing", (long long)s);
+  };
+
+  auto load_steps = [&](const Action &a) {
+    model->load_phase_step(a.arg, 0, a.steps.a);
+    model->load_phase_step(a.arg, 1, a.steps.b);
+  };
+
+  auto write_steps = [&](const Action &a) {
+    if (!checking) {
+      load_steps(a);
+    } else if (!model->write_phase_step(a.arg, 0, a.steps.a) || !model->write_phase_step(a.arg, 1, a.steps.b)) {
+      fail(a.line, "the model refuses the write, the controller being armed or playing");
+    }
+  };
+
   // setup, before the first start
   for (const Action &a : setup) {
     UpdateStatus status = kStatusNone;
     if (a.kind == Action::kUpdate) {
       status = model->submit_update(a.update);
       check_update(a, status);
+    }
+    if (a.kind == Action::kSteps && a.expect_either) {
+      c->either_lines.push_back(a.line);
+      if (apply_either) load_steps(a);
+    } else if (a.kind == Action::kSteps && a.expect_refused) {
+      if (checking) fail(a.line, "nothing is armed or playing for certain before the first start; use 'expect either'");
+    } else if (a.kind == Action::kSteps) {
+      if (checking && model->armed())
+        fail(a.line, "the write follows an arm, and which of the two the controller sees first is free; use "
+             "'expect either'");
+      write_steps(a);
     }
     if (a.kind == Action::kCapture) begin_capture(a, INT64_MIN);
     emit_action(c, a, status);
@@ -810,9 +943,21 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
           break;
         case Action::kReset:
           if (a.arg == 0) cut_capture(a, s);
-          if (a.arg == 0) model->dsp_reset(a.value);
-          else if (a.arg == 1) model->sram_reset();
-          else if (a.arg != 5) model->reference_loss();
+          if (a.arg == 0) {
+            model->dsp_reset(a.value);
+            // The testbench holds later operations until the release, which
+            // reaches dsp through the host up to a write window late.
+            reset_until = std::max(reset_until, s + a.value - 1);
+            release_until = std::max(release_until, s + a.value + kWriteWindow + kStatusMargin);
+            dsp_reset_at = s;
+            for (Hook &hook : hooks)
+              if (hook.action->hook == AMBER_HOOK_DSP_RESET_END) hook.seen = true;
+          } else if (a.arg == 1) {
+            model->sram_reset();
+            unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin);
+          } else if (a.arg != 5) {
+            model->reference_loss();
+          }
           if (a.arg != 5) open_until_start(a);
           break;
         case Action::kReference:
@@ -835,8 +980,34 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
 
     uint32_t underruns = model->underrun_flags();
     bool locked = model->arm_locked();
+    bool was_playing = model->playing();
     SampleOut out = model->step();
     c->samples[size_t(s)] = out;
+    if (was_playing != model->playing()) play_changed = s;
+    if (was_playing && !model->playing()) unsettled_until = std::max(unsettled_until, s + kStatusMargin);
+
+    // "on" lines whose event this sample brings act from the next one
+    for (Hook &hook : hooks) {
+      const Action &a = *hook.action;
+      if (hook.event >= 0) continue;
+      if (a.hook == AMBER_HOOK_SEQUENCE_END) {
+        if (checking && play_changed == s && s <= a.at + kStatusMargin)
+          fail(a.line, "a sequence starts or ends at sample %lld, within %lld samples of the line's anchor at %lld",
+               (long long)s, (long long)kStatusMargin, (long long)a.at);
+        if (model->playing()) hook.seen = true;
+        if (model->playing() || !hook.seen) continue;
+        if (checking && model->armed())
+          fail(a.line, "a repeat pass follows the sequence end at sample %lld, and whether DSP_STATUS shows it "
+               "armed first is free", (long long)(s + 1));
+      } else if (!hook.seen || model->in_reset()) {
+        continue;
+      }
+      hook.event = s + 1;
+      c->ops[hook.first_op].mask = uint32_t(hook.event);
+      c->ops[hook.first_op + 1].mask = uint32_t(hook.event);
+      if (!a.expect_either) write_steps(a);
+      else if (apply_either) load_steps(a);
+    }
     if (move_from < 0 && s <= flush_last && model->underrun_flags() != underruns)
       fail(flush_line, "a cache underruns at sample %lld, inside the arrival window of the disarm", (long long)s);
     if (locked && !model->arm_locked()) unlocked_at = s;
@@ -877,6 +1048,37 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
         Update update = a.update;
         status = model->submit_update(update);
         check_update(a, status);
+      } else if (a.kind == Action::kSteps && !a.hook) {
+        StepWindow window{&a, s + kWriteWindow + kStatusMargin, false};
+        if (checking && window.last >= c->length)
+          fail(a.line, "the write's arrival window runs to sample %lld, past the length", (long long)window.last);
+        if (checking) {
+          check_window(window, s);
+          step_windows.push_back(window);
+        }
+        if (a.expect_either) {
+          c->either_lines.push_back(a.line);
+          if (apply_either) free_writes.push_back(window);
+        } else if (!a.expect_refused) {
+          write_steps(a);
+        }
+      } else if (a.kind == Action::kSteps) {
+        Hook hook{&a, c->ops.size(), false, -1};
+        if (a.hook == AMBER_HOOK_SEQUENCE_END) {
+          if (checking && s - play_changed < kStatusMargin)
+            fail(a.line, "a sequence started or ended at sample %lld, within %lld samples of the line's anchor",
+                 (long long)play_changed, (long long)kStatusMargin);
+          hook.seen = model->playing();
+        } else {
+          hook.seen = dsp_reset_at == s;
+          if (checking && !hook.seen && s <= release_until)
+            fail(a.line, "an 'on dsp_reset_end' line must come no later than the reset it waits for");
+        }
+        if (a.expect_either) c->either_lines.push_back(a.line);
+        hooks.push_back(hook);
+      } else if (a.kind == Action::kRead) {
+        // DSP_STATUS read with armed: from here the arm shows
+        if (a.address == kDspStatus && (a.mask & a.value & 1) && a.status == 0 && model->armed()) armed_shown = true;
       } else if (a.kind == Action::kCondition) {
         uncertain.push_back({s, s + kWriteWindow, a.line});
       } else if (a.kind == Action::kTone) {
@@ -884,6 +1086,9 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       } else if (a.kind == Action::kAbort) {
         open_until_start(a);
       } else if (a.kind == Action::kArm) {
+        // A write before an arm lands before it, so only a reset can still meet it.
+        if (!model->arm_locked())
+          for (StepWindow &window : step_windows) window.reset_only = true;
         if (model->arm_locked()) {
           locked_last = s + kWriteWindow + kLockMargin;
           locked_line = a.line;
@@ -892,6 +1097,7 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
                (long long)unlocked_at);
         }
       } else if (a.kind == Action::kDisarm) {
+        if (model->armed()) unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin);
         flush_last = s + kWriteWindow + kFlushMargin;
         flush_line = a.line;
       } else if (a.kind == Action::kCapture) {
@@ -902,10 +1108,43 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       emit_action(c, a, status);
       apply_host(*model, a);
     }
+
+    // phase step windows against the state after this sample's writes
+    if (!model->armed()) armed_shown = false;
+    for (const StepWindow &window : step_windows)
+      if (s <= window.last) check_window(window, s);
+    step_windows.erase(std::remove_if(step_windows.begin(), step_windows.end(),
+                                      [s](const StepWindow &window) { return window.last <= s; }),
+                       step_windows.end());
+    free_writes.erase(std::remove_if(free_writes.begin(), free_writes.end(),
+                                     [&](const StepWindow &window) {
+                                       if (model->playing()) return window.last <= s;
+                                       load_steps(*window.action);
+                                       return true;
+                                     }),
+                      free_writes.end());
   }
   for (size_t j = next; j < timed.size(); ++j)
     if (move_from < 0 || timed[j].at != move_to)
       fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+
+  // Every "on" line meets its event. Lines that meet the same one must follow
+  // each other under one anchor, because the testbench writes them as a group.
+  for (size_t k = 0; k < hooks.size(); ++k) {
+    const Action &a = *hooks[k].action;
+    if (hooks[k].event < 0) {
+      if (checking) fail(a.line, "the event of the 'on' line does not come within the length");
+      continue;
+    }
+    for (size_t j = 0; j < k; ++j) {
+      if (!checking || hooks[j].event != hooks[k].event) continue;
+      bool grouped = hooks[j].action->at == a.at && hooks[j].action->hook == a.hook;
+      for (size_t op = hooks[j].first_op; op < hooks[k].first_op; ++op)
+        grouped = grouped && c->ops[op].kind == AMBER_OP_HOOK;
+      if (!grouped)
+        fail(a.line, "line %d meets the same event; write both 'on' lines one after the other", hooks[j].action->line);
+    }
+  }
 
   // samples a read-back compares must be known
   if (waiting_frame) fail(capture_states[size_t(filling)].line, "no frame starts after the capture write");
@@ -936,6 +1175,8 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     }
   }
 
+  for (const Uncertain &u : uncertain) c->uncertain.push_back({u.first, u.last, u.line});
+
   // compare windows
   if (compares.empty()) {
     int64_t first = 0;
@@ -957,6 +1198,27 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
   }
 }
 
+// The model keeps the old values for a write of 'expect either', so the
+// outputs that the testbench checks must be the same when it is taken.
+void check_either(const amber_case *c, const std::string &path) {
+  amber_case taken;
+  build(&taken, path, -1, -1, true);
+  std::string lines;
+  for (int line : c->either_lines) lines += (lines.empty() ? "" : ", ") + std::to_string(line);
+  for (int64_t s = 0; s < c->length; ++s) {
+    bool known = true;
+    for (const Window &u : c->uncertain) known = known && (s < u.first || s > u.last);
+    if (!known) continue;
+    for (int ion = 0; ion < kIons; ++ion) {
+      const SampleOut &kept = c->samples[size_t(s)];
+      const SampleOut &changed = taken.samples[size_t(s)];
+      if (kept.ion[size_t(ion)].i != changed.ion[size_t(ion)].i || kept.ion[size_t(ion)].q != changed.ion[size_t(ion)].q)
+        fail(c->either_lines.front(), "ion %d at sample %lld depends on whether the 'expect either' writes of lines %s "
+             "are taken", ion, (long long)s, lines.c_str());
+    }
+  }
+}
+
 }  // namespace
 
 extern "C" {
@@ -969,6 +1231,7 @@ amber_case *amber_case_load_moved(const char *path, int64_t from, int64_t to, ch
   auto c = std::make_unique<amber_case>();
   try {
     build(c.get(), path, from, to);
+    if (from < 0 && !c->either_lines.empty()) check_either(c.get(), path);
   } catch (const CaseError &error) {
     if (err && err_len > 0) std::snprintf(err, size_t(err_len), "%s:%s", path, (" " + error.message).c_str());
     return nullptr;

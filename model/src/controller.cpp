@@ -69,9 +69,13 @@ void Controller::write_conditioning(int ion, const Conditioning &cond) { cond_[i
 // ever sees a phase step change.
 bool Controller::write_phase_step(int tone, int which, uint32_t value) {
   if (!steps_writable()) return false;
+  load_phase_step(tone, which, value);
+  return true;
+}
+
+void Controller::load_phase_step(int tone, int which, uint32_t value) {
   if (which == 0) steps_[tone].a = value;
   else steps_[tone].b = value;
-  return true;
 }
 
 // An arm is refused from the arm until the sequence has ended, while a pass

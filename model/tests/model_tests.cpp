@@ -855,6 +855,149 @@ TEST(case_capture_rejects) {
   }
 }
 
+// phase step directives
+const char *kStepsHead =
+    "length 3000\n"
+    "tone 0 ftw 1000000000000 phase 0 sign 0\n"
+    "update asap ftw\n"
+    "segment 0 200 20000 0 0 0 flags 1\n"
+    "segment 1 200 20000 0 0 0 flags 2\n"
+    "gate 0 400 0:0:2\n"
+    "sequence 0 0 last\n";
+
+int32_t expected_i(amber_case *c, int64_t s) {
+  int32_t i = 0, q = 0, status = 0;
+  amber_case_expected(c, s, 0, &i, &q, &status);
+  return i;
+}
+
+int32_t tone_i(int32_t amplitude, uint64_t phase, uint32_t offset) {
+  return condition(mix(amplitude, sincos_phase(offset_phase(phase, offset)), 0, SinCos{0, 0}), Conditioning()).i;
+}
+
+TEST(case_steps) {
+  std::string path = write_temp("steps", std::string(kStepsHead) +
+                                             "steps 0 0x80000000 -1073741824\n"
+                                             "arm\n"
+                                             "steps 1 3 4 expect either\n"
+                                             "at 0 start\n"
+                                             "at 50 steps 0 1 2 expect refused\n"
+                                             "at 1000 steps 0 5 6\n"
+                                             "at 1400 steps 0 5 6\n"
+                                             "at 1400 arm\n"
+                                             "at 2000 start\n"
+                                             "at 2100 read 0x20401 2 mask 2\n"
+                                             "on sequence_end steps 0 7 8\n"
+                                             "on dsp_reset_end steps 2 9 10 expect either\n"
+                                             "at 2600 reset dsp 20\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  std::vector<amber_op> steps, hooks;
+  for (int k = 0; k < amber_case_op_count(c); ++k) {
+    amber_op op;
+    amber_case_op(c, k, &op);
+    if (op.kind == AMBER_OP_WRITE && op.addr >= 0x20000 && op.addr < 0x20080 && (op.addr & 6) == 4) steps.push_back(op);
+    if (op.kind == AMBER_OP_HOOK) hooks.push_back(op);
+  }
+  CHECK(steps.size() == 10 && hooks.size() == 4, "%zu writes, %zu hooks", steps.size(), hooks.size());
+  CHECK(steps[0].addr == 0x20004 && steps[0].data == 0x80000000u && steps[1].addr == 0x20005 &&
+            steps[1].data == 0xc0000000u && steps[0].status == 0 && steps[0].at == INT64_MIN,
+        "setup write");
+  CHECK(steps[2].addr == 0x2000c && steps[3].addr == 0x2000d && steps[2].status == AMBER_STATUS_OK_OR_ERROR,
+        "either after the arm");
+  CHECK(steps[4].at == 50 && steps[4].status == 3 && steps[5].status == 3, "refused while playing");
+  CHECK(steps[6].at == 1000 && steps[6].status == 0 && steps[8].at == 1400, "taken after the sequence");
+  CHECK(hooks[0].arg == AMBER_HOOK_SEQUENCE_END && hooks[0].at == 2100 && hooks[0].mask == 2400 &&
+            hooks[1].addr == 0x20005 && hooks[1].data == 8 && hooks[1].status == 0,
+        "sequence end at %u", hooks[0].mask);
+  CHECK(hooks[2].arg == AMBER_HOOK_DSP_RESET_END && hooks[2].mask == 2620 && hooks[2].addr == 0x20014 &&
+            hooks[3].status == AMBER_STATUS_OK_OR_ERROR,
+        "dsp reset end at %u", hooks[2].mask);
+
+  // first frame with half a turn and minus a quarter, the second with 5 and 6
+  const uint64_t ftw = 1000000000000ull;
+  CHECK(expected_i(c, 0) == tone_i(20000, 0, 0x80000000u), "sample 0");
+  CHECK(expected_i(c, 250) == tone_i(20000, 250 * ftw & kPhaseMask, 0xc0000000u), "sample 250");
+  CHECK(expected_i(c, 2000) == tone_i(20000, 0, 5) && expected_i(c, 2399) == tone_i(20000, 399 * ftw & kPhaseMask, 6),
+        "second frame");
+  amber_case_free(c);
+}
+
+TEST(case_steps_rejects) {
+  struct Bad {
+    const char *text;
+    const char *message;
+  };
+  const Bad bad[] = {
+      {"arm\nat 0 start\nat 100 steps 0 1 2\n", "line 10: DSP_STATUS shows armed or playing at sample 100"},
+      {"arm\nat 0 start\nat 50 steps 0 1 2 expect refused\nat 2000 steps 0 1 2 expect refused\n",
+       "line 11: DSP_STATUS may show neither armed nor playing at sample 2000"},
+      {"arm\nat 0 start\nat 100 steps 0 1 2 expect refused\n", "line 10: DSP_STATUS may show neither armed nor playing at sample 399"},
+      {"arm\nat 0 start\nat 300 steps 0 1 2\n", "line 10: DSP_STATUS shows armed or playing at sample 300"},
+      {"arm\nat 0 start\nat 410 steps 0 1 2\n", "line 10: DSP_STATUS may show armed or playing at sample 410"},
+      {"arm\nsteps 0 1 2\nat 0 start\n", "line 9: the write follows an arm"},
+      {"steps 0 1 2 expect refused\narm\nat 0 start\n", "line 8: nothing is armed"},
+      {"arm\nat 0 start\nat 1000 steps 0 1 2\nat 1200 reset dsp 50\n", "line 10: the dsp block may be held in reset at sample 1200"},
+      {"arm\nat 0 start\nat 2800 steps 0 1 2\n", "line 10: the write's arrival window runs to sample 3116, past the length"},
+      {"arm\nat 0 start\nat 500 arm\nat 900 steps 0 1 2\n", "line 11: DSP_STATUS may show armed or playing at sample 900"},
+      {"arm\nat 0 start\nat 500 arm\nat 600 read 0x20401 1 mask 1\nat 900 steps 0 1 2\n",
+       "line 12: DSP_STATUS shows armed or playing at sample 900"},
+      {"arm\nat 0 start\nat 500 arm\nat 900 steps 0 1 2 expect refused\n", "line 11: DSP_STATUS may show neither"},
+      {"arm\nat 0 start\nat 600 steps 0 0x40000000 2 expect either\nat 700 arm\nat 1000 start\n",
+       "line 10: ion 0 at sample 1000 depends"},
+      {"arm\nsteps 0 0x40000000 2 expect either\nat 0 start\n", "line 9: ion 0 at sample 0 depends"},
+      {"arm repeat\nat 0 start\nat 100 read 0 0\non sequence_end steps 0 1 2\n", "line 11: a repeat pass follows"},
+      {"arm\nat 0 start\non sequence_end steps 0 1 2\n", "line 10: a sequence started or ended at sample 0"},
+      {"arm\nat 0 start\nat 390 read 0 0\non sequence_end steps 0 1 2\n", "line 11: a sequence starts or ends at sample 399"},
+      {"arm\nat 0 start\nat 500 read 0 0\non sequence_end steps 0 1 2\n", "line 11: the event of the 'on' line does not come"},
+      {"arm\nat 0 start\nat 100 read 0 0\non dsp_reset_end steps 0 1 2\n", "line 11: the event of the 'on' line does not come"},
+      {"arm\nat 0 start\nat 1000 reset dsp 50\nat 1100 read 0 0\non dsp_reset_end steps 0 1 2\n",
+       "line 12: an 'on dsp_reset_end' line must come"},
+      {"arm\nat 0 start\nat 100 read 0 0\non sequence_end steps 0 1 2\non sequence_end steps 1 1 2\nat 200 read 0 0\n"
+       "on sequence_end steps 2 1 2\n", "line 14: line 11 meets the same event"},
+      {"arm\nat 0 start\nat 100 read 0 0\non sequence_end steps 0 1 2\nat 100 read 0 0\non sequence_end steps 1 1 2\n",
+       "line 13: line 11 meets the same event"},
+      {"arm\non sequence_end steps 0 1 2\nat 0 start\n", "line 9: an 'on' line needs a timed line"},
+      {"arm\nat 0 start\non sequence_end steps 0 1 2 expect refused\n", "line 10: an 'on' write"},
+      {"arm\nat 0 start\non bogus steps 0 1 2\n", "line 10: unknown event"},
+      {"arm\nat 0 start\nat 100 read 0 0\non sequence_end arm\n", "line 11: an 'on' line takes only"},
+      {"steps 16 0 0\narm\nat 0 start\n", "line 8: tone 16"},
+      {"steps 0 0x100000000 0\narm\nat 0 start\n", "line 8: phase step A"},
+      {"steps 0 0 -4294967296\narm\nat 0 start\n", "line 8: phase step B"},
+      {"steps 0 0 0 expect maybe\narm\nat 0 start\n", "line 8: steps expects"},
+      {"steps 0 0\narm\nat 0 start\n", "line 8: steps needs"},
+  };
+
+  int index = 0;
+  for (const Bad &b : bad) {
+    std::string path = write_temp("steps_bad" + std::to_string(index++), std::string(kStepsHead) + b.text);
+    char err[512];
+    amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+    if (c) amber_case_free(c);
+    CHECK(!c, "case %d was accepted", index - 1);
+    CHECK(std::strstr(err, b.message), "case %d: message '%s'", index - 1, err);
+  }
+}
+
+TEST(case_steps_either_kept) {
+  // an either write that no played segment uses, and one of the values already held
+  std::string path = write_temp("steps_either", std::string(kStepsHead) +
+                                                    "steps 0 0x80000000 0\n"
+                                                    "arm\n"
+                                                    "steps 1 3 4 expect either\n"
+                                                    "steps 0 0x80000000 0 expect either\n"
+                                                    "at 0 start\n"
+                                                    "at 1000 arm\n"
+                                                    "at 1000 steps 0 0x80000000 0 expect either\n"
+                                                    "at 2000 start\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  CHECK(expected_i(c, 2000) == tone_i(20000, 0, 0x80000000u), "second frame");
+  amber_case_free(c);
+}
+
 TEST(lane_word) {
   CHECK(amber_lane_word(0, 0) == 0, "zero");
   CHECK(amber_lane_word(0, 4) == ((1u << 19) | (4u << 16)), "lost zero word");

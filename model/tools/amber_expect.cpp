@@ -18,6 +18,7 @@ static const char *kind_name(int kind) {
     case AMBER_OP_FORCE: return "force";
     case AMBER_OP_CAPTURE: return "capture";
     case AMBER_OP_READBACK: return "readback";
+    case AMBER_OP_HOOK: return "hook";
     default: return "?";
   }
 }
