@@ -44,7 +44,7 @@ struct SinCos {
   int32_t sin;
   int32_t cos;
 };
-SinCos sincos_index(uint32_t theta);   // theta = phi[47:28], 20 bits
+SinCos sincos_index(uint32_t index);   // theta[47:28], 20 bits
 SinCos sincos_phase(uint64_t phase);
 // angle of a tone, (phi + (offset << 16)) mod 2^48
 uint64_t offset_phase(uint64_t phase, uint32_t offset);
@@ -342,6 +342,11 @@ struct SpurResult {
 };
 // one full-scale tone on the 16-bit output, unity conditioning
 SpurResult measure_spur(uint64_t ftw, uint32_t start_phase, int log2_size);
+// The same tone played by the controller on tone `tone` in segments that
+// alternate codes 1 and 2, with PHASE_STEP_A = PHASE_STEP_B = offset. *shifted
+// tells whether every sample equals the tone of start phase + offset.
+SpurResult measure_spur_offset(uint64_t ftw, uint32_t start_phase, int tone, uint32_t offset, int log2_size,
+                               bool *shifted);
 
 }  // namespace amber
 

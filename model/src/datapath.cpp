@@ -58,11 +58,11 @@ std::string table_file_text(const std::array<uint32_t, kTableSize> &table) {
 }
 
 // sin and cos
-SinCos sincos_index(uint32_t theta) {
+SinCos sincos_index(uint32_t index) {
   const SinTables &t = sin_tables();
-  int quadrant = (theta >> 18) & 3;
-  int a = (theta >> 8) & 0x3ff;
-  int64_t f = int64_t(theta & 0xff) - 128;
+  int quadrant = (index >> 18) & 3;
+  int a = (index >> 8) & 0x3ff;
+  int64_t f = int64_t(index & 0xff) - 128;
 
   int64_t corr_s = shift_right(f * t.slope[1023 - a] + (1 << 16), 17);
   int64_t corr_c = shift_right(f * t.slope[a] + (1 << 16), 17);

@@ -79,20 +79,26 @@ double amplitude_error(const Cubic &cubic, int duration, int *worst_sample) {
   return worst;
 }
 
-SpurResult measure_spur(uint64_t ftw, uint32_t start_phase, int log2_size) {
-  size_t size = size_t(1) << log2_size;
-  std::vector<double> re(size), im(size);
-  std::vector<double> window = blackman_harris7(size);
-
-  // one tone at A = 131071 through the datapath
+// one tone at A = 131071 through the datapath
+static std::vector<IonSample> tone_record(uint64_t ftw, uint32_t start_phase, size_t size) {
+  std::vector<IonSample> record(size);
   Conditioning unity;
   int32_t amplitude = apply_envelope(131071, kEnvelopeUnity);
   uint64_t phase = (uint64_t(start_phase) << 16) & kPhaseMask;
   for (size_t n = 0; n < size; ++n) {
-    IonSample out = condition(mix(amplitude, sincos_phase(phase), 0, SinCos{0, 0}), unity);
-    re[n] = out.i * window[n];
-    im[n] = out.q * window[n];
+    record[n] = condition(mix(amplitude, sincos_phase(phase), 0, SinCos{0, 0}), unity);
     phase = phase_step(phase, ftw, 0, 0);
+  }
+  return record;
+}
+
+static SpurResult record_spur(const std::vector<IonSample> &record, uint64_t ftw, int log2_size) {
+  size_t size = record.size();
+  std::vector<double> re(size), im(size);
+  std::vector<double> window = blackman_harris7(size);
+  for (size_t n = 0; n < size; ++n) {
+    re[n] = record[n].i * window[n];
+    im[n] = record[n].q * window[n];
   }
   fft(re, im);
 
@@ -118,6 +124,49 @@ SpurResult measure_spur(uint64_t ftw, uint32_t start_phase, int log2_size) {
   result.spur_bin = spur_bin;
   result.level_db = spur > 0 ? 10 * std::log10(spur / peak) : -400;
   return result;
+}
+
+SpurResult measure_spur(uint64_t ftw, uint32_t start_phase, int log2_size) {
+  return record_spur(tone_record(ftw, start_phase, size_t(1) << log2_size), ftw, log2_size);
+}
+
+SpurResult measure_spur_offset(uint64_t ftw, uint32_t start_phase, int tone, uint32_t offset, int log2_size,
+                               bool *shifted) {
+  size_t size = size_t(1) << log2_size;
+  Controller model;
+  ToneRegisters regs;
+  regs.next_ftw = ftw & kPhaseMask;
+  regs.start_phase = start_phase;
+  model.write_tone(tone, regs);
+  Update update;
+  update.fields = kFieldFtw | kFieldAsap;
+  model.submit_update(update);
+  for (int s = 0; s < 2 * kUpdateLead; ++s) model.step();
+  model.write_phase_step(tone, 0, offset);
+  model.write_phase_step(tone, 1, offset);
+
+  // full-scale segments of the longest duration, codes 1 and 2 in turn
+  const int duration = 2047;
+  GateEntry gate;
+  gate.duration = uint32_t(size);
+  gate.first[size_t(tone)] = 0;
+  gate.count[size_t(tone)] = uint32_t((size + duration - 1) / duration);
+  for (uint32_t k = 0; k < gate.count[size_t(tone)]; ++k) {
+    Segment segment;
+    encode_cubic(Cubic{131071, 0, 0, 0}, duration, k % 2 ? kCodeOffsetB : kCodeOffsetA, &segment);
+    model.write_segment(k, pack_segment(segment));
+  }
+  model.write_gate(0, gate);
+  model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  model.arm(false);
+  model.start_trigger();
+
+  std::vector<IonSample> record(size);
+  for (size_t n = 0; n < size; ++n) record[n] = model.step().ion[size_t(tone / 2)];
+  std::vector<IonSample> moved = tone_record(ftw, start_phase + offset, size);
+  *shifted = true;
+  for (size_t n = 0; n < size; ++n) *shifted = *shifted && record[n].i == moved[n].i && record[n].q == moved[n].q;
+  return record_spur(record, ftw, log2_size);
 }
 
 }  // namespace amber

@@ -211,5 +211,37 @@ int main(int argc, char **argv) {
     std::printf("spurs: next %.2f dB at ftw 0x%012" PRIx64 " (tone bin %ld, spur bin %ld)\n", results[k].first.level_db,
                 results[k].second, results[k].first.tone_bin, results[k].first.spur_bin);
 
-  return amplitude_ok && spur_ok ? 0 : 1;
+  // the phase step in play: the tones above from the first on, each on a
+  // random tone engine with a random offset in both PHASE_STEP registers
+  size_t stepped = quick ? 4 : 256;
+  std::uniform_int_distribution<int> engine(0, kTones - 1);
+  SpurResult worst_step;
+  worst_step.level_db = -400;
+  uint64_t worst_step_ftw = 0;
+  uint32_t worst_offset = 0;
+  int worst_engine = 0;
+  bool all_shifted = true;
+  for (size_t k = 0; k < stepped && k < ftws.size(); ++k) {
+    int tone = engine(random);
+    uint32_t offset = phase(random);
+    bool shifted = false;
+    SpurResult result = measure_spur_offset(ftws[k], phase(random), tone, offset, 16, &shifted);
+    all_shifted = all_shifted && shifted;
+    if (!(result.level_db <= worst_step.level_db)) {
+      worst_step = result;
+      worst_step_ftw = ftws[k];
+      worst_offset = offset;
+      worst_engine = tone;
+    }
+  }
+  bool step_ok = worst_step.level_db <= kSpurTarget && all_shifted;
+  std::printf("offsets: %zu tones on random tones 0 to 15, random PHASE_STEP_A = PHASE_STEP_B, codes 1 and 2 in "
+              "turn, every record %s the tone moved by its offset\n",
+              stepped, all_shifted ? "equal to" : "NOT equal to");
+  std::printf("offsets: worst %.2f dB at ftw 0x%012" PRIx64 " (tone %d, offset 0x%08" PRIx32
+              ", tone bin %ld, spur bin %ld), target %.0f dB: %s\n",
+              worst_step.level_db, worst_step_ftw, worst_engine, worst_offset, worst_step.tone_bin, worst_step.spur_bin,
+              kSpurTarget, step_ok ? "met" : "MISSED");
+
+  return amplitude_ok && spur_ok && step_ok ? 0 : 1;
 }
