@@ -40,6 +40,11 @@ class BusError(ClientError):
         self.index = index
 
 
+class PhaseStepRefused(BusError):
+    """A PHASE_STEP_A or PHASE_STEP_B write answered error, because DSP_STATUS showed the controller armed
+    or playing. The register keeps its value."""
+
+
 @dataclass(frozen=True)
 class Outcome:
     access: Access
@@ -545,9 +550,13 @@ class Client:
         """execute() and settle(); raises BusError on a not-ready or error outcome."""
         outcomes = self.settle(self.execute(accesses, pipelined))
         for index, outcome in enumerate(outcomes):
-            if not outcome.ok:
-                raise BusError("%s: %s" % (outcome.access, outcome.status.name.lower().replace("_", " ")),
-                               outcomes, index)
+            if outcome.ok:
+                continue
+            access = outcome.access
+            if outcome.status == BusStatus.ERROR and access.write and registers.is_phase_step(access.address):
+                raise PhaseStepRefused("%s: refused, the controller is armed or playing; phase steps are written "
+                                       "between sequences" % access, outcomes, index)
+            raise BusError("%s: %s" % (access, outcome.status.name.lower().replace("_", " ")), outcomes, index)
         return outcomes
 
     def read(self, address):

@@ -11,6 +11,7 @@ from .segments import Cubic, Segment, checked_segment, data_words, pack_segment
 log = logging.getLogger("amber_host")
 
 GAIN_UNITY = 1 << 16
+TURN = 1 << 32
 
 
 class UpdateRefused(ClientError):
@@ -28,6 +29,11 @@ class GateRefused(ClientError):
         self.status = status
 
 
+def phase_step_word(turns):
+    """The PHASE_STEP word nearest to a phase in turns, modulo one turn (2^-32 turn per LSB)."""
+    return round(turns * TURN) % TURN
+
+
 def _signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -36,11 +42,12 @@ def _signed(value, bits):
 def _segment_words(segment):
     if isinstance(segment, Segment):
         return pack_segment(segment)
-    if isinstance(segment, tuple) and len(segment) == 2 and isinstance(segment[0], Cubic):
-        return pack_segment(checked_segment(segment[0], segment[1]))
+    if isinstance(segment, tuple) and len(segment) in (2, 3) and isinstance(segment[0], Cubic):
+        return pack_segment(checked_segment(*segment))
     words = tuple(segment)
     if len(words) != 4 or any(not 0 <= word < 1 << 36 for word in words):
-        raise ValueError("a segment is a Segment, a (Cubic, duration) pair or four 36-bit words")
+        raise ValueError("a segment is a Segment, a (Cubic, duration) pair, a (Cubic, duration, code) triple or "
+                         "four 36-bit words")
     return words
 
 
@@ -85,7 +92,8 @@ class GateLibrary:
         return first, self._next - first
 
     def add_gate(self, gate, duration, tones):
-        """tones maps a tone to its list of segments, each a Segment or a (Cubic, duration) pair."""
+        """tones maps a tone to its list of segments, each a Segment, a (Cubic, duration) pair or a
+        (Cubic, duration, code) triple with code FRAME_PHASE, OFFSET_A or OFFSET_B."""
         if not 0 <= gate < reg.GATES:
             raise ValueError("gate %d is not 0 to 255" % gate)
         if not 1 <= duration < 1 << 24:
@@ -272,6 +280,32 @@ class Controller:
             (reg.tone_register(reg.START_PHASE, tone), start_phase & 0xFFFFFFFF),
             (reg.tone_register(reg.DRIFT_SIGN, tone), {0: 0, 1: 1, -1: 3}[drift_sign]),
         ])
+
+    def set_phase_steps(self, tone, step_a, step_b, turns=False):
+        """Writes PHASE_STEP_A and PHASE_STEP_B of a tone in one request.
+
+        The steps are raw 32-bit words (negative values taken modulo 2^32), or phases in turns with
+        turns set. The controller takes them only while it shows neither armed nor playing, and a
+        refusal raises PhaseStepRefused.
+        """
+        if not 0 <= tone < reg.TONES:
+            raise ValueError("tone %d is not 0 to 15" % tone)
+        words = []
+        for name, value in (("step_a", step_a), ("step_b", step_b)):
+            if turns:
+                words.append(phase_step_word(value))
+            elif isinstance(value, int) and -TURN < value < TURN:
+                words.append(value % TURN)
+            else:
+                raise ValueError("%s = %r is not a 32-bit word" % (name, value))
+        self.client.write_many([(reg.tone_register(reg.PHASE_STEP_A, tone), words[0]),
+                                (reg.tone_register(reg.PHASE_STEP_B, tone), words[1])])
+
+    def phase_steps(self, tone, turns=False):
+        """PHASE_STEP_A and PHASE_STEP_B of a tone, as words or with turns set as phases from 0 to 1."""
+        words = self.client.read_many([reg.tone_register(reg.PHASE_STEP_A, tone),
+                                       reg.tone_register(reg.PHASE_STEP_B, tone)])
+        return tuple(word / TURN for word in words) if turns else tuple(words)
 
     def frame_time(self):
         # reading the low half latches the high half, so both go in one request in this order

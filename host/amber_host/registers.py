@@ -32,6 +32,8 @@ FTW_LO = 0x2_0000
 FTW_HI = 0x2_0001
 START_PHASE = 0x2_0002
 DRIFT_SIGN = 0x2_0003
+PHASE_STEP_A = 0x2_0004
+PHASE_STEP_B = 0x2_0005
 UPD_TIME_LO = 0x2_0100
 UPD_TIME_HI = 0x2_0101
 UPD_DELTA0_LO = 0x2_0102
@@ -129,6 +131,10 @@ def ion_register(base, ion):
     return base + 8 * ion
 
 
+def is_phase_step(address):
+    return FTW_LO <= address < FTW_LO + 8 * TONES and address & 7 in (PHASE_STEP_A & 7, PHASE_STEP_B & 7)
+
+
 def link_register(link_side, offset):
     return LINK_BLOCKS[link_side] + offset
 
@@ -152,6 +158,8 @@ for _tone in range(TONES):
     _READ_WRITE_WIDTHS[tone_register(FTW_HI, _tone)] = 16
     _READ_WRITE_WIDTHS[tone_register(START_PHASE, _tone)] = 32
     _READ_WRITE_WIDTHS[tone_register(DRIFT_SIGN, _tone)] = 2
+    _READ_WRITE_WIDTHS[tone_register(PHASE_STEP_A, _tone)] = 32
+    _READ_WRITE_WIDTHS[tone_register(PHASE_STEP_B, _tone)] = 32
 for _ion in range(IONS):
     for _base, _width in ((GAIN_I, 18), (GAIN_Q, 18), (SKEW, 18), (OFFSET_I, 16), (OFFSET_Q, 16)):
         _READ_WRITE_WIDTHS[ion_register(_base, _ion)] = _width

@@ -5,6 +5,11 @@ from dataclasses import dataclass
 DURATION_MIN = 32
 DURATION_MAX = 1424
 WORD_BITS = 36
+
+# flag codes of word 0: the frame phase, or the tone's PHASE_STEP_A or PHASE_STEP_B added to it
+FRAME_PHASE = 0
+OFFSET_A = 1
+OFFSET_B = 2
 WORD_MASK = (1 << WORD_BITS) - 1
 
 
@@ -48,8 +53,11 @@ def _fits(value, bits):
     return -limit <= value < limit
 
 
-def encode_cubic(cubic, duration, flags=0):
-    """The segment of a cubic, or EncodingError when a word does not fit."""
+def encode_cubic(cubic, duration, flags=FRAME_PHASE):
+    """The segment of a cubic, or EncodingError when a word does not fit.
+
+    flags is the code of word 0, FRAME_PHASE, OFFSET_A or OFFSET_B for a segment that plays.
+    """
     c0, c1, c2, c3 = (float(c) for c in (cubic.c0, cubic.c1, cubic.c2, cubic.c3))
     scaled = (
         (c0 + 0.5) * 8.0,
@@ -139,7 +147,7 @@ def amplitude_error(cubic, duration):
     return worst, worst_sample
 
 
-def checked_segment(cubic, duration, flags=0, limit=2.0):
+def checked_segment(cubic, duration, flags=FRAME_PHASE, limit=2.0):
     """encode_cubic, also refusing a segment that misses its cubic by more than limit output LSBs."""
     segment = encode_cubic(cubic, duration, flags)
     if flags <= 2 and DURATION_MIN <= duration <= DURATION_MAX:

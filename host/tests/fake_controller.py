@@ -121,9 +121,24 @@ class FakeBus:
         if self.armed and not self.playing and not self.frame_lost:
             self.frames_started += 1
             self.armed = False
+            self.playing = True
             self.queue.clear()
         else:
             self.triggers_refused += 1
+
+    def end_sequence(self):
+        """The last gate or the ramp's zero ends the frame; nothing stays armed."""
+        self.playing = False
+
+    def _reset_dsp(self):
+        # every block 2 register returns to its reset value, and the caches are flushed
+        for address in [address for address in self.registers if address >> 16 == 2]:
+            del self.registers[address]
+        for ion in range(reg.IONS):
+            self.registers[reg.ion_register(reg.GAIN_I, ion)] = 0x10000
+            self.registers[reg.ion_register(reg.GAIN_Q, ion)] = 0x10000
+        self.armed = False
+        self.playing = False
 
     def _write(self, address, data):
         self.writes.append((address, data))
@@ -147,7 +162,9 @@ class FakeBus:
         elif address == reg.ARM:
             self.armed = True
         elif address == reg.ABORT:
+            # the ramp reaches zero and ends the frame before the next request
             self.ramp = True
+            self.playing = False
         elif address == reg.CAPTURE_CTRL:
             self.capture = reg.CAPTURE_DONE
         elif address == reg.REARM:
@@ -156,6 +173,12 @@ class FakeBus:
             self.frame_lost = False
         elif address == reg.UPD_SUBMIT:
             return self._submit()
+        elif reg.is_phase_step(address) and (self.armed or self.playing):
+            return ERROR, 0
+        elif address == reg.DOMAIN_RESET:
+            if data & reg.RESET_DSP:
+                self._reset_dsp()
+            self.registers[address] = data & mask
         elif address in (reg.ERRORS, reg.TONE_ERRORS, reg.UNDERRUN):
             self.registers[address] = self.registers.get(address, 0) & ~data
         elif mask is not None:
@@ -189,11 +212,12 @@ class FakeBus:
             reg.ID: reg.ID_VALUE,
             reg.VERSION: 0x00010000,
             reg.STATUS: 0x3D | (reg.STATUS_FRAME_LOST if self.frame_lost else 0)
-            | (reg.STATUS_ARMED if self.armed else 0),
+            | (reg.STATUS_ARMED if self.armed else 0) | (reg.STATUS_PLAYING if self.playing else 0),
             reg.PREFETCH_STATUS: 1 if self.armed else 0,
             reg.SEGMENTS_WRITTEN: self.segments_written,
             reg.DIR_STATUS: self.dir_status,
-            reg.DSP_STATUS: (1 if self.armed else 0) | (reg.DSP_RAMP_ACTIVE if self.ramp else 0),
+            reg.DSP_STATUS: (reg.DSP_ARMED if self.armed else 0) | (reg.DSP_PLAYING if self.playing else 0)
+            | (reg.DSP_RAMP_ACTIVE if self.ramp else 0),
             reg.CAPTURE_STATUS: self.capture,
             reg.FRAMES_STARTED: self.frames_started,
             reg.TRIGGER_REFUSED: self.triggers_refused,

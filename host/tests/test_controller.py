@@ -4,9 +4,13 @@ import io
 import logging
 import unittest
 
-from amber_host import Controller, Cubic, GateLibrary, GateRefused, UpdateRefused, registers as reg
+from amber_host import (
+    OFFSET_A, OFFSET_B, Controller, Cubic, GateLibrary, GateRefused, PhaseStepRefused, UpdateRefused, phase_step_word,
+    registers as reg,
+)
 from amber_host.__main__ import main
 from amber_host.client import BusError, Client
+from amber_host.protocol import BusStatus
 from amber_host.segments import encode_cubic, pack_segment
 from fake_controller import FakeController, capture_word
 
@@ -132,6 +136,77 @@ class ControllerTest(unittest.TestCase):
         self.controller.submit_update(now + 500_000, ftw=True)
         self.assertEqual(len(self.fake.bus.queue), 1)
         self.assertEqual(self.fake.bus.writes.count((reg.UPD_SUBMIT, 1)), 2)
+
+    def test_phase_steps(self):
+        self.controller.set_phase_steps(5, 0x8000_0000, -(1 << 30))
+        self.assertEqual(self.controller.phase_steps(5), (0x8000_0000, 0xC000_0000))
+        self.assertEqual(self.fake.bus.registers[reg.tone_register(reg.PHASE_STEP_B, 5)], 0xC000_0000)
+        self.controller.set_phase_steps(6, 0.5, -0.25, turns=True)
+        self.assertEqual(self.controller.phase_steps(6), (0x8000_0000, 0xC000_0000))
+        self.assertEqual(self.controller.phase_steps(6, turns=True), (0.5, 0.75))
+        self.assertEqual([phase_step_word(turns) for turns in (1.0, -2.0 ** -32, 2.25, 0.1)],
+                         [0, 0xFFFF_FFFF, 0x4000_0000, 0x1999_999A])
+        for arguments in ((16, 0, 0), (0, 1 << 32, 0), (0, 0, -(1 << 32)), (0, 0.5, 0)):
+            with self.assertRaises(ValueError):
+                self.controller.set_phase_steps(*arguments)
+
+    def test_phase_steps_refused_while_armed_or_playing(self):
+        bus = self.fake.bus
+        self.controller.set_phase_steps(0, 1, 2)
+        self.controller.arm()
+        with self.assertRaises(PhaseStepRefused) as raised:
+            self.controller.set_phase_steps(0, 3, 4)
+        self.assertIsInstance(raised.exception, BusError)
+        self.assertEqual(raised.exception.index, 0)
+        self.assertEqual([outcome.status for outcome in raised.exception.outcomes], [BusStatus.ERROR, BusStatus.SKIPPED])
+        bus.start_trigger()
+        self.assertEqual(self.controller.client.read(reg.DSP_STATUS) & 3, reg.DSP_PLAYING)
+        with self.assertRaises(PhaseStepRefused):
+            self.controller.client.write(reg.tone_register(reg.PHASE_STEP_B, 0), 4)
+        self.assertEqual(self.controller.phase_steps(0), (1, 2))
+
+        # taken once the sequence has ended, also by the ramp's zero
+        bus.end_sequence()
+        self.controller.set_phase_steps(0, 3, 4)
+        self.controller.arm()
+        bus.start_trigger()
+        self.controller.abort()
+        self.controller.set_phase_steps(0, 5, 6)
+        self.assertEqual(self.controller.phase_steps(0), (5, 6))
+
+        # other errors stay plain bus errors
+        with self.assertRaises(BusError) as raised:
+            self.controller.client.write(reg.tone_register(reg.PHASE_STEP_A, 0) + 2, 1)
+        self.assertNotIsInstance(raised.exception, PhaseStepRefused)
+
+        # a dsp reset returns both to zero
+        self.controller.client.write(reg.DOMAIN_RESET, reg.RESET_DSP)
+        self.controller.client.write(reg.DOMAIN_RESET, 0)
+        self.assertEqual(self.controller.phase_steps(0), (0, 0))
+
+    def test_phase_step_of_unknown_outcome(self):
+        # delivered late: the read-back shows it, and it is not sent again
+        address = reg.tone_register(reg.PHASE_STEP_A, 2)
+        self.fake.bus.timeouts[address] = ("late", 1)
+        self.controller.set_phase_steps(2, 7, 8)
+        self.assertEqual(self.controller.phase_steps(2), (7, 8))
+        self.assertEqual(self.fake.bus.writes.count((address, 7)), 1)
+        # lost while the controller is armed: sent again after the read-back, and refused
+        self.controller.arm()
+        self.fake.bus.timeouts[address] = ("lost", 0)
+        with self.assertRaises(PhaseStepRefused):
+            self.controller.set_phase_steps(2, 9, 10)
+        self.assertEqual(self.controller.phase_steps(2), (7, 8))
+
+    def test_gate_with_codes(self):
+        library = GateLibrary(first_segment=0x40)
+        library.add_gate(1, 256, {0: [(Cubic(0.0, 500.0), 128, OFFSET_A), (Cubic(64000.0), 128, OFFSET_B)],
+                                  1: [(Cubic(30000.0), 256)]})
+        self.assertEqual([library.segments[address][0] >> 32 for address in (0x40, 0x41, 0x42)], [1, 2, 0])
+        self.controller.upload(library)
+        self.assertEqual(tuple(self.fake.bus.sram[0x41]), pack_segment(encode_cubic(Cubic(64000.0), 128, OFFSET_B)))
+        with self.assertRaises(ValueError):
+            library.add_gate(2, 64, {0: [(Cubic(0.0, 140000.0 / 63), 64, OFFSET_A)]})
 
     def test_conditioning(self):
         self.controller.set_conditioning(6, gain_i=65000, gain_q=-131072, skew=-3, offset_i=-32768, offset_q=32767)

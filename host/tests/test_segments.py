@@ -6,8 +6,8 @@ import subprocess
 import unittest
 
 from amber_host.segments import (
-    Cubic, EncodingError, amplitude_error, amplitudes, checked_segment, data_words, encode_cubic, pack_segment,
-    _round_half_away, unpack_segment, words_from_data,
+    FRAME_PHASE, OFFSET_A, OFFSET_B, Cubic, EncodingError, amplitude_error, amplitudes, checked_segment, data_words,
+    encode_cubic, pack_segment, _round_half_away, unpack_segment, words_from_data,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -136,6 +136,24 @@ class EncoderAgainstModel(unittest.TestCase):
         self.assertGreater(refused, 100)
         self.assertGreater(len(cases) - refused, 1400)
 
+    def test_codes(self):
+        # each cubic with the three codes that play, differing only in bits 35:32 of word 0
+        cases = [(case[0], code, *case[2:]) for case in random_cases(300, seed=1101)
+                 for code in (FRAME_PHASE, OFFSET_A, OFFSET_B)]
+        refused = self.compare(cases)
+        self.assertGreater(len(cases) - refused, 600)
+        for index in range(0, len(cases), 3):
+            lines = [python_line(case).split() for case in cases[index:index + 3]]
+            if lines[0] == ["refused"]:
+                self.assertEqual(lines, [["refused"]] * 3)
+                continue
+            words = [int(line[0], 16) for line in lines]
+            self.assertEqual([word >> 32 for word in words], [FRAME_PHASE, OFFSET_A, OFFSET_B])
+            self.assertEqual({word & 0xFFFFFFFF for word in words}, {words[0]})
+            # the code is in bits 3:0 of SEG_DATA1, and nothing else moves
+            self.assertEqual([int(line[5], 16) & 0xF for line in lines], [FRAME_PHASE, OFFSET_A, OFFSET_B])
+            self.assertEqual(len({tuple(line[1:5] + line[6:]) for line in lines}), 1)
+
 
 class Words(unittest.TestCase):
     def test_round_trip(self):
@@ -160,9 +178,10 @@ class Words(unittest.TestCase):
         self.assertLessEqual(max(abs(a - cubic.at(n)) for n, a in enumerate(played)), 1.0)
 
     def test_wrap_past_full_scale_is_refused(self):
-        with self.assertRaises(EncodingError):
-            checked_segment(Cubic(0.0, 140000.0 / 63, 0, 0), 64)
-        checked_segment(Cubic(0.0, 131000.0 / 63, 0, 0), 64)
+        for code in (FRAME_PHASE, OFFSET_A, OFFSET_B):
+            with self.assertRaises(EncodingError):
+                checked_segment(Cubic(0.0, 140000.0 / 63, 0, 0), 64, code)
+            self.assertEqual(checked_segment(Cubic(0.0, 131000.0 / 63, 0, 0), 64, code).flags, code)
 
 
 if __name__ == "__main__":
