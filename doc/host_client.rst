@@ -82,8 +82,11 @@ Uploading a gate
 A gate is built in a ``GateLibrary``, which places segments at consecutive
 SRAM segment addresses and keeps the directory entries and the sequence that
 go with them. A segment is a cubic in amplitude LSBs with its duration in
-samples (a ``(Cubic, duration)`` pair), an encoded ``Segment``, or four 36-bit
-words.
+samples (a ``(Cubic, duration)`` pair), the same with a flag code (a
+``(Cubic, duration, code)`` triple), an encoded ``Segment``, or four 36-bit
+words. The code is ``FRAME_PHASE`` (0, the default), ``OFFSET_A`` (1) or
+``OFFSET_B`` (2) and says whether the segment plays at the frame phase or
+with the tone's phase step A or B (see "Phase steps" below).
 
 .. code-block:: python
 
@@ -188,6 +191,43 @@ late or too close, 3 spacing, 4 queue full). Gains and skew are 18-bit signed
 with unity at 65536 (``GAIN_UNITY``), and offsets are 16-bit signed output
 LSBs.
 
+Phase steps
+===========
+
+An echo gate plays some of its segments with a phase step. The segments carry
+the code, and the steps are set per tone while the controller is neither
+armed nor playing, so the host writes them before it arms:
+
+.. code-block:: python
+
+   from amber_host import OFFSET_A, Cubic, GateLibrary
+
+   library = GateLibrary()
+   first = [(Cubic(0.0, 200.0), 600)]
+   second = [(Cubic(120000.0, -200.0), 600, OFFSET_A)]   # half a turn away, see below
+   library.add_gate(0, 1200, {4: first + second, 5: first + second})
+   library.add_entry(0, last=True)
+   amber.upload(library)
+   amber.set_phase_steps(4, 0.5, 0.0, turns=True)        # PHASE_STEP_A, PHASE_STEP_B
+   amber.set_phase_steps(5, 0x8000_0000, 0)              # the same as raw words
+   amber.arm()
+
+``set_phase_steps(tone, a, b)`` writes PHASE_STEP_A and PHASE_STEP_B of one
+tone in one request. The steps are raw 32-bit words, ``2^-32`` turn each, and
+a negative word is taken modulo ``2^32`` (``-1`` is ``0xFFFF_FFFF``). With
+``turns=True`` they are phases in turns, rounded to the nearest word and
+taken modulo one turn by ``phase_step_word``. ``phase_steps(tone)`` reads
+both back as words, or with ``turns=True`` as phases from 0 to 1.
+
+The controller answers a phase step write with error while DSP_STATUS shows
+it armed or playing, and the register keeps its value. The client raises
+``PhaseStepRefused`` then, a ``BusError`` with the outcomes of the call, for
+any refused write to these registers, also through ``Client.write``. After
+the last gate of a sequence, or after the ramp's zero has ended it, the next
+write is taken. A write sent after an ARM may be taken or refused until
+DSP_STATUS shows armed, so a host that wants new steps for the next pass
+writes them first. A dsp reset returns every step to 0.
+
 Reading back a capture
 ======================
 
@@ -278,15 +318,17 @@ any other address (block 6)        none                              the client 
                                                                      ``UnknownOutcome``
 =================================  ================================  =================================
 
-A submission sent again that is refused with status 3 (spacing) is taken as
-"the first copy was queued", because a copy of a queued update is refused by
-the spacing rule. For an as-soon-as-possible update the caller must decide
-from FRAME_TIME and the tone registers whether it took effect. A CAPTURE_CTRL
-write after an earlier capture finds done set either way, so a capture of
-unknown outcome counts as started. When a register is written twice in one
-unknown request, only the last write is read back, and a register that a
-later pipelined request wrote with an ok status is left alone so that the
-newer value stays.
+A phase step write whose read-back shows the old value is sent again, and
+while the controller is armed or playing that write is refused with
+``PhaseStepRefused``. A submission sent again that is refused with status 3
+(spacing) is taken as "the first copy was queued", because a copy of a queued
+update is refused by the spacing rule. For an as-soon-as-possible update the
+caller must decide from FRAME_TIME and the tone registers whether it took
+effect. A CAPTURE_CTRL write after an earlier capture finds done set either
+way, so a capture of unknown outcome counts as started. When a register is
+written twice in one unknown request, only the last write is read back, and a
+register that a later pipelined request wrote with an ok status is left alone
+so that the newer value stays.
 
 A read of unknown outcome is simply sent again. Example, a write to
 START_PHASE of tone 0 whose acknowledge arrives late:
@@ -324,7 +366,9 @@ Test file            What it checks
 ===================  ==================================================================
 ``test_segments``    the encoder against ``amber_encode`` on 126 edge cases (each word
                      at and past its field limit, halves, durations, flags, NaN and
-                     infinity) and 2000 random cubics, all bit for bit
+                     infinity), 2000 random cubics, and 300 random cubics with each of
+                     the codes 0, 1 and 2, all bit for bit, the code changing only bits
+                     35:32 of word 0; the wrap check for all three codes
 ``test_protocol``    the datagram layout, malformed requests, the segment block layout
                      and its nine malformed forms, and the seven protocol cases of
                      ``tests/cases`` run on the fake controller's rules
@@ -341,21 +385,30 @@ Test file            What it checks
                      count disagrees with its status
 ``test_controller``  gate upload in segment blocks and in writes (also under loss), a
                      refused commit, arming and start counters, tones, updates,
-                     conditioning, capture read-back and the command line
+                     conditioning, capture read-back and the command line; phase steps
+                     as words and turns, refused with ``PhaseStepRefused`` while armed
+                     and while playing and taken after the sequence and after an abort,
+                     zero after a dsp reset, a write of unknown outcome delivered late
+                     and one lost and sent again while armed, and a gate with codes
 ===================  ==================================================================
 
 The fake controller (``host/tests/fake_controller.py``) judges sessions and
 sequence numbers as "Host register protocol" says, keeps one stored reply, and
 models posted block 1 writes, segment blocks, an sram reset part way through
 a block, DIR_STATUS, a bridge that times out and delivers a write late or
-never, domain resets and the update rules. It executes requests as
+never, domain resets and the update rules. It refuses phase step writes
+with error while armed or playing, plays from an accepted start trigger
+until the test ends the sequence or writes ABORT, and a dsp reset returns its
+block 2 registers to their reset values. It executes requests as
 they arrive, so it does not model the host port's pipeline stages. The target
 fails when a test fails or errs, when the tool cannot be built, and when no
-test runs. The 64 tests took 6.0 s on commit 3846e42, on a build folder where
+test runs. The 69 tests took 8.9 s on commit e004e1f, on a build folder where
 ``make model-test`` had run.
 
-Two faults planted in the client were each seen to fail a test of
-``test_client``: a block that came back not ready sent again from its first
+Two faults planted in the phase step code were each seen to fail a test of
+``test_controller``: a refused phase step write raised as a plain
+``BusError``, and turns truncated to a word instead of rounded. Two faults
+planted in the client were each seen to fail a test of ``test_client``: a block that came back not ready sent again from its first
 segment instead of its first segment not queued, and a block reply accepted
 whatever its count.
 

@@ -246,6 +246,15 @@ Address                    Name               Access  Reset       Fields
 0x2_0001 + 8t              FTW_HI             RW      0           next ftw of tone t, 47:32
 0x2_0002 + 8t              START_PHASE        RW      0           start phase of tone t, 32 bits
 0x2_0003 + 8t              DRIFT_SIGN         RW      0           ``s`` of tone t, 2 bits
+0x2_0004 + 8t              PHASE_STEP_A       RW      0           phase step A of tone t, 32
+                                                                  bits, ``2^-32`` turn; a write
+                                                                  is executed only if DSP_STATUS
+                                                                  bits 0 and 1 are clear in the
+                                                                  cycle it is decoded, and is
+                                                                  otherwise answered error and
+                                                                  changes nothing
+0x2_0005 + 8t              PHASE_STEP_B       RW      0           phase step B of tone t, written
+                                                                  as PHASE_STEP_A
 0x2_0100                   UPD_TIME_LO        RW      0           commit frame time 31:0
 0x2_0101                   UPD_TIME_HI        RW      0           commit frame time 47:32
 0x2_0102                   UPD_DELTA0_LO      RW      0           Δ0 31:0
@@ -563,6 +572,29 @@ must not depend on either.
        in play and any pass already armed play unchanged. The write returns
        ok because it is posted. The host writes ARM with bit 0 clear first
        when it wants to arm again.
+   * - PHASE_STEP write after an ARM with bit 0 set
+     - The order is free until DSP_STATUS shows armed. The ARM is posted and
+       acts on sram, while the write passes the dsp bridge, so the write may
+       be decoded before or after the pass is armed and is executed or
+       answered error. A host that wants new steps in the next pass writes
+       them before the ARM.
+   * - PHASE_STEP write and a start trigger
+     - They cannot meet. A start trigger is accepted only while the
+       controller is armed, and every write while DSP_STATUS shows armed or
+       playing is answered error, so no frame sees a step change. A repeating
+       sequence keeps its steps through every pass.
+   * - PHASE_STEP write and a dsp reset
+     - Refused with "not ready" while dsp is held in reset, and never
+       executed. The reset returns both registers of every tone to 0, and the
+       first write after it is executed, because the reset leaves the
+       controller neither armed nor playing.
+   * - PHASE_STEP write at the end of a sequence
+     - Executed from the first dsp cycle in which DSP_STATUS shows neither
+       armed nor playing after the last gate, or after the ramp's zero has
+       ended the sequence. A repeat pass that was armed before the zero
+       shows in DSP_STATUS until the flush at the zero has crossed to sram
+       and the armed flag back to dsp, a few cycles, and the write is
+       answered error until then.
    * - ARM with bit 0 set as a start trigger is accepted
      - Refused. The sram side sees the controller armed until it sees the
        frame playing, so the arm never lands between the two.

@@ -51,6 +51,15 @@ prefetcher can have latched them.
 A refused update gets the first reason that applies in this order: too late or
 too close, spacing, queue full.
 
+Each tone keeps its two phase steps. A segment takes the offset of its flag
+code when it loads (``A`` for code 1, ``B`` for code 2, none otherwise), and
+``step()`` reads sin and cos at ``θ = (φ + (O << 16)) mod 2^48`` with the
+offset of the segment in play, or none while the tone holds.
+``offset()`` and ``theta()`` give both for the sample ``step()`` last
+returned. ``write_phase_step()`` is refused while the controller is armed or
+playing, as in the hardware, and ``load_phase_step()`` sets a step without
+that rule for the case loader's second run (see "Phase step writes").
+
 Cases
 =====
 
@@ -66,6 +75,8 @@ Directive         Writes
 ``tone``          FTW_LO, FTW_HI, START_PHASE, DRIFT_SIGN of the tone
 ``segment``       SEG_ADDR, then SEG_DATA0 to SEG_DATA4 (144-bit packing)
 ``segraw``        as ``segment``, with the words as given
+``steps``         PHASE_STEP_A, then PHASE_STEP_B of the tone (status 0, 3 with
+                  ``expect refused``, ok or error with ``expect either``)
 ``gate``          DIR_DURATION, all sixteen DIR_TONE, DIR_COMMIT
 ``sequence``      the SEQUENCE entry
 ``condition``     GAIN_I, GAIN_Q, SKEW (18 bits), OFFSET_I, OFFSET_Q (16 bits)
@@ -76,7 +87,10 @@ Directive         Writes
 ``rearm``         REARM (block 0)
 ================  ==============================================================
 
-``rearm`` is not in the case table of the testbench document. The model takes
+An ``on`` line becomes two operations of kind AMBER_OP_HOOK with the same
+addresses, which the testbench writes at the dsp register port on the event
+(see "Phase step writes"). ``rearm`` is not in the case table of the
+testbench document. The model takes
 it because a frame that was lost can only be started again after a re-arm.
 
 A base ftw becomes active only through an update with the ``ftw`` field, as
@@ -130,6 +144,57 @@ anywhere (durations 32 to 1424, flag codes 0 to 2) is rejected. This catches
 cubics that come within the error bound of +2^17, where ``Y`` wraps and the
 amplitude jumps to −2^17.
 
+Phase step writes
+-----------------
+
+A phase step write is executed only while DSP_STATUS shows neither armed
+nor playing, so the loader follows what DSP_STATUS may show over each
+write's arrival window, from ``S`` to ``S + 316`` (the write window and 16
+samples). It takes DSP_STATUS as sure to show
+
+* playing while the model plays,
+* armed while the model is armed and a DSP_STATUS read with bit 0 in its
+  mask and value has come since the arm,
+* neither when the model is neither armed nor playing, except for 16
+  samples after a sequence ends and for the write window and 16 samples
+  after a disarm of an armed controller or an sram reset, when the flush may
+  not yet show.
+
+A write that expects ok needs "neither" over its whole window, and one with
+``expect refused`` needs "armed or playing". Anything else is rejected with
+the sample, and ``expect either`` is the way to take a write whose outcome
+is free, for example one sent after an arm and before the start. A write in
+the setup follows the same rule, so after the setup's ``arm`` it needs
+``expect either``. An arm that the model takes after the write leaves only the
+dsp reset check in the window, because the write is decoded before the
+posted arm can act. A dsp
+reset inside the window is rejected for every expectation, because the
+write is then answered not ready.
+
+The model keeps the old steps for a write of ``expect either``. To be sure
+that this changes nothing the testbench compares, the loader runs the case a
+second time with every such write taken, at the first sample of its window
+without play or at the event of its ``on`` line, and rejects the case when an
+ion differs at any sample that is not uncertain.
+
+An ``on`` line is anchored at the sample of the line before it. The model
+takes its writes after the first sequence end from there (the first sample
+that is neither playing nor armed after play) or after the first dsp reset
+from there, and the operations carry that sample in ``mask`` for the
+testbench. The loader rejects an ``on`` line
+
+* whose event does not come within the length,
+* with ``expect refused``, since the controller is then neither armed nor
+  playing,
+* anchored within 16 samples of a sequence start or end, or after the dsp
+  reset it would wait for (until the write window and 16 samples after its
+  release),
+* whose sequence ends with a repeat pass armed, because when DSP_STATUS
+  shows that pass is free,
+* or that meets the same event as another ``on`` line without following it
+  under the same anchor, because the testbench writes one group per
+  event.
+
 Front ends
 ==========
 
@@ -144,7 +209,9 @@ Command                                        Result
 ``build/model/amber_expect CASE [-o FILE]``    one line per sample: the sample, then I, Q and
                                                status of each ion
 ``build/model/amber_expect CASE --ops``        the operation list and the compare windows
-``build/model/amber_measure [--quick]``        exits non-zero when a target is missed
+``build/model/amber_measure [--quick]``        exits non-zero when a target is missed, or
+                                               when a tone with offsets differs from the
+                                               tone moved by its offset
 ``build/model/amber_encode < LINES``           per line of ``DURATION FLAGS C0 C1 C2 C3``, the
                                                four segment words, the five SEG_DATA words and
                                                the amplitude error, or ``refused``
@@ -166,8 +233,13 @@ round by 0.49 LSB in the same direction. The cubics stay within ±131063,
 The spur level is the largest FFT bin outside ±12 bins of the tone, relative
 to the tone peak, for one tone at ``A = 131071`` on the 16-bit complex output
 with unity conditioning, 65536 samples and a 7-term Blackman-Harris window.
-The figures and the commands that produced them are in
-``runs/model/figures.md``.
+The spur sweep is repeated with the phase step in play. The first 256 tones
+of the sweep (4 with ``--quick``) are each played by the controller on a
+random tone engine, with a random start phase and the same random offset in
+both phase step registers, in segments of 2047 samples that alternate codes
+1 and 2. Every sample must equal the tone at the start phase plus the offset,
+and its spur is measured as above. The figures and the commands that
+produced them are in ``runs/model/figures.md``.
 
 Not modelled
 ============
@@ -176,8 +248,15 @@ The model has no SRAM timing and no reference monitor timing. Its only
 cache underrun is that of a disarm in play, where every later segment of the
 frame finds its cache empty. The loader refuses a case in which a segment is
 due within the disarm's write window, because the outcome would then depend
-on when the write lands. After a loss it keeps playing the sequence at zero envelope and
-marks the frame lost, which is why those samples are uncertain until the next
-frame start. Segment, directory and sequence writes issued at S take effect
-in the model at S, so a case must only rewrite entries that are not about to
-be prefetched.
+on when the write lands. After a loss it keeps playing the sequence at zero
+envelope and marks the frame lost, which is why those samples are uncertain
+until the next frame start. Segment, directory and sequence writes issued at
+S take effect in the model at S, so a case must only rewrite entries that
+are not about to be prefetched.
+
+An sram reset during play empties the caches in the hardware, so each tone
+underruns at its next segment start before the ramp's zero. The model goes on
+loading segments until the zero and sets no UNDERRUN flag. The loader counts
+the samples after the reset as uncertain until the next frame start, so they
+are never compared, and the model's UNDERRUN flags are not compared with the
+hardware anywhere.

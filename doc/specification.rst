@@ -200,8 +200,8 @@ For each sample ``n`` the order of operations is:
 1. Apply the frame start (``n = 0``): every tone's phase is loaded from its
    start phase and the frame time is set to 0.
 2. Apply an update whose commit time is ``n`` (ftw values, Δ and drift rate).
-3. Form every tone's amplitude and sin/cos from ``φ(n)`` and ``Y(n)`` and mix
-   and condition them into the outputs of sample ``n``.
+3. Form every tone's amplitude from ``Y(n)`` and its sin/cos from ``θ(n)``,
+   and mix and condition them into the outputs of sample ``n``.
 4. Advance ``φ(n+1) = φ(n) + ftw + s · (Δ >>> 16)`` for every tone,
    ``Δ(n+1) = Δ(n) + r`` and the spline accumulators.
 
@@ -223,6 +223,15 @@ Phase and drift
    * - start phase register
      - 32
      - ``φ(0) = start_phase << 16``
+   * - ``A``, ``B``, phase step registers of a tone
+     - 32
+     - unsigned, ``2^32`` = one turn, as the start phase
+   * - ``O(n)``, offset of a tone in sample ``n``
+     - 32
+     - ``A``, ``B`` or 0 (section "Phase step")
+   * - ``θ``, angle of a tone
+     - 48
+     - ``θ(n) = (φ(n) + (O(n) << 16)) mod 2^48``
    * - ``s``, drift sign of a tone
      - 2
      - ``0`` none, ``1`` plus, ``3`` minus (``2`` acts as none)
@@ -244,10 +253,12 @@ every tone engine.
 Sin and cos
 -----------
 
-The top 20 bits of ``φ`` select the angle, ``θ = φ[47:28]``, split into a
-quadrant ``q = θ[19:18]``, a table address ``a = θ[17:8]`` and a residual
-``f = θ[7:0]``. One quarter-wave table ``S`` and one slope table ``D`` of 1024
-entries each are sampled at the middle of each step::
+Sin and cos are taken at the angle ``θ``, which is the phase accumulator
+moved by the tone's offset. ``φ`` itself never takes the offset. The top 20
+bits of ``θ`` give a quadrant ``q = θ[47:46]``, a table address
+``a = θ[45:36]`` and a residual ``f = θ[35:28]``. One quarter-wave table ``S``
+and one slope table ``D`` of 1024 entries each are sampled at the middle of
+each step::
 
    K      = 131071
    α(a)   = (a + 0.5) · (π/2) / 1024
@@ -310,8 +321,8 @@ to all tones. The engine's amplitude output is::
 
    A_env(n) = (A(n) · E(n)) >>> 17
 
-A tone that is holding (no segment, waiting, idle, or after its segments have
-ended) has ``A = 0``.
+A tone that is holding (no segment, waiting, idle, after its segments have
+ended, or after an underrun) has ``A = 0`` and ``O = 0``.
 
 Envelope ramp
 -------------
@@ -351,8 +362,8 @@ Mixer and combiner
 
 For ion ``i`` with red tone ``r = 2i`` and blue tone ``b = 2i+1``::
 
-   I_sum = A_env,r · cos φ_r + A_env,b · cos φ_b
-   Q_sum = A_env,r · sin φ_r + A_env,b · sin φ_b
+   I_sum = A_env,r · cos θ_r + A_env,b · cos θ_b
+   Q_sum = A_env,r · sin θ_r + A_env,b · sin θ_b
    I_m   = sat((I_sum + 2^16) >>> 17, 18)
    Q_m   = sat((Q_sum + 2^16) >>> 17, 18)
 
@@ -398,9 +409,11 @@ to 1424 is measured with full-range Chebyshev cubics, ramps and random cubics,
 each also with its coefficients nudged so that all four words round the same
 way.
 
-The figures of the latest full run are in the model's run record
-(``runs/model/figures.md``): 1.946 LSB worst amplitude error and −93.3 dB
-worst spur.
+An offset only moves the angle at which the same tables are read, so both
+targets hold for segments of every flag code. The figures of the latest full
+run are in the model's run record (``runs/model/figures.md``): 1.946 LSB
+worst amplitude error and −93.3 dB worst spur, and also −93.3 dB for tones
+played with offsets.
 
 Segments
 ========
@@ -433,9 +446,10 @@ A segment is one SRAM burst of four 36-bit words at a segment address
      - 35:0
      - ``d3``, 36 bits signed
 
-Flags code 0 is a spline segment. Codes 1 and 2 are kept for the phase step of
-a later release and play as code 0 in this one. Any other code plays the
-segment at zero amplitude for its duration and sets the segment error flag. A
+Flags codes 0, 1 and 2 are spline segments. Code 0 plays at the frame phase,
+and codes 1 and 2 play with the tone's phase step A or B (section "Phase
+step"). Any other code plays the segment at zero amplitude for its duration
+and sets the segment error flag. A
 duration below 32 plays as 32 and sets the segment error flag. Durations from
 32 to 1424 are within the precision target. Longer ones (to 2047) play as
 written and set the segment error flag.
@@ -606,6 +620,113 @@ overtakes a segment written before it. A segment is written to the SRAM only
 when all five of its words have reached sram since the last SEG_ADDR write,
 the last segment or an sram reset ("Controller interface", section "Block 1,
 sram").
+
+Phase step
+==========
+
+Echo sequences shift the phase of a tone between the parts of a gate. Each
+tone has two phase step registers, ``A`` (PHASE_STEP_A) and ``B``
+(PHASE_STEP_B), in the format of the start phase, and every segment chooses
+with its flag code which of them it plays with. The offset only moves the
+angle at which sin and cos are read. The phase accumulator runs on as
+before, so a tone is back on the frame phase in the first sample of a
+segment with code 0.
+
+=========  ====================================================
+Code       Offset ``O`` while the segment plays
+=========  ====================================================
+0          0, the frame phase
+1          ``A`` of the tone
+2          ``B`` of the tone
+3 to 15    0, and the segment plays zero amplitude and sets
+           the segment error flag
+=========  ====================================================
+
+The host writes the steps between sequences, because the controller refuses
+them while it is armed or playing ("Controller interface", section "Block 2,
+dsp"). A frame therefore never sees a step change, and a repeating sequence
+plays every pass with the same steps. A dsp reset returns both registers of
+every tone to 0.
+
+An echo gate
+------------
+
+Ion 2 plays a 1200-sample echo gate on tones 4 and 5, both a half turn away
+for the second half. Before arming, the host writes ``A = 0x8000_0000`` for
+tones 4 and 5. Each tone plays two segments of 600 samples, the first with
+code 0 and the second with code 1. Samples 0 to 599 play at the frame phase,
+and samples 600 to 1199 have ``θ = φ + 2^47``. That moves the quadrant by two
+and leaves ``a`` and ``f`` as they are, so sin and cos of the second half are
+exactly those of the frame phase with the sign changed. The next entry of the
+sequence is a plain gate with code 0 segments, and its first sample is on the
+frame phase again (``θ = φ``), because ``φ`` never took the offset.
+
+Arithmetic
+----------
+
+For tone ``t`` in sample ``n``::
+
+   O(n) = A_t   when the segment that plays sample n has code 1
+          B_t   when it has code 2
+          0     for code 0 and codes 3 to 15, and while the tone holds
+   θ(n) = (φ(n) + (O(n) << 16)) mod 2^48
+
+A step is an unsigned 32-bit fraction of a turn, and a negative step is its
+two's complement: ``A = 0xFFFF_FFFF`` is ``−2^-32`` turn and
+``B = 0xC000_0000`` a quarter turn back. The sum wraps at one turn, so a
+phase just below ``2^48`` with ``A = 1`` gives an angle just above 0.
+
+A tone holds with ``O = 0`` when it has no segment in the gate, while the
+sequence waits for a trigger or is idle, after its segments have ended, and
+after an underrun. Its amplitude is zero then, so the offset has no effect
+on the outputs. A segment cut at the gate end, or one clamped to 32 samples,
+keeps its offset for every sample it plays. A code 1 segment at sample 0 of a
+frame plays with its offset from sample 0.
+
+Segments during a ramp
+----------------------
+
+A ramp does not stop the sequence before its zero. Until then each tone
+loads its next segment at the segment's start, when its cache holds it, and
+plays it with its code and offset at the falling envelope. A segment does
+not load when:
+
+* its start is at or after the sample in which the ramp reaches zero,
+  because that sample ends the sequence,
+* its tone has underrun earlier in the frame,
+* the caches were emptied before its start, by a disarm (ARM with bit 0
+  clear) or by an sram reset, so the tone finds its cache empty and
+  underruns there,
+* or its gate has no descriptor, which ends the sequence for every tone.
+
+A segment that does not load plays zero amplitude, and its offset cannot be
+seen. The RTL and the model follow this rule, except that the model does not
+empty the caches at an sram reset ("Reference model", section "Not
+modelled").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ramp
+     - Caches until the ramp's zero
+     - Segments that load before the zero
+   * - reference loss, misalignment, link or eth reset
+     - kept and refilled
+     - every segment whose start comes before the zero
+   * - abort
+     - kept and refilled
+     - every segment whose start comes before the zero
+   * - underrun after a disarm
+     - emptied by the disarm
+     - none whose start comes after the flush; each tone underruns there
+   * - sram reset during play
+     - emptied by the reset
+     - none whose start comes after the flush; each tone underruns there
+
+For example, a reference loss with step 0 of its ramp in sample 590 of the
+echo gate above loads the code 1 segments at sample 600. They play half a
+turn away at ``E(10)`` to ``E(15)``, and the zero in sample 606 ends the
+gate.
 
 SRAM and prefetch
 =================

@@ -42,6 +42,8 @@ Directive                                              Meaning
                                                        segments; tones not named have none
 ``sequence I G [wait K] [last]``                       sequence entry I
 ``condition ION GI GQ K OI OQ``                        conditioning of an ion
+``steps T A B [expect refused|either]``                PHASE_STEP_A and PHASE_STEP_B of tone T, decimal
+                                                       (negative taken modulo 2^32) or hexadecimal
 ``update TIME|asap [ftw] [delta0 V] [rate V]``         queue an update (``ftw`` takes the current tone values);
                                                        ``expect refused`` may follow
 ``arm [repeat]``                                       arm write
@@ -61,6 +63,8 @@ Directive                                              Meaning
                                                        2048 by default), and check it against the model
 ``at S force epoch_mismatch|divider_phase P``          test hooks of the clock models
 ``at S expect zero N``                                 from S, N samples of zero words with the lost flag
+``on sequence_end|dsp_reset_end steps T A B [...]``    the two writes of ``steps`` at the dsp register port
+                                                       on the first such event after the line before
 =====================================================  =====================================================
 
 A write issued ``at S`` reaches the controller within a few microseconds of
@@ -90,6 +94,45 @@ Option                      Effect
 the register path of uploads stays covered, and every other case uploads
 through segment blocks.
 
+Phase step writes
+-----------------
+
+``steps`` writes go through the host like every other register write, in
+the setup or at about sample S. Both must return ok and the model takes
+them, unless the line ends with ``expect refused`` (both must return error
+and the model keeps the old steps) or ``expect either`` (each may return ok
+or error, the testbench prints which, and the model keeps the old steps).
+The loader takes each expectation only where it holds wherever the write
+lands in its window ("Reference model", section "Phase step writes").
+
+An ``on`` line waits for its event from the sample of the line before it,
+and its writes do not go through the host. The testbench drives them
+straight into the dsp block's register port below the register bridge, with
+``force`` on the request, write, address and data nets between the bus and
+``dsp_core`` in ``amber_top`` (``dsp_reg_*``), one write after the other's
+acknowledge, and takes the status from the acknowledge. For
+``sequence_end`` the first write goes in the first dsp cycle, after the
+controller has played from the anchor on, in which ``dsp_armed`` and
+``dsp_playing`` (DSP_STATUS bits 0 and 1) are both low. For
+``dsp_reset_end`` it goes in the first dsp cycle after ``dsp_rst`` falls at
+the end of a reset that began after the anchor. The bridge must have no
+access in flight then, and its synchronized ready flag is forced low while
+the writes run, so that a host access to block 2 in that time is refused
+with not ready instead of meeting them.
+
+The case fails when an ``on`` line never sees its event, when a write sees
+no acknowledge within 64 dsp cycles or returns another status than expected,
+and when the event comes away from the model's sample of it by more than two
+samples. A dsp reset ends when the host's release arrives, so its event may
+also come up to the write slack, the link latency and 16 samples later than
+the model's. The netlist has no such nets, so a case with an ``on`` line
+fails there.
+
+``steps_directive_hooks`` runs each kind once: a write refused while a gate
+plays, and writes after the arm and at both events with ``expect either``.
+Every segment has code 0, so the case holds with and without the phase step
+registers. On the release-1.0 RTL the writes return error.
+
 Running the cases
 =================
 
@@ -98,7 +141,9 @@ primitive models and the testbench, links the reference model, and runs every
 case in ``tests/cases/``, three at a time. It prints one line per case and a
 last line ``N passed, N failed``, and it fails when a case fails or when no
 case ran. ``make sim-case CASE=name`` runs one case and shows its whole log.
-Every log is kept in ``build/tb/logs/``.
+Every log is kept in ``build/tb/logs/``. Each build removes the old
+simulator first, because Verilator's own makefile does not list the model
+library and would otherwise keep an old model linked in.
 
 ``make sim-coverage`` runs every case again in a build with line coverage
 and prints the RTL line coverage per file and in total. It fails below

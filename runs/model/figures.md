@@ -2,14 +2,16 @@
 
 Both precision targets are met by the bit-exact model. The figures below come
 from one full run of `make model-figures` (which runs
-`build/model/amber_measure`), 67 s on one core. `make model-test` runs the
-reduced sweep (`amber_measure --quick`) in about 2 s.
+`build/model/amber_measure`) on the model of commit a9cbecb, with the phase
+step, 89 s on one core. `make model-test` runs the reduced sweep
+(`amber_measure --quick`) in about 3 s.
 
-| Measurement | Target | Worst | Where |
-|---|---|---|---|
-| Amplitude error | at most 2 output LSB | 1.946 LSB | random cubic, words rounded up, duration 1423, sample 1422 |
-| Spur, listed tones | at least 90 dB below the tone | −93.32 dB | ftw 0x800000000002 (Nyquist), spur at DC |
-| Spur, random tones | at least 90 dB below the tone | −104.65 dB | ftw 0x803390251085, spur at DC |
+| Measurement | Target | Release 1.0 | Commit a9cbecb | Where |
+|---|---|---|---|---|
+| Amplitude error | at most 2 output LSB | 1.946 LSB | 1.946 LSB | random cubic, words rounded up, duration 1423, sample 1422 |
+| Spur, listed tones | at least 90 dB below the tone | −93.32 dB | −93.32 dB | ftw 0x800000000002 (Nyquist), spur at DC |
+| Spur, random tones | at least 90 dB below the tone | −104.65 dB | −104.65 dB | ftw 0x803390251085, spur at DC |
+| Spur, tones with offsets | at least 90 dB below the tone | not measured | −93.32 dB | ftw 0x3fffffffffff, tone 1, offset 0xcd6a50a1, spur at DC |
 
 ```
 amplitude: durations 32 to 1424, 17 shapes, 71043 cubics
@@ -17,7 +19,13 @@ amplitude: worst 1.946 LSB (random 3, words rounded up, duration 1423, sample 14
 spurs: 2048 tones (198 listed, 1850 random), 2708 records of 65536 samples, 7-term Blackman-Harris, 12 bins excluded
 spurs: worst -93.32 dB at ftw 0x800000000002 (tone bin 32768, spur bin 0), target -90 dB: met
 spurs: worst random tone -104.65 dB at ftw 0x803390251085 (tone bin 32820, spur bin 0)
+offsets: 256 tones on random tones 0 to 15, random PHASE_STEP_A = PHASE_STEP_B, codes 1 and 2 in turn, every record equal to the tone moved by its offset
+offsets: worst -93.32 dB at ftw 0x3fffffffffff (tone 1, offset 0xcd6a50a1, tone bin 16384, spur bin 0), target -90 dB: met
 ```
+
+The amplitude and spur lines are the same as in release 1.0, which is
+expected: the phase step changes neither the spline nor the tables, and the
+offset sweep draws its random numbers after the other two.
 
 ## Amplitude error
 
@@ -55,3 +63,17 @@ values whose rounding differs by one LSB in I and in Q, which leaves half an
 LSB of DC in each. The random tones stay below −104 dB. Only one tone of
 unity conditioning was measured, with no offsets, skew, second tone or
 envelope below unity.
+
+## Spurs with the phase step
+
+The sweeps above read sin and cos at the accumulator's phase alone, so they
+do not exercise the offset. A third sweep plays the first 256 tones of the
+list above through the controller, each on a random tone engine with a
+random start phase and one random offset in both PHASE_STEP_A and
+PHASE_STEP_B, in 33 segments of 2047 samples that alternate codes 1 and 2.
+All 256 records were equal, sample for sample, to the same tone at its start
+phase plus the offset, which is the rule of the specification: the offset
+moves the angle and nothing else. The worst spur, −93.32 dB at fs/4 − 1, is
+the DC spur of the listed tones at another phase. Offsets that differ
+between A and B were not measured here, because the phase jump at each
+segment boundary is part of the wanted signal and would show as sidebands.
