@@ -158,7 +158,9 @@ samples). It takes DSP_STATUS as sure to show
 * neither when the model is neither armed nor playing, except for 16
   samples after a sequence ends and for the write window and 16 samples
   after a disarm of an armed controller or an sram reset, when the flush may
-  not yet show.
+  not yet show, and for the write window, 16 samples and the 17 of the ramp
+  after an abort, reference event, forced epoch mismatch or reset that
+  starts a ramp in play, whose cause reaches dsp later than in the model.
 
 A write that expects ok needs "neither" over its whole window, and one with
 ``expect refused`` needs "armed or playing". Anything else is rejected with
@@ -181,7 +183,10 @@ An ``on`` line is anchored at the sample of the line before it. The model
 takes its writes after the first sequence end from there (the first sample
 that is neither playing nor armed after play) or after the first dsp reset
 from there, and the operations carry that sample in ``mask`` for the
-testbench. The loader rejects an ``on`` line
+testbench. Their ``arg`` has AMBER_HOOK_LATE set when the hardware's event
+may come up to a write window later: always for a dsp reset, whose release
+comes through the host, and for a sequence ended by a ramp of such a
+cause. The loader rejects an ``on`` line
 
 * whose event does not come within the length,
 * with ``expect refused``, since the controller is then neither armed nor

@@ -123,9 +123,11 @@ with not ready instead of meeting them.
 The case fails when an ``on`` line never sees its event, when a write sees
 no acknowledge within 64 dsp cycles or returns another status than expected,
 and when the event comes away from the model's sample of it by more than two
-samples. A dsp reset ends when the host's release arrives, so its event may
-also come up to the write slack, the link latency and 16 samples later than
-the model's. The netlist has no such nets, so a case with an ``on`` line
+samples. A dsp reset ends when the host's release arrives, and a sequence
+ended by the ramp of an abort, a reference event or a reset ends when that
+cause has reached dsp, so for these events, which the model marks late, the
+event may also come up to the write slack, the link latency and 33 samples
+(16 of margin and the ramp) later than the model's. The netlist has no such nets, so a case with an ``on`` line
 fails there.
 
 ``steps_directive_hooks`` runs each kind once: a write refused while a gate

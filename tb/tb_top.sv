@@ -29,6 +29,10 @@ module tb_top;
 
   localparam int HOOK_SEQUENCE_END = 1;
   localparam int HOOK_DSP_RESET_END = 2;
+  localparam int HOOK_LATE = 16;
+  // samples a late event may trail the model beyond the write slack and the
+  // link latency: the status margin of the model and the ramp
+  localparam int HOOK_LATE_MARGIN = 16 + 17;
 
   localparam logic [19:0] REG_ID = 20'h0_0000;
   localparam logic [19:0] REG_STATUS = 20'h0_0002;
@@ -892,6 +896,7 @@ module tb_top;
   int      hook_count [$];
   longint  hook_anchor [$];
   int      hook_event [$];
+  bit      hook_late [$];
   longint  hook_model_sample [$];
   longint  hook_sample [$];
 
@@ -903,14 +908,16 @@ module tb_top;
       if (kind != OP_HOOK)
         continue;
       last = hook_first.size() - 1;
-      if (last >= 0 && hook_first[last] + hook_count[last] == index && hook_anchor[last] == at && hook_event[last] == arg) begin
+      if (last >= 0 && hook_first[last] + hook_count[last] == index && hook_anchor[last] == at &&
+          hook_event[last] == (arg & ~HOOK_LATE)) begin
         hook_count[last] = hook_count[last] + 1;
         continue;
       end
       hook_first.push_back(index);
       hook_count.push_back(1);
       hook_anchor.push_back(at);
-      hook_event.push_back(arg);
+      hook_event.push_back(arg & ~HOOK_LATE);
+      hook_late.push_back((arg & HOOK_LATE) != 0);
       hook_model_sample.push_back(longint'(unsigned'(mask)));
       hook_sample.push_back(NO_SAMPLE);
     end
@@ -988,8 +995,10 @@ module tb_top;
 `endif
   endtask
 
-  // The sequence ends in dsp within a sample of the model's end. A dsp reset
-  // ends when the host's release arrives, up to the write slack late.
+  // A sequence ends in dsp within a sample of the model's end, unless the
+  // model marks the event late: a dsp reset ends when the host's release
+  // arrives, and a ramp whose cause came through the host or the reference
+  // monitor ends the sequence up to the write slack after the model.
   task automatic check_hooks();
     longint early, late;
     foreach (hook_first[group]) begin
@@ -999,8 +1008,9 @@ module tb_top;
         continue;
       end
       early = hook_model_sample[group] - 2;
-      late = hook_event[group] == HOOK_SEQUENCE_END ? hook_model_sample[group] + 2 :
-             hook_model_sample[group] + latency_pins - latency_start + longint'(WRITE_SLACK_NS / SAMPLE_NS) + 16;
+      late = !hook_late[group] ? hook_model_sample[group] + 2 :
+             hook_model_sample[group] + latency_pins - latency_start + longint'(WRITE_SLACK_NS / SAMPLE_NS) +
+             HOOK_LATE_MARGIN;
       if (hook_sample[group] < early || hook_sample[group] > late)
         fail($sformatf("the 'on' line of sample %0d saw its event at sample %0d, the model at %0d (%0d to %0d allowed)",
                        hook_anchor[group], hook_sample[group], hook_model_sample[group], early, late));

@@ -28,7 +28,10 @@ enum amber_op_kind {
 /* events of AMBER_OP_HOOK */
 enum amber_hook_event {
   AMBER_HOOK_SEQUENCE_END = 1,    /* first dsp cycle with DSP_STATUS bits 0 and 1 clear after a sequence */
-  AMBER_HOOK_DSP_RESET_END = 2    /* first dsp cycle after a dsp reset */
+  AMBER_HOOK_DSP_RESET_END = 2,   /* first dsp cycle after a dsp reset */
+  AMBER_HOOK_LATE = 16            /* or'ed into arg: the event may come up to a write window after the
+                                     model's, because what brings it arrives through the host or the
+                                     reference monitor */
 };
 
 /* expected status of a write whose acceptance is free: ok or error, logged */

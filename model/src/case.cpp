@@ -30,6 +30,8 @@ constexpr int64_t kLockMargin = 16;
 // Samples by which DSP_STATUS may show the end of a sequence, or the flush
 // of a disarm or an sram reset that has landed, later than the model.
 constexpr int64_t kStatusMargin = 16;
+// Samples from step 0 of the envelope ramp to its zero.
+constexpr int64_t kRampLength = 17;
 // Longest wait-trigger latency a case may rely on.
 constexpr int64_t kTriggerMargin = 64;
 // Samples the testbench waits after a setup update so that it commits.
@@ -829,9 +831,18 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
   int64_t release_until = -1;
   int64_t dsp_reset_at = -1;
   int64_t play_changed = INT64_MIN / 2;
+  bool late_end = false;
   std::vector<StepWindow> step_windows;
   std::vector<Hook> hooks;
   std::vector<StepWindow> free_writes;
+
+  // A ramp whose cause comes through the host or the reference monitor ends
+  // the sequence in the hardware up to a write window after the model.
+  auto free_ramp = [&](int64_t s) {
+    if (!model->playing()) return;
+    unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin + kRampLength);
+    late_end = true;
+  };
 
   auto step_state = [&](int64_t s) {
     if (model->in_reset() || s <= reset_until) return kStepReset;
@@ -953,21 +964,25 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
             for (Hook &hook : hooks)
               if (hook.action->hook == AMBER_HOOK_DSP_RESET_END) hook.seen = true;
           } else if (a.arg == 1) {
+            free_ramp(s);
             model->sram_reset();
             unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin);
           } else if (a.arg != 5) {
+            free_ramp(s);
             model->reference_loss();
           }
           if (a.arg != 5) open_until_start(a);
           break;
         case Action::kReference:
           if (a.arg == 1 || a.arg == 2 || (a.arg == 3 && a.value != 10000)) {
+            free_ramp(s);
             model->reference_loss();
             open_until_start(a);
           }
           break;
         case Action::kForce:
           if (a.arg == 1) {
+            free_ramp(s);
             model->reference_loss();
             open_until_start(a);
           }
@@ -984,6 +999,7 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     SampleOut out = model->step();
     c->samples[size_t(s)] = out;
     if (was_playing != model->playing()) play_changed = s;
+    if (out.frame_start) late_end = false;
     if (was_playing && !model->playing()) unsettled_until = std::max(unsettled_until, s + kStatusMargin);
 
     // "on" lines whose event this sample brings act from the next one
@@ -1003,8 +1019,10 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
         continue;
       }
       hook.event = s + 1;
-      c->ops[hook.first_op].mask = uint32_t(hook.event);
-      c->ops[hook.first_op + 1].mask = uint32_t(hook.event);
+      for (size_t op = hook.first_op; op < hook.first_op + 2; ++op) {
+        c->ops[op].mask = uint32_t(hook.event);
+        if (a.hook == AMBER_HOOK_DSP_RESET_END || late_end) c->ops[op].arg |= AMBER_HOOK_LATE;
+      }
       if (!a.expect_either) write_steps(a);
       else if (apply_either) load_steps(a);
     }
@@ -1084,6 +1102,7 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       } else if (a.kind == Action::kTone) {
         if (a.tone.sign != model->tone_registers(a.arg).sign) uncertain.push_back({s, s + kWriteWindow, a.line});
       } else if (a.kind == Action::kAbort) {
+        free_ramp(s);
         open_until_start(a);
       } else if (a.kind == Action::kArm) {
         // A write before an arm lands before it, so only a reset can still meet it.

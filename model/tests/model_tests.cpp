@@ -911,7 +911,7 @@ TEST(case_steps) {
   CHECK(hooks[0].arg == AMBER_HOOK_SEQUENCE_END && hooks[0].at == 2100 && hooks[0].mask == 2400 &&
             hooks[1].addr == 0x20005 && hooks[1].data == 8 && hooks[1].status == 0,
         "sequence end at %u", hooks[0].mask);
-  CHECK(hooks[2].arg == AMBER_HOOK_DSP_RESET_END && hooks[2].mask == 2620 && hooks[2].addr == 0x20014 &&
+  CHECK(hooks[2].arg == (AMBER_HOOK_DSP_RESET_END | AMBER_HOOK_LATE) && hooks[2].mask == 2620 && hooks[2].addr == 0x20014 &&
             hooks[3].status == AMBER_STATUS_OK_OR_ERROR,
         "dsp reset end at %u", hooks[2].mask);
 
@@ -978,6 +978,34 @@ TEST(case_steps_rejects) {
     CHECK(!c, "case %d was accepted", index - 1);
     CHECK(std::strstr(err, b.message), "case %d: message '%s'", index - 1, err);
   }
+}
+
+TEST(case_steps_after_abort) {
+  // the abort lands anywhere in its window, and so does the end of the sequence
+  std::string path = write_temp("steps_abort", std::string(kStepsHead) +
+                                                   "arm\n"
+                                                   "at 0 start\n"
+                                                   "at 100 read 0 0\n"
+                                                   "on sequence_end steps 0 7 8\n"
+                                                   "at 200 abort\n"
+                                                   "at 250 steps 1 1 2 expect either\n"
+                                                   "at 560 steps 1 1 2\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  amber_op hook;
+  for (int k = 0; k < amber_case_op_count(c); ++k) {
+    amber_case_op(c, k, &hook);
+    if (hook.kind == AMBER_OP_HOOK) break;
+  }
+  CHECK(hook.arg == (AMBER_HOOK_SEQUENCE_END | AMBER_HOOK_LATE) && hook.mask == 217, "hook %d at %u", hook.arg,
+        hook.mask);
+  amber_case_free(c);
+
+  path = write_temp("steps_abort_bad", std::string(kStepsHead) + "arm\nat 0 start\nat 200 abort\nat 400 steps 1 1 2\n");
+  c = amber_case_load(path.c_str(), err, sizeof err);
+  if (c) amber_case_free(c);
+  CHECK(!c && std::strstr(err, "line 11: DSP_STATUS may show armed or playing at sample 400"), "%s", c ? "accepted" : err);
 }
 
 TEST(case_steps_either_kept) {
