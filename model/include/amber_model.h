@@ -217,7 +217,9 @@ class Controller {
   void start_trigger();
   void trigger(int input);
   void reference_loss();
-  void sram_reset();
+  // late_flush: dsp sees the reset in the step cycle, so the segments due in
+  // the ramp's first sample still load
+  void sram_reset(bool late_flush = false);
   void dsp_reset(int64_t samples);
 
   SampleOut step();
@@ -311,6 +313,8 @@ class Controller {
   // Caches and descriptor FIFO flushed with no pass behind them, so every
   // later load of this frame finds them empty.
   bool flushed_ = false;
+  // an sram reset seen in the step cycle leaves the segments due in step 0
+  bool caches_held_ = false;
   uint32_t starved_ = 0;
 
   uint32_t entry_ = 0;

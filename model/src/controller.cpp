@@ -122,10 +122,16 @@ void Controller::reference_loss() {
   if (ramp_step_ < 0) ramp_step_ = 0;
 }
 
-// caches flushed, and a gate in play loses its segments
-void Controller::sram_reset() {
+// The caches and the descriptor FIFO empty as the ramp starts, so every
+// segment and gate due from here on underruns. dsp takes the ready flag one
+// dsp cycle before the caches show empty, and when that cycle is the step,
+// the segments due in the ramp's first sample still load.
+void Controller::sram_reset(bool late_flush) {
   flush_prefetch();
-  if (playing()) reference_loss();
+  flushed_ = true;
+  if (!playing()) return;
+  caches_held_ = late_flush;
+  reference_loss();
 }
 
 void Controller::dsp_reset(int64_t samples) {
@@ -154,6 +160,11 @@ void Controller::reset_dsp_state() {
   underrun_seen_ = false;
   starved_ = 0;
   for (TonePlay &play : play_) play = TonePlay();
+  cut_flags_ = 0;
+  segment_error_flags_ = 0;
+  underrun_flags_ = 0;
+  frames_started_ = 0;
+  triggers_refused_ = 0;
 }
 
 void Controller::begin_entry(uint32_t index, bool first) {
@@ -214,7 +225,7 @@ void Controller::load_segments() {
   for (int t = 0; t < kTones; ++t) {
     TonePlay &play = play_[t];
     if (play.active || play.done) continue;
-    if (flushed_ || (starved_ >> t & 1)) {
+    if ((flushed_ && !caches_held_) || (starved_ >> t & 1)) {
       if (!(starved_ >> t & 1)) underrun(1u << t);
       play.done = true;
       continue;
@@ -335,6 +346,7 @@ SampleOut Controller::step() {
     }
     if (gate_sample_ >= gate_.duration) end_gate();
   }
+  caches_held_ = false;
 
   return out;
 }

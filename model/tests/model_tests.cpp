@@ -437,6 +437,66 @@ TEST(ramp_end_leaves_repeat_unarmed) {
   CHECK(b.model.triggers_refused() == 2 && b.model.frames_started() == 2, "start refused after the abort");
 }
 
+TEST(sram_reset_empties_caches) {
+  for (bool late : {false, true}) {
+    Bench b;
+    // tone 0 needs a segment at 64, tone 2 at 70 inside the ramp, tone 4 at 100 after its zero
+    b.segment(0, constant_segment(64, 4000));
+    b.segment(1, constant_segment(64, 8000));
+    b.segment(10, constant_segment(70, 4000));
+    b.segment(11, constant_segment(70, 8000));
+    b.segment(20, constant_segment(100, 4000));
+    b.segment(21, constant_segment(100, 8000));
+    GateEntry gate;
+    gate.duration = 300;
+    gate.first[0] = 0, gate.count[0] = 2;
+    gate.first[2] = 10, gate.count[2] = 2;
+    gate.first[4] = 20, gate.count[4] = 2;
+    b.model.write_gate(0, gate);
+    b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+    b.model.arm(false);
+    b.model.start_trigger();
+    b.run(64);
+    b.model.sram_reset(late);
+    b.run(40);
+
+    CHECK(!b.out[63].lost && b.out[64].lost, "lost from step 0");
+    CHECK(b.amp(64, 1) == 1000 && b.amp(66, 1) < 1000 && b.amp(70, 1) == 0, "ramp from 64, tone 2 underruns at 70");
+    CHECK(b.out[79].gate_active && !b.out[80].gate_active && !b.model.playing(), "the zero ends the gate");
+    if (late) {
+      CHECK(b.amp(64, 0) == 2000 && b.amp(65, 0) > 0, "tone 0 still loads at 64");
+      CHECK(b.model.underrun_flags() == (1u << 2), "underrun flags %x", b.model.underrun_flags());
+    } else {
+      CHECK(b.amp(64, 0) == 0, "tone 0 underruns at 64");
+      CHECK(b.model.underrun_flags() == ((1u << 0) | (1u << 2)), "underrun flags %x", b.model.underrun_flags());
+    }
+  }
+
+  // a gate due in step 0 keeps its descriptor, one due later has none
+  for (int boundary : {64, 66}) {
+    Bench b;
+    b.segment(0, constant_segment(200, 4000));
+    GateEntry gate;
+    gate.duration = uint32_t(boundary);
+    gate.first[6] = 0, gate.count[6] = 1;
+    b.model.write_gate(0, gate);
+    b.model.write_sequence(0, SequenceEntry{0, false, 0, false});
+    b.model.write_sequence(1, SequenceEntry{0, false, 0, true});
+    b.model.arm(false);
+    b.model.start_trigger();
+    b.run(64);
+    b.model.sram_reset(true);
+    b.run(40);
+    if (boundary == 64) {
+      CHECK(b.amp(64, 3) == 1000 && b.out[79].gate_active && !b.out[80].gate_active, "second gate to the zero");
+      CHECK(b.model.underrun_flags() == 0, "underrun flags %x", b.model.underrun_flags());
+    } else {
+      CHECK(b.out[65].gate_active && !b.out[66].gate_active, "no descriptor at 66");
+      CHECK(b.model.underrun_flags() == 0xffffu, "underrun flags %x", b.model.underrun_flags());
+    }
+  }
+}
+
 // phase step
 TEST(phase_step_arithmetic) {
   const uint64_t turn = uint64_t(1) << 48;
