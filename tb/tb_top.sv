@@ -27,6 +27,8 @@ module tb_top;
   localparam int OP_READBACK = 11;
   localparam int OP_HOOK = 12;
 
+  localparam int READ_MODEL = 1;
+
   localparam int HOOK_SEQUENCE_END = 1;
   localparam int HOOK_DSP_RESET_END = 2;
   localparam int HOOK_LATE = 16;
@@ -43,6 +45,7 @@ module tb_top;
   localparam logic [19:0] REG_PREFETCH_STATUS = 20'h1_0041;
   localparam logic [19:0] REG_DSP_STATUS = 20'h2_0401;
   localparam logic [19:0] REG_ABORT = 20'h2_0400;
+  localparam logic [19:0] REG_UNDERRUN = 20'h2_0403;
   localparam logic [19:0] REG_LINK_STATUS_L = 20'h3_0000;
   localparam logic [19:0] REG_LINK_STATUS_R = 20'h4_0000;
   localparam logic [19:0] REG_TAG_ERRORS_L = 20'h3_0002;
@@ -59,9 +62,18 @@ module tb_top;
   import "DPI-C" function int tb_case_window(input int index, output longint first, output longint last);
   import "DPI-C" function int tb_case_expected(input longint sample, input int ion, output int i,
                                                output int q, output int status);
-  import "DPI-C" function int tb_case_moved_open(input string path, input longint from, input longint to);
+  import "DPI-C" function int tb_case_moved_open(input string path, input longint from, input longint to,
+                                                 input int late);
   import "DPI-C" function int tb_case_moved_expected(input longint sample, input int ion, output int i,
                                                      output int q, output int status);
+  import "DPI-C" function void tb_case_place(input longint from, input longint to, input int late);
+  import "DPI-C" function int tb_case_placed_open(input string path);
+  import "DPI-C" function int tb_case_moved_read_value(input int index, output int value);
+  import "DPI-C" function int tb_case_fit_count();
+  import "DPI-C" function int tb_case_fit(input int index, output longint at, output longint last,
+                                          output int sram_reset);
+  import "DPI-C" function int tb_case_lost_step_count();
+  import "DPI-C" function int tb_case_lost_step(input int index, output longint first, output longint last);
   import "DPI-C" function int tb_case_capture(input int index, output int kind, output longint first,
                                               output longint last);
   import "DPI-C" function int tb_case_readback(input int index, output int ions, output int first,
@@ -242,6 +254,10 @@ module tb_top;
   int checked = 0;
   bit expect_write [$];
   int expect_addr [$], expect_data [$], expect_mask [$], expect_status [$];
+  // case operation of each posted access, -1 for the testbench's own, and
+  // the value each case read returned
+  int expect_op [$];
+  logic [31:0] read_result [int];
 
   // case sample of each posted access and its time on the grid, -1 without one
   localparam longint NO_SAMPLE = -1;
@@ -763,6 +779,8 @@ module tb_top;
       else if (got == 2'd0 && (value & expect_mask[checked]) != (expect_data[checked] & expect_mask[checked]))
         fail($sformatf("read 0x%05x returned 0x%08x, expected 0x%08x under mask 0x%08x", expect_addr[checked],
                        value, expect_data[checked], expect_mask[checked]));
+      if (!expect_write[checked] && got == 2'd0 && expect_op[checked] >= 0)
+        read_result[expect_op[checked]] = value;
       checked = checked + 1;
     end
   endtask
@@ -779,6 +797,7 @@ module tb_top;
     expect_data.push_back(data);
     expect_mask.push_back(32'h0);
     expect_status.push_back(status);
+    expect_op.push_back(-1);
     expect_sample.push_back(sample);
     expect_due.push_back(due);
     if (send)
@@ -811,6 +830,7 @@ module tb_top;
       expect_data.push_back(data);
       expect_mask.push_back(mask);
       expect_status.push_back(status);
+      expect_op.push_back(next_operation);
       // setup accesses run before the first start and have no sample
       if (frame_base >= 0 && at >= 0) begin
         expect_sample.push_back(at);
@@ -1128,6 +1148,40 @@ module tb_top;
     end
   endtask
 
+  // Samples compared with the model, by the compare windows or by a ramp fit
+  bit sample_compared [longint];
+
+  // Where a re-arm lands, the lost flag falls: the first sample of each
+  // re-arm window whose received status shows it clear, or past the window.
+  longint lost_step_first [$], lost_step_last [$], lost_step_at [$];
+
+  task automatic find_lost_steps();
+    longint first, last, at;
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    for (int k = 0; k < tb_case_lost_step_count(); k++) begin
+      void'(tb_case_lost_step(k, first, last));
+      if (last < first)
+        continue;
+      at = last + 1;
+      for (longint s = first; s <= last && at > last; s++)
+        if (received(0, s, got_i, got_q, got_status) && !got_status[2])
+          at = s;
+      lost_step_first.push_back(first);
+      lost_step_last.push_back(last);
+      lost_step_at.push_back(at);
+      $display("re-arm window %0d to %0d: the lost flag falls at sample %0d", first, last, at);
+    end
+  endtask
+
+  // the model's status with the lost flag of a re-arm window where it fell
+  function automatic int lost_step_status(input longint s, input int status);
+    foreach (lost_step_first[k])
+      if (s >= lost_step_first[k] && s <= lost_step_last[k])
+        return (status & 3) | (s < lost_step_at[k] ? 4 : 0);
+    return status;
+  endfunction
+
   task automatic compare_samples();
     longint first, last, compared;
     int expected_i, expected_q, expected_status;
@@ -1136,11 +1190,14 @@ module tb_top;
     int mismatches;
     compared = 0;
     mismatches = 0;
+    find_lost_steps();
     for (int w = 0; w < tb_case_window_count(); w++) begin
       void'(tb_case_window(w, first, last));
       for (longint s = first; s <= last; s++)
         for (int ion = 0; ion < 8; ion++) begin
           void'(tb_case_expected(s, ion, expected_i, expected_q, expected_status));
+          expected_status = lost_step_status(s, expected_status);
+          sample_compared[s] = 1'b1;
           compared = compared + 1;
           if (!received(ion, s, got_i, got_q, got_status)) begin
             if (mismatches < 10)
@@ -1226,12 +1283,16 @@ module tb_top;
     end
   endtask
 
-  // Envelope ramp at the pins. The first ramp cause of the case (a reference
-  // event, an abort or a disarm) is moved in the model until it matches what
-  // arrived: first past the end, to find the first sample that left the
-  // undisturbed output, then to each sample just before it. The matching
-  // model run must agree on every ion through the 17 ramp steps and the zero
-  // words after them, for as long as the links keep sending.
+  // Envelope ramp at the pins. A ramp cause is moved in the model until it
+  // matches what arrived: first past the end, to find the first sample that
+  // left the undisturbed output, then to each sample just before it. The
+  // matching model run must agree on every ion through the 17 ramp steps and
+  // the zero words after them, for as long as the links keep sending. The
+  // first reference event or disarm of the case is checked this way, and so
+  // is every abort and sram reset in play, which the model lists with the
+  // samples that depend on where it lands. Those are all compared with the
+  // matching run, and its placement is kept for the causes after it. An sram
+  // reset is also tried with the caches empty from the sample after step 0.
   //
   // A lock loss of PLL A, B or C stops dsp and the links. When the links stop
   // within LOCK_STOP_NS of one, the outputs are cut there: the words before
@@ -1304,18 +1365,105 @@ module tb_top;
       fail($sformatf("%0d samples after the cut are not zero words with the lost flag", bad));
   endtask
 
-  task automatic check_ramp();
-    longint cause, first_change, ramp_at, at, last, cut, stop;
-    int kind, arg, addr, data, mask, status, expected_i, expected_q, expected_status;
-    int mismatches, ramp_received;
-    realtime cause_time, drop;
+  // Finds the run that places the cause at `cause` where the outputs show
+  // its ramp and compares it up to `span_last` at least. ramp_at stays -1
+  // when no run matches, and first_change when the outputs never left the run
+  // without the cause.
+  task automatic find_ramp(input longint cause, input longint span_last, input int lates, input longint stop,
+                           output longint first_change, output longint ramp_at, output int late,
+                           output int ramp_received);
+    longint last;
+    int expected_i, expected_q, expected_status, mismatches, received_steps;
     logic [15:0] got_i, got_q;
     logic [2:0] got_status;
+    first_change = -1;
+    ramp_at = -1;
+    late = 0;
+    ramp_received = 0;
+    if (tb_case_moved_open(case_path, cause, length + 1000, 0) == 0) begin
+      fail("the model cannot run the case without its ramp cause");
+      return;
+    end
+    for (longint s = cause; s < stop && first_change < 0; s++)
+      for (int ion = 0; ion < 8; ion++) begin
+        void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
+        if (received(ion, s, got_i, got_q, got_status) &&
+            (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]))
+          first_change = s;
+      end
+    if (first_change < 0)
+      return;
+
+    for (longint candidate = first_change - 3; candidate <= first_change && ramp_at < 0; candidate++)
+      for (int flush = 0; flush < lates && ramp_at < 0; flush++) begin
+        if (candidate < cause || tb_case_moved_open(case_path, cause, candidate, flush) == 0)
+          continue;
+        mismatches = 0;
+        received_steps = 0;
+        last = candidate + RAMP_STEPS + RAMP_TAIL;
+        if (last <= span_last)
+          last = span_last + 1;
+        if (last > stop)
+          last = stop;
+        for (longint s = cause; s < last && s < length; s++)
+          for (int ion = 0; ion < 8; ion++) begin
+            void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
+            if (!received(ion, s, got_i, got_q, got_status))
+              continue;
+            if (ion == 0 && s >= candidate && s < candidate + RAMP_STEPS)
+              received_steps = received_steps + 1;
+            if (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]) begin
+              if (verbose && mismatches < 3)
+                $display("ramp from %0d%0s, sample %0d ion %0d: got I %0d Q %0d status %b, expected I %0d Q %0d status %b",
+                         candidate, flush ? " with the late flush" : "", s, ion, $signed(got_i), $signed(got_q),
+                         got_status, $signed(expected_i[15:0]), $signed(expected_q[15:0]), expected_status[2:0]);
+              mismatches = mismatches + 1;
+            end
+          end
+        if (mismatches == 0) begin
+          ramp_at = candidate;
+          late = flush;
+          ramp_received = received_steps;
+          for (longint s = cause; s < last && s < length; s++)
+            sample_compared[s] = 1'b1;
+        end
+      end
+  endtask
+
+  task automatic check_ramp();
+    longint cause, first_change, ramp_at, at, cut, stop, fit_at, fit_last;
+    int kind, arg, addr, data, mask, status, late, ramp_received, sram_reset;
+    realtime cause_time, drop;
+    string what;
+
+    // every abort and sram reset in play, in order
+    for (int k = 0; k < tb_case_fit_count(); k++) begin
+      void'(tb_case_fit(k, fit_at, fit_last, sram_reset));
+      find_ramp(fit_at, fit_last, sram_reset ? 2 : 1, length, first_change, ramp_at, late, ramp_received);
+      if (first_change < 0) begin
+        fail($sformatf("no ramp at the pins after the %0s at sample %0d", sram_reset ? "sram reset" : "abort", fit_at));
+        return;
+      end
+      if (ramp_at < 0) begin
+        fail($sformatf("the outputs after sample %0d follow no ramp of the model started at samples %0d to %0d",
+                       first_change, first_change - 3, first_change));
+        return;
+      end
+      tb_case_place(fit_at, ramp_at, late);
+      what = $sformatf("%0s at %0d", sram_reset ? "sram reset" : "abort", fit_at);
+      if (late)
+        what = {what, ", caches empty from the sample after step 0"};
+      $display("ramp at the pins from sample %0d (%0s), %0d of %0d steps received, every ion as the model to sample %0d",
+               ramp_at, what, ramp_received, RAMP_STEPS, fit_last);
+      if (ramp_received < RAMP_STEPS)
+        fail($sformatf("the links stopped %0d steps into the ramp", ramp_received));
+    end
+
+    // first reference event or disarm
     cause = -1;
     for (int index = 0; index < tb_case_op_count() && cause < 0; index++) begin
       void'(tb_case_op(index, at, kind, arg, addr, data, mask, status));
       if ((kind == OP_REFERENCE && arg != 0 && !(arg == 3 && data >= 9990 && data <= 10010)) ||
-          (kind == OP_WRITE && addr[19:0] == REG_ABORT) ||
           (kind == OP_WRITE && addr[19:0] == REG_ARM && data[0] == 1'b0))
         cause = at;
     end
@@ -1331,18 +1479,7 @@ module tb_top;
       check_zero_after_cut(cut, cause_time);
     end
 
-    if (tb_case_moved_open(case_path, cause, length + 1000) == 0) begin
-      fail("the model cannot run the case without its ramp cause");
-      return;
-    end
-    first_change = -1;
-    for (longint s = cause; s < stop && first_change < 0; s++)
-      for (int ion = 0; ion < 8; ion++) begin
-        void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
-        if (received(ion, s, got_i, got_q, got_status) &&
-            (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]))
-          first_change = s;
-      end
+    find_ramp(cause, -1, 1, stop, first_change, ramp_at, late, ramp_received);
     if (first_change < 0 && cut >= 0) begin
       $display("no ramp step reached the pins before the cut, every ion as the model until then");
       return;
@@ -1350,34 +1487,6 @@ module tb_top;
     if (first_change < 0) begin
       fail($sformatf("no ramp at the pins after the cause at sample %0d", cause));
       return;
-    end
-
-    ramp_at = -1;
-    for (longint candidate = first_change - 3; candidate <= first_change && ramp_at < 0; candidate++) begin
-      if (candidate < cause || tb_case_moved_open(case_path, cause, candidate) == 0)
-        continue;
-      mismatches = 0;
-      ramp_received = 0;
-      last = candidate + RAMP_STEPS + RAMP_TAIL;
-      if (last > stop)
-        last = stop;
-      for (longint s = cause; s < last && s < length; s++)
-        for (int ion = 0; ion < 8; ion++) begin
-          void'(tb_case_moved_expected(s, ion, expected_i, expected_q, expected_status));
-          if (!received(ion, s, got_i, got_q, got_status))
-            continue;
-          if (ion == 0 && s >= candidate && s < candidate + RAMP_STEPS)
-            ramp_received = ramp_received + 1;
-          if (got_i != expected_i[15:0] || got_q != expected_q[15:0] || got_status != expected_status[2:0]) begin
-            if (verbose && mismatches < 3)
-              $display("ramp from %0d, sample %0d ion %0d: got I %0d Q %0d status %b, expected I %0d Q %0d status %b",
-                       candidate, s, ion, $signed(got_i), $signed(got_q), got_status,
-                       $signed(expected_i[15:0]), $signed(expected_q[15:0]), expected_status[2:0]);
-            mismatches = mismatches + 1;
-          end
-        end
-      if (mismatches == 0)
-        ramp_at = candidate;
     end
     if (ramp_at < 0) begin
       fail($sformatf("the outputs after sample %0d follow no ramp of the model started at samples %0d to %0d",
@@ -1388,6 +1497,42 @@ module tb_top;
              ramp_at, cause, ramp_received, RAMP_STEPS);
     if (ramp_received < RAMP_STEPS && !(cut >= 0 && ramp_received == cut - ramp_at))
       fail($sformatf("the links stopped %0d steps into the ramp", ramp_received));
+  endtask
+
+  // UNDERRUN as read against the run with every ramp cause where it was found
+  task automatic check_model_reads();
+    longint at;
+    int kind, arg, addr, data, mask, status, value, known;
+    if (tb_case_placed_open(case_path) == 0) begin
+      fail("the model cannot run the case with its ramp causes where they were found");
+      return;
+    end
+    for (int index = 0; index < tb_case_op_count(); index++) begin
+      void'(tb_case_op(index, at, kind, arg, addr, data, mask, status));
+      if (kind != OP_READ || addr[19:0] != REG_UNDERRUN || !read_result.exists(index))
+        continue;
+      known = tb_case_moved_read_value(index, value);
+      if (known != 1) begin
+        if (arg == READ_MODEL)
+          fail($sformatf("the model cannot tell UNDERRUN for the read of sample %0d", at));
+        continue;
+      end
+      if (read_result[index][15:0] != value[15:0])
+        fail($sformatf("UNDERRUN read for sample %0d returned 0x%04x, the model has 0x%04x", at,
+                       read_result[index][15:0], value[15:0]));
+      else
+        $display("UNDERRUN read for sample %0d returned 0x%04x as the model", at, value[15:0]);
+    end
+  endtask
+
+  // samples that neither the compare windows nor a ramp fit compared
+  task automatic count_uncompared();
+    longint missing;
+    missing = 0;
+    for (longint s = 0; s < length; s++)
+      if (!sample_compared.exists(s))
+        missing = missing + 1;
+    $display("%0d of %0d samples compared with the model, %0d not", length - missing, length, missing);
   endtask
 
   task automatic check_links();
@@ -1527,6 +1672,7 @@ module tb_top;
       expect_data.push_back(32'd0);
       expect_mask.push_back(32'd0);
       expect_status.push_back(-1);
+      expect_op.push_back(-1);
       expect_sample.push_back(NO_SAMPLE);
       expect_due.push_back(-1.0);
     end
@@ -2012,9 +2158,11 @@ module tb_top;
       check_zero_runs();
       check_loss_times();
       check_ramp();
+      check_model_reads();
       check_hooks();
       dump_ion();
       compare_samples();
+      count_uncompared();
       check_readbacks();
       check_trigger_sweep();
       check_markers();

@@ -11,7 +11,8 @@ extern "C" {
 /* operation kinds of a case, in the order the testbench performs them */
 enum amber_op_kind {
   AMBER_OP_WRITE = 1,       /* bus write addr, data; expect status */
-  AMBER_OP_READ = 2,        /* bus read addr; check (value & mask) == data, expect status */
+  AMBER_OP_READ = 2,        /* bus read addr; check (value & mask) == data, expect status; arg
+                               AMBER_READ_MODEL: the value is the model's, see amber_case_read_value */
   AMBER_OP_START = 3,       /* start trigger so that the frame starts at sample `at` */
   AMBER_OP_TRIGGER = 4,     /* trigger input `arg` so that a waiting gate starts at `at` */
   AMBER_OP_RESET = 5,       /* domain `arg` (DOMAIN_RESET bit) held in reset for `data` samples */
@@ -37,6 +38,9 @@ enum amber_hook_event {
 /* expected status of a write whose acceptance is free: ok or error, logged */
 enum { AMBER_STATUS_OK_OR_ERROR = -3 };
 
+/* arg of AMBER_OP_READ */
+enum { AMBER_READ_MODEL = 1 };
+
 typedef struct {
   int64_t at;       /* sample index relative to the first frame start; INT64_MIN for setup */
   int kind;
@@ -57,6 +61,41 @@ void amber_case_free(amber_case *c);
 /* the same case with every ramp cause at sample `from` (reference event, disarm,
    abort, reset, hook) moved to sample `to`; past the length it never acts */
 amber_case *amber_case_load_moved(const char *path, int64_t from, int64_t to, char *err, int err_len);
+
+/* where the testbench found a ramp cause: every ramp cause at `from` acts at `to`,
+   and an sram reset with `late` set lets the segments due at `to` load */
+typedef struct {
+  int64_t from;
+  int64_t to;
+  int late;
+} amber_placement;
+
+amber_case *amber_case_load_placed(const char *path, const amber_placement *placements, int count, char *err,
+                                   int err_len);
+
+/* Ramp causes that land anywhere in a write window while a gate plays (an abort,
+   an sram reset). Samples at to last differ with the landing, are left out of the
+   compare windows and are compared with the run that places the cause where the
+   outputs show it. */
+typedef struct {
+  int64_t at;
+  int64_t last;
+  int sram_reset;   /* the caches may show empty from step 0 or from the sample after */
+} amber_fit;
+
+int amber_case_fit_count(const amber_case *c);
+int amber_case_fit(const amber_case *c, int index, amber_fit *fit);
+
+/* Re-arm windows: a REARM write that clears the frame-lost flag lands in first..last,
+   where the status lost bit of every ion falls once, at that landing, and the
+   rest of each sample is compared as usual. */
+int amber_case_lost_step_count(const amber_case *c);
+int amber_case_lost_step(const amber_case *c, int index, int64_t *first, int64_t *last);
+
+/* the model's value for read operation `index` of a register the model keeps
+   (UNDERRUN): 1 with *value when it holds over the read's window, 0 when the
+   model cannot tell, -1 when the operation is no read */
+int amber_case_read_value(const amber_case *c, int index, uint32_t *value);
 
 int amber_case_op_count(const amber_case *c);
 int amber_case_op(const amber_case *c, int index, amber_op *op);

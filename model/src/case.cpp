@@ -28,7 +28,9 @@ constexpr int64_t kFlushMargin = 8;
 // dsp, through the playing flag and the flush at the ramp's zero.
 constexpr int64_t kLockMargin = 16;
 // Samples by which DSP_STATUS may show the end of a sequence, or the flush
-// of a disarm or an sram reset that has landed, later than the model.
+// of a disarm or an sram reset that has landed, later than the model. The
+// lost flag that a re-arm clears and the ramp of a cause from the host come
+// within as much of the write window's end.
 constexpr int64_t kStatusMargin = 16;
 // Samples from step 0 of the envelope ramp to its zero.
 constexpr int64_t kRampLength = 17;
@@ -71,6 +73,7 @@ constexpr uint32_t kOffsetI = 0x20203;
 constexpr uint32_t kOffsetQ = 0x20204;
 constexpr uint32_t kAbort = 0x20400;
 constexpr uint32_t kDspStatus = 0x20401;
+constexpr uint32_t kUnderrun = 0x20403;
 constexpr uint32_t kCaptureCtrl = 0x20404;
 constexpr uint32_t kRearm = 0x00004;
 
@@ -113,12 +116,27 @@ struct Action {
   int hook = 0;   // amber_hook_event of an "on" line
   uint32_t mask = 0xffffffffu;
   int status = 0;
+  bool from_model = false;
+  bool placed = false;
+  bool late = false;
 };
 
 struct Window {
   int64_t first;
   int64_t last;
   int line;
+};
+
+// an abort or sram reset, whose outcome must not depend on where it lands
+struct Landing {
+  int64_t at;
+  int line;
+};
+
+struct ReadValue {
+  int op;
+  int known;
+  uint32_t value;
 };
 
 }  // namespace
@@ -132,6 +150,11 @@ struct amber_case {
   std::vector<amber_readback> readbacks;
   std::vector<Window> uncertain;
   std::vector<int> either_lines;
+  std::vector<amber_fit> fits;
+  std::vector<Landing> landings;
+  std::vector<uint8_t> playing;
+  std::vector<ReadValue> read_values;
+  std::vector<Window> lost_steps;
 };
 
 namespace {
@@ -371,13 +394,19 @@ Action parse_timed(const std::vector<std::string> &t, int line, int64_t at) {
     if (n != 1) fail(line, "abort takes no arguments");
     action.kind = Action::kAbort;
   } else if (name == "read") {
-    if (n != 3 && n != 5 && n != 7) fail(line, "read needs ADDR VALUE [mask M] [status S]");
+    if (n != 3 && n != 5 && n != 7) fail(line, "read needs ADDR VALUE|model [mask M] [status S]");
     action.kind = Action::kRead;
     action.address = uint32_t(parse_range(t[3], line, "address", 0, 0xfffff));
-    action.value = parse_range(t[4], line, "value", 0, 0xffffffffll);
+    if (t[4] == "model") {
+      if (action.address != kUnderrun) fail(line, "the model keeps no value for 0x%05x", action.address);
+      action.from_model = true;
+      action.mask = 0;
+    } else {
+      action.value = parse_range(t[4], line, "value", 0, 0xffffffffll);
+    }
     bool have_mask = false, have_status = false;
     for (size_t j = 5; j + 1 < t.size(); j += 2) {
-      if (t[j] == "mask" && !have_mask) {
+      if (t[j] == "mask" && !have_mask && !action.from_model) {
         have_mask = true;
         action.mask = uint32_t(parse_range(t[j + 1], line, "mask", 0, 0xffffffffll));
       } else if (t[j] == "status" && !have_status) {
@@ -541,6 +570,7 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
       amber_op op{};
       op.at = a.at;
       op.kind = AMBER_OP_READ;
+      op.arg = a.from_model ? AMBER_READ_MODEL : 0;
       op.addr = a.address;
       op.data = uint32_t(a.value);
       op.mask = a.mask;
@@ -646,7 +676,7 @@ bool ramp_cause(const Action &a) {
 
 // With apply_either, every write of 'expect either' is taken, at the first
 // sample of its window without play, or at the event of its "on" line.
-void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64_t move_to = -1,
+void build(amber_case *c, const std::string &path, const std::vector<amber_placement> &placements = {},
            bool apply_either = false) {
   std::ifstream in(path);
   if (!in) fail(0, "cannot read %s", path.c_str());
@@ -713,11 +743,15 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
   if (!have_start) fail(0, "the case has no 'at 0 start'");
   for (const Window &window : compares)
     if (window.last >= c->length) fail(window.line, "compare window ends past the length");
-  if (move_from >= 0) {
-    for (Action &a : timed)
-      if (a.at == move_from && ramp_cause(a)) a.at = move_to;
-    std::stable_sort(timed.begin(), timed.end(), [](const Action &x, const Action &y) { return x.at < y.at; });
+  for (Action &a : timed) {
+    for (const amber_placement &placement : placements) {
+      if (a.placed || a.at != placement.from || !ramp_cause(a)) continue;
+      a.at = placement.to;
+      a.late = placement.late != 0;
+      a.placed = true;
+    }
   }
+  std::stable_sort(timed.begin(), timed.end(), [](const Action &x, const Action &y) { return x.at < y.at; });
 
   auto model = std::make_unique<Controller>();
 
@@ -824,7 +858,7 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     bool seen;
     int64_t event;
   };
-  const bool checking = move_from < 0;
+  const bool checking = placements.empty();
   bool armed_shown = false;
   int64_t unsettled_until = -1;
   int64_t reset_until = -1;
@@ -916,10 +950,45 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
   int64_t wait_began = -1;
   size_t next = 0;
   c->samples.resize(size_t(c->length));
+  c->playing.resize(size_t(c->length));
 
   auto open_until_start = [&](const Action &a) {
     uncertain.push_back({a.at, c->length - 1, a.line});
     open.push_back(uncertain.size() - 1);
+  };
+
+  // An abort or sram reset lands anywhere in its write window. In play, the
+  // samples up to the latest zero of its ramp are compared by the testbench
+  // with the run that places it where the outputs show it, and after them
+  // every landing gives the same samples.
+  auto land = [&](const Action &a, int64_t s) {
+    if (checking) c->landings.push_back({s, a.line});
+    if (!model->playing()) return;
+    if (checking && !c->fits.empty() && s <= c->fits.back().last)
+      fail(a.line, "the ramp cause comes within the window and ramp of the one at sample %lld, up to %lld",
+           (long long)c->fits.back().at, (long long)c->fits.back().last);
+    amber_fit fit{s, std::min(s + kWriteWindow + kStatusMargin + kRampLength, c->length - 1),
+                  a.kind == Action::kReset};
+    c->fits.push_back(fit);
+    uncertain.push_back({fit.at, fit.last, a.line});
+  };
+
+  // UNDERRUN reads, known when the flags hold over the arrival window
+  struct PendingRead {
+    int op;
+    int64_t last;
+    uint32_t flags;
+    bool changed;
+    const Action *action;
+  };
+  std::vector<PendingRead> pending_reads;
+
+  auto settle_read = [&](const PendingRead &read, bool known) {
+    const Action &a = *read.action;
+    if (checking && a.from_model && !known)
+      fail(a.line, "UNDERRUN may change between samples %lld and %lld, inside the read's arrival window",
+           (long long)a.at, (long long)read.last);
+    c->read_values.push_back({read.op, known ? 1 : 0, read.flags});
   };
 
   // A disarm lands anywhere in its write window, so no cache may be found
@@ -965,13 +1034,14 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
               if (hook.action->hook == AMBER_HOOK_DSP_RESET_END) hook.seen = true;
           } else if (a.arg == 1) {
             free_ramp(s);
-            model->sram_reset();
+            land(a, s);
+            model->sram_reset(a.late);
             unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin);
           } else if (a.arg != 5) {
             free_ramp(s);
             model->reference_loss();
           }
-          if (a.arg != 5) open_until_start(a);
+          if (a.arg != 1 && a.arg != 5) open_until_start(a);
           break;
         case Action::kReference:
           if (a.arg == 1 || a.arg == 2 || (a.arg == 3 && a.value != 10000)) {
@@ -998,6 +1068,7 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     bool was_playing = model->playing();
     SampleOut out = model->step();
     c->samples[size_t(s)] = out;
+    c->playing[size_t(s)] = model->playing();
     if (was_playing != model->playing()) play_changed = s;
     if (out.frame_start) late_end = false;
     if (was_playing && !model->playing()) unsettled_until = std::max(unsettled_until, s + kStatusMargin);
@@ -1026,14 +1097,15 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       if (!a.expect_either) write_steps(a);
       else if (apply_either) load_steps(a);
     }
-    if (move_from < 0 && s <= flush_last && model->underrun_flags() != underruns)
+    if (checking && s <= flush_last && model->underrun_flags() != underruns)
       fail(flush_line, "a cache underruns at sample %lld, inside the arrival window of the disarm", (long long)s);
     if (locked && !model->arm_locked()) unlocked_at = s;
-    if (move_from < 0 && s <= locked_last && !model->arm_locked())
+    if (checking && s <= locked_last && !model->arm_locked())
       fail(locked_line, "the sequence ends at sample %lld, inside the arrival window of the refused arm", (long long)s);
     if (out.frame_start && s > 0) {
       for (size_t index : open) uncertain[index].last = s - 1;
       open.clear();
+      for (Window &step : c->lost_steps) step.last = std::min(step.last, s - 1);
     }
     if (waiting_frame && out.frame_start) {
       if (s <= frame_after)
@@ -1103,7 +1175,7 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
         if (a.tone.sign != model->tone_registers(a.arg).sign) uncertain.push_back({s, s + kWriteWindow, a.line});
       } else if (a.kind == Action::kAbort) {
         free_ramp(s);
-        open_until_start(a);
+        land(a, s);
       } else if (a.kind == Action::kArm) {
         // A write before an arm lands before it, so only a reset can still meet it.
         if (!model->arm_locked())
@@ -1111,10 +1183,13 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
         if (model->arm_locked()) {
           locked_last = s + kWriteWindow + kLockMargin;
           locked_line = a.line;
-        } else if (move_from < 0 && s - unlocked_at <= kLockMargin) {
+        } else if (checking && s - unlocked_at <= kLockMargin) {
           fail(a.line, "the sequence ended at sample %lld, so the sram side may still refuse the arm",
                (long long)unlocked_at);
         }
+      } else if (a.kind == Action::kRearm) {
+        if (model->frame_lost() && !model->in_reset())
+          c->lost_steps.push_back({s + 1, std::min(s + kWriteWindow + kStatusMargin, c->length - 1), a.line});
       } else if (a.kind == Action::kDisarm) {
         if (model->armed()) unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin);
         flush_last = s + kWriteWindow + kFlushMargin;
@@ -1126,7 +1201,21 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       }
       emit_action(c, a, status);
       apply_host(*model, a);
+      if (a.kind == Action::kRead && a.address == kUnderrun) {
+        if (checking && a.from_model && !c->fits.empty() && s <= c->fits.back().last)
+          fail(a.line, "UNDERRUN depends on where the ramp cause at sample %lld lands until sample %lld",
+               (long long)c->fits.back().at, (long long)c->fits.back().last);
+        pending_reads.push_back({int(c->ops.size()) - 1, s + kWriteWindow, model->underrun_flags(), false, &a});
+      }
     }
+
+    // reads whose window has passed
+    for (PendingRead &read : pending_reads) read.changed = read.changed || read.flags != model->underrun_flags();
+    for (const PendingRead &read : pending_reads)
+      if (read.last <= s) settle_read(read, !read.changed);
+    pending_reads.erase(std::remove_if(pending_reads.begin(), pending_reads.end(),
+                                       [s](const PendingRead &read) { return read.last <= s; }),
+                        pending_reads.end());
 
     // phase step windows against the state after this sample's writes
     if (!model->armed()) armed_shown = false;
@@ -1144,8 +1233,9 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
                       free_writes.end());
   }
   for (size_t j = next; j < timed.size(); ++j)
-    if (move_from < 0 || timed[j].at != move_to)
-      fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+    if (!timed[j].placed) fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+  // nothing changes after the length while no gate plays
+  for (const PendingRead &read : pending_reads) settle_read(read, !read.changed && !model->playing());
 
   // Every "on" line meets its event. Lines that meet the same one must follow
   // each other under one anchor, because the testbench writes them as a group.
@@ -1221,7 +1311,7 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
 // outputs that the testbench checks must be the same when it is taken.
 void check_either(const amber_case *c, const std::string &path) {
   amber_case taken;
-  build(&taken, path, -1, -1, true);
+  build(&taken, path, {}, true);
   std::string lines;
   for (int line : c->either_lines) lines += (lines.empty() ? "" : ", ") + std::to_string(line);
   for (int64_t s = 0; s < c->length; ++s) {
@@ -1238,19 +1328,42 @@ void check_either(const amber_case *c, const std::string &path) {
   }
 }
 
+// An abort or sram reset must meet the same play wherever it lands: a
+// sequence that starts or ends in its window would end or start differently.
+void check_landings(const amber_case *c, const std::string &path) {
+  for (const Landing &landing : c->landings) {
+    amber_case without;
+    build(&without, path, {{landing.at, c->length + kWriteWindow, 0}});
+    int64_t first = std::max<int64_t>(landing.at - 1, 0);
+    int64_t last = std::min(landing.at + kWriteWindow + kStatusMargin, c->length - 1);
+    for (int64_t s = first + 1; s <= last; ++s)
+      if (without.playing[size_t(s)] != without.playing[size_t(first)])
+        fail(landing.line, "without it a sequence %s sample %lld, inside its arrival window",
+             without.playing[size_t(s)] ? "starts at" : "ends after", (long long)s);
+  }
+}
+
 }  // namespace
 
 extern "C" {
 
 amber_case *amber_case_load(const char *path, char *err, int err_len) {
-  return amber_case_load_moved(path, -1, -1, err, err_len);
+  return amber_case_load_placed(path, nullptr, 0, err, err_len);
 }
 
 amber_case *amber_case_load_moved(const char *path, int64_t from, int64_t to, char *err, int err_len) {
+  amber_placement placement{from, to, 0};
+  return amber_case_load_placed(path, &placement, 1, err, err_len);
+}
+
+amber_case *amber_case_load_placed(const char *path, const amber_placement *placements, int count, char *err,
+                                   int err_len) {
   auto c = std::make_unique<amber_case>();
   try {
-    build(c.get(), path, from, to);
-    if (from < 0 && !c->either_lines.empty()) check_either(c.get(), path);
+    std::vector<amber_placement> placed(placements, placements + std::max(count, 0));
+    build(c.get(), path, placed);
+    if (placed.empty()) check_landings(c.get(), path);
+    if (placed.empty() && !c->either_lines.empty()) check_either(c.get(), path);
   } catch (const CaseError &error) {
     if (err && err_len > 0) std::snprintf(err, size_t(err_len), "%s:%s", path, (" " + error.message).c_str());
     return nullptr;
@@ -1286,6 +1399,32 @@ int amber_case_window(const amber_case *c, int index, int64_t *first, int64_t *l
   *first = c->windows[size_t(index)].first;
   *last = c->windows[size_t(index)].last;
   return 0;
+}
+
+int amber_case_fit_count(const amber_case *c) { return int(c->fits.size()); }
+
+int amber_case_fit(const amber_case *c, int index, amber_fit *fit) {
+  if (index < 0 || size_t(index) >= c->fits.size()) return -1;
+  *fit = c->fits[size_t(index)];
+  return 0;
+}
+
+int amber_case_lost_step_count(const amber_case *c) { return int(c->lost_steps.size()); }
+
+int amber_case_lost_step(const amber_case *c, int index, int64_t *first, int64_t *last) {
+  if (index < 0 || size_t(index) >= c->lost_steps.size()) return -1;
+  *first = c->lost_steps[size_t(index)].first;
+  *last = c->lost_steps[size_t(index)].last;
+  return 0;
+}
+
+int amber_case_read_value(const amber_case *c, int index, uint32_t *value) {
+  for (const ReadValue &read : c->read_values) {
+    if (read.op != index) continue;
+    *value = read.value;
+    return read.known;
+  }
+  return -1;
 }
 
 int amber_case_capture_count(const amber_case *c) { return int(c->captures.size()); }

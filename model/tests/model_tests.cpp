@@ -828,8 +828,14 @@ TEST(case_uncertain_samples) {
   int64_t first[3] = {}, last[3] = {};
   int count = amber_case_window_count(c);
   for (int k = 0; k < count && k < 3; ++k) amber_case_window(c, k, &first[k], &last[k]);
+  amber_fit fit{};
+  int fits = amber_case_fit_count(c);
+  amber_case_fit(c, 0, &fit);
   amber_case_free(c);
-  CHECK(count == 2 && first[0] == 0 && last[0] == 99 && first[1] == 401 && last[1] == 1499, "windows %d", count);
+  // the abort's window and ramp are fitted by the testbench, the samples after them compared
+  CHECK(count == 3 && first[0] == 0 && last[0] == 99 && first[1] == 401 && last[1] == 1499 && first[2] == 1834 &&
+            last[2] == 1999, "windows %d", count);
+  CHECK(fits == 1 && fit.at == 1500 && fit.last == 1833 && !fit.sram_reset, "fits %d", fits);
 
   path = write_temp("overlap", std::string(body) + "compare 300 450\n");
   c = amber_case_load(path.c_str(), err, sizeof err);
@@ -1045,11 +1051,11 @@ TEST(case_steps_after_abort) {
   std::string path = write_temp("steps_abort", std::string(kStepsHead) +
                                                    "arm\n"
                                                    "at 0 start\n"
-                                                   "at 100 read 0 0\n"
+                                                   "at 20 read 0 0\n"
                                                    "on sequence_end steps 0 7 8\n"
-                                                   "at 200 abort\n"
+                                                   "at 60 abort\n"
                                                    "at 250 steps 1 1 2 expect either\n"
-                                                   "at 560 steps 1 1 2\n");
+                                                   "at 420 steps 1 1 2\n");
   char err[512];
   amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
   CHECK(c, "load failed: %s", err);
@@ -1058,14 +1064,87 @@ TEST(case_steps_after_abort) {
     amber_case_op(c, k, &hook);
     if (hook.kind == AMBER_OP_HOOK) break;
   }
-  CHECK(hook.arg == (AMBER_HOOK_SEQUENCE_END | AMBER_HOOK_LATE) && hook.mask == 217, "hook %d at %u", hook.arg,
+  CHECK(hook.arg == (AMBER_HOOK_SEQUENCE_END | AMBER_HOOK_LATE) && hook.mask == 77, "hook %d at %u", hook.arg,
         hook.mask);
   amber_case_free(c);
 
-  path = write_temp("steps_abort_bad", std::string(kStepsHead) + "arm\nat 0 start\nat 200 abort\nat 400 steps 1 1 2\n");
+  path = write_temp("steps_abort_bad", std::string(kStepsHead) + "arm\nat 0 start\nat 60 abort\nat 300 steps 1 1 2\n");
   c = amber_case_load(path.c_str(), err, sizeof err);
   if (c) amber_case_free(c);
-  CHECK(!c && std::strstr(err, "line 11: DSP_STATUS may show armed or playing at sample 400"), "%s", c ? "accepted" : err);
+  CHECK(!c && std::strstr(err, "line 11: DSP_STATUS may show armed or playing at sample 300"), "%s", c ? "accepted" : err);
+
+  // landing after the sequence's own end, the abort would start no ramp
+  path = write_temp("steps_abort_late", std::string(kStepsHead) + "arm\nat 0 start\nat 200 abort\n");
+  c = amber_case_load(path.c_str(), err, sizeof err);
+  if (c) amber_case_free(c);
+  CHECK(!c && std::strstr(err, "line 10: without it a sequence ends after sample 399"), "%s", c ? "accepted" : err);
+}
+
+TEST(case_sram_reset_fit) {
+  // tone 0 loads a segment every 40 samples, one of them at 200
+  std::string text =
+      "length 1200\n"
+      "tone 0 ftw 0 phase 0 sign 0\n"
+      "update asap ftw\n";
+  for (int a = 0; a < 25; ++a) text += "segment " + std::to_string(a) + " 40 8000 0 0 0\n";
+  text +=
+      "gate 0 1000 0:0:25\n"
+      "sequence 0 0 last\n"
+      "arm\n"
+      "at 0 start\n"
+      "at 200 reset sram 50\n"
+      "at 600 read 0x20403 model\n"
+      "at 700 rearm\n"
+      "at 700 arm\n"
+      "at 1100 start\n";
+  std::string path = write_temp("sram_fit", text);
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  int64_t first[3] = {}, last[3] = {};
+  int count = amber_case_window_count(c);
+  for (int k = 0; k < count && k < 3; ++k) amber_case_window(c, k, &first[k], &last[k]);
+  amber_fit fit{};
+  int fits = amber_case_fit_count(c);
+  amber_case_fit(c, 0, &fit);
+  int64_t step_first = 0, step_last = 0;
+  int steps = amber_case_lost_step_count(c);
+  amber_case_lost_step(c, 0, &step_first, &step_last);
+  int read = -1;
+  amber_op op;
+  for (int k = 0; k < amber_case_op_count(c) && read < 0; ++k)
+    if (amber_case_op(c, k, &op) == 0 && op.kind == AMBER_OP_READ && op.addr == 0x20403) read = k;
+  uint32_t flags = 0;
+  int known = amber_case_read_value(c, read, &flags);
+  int32_t i = 0, q = 0, status = 0;
+  amber_case_expected(c, 600, 0, &i, &q, &status);
+  amber_case_free(c);
+  CHECK(count == 2 && first[0] == 0 && last[0] == 199 && first[1] == 534 && last[1] == 1199, "windows %d", count);
+  CHECK(fits == 1 && fit.at == 200 && fit.last == 533 && fit.sram_reset, "fits %d", fits);
+  CHECK(steps == 1 && step_first == 701 && step_last == 1016, "lost steps %d: %lld to %lld", steps,
+        (long long)step_first, (long long)step_last);
+  CHECK(op.arg == AMBER_READ_MODEL && op.mask == 0 && known == 1 && flags == 1u, "read %d %u", known, flags);
+  CHECK(i == 0 && status == 4, "zero with the lost flag after the ramp");
+
+  // placed where the testbench finds the ramp, with the caches emptied in step 0 or after it
+  const uint32_t expected[2] = {1u, 0u};
+  for (int late = 0; late < 2; ++late) {
+    amber_placement placement{200, 240, late};
+    c = amber_case_load_placed(path.c_str(), &placement, 1, err, sizeof err);
+    CHECK(c, "placed load failed: %s", err);
+    known = amber_case_read_value(c, read, &flags);
+    amber_case_expected(c, 240, 0, &i, &q, &status);
+    amber_case_free(c);
+    CHECK(known == 1 && flags == expected[late], "late %d: flags %u", late, flags);
+    CHECK(i == (late ? 2000 : 0) && status == 6, "late %d: sample 240 I %d status %d", late, i, status);
+  }
+
+  // the flags may change while the read lands
+  path = write_temp("sram_fit_read", std::string(text).replace(text.find("at 600 read"), 6, "at 500"));
+  c = amber_case_load(path.c_str(), err, sizeof err);
+  if (c) amber_case_free(c);
+  CHECK(!c && std::strstr(err, "UNDERRUN depends on where the ramp cause at sample 200 lands"), "%s",
+        c ? "accepted" : err);
 }
 
 TEST(case_steps_either_kept) {

@@ -66,6 +66,16 @@ int main(int argc, char **argv) {
       amber_case_window(c, k, &first, &last);
       std::fprintf(out, "window %" PRId64 " %" PRId64 "\n", first, last);
     }
+    for (int k = 0; k < amber_case_fit_count(c); ++k) {
+      amber_fit fit;
+      amber_case_fit(c, k, &fit);
+      std::fprintf(out, "fit %" PRId64 " %" PRId64 "%s\n", fit.at, fit.last, fit.sram_reset ? " sram_reset" : "");
+    }
+    for (int k = 0; k < amber_case_lost_step_count(c); ++k) {
+      int64_t first, last;
+      amber_case_lost_step(c, k, &first, &last);
+      std::fprintf(out, "lost_step %" PRId64 " %" PRId64 "\n", first, last);
+    }
   } else {
     for (int64_t s = 0; s < amber_case_length(c); ++s) {
       std::fprintf(out, "%" PRId64, s);
