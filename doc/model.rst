@@ -42,7 +42,11 @@ then the phase, drift, spline and gate advance.
 
 Pin events (start trigger, wait triggers, resets, reference loss) are set
 before ``step()`` and act on that sample. Host writes are applied between two
-calls and act from the next sample. Updates carry the FTW_LO/FTW_HI values of
+calls and act from the next sample. An sram reset in play starts the ramp in
+that sample and empties the caches and the descriptor FIFO there, so every
+segment due from it underruns. ``sram_reset(true)`` stands for a reset that
+dsp takes in the step cycle and lets the segments due in that one sample
+load (specification, section "Segments during a ramp"). Updates carry the FTW_LO/FTW_HI values of
 every tone as they are when UPD_SUBMIT is written, and the queue keeps them
 until the commit. A sequence entry, its directory entry and each segment are
 read when the gate or segment starts, which is the last moment the
@@ -101,7 +105,10 @@ time from the commit to the start are unknown. The model steps 128 samples
 after each setup update so that it commits before the next operation, and the
 testbench must wait at least as long.
 
-``at S`` host directives are preceded by an AMBER_OP_WAIT for sample S.
+``at S`` host directives are preceded by an AMBER_OP_WAIT for sample S. A
+read of UNDERRUN with ``model`` in place of the value has mask 0 and arg
+AMBER_READ_MODEL, and the testbench compares it with the model's flags
+(see "Ramp causes from the host").
 
 Timing rules
 ------------
@@ -116,11 +123,13 @@ loader rejects a case whose result depends on where it lands:
   before S, because its edge may then fall before the wait.
 
 Some events make the following samples uncertain: a conditioning write and a
-drift sign change (for 300 samples), and an abort, any domain reset except
-rgmii_rx, a reference stop, chatter or frequency change and the forced epoch
-mismatch (until the next frame start). A compare window that overlaps such
-samples is rejected with the line that caused them. A case without
-``compare`` lines is compared everywhere else.
+drift sign change (for 300 samples), and a dsp, link or eth reset, a
+reference stop, chatter or frequency change and the forced epoch mismatch
+(until the next frame start). An abort and an sram reset in play leave their
+window and ramp out of the compare windows, and the testbench compares
+those samples with a run of its own (see "Ramp causes from the host"). A
+compare window that overlaps such samples is rejected with the line that
+caused them. A case without ``compare`` lines is compared everywhere else.
 
 Arms and disarms during play leave no sample uncertain, because the loader
 only takes them where their outcome is the same wherever they land:
@@ -143,6 +152,36 @@ A segment line whose spline misses its cubic by more than 2 output LSBs
 anywhere (durations 32 to 1424, flag codes 0 to 2) is rejected. This catches
 cubics that come within the error bound of +2^17, where ``Y`` wraps and the
 amplitude jumps to −2^17.
+
+Ramp causes from the host
+-------------------------
+
+An abort write and an sram reset land anywhere in their write window, and
+their ramp follows where they land. The loader therefore rejects one whose
+window, ``S`` to ``S + 316``, meets a sequence start or end in a run without
+it, because it would then find play or not depending on where it lands.
+In play, the samples from ``S`` to ``S + 333`` (the window, 16 samples and
+the ramp) are left out of the compare windows and listed as a fit
+(``amber_case_fit()``). The testbench finds where the ramp arrived and
+compares those samples with ``amber_case_load_placed()``, which runs the case
+with the cause at that sample. After ``S + 333`` every landing gives the
+same samples, so they are compared as usual. Causes that come within the
+fit of the one before are rejected.
+
+The fit of an sram reset is tried with the caches emptied in step 0 and in
+the sample after it, because the hardware takes the reset in any of the
+three dsp cycles of a sample, and the log names the one that matched.
+
+A REARM write that clears the frame-lost flag lands anywhere in ``S + 1`` to
+``S + 316``. The loader lists that span (``amber_case_lost_step()``), and the
+testbench compares the lost bit there against one fall where the write
+landed, while I, Q and the other status bits are compared with the model.
+
+For each read of UNDERRUN the model gives its flags
+(``amber_case_read_value()``) when they hold over the read's window. The
+testbench compares every such read with the run that places each fitted
+cause where it was found. A ``model`` read whose flags may change in its
+window, or that lies in a fit, is rejected.
 
 Phase step writes
 -----------------
@@ -213,7 +252,8 @@ Command                                        Result
 ``make model-tables``                          rewrites ``rtl/tables/*.mem``
 ``build/model/amber_expect CASE [-o FILE]``    one line per sample: the sample, then I, Q and
                                                status of each ion
-``build/model/amber_expect CASE --ops``        the operation list and the compare windows
+``build/model/amber_expect CASE --ops``        the operation list, the compare windows, the
+                                               fits and the re-arm windows
 ``build/model/amber_measure [--quick]``        exits non-zero when a target is missed, or
                                                when a tone with offsets differs from the
                                                tone moved by its offset
@@ -249,19 +289,12 @@ produced them are in ``runs/model/figures.md``.
 Not modelled
 ============
 
-The model has no SRAM timing and no reference monitor timing. Its only
-cache underrun is that of a disarm in play, where every later segment of the
-frame finds its cache empty. The loader refuses a case in which a segment is
-due within the disarm's write window, because the outcome would then depend
-on when the write lands. After a loss it keeps playing the sequence at zero
+The model has no SRAM timing and no reference monitor timing. Its cache
+underruns are those of a disarm and of an sram reset in play, where every
+later segment of the frame finds its cache empty. The loader refuses a case
+in which a segment is due within the disarm's write window, because the
+outcome would then depend on when the write lands. After a loss it keeps playing the sequence at zero
 envelope and marks the frame lost, which is why those samples are uncertain
 until the next frame start. Segment, directory and sequence writes issued at
 S take effect in the model at S, so a case must only rewrite entries that
 are not about to be prefetched.
-
-An sram reset during play empties the caches in the hardware, so each tone
-underruns at its next segment start before the ramp's zero. The model goes on
-loading segments until the zero and sets no UNDERRUN flag. The loader counts
-the samples after the reset as uncertain until the next frame start, so they
-are never compared, and the model's UNDERRUN flags are not compared with the
-hardware anywhere.

@@ -700,9 +700,15 @@ not load when:
 * or its gate has no descriptor, which ends the sequence for every tone.
 
 A segment that does not load plays zero amplitude, and its offset cannot be
-seen. The RTL and the model follow this rule, except that the model does not
-empty the caches at an sram reset ("Reference model", section "Not
-modelled").
+seen. The RTL and the model follow this rule.
+
+An sram reset in play empties the caches as its ramp starts. The segments
+due in step 0 of the ramp still load when dsp took the reset in the step
+cycle of the sample before, and underrun when it took it in cycle 0 or 1
+("Resets" gives the cycles). Every segment due after step 0 and before the
+zero underruns, and a next entry due after step 0 finds no descriptor,
+which sets all sixteen UNDERRUN flags and ends the sequence. A gate due in step 0 still
+starts, and its first segments follow the rule for step 0.
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +726,10 @@ modelled").
      - emptied by the disarm
      - none whose start comes after the flush; each tone underruns there
    * - sram reset during play
-     - emptied by the reset
-     - none whose start comes after the flush; each tone underruns there
+     - emptied in step 0 of the ramp
+     - those due in step 0 when dsp took the reset in the step cycle, no
+       later one; each tone with a segment due before the zero underruns
+       there
 
 For example, a reference loss with step 0 of its ramp in sample 590 of the
 echo gate above loads the code 1 segments at sample 600. They play half a
@@ -1165,3 +1173,38 @@ transfers while the logic behind it is in reset.
        lost and re-arming waits as after a reference loss
    * - eth, rgmii_rx
      - host port stops; the reference monitor (on eth) reports loss
+
+An sram reset during play reaches dsp through two synchronizers, and the
+cycle in which it arrives fixes which segments still load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Clock edge
+   * - reset applied in the sram core, once the burst in flight has ended
+     - ``k``, at most seven sram cycles after the request (a write burst
+       just granted)
+   * - ready flag falls, and the caches and the descriptor FIFO raise their
+       flush request
+     - ``k + 1`` (sram)
+   * - ``sram_ready_dsp`` falls, and the FIFO readers see the request
+     - ``d``, the second dsp edge after ``k + 1``
+   * - the sequencer takes the loss (frame lost, ramp cause), and every
+       cache and the descriptor FIFO show empty
+     - ``d + 1``
+   * - step 0 of the ramp
+     - the sample after the first step cycle at or after ``d + 1``
+   * - first segment found empty
+     - the load decision in a step cycle from ``d + 2`` on, so step 0 if
+       ``d + 1`` falls in cycle 0 or 1, and the sample after it if ``d + 1``
+       is the step cycle
+   * - first gate without a descriptor
+     - the plan cycle of the sample before it from ``d + 2`` on, which is
+       always the gate due in the sample after step 0
+
+The reset request comes from ctl, which has no fixed phase to the sample,
+so ``d + 1`` falls in each of the three dsp cycles. From the request to the
+last cycle before step 0 it takes at most eight sram and five dsp cycles
+(122 ns, under four samples), and the caches show empty to the players from
+step 0 or from the sample after it, never later.

@@ -55,7 +55,8 @@ Directive                                              Meaning
 ``at S reset DOMAIN SAMPLES``                          hold dsp, sram, link_l, link_r, eth or rgmii_rx in reset
 ``at S reference stop|chatter|restore|freq KHZ``       reference event
 ``at S abort``                                         abort write
-``at S read ADDR VALUE [mask M] [status S]``           read and check a register
+``at S read ADDR VALUE|model [mask M] [status S]``     read and check a register; ``model`` checks UNDERRUN
+                                                       against the model alone
 ``capture now|frame``                                  start a capture now (only with ``at S``) or at the next
                                                        frame start
 ``at S readback ION|A-B|all [FIRST COUNT]``            read the capture buffer of one ion, a range of ions or
@@ -573,13 +574,27 @@ The time it prints runs from the last good reference edge to the end of the
 last nonzero word. Words after a gap are placed by their time on the
 reference grid, because the PLLs drift before the links stop.
 
-The ramp check takes the first ramp cause of the case (a reference event, an
-abort write or a disarm). It runs the model with that cause moved past the
-end to find the first received sample that differs, then with the cause
-moved to each of the four samples up to it, and one of these runs must match
-every ion, I, Q and status, from the cause through the 17 ramp steps and 24
-samples after them. It fails when none matches or when fewer than the 17
-steps arrived.
+The ramp check fits ramp causes whose sample the hardware decides: every
+abort and sram reset in play that the model lists as a fit, in case order,
+and then the first reference event or disarm of the case. For each it runs
+the model with the cause moved past the end to find the first received
+sample that differs, then with the cause moved to each of the four samples
+up to it, and one of these runs must match every ion, I, Q and status, from
+the cause through the 17 ramp steps and 24 samples after them, and for a fit
+through its last sample. An sram reset is tried at each sample with the
+caches emptied in step 0 and in the sample after it, and the log names the
+run that matched. Each fitted cause stays where it matched in the runs of
+the causes after it. The check fails when none matches or when fewer than
+the 17 steps arrived.
+
+A re-arm that clears the frame-lost flag is compared in its window (see
+"Reference model", section "Ramp causes from the host") with the lost bit
+of every ion falling once, at the first sample where ion 0 shows it clear.
+Every read of UNDERRUN whose flags the model knows over the read's window
+is compared with the model run that places each fitted cause where it was
+found, and a ``model`` read fails when the model cannot tell. At the end the
+log gives how many samples the compare windows and the fits compared
+together, and how many neither did.
 
 A lock loss of PLL A, B or C stops the links. The testbench records every
 falling LOCK edge of the three, and the outputs count as cut when a link
@@ -737,8 +752,8 @@ power-up (``host_eeprom_absent`` with ``+host_verbose=1``).
 Ramp and gate cases
 ===================
 
-The reference cases, the abort cases and the disarm cases measure the ramp
-at the link receivers with the check above. Every reference case also expects zero words
+The reference cases, the abort cases, the disarm cases and the sram reset
+cases measure the ramp at the link receivers with the check above. Every reference case also expects zero words
 with the lost flag, a refused re-arm just after the reference returns, and no
 re-arm before the good time.
 
@@ -773,6 +788,11 @@ Case                        What it checks
                             each refused and counted in ARM_REFUSED; the arm after a
                             sequence without repeat is taken; a repeat pass armed
                             before a refused arm plays unchanged; every sample compared
+``sram_reset_ramp_exact``   sram held in reset while sixteen tones play segments
+                            staggered by two samples: the fitted ramp, the tones whose
+                            next segment is due before the zero underrun there,
+                            UNDERRUN read as the model, the lost flag falling at the
+                            re-arm, every sample compared
 ``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
                             DIR_STATUS, old entries kept and played, a 1-sample gate
                             without segments played, no underrun
