@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 // One tone engine against a sample-by-sample reference of its phase
-// accumulator, sin/cos and spline amplitude.
+// accumulator, phase step, sin/cos and spline amplitude.
 module tone_engine_tb;
   import amber_pkg::*;
 
@@ -9,6 +9,9 @@ module tone_engine_tb;
   localparam real PI = 3.14159265358979323846;
   localparam int SINE_SCALE = 131071;
   localparam int MISMATCHES_SHOWN = 8;
+  // The phase step registers only change while nothing plays, so the bench
+  // holds the tone this many samples on either side of a change.
+  localparam int STEP_HOLD = 8;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -27,6 +30,8 @@ module tone_engine_tb;
   logic [PHASE_BITS-1:0] ftw_shadow = '0;
   logic ftw_commit = 1'b0;
   logic [PHASE_BITS-1:0] drift_step = '0;
+  logic [31:0] phase_step_a = '0;
+  logic [31:0] phase_step_b = '0;
   logic signed [17:0] amplitude;
   logic signed [17:0] sine;
   logic signed [17:0] cosine;
@@ -45,6 +50,8 @@ module tone_engine_tb;
     .ftw_shadow,
     .ftw_commit,
     .drift_step,
+    .phase_step_a,
+    .phase_step_b,
     .amplitude,
     .sine,
     .cosine
@@ -62,6 +69,8 @@ module tone_engine_tb;
     logic                    ftw_commit;
     logic [PHASE_BITS-1:0]   ftw_shadow;
     logic [PHASE_BITS-1:0]   drift_step;
+    logic [31:0]             step_a;
+    logic [31:0]             step_b;
   } stimulus_t;
 
   typedef struct {
@@ -69,6 +78,10 @@ module tone_engine_tb;
     stimulus_t          in;
     logic               phase_known;
     logic               amplitude_known;
+    logic [PHASE_BITS-1:0] phase;
+    logic [31:0]        offset;
+    logic [3:0]         code;
+    logic               offset_wraps;
     logic [19:0]        theta;
     logic signed [17:0] level;
     logic signed [17:0] sine;
@@ -111,6 +124,7 @@ module tone_engine_tb;
   logic signed [47:0] spline_d2 = '0;
   logic signed [47:0] spline_d3 = '0;
   logic spline_live = 1'b0;
+  logic [3:0] code = '0;
 
   task automatic reference(input int n, input stimulus_t in);
     expected_t e;
@@ -127,9 +141,20 @@ module tone_engine_tb;
       ftw_known = 1'b1;
     end
 
+    // phase step of the segment, none while holding
+    if (in.seg_load) code = in.seg_words[35:32];
+    e.code = code;
+    e.offset = in.amp_zero ? '0 : code == 4'd1 ? in.step_a : code == 4'd2 ? in.step_b : '0;
+
     // sin and cos
+    begin
+      logic [PHASE_BITS:0] angle;
+      angle = {1'b0, phase} + {1'b0, e.offset, 16'b0};
+      e.offset_wraps = angle[PHASE_BITS];
+      e.theta = angle[47:28];
+    end
     e.phase_known = phase_known;
-    e.theta = phase[47:28];
+    e.phase = phase;
     sin_cos(e.theta, e.sine, e.cosine);
 
     // amplitude
@@ -181,6 +206,13 @@ module tone_engine_tb;
   int loads = 0;
   int loads_sloped = 0;
   int loads_constant = 0;
+  int step_samples [3] = '{default: 0};
+  int step_wraps = 0;
+  int step_half_turn = 0;
+  int step_negative = 0;
+  int step_loads = 0;
+  int frame_phase_holds = 0;
+  logic [31:0] previous_offset = '0;
 
   task automatic check_outputs(input int n, input logic [1:0] at_cycle);
     expected_t e;
@@ -202,6 +234,8 @@ module tone_engine_tb;
                  e.in.start_phase, e.in.ftw_commit, e.in.drift_sign);
         $display("  seg_load %0b, amp_zero %0b, envelope %05h, level %0d", e.in.seg_load, e.in.amp_zero,
                  e.in.envelope, e.level);
+        $display("  phase %012h, code %0d, A %08h, B %08h, offset %08h", e.phase, e.code, e.in.step_a,
+                 e.in.step_b, e.offset);
         $display("  expected sin %0d cos %0d amp %0d, got sin %0d cos %0d amp %0d",
                  e.phase_known ? e.sine : 18'sd0, e.phase_known ? e.cosine : 18'sd0, e.amplitude, sine, cosine,
                  amplitude);
@@ -222,6 +256,16 @@ module tone_engine_tb;
       if (e.in.drift_sign == 2'd3 && e.in.drift_step != '0) drift_minus++;
       if (e.in.ftw_commit) commits++;
       if (e.in.frame_start) frame_starts++;
+
+      // phase step
+      if (!e.in.amp_zero && e.code <= 4'd2 && e.level != 0) step_samples[e.code]++;
+      if (e.offset_wraps) step_wraps++;
+      if (e.offset == 32'h8000_0000) step_half_turn++;
+      else if (e.offset[31]) step_negative++;
+      if (e.in.amp_zero && (e.code == 4'd1 && e.in.step_a != '0 || e.code == 4'd2 && e.in.step_b != '0))
+        frame_phase_holds++;
+      if (e.in.seg_load && !e.in.amp_zero && e.offset != previous_offset && e.level != 0) step_loads++;
+      previous_offset = e.offset;
     end
     if (e.amplitude_known) begin
       amplitude_checks++;
@@ -239,7 +283,8 @@ module tone_engine_tb;
   endtask
 
   // The tree inputs of sample n are valid only in cycle 2 of sample n + 1, so
-  // they carry random values, commit included, in cycles 0 and 1.
+  // they carry random values, commit and phase steps included, in cycles 0
+  // and 1.
   always @(posedge clk) begin
     expected_t tree;
     cycle <= cycle == 2'd2 ? 2'd0 : cycle + 2'd1;
@@ -252,12 +297,16 @@ module tone_engine_tb;
       drift_sign <= tree.in.drift_sign;
       ftw_commit <= tree.in.ftw_commit;
       drift_step <= tree.in.drift_step;
+      phase_step_a <= tree.in.step_a;
+      phase_step_b <= tree.in.step_b;
     end else begin
       ftw_shadow <= 48'({$urandom, $urandom});
       start_phase <= $urandom;
       drift_sign <= 2'($urandom);
       ftw_commit <= 1'($urandom);
       drift_step <= 48'({$urandom, $urandom});
+      phase_step_a <= $urandom;
+      phase_step_b <= $urandom;
     end
 
     // outputs of sample n are registered in cycle 1 of sample n + 3
@@ -267,6 +316,7 @@ module tone_engine_tb;
   // amplitude stimulus
   int segment_left = 0;
   logic holding = 1'b1;
+  int forced_hold = 0;
 
   function automatic logic [35:0] random_word();
     longint value = longint'({$urandom, $urandom});
@@ -307,6 +357,15 @@ module tone_engine_tb;
   endfunction
 
   task automatic amplitude_inputs(input int n, inout stimulus_t in);
+    in.envelope = envelope_at(n);
+    if (forced_hold > 0) begin
+      forced_hold--;
+      holding = 1'b1;
+      segment_left = 0;
+      in.amp_zero = 1'b1;
+      in.seg_words = SEGMENT_BITS'({$urandom, $urandom, $urandom, $urandom, $urandom});
+      return;
+    end
     if (segment_left == 0) begin
       int choice = $urandom_range(99);
       int length = $urandom_range(99);
@@ -323,7 +382,6 @@ module tone_engine_tb;
     end
     if (!in.seg_load) in.seg_words = SEGMENT_BITS'({$urandom, $urandom, $urandom, $urandom, $urandom});
     in.amp_zero = holding;
-    in.envelope = envelope_at(n);
     segment_left--;
   endtask
 
@@ -338,6 +396,13 @@ module tone_engine_tb;
       default: return 48'(value);
     endcase
   endfunction
+
+  // phase step registers, changed in the middle of a forced hold
+  logic [31:0] step_a_now = '0;
+  logic [31:0] step_b_now = '0;
+  logic [31:0] step_a_next = '0;
+  logic [31:0] step_b_next = '0;
+  int step_change_in = 0;
 
   // The first sample of a run can load a start phase and commit a tuning
   // word. Drifting runs add random frame starts and commits.
@@ -359,6 +424,15 @@ module tone_engine_tb;
         in.drift_sign = $urandom_range(1) == 1 ? 2'd2 : 2'd0;
         in.drift_step = 48'({$urandom, $urandom});
       end
+      if (step_change_in > 0) begin
+        step_change_in--;
+        if (step_change_in == 0) begin
+          step_a_now = step_a_next;
+          step_b_now = step_b_next;
+        end
+      end
+      in.step_a = step_a_now;
+      in.step_b = step_b_now;
       amplitude_inputs(sample + 1, in);
       reference(sample + 1, in);
 
@@ -372,6 +446,14 @@ module tone_engine_tb;
       amp_zero = in.amp_zero;
       envelope = in.envelope;
     end
+  endtask
+
+  task automatic set_steps(input logic [31:0] a, input logic [31:0] b);
+    step_a_next = a;
+    step_b_next = b;
+    step_change_in = STEP_HOLD;
+    forced_hold = 2 * STEP_HOLD;
+    run(2 * STEP_HOLD, STEADY);
   endtask
 
   int table_errors = 0;
@@ -418,7 +500,25 @@ module tone_engine_tb;
     // random tuning words
     repeat (5) run(1000, STEADY, 1'b1, $urandom, 48'({$urandom, $urandom}));
 
+    // phase steps of half a turn and a negative quarter turn
+    set_steps(32'h8000_0000, 32'hc000_0000);
+    run(1500, STEADY, 1'b1, $urandom, 48'({$urandom, $urandom}));
+
+    // A steps over the wrap of 2^48, then B wraps below zero
+    set_steps(32'h0000_1000, 32'hffff_ffff);
+    run(600, STEADY, 1'b1, 32'hffff_f000, 48'h0000_0010_0000);
+    run(600, STEADY, 1'b1, 32'h0000_0000, 48'h0000_0010_0000);
+    set_steps(32'hffff_ffff, 32'h0000_8000);
+    run(600, STEADY, 1'b1, 32'hffff_7fff, 48'h0000_0001_0000);
+
+    // random steps
+    repeat (3) begin
+      set_steps($urandom, $urandom);
+      run(800, STEADY, 1'b1, $urandom, 48'({$urandom, $urandom}));
+    end
+
     // drift both ways, random commits and frame starts
+    set_steps($urandom, $urandom);
     run(6000, DRIFTING, 1'b1, $urandom, 48'({$urandom, $urandom}));
 
     // let the last samples reach the outputs
@@ -451,6 +551,13 @@ module tone_engine_tb;
                  drift_plus, drift_minus, commits, frame_starts);
         short_counts++;
       end
+      if (step_samples[0] < 1000 || step_samples[1] < 1000 || step_samples[2] < 1000 || step_wraps < 100 ||
+          step_half_turn < 200 || step_negative < 200 || step_loads < 50 || frame_phase_holds < 100) begin
+        $display("too little phase step coverage: codes 0 %0d, 1 %0d, 2 %0d, %0d wraps, half turn %0d, negative %0d, %0d steps at a load, %0d holds after a step",
+                 step_samples[0], step_samples[1], step_samples[2], step_wraps, step_half_turn, step_negative,
+                 step_loads, frame_phase_holds);
+        short_counts++;
+      end
       if (amplitude_checks < 20000 || envelope_zero < 200 || envelope_unity < 1000 || envelope_mid < 1000 ||
           amp_zero_checks < 500 || loads < 200 || loads_sloped < 50 || loads_constant < 20) begin
         $display("too little amplitude coverage: %0d samples, envelope zero %0d, unity %0d, between %0d, amp_zero %0d, %0d loads (%0d with D1, D2, D3, %0d constant)",
@@ -464,6 +571,9 @@ module tone_engine_tb;
                residual_low, residual_high, addresses);
       $display("%0d amplitude samples (%0d loads), drift added %0d and subtracted %0d, %0d commits, %0d frame starts",
                amplitude_checks, loads, drift_plus, drift_minus, commits, frame_starts);
+      $display("phase step: codes 0 %0d, 1 %0d, 2 %0d samples, %0d wraps, half turn %0d, negative %0d, %0d steps at a load, %0d holds after a step",
+               step_samples[0], step_samples[1], step_samples[2], step_wraps, step_half_turn, step_negative,
+               step_loads, frame_phase_holds);
       if (errors == 0 && short_counts == 0) $display("UNIT PASS tone_engine_tb");
       else $display("UNIT FAIL tone_engine_tb, %0d cycles mismatch (%0d in sin/cos, %0d in amplitude), %0d coverage shortfalls",
                     errors, sincos_errors, amplitude_errors, short_counts);
