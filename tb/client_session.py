@@ -8,7 +8,10 @@ import sys
 import time
 
 import amber_host
-from amber_host import GAIN_UNITY, BusError, Controller, Cubic, GateLibrary, registers as reg
+from amber_host import (
+    FRAME_PHASE, GAIN_UNITY, OFFSET_A, OFFSET_B, BusError, Controller, Cubic, GateLibrary, PhaseStepRefused,
+    phase_step_word, registers as reg,
+)
 
 # tones of ions 0 and 1, as in upload_then_commit
 TONES = {
@@ -21,6 +24,13 @@ CONDITIONING = {1: dict(gain_i=60000, gain_q=GAIN_UNITY, skew=-100, offset_i=5, 
 LATER_CONDITIONING = dict(gain_i=61234, gain_q=64000, skew=20, offset_i=-3, offset_q=9)
 CAPTURED_IONS = (0, 1)
 CASE_LENGTH = 2200
+# phase steps of the echo frame as words; tone 0 is written in turns
+ECHO_STEPS = {
+    0: (0x8000_0000, 0x2000_0000),
+    1: (0x8000_0000, 0xFFFF_FFFF),
+    2: (0x4000_0000, 0xC000_0000),
+    3: (0x1234_5678, 0xFEDC_BA98),
+}
 
 
 class SessionFailure(Exception):
@@ -87,17 +97,43 @@ def library():
     return gates
 
 
+def echo_library():
+    """An echo gate and a plain gate on tones 0 to 3, 84 segments from address 0x300.
+
+    Ion 0 plays its second half with step A, half a turn. Ion 1 steps with B,
+    then plays at the frame phase, then steps with A. The plain gate after it
+    has code 0 segments only and must start on the frame phase.
+    """
+    gates = GateLibrary(first_segment=0x300)
+    echo = {}
+    for tone in TONES:
+        level = 36000.0 + 5000.0 * tone
+        if tone < 2:
+            codes = [FRAME_PHASE] * 10 + [OFFSET_A] * 10
+        else:
+            codes = [OFFSET_B] * 6 + [FRAME_PHASE] * 6 + [OFFSET_A] * 8
+        echo[tone] = [(Cubic(level + 400.0 * (k % 5), 8.0 - 4.0 * (k % 3)), 50, code)
+                      for k, code in enumerate(codes)]
+    gates.add_gate(3, 1000, echo)
+    gates.add_gate(4, 600, {tone: [(Cubic(30000.0, 10.0 * tone), 600)] for tone in TONES})
+    gates.add_entry(3)
+    gates.add_entry(4, last=True)
+    return gates
+
+
 def extra_segments(first, count):
     extra = GateLibrary(first_segment=first)
     extra.add_segments([(Cubic(1000.0 * (k + 1)), 64) for k in range(count)])
     return extra.segments
 
 
-def write_case(path, gates, conditioning):
+def write_case(path, gates, conditioning, steps=None):
     lines = ["length %d" % CASE_LENGTH]
     for tone, (ftw, phase) in sorted(TONES.items()):
         lines.append("tone %d ftw %d phase %d sign 0" % (tone, ftw, phase))
     lines.append("update asap ftw")
+    for tone, (step_a, step_b) in sorted((steps or {}).items()):
+        lines.append("steps %d 0x%08X 0x%08X" % (tone, step_a, step_b))
     for address, words in sorted(gates.segments.items()):
         lines.append("segraw %d %s" % (address, " ".join("0x%09X" % word for word in words)))
     for gate, entry in sorted(gates.gates.items()):
@@ -167,6 +203,71 @@ def bring_up(amber, limit):
     check(read(reg.ERRORS) == 0, "controller up, ERRORS clear")
 
 
+def play_echo(arguments, amber, bench, out, blocks, wait):
+    """Uploads and plays the echo frame and compares its capture; returns its segment count."""
+    client = amber.client
+    gates = echo_library()
+    written = client.read(reg.SEGMENTS_WRITTEN)
+    sent = client.stats.requests - client.stats.retries
+    amber.upload(gates, blocks=blocks)
+    sent = client.stats.requests - client.stats.retries - sent
+    segment_requests = -(-len(gates.segments) // (72 if blocks else 36))
+    check(sent == segment_requests + len(gates.gates) + 1,
+          "echo: %d segments with codes 0 to 2 sent in %d requests of kind %d" % (len(gates.segments),
+                                                                             segment_requests, arguments.kind))
+    check(client.read(reg.SEGMENTS_WRITTEN) == written + len(gates.segments),
+          "SEGMENTS_WRITTEN moved by %d" % len(gates.segments))
+
+    # steps between sequences, tone 0 in turns
+    step_a, step_b = ECHO_STEPS[0]
+    amber.set_phase_steps(0, step_a / 2 ** 32, step_b / 2 ** 32, turns=True)
+    check(phase_step_word(0.5) == step_a, "half a turn is 0x%08X" % phase_step_word(0.5))
+    for tone in (1, 2, 3):
+        step_a, step_b = ECHO_STEPS[tone]
+        amber.set_phase_steps(tone, step_a - (1 << 32) if step_a >> 31 else step_a, step_b)
+    for tone in TONES:
+        check(amber.phase_steps(tone) == ECHO_STEPS[tone], "tone %d steps read back 0x%08X 0x%08X" % (
+            (tone,) + ECHO_STEPS[tone]))
+
+    started, _ = amber.trigger_counts()
+    amber.capture(at_frame=True)
+    amber.arm()
+    amber.wait_armed(timeout=wait, poll=0.1)
+
+    # refused while armed, registers unchanged
+    refused = None
+    try:
+        amber.set_phase_steps(1, 0x1111_1111, 0x2222_2222)
+    except PhaseStepRefused as error:
+        refused = error
+    check(refused is not None and refused.outcomes[refused.index].status.name == "ERROR",
+          "a step write while armed raises PhaseStepRefused (%s)" % refused)
+    check(amber.phase_steps(1) == ECHO_STEPS[1], "tone 1 steps unchanged after the refusal")
+
+    # play and capture
+    bench.command("start")
+    amber.wait_started(started, timeout=wait, poll=0.1)
+    amber.wait_capture(timeout=wait, poll=0.1)
+    captured = {ion: amber.read_capture(ion) for ion in CAPTURED_IONS}
+    case_path = os.path.join(out, "echo.case")
+    write_case(case_path, gates, CONDITIONING, ECHO_STEPS)
+    expected = expected_samples(arguments.expect, case_path)
+    for ion in CAPTURED_IONS:
+        compare(ion, captured[ion], expected[ion])
+
+    # The same frame without steps differs exactly where a code 1 or 2 plays,
+    # so the comparison above saw the steps.
+    write_case(case_path, gates, CONDITIONING)
+    plain = expected_samples(arguments.expect, case_path)
+    for ion, stepped in ((0, range(500, 1000)), (1, list(range(0, 300)) + list(range(600, 1000)))):
+        inside = sum(1 for k in stepped if plain[ion][k] != expected[ion][k])
+        outside = sum(1 for k in range(1600) if k not in stepped and plain[ion][k] != expected[ion][k])
+        check(inside > 0.9 * len(stepped) and outside == 0,
+              "ion %d: %d of %d stepped samples move with the steps, the other samples of both gates do not"
+              % (ion, inside, len(stepped)))
+    return gates
+
+
 def run(arguments, bench, register_port, out):
     blocks = arguments.kind == 3
     with Controller.connect("127.0.0.1", register_port, timeout=arguments.timeout,
@@ -218,6 +319,10 @@ def run(arguments, bench, register_port, out):
         for ion in CAPTURED_IONS:
             compare(ion, captured[ion], expected[ion])
 
+        # echo gate with phase steps, a step write refused while armed
+        echo = play_echo(arguments, amber, bench, out, blocks, wait)
+        total += len(echo.segments)
+
         # a request lost on the way
         retries = client.stats.retries
         bench.command("drop request")
@@ -252,14 +357,17 @@ def run(arguments, bench, register_port, out):
         check(client.read(reg.SEGMENTS_WRITTEN) == total, "SEGMENTS_WRITTEN %d" % total)
         for gate, entry in gates.gates.items():
             check(amber.read_gate(gate) == entry, "gate %d unchanged" % gate)
-        check(client.read_many([reg.SEQUENCE + k for k in range(3)]) == [entry.word() for entry in gates.sequence],
-              "sequence unchanged")
+        for gate, entry in echo.gates.items():
+            check(amber.read_gate(gate) == entry, "gate %d unchanged" % gate)
+        sequence = [entry.word() for entry in echo.sequence] + [gates.sequence[2].word()]
+        check(client.read_many([reg.SEQUENCE + k for k in range(3)]) == sequence, "sequence as the echo left it")
+        check(all(amber.phase_steps(tone) == ECHO_STEPS[tone] for tone in TONES), "phase steps as written")
         tones = client.read_many([reg.tone_register(reg.FTW_LO, tone) for tone in TONES])
         check(tones == [ftw & 0xFFFFFFFF for ftw, _ in TONES.values()], "tone frequencies unchanged")
         check(bench.counts()["most_in_flight"] == 2, "two requests in flight at most, and at times two")
         port = amber.host_port(6)
         check(port is not None and port[4] == client.session, "the host port's SESSION is the client's")
-        check(client.read(reg.FRAMES_STARTED) == started + 1, "one frame started")
+        check(client.read(reg.FRAMES_STARTED) == started + 2, "two frames started")
         print("client: %s" % client.stats, flush=True)
 
 
