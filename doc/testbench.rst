@@ -42,6 +42,8 @@ Directive                                              Meaning
                                                        segments; tones not named have none
 ``sequence I G [wait K] [last]``                       sequence entry I
 ``condition ION GI GQ K OI OQ``                        conditioning of an ion
+``steps T A B [expect refused|either]``                PHASE_STEP_A and PHASE_STEP_B of tone T, decimal
+                                                       (negative taken modulo 2^32) or hexadecimal
 ``update TIME|asap [ftw] [delta0 V] [rate V]``         queue an update (``ftw`` takes the current tone values);
                                                        ``expect refused`` may follow
 ``arm [repeat]``                                       arm write
@@ -53,7 +55,8 @@ Directive                                              Meaning
 ``at S reset DOMAIN SAMPLES``                          hold dsp, sram, link_l, link_r, eth or rgmii_rx in reset
 ``at S reference stop|chatter|restore|freq KHZ``       reference event
 ``at S abort``                                         abort write
-``at S read ADDR VALUE [mask M] [status S]``           read and check a register
+``at S read ADDR VALUE|model [mask M] [status S]``     read and check a register; ``model`` checks UNDERRUN
+                                                       against the model alone
 ``capture now|frame``                                  start a capture now (only with ``at S``) or at the next
                                                        frame start
 ``at S readback ION|A-B|all [FIRST COUNT]``            read the capture buffer of one ion, a range of ions or
@@ -61,6 +64,8 @@ Directive                                              Meaning
                                                        2048 by default), and check it against the model
 ``at S force epoch_mismatch|divider_phase P``          test hooks of the clock models
 ``at S expect zero N``                                 from S, N samples of zero words with the lost flag
+``on sequence_end|dsp_reset_end steps T A B [...]``    the two writes of ``steps`` at the dsp register port
+                                                       on the first such event after the line before
 =====================================================  =====================================================
 
 A write issued ``at S`` reaches the controller within a few microseconds of
@@ -90,6 +95,47 @@ Option                      Effect
 the register path of uploads stays covered, and every other case uploads
 through segment blocks.
 
+Phase step writes
+-----------------
+
+``steps`` writes go through the host like every other register write, in
+the setup or at about sample S. Both must return ok and the model takes
+them, unless the line ends with ``expect refused`` (both must return error
+and the model keeps the old steps) or ``expect either`` (each may return ok
+or error, the testbench prints which, and the model keeps the old steps).
+The loader takes each expectation only where it holds wherever the write
+lands in its window ("Reference model", section "Phase step writes").
+
+An ``on`` line waits for its event from the sample of the line before it,
+and its writes do not go through the host. The testbench drives them
+straight into the dsp block's register port below the register bridge, with
+``force`` on the request, write, address and data nets between the bus and
+``dsp_core`` in ``amber_top`` (``dsp_reg_*``), one write after the other's
+acknowledge, and takes the status from the acknowledge. For
+``sequence_end`` the first write goes in the first dsp cycle, after the
+controller has played from the anchor on, in which ``dsp_armed`` and
+``dsp_playing`` (DSP_STATUS bits 0 and 1) are both low. For
+``dsp_reset_end`` it goes in the first dsp cycle after ``dsp_rst`` falls at
+the end of a reset that began after the anchor. The bridge must have no
+access in flight then, and its synchronized ready flag is forced low while
+the writes run, so that a host access to block 2 in that time is refused
+with not ready instead of meeting them.
+
+The case fails when an ``on`` line never sees its event, when a write sees
+no acknowledge within 64 dsp cycles or returns another status than expected,
+and when the event comes away from the model's sample of it by more than two
+samples. A dsp reset ends when the host's release arrives, and a sequence
+ended by the ramp of an abort, a reference event or a reset ends when that
+cause has reached dsp, so for these events, which the model marks late, the
+event may also come up to the write slack, the link latency and 33 samples
+(16 of margin and the ramp) later than the model's. The netlist has no such nets, so a case with an ``on`` line
+fails there.
+
+``steps_directive_hooks`` runs each kind once: a write refused while a gate
+plays, and writes after the arm and at both events with ``expect either``.
+Every segment has code 0, so the case holds with and without the phase step
+registers. On the release-1.0 RTL the writes return error.
+
 Running the cases
 =================
 
@@ -98,7 +144,9 @@ primitive models and the testbench, links the reference model, and runs every
 case in ``tests/cases/``, three at a time. It prints one line per case and a
 last line ``N passed, N failed``, and it fails when a case fails or when no
 case ran. ``make sim-case CASE=name`` runs one case and shows its whole log.
-Every log is kept in ``build/tb/logs/``.
+Every log is kept in ``build/tb/logs/``. Each build removes the old
+simulator first, because Verilator's own makefile does not list the model
+library and would otherwise keep an old model linked in.
 
 ``make sim-coverage`` runs every case again in a build with line coverage
 and prints the RTL line coverage per file and in total. It fails below
@@ -526,13 +574,27 @@ The time it prints runs from the last good reference edge to the end of the
 last nonzero word. Words after a gap are placed by their time on the
 reference grid, because the PLLs drift before the links stop.
 
-The ramp check takes the first ramp cause of the case (a reference event, an
-abort write or a disarm). It runs the model with that cause moved past the
-end to find the first received sample that differs, then with the cause
-moved to each of the four samples up to it, and one of these runs must match
-every ion, I, Q and status, from the cause through the 17 ramp steps and 24
-samples after them. It fails when none matches or when fewer than the 17
-steps arrived.
+The ramp check fits ramp causes whose sample the hardware decides: every
+abort and sram reset in play that the model lists as a fit, in case order,
+and then the first reference event or disarm of the case. For each it runs
+the model with the cause moved past the end to find the first received
+sample that differs, then with the cause moved to each of the four samples
+up to it, and one of these runs must match every ion, I, Q and status, from
+the cause through the 17 ramp steps and 24 samples after them, and for a fit
+through its last sample. An sram reset is tried at each sample with the
+caches emptied in step 0 and in the sample after it, and the log names the
+run that matched. Each fitted cause stays where it matched in the runs of
+the causes after it. The check fails when none matches or when fewer than
+the 17 steps arrived.
+
+A re-arm that clears the frame-lost flag is compared in its window (see
+"Reference model", section "Ramp causes from the host") with the lost bit
+of every ion falling once, at the first sample where ion 0 shows it clear.
+Every read of UNDERRUN whose flags the model knows over the read's window
+is compared with the model run that places each fitted cause where it was
+found, and a ``model`` read fails when the model cannot tell. At the end the
+log gives how many samples the compare windows and the fits compared
+together, and how many neither did.
 
 A lock loss of PLL A, B or C stops the links. The testbench records every
 falling LOCK edge of the three, and the outputs count as cut when a link
@@ -690,8 +752,8 @@ power-up (``host_eeprom_absent`` with ``+host_verbose=1``).
 Ramp and gate cases
 ===================
 
-The reference cases, the abort cases and the disarm cases measure the ramp
-at the link receivers with the check above. Every reference case also expects zero words
+The reference cases, the abort cases, the disarm cases and the sram reset
+cases measure the ramp at the link receivers with the check above. Every reference case also expects zero words
 with the lost flag, a refused re-arm just after the reference returns, and no
 re-arm before the good time.
 
@@ -726,6 +788,11 @@ Case                        What it checks
                             each refused and counted in ARM_REFUSED; the arm after a
                             sequence without repeat is taken; a repeat pass armed
                             before a refused arm plays unchanged; every sample compared
+``sram_reset_ramp_exact``   sram held in reset while sixteen tones play segments
+                            staggered by two samples: the fitted ramp, the tones whose
+                            next segment is due before the zero underrun there,
+                            UNDERRUN read as the model, the lost flag falling at the
+                            re-arm, every sample compared
 ``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
                             DIR_STATUS, old entries kept and played, a 1-sample gate
                             without segments played, no underrun

@@ -27,6 +27,13 @@ constexpr int64_t kFlushMargin = 8;
 // Samples by which the sram side may see the end of a sequence later than
 // dsp, through the playing flag and the flush at the ramp's zero.
 constexpr int64_t kLockMargin = 16;
+// Samples by which DSP_STATUS may show the end of a sequence, or the flush
+// of a disarm or an sram reset that has landed, later than the model. The
+// lost flag that a re-arm clears and the ramp of a cause from the host come
+// within as much of the write window's end.
+constexpr int64_t kStatusMargin = 16;
+// Samples from step 0 of the envelope ramp to its zero.
+constexpr int64_t kRampLength = 17;
 // Longest wait-trigger latency a case may rely on.
 constexpr int64_t kTriggerMargin = 64;
 // Samples the testbench waits after a setup update so that it commits.
@@ -49,6 +56,8 @@ constexpr uint32_t kFtwLo = 0x20000;
 constexpr uint32_t kFtwHi = 0x20001;
 constexpr uint32_t kStartPhase = 0x20002;
 constexpr uint32_t kDriftSign = 0x20003;
+constexpr uint32_t kPhaseStepA = 0x20004;
+constexpr uint32_t kPhaseStepB = 0x20005;
 constexpr uint32_t kUpdTimeLo = 0x20100;
 constexpr uint32_t kUpdTimeHi = 0x20101;
 constexpr uint32_t kUpdDelta0Lo = 0x20102;
@@ -63,6 +72,8 @@ constexpr uint32_t kSkew = 0x20202;
 constexpr uint32_t kOffsetI = 0x20203;
 constexpr uint32_t kOffsetQ = 0x20204;
 constexpr uint32_t kAbort = 0x20400;
+constexpr uint32_t kDspStatus = 0x20401;
+constexpr uint32_t kUnderrun = 0x20403;
 constexpr uint32_t kCaptureCtrl = 0x20404;
 constexpr uint32_t kRearm = 0x00004;
 
@@ -84,7 +95,7 @@ struct CaseError {
 // one host action or pin event, applied to the model at its sample
 struct Action {
   enum Kind {
-    kSegment, kGate, kSequence, kTone, kCondition, kUpdate, kArm, kDisarm, kRearm, kAbort,
+    kSegment, kGate, kSequence, kTone, kCondition, kSteps, kUpdate, kArm, kDisarm, kRearm, kAbort,
     kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback
   };
   Kind kind;
@@ -98,16 +109,34 @@ struct Action {
   SequenceEntry entry;
   ToneRegisters tone;
   Conditioning cond;
+  PhaseSteps steps;
   Update update;
   bool expect_refused = false;
+  bool expect_either = false;
+  int hook = 0;   // amber_hook_event of an "on" line
   uint32_t mask = 0xffffffffu;
   int status = 0;
+  bool from_model = false;
+  bool placed = false;
+  bool late = false;
 };
 
 struct Window {
   int64_t first;
   int64_t last;
   int line;
+};
+
+// an abort or sram reset, whose outcome must not depend on where it lands
+struct Landing {
+  int64_t at;
+  int line;
+};
+
+struct ReadValue {
+  int op;
+  int known;
+  uint32_t value;
 };
 
 }  // namespace
@@ -119,6 +148,13 @@ struct amber_case {
   std::vector<SampleOut> samples;
   std::vector<amber_capture> captures;
   std::vector<amber_readback> readbacks;
+  std::vector<Window> uncertain;
+  std::vector<int> either_lines;
+  std::vector<amber_fit> fits;
+  std::vector<Landing> landings;
+  std::vector<uint8_t> playing;
+  std::vector<ReadValue> read_values;
+  std::vector<Window> lost_steps;
 };
 
 namespace {
@@ -261,6 +297,20 @@ Action parse_directive(const std::vector<std::string> &t, size_t k, int line) {
     action.tone.next_ftw = uint64_t(parse_range(t[k + 3], line, "ftw", 0, int64_t(kPhaseMask)));
     action.tone.start_phase = uint32_t(parse_range(t[k + 5], line, "start phase", 0, 0xffffffffll));
     action.tone.sign = int(parse_range(t[k + 7], line, "sign", 0, 3));
+  } else if (name == "steps") {
+    if (n != 4 && n != 6) fail(line, "steps needs T A B [expect refused|either]");
+    action.kind = Action::kSteps;
+    action.arg = int(parse_range(t[k + 1], line, "tone", 0, kTones - 1));
+    // negative values are taken modulo 2^32
+    const int64_t limit = (int64_t(1) << 32) - 1;
+    action.steps.a = uint32_t(parse_range(t[k + 2], line, "phase step A", -limit, limit));
+    action.steps.b = uint32_t(parse_range(t[k + 3], line, "phase step B", -limit, limit));
+    if (n == 6) {
+      if (t[k + 4] != "expect") fail(line, "expected 'expect', found '%s'", t[k + 4].c_str());
+      if (t[k + 5] == "refused") action.expect_refused = true;
+      else if (t[k + 5] == "either") action.expect_either = true;
+      else fail(line, "steps expects 'refused' or 'either', not '%s'", t[k + 5].c_str());
+    }
   } else if (name == "condition") {
     if (n != 7) fail(line, "condition needs ION GI GQ K OI OQ");
     action.kind = Action::kCondition;
@@ -344,13 +394,19 @@ Action parse_timed(const std::vector<std::string> &t, int line, int64_t at) {
     if (n != 1) fail(line, "abort takes no arguments");
     action.kind = Action::kAbort;
   } else if (name == "read") {
-    if (n != 3 && n != 5 && n != 7) fail(line, "read needs ADDR VALUE [mask M] [status S]");
+    if (n != 3 && n != 5 && n != 7) fail(line, "read needs ADDR VALUE|model [mask M] [status S]");
     action.kind = Action::kRead;
     action.address = uint32_t(parse_range(t[3], line, "address", 0, 0xfffff));
-    action.value = parse_range(t[4], line, "value", 0, 0xffffffffll);
+    if (t[4] == "model") {
+      if (action.address != kUnderrun) fail(line, "the model keeps no value for 0x%05x", action.address);
+      action.from_model = true;
+      action.mask = 0;
+    } else {
+      action.value = parse_range(t[4], line, "value", 0, 0xffffffffll);
+    }
     bool have_mask = false, have_status = false;
     for (size_t j = 5; j + 1 < t.size(); j += 2) {
-      if (t[j] == "mask" && !have_mask) {
+      if (t[j] == "mask" && !have_mask && !action.from_model) {
         have_mask = true;
         action.mask = uint32_t(parse_range(t[j + 1], line, "mask", 0, 0xffffffffll));
       } else if (t[j] == "status" && !have_status) {
@@ -422,7 +478,7 @@ void emit(amber_case *c, int64_t at, int kind, int arg, uint32_t data = 0) {
 void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
   bool host = a.kind <= Action::kAbort || a.kind == Action::kRead || a.kind == Action::kCapture ||
               a.kind == Action::kReadback;
-  if (host && a.at != INT64_MIN) emit(c, a.at, AMBER_OP_WAIT, 0);
+  if (host && a.at != INT64_MIN && !a.hook) emit(c, a.at, AMBER_OP_WAIT, 0);
 
   switch (a.kind) {
     case Action::kSegment: {
@@ -459,6 +515,26 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
       emit_write(c, a.at, kOffsetI + 8 * a.arg, uint32_t(wrap_bits(a.cond.offset_i, 16)));
       emit_write(c, a.at, kOffsetQ + 8 * a.arg, uint32_t(wrap_bits(a.cond.offset_q, 16)));
       break;
+    case Action::kSteps: {
+      int status = a.expect_refused ? 3 : a.expect_either ? AMBER_STATUS_OK_OR_ERROR : 0;
+      const uint32_t address[2] = {kPhaseStepA + 8 * uint32_t(a.arg), kPhaseStepB + 8 * uint32_t(a.arg)};
+      const uint32_t value[2] = {a.steps.a, a.steps.b};
+      for (int w = 0; w < 2; ++w) {
+        if (!a.hook) {
+          emit_write(c, a.at, address[w], value[w], status);
+          continue;
+        }
+        amber_op op{};
+        op.at = a.at;
+        op.kind = AMBER_OP_HOOK;
+        op.arg = a.hook;
+        op.addr = address[w];
+        op.data = value[w];
+        op.status = status;
+        c->ops.push_back(op);
+      }
+      break;
+    }
     case Action::kUpdate: {
       uint64_t delta0 = wrap_bits(a.update.delta0, 48);
       emit_write(c, a.at, kUpdTimeLo, uint32_t(a.update.time));
@@ -494,6 +570,7 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
       amber_op op{};
       op.at = a.at;
       op.kind = AMBER_OP_READ;
+      op.arg = a.from_model ? AMBER_READ_MODEL : 0;
       op.addr = a.address;
       op.data = uint32_t(a.value);
       op.mask = a.mask;
@@ -597,7 +674,10 @@ bool ramp_cause(const Action &a) {
          a.kind == Action::kReset || a.kind == Action::kForce;
 }
 
-void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64_t move_to = -1) {
+// With apply_either, every write of 'expect either' is taken, at the first
+// sample of its window without play, or at the event of its "on" line.
+void build(amber_case *c, const std::string &path, const std::vector<amber_placement> &placements = {},
+           bool apply_either = false) {
   std::ifstream in(path);
   if (!in) fail(0, "cannot read %s", path.c_str());
 
@@ -636,6 +716,18 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       if (action.kind == Action::kStart && at == 0) have_start = true;
       if (!have_start) fail(line, "the first timed line must be 'at 0 start'");
       timed.push_back(action);
+    } else if (t[0] == "on") {
+      // an "on" line waits for its event from the sample of the line before it
+      if (!have_start) fail(line, "an 'on' line needs a timed line before it");
+      if (t.size() < 3) fail(line, "on needs sequence_end or dsp_reset_end and a steps directive");
+      int hook = t[1] == "sequence_end" ? AMBER_HOOK_SEQUENCE_END : t[1] == "dsp_reset_end" ? AMBER_HOOK_DSP_RESET_END : 0;
+      if (!hook) fail(line, "unknown event '%s', expected sequence_end or dsp_reset_end", t[1].c_str());
+      Action action = parse_directive(t, 2, line);
+      if (action.kind != Action::kSteps) fail(line, "an 'on' line takes only a steps directive");
+      if (action.expect_refused) fail(line, "an 'on' write comes while DSP_STATUS shows neither armed nor playing, so it cannot be refused");
+      action.hook = hook;
+      action.at = last_at;
+      timed.push_back(action);
     } else {
       if (!timed.empty()) fail(line, "a setup directive after the first 'at' line needs 'at S'");
       Action action = parse_directive(t, 0, line);
@@ -651,11 +743,15 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
   if (!have_start) fail(0, "the case has no 'at 0 start'");
   for (const Window &window : compares)
     if (window.last >= c->length) fail(window.line, "compare window ends past the length");
-  if (move_from >= 0) {
-    for (Action &a : timed)
-      if (a.at == move_from && ramp_cause(a)) a.at = move_to;
-    std::stable_sort(timed.begin(), timed.end(), [](const Action &x, const Action &y) { return x.at < y.at; });
+  for (Action &a : timed) {
+    for (const amber_placement &placement : placements) {
+      if (a.placed || a.at != placement.from || !ramp_cause(a)) continue;
+      a.at = placement.to;
+      a.late = placement.late != 0;
+      a.placed = true;
+    }
   }
+  std::stable_sort(timed.begin(), timed.end(), [](const Action &x, const Action &y) { return x.at < y.at; });
 
   auto model = std::make_unique<Controller>();
 
@@ -747,12 +843,94 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     state.cut_last = s + kWriteWindow + kCaptureLead;
   };
 
+  // Phase step writes. A write issued at S lands somewhere in S to S + 300,
+  // so what DSP_STATUS may show over that window decides its outcome. The
+  // moved runs of the testbench stand for one arrival and skip the checks.
+  enum StepState { kStepFree, kStepLocked, kStepUnsure, kStepReset };
+  struct StepWindow {
+    const Action *action;
+    int64_t last;
+    bool reset_only;
+  };
+  struct Hook {
+    const Action *action;
+    size_t first_op;
+    bool seen;
+    int64_t event;
+  };
+  const bool checking = placements.empty();
+  bool armed_shown = false;
+  int64_t unsettled_until = -1;
+  int64_t reset_until = -1;
+  int64_t release_until = -1;
+  int64_t dsp_reset_at = -1;
+  int64_t play_changed = INT64_MIN / 2;
+  bool late_end = false;
+  std::vector<StepWindow> step_windows;
+  std::vector<Hook> hooks;
+  std::vector<StepWindow> free_writes;
+
+  // A ramp whose cause comes through the host or the reference monitor ends
+  // the sequence in the hardware up to a write window after the model.
+  auto free_ramp = [&](int64_t s) {
+    if (!model->playing()) return;
+    unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin + kRampLength);
+    late_end = true;
+  };
+
+  auto step_state = [&](int64_t s) {
+    if (model->in_reset() || s <= reset_until) return kStepReset;
+    if (model->playing()) return kStepLocked;
+    if (model->armed()) return armed_shown ? kStepLocked : kStepUnsure;
+    return s <= unsettled_until ? kStepUnsure : kStepFree;
+  };
+
+  auto check_window = [&](const StepWindow &window, int64_t s) {
+    const Action &a = *window.action;
+    StepState state = step_state(s);
+    if (state == kStepReset)
+      fail(a.line, "the dsp block may be held in reset at sample %lld, where the write is answered not ready",
+           (long long)s);
+    if (a.expect_either || window.reset_only) return;
+    if (a.expect_refused && state != kStepLocked)
+      fail(a.line, "DSP_STATUS may show neither armed nor playing at sample %lld, inside the arrival window, so "
+           "the write may be taken; use 'expect either'", (long long)s);
+    if (!a.expect_refused && state != kStepFree)
+      fail(a.line, "DSP_STATUS %s at sample %lld, inside the arrival window, so the write may be refused; use "
+           "'expect refused' or 'expect either'", state == kStepLocked ? "shows armed or playing" :
+           "may show armed or playing", (long long)s);
+  };
+
+  auto load_steps = [&](const Action &a) {
+    model->load_phase_step(a.arg, 0, a.steps.a);
+    model->load_phase_step(a.arg, 1, a.steps.b);
+  };
+
+  auto write_steps = [&](const Action &a) {
+    if (!checking) {
+      load_steps(a);
+    } else if (!model->write_phase_step(a.arg, 0, a.steps.a) || !model->write_phase_step(a.arg, 1, a.steps.b)) {
+      fail(a.line, "the model refuses the write, the controller being armed or playing");
+    }
+  };
+
   // setup, before the first start
   for (const Action &a : setup) {
     UpdateStatus status = kStatusNone;
     if (a.kind == Action::kUpdate) {
       status = model->submit_update(a.update);
       check_update(a, status);
+    }
+    if (a.kind == Action::kSteps && a.expect_either) {
+      c->either_lines.push_back(a.line);
+      if (apply_either) load_steps(a);
+    } else if (a.kind == Action::kSteps && a.expect_refused) {
+      if (checking) fail(a.line, "nothing is armed or playing for certain before the first start; use 'expect either'");
+    } else if (a.kind == Action::kSteps) {
+      if (checking && model->armed())
+        fail(a.line, "the write follows an arm, and which of the two the controller sees first is free; use "
+             "'expect either'");
+      write_steps(a);
     }
     if (a.kind == Action::kCapture) begin_capture(a, INT64_MIN);
     emit_action(c, a, status);
@@ -772,10 +950,45 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
   int64_t wait_began = -1;
   size_t next = 0;
   c->samples.resize(size_t(c->length));
+  c->playing.resize(size_t(c->length));
 
   auto open_until_start = [&](const Action &a) {
     uncertain.push_back({a.at, c->length - 1, a.line});
     open.push_back(uncertain.size() - 1);
+  };
+
+  // An abort or sram reset lands anywhere in its write window. In play, the
+  // samples up to the latest zero of its ramp are compared by the testbench
+  // with the run that places it where the outputs show it, and after them
+  // every landing gives the same samples.
+  auto land = [&](const Action &a, int64_t s) {
+    if (checking) c->landings.push_back({s, a.line});
+    if (!model->playing()) return;
+    if (checking && !c->fits.empty() && s <= c->fits.back().last)
+      fail(a.line, "the ramp cause comes within the window and ramp of the one at sample %lld, up to %lld",
+           (long long)c->fits.back().at, (long long)c->fits.back().last);
+    amber_fit fit{s, std::min(s + kWriteWindow + kStatusMargin + kRampLength, c->length - 1),
+                  a.kind == Action::kReset};
+    c->fits.push_back(fit);
+    uncertain.push_back({fit.at, fit.last, a.line});
+  };
+
+  // UNDERRUN reads, known when the flags hold over the arrival window
+  struct PendingRead {
+    int op;
+    int64_t last;
+    uint32_t flags;
+    bool changed;
+    const Action *action;
+  };
+  std::vector<PendingRead> pending_reads;
+
+  auto settle_read = [&](const PendingRead &read, bool known) {
+    const Action &a = *read.action;
+    if (checking && a.from_model && !known)
+      fail(a.line, "UNDERRUN may change between samples %lld and %lld, inside the read's arrival window",
+           (long long)a.at, (long long)read.last);
+    c->read_values.push_back({read.op, known ? 1 : 0, read.flags});
   };
 
   // A disarm lands anywhere in its write window, so no cache may be found
@@ -810,19 +1023,36 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
           break;
         case Action::kReset:
           if (a.arg == 0) cut_capture(a, s);
-          if (a.arg == 0) model->dsp_reset(a.value);
-          else if (a.arg == 1) model->sram_reset();
-          else if (a.arg != 5) model->reference_loss();
-          if (a.arg != 5) open_until_start(a);
+          if (a.arg == 0) {
+            model->dsp_reset(a.value);
+            // The testbench holds later operations until the release, which
+            // reaches dsp through the host up to a write window late.
+            reset_until = std::max(reset_until, s + a.value - 1);
+            release_until = std::max(release_until, s + a.value + kWriteWindow + kStatusMargin);
+            dsp_reset_at = s;
+            for (Hook &hook : hooks)
+              if (hook.action->hook == AMBER_HOOK_DSP_RESET_END) hook.seen = true;
+          } else if (a.arg == 1) {
+            free_ramp(s);
+            land(a, s);
+            model->sram_reset(a.late);
+            unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin);
+          } else if (a.arg != 5) {
+            free_ramp(s);
+            model->reference_loss();
+          }
+          if (a.arg != 1 && a.arg != 5) open_until_start(a);
           break;
         case Action::kReference:
           if (a.arg == 1 || a.arg == 2 || (a.arg == 3 && a.value != 10000)) {
+            free_ramp(s);
             model->reference_loss();
             open_until_start(a);
           }
           break;
         case Action::kForce:
           if (a.arg == 1) {
+            free_ramp(s);
             model->reference_loss();
             open_until_start(a);
           }
@@ -835,16 +1065,47 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
 
     uint32_t underruns = model->underrun_flags();
     bool locked = model->arm_locked();
+    bool was_playing = model->playing();
     SampleOut out = model->step();
     c->samples[size_t(s)] = out;
-    if (move_from < 0 && s <= flush_last && model->underrun_flags() != underruns)
+    c->playing[size_t(s)] = model->playing();
+    if (was_playing != model->playing()) play_changed = s;
+    if (out.frame_start) late_end = false;
+    if (was_playing && !model->playing()) unsettled_until = std::max(unsettled_until, s + kStatusMargin);
+
+    // "on" lines whose event this sample brings act from the next one
+    for (Hook &hook : hooks) {
+      const Action &a = *hook.action;
+      if (hook.event >= 0) continue;
+      if (a.hook == AMBER_HOOK_SEQUENCE_END) {
+        if (checking && play_changed == s && s <= a.at + kStatusMargin)
+          fail(a.line, "a sequence starts or ends at sample %lld, within %lld samples of the line's anchor at %lld",
+               (long long)s, (long long)kStatusMargin, (long long)a.at);
+        if (model->playing()) hook.seen = true;
+        if (model->playing() || !hook.seen) continue;
+        if (checking && model->armed())
+          fail(a.line, "a repeat pass follows the sequence end at sample %lld, and whether DSP_STATUS shows it "
+               "armed first is free", (long long)(s + 1));
+      } else if (!hook.seen || model->in_reset()) {
+        continue;
+      }
+      hook.event = s + 1;
+      for (size_t op = hook.first_op; op < hook.first_op + 2; ++op) {
+        c->ops[op].mask = uint32_t(hook.event);
+        if (a.hook == AMBER_HOOK_DSP_RESET_END || late_end) c->ops[op].arg |= AMBER_HOOK_LATE;
+      }
+      if (!a.expect_either) write_steps(a);
+      else if (apply_either) load_steps(a);
+    }
+    if (checking && s <= flush_last && model->underrun_flags() != underruns)
       fail(flush_line, "a cache underruns at sample %lld, inside the arrival window of the disarm", (long long)s);
     if (locked && !model->arm_locked()) unlocked_at = s;
-    if (move_from < 0 && s <= locked_last && !model->arm_locked())
+    if (checking && s <= locked_last && !model->arm_locked())
       fail(locked_line, "the sequence ends at sample %lld, inside the arrival window of the refused arm", (long long)s);
     if (out.frame_start && s > 0) {
       for (size_t index : open) uncertain[index].last = s - 1;
       open.clear();
+      for (Window &step : c->lost_steps) step.last = std::min(step.last, s - 1);
     }
     if (waiting_frame && out.frame_start) {
       if (s <= frame_after)
@@ -877,21 +1138,60 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
         Update update = a.update;
         status = model->submit_update(update);
         check_update(a, status);
+      } else if (a.kind == Action::kSteps && !a.hook) {
+        StepWindow window{&a, s + kWriteWindow + kStatusMargin, false};
+        if (checking && window.last >= c->length)
+          fail(a.line, "the write's arrival window runs to sample %lld, past the length", (long long)window.last);
+        if (checking) {
+          check_window(window, s);
+          step_windows.push_back(window);
+        }
+        if (a.expect_either) {
+          c->either_lines.push_back(a.line);
+          if (apply_either) free_writes.push_back(window);
+        } else if (!a.expect_refused) {
+          write_steps(a);
+        }
+      } else if (a.kind == Action::kSteps) {
+        Hook hook{&a, c->ops.size(), false, -1};
+        if (a.hook == AMBER_HOOK_SEQUENCE_END) {
+          if (checking && s - play_changed < kStatusMargin)
+            fail(a.line, "a sequence started or ended at sample %lld, within %lld samples of the line's anchor",
+                 (long long)play_changed, (long long)kStatusMargin);
+          hook.seen = model->playing();
+        } else {
+          hook.seen = dsp_reset_at == s;
+          if (checking && !hook.seen && s <= release_until)
+            fail(a.line, "an 'on dsp_reset_end' line must come no later than the reset it waits for");
+        }
+        if (a.expect_either) c->either_lines.push_back(a.line);
+        hooks.push_back(hook);
+      } else if (a.kind == Action::kRead) {
+        // DSP_STATUS read with armed: from here the arm shows
+        if (a.address == kDspStatus && (a.mask & a.value & 1) && a.status == 0 && model->armed()) armed_shown = true;
       } else if (a.kind == Action::kCondition) {
         uncertain.push_back({s, s + kWriteWindow, a.line});
       } else if (a.kind == Action::kTone) {
         if (a.tone.sign != model->tone_registers(a.arg).sign) uncertain.push_back({s, s + kWriteWindow, a.line});
       } else if (a.kind == Action::kAbort) {
-        open_until_start(a);
+        free_ramp(s);
+        land(a, s);
       } else if (a.kind == Action::kArm) {
+        // A write before an arm lands before it, so only a reset can still meet it.
+        if (!model->arm_locked())
+          for (StepWindow &window : step_windows) window.reset_only = true;
         if (model->arm_locked()) {
           locked_last = s + kWriteWindow + kLockMargin;
           locked_line = a.line;
-        } else if (move_from < 0 && s - unlocked_at <= kLockMargin) {
+        } else if (checking && s - unlocked_at <= kLockMargin) {
           fail(a.line, "the sequence ended at sample %lld, so the sram side may still refuse the arm",
                (long long)unlocked_at);
         }
+      } else if (a.kind == Action::kRearm) {
+        if (model->frame_lost() && !model->in_reset())
+          c->lost_steps.push_back({s + 1, std::min(s + kWriteWindow + kStatusMargin, c->length - 1), a.line});
       } else if (a.kind == Action::kDisarm) {
+        if (model->armed()) unsettled_until = std::max(unsettled_until, s + kWriteWindow + kStatusMargin);
         flush_last = s + kWriteWindow + kFlushMargin;
         flush_line = a.line;
       } else if (a.kind == Action::kCapture) {
@@ -901,11 +1201,59 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
       }
       emit_action(c, a, status);
       apply_host(*model, a);
+      if (a.kind == Action::kRead && a.address == kUnderrun) {
+        if (checking && a.from_model && !c->fits.empty() && s <= c->fits.back().last)
+          fail(a.line, "UNDERRUN depends on where the ramp cause at sample %lld lands until sample %lld",
+               (long long)c->fits.back().at, (long long)c->fits.back().last);
+        pending_reads.push_back({int(c->ops.size()) - 1, s + kWriteWindow, model->underrun_flags(), false, &a});
+      }
     }
+
+    // reads whose window has passed
+    for (PendingRead &read : pending_reads) read.changed = read.changed || read.flags != model->underrun_flags();
+    for (const PendingRead &read : pending_reads)
+      if (read.last <= s) settle_read(read, !read.changed);
+    pending_reads.erase(std::remove_if(pending_reads.begin(), pending_reads.end(),
+                                       [s](const PendingRead &read) { return read.last <= s; }),
+                        pending_reads.end());
+
+    // phase step windows against the state after this sample's writes
+    if (!model->armed()) armed_shown = false;
+    for (const StepWindow &window : step_windows)
+      if (s <= window.last) check_window(window, s);
+    step_windows.erase(std::remove_if(step_windows.begin(), step_windows.end(),
+                                      [s](const StepWindow &window) { return window.last <= s; }),
+                       step_windows.end());
+    free_writes.erase(std::remove_if(free_writes.begin(), free_writes.end(),
+                                     [&](const StepWindow &window) {
+                                       if (model->playing()) return window.last <= s;
+                                       load_steps(*window.action);
+                                       return true;
+                                     }),
+                      free_writes.end());
   }
   for (size_t j = next; j < timed.size(); ++j)
-    if (move_from < 0 || timed[j].at != move_to)
-      fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+    if (!timed[j].placed) fail(timed[j].line, "sample %lld is past the length", (long long)timed[j].at);
+  // nothing changes after the length while no gate plays
+  for (const PendingRead &read : pending_reads) settle_read(read, !read.changed && !model->playing());
+
+  // Every "on" line meets its event. Lines that meet the same one must follow
+  // each other under one anchor, because the testbench writes them as a group.
+  for (size_t k = 0; k < hooks.size(); ++k) {
+    const Action &a = *hooks[k].action;
+    if (hooks[k].event < 0) {
+      if (checking) fail(a.line, "the event of the 'on' line does not come within the length");
+      continue;
+    }
+    for (size_t j = 0; j < k; ++j) {
+      if (!checking || hooks[j].event != hooks[k].event) continue;
+      bool grouped = hooks[j].action->at == a.at && hooks[j].action->hook == a.hook;
+      for (size_t op = hooks[j].first_op; op < hooks[k].first_op; ++op)
+        grouped = grouped && c->ops[op].kind == AMBER_OP_HOOK;
+      if (!grouped)
+        fail(a.line, "line %d meets the same event; write both 'on' lines one after the other", hooks[j].action->line);
+    }
+  }
 
   // samples a read-back compares must be known
   if (waiting_frame) fail(capture_states[size_t(filling)].line, "no frame starts after the capture write");
@@ -936,6 +1284,8 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
     }
   }
 
+  for (const Uncertain &u : uncertain) c->uncertain.push_back({u.first, u.last, u.line});
+
   // compare windows
   if (compares.empty()) {
     int64_t first = 0;
@@ -957,18 +1307,63 @@ void build(amber_case *c, const std::string &path, int64_t move_from = -1, int64
   }
 }
 
+// The model keeps the old values for a write of 'expect either', so the
+// outputs that the testbench checks must be the same when it is taken.
+void check_either(const amber_case *c, const std::string &path) {
+  amber_case taken;
+  build(&taken, path, {}, true);
+  std::string lines;
+  for (int line : c->either_lines) lines += (lines.empty() ? "" : ", ") + std::to_string(line);
+  for (int64_t s = 0; s < c->length; ++s) {
+    bool known = true;
+    for (const Window &u : c->uncertain) known = known && (s < u.first || s > u.last);
+    if (!known) continue;
+    for (int ion = 0; ion < kIons; ++ion) {
+      const SampleOut &kept = c->samples[size_t(s)];
+      const SampleOut &changed = taken.samples[size_t(s)];
+      if (kept.ion[size_t(ion)].i != changed.ion[size_t(ion)].i || kept.ion[size_t(ion)].q != changed.ion[size_t(ion)].q)
+        fail(c->either_lines.front(), "ion %d at sample %lld depends on whether the 'expect either' writes of lines %s "
+             "are taken", ion, (long long)s, lines.c_str());
+    }
+  }
+}
+
+// An abort or sram reset must meet the same play wherever it lands: a
+// sequence that starts or ends in its window would end or start differently.
+void check_landings(const amber_case *c, const std::string &path) {
+  for (const Landing &landing : c->landings) {
+    amber_case without;
+    build(&without, path, {{landing.at, c->length + kWriteWindow, 0}});
+    int64_t first = std::max<int64_t>(landing.at - 1, 0);
+    int64_t last = std::min(landing.at + kWriteWindow + kStatusMargin, c->length - 1);
+    for (int64_t s = first + 1; s <= last; ++s)
+      if (without.playing[size_t(s)] != without.playing[size_t(first)])
+        fail(landing.line, "without it a sequence %s sample %lld, inside its arrival window",
+             without.playing[size_t(s)] ? "starts at" : "ends after", (long long)s);
+  }
+}
+
 }  // namespace
 
 extern "C" {
 
 amber_case *amber_case_load(const char *path, char *err, int err_len) {
-  return amber_case_load_moved(path, -1, -1, err, err_len);
+  return amber_case_load_placed(path, nullptr, 0, err, err_len);
 }
 
 amber_case *amber_case_load_moved(const char *path, int64_t from, int64_t to, char *err, int err_len) {
+  amber_placement placement{from, to, 0};
+  return amber_case_load_placed(path, &placement, 1, err, err_len);
+}
+
+amber_case *amber_case_load_placed(const char *path, const amber_placement *placements, int count, char *err,
+                                   int err_len) {
   auto c = std::make_unique<amber_case>();
   try {
-    build(c.get(), path, from, to);
+    std::vector<amber_placement> placed(placements, placements + std::max(count, 0));
+    build(c.get(), path, placed);
+    if (placed.empty()) check_landings(c.get(), path);
+    if (placed.empty() && !c->either_lines.empty()) check_either(c.get(), path);
   } catch (const CaseError &error) {
     if (err && err_len > 0) std::snprintf(err, size_t(err_len), "%s:%s", path, (" " + error.message).c_str());
     return nullptr;
@@ -1004,6 +1399,32 @@ int amber_case_window(const amber_case *c, int index, int64_t *first, int64_t *l
   *first = c->windows[size_t(index)].first;
   *last = c->windows[size_t(index)].last;
   return 0;
+}
+
+int amber_case_fit_count(const amber_case *c) { return int(c->fits.size()); }
+
+int amber_case_fit(const amber_case *c, int index, amber_fit *fit) {
+  if (index < 0 || size_t(index) >= c->fits.size()) return -1;
+  *fit = c->fits[size_t(index)];
+  return 0;
+}
+
+int amber_case_lost_step_count(const amber_case *c) { return int(c->lost_steps.size()); }
+
+int amber_case_lost_step(const amber_case *c, int index, int64_t *first, int64_t *last) {
+  if (index < 0 || size_t(index) >= c->lost_steps.size()) return -1;
+  *first = c->lost_steps[size_t(index)].first;
+  *last = c->lost_steps[size_t(index)].last;
+  return 0;
+}
+
+int amber_case_read_value(const amber_case *c, int index, uint32_t *value) {
+  for (const ReadValue &read : c->read_values) {
+    if (read.op != index) continue;
+    *value = read.value;
+    return read.known;
+  }
+  return -1;
 }
 
 int amber_case_capture_count(const amber_case *c) { return int(c->captures.size()); }

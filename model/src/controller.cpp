@@ -65,6 +65,19 @@ void Controller::write_tone(int tone, const ToneRegisters &regs) { tone_regs_[to
 
 void Controller::write_conditioning(int ion, const Conditioning &cond) { cond_[ion] = cond; }
 
+// Taken only while DSP_STATUS shows neither armed nor playing, so no frame
+// ever sees a phase step change.
+bool Controller::write_phase_step(int tone, int which, uint32_t value) {
+  if (!steps_writable()) return false;
+  load_phase_step(tone, which, value);
+  return true;
+}
+
+void Controller::load_phase_step(int tone, int which, uint32_t value) {
+  if (which == 0) steps_[tone].a = value;
+  else steps_[tone].b = value;
+}
+
 // An arm is refused from the arm until the sequence has ended, while a pass
 // is armed or plays, and changes nothing but the refusal count.
 bool Controller::arm(bool repeat) {
@@ -109,10 +122,16 @@ void Controller::reference_loss() {
   if (ramp_step_ < 0) ramp_step_ = 0;
 }
 
-// caches flushed, and a gate in play loses its segments
-void Controller::sram_reset() {
+// The caches and the descriptor FIFO empty as the ramp starts, so every
+// segment and gate due from here on underruns. dsp takes the ready flag one
+// dsp cycle before the caches show empty, and when that cycle is the step,
+// the segments due in the ramp's first sample still load.
+void Controller::sram_reset(bool late_flush) {
   flush_prefetch();
-  if (playing()) reference_loss();
+  flushed_ = true;
+  if (!playing()) return;
+  caches_held_ = late_flush;
+  reference_loss();
 }
 
 void Controller::dsp_reset(int64_t samples) {
@@ -124,6 +143,7 @@ void Controller::dsp_reset(int64_t samples) {
 // phases and conditioning must be written again after a dsp reset.
 void Controller::reset_dsp_state() {
   tone_regs_ = {};
+  steps_ = {};
   cond_ = {};
   ftw_ = {};
   phase_ = {};
@@ -140,6 +160,11 @@ void Controller::reset_dsp_state() {
   underrun_seen_ = false;
   starved_ = 0;
   for (TonePlay &play : play_) play = TonePlay();
+  cut_flags_ = 0;
+  segment_error_flags_ = 0;
+  underrun_flags_ = 0;
+  frames_started_ = 0;
+  triggers_refused_ = 0;
 }
 
 void Controller::begin_entry(uint32_t index, bool first) {
@@ -200,7 +225,7 @@ void Controller::load_segments() {
   for (int t = 0; t < kTones; ++t) {
     TonePlay &play = play_[t];
     if (play.active || play.done) continue;
-    if (flushed_ || (starved_ >> t & 1)) {
+    if ((flushed_ && !caches_held_) || (starved_ >> t & 1)) {
       if (!(starved_ >> t & 1)) underrun(1u << t);
       play.done = true;
       continue;
@@ -211,6 +236,7 @@ void Controller::load_segments() {
     uint32_t duration = uint32_t(played_duration(segment));
     play.active = true;
     play.silent = segment_silent(segment);
+    play.offset = segment_offset(segment, steps_[t]);
     play.remaining = duration;
     play.spline.load(segment);
     if (segment_error(segment)) segment_error_flags_ |= 1u << t;
@@ -230,6 +256,8 @@ SampleOut Controller::step() {
   // dsp held in reset sends zero words
   if (reset_remaining_ > 0) {
     --reset_remaining_;
+    offset_ = {};
+    theta_ = phase_;
     out.lost = true;
     return out;
   }
@@ -273,10 +301,17 @@ SampleOut Controller::step() {
       amplitude[t] = apply_envelope(play.spline.amplitude(), envelope);
   }
 
+  // angles, with the offset of the segment in play
+  for (int t = 0; t < kTones; ++t) {
+    const TonePlay &play = play_[t];
+    offset_[t] = in_gate_ && play.active ? play.offset : 0;
+    theta_[t] = offset_phase(phase_[t], offset_[t]);
+  }
+
   // mixer and conditioning
   for (int ion = 0; ion < kIons; ++ion) {
-    SinCos red = sincos_phase(phase_[2 * ion]);
-    SinCos blue = sincos_phase(phase_[2 * ion + 1]);
+    SinCos red = sincos_phase(theta_[2 * ion]);
+    SinCos blue = sincos_phase(theta_[2 * ion + 1]);
     out.ion[ion] = condition(mix(amplitude[2 * ion], red, amplitude[2 * ion + 1], blue), cond_[ion]);
   }
   out.lost = lost_;
@@ -311,6 +346,7 @@ SampleOut Controller::step() {
     }
     if (gate_sample_ >= gate_.duration) end_gate();
   }
+  caches_held_ = false;
 
   return out;
 }

@@ -58,11 +58,11 @@ std::string table_file_text(const std::array<uint32_t, kTableSize> &table) {
 }
 
 // sin and cos
-SinCos sincos_index(uint32_t theta) {
+SinCos sincos_index(uint32_t index) {
   const SinTables &t = sin_tables();
-  int quadrant = (theta >> 18) & 3;
-  int a = (theta >> 8) & 0x3ff;
-  int64_t f = int64_t(theta & 0xff) - 128;
+  int quadrant = (index >> 18) & 3;
+  int a = (index >> 8) & 0x3ff;
+  int64_t f = int64_t(index & 0xff) - 128;
 
   int64_t corr_s = shift_right(f * t.slope[1023 - a] + (1 << 16), 17);
   int64_t corr_c = shift_right(f * t.slope[a] + (1 << 16), 17);
@@ -79,6 +79,10 @@ SinCos sincos_index(uint32_t theta) {
 
 SinCos sincos_phase(uint64_t phase) {
   return sincos_index(uint32_t((phase >> 28) & 0xfffff));
+}
+
+uint64_t offset_phase(uint64_t phase, uint32_t offset) {
+  return (phase + (uint64_t(offset) << 16)) & kPhaseMask;
 }
 
 // segment words
@@ -134,6 +138,14 @@ bool segment_error(const Segment &segment) {
 }
 
 bool segment_silent(const Segment &segment) { return segment.flags > 2; }
+
+uint32_t segment_offset(const Segment &segment, const PhaseSteps &steps) {
+  switch (segment.flags) {
+    case kCodeOffsetA: return steps.a;
+    case kCodeOffsetB: return steps.b;
+    default: return 0;
+  }
+}
 
 // spline evaluator
 static int64_t wrap48(int64_t value) { return sign_extend(uint64_t(value), 48); }

@@ -437,6 +437,275 @@ TEST(ramp_end_leaves_repeat_unarmed) {
   CHECK(b.model.triggers_refused() == 2 && b.model.frames_started() == 2, "start refused after the abort");
 }
 
+TEST(sram_reset_empties_caches) {
+  for (bool late : {false, true}) {
+    Bench b;
+    // tone 0 needs a segment at 64, tone 2 at 70 inside the ramp, tone 4 at 100 after its zero
+    b.segment(0, constant_segment(64, 4000));
+    b.segment(1, constant_segment(64, 8000));
+    b.segment(10, constant_segment(70, 4000));
+    b.segment(11, constant_segment(70, 8000));
+    b.segment(20, constant_segment(100, 4000));
+    b.segment(21, constant_segment(100, 8000));
+    GateEntry gate;
+    gate.duration = 300;
+    gate.first[0] = 0, gate.count[0] = 2;
+    gate.first[2] = 10, gate.count[2] = 2;
+    gate.first[4] = 20, gate.count[4] = 2;
+    b.model.write_gate(0, gate);
+    b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+    b.model.arm(false);
+    b.model.start_trigger();
+    b.run(64);
+    b.model.sram_reset(late);
+    b.run(40);
+
+    CHECK(!b.out[63].lost && b.out[64].lost, "lost from step 0");
+    CHECK(b.amp(64, 1) == 1000 && b.amp(66, 1) < 1000 && b.amp(70, 1) == 0, "ramp from 64, tone 2 underruns at 70");
+    CHECK(b.out[79].gate_active && !b.out[80].gate_active && !b.model.playing(), "the zero ends the gate");
+    if (late) {
+      CHECK(b.amp(64, 0) == 2000 && b.amp(65, 0) > 0, "tone 0 still loads at 64");
+      CHECK(b.model.underrun_flags() == (1u << 2), "underrun flags %x", b.model.underrun_flags());
+    } else {
+      CHECK(b.amp(64, 0) == 0, "tone 0 underruns at 64");
+      CHECK(b.model.underrun_flags() == ((1u << 0) | (1u << 2)), "underrun flags %x", b.model.underrun_flags());
+    }
+  }
+
+  // a gate due in step 0 keeps its descriptor, one due later has none
+  for (int boundary : {64, 66}) {
+    Bench b;
+    b.segment(0, constant_segment(200, 4000));
+    GateEntry gate;
+    gate.duration = uint32_t(boundary);
+    gate.first[6] = 0, gate.count[6] = 1;
+    b.model.write_gate(0, gate);
+    b.model.write_sequence(0, SequenceEntry{0, false, 0, false});
+    b.model.write_sequence(1, SequenceEntry{0, false, 0, true});
+    b.model.arm(false);
+    b.model.start_trigger();
+    b.run(64);
+    b.model.sram_reset(true);
+    b.run(40);
+    if (boundary == 64) {
+      CHECK(b.amp(64, 3) == 1000 && b.out[79].gate_active && !b.out[80].gate_active, "second gate to the zero");
+      CHECK(b.model.underrun_flags() == 0, "underrun flags %x", b.model.underrun_flags());
+    } else {
+      CHECK(b.out[65].gate_active && !b.out[66].gate_active, "no descriptor at 66");
+      CHECK(b.model.underrun_flags() == 0xffffu, "underrun flags %x", b.model.underrun_flags());
+    }
+  }
+}
+
+// phase step
+TEST(phase_step_arithmetic) {
+  const uint64_t turn = uint64_t(1) << 48;
+  CHECK(offset_phase(turn - 1, 1) == 0xffff, "wrap from 2^48 - 1: %llx", (unsigned long long)offset_phase(turn - 1, 1));
+  CHECK(offset_phase(turn - 0x10000, 1) == 0, "wrap to zero");
+  CHECK(offset_phase(0x1234, 0xffffffffu) == turn - 0x10000 + 0x1234, "minus one");
+  CHECK(offset_phase(0, 0xc0000000u) == turn - (turn >> 2), "minus a quarter turn");
+
+  // Half a turn moves only the quadrant by two, so sin and cos change sign
+  // exactly, and minus a quarter turn moves it back by one.
+  uint64_t phase = 0x5deece66d;
+  for (int k = 0; k < 20000; ++k) {
+    phase = (phase * 6364136223846793005ull + 1442695040888963407ull) & kPhaseMask;
+    SinCos plain = sincos_phase(phase);
+    SinCos half = sincos_phase(offset_phase(phase, 0x80000000u));
+    SinCos back = sincos_phase(offset_phase(phase, 0xc0000000u));
+    CHECK(half.sin == -plain.sin && half.cos == -plain.cos, "half a turn at %llx", (unsigned long long)phase);
+    CHECK(back.sin == -plain.cos && back.cos == plain.sin, "minus a quarter turn at %llx", (unsigned long long)phase);
+  }
+}
+
+// Ion i plays tone 2i alone, so every output sample follows from one angle.
+struct StepBench : Bench {
+  std::vector<std::array<uint32_t, kTones>> offsets;
+  std::vector<std::array<uint64_t, kTones>> thetas;
+
+  void set_ftw(int tone, uint64_t ftw, uint32_t start_phase) {
+    ToneRegisters regs;
+    regs.next_ftw = ftw;
+    regs.start_phase = start_phase;
+    model.write_tone(tone, regs);
+  }
+  void commit_ftw() {
+    Update update;
+    update.fields = kFieldFtw | kFieldAsap;
+    model.submit_update(update);
+    for (int s = 0; s < 2 * kUpdateLead; ++s) model.step();
+  }
+  void run(int samples) {
+    for (int s = 0; s < samples; ++s) {
+      out.push_back(model.step());
+      std::array<uint32_t, kTones> offset{};
+      std::array<uint64_t, kTones> theta{};
+      for (int t = 0; t < kTones; ++t) offset[t] = model.offset(t), theta[t] = model.theta(t);
+      offsets.push_back(offset);
+      thetas.push_back(theta);
+    }
+  }
+  // sample s of ion tone / 2 as the arithmetic gives it
+  bool matches(int64_t s, int tone, int32_t amplitude, uint64_t phase, uint32_t offset) const {
+    uint64_t theta = (phase + (uint64_t(offset) << 16)) & kPhaseMask;
+    IonSample expected = condition(mix(amplitude, sincos_phase(theta), 0, SinCos{0, 0}), Conditioning());
+    const IonSample &got = out[size_t(s)].ion[size_t(tone / 2)];
+    return got.i == expected.i && got.q == expected.q && offsets[size_t(s)][size_t(tone)] == offset &&
+           thetas[size_t(s)][size_t(tone)] == theta;
+  }
+};
+
+TEST(phase_step_in_play) {
+  StepBench b;
+  const uint64_t ftw[4] = {0x7fff, 0x123456789ab, 0x800000000001, 0xfedcba987};
+  const uint32_t start[4] = {0xffffffffu, 0x40000000u, 0x12345678u, 0};
+  for (int t = 0; t < kTones; t += 2) b.set_ftw(t, ftw[t / 2 % 4], start[t / 2 % 4]);
+  b.commit_ftw();
+
+  // tone 0: code 1 with A = 1, its phase passing 2^48 - 1 at sample 2, then holding
+  // tone 2: code 1, A half a turn; tone 4: code 1, A = -1
+  // tone 6: code 2, B = -2^30; tone 8: code 0 with A and B set
+  // tone 10: code 2 of duration 10 clamped to 32, then code 0 cut at the gate end
+  // tone 12: code 1 of 80 cut at the gate end of 60
+  // tone 14: code 5 silent, then code 1 clamped to 32 and cut
+  const uint32_t a[8] = {1, 0x80000000u, 0xffffffffu, 0x11111111u, 0x22222222u, 0x33333333u, 0x44444444u, 0x55555555u};
+  const uint32_t bstep[8] = {7, 0, 0, 0xc0000000u, 0x66666666u, 0x77777777u, 0x88888888u, 0x99999999u};
+  for (int t = 0; t < kTones; t += 2) {
+    CHECK(b.model.write_phase_step(t, 0, a[t / 2]) && b.model.write_phase_step(t, 1, bstep[t / 2]), "tone %d", t);
+  }
+  b.segment(0, constant_segment(40, 30000, kCodeOffsetA));
+  b.segment(2, constant_segment(60, -25000, kCodeOffsetA));
+  b.segment(4, constant_segment(60, 20000, kCodeOffsetA));
+  b.segment(6, constant_segment(60, 15000, kCodeOffsetB));
+  b.segment(8, constant_segment(60, 10000, kCodeFramePhase));
+  b.segment(10, constant_segment(10, 5000, kCodeOffsetB));
+  b.segment(11, constant_segment(28, 6000, kCodeFramePhase));
+  b.segment(12, constant_segment(80, 7000, kCodeOffsetA));
+  b.segment(14, constant_segment(32, 8000, 5));
+  b.segment(15, constant_segment(28, 9000, kCodeOffsetA));
+  GateEntry gate;
+  gate.duration = 60;
+  const uint32_t first[8] = {0, 2, 4, 6, 8, 10, 12, 14};
+  const uint32_t count[8] = {1, 1, 1, 1, 1, 2, 1, 2};
+  for (int t = 0; t < kTones; t += 2) gate.first[t] = first[t / 2], gate.count[t] = count[t / 2];
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  CHECK(b.model.arm(false), "arm");
+  b.model.start_trigger();
+  b.run(70);
+
+  auto phase = [&](int tone, int64_t n) {
+    return ((uint64_t(start[tone / 2 % 4]) << 16) + uint64_t(n) * ftw[tone / 2 % 4]) & kPhaseMask;
+  };
+  CHECK(phase(0, 2) == kPhaseMask - 1 && phase(0, 3) < 0x10000, "tone 0 passes 2^48 - 1");
+  for (int64_t s = 0; s < 70; ++s) {
+    bool gate_on = s < 60;
+    CHECK(b.matches(s, 0, s < 40 ? 30000 : 0, phase(0, s), s < 40 ? 1 : 0), "tone 0 sample %lld", (long long)s);
+    CHECK(b.matches(s, 2, gate_on ? -25000 : 0, phase(2, s), gate_on ? 0x80000000u : 0), "tone 2 sample %lld", (long long)s);
+    CHECK(b.matches(s, 4, gate_on ? 20000 : 0, phase(4, s), gate_on ? 0xffffffffu : 0), "tone 4 sample %lld", (long long)s);
+    CHECK(b.matches(s, 6, gate_on ? 15000 : 0, phase(6, s), gate_on ? 0xc0000000u : 0), "tone 6 sample %lld", (long long)s);
+    CHECK(b.matches(s, 8, gate_on ? 10000 : 0, phase(8, s), 0), "tone 8 sample %lld", (long long)s);
+    CHECK(b.matches(s, 10, s < 32 ? 5000 : gate_on ? 6000 : 0, phase(10, s), s < 32 ? 0x77777777u : 0),
+          "tone 10 sample %lld", (long long)s);
+    CHECK(b.matches(s, 12, gate_on ? 7000 : 0, phase(12, s), gate_on ? 0x44444444u : 0), "tone 12 sample %lld", (long long)s);
+    CHECK(b.matches(s, 14, s >= 32 && gate_on ? 9000 : 0, phase(14, s), s >= 32 && gate_on ? 0x55555555u : 0),
+          "tone 14 sample %lld", (long long)s);
+  }
+  // the odd tones hold through the whole gate
+  for (int t = 1; t < kTones; t += 2) CHECK(b.offsets[10][size_t(t)] == 0, "holding tone %d", t);
+  CHECK(b.model.cut_flags() == ((1u << 10) | (1u << 12) | (1u << 14)), "cut flags %x", b.model.cut_flags());
+  CHECK(b.model.segment_error_flags() == ((1u << 10) | (1u << 14)), "segment errors %x", b.model.segment_error_flags());
+}
+
+TEST(phase_step_bad_codes) {
+  for (int code = 0; code < 16; ++code) {
+    StepBench b;
+    b.model.write_phase_step(0, 0, 0x40000000u);
+    b.model.write_phase_step(0, 1, 0x20000000u);
+    b.segment(0, constant_segment(40, 12000, code));
+    GateEntry gate;
+    gate.duration = 40;
+    gate.first[0] = 0, gate.count[0] = 1;
+    b.model.write_gate(0, gate);
+    b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+    b.model.arm(false);
+    b.model.start_trigger();
+    b.run(40);
+    bool plays = code <= 2;
+    uint32_t offset = code == 1 ? 0x40000000u : code == 2 ? 0x20000000u : 0;
+    for (int64_t s = 0; s < 40; ++s)
+      CHECK(b.matches(s, 0, plays ? 12000 : 0, 0, offset), "code %d sample %lld", code, (long long)s);
+    CHECK(b.model.segment_error_flags() == (plays ? 0u : 1u), "code %d error flags %x", code,
+          b.model.segment_error_flags());
+  }
+}
+
+TEST(phase_step_write_rule) {
+  StepBench b;
+  b.segment(0, constant_segment(50, 20000, kCodeOffsetA));
+  b.segment(1, constant_segment(50, 20000, kCodeOffsetB));
+  GateEntry gate;
+  gate.duration = 100;
+  gate.first[0] = 0, gate.count[0] = 2;
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  auto steps = [&](uint32_t a, uint32_t bvalue) {
+    return b.model.phase_steps(0).a == a && b.model.phase_steps(0).b == bvalue;
+  };
+
+  CHECK(b.model.write_phase_step(0, 0, 0x80000000u) && b.model.write_phase_step(0, 1, 0x40000000u) &&
+            steps(0x80000000u, 0x40000000u),
+        "idle write");
+  CHECK(b.model.arm(false) && !b.model.write_phase_step(0, 0, 1) && steps(0x80000000u, 0x40000000u), "armed");
+  b.model.start_trigger();
+  b.run(30);
+  CHECK(!b.model.write_phase_step(0, 1, 2) && steps(0x80000000u, 0x40000000u), "playing");
+  b.run(70);
+  CHECK(b.offsets[49][0] == 0x80000000u && b.offsets[50][0] == 0x40000000u, "offsets in play");
+  CHECK(!b.model.playing() && b.model.write_phase_step(0, 1, 3) && steps(0x80000000u, 3), "after the last gate");
+
+  // an abort ramp ends the frame at its zero, and the write is taken there
+  CHECK(b.model.arm(false), "second arm");
+  b.model.start_trigger();
+  b.run(10);
+  b.model.abort();
+  b.run(15);
+  CHECK(b.model.playing() && !b.model.write_phase_step(0, 0, 4), "ramp not yet at zero");
+  b.run(1);
+  CHECK(b.out[125].gate_active && !b.model.playing() && b.model.write_phase_step(0, 0, 4) && steps(4, 3),
+        "after the ramp's zero");
+  b.run(1);
+  CHECK(!b.out[126].gate_active, "zero sample");
+
+  // a dsp reset returns both to zero
+  b.model.dsp_reset(10);
+  CHECK(steps(0, 0), "dsp reset");
+  b.run(10);
+  CHECK(!b.model.in_reset() && b.model.write_phase_step(0, 0, 5) && steps(5, 0), "after the dsp reset");
+}
+
+TEST(phase_step_repeat_keeps_offsets) {
+  StepBench b;
+  b.set_ftw(0, 0x0123456789ab, 0x9abcdef0u);
+  b.commit_ftw();
+  b.model.write_phase_step(0, 0, 0x2aaaaaaau);
+  b.segment(0, constant_segment(40, 20000, kCodeOffsetA));
+  GateEntry gate;
+  gate.duration = 50;
+  gate.first[0] = 0, gate.count[0] = 1;
+  b.model.write_gate(0, gate);
+  b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
+  b.model.arm(true);
+  b.model.start_trigger();
+  b.run(60);
+  CHECK(b.model.armed() && !b.model.write_phase_step(0, 0, 0), "armed again by repeat");
+  b.model.start_trigger();
+  b.run(60);
+  for (int64_t s = 0; s < 50; ++s)
+    CHECK(b.out[size_t(s)].ion[0].i == b.out[size_t(s + 60)].ion[0].i && b.offsets[size_t(s + 60)][0] == (s < 40 ? 0x2aaaaaaau : 0),
+          "second pass sample %lld", (long long)s);
+}
+
 TEST(frame_start_discards_updates) {
   Bench b;
   b.model.write_sequence(0, SequenceEntry{0, false, 0, true});
@@ -559,8 +828,14 @@ TEST(case_uncertain_samples) {
   int64_t first[3] = {}, last[3] = {};
   int count = amber_case_window_count(c);
   for (int k = 0; k < count && k < 3; ++k) amber_case_window(c, k, &first[k], &last[k]);
+  amber_fit fit{};
+  int fits = amber_case_fit_count(c);
+  amber_case_fit(c, 0, &fit);
   amber_case_free(c);
-  CHECK(count == 2 && first[0] == 0 && last[0] == 99 && first[1] == 401 && last[1] == 1499, "windows %d", count);
+  // the abort's window and ramp are fitted by the testbench, the samples after them compared
+  CHECK(count == 3 && first[0] == 0 && last[0] == 99 && first[1] == 401 && last[1] == 1499 && first[2] == 1834 &&
+            last[2] == 1999, "windows %d", count);
+  CHECK(fits == 1 && fit.at == 1500 && fit.last == 1833 && !fit.sram_reset, "fits %d", fits);
 
   path = write_temp("overlap", std::string(body) + "compare 300 450\n");
   c = amber_case_load(path.c_str(), err, sizeof err);
@@ -644,6 +919,250 @@ TEST(case_capture_rejects) {
     CHECK(!c, "case %d was accepted", index - 1);
     CHECK(std::strstr(err, b.message), "case %d: message '%s'", index - 1, err);
   }
+}
+
+// phase step directives
+const char *kStepsHead =
+    "length 3000\n"
+    "tone 0 ftw 1000000000000 phase 0 sign 0\n"
+    "update asap ftw\n"
+    "segment 0 200 20000 0 0 0 flags 1\n"
+    "segment 1 200 20000 0 0 0 flags 2\n"
+    "gate 0 400 0:0:2\n"
+    "sequence 0 0 last\n";
+
+int32_t expected_i(amber_case *c, int64_t s) {
+  int32_t i = 0, q = 0, status = 0;
+  amber_case_expected(c, s, 0, &i, &q, &status);
+  return i;
+}
+
+int32_t tone_i(int32_t amplitude, uint64_t phase, uint32_t offset) {
+  return condition(mix(amplitude, sincos_phase(offset_phase(phase, offset)), 0, SinCos{0, 0}), Conditioning()).i;
+}
+
+TEST(case_steps) {
+  std::string path = write_temp("steps", std::string(kStepsHead) +
+                                             "steps 0 0x80000000 -1073741824\n"
+                                             "arm\n"
+                                             "steps 1 3 4 expect either\n"
+                                             "at 0 start\n"
+                                             "at 50 steps 0 1 2 expect refused\n"
+                                             "at 1000 steps 0 5 6\n"
+                                             "at 1400 steps 0 5 6\n"
+                                             "at 1400 arm\n"
+                                             "at 2000 start\n"
+                                             "at 2100 read 0x20401 2 mask 2\n"
+                                             "on sequence_end steps 0 7 8\n"
+                                             "on dsp_reset_end steps 2 9 10 expect either\n"
+                                             "at 2600 reset dsp 20\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  std::vector<amber_op> steps, hooks;
+  for (int k = 0; k < amber_case_op_count(c); ++k) {
+    amber_op op;
+    amber_case_op(c, k, &op);
+    if (op.kind == AMBER_OP_WRITE && op.addr >= 0x20000 && op.addr < 0x20080 && (op.addr & 6) == 4) steps.push_back(op);
+    if (op.kind == AMBER_OP_HOOK) hooks.push_back(op);
+  }
+  CHECK(steps.size() == 10 && hooks.size() == 4, "%zu writes, %zu hooks", steps.size(), hooks.size());
+  CHECK(steps[0].addr == 0x20004 && steps[0].data == 0x80000000u && steps[1].addr == 0x20005 &&
+            steps[1].data == 0xc0000000u && steps[0].status == 0 && steps[0].at == INT64_MIN,
+        "setup write");
+  CHECK(steps[2].addr == 0x2000c && steps[3].addr == 0x2000d && steps[2].status == AMBER_STATUS_OK_OR_ERROR,
+        "either after the arm");
+  CHECK(steps[4].at == 50 && steps[4].status == 3 && steps[5].status == 3, "refused while playing");
+  CHECK(steps[6].at == 1000 && steps[6].status == 0 && steps[8].at == 1400, "taken after the sequence");
+  CHECK(hooks[0].arg == AMBER_HOOK_SEQUENCE_END && hooks[0].at == 2100 && hooks[0].mask == 2400 &&
+            hooks[1].addr == 0x20005 && hooks[1].data == 8 && hooks[1].status == 0,
+        "sequence end at %u", hooks[0].mask);
+  CHECK(hooks[2].arg == (AMBER_HOOK_DSP_RESET_END | AMBER_HOOK_LATE) && hooks[2].mask == 2620 && hooks[2].addr == 0x20014 &&
+            hooks[3].status == AMBER_STATUS_OK_OR_ERROR,
+        "dsp reset end at %u", hooks[2].mask);
+
+  // first frame with half a turn and minus a quarter, the second with 5 and 6
+  const uint64_t ftw = 1000000000000ull;
+  CHECK(expected_i(c, 0) == tone_i(20000, 0, 0x80000000u), "sample 0");
+  CHECK(expected_i(c, 250) == tone_i(20000, 250 * ftw & kPhaseMask, 0xc0000000u), "sample 250");
+  CHECK(expected_i(c, 2000) == tone_i(20000, 0, 5) && expected_i(c, 2399) == tone_i(20000, 399 * ftw & kPhaseMask, 6),
+        "second frame");
+  amber_case_free(c);
+}
+
+TEST(case_steps_rejects) {
+  struct Bad {
+    const char *text;
+    const char *message;
+  };
+  const Bad bad[] = {
+      {"arm\nat 0 start\nat 100 steps 0 1 2\n", "line 10: DSP_STATUS shows armed or playing at sample 100"},
+      {"arm\nat 0 start\nat 50 steps 0 1 2 expect refused\nat 2000 steps 0 1 2 expect refused\n",
+       "line 11: DSP_STATUS may show neither armed nor playing at sample 2000"},
+      {"arm\nat 0 start\nat 100 steps 0 1 2 expect refused\n", "line 10: DSP_STATUS may show neither armed nor playing at sample 399"},
+      {"arm\nat 0 start\nat 300 steps 0 1 2\n", "line 10: DSP_STATUS shows armed or playing at sample 300"},
+      {"arm\nat 0 start\nat 410 steps 0 1 2\n", "line 10: DSP_STATUS may show armed or playing at sample 410"},
+      {"arm\nsteps 0 1 2\nat 0 start\n", "line 9: the write follows an arm"},
+      {"steps 0 1 2 expect refused\narm\nat 0 start\n", "line 8: nothing is armed"},
+      {"arm\nat 0 start\nat 1000 steps 0 1 2\nat 1200 reset dsp 50\n", "line 10: the dsp block may be held in reset at sample 1200"},
+      {"arm\nat 0 start\nat 2800 steps 0 1 2\n", "line 10: the write's arrival window runs to sample 3116, past the length"},
+      {"arm\nat 0 start\nat 500 arm\nat 900 steps 0 1 2\n", "line 11: DSP_STATUS may show armed or playing at sample 900"},
+      {"arm\nat 0 start\nat 500 arm\nat 600 read 0x20401 1 mask 1\nat 900 steps 0 1 2\n",
+       "line 12: DSP_STATUS shows armed or playing at sample 900"},
+      {"arm\nat 0 start\nat 500 arm\nat 900 steps 0 1 2 expect refused\n", "line 11: DSP_STATUS may show neither"},
+      {"arm\nat 0 start\nat 600 steps 0 0x40000000 2 expect either\nat 700 arm\nat 1000 start\n",
+       "line 10: ion 0 at sample 1000 depends"},
+      {"arm\nsteps 0 0x40000000 2 expect either\nat 0 start\n", "line 9: ion 0 at sample 0 depends"},
+      {"arm repeat\nat 0 start\nat 100 read 0 0\non sequence_end steps 0 1 2\n", "line 11: a repeat pass follows"},
+      {"arm\nat 0 start\non sequence_end steps 0 1 2\n", "line 10: a sequence started or ended at sample 0"},
+      {"arm\nat 0 start\nat 390 read 0 0\non sequence_end steps 0 1 2\n", "line 11: a sequence starts or ends at sample 399"},
+      {"arm\nat 0 start\nat 500 read 0 0\non sequence_end steps 0 1 2\n", "line 11: the event of the 'on' line does not come"},
+      {"arm\nat 0 start\nat 100 read 0 0\non dsp_reset_end steps 0 1 2\n", "line 11: the event of the 'on' line does not come"},
+      {"arm\nat 0 start\nat 1000 reset dsp 50\nat 1100 read 0 0\non dsp_reset_end steps 0 1 2\n",
+       "line 12: an 'on dsp_reset_end' line must come"},
+      {"arm\nat 0 start\nat 100 read 0 0\non sequence_end steps 0 1 2\non sequence_end steps 1 1 2\nat 200 read 0 0\n"
+       "on sequence_end steps 2 1 2\n", "line 14: line 11 meets the same event"},
+      {"arm\nat 0 start\nat 100 read 0 0\non sequence_end steps 0 1 2\nat 100 read 0 0\non sequence_end steps 1 1 2\n",
+       "line 13: line 11 meets the same event"},
+      {"arm\non sequence_end steps 0 1 2\nat 0 start\n", "line 9: an 'on' line needs a timed line"},
+      {"arm\nat 0 start\non sequence_end steps 0 1 2 expect refused\n", "line 10: an 'on' write"},
+      {"arm\nat 0 start\non bogus steps 0 1 2\n", "line 10: unknown event"},
+      {"arm\nat 0 start\nat 100 read 0 0\non sequence_end arm\n", "line 11: an 'on' line takes only"},
+      {"steps 16 0 0\narm\nat 0 start\n", "line 8: tone 16"},
+      {"steps 0 0x100000000 0\narm\nat 0 start\n", "line 8: phase step A"},
+      {"steps 0 0 -4294967296\narm\nat 0 start\n", "line 8: phase step B"},
+      {"steps 0 0 0 expect maybe\narm\nat 0 start\n", "line 8: steps expects"},
+      {"steps 0 0\narm\nat 0 start\n", "line 8: steps needs"},
+  };
+
+  int index = 0;
+  for (const Bad &b : bad) {
+    std::string path = write_temp("steps_bad" + std::to_string(index++), std::string(kStepsHead) + b.text);
+    char err[512];
+    amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+    if (c) amber_case_free(c);
+    CHECK(!c, "case %d was accepted", index - 1);
+    CHECK(std::strstr(err, b.message), "case %d: message '%s'", index - 1, err);
+  }
+}
+
+TEST(case_steps_after_abort) {
+  // the abort lands anywhere in its window, and so does the end of the sequence
+  std::string path = write_temp("steps_abort", std::string(kStepsHead) +
+                                                   "arm\n"
+                                                   "at 0 start\n"
+                                                   "at 20 read 0 0\n"
+                                                   "on sequence_end steps 0 7 8\n"
+                                                   "at 60 abort\n"
+                                                   "at 250 steps 1 1 2 expect either\n"
+                                                   "at 420 steps 1 1 2\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  amber_op hook;
+  for (int k = 0; k < amber_case_op_count(c); ++k) {
+    amber_case_op(c, k, &hook);
+    if (hook.kind == AMBER_OP_HOOK) break;
+  }
+  CHECK(hook.arg == (AMBER_HOOK_SEQUENCE_END | AMBER_HOOK_LATE) && hook.mask == 77, "hook %d at %u", hook.arg,
+        hook.mask);
+  amber_case_free(c);
+
+  path = write_temp("steps_abort_bad", std::string(kStepsHead) + "arm\nat 0 start\nat 60 abort\nat 300 steps 1 1 2\n");
+  c = amber_case_load(path.c_str(), err, sizeof err);
+  if (c) amber_case_free(c);
+  CHECK(!c && std::strstr(err, "line 11: DSP_STATUS may show armed or playing at sample 300"), "%s", c ? "accepted" : err);
+
+  // landing after the sequence's own end, the abort would start no ramp
+  path = write_temp("steps_abort_late", std::string(kStepsHead) + "arm\nat 0 start\nat 200 abort\n");
+  c = amber_case_load(path.c_str(), err, sizeof err);
+  if (c) amber_case_free(c);
+  CHECK(!c && std::strstr(err, "line 10: without it a sequence ends after sample 399"), "%s", c ? "accepted" : err);
+}
+
+TEST(case_sram_reset_fit) {
+  // tone 0 loads a segment every 40 samples, one of them at 200
+  std::string text =
+      "length 1200\n"
+      "tone 0 ftw 0 phase 0 sign 0\n"
+      "update asap ftw\n";
+  for (int a = 0; a < 25; ++a) text += "segment " + std::to_string(a) + " 40 8000 0 0 0\n";
+  text +=
+      "gate 0 1000 0:0:25\n"
+      "sequence 0 0 last\n"
+      "arm\n"
+      "at 0 start\n"
+      "at 200 reset sram 50\n"
+      "at 600 read 0x20403 model\n"
+      "at 700 rearm\n"
+      "at 700 arm\n"
+      "at 1100 start\n";
+  std::string path = write_temp("sram_fit", text);
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  int64_t first[3] = {}, last[3] = {};
+  int count = amber_case_window_count(c);
+  for (int k = 0; k < count && k < 3; ++k) amber_case_window(c, k, &first[k], &last[k]);
+  amber_fit fit{};
+  int fits = amber_case_fit_count(c);
+  amber_case_fit(c, 0, &fit);
+  int64_t step_first = 0, step_last = 0;
+  int steps = amber_case_lost_step_count(c);
+  amber_case_lost_step(c, 0, &step_first, &step_last);
+  int read = -1;
+  amber_op op;
+  for (int k = 0; k < amber_case_op_count(c) && read < 0; ++k)
+    if (amber_case_op(c, k, &op) == 0 && op.kind == AMBER_OP_READ && op.addr == 0x20403) read = k;
+  uint32_t flags = 0;
+  int known = amber_case_read_value(c, read, &flags);
+  int32_t i = 0, q = 0, status = 0;
+  amber_case_expected(c, 600, 0, &i, &q, &status);
+  amber_case_free(c);
+  CHECK(count == 2 && first[0] == 0 && last[0] == 199 && first[1] == 534 && last[1] == 1199, "windows %d", count);
+  CHECK(fits == 1 && fit.at == 200 && fit.last == 533 && fit.sram_reset, "fits %d", fits);
+  CHECK(steps == 1 && step_first == 701 && step_last == 1016, "lost steps %d: %lld to %lld", steps,
+        (long long)step_first, (long long)step_last);
+  CHECK(op.arg == AMBER_READ_MODEL && op.mask == 0 && known == 1 && flags == 1u, "read %d %u", known, flags);
+  CHECK(i == 0 && status == 4, "zero with the lost flag after the ramp");
+
+  // placed where the testbench finds the ramp, with the caches emptied in step 0 or after it
+  const uint32_t expected[2] = {1u, 0u};
+  for (int late = 0; late < 2; ++late) {
+    amber_placement placement{200, 240, late};
+    c = amber_case_load_placed(path.c_str(), &placement, 1, err, sizeof err);
+    CHECK(c, "placed load failed: %s", err);
+    known = amber_case_read_value(c, read, &flags);
+    amber_case_expected(c, 240, 0, &i, &q, &status);
+    amber_case_free(c);
+    CHECK(known == 1 && flags == expected[late], "late %d: flags %u", late, flags);
+    CHECK(i == (late ? 2000 : 0) && status == 6, "late %d: sample 240 I %d status %d", late, i, status);
+  }
+
+  // the flags may change while the read lands
+  path = write_temp("sram_fit_read", std::string(text).replace(text.find("at 600 read"), 6, "at 500"));
+  c = amber_case_load(path.c_str(), err, sizeof err);
+  if (c) amber_case_free(c);
+  CHECK(!c && std::strstr(err, "UNDERRUN depends on where the ramp cause at sample 200 lands"), "%s",
+        c ? "accepted" : err);
+}
+
+TEST(case_steps_either_kept) {
+  // an either write that no played segment uses, and one of the values already held
+  std::string path = write_temp("steps_either", std::string(kStepsHead) +
+                                                    "steps 0 0x80000000 0\n"
+                                                    "arm\n"
+                                                    "steps 1 3 4 expect either\n"
+                                                    "steps 0 0x80000000 0 expect either\n"
+                                                    "at 0 start\n"
+                                                    "at 1000 arm\n"
+                                                    "at 1000 steps 0 0x80000000 0 expect either\n"
+                                                    "at 2000 start\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  CHECK(expected_i(c, 2000) == tone_i(20000, 0, 0x80000000u), "second frame");
+  amber_case_free(c);
 }
 
 TEST(lane_word) {
