@@ -551,6 +551,100 @@ decision into the poll timer, and seed 2 reached 212.1 MHz (the
 out-of-context record of the host port). The two snapshots take 1,120 of the 1,675 flip-flops of
 ``host_regs`` and the 26 counters most of its carry cells.
 
+Resets given over the port
+==========================
+
+DOMAIN_RESET bits 4 and 5 reset eth and rgmii_rx, which carry every
+request, so a write over the port that held them would leave the port
+unreachable until a JTAG write cleared them. ``ctl_regs`` therefore ends
+them by itself. When a write that comes from the host port sets bit 4 or 5,
+it also loads a count of ``RESET_PULSE_CYCLES`` (100 ctl cycles, 2.00 µs at
+50 MHz), and when the count runs out both bits are cleared. The other bits of
+the same write are held as usual. The bus arbiter's owner flag tells
+``ctl_regs`` which master made the access. A JTAG write holds every bit it
+sets, bits 4 and 5 included, and it ends a pulse that is running, so JTAG
+can still hold the port in reset for bring-up.
+
+The pulse is longer than three periods of the slowest RXC (2.5 MHz at
+10 Mb/s, 1.2 µs), so rgmii_rx takes the reset at any link speed, and it
+gives the execute stage and the register snapshots many ctl cycles to see
+the reset. The PHY reset that follows an eth reset has its own length
+(``PHY_RESET_CYCLES``), so a longer pulse would only lengthen the outage of
+rgmii_rx.
+
+==================  ===================================  ==================  ====================
+Bits set            Reset                                Reply to the write  Next request answered
+                                                                             within
+==================  ===================================  ==================  ====================
+5                   rgmii_rx for 2.00 µs                 sent                10 µs
+4, or 4 and 5       eth (and rgmii_rx) for 2.00 µs,      lost                100.5 ms + T_neg
+                    then the PHY reset, settling and
+                    set-up
+==================  ===================================  ==================  ====================
+
+A request that arrives while the port is in reset is lost, and the host
+repeats it. The budgets are
+counted from the moment the host sends the write and hold for a request of
+a few accesses, which takes T_req = 3 µs from the pins to its reply (the
+testbench measures 2.7 µs for one read).
+
+With bit 5 alone the write travels in, the pulse runs and the next request
+makes its round trip, 2.00 + 2 × 3 = 8 µs. We add a quarter and state
+10 µs.
+
+With bit 4 the port is back once the PHY has been reset and set up and two
+polls have seen its link:
+
+=================================================  ==============
+Step                                               Time
+=================================================  ==============
+write in, pulse and the next request (2 T_req)     8 µs
+PHY reset (``PHY_RESET_CYCLES``)                   10 ms
+settling (``PHY_SETTLE_CYCLES``)                   50 ms
+ten set-up frames                                  256 µs
+auto-negotiation, restart to a reported link       T_neg
+two poll intervals (``LINK_POLL_CYCLES``)          20 ms
+the five frames of the poll that finds the link    128 µs
+sum                                                80.39 ms + T_neg
+=================================================  ==============
+
+We add a quarter to our part and state 100.5 ms + T_neg. T_neg belongs to
+the PHY and its partner and is taken from the PHY's data sheet. The EEPROM
+read (1.88 ms) runs beside the settling and adds nothing. The first answer
+is a stale refusal that names the new session ("Host register protocol"),
+and the reference monitor restarts in holdover, so the frame is lost.
+
+Verification
+------------
+
+The host port cases ``host_reset_pulse_eth``, ``host_reset_pulse_rgmii_rx``
+and ``host_reset_pulse_both`` write bit 4, bit 5 or both over UDP as the
+only access of a request. The testbench measures each reset against the
+pulse, within 10 ns. It sends the next request again every microsecond,
+from the start of the eth reset or from the reply to the write, and the
+first answer must arrive within the budget. The testbench computes the
+budget by the formulas above from its own parameters (PHY reset 1 µs,
+settling 2 µs, 2.048 µs frames, 5 µs polls) and the PHY model's
+negotiation time of 4 µs, and it checks that one read takes no more than
+T_req. A JTAG write of the same bits, driven at the bus port of the JTAG
+bridge, must then hold them for three pulse lengths until a second JTAG
+write clears them.
+
+================  ============================  ==========  ==========  ==================
+Case              Reset measured                Budget      Answered    Request answered,
+                                                                        sent at
+================  ============================  ==========  ==========  ==================
+bit 5             rgmii_rx 1999.4 ns            10.00 µs    6.80 µs     3.70 µs
+bit 4             eth 2000.0 ns                 68.65 µs    45.89 µs    43.69 µs
+bits 4 and 5      eth 2000.0 ns, rgmii_rx       68.65 µs    45.89 µs    43.69 µs
+                  1997.4 ns
+================  ============================  ==========  ==========  ==================
+
+``host_reset_eth`` and ``host_reset_rgmii_rx`` set the bits in mid-traffic
+as before, and they now wait for the reset to end by itself rather than
+clear it as JTAG would. Their request held in the PHY model must still
+reach the pins in the first cycle after the reset.
+
 Protocol engine
 ===============
 

@@ -136,7 +136,9 @@ Address    Name                 Access  Reset         Fields
 0x0_0002   STATUS               R                     see below
 0x0_0003   DOMAIN_RESET         RW      0             1 holds a domain in reset: bit 0
                                                       dsp, 1 sram, 2 link_l, 3 link_r,
-                                                      4 eth, 5 rgmii_rx
+                                                      4 eth, 5 rgmii_rx; bits 4 and 5
+                                                      set by the host port clear
+                                                      themselves after 2.00 µs
 0x0_0004   REARM                W                     any write asks to re-arm; error
                                                       when refused
 0x0_0005   ERRORS               R/W1C   0             sticky errors, see below
@@ -522,12 +524,16 @@ must not depend on either.
        writes are refused the same way while sram is in reset.
    * - DOMAIN_RESET write over the host port that sets bit 4 (eth) or bit
        5 (rgmii_rx)
-     - Executed. With bit 4 the eth reset that follows normally loses the
-       reply, as in "eth reset during a segment block" above, the PHY is
-       held in reset again, and the reference monitor, which runs on eth,
-       starts again in holdover with the loss set, so the frame is lost.
-       While either bit stays set the host port cannot take a request, so
-       only a JTAG write can clear it.
+     - Executed, and both bits clear themselves 100 ctl cycles (2.00 µs)
+       later, so the port always comes back. With bit 5 alone the write is
+       answered, and a request that arrives during the reset is lost. With
+       bit 4 the reply is lost, as in "eth reset during a segment block"
+       above, the PHY is reset and set up again, the next request meets a
+       new session, and the reference monitor, which runs on eth, starts
+       again in holdover with the loss set, so the frame is lost. The times
+       within which the next request is answered are in "Host port",
+       section "Resets given over the port". A JTAG write holds every bit it
+       sets, bits 4 and 5 included, and ends a pulse that is running.
    * - dsp, link_l or link_r held in reset while the reference monitor is
        locked
      - The domain's phase finder drops its phase, which the monitor treats

@@ -394,9 +394,33 @@ module tb_host;
   // test hooks
 
   // A write to DOMAIN_RESET from the JTAG port, whose model has no cable.
+  // Like a JTAG write, it ends a self-ending reset that the host port started.
   task automatic jtag_domain_reset(input logic [5:0] value);
     @(negedge dut.ctl_clk);
     dut.u_ctl_regs.domain_reset = value;
+    dut.u_ctl_regs.pulse_left = '0;
+  endtask
+
+  // One access of the JTAG bridge's bus master, driven at its port in
+  // amber_top, so that it goes through the bus arbiter as JTAG.
+  task automatic jtag_access(input bit write, input logic [19:0] address, input logic [31:0] wdata,
+                             output logic [1:0] status, output logic [31:0] rdata);
+    @(negedge dut.ctl_clk);
+    force dut.jtag_write = write;
+    force dut.jtag_addr = address;
+    force dut.jtag_wdata = wdata;
+    force dut.jtag_req = 1'b1;
+    do
+      @(negedge dut.ctl_clk);
+    while (!dut.jtag_ack);
+    status = dut.m_status;
+    rdata = dut.m_rdata;
+    force dut.jtag_req = 1'b0;
+    @(negedge dut.ctl_clk);
+    release dut.jtag_req;
+    release dut.jtag_write;
+    release dut.jtag_addr;
+    release dut.jtag_wdata;
   endtask
 
   task automatic wait_port_up(input string what, output bit ok);
@@ -892,22 +916,26 @@ module tb_host;
       fail($sformatf("%s: DOMAIN_RESET reads 0x%08x after the release", what, call_rdata[16]));
   endtask
 
-  // Holds the next request back, releases the reset through the JTAG
-  // stand-in and lets the request onto the line as the reset ends, so its
-  // preamble is at the pins in the first cycle after the reset.
-  task automatic release_into_request(input logic [15:0] sequence_number, input bit rx_domain);
+  // Holds the next request back until the reset that the host port started
+  // ends by itself, and lets it onto the line then, so its preamble is at
+  // the pins in the first cycle after the reset. The reset must have lasted
+  // the pulse of DOMAIN_RESET.
+  task automatic release_into_request(input logic [15:0] sequence_number, input bit rx_domain,
+                                      input realtime started);
     bit write [$] = '{1'b1};
     logic [19:0] address [$] = '{20'h2_0002};
     logic [31:0] wdata [$] = '{32'h0F1A_57C0 + sequence_number};
     realtime released;
     host.phy.hold = 1'b1;
     send_request(session, sequence_number, write, address, wdata);
-    jtag_domain_reset(6'h00);
-    if (rx_domain)
-      @(negedge dut.rx_rst);
-    else
-      @(negedge dut.eth_rst);
+    if (rx_domain ? dut.rx_rst : dut.eth_rst) begin
+      if (rx_domain)
+        @(negedge dut.rx_rst);
+      else
+        @(negedge dut.eth_rst);
+    end
     released = $realtime;
+    check_pulse(rx_domain ? "rgmii_rx" : "eth", released - started);
     host.phy.hold = 1'b0;
     fork
       @(posedge rgmii_rx_ctl);
@@ -926,6 +954,7 @@ module tb_host;
     int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
     logic [15:0] first;
     logic [31:0] old_session;
+    realtime started;
     bytes_t reply;
     bit ok, got;
     read_counters("counters before the eth reset", rx_before, eth_before);
@@ -948,19 +977,21 @@ module tb_host;
       fail("eth is not reset 100 us after the DOMAIN_RESET write was sent");
       return;
     end
+    started = $realtime;
     $display("%t eth reset by request %0d", $realtime, first + 16'd1);
-    #(2000.0);
 
     // A reply to the first request may have left before the reset and none
     // to the second can. The PHY is held in reset too, so the model puts
     // the held request onto the line whatever its link, as a PHY without a
     // reset line would, and the port must drop it.
     // Such a PHY also keeps its clock delays, which the model's reset cleared.
-    replies.delete();
+    wait (phy_reset_n === 1'b0);
+    #(1.0);
     host.phy.deliver_always = 1'b1;
     host.phy.delay_control[host.phy.RX_DELAY_BIT] = 1'b1;
     host.phy.delay_control[host.phy.TX_DELAY_BIT] = 1'b0;
-    release_into_request(next_sequence, 1'b0);
+    release_into_request(next_sequence, 1'b0, started);
+    replies.delete();
     #(3000.0);
     host.phy.deliver_always = 1'b0;
     if (dut.u_host.u_engine.session != 32'd0)
@@ -1011,12 +1042,32 @@ module tb_host;
     int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
     int rx_delta [RX_COUNTERS], eth_delta [ETH_COUNTERS];
     logic [15:0] first;
+    realtime started;
     bytes_t reply;
     bit ok, got;
     read_counters("counters before the rgmii_rx reset", rx_before, eth_before);
 
     // eth stays up, so both requests are answered
     send_traffic(6'h20, 32'h0A50_0000, first);
+    fork
+      begin
+        @(posedge dut.rx_rst);
+        ok = 1'b1;
+      end
+      begin
+        #(100000.0);
+        ok = 1'b0;
+      end
+    join_any
+    disable fork;
+    if (!ok) begin
+      fail("rgmii_rx is not reset 100 us after the DOMAIN_RESET write was sent");
+      return;
+    end
+    started = $realtime;
+
+    // After either reset the next frame is received normally.
+    release_into_request(next_sequence, 1'b1, started);
     for (int k = 0; k < 2; k++) begin
       next_reply(80000.0, got, reply);
       if (!got || word_of(reply, 4) != session || {reply[8], reply[9]} != first + 16'(k)
@@ -1025,14 +1076,6 @@ module tb_host;
         return;
       end
     end
-    if (!dut.rx_rst) begin
-      fail("rgmii_rx is not in reset after the DOMAIN_RESET write");
-      return;
-    end
-    #(2000.0);
-
-    // After either reset the next frame is received normally.
-    release_into_request(next_sequence, 1'b1);
     next_reply(80000.0, got, reply);
     if (!got) begin
       fail($sformatf("request %0d, at the pins in the first cycle after the rgmii_rx reset, not answered",
@@ -1060,6 +1103,229 @@ module tb_host;
     eth_delta[10] = 5;
     eth_delta[17] = 5;
     check_counts("across the rgmii_rx reset", rx_after, eth_before, rx_after, eth_after, rx_delta, eth_delta);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets that the host port gives itself
+
+  // The host port's DOMAIN_RESET pulse, RESET_PULSE_CYCLES of ctl at 50 MHz.
+  // A reset follows the bit through three flops of its own clock at either
+  // end, so its length may differ from the pulse by a cycle of that clock.
+  localparam realtime PULSE_TOLERANCE_NS = 10.0;
+
+  function automatic realtime reset_pulse_ns();
+    return 20.0 * dut.u_ctl_regs.RESET_PULSE_CYCLES;
+  endfunction
+
+  // Budget of the next answer after the write: the pulse and two short
+  // requests, and with eth the PHY reset, settling, ten set-up frames and a
+  // poll's five, and two poll intervals. A quarter is added, and then the
+  // PHY's own negotiation time.
+  localparam realtime REQUEST_NS = 3000.0;
+  localparam real ANSWER_MARGIN = 1.25;
+
+  function automatic realtime answer_budget(input logic [5:0] bits);
+    realtime frame, ours;
+    frame = 128.0 * 8.0 * dut.u_host.u_mgmt.MDC_DIVIDER;
+    ours = reset_pulse_ns() + 2.0 * REQUEST_NS;
+    if (bits[4])
+      ours = ours + 8.0 * (dut.u_host.u_mgmt.PHY_RESET_CYCLES + dut.u_host.u_mgmt.PHY_SETTLE_CYCLES
+                           + 2 * dut.u_host.u_mgmt.LINK_POLL_CYCLES) + 15.0 * frame;
+    return ANSWER_MARGIN * ours + (bits[4] ? host.phy.negotiation_ns : 0.0);
+  endfunction
+
+  task automatic check_pulse(input string domain, input realtime length);
+    $display("%t %s reset lasted %.1f ns", $realtime, domain, length);
+    if (length < reset_pulse_ns() - PULSE_TOLERANCE_NS || length > reset_pulse_ns() + PULSE_TOLERANCE_NS)
+      fail($sformatf("%s reset lasted %.1f ns, the pulse is %.1f ns", domain, length, reset_pulse_ns()));
+  endtask
+
+  // last edges of the two resets
+  realtime eth_rst_rose = -1.0;
+  realtime eth_rst_fell = -1.0;
+  realtime rx_rst_rose = -1.0;
+  realtime rx_rst_fell = -1.0;
+
+  always @(posedge dut.eth_rst) eth_rst_rose = $realtime;
+  always @(negedge dut.eth_rst) eth_rst_fell = $realtime;
+  always @(posedge dut.rx_rst) rx_rst_rose = $realtime;
+  always @(negedge dut.rx_rst) rx_rst_fell = $realtime;
+
+  // a reset that started after a time and has ended
+  task automatic check_reset_since(input string domain, input realtime since);
+    realtime rose, fell;
+    rose = domain == "eth" ? eth_rst_rose : rx_rst_rose;
+    fell = domain == "eth" ? eth_rst_fell : rx_rst_fell;
+    if (rose < since || fell < rose)
+      fail($sformatf("no whole %s reset after the DOMAIN_RESET write", domain));
+    else
+      check_pulse(domain, fell - rose);
+  endtask
+
+  // A DOMAIN_RESET write over UDP that sets bit 4, bit 5 or both
+  // (+reset_bits). Its resets must last the pulse, and the next request,
+  // repeated every microsecond from the reset on, must be answered within
+  // the budget. A JTAG write of the same bits then holds them until JTAG
+  // clears them.
+  task automatic scenario_reset_pulse();
+    int bits_value, probes;
+    logic [5:0] bits;
+    logic [31:0] old_session;
+    logic [15:0] write_sequence;
+    logic [1:0] status;
+    logic [31:0] rdata;
+    realtime sent, rtt, budget, answered;
+    realtime probe_sent [$];
+    bytes_t reply, first;
+    bit write [$];
+    logic [19:0] address [$];
+    logic [31:0] wdata [$];
+    bit ok, got, eth_cut;
+    int index;
+
+    if (!$value$plusargs("reset_bits=%d", bits_value) || !(bits_value inside {16, 32, 48})) begin
+      fail("+reset_bits must be 16, 32 or 48");
+      return;
+    end
+    bits = 6'(bits_value);
+    eth_cut = bits[4];
+    budget = answer_budget(bits);
+
+    // a short request's own time, which the budget counts twice
+    sent = $realtime;
+    call_clear();
+    call_add(1'b0, REG_DOMAIN_RESET, 32'd0);
+    call("request before the reset", ok);
+    rtt = $realtime - sent;
+    $display("%t a request of one read answered in %.1f ns", $realtime, rtt);
+    if (ok && rtt > REQUEST_NS)
+      fail($sformatf("a request of one read took %.1f ns, the budget counts %.1f ns", rtt, REQUEST_NS));
+
+    // the write, alone in its request
+    old_session = session;
+    write_sequence = next_sequence;
+    next_sequence = next_sequence + 16'd1;
+    write = '{1'b1};
+    address = '{REG_DOMAIN_RESET};
+    wdata = '{32'(bits)};
+    sent = $realtime;
+    send_request(session, write_sequence, write, address, wdata);
+
+    // eth stays up with bit 5 alone, so the write is answered
+    if (!eth_cut) begin
+      next_reply(20000.0, got, reply);
+      if (!got || word_of(reply, 4) != session || {reply[8], reply[9]} != write_sequence
+          || reply[11] != STATUS_DONE || reply[10] != 8'd1 || reply[20][1:0] != 2'd0) begin
+        fail("the DOMAIN_RESET write with bit 5 alone was not answered done and ok");
+        return;
+      end
+      $display("%t the DOMAIN_RESET write answered after %.1f ns", $realtime, $realtime - sent);
+    end else begin
+      fork
+        wait (dut.eth_rst);
+        #(20000.0);
+      join_any
+      disable fork;
+    end
+
+    // the next request until it is answered
+    probes = 0;
+    while (replies.size() == 0 && $realtime - sent < budget + 20000.0) begin
+      if (eth_cut) begin
+        write = '{1'b0};
+        address = '{REG_DOMAIN_RESET};
+        wdata = '{32'd0};
+        send_request(old_session, next_sequence + 16'(probes), write, address, wdata);
+      end else begin
+        write = '{1'b0, 1'b0};
+        address = '{REG_DOMAIN_RESET, 20'h2_0000 + 20'(8 * (probes % 16))};
+        wdata = '{32'd0, 32'd0};
+        send_request(session, next_sequence, write, address, wdata);
+      end
+      probe_sent.push_back($realtime);
+      probes = probes + 1;
+      for (int k = 0; k < 10 && replies.size() == 0; k++)
+        #(100.0);
+    end
+    if (replies.size() == 0) begin
+      fail($sformatf("no answer within %.1f us of the DOMAIN_RESET write", ($realtime - sent) / 1000.0));
+      return;
+    end
+    answered = $realtime - sent;
+    first = replies.pop_front();
+    if (eth_cut) begin
+      index = int'({first[8], first[9]} - next_sequence);
+      if (word_of(first, 4) != old_session || first[11] != STATUS_STALE || index < 0 || index >= probes
+          || word_of(first, 12) == old_session || word_of(first, 12) == 32'd0 || {first[16], first[17]} != 16'd0) begin
+        fail($sformatf("first answer after the eth reset: 0x%08x/%0d status %0d, session 0x%08x, last %0d",
+                       word_of(first, 4), {first[8], first[9]}, first[11], word_of(first, 12),
+                       {first[16], first[17]}));
+        return;
+      end
+    end else begin
+      index = int'(word_of(first, 28)[19:0] - 20'h2_0000) / 8;
+      if (word_of(first, 4) != session || {first[8], first[9]} != next_sequence || first[11] != STATUS_DONE
+          || first[10] != 8'd2 || first[20][1:0] != 2'd0 || first[28][1:0] != 2'd0 || word_of(first, 24) != 32'd0
+          || index >= probes) begin
+        fail($sformatf("first answer after the rgmii_rx reset: %0d status %0d with %0d results, DOMAIN_RESET 0x%08x",
+                       {first[8], first[9]}, first[11], first[10], word_of(first, 24)));
+        return;
+      end
+    end
+    $display("%t answered %.2f us after the DOMAIN_RESET write, budget %.2f us; %0d requests sent, the one of %.2f us answered",
+             $realtime, answered / 1000.0, budget / 1000.0, probes, (probe_sent[index] - sent) / 1000.0);
+    if (answered > budget)
+      fail($sformatf("the next request was answered %.2f us after the DOMAIN_RESET write, later than %.2f us",
+                     answered / 1000.0, budget / 1000.0));
+
+    // Requests still in flight are answered alike, and nothing answers the write.
+    #(20000.0);
+    while (replies.size() > 0) begin
+      reply = replies.pop_front();
+      if (eth_cut ? word_of(reply, 4) != old_session || reply[11] != STATUS_STALE
+                    || word_of(reply, 12) != word_of(first, 12)
+                  : reply != first)
+        fail($sformatf("later answer 0x%08x/%0d status %0d differs from the first", word_of(reply, 4),
+                       {reply[8], reply[9]}, reply[11]));
+    end
+
+    // the resets lasted the pulse and DOMAIN_RESET reads 0
+    if (bits[4])
+      check_reset_since("eth", sent);
+    if (bits[5])
+      check_reset_since("rgmii_rx", sent);
+    if (eth_cut) begin
+      session = word_of(first, 12);
+      next_sequence = 16'd1;
+    end else begin
+      next_sequence = next_sequence + 16'd1;
+    end
+    call_clear();
+    call_add(1'b0, REG_DOMAIN_RESET, 32'd0);
+    call("DOMAIN_RESET after the pulse", ok);
+    if (ok && call_rdata[0] != 32'd0)
+      fail($sformatf("DOMAIN_RESET reads 0x%08x after the pulse", call_rdata[0]));
+
+    // the same bits from JTAG are held
+    jtag_access(1'b1, REG_DOMAIN_RESET, 32'(bits), status, rdata);
+    if (status != 2'd0)
+      fail($sformatf("JTAG write of DOMAIN_RESET returned status %0d", status));
+    #(3.0 * reset_pulse_ns());
+    if (dut.u_ctl_regs.domain_reset != bits || bits[4] && !dut.eth_rst || bits[5] && !dut.rx_rst)
+      fail($sformatf("JTAG write of 0x%02x: DOMAIN_RESET 0x%02x, eth reset %b, rgmii_rx reset %b after %.1f ns",
+                     bits, dut.u_ctl_regs.domain_reset, dut.eth_rst, dut.rx_rst, 3.0 * reset_pulse_ns()));
+    jtag_access(1'b1, REG_DOMAIN_RESET, 32'd0, status, rdata);
+    if (eth_cut) begin
+      wait_port_up("after the JTAG release", ok);
+      if (!ok)
+        return;
+      hello(ok);
+      if (!ok)
+        return;
+    end else begin
+      #(1000.0);
+    end
+    check_addresses(ok);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1734,6 +2000,7 @@ module tb_host;
             "frames": scenario_frames();
             "reset_eth": scenario_reset_eth();
             "reset_rgmii_rx": scenario_reset_rx();
+            "reset_pulse": scenario_reset_pulse();
             "block_malformed": scenario_block_malformed();
             "block_reset_eth": scenario_block_reset("eth");
             "block_reset_rgmii_rx": scenario_block_reset("rgmii_rx");

@@ -1,8 +1,14 @@
 // Block 0 registers on ctl. The status levels may come from any domain and
 // are synchronized here. Error set inputs, the reference figures and every
 // output are in ctl.
+//
+// DOMAIN_RESET bits 4 (eth) and 5 (rgmii_rx) cut off the host port, so when
+// the host port sets them they clear by themselves after RESET_PULSE_CYCLES.
+// A JTAG write holds every bit it sets until the next write, and it also
+// ends a pulse that is running.
 module ctl_regs #(
-  parameter logic [31:0] VERSION = 32'h0001_0000
+  parameter logic [31:0] VERSION = 32'h0001_0000,
+  parameter int RESET_PULSE_CYCLES = 100
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +18,7 @@ module ctl_regs #(
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
   input  logic [31:0] reg_wdata,
+  input  logic        reg_jtag,      // the access comes from the JTAG bridge
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic        reg_error,
@@ -57,6 +64,10 @@ module ctl_regs #(
   logic [8:0]  errors;
   logic [8:0]  errors_clear;
 
+  localparam int PULSE_BITS = $clog2(RESET_PULSE_CYCLES + 1);
+
+  logic [PULSE_BITS-1:0] pulse_left;
+
   assign status_async = {relock_timeout, link_r_misaligned, link_l_misaligned,
                          dsp_misaligned, playing, armed, rearm_allowed, frame_lost,
                          pll_locked, ref_selected, ref_good};
@@ -72,31 +83,41 @@ module ctl_regs #(
       reg_rdata <= '0;
       reg_error <= 1'b0;
       domain_reset <= '0;
-    end else if (reg_req) begin
-      reg_rdata <= '0;
-      reg_error <= 1'b0;
-      if (reg_write) begin
-        case (reg_addr)
-          ADDR_DOMAIN_RESET: domain_reset <= reg_wdata[5:0];
-          ADDR_ERRORS: errors_clear <= reg_wdata[8:0];
-          ADDR_REARM: begin
-            // status[7] is the synchronized re-arm allowed level
-            if (status[7]) rearm <= 1'b1;
-            else reg_error <= 1'b1;
-          end
-          default: reg_error <= 1'b1;
-        endcase
-      end else begin
-        case (reg_addr)
-          ADDR_ID: reg_rdata <= ID;
-          ADDR_VERSION: reg_rdata <= VERSION;
-          ADDR_STATUS: reg_rdata <= 32'(status);
-          ADDR_DOMAIN_RESET: reg_rdata <= 32'(domain_reset);
-          ADDR_ERRORS: reg_rdata <= 32'(errors);
-          ADDR_REF_PERIOD: reg_rdata <= ref_period;
-          ADDR_REF_COUNT: reg_rdata <= ref_count;
-          default: reg_error <= 1'b1;
-        endcase
+      pulse_left <= '0;
+    end else begin
+      // host port resets of eth and rgmii_rx
+      if (pulse_left != '0) pulse_left <= pulse_left - 1'b1;
+      if (pulse_left == PULSE_BITS'(1)) domain_reset[5:4] <= 2'b00;
+
+      if (reg_req) begin
+        reg_rdata <= '0;
+        reg_error <= 1'b0;
+        if (reg_write) begin
+          case (reg_addr)
+            ADDR_DOMAIN_RESET: begin
+              domain_reset <= reg_wdata[5:0];
+              pulse_left <= (reg_wdata[5:4] != 2'b00 && !reg_jtag) ? PULSE_BITS'(RESET_PULSE_CYCLES) : '0;
+            end
+            ADDR_ERRORS: errors_clear <= reg_wdata[8:0];
+            ADDR_REARM: begin
+              // status[7] is the synchronized re-arm allowed level
+              if (status[7]) rearm <= 1'b1;
+              else reg_error <= 1'b1;
+            end
+            default: reg_error <= 1'b1;
+          endcase
+        end else begin
+          case (reg_addr)
+            ADDR_ID: reg_rdata <= ID;
+            ADDR_VERSION: reg_rdata <= VERSION;
+            ADDR_STATUS: reg_rdata <= 32'(status);
+            ADDR_DOMAIN_RESET: reg_rdata <= 32'(domain_reset);
+            ADDR_ERRORS: reg_rdata <= 32'(errors);
+            ADDR_REF_PERIOD: reg_rdata <= ref_period;
+            ADDR_REF_COUNT: reg_rdata <= ref_count;
+            default: reg_error <= 1'b1;
+          endcase
+        end
       end
     end
   end

@@ -598,6 +598,7 @@ module amber_top
     .reg_write(ctl_reg_write),
     .reg_addr(ctl_reg_addr),
     .reg_wdata(ctl_reg_wdata),
+    .reg_jtag(bus_jtag),
     .reg_ack(ctl_reg_ack),
     .reg_rdata(ctl_reg_rdata),
     .reg_error(ctl_reg_error),
