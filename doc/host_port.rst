@@ -412,6 +412,31 @@ level stays low afterwards, so nothing is started again. A reset of eth cuts
 a frame in flight, and the pending access runs again after the PHY start-up,
 on a PHY that has itself been reset.
 
+The host may leave a PHY page selected, for example page 2 while it reads
+the delay register a few times. ``host_mgmt`` keeps the last value the host
+wrote to ``DELAY_PAGE_REGISTER`` (22), and while it is not 0 a poll first
+writes 0 to register 22, makes its reads on page 0 and then writes the
+host's page back. Every host access thus finds the page the host left, and
+the polls never read another page. A poll then takes three to seven frames,
+at most 179.2 µs, instead of one to five. With the link up at 1000 Mb/s, for
+example, a poll is the page write, registers 1, 9 and 10 and the page write
+back, five frames or 128 µs. An eth reset clears the kept page, and it also
+resets the PHY to page 0. With ``DELAY_PAGED`` = 0 register 22 is not taken
+for a page register and the polls write nothing.
+
+The host port case ``host_mdio_page`` checks this at the RGMII pins. The
+PHY model keeps registers 0 to 21 per page, so a poll on page 2 would read
+zeros and take the link down. The testbench's polls run back to back,
+because its 5 µs poll interval is shorter than a poll of 2 µs frames, so
+the case holds ``poll_due`` low while it makes its own MDIO accesses. It
+selects page 2, writes register 16 of that page, lets the polls run for
+40 µs and reads registers 22, 21 and 16 again, which must still show page
+2. During the polls it requires two page writes per poll, no read of
+registers 0 to 15 off page 0, no fall of ``link_up``, LINK_CHANGE unchanged
+and HOST_STATUS showing the 1000 Mb/s full-duplex link. After a return to
+page 0 the polls must write no page. The case ran four polls with eight
+page writes on page 2 and six polls without page writes on page 0.
+
 EEPROM
 ------
 

@@ -506,10 +506,12 @@ must not depend on either.
        set-up and its read-back, and HOST_STATUS bit 13 is never changed by
        it.
    * - Host MDIO write to the page register (22) of the PHY
-     - The polls select no page, so a poll that runs between the host's
-       page select and its return to page 0 reads registers 1, 9, 10, 5 and
-       0 of the selected page, and HOST_STATUS bits 7 to 11 can be wrong
-       until the next poll. The host returns to page 0 with its next access.
+     - The management keeps the page the host wrote. While it is not 0,
+       each poll writes 0 to register 22 before its reads and the host's page
+       after them, which costs two MDIO frames a poll. The polls therefore
+       read page 0 and HOST_STATUS stays right, and every host access finds
+       the host's page selected. An eth reset resets the PHY to page 0 and
+       the kept page to 0.
    * - Two updates for the same or nearby samples
      - The second one submitted is refused (status 3) when it is closer than
        ``L_space`` to any queued update, before or after it. Updates farther

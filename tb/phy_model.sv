@@ -40,6 +40,9 @@ module phy_model #(
   int frames_dropped = 0;
   int frames_ignored = 0;
   int frames_undelayed = 0;
+  int off_page_reads = 0;
+  int page_writes = 0;
+  int status_reads = 0;
   int verbose;
 
   task automatic error(input string message);
@@ -111,6 +114,7 @@ module phy_model #(
   logic [15:0] gigabit_control; // 9
   logic [15:0] page;            // 22
   logic [15:0] delay_control;   // 21 on page 2
+  logic [15:0] paged [logic [20:0]];  // pages other than 0, by page and register
   bit          link_up;         // link resolved at some speed
   bit          link_1000;       // link up at 1000 Mb/s full duplex
   bit          link_latched;    // register 1 bit 2, latching low
@@ -138,6 +142,7 @@ module phy_model #(
     advertise = 16'h01E1;
     gigabit_control = 16'h0300;
     page = 16'h0000;
+    paged.delete();
     delay_control = 16'h0000;
     delay_control[TX_DELAY_BIT] = 1'b1;
     set_link_down();
@@ -209,9 +214,25 @@ module phy_model #(
     return 16'h3C00;
   endfunction
 
+  // Every register but 22 belongs to the page selected there. Page 0 holds
+  // the standard registers, page 2 the delay register, and every other
+  // register of a page other than 0 reads 0 until written. Reads of
+  // registers 0 to 15 off page 0 are counted, because a link poll that makes
+  // one gets a wrong status.
+  function automatic bit own_page_register(input logic [4:0] number);
+    return page != 16'h0000 && number != PAGE_REGISTER && !(page == DELAY_PAGE && number == DELAY_REGISTER);
+  endfunction
+
   // register 1 is read with its side effect
   function automatic logic [15:0] read_register(input logic [4:0] number);
     logic [15:0] value;
+    if (own_page_register(number)) begin
+      if (number < 5'd16)
+        off_page_reads = off_page_reads + 1;
+      return paged.exists({page[15:0], number}) ? paged[{page[15:0], number}] : 16'h0000;
+    end
+    if (number == 5'd1)
+      status_reads = status_reads + 1;
     case (number)
       5'd0: value = control;
       5'd1: begin
@@ -234,7 +255,11 @@ module phy_model #(
 
   task automatic write_register(input logic [4:0] number, input logic [15:0] value);
     if (verbose)
-      $display("%t phy: register %0d = 0x%04x", $realtime, number, value);
+      $display("%t phy: register %0d = 0x%04x on page %0d", $realtime, number, value, page);
+    if (own_page_register(number)) begin
+      paged[{page[15:0], number}] = value;
+      return;
+    end
     case (number)
       5'd0: begin
         if (value[15]) begin
@@ -254,7 +279,10 @@ module phy_model #(
         delay_control[RX_DELAY_BIT] = value[RX_DELAY_BIT];
         delay_control[TX_DELAY_BIT] = value[TX_DELAY_BIT];
       end
-      PAGE_REGISTER: page = value;
+      PAGE_REGISTER: begin
+        page = value;
+        page_writes = page_writes + 1;
+      end
       default: ;
     endcase
   endtask

@@ -1329,6 +1329,129 @@ module tb_host;
   endtask
 
   // ---------------------------------------------------------------------
+  // a PHY page left selected by the host
+
+  localparam logic [19:0] REG_MDIO_COMMAND = 20'h6_0008;
+  localparam logic [19:0] REG_MDIO_DATA = 20'h6_0009;
+  localparam int LINK_CHANGE_EVENT = 18;
+
+  // An access of the host over MDIO_COMMAND, waiting for bit 16 to clear
+  task automatic mdio_access(input bit write, input logic [4:0] register, input logic [15:0] value,
+                             output logic [15:0] rdata);
+    bit ok;
+    realtime give_up;
+    call_clear();
+    if (write)
+      call_add(1'b1, REG_MDIO_DATA, 32'(value));
+    call_add(1'b1, REG_MDIO_COMMAND, {23'd0, write, 3'd0, register});
+    call($sformatf("MDIO %s of register %0d", write ? "write" : "read", register), ok);
+    give_up = $realtime + 100000.0;
+    rdata = 16'hxxxx;
+    while (ok && $realtime < give_up) begin
+      call_clear();
+      call_add(1'b0, REG_MDIO_COMMAND, 32'd0);
+      call_add(1'b0, REG_MDIO_DATA, 32'd0);
+      call("MDIO_COMMAND busy", ok);
+      if (ok && !call_rdata[0][16]) begin
+        rdata = call_rdata[1][15:0];
+        note($sformatf("MDIO %s of register %0d: 0x%04x", write ? "write" : "read", register, rdata));
+        return;
+      end
+    end
+    fail($sformatf("MDIO access to register %0d not finished", register));
+  endtask
+
+  task automatic expect_mdio(input logic [4:0] register, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    mdio_access(1'b0, register, 16'd0, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %0d reads 0x%04x, expected 0x%04x", what, register, value, expected));
+  endtask
+
+  // The model's polls run back to back, because a poll of three 2 us frames
+  // is longer than the 5 us interval, so a host access never finds a poll
+  // free. The poll request is held low while the host accesses the PHY.
+  task automatic hold_polls(input bit on);
+    if (on) begin
+      force dut.u_host.u_mgmt.poll_due = 1'b0;
+      // a poll of up to seven frames finishes
+      #(16000.0);
+    end else begin
+      release dut.u_host.u_mgmt.poll_due;
+    end
+  endtask
+
+  int link_falls = 0;
+
+  always @(negedge dut.u_host.u_mgmt.link_up)
+    if (!dut.eth_rst)
+      link_falls = link_falls + 1;
+
+  // Polls that run while the host leaves page 2 selected
+  task automatic polls_on_page(input string what, input int page_writes_each, output int polls);
+    int status_reads, page_writes, off_page, falls;
+    int rx_before [RX_COUNTERS], eth_before [ETH_COUNTERS];
+    int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
+    logic [31:0] status;
+    bit ok;
+    read_counters($sformatf("counters before %s", what), rx_before, eth_before);
+    status_reads = host.phy.status_reads;
+    page_writes = host.phy.page_writes;
+    off_page = host.phy.off_page_reads;
+    falls = link_falls;
+    hold_polls(1'b0);
+    #(40000.0);
+    hold_polls(1'b1);
+    polls = host.phy.status_reads - status_reads;
+    page_writes = host.phy.page_writes - page_writes;
+    $display("%t %s: %0d polls, %0d page writes, %0d reads off page 0", $realtime, what, polls, page_writes,
+             host.phy.off_page_reads - off_page);
+    if (polls < 3)
+      fail($sformatf("%s: %0d polls in 40 us", what, polls));
+    if (page_writes != page_writes_each * polls)
+      fail($sformatf("%s: %0d page writes in %0d polls, expected %0d each", what, page_writes, polls,
+                     page_writes_each));
+    if (host.phy.off_page_reads != off_page)
+      fail($sformatf("%s: %0d reads of registers 0 to 15 off page 0", what, host.phy.off_page_reads - off_page));
+    if (link_falls != falls)
+      fail($sformatf("%s: link_up fell %0d times", what, link_falls - falls));
+
+    call_clear();
+    call_add(1'b0, REG_HOST_STATUS, 32'd0);
+    call($sformatf("HOST_STATUS after %s", what), ok);
+    status = call_rdata[0];
+    if (ok && (!status[7] || !status[8] || status[10:9] != 2'd2 || !status[11] || status[12]))
+      fail($sformatf("%s: HOST_STATUS 0x%08x, expected a 1000 Mb/s full duplex link", what, status));
+    read_counters($sformatf("counters after %s", what), rx_after, eth_after);
+    if (eth_after[LINK_CHANGE_EVENT] != eth_before[LINK_CHANGE_EVENT])
+      fail($sformatf("%s: LINK_CHANGE moved by %0d", what, eth_after[LINK_CHANGE_EVENT] - eth_before[LINK_CHANGE_EVENT]));
+  endtask
+
+  task automatic scenario_mdio_page();
+    logic [15:0] value;
+    int polls;
+    hold_polls(1'b1);
+    expect_mdio(5'd2, 16'h4D53, "page 0");
+    expect_mdio(5'd21, 16'h0000, "page 0");
+
+    // page 2 stays selected through the polls
+    mdio_access(1'b1, 5'd22, 16'd2, value);
+    expect_mdio(5'd21, 16'h0020, "page 2");
+    mdio_access(1'b1, 5'd16, 16'h1234, value);
+    polls_on_page("polls with page 2 selected", 2, polls);
+    expect_mdio(5'd22, 16'd2, "page 2 after the polls");
+    expect_mdio(5'd21, 16'h0020, "page 2 after the polls");
+    expect_mdio(5'd16, 16'h1234, "page 2 after the polls");
+
+    // back on page 0 the polls write no page
+    mdio_access(1'b1, 5'd22, 16'd0, value);
+    polls_on_page("polls with page 0 selected", 0, polls);
+    expect_mdio(5'd2, 16'h4D53, "page 0 again");
+    expect_mdio(5'd16, 16'h0000, "page 0 again");
+    hold_polls(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------
   // segment blocks
 
   localparam logic [19:0] REG_SEGMENTS_WRITTEN = 20'h1_0042;
@@ -2001,6 +2124,7 @@ module tb_host;
             "reset_eth": scenario_reset_eth();
             "reset_rgmii_rx": scenario_reset_rx();
             "reset_pulse": scenario_reset_pulse();
+            "mdio_page": scenario_mdio_page();
             "block_malformed": scenario_block_malformed();
             "block_reset_eth": scenario_block_reset("eth");
             "block_reset_rgmii_rx": scenario_block_reset("rgmii_rx");

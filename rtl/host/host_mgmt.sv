@@ -4,6 +4,8 @@
 // and restart auto-negotiation, and poll the link every LINK_POLL_CYCLES.
 // The EEPROM is read in parallel and its addresses, or the build default,
 // are published once with address_valid. Host MDIO accesses run between polls.
+// We keep the page the host last selected, and while it is not 0 a poll
+// selects page 0 before its reads and the host's page after them.
 module host_mgmt #(
   parameter int PHY_RESET_CYCLES = 1_250_000,
   parameter int PHY_SETTLE_CYCLES = 6_250_000,
@@ -85,11 +87,13 @@ module host_mgmt #(
     READ_CONTROL,
     RESTART,
     WAIT,
+    POLL_PAGE_ZERO,
     POLL_STATUS,
     POLL_MASTER,
     POLL_MASTER_STATUS,
     POLL_PARTNER,
     POLL_CONTROL,
+    POLL_PAGE_BACK,
     HOST,
     HOST_END
   } step_t;
@@ -112,6 +116,9 @@ module host_mgmt #(
   logic        delay_bad, delay_wrong;
   logic        negotiated, master_1000;
   logic [1:0]  speed;
+  logic [15:0] host_page;
+  logic        host_paged;
+  step_t       poll_end;
   logic        from_eeprom;
   logic [2:0]  outcome;
   logic [26:0] blink;
@@ -133,9 +140,14 @@ module host_mgmt #(
         frame_register = DELAY_REGISTER;
         frame_wdata = (saved & ~TX_DELAY_MASK) | RX_DELAY_MASK;
       end
-      RESTORE_PAGE: begin
+      RESTORE_PAGE, POLL_PAGE_ZERO: begin
         frame_write = 1'b1;
         frame_register = DELAY_PAGE_REGISTER;
+      end
+      POLL_PAGE_BACK: begin
+        frame_write = 1'b1;
+        frame_register = DELAY_PAGE_REGISTER;
+        frame_wdata = host_page;
       end
       ADVERTISE: begin
         frame_write = 1'b1;
@@ -183,6 +195,8 @@ module host_mgmt #(
   );
 
   assign timer_end = (timer == '0);
+  assign host_paged = DELAY_PAGED && host_page != '0;
+  assign poll_end = host_paged ? POLL_PAGE_BACK : WAIT;
   assign delay_bad = frame_silent || !frame_rdata[RX_DELAY_BIT] || frame_rdata[TX_DELAY_BIT];
 
   // PHY sequence and polling
@@ -199,6 +213,7 @@ module host_mgmt #(
       phy_ready <= 1'b0;
       setup_done <= 1'b0;
       saved <= '0;
+      host_page <= '0;
       mdio_rdata <= '0;
       link_up <= 1'b0;
       phy_link <= 1'b0;
@@ -279,7 +294,7 @@ module host_mgmt #(
         end
         WAIT: begin
           if (poll_due) begin
-            step <= POLL_STATUS;
+            step <= host_paged ? POLL_PAGE_ZERO : POLL_STATUS;
             frame_start <= 1'b1;
             poll_due <= 1'b0;
           end else if (mdio_request) begin
@@ -288,13 +303,19 @@ module host_mgmt #(
           end
         end
 
+        POLL_PAGE_ZERO: if (frame_done) begin
+          step <= POLL_STATUS;
+          frame_start <= 1'b1;
+        end
+
         // The link bit latches low, so one read that shows it set means the
         // link has stayed up since the last poll.
         POLL_STATUS: if (frame_done) begin
           phy_silent <= frame_silent;
           negotiated <= frame_rdata[5];
           if (frame_silent || !frame_rdata[2]) begin
-            step <= WAIT;
+            step <= poll_end;
+            frame_start <= host_paged;
             phy_link <= 1'b0;
             speed <= SPEED_NONE;
             full_duplex <= 1'b0;
@@ -313,7 +334,8 @@ module host_mgmt #(
         end
         POLL_MASTER_STATUS: if (frame_done) begin
           if (master_1000 && frame_rdata[11] && !frame_silent && negotiated) begin
-            step <= WAIT;
+            step <= poll_end;
+            frame_start <= host_paged;
             speed <= SPEED_1000;
             full_duplex <= 1'b1;
             link_up <= 1'b1;
@@ -332,7 +354,8 @@ module host_mgmt #(
         // Forced speed from register 0, otherwise the partner's ability that
         // parallel detection or a one-sided advertisement left in register 5
         POLL_CONTROL: if (frame_done) begin
-          step <= WAIT;
+          step <= poll_end;
+          frame_start <= host_paged;
           link_up <= 1'b0;
           link_change <= link_up;
           if (frame_silent) begin
@@ -353,12 +376,15 @@ module host_mgmt #(
           end
         end
 
+        POLL_PAGE_BACK: if (frame_done) step <= WAIT;
+
         // host_regs drops its request in the cycle after mdio_done, which
         // HOST_END lets pass before WAIT looks again
         HOST: if (frame_done) begin
           step <= HOST_END;
           mdio_done <= 1'b1;
           mdio_rdata <= frame_rdata;
+          if (mdio_write && mdio_register == DELAY_PAGE_REGISTER) host_page <= mdio_wdata;
         end
         HOST_END: step <= WAIT;
         default: step <= WAIT;
