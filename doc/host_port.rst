@@ -435,7 +435,9 @@ selects page 2, writes register 16 of that page, lets the polls run for
 registers 0 to 15 off page 0, no fall of ``link_up``, LINK_CHANGE unchanged
 and HOST_STATUS showing the 1000 Mb/s full-duplex link. After a return to
 page 0 the polls must write no page. The case ran four polls with eight
-page writes on page 2 and six polls without page writes on page 0.
+page writes on page 2 and six polls without page writes on page 0. On the
+RTL before the kept page the polls read page 2, ``link_up`` fell and the
+host's next requests went unanswered.
 
 EEPROM
 ------
@@ -665,10 +667,12 @@ bits 4 and 5      eth 2000.0 ns, rgmii_rx       68.65 µs    45.89 µs    43.69 
                   1997.4 ns
 ================  ============================  ==========  ==========  ==================
 
-``host_reset_eth`` and ``host_reset_rgmii_rx`` set the bits in mid-traffic
-as before, and they now wait for the reset to end by itself rather than
-clear it as JTAG would. Their request held in the PHY model must still
-reach the pins in the first cycle after the reset.
+On the RTL before the pulse the three cases get no answer at all, and each
+fails when it gives up 20 µs after its budget. ``host_reset_eth`` and
+``host_reset_rgmii_rx`` set the bits in mid-traffic as before, and they now
+wait for the reset to end by itself rather than clear it as JTAG would.
+Their request held in the PHY model must still reach the pins in the first
+cycle after the reset.
 
 Protocol engine
 ===============

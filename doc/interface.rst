@@ -41,30 +41,33 @@ Code    Status          Meaning
 2       unknown         no acknowledge within the bridge timeout; the
                         access may or may not have executed
 3       error           address not decoded (blocks 7 to 15 among
-                        them), or the target refused the access (for
-                        example an update refused)
+                        them), a write to a read-only register, or the
+                        target refused the access (for example an update
+                        refused)
 ======  ==============  =================================================
 
-An access against a register's access column is answered as follows, block
-by block:
+A write to a read-only register is answered error in every block and
+changes nothing. Like any access, it is refused with not ready instead while
+its target domain is in reset. Block 1 writes are posted, so ctl recognizes
+the read-only offsets of block 1 (0x0041 to 0x0045, DIR_DURATION_RD and
+DIR_TONE_RD) before it posts a write, and such a write never enters the
+command FIFO. A write to an offset of block 1 that the register table does
+not name is still posted, and sram ignores it, so it returns ok. The host
+port case ``host_read_only`` writes every read-only register of the tables
+below, the directory read-back tables and the capture buffers at their first,
+middle and last addresses, each over UDP with a read before and after, and
+a block 1 register from JTAG.
 
-=====  ==========================================  ==========================================
-Block  Write to a read-only register               Read of a write-only register
-=====  ==========================================  ==========================================
-0      error                                       error (REARM)
-1      posted, ignored on sram, ok                 error
-2      error for DSP_STATUS, CAPTURE_STATUS,       ok with zero data (ABORT, CAPTURE_CTRL,
-       FRAMES_STARTED and TRIGGER_REFUSED;         UPD_SUBMIT)
-       ignored with ok for UPD_STATUS,
-       FRAME_TIME_LO, FRAME_TIME_HI and
-       UPD_DISCARDED
-3, 4   error                                       none
-5      error                                       none
-6      error                                       none
-=====  ==========================================  ==========================================
+A read of a write-only register is answered as follows, block by block:
 
-Block 1 writes are never answered error, because they are posted before
-sram decodes them.
+======  ===================================================
+Block   Read of a write-only register
+======  ===================================================
+0       error (REARM)
+1       error
+2       ok with zero data (ABORT, CAPTURE_CTRL, UPD_SUBMIT)
+3 to 6  none
+======  ===================================================
 
 Blocks 2, 3 and 4, and reads of block 1, pass through request and
 acknowledge bridges from ctl. Each bridge has one request outstanding, tags

@@ -269,7 +269,9 @@ module tb_host;
     call_wdata.push_back(write ? wdata : 32'd0);
   endtask
 
-  task automatic call(input string what, output bit ok);
+  // With any_status the accesses may return any bus status, and a reply
+  // that stops at a status other than ok has fewer results.
+  task automatic call(input string what, output bit ok, input bit any_status = 1'b0);
     bytes_t reply;
     bit got;
     int attempts;
@@ -288,7 +290,7 @@ module tb_host;
     if (attempts > 1)
       fail($sformatf("%s: request %0d answered only after %0d attempts", what, next_sequence, attempts));
     if (word_of(reply, 4) != session || {reply[8], reply[9]} != next_sequence || reply[11] != STATUS_DONE
-        || reply[10] != call_write.size()) begin
+        || (any_status ? reply[10] > call_write.size() || reply[10] == 0 : reply[10] != call_write.size())) begin
       fail($sformatf("%s: request 0x%08x/%0d answered by 0x%08x/%0d status %0d with %0d results", what,
                      session, next_sequence, word_of(reply, 4), {reply[8], reply[9]}, reply[11], reply[10]));
       return;
@@ -296,10 +298,10 @@ module tb_host;
     next_sequence = next_sequence + 16'd1;
     call_rdata.delete();
     call_status.delete();
-    foreach (call_write[k]) begin
+    for (int k = 0; k < reply[10]; k++) begin
       call_status.push_back(reply[20 + 8 * k][1:0]);
       call_rdata.push_back(word_of(reply, 24 + 8 * k));
-      if (call_status[k] != 2'd0)
+      if (call_status[k] != 2'd0 && !any_status)
         fail($sformatf("%s: access %0d to 0x%05x returned status %0d", what, k, call_address[k],
                        call_status[k]));
     end
@@ -1452,6 +1454,90 @@ module tb_host;
   endtask
 
   // ---------------------------------------------------------------------
+  // writes to read-only registers
+
+  // Every read-only register of the register tables, the two tables of
+  // block 1 and the capture buffers at both ends and the middle. Those
+  // marked moving change by themselves, so they must only not take the
+  // written value.
+  typedef struct {
+    logic [19:0] address;
+    bit          moving;
+  } read_only_t;
+
+  read_only_t read_only_registers [] = '{
+    '{20'h0_0000, 0}, '{20'h0_0001, 0}, '{20'h0_0002, 0}, '{20'h0_0006, 1}, '{20'h0_0007, 1},
+    '{20'h1_0041, 0}, '{20'h1_0042, 0}, '{20'h1_0043, 0}, '{20'h1_0044, 0}, '{20'h1_0045, 0},
+    '{20'h1_2000, 0}, '{20'h1_2080, 0}, '{20'h1_20FF, 0}, '{20'h1_4000, 0}, '{20'h1_4800, 0}, '{20'h1_4FFF, 0},
+    '{20'h2_0107, 0}, '{20'h2_0108, 1}, '{20'h2_0109, 0}, '{20'h2_010A, 0},
+    '{20'h2_0401, 0}, '{20'h2_0405, 0}, '{20'h2_0406, 0}, '{20'h2_0407, 0},
+    '{20'h3_0000, 0}, '{20'h3_0001, 0}, '{20'h3_0002, 0},
+    '{20'h4_0000, 0}, '{20'h4_0001, 0}, '{20'h4_0002, 0},
+    '{20'h5_0000, 0}, '{20'h5_2000, 0}, '{20'h5_3FFF, 0},
+    '{20'h6_0000, 0}, '{20'h6_0001, 0}, '{20'h6_0002, 0}, '{20'h6_0003, 0}, '{20'h6_0004, 0}, '{20'h6_0005, 1},
+    '{20'h6_0010, 1}, '{20'h6_0011, 1}, '{20'h6_0012, 1}, '{20'h6_0013, 1},
+    '{20'h6_0020, 1}, '{20'h6_0021, 1}, '{20'h6_0022, 1}, '{20'h6_0023, 1}, '{20'h6_0024, 1},
+    '{20'h6_0025, 1}, '{20'h6_0026, 1}, '{20'h6_0027, 1}, '{20'h6_0028, 1}, '{20'h6_0029, 1}
+  };
+
+  // One request per register: the read after the previous write, the read
+  // before this one, and the write of the complement, which must return
+  // error and end the request.
+  task automatic scenario_read_only();
+    logic [31:0] old_value, new_value, written;
+    logic [19:0] previous;
+    logic [1:0] status;
+    logic [31:0] rdata;
+    int entries;
+    bit ok, moving;
+    entries = fifo_entries;
+    for (int k = 0; k <= read_only_registers.size(); k++) begin
+      call_clear();
+      if (k > 0)
+        call_add(1'b0, previous, 32'd0);
+      if (k < read_only_registers.size()) begin
+        call_add(1'b0, read_only_registers[k].address, 32'd0);
+        call_add(1'b1, read_only_registers[k].address, 32'hFFFF_FFFF);
+      end
+      call("read-only write", ok, 1'b1);
+      if (!ok)
+        return;
+      if (k > 0) begin
+        new_value = call_rdata[0];
+        if (call_status[0] != 2'd0)
+          fail($sformatf("read of 0x%05x after the write returned status %0d", previous, call_status[0]));
+        else if (moving ? new_value == written : new_value != old_value)
+          fail($sformatf("0x%05x reads 0x%08x after a write of 0x%08x, 0x%08x before", previous, new_value, written,
+                         old_value));
+      end
+      if (k < read_only_registers.size()) begin
+        previous = read_only_registers[k].address;
+        moving = read_only_registers[k].moving;
+        if (call_status.size() != (k > 0 ? 3 : 2) || call_status[k > 0] != 2'd0
+            || call_status[(k > 0) + 1] != 2'd3) begin
+          fail($sformatf("write to read-only 0x%05x: %0d results, read status %0d, write status %0d", previous,
+                         call_status.size(), call_status[k > 0],
+                         call_status.size() > (k > 0) + 1 ? call_status[(k > 0) + 1] : 2'dx));
+          return;
+        end
+        old_value = call_rdata[k > 0];
+        written = 32'hFFFF_FFFF;
+        note($sformatf("0x%05x: 0x%08x, write refused", previous, old_value));
+      end
+    end
+    $display("%t %0d read-only registers refused their writes and kept their values", $realtime,
+             read_only_registers.size());
+
+    // from JTAG too, and nothing reached the command FIFO
+    jtag_access(1'b1, 20'h1_0042, 32'h0000_0001, status, rdata);
+    if (status != 2'd3)
+      fail($sformatf("JTAG write to SEGMENTS_WRITTEN returned status %0d", status));
+    #(1000.0);
+    if (fifo_entries != entries)
+      fail($sformatf("%0d command FIFO entries from writes to read-only registers", fifo_entries - entries));
+  endtask
+
+  // ---------------------------------------------------------------------
   // segment blocks
 
   localparam logic [19:0] REG_SEGMENTS_WRITTEN = 20'h1_0042;
@@ -2125,6 +2211,7 @@ module tb_host;
             "reset_rgmii_rx": scenario_reset_rx();
             "reset_pulse": scenario_reset_pulse();
             "mdio_page": scenario_mdio_page();
+            "read_only": scenario_read_only();
             "block_malformed": scenario_block_malformed();
             "block_reset_eth": scenario_block_reset("eth");
             "block_reset_rgmii_rx": scenario_block_reset("rgmii_rx");

@@ -2,7 +2,9 @@
 // bits 19:16) and sent to ctl_regs, the host port registers, the posted
 // command port, the capture read port or one of the four bridges, and its
 // status goes back to the master. A block 1 read waits in its bridge until
-// every posted write is out of the arbiter and the command FIFO.
+// every posted write is out of the arbiter and the command FIFO. A block 1
+// write to a read-only register is answered error here and never posted,
+// because sram cannot answer a posted write.
 // The master holds m_req until m_ack, so a new access starts only in a cycle
 // without m_ack. Local targets and posted writes have the same timeout as the
 // bridges. A posted write that times out is answered not ready because it was
@@ -126,6 +128,10 @@ module reg_bus #(
   wire [3:0] block = m_addr[19:16];
   wire       start = m_req && !m_ack && state == IDLE;
 
+  // block 1 status and counters (0x0041 to 0x0045) and directory read-back
+  wire       sram_read_only = (m_addr[15:3] == 13'h0008 && m_addr[2:0] != 3'd0 && m_addr[2:0] <= 3'd5)
+                              || m_addr[15:8] == 8'h20 || m_addr[15:12] == 4'h4;
+
   assign timed_out = timer == TIMER_BITS'(TIMEOUT - 1);
 
   // decode and wait
@@ -169,6 +175,9 @@ module reg_bus #(
               end else if (post_refused) begin
                 m_ack <= 1'b1;
                 m_status <= BUS_NOT_READY;
+              end else if (sram_read_only) begin
+                m_ack <= 1'b1;
+                m_status <= BUS_ERROR;
               end else begin
                 post_valid <= 1'b1;
                 state <= POST;

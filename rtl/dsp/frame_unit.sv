@@ -363,6 +363,8 @@ module frame_unit
                                          : ftw_next[reg_addr[6:3]][31:0];
               end
             end else if (update_hit) begin
+              // UPD_STATUS to UPD_DISCARDED are read only
+              reg_error <= reg_write && reg_addr[3:0] >= 4'h7;
               case (reg_addr[3:0])
                 4'h0: if (reg_write) upd_time[31:0] <= reg_wdata;
                       else reg_rdata <= upd_time[31:0];
