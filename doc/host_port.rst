@@ -610,10 +610,10 @@ Bits set            Reset                                Reply to the write  Nex
 ==================  ===================================  ==================  ====================
 
 A request that arrives while the port is in reset is lost, and the host
-repeats it. The budgets are
-counted from the moment the host sends the write and hold for a request of
-a few accesses, which takes T_req = 3 µs from the pins to its reply (the
-testbench measures 2.7 µs for one read).
+repeats it. The budgets are counted from the moment the host sends the
+write, and they hold for a request of a few accesses, which takes
+T_req = 3 µs from the pins to its reply (the testbench measures 2.7 µs for
+one read).
 
 With bit 5 alone the write travels in, the pulse runs and the next request
 makes its round trip, 2.00 + 2 × 3 = 8 µs. We add a quarter and state

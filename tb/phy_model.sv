@@ -114,7 +114,7 @@ module phy_model #(
   logic [15:0] gigabit_control; // 9
   logic [15:0] page;            // 22
   logic [15:0] delay_control;   // 21 on page 2
-  logic [15:0] paged [logic [20:0]];  // pages other than 0, by page and register
+  logic [15:0] paged [8][32];   // pages other than 0, by page and register
   bit          link_up;         // link resolved at some speed
   bit          link_1000;       // link up at 1000 Mb/s full duplex
   bit          link_latched;    // register 1 bit 2, latching low
@@ -142,7 +142,9 @@ module phy_model #(
     advertise = 16'h01E1;
     gigabit_control = 16'h0300;
     page = 16'h0000;
-    paged.delete();
+    for (int p = 0; p < 8; p++)
+      for (int r = 0; r < 32; r++)
+        paged[p][r] = 16'h0000;
     delay_control = 16'h0000;
     delay_control[TX_DELAY_BIT] = 1'b1;
     set_link_down();
@@ -216,7 +218,8 @@ module phy_model #(
 
   // Every register but 22 belongs to the page selected there. Page 0 holds
   // the standard registers, page 2 the delay register, and every other
-  // register of a page other than 0 reads 0 until written. Reads of
+  // register of a page other than 0 reads 0 until written (the model keeps
+  // eight sets, chosen by the page's low three bits). Reads of
   // registers 0 to 15 off page 0 are counted, because a link poll that makes
   // one gets a wrong status.
   function automatic bit own_page_register(input logic [4:0] number);
@@ -229,7 +232,7 @@ module phy_model #(
     if (own_page_register(number)) begin
       if (number < 5'd16)
         off_page_reads = off_page_reads + 1;
-      return paged.exists({page[15:0], number}) ? paged[{page[15:0], number}] : 16'h0000;
+      return paged[page[2:0]][number];
     end
     if (number == 5'd1)
       status_reads = status_reads + 1;
@@ -257,7 +260,7 @@ module phy_model #(
     if (verbose)
       $display("%t phy: register %0d = 0x%04x on page %0d", $realtime, number, value, page);
     if (own_page_register(number)) begin
-      paged[{page[15:0], number}] = value;
+      paged[page[2:0]][number] = value;
       return;
     end
     case (number)

@@ -196,7 +196,11 @@ module host_mgmt #(
 
   assign timer_end = (timer == '0);
   assign host_paged = DELAY_PAGED && host_page != '0;
-  assign poll_end = host_paged ? POLL_PAGE_BACK : WAIT;
+
+  always_comb begin
+    poll_end = WAIT;
+    if (host_paged) poll_end = POLL_PAGE_BACK;
+  end
   assign delay_bad = frame_silent || !frame_rdata[RX_DELAY_BIT] || frame_rdata[TX_DELAY_BIT];
 
   // PHY sequence and polling
@@ -294,7 +298,8 @@ module host_mgmt #(
         end
         WAIT: begin
           if (poll_due) begin
-            step <= host_paged ? POLL_PAGE_ZERO : POLL_STATUS;
+            step <= POLL_STATUS;
+            if (host_paged) step <= POLL_PAGE_ZERO;
             frame_start <= 1'b1;
             poll_due <= 1'b0;
           end else if (mdio_request) begin
