@@ -41,30 +41,33 @@ Code    Status          Meaning
 2       unknown         no acknowledge within the bridge timeout; the
                         access may or may not have executed
 3       error           address not decoded (blocks 7 to 15 among
-                        them), or the target refused the access (for
-                        example an update refused)
+                        them), a write to a read-only register, or the
+                        target refused the access (for example an update
+                        refused)
 ======  ==============  =================================================
 
-An access against a register's access column is answered as follows, block
-by block:
+A write to a read-only register is answered error in every block and
+changes nothing. Like any access, it is refused with not ready instead while
+its target domain is in reset. Block 1 writes are posted, so ctl recognizes
+the read-only offsets of block 1 (0x0041 to 0x0045, DIR_DURATION_RD and
+DIR_TONE_RD) before it posts a write, and such a write never enters the
+command FIFO. A write to an offset of block 1 that the register table does
+not name is still posted, and sram ignores it, so it returns ok. The host
+port case ``host_read_only`` writes every read-only register of the tables
+below, the directory read-back tables and the capture buffers at their first,
+middle and last addresses, each over UDP with a read before and after, and
+a block 1 register from JTAG.
 
-=====  ==========================================  ==========================================
-Block  Write to a read-only register               Read of a write-only register
-=====  ==========================================  ==========================================
-0      error                                       error (REARM)
-1      posted, ignored on sram, ok                 error
-2      error for DSP_STATUS, CAPTURE_STATUS,       ok with zero data (ABORT, CAPTURE_CTRL,
-       FRAMES_STARTED and TRIGGER_REFUSED;         UPD_SUBMIT)
-       ignored with ok for UPD_STATUS,
-       FRAME_TIME_LO, FRAME_TIME_HI and
-       UPD_DISCARDED
-3, 4   error                                       none
-5      error                                       none
-6      error                                       none
-=====  ==========================================  ==========================================
+A read of a write-only register is answered as follows, block by block:
 
-Block 1 writes are never answered error, because they are posted before
-sram decodes them.
+======  ===================================================
+Block   Read of a write-only register
+======  ===================================================
+0       error (REARM)
+1       error
+2       ok with zero data (ABORT, CAPTURE_CTRL, UPD_SUBMIT)
+3 to 6  none
+======  ===================================================
 
 Blocks 2, 3 and 4, and reads of block 1, pass through request and
 acknowledge bridges from ctl. Each bridge has one request outstanding, tags
@@ -136,7 +139,9 @@ Address    Name                 Access  Reset         Fields
 0x0_0002   STATUS               R                     see below
 0x0_0003   DOMAIN_RESET         RW      0             1 holds a domain in reset: bit 0
                                                       dsp, 1 sram, 2 link_l, 3 link_r,
-                                                      4 eth, 5 rgmii_rx
+                                                      4 eth, 5 rgmii_rx; bits 4 and 5
+                                                      set by the host port clear
+                                                      themselves after 2.00 µs
 0x0_0004   REARM                W                     any write asks to re-arm; error
                                                       when refused
 0x0_0005   ERRORS               R/W1C   0             sticky errors, see below
@@ -513,10 +518,12 @@ must not depend on either.
        set-up and its read-back, and HOST_STATUS bit 13 is never changed by
        it.
    * - Host MDIO write to the page register (22) of the PHY
-     - The polls select no page, so a poll that runs between the host's
-       page select and its return to page 0 reads registers 1, 9, 10, 5 and
-       0 of the selected page, and HOST_STATUS bits 7 to 11 can be wrong
-       until the next poll. The host returns to page 0 with its next access.
+     - The management keeps the page the host wrote. While it is not 0,
+       each poll writes 0 to register 22 before its reads and the host's page
+       after them, which costs two MDIO frames a poll. The polls therefore
+       read page 0 and HOST_STATUS stays right, and every host access finds
+       the host's page selected. An eth reset resets the PHY to page 0 and
+       the kept page to 0.
    * - Two updates for the same or nearby samples
      - The second one submitted is refused (status 3) when it is closer than
        ``L_space`` to any queued update, before or after it. Updates farther
@@ -531,12 +538,16 @@ must not depend on either.
        writes are refused the same way while sram is in reset.
    * - DOMAIN_RESET write over the host port that sets bit 4 (eth) or bit
        5 (rgmii_rx)
-     - Executed. With bit 4 the eth reset that follows normally loses the
-       reply, as in "eth reset during a segment block" above, the PHY is
-       held in reset again, and the reference monitor, which runs on eth,
-       starts again in holdover with the loss set, so the frame is lost.
-       While either bit stays set the host port cannot take a request, so
-       only a JTAG write can clear it.
+     - Executed, and both bits clear themselves 100 ctl cycles (2.00 µs)
+       later, so the port always comes back. With bit 5 alone the write is
+       answered, and a request that arrives during the reset is lost. With
+       bit 4 the reply is lost, as in "eth reset during a segment block"
+       above, the PHY is reset and set up again, the next request meets a
+       new session, and the reference monitor, which runs on eth, starts
+       again in holdover with the loss set, so the frame is lost. The times
+       within which the next request is answered are in "Host port",
+       section "Resets given over the port". A JTAG write holds every bit it
+       sets, bits 4 and 5 included, and ends a pulse that is running.
    * - dsp, link_l or link_r held in reset while the reference monitor is
        locked
      - The domain's phase finder drops its phase, which the monitor treats

@@ -269,7 +269,9 @@ module tb_host;
     call_wdata.push_back(write ? wdata : 32'd0);
   endtask
 
-  task automatic call(input string what, output bit ok);
+  // With any_status the accesses may return any bus status, and a reply
+  // that stops at a status other than ok has fewer results.
+  task automatic call(input string what, output bit ok, input bit any_status = 1'b0);
     bytes_t reply;
     bit got;
     int attempts;
@@ -288,7 +290,7 @@ module tb_host;
     if (attempts > 1)
       fail($sformatf("%s: request %0d answered only after %0d attempts", what, next_sequence, attempts));
     if (word_of(reply, 4) != session || {reply[8], reply[9]} != next_sequence || reply[11] != STATUS_DONE
-        || reply[10] != call_write.size()) begin
+        || (any_status ? reply[10] > call_write.size() || reply[10] == 0 : reply[10] != call_write.size())) begin
       fail($sformatf("%s: request 0x%08x/%0d answered by 0x%08x/%0d status %0d with %0d results", what,
                      session, next_sequence, word_of(reply, 4), {reply[8], reply[9]}, reply[11], reply[10]));
       return;
@@ -296,10 +298,10 @@ module tb_host;
     next_sequence = next_sequence + 16'd1;
     call_rdata.delete();
     call_status.delete();
-    foreach (call_write[k]) begin
+    for (int k = 0; k < reply[10]; k++) begin
       call_status.push_back(reply[20 + 8 * k][1:0]);
       call_rdata.push_back(word_of(reply, 24 + 8 * k));
-      if (call_status[k] != 2'd0)
+      if (call_status[k] != 2'd0 && !any_status)
         fail($sformatf("%s: access %0d to 0x%05x returned status %0d", what, k, call_address[k],
                        call_status[k]));
     end
@@ -394,9 +396,33 @@ module tb_host;
   // test hooks
 
   // A write to DOMAIN_RESET from the JTAG port, whose model has no cable.
+  // Like a JTAG write, it ends a self-ending reset that the host port started.
   task automatic jtag_domain_reset(input logic [5:0] value);
     @(negedge dut.ctl_clk);
     dut.u_ctl_regs.domain_reset = value;
+    dut.u_ctl_regs.pulse_left = '0;
+  endtask
+
+  // One access of the JTAG bridge's bus master, driven at its port in
+  // amber_top, so that it goes through the bus arbiter as JTAG.
+  task automatic jtag_access(input bit write, input logic [19:0] address, input logic [31:0] wdata,
+                             output logic [1:0] status, output logic [31:0] rdata);
+    @(negedge dut.ctl_clk);
+    force dut.jtag_write = write;
+    force dut.jtag_addr = address;
+    force dut.jtag_wdata = wdata;
+    force dut.jtag_req = 1'b1;
+    do
+      @(negedge dut.ctl_clk);
+    while (!dut.jtag_ack);
+    status = dut.m_status;
+    rdata = dut.m_rdata;
+    force dut.jtag_req = 1'b0;
+    @(negedge dut.ctl_clk);
+    release dut.jtag_req;
+    release dut.jtag_write;
+    release dut.jtag_addr;
+    release dut.jtag_wdata;
   endtask
 
   task automatic wait_port_up(input string what, output bit ok);
@@ -892,22 +918,26 @@ module tb_host;
       fail($sformatf("%s: DOMAIN_RESET reads 0x%08x after the release", what, call_rdata[16]));
   endtask
 
-  // Holds the next request back, releases the reset through the JTAG
-  // stand-in and lets the request onto the line as the reset ends, so its
-  // preamble is at the pins in the first cycle after the reset.
-  task automatic release_into_request(input logic [15:0] sequence_number, input bit rx_domain);
+  // Holds the next request back until the reset that the host port started
+  // ends by itself, and lets it onto the line then, so its preamble is at
+  // the pins in the first cycle after the reset. The reset must have lasted
+  // the pulse of DOMAIN_RESET.
+  task automatic release_into_request(input logic [15:0] sequence_number, input bit rx_domain,
+                                      input realtime started);
     bit write [$] = '{1'b1};
     logic [19:0] address [$] = '{20'h2_0002};
     logic [31:0] wdata [$] = '{32'h0F1A_57C0 + sequence_number};
     realtime released;
     host.phy.hold = 1'b1;
     send_request(session, sequence_number, write, address, wdata);
-    jtag_domain_reset(6'h00);
-    if (rx_domain)
-      @(negedge dut.rx_rst);
-    else
-      @(negedge dut.eth_rst);
+    if (rx_domain ? dut.rx_rst : dut.eth_rst) begin
+      if (rx_domain)
+        @(negedge dut.rx_rst);
+      else
+        @(negedge dut.eth_rst);
+    end
     released = $realtime;
+    check_pulse(rx_domain ? "rgmii_rx" : "eth", released - started);
     host.phy.hold = 1'b0;
     fork
       @(posedge rgmii_rx_ctl);
@@ -926,6 +956,7 @@ module tb_host;
     int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
     logic [15:0] first;
     logic [31:0] old_session;
+    realtime started;
     bytes_t reply;
     bit ok, got;
     read_counters("counters before the eth reset", rx_before, eth_before);
@@ -948,19 +979,21 @@ module tb_host;
       fail("eth is not reset 100 us after the DOMAIN_RESET write was sent");
       return;
     end
+    started = $realtime;
     $display("%t eth reset by request %0d", $realtime, first + 16'd1);
-    #(2000.0);
 
     // A reply to the first request may have left before the reset and none
     // to the second can. The PHY is held in reset too, so the model puts
     // the held request onto the line whatever its link, as a PHY without a
     // reset line would, and the port must drop it.
     // Such a PHY also keeps its clock delays, which the model's reset cleared.
-    replies.delete();
+    wait (phy_reset_n === 1'b0);
+    #(1.0);
     host.phy.deliver_always = 1'b1;
     host.phy.delay_control[host.phy.RX_DELAY_BIT] = 1'b1;
     host.phy.delay_control[host.phy.TX_DELAY_BIT] = 1'b0;
-    release_into_request(next_sequence, 1'b0);
+    release_into_request(next_sequence, 1'b0, started);
+    replies.delete();
     #(3000.0);
     host.phy.deliver_always = 1'b0;
     if (dut.u_host.u_engine.session != 32'd0)
@@ -1011,12 +1044,32 @@ module tb_host;
     int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
     int rx_delta [RX_COUNTERS], eth_delta [ETH_COUNTERS];
     logic [15:0] first;
+    realtime started;
     bytes_t reply;
     bit ok, got;
     read_counters("counters before the rgmii_rx reset", rx_before, eth_before);
 
     // eth stays up, so both requests are answered
     send_traffic(6'h20, 32'h0A50_0000, first);
+    fork
+      begin
+        @(posedge dut.rx_rst);
+        ok = 1'b1;
+      end
+      begin
+        #(100000.0);
+        ok = 1'b0;
+      end
+    join_any
+    disable fork;
+    if (!ok) begin
+      fail("rgmii_rx is not reset 100 us after the DOMAIN_RESET write was sent");
+      return;
+    end
+    started = $realtime;
+
+    // After either reset the next frame is received normally.
+    release_into_request(next_sequence, 1'b1, started);
     for (int k = 0; k < 2; k++) begin
       next_reply(80000.0, got, reply);
       if (!got || word_of(reply, 4) != session || {reply[8], reply[9]} != first + 16'(k)
@@ -1025,14 +1078,6 @@ module tb_host;
         return;
       end
     end
-    if (!dut.rx_rst) begin
-      fail("rgmii_rx is not in reset after the DOMAIN_RESET write");
-      return;
-    end
-    #(2000.0);
-
-    // After either reset the next frame is received normally.
-    release_into_request(next_sequence, 1'b1);
     next_reply(80000.0, got, reply);
     if (!got) begin
       fail($sformatf("request %0d, at the pins in the first cycle after the rgmii_rx reset, not answered",
@@ -1060,6 +1105,436 @@ module tb_host;
     eth_delta[10] = 5;
     eth_delta[17] = 5;
     check_counts("across the rgmii_rx reset", rx_after, eth_before, rx_after, eth_after, rx_delta, eth_delta);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets that the host port gives itself
+
+  // The host port's DOMAIN_RESET pulse, RESET_PULSE_CYCLES of ctl at 50 MHz.
+  // A reset follows the bit through three flops of its own clock at either
+  // end, so its length may differ from the pulse by a cycle of that clock.
+  localparam realtime PULSE_TOLERANCE_NS = 10.0;
+
+  function automatic realtime reset_pulse_ns();
+    return 20.0 * dut.u_ctl_regs.RESET_PULSE_CYCLES;
+  endfunction
+
+  // Budget of the next answer after the write: the pulse and two short
+  // requests, and with eth the PHY reset, settling, ten set-up frames and a
+  // poll's five, and two poll intervals. A quarter is added, and then the
+  // PHY's own negotiation time.
+  localparam realtime REQUEST_NS = 3000.0;
+  localparam real ANSWER_MARGIN = 1.25;
+
+  function automatic realtime answer_budget(input logic [5:0] bits);
+    realtime frame, ours;
+    frame = 128.0 * 8.0 * dut.u_host.u_mgmt.MDC_DIVIDER;
+    ours = reset_pulse_ns() + 2.0 * REQUEST_NS;
+    if (bits[4])
+      ours = ours + 8.0 * (dut.u_host.u_mgmt.PHY_RESET_CYCLES + dut.u_host.u_mgmt.PHY_SETTLE_CYCLES
+                           + 2 * dut.u_host.u_mgmt.LINK_POLL_CYCLES) + 15.0 * frame;
+    return ANSWER_MARGIN * ours + (bits[4] ? host.phy.negotiation_ns : 0.0);
+  endfunction
+
+  task automatic check_pulse(input string domain, input realtime length);
+    $display("%t %s reset lasted %.1f ns", $realtime, domain, length);
+    if (length < reset_pulse_ns() - PULSE_TOLERANCE_NS || length > reset_pulse_ns() + PULSE_TOLERANCE_NS)
+      fail($sformatf("%s reset lasted %.1f ns, the pulse is %.1f ns", domain, length, reset_pulse_ns()));
+  endtask
+
+  // last edges of the two resets
+  realtime eth_rst_rose = -1.0;
+  realtime eth_rst_fell = -1.0;
+  realtime rx_rst_rose = -1.0;
+  realtime rx_rst_fell = -1.0;
+
+  always @(posedge dut.eth_rst) eth_rst_rose = $realtime;
+  always @(negedge dut.eth_rst) eth_rst_fell = $realtime;
+  always @(posedge dut.rx_rst) rx_rst_rose = $realtime;
+  always @(negedge dut.rx_rst) rx_rst_fell = $realtime;
+
+  // a reset that started after a time and has ended
+  task automatic check_reset_since(input string domain, input realtime since);
+    realtime rose, fell;
+    rose = domain == "eth" ? eth_rst_rose : rx_rst_rose;
+    fell = domain == "eth" ? eth_rst_fell : rx_rst_fell;
+    if (rose < since || fell < rose)
+      fail($sformatf("no whole %s reset after the DOMAIN_RESET write", domain));
+    else
+      check_pulse(domain, fell - rose);
+  endtask
+
+  // A DOMAIN_RESET write over UDP that sets bit 4, bit 5 or both
+  // (+reset_bits). Its resets must last the pulse, and the next request,
+  // repeated every microsecond from the reset on, must be answered within
+  // the budget. A JTAG write of the same bits then holds them until JTAG
+  // clears them.
+  task automatic scenario_reset_pulse();
+    int bits_value, probes;
+    logic [5:0] bits;
+    logic [31:0] old_session;
+    logic [15:0] write_sequence;
+    logic [1:0] status;
+    logic [31:0] rdata;
+    realtime sent, rtt, budget, answered;
+    realtime probe_sent [$];
+    bytes_t reply, first;
+    bit write [$];
+    logic [19:0] address [$];
+    logic [31:0] wdata [$];
+    bit ok, got, eth_cut;
+    int index;
+
+    if (!$value$plusargs("reset_bits=%d", bits_value) || !(bits_value inside {16, 32, 48})) begin
+      fail("+reset_bits must be 16, 32 or 48");
+      return;
+    end
+    bits = 6'(bits_value);
+    eth_cut = bits[4];
+    budget = answer_budget(bits);
+
+    // a short request's own time, which the budget counts twice
+    sent = $realtime;
+    call_clear();
+    call_add(1'b0, REG_DOMAIN_RESET, 32'd0);
+    call("request before the reset", ok);
+    rtt = $realtime - sent;
+    $display("%t a request of one read answered in %.1f ns", $realtime, rtt);
+    if (ok && rtt > REQUEST_NS)
+      fail($sformatf("a request of one read took %.1f ns, the budget counts %.1f ns", rtt, REQUEST_NS));
+
+    // the write, alone in its request
+    old_session = session;
+    write_sequence = next_sequence;
+    next_sequence = next_sequence + 16'd1;
+    write = '{1'b1};
+    address = '{REG_DOMAIN_RESET};
+    wdata = '{32'(bits)};
+    sent = $realtime;
+    send_request(session, write_sequence, write, address, wdata);
+
+    // eth stays up with bit 5 alone, so the write is answered
+    if (!eth_cut) begin
+      next_reply(20000.0, got, reply);
+      if (!got || word_of(reply, 4) != session || {reply[8], reply[9]} != write_sequence
+          || reply[11] != STATUS_DONE || reply[10] != 8'd1 || reply[20][1:0] != 2'd0) begin
+        fail("the DOMAIN_RESET write with bit 5 alone was not answered done and ok");
+        return;
+      end
+      $display("%t the DOMAIN_RESET write answered after %.1f ns", $realtime, $realtime - sent);
+    end else begin
+      fork
+        wait (dut.eth_rst);
+        #(20000.0);
+      join_any
+      disable fork;
+    end
+
+    // the next request until it is answered
+    probes = 0;
+    while (replies.size() == 0 && $realtime - sent < budget + 20000.0) begin
+      if (eth_cut) begin
+        write = '{1'b0};
+        address = '{REG_DOMAIN_RESET};
+        wdata = '{32'd0};
+        send_request(old_session, next_sequence + 16'(probes), write, address, wdata);
+      end else begin
+        write = '{1'b0, 1'b0};
+        address = '{REG_DOMAIN_RESET, 20'h2_0000 + 20'(8 * (probes % 16))};
+        wdata = '{32'd0, 32'd0};
+        send_request(session, next_sequence, write, address, wdata);
+      end
+      probe_sent.push_back($realtime);
+      probes = probes + 1;
+      for (int k = 0; k < 10 && replies.size() == 0; k++)
+        #(100.0);
+    end
+    if (replies.size() == 0) begin
+      fail($sformatf("no answer within %.1f us of the DOMAIN_RESET write", ($realtime - sent) / 1000.0));
+      return;
+    end
+    answered = $realtime - sent;
+    first = replies.pop_front();
+    if (eth_cut) begin
+      index = int'({first[8], first[9]} - next_sequence);
+      if (word_of(first, 4) != old_session || first[11] != STATUS_STALE || index < 0 || index >= probes
+          || word_of(first, 12) == old_session || word_of(first, 12) == 32'd0 || {first[16], first[17]} != 16'd0) begin
+        fail($sformatf("first answer after the eth reset: 0x%08x/%0d status %0d, session 0x%08x, last %0d",
+                       word_of(first, 4), {first[8], first[9]}, first[11], word_of(first, 12),
+                       {first[16], first[17]}));
+        return;
+      end
+    end else begin
+      index = int'(word_of(first, 28)[19:0] - 20'h2_0000) / 8;
+      if (word_of(first, 4) != session || {first[8], first[9]} != next_sequence || first[11] != STATUS_DONE
+          || first[10] != 8'd2 || first[20][1:0] != 2'd0 || first[28][1:0] != 2'd0 || word_of(first, 24) != 32'd0
+          || index >= probes) begin
+        fail($sformatf("first answer after the rgmii_rx reset: %0d status %0d with %0d results, DOMAIN_RESET 0x%08x",
+                       {first[8], first[9]}, first[11], first[10], word_of(first, 24)));
+        return;
+      end
+    end
+    $display("%t answered %.2f us after the DOMAIN_RESET write, budget %.2f us; %0d requests sent, the one of %.2f us answered",
+             $realtime, answered / 1000.0, budget / 1000.0, probes, (probe_sent[index] - sent) / 1000.0);
+    if (answered > budget)
+      fail($sformatf("the next request was answered %.2f us after the DOMAIN_RESET write, later than %.2f us",
+                     answered / 1000.0, budget / 1000.0));
+
+    // Requests still in flight are answered alike, and nothing answers the write.
+    #(20000.0);
+    while (replies.size() > 0) begin
+      reply = replies.pop_front();
+      if (eth_cut ? word_of(reply, 4) != old_session || reply[11] != STATUS_STALE
+                    || word_of(reply, 12) != word_of(first, 12)
+                  : reply != first)
+        fail($sformatf("later answer 0x%08x/%0d status %0d differs from the first", word_of(reply, 4),
+                       {reply[8], reply[9]}, reply[11]));
+    end
+
+    // the resets lasted the pulse and DOMAIN_RESET reads 0
+    if (bits[4])
+      check_reset_since("eth", sent);
+    if (bits[5])
+      check_reset_since("rgmii_rx", sent);
+    if (eth_cut) begin
+      session = word_of(first, 12);
+      next_sequence = 16'd1;
+    end else begin
+      next_sequence = next_sequence + 16'd1;
+    end
+    call_clear();
+    call_add(1'b0, REG_DOMAIN_RESET, 32'd0);
+    call("DOMAIN_RESET after the pulse", ok);
+    if (ok && call_rdata[0] != 32'd0)
+      fail($sformatf("DOMAIN_RESET reads 0x%08x after the pulse", call_rdata[0]));
+
+    // the same bits from JTAG are held
+    jtag_access(1'b1, REG_DOMAIN_RESET, 32'(bits), status, rdata);
+    if (status != 2'd0)
+      fail($sformatf("JTAG write of DOMAIN_RESET returned status %0d", status));
+    #(3.0 * reset_pulse_ns());
+    if (dut.u_ctl_regs.domain_reset != bits || bits[4] && !dut.eth_rst || bits[5] && !dut.rx_rst)
+      fail($sformatf("JTAG write of 0x%02x: DOMAIN_RESET 0x%02x, eth reset %b, rgmii_rx reset %b after %.1f ns",
+                     bits, dut.u_ctl_regs.domain_reset, dut.eth_rst, dut.rx_rst, 3.0 * reset_pulse_ns()));
+    jtag_access(1'b1, REG_DOMAIN_RESET, 32'd0, status, rdata);
+    if (eth_cut) begin
+      wait_port_up("after the JTAG release", ok);
+      if (!ok)
+        return;
+      hello(ok);
+      if (!ok)
+        return;
+    end else begin
+      #(1000.0);
+    end
+    check_addresses(ok);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // a PHY page left selected by the host
+
+  localparam logic [19:0] REG_MDIO_COMMAND = 20'h6_0008;
+  localparam logic [19:0] REG_MDIO_DATA = 20'h6_0009;
+  localparam int LINK_CHANGE_EVENT = 18;
+
+  // An access of the host over MDIO_COMMAND, waiting for bit 16 to clear
+  task automatic mdio_access(input bit write, input logic [4:0] register, input logic [15:0] value,
+                             output logic [15:0] rdata);
+    bit ok;
+    realtime give_up;
+    call_clear();
+    if (write)
+      call_add(1'b1, REG_MDIO_DATA, 32'(value));
+    call_add(1'b1, REG_MDIO_COMMAND, {23'd0, write, 3'd0, register});
+    call($sformatf("MDIO %s of register %0d", write ? "write" : "read", register), ok);
+    give_up = $realtime + 100000.0;
+    rdata = 16'hxxxx;
+    while (ok && $realtime < give_up) begin
+      call_clear();
+      call_add(1'b0, REG_MDIO_COMMAND, 32'd0);
+      call_add(1'b0, REG_MDIO_DATA, 32'd0);
+      call("MDIO_COMMAND busy", ok);
+      if (ok && !call_rdata[0][16]) begin
+        rdata = call_rdata[1][15:0];
+        note($sformatf("MDIO %s of register %0d: 0x%04x", write ? "write" : "read", register, rdata));
+        return;
+      end
+    end
+    fail($sformatf("MDIO access to register %0d not finished", register));
+  endtask
+
+  task automatic expect_mdio(input logic [4:0] register, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    mdio_access(1'b0, register, 16'd0, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %0d reads 0x%04x, expected 0x%04x", what, register, value, expected));
+  endtask
+
+  // The model's polls run back to back, because a poll of three 2 us frames
+  // is longer than the 5 us interval, so a host access never finds a poll
+  // free. The poll request is held low while the host accesses the PHY.
+  task automatic hold_polls(input bit on);
+    if (on) begin
+      force dut.u_host.u_mgmt.poll_due = 1'b0;
+      // a poll of up to seven frames finishes
+      #(16000.0);
+    end else begin
+      release dut.u_host.u_mgmt.poll_due;
+    end
+  endtask
+
+  int link_falls = 0;
+
+  always @(negedge dut.u_host.u_mgmt.link_up)
+    if (!dut.eth_rst)
+      link_falls = link_falls + 1;
+
+  // Polls that run while the host leaves page 2 selected
+  task automatic polls_on_page(input string what, input int page_writes_each, output int polls);
+    int status_reads, page_writes, off_page, falls;
+    int rx_before [RX_COUNTERS], eth_before [ETH_COUNTERS];
+    int rx_after [RX_COUNTERS], eth_after [ETH_COUNTERS];
+    logic [31:0] status;
+    bit ok;
+    read_counters($sformatf("counters before %s", what), rx_before, eth_before);
+    status_reads = host.phy.status_reads;
+    page_writes = host.phy.page_writes;
+    off_page = host.phy.off_page_reads;
+    falls = link_falls;
+    hold_polls(1'b0);
+    #(40000.0);
+    hold_polls(1'b1);
+    polls = host.phy.status_reads - status_reads;
+    page_writes = host.phy.page_writes - page_writes;
+    $display("%t %s: %0d polls, %0d page writes, %0d reads off page 0", $realtime, what, polls, page_writes,
+             host.phy.off_page_reads - off_page);
+    if (polls < 3)
+      fail($sformatf("%s: %0d polls in 40 us", what, polls));
+    if (page_writes != page_writes_each * polls)
+      fail($sformatf("%s: %0d page writes in %0d polls, expected %0d each", what, page_writes, polls,
+                     page_writes_each));
+    if (host.phy.off_page_reads != off_page)
+      fail($sformatf("%s: %0d reads of registers 0 to 15 off page 0", what, host.phy.off_page_reads - off_page));
+    if (link_falls != falls)
+      fail($sformatf("%s: link_up fell %0d times", what, link_falls - falls));
+
+    call_clear();
+    call_add(1'b0, REG_HOST_STATUS, 32'd0);
+    call($sformatf("HOST_STATUS after %s", what), ok);
+    status = call_rdata[0];
+    if (ok && (!status[7] || !status[8] || status[10:9] != 2'd2 || !status[11] || status[12]))
+      fail($sformatf("%s: HOST_STATUS 0x%08x, expected a 1000 Mb/s full duplex link", what, status));
+    read_counters($sformatf("counters after %s", what), rx_after, eth_after);
+    if (eth_after[LINK_CHANGE_EVENT] != eth_before[LINK_CHANGE_EVENT])
+      fail($sformatf("%s: LINK_CHANGE moved by %0d", what, eth_after[LINK_CHANGE_EVENT] - eth_before[LINK_CHANGE_EVENT]));
+  endtask
+
+  task automatic scenario_mdio_page();
+    logic [15:0] value;
+    int polls;
+    hold_polls(1'b1);
+    expect_mdio(5'd2, 16'h4D53, "page 0");
+    expect_mdio(5'd21, 16'h0000, "page 0");
+
+    // page 2 stays selected through the polls
+    mdio_access(1'b1, 5'd22, 16'd2, value);
+    expect_mdio(5'd21, 16'h0020, "page 2");
+    mdio_access(1'b1, 5'd16, 16'h1234, value);
+    polls_on_page("polls with page 2 selected", 2, polls);
+    expect_mdio(5'd22, 16'd2, "page 2 after the polls");
+    expect_mdio(5'd21, 16'h0020, "page 2 after the polls");
+    expect_mdio(5'd16, 16'h1234, "page 2 after the polls");
+
+    // back on page 0 the polls write no page
+    mdio_access(1'b1, 5'd22, 16'd0, value);
+    polls_on_page("polls with page 0 selected", 0, polls);
+    expect_mdio(5'd2, 16'h4D53, "page 0 again");
+    expect_mdio(5'd16, 16'h0000, "page 0 again");
+    hold_polls(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // writes to read-only registers
+
+  // Every read-only register of the register tables, the two tables of
+  // block 1 and the capture buffers at both ends and the middle. Those
+  // marked moving change by themselves, so they must only not take the
+  // written value.
+  typedef struct {
+    logic [19:0] address;
+    bit          moving;
+  } read_only_t;
+
+  read_only_t read_only_registers [] = '{
+    '{20'h0_0000, 0}, '{20'h0_0001, 0}, '{20'h0_0002, 0}, '{20'h0_0006, 1}, '{20'h0_0007, 1},
+    '{20'h1_0041, 0}, '{20'h1_0042, 0}, '{20'h1_0043, 0}, '{20'h1_0044, 0}, '{20'h1_0045, 0},
+    '{20'h1_2000, 0}, '{20'h1_2080, 0}, '{20'h1_20FF, 0}, '{20'h1_4000, 0}, '{20'h1_4800, 0}, '{20'h1_4FFF, 0},
+    '{20'h2_0107, 0}, '{20'h2_0108, 1}, '{20'h2_0109, 0}, '{20'h2_010A, 0},
+    '{20'h2_0401, 0}, '{20'h2_0405, 0}, '{20'h2_0406, 0}, '{20'h2_0407, 0},
+    '{20'h3_0000, 0}, '{20'h3_0001, 0}, '{20'h3_0002, 0},
+    '{20'h4_0000, 0}, '{20'h4_0001, 0}, '{20'h4_0002, 0},
+    '{20'h5_0000, 0}, '{20'h5_2000, 0}, '{20'h5_3FFF, 0},
+    '{20'h6_0000, 0}, '{20'h6_0001, 0}, '{20'h6_0002, 0}, '{20'h6_0003, 0}, '{20'h6_0004, 0}, '{20'h6_0005, 1},
+    '{20'h6_0010, 1}, '{20'h6_0011, 1}, '{20'h6_0012, 1}, '{20'h6_0013, 1},
+    '{20'h6_0020, 1}, '{20'h6_0021, 1}, '{20'h6_0022, 1}, '{20'h6_0023, 1}, '{20'h6_0024, 1},
+    '{20'h6_0025, 1}, '{20'h6_0026, 1}, '{20'h6_0027, 1}, '{20'h6_0028, 1}, '{20'h6_0029, 1}
+  };
+
+  // One request per register: the read after the previous write, the read
+  // before this one, and the write of the complement, which must return
+  // error and end the request.
+  task automatic scenario_read_only();
+    logic [31:0] old_value, new_value, written;
+    logic [19:0] previous;
+    logic [1:0] status;
+    logic [31:0] rdata;
+    int entries;
+    bit ok, moving;
+    entries = fifo_entries;
+    for (int k = 0; k <= read_only_registers.size(); k++) begin
+      call_clear();
+      if (k > 0)
+        call_add(1'b0, previous, 32'd0);
+      if (k < read_only_registers.size()) begin
+        call_add(1'b0, read_only_registers[k].address, 32'd0);
+        call_add(1'b1, read_only_registers[k].address, 32'hFFFF_FFFF);
+      end
+      call("read-only write", ok, 1'b1);
+      if (!ok)
+        return;
+      if (k > 0) begin
+        new_value = call_rdata[0];
+        if (call_status[0] != 2'd0)
+          fail($sformatf("read of 0x%05x after the write returned status %0d", previous, call_status[0]));
+        else if (moving ? new_value == written : new_value != old_value)
+          fail($sformatf("0x%05x reads 0x%08x after a write of 0x%08x, 0x%08x before", previous, new_value, written,
+                         old_value));
+      end
+      if (k < read_only_registers.size()) begin
+        previous = read_only_registers[k].address;
+        moving = read_only_registers[k].moving;
+        if (call_status.size() != (k > 0 ? 3 : 2) || call_status[k > 0] != 2'd0
+            || call_status[(k > 0) + 1] != 2'd3) begin
+          fail($sformatf("write to read-only 0x%05x: %0d results, read status %0d, write status %0d", previous,
+                         call_status.size(), call_status[k > 0],
+                         call_status.size() > (k > 0) + 1 ? call_status[(k > 0) + 1] : 2'dx));
+          return;
+        end
+        old_value = call_rdata[k > 0];
+        written = 32'hFFFF_FFFF;
+        note($sformatf("0x%05x: 0x%08x, write refused", previous, old_value));
+      end
+    end
+    $display("%t %0d read-only registers refused their writes and kept their values", $realtime,
+             read_only_registers.size());
+
+    // from JTAG too, and nothing reached the command FIFO
+    jtag_access(1'b1, 20'h1_0042, 32'h0000_0001, status, rdata);
+    if (status != 2'd3)
+      fail($sformatf("JTAG write to SEGMENTS_WRITTEN returned status %0d", status));
+    #(1000.0);
+    if (fifo_entries != entries)
+      fail($sformatf("%0d command FIFO entries from writes to read-only registers", fifo_entries - entries));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1734,6 +2209,9 @@ module tb_host;
             "frames": scenario_frames();
             "reset_eth": scenario_reset_eth();
             "reset_rgmii_rx": scenario_reset_rx();
+            "reset_pulse": scenario_reset_pulse();
+            "mdio_page": scenario_mdio_page();
+            "read_only": scenario_read_only();
             "block_malformed": scenario_block_malformed();
             "block_reset_eth": scenario_block_reset("eth");
             "block_reset_rgmii_rx": scenario_block_reset("rgmii_rx");
