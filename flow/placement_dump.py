@@ -54,7 +54,7 @@ if delays_out:
                 samplers.add(user.cell.name)
 
     with open(delays_out, 'w') as out:
-        out.write('net\tdriver\tdriver_port\tdriver_type\tsink\tsink_port\tsink_type\tdelay_ns\n')
+        out.write('net\tdriver\tdriver_port\tdriver_type\tsink\tsink_port\tsink_type\tdelay_ns\tsink_bel\n')
         for name, net in clock_nets:
             driver = net.driver.cell
             for user in net.users:
@@ -62,4 +62,4 @@ if delays_out:
                     continue
                 delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
                 out.write(f'{name}\t{driver.name}\t{net.driver.port}\t{driver.type}\t'
-                          f'{user.cell.name}\t{user.port}\t{user.cell.type}\t{delay:.3f}\n')
+                          f'{user.cell.name}\t{user.port}\t{user.cell.type}\t{delay:.3f}\t{user.cell.bel}\n')

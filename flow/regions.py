@@ -13,16 +13,40 @@ SYNCHRONIZERS = {
     'pll_c_corner': ((121, 90, 124, 93), ('u_phase_link_r.u_epoch_sync.', 'u_link_clocking_r.u_divcheck_sample.')),
 }
 
+# The first flops of the divcheck and epoch synchronizers of a link side are
+# fixed in neighbouring tiles of row 93, where they take the link clock from
+# the same branch, so the divider decision and the epoch sample see the same
+# link edge. These are the tiles in which both PLL outputs reached their flop
+# in equal time on a test design. The pair cannot share a tile, because
+# nextpnr allows one reset net per logic tile and the two flops have their
+# own resets.
+FIRST_FLOPS = {
+    'u_phase_link_l.u_epoch_sync.meta': 'X3/Y93/SLICEA.FF0',
+    'u_link_clocking_l.u_divcheck_sample.meta': 'X2/Y93/SLICEA.FF0',
+    'u_phase_link_r.u_epoch_sync.meta': 'X123/Y93/SLICEA.FF0',
+    'u_link_clocking_r.u_divcheck_sample.meta': 'X122/Y93/SLICEA.FF0',
+}
+
+fixed = []
 for region, (box, prefixes) in SYNCHRONIZERS.items():
     ctx.createRectangularRegion(region, *box)
     placed = 0
     for name, cell in ctx.cells:
-        if cell.type == 'TRELLIS_FF' and name.startswith(prefixes):
+        if cell.type != 'TRELLIS_FF' or not name.startswith(prefixes):
+            continue
+        first = [prefix for prefix in FIRST_FLOPS if name.startswith(prefix)]
+        if first:
+            cell.setAttr('BEL', FIRST_FLOPS[first[0]])
+            fixed.append(first[0])
+        else:
             ctx.constrainCellToRegion(name, region)
-            placed += 1
+        placed += 1
     # every prefix names a two-flop synchronizer
     if placed != 2 * len(prefixes):
         raise RuntimeError(f'regions: {region} matched {placed} flops, expected {2 * len(prefixes)}')
+
+if sorted(fixed) != sorted(FIRST_FLOPS):
+    raise RuntimeError(f'regions: first flops found {sorted(fixed)}, expected one each of {sorted(FIRST_FLOPS)}')
 
 # Multipliers of one ion
 # Left to itself the placer scatters the 104 multipliers over the three
