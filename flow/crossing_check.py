@@ -180,7 +180,7 @@ def clock_path(arcs, cell, port):
     while True:
         if (cell, port) not in arcs:
             raise CheckError(f'no routed arc into {cell}.{port}')
-        driver, driver_port, driver_type, delay, _ = arcs[(cell, port)]
+        driver, driver_port, driver_type, delay = arcs[(cell, port)][:4]
         total += delay
         hops.append(f'{driver}.{driver_port}')
         if driver_type == 'EHXPLLL':

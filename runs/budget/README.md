@@ -28,3 +28,27 @@ figure are not compared with each other.
 With `BUDGET_BASELINE=runs/budget/baseline.md` the target compares a later
 commit with this record, and it counts every cell added anywhere in the
 design against the limit, register decode and read-back included.
+
+## After the phase step
+
+`phase-step.md` is the same target on commit d8744bc, the release-1.1 RTL
+with the phase step, the host port fixes and the read-only write rule,
+compared with the baseline (`make unit-budget
+BUDGET_BASELINE=runs/budget/baseline.md`). The difference is taken over the
+whole design, so it also holds the cells of the host port changes.
+
+| Figure | Release 1.0 units | Added by release 1.1 | Limit | Within |
+|---|---:|---:|---:|---|
+| LUT4 positions | 20,365 | 1,400 | 2,036 | yes |
+| flip-flops | 21,527 | 1,472 | 2,152 | yes |
+| DP16KD | 48 | 0 | reported | |
+| MULT18X18D | 48 | 0 | reported | |
+
+Inside the units the tone engines grow by 1,088 LUT4 positions and 384
+flip-flops, the 20-bit table angle register and its adder, the two step
+registers' selection and the latched flag code of each tone. The datapath
+grows by 203 LUT4 positions and 1,063 flip-flops, the 1,024 step flip-flops
+with their write enables and the distributed-RAM copy that the read-back
+takes (16 TRELLIS_DPR16X4) instead of a multiplexer over every step
+register. The first version of the RTL (commit f92c48b), with that multiplexer, added 1,996
+LUT4 positions and 1,412 flip-flops against the same baseline.
