@@ -11,12 +11,14 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from run_cases import sram_timing  # noqa: E402
 
-# play: every tone plays 32 gates of 32 segments of 32 samples back to back
+# play: every tone plays 32 gates of 32 segments of 32 samples back to back,
+# each segment at the frame phase or with its tone's phase step A or B
 TONES = 16
 SEGMENT_SAMPLES = 32
 SEGMENTS_PER_TONE = 64
 GATE_SEGMENTS = 32
 GATE_OFFSETS = (0, 32, 16, 8)
+STEP_CODES = (0, 1, 2)
 GATE_SAMPLES = GATE_SEGMENTS * SEGMENT_SAMPLES
 ENTRIES = 32
 PLAY_SAMPLES = ENTRIES * GATE_SAMPLES
@@ -44,6 +46,9 @@ LINK_NEED_GBPS = 1.92
 CLUSTER_GAP_NS = 256.0
 
 
+PLAYED_CODES = {}
+
+
 def generate(path):
     """Write the case and return the words of every uploaded segment."""
     rng = random.Random(1)
@@ -52,6 +57,7 @@ def generate(path):
         ftw = round((1.0 + 0.37 * tone) / 30.0 * 2 ** 48)
         phase = 2654435769 * (tone + 1) % 2 ** 32
         lines.append(f"tone {tone} ftw {ftw} phase {phase} sign 0")
+        lines.append(f"steps {tone} {rng.getrandbits(32)} {rng.getrandbits(32)}")
     lines.append("update asap ftw")
 
     for tone in range(TONES):
@@ -59,7 +65,10 @@ def generate(path):
             start = rng.randrange(4000, 30001, 50)
             slope = rng.randrange(-100, 101)
             curve = rng.choice((-0.5, -0.25, 0, 0.25, 0.5))
-            lines.append(f"segment {tone * SEGMENTS_PER_TONE + k} {SEGMENT_SAMPLES} {start} {slope} {curve} 0")
+            code = rng.choice(STEP_CODES)
+            PLAYED_CODES[code] = PLAYED_CODES.get(code, 0) + 1
+            lines.append(f"segment {tone * SEGMENTS_PER_TONE + k} {SEGMENT_SAMPLES} {start} {slope} {curve} 0"
+                         f" flags {code}")
     for gate, offset in enumerate(GATE_OFFSETS):
         tones = " ".join(f"{tone}:{tone * SEGMENTS_PER_TONE + offset}:{GATE_SEGMENTS}" for tone in range(TONES))
         lines.append(f"gate {gate} {GATE_SAMPLES} {tones}")
@@ -296,6 +305,8 @@ def main():
 
     header = [f"case {case}: {LENGTH} samples, {TONES} tones x {ENTRIES * GATE_SEGMENTS} segments of "
               f"{SEGMENT_SAMPLES} samples, uploads of {UPLOAD_SEGMENTS} segments while playing and idle",
+              "library segments by flag code: " + ", ".join(f"code {c} {PLAYED_CODES.get(c, 0)}" for c in STEP_CODES)
+              + ", every tone with random PHASE_STEP_A and PHASE_STEP_B",
               f"plusargs: {' '.join(args.plusarg) or 'none'}",
               f"simulated {complete / 1e3 if complete else 0:.0f} us to the end of the case, wall {wall:.0f} s"]
     if compared:

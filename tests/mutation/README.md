@@ -55,6 +55,9 @@ The current rows came from these draws:
     python3 flow/mutate.py draw --seed 2 --count 1 --files 'rtl/host/*.sv'
     python3 flow/mutate.py draw --seed 1 --count 2 --files rtl/host/proto_execute.sv rtl/bus/post_arbiter.sv
     python3 flow/mutate.py draw --seed 2 --count 2 --files rtl/host/proto_execute.sv rtl/bus/post_arbiter.sv
+    python3 flow/mutate.py draw --seed 1 --count 1 --changed-since e5eb152 --files rtl/dsp/tone_engine.sv
+    python3 flow/mutate.py draw --seed 1 --count 1 --changed-since e5eb152 --files rtl/dsp/dsp_datapath.sv
+    python3 flow/mutate.py draw --seed 2 --count 1 --changed-since e5eb152 --files rtl/dsp/tone_engine.sv
 
 The host port draws take every file of `rtl/host/`. The second replaces M07,
 which is equivalent. The segment block draws take the execute stage and the
@@ -62,9 +65,23 @@ command FIFO's arbiter, the two files of the path that bypasses the register
 bus. The first gave M09 and M10, both equivalent, and the second replaces
 them with M11 and M12.
 
+The phase step draws take only the lines that release 1.1 added or rewrote
+in the tone engine and the datapath (commit e5eb152 is the last one before
+its RTL). The first gave M13 in the tone's offset path, which is
+equivalent, and the third replaces it with M15. The second gave M14 in the
+write rule of the step registers.
+
 ## Equivalent rows
 
-No row is equivalent at present. M07 changes the pad of the Ethernet event
+M13 latches a segment's flag code whenever `in_cycle0 || seg_load` holds
+instead of `in_cycle0 && seg_load`. `seg_words` changes only on a take, in
+the step cycle, and `seg_load` is set for that same sample, so every extra
+load of the mutant takes the code that is already held. After a reset the
+mutant may take the code of the last segment before it, but `amp_zero` is
+set until the next take loads the code again, and the step is never
+applied to a zero amplitude. `make sim` passed on the mutant (144 s).
+
+M07 changes the pad of the Ethernet event
 view in `host_regs` from `2 * ETH_PAIRS > ETH_COUNTED` to `>=`, and it was
 equivalent while 19 events were counted, because both conditions held for 20
 against 19. Since `DELAY_MISMATCH` was added there are 20 counted events, so
@@ -236,6 +253,28 @@ minutes, its baseline `sim` failing in 263 s at the first SEG_ADDR check.
 Before its check was set to `sim-host`, M11 ran under `sim` in the same
 scratch copy and was missed: all 34 cases passed, because the command FIFO
 never fills in the top-level cases.
+
+### Phase step rows
+
+The phase step RTL rewrote the lines of M01 and M02 (`gain_q[read_ion_index]`
+and `gain_i[read_ion_index]`, the read gather's own copy of the ion select),
+and `make mutation` on the merged RTL (commit d8744bc) stopped both rows
+with text not found, so their cells were moved to the new lines with the
+same fault. The other rows were caught there as before (M03 17 s, M04 58 s,
+M05 0 s, M06 52 s, M07 4 s, M08 53 s, M11 308 s, M12 85 s). The moved and
+new rows were then run with `flow/mutate.py run --ids`:
+
+| Row | File | Operator | Check | Result |
+|---|---|---|---|---|
+| M01 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | caught, `conditioning` reads 0x0005173f for 0x0001173f (53 s) |
+| M02 | `rtl/dsp/dsp_datapath.sv` | `constant-step` | sim | caught, `conditioning` reads 0x0004fe8b for 0x0000fe8b (53 s) |
+| M13 | `rtl/dsp/tone_engine.sv` | `and-or` | sim | missed, equivalent (above) |
+| M14 | `rtl/dsp/dsp_datapath.sv` | `bit-flip` | sim | caught, `step_reset_dsp` has its write after the dsp reset answered with status 3 (133 s) |
+| M15 | `rtl/dsp/tone_engine.sv` | `drop-not` | sim | caught, `divider_phase_0` differs from the model on 968 samples (44 s) |
+
+M14 sets the refusal flag of a step write while the datapath is in reset,
+so the first request after a dsp reset is answered with error. M15 drops the
+inversion of bit 7 of the table angle's residual, which every tone uses.
 
 ## The runner fails on a missed fault
 
