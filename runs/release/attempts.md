@@ -1,7 +1,8 @@
 # Release run attempts
 
-`README.md` beside this file is the generated record of the release run
-whose figures the status quotes. This file keeps the attempt before it.
+`README.md` beside this file is the generated record of the release 1.1
+run, whose figures the status quotes, and `1.0/README.md` that of release
+1.0. This file keeps the attempts that did not become a record.
 
 ## Attempt 1, commit 4d0ed94 (failed, stopped)
 
