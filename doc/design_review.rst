@@ -8,7 +8,9 @@ reading the plan, with nothing run. Rows 1 to 11 came from the review
 itself, and rows 12 to 17 were found later by reading the plan while the
 specification was written. Rows 18 to 23 were found by reading the changes
 of release 1.0 (the segment block path, the arm rule and the receive
-clocking of the host port) before or while their RTL was written. Each fix is in the specification or the documents
+clocking of the host port) before or while their RTL was written. Rows 24
+to 28 came from reading the plan of the phase step at segment boundaries
+(release 1.1) before its RTL was written. Each fix is in the specification or the documents
 named in the fix. The last column names the cases that cover the row with
 the make target that runs them, or the run record.
 
@@ -301,3 +303,64 @@ here, because a run found them.
      - ``host_phy_delay_refused.host`` (``make sim-host``), the management
        unit bench (``make sim-unit``), and the PHY model, which flags every
        frame sent before the delay is set.
+   * - 24
+     - With the step added to the accumulator, an echo gate whose tones step
+       by half a turn at its middle leaves them half a turn off the frame,
+       so the next plain gate on the ion plays with its spin phase inverted,
+       a repeating echo gate alternates from pass to pass, and a segment
+       lost to a mixed upload leaves an unbalanced step for the rest of the
+       frame.
+     - high
+     - Codes 1 and 2 select PHASE_STEP_A or B for their own segment only,
+       added to the angle that addresses sin/cos and never to the
+       accumulator. Code 0 plays at the frame phase, and a holding tone
+       takes no step.
+     - ``step_echo.case`` (an echo gate followed by a plain gate on the same
+       ion) and ``step_repeat.case`` (three passes), ``make sim``, every
+       sample compared. The tone engine bench (``make sim-unit``) and the
+       model's unit tests at the wrap of 2^48, half a turn and negative
+       steps (``make model-test``).
+   * - 25
+     - Armed, the host writes a step of half a turn to tones 4 and 5, and
+       the start trigger arrives between the two writes. The second is
+       refused and ion 2 plays with one sideband stepped and one not.
+     - medium
+     - Step writes are taken only while DSP_STATUS shows neither armed nor
+       playing and are refused with error otherwise, so every write of a
+       set precedes the arm. A write sent right after an arm is taken or
+       refused until armed is shown, an order stated as free.
+     - ``step_write_rule.case`` (writes while armed, while playing, while
+       waiting for a trigger, in the first cycle after the sequence ends
+       and right after an arm) and ``steps_directive_hooks.case``, ``make
+       sim``. The client run's step write while armed (``make client-rtl``).
+   * - 26
+     - A repeating sequence whose entry 0 waits for a trigger would take new
+       steps inside one frame, and one without a wait has no cycle between
+       passes, so "between passes" has no window.
+     - medium
+     - There is no window. A repeating sequence keeps its steps through
+       every pass, and writes in play are refused.
+     - ``step_repeat.case`` (``make sim``), with refused writes in the
+       second pass and the registers read back after the third.
+   * - 27
+     - The flush of an sram reset shows the caches empty, so a step-coded
+       segment due during the ramp does not load, while the plan said that
+       segments go on loading through every ramp.
+     - medium
+     - The step is bound to its segment, so a segment that does not load
+       plays zero amplitude and its step cannot be seen. The specification
+       states for RTL and model which segments load during a loss, an
+       abort, an underrun and an sram reset.
+     - ``step_ramp_sram.case``, ``step_ramp_abort.case``,
+       ``step_ramp_underrun.case`` and ``sram_reset_ramp_exact.case``
+       (``make sim``), every sample compared.
+   * - 28
+     - The 1,024 step bits in flip-flops, with their staging, may exceed a
+       tenth of the flip-flops of the sequencer and tone units.
+     - low
+     - Record the units' release-1.0 figures before the RTL changes and
+       count every cell the change adds. The read-back of the steps comes
+       from a distributed-RAM copy instead of a multiplexer over the step
+       flip-flops.
+     - ``runs/budget/`` (``make unit-budget``): 1,400 LUT4 positions and
+       1,472 flip-flops added against limits of 2,036 and 2,152.

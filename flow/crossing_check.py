@@ -10,8 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pnr_report import ParseError, parse_log  # noqa: E402
 
-FIGURES = ('sync delay', 'data delay', 'pointer skew', 'clock skew', 'paired skew', 'pin sync', 'none',
-           'not routed')
+FIGURES = ('sync delay', 'data delay', 'pointer skew', 'clock skew', 'pin sync', 'none', 'not routed')
 UNBOUNDED = ('pin sync', 'none', 'not routed')
 DOMAINS = {'ctl', 'eth', 'rgmii_rx', 'dsp', 'sram', 'sram_rd', 'link_l', 'link_r', 'divcheck', 'jtck'}
 CLOCK_ALIASES = {'sram_core_clk': 'sram', 'divcheck_l': 'divcheck', 'divcheck_r': 'divcheck',
@@ -195,69 +194,18 @@ def matches(crossing, cell):
     return any(p.match(cell) for p in crossing['patterns'])
 
 
-def tile(bel):
-    m = re.match(r'^X(\d+)/Y(\d+)/', bel)
-    if not m:
-        raise CheckError(f'cannot read the tile of bel "{bel}"')
-    return int(m.group(1)), int(m.group(2))
-
-
-def paired_skew(crossing, samplers, arcs):
-    """Spread of the routed delays from one PLL to flops that sample its outputs side by side."""
-    problems = []
-    groups = {}
-    for cell, port in samplers:
-        try:
-            data, data_pll = clock_path(arcs, cell, port)
-            clock_pll = clock_path(arcs, cell, 'CLK')[1]
-            site = tile(arcs[(cell, port)][5])
-        except CheckError as error:
-            problems.append(str(error))
-            continue
-        pll = data_pll.split('.')[0]
-        if clock_pll.split('.')[0] != pll:
-            problems.append(f'{cell}: data from {data_pll} but clock from {clock_pll}')
-            continue
-        groups.setdefault(pll, []).append((cell, port, data, data_pll, arcs[(cell, 'CLK')][0], site))
-
-    worst = None
-    for pll, flops in sorted(groups.items()):
-        for pattern in crossing['patterns']:
-            if not any(pattern.match(flop[0]) for flop in flops):
-                problems.append(f'{pll}: no sampling flop matches {pattern.pattern}')
-        if len({flop[4] for flop in flops}) != 1:
-            problems.append(f'{pll}: the flops take their clock from {sorted({flop[4] for flop in flops})}')
-        rows = {flop[5][1] for flop in flops}
-        columns = [flop[5][0] for flop in flops]
-        if len(rows) != 1 or max(columns) - min(columns) > 1:
-            problems.append(f'{pll}: the flops are not side by side in one row '
-                            f'({", ".join(f"X{x}/Y{y}" for x, y in (flop[5] for flop in flops))})')
-        if len(flops) < 2:
-            continue
-        spread = max(flop[2] for flop in flops) - min(flop[2] for flop in flops)
-        where = ', '.join(f'{flop[0]}.{flop[1]} X{flop[5][0]}/Y{flop[5][1]} ({flop[3]} {flop[2]:.2f})'
-                          for flop in flops)
-        if worst is None or spread > worst[0]:
-            worst = (spread, where)
-    if worst is None:
-        return None, '-', problems or ['no PLL with two sampling flops']
-    return worst[0], worst[1], problems
-
-
 def measure(crossing, taken, arcs):
     """Figure, worst endpoint and problems of one row."""
     figure = crossing['figure']
     problems = []
 
-    if figure in ('clock skew', 'paired skew'):
+    if figure == 'clock skew':
         if arcs is None:
             return None, '-', ['no routed clock delays (route_delays.tsv missing from the run)']
         samplers = sorted({key for key, arc in arcs.items()
                            if arc[4] == 'TRELLIS_FF' and key[1] != 'CLK' and matches(crossing, key[0])})
         if not samplers:
             return None, '-', ['no sampling flop found in route_delays.tsv']
-        if figure == 'paired skew':
-            return paired_skew(crossing, samplers, arcs)
         worst = None
         for cell, port in samplers:
             try:

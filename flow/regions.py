@@ -14,12 +14,10 @@ SYNCHRONIZERS = {
 }
 
 # The first flops of the divcheck and epoch synchronizers of a link side are
-# fixed in neighbouring tiles of row 93, where they take the link clock from
-# the same branch, so the divider decision and the epoch sample see the same
-# link edge. These are the tiles in which both PLL outputs reached their flop
-# in equal time on a test design. The pair cannot share a tile, because
-# nextpnr allows one reset net per logic tile and the two flops have their
-# own resets.
+# fixed in neighbouring tiles of row 93 next to the PLL, so the PLL outputs
+# that they sample take the shortest general route and both see the same
+# link edge. The pair cannot share a tile, because nextpnr allows one reset
+# net per logic tile and the two flops have their own resets.
 FIRST_FLOPS = {
     'u_phase_link_l.u_epoch_sync.meta': 'X3/Y93/SLICEA.FF0',
     'u_link_clocking_l.u_divcheck_sample.meta': 'X2/Y93/SLICEA.FF0',

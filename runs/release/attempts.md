@@ -27,3 +27,16 @@ had meanwhile found link_l short by 0.11 ns on seed 4 (the framer's lane
 words), fixed by commit bca3725. Attempt 1 was then stopped, with its place
 and route and netlist steps still running, and the release run was started
 again on commit bca3725, where every step passed.
+
+## Release 1.1, attempt 1, commit 1b5c7f1 (stopped)
+
+`make release` in a clean clone with an empty HOME, started 11:54 UTC on a
+newly set-up machine. The driver checks every step's tools before it starts
+and reported at once
+
+    release: model cannot run: rumur not found, install Debian's rumur (apt-get install rumur)
+
+so the run could only fail. The model figures passed (52 s) and the test,
+place-and-route and netlist steps were stopped after about 13 minutes. We
+installed `rumur` with apt-get and started the run again on the same
+commit, which gave the record beside this file.
