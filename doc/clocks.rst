@@ -776,6 +776,31 @@ their PLL (``flow/regions.py``, a pre-place hook that fails when a
 synchronizer is not found). A test design with the PLL in the lower right
 corner routed CLKOS to such a flop in 0.81 ns.
 
+Inside its region the divcheck flop still landed where its loads pulled it.
+On release 1.0 (run 18) the divcheck figure was 0.37 or 0.58 ns, the route
+of PLL C's CLKOS2 to the sampling flop (0.77 or 0.98 ns) less the 0.40 ns
+hop of CLKOP to its DCCA, and nothing else, since the model gives the
+network no delay. The hook therefore fixes the first flop of each link
+side's divcheck and epoch synchronizers in neighbouring tiles of row 93
+next to the PLL (X2 and X3 for PLL B, X122 and X123 for PLL C). On run 19,
+the release 1.1 run's place and route, CLKOS2 reaches the flop in 0.62 ns
+on every seed, so the figure is 0.22 ns and the row keeps 0.44 ns beside
+its 0.50 ns skew term. The row would therefore hold for any network skew up
+to 0.94 ns, nearly twice the assumed figure.
+
+A wrong decision is one in which the link edges reach the link flops more
+than 1.67 ns from where the table above puts them, so that divcheck is
+sampled on the far side of its edge. The divider is then slipped into the
+phase that suits the late edges rather than the designed one. The case
+``divcheck_edge_delay`` forces this with a 2.5 ns delay in the ECLKSYNCB
+model on both sides. Each divider slips once where ideal clocks need no
+slip, no misalignment is flagged, the trigger latency stays 11 samples, and
+the words leave the pins 0.83 ns earlier than with ideal clocks (2.5 ns late
+and one 300 MHz period early), which the case checks through the marker
+lead. Only the output timing at the pins moves, by less than one 300 MHz
+period, and the link output timing budget must allow for it if the real
+edge clock delay is ever found to be that large.
+
 The real global network also has an insertion delay ``I``, which moves the
 clock side later. A figure ``F`` from the model then becomes ``|F − I|``,
 which stays within ``F`` as long as ``I`` is below ``2F``. We have no figure

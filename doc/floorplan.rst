@@ -36,7 +36,12 @@ PLL C corner  121 to 124, 90 to 93  link_r epoch synchronizer, link_r divcheck s
 
 Without them the PLL output crossed the die on general routing and the
 clock-skew rows of the clock plan failed on every seed (run 10 in
-``runs/pnr-history/``).
+``runs/pnr-history/``). Inside the two link corners the first flop of the
+divcheck and of the epoch synchronizer are fixed side by side in row 93
+(tiles X2 and X3 beside PLL B, X122 and X123 beside PLL C), the tiles next
+to the PLL, and the second flops stay free inside the region. The two flops
+of a pair cannot share a tile, because nextpnr allows one reset net per
+logic tile and they have their own resets.
 
 Multipliers of each ion
 =======================
