@@ -31,6 +31,7 @@ $(NETLIST_V): $(RTL_FILES) $(wildcard rtl/tables/*.mem) flow/cells/DP16KD.sv flo
 
 $(NETLIST_SIM): $(NETLIST_V) $(NETLIST_MODELS) $(NETLIST_TB_MODELS) $(TB_SOURCES) tb/latency.svh tb/dpi/case_dpi.cpp $(MODEL_LIB)
 	@mkdir -p $(NETLIST_DIR)/sim
+	@rm -f $@
 	@test -d $(NETLIST_LIB) || { echo "sim-netlist: yosys cell library not found"; exit 1; }
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(NETLIST_DIR)/sim -I$(NETLIST_LIB) \
 	  +define+AMBER_TOP_PARAMETERS= +define+AMBER_NETLIST -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \

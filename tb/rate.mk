@@ -13,6 +13,7 @@ rate-build: $(RATE_SIM)
 
 $(RATE_SIM): $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/rate_monitor.sv tb/latency.svh tb/dpi/case_dpi.cpp $(MODEL_LIB)
 	@mkdir -p $(RATE_DIR)/sim
+	@rm -f $@
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(RATE_DIR)/sim \
 	  $(TB_MODELS) $(RTL_SIM_FILES) $(TB_SOURCES) tb/rate_monitor.sv tb/dpi/case_dpi.cpp $(abspath $(MODEL_LIB)) \
 	  > $(RATE_DIR)/build.log 2>&1 || { tail -40 $(RATE_DIR)/build.log; exit 1; }
