@@ -1,4 +1,4 @@
-# Current full run (run 18): release 1.0
+# Run 18: release 1.0
 
 The place and route step of the release run (`make release` in a clean clone
 of commit bca3725 with an empty build folder and an empty HOME, record in
