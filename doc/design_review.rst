@@ -38,13 +38,14 @@ here, because a run found them.
        slip CLKDIVF with ALIGNWD until it is right. Find sample 0 once per
        lock, then free-run the counter and check it every epoch.
      - ``divider_phase_0.case``, ``divider_phase_1.case`` and
-       ``epoch_mismatch.case`` (``make sim``). The routed crossing check of
-       run 18, the release run's place and route
+       ``epoch_mismatch.case`` (``make sim``), and ``divcheck_edge_delay.case``
+       for a decision taken on late edge clocks. The routed crossing check of
+       run 19, the release 1.1 run's place and route
        (``runs/pnr/seed-*/crossings.md``), measures the skew between each
-       epoch or divcheck net and its sampling clock: 0.37 to 0.89 ns
+       epoch or divcheck net and its sampling clock: 0.22 to 0.64 ns
        against bounds of 1.17 to 5.06 ns on all four seeds, with the
        synchronizers placed beside their PLLs and the clock plan's skew
-       term of 0.50 ns (assumed) added, divcheck keeping 0.09 ns. These are
+       term of 0.50 ns (assumed) added, divcheck keeping 0.44 ns. These are
        figures of nextpnr's model, whose global network has no insertion
        delay, which the known issues of the status keep open.
    * - 2
@@ -170,8 +171,8 @@ here, because a run found them.
        ns (assumed) the straight transfer from the capture at 255° to sram
        (2.43 ns) failed on every seed of run 15, so the captured word now
        passes a register on the falling edge of sram_rd and the capture
-       sits at 285°. The routed crossing check of run 18
-       (``runs/pnr/seed-*/crossings.md``) gives 1.62 to 1.84 ns plus the
+       sits at 285°. The routed crossing check of run 19
+       (``runs/pnr/seed-*/crossings.md``) gives 1.66 to 1.94 ns plus the
        term against 5.90 ns on all four seeds.
    * - 12
      - With the usual CLKOP feedback, each epoch divider can settle in any

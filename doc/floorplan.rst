@@ -74,14 +74,15 @@ before it decodes them, so that it may sit some rows below the pins.
 Result
 ======
 
-The placement of the committed seed in run 18, the release run's place and
+The placement of the committed seed in run 19, the release 1.1 run's place and
 route, is drawn in ``runs/pnr/seed-1/placement.png``, one block per tile and
 a colour per top-level instance (the legend is in that seed's summary). The
 dsp core fills most of the die around the multiplier rows, the SRAM
 subsystem lies in patches in the upper half, across the centre and below
 the lower multiplier row, the host port takes the right half between the
 upper and middle multiplier rows, and the two link sides sit in the middle
-rows at the left and right edges, link_l beside bank 6 and link_r beside
-bank 3. Only the regions above are fixed, so another seed or netlist places
-the rest differently. Run 15's picture is kept in
+rows, link_l at the left edge beside bank 6 and link_r in two patches
+between the centre and the host port. Only the regions above are fixed, so
+another seed or netlist places the rest differently. The pictures of run 18
+and run 15 are kept in ``runs/pnr-history/18-release-1.0/`` and
 ``runs/pnr-history/15-sram-return-register/``.

@@ -1020,10 +1020,11 @@ runs from ``D`` − 3.5 ns to ``D`` + 25.7 ns after the reference edge that
 starts the sample. ``D`` depends on where the holdover LUT is placed, so each
 place-and-route record gives it together with the window it sets, in its
 section "Reference and trigger pins", and the window of a release is the one
-of its own run. On the committed seed of release 1.0 (run 18,
-``runs/pnr/seed-1/summary.md``) ``D`` is 7.14 to 7.17 ns, so the window at
-the pins lies from 3.67 to 32.84 ns after the reference edge. Seeds 2 to 4
-of the same run give 3.07 to 32.24, 3.27 to 32.44 and 2.11 to 31.28 ns.
+of its own run. On the committed seed of release 1.1 (run 19,
+``runs/pnr/seed-1/summary.md``) ``D`` is 10.50 to 10.53 ns, so the window at
+the pins lies from 7.03 to 36.20 ns after the reference edge. Seeds 2 to 4
+of the same run give 7.27 to 36.44, 6.51 to 35.68 and 5.35 to 34.52 ns.
+Release 1.0 (run 18) had 3.67 to 32.84 ns on its committed seed.
 
 A testbench case sweeps the trigger edge across one sample period in steps
 of 0.5 ns and checks every latency against the asynchronous window and every

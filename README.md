@@ -95,86 +95,91 @@ takes about as long as the place and route.
 
 ## Status
 
-This is release 1.0: the complete eight-ion product on its final pins. The
-figures below come from the release run, `make release` in a clean clone of
-commit bca3725 with an empty build folder and an empty HOME, which passed
-all seven steps in 56 min 43 s (`runs/release/README.md`, with the step
-times and each step's figure lines), except where a row names another
-record. Later commits change documents, run records and the order of the CI
-checks (`Makefile`, `flow/mutate.py`), and the CI time is that of commit
-19aee5b. The release RTL adds to the previous release the segment block path
-for uploads, the arm rule, the PHY's receive clock delay with centred input
-delays, the falling-edge sram_rd register and the fixes found by runs 16 and
-17.
+This is release 1.1: release 1.0 with the phase step at segment boundaries
+for echo sequences, closed again on the same pins, with a host port that no
+write of its own can lock out, a PHY page that the link polls keep for the
+host, and one answer for writes to read-only registers. The figures below
+come from the release run, `make release` in a clean clone of commit 1b5c7f1
+with an empty build folder and an empty HOME, which passed all seven steps
+in 27 min 20 s (`runs/release/README.md`, with the step times and each
+step's figure lines), except where a row names another record. Release 1.0's
+run record is kept in `runs/release/1.0/` and its place and route (run 18)
+in `runs/pnr-history/18-release-1.0/`. Later commits change documents, run
+records, comments and the rate and netlist makefiles, and the CI time is
+that of the commit named in its row.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
 | Amplitude error at most 2 output LSBs, every duration 32 to 1424 | 1.946 LSB worst | release run, `model-figures`; `runs/model/figures.md` |
-| Every spur at least 90 dB below one full-scale tone | −93.32 dB worst (DC spur at Nyquist), random tones −104.65 dB | release run, `model-figures` |
-| Outputs match the model sample for sample | 37 of 37 cases, every ion and sample in their windows, register traffic as UDP requests and segment blocks at the RGMII pins, each access timed against the 300-sample write slack | release run, `test` (`make sim`) |
-| Host port at the RGMII pins | 21 of 21 host cases: the seven protocol cases, segment blocks (malformed, eth, rgmii_rx and sram resets in mid-block with every segment wholly old or new and a request in the first cycle after, a full command FIFO, reads held behind it), ten frame errors, domain resets, EEPROM outcomes, a PHY that refuses its clock delay, a 100 Mb/s partner | release run, `test` (`make sim-host`) |
-| Capture read-back of any ion | all eight ions, 2048 samples each, equal to the model | `make sim` (capture cases) |
-| Fixed trigger-to-first-sample latency | 11 samples, 372.2 ns, every case, both divider phases; trigger pin to the first word at the link pins 355.8 to 388.7 ns for a trigger asynchronous to the reference | `make sim` (`trigger_sweep`) |
+| Every spur at least 90 dB below one full-scale tone | −93.32 dB worst (DC spur at Nyquist), random tones −104.65 dB; with random phase steps in play −93.32 dB and every record equal to the tone moved by its step | release run, `model-figures`; `runs/model/figures.md` |
+| Outputs match the model sample for sample | 51 of 51 cases, every ion and sample in their windows and through every ramp, register traffic as UDP requests and segment blocks at the RGMII pins, each access timed against the 300-sample write slack | release run, `test` (`make sim`) |
+| Phase steps at segment boundaries | the eleven `step_*` cases and `steps_directive_hooks`: an echo gate followed by a plain gate, sixteen tones stepping on one sample, steps at sample 0 and on ftw and drift commits, cut, clamped and silent codes, three passes of a repeating echo with refused writes, the write rule while armed, playing, waiting and right after an arm, an abort, an sram reset and an underrun with code 1 segments due, a dsp reset and a capture; the client run's echo frame | release run, `test` (`make sim`), `client-rtl` |
+| Phase step within a tenth more logic in the sequencer and tone units | 1,400 LUT4 positions and 1,472 flip-flops added over the whole design against limits of 2,036 and 2,152 (release 1.0 units 20,365 and 21,527); block RAMs and multipliers unchanged | `runs/budget/` (`make unit-budget`, commit d8744bc) |
+| Host port at the RGMII pins | 26 of 26 host cases: the seven protocol cases, segment blocks, ten frame errors, domain resets, bits 4, 5 and both of DOMAIN_RESET written over UDP and answered within the stated time, the host's PHY page kept across link polls, a write to every read-only register of every block answered error with nothing changed, EEPROM outcomes, a PHY that refuses its clock delay, a 100 Mb/s partner | release run, `test` (`make sim-host`) |
+| Capture read-back of any ion | all eight ions, 2048 samples each, equal to the model, also with phase steps (`step_capture`) | `make sim` (capture cases) |
+| Fixed trigger-to-first-sample latency | 11 samples, 372.2 ns, every case, both divider phases and an edge clock 2.5 ns late; trigger pin to the first word at the link pins 355.8 to 388.7 ns for a trigger asynchronous to the reference | `make sim` (`trigger_sweep`, `divcheck_edge_delay`) |
 | Ions within one sample of each other | frame-start words 0.000 ns apart on all 16 lanes in simulation; banks 3 and 6 within 0.64 ns with output skew and jitter in the link output timing budget | `make sim`; "Link output timing budget" |
 | Lost reference: outputs at zero within 2 µs, frame lost, triggers refused | 988 ns for a stopped, 5 MHz or flapping reference and 913 ns for a chattering one, every ion following the model's ramp at the link receivers | `make sim` (reference cases) |
 | ARM during play has a defined outcome | refused and counted in ARM_REFUSED, checked sample for sample with no uncertain sample; a repeating sequence ended at the ramp's zero, likewise | `arm_during_play`, `repeat_disarm`, `repeat_abort` |
-| Testbench line coverage at least 90 % | 93.0 % (3267 of 3514 lines) | release run, `test` (`make sim-coverage`) |
+| Testbench line coverage at least 90 % | 92.8 % (3337 of 3595 lines) | release run, `test` (`make sim-coverage`) |
 | No unknown output after reset (Icarus, four-state) | passes, RGMII, MDIO, EEPROM and status lights included | release run, `test` (`make sim-x`) |
 | Smoke test on the synthesized netlist | `wait_trigger` passes, register traffic through the host port | release run, `sim-netlist`; `runs/netlist/` |
-| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s of payload on each link, uploads 4.72 M segments/s while sixteen tones play 32-sample segments (target 2.5 M) and 4.71 M idle, against a cable limit of 5.88 M for segment blocks | release run, `rate-run`; `runs/rate/` |
-| Host client against the RTL | `amber_host` installed with pip into a fresh venv, one session through its own sockets: 92 segments in two blocks, play, ions 0 and 1 2048 of 2048 samples equal to the model, a dropped request, a dropped reply and an eth reset recovered | release run, `client-rtl` (also in `make test`); `runs/client-rtl/` |
-| Host client unit tests | 64 tests against a fake controller, encoder bit-exact with the model | release run, `test` (`make client-test`) |
-| Planted faults caught | 10 of 10 active rows, two of them on the segment block path, one in the constraints; M09 and M10 equivalent | release run, `test` (`make mutation`); `tests/mutation/README.md` |
-| Register protocol and host pipeline model-checked | protocol, pipeline and its upload configuration clean, ten broken variants caught, each under 3 minutes; the seven protocol cases pass under the model's rules | release run, `model`; `runs/model-check/` (run 2) |
-| Every port with its pin and I/O standard | 117 port bits on 138 pins checked against the LPF, the pin plan and the Trellis database, RXC on a PCLK pin | release run, `test` (`make pin-check`); "Pins and banks" |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others | all four seeds of run 18, no hold violation reported, no allow-fail option (dsp 103.65 MHz worst against 90) | release run, `pnr-seeds`; `runs/pnr/` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 40 bounded rows on each of the four seeds, the host port's own synchronizers included, each with a skew term of 0.50 ns (assumed, known issue 3) | `runs/pnr/seed-*/crossings.md` |
-| Each external interface with a timing budget, assumed figures marked | SRAM, RGMII, links, trigger, markers and reference in their budgets; MDIO (2.5 MHz, 200 ns of setup and hold at the PHY, 84 ns of read margin) and the I2C EEPROM (99.8 kHz) in "Host port", sections "PHY start-up and polling" and "EEPROM"; JTAG at up to 25 MHz, timed by nextpnr as `jtck` (194.9 MHz or more on run 18) | "SRAM I/O timing budget", "RGMII I/O timing budget", "Link output timing budget", "Host port", "Pins and banks" |
+| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s of payload on each link, uploads 4.72 M segments/s while sixteen tones play 32-sample segments (target 2.5 M) and 4.71 M idle, with a library of segments at codes 0, 1 and 2 (303, 358 and 363) and random steps on every tone | release run, `rate-run`; `runs/rate/` |
+| Host client against the RTL | `amber_host` installed with pip into a fresh venv, one session through its own sockets: segment blocks, play, ions 0 and 1 equal to the model, an echo frame of segments with codes 0 to 2 in two blocks and steps set and read back, a step write while armed raising PhaseStepRefused, a dropped request, a dropped reply and an eth reset recovered | release run, `client-rtl` (also in `make test`); `runs/client-rtl/` |
+| Host client unit tests | 69 tests against a fake controller, encoder bit-exact with the model, phase steps included | release run, `test` (`make client-test`) |
+| Planted faults caught | 12 of 12 active rows, M14 in the step write rule and M15 in the table angle among them; M09, M10 and M13 equivalent | release run, `test` (`make mutation`); `tests/mutation/README.md` |
+| Register protocol and host pipeline model-checked | protocol, pipeline and its upload configuration clean, ten broken variants caught; the seven protocol cases pass under the model's rules | release run, `model`; `runs/model-check/` |
+| Every port with its pin and I/O standard, pins as in release 1.0 | 117 port bits on 117 pins checked against the LPF, the pin plan and the Trellis database; `git diff 082bf48 1b5c7f1 -- constraints/amber.lpf` empty | release run, `test` (`make pin-check`); `runs/pnr/README.md` |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others | all four seeds of run 19, no hold violation reported, no allow-fail option (dsp 106.30 MHz worst against 90, sram 124.16 against 120) | release run, `pnr-seeds`; `runs/pnr/` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded row passes on each of the four seeds, the divcheck row at 0.22 ns against 1.17 ns with the 0.50 ns skew term (assumed, known issue 3) | `runs/pnr/seed-*/crossings.md` |
+| Each external interface with a timing budget, assumed figures marked | SRAM, RGMII, links, trigger, markers and reference in their budgets; MDIO (2.5 MHz, 200 ns of setup and hold at the PHY, 84 ns of read margin) and the I2C EEPROM (99.8 kHz) in "Host port", sections "PHY start-up and polling" and "EEPROM"; JTAG at up to 25 MHz, timed by nextpnr as `jtck` (148.1 MHz or more on run 19) | "SRAM I/O timing budget", "RGMII I/O timing budget", "Link output timing budget", "Host port", "Pins and banks" |
 | Bitstream packs | ecppack on every seed | `runs/pnr/` |
-| CI green | `.ci/run` with an empty HOME in a clean clone of commit 19aee5b: 23 min 3 s (`make test` 1383 s), every check passing, coverage 93.0 %, 10 of 10 planted faults caught; above the 20-minute aim (known issue 14) | `.ci/run` |
+| Tone engine out of context at 120 MHz or better | 173.82 and 169.87 MHz (seeds 1 and 2) | `runs/ooc/run6_phase_step.md` |
+| CI green | see known issue 14 for the time | `.ci/run` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
 
 | Unit | Target (MHz) | Fmax (MHz) | Record |
 |---|---:|---:|---|
-| tone engine | 120 | 168.6 | `runs/ooc/` (run 5) |
+| tone engine | 120 | 173.82, 169.87 (seeds 1 and 2, with the phase step) | `runs/ooc/` (run 6) |
 | frame unit | 120 | 134.4 | `runs/ooc/` |
 | mixer and conditioning, one ion | 120 | 133.0 | `runs/ooc/` (run 5) |
 | dsp core control logic | 120 | 177.3 | `runs/ooc-dspcore/` |
-| SRAM subsystem, sram clock | 160 | 164.3, 166.8, 178.6 (seeds 1 to 3, release RTL) | `runs/ooc-sram/` |
+| SRAM subsystem, sram clock | 160 | 164.3, 166.8, 178.6 (seeds 1 to 3, release 1.0 RTL) | `runs/ooc-sram/` |
 | link side | 200 | 236.2, 215.2, 225.9 (seeds 1 to 3, before the ring's tag copies) | `runs/ooc-link/` |
 | reference monitor | 166 | 219.0, 244.5, 247.5 (seeds 1 to 3) | `runs/ooc-link/` |
-| protocol engine, eth and ctl | 166 and 67 | eth 179.2 and 176.9, ctl 163.5 and 166.7 (seeds 1 and 2) | `runs/ooc-host/` |
-| PHY and EEPROM management | 166 | 214.8 and 212.1 (seeds 1 and 2) | `runs/ooc-host/` |
+| protocol engine, eth and ctl | 166 and 67 | eth 179.2 and 176.9, ctl 163.5 and 166.7 (seeds 1 and 2, before the read-only rule) | `runs/ooc-host/` |
+| PHY and EEPROM management | 166 | 214.8 and 212.1 (seeds 1 and 2, before the kept PHY page) | `runs/ooc-host/` |
 
 ### Full place and route
 
-Run 18 is the place and route step of the release run, on the RTL and flow
-of commit bca3725 (static placer, router1, the synchronizers beside their
-PLLs, each ion's multipliers on one stretch of a middle multiplier row).
+Run 19 is the place and route step of the release run, on the RTL and flow
+of commit 1b5c7f1 (static placer, router1, the synchronizers beside their
+PLLs with the first divcheck and epoch flops of each link side fixed next to
+it, each ion's multipliers on one stretch of a middle multiplier row).
 Record: `runs/pnr/`, with the earlier runs and their fixes in
 `runs/pnr-history/`.
 
-| Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
-|---|---:|---:|---:|---:|---:|
-| dsp | 90.00 | 110.00 | 111.45 | 103.65 | 108.14 |
-| sram | 120.00 | 132.31 | 137.63 | 125.42 | 137.49 |
-| sram_rd | 120.00 | 266.10 | 295.51 | 322.16 | 303.03 |
-| link_l | 150.01 | 173.88 | 191.20 | 176.52 | 167.50 |
-| link_r | 150.01 | 164.88 | 160.26 | 159.54 | 170.71 |
-| eth | 125.00 | 144.76 | 139.14 | 143.12 | 139.43 |
-| rgmii_rx | 125.00 | 168.63 | 170.21 | 186.60 | 177.84 |
-| ctl | 50.00 | 122.70 | 132.42 | 125.75 | 131.10 |
+| Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | Release 1.0, seed 1 |
+|---|---:|---:|---:|---:|---:|---:|
+| dsp | 90.00 | 106.30 | 109.9 | 106.8 | 108.4 | 110.00 |
+| sram | 120.00 | 124.16 | 131.0 | 128.8 | 127.3 | 132.31 |
+| sram_rd | 120.00 | 313.09 | 357.9 | 330.9 | 328.1 | 266.10 |
+| link_l | 150.01 | 181.62 | 177.0 | 172.1 | 178.0 | 173.88 |
+| link_r | 150.01 | 180.60 | 188.4 | 174.9 | 179.4 | 164.88 |
+| eth | 125.00 | 146.05 | 131.6 | 145.0 | 142.7 | 144.76 |
+| rgmii_rx | 125.00 | 156.62 | 165.1 | 155.0 | 140.5 | 168.63 |
+| ctl | 50.00 | 128.55 | 98.0 | 119.6 | 121.8 | 122.70 |
 
 Every seed passes every clock, every bounded crossing row, the hold check
-and the packing. The SRAM read data reach sram 1.62 to 1.84 ns after the
-falling-edge register against 5.90 ns, and the epoch and divcheck rows read
-0.37 to 0.89 ns against 1.17 to 5.06 ns, each with the 0.50 ns skew term.
-Seed 1 uses 40,115 LUT4 and carry cells (48 %), 44,556 flip-flops, 102 of
-208 block RAMs, 104 of 156 multipliers, all four PLLs and 117 I/O pins.
-What limits each clock is in the record.
+and the packing. The SRAM read data reach sram 1.66 to 1.94 ns after the
+falling-edge register against 5.90 ns, and the divcheck row reads 0.22 ns
+on every seed against 1.17 ns, each with the 0.50 ns skew term. Seed 1 uses
+41,655 LUT4 and carry cells (49.8 %, 40,115 in release 1.0), 46,092
+flip-flops (44,556), 102 of 208 block RAMs, 104 of 156 multipliers, all four
+PLLs and 117 I/O pins.
 
 ### Known issues
 
@@ -199,11 +204,14 @@ Each entry is open in this release, with its reason.
    bus (known issue of earlier releases, now met in the rate run).
 3. **Crossing bounds rest on an assumed network skew.** Each bound adds a
    term in multiples of an assumed clock network skew of 0.50 ns, because
-   the data sheet's primary clock skew for speed grade 8 was not read. The
-   divcheck row keeps the least margin, 0.09 ns on seeds 2 and 4 of run
-   18. nextpnr gives the
-   global networks no insertion delay, and the PLL static phase error is
-   not in the figures.
+   the data sheet's primary clock skew for speed grade 8 was not read.
+   With its first flop fixed next to the PLL the divcheck row keeps 0.44 ns
+   on every seed of run 19 (0.09 ns in release 1.0), so it holds for a skew
+   up to 0.94 ns, and `divcheck_edge_delay` shows that a decision taken on
+   edge clocks 2.5 ns late moves only the output timing at the pins
+   (0.83 ns early), not the latency ("Clock and reset plan", "Clock network
+   skew"). nextpnr gives the global networks no insertion delay, and the
+   PLL static phase error is not in the figures.
 4. **Hold slack.** nextpnr-ecp5 0.11.1 gives no hold slack per clock in its
    log (also with --verbose and --debug), in its --report JSON or in its
    Python timing result ("Clock and reset plan", "Hold slack"). The records
@@ -213,8 +221,8 @@ Each entry is open in this release, with its reason.
    nanoseconds after the reference pin (D, in each run record). The
    synchronous trigger window at the pins (D − 3.5 to D + 25.7 ns) and the
    marker lead at the pins follow its placement and are stated from each
-   run's own figure (window from 2.11 to 3.67 ns after a sample start on the
-   four seeds of run 18, `runs/pnr/`).
+   run's own figure (the window begins 5.35 to 7.27 ns after a sample start
+   on the four seeds of run 19, `runs/pnr/`, and 2.11 to 3.67 ns on run 18).
 6. **Wrong frequency inside the period limits.** An 11 MHz reference is
    found only by the frequency counter, and in the PLL model the PLLs lose
    lock 1.6 µs after the step, so the outputs are cut there without the
@@ -246,8 +254,8 @@ Each entry is open in this release, with its reason.
     `protocol_replay_during_next` pauses 45 µs before its second and third
     requests so that the stall it checks is reached at the bus rate.
 11. **Host client scope against the RTL.** `make client-rtl` runs one
-    session: upload, play, capture, a dropped request and reply, and an eth
-    reset. A segment block that meets an sram reset, an eth reset with a
+    session: upload, play, capture, an echo frame with phase steps, a dropped
+    request and reply, and an eth reset. A segment block that meets an sram reset, an eth reset with a
     request in flight, a stale retry and a gap run only against the fake
     controller. pip fetches the build backend setuptools from the package
     index when the client is installed.
@@ -259,17 +267,29 @@ Each entry is open in this release, with its reason.
     segments that a block reported queued can be lost; the host reads
     SEGMENTS_WRITTEN and uploads them again, and `amber_host` uploads its
     library again.
-13. **Resets that cut the host off or lose the frame.** DOMAIN_RESET bit 4 or
-    5 written over the host port cuts the port off until JTAG clears it.
-    Holding dsp, link_l or link_r in reset trips the reference monitor: the
-    PLLs go to holdover, the frame is lost, and REARM waits as after a
-    reference loss. A host MDIO write to PHY register 22 must be followed at
-    once by a return to page 0, because link polls in between read the
-    selected page. Block 2 answers some writes to read-only registers with
-    ok and others with error ("Controller interface", "Bus transfers").
+13. **Resets of dsp and the links lose the frame.** Holding dsp, link_l or
+    link_r in reset trips the reference monitor: the PLLs go to holdover,
+    the frame is lost, and REARM waits as after a reference loss. The host
+    port's own resets (DOMAIN_RESET bits 4 and 5 over the port) now end by
+    themselves after 2.00 µs, the link polls restore the host's PHY page,
+    and every block answers a write to a read-only register with error
+    ("Host port", "Resets given over the port"; "Controller interface",
+    "Bus transfers"). The list of read-only registers that
+    `host_read_only` writes is typed into `tb/tb_host.sv` from the register
+    tables, not derived from them, so a new read-only register must be added
+    to it by hand.
 14. **CI time.** `.ci/run` takes 23 min 3 s on commit 19aee5b, above the
     aim of twenty minutes (14 min 18 s on commit f6eb330). The release added
     six cases, seven host cases, the client run and four planted-fault rows,
     and the fault runner's baseline runs every check of the table once more
     on an unmutated copy (7.5 minutes before it ran beside the rows). The
     release run's `test` step took 24 min 12 s beside the place and route.
+15. **Phase step writes at the register port.** The case lines `on
+    sequence_end` and `on dsp_reset_end` write the step registers straight
+    at the dsp register port in the first cycle of the event, which the host
+    port cannot time. The testbench forces those writes onto nets inside
+    `amber_top` and waits on the register bridge's internal state, so they
+    run on the RTL only, and a rename of those nets breaks them (the
+    testbench then fails, it does not skip). Host writes around the same
+    events are timed against DSP_STATUS over their arrival window and
+    marked `expect either` where the outcome is free.
