@@ -21,6 +21,7 @@ with an empty HOME and three cores (`TB_JOBS=3`) on the shared machine.
 | 8 | e06f5d7 | a1aee0e, segment blocks with the arbiter's four-cycle bus writes | `make client-rtl` (kind 3) | PASS, as run 4 | 38.4 s | 1 min 32.6 s with a rebuild |
 | 9 | d95f6c5 | 9bfda1d, with the SRAM subsystem's ordered reads from flat flops | `make client-rtl` (kind 3) | PASS, as run 4 | 37.5 s | 1 min 27.0 s with a rebuild |
 | 10 | bca3725 | the release RTL, in the release run (`runs/release/`) from a clean clone with an empty HOME | `make client-rtl` (kind 3) | PASS, 92 segments in 2 blocks, 2048 of 2048 samples equal on ions 0 and 1 | 38.9 s | 1 min 42 s |
+| 11 | 1b5c7f1 | the release 1.1 RTL, in its release run (`runs/release/`) from a clean clone with an empty HOME | `make client-rtl` (kind 3), with the echo frame and its phase steps | PASS | 54.4 s | 1 min 42 s |
 
 Run 3 ran on commit 461e84c with the comment, the test chain and the
 documents of a4010ac, which change no code of the session. Runs 4 to 6 took

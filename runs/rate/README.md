@@ -28,6 +28,14 @@ words/s while playing with no underrun, uploads 4.7232 M segments/s while
 playing and 4.7122 M idle, 1.920000 Gb/s of payload on each link, and all
 60,136 samples equal to the model.
 
+From release 1.1 the library's segments carry flag codes 0, 1 and 2 at
+random (303, 358 and 363 of them) and every tone has random PHASE_STEP_A
+and B, so the rates hold with the phase step in play. The release 1.1 run
+(`runs/release/`, commit 1b5c7f1) ended `RATE PASS` in 2 min 24 s with the
+same rates: 60.000 M words/s, 4.7232 M segments/s while playing and 4.7122
+M idle, 1.920000 Gb/s on each link, and all 60,136 samples equal to the
+model.
+
 ## Figures
 
 | Figure | Before (SEG_DATA writes, RTL of 01f628e) | Segment blocks (RTL of 37a6207) | Requirement | Result |
