@@ -137,7 +137,7 @@ that of the commit named in its row.
 | Each external interface with a timing budget, assumed figures marked | SRAM, RGMII, links, trigger, markers and reference in their budgets; MDIO (2.5 MHz, 200 ns of setup and hold at the PHY, 84 ns of read margin) and the I2C EEPROM (99.8 kHz) in "Host port", sections "PHY start-up and polling" and "EEPROM"; JTAG at up to 25 MHz, timed by nextpnr as `jtck` (148.1 MHz or more on run 19) | "SRAM I/O timing budget", "RGMII I/O timing budget", "Link output timing budget", "Host port", "Pins and banks" |
 | Bitstream packs | ecppack on every seed | `runs/pnr/` |
 | Tone engine out of context at 120 MHz or better | 173.82 and 169.87 MHz (seeds 1 and 2) | `runs/ooc/run6_phase_step.md` |
-| CI green | see known issue 14 for the time | `.ci/run` |
+| CI green near twenty minutes, no check dropped | `.ci/run` with an empty HOME in a clean clone of commit 7918f50: 16 min 51 s (`make test` 1008 s), every check passing, coverage 92.8 %, 12 of 12 planted faults caught; release 1.0 took 23 min 3 s on commit 19aee5b | `.ci/run` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
 
@@ -278,12 +278,12 @@ Each entry is open in this release, with its reason.
     `host_read_only` writes is typed into `tb/tb_host.sv` from the register
     tables, not derived from them, so a new read-only register must be added
     to it by hand.
-14. **CI time.** `.ci/run` takes 23 min 3 s on commit 19aee5b, above the
-    aim of twenty minutes (14 min 18 s on commit f6eb330). The release added
-    six cases, seven host cases, the client run and four planted-fault rows,
-    and the fault runner's baseline runs every check of the table once more
-    on an unmutated copy (7.5 minutes before it ran beside the rows). The
-    release run's `test` step took 24 min 12 s beside the place and route.
+14. **CI time on the CI machine.** `.ci/run` took 16 min 51 s on commit
+    7918f50 on a machine of 15 cores with nothing else running, and 23 min
+    3 s on commit 19aee5b in release 1.0, with fourteen more cases and three
+    more planted-fault rows now. The CI machine's own time
+    for release 1.1 has not been seen yet, so the aim of twenty minutes is
+    shown on our machine only.
 15. **Phase step writes at the register port.** The case lines `on
     sequence_end` and `on dsp_reset_end` write the step registers straight
     at the dsp register port in the first cycle of the event, which the host
