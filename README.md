@@ -56,7 +56,7 @@ The test command, which CI runs through `.ci/run`:
 | `model-test` | model unit tests, committed sine tables, short measurement of both precision targets |
 | `client-test` | the host client against a fake controller on a loopback socket, and its segment encoder against the model's |
 | `sim` | every case in `tests/cases/*.case` on the full design under Verilator, register traffic as UDP requests through the host port at the RGMII pins, sample for sample against the model |
-| `sim-host` | the protocol cases, segment blocks (malformed, resets of eth, rgmii_rx and sram in mid-block, a full command FIFO, reads held behind it), frame errors, domain resets, EEPROM outcomes, a PHY that refuses its clock delay and a 100 Mb/s partner at the RGMII pins |
+| `sim-host` | the protocol cases, segment blocks (malformed, resets of eth, rgmii_rx and sram in mid-block, a full command FIFO, reads held behind it), frame errors, domain resets (DOMAIN_RESET bits 4 and 5 over UDP among them), the host's PHY page across link polls, writes to every read-only register, EEPROM outcomes, a PHY that refuses its clock delay and a 100 Mb/s partner at the RGMII pins |
 | `client-rtl` | the host client, installed with pip into a fresh venv, in one session through its own sockets against the full design: segment block upload, play, capture of two ions against the model, a dropped request, a dropped reply and an eth reset |
 | `sim-unit` | unit benches: tone engine against the specification's arithmetic, framer tag rule, JTAG bridge, MAC, network layer, protocol engine, PHY and EEPROM management, PHY model loopback |
 | `sim-x` | Icarus four-state run: no unknown output after reset |
