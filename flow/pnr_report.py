@@ -320,8 +320,10 @@ def watch_section(watch):
     ceiling = f'{watch.get("ceiling_s")} s'
     if watch.get('ceiling_override'):
         ceiling += f' (lowered by PNR_CEILING_S from the flow\'s {limits.get("ceiling_s")} s)'
+    share = (f'{limits["window_percent"]} % of those left at the window\'s start' if 'window_percent' in limits
+             else 'to zero')
     out.append(f'nextpnr ran under `flow/pnr_watch.py` with a ceiling of {ceiling} and the rule that router1 '
-               f'cuts its remaining arcs by at least {limits.get("window_arcs")}, or to zero, in every '
+               f'cuts its remaining arcs by at least {limits.get("window_arcs")}, or {share}, in every '
                f'{limits.get("window_s")} s of routing.')
     worst = watch.get('worst_window')
     if watch.get('routing_s') is not None:

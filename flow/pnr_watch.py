@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-LIMIT_KEYS = ('ceiling_s', 'window_s', 'window_arcs')
+LIMIT_KEYS = ('ceiling_s', 'window_s', 'window_arcs', 'window_percent')
 RE_LIMIT = re.compile(r'^(\w+)\s*=\s*(\d+)$')
 RE_ROUTING = re.compile(r'^Info: Routing (\d+) arcs\.$')
 HEADER = ('Info: | (re-)routed arcs | delta | remaining| time spent |',
@@ -44,6 +44,8 @@ def read_limits(path):
         if not m or m.group(1) not in LIMIT_KEYS or m.group(1) in limits or int(m.group(2)) <= 0:
             raise WatchError(f'{path}:{number}: cannot use {line!r}')
         limits[m.group(1)] = int(m.group(2))
+    if limits.get('window_percent', 0) > 100:
+        raise WatchError(f'{path}: window_percent above 100')
     missing = [key for key in LIMIT_KEYS if key not in limits]
     if missing:
         raise WatchError(f'{path}: no ' + ', '.join(missing))
@@ -53,9 +55,10 @@ def read_limits(path):
 class Progress:
     """router1's progress table, read line by line, and the window rule on its remaining arcs."""
 
-    def __init__(self, window_s, window_arcs):
-        self.window_s = window_s
-        self.window_arcs = window_arcs
+    def __init__(self, limits):
+        self.window_s = limits['window_s']
+        self.window_arcs = limits['window_arcs']
+        self.window_percent = limits['window_percent']
         self.state = 'before'
         self.header = 0
         self.points = []
@@ -114,19 +117,34 @@ class Progress:
         fall = start[1] - arcs
         if self.worst is None or fall < self.worst['fall']:
             self.worst = {'fall': fall, 'from_arcs': start[1], 'from_s': start[0], 'to_s': round(now, 2)}
-        if fall >= min(self.window_arcs, start[1]):
+        need = self.need(start[1])
+        if fall >= need:
             return None
+        share = f' ({self.window_percent} % of {start[1]})' if need < self.window_arcs else ''
         return (f'stopped by the flow: router1 cut its remaining arcs by {fall} (from {start[1]} at '
                 f'{start[0]:.0f} s to {arcs}) in the {self.window_s} s of routing up to {now:.0f} s, '
-                f'less than the {self.window_arcs} of the progress rule')
+                f'less than the {need}{share} of the progress rule')
+
+    def need(self, left):
+        """The fall that a window starting with left arcs must reach."""
+        return min(self.window_arcs, -(-left * self.window_percent // 100))
 
 
-def replay(path, limits):
-    """The rule on a recorded log, each line taken at its table time."""
-    progress = Progress(limits['window_s'], limits['window_arcs'])
+def replay(path, limits, between=False):
+    """The rule on a recorded log, each line taken at its table time, and with between also at every
+    whole second before it, as the watcher checks while it waits for a line."""
+    progress = Progress(limits)
     reason = None
     with open(path, encoding='utf-8', errors='replace') as text:
         for line in text.read().splitlines():
+            m = RE_PROGRESS.match(line)
+            if between and m and progress.state == 'table':
+                second = int(progress.points[-1][0]) + 1
+                while reason is None and second < float(m.group(8)):
+                    reason = progress.check(second)
+                    second += 1
+                if reason:
+                    break
             try:
                 if progress.feed(line):
                     reason = progress.check(progress.points[-1][0])
@@ -153,7 +171,7 @@ def watch(command, log, limits, ceiling, since, label, poll_s):
     """Run command, follow log; the record of the run."""
     if os.path.exists(log):
         raise WatchError(f'{log} exists before the run')
-    progress = Progress(limits['window_s'], limits['window_arcs'])
+    progress = Progress(limits)
     started = time.monotonic()
     spent_before = max(0.0, time.time() - since) if since else 0.0
     read_at = started
@@ -242,6 +260,8 @@ def main():
     parser.add_argument('--label', default='nextpnr')
     parser.add_argument('--poll', type=float, default=1.0, help='s between reads of the log')
     parser.add_argument('--replay', metavar='LOG', help='apply the progress rule to a recorded log')
+    parser.add_argument('--between', action='store_true',
+                        help='in a replay, check every second between table lines as well')
     parser.add_argument('command', nargs='*')
     args = parser.parse_args()
 
@@ -252,7 +272,7 @@ def main():
         return STOPPED
 
     if args.replay:
-        progress, reason = replay(args.replay, limits)
+        progress, reason = replay(args.replay, limits, args.between)
         worst = progress.worst
         shown = (f'smallest fall {worst["fall"]} arcs over the {limits["window_s"]} s up to {worst["to_s"]:.0f} s'
                  if worst else f'no full {limits["window_s"]} s window')
@@ -272,8 +292,8 @@ def main():
 
     print(f'pnr_watch: {args.label}: ceiling {ceiling} s'
           + (f' (override of {limits["ceiling_s"]} s)' if ceiling != limits['ceiling_s'] else '')
-          + f', at least {limits["window_arcs"]} arcs fewer, or none left, in every {limits["window_s"]} s '
-          'of routing', flush=True)
+          + f', at least {limits["window_arcs"]} arcs fewer, or {limits["window_percent"]} % of those left, '
+          f'in every {limits["window_s"]} s of routing', flush=True)
     try:
         record = watch(args.command, args.log, limits, ceiling, args.since, args.label, args.poll)
     except (WatchError, OSError) as error:
