@@ -18,15 +18,18 @@ FINISHED = 'tests/cases/pnr_progress_finished.txt'
 SLOW = 'tests/cases/pnr_progress_slow.txt'
 
 # The slow finish is the finished table with every batch below 30,000 arcs
-# slowed to 32.91 s per 1,000 iterations, the last batch of run 23's seed 2.
+# slowed to 44.69 s per 1,000 iterations, a batch of run 23's seed 2. That lies
+# between the longest batch near the end that the rule passes with its share
+# (50 s) and without it (30 s), so only the share lets the table finish.
 SLOW_BELOW_ARCS = 30000
-SLOW_BATCH_S = 32.91
+SLOW_BATCH_S = 44.69
 LINE = 'Info: {:>10} | {:>8} {:>10} | {:>4} {:>5} | {:>9}| {:>10.2f} {:>10.2f}|'
 SLOW_HEAD = f'''# Slow finish near the end, written by flow/pnr_watch_test.py --write-slow.
 # Iterations, rip-up counts and remaining arcs are those of pnr_progress_finished.txt,
 # router1's whole table for seed 4 of the first release 1.2 attempt. Each batch that
 # starts with fewer than {SLOW_BELOW_ARCS} arcs left takes {SLOW_BATCH_S} s per 1000 iterations instead,
-# the last batch that router1 printed for seed 2 of run 23, and the totals follow from it.
+# the batch that router1 printed at 338000 iterations for seed 2 of run 23, and the
+# totals follow from it.
 '''
 
 # The stand-in writes a case file to its log line by line, then exits with
@@ -177,6 +180,13 @@ def main():
     status, watch, wall, pid, text = live(args.work, 'slow', args.slow, 'exit')
     expect('live, slow table', status == 0 and watch and not watch['reason'] and not watch['stopped'],
            f'status {status}, {(watch or {}).get("reason") or "no stop"}')
+    share_free = os.path.join(args.work, 'without-share.conf')
+    with open(share_free, 'w') as out:
+        out.write(''.join(f'{key} = {value}\n' for key, value in without_share.items()))
+    status, watch, wall, pid, text = live(args.work, 'slow-without-share', args.slow, 'hang', limits=share_free)
+    expect('live, slow table, at least 3000 or to zero',
+           status == pnr_watch.STOPPED and watch and watch['stopped'] and 'router1 cut' in (watch['reason'] or '')
+           and pid and gone(pid), f'status {status}, {(watch or {}).get("reason")}')
     status, watch, wall, pid, text = live(args.work, 'stalled', args.stalled, 'hang')
     expect('live, stalled table',
            status == pnr_watch.STOPPED and watch and watch['stopped'] and 'router1 cut' in (watch['reason'] or '')
