@@ -2042,11 +2042,17 @@ Limit                  Value
 ceiling                7,200 s of wall time for the seed's whole nextpnr
                        run, static and heap placer together
 progress rule          router1 cuts its remaining arcs by at least 3,000, or
-                       to zero, in every 300 s of routing
+                       by 10 % of those left at the window's start, in every
+                       300 s of routing
 =====================  =====================================================
 
-Both values come from runs 10 to 22 (``runs/pnr-limits/``). The rule reads
-the "arcs" and "total(sec)" columns of router1's progress table, which
+The ceiling and the 3,000 arcs come from runs 10 to 22, and the share from
+the router1 lines kept in the records of runs 23 to 27
+(``runs/pnr-limits/``). The share only asks for less than 3,000 below 30,000
+arcs. On the recorded tables it lets a finish go on there that slows to 50 s
+per batch of 1,000 iterations, where 3,000 arcs alone allowed 30 s, while a
+router that circles near the end, as run 23's seed 2 did, is still stopped.
+The rule reads the "arcs" and "total(sec)" columns of router1's progress table, which
 router1 prints every 1,000 iterations, and takes the line "Routing N arcs."
 as the point at 0 s. A window that ends while no new line has come counts
 the time since the last line, so a router that stops printing is stopped as
@@ -2062,8 +2068,8 @@ and ``pnr.sh`` does not place a stopped seed again with the heap placer.
 ``PNR_CEILING_S`` lowers the ceiling for a trial run, never raises it, and
 the run record then says so.
 
-``make pnr-watch-test``, part of ``make test``, takes about 6 s. It runs
-the committed rule over three tables in ``tests/cases/`` and then the
+``make pnr-watch-test``, part of ``make test``, takes about 7 s. It runs
+the committed rule over four tables in ``tests/cases/`` and then the
 watcher around a stand-in for nextpnr, a Python process that writes a table
 into its log and then exits or sleeps:
 
@@ -2080,8 +2086,21 @@ into its log and then exits or sleeps:
      - no stop, smallest fall 22,042 arcs in 300 s
    * - ``pnr_progress_garbled.txt``, a line without its time columns
      - stopped, cannot parse
+   * - ``pnr_progress_slow.txt``, the finished table with every batch
+       below 30,000 arcs at 44.69 s (a batch of run 23's seed 2), checked
+       at every line and every second between
+     - no stop, smallest fall 1,480 arcs, finished at 3,061 s
+   * - ``pnr_progress_slow.txt`` under the rule without the share
+       (``window_percent = 100``)
+     - stopped at 331,000 iterations (2,507 arcs from 16,319)
+   * - limits file without ``window_percent``, and with 101
+     - both refused
    * - stand-in, finished table, status 0
      - status 0
+   * - stand-in, slow table, status 0
+     - status 0
+   * - stand-in, slow table, rule without the share, then asleep
+     - status 124, stopped
    * - stand-in, stalled table, then asleep
      - status 124, stand-in ended
    * - stand-in, garbled table, then asleep
@@ -2097,9 +2116,15 @@ into its log and then exits or sleeps:
 
 A sleeping stand-in runs under a ceiling of 20 s, so a watcher that misses
 its stop ends the case with the wrong reason instead of hanging the test.
+The slow table is written by the test itself
+(``python3 flow/pnr_watch_test.py --write-slow tests/cases/pnr_progress_slow.txt``),
+and the test fails when the committed file differs from what it writes.
 With the finished table given in place of the stalled one
 (``--stalled tests/cases/pnr_progress_finished.txt``), the step failed on
-both stalled cases, 8 of 10 outcomes as expected.
+both stalled cases, 8 of 10 outcomes as expected, before the slow table was
+added. With the stalled table given as the slow one, it failed on three
+slow cases (14 of 17), and with ``window_percent = 100`` in a copy of the
+limits file on the two slow cases of the committed rule (15 of 17).
 
 Netlist smoke test
 ==================

@@ -10,11 +10,14 @@ release run). Since commit 497f10a `flow/pnr.sh` runs nextpnr under
 | Limit | Value |
 |---|---|
 | Ceiling | 7,200 s of wall time for the seed's nextpnr run, static and heap placer together |
-| Progress rule | router1 cuts its remaining arcs by at least 3,000, or to zero, in every 300 s of routing |
+| Progress rule | router1 cuts its remaining arcs by at least 3,000, or by 10 % of those left at the window's start, in every 300 s of routing |
 
 The seed then fails with the reason in its record, so `make pnr-seeds` and
-the release end with that seed failed instead of waiting on it. Both values
-are derived below from runs 10 to 22.
+the release end with that seed failed instead of waiting on it. The ceiling
+and the 3,000 arcs are derived below from runs 10 to 22. The share of 10 %
+only matters below 30,000 arcs, where it asks for less than 3,000. It
+replaces "or to zero", which held up to run 27, and is derived in "Near the end of
+routing" from the router1 lines kept in the records of runs 23 to 27.
 
 ## Why run time alone cannot tell
 
@@ -68,8 +71,10 @@ The rule reads the remaining arcs ("arcs") and the time since routing began
 ("total(sec)") from each line, and takes the count of "Routing N arcs." as
 the point at 0 s. At every line, and every second while no line comes, it
 compares the remaining arcs with those of the last line at least 300 s
-earlier. The run is stopped when the fall is below 3,000 arcs, or below the
-count at the window's start if that is smaller. Each figure below comes
+earlier. Up to run 27 the run was stopped when the fall was below 3,000
+arcs, or below the count at the window's start if that was smaller. Above
+30,000 arcs that is the rule of today, so the figures of this section hold
+for it unchanged. Each figure below comes
 from `python3 flow/pnr_watch.py --limits flow/pnr_limits.conf --replay LOG`
 on a log in the build folders of those runs, and no log is kept here. Runs
 10 to 19 left no logs, so their tables could not be read.
@@ -121,10 +126,110 @@ about 1,300 s in, at the time the other seeds of run 22 ended (1,083 to
 while router1 still worked through its overused wires, is stopped at
 100,000 iterations and 445 s (719 arcs in 300 s).
 
+## Near the end of routing
+
+Near the end, 3,000 arcs in 300 s is a large share of what is left, and
+below 3,000 the old rule asked a slow finish to reach zero within the window. Run 23's seed 2
+was stopped that way, with 6,531 arcs left at 765 s of routing. Its kept
+lines show a loop rather than a slow finish. The count fell from 9,064 at
+464 s to 5,902 at 505 s, then rose to 6,531 over the next 236 s, while each
+batch of 1,000 iterations grew from about 2 s to between 13 and 71 s:
+
+    Info:     331000 |    60604     265013 |  284   660 |      5902|       2.56     504.86|
+    Info:     337000 |    63400     268156 |  567   433 |      6394|      71.32     663.42|
+    Info:     339000 |    64411     269145 |  484   516 |      6531|      32.91     741.02|
+
+The old rule cannot tell that from a finish that is merely slow. We now ask a
+window for 3,000 arcs or for a tenth of the arcs left at its start, whichever
+is smaller. A router that keeps cutting a tenth of what is left goes on, and
+one that circles, as seed 2 did, is still stopped. A loop that drifts down by
+more than a tenth per window is bounded by the ceiling alone.
+
+### What the records keep
+
+No log of these runs is kept. Every run record since run 23 holds the
+watcher's smallest window (fall, start count and times) and the last twelve
+lines of router1's table, and the finished table of `pnr_progress_finished.txt`
+(seed 4 of the first release 1.2 attempt) is whole. The figures below come
+from `python3 runs/pnr-limits/recorded.py`, which applies the committed rule
+and the rule without the share to those lines. The share is measured in
+batches, because a slower router takes longer per batch but cuts about the
+same arcs in it. A window of 300 s holds at least n batches when each takes
+no more than 300/n s.
+
+| Table | Progress lines | Batches a window must hold, without the share | Longest batch (s) | Batches, 10 % share | Longest batch (s) |
+|---|---:|---:|---:|---:|---:|
+| run 23, seeds 1, 3, 4 | 11 each | 5 | 60.0 | 1 to 2 | 150.0 |
+| run 24, seeds 1 to 4 | 11 each | 5 to 7 | 42.9 | 1 to 3 | 100.0 |
+| run 25, seeds 1 to 4 | 11 each | 6 to 10 | 30.0 | 2 to 5 | 60.0 |
+| run 27, seeds 1 to 4 | 11 each | 5 to 6 | 50.0 | 1 to 2 | 150.0 |
+| first release 1.2 attempt, seed 4, whole table | 356 | 10 | 30.0 | 6 | 50.0 |
+
+Only windows that start below 30,000 arcs and lie within the kept lines are
+judged, and the short last batch of each table counts as a whole one. The
+longest batch of a row is that of its slowest seed. The tightest tables are
+run 25's seed 3, which hovered between 2,871 and 3,017 arcs for 4,000
+iterations before it finished, and the whole table, which cuts 139 to 827
+arcs a batch (541 on the median) between 30,000 and 10,000 arcs. Without the share a
+window near the end must hold 10 batches, so a finish slowed to more than
+30 s a batch is stopped. With the share it must hold 6, which allows 50 s.
+Above 30,000 arcs nothing changes, and there the whole table needs 24
+batches in a window (12.5 s each).
+
+We chose a tenth from both ends. Every stall whose window start was kept
+cut at most 2.4 % of what was left in its stopping window (2,883 of 120,156 in
+the progress rule run below), so a tenth keeps a margin of four over it. A
+fifth or a quarter would ask the whole table for as many batches as the old
+rule does (10), and a twentieth would let through a loop that drifts down
+by 5 % a window.
+
+### Every finished seed passes
+
+The committed rule never asks for more than the old one, because a tenth
+of the count is never above the count itself. Every finished seed of runs 23
+to 27 ran under the watcher with the old rule, which checked every window
+once a second and did not stop them, and every finished seed of runs 20 to
+22 and the first attempt passes it on replay (smallest fall 22,042 arcs).
+So all of them pass the committed rule. Their smallest falls, from the
+records, are far above 3,000, so the share never came into play:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| 23 | 85,840 | stopped | 73,771 | 64,156 |
+| 24 | 127,786 | 110,974 | 65,722 | 113,616 |
+| 25 | 78,239 | 126,300 | 69,931 | 100,310 |
+| 27 | 67,812 | 91,914 | 75,943 | 80,998 |
+
+### What the rule does on every stalled seed
+
+| Seed | Stopping window | Share of the start | Old rule | Committed rule |
+|---|---|---:|---|---|
+| run 20, seed 2 without the bound table | 719 arcs in 300 s at 100,000 iterations, start count not kept | | stopped at 445 s | stopped at 445 s, unless the window started below 7,190 arcs (the whole table still had 140,676 at 100,000 iterations) |
+| run 21, seed 2 | 2,349 of 118,848 | 2.0 % | stopped at 763 s | the same |
+| first release 1.2 attempt, seed 2 | 678 arcs, start between 113,795 and 120,156 | under 1 % | stopped at 774 s | the same |
+| run 22, seed 2 | 599 arcs, start in the same range | under 1 % | stopped at 794 s | the same |
+| progress rule run of commit 497f10a, seed 2 | 2,883 of 120,156 | 2.4 % | stopped at 802 s | the same |
+| run 23, seed 2 | 2,533 of 9,064 | 27.9 % | stopped at 765 s | passes at 765 s, stopped at 799 s at the latest |
+
+Only run 23's seed 2 is judged differently. At 765 s its window still held
+the fall from 9,064 to 5,902 that came before the loop, and a tenth of 9,064
+is 907. With no line after 741 s, the window reaches the kept line of 7,185
+arcs at 798 s, and `recorded.py` gives
+
+    committed: stopped by the flow: router1 cut its remaining arcs by 654 (from 7185 at 498 s to 6531) in the 300 s of routing up to 799 s, less than the 719 (10 % of 7185) of the progress rule
+
+The lines between 464 and 498 s were not kept, so the stop can come earlier
+if one of them held fewer than 7,257 arcs. To pass beyond 805 s, router1
+would have had to fall below 5,311 arcs within about 64 s of its last line,
+after six batches in which it rose from 5,902 to 6,531. What router1 did
+after 741 s is not recorded.
+
 ## The flow stopping real runs
 
 Two runs of `flow/pnr.sh`, each on one seed, show the watcher stopping
-nextpnr itself, and a third shows it letting a good seed through. In the
+nextpnr itself, and a third shows it letting a good seed through. They ran
+before the share, with "or to zero". The progress rule run stopped at
+120,156 arcs, where the committed rule asks for the same 3,000. In the
 first two the seed failed, no bitstream was packed, nextpnr ended with
 status -15 (SIGTERM from the watcher) and was not placed again with the
 heap placer.
@@ -199,10 +304,19 @@ attempt and run 22 stops one line earlier than at the lines.
 
 ## Unit test
 
-`make pnr-watch-test` (part of `make test`) runs the rule over three tables
+`make pnr-watch-test` (part of `make test`) runs the rule over four tables
 in `tests/cases/` and the watcher around a stand-in for nextpnr (cases in
-"Testbench", section "Place-and-route watch"). In `make test` on commit
-4f4d791:
+"Testbench", section "Place-and-route watch"). The fourth table is a slow
+finish written by the test itself (`--write-slow`): the whole finished table,
+with every batch that starts below 30,000 arcs taking 44.69 s, the batch
+router1 printed at 338,000 iterations for run 23's seed 2. That lies between
+the 30 s and 50 s of "Near the end of routing", so the rule without the
+share stops it at 331,000 iterations (2,507 arcs from 16,319) and the
+committed rule lets it finish after 3,061 s of routing. No seed on record
+finished that slowly. The test also checks that the committed table is the
+one the generator writes.
+
+The output before the share, in `make test` on commit 4f4d791:
 
     stalled table: stopped by the flow: router1 cut its remaining arcs by 2349 (from 118848 at 462 s to 116499) in the 300 s of routing up to 763 s, less than the 3000 of the progress rule (at 205000 iterations), as expected
     finished table: no stop, smallest fall 22042 arcs in a 300 s window, as expected
@@ -229,6 +343,42 @@ with exit status 1:
 error, with `pnr_watch_test: 10 of 10 outcomes as expected` among its lines
 and `build-id-test: PASS, every step as expected` on the longer input list.
 
+With the share, `make pnr-watch-test` on commit 7b621da:
+
+    stalled table: stopped by the flow: router1 cut its remaining arcs by 2349 (from 118848 at 462 s to 116499) in the 300 s of routing up to 763 s, less than the 3000 of the progress rule (at 205000 iterations), as expected
+    finished table: no stop, smallest fall 22042 arcs in a 300 s window, as expected
+    garbled table: stopped by the flow: cannot parse router1 progress line 'Info:       4000 |      598       3401 |   56   944 |    210930|', as expected
+    slow table as written: tests/cases/pnr_progress_slow.txt matches the finished table slowed below 30000 arcs, as expected
+    slow table: no stop (checked every second, 3061 s of routing), smallest fall 1480 arcs, as expected
+    slow table, at least 3000 or to zero: stopped by the flow: router1 cut its remaining arcs by 2507 (from 16319 at 1707 s to 13812) in the 300 s of routing up to 2007 s, less than the 3000 of the progress rule (at 331000 iterations), as expected
+    limits, no window_percent: refused: build/flow/pnr-watch-test/refused.conf: no window_percent, as expected
+    limits, window_percent above 100: refused: build/flow/pnr-watch-test/refused.conf: window_percent above 100, as expected
+    live, finished table: status 0, no stop, as expected
+    live, slow table: status 0, no stop, as expected
+    live, slow table, at least 3000 or to zero: status 124, stopped by the flow: router1 cut its remaining arcs by 2879 (from 16319 at 1707 s to 13440) in the 300 s of routing up to 2020 s, less than the 3000 of the progress rule, as expected
+    live, stalled table: status 124 after 0.3 s, stopped by the flow: router1 cut its remaining arcs by 2349 (from 118848 at 462 s to 116499) in the 300 s of routing up to 763 s, less than the 3000 of the progress rule, stand-in ended, as expected
+    live, garbled table: status 124, stopped by the flow: cannot parse router1 progress line 'Info:       4000 |      598       3401 |   56   944 |    210930|', as expected
+    live, ceiling of 2 s: status 124 after 2.1 s, stopped by the flow: ceiling of 2 s reached, as expected
+    live, ceiling above the flow's: status 124, pnr_watch: a ceiling of 7201 s is above the flow's 7200 s, as expected
+    live, status 0 without a table: status 124, watch failed: nextpnr ended with status 0 before router1 completed its table (state before), as expected
+    live, heading without a line: status 124 after 2.2 s, stopped by the flow: router1 cut its remaining arcs by 0 (from 214255 at 0 s to 214255) in the 2 s of routing up to 2 s, less than the 3000 of the progress rule, as expected
+    pnr_watch_test: 17 of 17 outcomes as expected
+
+Two bad inputs made it fail with exit status 1. With the stalled table given as the slow one
+(`--slow tests/cases/pnr_progress_stalled.txt`):
+
+    slow table as written: tests/cases/pnr_progress_stalled.txt differs from the finished table slowed below 30000 arcs, WRONG
+    slow table: stopped by the flow: router1 cut its remaining arcs by 0 (from 214060 at 0 s to 214060) in the 300 s of routing up to 300 s, less than the 3000 of the progress rule (checked every second, 0 s of routing), smallest fall 0 arcs, WRONG
+    live, slow table: status 124, stopped by the flow: router1 cut its remaining arcs by 2349 (from 118848 at 462 s to 116499) in the 300 s of routing up to 763 s, less than the 3000 of the progress rule, WRONG
+    pnr_watch_test: 14 of 17 outcomes as expected
+
+and on a copy of the watcher, the test and its tables with `window_percent
+= 100` in the limits file, which is the old rule:
+
+    slow table: stopped by the flow: router1 cut its remaining arcs by 2507 (from 16319 at 1707 s to 13812) in the 300 s of routing up to 2007 s, less than the 3000 of the progress rule (checked every second, 1975 s of routing), smallest fall 2507 arcs, WRONG
+    live, slow table: status 124, stopped by the flow: router1 cut its remaining arcs by 2879 (from 16319 at 1707 s to 13440) in the 300 s of routing up to 2020 s, less than the 3000 of the progress rule, WRONG
+    pnr_watch_test: 15 of 17 outcomes as expected
+
 ## Not checked
 
 * Runs 10 to 19 left no logs, so the rule was derived from the tables of
@@ -241,6 +391,14 @@ and `build-id-test: PASS, every step as expected` on the longer input list.
   ceiling run shows only that a stop during placement does not start it.
 * A router that stops printing was shown with the stand-in only (a window
   of 2 s), and the stop of seed 2 at 802 s came 19 s after its last line.
+* The share rests on the last eleven lines of sixteen finished seeds and
+  on one whole table. No seed on record finished slowly, so the slow table
+  is made from recorded figures, not recorded as a whole, and the share has
+  not yet let a real seed through that the old rule would have stopped.
+  Run 23's seed 2 is the only stall on record below 30,000 arcs, and its
+  lines after 741 s and between 464 and 498 s were not kept.
+* A loop that cuts more than a tenth of its arcs in every window is not
+  stopped by the rule. Only the ceiling bounds it.
 * The threshold holds the smallest finished fall in these runs with a
   margin of 7.3. A netlist that routes much more slowly, or a much heavier
   load than a release run, can come closer, and each run's summary now
