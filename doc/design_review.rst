@@ -491,12 +491,13 @@ here, because a run found them.
        slow seed from a stalled one.
      - medium
      - One fixed ceiling for every seed (7,200 s) and a progress rule on
-       router1's remaining arcs (at least 3,000 fewer in every 300 s of
-       routing), stated in ``flow/pnr_limits.conf`` and derived from runs 10
-       to 22 (``runs/pnr-limits/``). A seed that breaks either is stopped by
+       router1's remaining arcs (at least 3,000 fewer, or a tenth of those
+       left, in every 300 s of routing), stated in ``flow/pnr_limits.conf``
+       and derived from runs 10 to 27 (``runs/pnr-limits/``). A seed that breaks either is stopped by
        the flow and fails.
      - ``make pnr-watch-test`` (a recorded stalled table is stopped, a
-       finished one passes, a garbled one fails), the stopped runs of
+       finished one and a slow finish made from recorded figures pass, a
+       garbled one fails), the stopped runs of
        ``runs/pnr-limits/`` (the ceiling at 301 s, the rule on the stalled
        seed 2 after 21.8 min), and the ceiling and rule section of every
        seed's run record.

@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 | `netlist-cells-check` | our DP16KD and MULT18X18D simulation models against yosys's own mapping |
 | `pin-check` | every port against the LPF, the pin plan and the Trellis package database |
 | `reference-check` | the route hook of the bound reference legs in nextpnr on the PLLs alone (the committed table binds and routes unchanged, six broken tables stop the run), and the run record's D and route checks on hand-written inputs, failing outside the stated tolerance |
-| `pnr-watch-test` | the place-and-route ceiling and progress rule: a stalled router1 table is stopped, a finished one passes and a garbled one fails, and the watcher stops a stand-in for nextpnr on each limit |
+| `pnr-watch-test` | the place-and-route ceiling and progress rule: a stalled router1 table is stopped, a finished one and a slow finish near the end pass and a garbled one fails, and the watcher stops a stand-in for nextpnr on each limit |
 | `build-id-test` | BUILD_ID on a scratch copy of the tree: the same value twice and no rebuild for an unchanged tree, a changed LPF line changes it and makes the netlist out of date for `make -q` and `make -n`, changed test targets and test settings leave it as it is, a changed RTL list, `synth_ecp5` option or flash image setting changes it, a synthesis setting in the `Makefile` is refused, untracked and missing inputs, an unlisted hook, a copy outside git |
 | `synth` | Yosys `synth_ecp5` of the whole design with the committed seed's BUILD_ID |
 | `pack` | nextpnr `--pack-only` for the device and package |
@@ -104,8 +104,9 @@ takes about as long as the place and route.
 
 Every nextpnr run of `make pnr` and `make pnr-seeds` goes through
 `flow/pnr_watch.py`, which stops it at a ceiling of 7,200 s of wall time or
-when router1 cuts its remaining arcs by fewer than 3,000 in 300 s of
-routing (both in `flow/pnr_limits.conf`, derived in `runs/pnr-limits/`).
+when router1 cuts its remaining arcs in 300 s of routing by fewer than
+3,000 and by less than 10 % of those left at the window's start (all in
+`flow/pnr_limits.conf`, derived in `runs/pnr-limits/`).
 A stopped seed fails with the reason and the last lines of router1's table
 in its record, so `make pnr-seeds` and the release end instead of waiting
 on it.
@@ -422,12 +423,21 @@ Each entry is open in this release, with its reason.
     nets without a wire each fail a run that leaves a clock out. The
     figures of earlier releases are nextpnr's timing of ideal clocks, which
     it gives whether or not a clock is routed.
-19. **The progress rule can stop a seed near its end.** In run 23, seed 2
-    was stopped with 6,531 arcs left, down from 9,064 300 s earlier, in
-    batches of 33 s per 1,000 iterations. We read that as the reset net's
-    rip-up loop, which the copies then removed, but the rule cannot tell it
-    from a slow finish. Every record gives the smallest fall it saw (67,812
-    arcs or more on the release seeds) so the margin can be watched.
+19. **The progress rule near a seed's end rests on few tables.** In run
+    23, seed 2 was stopped with 6,531 arcs left, down from 9,064 300 s
+    earlier, because the rule asked for 3,000 arcs or none left. A window
+    now also passes when it cuts a tenth of the arcs left at its start. On
+    the router1 lines kept in the records a finish then goes on at up to
+    50 s per 1,000 iterations near the end instead of 30 s, and run 23's
+    seed 2, whose arcs rose from 5,902 to 6,531 in its last 236 s, would
+    still have been stopped, at 799 s of routing at the latest instead of
+    765 s ("Place-and-route ceiling and progress rule", section "Near the
+    end of routing"). The share rests on the last eleven lines of fifteen
+    finished seeds and one whole table, no seed on record finished slowly,
+    and a loop that cuts more than a tenth of its arcs in every window is
+    bounded by the ceiling alone. Every record gives the smallest fall it
+    saw (67,812 arcs or more on the release seeds) so the margin can be
+    watched.
 20. **Image checks in `make test` run on a small design.** `make
     flash-image-test` builds the factory and slot images from an empty
     design's bitstream with two block RAMs, because `make test` does not

@@ -391,7 +391,7 @@ and on a copy of the watcher, the test and its tables with `window_percent
   ceiling run shows only that a stop during placement does not start it.
 * A router that stops printing was shown with the stand-in only (a window
   of 2 s), and the stop of seed 2 at 802 s came 19 s after its last line.
-* The share rests on the last eleven lines of sixteen finished seeds and
+* The share rests on the last eleven lines of fifteen finished seeds and
   on one whole table. No seed on record finished slowly, so the slow table
   is made from recorded figures, not recorded as a whole, and the share has
   not yet let a real seed through that the old rule would have stopped.
