@@ -57,7 +57,7 @@ FLOW_LINT := verilator --lint-only -Wall --timescale 1ns/1ps flow/lint/package.v
 
 flow-lint:
 	$(FLOW_LINT) --top-module reg_bus rtl/common/amber_pkg.sv rtl/common/sync_bit.sv rtl/bus/reg_bridge.sv rtl/bus/reg_bus.sv
-	$(FLOW_LINT) --top-module ctl_regs rtl/common/sync_bit.sv rtl/bus/ctl_regs.sv
+	$(FLOW_LINT) --top-module ctl_regs rtl/common/sync_bit.sv rtl/bus/ctl_regs.sv tb/models/LUT4.sv
 	$(FLOW_LINT) --top-module flash_engine rtl/bus/flash_engine.sv
 	$(FLOW_LINT) --top-module host_port rtl/common/amber_pkg.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/host/*.sv rtl/bus/reg_bridge.sv
 	$(FLOW_LINT) --top-module rgmii_io rtl/io/rgmii_io.sv flow/lint/ecp5_io_cells.sv tb/models/DCCA.sv
