@@ -511,7 +511,8 @@ class Controller:
             if data.count(0xFF) != PAGE_BYTES:
                 words = [int.from_bytes(data[4 * k:4 * k + 4], "little") for k in range(reg.FLASH_BUFFER_WORDS)]
                 self._flash_command([(reg.FLASH_BUFFER + k, word) for k, word in enumerate(words)],
-                                    reg.FLASH_PROGRAM, SLOT_FIRST + page * PAGE_BYTES, poll, busy_limit)
+                                    reg.FLASH_PROGRAM, SLOT_FIRST + page * PAGE_BYTES, poll, busy_limit,
+                                    page=bytes(data))
                 programmed += 1
             report("program", count, len(order))
 
@@ -553,12 +554,15 @@ class Controller:
         status, words = self._flash_command([], reg.FLASH_READ_PAGE, address, poll, busy_limit, buffer)
         return status, b"".join(word.to_bytes(4, "little") for word in words)
 
-    def _flash_command(self, writes, code, address, poll, busy_limit, reads=()):
+    def _flash_command(self, writes, code, address, poll, busy_limit, reads=(), page=None):
         # FLASH_ADDR, the buffer words and FLASH_CMD go in one request, followed by the first FLASH_STATUS
         # poll and its extra reads. After an unknown outcome the writes are sent again once the engine is
-        # idle, because every command can be repeated: a page programmed twice with the same data holds
-        # that data. They are not sent again when the lost command may have reached the poll limit, because
+        # idle. They are not sent again when the lost command may have reached the poll limit, because
         # the flash is then still busy.
+        #
+        # A program of unknown outcome is sent again only when a read of its page differs from page, the
+        # bytes it writes. The preamble's page is already programmed twice in every update, and a third
+        # program of it would go past what the flash must allow between erases.
         accesses = [write(reg.FLASH_ADDR, address)] + [write(target, data) for target, data in writes]
         accesses.append(write(reg.FLASH_CMD, code))
         polls = [read(reg.FLASH_STATUS), *reads]
@@ -575,13 +579,21 @@ class Controller:
                                        status, address)
                 raise FlashError("%s answered %s, FLASH_STATUS 0x%04X" % (
                     failed.access, failed.status.name.lower().replace("_", " "), status), status)
-            self.client.stats.rewrites += 1
             # Error can be left from an earlier update until the next accepted command, but a program or
             # erase always follows this update's own read ID.
             status, _ = self._flash_idle(poll, busy_limit)
             if status & reg.FLASH_TIMED_OUT or status & reg.FLASH_ERROR and code in (reg.FLASH_PROGRAM,
                                                                                     reg.FLASH_ERASE):
                 self._flash_ended(status, code, address)
+            if page is not None:
+                status, held = self._flash_read_page(address, poll, busy_limit)
+                if held == page:
+                    log.info("%s of unknown outcome reads back as programmed; not sent again",
+                             self._flash_what(code, address))
+                    return status, []
+                log.info("%s of unknown outcome reads back otherwise; sending it again",
+                         self._flash_what(code, address))
+            self.client.stats.rewrites += 1
         else:
             raise FlashError("flash command %d still of unknown outcome after %d attempts"
                              % (code, self.client.readback_attempts))

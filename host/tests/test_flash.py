@@ -389,6 +389,61 @@ class FlashUpdate(FakeTest):
                          [sector * SECTOR_BYTES for sector in range(30)])
         self.assertEqual(len([code for code, _ in again if code == reg.FLASH_PROGRAM]), SMALL_PAGES)
 
+    def program_of(self, request, page):
+        accesses = request.accesses
+        return any(access.write and access.address == reg.FLASH_CMD and access.data == reg.FLASH_PROGRAM
+                   for access in accesses) and \
+            any(access.write and access.address == reg.FLASH_ADDR and access.data == page * PAGE_BYTES
+                for access in accesses)
+
+    def unknown_program(self, which, ran=True, verify=False):
+        # The given program of page 1 (1 or 2) comes back of unknown outcome. With ran, its reply is lost
+        # and the host port restarts before the retry, so it has run. Otherwise the host port restarts
+        # while its FLASH_ADDR write is on the bus, so its FLASH_CMD never arrives.
+        quick(self.fake)
+        image = small_image()
+        flash = self.fake.bus.flash
+        runs = lambda: flash.programs.get(1, 0)
+        if ran:
+            self.fake.add_fault("reply", "drop", lambda request: self.program_of(request, 1) and runs() == which)
+            self.fake.add_fault("request", "restart",
+                                lambda request: self.program_of(request, 1) and runs() == which)
+        else:
+            self.fake.add_fault("request", "cut", lambda request: self.program_of(request, 1) and runs() == which - 1)
+        if verify:
+            self.assertEqual(self.update(image).programmed, SMALL_PAGES)
+        else:
+            with self.assertRaises(Programmed):
+                self.update(image, progress=stop_at_verify)
+        client = self.controller.client
+        self.assertEqual(client.stats.restarts, 1)
+        self.assertTrue(self.flash_holds(image))
+        self.assertEqual(flash.read(len(image), PAGE_BYTES), b"\xff" * PAGE_BYTES)
+        counts = {page: flash.programs.get(page, 0) for page in range(SMALL_PAGES)}
+        self.assertEqual({page: count for page, count in counts.items() if count != 1}, {0: 0, 1: 2})
+        self.assertEqual(self.programs(), [page * PAGE_BYTES for page in range(1, SMALL_PAGES)] + [PAGE_BYTES])
+
+        # one read of page 1 in the program stage, right after the program that ran or before the one sent again
+        commands = self.fake.bus.engine.commands
+        stage = commands[:commands.index((reg.FLASH_READ_PAGE, 0))]
+        reads = [index for index, (code, _) in enumerate(stage) if code == reg.FLASH_READ_PAGE]
+        self.assertEqual([stage[index] for index in reads], [(reg.FLASH_READ_PAGE, PAGE_BYTES)])
+        page_1 = [index for index, command in enumerate(stage) if command == (reg.FLASH_PROGRAM, PAGE_BYTES)]
+        self.assertEqual(reads[0], page_1[which - 1] + 1 if ran else page_1[which - 1] - 1)
+        return client.stats.rewrites
+
+    def test_first_program_of_the_preamble_page_with_its_reply_lost(self):
+        self.assertEqual(self.unknown_program(1), 0)
+
+    def test_second_program_of_the_preamble_page_with_its_reply_lost(self):
+        self.assertEqual(self.unknown_program(2, verify=True), 0)
+
+    def test_first_program_of_the_preamble_page_cut_before_it_runs(self):
+        self.assertEqual(self.unknown_program(1, ran=False), 1)
+
+    def test_second_program_of_the_preamble_page_cut_before_it_runs(self):
+        self.assertEqual(self.unknown_program(2, ran=False), 1)
+
     def test_page_programmed_without_erase_caught(self):
         quick(self.fake)
         image = small_image()
