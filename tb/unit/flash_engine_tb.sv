@@ -663,6 +663,7 @@ module flash_engine_tb;
     CUT_DATA_MID,
     CUT_DATA_BEFORE,
     CUT_DATA_AFTER,
+    CUT_DATA_BD,
     CUT_POLL
   } cut_t;
 
@@ -771,6 +772,7 @@ module flash_engine_tb;
       CUT_DATA_MID: edges = 8 * (4 + 100) + 5;
       CUT_DATA_BEFORE: edges = 8 * (4 + 16);
       CUT_DATA_AFTER: edges = 8 * (4 + 100);
+      CUT_DATA_BD: edges = 8 * (4 + PREAMBLE_AT % 256 + 3);
       default: begin frame = 2; edges = 4; end
     endcase
   endfunction
@@ -843,14 +845,25 @@ module flash_engine_tb;
       CUT_DATA_MID: return "reset in data byte 100";
       CUT_DATA_BEFORE: return "reset after data byte 15";
       CUT_DATA_AFTER: return "reset after data byte 99";
+      CUT_DATA_BD: return "reset between BD and B3";
       default: return "reset in a status read";
     endcase
+  endfunction
+
+  // The slot after a program of the preamble page cut between BD and B3.
+  // The first program holds BD at FFh, so the page holds the image up to the
+  // byte before BD and the rest of the slot is erased. After the second,
+  // every byte holds the new image except B3.
+  function automatic byte unsigned bd_cut_byte(input int cut_op, input int unsigned address);
+    if (cut_op == 1)
+      return address >= 256 * PREAMBLE_PAGE && address < PREAMBLE_AT + 2 ? new_slot[address] : 8'hFF;
+    return address == PREAMBLE_AT + 3 ? 8'hFF : new_slot[address];
   endfunction
 
   // A preamble in the slot must stand in front of a whole image, the new
   // one or the old one the update started from.
   task automatic check_cut(input int cut_op, input cut_t cut, input slot_t expected, inout int counts [4]);
-    int at, new_pages, old_pages;
+    int at, new_pages, old_pages, wrong, first_wrong;
     slot_t state;
     string where;
     cut_update(cut_op, cut);
@@ -876,6 +889,23 @@ module flash_engine_tb;
                      where, at, new_pages, SLOT_PAGES));
     else if (state != expected)
       fail($sformatf("%s: %s in the slot, expected %s", where, slot_name(state), slot_name(expected)));
+
+    if (cut == CUT_DATA_BD) begin
+      wrong = 0;
+      first_wrong = -1;
+      for (int a = 0; a < SLOT_PAGES * 256; a++)
+        if (flash.peek(a) != bd_cut_byte(cut_op, a)) begin
+          if (wrong == 0)
+            first_wrong = a;
+          wrong = wrong + 1;
+        end
+      $display("%s: slot reads %02x %02x %02x %02x at 0x%06x, %0d of %0d pages differ from the new image, %0d bytes from the expected slot",
+               where, flash.peek(PREAMBLE_AT), flash.peek(PREAMBLE_AT + 1), flash.peek(PREAMBLE_AT + 2),
+               flash.peek(PREAMBLE_AT + 3), PREAMBLE_AT, new_pages, SLOT_PAGES, wrong);
+      if (wrong != 0)
+        fail($sformatf("%s: %0d bytes differ from the expected slot, the first at 0x%06x reads 0x%02x, expected 0x%02x",
+                       where, wrong, first_wrong, flash.peek(first_wrong), bd_cut_byte(cut_op, first_wrong)));
+    end
   endtask
 
   typedef struct {
@@ -910,6 +940,7 @@ module flash_engine_tb;
     // the first program of the preamble page
     foreach (every[k])
       runs.push_back('{1, every[k], SLOT_NONE});
+    runs.push_back('{1, CUT_DATA_BD, SLOT_NONE});
 
     // after each tenth of the other pages, the last one just before the
     // second program of the preamble page
@@ -930,6 +961,7 @@ module flash_engine_tb;
     foreach (every[k])
       runs.push_back('{preamble_op, every[k],
                        every[k] inside {CUT_STOP, CUT_POLL, CUT_DATA_AFTER} ? SLOT_NEW : SLOT_NONE});
+    runs.push_back('{preamble_op, CUT_DATA_BD, SLOT_NONE});
 
     flash.cuts_allowed = 1'b1;
     foreach (runs[k])
