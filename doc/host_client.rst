@@ -482,9 +482,11 @@ before the chip select rose and leaves the rest of the page erased. If page
 would leave the preamble in front of a page that is mostly FF. Because the
 first program of page 1 already wrote every other byte, the last program
 changes only BD B3, and the preamble appears only once the page and the
-rest of the image are whole. The flash engine bench cuts the update at 44
-points and finds no preamble in front of an incomplete image
-("Testbench and cases", section "Unit benches").
+rest of the image are whole. A cut of that program between BD and B3 leaves
+FF FF BD FF, so no preamble, in front of an image that lacks only B3. The
+flash engine bench cuts the update at 46 points, that one among them, and
+finds no preamble in front of an incomplete image ("Testbench and cases",
+section "Unit benches").
 
 The FF FF in front of BD B3 read the same as erased flash and are never
 held back. When the comment header is long enough for BD B3 to straddle a
@@ -492,8 +494,7 @@ page boundary, both pages are programmed with their byte held, and at the
 end both again, whole, the page of the last byte last. A page is therefore
 programmed at most twice between erases, which the flash must allow
 ("Design specification", section "Configuration flash and updates"). A
-program that is sent again after a lost reply ("Flash faults" below) adds a
-program of the same data.
+lost reply adds no third program ("Lost replies" below).
 
 Flash faults
 ------------
@@ -524,16 +525,50 @@ still timed out wait up to ``busy_limit`` for it to clear, and raise
 ``FlashTimeout`` if it does not. A flash that times out once may be worn or
 faulty, so it should be looked at before the update is run again.
 
+Lost replies
+------------
+
+A reply that is lost on its own repeats nothing. The client sends the
+request again after its reply timeout, and the host port answers the retry
+with the stored reply without executing it again. A flash command is left
+of unknown outcome only when the host port restarts between the request and
+its retry (an eth reset, for example), or when a restart cuts the request
+while its accesses execute. The client then waits until the engine is idle,
+and unless it shows timed out or error (see above) it goes on as follows:
+
+=======================  =====================================================
+Command                  What the client does once the engine is idle
+=======================  =====================================================
+erase, read ID, read     sends it again, which gives the same result
+page
+program                  reads the page and sends the program again only when
+                         the page differs from the bytes of that program
+=======================  =====================================================
+
+For the preamble's page the bytes compared are those of the program in
+question, BD B3 at FF in the first program and the whole page in the
+second. A program that ran reads back as it was sent and is not sent again,
+and one that never reached the engine finds the page erased, or as the first
+program left it, and goes again. Each page is therefore programmed as often
+as the page order gives, and no page more than twice between erases. The
+read costs one page read for each command of unknown outcome. The client
+logs its decision, for example::
+
+   program of page 0x0001 (0x000100) of unknown outcome reads back as programmed; not sent again
+
+``client.stats.rewrites`` counts only the commands that were sent again. The
+client of release 1.3 sent every program of unknown outcome again, so a
+lost reply on a program of the preamble's page gave that page a third
+program.
+
 Running again
 -------------
 
 An update that ends in any other exception (``ConnectionLost`` among them)
 leaves the slot partly written too. Run ``update_flash`` again. It waits
-until the engine is idle and starts again from the slot's first sector. A
-command whose request has an unknown outcome is otherwise sent again once
-the engine is idle, because every command can be repeated, and programming
-a page again with the same data leaves the same data. ``read_flash(address,
-length)`` and ``flash_id()`` read the flash through the same engine.
+until the engine is idle and starts again from the slot's first sector.
+``read_flash(address, length)`` and ``flash_id()`` read the flash through
+the same engine.
 
 The update runs in the session of the controller it is called on, one
 request at a time, so an experiment keeps its own ``Controller`` and needs
@@ -644,32 +679,38 @@ Test file            What it checks
                      sent, on 1.1 the flash update; ``parse_bitstream`` on an
                      ``ecppack`` layout and six malformed bitstreams; a full-size slot
                      image of 2,164,413 bytes (8,455 pages) written and read back, its
-                     sectors erased in order, every page but the blank page 0 programmed
-                     in ascending order and page 1 again at the end, each program's
-                     bytes (BD B3 at FF in the first program of page 1), no page
-                     programmed more than twice, the preamble absent from the flash
-                     until the last program; BD B3 at the start of page 2, and BD and
-                     B3 on either side of the page boundary, with each page that holds
-                     one programmed twice and the page of the last byte last; a release 1.1
-                     manifest, no manifest, another USERCODE than ``build_id``, a wrong
-                     IDCODE, the plain bitstream in four forms, a slot size or digest
-                     other than the manifest's, a changed byte, a wrong version and a
-                     missing or malformed field refused with nothing sent; an update
-                     whose requests are dropped part way through the program stage,
-                     without a preamble in the flash, and run again from sector 0; a
-                     sector whose erase does nothing, found by the read-back at its
-                     first differing byte; the engine's refusals; the fake's timed out
-                     state register by register; a time-out in the first erase and in
-                     the 20th program, each raised as ``FlashTimeout`` with the command's
-                     address and FLASH_STATUS 0x031A and no command or refusal after
-                     it, and on an engine without the timed out bit; a timed-out erase
-                     of unknown outcome after a lost reply and a restart, not sent
-                     again; a command that waits while the engine is timed out; an
-                     update in one thread while another reads status in the same
-                     session; the ``update`` command, a plain bitstream given to it, its
-                     default manifest, its refusal while a second client's requests
-                     execute, a lost connection with the hint to run again and the run
-                     after it, its report of a flash fault and of the first difference
+                     sectors erased in order, every page but the blank page 0
+                     programmed in ascending order and page 1 again at the end, each
+                     program's bytes (BD B3 at FF in the first program of page 1), no
+                     page programmed more than twice, the preamble absent from the
+                     flash until the last program; BD B3 at the start of page 2, and BD
+                     and B3 on either side of the page boundary, with each page that
+                     holds one programmed twice and the page of the last byte last; a
+                     release 1.1 manifest, no manifest, another USERCODE than
+                     ``build_id``, a wrong IDCODE, the plain bitstream in four forms, a
+                     slot size or digest other than the manifest's, a changed byte, a
+                     wrong version and a missing or malformed field refused with
+                     nothing sent; an update whose requests are dropped part way
+                     through the program stage, without a preamble in the flash, and
+                     run again from sector 0; the reply to each program of page 1 lost
+                     and the host port restarted before the retry, the page read once
+                     and the program not sent again, and each of those programs cut by
+                     a restart before its FLASH_CMD, the page read and the program sent
+                     again, with page 1 programmed twice, every other page but page 0
+                     once and the flash holding the image; a sector whose erase does
+                     nothing, found by the read-back at its first differing byte; the
+                     engine's refusals; the fake's timed out state register by
+                     register; a time-out in the first erase and in the 20th program,
+                     each raised as ``FlashTimeout`` with the command's address and
+                     FLASH_STATUS 0x031A and no command or refusal after it, and on an
+                     engine without the timed out bit; a timed-out erase of unknown
+                     outcome after a lost reply and a restart, not sent again; a
+                     command that waits while the engine is timed out; an update in one
+                     thread while another reads status in the same session; the
+                     ``update`` command, a plain bitstream given to it, its default
+                     manifest, its refusal while a second client's requests execute, a
+                     lost connection with the hint to run again and the run after it,
+                     its report of a flash fault and of the first difference
 ===================  ==================================================================
 
 The fake controller (``host/tests/fake_controller.py``) judges sessions and
@@ -730,7 +771,12 @@ page one request to read back (17,053 requests with page 1 programmed
 twice). The 123 tests of commit 613e432 took 82.9 and 85.1 s at a load
 average of 10 to 26. The 97 tests of commit 9022d8b, with bitstreams of at most
 2,228,224 bytes and most update tests on two or three sectors, took 28.0 and
-35.9 s at a load average of 6 to 7.
+35.9 s at a load average of 6 to 7. The 128 tests of commit 606a7a1, 43 of
+them in ``test_flash``, took 108.7 s two at a time (``make client-test
+CLIENT_JOBS=2``, 1 min 56 s for the target with the model library built
+first) at a load average of 16 to 29. The four tests of programs of unknown
+outcome took 7.0 to 12.3 s each, the one that runs the read-back the
+longest.
 
 Nine faults planted in a copy of the package were each seen to fail a test
 of ``test_flash``: no comparison of the read-back, no USERCODE check, no
@@ -758,6 +804,15 @@ failed ``test_full_size_image`` and both tests of a preamble near a page
 boundary. The new order without BD B3 held in the first program failed
 those three and ``test_time_out_in_program_stops_the_update``, which finds
 the preamble in the slot after a time-out at the 20th program.
+
+Two more were planted on commit 606a7a1, where a program of unknown outcome
+came to be read back first. The client of the commit before it, which sent
+every such program again, failed all four new tests: both tests of a lost
+reply with page 1 programmed three times, and both tests of a program cut
+before it ran for want of the read of page 1. A client that takes every
+program of unknown outcome as done, whatever the page holds, failed both
+tests of a cut program: page 1 was programmed once after the first program
+was cut, and the flash lacked BD B3 after the second was.
 
 Two faults planted in the phase step code were each seen to fail a test of
 ``test_controller``: a refused phase step write raised as a plain
@@ -916,3 +971,10 @@ package of commit a6bfe54 installed (page 1 once and last) stopped at the order 
 ``pages 2, 3, 1 programmed in that order``. No session reaches the poll
 limit, so the client's handling of a time-out is tested
 against the fake controller only.
+
+``make client-rtl TB_JOBS=4`` on commit 606a7a1, whose client reads a page
+back before it programs it again after an unknown outcome, passed with the
+same order and bytes, in 2 min 21.8 s for the target with the simulator
+built in it and 114.1 s for the session (5,404.9 µs of simulated time). The
+session loses no reply of a flash command, so that read-back, too, is
+tested against the fake controller only.

@@ -1490,7 +1490,7 @@ Bench                          What it checks
                                flash held busy ending a program and an erase
                                at the poll limit with done, error and timed
                                out, the timed-out state and its end (below);
-                               44 updates in the factory layout cut short
+                               46 updates in the factory layout cut short
                                (below)
 ``tone_engine_tb.sv``          sine, cosine and amplitude of one tone engine
                                match a reference of "Datapath arithmetic" bit
@@ -1507,13 +1507,16 @@ ctl cycles of SPI traffic at ctl/4, so the bench carries a line
 ``// build: -MAKEFLAGS OPT_FAST=-O3``, which ``tb/run_unit.sh`` adds to the
 common build flags. The image sets the floor of its run time, and the bench
 still takes longer than the other unit benches together. With the checks
-below it runs 3.08 ms of simulated time. The bench with 37 cuts took 77 s of
+below it runs 3.09 s of simulated time. The bench with 37 cuts took 77 s of
 CPU on its own and 85 s (99 s of wall time) in ``make sim-unit`` beside the
 other benches, against 73 s for the bench of release 1.2 built and run
-beside it on the same engine (2.92 ms), so the timed-out checks and the cut
+beside it on the same engine (2.92 s), so the timed-out checks and the cut
 updates added about 5 s. With 44 cuts it took 90.5 s of CPU in ``make
 sim-unit`` on commit 5516849 (175 s of wall time for the target, nine of
-nine benches passing, at a load average of 8 to 10 on 15 cores).
+nine benches passing, at a load average of 8 to 10 on 15 cores). With 46
+cuts it took 101.4 and 110.6 s of CPU in two runs of ``make sim-unit
+TB_JOBS=4``, the second on commit 4868b9b, nine of nine benches passing
+each time at a load average of 12 to 29.
 A first version of the cut updates called the check from twelve places,
 and the bench then took 146 s, because Verilator inlines a task at each
 call site and gave each copy of its ``wait`` a trigger of its own that is
@@ -1557,10 +1560,12 @@ power, and the engine ends the command by itself. A reset holds the engine
 in reset for two cycles at a given SCK edge of the command: in the write
 enable (edge 4), in the address (edge 19), in data byte 100 (edge 837), at
 the byte boundary after data byte 15 or 99 (edges 160 and 832), or in the
-first status read. Nothing is sent after a cut. Once the flash model is
-idle, the bench looks for FF FF BD B3 in the first 48 pages. A preamble
-must stand in front of a whole image, byte for byte the new one or the old
-one, and each run must also end in the state the table gives.
+first status read. Both programs of page 1 are also cut at the byte boundary
+between BD and B3, after data byte 31 (edge 288). Nothing is sent after a
+cut. Once the flash model is idle, the bench looks for FF FF BD B3 in the
+first 48 pages. A preamble must stand in front of a whole image, byte for
+byte the new one or the old one, and each run must also end in the state
+the table gives.
 
 =======================================================  ====  ===========
 Cut                                                      Runs  Slot
@@ -1568,8 +1573,8 @@ Cut                                                      Runs  Slot
 none                                                     1     new image
 erase: stop, reset in the status read                    2     no preamble
 erase: reset in the write enable or the address          2     old image
-first program of page 1 (BD B3 held): a stop and all     7     no preamble
-six resets
+first program of page 1 (BD B3 held): a stop, all six    8     no preamble
+resets and the reset between BD and B3
 pages 4, 7, 11, 15, 19, 22, 26, 30 and 33 of the 37      18    no preamble
 others (the tenths): a stop and one reset each, the
 resets taking the five points in turn
@@ -1577,16 +1582,39 @@ the last page before page 1 again: a stop and all six    7     no preamble
 resets
 page 1 again: stop, reset in the status read, reset      3     new image
 after data byte 99
-page 1 again: reset in the write enable, the address,    4     no preamble
-data byte 100, after data byte 15
+page 1 again: reset in the write enable, the address,    5     no preamble
+data byte 100, after data byte 15, between BD and B3
 =======================================================  ====  ===========
 
 The reset after data byte 99 of the second program of page 1 leaves the
 first 100 bytes programmed again with the values they already hold, BD B3
 among them, and the rest of the page as the first program left it, so the
 slot holds the whole new image. Every other reset in that program ends
-before BD B3 are in. The 44 runs take 158.5 ms of the bench's simulated
+before BD B3 are in. The 46 runs take 165.1 ms of the bench's simulated
 time.
+
+The reset between BD and B3 is the one cut that lands inside the preamble.
+The flash model writes a program into its array when the chip select rises,
+so BD reaches the array and B3 never does. For these two runs the bench also
+compares all 48 pages with the slot it expects, byte for byte. After the
+second program of page 1 that is the new image with B3 still FFh, so the
+slot reads FF FF BD FF at 0x11D and holds no preamble although every other
+byte is in place. After the first program, where BD is held at FFh, page 1
+holds the image up to 0x11E and the rest of the slot is erased. The bench
+prints both:
+
+.. code-block:: text
+
+   op 1 (page 1, BD B3 held), reset between BD and B3: slot reads ff ff ff ff at 0x00011d, 38 of 48 pages differ from the new image, 0 bytes from the expected slot
+   op 39 (page 1), reset between BD and B3: slot reads ff ff bd ff at 0x00011d, 1 of 48 pages differ from the new image, 0 bytes from the expected slot
+
+A power loss while the flash itself writes the page, after the chip select
+has risen on the whole frame, is not modelled. The second program of page 1
+clears bits only in BD and B3, since every other byte of the page already
+holds its value. A part that stops during that program can leave the two
+bytes partly programmed, but the preamble reads whole only once both are
+complete, and the rest of the image is whole by then. This follows from how
+NOR flash programs and was not simulated.
 
 The first version of these cuts had 37 runs, without the seven in the
 first program of page 1, and the order of release 1.2: every non-blank page but page 1 in
@@ -1611,7 +1639,11 @@ and passes (``cut updates, an erase and 39 programs each: 44 runs, 23 frames
 cut, slot after them: old image 2, no preamble 38, new image 4, preamble
 with the image incomplete 0``), in ``make sim-unit`` on commit 5516849 and
 built alone through ``tb/run_unit.sh`` on commit aa4e95c (95.1 s of CPU,
-beside the host client runs).
+beside the host client runs). With the two cuts between BD and B3 it runs
+46 and passes in ``make sim-unit`` on commit 4868b9b (``46 runs, 23 frames
+cut, slot after them: old image 2, no preamble 40, new image 4, preamble
+with the image incomplete 0``). The cut between BD and B3 ends on a byte
+boundary, so it is not among the frames cut.
 
 The flash engine bench failed, as it should, on a byte of the image altered in
 the flash model after the programs (``+plant=flip_byte``, one word and one
@@ -1634,6 +1666,13 @@ left erased, and status 03h never seen). A throw-away bench that drives the
 flash model directly made it report a chip select raised after 5 bits, a
 program without write enable, a read while busy and MOSI changing with the
 rising SCK edge.
+
+With the cuts between BD and B3 the order of release 1.2 fails three times
+(``+plant=old_order`` on the bench of commit 4868b9b). Besides the reset
+after data byte 99 as above, the slot after each cut between BD and B3
+differs from the one the bench expects: by 222 bytes after the one program
+of page 1, which left every byte after BD erased, and by 59 bytes after op
+1, which is page 2 in that order.
 
 The JTAG bridge bench failed, as it should, on a copy of the bridge that
 starts an access on every Update-DR, and the framer bench catches the planted
