@@ -1634,16 +1634,15 @@ slot. The device would then have found the image incomplete only through
 its CRC and loaded the fallback, which has not been seen on a device. The
 order of release 1.2 is kept in the bench as ``+plant=old_order`` (below).
 
-With the order of the design the bench runs all 44 cuts as the table gives
-and passes (``cut updates, an erase and 39 programs each: 44 runs, 23 frames
-cut, slot after them: old image 2, no preamble 38, new image 4, preamble
-with the image incomplete 0``), in ``make sim-unit`` on commit 5516849 and
-built alone through ``tb/run_unit.sh`` on commit aa4e95c (95.1 s of CPU,
-beside the host client runs). With the two cuts between BD and B3 it runs
-46 and passes in ``make sim-unit`` on commit 4868b9b (``46 runs, 23 frames
+With the order of the design the bench runs all 46 cuts as the table gives
+and passes (``cut updates, an erase and 39 programs each: 46 runs, 23 frames
 cut, slot after them: old image 2, no preamble 40, new image 4, preamble
-with the image incomplete 0``). The cut between BD and B3 ends on a byte
-boundary, so it is not among the frames cut.
+with the image incomplete 0``), in ``make sim-unit`` on commit 4868b9b. The
+cut between BD and B3 ends on a byte boundary, so it is not among the
+frames cut. Before those two cuts were added, the bench ran the other 44 and
+passed in ``make sim-unit`` on commit 5516849 and built alone through
+``tb/run_unit.sh`` on commit aa4e95c (95.1 s of CPU, beside the host client
+runs).
 
 The flash engine bench failed, as it should, on a byte of the image altered in
 the flash model after the programs (``+plant=flip_byte``, one word and one
