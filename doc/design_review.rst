@@ -462,8 +462,9 @@ here, because a run found them.
        A program cut on a byte boundary of that page would still leave the
        preamble, so its first program leaves BD B3 erased and a second
        program of the whole page ends the update.
-     - ``flash_engine_tb`` cuts a factory-layout update at 44 points (the
+     - ``flash_engine_tb`` cuts a factory-layout update at 46 points (the
        erase, each tenth of the pages, both programs of the preamble page,
+       each also between BD and B3,
        resets on byte boundaries) and finds no preamble in front of an
        incomplete image (``make sim-unit``); the old order fails it
        (``+plant=old_order``). ``test_full_size_image`` and the page order

@@ -1531,13 +1531,15 @@ only BD B3, because every other byte of the page already holds its value.
 A cut before BD B3 are in leaves no preamble, and a cut after them leaves
 the preamble in front of a whole image. The slot therefore holds a preamble
 only once every page is complete. The flash engine bench cuts the update at
-44 points and finds no preamble in front of an incomplete image
-("Testbench and cases", section "Unit benches").
+46 points, each program of the preamble's page among them between BD and
+B3, and finds no preamble in front of an incomplete image ("Testbench and
+cases", section "Unit benches").
 
 A page is programmed at most twice between erases, which the flash must
-allow (see "The flash"). A program that the client sends again after a
-lost reply repeats the same data and is one more program of that page, so
-a lost reply on the first program of the preamble's page gives it three.
+allow (see "The flash"). When the outcome of a program is unknown (its
+reply lost across a restart of the host port), the client reads the page
+back and programs it again only if it differs, so no page is programmed
+more than twice ("Host client", section "Lost replies").
 
 Update time
 -----------

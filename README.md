@@ -154,7 +154,7 @@ is that of the commit named in its row.
 | Every spur at least 90 dB below one full-scale tone | −93.32 dB worst (DC spur at Nyquist), random tones −104.65 dB; with random phase steps in play −93.32 dB | release run, `model-figures`; `runs/model/figures.md` |
 | Outputs match the model sample for sample | 52 of 52 cases, every ion and sample in their windows and through every ramp, register traffic as UDP requests and segment blocks at the RGMII pins, `flash_during_gate` playing while pages are erased and programmed | release run, `test` (`make sim`) |
 | Image identity | VERSION 0x00010300 and BUILD_ID read over UDP equal to the build's own values (`identity.host`); each seed's bitstream carries its BUILD_ID as USERCODE, checked against the netlist's BUILD_ID LUTs and the manifest (seeds 1 to 4: 0x4a9028ea, 0x1ca2daf3, 0x4000df5d, 0x15d7bc35); the check fails on twelve broken inputs (`make usercode-check`); a changed LPF line, RTL list, `synth_ecp5` option or flash image setting gives a new digest, a changed test target does not (`make build-id-test`) | release run, `test` and `pnr-seeds`; `runs/identity/` |
-| Flash engine against a flash model | the unit bench writes and reads back a full-size image, checks every refusal, the timed-out state (refusals, status reads alone at the SPI pins, its end once the flash is ready) and cuts a factory-layout update at 44 points with no preamble left in front of an incomplete image; at the RGMII pins 8 flash cases, `flash_timed_out` among them; the four-state run sees the chip select high from configuration on | release run, `test` (`make sim-unit`, `make sim-host`, `make sim-x`) |
+| Flash engine against a flash model | the unit bench writes and reads back a full-size image, checks every refusal, the timed-out state (refusals, status reads alone at the SPI pins, its end once the flash is ready) and cuts a factory-layout update at 46 points (each program of the preamble page also between BD and B3) with no preamble left in front of an incomplete image; at the RGMII pins 8 flash cases, `flash_timed_out` among them; the four-state run sees the chip select high from configuration on | release run, `test` (`make sim-unit`, `make sim-host`, `make sim-x`) |
 | Flash update from the host client | `update_flash` on the fake controller: a full-size slot image (2,164,413 bytes, 8,455 programs) written and verified with the preamble's BD B3 held back until the last program; a slot image whose size or SHA-256 differs from the manifest, a plain bitstream, another USERCODE and a release-1.1 manifest refused; a poll-limit time-out reported as a flash fault with the update stopped; against the RTL a 782-byte slot image written with pages 1, 2, 3, 1 on the wire and read back equal | release run, `test` (`make client-test`), `client-rtl` |
 | Phase steps at segment boundaries | the eleven `step_*` cases and `steps_directive_hooks`, the client run's echo frame | release run, `test` (`make sim`), `client-rtl` |
 | Host port at the RGMII pins | 35 of 35 host cases: the protocol cases, segment blocks, frame errors, domain resets, the kept PHY page, a write to each of the 56 read-only registers listed from the register tables, EEPROM outcomes, the flash cases (`flash_timed_out` among them) and the identity case | release run, `test` (`make sim-host`) |
@@ -401,10 +401,12 @@ Each entry is open in this release, with its reason.
     tops, against a flash model held busy, not a real part. The update
     programs the preamble's page twice, the first time with BD B3 left
     erased, and that the flash accepts the second program rests on the
-    flash model and common NOR behaviour, not on the data sheet. A reply
-    lost after the first program of that page makes the client send it
-    again, a third program of the page. A cut between the BD and B3 bytes
-    of the last program is not among the bench's cuts. The flash unit bench
+    flash model and common NOR behaviour, not on the data sheet. After a
+    program whose outcome is unknown the client reads the page back before
+    it programs it again, which is tested against the fake controller only,
+    because the client run against the RTL loses no reply of a flash
+    command. A power loss while the flash writes a page it has wholly
+    received is not modelled. The flash unit bench
     takes 77 to 99 s, above the minute it was meant to take.
 18. **Bitstreams of earlier releases lack clock trees.** nextpnr
     gives a clock that drives block RAM one of global networks 0 to 7, in
