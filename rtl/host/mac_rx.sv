@@ -215,8 +215,9 @@ module mac_rx (
   // The FIFO's write enable takes a copy of writing of its own. The placer
   // pulls that flop towards the FIFO, and the one in the frame checks' loop
   // stays beside them (on one seed the single flop sat 35 tiles away and
-  // made the longest rgmii_rx path).
-  always_ff @(posedge rx_clk) writing <= writing_next;
+  // made the longest rgmii_rx path). Both flops are kept, because synthesis
+  // merges two flops with the same input and keeps only the kept one.
+  (* keep *) always_ff @(posedge rx_clk) writing <= writing_next;
   (* keep *) always_ff @(posedge rx_clk) writing_fifo <= writing_next;
 
   // delay line
