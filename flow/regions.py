@@ -119,3 +119,24 @@ for name, cell in ctx.cells:
 if sorted(found) != sorted(REFERENCE_SITES):
     raise RuntimeError(f'regions: reference cells found {sorted(found)}, expected one each of '
                        f'{sorted(REFERENCE_SITES)}')
+
+# SRAM core beside its pins
+# The prefetcher, the controller and the tables register everything they
+# exchange with the sixteen caches at both ends, but left free the placer
+# pulled the prefetcher's registers towards the caches and spread its
+# per-tone logic from row 18 to row 71 (run 28, seeds 1 and 3). The core's
+# logic and flops are kept to a box under the SRAM pins, which span columns
+# 11 to 105 of the top edge. Block RAMs stay free.
+SRAM_CORE_BOX = (30, 2, 96, 24)
+SRAM_CORE_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW')
+SRAM_CORE_MIN_CELLS = 3000
+
+ctx.createRectangularRegion('sram_core', *SRAM_CORE_BOX)
+core_cells = {kind: 0 for kind in SRAM_CORE_TYPES}
+for name, cell in ctx.cells:
+    if cell.type in SRAM_CORE_TYPES and name.startswith('u_sram.u_core.'):
+        ctx.constrainCellToRegion(name, 'sram_core')
+        core_cells[cell.type] += 1
+if sum(core_cells.values()) < SRAM_CORE_MIN_CELLS or not core_cells['TRELLIS_FF']:
+    raise RuntimeError(f'regions: SRAM core matched {core_cells}, expected at least {SRAM_CORE_MIN_CELLS} cells')
+print(f'regions: SRAM core {core_cells} in tiles {SRAM_CORE_BOX}')

@@ -274,17 +274,23 @@ module mac_rx (
   assign fifo_commit = commit_next;
   assign fifo_rewind = rewind_next;
 
+  // The event is decoded here and sent a cycle later from a flop of its own,
+  // because the counters that take it sit far from the MAC (run 28 seed 3:
+  // the decode into a flop placed 65 rows away).
+  logic [amber_pkg::RX_EVENTS-1:0] event_decoded;
+
   always_ff @(posedge rx_clk) begin
-    rx_events <= '0;
+    event_decoded <= '0;
     if (!rst && verdict) begin
-      if (verdict_bad) rx_events[RX_EVENT_ERROR] <= 1'b1;
-      else if (verdict_runt) rx_events[RX_EVENT_RUNT] <= 1'b1;
-      else if (verdict_oversize) rx_events[RX_EVENT_OVERSIZE] <= 1'b1;
-      else if (verdict_crc) rx_events[RX_EVENT_CRC_ERROR] <= 1'b1;
-      else if (verdict_filtered) rx_events[RX_EVENT_FILTERED] <= 1'b1;
-      else if (verdict_overflow || fifo_flushing) rx_events[RX_EVENT_OVERFLOW] <= 1'b1;
-      else rx_events[RX_EVENT_FRAME_OK] <= 1'b1;
+      if (verdict_bad) event_decoded[RX_EVENT_ERROR] <= 1'b1;
+      else if (verdict_runt) event_decoded[RX_EVENT_RUNT] <= 1'b1;
+      else if (verdict_oversize) event_decoded[RX_EVENT_OVERSIZE] <= 1'b1;
+      else if (verdict_crc) event_decoded[RX_EVENT_CRC_ERROR] <= 1'b1;
+      else if (verdict_filtered) event_decoded[RX_EVENT_FILTERED] <= 1'b1;
+      else if (verdict_overflow || fifo_flushing) event_decoded[RX_EVENT_OVERFLOW] <= 1'b1;
+      else event_decoded[RX_EVENT_FRAME_OK] <= 1'b1;
     end
+    rx_events <= event_decoded;
   end
 
   mac_frame_fifo u_fifo (
