@@ -126,7 +126,9 @@ module dsp_core
   logic [TONES-1:0] cut;
   logic [TONES-1:0] segment_error;
 
-  assign armed = armed_dsp;
+  logic start_ready;
+
+  assign armed = start_ready;
 
   gate_sequencer u_sequencer (
     .clk(clk),
@@ -136,6 +138,7 @@ module dsp_core
     .step(step),
     .trigger_rise(trigger_rise),
     .armed_dsp(armed_dsp),
+    .seg_valid(seg_valid),
     .sram_ready_dsp(sram_ready_dsp),
     .reference_loss(reference_loss),
     .rearm(rearm),
@@ -157,6 +160,7 @@ module dsp_core
     .waiting(waiting),
     .frame_lost(frame_lost),
     .ramp_active(ramp_active),
+    .start_ready(start_ready),
     .frame_started(frame_started),
     .trigger_refused(trigger_refused),
     .descriptor_underrun(descriptor_underrun),
@@ -236,7 +240,7 @@ module dsp_core
     .amp_zero(amp_zero),
     .envelope(envelope),
     .status_in(status_in),
-    .armed(armed_dsp),
+    .armed(start_ready),
     .playing(playing),
     .reg_req(datapath_req),
     .reg_write(reg_write),
@@ -300,7 +304,7 @@ module dsp_core
     .datapath_ack(datapath_ack),
     .datapath_rdata(datapath_rdata),
     .datapath_error(datapath_error),
-    .armed(armed_dsp),
+    .armed(start_ready),
     .playing(playing),
     .waiting(waiting),
     .frame_lost(frame_lost),

@@ -8,6 +8,9 @@
 // cycle 1 to prepare their loads. A trigger edge seen in sample m is
 // registered at the end of sample m and planned for in sample m + 1, so the
 // frame or the waiting gate starts at sample m + 2 (L_start = L_wait = 2).
+// A start is accepted only while start_ready shows the pass armed on sram,
+// its first descriptor at the FIFO reader and a segment at the cache reader
+// of every tone that the first gate plays.
 module gate_sequencer
   import amber_pkg::*;
 (
@@ -19,6 +22,7 @@ module gate_sequencer
 
   input  logic [3:0]              trigger_rise,
   input  logic                    armed_dsp,
+  input  logic [TONES-1:0]        seg_valid,
   input  logic                    sram_ready_dsp,
   input  logic                    reference_loss,
   input  logic                    rearm,
@@ -44,6 +48,7 @@ module gate_sequencer
   output logic                    waiting,
   output logic                    frame_lost,
   output logic                    ramp_active,
+  output logic                    start_ready,
 
   output logic                    frame_started,
   output logic                    trigger_refused,
@@ -91,6 +96,18 @@ module gate_sequencer
       start_edge <= edge_seen[0] && !(state == WAIT && wait_select == 2'd0);
       wait_edge <= state == WAIT && edge_seen[wait_select];
     end
+  end
+
+  // start readiness
+  logic [TONES-1:0] tone_waiting;
+
+  for (genvar t = 0; t < TONES; t++) begin : g_start
+    assign tone_waiting[t] = desc_data.count[t] != '0 && desc_data.duration != '0 && !seg_valid[t];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) start_ready <= 1'b0;
+    else start_ready <= armed_dsp && desc_valid && tone_waiting == '0;
   end
 
   // frame lost
@@ -144,7 +161,7 @@ module gate_sequencer
     if (!ramp_stop) begin
       case (state)
         IDLE: begin
-          accept_next = start_edge && armed_dsp && !frame_lost && sram_ready_dsp && desc_valid;
+          accept_next = start_edge && start_ready && !frame_lost && sram_ready_dsp && desc_valid;
           begin_next = accept_next;
           pop_next = accept_next;
         end

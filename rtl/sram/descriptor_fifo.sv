@@ -22,6 +22,19 @@ module descriptor_fifo
 
   localparam int DEPTH_BITS = 4;
 
+  // The reset and the flush land here on the same edge as at the caches. The
+  // push is not delayed, because it follows a restart by at least 23 cycles.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic reset_landed = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  (* keep *) logic flush_landed;
+
+  (* keep *)
+  always_ff @(posedge sram_clk) begin
+    reset_landed <= sram_rst;
+    flush_landed <= flush;
+  end
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic [DEPTH_BITS:0] count;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -33,8 +46,8 @@ module descriptor_fifo
     .BLOCK_RAM(1'b0)
   ) u_fifo (
     .wr_clk(sram_clk),
-    .wr_rst(sram_rst),
-    .wr_flush(flush),
+    .wr_rst(reset_landed),
+    .wr_flush(flush_landed),
     .wr_valid(push),
     .wr_data(push_data),
     .wr_ready(ready),

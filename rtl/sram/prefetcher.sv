@@ -4,9 +4,11 @@
 // and its start time is below the gate duration, reading each duration as the
 // burst returns. The arbiter picks the emptiest eligible cache, round robin
 // among equals, and gives host writes the slots that no cache needs, or every
-// slot while no frame plays. An arm with bit 0 set is refused and counted from
-// the arm until the sequence has ended, so a playing frame never loses its
-// caches to a second arm.
+// slot while no frame plays. The caches report their fill two cycles late, so
+// the arbiter adds a credit for every burst granted and not yet counted there.
+// An arm with bit 0 set is refused and counted from the arm until the
+// sequence has ended, so a playing frame never loses its caches to a second
+// arm.
 module prefetcher
   import amber_pkg::*;
 (
@@ -39,7 +41,8 @@ module prefetcher
 
   input  logic [TONES-1:0]                       cache_run,
   input  logic [TONES-1:0][4:0]                  cache_count,
-  input  logic                                   reader_flush,
+  input  logic [TONES-1:0]                       cache_reader_flush,
+  input  logic                                   desc_reader_flush,
 
   input  logic                                   write_pending,
   input  logic [SEGMENT_ADDR_BITS-1:0]           write_segment,
@@ -88,10 +91,26 @@ module prefetcher
   logic [TONES-1:0] in_flight;
 
   logic restart;
+  logic desc_room;
+  logic [TONES-1:0][2:0] credit;
   logic all_done;
   logic [3:0] landing_tone;
   logic landing;
   logic latch_end;
+
+  // return stage from the caches
+  logic [TONES-1:0][4:0] returned_count;
+  logic [TONES-1:0] returned_run;
+  logic [TONES-1:0] returned_reader_flush;
+  logic reader_flush;
+
+  always_ff @(posedge clk) begin
+    returned_count <= cache_count;
+    returned_run <= cache_run;
+    returned_reader_flush <= cache_reader_flush;
+  end
+
+  assign reader_flush = desc_reader_flush || |returned_reader_flush;
 
   // The flush is registered because it reaches every cache and most of the
   // prefetcher, and restart follows it in the same cycle.
@@ -125,11 +144,25 @@ module prefetcher
   assign restart = flush;
   assign busy = state != IDLE;
 
-  // Every tone of the gate fetched, taken a cycle late. Nothing is granted
-  // once it holds in FETCH, and it is low in the first FETCH cycle, because
-  // it was formed in LATCH.
+  // The descriptor FIFO takes the flush two cycles after the restart, and its
+  // ready is ignored until then, so a latch never starts on the room it had
+  // before the flush.
+  logic [1:0] flush_travel;
+
   always_ff @(posedge clk) begin
-    all_done <= !rst && !restart && state == FETCH && &done && in_flight == '0;
+    if (rst) flush_travel <= '0;
+    else flush_travel <= {flush_travel[0], flush};
+  end
+
+  assign desc_room = desc_ready && flush_travel == '0;
+
+  // Every tone of the gate fetched and counted by its cache, taken a cycle
+  // late. Nothing is granted once it holds in FETCH, and it is low in the
+  // first FETCH cycle, because it was formed in LATCH. The credits are part
+  // of it so that the armed check below sees the last gate of a pass settled
+  // while the walk is still in FETCH.
+  always_ff @(posedge clk) begin
+    all_done <= !rst && !restart && state == FETCH && &done && in_flight == '0 && credit == '0;
   end
 
   // table reads: sequence entry at step 0, directory from step 4
@@ -147,7 +180,7 @@ module prefetcher
   always_ff @(posedge clk) begin
     latch_end <= !rst && !restart && state == LATCH && step == 5'd22;
   end
-  assign latch_request = (state == WAIT && desc_ready) || state == LATCH;
+  assign latch_request = (state == WAIT && desc_room) || state == LATCH;
 
   assign desc_push = latch_end;
 
@@ -177,7 +210,7 @@ module prefetcher
       case (state)
         WAIT: begin
           step <= '0;
-          if (latch_grant && desc_ready) state <= LATCH;
+          if (latch_grant && desc_room) state <= LATCH;
         end
         LATCH: begin
           step <= step + 1'b1;
@@ -215,6 +248,39 @@ module prefetcher
     end
   end
 
+  // Credits. A read grant adds one to its tone, and the burst's word 3 takes
+  // it away in the first cycle in which the returned fill holds the burst:
+  // word 3 leaves the tag pipeline in cycle c, is written into the cache at
+  // the edge c + 3 and returned in cycle c + 5. A restart kills the tags
+  // together with their credits.
+  logic [TONES-1:0][4:0] arbiter_fill;
+  logic [3:0] release_valid;
+  logic [3:0] release_tone [4];
+  logic read_grant;
+  logic [3:0] pick_tone;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) release_valid <= '0;
+    else release_valid <= {release_valid[2:0], return_valid && return_word == 2'd3};
+    release_tone[0] <= return_tone;
+    for (int i = 1; i < 4; i++) release_tone[i] <= release_tone[i-1];
+  end
+
+  // The sum is registered, so it misses a grant of the cycle before. That
+  // tone is in flight and not eligible until its word 3 returns, long after.
+  for (genvar t = 0; t < TONES; t++) begin : g_credit
+    logic granted;
+    logic released;
+    assign granted = read_grant && pick_tone == 4'(t);
+    assign released = release_valid[3] && release_tone[3] == 4'(t);
+    always_ff @(posedge clk) begin
+      if (rst || restart) credit[t] <= '0;
+      else if (granted && !released) credit[t] <= credit[t] + 1'b1;
+      else if (released && !granted) credit[t] <= credit[t] - 1'b1;
+      arbiter_fill[t] <= returned_count[t] + 5'(credit[t]);
+    end
+  end
+
   // Arbiter, four register stages: eligible caches and their fill, the fill
   // levels present, the lowest level, the caches at that level. The last stage
   // drops any tone in flight or granted in that cycle, so a result a few
@@ -236,17 +302,14 @@ module prefetcher
   logic [15:0] after_last;
   logic [3:0] winner_tone;
   logic winner_valid;
-  logic read_grant;
   logic write_grant;
 
   for (genvar t = 0; t < TONES; t++) begin : g_candidate
-    logic [4:0] count;
-    assign count = cache_count[t];
     always_ff @(posedge clk) begin
-      eligible_0[t] <= state == FETCH && !restart && !done[t] && !in_flight[t] && cache_run[t]
-                       && !count[4];
-      level_0[t] <= 16'(1) << count[3:0];
-      fill_0[t] <= count[3:0];
+      eligible_0[t] <= state == FETCH && !restart && !done[t] && !in_flight[t] && returned_run[t]
+                       && !arbiter_fill[t][4];
+      level_0[t] <= 16'(1) << arbiter_fill[t][3:0];
+      fill_0[t] <= arbiter_fill[t][3:0];
       eligible_1[t] <= eligible_0[t];
       eligible_2[t] <= eligible_1[t];
       match_3[t] <= eligible_2[t] && fill_2[t] == lowest_2 && idle[t];
@@ -287,7 +350,6 @@ module prefetcher
   // grant. The ready, the hold and the flush still gate the grant itself.
   logic pick_read;
   logic pick_write;
-  logic [3:0] pick_tone;
   logic [SEGMENT_ADDR_BITS-1:0] pick_segment;
 
   always_ff @(posedge clk) begin
@@ -397,9 +459,9 @@ module prefetcher
   end
 
   // armed: a pass is ready once its first gate is latched and every cache is
-  // full or holds every segment latched for its tone. The tone flags and the
-  // fetch state are taken a cycle late together, so the flags of the gate
-  // before never count once the next one is latched.
+  // full or holds every segment latched for its tone, counted by the cache.
+  // The tone flags and the fetch state are taken a cycle late together, so
+  // the flags of the gate before never count once the next one is latched.
   logic [TONES-1:0] tone_ready;
   logic fetch_seen;
   logic [4:0] passes_ready;
@@ -408,7 +470,8 @@ module prefetcher
 
   for (genvar t = 0; t < TONES; t++) begin : g_ready
     always_ff @(posedge clk) begin
-      tone_ready[t] <= (done[t] && !in_flight[t]) || (cache_run[t] && cache_count[t][4]);
+      tone_ready[t] <= (done[t] && !in_flight[t] && credit[t] == '0)
+                       || (returned_run[t] && arbiter_fill[t][4]);
     end
   end
 

@@ -2,6 +2,8 @@
 // block 1 reads, and shares the tables between the prefetcher, the command
 // executor and register reads. A reset request is applied only once the
 // controller has finished its burst, so a segment is never half written.
+// Everything it sends to the caches leaves from a send register here, because
+// the caches sit beside their tones across the die.
 module sram_core
   import amber_pkg::*;
 (
@@ -33,8 +35,10 @@ module sram_core
 
   input  logic [TONES-1:0]              cache_run,
   input  logic [TONES-1:0][4:0]         cache_count,
-  input  logic                          reader_flush,
-  output logic                          flush,
+  input  logic [TONES-1:0]              cache_reader_flush,
+  input  logic                          desc_reader_flush,
+  output logic                          cache_reset,
+  output logic                          cache_flush,
   output logic [TONES-1:0]              cache_write,
   output logic [35:0]                   cache_word,
 
@@ -347,6 +351,9 @@ module sram_core
   logic [1:0] return_word;
   logic [35:0] return_data;
 
+  logic flush;
+  logic [TONES-1:0] return_strobe;
+
   prefetcher u_prefetcher (
     .clk(clk),
     .rst(rst),
@@ -373,7 +380,8 @@ module sram_core
     .desc_data(desc_data),
     .cache_run(cache_run),
     .cache_count(cache_count),
-    .reader_flush(reader_flush),
+    .cache_reader_flush(cache_reader_flush),
+    .desc_reader_flush(desc_reader_flush),
     .write_pending(write_pending),
     .write_segment(write_segment),
     .write_taken(write_taken),
@@ -409,10 +417,31 @@ module sram_core
     .return_tone(return_tone),
     .return_word(return_word),
     .return_data(return_data),
-    .return_strobe(cache_write)
+    .return_strobe(return_strobe)
   );
 
-  assign cache_word = return_data;
+  // send stage to the caches and the descriptor FIFO
+  // The registers are kept, because synthesis would otherwise merge them with
+  // registers of the same input in the prefetcher.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic reset_send = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  (* keep *) logic flush_send;
+  (* keep *) logic [TONES-1:0] write_send;
+  (* keep *) logic [35:0] word_send;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_send <= reset_applied;
+    flush_send <= flush;
+    write_send <= return_strobe;
+    word_send <= return_data;
+  end
+
+  assign cache_reset = reset_send;
+  assign cache_flush = flush_send;
+  assign cache_write = write_send;
+  assign cache_word = word_send;
 
   // register target
   typedef enum logic [1:0] {

@@ -57,8 +57,8 @@ module sram_subsystem
   logic command_pop;
   logic playing;
   logic armed;
-  logic flush;
-  logic reader_flush;
+  logic cache_reset;
+  logic cache_flush;
   logic desc_ready;
   /* verilator lint_off UNUSEDSIGNAL */
   logic desc_run;
@@ -79,7 +79,6 @@ module sram_subsystem
   logic [35:0] sram_read_data;
 
   assign sram_in_reset = rst;
-  assign reader_flush = desc_reader_flush || |cache_reader_flush;
 
   command_fifo u_command_fifo (
     .ctl_clk(ctl_clk),
@@ -111,10 +110,22 @@ module sram_subsystem
 
   sync_bit u_playing (.clk(sram_clk), .rst(rst), .d(playing_held), .q(playing));
   sync_bit u_armed (.clk(dsp_clk), .rst(dsp_rst), .d(armed), .q(armed_dsp));
-  // the ready flag is a flop of sram, so the synchronizer follows no logic
+  // The ready flag is a flop of sram, so the synchronizer follows no logic.
+  // It takes the reset through a send and a landing stage of its own, so it
+  // falls on the edge at which the caches raise their flush requests.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic ready_reset_send = 1'b1;
+  (* keep *) logic ready_reset_landed = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic ready;
 
-  always_ff @(posedge sram_clk) ready <= !rst;
+  (* keep *)
+  always_ff @(posedge sram_clk) begin
+    ready_reset_send <= rst;
+    ready_reset_landed <= ready_reset_send;
+  end
+
+  always_ff @(posedge sram_clk) ready <= !ready_reset_landed;
 
   sync_bit u_ready (.clk(dsp_clk), .rst(dsp_rst), .d(ready), .q(sram_ready_dsp));
 
@@ -140,8 +151,10 @@ module sram_subsystem
     .desc_data(desc_push_data),
     .cache_run(cache_run),
     .cache_count(cache_count),
-    .reader_flush(reader_flush),
-    .flush(flush),
+    .cache_reader_flush(cache_reader_flush),
+    .desc_reader_flush(desc_reader_flush),
+    .cache_reset(cache_reset),
+    .cache_flush(cache_flush),
     .cache_write(cache_write),
     .cache_word(cache_word),
     .sram_command_valid(sram_command_valid),
@@ -155,8 +168,8 @@ module sram_subsystem
   for (genvar t = 0; t < TONES; t++) begin : g_cache
     segment_cache u_cache (
       .sram_clk(sram_clk),
-      .sram_rst(rst),
-      .flush(flush),
+      .sram_rst(cache_reset),
+      .flush(cache_flush),
       .word_valid(cache_write[t]),
       .word_data(cache_word),
       .run(cache_run[t]),
@@ -172,8 +185,8 @@ module sram_subsystem
 
   descriptor_fifo u_descriptors (
     .sram_clk(sram_clk),
-    .sram_rst(rst),
-    .flush(flush),
+    .sram_rst(cache_reset),
+    .flush(cache_flush),
     .push(desc_push),
     .push_data(desc_push_data),
     .ready(desc_ready),
