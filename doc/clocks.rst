@@ -383,7 +383,11 @@ net, ``dsp_rst`` included. The fan-out of each copy after synthesis is
 listed in ``runs/reset-tree/``.
 
 The sram output is a request, which the sram core applies after its current
-burst. A link domain reset reaches its logic only while its link clock runs,
+burst. The core sends the applied reset to the caches and the descriptor
+FIFO through a send and a landing register, and the ready flag that dsp
+synchronizes takes it through two registers of its own, so it falls on the
+sram edge at which the caches raise their flush requests, three edges after
+the core applied the reset. A link domain reset reaches its logic only while its link clock runs,
 which it does once the divider sequencer has started it. The divider
 alignment and ALIGN_SLIPS follow the PLL lock, not the domain reset.
 Likewise the rgmii_rx reset reaches its logic only while RXC runs. RXC

@@ -381,6 +381,15 @@ Address                    Name               Access  Reset       Fields
                                                                   triggers, 32 bits, wrapping
 =========================  =================  ======  ==========  ==============================
 
+DSP_STATUS bit 0 (armed) is the gate sequencer's start flag. It is set while
+the pass is armed on sram, the first descriptor is at the descriptor FIFO's
+reader and every tone that the first gate plays shows a segment at its
+cache's reader, and a start trigger is accepted only while it is set. It
+rises a few dsp cycles after PREFETCH_STATUS bit 0, the sram side's armed
+flag, and at most 100 ns after the last burst of the pass is written
+("Design specification", section "Arming and the start trigger"). STATUS
+bit 8 of block 0 shows the same flag.
+
 Every block 2 register returns to its reset value with a dsp reset, and the
 capture buffers keep their contents. UPD_SUBMIT is acknowledged only when
 its outcome is known, at least 13 dsp cycles after it reaches dsp. In

@@ -577,14 +577,64 @@ Arming and the start trigger
 ----------------------------
 
 An arm write (ARM with bit 0 set) flushes every cache and the descriptor FIFO
-and restarts the prefetcher at entry 0. The controller is armed when the
-first descriptor is in the descriptor FIFO and every cache either is full or
-holds every segment the prefetcher has latched for its tone. A start trigger
-(trigger input 0) is accepted only when the controller is armed, not playing
-and the frame is not lost. A start trigger whose rising edge is seen in dsp
-sample ``m`` makes sample ``m + L_start`` the first sample of the frame
-(frame time 0). A start trigger that is not accepted is counted in the
-refused-trigger counter and changes nothing else.
+and restarts the prefetcher at entry 0. The prefetcher arms the pass on sram
+once the first descriptor is in the descriptor FIFO and every tone is ready.
+A tone is ready when its fetch for the gate is done, no burst of it is in
+flight and it holds no credit, so that every burst has landed in its cache
+and been counted there, or when its returned run flag is set and its
+arbiter's fill is 16 (section "SRAM and prefetch").
+
+Whether a start trigger is accepted is decided on dsp. The gate sequencer
+registers ``start_ready`` in every dsp cycle from three conditions:
+
+* the pass is armed on sram (``armed``, through two synchronizer flops),
+* the first descriptor is shown at the descriptor FIFO's reader,
+* every tone that the first gate plays shows a segment at its cache's reader
+  (``seg_valid``). A tone plays in the gate when its segment count is nonzero
+  and the gate's duration is nonzero.
+
+DSP_STATUS bit 0 and STATUS bit 8 (armed) show ``start_ready``, and the phase
+step rule reads the same flag. A start trigger (trigger input 0) is accepted
+only while ``start_ready`` is set, no frame plays, the frame is not lost and
+sram is out of reset. A start trigger whose rising edge is seen in dsp sample
+``m`` makes sample ``m + L_start`` the first sample of the frame (frame time
+0). It is accepted when ``start_ready`` is set in cycle 0 of sample ``m + 1``,
+where the sequencer plans that sample. A start trigger that is not accepted
+is counted in the refused-trigger counter and changes nothing else.
+
+The time from arming to the first start trigger that can be accepted follows
+from two paths. We count from sram edge ``w``, at which word 3 of the last
+burst of the pass is written into its cache:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - the burst's credit released, the tone counted as ready
+     - ``w + 2`` and ``w + 3`` (sram)
+   * - the pass counted ready, ``armed`` set
+     - ``w + 4`` and ``w + 5`` (sram)
+   * - ``armed`` through the synchronizer
+     - the second dsp edge after ``w + 5``
+   * - the cache's write pointer through its synchronizer and decode
+     - the third dsp edge after ``w``
+   * - the segment read from the block RAM (four words) and shown
+     - the eighth dsp edge after ``w``
+   * - ``start_ready`` set
+     - one dsp edge after the later of the two paths
+
+Five sram cycles are 41.7 ns, so ``armed`` arrives on dsp by the sixth dsp
+edge after ``w``, and the segment path is the longer one when the last burst
+carries the first segment of its tone. ``start_ready`` is then set on the
+ninth dsp edge after ``w``, at most 100 ns after the write. When every tone's
+first segment is already shown, it is set on the third dsp edge after ``armed``
+rises on sram, at most 33.3 ns (one sample) later. In both cases a start
+trigger seen in the sample in which ``start_ready`` rises is accepted, and a
+rise on the edge that begins cycle 0 of a sample counts for the sample before
+it. A host that waits for STATUS or DSP_STATUS to show armed before it
+triggers therefore never has its start refused for a cache that is still
+filling.
 
 An arm write is refused from the arm until its sequence has ended. That is
 while the first pass is prepared, while the controller is armed, while a
@@ -702,10 +752,11 @@ not load when:
 A segment that does not load plays zero amplitude, and its offset cannot be
 seen. The RTL and the model follow this rule.
 
-An sram reset in play empties the caches as its ramp starts. The segments
-due in step 0 of the ramp still load when dsp took the reset in the step
-cycle of the sample before, and underrun when it took it in cycle 0 or 1
-("Resets" gives the cycles). Every segment due after step 0 and before the
+An sram reset in play empties the caches as its ramp starts, because the
+ready flag that dsp watches and the caches' flush requests change on one
+sram edge. The segments due in step 0 of the ramp still load when dsp took
+the reset in the step cycle of the sample before, and underrun when it took
+it in cycle 0 or 1 ("Resets" gives the cycles). Every segment due after step 0 and before the
 zero underruns, and a next entry due after step 0 finds no descriptor,
 which sets all sixteen UNDERRUN flags and ends the sequence. A gate due in step 0 still
 starts, and its first segments follow the rule for step 0.
@@ -744,17 +795,123 @@ The SRAM is a 1M×36 pipelined synchronous part with no bus turnaround cycles
 takes its data two clocks after its address. The controller runs on sram with
 four-word bursts, one address per clock.
 
-The arbiter fetches for the emptiest cache first, round robin among equals,
-with at most one burst in flight per tone. Host segment writes take a slot only
-when no cache needs a burst or while no gate plays. Each write is a whole
-segment, so a read burst sees a segment either wholly old or wholly new. While
-a gate plays, sixteen tones with 32-sample segments need 60 M words/s of the
-120 M/s; the rest is left to host writes.
-
 Each tone's cache is a 16-segment FIFO in one block RAM, written on sram and
 read on dsp with Gray-coded segment pointers. A reset of either side flushes
 both pointers through a handshake. Until both sides have confirmed, the
 reader sees the cache empty and the writer sees it full.
+
+Stages between the core and the caches
+--------------------------------------
+
+The controller, the prefetcher and the arbiter sit beside the SRAM pins at
+the top edge of the die, and each cache sits beside its tone, so most caches
+are far from the core. No sram path crosses that distance in one cycle with
+logic on it. Every signal from the core to a cache leaves from a send
+register in the core and is taken into a landing register at the cache, and
+every flag from a cache to the prefetcher leaves from a register at the cache
+and is taken into a register at the prefetcher. The decode happens at either
+end, never on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Stages
+     - Seen at the far end
+   * - word strobe of the tone, word data
+     - core to cache
+     - send, land
+     - two sram cycles later than release 1.3
+   * - cache flush (the prefetcher's flush)
+     - core to caches and descriptor FIFO
+     - send, land
+     - two sram cycles later
+   * - sram reset
+     - core to caches and descriptor FIFO
+     - send, land
+     - two sram cycles later
+   * - fill count, run flag, reader-flush flag
+     - cache to prefetcher
+     - cache, prefetcher
+     - in cycle ``n``, the cache's values of cycle ``n − 2`` (the *returned*
+       fill, run and reader flush)
+
+All four forward signals take the same two stages, so a cache sees words,
+flushes and the reset in the order in which they left the core. The
+descriptor FIFO sits beside the core. Its reset and flush take the two stages
+as well, so that it flushes on the same edge as the caches, but its push and
+data do not, because a push follows a restart by at least 23 sram cycles.
+The prefetcher ignores the descriptor FIFO's ready for the two cycles after a
+restart, so a latch never starts on room that the FIFO had before the flush
+reached it. The descriptor FIFO's reader-flush flag reaches the prefetcher
+without the return stages.
+
+Credits and the arbiter's fill
+------------------------------
+
+The returned fill lags the cache by two cycles, and a burst reaches the cache
+some cycles after its grant, so the arbiter keeps a credit count per tone for
+the bursts that the returned fill does not yet show. A read grant adds one
+credit to its tone from the next cycle. When word 3 of the burst leaves the
+end of the controller's tag pipeline in cycle ``c``, it is written into the
+cache at edge ``c + 3``, and the returned fill holds it from cycle ``c + 5``.
+The tone enters a release pipeline in cycle ``c``, and its credit is taken
+away from cycle ``c + 5`` on, so the sum does not step when the burst is
+counted. A restart (the prefetcher's flush, which also kills the controller's
+bursts) and the sram reset clear the controller's tags, the release pipeline
+and every credit on the same edge, so a killed burst drops its tag and its
+credit together.
+
+The *arbiter's fill* of a tone is its returned fill plus its credits. It is
+registered, so it misses a grant of the cycle before, but that tone is in
+flight until its word 3 returns and cannot be picked before then. The
+arbiter fetches for the tone with the lowest arbiter's fill first, round
+robin among equals. A tone is eligible while its gate fetch is not done, its
+returned run flag is set, its arbiter's fill is below 16 (the cache's room)
+and no burst of it is in flight, at most one per tone between the grant and
+the return of word 3. The arbiter therefore never asks a cache for more than
+it has room for, and a write into a full cache is an error, not a word that
+the cache may drop. The gate walk moves to the next gate only when every
+tone of the gate is done, nothing is in flight and no credit is held.
+
+The counts agree in every sram cycle in which a cache's returned run flag is
+set, except in the cycle of a restart or of the first reset edge and the four
+cycles after it, in which the returned flags still show the cache before its
+flush::
+
+    returned fill + credits = the writer's fill (wr_count) two cycles
+                              earlier + the bursts granted to that cache
+                              whose word 3 had not been written into it
+                              by then
+
+SRAM efficiency
+---------------
+
+The controller starts a burst in the cycle in which the burst before gives
+its last address, so the SRAM can move one word per sram cycle, 120 M
+words/s. A sample is four sram cycles. Sixteen tones with 32-sample segments
+need 16 bursts of four words every 128 sram cycles, which is 60 M words/s,
+half of the SRAM. The rest is left to host writes, which take a slot only
+when no cache needs a burst or while no gate plays. Each write is a whole
+segment, so a read burst sees a segment either wholly old or wholly new.
+
+The stages do not change how often a tone can be served. A grant in cycle
+``g`` returns word 3 from the tag pipeline in cycle ``g + 10``, which
+clears the tone's in-flight flag, and the arbiter's four stages and the pick
+can grant the tone again in cycle ``g + 17`` at the earliest, as in release
+1.3. That is one burst per tone in 17 cycles against the one in 128 that a
+tone needs. The credits cost no SRAM cycles. They only hold the room that a
+granted burst will take until the cache counts it, so the fill that the
+arbiter compares is never below the cache's own. What the stages cost is
+latency. A pop on dsp reaches the arbiter's fill three sram cycles later
+than in release 1.3 (the two return registers and the registered sum), and
+a granted burst lands in its cache two cycles later, so after a pop a full
+cache is refilled five sram cycles later than before. Its other 15 segments
+hold at least 15 × 128 sram cycles of play, so this never empties a cache.
+
+I/O
+---
 
 The SRAM clock is forwarded inverted through an ODDRX1F (D0 = 0, D1 = 1), so
 address, control and write data, which leave from I/O registers on sram,
@@ -1658,11 +1815,17 @@ cycle in which it arrives fixes which segments still load:
    * - reset applied in the sram core, once the burst in flight has ended
      - ``k``, at most seven sram cycles after the request (a write burst
        just granted)
+   * - the reset leaves the send register in the core, and a copy of it for
+       the ready flag
+     - ``k + 1`` (sram)
+   * - the reset lands at every cache, at the descriptor FIFO and in the
+       copy for the ready flag
+     - ``k + 2`` (sram)
    * - ready flag falls, and the caches and the descriptor FIFO raise their
        flush request
-     - ``k + 1`` (sram)
+     - ``k + 3`` (sram)
    * - ``sram_ready_dsp`` falls, and the FIFO readers see the request
-     - ``d``, the second dsp edge after ``k + 1``
+     - ``d``, the second dsp edge after ``k + 3``
    * - the sequencer takes the loss (frame lost, ramp cause), and every
        cache and the descriptor FIFO show empty
      - ``d + 1``
@@ -1676,11 +1839,16 @@ cycle in which it arrives fixes which segments still load:
      - the plan cycle of the sample before it from ``d + 2`` on, which is
        always the gate due in the sample after step 0
 
-The reset request comes from ctl, which has no fixed phase to the sample,
-so ``d + 1`` falls in each of the three dsp cycles. From the request to the
-last cycle before step 0 it takes at most eight sram and five dsp cycles
-(122 ns, under four samples), and the caches show empty to the players from
-step 0 or from the sample after it, never later.
+The ready flag and the flush requests change on the same sram edge, so dsp
+takes the loss in the cycle in which the FIFO readers start to show empty,
+as in release 1.3. The reset request comes from ctl, which has no fixed
+phase to the sample, so ``d + 1`` falls in each of the three dsp cycles.
+From the request to the last cycle before step 0 it takes at most ten sram
+cycles (seven to ``k`` and three to ``k + 3``) and five dsp cycles (two to
+``d``, one to ``d + 1`` and at most two more to the step cycle), which is
+83.3 + 55.6 = 138.9 ns, under five samples. The two stages add 16.7 ns to
+the 122.2 ns of release 1.3. The caches show empty to the players from step
+0 or from the sample after it, never later.
 
 Image identity
 ==============

@@ -24,10 +24,12 @@ Module                         Domain    Contents
                                          SPI frames through USRMCLK
 ``host_port``                  eth       Ethernet host port, block 6 registers
 ``jtag_bridge``                jtck/ctl  register access over JTAG (ER1), second bus master
-``sram_core``                  sram      controller, prefetcher, tables, arbiter
+``sram_core``                  sram      controller, prefetcher, tables, arbiter,
+                                         send registers to the caches
 ``table_ram``                  sram      table block RAMs with output registers
 ``command_fifo``               ctl/sram  posted command FIFO
-``segment_cache``              sram/dsp  16-segment FIFO per tone
+``segment_cache``              sram/dsp  16-segment FIFO per tone, landing and
+                                         return registers
 ``descriptor_fifo``            sram/dsp  gate descriptors
 ``sram_io``                    sram      I/O registers, forwarded clock
 ``dsp_core``                   dsp       sequencer, players, ramp, capture, registers
@@ -202,8 +204,46 @@ Each of the sixteen caches shows its oldest segment (show-ahead):
 ``seg_valid``, ``seg_data`` (144 bits, word 0 in 35:0) and ``seg_pop``. The
 descriptor FIFO does the same with ``desc_valid``, ``desc_data`` (type
 ``descriptor_t`` in the package) and ``desc_pop``, and ``desc_flush`` empties
-it and every cache from the dsp side. ``armed`` is the sram side's armed flag
-synchronized into dsp.
+it and every cache from the dsp side. ``armed_dsp`` is the sram side's armed
+flag synchronized into dsp. The gate sequencer combines it with
+``desc_valid`` and the ``seg_valid`` of every tone that the first gate plays
+into its register ``start_ready``, which gates the start trigger and is the
+``armed`` that ``dsp_core`` reports.
+
+Core to caches in sram
+======================
+
+The caches are placed beside their tones, across the die from
+``sram_core``, so every signal between them runs from a register to a
+register. ``sram_core`` sends from registers of its own, and each
+``segment_cache`` lands what it receives in registers before any decode
+(``reset_landed``, ``flush_landed``, ``word_valid_landed``,
+``word_data_landed``). Its run flag, fill count and reader-flush flag leave
+from registers at the cache, and the prefetcher registers them again
+(``returned_run``, ``returned_count``). The descriptor FIFO lands the reset
+and the flush in the same way. These registers are marked keep, because the
+sixteen landing copies of a net have the same input, and synthesis would
+otherwise merge them into one register beside a single cache.
+
+==============================  =====  ===================================================
+``sram_core`` port              Dir    Meaning
+==============================  =====  ===================================================
+``cache_reset``                 out    sram reset, send register
+``cache_flush``                 out    the prefetcher's flush, send register
+``cache_write[15:0]``           out    word strobe per tone, send register of the
+                                       controller's ``return_strobe``
+``cache_word[35:0]``            out    returned SRAM word, send register
+``cache_run[15:0]``             in     each cache's run flag, from its return register
+``cache_count[15:0][4:0]``      in     each cache's fill count, from its return register
+``cache_reader_flush[15:0]``    in     each cache's reader-flush flag, from its return
+                                       register
+``desc_reader_flush``           in     the descriptor FIFO's reader-flush flag, direct
+==============================  =====  ===================================================
+
+A word, a flush or the reset therefore reaches a cache two sram cycles after
+it leaves the controller or the prefetcher, and the prefetcher sees a cache's
+flags two cycles after the cache had them. The arbiter's credits cover the
+bursts in between ("Design specification", section "SRAM and prefetch").
 
 Ring write port in dsp
 ======================
@@ -243,7 +283,7 @@ Port                                  Dir    Domain      Meaning
 ``desc_pop``                          in     dsp
 ``desc_flush``                        in     dsp         one-cycle pulse, the ramp ended the sequence; flushes
                                                          the descriptor FIFO and every cache
-``armed_dsp``                         out    dsp         armed flag
+``armed_dsp``                         out    dsp         the sram side's armed flag, synchronized
 ``sram_ready_dsp``                    out    dsp         sram out of reset
 ``playing_dsp``                       in     dsp         a frame is running (gate or wait)
 ``sram_clk_out``                      out    pin         forwarded inverted clock (ODDRX1F)
@@ -271,8 +311,8 @@ Port                                  Dir    Domain      Meaning
 ``playing_dsp``
 ``reference_loss``                    in     dsp         synchronized loss (reference, PLL or phase mismatch)
 ``rearm``                             in     dsp         one-cycle pulse, host re-arm accepted by ctl
-``frame_lost``, ``armed``,            out    dsp         status levels
-``playing``, ``waiting``
+``frame_lost``, ``armed``,            out    dsp         status levels; ``armed`` is the sequencer's
+``playing``, ``waiting``                                 ``start_ready``
 ``error_summary``                     out    dsp         any sticky dsp error set
 ``reg_*``                             both   dsp         register target port of block 2
 ``cap_clk``, ``cap_rst``              in     ctl

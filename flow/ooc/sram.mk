@@ -31,7 +31,7 @@ $(OOC_SRAM_DIR)/clocks.py: flow/ooc/sram.mk
 	  'ctx.addClock("ctl_clk", 67)' > $@
 
 $(OOC_SRAM_DIR)/report.json: $(OOC_SRAM_DIR)/sram_subsystem.json $(OOC_SRAM_DIR)/clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $(OOC_SRAM_SEED) \
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 160 --seed $(OOC_SRAM_SEED) \
 	  --json $< --pre-pack $(OOC_SRAM_DIR)/clocks.py --report $@.part \
 	  --log $(OOC_SRAM_DIR)/pnr.log -q
 	mv $@.part $@

@@ -316,3 +316,96 @@ Every clock passes on every seed. The subsystem takes 4239 TRELLIS_COMB,
 7726 FF, 87 TRELLIS_RAMW and 29 DP16KD.
 Seed 1 is limited by the command FIFO's read side, from the decoded write
 pointer into the block RAM's read enable (1.55 ns logic, 4.53 ns routing).
+
+## Release 1.4: registered paths to the caches
+
+In release 1.3 the controller's word strobes, the word, the flush and the
+reset went from the core at the top edge to the sixteen caches in one sram
+cycle, and each cache's fill came back the same way into the arbiter's
+compare. The full design missed sram on some seeds on that structure (known
+issue 16), with 1.12 ns of logic and 7.31 ns of routing from the reset
+through the flush and the landing decode into the cache count enables. Now
+every one of these signals leaves from a send register in `sram_core` and
+lands in a register at the cache, the fills come back through a register at
+the cache and one at the prefetcher, and the arbiter adds a credit per
+granted burst until the returned fill counts it ("Design specification",
+section "SRAM and prefetch"). The ready flag for dsp takes the reset through
+two registers of its own.
+
+`flow/ooc/sram.mk` now also gives nextpnr `--freq 160`, the target that
+`clocks.py` already sets for sram. The run synthesizes `sram_subsystem`
+whole, so the sixteen caches (16 of the 29 DP16KD) and the descriptor FIFO
+(in the 87 distributed RAM cells) are part of it, as before. Out of context
+nextpnr places the caches wherever it likes, near the core, so this run
+cannot show the distance across the die that the full design has. It shows
+that the new logic at either end meets the target.
+
+    make -f flow/ooc/sram.mk BUILD=build/ooc-b-sN ooc-sram OOC_SRAM_SEED=N
+
+for seeds 1 and 2 side by side, on commit ed23614 (after) and on an export of
+commit 08f2f74, release 1.3's RTL, with the same make file (before):
+
+| Clock | Target (MHz) | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after |
+|---|---:|---:|---:|---:|---:|
+| sram | 160 | 164.31 | 165.34 | 166.78 | 169.00 |
+| sram_rd | 160 | 356.89 | 349.16 | 430.66 | 352.11 |
+| dsp | 120 | 147.93 | 149.72 | 161.81 | 151.45 |
+| ctl | 67 | 232.50 | 226.86 | 228.52 | 226.24 |
+
+Every clock passes on both seeds, before and after. The before figures equal
+those of the section "Release RTL" above. Seed 1 is now limited by the gate
+walk, from the latched gate duration through the segment bookkeeping into
+`done`, and seed 2 by the flush through the read grant and the tone decode,
+which the credit update now shares with the arbiter's last stage:
+
+    clk-to-q  0.40  0.40 Source u_core.u_prefetcher.gate_duration_TRELLIS_FF_Q_14.Q
+    ...
+    setup     0.00  6.05 Source u_core.u_prefetcher.done_TRELLIS_FF_Q.DI
+    1.48 ns logic, 4.57 ns routing
+
+    clk-to-q  0.40  0.40 Source u_core.u_prefetcher.flush_TRELLIS_FF_Q.Q
+    routing   1.13  1.52 Net u_core.flush (44,19) -> (56,21)
+    logic     0.18  1.71 Source u_core.u_prefetcher.read_grant_LUT4_Z.F
+    ...
+    setup     0.00  5.92 Source u_core.u_prefetcher.after_3_TRELLIS_FF_Q_2.DI
+    1.48 ns logic, 4.44 ns routing
+
+Before, seed 1 was limited by the command FIFO's decoded write pointer into
+its block RAM's read enable (1.55 ns logic, 4.53 ns routing) and seed 2 by the
+directory commit flag into the reset of the command stage's spare entry. dsp
+is limited on seed 1 by a cache's block RAM output into its assembly
+register (4.26 ns clock to output, 2.42 ns routing) and on seed 2 by a
+cache's decoded write pointer into its read pointer enable, paths on the
+read side that the change does not touch.
+
+An earlier version of the same RTL, without the credits in the gate walk's
+end of gate (see below), gave 166.1 and 171.6 MHz on sram for seeds 1 and 2.
+
+Yosys `stat` of the synthesized subsystem (the `synth.log` of each run):
+
+| Cell | Before | After |
+|---|---:|---:|
+| LUT4 | 2,793 | 2,930 |
+| CCU2C | 313 | 361 |
+| TRELLIS_FF | 7,726 | 8,759 |
+| TRELLIS_DPR16X4 | 87 | 87 |
+| DP16KD | 29 | 29 |
+
+nextpnr packs these into 4,239 and 4,536 TRELLIS_COMB. The 1,033 new
+flip-flops are mostly the landing registers (39 per cache, 624 in all), the
+cache's return registers and their copies at the prefetcher (112 each), the
+send registers (54), the arbiter's registered fills (80) and the credits
+(48). The landing, send and ready-flag registers are marked keep. A
+synthesis of the same RTL with the attribute taken out gave 8,185 flip-flops,
+574 fewer, because yosys merges the landing copies of each sent net into one
+register, which would sit beside one cache and route to the other fifteen.
+
+The first version of the RTL armed no pass in the cases: the gate walk left
+a gate once nothing was in flight, a few cycles before the last credit was
+released, so the armed check never saw every tone ready while the walk was
+still in that gate. The walk now also waits until no credit is held.
+
+Lint, the 52 cases (`make sim`) and the unit benches (`make sim-unit`) pass
+on commit ed23614. The full place and route was not run on this RTL, so
+whether sram now meets 120 MHz on every seed of the full design is not yet
+known.
