@@ -839,9 +839,9 @@ end, never on the way.
 
 All four forward signals take the same two stages, so a cache sees words,
 flushes and the reset in the order in which they left the core. The
-descriptor FIFO sits beside the core. Its reset and flush take the two stages
-as well, so that it flushes on the same edge as the caches, but its push and
-data do not, because a push follows a restart by at least 23 sram cycles.
+descriptor FIFO's reset and flush take the two stages as well, so that it
+flushes on the same edge as the caches. Its push and data do not, because a
+push follows a restart by at least 23 sram cycles.
 The prefetcher ignores the descriptor FIFO's ready for the two cycles after a
 restart, so a latch never starts on room that the FIFO had before the flush
 reached it. The descriptor FIFO's reader-flush flag reaches the prefetcher

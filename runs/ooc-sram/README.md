@@ -405,7 +405,31 @@ a gate once nothing was in flight, a few cycles before the last credit was
 released, so the armed check never saw every tone ready while the walk was
 still in that gate. The walk now also waits until no credit is held.
 
-Lint, the 52 cases (`make sim`) and the unit benches (`make sim-unit`) pass
-on commit ed23614. The full place and route was not run on this RTL, so
-whether sram now meets 120 MHz on every seed of the full design is not yet
-known.
+Lint, the 52 cases (`make sim`), the host cases (`make sim-host`, 35), the
+unit benches (`make sim-unit`, 9) and the four-state run (`make sim-x`) pass
+on commit ed23614.
+
+We also placed and routed the whole design of commit ed23614 on seeds 1 and
+3 side by side, with the records kept in the build folder (`make -j2
+pnr-seed-1 pnr-seed-3 PNR_RECORDS=build/pnr-records`), because seed 3 was
+the one that missed sram in the release run (118.33 MHz, known issue 16):
+
+| Seed | sram (MHz) | sram slack (ns) | Limit on sram | Other clocks |
+|---:|---:|---:|---|---|
+| 1 | 124.24 | 0.284 | gate duration into `done`, 1.48 ns logic, 6.57 ns routing | all pass, 1101 s |
+| 3 | 138.24 | 1.100 | gate duration into `done`, 1.65 ns logic, 5.58 ns routing | rx_clk 119.98 MHz against 125 (fail), 1244 s |
+
+Neither seed is limited on sram by a path between the core and a cache. The
+remaining sram limit is the prefetcher's own gate bookkeeping, whose logic
+nextpnr spread from row 9 to row 73 on seed 1:
+
+    clk-to-q  0.40  0.40 Source u_sram.u_core.u_prefetcher.gate_duration_TRELLIS_FF_Q_17.Q
+    routing   1.92  4.69 Net ... (55,9) -> (55,47)
+    routing   1.13  6.00 Net ... (55,47) -> (55,73)
+    routing   1.57  7.75 Net ... (55,73) -> (55,48)
+    setup     0.00  8.05 Source u_sram.u_core.u_prefetcher.done_TRELLIS_FF_Q_15.DI
+
+Seed 3 misses rx_clk in the host port's receive MAC, from `verdict` into
+the reset of one `rx_events` flip-flop that the placer put 65 rows away
+(4.84 ns of routing to (34,80)), a path that this change does not touch.
+Seeds 2 and 4 were not run, and these two runs are not a release record.
