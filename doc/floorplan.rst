@@ -17,7 +17,7 @@ beside PLL A (bank 7), and the triggers, markers, EEPROM, PHY control and
 lights on the bottom edge at the right (bank 4).
 
 Most of the design is placed freely by nextpnr. The place-and-route flow
-adds two kinds of region and one fixed LUT in a pre-place hook
+adds three kinds of region and one fixed LUT in a pre-place hook
 (``flow/regions.py``), which fails when a cell it constrains is not found or
 a count is wrong.
 
@@ -74,6 +74,21 @@ The registers and logic of each ion gather around its stretch. The top row
 stays free, because ions there pushed the SRAM prefetcher away from the
 SRAM pins (run 13), and the prefetcher registers the returned words once
 before it decodes them, so that it may sit some rows below the pins.
+
+SRAM core
+=========
+
+The SRAM core (the prefetcher and arbiter, the controller, the gate tables
+and the command stage) exchanges everything with the sixteen caches through
+registers at both ends ("Design specification", section "SRAM and
+prefetch"). Left free, the placer pulled the prefetcher's end of those
+registers towards the caches and spread its per-tone logic from row 18 to
+row 71, and sram missed inside the prefetcher on two seeds of run 28. The
+core's logic, flops and distributed RAM are kept to the tiles x 30 to 96,
+y 2 to 24, under the SRAM pins (columns 11 to 105 of the top edge). Its
+block RAMs and the caches stay free, so each cache's landing and return
+registers sit beside its block RAM and the wire between the two ends has a
+cycle of its own.
 
 Holdover switch
 ===============

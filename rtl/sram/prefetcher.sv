@@ -442,6 +442,17 @@ module prefetcher
     end
   end
 
+  // The zero compares are registered as the gate is latched, so the end of
+  // the latch sets done from flops alone (run 28: the compares of the
+  // duration and the counts were the longest sram path).
+  logic [TONES-1:0] count_zero;
+  logic gate_empty;
+
+  always_ff @(posedge clk) begin
+    if (landing) count_zero[landing_tone] <= tone_entry[SEGMENT_COUNT_BITS-1:0] == '0;
+    gate_empty <= gate_duration == '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       done <= '1;
@@ -449,7 +460,7 @@ module prefetcher
     end else begin
       if (latch_end) begin
         for (int t = 0; t < TONES; t++)
-          done[t] <= counts[t] == '0 || gate_duration == '0;
+          done[t] <= count_zero[t] || gate_empty;
       end
       if (update_valid)
         done[update_tone] <= update_left == '0 || update_elapsed >= ELAPSED_BITS'(gate_duration);
