@@ -92,8 +92,12 @@ module link_rx #(
     end
 
     if (index < 0) begin
-      if (!words[0][16])
+      if (!words[0][16]) begin
+        if (words[0][17] || words[0][15:0] != 16'd0 || words[1][15:0] != 16'd0 || words[2][15:0] != 16'd0 ||
+            words[3][15:0] != 16'd0)
+          tb_pkg::early_words[LINK] = tb_pkg::early_words[LINK] + 1;
         return;
+      end
       index = 0;
       tb_pkg::start_seen[LINK] = 1'b1;
       tb_pkg::start_time[LINK] = t;

@@ -19,4 +19,7 @@ package tb_pkg;
   int          status_mismatches [4];
   int          overflows [4];
 
+  // words with data or the gate-active flag before the first frame start
+  int          early_words [4];
+
 endpackage

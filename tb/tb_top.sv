@@ -49,6 +49,8 @@ module tb_top;
   localparam logic [19:0] REG_DSP_STATUS = 20'h2_0401;
   localparam logic [19:0] REG_ABORT = 20'h2_0400;
   localparam logic [19:0] REG_UNDERRUN = 20'h2_0403;
+  localparam logic [19:0] REG_FRAMES_STARTED = 20'h2_0406;
+  localparam logic [19:0] REG_TRIGGER_REFUSED = 20'h2_0407;
   localparam logic [19:0] REG_LINK_STATUS_L = 20'h3_0000;
   localparam logic [19:0] REG_LINK_STATUS_R = 20'h4_0000;
   localparam logic [19:0] REG_TAG_ERRORS_L = 20'h3_0002;
@@ -424,6 +426,149 @@ module tb_top;
     trigger[input_index] = 1'b1;
     #(TRIGGER_WIDTH_NS);
     trigger[input_index] = 1'b0;
+  endtask
+
+  // Start after armed (+start_after_armed=N). Trigger 0 rises at the falling
+  // dsp edge N cycles after armed_dsp rises, and the sample holding that edge
+  // becomes frame sample 0 when the controller takes the trigger. A refused
+  // trigger is followed by an ordinary start, which is then sample 0.
+  int      armed_start_cycles = -1;
+  realtime armed_rise_time = -1.0;
+  realtime armed_edge_time = -1.0;
+  longint  armed_edge_sample = -1;
+  bit      armed_start_refused = 1'b0;
+
+`ifndef AMBER_NETLIST
+  task automatic watch_armed();
+    realtime offset;
+    longint n;
+    if (dut.armed_dsp) begin
+      fail("armed_dsp is set before the case arms");
+      return;
+    end
+    @(posedge dut.armed_dsp);
+    armed_rise_time = $realtime;
+    repeat (armed_start_cycles)
+      @(posedge dut.dsp_clk);
+    @(negedge dut.dsp_clk);
+
+    // an edge just ahead of a sample start is seen in that sample
+    n = reference.sample_now();
+    if ($realtime - reference.sample_time(n) > SAMPLE_NS - DSP_CYCLE_NS / 2.0)
+      n = n + 1;
+    offset = $realtime - reference.sample_time(n);
+    armed_edge_sample = n;
+    armed_edge_time = $realtime;
+    frame_base = n;
+    first_trigger_sample_time = reference.sample_time(n);
+    tb_pkg::collect = 1'b1;
+    $display("%t armed_dsp rose at %.3f ns, trigger 0 after %0d dsp cycles, %.3f ns into sample %0d", $realtime,
+             armed_rise_time, armed_start_cycles, offset, n);
+    if (offset < -TRIGGER_SYNC_BEFORE_NS || offset > TRIGGER_SYNC_AFTER_NS)
+      fail($sformatf("the trigger after armed lies %.3f ns into its sample, outside the synchronous window", offset));
+    trigger[0] = 1'b1;
+    #(TRIGGER_WIDTH_NS);
+    trigger[0] = 1'b0;
+  endtask
+
+  // last rise of each cache reader's valid flag, for the margin to armed_dsp
+  // and of its first pop after the trigger
+  realtime reader_valid_time [16];
+  realtime reader_pop_time [16];
+
+  for (genvar t = 0; t < 16; t++) begin : g_reader
+    initial begin
+      reader_valid_time[t] = -1.0;
+      reader_pop_time[t] = -1.0;
+    end
+    always @(posedge dut.u_sram.g_cache[t].u_cache.seg_valid)
+      reader_valid_time[t] = $realtime;
+    always @(posedge dut.dsp_clk)
+      if (armed_edge_time >= 0.0 && reader_pop_time[t] < 0.0 && dut.u_sram.g_cache[t].u_cache.seg_pop)
+        reader_pop_time[t] = $realtime;
+  end
+
+  function automatic int cycles_from_armed(input realtime t);
+    return int'($floor((t - armed_rise_time) / DSP_CYCLE_NS + 0.5));
+  endfunction
+
+  task automatic show_reader_margin();
+    string text;
+    text = "";
+    for (int t = 0; t < 16; t++)
+      if (reader_valid_time[t] >= 0.0)
+        text = {text, $sformatf(" %0d:%0d/%0s", t, cycles_from_armed(reader_valid_time[t]),
+                                reader_pop_time[t] < 0.0 ? "-" : $sformatf("%0d", cycles_from_armed(reader_pop_time[t])))};
+    $display("cache readers, dsp cycles from armed_dsp rising to valid and to the first pop (tone:valid/pop):%s",
+             text == "" ? " none" : text);
+  endtask
+
+  // underruns as the dsp core flags them, by dsp sample from the frame start
+  int underrun_lines = 0;
+
+  always @(posedge dut.dsp_clk)
+    if (tb_pkg::collect && frame_base >= 0 && dut.u_dsp.underrun != '0 && underrun_lines < 32) begin
+      $display("%t underrun of tones 0x%04x in dsp sample %0d of the frame", $realtime, dut.u_dsp.underrun,
+               reference.sample_now() - frame_base - latency_start);
+      underrun_lines = underrun_lines + 1;
+    end
+`endif
+
+  // Waits for the edge after armed and decides from the links and the two
+  // counters whether the controller took it.
+  task automatic armed_start(input longint at);
+    logic [31:0] frames, refused;
+    realtime give_up;
+    bit ok;
+    if (at != 0) begin
+      fail("+start_after_armed places the first start only");
+      return;
+    end
+    give_up = $realtime + 200000.0;
+    while (armed_edge_time < 0.0 && $realtime < give_up)
+      #(100.0);
+    if (armed_edge_time < 0.0) begin
+      fail("armed_dsp did not rise within 200 us after the setup");
+      return;
+    end
+    wait_for_sample(armed_edge_sample + latency_pins + 8, 0.0, "start decision");
+`ifndef AMBER_NETLIST
+    show_reader_margin();
+`endif
+    read_register(REG_FRAMES_STARTED, frames);
+    read_register(REG_TRIGGER_REFUSED, refused);
+    if (tb_pkg::start_seen[0]) begin
+      $display("start %0d dsp cycles after armed: accepted, FRAMES_STARTED %0d, TRIGGER_REFUSED %0d",
+               armed_start_cycles, frames, refused);
+      if (frames != 32'd1 || refused != 32'd0)
+        fail("an accepted start must read FRAMES_STARTED 1 and TRIGGER_REFUSED 0");
+      start_trigger_times.push_back(armed_edge_time);
+      return;
+    end
+    armed_start_refused = 1'b1;
+    $display("start %0d dsp cycles after armed: refused, FRAMES_STARTED %0d, TRIGGER_REFUSED %0d",
+             armed_start_cycles, frames, refused);
+    if (frames != 32'd0 || refused != 32'd1)
+      fail("a refused start must read FRAMES_STARTED 0 and TRIGGER_REFUSED 1");
+    poll(REG_STATUS, 32'h100, 32'h100, 200000.0, "armed after the refused start", ok);
+    frame_base = reference.sample_now() + 6;
+    first_trigger_sample_time = reference.sample_time(frame_base);
+    fork
+      pulse_trigger(0, frame_base);
+    join_none
+  endtask
+
+  task automatic check_armed_start();
+    int early;
+    if (armed_start_cycles < 0)
+      return;
+    early = 0;
+    for (int link = 0; link < 4; link++)
+      early = early + tb_pkg::early_words[link];
+    $display("start after armed: %0s, %0d words with data or gate active before the frame start",
+             armed_start_refused ? "refused, then an ordinary start" : "accepted", early);
+    if (early > 0)
+      fail($sformatf("%0d link words carried data or gate active before the first frame start", early));
   endtask
 
   // block of a domain's registers, for the access checks around its reset
@@ -1096,19 +1241,23 @@ module tb_top;
           if (frame_base >= 0)
             wait_for_sample(dsp_sample(at), 0.0, "write", WRITE_SLACK_NS);
         OP_START: begin
-          if (frame_base < 0) begin
-            poll(REG_STATUS, 32'h100, 32'h100, 200000.0, "armed before the first start", ok);
-            if (latency_start < 0) begin
-              fail("latency_start is not set");
-              return;
+          if (armed_start_cycles >= 0 && start_trigger_times.size() == 0 && !armed_start_refused) begin
+            armed_start(at);
+          end else begin
+            if (frame_base < 0) begin
+              poll(REG_STATUS, 32'h100, 32'h100, 200000.0, "armed before the first start", ok);
+              if (latency_start < 0) begin
+                fail("latency_start is not set");
+                return;
+              end
+              frame_base = reference.sample_now() + 6 - at;
+              first_trigger_sample_time = reference.sample_time(frame_base + at);
+              tb_pkg::collect = 1'b1;
             end
-            frame_base = reference.sample_now() + 6 - at;
-            first_trigger_sample_time = reference.sample_time(frame_base + at);
-            tb_pkg::collect = 1'b1;
+            fork
+              pulse_trigger(0, frame_base + at);
+            join_none
           end
-          fork
-            pulse_trigger(0, frame_base + at);
-          join_none
         end
         OP_TRIGGER: begin
           if (latency_wait < 0) begin
@@ -2253,6 +2402,15 @@ module tb_top;
 
     bring_up();
     tb_pkg::sample_ns = reference.period / 3.0;
+    if ($value$plusargs("start_after_armed=%d", armed_start_cycles)) begin
+`ifdef AMBER_NETLIST
+      fail("+start_after_armed watches armed_dsp, which the netlist does not show");
+`else
+      fork
+        watch_armed();
+      join_none
+`endif
+    end
     if (failures == 0)
       run_operations();
 
@@ -2276,6 +2434,7 @@ module tb_top;
       check_readbacks();
       check_trigger_sweep();
       check_markers();
+      check_armed_start();
     end
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));
