@@ -789,6 +789,56 @@ Case                               What it checks
                                    markers of 72 frames
 =================================  ==================================================
 
+Start after armed
+=================
+
+With ``+start_after_armed=N`` the first start trigger of a case is not timed
+from a STATUS poll. The testbench watches ``armed_dsp``, the armed flag as
+the gate sequencer sees it after its synchronizer, and raises trigger 0 at
+the falling dsp edge N dsp cycles after the rising edge at which the flag
+rose, so N = 0 puts the trigger half a dsp cycle after the rise. An edge
+less than half a dsp cycle ahead of a sample start belongs to that sample,
+and the case fails when the edge lies outside the synchronous window of
+its sample. The first timed line must be ``at 0 start``, and the arm must
+come in the setup. The netlist has no such net, so the plusarg fails there.
+
+The controller may take the trigger or refuse it, and the testbench decides
+which from the links, LATENCY_PINS + 8 samples after the edge, and checks
+each outcome exactly:
+
+========  ===================================================================
+Outcome   Check
+========  ===================================================================
+accepted  a frame-start word has arrived, FRAMES_STARTED reads 1 and
+          TRIGGER_REFUSED 0, the sample holding the edge is frame sample 0,
+          and the play is compared with the model from there with the
+          latency check of every case
+refused   no frame-start word, FRAMES_STARTED reads 0 and TRIGGER_REFUSED 1,
+          STATUS still shows armed, and an ordinary start trigger follows
+          as the first start of any other case, which is then frame sample 0
+========  ===================================================================
+
+The model runs the case unchanged in both outcomes, because its sample 0 is
+always the trigger that the controller took. From the edge on, every link
+word before the first frame-start word must carry zero data and no
+gate-active flag, so a refused trigger must leave the outputs at zero. At
+the decision the log gives, for every cache whose reader valid flag
+(``seg_valid``) has risen, the dsp cycle of that rise and of the reader's
+first pop, both counted from the rise of ``armed_dsp``. The log also
+prints, in every case, each dsp cycle in which the dsp core flags an
+underrun, with the tones and the dsp sample counted from the frame start.
+
+The cases ``armed_start_four_NN`` and ``armed_start_sixteen_NN`` (N from 0
+to 12) are written by ``tb/armed_cases.py``. Gate 0 gives one 64-sample
+segment to each of tones 0 to 3 (ions 0 and 1), or to all sixteen tones, in
+a gate of 200 samples, and UNDERRUN must read 0 and FRAMES_STARTED 1 at
+sample 300. On a copy of the sequencer that refuses the first start edge
+the refused path passed, with a conditioning offset in the case it failed
+on the words before the frame start, and on a copy that also counts an
+accepted start as refused, with cache readers that show their segment 24
+dsp cycles late, it failed on TRIGGER_REFUSED, UNDERRUN and the samples.
+The runs on release 1.3 are recorded in ``runs/trigger-armed/``.
+
 Latencies and monitor times
 ===========================
 
