@@ -558,6 +558,19 @@ module tb_top;
     join_none
   endtask
 
+  int sram_reset_ops = 0;
+
+  task automatic check_sram_resets();
+`ifndef AMBER_NETLIST
+    $display("sram resets: %0d with the ready flag and the %0d flush requests on one edge, %0d misaligned, %0d writes into full caches",
+             sram_resets_aligned, FLUSH_REQUESTS, sram_alignment_errors, full_cache_writes);
+    if (full_cache_writes > 0)
+      fail($sformatf("%0d writes into full caches", full_cache_writes));
+    if (sram_reset_ops > 0 && sram_resets_aligned + sram_alignment_errors == 0)
+      fail("the case resets sram, but the ready flag never fell");
+`endif
+  endtask
+
   task automatic check_armed_start();
     int early;
     if (armed_start_cycles < 0)
@@ -635,6 +648,124 @@ module tb_top;
         note($sformatf("domain %0d answers %.0f ns after the release reply", domain, $realtime - released));
     end
   endtask
+
+  // +sram_reset_cycle=K: the case's sram resets are applied by forcing
+  // sram_rst_req at the falling sram edge after edge K of the sample, counted
+  // from the first sram edge in it, instead of through DOMAIN_RESET. A sample
+  // holds four sram cycles, so K = 0 to 5 move the reset across every dsp
+  // cycle of a sample. The block must refuse while it is held and answer
+  // again after the release, as for a reset through the host.
+  int sram_reset_cycle = -1;
+
+`ifndef AMBER_NETLIST
+  task automatic sram_reset_forced(input longint samples, input longint at);
+    logic [31:0] value;
+    logic [1:0] status;
+    realtime give_up, released;
+    longint n;
+    wait_for_sample(pins_sample(at), 0.0, "sram reset");
+    n = reference.sample_now();
+    repeat (sram_reset_cycle + 1)
+      @(posedge dut.sram_core_clk);
+    @(negedge dut.sram_core_clk);
+    force dut.sram_rst_req = 1'b1;
+    $display("%t sram reset request forced after sram edge %0d of sample %0d (case sample %0d)", $realtime,
+             sram_reset_cycle, n, at);
+    if (samples > 60) begin
+      #(1000.0);
+      finish_accesses();
+      bus_read(REG_PREFETCH_STATUS, value, status);
+      if (status != 2'd1)
+        fail($sformatf("block 1 returned status %0d while sram was held in reset, expected not ready", status));
+    end
+    wait_for_sample(pins_sample(at + samples), 0.0, "reset release", WRITE_SLACK_NS);
+    @(negedge dut.sram_core_clk);
+    release dut.sram_rst_req;
+    released = $realtime;
+    finish_accesses();
+    give_up = released + 100000.0;
+    do
+      bus_read(REG_PREFETCH_STATUS, value, status);
+    while (status == 2'd1 && $realtime < give_up);
+    if (status != 2'd0)
+      fail($sformatf("block 1 returned status %0d 100 us after the forced sram reset ended", status));
+  endtask
+
+  // where dsp sees the sram reset
+  always @(negedge dut.sram_ready_dsp)
+    if (tb_pkg::collect) begin
+      longint n;
+      n = reference.sample_now();
+      $display("%t sram_ready_dsp fell in dsp cycle %0d of sample %0d", $realtime,
+               int'($floor(($realtime - reference.sample_time(n)) / DSP_CYCLE_NS)), n);
+    end
+`endif
+
+`ifndef AMBER_NETLIST
+  // sram reset alignment and full caches, at every sram edge after bring-up
+  //
+  // When sram resets, the ready flag that feeds the dsp synchronizer must fall
+  // on the same sram edge on which the sixteen caches and the descriptor FIFO
+  // raise their flush request (writer_request), and no request may rise
+  // earlier while the core is in reset. A cache must never be written while
+  // its fill count is 16. The values after each rising edge are taken at the
+  // falling edge. +sram_check_skew=1 takes the ready flag a cycle late and
+  // -1 the requests, and +cache_full_count=N moves the full count, so that
+  // each check can be seen to fail.
+  localparam int FLUSH_REQUESTS = 17;
+
+  int  sram_check_skew = 0;
+  int  cache_full_count = 16;
+  bit  sram_checking = 1'b0;
+  int  sram_resets_aligned = 0;
+  int  sram_alignment_errors = 0;
+  int  full_cache_writes = 0;
+  logic [FLUSH_REQUESTS-1:0] flush_request;
+  logic [15:0] cache_write_full;
+
+  for (genvar t = 0; t < 16; t++) begin : g_cache_check
+    assign flush_request[t] = dut.u_sram.g_cache[t].u_cache.u_fifo.writer_request;
+    assign cache_write_full[t] = dut.u_sram.g_cache[t].u_cache.u_fifo.mem_write &&
+                                 32'(dut.u_sram.g_cache[t].u_cache.u_fifo.wr_count) == cache_full_count;
+  end
+  assign flush_request[16] = dut.u_sram.u_descriptors.u_fifo.writer_request;
+
+  bit ready_before, ready_now, ready_late, ready_delayed;
+  logic [FLUSH_REQUESTS-1:0] request_before, request_now, request_late, request_delayed;
+
+  always @(negedge dut.sram_core_clk) begin
+    ready_late = dut.u_sram.ready;
+    request_late = flush_request;
+    ready_before = ready_now;
+    request_before = request_now;
+    ready_now = sram_check_skew > 0 ? ready_delayed : ready_late;
+    request_now = sram_check_skew < 0 ? request_delayed : request_late;
+    ready_delayed = ready_late;
+    request_delayed = request_late;
+    if (sram_checking) begin
+      if (ready_before && !ready_now) begin
+        if (&request_now) begin
+          sram_resets_aligned = sram_resets_aligned + 1;
+        end else begin
+          fail($sformatf("the sram ready flag fell at %.3f ns without the flush requests 0x%05x (bit 16 the descriptor FIFO)",
+                         $realtime, ~request_now & {FLUSH_REQUESTS{1'b1}}));
+          sram_alignment_errors = sram_alignment_errors + 1;
+        end
+      end
+      if (ready_now && dut.u_sram.u_core.in_reset && (request_now & ~request_before) != '0) begin
+        fail($sformatf("flush requests 0x%05x rose at %.3f ns while sram was in reset and the ready flag was still set",
+                       request_now & ~request_before, $realtime));
+        sram_alignment_errors = sram_alignment_errors + 1;
+      end
+      if (cache_write_full != '0) begin
+        if (full_cache_writes < 8)
+          fail($sformatf("caches 0x%04x written at %.3f ns with a fill count of %0d", cache_write_full, $realtime,
+                         cache_full_count));
+        full_cache_writes = full_cache_writes + 1;
+      end
+    end
+  end
+`endif
 
   // After a restore the first re-arm must be refused, and STATUS must not
   // allow re-arming before the reference has been good for REF_GOOD_NS.
@@ -1272,7 +1403,17 @@ module tb_top;
           wait_for_sample(pins_sample(at), 0.0, "reset", WRITE_SLACK_NS);
           if (arg != 5)
             misalign_allowed = 1'b1;
-          domain_reset_op(arg, data, at);
+          if (arg == 1)
+            sram_reset_ops = sram_reset_ops + 1;
+          if (arg == 1 && sram_reset_cycle >= 0) begin
+`ifdef AMBER_NETLIST
+            fail("+sram_reset_cycle forces sram_rst_req, which the netlist does not show");
+`else
+            sram_reset_forced(data, at);
+`endif
+          end else begin
+            domain_reset_op(arg, data, at);
+          end
         end
         OP_REFERENCE:
           fork
@@ -2402,6 +2543,15 @@ module tb_top;
 
     bring_up();
     tb_pkg::sample_ns = reference.period / 3.0;
+`ifndef AMBER_NETLIST
+    if ($value$plusargs("sram_check_skew=%d", sram_check_skew))
+      $display("sram reset check: the %0s taken a cycle late", sram_check_skew > 0 ? "ready flag" : "flush requests");
+    if ($value$plusargs("cache_full_count=%d", cache_full_count))
+      $display("full-cache check at a fill count of %0d", cache_full_count);
+    sram_checking = 1'b1;
+`endif
+    if ($value$plusargs("sram_reset_cycle=%d", sram_reset_cycle))
+      $display("sram resets forced after sram edge %0d of their sample", sram_reset_cycle);
     if ($value$plusargs("start_after_armed=%d", armed_start_cycles)) begin
 `ifdef AMBER_NETLIST
       fail("+start_after_armed watches armed_dsp, which the netlist does not show");
@@ -2436,6 +2586,7 @@ module tb_top;
       check_markers();
       check_armed_start();
     end
+    check_sram_resets();
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));
     if (timed_accesses > 0)
