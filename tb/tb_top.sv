@@ -663,7 +663,6 @@ module tb_top;
     logic [1:0] status;
     realtime give_up, released;
     longint n;
-    wait_for_sample(pins_sample(at), 0.0, "sram reset");
     n = reference.sample_now();
     repeat (sram_reset_cycle + 1)
       @(posedge dut.sram_core_clk);
