@@ -23,6 +23,13 @@ GATE_SAMPLES = GATE_SEGMENTS * SEGMENT_SAMPLES
 ENTRIES = 32
 PLAY_SAMPLES = ENTRIES * GATE_SAMPLES
 
+# The spread layout gives every tone segments of 32 to 47 samples instead,
+# each gate's run of them ending exactly at the gate's end, with every length
+# in every run, so that the tones' fetches fall at every offset to each other.
+SPREAD_LENGTHS = range(32, 48)
+SPREAD_STRIDE = 128
+READ_WINDOW_WORDS = 64
+
 # uploads of 12 segment blocks of 72 segments each, one during play and one after
 UPLOAD_SEGMENTS = 864
 PLAY_UPLOAD_AT = 1024
@@ -49,10 +56,39 @@ CLUSTER_GAP_NS = 256.0
 PLAYED_CODES = {}
 
 
-def generate(path):
-    """Write the case and return the words of every uploaded segment."""
+def segment_line(rng, address, samples):
+    start = rng.randrange(4000, 30001, 50)
+    slope = rng.randrange(-100, 101)
+    curve = rng.choice((-0.5, -0.25, 0, 0.25, 0.5))
+    code = rng.choice(STEP_CODES)
+    PLAYED_CODES[code] = PLAYED_CODES.get(code, 0) + 1
+    return f"segment {address} {samples} {start} {slope} {curve} 0 flags {code}"
+
+
+def spread_run(rng):
+    """Lengths of one gate's segments: all sixteen lengths, then more, GATE_SAMPLES in all."""
+    shortest, longest = SPREAD_LENGTHS[0], SPREAD_LENGTHS[-1]
+
+    # what is left must stay a sum of such lengths: two of them or three and more
+    def fits(left):
+        return 2 * shortest <= left <= 2 * longest or left >= 3 * shortest
+
+    lengths = list(SPREAD_LENGTHS)
+    left = GATE_SAMPLES - sum(lengths)
+    while left > 2 * longest:
+        length = rng.choice([n for n in SPREAD_LENGTHS if fits(left - n)])
+        lengths.append(length)
+        left -= length
+    first = rng.randint(max(shortest, left - longest), min(longest, left - shortest))
+    lengths += [first, left - first]
+    rng.shuffle(lengths)
+    return lengths
+
+
+def generate(path, layout):
+    """Write the case; return the words of every uploaded segment, the library size and the played words."""
     rng = random.Random(1)
-    lines = ["# rate run, written by tb/rate_run.py", f"length {LENGTH}", ""]
+    lines = [f"# rate run, {layout} layout, written by tb/rate_run.py", f"length {LENGTH}", ""]
     for tone in range(TONES):
         ftw = round((1.0 + 0.37 * tone) / 30.0 * 2 ** 48)
         phase = 2654435769 * (tone + 1) % 2 ** 32
@@ -60,23 +96,38 @@ def generate(path):
         lines.append(f"steps {tone} {rng.getrandbits(32)} {rng.getrandbits(32)}")
     lines.append("update asap ftw")
 
-    for tone in range(TONES):
-        for k in range(SEGMENTS_PER_TONE):
-            start = rng.randrange(4000, 30001, 50)
-            slope = rng.randrange(-100, 101)
-            curve = rng.choice((-0.5, -0.25, 0, 0.25, 0.5))
-            code = rng.choice(STEP_CODES)
-            PLAYED_CODES[code] = PLAYED_CODES.get(code, 0) + 1
-            lines.append(f"segment {tone * SEGMENTS_PER_TONE + k} {SEGMENT_SAMPLES} {start} {slope} {curve} 0"
-                         f" flags {code}")
-    for gate, offset in enumerate(GATE_OFFSETS):
-        tones = " ".join(f"{tone}:{tone * SEGMENTS_PER_TONE + offset}:{GATE_SEGMENTS}" for tone in range(TONES))
+    # library and gates: per gate and tone, the first segment and the count
+    runs = {}
+    library = 0
+    if layout == "fixed":
+        for tone in range(TONES):
+            for k in range(SEGMENTS_PER_TONE):
+                lines.append(segment_line(rng, tone * SEGMENTS_PER_TONE + k, SEGMENT_SAMPLES))
+        library = TONES * SEGMENTS_PER_TONE
+        for gate, offset in enumerate(GATE_OFFSETS):
+            for tone in range(TONES):
+                runs[(gate, tone)] = (tone * SEGMENTS_PER_TONE + offset, GATE_SEGMENTS)
+    else:
+        for tone in range(TONES):
+            address = tone * SPREAD_STRIDE
+            for gate in range(len(GATE_OFFSETS)):
+                lengths = spread_run(rng)
+                runs[(gate, tone)] = (address, len(lengths))
+                for samples in lengths:
+                    lines.append(segment_line(rng, address, samples))
+                    address += 1
+                    library += 1
+            if address > (tone + 1) * SPREAD_STRIDE:
+                raise ValueError(f"tone {tone}: {address - tone * SPREAD_STRIDE} segments, more than {SPREAD_STRIDE}")
+    for gate in range(len(GATE_OFFSETS)):
+        tones = " ".join(f"{tone}:{runs[(gate, tone)][0]}:{runs[(gate, tone)][1]}" for tone in range(TONES))
         lines.append(f"gate {gate} {GATE_SAMPLES} {tones}")
     order = list(range(len(GATE_OFFSETS))) + [rng.randrange(len(GATE_OFFSETS))
                                               for _ in range(ENTRIES - len(GATE_OFFSETS))]
     for entry, gate in enumerate(order):
         lines.append(f"sequence {entry} {gate}" + (" last" if entry == ENTRIES - 1 else ""))
     lines += ["arm", "", "at 0 start"]
+    played = sum(4 * runs[(gate, tone)][1] for gate in order for tone in range(TONES))
 
     uploads = {}
     for at, base in ((PLAY_UPLOAD_AT, PLAY_UPLOAD_BASE), (IDLE_UPLOAD_AT, IDLE_UPLOAD_BASE)):
@@ -86,13 +137,13 @@ def generate(path):
             lines.append(f"at {at} segraw {address} " + " ".join(f"0x{w:09x}" for w in words))
         checks = [(REG_UNDERRUN, 0, None), (REG_TONE_ERRORS, 0, None), (REG_ERRORS, 0, 0x10)]
         if base == IDLE_UPLOAD_BASE:
-            checks.append((REG_SEGMENTS_WRITTEN, TONES * SEGMENTS_PER_TONE + 2 * UPLOAD_SEGMENTS, None))
+            checks.append((REG_SEGMENTS_WRITTEN, library + 2 * UPLOAD_SEGMENTS, None))
         check_at = PLAY_SAMPLES + 256 if base == PLAY_UPLOAD_BASE else END_CHECK_AT
         for address, value, mask in checks:
             lines.append(f"at {check_at} read 0x{address:05x} {value}" + (f" mask 0x{mask:x}" if mask else ""))
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
-    return uploads
+    return uploads, library, played
 
 
 def read_log(path):
@@ -167,6 +218,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--sram-timing", required=True)
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--layout", choices=("fixed", "spread"), default="fixed")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -185,7 +237,12 @@ def main():
     except (OSError, ValueError) as error:
         print(f"RATE FAIL cannot take the SRAM windows: {error}")
         return 1
-    uploads = generate(case)
+    try:
+        uploads, library, played_words = generate(case, args.layout)
+    except ValueError as error:
+        print(f"RATE FAIL cannot write the case: {error}")
+        return 1
+    extent = TONES * (SEGMENTS_PER_TONE if args.layout == "fixed" else SPREAD_STRIDE)
     # the uploads are posted in bulk, so their accesses are not timed against the write slack
     command = [args.sim, f"+case={case}", f"+rate_log={rate_log}", "+bulk_accesses"] + windows + args.plusarg
 
@@ -219,15 +276,33 @@ def main():
         problems.append(f"rate log: {error}")
     if not complete:
         problems.append("the rate log ends before the link totals")
-    played_words = TONES * ENTRIES * GATE_SEGMENTS * 4
     if reads:
-        outside = sum(1 for _, a in reads if a >= 4 * TONES * SEGMENTS_PER_TONE)
+        outside = sum(1 for _, a in reads if a >= 4 * extent)
         if len(reads) != played_words or outside:
             problems.append(f"{len(reads)} SRAM reads, {outside} outside the played segments, "
                             f"expected {played_words} reads of played segments")
     read_rate = None
+    fastest = None
     play_span = None
-    if start is not None:
+    if start is not None and args.layout == "spread":
+        # No rounds here: the play's own rate over its span, and the fastest
+        # run of READ_WINDOW_WORDS reads, where the SRAM fetched as fast as it could.
+        prefill = sum(1 for t, _ in reads if t < start)
+        played = sorted(t for t, _ in reads if t >= start)
+        if len(played) > READ_WINDOW_WORDS:
+            span = played[-1] - played[0]
+            read_rate = (len(played) - 1) / (span * 1e-9)
+            play_span = (played[0], played[-1])
+            shortest = min(played[k + READ_WINDOW_WORDS - 1] - played[k]
+                           for k in range(len(played) - READ_WINDOW_WORDS + 1))
+            fastest = (READ_WINDOW_WORDS - 1) / (shortest * 1e-9)
+            need = played_words / (PLAY_SAMPLES / SAMPLE_RATE)
+            report["read_detail"] = (f"{len(played)} words over {span / 1000:.3f} us, {prefill} words before the "
+                                     f"start, the play needs {need / 1e6:.3f} M words/s, the fastest "
+                                     f"{READ_WINDOW_WORDS} words in {shortest:.1f} ns")
+        else:
+            problems.append(f"fewer than {READ_WINDOW_WORDS + 1} SRAM reads after the start")
+    elif start is not None:
         prefill = sum(1 for t, _ in reads if t < start)
         played = sorted(t for t, _ in reads if t >= start)
         runs = clusters(played, CLUSTER_GAP_NS)
@@ -292,7 +367,11 @@ def main():
                 problems.append(f"miss: {text} {value / scale:.{digits}f}, below {need / scale:g}")
         lines.append(f"{text:40s} {value / scale:.{digits}f}{verdict}")
 
-    figure("SRAM reads while playing, M words/s", read_rate, 1e6, 3, SRAM_READ_NEED)
+    if args.layout == "fixed":
+        figure("SRAM reads while playing, M words/s", read_rate, 1e6, 3, SRAM_READ_NEED)
+    else:
+        figure("SRAM reads while playing, M words/s", read_rate, 1e6, 3)
+        figure(f"SRAM reads, fastest {READ_WINDOW_WORDS} words, M words/s", fastest, 1e6, 3, SRAM_READ_NEED)
     for name in ("playing", "idle"):
         figures = upload[name] or {}
         figure(f"upload {name}, M segments/s", figures.get("rate"), 1e6, 4,
@@ -303,8 +382,11 @@ def main():
         figure(f"link {link}, M words/s", rate and rate[0], 1e6, 4)
         figure(f"link {link}, payload Gb/s", rate and rate[1] * 1e9, 1e9, 6, LINK_NEED_GBPS * 1e9)
 
-    header = [f"case {case}: {LENGTH} samples, {TONES} tones x {ENTRIES * GATE_SEGMENTS} segments of "
-              f"{SEGMENT_SAMPLES} samples, uploads of {UPLOAD_SEGMENTS} segments while playing and idle",
+    shape = (f"{ENTRIES * GATE_SEGMENTS} segments of {SEGMENT_SAMPLES} samples" if args.layout == "fixed" else
+             f"{ENTRIES} gates of {GATE_SAMPLES} samples in segments of {SPREAD_LENGTHS[0]} to "
+             f"{SPREAD_LENGTHS[-1]} samples, {played_words // 4} played, {library} in the library")
+    header = [f"case {case}: {LENGTH} samples, {TONES} tones x {shape}, uploads of {UPLOAD_SEGMENTS} segments "
+              "while playing and idle",
               "library segments by flag code: " + ", ".join(f"code {c} {PLAYED_CODES.get(c, 0)}" for c in STEP_CODES)
               + ", every tone with random PHASE_STEP_A and PHASE_STEP_B",
               f"plusargs: {' '.join(args.plusarg) or 'none'}",

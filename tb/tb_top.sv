@@ -568,6 +568,17 @@ module tb_top;
       fail($sformatf("%0d writes into full caches", full_cache_writes));
     if (sram_reset_ops > 0 && sram_resets_aligned + sram_alignment_errors == 0)
       fail("the case resets sram, but the ready flag never fell");
+    if (sram_resets_forced >= 3) begin
+      bit [2:0] reached;
+      reached = '0;
+      foreach (ready_fall_cycles[k])
+        if (ready_fall_cycles[k] >= 0 && ready_fall_cycles[k] < 3)
+          reached[ready_fall_cycles[k]] = 1'b1;
+      $display("forced sram resets: %0d, dsp saw them in dsp cycles %b (bit 0 cycle 0) of their samples",
+               sram_resets_forced, reached);
+      if (reached != 3'b111)
+        fail("the forced sram resets did not reach dsp in every dsp cycle of a sample");
+    end
 `endif
   endtask
 
@@ -650,12 +661,14 @@ module tb_top;
   endtask
 
   // +sram_reset_cycle=K: the case's sram resets are applied by forcing
-  // sram_rst_req at the falling sram edge after edge K of the sample, counted
-  // from the first sram edge in it, instead of through DOMAIN_RESET. A sample
-  // holds four sram cycles, so K = 0 to 5 move the reset across every dsp
-  // cycle of a sample. The block must refuse while it is held and answer
-  // again after the release, as for a reset through the host.
+  // sram_rst_req at the falling sram edge after edge K + i of the sample of
+  // reset i, counting both from 0, instead of through DOMAIN_RESET. A sample
+  // holds four sram cycles, so six resets move across every dsp cycle of a
+  // sample. The block must refuse while it is held and answer again after the
+  // release, as for a reset through the host.
   int sram_reset_cycle = -1;
+  int sram_resets_forced = 0;
+  int ready_fall_cycles [$];
 
 `ifndef AMBER_NETLIST
   task automatic sram_reset_forced(input longint samples, input longint at);
@@ -663,13 +676,16 @@ module tb_top;
     logic [1:0] status;
     realtime give_up, released;
     longint n;
+    int cycle;
     n = reference.sample_now();
-    repeat (sram_reset_cycle + 1)
+    cycle = sram_reset_cycle + sram_resets_forced;
+    sram_resets_forced = sram_resets_forced + 1;
+    repeat (cycle + 1)
       @(posedge dut.sram_core_clk);
     @(negedge dut.sram_core_clk);
     force dut.sram_rst_req = 1'b1;
     $display("%t sram reset request forced after sram edge %0d of sample %0d (case sample %0d)", $realtime,
-             sram_reset_cycle, n, at);
+             cycle, n, at);
     if (samples > 60) begin
       #(1000.0);
       finish_accesses();
@@ -694,9 +710,11 @@ module tb_top;
   always @(negedge dut.sram_ready_dsp)
     if (tb_pkg::collect) begin
       longint n;
+      int cycle;
       n = reference.sample_now();
-      $display("%t sram_ready_dsp fell in dsp cycle %0d of sample %0d", $realtime,
-               int'($floor(($realtime - reference.sample_time(n)) / DSP_CYCLE_NS)), n);
+      cycle = int'($floor(($realtime - reference.sample_time(n)) / DSP_CYCLE_NS));
+      ready_fall_cycles.push_back(cycle);
+      $display("%t sram_ready_dsp fell in dsp cycle %0d of sample %0d", $realtime, cycle, n);
     end
 `endif
 
