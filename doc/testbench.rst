@@ -789,6 +789,65 @@ Case                               What it checks
                                    markers of 72 frames
 =================================  ==================================================
 
+SRAM reset alignment and full caches
+====================================
+
+From the end of the bring-up on, every case checks two rules at every sram
+edge, taking the values after each rising edge of ``sram_core_clk`` at the
+falling edge that follows:
+
+* When the core applies an sram reset (``u_core.in_reset`` rises after edge
+  k), the ready flag that feeds the dsp synchronizer (``u_sram.ready``) must
+  fall after edge k + 3, and on that same edge the flush requests
+  (``writer_request``) of the sixteen caches and of the descriptor FIFO must
+  all be set. No flush request may rise while the core is in reset and the
+  ready flag is still set, so a request that leads the flag fails as well as
+  one that trails it.
+* No cache may be written (``mem_write`` of its FIFO) while its fill count
+  (``wr_count``) is 16. Within a segment the count can only fall, so this is
+  the same as a word 0 written into a full cache.
+
+At the end the log gives the resets seen aligned and misaligned and the
+writes into full caches, and a case with an sram reset fails when the ready
+flag never fell. Three plusargs give the checks a bad input:
+
+===========================  ===============================================
+Plusarg                      Effect
+===========================  ===============================================
+``+sram_check_skew=1``       the ready flag is taken a cycle late
+``+sram_check_skew=-1``      the flush requests are taken a cycle late
+``+cache_full_count=N``      a write at a fill count of N counts as full
+===========================  ===============================================
+
+On ``sram_reset_ramp_exact`` with the release 1.4 RTL, the first failed on
+the seventeen requests rising while the flag was still set, and on the
+edge count, the second on the flag falling without the requests, and
+``+cache_full_count=15`` failed on the first write into cache 0 at a fill
+of 15. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
+the core applies the reset, so there the edge count fails every case with
+an sram reset.
+
+Forced sram resets
+------------------
+
+With ``+sram_reset_cycle=K`` the sram resets of a case do not go through
+DOMAIN_RESET. The testbench forces ``sram_rst_req`` high at the falling sram
+edge after sram edge K + i of the reset's sample for the case's reset i
+(both counted from 0), and releases it at the falling sram edge after the
+release sample. While it is held, a read of block 1 must return not ready,
+and after the release the block must answer within 100 µs. A sample holds
+four sram cycles, so consecutive resets step across the three dsp cycles of
+a sample. The log gives the dsp cycle of each sample in which
+``sram_ready_dsp`` fell, and a case with three or more forced resets fails
+unless that happened in every one of the three.
+
+The core applies a reset only after the burst in progress, so during steady
+fetching the step moves the reset from one burst end to the next. With the
+play of ``sram_reset_ramp_exact`` and the resets stepped from sample 300,
+dsp saw five of six steps in the same dsp cycle. ``sram_reset_steps``
+therefore resets sram while every cache is full and the SRAM idle, where
+the reset is applied one sram cycle after its request.
+
 Start after armed
 =================
 
@@ -825,8 +884,9 @@ gate-active flag, so a refused trigger must leave the outputs at zero. At
 the decision the log gives, for every cache whose reader valid flag
 (``seg_valid``) has risen, the dsp cycle of that rise and of the reader's
 first pop, both counted from the rise of ``armed_dsp``. The log also
-prints, in every case, each dsp cycle in which the dsp core flags an
-underrun, with the tones and the dsp sample counted from the frame start.
+prints, in every case, the first 32 dsp cycles in which the dsp core flags
+an underrun, with the tones and the dsp sample counted from the frame
+start.
 
 The cases ``armed_start_four_NN`` and ``armed_start_sixteen_NN`` (N from 0
 to 12) are written by ``tb/armed_cases.py``. Gate 0 gives one 64-sample
@@ -930,6 +990,13 @@ Case                        What it checks
                             next segment is due before the zero underrun there,
                             UNDERRUN read as the model, the lost flag falling at the
                             re-arm, every sample compared
+``sram_reset_steps``        six rounds of sixteen tones whose first segments end two
+                            samples apart from sample 306, sram reset at 301 with the
+                            request forced one sram cycle later each round: dsp sees
+                            the resets in dsp cycles 1, 2, 0, 0, 1 and 2, the tones
+                            due before the zero underrun, UNDERRUN read as the model
+                            in every round, every sample compared (written by
+                            ``tb/reset_step_cases.py``)
 ``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
                             DIR_STATUS, old entries kept and played, a 1-sample gate
                             without segments played, no underrun

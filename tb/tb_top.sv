@@ -722,9 +722,10 @@ module tb_top;
   // sram reset alignment and full caches, at every sram edge after bring-up
   //
   // When sram resets, the ready flag that feeds the dsp synchronizer must fall
-  // on the same sram edge on which the sixteen caches and the descriptor FIFO
-  // raise their flush request (writer_request), and no request may rise
-  // earlier while the core is in reset. A cache must never be written while
+  // on the third sram edge after the core applies the reset, the same edge on
+  // which the sixteen caches and the descriptor FIFO raise their flush request
+  // (writer_request), and no request may rise earlier while the core is in
+  // reset. A cache must never be written while
   // its fill count is 16. The values after each rising edge are taken at the
   // falling edge. +sram_check_skew=1 takes the ready flag a cycle late and
   // -1 the requests, and +cache_full_count=N moves the full count, so that
@@ -748,6 +749,8 @@ module tb_top;
   assign flush_request[16] = dut.u_sram.u_descriptors.u_fifo.writer_request;
 
   bit ready_before, ready_now, ready_late, ready_delayed;
+  bit core_reset_before;
+  int edges_since_reset = -1;
   logic [FLUSH_REQUESTS-1:0] request_before, request_now, request_late, request_delayed;
 
   always @(negedge dut.sram_core_clk) begin
@@ -759,7 +762,17 @@ module tb_top;
     request_now = sram_check_skew < 0 ? request_delayed : request_late;
     ready_delayed = ready_late;
     request_delayed = request_late;
+    if (dut.u_sram.u_core.in_reset && !core_reset_before)
+      edges_since_reset = 0;
+    else if (edges_since_reset >= 0)
+      edges_since_reset = edges_since_reset + 1;
+    core_reset_before = dut.u_sram.u_core.in_reset;
     if (sram_checking) begin
+      if (ready_before && !ready_now && edges_since_reset != 3) begin
+        fail($sformatf("the sram ready flag fell at %.3f ns, %0d sram edges after the core applied the reset, not 3",
+                       $realtime, edges_since_reset));
+        sram_alignment_errors = sram_alignment_errors + 1;
+      end
       if (ready_before && !ready_now) begin
         if (&request_now) begin
           sram_resets_aligned = sram_resets_aligned + 1;
