@@ -1786,12 +1786,14 @@ reply with a UDP checksum each count exactly the expected errors.
 Rate run
 ========
 
-``make rate-run`` runs one long case that keeps the SRAM, the host port and
+``make rate-run`` runs two long cases that keep the SRAM, the host port and
 the links at the specification's rates together, outside CI.
-``tb/rate_run.py`` writes the case into ``build/tb/rate/rate.case``, runs it
+``tb/rate_run.py`` writes each case into ``build/tb/rate/rate.case``, runs it
 in a build of its own (``build/tb/rate/sim``) that binds
 ``tb/rate_monitor.sv`` into the testbench, and writes the figures to
-``build/tb/rate/figures.txt``.
+``build/tb/rate/figures.txt``. The second case, the spread layout
+(``--layout spread``), goes to ``build/tb/rate/spread/`` in the same way.
+The target runs both even when the first fails, and fails when either does.
 
 In the case all sixteen tones play 32 back-to-back gates of 1024 samples,
 each holding 32 segments of 32 samples for every tone. The gates take their
@@ -1835,6 +1837,17 @@ Link word rate          words after the first on each lane over the time from th
                         times four lanes, with 16 payload bits a word. It must reach
                         1.92 Gb/s, and every slot must hold a word.
 ======================  ==================================================================
+
+The spread layout is the same case with other segments. In each of the
+four gates, every tone plays a run of segments of 32 to 47 samples that
+holds each of the sixteen lengths at least once and ends exactly at the
+gate's end (25 to 27 segments, 1663 in the library). The tones' segments
+then end at different samples, so the tones ask for their next segment in
+changing groups and at changing offsets to each other. The play needs
+fewer words than 60 M/s, so the read rate over the play is given without a
+requirement, beside the words/s that the played segments need, and the
+60 M words/s requirement applies to the fastest run of 64 read words after
+the start. Every other figure and check is that of the fixed layout.
 
 In the run of commit ae9c6b0 (record in ``runs/rate/``) the uploads reached
 4.7236 M segments/s while playing and 4.7122 M segments/s idle, against

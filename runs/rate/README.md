@@ -82,6 +82,68 @@ segments/s. The run reaches 4.72 M/s, because each request also waits for
 its copy out of the receive frame FIFO (store and forward, at line rate)
 before it executes. How the remaining time splits was not measured.
 
+## Release 1.4 pipeline: 32-sample and spread segments
+
+`make rate-run TB_JOBS=2` on commit 95d7718 of the testbench branch, which
+carries the release 1.4 SRAM pipeline of commit ed23614 (registered stages
+between the core and the caches, arbiter credits, start decided on dsp),
+ran both layouts of `tb/rate_run.py` in 3 min 48 s with the build. Both
+ended `RATE PASS`.
+
+The fixed layout is the run above, unchanged. The spread layout keeps the
+32 gates of 1024 samples, the sequence, the phase steps and the uploads,
+and gives each tone, in each of the four gates, a run of 25 to 27 segments
+of 32 to 47 samples that holds every one of the sixteen lengths and ends
+exactly at the gate's end. The library holds 1663 segments, and the play
+reads 13,302 of them. Segments longer than 32 samples need fewer words, so
+the play asks for 48.713 M words/s instead of 60. The read rate over the
+play is therefore reported without a requirement, and the 60 M words/s
+target is taken at the fastest run of 64 read words after the start, where
+the SRAM fetched as fast as the play let it.
+
+| Figure | Fixed, release 1.3 run | Fixed, 1.4 pipeline | Spread, 1.4 pipeline | Requirement | Result |
+|---|---|---|---|---|---|
+| SRAM reads while playing | 60.000 M words/s | 60.000 M words/s | 48.717 M words/s (play needs 48.713) | none for spread | |
+| Fastest 64 read words | | | 120.000 M words/s | 60 M words/s | met |
+| Underrun while playing | none | none | none | none | met |
+| Upload while playing | 4.7238 M segments/s | 4.7242 M segments/s | 4.7071 M segments/s | 2.5 M segments/s | met |
+| Upload while idle | 4.7122 M segments/s | 4.7122 M segments/s | 4.7122 M segments/s | none | |
+| Each of links 0 to 3 | 1.920000 Gb/s | 1.920000 Gb/s | 1.920000 Gb/s | 1.92 Gb/s | met |
+
+In both layouts every one of the 60,136 samples of the eight ions matched
+the model, UNDERRUN read 0 after the play and at the end, and every uploaded
+word was written once and read back from the SRAM model. The SRAM read
+exactly the played words (65,536 and 53,208 with the 1,152 words of the
+prefill), and no cache was written at a fill count of 16.
+
+From `build/tb/rate/spread/figures.txt`:
+
+    case build/tb/rate/spread/rate.case: 60136 samples, 16 tones x 32 gates of 1024 samples in segments of 32 to 47 samples, 13302 played, 1663 in the library, uploads of 864 segments while playing and idle
+    simulated 2691 us to the end of the case, wall 71 s
+    compared 60136 samples of 8 ions with the model, 0 mismatches
+    uploads: 3391 segments in 56 segment blocks, 0 by SEG_DATA writes, 54 requests sent with another in flight
+    SRAM reads: 52056 words over 1068.525 us, 1152 words before the start, the play needs 48.713 M words/s, the fastest 64 words in 525.0 ns
+    SRAM reads while playing, M words/s      48.717
+    SRAM reads, fastest 64 words, M words/s  120.000  met
+    upload playing, M segments/s             4.7071  met
+    link 0, payload Gb/s                     1.920000  met
+    RATE PASS
+
+The first words of the bursts at the SRAM pins, counted by the sram cycle
+of the sample in which they were registered (0 to 3 from the start
+trigger's sample grid), were taken from the two rate logs:
+
+| Layout | Cycle 0 | Cycle 1 | Cycle 2 | Cycle 3 | Tones reaching all four |
+|---|---|---|---|---|---|
+| fixed | 140 | 72 | 10,570 | 5,314 | 11 of 16 |
+| spread | 406 | 43 | 12,451 | 114 | 15 of 16 |
+
+Both layouts reach every cycle, and most bursts start in cycle 2 in both.
+The spread changes which tones ask at the same time more than it changes
+the cycle in which the bursts begin. Whether this covers every offset at
+which a burst lands in a cache against the returned fill was not measured,
+because the testbench does not follow the return stages.
+
 ## The upload check fails on a bad input
 
 `make rate-run RATE_OUT=build/tb/rate-kind1 RATE_PLUSARGS=+segment_writes`
@@ -98,7 +160,7 @@ wall-time limit were not run again.
 
 ## Not measured
 
-* Only 32-sample segments, one seed, the reference at nominal, the PHY at
+* Segments of 32 samples, and of 32 to 47 samples in the spread layout, one seed, the reference at nominal, the PHY at
   its default offset (300 ppm, ±20 ppm wander) and the SRAM windows of the
   assumed figures in "SRAM I/O timing budget" were run. Repeat mode, wait
   triggers and the synthesized netlist were not.
