@@ -846,7 +846,8 @@ fetching the step moves the reset from one burst end to the next. With the
 play of ``sram_reset_ramp_exact`` and the resets stepped from sample 300,
 dsp saw five of six steps in the same dsp cycle. ``sram_reset_steps``
 therefore resets sram while every cache is full and the SRAM idle, where
-the reset is applied one sram cycle after its request.
+the reset is applied one sram cycle after its request. With ``+seed=2`` to
+``+seed=8`` it reached all three dsp cycles as well.
 
 Start after armed
 =================
@@ -897,7 +898,8 @@ the refused path passed, with a conditioning offset in the case it failed
 on the words before the frame start, and on a copy that also counts an
 accepted start as refused, with cache readers that show their segment 24
 dsp cycles late, it failed on TRIGGER_REFUSED, UNDERRUN and the samples.
-The runs on release 1.3 are recorded in ``runs/trigger-armed/``.
+The runs on release 1.3 and on the release 1.4 pipeline are recorded in
+``runs/trigger-armed/``.
 
 Latencies and monitor times
 ===========================

@@ -1,4 +1,4 @@
-# Start trigger after armed, release 1.3
+# Start trigger after armed
 
 These runs place the start trigger at each dsp cycle from 0 to 12 after
 `armed_dsp` rises inside the design, on the RTL of release 1.3 (commit
@@ -117,6 +117,31 @@ Lines of `build/tb/logs/armed_start_four_00.log`:
     compared 600 samples of 8 ions in 1 windows, 0 mismatches
     start after armed: accepted, 0 words with data or gate active before the frame start
     TB PASS tests/cases/armed_start_four_00.case
+
+## Release 1.4 pipeline
+
+The same 26 cases ran in `make sim TB_JOBS=4` on commit 376ab1e, which
+merges the release 1.4 SRAM pipeline of commit ed23614 (registered stages
+to the caches, arbiter credits, the start decided on dsp), and again with
+`+seed=2` to `+seed=8` on the same build. All 208 runs passed. Every
+trigger was accepted, none underran, each case matched all 600 samples and
+read UNDERRUN 0x0000, and none was refused, so the refused path was not
+taken on this RTL.
+
+| Seed | Edge of N = 0 in its sample (ns) | Last valid | First pop at N = 0 | Cases passed |
+|---|---|---|---|---|
+| 1 | 22.2 | 2 | 8 | 26 of 26 |
+| 2, 5, 6, 8 | 0.0 | 2 | 10 | 26 of 26 each |
+| 3, 4 | 22.2 | 2 | 8 | 26 of 26 each |
+| 7 | 0.0 (four), 22.2 (sixteen) | 2 | 10 (four), 8 (sixteen) | 26 of 26 |
+
+The readers of tones 0 to 3 became valid at −7, −4, −1 and 2 dsp cycles
+from the rise of `armed_dsp` with every seed, and tone 15 at 2 in the
+sixteen-tone cases, so the last reader still shows its
+segment after the armed flag, now 2 cycles after it. With seed 1 the first
+pop followed the trigger as on release 1.3, at 8, 11, 14, 17 and 20 dsp
+cycles for N = 0, 1 to 3, 4 to 6, 7 to 9 and 10 to 12, so the smallest
+margin seen was 6 dsp cycles.
 
 ## The checks on bad inputs
 
