@@ -824,8 +824,8 @@ the seventeen requests rising while the flag was still set, and on the
 edge count, the second on the flag falling without the requests, and
 ``+cache_full_count=15`` failed on the first write into cache 0 at a fill
 of 15. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
-the core applies the reset, so there the edge count fails every case with
-an sram reset.
+the core applies the reset, so there ``reset_sram`` and
+``sram_reset_ramp_exact`` failed on the edge count.
 
 Forced sram resets
 ------------------
@@ -893,8 +893,8 @@ The cases ``armed_start_four_NN`` and ``armed_start_sixteen_NN`` (N from 0
 to 12) are written by ``tb/armed_cases.py``. Gate 0 gives one 64-sample
 segment to each of tones 0 to 3 (ions 0 and 1), or to all sixteen tones, in
 a gate of 200 samples, and UNDERRUN must read 0 and FRAMES_STARTED 1 at
-sample 300. On a copy of the sequencer that refuses the first start edge
-the refused path passed, with a conditioning offset in the case it failed
+sample 300. On a copy of the release 1.3 sequencer that refuses the first
+start edge the refused path passed, with a conditioning offset in the case it failed
 on the words before the frame start, and on a copy that also counts an
 accepted start as refused, with cache readers that show their segment 24
 dsp cycles late, it failed on TRIGGER_REFUSED, UNDERRUN and the samples.
@@ -1849,7 +1849,8 @@ changing groups and at changing offsets to each other. The play needs
 fewer words than 60 M/s, so the read rate over the play is given without a
 requirement, beside the words/s that the played segments need, and the
 60 M words/s requirement applies to the fastest run of 64 read words after
-the start. Every other figure and check is that of the fixed layout.
+the start. The reads must be exactly the 53,208 words of its played
+segments, and every other figure and check is that of the fixed layout.
 
 In the run of commit ae9c6b0 (record in ``runs/rate/``) the uploads reached
 4.7236 M segments/s while playing and 4.7122 M segments/s idle, against
