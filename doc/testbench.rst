@@ -789,6 +789,118 @@ Case                               What it checks
                                    markers of 72 frames
 =================================  ==================================================
 
+SRAM reset alignment and full caches
+====================================
+
+From the end of the bring-up on, every case checks two rules at every sram
+edge, taking the values after each rising edge of ``sram_core_clk`` at the
+falling edge that follows:
+
+* When the core applies an sram reset (``u_core.in_reset`` rises after edge
+  k), the ready flag that feeds the dsp synchronizer (``u_sram.ready``) must
+  fall after edge k + 3, and on that same edge the flush requests
+  (``writer_request``) of the sixteen caches and of the descriptor FIFO must
+  all be set. No flush request may rise while the core is in reset and the
+  ready flag is still set, so a request that leads the flag fails as well as
+  one that trails it.
+* No cache may be written (``mem_write`` of its FIFO) while its fill count
+  (``wr_count``) is 16. Within a segment the count can only fall, so this is
+  the same as a word 0 written into a full cache.
+
+At the end the log gives the resets seen aligned and misaligned and the
+writes into full caches, and a case with an sram reset fails when the ready
+flag never fell. Three plusargs give the checks a bad input:
+
+===========================  ===============================================
+Plusarg                      Effect
+===========================  ===============================================
+``+sram_check_skew=1``       the ready flag is taken a cycle late
+``+sram_check_skew=-1``      the flush requests are taken a cycle late
+``+cache_full_count=N``      a write at a fill count of N counts as full
+===========================  ===============================================
+
+On ``sram_reset_ramp_exact`` with the release 1.4 RTL, the first failed on
+the seventeen requests rising while the flag was still set, and on the
+edge count, the second on the flag falling without the requests, and
+``+cache_full_count=15`` failed on the first write into cache 0 at a fill
+of 15. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
+the core applies the reset, so there ``reset_sram`` and
+``sram_reset_ramp_exact`` failed on the edge count.
+
+Forced sram resets
+------------------
+
+With ``+sram_reset_cycle=K`` the sram resets of a case do not go through
+DOMAIN_RESET. The testbench forces ``sram_rst_req`` high at the falling sram
+edge after sram edge K + i of the reset's sample for the case's reset i
+(both counted from 0), and releases it at the falling sram edge after the
+release sample. While it is held, a read of block 1 must return not ready,
+and after the release the block must answer within 100 µs. A sample holds
+four sram cycles, so consecutive resets step across the three dsp cycles of
+a sample. The log gives the dsp cycle of each sample in which
+``sram_ready_dsp`` fell, and a case with three or more forced resets fails
+unless that happened in every one of the three.
+
+The core applies a reset only after the burst in progress, so during steady
+fetching the step moves the reset from one burst end to the next. With the
+play of ``sram_reset_ramp_exact`` and the resets stepped from sample 300,
+dsp saw five of six steps in the same dsp cycle. ``sram_reset_steps``
+therefore resets sram while every cache is full and the SRAM idle, where
+the reset is applied one sram cycle after its request. With ``+seed=2`` to
+``+seed=8`` it reached all three dsp cycles as well.
+
+Start after armed
+=================
+
+With ``+start_after_armed=N`` the first start trigger of a case is not timed
+from a STATUS poll. The testbench watches ``armed_dsp``, the armed flag as
+the gate sequencer sees it after its synchronizer, and raises trigger 0 at
+the falling dsp edge N dsp cycles after the rising edge at which the flag
+rose, so N = 0 puts the trigger half a dsp cycle after the rise. An edge
+less than half a dsp cycle ahead of a sample start belongs to that sample,
+and the case fails when the edge lies outside the synchronous window of
+its sample. The first timed line must be ``at 0 start``, and the arm must
+come in the setup. The netlist has no such net, so the plusarg fails there.
+
+The controller may take the trigger or refuse it, and the testbench decides
+which from the links, LATENCY_PINS + 8 samples after the edge, and checks
+each outcome exactly:
+
+========  ===================================================================
+Outcome   Check
+========  ===================================================================
+accepted  a frame-start word has arrived, FRAMES_STARTED reads 1 and
+          TRIGGER_REFUSED 0, the sample holding the edge is frame sample 0,
+          and the play is compared with the model from there with the
+          latency check of every case
+refused   no frame-start word, FRAMES_STARTED reads 0 and TRIGGER_REFUSED 1,
+          STATUS still shows armed, and an ordinary start trigger follows
+          as the first start of any other case, which is then frame sample 0
+========  ===================================================================
+
+The model runs the case unchanged in both outcomes, because its sample 0 is
+always the trigger that the controller took. From the edge on, every link
+word before the first frame-start word must carry zero data and no
+gate-active flag, so a refused trigger must leave the outputs at zero. At
+the decision the log gives, for every cache whose reader valid flag
+(``seg_valid``) has risen, the dsp cycle of that rise and of the reader's
+first pop, both counted from the rise of ``armed_dsp``. The log also
+prints, in every case, the first 32 dsp cycles in which the dsp core flags
+an underrun, with the tones and the dsp sample counted from the frame
+start.
+
+The cases ``armed_start_four_NN`` and ``armed_start_sixteen_NN`` (N from 0
+to 12) are written by ``tb/armed_cases.py``. Gate 0 gives one 64-sample
+segment to each of tones 0 to 3 (ions 0 and 1), or to all sixteen tones, in
+a gate of 200 samples, and UNDERRUN must read 0 and FRAMES_STARTED 1 at
+sample 300. On a copy of the release 1.3 sequencer that refuses the first
+start edge the refused path passed, with a conditioning offset in the case it failed
+on the words before the frame start, and on a copy that also counts an
+accepted start as refused, with cache readers that show their segment 24
+dsp cycles late, it failed on TRIGGER_REFUSED, UNDERRUN and the samples.
+The runs on release 1.3 and on the release 1.4 pipeline are recorded in
+``runs/trigger-armed/``.
+
 Latencies and monitor times
 ===========================
 
@@ -880,6 +992,13 @@ Case                        What it checks
                             next segment is due before the zero underrun there,
                             UNDERRUN read as the model, the lost flag falling at the
                             re-arm, every sample compared
+``sram_reset_steps``        six rounds of sixteen tones whose first segments end two
+                            samples apart from sample 306, sram reset at 301 with the
+                            request forced one sram cycle later each round: dsp sees
+                            the resets in dsp cycles 1, 2, 0, 0, 1 and 2, the tones
+                            due before the zero underrun, UNDERRUN read as the model
+                            in every round, every sample compared (written by
+                            ``tb/reset_step_cases.py``)
 ``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
                             DIR_STATUS, old entries kept and played, a 1-sample gate
                             without segments played, no underrun
@@ -1707,12 +1826,14 @@ reply with a UDP checksum each count exactly the expected errors.
 Rate run
 ========
 
-``make rate-run`` runs one long case that keeps the SRAM, the host port and
+``make rate-run`` runs two long cases that keep the SRAM, the host port and
 the links at the specification's rates together, outside CI.
-``tb/rate_run.py`` writes the case into ``build/tb/rate/rate.case``, runs it
+``tb/rate_run.py`` writes each case into ``build/tb/rate/rate.case``, runs it
 in a build of its own (``build/tb/rate/sim``) that binds
 ``tb/rate_monitor.sv`` into the testbench, and writes the figures to
-``build/tb/rate/figures.txt``.
+``build/tb/rate/figures.txt``. The second case, the spread layout
+(``--layout spread``), goes to ``build/tb/rate/spread/`` in the same way.
+The target runs both even when the first fails, and fails when either does.
 
 In the case all sixteen tones play 32 back-to-back gates of 1024 samples,
 each holding 32 segments of 32 samples for every tone. The gates take their
@@ -1756,6 +1877,18 @@ Link word rate          words after the first on each lane over the time from th
                         times four lanes, with 16 payload bits a word. It must reach
                         1.92 Gb/s, and every slot must hold a word.
 ======================  ==================================================================
+
+The spread layout is the same case with other segments. In each of the
+four gates, every tone plays a run of segments of 32 to 47 samples that
+holds each of the sixteen lengths at least once and ends exactly at the
+gate's end (25 to 27 segments, 1663 in the library). The tones' segments
+then end at different samples, so the tones ask for their next segment in
+changing groups and at changing offsets to each other. The play needs
+fewer words than 60 M/s, so the read rate over the play is given without a
+requirement, beside the words/s that the played segments need, and the
+60 M words/s requirement applies to the fastest run of 64 read words after
+the start. The reads must be exactly the 53,208 words of its played
+segments, and every other figure and check is that of the fixed layout.
 
 In the run of commit ae9c6b0 (record in ``runs/rate/``) the uploads reached
 4.7236 M segments/s while playing and 4.7122 M segments/s idle, against
