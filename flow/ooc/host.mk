@@ -28,9 +28,11 @@ endif
 
 ooc-host: $(OOC_HOST_DIR)/summary.txt
 
-$(OOC_HOST_DIR)/$(OOC_HOST_TOP).json: $(OOC_HOST_FILES) flow/ooc/host.mk
+# The frame FIFO instantiates its block RAMs, declared for read_slang by the flow
+$(OOC_HOST_DIR)/$(OOC_HOST_TOP).json: $(OOC_HOST_FILES) flow/cells/DP16KD.sv flow/ooc/host.mk
 	mkdir -p $(OOC_HOST_DIR)
-	yosys -l $(OOC_HOST_DIR)/synth.log -q -p "read_slang --top $(OOC_HOST_TOP) $(OOC_HOST_FILES); \
+	yosys -l $(OOC_HOST_DIR)/synth.log -q -p "read_slang -v flow/cells/DP16KD.sv --blackboxed-module DP16KD \
+	  --top $(OOC_HOST_TOP) $(OOC_HOST_FILES); \
 	  synth_ecp5 -nowidelut -top $(OOC_HOST_TOP) -json $@; tee -q -o $(OOC_HOST_DIR)/stat.txt stat"
 
 $(OOC_HOST_DIR)/clocks.py: flow/ooc/host.mk

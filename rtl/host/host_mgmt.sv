@@ -62,6 +62,13 @@ module host_mgmt #(
                          : ((PHY_RESET_CYCLES > LINK_POLL_CYCLES) ? PHY_RESET_CYCLES : LINK_POLL_CYCLES);
   localparam int TIMER_BITS = $clog2(LONGEST + 1);
 
+  // The timer holds one less than the cycles left, so its sign bit is the end
+  // flag and no compare sits in front of the steps. Each load is the count
+  // less 2.
+  localparam logic [TIMER_BITS:0] TIMER_RESET = (TIMER_BITS + 1)'(PHY_RESET_CYCLES - 2);
+  localparam logic [TIMER_BITS:0] TIMER_SETTLE = (TIMER_BITS + 1)'(PHY_SETTLE_CYCLES - 2);
+  localparam logic [TIMER_BITS:0] TIMER_POLL = (TIMER_BITS + 1)'(LINK_POLL_CYCLES - 2);
+
   localparam logic [2:0] OUTCOME_GOOD = 3'd1;
 
   localparam logic [15:0] RX_DELAY_MASK = 16'(1) << RX_DELAY_BIT;
@@ -99,7 +106,7 @@ module host_mgmt #(
   } step_t;
 
   step_t                 step;
-  logic [TIMER_BITS-1:0] timer;
+  logic [TIMER_BITS:0]   timer;
   logic                  timer_end;
   logic                  poll_due;
 
@@ -194,7 +201,7 @@ module host_mgmt #(
     .mdio_in
   );
 
-  assign timer_end = (timer == '0);
+  assign timer_end = timer[TIMER_BITS];
   assign host_paged = DELAY_PAGED && host_page != '0;
 
   always_comb begin
@@ -211,7 +218,7 @@ module host_mgmt #(
     delay_mismatch <= 1'b0;
     if (rst) begin
       step <= PHY_RESET;
-      timer <= TIMER_BITS'(PHY_RESET_CYCLES - 1);
+      timer <= TIMER_RESET;
       poll_due <= 1'b0;
       phy_reset_n <= 1'b0;
       phy_ready <= 1'b0;
@@ -229,7 +236,7 @@ module host_mgmt #(
       delay_wrong <= 1'b0;
     end else begin
       if (step >= WAIT) begin
-        timer <= timer_end ? TIMER_BITS'(LINK_POLL_CYCLES - 1) : timer - 1'b1;
+        timer <= timer_end ? TIMER_POLL : timer - 1'b1;
         if (timer_end) poll_due <= 1'b1;
       end else if (!timer_end) begin
         timer <= timer - 1'b1;
@@ -238,7 +245,7 @@ module host_mgmt #(
       case (step)
         PHY_RESET: if (timer_end) begin
           step <= PHY_SETTLE;
-          timer <= TIMER_BITS'(PHY_SETTLE_CYCLES - 1);
+          timer <= TIMER_SETTLE;
           phy_reset_n <= 1'b1;
         end
         PHY_SETTLE: if (timer_end) begin
@@ -293,7 +300,7 @@ module host_mgmt #(
         end
         RESTART: if (frame_done) begin
           step <= WAIT;
-          timer <= TIMER_BITS'(LINK_POLL_CYCLES - 1);
+          timer <= TIMER_POLL;
           setup_done <= 1'b1;
         end
         WAIT: begin

@@ -21,6 +21,10 @@ module mgmt_eeprom #(
 
   localparam int COUNT_BITS = $clog2(DIVIDER);
 
+  if (DIVIDER < 2) begin : g_divider_check
+    $error("mgmt_eeprom: DIVIDER must be at least 2");
+  end
+
   // outcomes, as in HOST_STATUS
   localparam logic [2:0] OUTCOME_READING = 3'd0;
   localparam logic [2:0] OUTCOME_GOOD = 3'd1;
@@ -71,8 +75,16 @@ module mgmt_eeprom #(
 
   sync_bit #(.RESET_VALUE(1'b1)) u_sda_sync (.clk(clk), .rst(rst), .d(sda_in), .q(sda_sync));
 
-  assign symbol_end = tick && (symbol == SYMBOL_BYTE ? (quarter == 3'd3 && bit_index == 4'd8)
-                                                      : quarter == 3'd7);
+  // The end of a symbol is registered in the cycle before its tick, in which
+  // the symbol, quarter and bit index already hold their values for the
+  // tick, because they change only in tick cycles and ticks are never
+  // adjacent (DIVIDER is at least 2). This keeps the decode off the enables
+  // of the record and the address registers.
+  always_ff @(posedge clk) begin
+    if (rst) symbol_end <= 1'b0;
+    else symbol_end <= count == COUNT_BITS'(1) && (symbol == SYMBOL_BYTE ? (quarter == 3'd3 && bit_index == 4'd8)
+                                                                          : quarter == 3'd7);
+  end
 
   // line levels per quarter
   assign data_bit = transmit[8];

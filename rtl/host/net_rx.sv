@@ -355,23 +355,9 @@ module net_rx (
   logic        request_eligible, request_active, request_busy, request_start;
   logic        first_payload;
   logic        payload_byte;
-  logic [1:0]  lane;
-  logic [23:0] word;
-  logic [31:0] word_next;
-  logic [8:0]  word_count;
 
   assign request_start = beat && first_payload && request_eligible;
   assign payload_byte = request_active ? beat && in_datagram : request_start && request_free;
-  assign lane = offset[1:0] ^ 2'b10;
-
-  always_comb begin
-    case (lane)
-      2'd0: word_next = {data, 24'h000000};
-      2'd1: word_next = {word[23:16], data, 16'h0000};
-      2'd2: word_next = {word[23:8], data, 8'h00};
-      default: word_next = {word, data};
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,18 +365,10 @@ module net_rx (
       first_payload <= 1'b0;
       request_active <= 1'b0;
       request_busy <= 1'b0;
-      request_write <= 1'b0;
-      request_waddr <= '0;
-      request_wdata <= '0;
-      word <= '0;
-      word_count <= '0;
     end else begin
-      request_write <= 1'b0;
-
       if (first) begin
         request_active <= 1'b0;
         request_busy <= 1'b0;
-        word_count <= '0;
       end
 
       if (beat) first_payload <= at[41] && !frame_last && in_datagram && !at_datagram_end;
@@ -405,10 +383,51 @@ module net_rx (
         if (request_free) request_active <= 1'b1;
         else request_busy <= 1'b1;
       end
+    end
+  end
 
-      if (payload_byte) begin
+  // Payload bytes are packed into words a cycle after they arrive, so the
+  // stream handshake and request_free reach only the payload_valid flop and
+  // not the word counter. The last write still lands before DECIDE ends.
+  logic        payload_valid, payload_end;
+  logic [1:0]  payload_lane;
+  logic [7:0]  payload_data;
+  logic [23:0] word;
+  logic [31:0] word_next;
+  logic [8:0]  word_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) payload_valid <= 1'b0;
+    else payload_valid <= payload_byte;
+    payload_end <= at_datagram_end;
+    payload_lane <= offset[1:0] ^ 2'b10;
+    payload_data <= data;
+  end
+
+  always_comb begin
+    case (payload_lane)
+      2'd0: word_next = {payload_data, 24'h000000};
+      2'd1: word_next = {word[23:16], payload_data, 16'h0000};
+      2'd2: word_next = {word[23:8], payload_data, 8'h00};
+      default: word_next = {word, payload_data};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_write <= 1'b0;
+      request_waddr <= '0;
+      request_wdata <= '0;
+      word <= '0;
+      word_count <= '0;
+    end else begin
+      request_write <= 1'b0;
+
+      if (first) word_count <= '0;
+
+      if (payload_valid) begin
         word <= word_next[31:8];
-        if (lane == 2'd3 || at_datagram_end) begin
+        if (payload_lane == 2'd3 || payload_end) begin
           request_write <= 1'b1;
           request_waddr <= word_count;
           request_wdata <= word_next;
@@ -448,12 +467,23 @@ module net_rx (
     OUTCOME_REQUEST
   } outcome_t;
 
-  outcome_t outcome;
-  logic     udp_length_ok, echo_possible;
-  logic     header_error, ip_fragment, echo_request, port_match;
+  outcome_t    outcome;
+  logic        udp_length_ok, echo_possible;
+  logic        header_error, ip_fragment, echo_request, port_match;
+  logic        length_short, echo_fits;
+  logic [15:0] ip_payload_length;
+
+  // The length arithmetic runs every cycle and is read in FOLD. Its inputs
+  // change only with a byte, so in FOLD it holds the values of the whole
+  // frame, as it did when it was worked out in FOLD itself.
+  always_ff @(posedge clk) begin
+    length_short <= total_length < {10'd0, ihl, 2'b00};
+    echo_fits <= total_length >= 16'd28 && total_length <= ECHO_LENGTH_MAX + 16'd20;
+    ip_payload_length <= total_length - 16'd20;
+  end
 
   assign header_error = version != 4'd4 || ihl < 4'd5 || !header_complete || header_fold != 17'h0FFFF
-                        || total_length < {10'd0, ihl, 2'b00} || !datagram_complete;
+                        || length_short || !datagram_complete;
   assign ip_fragment = ihl != 4'd5 || fragment;
   assign echo_request = protocol == PROTOCOL_ICMP && icmp_type == 8'd8 && icmp_code == 8'd0;
   assign port_match = destination_port == HOST_UDP_PORT;
@@ -475,8 +505,8 @@ module net_rx (
       else if (is_udp && port_match) outcome <= OUTCOME_REQUEST;
       else outcome <= OUTCOME_OTHER;
 
-      udp_length_ok <= udp_length == total_length - 16'd20;
-      echo_possible <= echo_free && total_length >= 16'd28 && total_length - 16'd20 <= ECHO_LENGTH_MAX;
+      udp_length_ok <= udp_length == ip_payload_length;
+      echo_possible <= echo_free && echo_fits;
     end
   end
 

@@ -90,18 +90,21 @@ module net_tx (
   // next frame, and echo and ARP take turns between themselves.
   logic echo_taken, last_was_reply, arp_turn;
   logic echo_pending, choose_reply, choose_echo, choose_arp;
+  logic prefer_reply, prefer_echo;
 
   // echo_valid stays high until net_rx has seen echo_done, so echo_taken
   // keeps a sent echo job from being chosen again.
   assign echo_pending = echo_valid && !echo_taken;
+  assign prefer_reply = reply_valid && !(last_was_reply && (echo_pending || arp_valid));
+  assign prefer_echo = echo_pending && !(arp_valid && arp_turn);
 
   always_comb begin
     choose_reply = 1'b0;
     choose_echo = 1'b0;
     choose_arp = 1'b0;
     if (state == IDLE) begin
-      if (reply_valid && !(last_was_reply && (echo_pending || arp_valid))) choose_reply = 1'b1;
-      else if (echo_pending && !(arp_valid && arp_turn)) choose_echo = 1'b1;
+      if (prefer_reply) choose_reply = 1'b1;
+      else if (prefer_echo) choose_echo = 1'b1;
       else if (arp_valid) choose_arp = 1'b1;
     end
   end
@@ -126,19 +129,23 @@ module net_tx (
 
   assign issue = state == SEND && {1'b0, fifo_count} + {3'b000, s2_valid} + {3'b000, s3_valid} < 4'd4;
 
-  // job fields, data only
+  // Job fields, data only. They are loaded in every IDLE cycle from the
+  // source that would be chosen, so the last load is the chosen job's. The
+  // reply's own fields need no select, because no other job reads them.
   always_ff @(posedge clk) begin
-    if (choose_reply) begin
-      destination_mac <= reply_mac;
-      destination_ip <= reply_ip;
+    if (state == IDLE) begin
       destination_port <= reply_port;
       refusal_header <= reply_header;
-    end else if (choose_echo) begin
-      destination_mac <= echo_mac;
-      destination_ip <= echo_ip;
-    end else if (choose_arp) begin
-      destination_mac <= arp_mac;
-      destination_ip <= arp_ip;
+      if (prefer_reply) begin
+        destination_mac <= reply_mac;
+        destination_ip <= reply_ip;
+      end else if (prefer_echo) begin
+        destination_mac <= echo_mac;
+        destination_ip <= echo_ip;
+      end else begin
+        destination_mac <= arp_mac;
+        destination_ip <= arp_ip;
+      end
     end
   end
 
@@ -329,27 +336,34 @@ module net_tx (
   end
 
   // third stage: the byte
-  logic        s3_payload, s3_last, s3_refusal;
+  // The byte's source is registered one-hot, so the select into the output
+  // FIFO is a flat AND-OR of ten sources and not a chain of multiplexers.
+  logic        s3_last;
   job_t        s3_job;
   logic [7:0]  s3_header_byte, s3_byte;
-  logic [1:0]  s3_lane;
-  logic [31:0] refusal_word, s3_word;
+  logic        s3_take_header, s3_take_echo;
+  logic [3:0]  s3_take_buffer, s3_take_refusal;
+  logic [31:0] refusal_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
-      s3_payload <= 1'b0;
       s3_last <= 1'b0;
-      s3_refusal <= 1'b0;
       s3_job <= JOB_REPLY;
-      s3_lane <= '0;
+      s3_take_header <= 1'b1;
+      s3_take_echo <= 1'b0;
+      s3_take_buffer <= '0;
+      s3_take_refusal <= '0;
     end else begin
       s3_valid <= s2_valid;
-      s3_payload <= s2_payload;
       s3_last <= s2_last;
-      s3_refusal <= s2_refusal;
       s3_job <= s2_job;
-      s3_lane <= s2_lane;
+      s3_take_header <= !s2_payload;
+      s3_take_echo <= s2_payload && s2_job == JOB_ECHO;
+      for (int k = 0; k < 4; k++) begin
+        s3_take_buffer[k] <= s2_payload && s2_job != JOB_ECHO && !s2_refusal && s2_lane == 2'(k);
+        s3_take_refusal[k] <= s2_payload && s2_job != JOB_ECHO && s2_refusal && s2_lane == 2'(k);
+      end
     end
   end
 
@@ -365,18 +379,11 @@ module net_tx (
     endcase
   end
 
-  assign s3_word = s3_refusal ? refusal_word : buffer_word;
-
   always_comb begin
-    if (!s3_payload) s3_byte = s3_header_byte;
-    else if (s3_job == JOB_ECHO) s3_byte = echo_byte;
-    else begin
-      case (s3_lane)
-        2'd0: s3_byte = s3_word[31:24];
-        2'd1: s3_byte = s3_word[23:16];
-        2'd2: s3_byte = s3_word[15:8];
-        default: s3_byte = s3_word[7:0];
-      endcase
+    s3_byte = ({8{s3_take_header}} & s3_header_byte) | ({8{s3_take_echo}} & echo_byte);
+    for (int k = 0; k < 4; k++) begin
+      s3_byte = s3_byte | ({8{s3_take_buffer[k]}} & buffer_word[31 - 8 * k -: 8])
+                        | ({8{s3_take_refusal[k]}} & refusal_word[31 - 8 * k -: 8]);
     end
   end
 

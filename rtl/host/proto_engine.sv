@@ -127,6 +127,7 @@ module proto_engine (
   judge_t      judgement;
   logic [1:0]  judge_status;
   logic        head_full, start_session;
+  logic        session_zero;
   logic        accept, answer;
 
   // execute job and its state
@@ -189,7 +190,51 @@ module proto_engine (
     end
   end
 
-  // header capture and reserved bits, as net_rx writes the words
+  // A freed buffer has its header record cleared a cycle later, which keeps
+  // the judgement and the job register off the clear of every record flop.
+  // net_rx cannot write that buffer so soon, because it was not free before,
+  // so the clear comes last and keeps the write address out of the flops'
+  // reset inputs.
+  logic release_valid, release_buffer;
+
+  always_ff @(posedge eth_clk) begin
+    if (eth_rst) release_valid <= 1'b0;
+    else release_valid <= free_head;
+    release_buffer <= head;
+  end
+
+  // Header capture and reserved bits, a cycle behind the writes. Each word's
+  // position and the compares of its fields are registered as it is
+  // written, and the record takes them in the next cycle. request_done and
+  // request_abort come after the last write, so the record is whole when
+  // check first looks at it, and an abort still clears every word.
+  logic        capture_valid, capture_buffer;
+  logic [31:0] capture_data;
+  logic [5:0]  capture_at;
+  logic        capture_segment, capture_odd;
+  logic        capture_request, capture_block, capture_version;
+  logic        capture_zero, capture_low_zero, capture_high_zero;
+  logic        capture_access_zero, capture_block_zero;
+
+  always_ff @(posedge eth_clk) begin
+    if (eth_rst) capture_valid <= 1'b0;
+    else capture_valid <= request_write && !request_abort;
+    capture_buffer <= fill;
+    capture_data <= request_wdata;
+    for (int k = 0; k < 6; k++) capture_at[k] <= request_waddr == 9'(k);
+    capture_segment <= request_waddr > 9'd5;
+    capture_odd <= request_waddr[0];
+    capture_request <= request_wdata[31:16] == MAGIC
+                       && (request_wdata[7:0] == KIND_REQUEST || request_wdata[7:0] == KIND_BLOCK);
+    capture_block <= request_wdata[7:0] == KIND_BLOCK;
+    capture_version <= request_wdata[15:8] == VERSION;
+    capture_zero <= request_wdata == 32'd0;
+    capture_low_zero <= request_wdata[7:0] == 8'd0;
+    capture_high_zero <= request_wdata[31:16] == 16'd0;
+    capture_access_zero <= request_wdata[30:20] == 11'd0;
+    capture_block_zero <= request_wdata[31:18] == 14'd0;
+  end
+
   always_ff @(posedge eth_clk) begin
     if (eth_rst) begin
       rec_request <= '0;
@@ -205,16 +250,6 @@ module proto_engine (
         rec_count[b] <= '0;
       end
     end else begin
-      if (free_head) begin
-        rec_request[head] <= 1'b0;
-        rec_version[head] <= 1'b0;
-        rec_reserved[head] <= 1'b0;
-        rec_shape[head] <= 1'b0;
-        rec_block[head] <= 1'b0;
-        rec_session[head] <= '0;
-        rec_seq[head] <= '0;
-        rec_count[head] <= '0;
-      end
       if (request_abort) begin
         rec_request[fill] <= 1'b0;
         rec_version[fill] <= 1'b0;
@@ -224,43 +259,50 @@ module proto_engine (
         rec_session[fill] <= '0;
         rec_seq[fill] <= '0;
         rec_count[fill] <= '0;
-      end else if (request_write) begin
-        case (request_waddr)
-          9'd0: begin
-            rec_request[fill] <= request_wdata[31:16] == MAGIC
-                                 && (request_wdata[7:0] == KIND_REQUEST || request_wdata[7:0] == KIND_BLOCK);
-            rec_block[fill] <= request_wdata[7:0] == KIND_BLOCK;
-            rec_version[fill] <= request_wdata[15:8] == VERSION;
+      end else if (capture_valid) begin
+        if (capture_at[0]) begin
+          rec_request[capture_buffer] <= capture_request;
+          rec_block[capture_buffer] <= capture_block;
+          rec_version[capture_buffer] <= capture_version;
+        end
+        if (capture_at[1]) rec_session[capture_buffer] <= capture_data;
+        if (capture_at[2]) begin
+          rec_seq[capture_buffer] <= capture_data[31:16];
+          rec_count[capture_buffer] <= capture_data[15:8];
+          if (!capture_low_zero) rec_reserved[capture_buffer] <= 1'b1;
+        end
+        if ((capture_at[3] || capture_at[4]) && !capture_zero) rec_reserved[capture_buffer] <= 1'b1;
+        if (capture_at[5]) begin
+          block_word <= '0;
+          read_pending <= !capture_data[31];
+          if (fill_block ? !capture_block_zero : !capture_access_zero) rec_reserved[capture_buffer] <= 1'b1;
+        end
+
+        // segment words: the upper half of the fifth must be zero
+        if (capture_segment) begin
+          if (fill_block) begin
+            block_word <= block_word == 3'd4 ? 3'd0 : block_word + 1'b1;
+            if (block_word == 3'd4 && !capture_high_zero) rec_reserved[capture_buffer] <= 1'b1;
+          end else if (capture_odd) begin
+            read_pending <= !capture_data[31];
+            if (!capture_access_zero) rec_reserved[capture_buffer] <= 1'b1;
+          end else if (read_pending && !capture_zero) begin
+            rec_reserved[capture_buffer] <= 1'b1;
           end
-          9'd1: rec_session[fill] <= request_wdata;
-          9'd2: begin
-            rec_seq[fill] <= request_wdata[31:16];
-            rec_count[fill] <= request_wdata[15:8];
-            if (request_wdata[7:0] != 8'd0) rec_reserved[fill] <= 1'b1;
-          end
-          9'd3, 9'd4: if (request_wdata != 32'd0) rec_reserved[fill] <= 1'b1;
-          9'd5: begin
-            block_word <= '0;
-            read_pending <= !request_wdata[31];
-            if (fill_block ? request_wdata[31:18] != 14'd0 : request_wdata[30:20] != 11'd0)
-              rec_reserved[fill] <= 1'b1;
-          end
-          default: begin
-            // segment words: the upper half of the fifth must be zero
-            if (fill_block) begin
-              block_word <= block_word == 3'd4 ? 3'd0 : block_word + 1'b1;
-              if (block_word == 3'd4 && request_wdata[31:16] != 16'd0) rec_reserved[fill] <= 1'b1;
-            end else if (request_waddr[0]) begin
-              read_pending <= !request_wdata[31];
-              if (request_wdata[30:20] != 11'd0) rec_reserved[fill] <= 1'b1;
-            end else if (read_pending && request_wdata != 32'd0) begin
-              rec_reserved[fill] <= 1'b1;
-            end
-          end
-        endcase
+        end
       end
       if (request_done) begin
         rec_shape[fill] <= {1'b0, request_length} == fill_expected;
+      end
+      if (release_valid) begin
+        rec_request[release_buffer] <= 1'b0;
+        rec_version[release_buffer] <= 1'b0;
+        rec_reserved[release_buffer] <= 1'b0;
+        rec_shape[release_buffer] <= 1'b0;
+        rec_block[release_buffer] <= 1'b0;
+        rec_session[release_buffer] <= '0;
+        rec_seq[release_buffer] <= '0;
+        rec_count[release_buffer] <= '0;
       end
     end
   end
@@ -312,8 +354,7 @@ module proto_engine (
 
   // The first request after a reset starts the session, then is judged
   // against it.
-  assign start_session = head_full && !prepared && !judged && rec_request[head]
-                         && session == 32'd0;
+  assign start_session = head_full && !prepared && !judged && rec_request[head] && session_zero;
 
   // A replay or a refusal waits for the transmit job register.
   assign accept = judged && judgement == JUDGE_EXECUTE;
@@ -421,6 +462,16 @@ module proto_engine (
       // a ctl reset may have cut the request short, so restart the session
       session <= '0;
     end
+  end
+
+  // A flop equal to session == 0, which keeps the 32-bit compare off
+  // start_session. Where the session does not change it is recomputed from
+  // the session itself.
+  always_ff @(posedge eth_clk) begin
+    if (eth_rst) session_zero <= 1'b1;
+    else if (start_session) session_zero <= 1'b0;
+    else if (!commit && give_up) session_zero <= 1'b1;
+    else session_zero <= session == 32'd0;
   end
 
   // Transmit job register and the jobs net_tx has taken
