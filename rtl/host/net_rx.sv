@@ -437,8 +437,11 @@ module net_rx (
     end
   end
 
-  // echo buffer, one DP16KD
-  logic [7:0]  echo_memory [2048];
+  // Echo buffer, one DP16KD. A read never meets a write to the same byte,
+  // because net_tx reads only while echo_valid is high and a frame is written
+  // only when the buffer was free at its start. no_rw_check tells yosys so,
+  // which keeps its collision bypass out of the path from the block RAM.
+  (* no_rw_check *) logic [7:0] echo_memory [2048];
   logic [10:0] echo_waddr;
   logic        echo_write;
 

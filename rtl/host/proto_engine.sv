@@ -157,8 +157,6 @@ module proto_engine (
   logic        reply_write, reply_wbuffer;
   logic [8:0]  reply_waddr;
   logic [31:0] reply_wdata;
-  logic [31:0] reply_data [2];
-  logic        reply_select;
 
   // A request that finds both receive buffers taken is dropped by net_rx.
   // net_rx writes only into a buffer it saw free, and that buffer stays free
@@ -563,24 +561,19 @@ module proto_engine (
     end
   end
 
-  // Reply buffers, written by execute on ctl and read by net_tx on eth
-  genvar g;
-  for (g = 0; g < 2; g++) begin : g_reply_buffer
-    proto_buffer u_buffer (
-      .write_clk(ctl_clk),
-      .write_enable(reply_write && reply_wbuffer == 1'(g)),
-      .write_addr(reply_waddr),
-      .write_data(reply_wdata),
-      .read_clk(eth_clk),
-      .read_enable(1'b1),
-      .read_addr(reply_raddr),
-      .read_data(reply_data[g])
-    );
-  end
-
-  always_ff @(posedge eth_clk) reply_select <= reply_rbuffer;
-
-  assign reply_rdata = reply_data[reply_select];
+  // Reply buffers, written by execute on ctl and read by net_tx on eth. Both
+  // share one memory, the buffer number in the top address bit, so the read
+  // data reach net_tx without a select.
+  proto_buffer #(.ADDR_BITS(10)) u_reply_buffers (
+    .write_clk(ctl_clk),
+    .write_enable(reply_write),
+    .write_addr({reply_wbuffer, reply_waddr}),
+    .write_data(reply_wdata),
+    .read_clk(eth_clk),
+    .read_enable(1'b1),
+    .read_addr({reply_rbuffer, reply_raddr}),
+    .read_data(reply_rdata)
+  );
 
   // Execute, on ctl
   proto_execute u_execute (
