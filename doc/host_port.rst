@@ -161,11 +161,15 @@ commit. Over a maximum frame this lead absorbs about six words of drift, so
 counts free words against the read pointer, which crosses back in Gray
 code, and keeps three words spare because its room flag is a cycle late.
 
-A DP16KD inferred from an array has no output register, and its data appear
-4.26 ns after the clock. The reader therefore reads both banks at once and
-takes each bank's output straight into a flop, selects the bank in the next
-cycle and passes the word through a four-word queue to the output register.
-A word is fetched only while the queue has room for every word in flight.
+Each bank is one DP16KD in its 1024 x 18 shape, and a write picks the half
+of the 18-bit word with the byte enables. The read data pass the block RAM's
+output register, so they appear 0.72 ns after the clock instead of 4.26 ns.
+Yosys does not map a register into that output register, so the FIFO
+instantiates its two block RAMs. The reader reads both banks at once, selects
+the bank and the half as the word leaves the output registers, two cycles
+after the read, and passes the word through a four-word queue to the output
+register. A word is fetched only while the queue has room for every word in
+flight.
 
 With maximum frames back to back, a frame occupies 7 + 1 + 1518 + 12 = 1538
 byte times on the line and leaves 1514 words in the FIFO. With the PHY clock
@@ -280,9 +284,10 @@ Block       Clock     Max frequency  Cells
 
 ``mac_rx`` was placed with the heap placer, because the static placer
 still had the two DP16KD on one site after 15 and 25 minutes in two runs. ``mac_tx`` was placed with
-the static placer. The longest eth path is the block RAM output into its
-flop (4.26 ns plus routing), which only the DP16KD output register would
-shorten. The longest rgmii_rx path is the FIFO's room compare. In the whole
+the static placer. In these runs the longest eth path was the block RAM
+output into its flop (4.26 ns plus routing), which the FIFO has since
+removed by reading through the DP16KD output register. The longest rgmii_rx
+path is the FIFO's room compare. In the whole
 design the receive side takes its reset through two local flops, one for
 the verdict and the events and one a cycle later for the FIFO, and the
 FIFO commits or rewinds a frame from flops a cycle after the verdict, so
@@ -680,13 +685,14 @@ Protocol engine
 ``proto_engine`` runs the check, commit and transmit stages of "Host
 register protocol" on eth and the execute stage (``proto_execute``) on ctl.
 It holds two receive buffers of 512 x 32 in one 1024 x 32 block RAM, the
-buffer number in the top address bit, and two reply buffers of 512 x 32
-(``proto_buffer``), each written on one clock and read on the other. Sharing
-one memory spares execute a select between two receive buffer outputs on its
-slowest path. net_rx writes a request into the receive buffer at the fill
-pointer, and while the words go by the engine captures the header fields and
-flags any reserved bit that is set, so check never reads the receive buffer
-itself. Only execute reads it, on ctl. Execute runs the accesses on the
+buffer number in the top address bit, and the two reply buffers in a second
+one (``proto_buffer``), each written on one clock and read on the other.
+Sharing one memory spares execute a select between two receive buffer
+outputs on its slowest path, and net_tx the same between the reply buffers.
+net_rx writes a request into the receive buffer at the fill pointer, and
+while the words go by the engine captures the header fields and flags any
+reserved bit that is set, a cycle behind each write, so check never reads
+the receive buffer itself. Only execute reads it, on ctl. Execute runs the accesses on the
 register bus, or streams a segment block into the command FIFO's write port,
 writes the results and then the header of the reply into the working reply
 buffer, and commit makes that buffer the stored one. Replays are read from
@@ -968,9 +974,8 @@ seed 1, well inside their bounds. A first run of the original engine reached
 147.5 MHz on eth, limited by the head multiplexer, the sequence subtraction
 and the judgement in one cycle, so check registers the comparisons first,
 and the length check is made at ``request_done``. ``reply_rdata`` leaves the
-reply buffers through a two-way multiplexer without a register, as the
-one-cycle read of the interface requires, so net_tx should register it
-before any logic. The static placer had not legalized the four DP16KD after
+shared reply memory without a register or a select, as the one-cycle read of
+the interface requires, and net_tx registers it before any logic. The static placer had not legalized the four DP16KD after
 20 minutes, as with ``mac_rx``.
 
 Network layer
@@ -1048,8 +1053,9 @@ and all of them hold until ``echo_done``. ``echo_rdata`` follows
 A datagram is known to be a request at the last byte of its UDP header:
 IPv4 with a good header so far, no fragment, addressed to ``own_ip``, UDP to
 port 19795. ``request_free`` is sampled at the next byte, the first of the
-payload, and each word is written as its fourth byte or the last payload
-byte arrives. ``request_length`` is the total length less 28, and the UDP
+payload, and each word is written in the cycle after its fourth byte or the
+last payload byte arrives, so the last word is written at least two cycles
+before ``request_done`` or ``request_abort``. ``request_length`` is the total length less 28, and the UDP
 length must agree with it. A request whose frame ends before its total
 length is aborted with ``ETH_EVENT_IP_HEADER_ERROR``, and one that fails the
 UDP checks with ``ETH_EVENT_UDP_ERROR``. A busy engine is reported ahead of
