@@ -194,6 +194,7 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 | reference monitor | 166 | 219.0, 244.5, 247.5 (seeds 1 to 3) | `runs/ooc-link/` |
 | protocol engine, eth and ctl | 166 and 67 | eth 179.15 and 176.93, ctl 163.53 and 166.72 (seeds 1 and 2, RTL of commit 2254924) | `runs/ooc-host/` |
 | PHY and EEPROM management | 166 | 208.51 and 212.81 (seeds 1 and 2, with the kept PHY page) | `runs/ooc-host/` |
+| whole host port, eth, rgmii_rx and ctl | 166, 166 and 67 | eth 177.78 and 182.95, rgmii_rx 190.84 and 190.08, ctl 180.96 and 185.80 (seeds 1 and 2) | `runs/ooc-host/` |
 | flash engine behind `ctl_regs` | 67 | 132.17 and 134.16 (seeds 1 and 2); 537 LUT4, 25 CCU2C, 176 flip-flops, 32 DPR16X4, no block RAM | `runs/ooc-flash/` |
 
 ### Full place and route
@@ -438,11 +439,3 @@ Each entry is open in this release, with its reason.
     it with a stand-in that checks the pad, the USERCODE and the multiboot
     bit; the image check itself runs on full-size images in `make
     client-test`.
-21. **The whole host port out of context misses eth.** Run alone for the
-    first time, the host port gives rgmii_rx 188.89 MHz and ctl 177.71 MHz
-    against their targets, but eth 143.51 MHz against 166, a third above
-    125 (`runs/ooc-host/`). The path runs from the receive FIFO's
-    frame-ready flag through the payload decode of `net_rx` into its word
-    count, between the blocks that were timed one by one. In the full
-    design eth meets 125 MHz on every seed, with less margin than a unit
-    is given.
