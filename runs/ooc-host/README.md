@@ -257,3 +257,135 @@ routing), a path between blocks that the block runs above could not see.
 In the full design eth passes at 125 MHz on every seed of the release run,
 with less than the third this record asks of a unit, and the miss is
 listed in the README's known issues. Only seed 1 was run.
+
+## Whole host port at 166 MHz, release 1.4
+
+We ran the whole host port out of context on seeds 1 and 2 side by side,
+eth and rgmii_rx at 166 MHz and ctl at 67 MHz, with the flow file as in the
+previous section (heap placer, one thread, no `--timing-allow-fail`):
+
+    make -f flow/ooc/host.mk ooc-host OOC_HOST_TOP=host_port OOC_HOST_SEED=1
+    make -f flow/ooc/host.mk ooc-host OOC_HOST_TOP=host_port OOC_HOST_SEED=2
+
+The first pair ran on commit 08f2f74 and the last on the committed RTL of
+this change. Each run takes one to three minutes. Seed 1 before the change
+reproduces the figures of release 1.3 for eth and rgmii_rx to the last
+digit; ctl gives 181.29 MHz where the release 1.3 run gave 177.71 MHz.
+
+| Clock | Target (MHz) | Seed 1 before | Seed 2 before | Seed 1 after | Seed 2 after |
+|---|---:|---:|---:|---:|---:|
+| eth | 166 | 143.51 (FAIL) | 155.93 (FAIL) | 177.78 | 182.95 |
+| rgmii_rx | 166 | 188.89 | 193.99 | 190.84 | 190.08 |
+| ctl | 67 | 181.29 | 179.60 | 180.96 | 185.80 |
+
+Both seeds now meet every clock, and the flow exits with status 0:
+
+    fmax eth_clk 177.8 MHz (target 166.0)
+    fmax ctl_clk 181.0 MHz (target 67.0)
+    fmax rx_clk 190.8 MHz (target 166.0)
+
+The limits before, on eth:
+
+    ERROR: Max frequency for clock 'eth_clk': 143.51 MHz (FAIL at 166.00 MHz)
+    clk-to-q  0.40  0.40 Source rx_frame_ready_TRELLIS_FF_Q.Q
+    ...
+    setup     0.00  6.97 Source u_net_rx.word_count_TRELLIS_FF_Q_5.DI
+    1.48 ns logic, 5.49 ns routing
+
+    ERROR: Max frequency for clock 'eth_clk': 155.93 MHz (FAIL at 166.00 MHz)
+    clk-to-q  0.40  0.40 Source u_engine.job_valid_TRELLIS_FF_Q.Q
+    ...
+    setup     0.29  6.41 Source u_engine.rec_session[0]_TRELLIS_FF_Q_16.LSR
+    1.58 ns logic, 4.83 ns routing
+
+and after:
+
+| Clock | Seed | Path | Delay (ns) | Logic / routing (ns) |
+|---|---:|---|---:|---|
+| eth | 1 | head of the receive buffers through the session compare into `pre_current` (the judgement's first step) | 5.62 | 1.29 / 4.33 |
+| eth | 2 | `arp_valid` of `net_rx` through the job choice of `net_tx` into its state | 5.47 | 1.48 / 3.99 |
+| rgmii_rx | 1, 2 | `writing` of `mac_rx` through the write pointer back into `writing` | 5.24, 5.26 | 1.76 / 3.48, 3.50 |
+| ctl | 1 | execute's `read_phase` into `segments_left` | 5.53 | 1.48 / 4.05 |
+| ctl | 2 | execute's request synchronizer into `result_addr` | 5.38 | 1.76 / 3.62 |
+
+### Causes and fixes
+
+Each fix below moved the limit to the next path, so we ran both seeds again
+after each one. Nine pairs were run in all (a tenth was stopped when its RTL
+was superseded). Every path that missed was on eth. The figures are eth in
+MHz, and every run not marked met rgmii_rx and ctl.
+
+| Run | Change | Seed 1 | Seed 2 | Limit of the run |
+|---|---|---:|---:|---|
+| 0 | none (commit 08f2f74) | 143.51 | 155.93 | frame-ready flag into `word_count`; freed buffer into the clear of `rec_session` |
+| 1 | `net_rx` payload stage, delayed record clear | 156.13 | 156.40 | `host_mgmt` link timer into `frame_start` (6.41 ns); `request_waddr` into the reset input of `rec_seq` (6.39 ns) |
+| 2 | timer end on a sign bit, record clear placed last | 166.11 | 169.23 | FOLD length arithmetic into `echo_possible` (6.02 ns); `net_tx` byte select into its FIFO (5.91 ns) |
+| 3 | FOLD length arithmetic from flops | 160.41 | 158.55 | FIFO block RAM output into `stage_high` (4.26 ns clock to output, 1.97 ns routing); `net_tx` byte select (6.31 ns) |
+| 4 | FIFO output register, one-hot byte select | 164.47 | 166.86 | `request_wdata` through the reserved-bit checks into `rec_reserved` (6.08 ns) |
+| 5 | header capture a cycle behind, `session_zero` | 167.28 | 165.86 | job choice of `net_tx` into `destination_mac` (6.03 ns) |
+| 6 | job fields loaded in IDLE | 173.10 | 154.99 | EEPROM tick through the symbol end into the enable of `record` (1.29 ns logic, 5.16 ns routing) |
+| 7 | symbol end registered | 166.75 | 167.42 | reply buffer output through its select into `buffer_word` (6.00 ns); echo buffer output through yosys's collision bypass into `echo_byte` (5.97 ns) |
+| 8 | one reply memory, echo buffer without collision logic | 177.78 | 182.95 | the paths of the table above |
+
+Run 5 kept `session_zero` only on its own transitions. The protocol bench
+sets the session from outside for one of its cases, so `session_zero` is now
+recomputed from the session in every cycle in which the session holds, which
+runs 6 to 8 include.
+
+| Block | Path | Cause | Fix |
+|---|---|---|---|
+| `net_rx` | frame-ready flag through the payload decode into `word_count` | the handshake, `request_free` and the word assembly in one cycle, six LUTs on the path | payload bytes go into flops (`payload_valid`, `payload_data`, `payload_lane`, `payload_end`), and words are packed a cycle later |
+| `net_rx` | `total_length` into `echo_possible` and `udp_length_ok` | subtract and compare in FOLD | `length_short`, `echo_fits` and `ip_payload_length` are flops updated every cycle and read in FOLD |
+| `proto_engine` | judgement and job register through `free_head` into the clear of every record flop | the clear of the freed record in the same cycle as the decision | the record is cleared a cycle later (`release_valid`), after the capture, so the write address stays out of the reset inputs |
+| `proto_engine` | `request_wdata` and `request_waddr` into `rec_reserved`, `rec_request`, `rec_seq` | address decode, 32-bit compares and the field select in one cycle | the word's position and compares go into flops as it is written, and the record takes them a cycle later |
+| `proto_engine` | `session` into `start_session` and the compare enables | 32-bit zero compare in front of the check | `session_zero`, a flop equal to `session == 0` |
+| `proto_engine` | reply buffer output into `net_tx` | a two-way select after the 4.26 ns block RAM output | both reply buffers in one 1024 x 32 memory, the buffer in the top address bit |
+| `mac_frame_fifo` | block RAM output into the stage flops | 4.26 ns clock to output | two instantiated DP16KD with the output register (0.72 ns), which replaces the stage flops |
+| `net_tx` | byte source into the output FIFO | ten sources through a chain of multiplexers | the source is registered one-hot and the byte is an AND-OR |
+| `net_tx` | job choice into the 256 job field flops | the choice drove every field's enable and select | the fields load in every IDLE cycle from the preferred source, so the last load is the job taken |
+| `net_rx` | echo buffer output into `echo_byte` | yosys emulates read-before-write across the ports with a bypass multiplexer | `no_rw_check` on the echo memory, since a read never meets a write there |
+| `host_mgmt` | link timer into `frame_start` and the steps | 23-bit zero compare | the timer holds one less than the cycles left, and its sign bit is the end |
+| `mgmt_eeprom` | quarter timing into the enables of `record`, `mac` and `ip` | `symbol_end` decoded from the tick | `symbol_end` registered in the cycle before the tick, whose inputs change only in tick cycles |
+
+The host port now takes 3,513 LUT4, 608 CCU2C, 5,024 flip-flops, 27
+DPR16X4 and 7 DP16KD (3,450, 593, 4,979, 27 and 7 before, yosys `stat` of
+the same runs).
+
+### Behaviour
+
+Only one change moves a signal between the blocks: `net_rx` writes each
+request word a cycle later, in the cycle after its fourth byte or the last
+payload byte, so the last word is written at least two cycles before
+`request_done` or `request_abort`. The engine's header capture and the
+clear of a freed record run a cycle later inside the engine, and check reads
+the record only after `request_done`. A write that comes with
+`request_abort` is not captured, and an abort in the cycle after a write
+wins over its capture, as the abort did over the write before. Every other
+change keeps each flop's value in every cycle. The FIFO's output registers
+take over from the stage flops cycle for cycle, the timer, the symbol end
+and `session_zero` equal the compares they replace, the `net_tx` job
+fields hold the taken job's values from the cycle after the choice as
+before, and the echo buffer is never read and written at one address in the
+same cycle, because `net_rx` writes it only when it was free at the start
+of the frame.
+
+### Tests and what was not run
+
+`make lint`, `make sim-unit`, `make sim-host` and `make sim` (`TB_JOBS=4`)
+ran on the committed RTL and passed: lint without a warning, 9 of 9 unit
+benches (the MAC, network, protocol engine and management benches among
+them), 35 of 35 host port cases and 52 of 52 cases. The unit benches of the
+changed blocks also ran after each fix above, and two intermediate versions
+failed them: the first `session_zero`, as described, and a `net_tx` that
+copied the job fields in the first PREPARE cycle, which failed the network
+bench because its engine model drops the reply fields at the clock edge
+that ends the `reply_taken` cycle. The run stopped in the table above was
+of that version. `make synth` of the whole design passed (28,880
+LUT4, 5,186 CCU2C, 46,416 flip-flops, 102 DP16KD), and the two FIFO block
+RAMs appear in the host port netlist with `REGMODE_B` set to `OUTREG`.
+
+The full place and route, the netlist simulation, `make client-rtl` and the
+mutation run were not run. In context the near-critical paths out of the
+block RAMs that `net_tx` reads on eth remain: the reply memory and the echo
+buffer give their data 4.26 ns after the clock, and the one-cycle reads of
+their interfaces leave only routing after them.
