@@ -270,7 +270,8 @@ previous section (heap placer, one thread, no `--timing-allow-fail`):
 The first pair ran on commit 08f2f74 and the last on the committed RTL of
 this change. Each run takes one to three minutes. Seed 1 before the change
 reproduces the figures of release 1.3 for eth and rgmii_rx to the last
-digit; ctl gives 181.29 MHz where the release 1.3 run gave 177.71 MHz.
+digit. Its ctl figure is 181.29 MHz, where the release 1.3 run gave
+177.71 MHz.
 
 | Clock | Target (MHz) | Seed 1 before | Seed 2 before | Seed 1 after | Seed 2 after |
 |---|---:|---:|---:|---:|---:|
@@ -304,7 +305,7 @@ and after:
 |---|---:|---|---:|---|
 | eth | 1 | head of the receive buffers through the session compare into `pre_current` (the judgement's first step) | 5.62 | 1.29 / 4.33 |
 | eth | 2 | `arp_valid` of `net_rx` through the job choice of `net_tx` into its state | 5.47 | 1.48 / 3.99 |
-| rgmii_rx | 1, 2 | `writing` of `mac_rx` through the write pointer back into `writing` | 5.24, 5.26 | 1.76 / 3.48, 3.50 |
+| rgmii_rx | 1, 2 | `writing` of `mac_rx` through the write decision and the address filter into the reset input of its FIFO copy `writing_fifo` | 5.24, 5.26 | 1.76 / 3.48, 3.50 |
 | ctl | 1 | execute's `read_phase` into `segments_left` | 5.53 | 1.48 / 4.05 |
 | ctl | 2 | execute's request synchronizer into `result_addr` | 5.38 | 1.76 / 3.62 |
 
@@ -317,14 +318,14 @@ MHz, and every run not marked met rgmii_rx and ctl.
 
 | Run | Change | Seed 1 | Seed 2 | Limit of the run |
 |---|---|---:|---:|---|
-| 0 | none (commit 08f2f74) | 143.51 | 155.93 | frame-ready flag into `word_count`; freed buffer into the clear of `rec_session` |
-| 1 | `net_rx` payload stage, delayed record clear | 156.13 | 156.40 | `host_mgmt` link timer into `frame_start` (6.41 ns); `request_waddr` into the reset input of `rec_seq` (6.39 ns) |
-| 2 | timer end on a sign bit, record clear placed last | 166.11 | 169.23 | FOLD length arithmetic into `echo_possible` (6.02 ns); `net_tx` byte select into its FIFO (5.91 ns) |
-| 3 | FOLD length arithmetic from flops | 160.41 | 158.55 | FIFO block RAM output into `stage_high` (4.26 ns clock to output, 1.97 ns routing); `net_tx` byte select (6.31 ns) |
-| 4 | FIFO output register, one-hot byte select | 164.47 | 166.86 | `request_wdata` through the reserved-bit checks into `rec_reserved` (6.08 ns) |
-| 5 | header capture a cycle behind, `session_zero` | 167.28 | 165.86 | job choice of `net_tx` into `destination_mac` (6.03 ns) |
-| 6 | job fields loaded in IDLE | 173.10 | 154.99 | EEPROM tick through the symbol end into the enable of `record` (1.29 ns logic, 5.16 ns routing) |
-| 7 | symbol end registered | 166.75 | 167.42 | reply buffer output through its select into `buffer_word` (6.00 ns); echo buffer output through yosys's collision bypass into `echo_byte` (5.97 ns) |
+| 0 | none (commit 08f2f74) | 143.51 | 155.93 | frame-ready flag into `word_count` (seed 1), freed buffer into the clear of `rec_session` (seed 2) |
+| 1 | `net_rx` payload stage, delayed record clear | 156.13 | 156.40 | `host_mgmt` link timer into `frame_start` (seed 1, 6.41 ns), `request_waddr` into the reset input of `rec_seq` (seed 2, 6.39 ns) |
+| 2 | timer end on a sign bit, record clear placed last | 166.11 | 169.23 | FOLD length arithmetic into `echo_possible` (seed 1, 6.02 ns), `net_tx` byte select into its FIFO (seed 2, 5.91 ns) |
+| 3 | FOLD length arithmetic from flops | 160.41 | 158.55 | FIFO block RAM output into `stage_high` (seed 1, 4.26 ns clock to output and 1.97 ns routing), `net_tx` byte select (seed 2, 6.31 ns) |
+| 4 | FIFO output register, one-hot byte select | 164.47 | 166.86 | `request_wdata` through the reserved-bit checks into `rec_reserved` (seed 1, 6.08 ns) |
+| 5 | header capture a cycle behind, `session_zero` | 167.28 | 165.86 | job choice of `net_tx` into `destination_mac` (seed 2, 6.03 ns) |
+| 6 | job fields loaded in IDLE | 173.10 | 154.99 | EEPROM tick through the symbol end into the enable of `record` (seed 2, 1.29 ns logic and 5.16 ns routing) |
+| 7 | symbol end registered | 166.75 | 167.42 | reply buffer output through its select into `buffer_word` (seed 1, 6.00 ns), echo buffer output through yosys's collision bypass into `echo_byte` (seed 2, 5.97 ns) |
 | 8 | one reply memory, echo buffer without collision logic | 177.78 | 182.95 | the paths of the table above |
 
 Run 5 kept `session_zero` only on its own transitions. The protocol bench
@@ -379,8 +380,7 @@ changed blocks also ran after each fix above, and two intermediate versions
 failed them: the first `session_zero`, as described, and a `net_tx` that
 copied the job fields in the first PREPARE cycle, which failed the network
 bench because its engine model drops the reply fields at the clock edge
-that ends the `reply_taken` cycle. The run stopped in the table above was
-of that version. `make synth` of the whole design passed (28,880
+that ends the `reply_taken` cycle. The stopped run was of that version. `make synth` of the whole design passed (28,880
 LUT4, 5,186 CCU2C, 46,416 flip-flops, 102 DP16KD), and the two FIFO block
 RAMs appear in the host port netlist with `REGMODE_B` set to `OUTREG`.
 
