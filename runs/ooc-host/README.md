@@ -383,6 +383,10 @@ bench because its engine model drops the reply fields at the clock edge
 that ends the `reply_taken` cycle. The stopped run was of that version. `make synth` of the whole design passed (28,880
 LUT4, 5,186 CCU2C, 46,416 flip-flops, 102 DP16KD), and the two FIFO block
 RAMs appear in the host port netlist with `REGMODE_B` set to `OUTREG`.
+The Icarus four-state run (`make sim-x`), which takes the FIFO through the
+project's DP16KD model, passed:
+
+    X PASS 2740 samples of every output from 60 us on
 
 The full place and route, the netlist simulation, `make client-rtl` and the
 mutation run were not run. In context the near-critical paths out of the
