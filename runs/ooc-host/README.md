@@ -388,8 +388,11 @@ project's DP16KD model, passed:
 
     X PASS 2740 samples of every output from 60 us on
 
-The full place and route, the netlist simulation, `make client-rtl` and the
-mutation run were not run. In context the near-critical paths out of the
+The host client session against the full design (`make client-rtl`) also
+passed (`client-rtl: PASS in 114.6 s of wall time`).
+
+The full place and route, the netlist simulation and the mutation run were
+not run. In context the near-critical paths out of the
 block RAMs that `net_tx` reads on eth remain: the reply memory and the echo
 buffer give their data 4.26 ns after the clock, and the one-cycle reads of
 their interfaces leave only routing after them.
