@@ -389,10 +389,11 @@ project's DP16KD model, passed:
     X PASS 2740 samples of every output from 60 us on
 
 The host client session against the full design (`make client-rtl`) also
-passed (`client-rtl: PASS in 114.6 s of wall time`).
+passed (`client-rtl: PASS in 114.6 s of wall time`), and `make mutation`
+caught 16 of 16 planted faults, among them the three in `host_regs` and
+`host_mgmt`, with the unmutated baseline passing.
 
-The full place and route, the netlist simulation and the mutation run were
-not run. In context the near-critical paths out of the
+The full place and route and the netlist simulation were not run. In context the near-critical paths out of the
 block RAMs that `net_tx` reads on eth remain: the reply memory and the echo
 buffer give their data 4.26 ns after the clock, and the one-cycle reads of
 their interfaces leave only routing after them.
