@@ -18,7 +18,7 @@ test: test-sim test-flow
 test-sim: lint model-test read-only-test .WAIT client-test .WAIT sim sim-host-build .WAIT sim-host .WAIT client-rtl sim-unit \
   .WAIT netlist-cells-check .WAIT pin-check reference-check pnr-watch-test .WAIT sim-coverage mutation
 
-test-flow: build-id-test flash-image-test global-check-test synth .WAIT pack usercode-check reset-fanout-check .WAIT sim-x
+test-flow: build-id-test flash-image-test global-check-test clock-trace-test synth .WAIT pack usercode-check reset-fanout-check .WAIT sim-x
 
 # Compiler cache of the Verilator builds. The mutant copies share the cache of
 # the main build, and paths under each copy are hashed relative to it. The

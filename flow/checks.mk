@@ -3,7 +3,7 @@
 FLOW_DEVICE := --85k --package CABGA756 --speed 8
 
 .PHONY: pack pin-check flow-lint crossing-check usercode-check build-id-test reference-check global-check-test \
-  pnr-watch-test reset-fanout-check
+  pnr-watch-test reset-fanout-check clock-trace-test
 
 # packing only
 PACK_NETLIST ?= $(FLOW_NETLIST)
@@ -38,6 +38,11 @@ reset-fanout-check: $(FLOW_NETLIST)
 global-check-test:
 	python3 flow/global_check_test.py
 	TMPDIR=/tmp bash flow/global_check_run.sh $(FLOW)/global-check
+
+# the clock trees traced in the bitstream of a small design, and in four
+# copies with one clock arc edited, which must fail
+clock-trace-test:
+	TMPDIR=/tmp bash flow/clock_trace_run.sh $(FLOW)/clock-trace
 
 # the ceiling and progress rule on recorded router1 tables and a stand-in for nextpnr
 pnr-watch-test:
