@@ -164,6 +164,66 @@ network, the run record fails when the log promotes a clock that it does
 not route, and the post-route hook lists every net with loads and no routed
 wire, which must be empty.
 
+Clock trees in the bitstream
+----------------------------
+
+The three guards above read nextpnr's log and database, and in release 1.2
+the log, the timing report and the run records all looked clean while four
+clocks had no tree. The device only ever sees the bitstream, so
+``flow/clock_trace.py`` traces the clocks in the bitstream itself. It runs
+under ``/usr/bin/python3``, the one interpreter here that loads Trellis's
+``pytrellis``, unpacks the bitstream into Trellis's routing graph of the
+LFE5U-85F and takes the placed cells from the netlist that nextpnr writes
+after routing (``--write``).
+
+Every clock pin of a placed cell is a load: slice clocks, LUT RAM write
+clocks, block RAM ``CLKA`` and ``CLKB``, multiplier ``CLK0`` to ``CLK3``, and
+the ``CLK`` and ``ECLK`` of the I/O registers (the link serializers'
+``ODDRX2F`` among them). From the wire of each load the check walks upward,
+one driver at a time, and takes as a driver only:
+
+* an arc that the bitstream configures, or the input of a mux that needs no
+  bit when all of the mux's bits are clear (the I/O registers' edge clock
+  select is one),
+* a fixed connection of the device,
+* a join of the global network that Trellis's graph leaves out: a branch
+  wire to its tap, a tap to its spine, a spine to its quadrant's output of
+  the centre mux, and a bank's edge clock to its buffer. These come from
+  Trellis's tap, spine and quadrant tables and its I/O bank table.
+
+A wire with no such driver, or with two, ends the trace. At a DCCA,
+``ECLKSYNCB``, ``CLKDIVF`` or edge clock buffer the walk goes on from the
+cell's input, and it stops at any other cell output. The first cell above
+the load must be a PLL output, a ``CLKDIVF``, an ``ECLKSYNCB``, a DCCA or a
+pin, and the whole chain of cells must be the chain of drivers that the
+netlist gives for the load's net. A slice clock of the dsp domain, for
+example, must reach its slice through a branch, a tap, a spine and the
+centre mux from the DCCA that nextpnr placed for ``dsp_clk``, and that
+DCCA's input must come from ``CLKOP`` of PLL A. A tile's clock select alone
+proves nothing, since it is only the last arc of the chain.
+
+The check prints, per clock, the loads traced and failed and the source
+chain, then one line per failed load with the clock, the cell, its tile and
+where the trace ended, for example::
+
+    FAIL fabric_clk: TRELLIS_FF X82/Y5/SLICEA.FF0.CLK (tile R5C82:PLC2):
+      trace ends at G_URPCLK1 at X0/Y0: no configured arc drives it (tile MIB_R22C68:CMUX_UR_0)
+
+It ends with status 1 on a failed load and on anything it cannot read: a
+missing or corrupt bitstream, a netlist without placements, an arc that
+names no wire of the device, or a pin that the database does not know.
+``flow/pnr.sh`` runs it on the bitstream of every seed, and the run record
+gives the table under "Clock trees in the bitstream" and fails with the
+check. Building the routing graph takes about 40 s and 3.7 GB of memory.
+
+What the check cannot see: ``ecppack``, ``ecpunpack`` and the check all
+read the same Trellis database, so an error in that database, a wrong bit
+for an arc or a missing fixed connection, would pass all three. The joins
+of the global network are taken from Trellis's tables as well. Neither has
+been compared with the vendor's tools or a device (unchecked). The check
+ends at the PLL output and does not read the PLL's own settings, and it
+says nothing about the delay of a tree.
+
 Holdover switch
 ---------------
 

@@ -2022,6 +2022,49 @@ ten seconds. Without the pre-place check nextpnr must end with exit 0,
 eight clocks on global networks and one net in the post-route list of nets
 without a wire. With the check the run must stop before placement.
 
+``make clock-trace-test`` checks the clock trace of the bitstream ("Clock
+and reset plan", section "Clock trees in the bitstream") on a design of its
+own, ``tests/cases/clock_trace_design.v`` with its LPF beside it. One PLL,
+fixed to the lower left corner beside bank 6, gives three outputs. ``CLKOP``
+feeds an ``ECLKSYNCB`` and a ``CLKDIVF`` for an ``ODDRX2F`` serializer on a
+bank 6 pin, ``CLKOS`` feeds a DCCA for a block RAM and a counter, and
+``CLKOS2`` clocks slices, a multiplier and an ``IDDRX1F`` and ``ODDRX1F``
+pair on bank 1. A fifth clock comes from a pin through a DCCA.
+``flow/clock_trace_run.sh`` synthesizes and places the design (a few
+seconds), requires nextpnr's log to have no warning and every promoted clock
+routed, and packs the configuration. ``flow/clock_trace_test.py`` then
+unpacks the bitstream with ``ecpunpack`` and runs these cases:
+
+==================  ========================================================  ======================
+Case                Input                                                     Expected
+==================  ========================================================  ======================
+clean               the bitstream as packed                                   pass, loads per clock
+branch              a tap's branch driver (``L_HPBX`` or ``R_HPBX``) deleted  fail
+centre-mux          a quadrant clock input of the centre mux deleted          fail
+edge-clock          the ``ECLKSYNCB`` input from the PLL deleted              fail
+buffer-input        a DCC input pointed at another PLL output                 fail
+truncated           the first 200,000 bytes of the bitstream                  status 1
+unplaced netlist    the netlist before placement                              status 1
+missing bitstream   a path with no file                                       status 1
+==================  ========================================================  ======================
+
+Each edited copy is made by finding the line by its tile type and arc
+pattern in the unpacked configuration, editing it, packing the result with
+``ecppack`` and unpacking it again, and the case fails when no line matches
+or when the copy does not differ from the clean one by exactly that line.
+The centre-mux case takes a quadrant in which its clock has loads, and the
+buffer-input case picks the new source among the PLL outputs of that mux in
+the Trellis database. An edited copy passes only when the check fails, and
+every clock it names must be one that the edited wire carries according to
+nextpnr's own routes in the ``--write`` netlist. A mux input that needs no
+bit cannot be deleted this way, because the copy would not change, so the
+edge-clock case cuts the sync input rather than the I/O register's select.
+The step needs ``/usr/bin/python3`` with ``pytrellis`` (``.ci/run`` checks
+it) and builds the routing graph twice, once in the check's own command
+line and once for the edited copies. It took 2 min 50 s and 3 min 25 s on
+this machine while other jobs kept it loaded (load average about 20 on 15
+cores).
+
 ``make reset-fanout-check`` reads the synthesized netlist with
 ``flow/reset_fanout.py``. It fails when two names of the dsp reset or its
 copies land on one flop (a merge), when there are not exactly 49 copies, and

@@ -9,7 +9,7 @@ device="--85k --package CABGA756 --speed 8"
 
 rm -rf "$work" "$record"
 mkdir -p "$work" "$record"
-for tool in nextpnr-ecp5 ecppack ecpmulti python3; do
+for tool in nextpnr-ecp5 ecppack ecpmulti python3 /usr/bin/python3; do
   command -v $tool > /dev/null || { echo "pnr: $tool not found"; exit 1; }
 done
 [ -f "$netlist" ] || { echo "pnr: no netlist $netlist"; exit 1; }
@@ -49,7 +49,7 @@ place_and_route() {
     --placer "$1" --router "$router" --seed "$seed" --threads 1 \
     --report "$work/report.json" --detailed-timing-report \
     --textcfg "$work/amber.config" --pre-place flow/regions.py --pre-route flow/reference_route.py \
-    --post-route flow/placement_dump.py \
+    --post-route flow/placement_dump.py --write "$work/routed.json" \
     -q -l "$work/pnr.log"
 }
 
@@ -103,13 +103,24 @@ if [ $pack_status = ok ] && ! python3 flow/manifest.py --bit "$work/amber.bit" -
   pack_status=failed
 fi
 
+# clock trees traced in the bitstream against the routed netlist, under the
+# system python, which loads pytrellis
+trace_status=skipped
+if [ $pack_status = ok ]; then
+  trace_status=failed
+  /usr/bin/python3 flow/clock_trace.py "$work/amber.bit" "$work/routed.json" --json "$work/clock_trace.json" \
+    > "$work/clock_trace.log" 2>&1 && trace_status=ok
+fi
+
 python3 flow/pnr_report.py --work "$work" --record "$record" --seed "$seed" --placer "$placer, $router" \
-  --pnr-status $pnr_status --pack-status $pack_status --image-status $image_status --runtime $runtime \
+  --pnr-status $pnr_status --pack-status $pack_status --image-status $image_status --trace-status $trace_status \
+  --runtime $runtime \
   --netlist "$netlist" --build-id-file "$work/build_id"
 report_status=$?
 
 ending="nextpnr exit $pnr_status"
 [ $pnr_status -eq 124 ] && ending="nextpnr run failed its watch"
 echo "pnr: seed $seed, placer $placer, $ending, ecppack $pack_status, flash images $image_status," \
-  "${runtime} s, record $record"
-[ $pnr_status -eq 0 ] && [ $pack_status = ok ] && [ $image_status = ok ] && [ $report_status -eq 0 ]
+  "clock trace $trace_status, ${runtime} s, record $record"
+[ $pnr_status -eq 0 ] && [ $pack_status = ok ] && [ $image_status = ok ] && [ $trace_status = ok ] \
+  && [ $report_status -eq 0 ]

@@ -346,6 +346,57 @@ def watch_section(watch):
     return out
 
 
+def clock_trace_section(work, status):
+    """Per clock the loads traced in the bitstream, and the trace's failures."""
+    lines = ['## Clock trees in the bitstream', '']
+    problems = []
+    summary = None
+    if status == 'skipped':
+        problems.append('clock trace not run (no bitstream)')
+        return {'lines': lines + ['Not run, there is no bitstream.', ''], 'problems': problems, 'summary': None}
+    try:
+        with open(os.path.join(work, 'clock_trace.json')) as f:
+            summary = json.load(f)
+        clocks = summary.get('clocks') or {}
+        verdict = summary['status']
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        problems.append(f'clock trace: no readable result ({error})')
+        log_tail = []
+        try:
+            log_tail = open(os.path.join(work, 'clock_trace.log')).read().strip().splitlines()[-3:]
+        except OSError:
+            pass
+        return {'lines': lines + ['    ' + line for line in log_tail] + [''], 'problems': problems,
+                'summary': summary}
+    lines.append('`flow/clock_trace.py` follows every clock pin of the routed netlist up through the arcs of '
+                 '`amber.bit` to its source, which must be the netlist\'s.')
+    lines.append('')
+    if clocks:
+        lines += ['| Clock | Traced loads | Failed | Source |', '|---|---:|---:|---|']
+        for name in sorted(clocks):
+            entry = clocks[name]
+            lines.append(f'| {name} | {entry["loads"]} | {entry["failures"]} | {entry["source"]} |')
+        lines.append('')
+    if summary.get('error'):
+        lines += [f'    {summary["error"]}', '']
+    failures = summary.get('failures') or []
+    for failure in failures[:10]:
+        lines.append(f'    FAIL {failure["clock"]}: {failure["load"]} (tile {failure["tile"]}): {failure["reason"]}')
+    if failures:
+        lines.append('')
+    count = summary.get('failure_count', 0)
+    if verdict != 'pass' or status != 'ok' or count:
+        named = sorted({failure['clock'] for failure in failures})
+        problems.append(f'clock trace {verdict}: {count} loads not traced to their source'
+                        + (f' ({", ".join(named)})' if named else '')
+                        + (f', {summary["error"]}' if summary.get('error') else ''))
+    else:
+        lines += [f'Result: PASS, {summary.get("traced", 0)} loads of {len(clocks)} clocks traced.', '']
+    return {'lines': lines, 'problems': problems, 'summary': {
+        'status': verdict, 'traced': summary.get('traced'), 'failure_count': count,
+        'clocks': {name: {'loads': entry['loads'], 'failures': entry['failures']} for name, entry in clocks.items()}}}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--work', required=True)
@@ -355,6 +406,7 @@ def main():
     parser.add_argument('--pnr-status', type=int, required=True)
     parser.add_argument('--pack-status', required=True)
     parser.add_argument('--image-status', required=True)
+    parser.add_argument('--trace-status', default='skipped', help='status of flow/clock_trace.py in pnr.sh')
     parser.add_argument('--runtime', type=int, required=True)
     parser.add_argument('--doc', default='doc/clocks.rst')
     parser.add_argument('--netlist', required=True)
@@ -569,6 +621,11 @@ def main():
     else:
         problems.append('no unrouted-net list (nextpnr stopped before the end of routing)')
 
+    # clock trees traced in the bitstream, from flow/clock_trace.py in pnr.sh
+    trace = clock_trace_section(args.work, args.trace_status)
+    out += trace['lines']
+    problems += trace['problems']
+
     # placement picture
     dump = os.path.join(args.work, 'placement.txt')
     picture = os.path.join(args.record, 'placement.png')
@@ -608,8 +665,9 @@ def main():
             out += [f'    {line}' for line in log['errors'][:10]]
     else:
         out.append('PASS: every clock meets its constraint, the bitstream packs with its USERCODE equal to the '
-                   'netlist\'s BUILD_ID and the manifest, the factory and slot images pass the image check, no hold '
-                   'violation reported, and every bounded clock crossing is within its bound.')
+                   'netlist\'s BUILD_ID and the manifest, every clock pin of the bitstream is traced to its source, '
+                   'the factory and slot images pass the image check, no hold violation reported, and every '
+                   'bounded clock crossing is within its bound.')
     out.append('')
 
     with open(os.path.join(args.record, 'summary.md'), 'w') as f:
@@ -627,6 +685,7 @@ def main():
         'reference': reference,
         'identity': {'usercode_check': identity_line, 'passed': identity_passed, 'manifest': manifest},
         'flash_images': {'status': args.image_status, 'log': image_lines},
+        'clock_trace': trace['summary'],
         'watch': {key: watch.get(key) for key in WATCH_KEYS} if watch else None,
     }
     with open(os.path.join(args.record, 'summary.json'), 'w') as f:
