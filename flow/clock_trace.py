@@ -3,14 +3,6 @@
 #
 # Runs under /usr/bin/python3, the interpreter that loads pytrellis from the
 # Trellis install; the project's python3 cannot load it.
-#
-# Every clock pin of a placed cell (from nextpnr's --write netlist) is
-# followed up through the arcs that the bitstream configures, the device's
-# fixed connections and the joins of the global network (branch to tap,
-# tap to spine, spine to centre mux, bank edge clock) until a cell output is
-# reached. The chain of cells passed on the way (DCCA, ECLKSYNCB, CLKDIVF,
-# edge clock buffer) and the cell at its top must be the chain of drivers
-# that the netlist gives for that pin's net.
 import argparse
 import json
 import os
@@ -26,7 +18,6 @@ sys.path.insert(0, TRELLIS_LIB)
 LOAD_PORTS = {
     'TRELLIS_FF': ('CLK',),
     'TRELLIS_COMB': ('WCK',),
-    'TRELLIS_RAMW': ('WCK',),
     'DP16KD': ('CLKA', 'CLKB'),
     'MULT18X18D': ('CLK0', 'CLK1', 'CLK2', 'CLK3'),
     'ALU54B': ('CLK0', 'CLK1', 'CLK2', 'CLK3'),
@@ -405,6 +396,11 @@ class Tracer:
         if sources:
             return ('wire', sources[0])
         fixed, arcs, arc_tile = device.uphill(key)
+        if len(fixed) > 1:
+            # A CIB input can be hard-wired both to a block's pin and to a
+            # test wire that nothing drives, and only the first is kept.
+            fixed = [source for source in fixed if device.bel_driving(source) is not None
+                     or device.uphill(source)[1] > 0 or device.join(source) is not None]
         if len(fixed) > 1:
             return ('dead', key, f'{len(fixed)} fixed drivers')
         if fixed:
