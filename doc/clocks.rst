@@ -214,7 +214,10 @@ missing or corrupt bitstream, a netlist without placements, an arc that
 names no wire of the device, or a pin that the database does not know.
 ``flow/pnr.sh`` runs it on the bitstream of every seed, and the run record
 gives the table under "Clock trees in the bitstream" and fails with the
-check. Building the routing graph takes about 40 s and 3.7 GB of memory.
+check. On seed 1 of release 1.2 the check fails and names dsp_clk, eth_clk,
+sram_core_clk and rx_clk, none of whose trees is configured, and on seed 1
+of release 1.3 it passes with 47,347 loads of 14 clocks
+(``runs/clock-trace/``). Building the routing graph takes about 40 s and 3.7 GB of memory.
 
 What the check cannot see: ``ecppack``, ``ecpunpack`` and the check all
 read the same Trellis database, so an error in that database, a wrong bit

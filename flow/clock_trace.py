@@ -336,6 +336,10 @@ class Netlist:
         return hops, 'loop in the netlist'
 
 
+def plural(count, noun):
+    return f'{count} {noun}' + ('' if count == 1 else 's')
+
+
 def hop_text(hop):
     return f'{hop[0]} X{hop[1]}/Y{hop[2]}/{hop[3]}.{hop[4]}'
 
@@ -513,10 +517,11 @@ def main():
                         'failures': failures[:1000], 'failure_count': len(failures), 'traced': loads})
         if failures:
             names = sorted({failure['clock'] for failure in failures})
-            print(f'clock trace: FAIL, {len(failures)} loads of {len(names)} clocks ({", ".join(names)})'
-                  f' not traced to their source, {loads} traced')
+            print(f'clock trace: FAIL, {plural(len(failures), "load")} of {plural(len(names), "clock")}'
+                  f' ({", ".join(names)}) not traced to their source, {loads} traced')
         else:
-            print(f'clock trace: PASS, {loads} loads of {len(clocks)} clocks traced to their source')
+            print(f'clock trace: PASS, {plural(loads, "load")} of {plural(len(clocks), "clock")}'
+                  ' traced to their source')
             status = 0
     except TraceError as error:
         summary['error'] = str(error)

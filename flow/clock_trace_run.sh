@@ -1,5 +1,5 @@
 #!/bin/bash
-# flow/clock_trace_run.sh WORK: the clock trace check on a small design and on four edited copies of its bitstream
+# flow/clock_trace_run.sh WORK: the clock trace on a small design and on four edited copies of its bitstream
 set -u
 work=$1
 rm -rf "$work" && mkdir -p "$work"
@@ -7,8 +7,8 @@ for tool in yosys nextpnr-ecp5 ecppack ecpunpack /usr/bin/python3; do
   command -v $tool > /dev/null || { echo "clock-trace-run: $tool not found"; exit 1; }
 done
 
-yosys -q -p "read_verilog tests/cases/clock_trace_design.v; synth_ecp5 -top clock_trace_design -json $work/design.json" \
-  > "$work/yosys.log" 2>&1 || { echo "clock-trace-run: FAIL synthesis"; exit 1; }
+yosys -q -p "read_verilog tests/cases/clock_trace_design.v; synth_ecp5 -top clock_trace_design \
+  -json $work/design.json" > "$work/yosys.log" 2>&1 || { echo "clock-trace-run: FAIL synthesis"; exit 1; }
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/design.json" --lpf tests/cases/clock_trace_design.lpf \
   --threads 1 --seed 1 --textcfg "$work/design.config" --write "$work/routed.json" -q -l "$work/pnr.log" \

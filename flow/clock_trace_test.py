@@ -18,10 +18,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # One line of the unpacked configuration each, found by tile type and arc.
 # The arcs all have bits of their own, so deleting one changes the bitstream.
 EDITS = [
-    ('branch', 'a branch driver of a tap deleted', r'^TAP_DRIVE', r'^arc: ([LR]_HPBX\d\d00) (G_VPTX\d\d00)$', 'delete'),
-    ('centre-mux', 'a quadrant clock input of the centre mux deleted', r'^CMUX_', r'^arc: (G_(?:UL|UR|LL|LR)PCLK\d+) (\S+)$',
-     'delete'),
-    ('edge-clock', 'the edge clock sync input deleted', r'^ECLK_[LR]$', r'^arc: (\S*ECLKI\d) (G_J\w+PLL\d\w+)$', 'delete'),
+    ('branch', 'a branch driver of a tap deleted', r'^TAP_DRIVE',
+     r'^arc: ([LR]_HPBX\d\d00) (G_VPTX\d\d00)$', 'delete'),
+    ('centre-mux', 'a quadrant clock input of the centre mux deleted', r'^CMUX_',
+     r'^arc: (G_(?:UL|UR|LL|LR)PCLK\d+) (\S+)$', 'delete'),
+    ('edge-clock', 'the edge clock sync input deleted', r'^ECLK_[LR]$',
+     r'^arc: (\S*ECLKI\d) (G_J\w+PLL\d\w+)$', 'delete'),
     ('buffer-input', 'a DCC input pointed at another PLL output', r'^[LRTB]MID_\d$',
      r'^arc: (G_[LRTB]DCC\d+CLKI) (G_J\w+PLL\d(CLKO\w+))$', 'repoint'),
 ]
@@ -270,7 +272,7 @@ def main():
             fail(f'{label}: the check names {", ".join(named)}, the edited arc carries {", ".join(sorted(clocks))}')
         else:
             print(f'clock-trace-test: {label} ({title}), {change} in {tile_name}: '
-                  f'FAIL as expected, {len(failures)} loads of {", ".join(named)}')
+                  f'FAIL as expected, {clock_trace.plural(len(failures), "load")} of {", ".join(named)}')
             print(f'    {failures[0]["clock"]}: {failures[0]["load"]} (tile {failures[0]["tile"]}): '
                   f'{failures[0]["reason"]}')
 
