@@ -2061,9 +2061,8 @@ bit cannot be deleted this way, because the copy would not change, so the
 edge-clock case cuts the sync input rather than the I/O register's select.
 The step needs ``/usr/bin/python3`` with ``pytrellis`` (``.ci/run`` checks
 it) and builds the routing graph twice, once in the check's own command
-line and once for the edited copies. It took 2 min 50 s and 3 min 25 s on
-this machine while other jobs kept it loaded (load average about 20 on 15
-cores).
+line and once for the edited copies. It took between 2 min 47 s and
+3 min 25 s on this machine beside other jobs.
 
 ``make reset-fanout-check`` reads the synthesized netlist with
 ``flow/reset_fanout.py``. It fails when two names of the dsp reset or its

@@ -84,10 +84,10 @@ CLKDIVF into a side DCC.
 
 ## Test design
 
-`make clock-trace-test` on this branch, with the machine loaded by other jobs:
+`make clock-trace-test` on this branch, 2 min 47 s beside other jobs:
 
     clock trace: PASS, 59 loads of 5 clocks traced to their source
-    clock-trace-test: branch (a branch driver of a tap deleted), "arc: L_HPBX0100 G_VPTX0100" deleted in TAP_R10C78:TAP_DRIVE_CIB: FAIL as expected, 1 loads of fabric_clk
+    clock-trace-test: branch (a branch driver of a tap deleted), "arc: L_HPBX0100 G_VPTX0100" deleted in TAP_R10C78:TAP_DRIVE_CIB: FAIL as expected, 1 load of fabric_clk
     clock-trace-test: centre-mux (a quadrant clock input of the centre mux deleted), "arc: G_URPCLK1 G_HPFE0000" deleted in MIB_R22C68:CMUX_UR_0: FAIL as expected, 39 loads of fabric_clk
     clock-trace-test: edge-clock (the edge clock sync input deleted), "arc: S1W2_ECLKI0 G_JLLCPLL0CLKOP" deleted in CIB_R46C2:ECLK_L: FAIL as expected, 6 loads of eclk, slow_clk
     clock-trace-test: buffer-input (a DCC input pointed at another PLL output), "arc: G_LDCC0CLKI G_JLLCPLL0CLKOS2" made "arc: G_LDCC0CLKI G_JULCPLL0CLKOP" in MIB_R46C3:LMID_0: FAIL as expected, 39 loads of fabric_clk
