@@ -217,15 +217,16 @@ gives the table under "Clock trees in the bitstream" and fails with the
 check. On seed 1 of release 1.2 the check fails and names dsp_clk, eth_clk,
 sram_core_clk and rx_clk, none of whose trees is configured, and on seed 1
 of release 1.3 it passes with 47,347 loads of 14 clocks
-(``runs/clock-trace/``). Building the routing graph takes about 40 s and 3.7 GB of memory.
+(``runs/clock-trace/``). Building the routing graph takes about 40 s and
+3.7 GB of memory.
 
-What the check cannot see: ``ecppack``, ``ecpunpack`` and the check all
-read the same Trellis database, so an error in that database, a wrong bit
-for an arc or a missing fixed connection, would pass all three. The joins
-of the global network are taken from Trellis's tables as well. Neither has
-been compared with the vendor's tools or a device (unchecked). The check
-ends at the PLL output and does not read the PLL's own settings, and it
-says nothing about the delay of a tree.
+Note that ``ecppack``, ``ecpunpack`` and the check all read one Trellis
+database. An error in that database, such as a wrong bit for an arc or a
+missing fixed connection, would pass all three, and this is unchecked. The
+joins of the global network are taken from Trellis's tables as well, and
+neither they nor the database have been compared with the vendor's tools
+or a device. The check ends at the PLL output without reading the PLL's own
+settings, and it says nothing about the delay of a tree.
 
 Holdover switch
 ---------------
