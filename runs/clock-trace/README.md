@@ -82,6 +82,29 @@ jtck comes from JTAGG through fabric routing into a left DCC, and the link
 clocks run from PLL B and C through ECLKSYNCB, the edge clock buffer and
 CLKDIVF into a side DCC.
 
+## A full run with the check
+
+`make pnr` on this branch (seed 1, BUILD_ID 0x0158082c, which every commit
+from f6351dd on gives) ran `flow/pnr.sh` with `--write` and the check, and
+wrote its record into a scratch folder under `build/`, so `runs/pnr/`
+still holds the release run. nextpnr ended with status 0 after 1,306 s (router1 623 s), and
+Fmax is that of release run 27 seed 1 (dsp 96.37, sram_core 121.23 MHz),
+since BUILD_ID changes LUT contents only. The record's new section reads
+
+    | dsp_clk | 35442 | 0 | DCCA X67/Y0/TDCC0.CLKO < EHXPLLL X1/Y4/EHXPLL_UL.CLKOP |
+    ...
+    Result: PASS, 47347 loads of 14 clocks traced.
+
+and the seed passes as a whole:
+
+    pnr: seed 1, placer static, nextpnr exit 0, ecppack ok, flash images ok, clock trace ok, 1306 s, record build/pnr-trial/seed-1
+
+A failing check was not seen in a full run. The report's section alone,
+given the check's result for the centre-mux copy of the test design,
+returns the problem `clock trace fail: 39 loads not traced to their source
+(fabric_clk)`, which fails a record as every problem does. The routed
+netlist of the whole design takes 183 MB in the build folder.
+
 ## Test design
 
 `make clock-trace-test` on this branch, 2 min 47 s beside other jobs:
