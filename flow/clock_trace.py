@@ -492,6 +492,16 @@ def report(clocks, failures, out=sys.stdout, show=20):
             print(f'FAIL {clock}: {count - show} more loads not shown', file=out)
 
 
+def first_failures(failures, count):
+    kept = []
+    seen = {}
+    for failure in failures:
+        seen[failure['clock']] = seen.get(failure['clock'], 0) + 1
+        if seen[failure['clock']] <= count:
+            kept.append(failure)
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser(description='trace the clock trees of a bitstream')
     parser.add_argument('bitstream')
@@ -514,7 +524,8 @@ def main():
         if not clocks:
             raise TraceError('the netlist has no clock pin to trace')
         summary.update({'status': 'pass' if not failures else 'fail', 'arcs': bitstream.arcs, 'clocks': clocks,
-                        'failures': failures[:1000], 'failure_count': len(failures), 'traced': loads})
+                        'failures': first_failures(failures, 50), 'failure_count': len(failures),
+                        'traced': loads})
         if failures:
             names = sorted({failure['clock'] for failure in failures})
             print(f'clock trace: FAIL, {plural(len(failures), "load")} of {plural(len(names), "clock")}'

@@ -380,13 +380,17 @@ def clock_trace_section(work, status):
     if summary.get('error'):
         lines += [f'    {summary["error"]}', '']
     failures = summary.get('failures') or []
-    for failure in failures[:10]:
-        lines.append(f'    FAIL {failure["clock"]}: {failure["load"]} (tile {failure["tile"]}): {failure["reason"]}')
+    shown = {}
+    for failure in failures:
+        shown[failure['clock']] = shown.get(failure['clock'], 0) + 1
+        if shown[failure['clock']] <= 3:
+            lines.append(f'    FAIL {failure["clock"]}: {failure["load"]} (tile {failure["tile"]}): '
+                         f'{failure["reason"]}')
     if failures:
         lines.append('')
     count = summary.get('failure_count', 0)
     if verdict != 'pass' or status != 'ok' or count:
-        named = sorted({failure['clock'] for failure in failures})
+        named = sorted(name for name, entry in clocks.items() if entry.get('failures'))
         problems.append(f'clock trace {verdict}: {count} loads not traced to their source'
                         + (f' ({", ".join(named)})' if named else '')
                         + (f', {summary["error"]}' if summary.get('error') else ''))

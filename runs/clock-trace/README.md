@@ -99,11 +99,15 @@ and the seed passes as a whole:
 
     pnr: seed 1, placer static, nextpnr exit 0, ecppack ok, flash images ok, clock trace ok, 1306 s, record build/pnr-trial/seed-1
 
-A failing check was not seen in a full run. The report's section alone,
-given the check's result for the centre-mux copy of the test design,
-returns the problem `clock trace fail: 39 loads not traced to their source
-(fabric_clk)`, which fails a record as every problem does. The routed
-netlist of the whole design takes 183 MB in the build folder.
+A failing check was not seen in a full run. We ran `flow/pnr_report.py`
+again on the files of that run with the check's result for the release 1.2
+bitstream put in place of its own and `--trace-status failed`, and the
+record fails with the four clocks named and three failed loads of each
+listed:
+
+    pnr_report: clock trace fail: 43095 loads not traced to their source (dsp_clk, eth_clk, rx_clk, sram_core_clk)
+
+The routed netlist of the whole design takes 183 MB in the build folder.
 
 ## Test design
 
