@@ -203,8 +203,9 @@ DCCA's input must come from ``CLKOP`` of PLL A. A tile's clock select alone
 proves nothing, since it is only the last arc of the chain.
 
 The check prints, per clock, the loads traced and failed and the source
-chain, then one line per failed load with the clock, the cell, its tile and
-where the trace ended, for example::
+chain, then a line for each failed load (the first 20 of each clock, and
+all of them into a tab-separated file with ``--failures``) with the clock,
+the cell, its tile and where the trace ended, for example::
 
     FAIL fabric_clk: TRELLIS_FF X82/Y5/SLICEA.FF0.CLK (tile R5C82:PLC2):
       trace ends at G_URPCLK1 at X0/Y0: no configured arc drives it (tile MIB_R22C68:CMUX_UR_0)

@@ -507,7 +507,8 @@ def main():
     parser.add_argument('bitstream')
     parser.add_argument('netlist', help="nextpnr's --write netlist of the same run")
     parser.add_argument('--json', help='summary for the run record')
-    parser.add_argument('--show', type=int, default=20, help='failures shown per clock')
+    parser.add_argument('--show', type=int, default=20, help='failed loads printed per clock')
+    parser.add_argument('--failures', help='every failed load, tab-separated')
     args = parser.parse_args()
 
     summary = {'bitstream': args.bitstream, 'netlist': args.netlist, 'status': 'error'}
@@ -523,6 +524,11 @@ def main():
         loads = sum(entry['loads'] for entry in clocks.values())
         if not clocks:
             raise TraceError('the netlist has no clock pin to trace')
+        if args.failures:
+            with open(args.failures, 'w') as handle:
+                handle.write('clock\tload\ttile\treason\n')
+                for failure in failures:
+                    handle.write(f'{failure["clock"]}\t{failure["load"]}\t{failure["tile"]}\t{failure["reason"]}\n')
         summary.update({'status': 'pass' if not failures else 'fail', 'arcs': bitstream.arcs, 'clocks': clocks,
                         'failures': first_failures(failures, 50), 'failure_count': len(failures),
                         'traced': loads})
