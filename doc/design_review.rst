@@ -14,7 +14,9 @@ to 28 came from reading the plan of the phase step at segment boundaries
 the plan of release 1.2 (image identity, fixed reference timing and flash
 updates) before its RTL was written, and rows 34 to 38 from reading the plan
 of release 1.3 (the factory image, the update order and the place-and-route
-limits) before its code was written. Two faults of release 1.3 were found by
+limits) before its code was written, and rows 39 to 42 from reading the
+plan of release 1.4 (the registered SRAM pipeline and the clock trees in
+the bitstream) before its code was written. Two faults of release 1.3 were found by
 runs, not by reading, and are in their run records: four clocks without a
 global network (``runs/pnr-globals/``) and the cut inside the preamble page
 (``Testbench and cases``, section "Unit benches"). Each fix is in the specification or the documents
@@ -529,3 +531,77 @@ here, because a run found them.
      - ``make flash-image-test`` (the check fails on an image whose primary
        names the fallback, and on a jump to another address), and the
        image checks of every seed's run record.
+   * - 39
+     - Tones of 32 to 47 samples: a cache's last word of a burst lands on
+       the same sram edge as the reader's pointer steps for a segment taken
+       earlier, so the fill count does not move and an arbiter that waits
+       for a landing in the count never sees it. About one landing in 128
+       is hidden, the held credits fill the cache's room and the tone is
+       never fetched again.
+     - medium
+     - Each credit is released a fixed number of sram cycles after the
+       burst's last word leaves the controller's tag pipeline, in the first
+       cycle in which the returned fill holds the burst, and a restart or
+       an sram reset clears tags, release pipeline and credits together
+       ("Design specification", section "SRAM and prefetch").
+     - ``sram_pipeline_tb`` (``make sim-unit``) checks every sram cycle that
+       the returned fill plus the credits equals the writer's fill two
+       cycles earlier plus the bursts not yet written, with tones of 32 to
+       47 samples, restarts and sram resets; the rate run's spread layout
+       of 32- to 47-sample segments plays with no underrun
+       (``make rate-run``, ``runs/rate/``).
+   * - 40
+     - Gate 0 plays ions 0 and 1 with one segment per tone. armed rises on
+       dsp a few cycles before the last cache reader shows its segment, so
+       a start edge one sample after armed could find a cache empty at
+       frame sample 0, and the registered write path of release 1.4 moves
+       the landing later still.
+     - medium
+     - The start trigger is decided on dsp and accepted only while armed,
+       the first descriptor and the segment of every tone that it gives
+       segments are valid there. DSP_STATUS bit 0 shows that flag
+       ("Design specification", section "Arming and the start trigger").
+     - ``armed_start_four_00`` to ``_12`` and ``armed_start_sixteen_00`` to
+       ``_12`` (``make sim``), the start edge at each dsp cycle from 0 to 12
+       after armed rises on dsp, every trigger accepted and played sample
+       for sample or refused and counted, never an underrun; run on
+       release 1.3 and 1.4 with PLL start phases of seeds 1 to 8
+       (``runs/trigger-armed/``). On release 1.3 the last reader became
+       valid 3 or 4 dsp cycles after armed and no trigger played an empty
+       cache.
+   * - 41
+     - With the flush to the caches two stages later than the ready flag,
+       a reset whose dsp-side event falls in cycle 1 lets the segment due
+       in step 0 load where the specification holds zero, and the
+       descriptor FIFO stops emptying with the caches no longer.
+     - medium
+     - The sram reset reaches the caches and the descriptor FIFO through
+       the same send and land stages as the words, and the ready flag is
+       fed from a copy delayed alike, so ready and every flush request
+       change on sram edge k + 3. The reset table and its bound are
+       derived again ("Design specification", section "Resets").
+     - ``sram_reset_steps`` (``make sim``), six rounds with the reset
+       request stepped one sram cycle apart so that dsp takes the reset in
+       each of its three cycles, sample for sample with UNDERRUN, beside
+       ``sram_reset_ramp_exact``; the testbench's reset checks in every
+       case (ready at k + 3 with all 17 flush requests on that edge, no
+       write into a full cache), each seen failing on a skewed input.
+   * - 42
+     - A clock check that reads tile selects and nextpnr's log passes when
+       a branch driver, a centre mux or a clock buffer input is missing or
+       wrong in the bitstream, and it never looks at the edge clocks of
+       the link serializers.
+     - high
+     - Each placed load's clock pin is traced through the unpacked
+       bitstream in Trellis's routing graph up to a PLL output, a divider,
+       an edge-clock buffer or a pin, naming the clock from that source,
+       edge clocks included. That ecpunpack, ecppack and the check share
+       one database is stated as unchecked ("Clock and reset plan",
+       section "Clock trees in the bitstream").
+     - ``make clock-trace-test`` (a small design's clean bitstream passes;
+       a branch, a centre-mux and an edge-clock connection deleted and a
+       clock-buffer input moved to another PLL output each fail, naming
+       the clock), ``runs/clock-trace/`` (release 1.2's committed seed
+       fails naming dsp_clk, eth_clk, sram_core_clk and rx_clk, release
+       1.3's passes), and the clock trace section of every seed's run
+       record.
