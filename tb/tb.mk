@@ -90,7 +90,7 @@ sim-x: $(BUILD_ID_FILE)
 
 # Unit benches of rules that the top-level cases cannot reach on a given sample
 TB_UNITS := $(sort $(wildcard tb/unit/*_tb.sv))
-TB_UNIT_MODELS := tb/phy_model.sv tb/eeprom_model.sv tb/eth_host.sv tb/flash_model.sv
+TB_UNIT_MODELS := tb/phy_model.sv tb/eeprom_model.sv tb/eth_host.sv tb/flash_model.sv tb/sram_model.sv
 
 # Each bench runs for a few seconds, so its model is compiled without
 # optimization, which more than halves its build time.
