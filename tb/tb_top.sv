@@ -49,6 +49,8 @@ module tb_top;
   localparam logic [19:0] REG_DSP_STATUS = 20'h2_0401;
   localparam logic [19:0] REG_ABORT = 20'h2_0400;
   localparam logic [19:0] REG_UNDERRUN = 20'h2_0403;
+  localparam logic [19:0] REG_FRAMES_STARTED = 20'h2_0406;
+  localparam logic [19:0] REG_TRIGGER_REFUSED = 20'h2_0407;
   localparam logic [19:0] REG_LINK_STATUS_L = 20'h3_0000;
   localparam logic [19:0] REG_LINK_STATUS_R = 20'h4_0000;
   localparam logic [19:0] REG_TAG_ERRORS_L = 20'h3_0002;
@@ -426,6 +428,162 @@ module tb_top;
     trigger[input_index] = 1'b0;
   endtask
 
+  // Start after armed (+start_after_armed=N). Trigger 0 rises at the falling
+  // dsp edge N cycles after armed_dsp rises, and the sample holding that edge
+  // becomes frame sample 0 when the controller takes the trigger. A refused
+  // trigger is followed by an ordinary start, which is then sample 0.
+  int      armed_start_cycles = -1;
+  realtime armed_rise_time = -1.0;
+  realtime armed_edge_time = -1.0;
+  longint  armed_edge_sample = -1;
+  bit      armed_start_refused = 1'b0;
+
+`ifndef AMBER_NETLIST
+  task automatic watch_armed();
+    realtime offset;
+    longint n;
+    if (dut.armed_dsp) begin
+      fail("armed_dsp is set before the case arms");
+      return;
+    end
+    @(posedge dut.armed_dsp);
+    armed_rise_time = $realtime;
+    repeat (armed_start_cycles)
+      @(posedge dut.dsp_clk);
+    @(negedge dut.dsp_clk);
+
+    // an edge just ahead of a sample start is seen in that sample
+    n = reference.sample_now();
+    if ($realtime - reference.sample_time(n) > SAMPLE_NS - DSP_CYCLE_NS / 2.0)
+      n = n + 1;
+    offset = $realtime - reference.sample_time(n);
+    armed_edge_sample = n;
+    armed_edge_time = $realtime;
+    frame_base = n;
+    first_trigger_sample_time = reference.sample_time(n);
+    tb_pkg::collect = 1'b1;
+    $display("%t armed_dsp rose at %.3f ns, trigger 0 after %0d dsp cycles, %.3f ns into sample %0d", $realtime,
+             armed_rise_time, armed_start_cycles, offset, n);
+    if (offset < -TRIGGER_SYNC_BEFORE_NS || offset > TRIGGER_SYNC_AFTER_NS)
+      fail($sformatf("the trigger after armed lies %.3f ns into its sample, outside the synchronous window", offset));
+    trigger[0] = 1'b1;
+    #(TRIGGER_WIDTH_NS);
+    trigger[0] = 1'b0;
+  endtask
+
+  // last rise of each cache reader's valid flag, for the margin to armed_dsp
+  // and of its first pop after the trigger
+  realtime reader_valid_time [16];
+  realtime reader_pop_time [16];
+
+  for (genvar t = 0; t < 16; t++) begin : g_reader
+    initial begin
+      reader_valid_time[t] = -1.0;
+      reader_pop_time[t] = -1.0;
+    end
+    always @(posedge dut.u_sram.g_cache[t].u_cache.seg_valid)
+      reader_valid_time[t] = $realtime;
+    always @(posedge dut.dsp_clk)
+      if (armed_edge_time >= 0.0 && reader_pop_time[t] < 0.0 && dut.u_sram.g_cache[t].u_cache.seg_pop)
+        reader_pop_time[t] = $realtime;
+  end
+
+  function automatic int cycles_from_armed(input realtime t);
+    return int'($floor((t - armed_rise_time) / DSP_CYCLE_NS + 0.5));
+  endfunction
+
+  task automatic show_reader_margin();
+    string text;
+    text = "";
+    for (int t = 0; t < 16; t++)
+      if (reader_valid_time[t] >= 0.0)
+        text = {text, $sformatf(" %0d:%0d/%0s", t, cycles_from_armed(reader_valid_time[t]),
+                                reader_pop_time[t] < 0.0 ? "-" : $sformatf("%0d", cycles_from_armed(reader_pop_time[t])))};
+    $display("cache readers, dsp cycles from armed_dsp rising to valid and to the first pop (tone:valid/pop):%s",
+             text == "" ? " none" : text);
+  endtask
+
+  // underruns as the dsp core flags them, by dsp sample from the frame start
+  int underrun_lines = 0;
+
+  always @(posedge dut.dsp_clk)
+    if (tb_pkg::collect && frame_base >= 0 && dut.u_dsp.underrun != '0 && underrun_lines < 32) begin
+      $display("%t underrun of tones 0x%04x in dsp sample %0d of the frame", $realtime, dut.u_dsp.underrun,
+               reference.sample_now() - frame_base - latency_start);
+      underrun_lines = underrun_lines + 1;
+    end
+`endif
+
+  // Waits for the edge after armed and decides from the links and the two
+  // counters whether the controller took it.
+  task automatic armed_start(input longint at);
+    logic [31:0] frames, refused;
+    realtime give_up;
+    bit ok;
+    if (at != 0) begin
+      fail("+start_after_armed places the first start only");
+      return;
+    end
+    give_up = $realtime + 200000.0;
+    while (armed_edge_time < 0.0 && $realtime < give_up)
+      #(100.0);
+    if (armed_edge_time < 0.0) begin
+      fail("armed_dsp did not rise within 200 us after the setup");
+      return;
+    end
+    wait_for_sample(armed_edge_sample + latency_pins + 8, 0.0, "start decision");
+`ifndef AMBER_NETLIST
+    show_reader_margin();
+`endif
+    read_register(REG_FRAMES_STARTED, frames);
+    read_register(REG_TRIGGER_REFUSED, refused);
+    if (tb_pkg::start_seen[0]) begin
+      $display("start %0d dsp cycles after armed: accepted, FRAMES_STARTED %0d, TRIGGER_REFUSED %0d",
+               armed_start_cycles, frames, refused);
+      if (frames != 32'd1 || refused != 32'd0)
+        fail("an accepted start must read FRAMES_STARTED 1 and TRIGGER_REFUSED 0");
+      start_trigger_times.push_back(armed_edge_time);
+      return;
+    end
+    armed_start_refused = 1'b1;
+    $display("start %0d dsp cycles after armed: refused, FRAMES_STARTED %0d, TRIGGER_REFUSED %0d",
+             armed_start_cycles, frames, refused);
+    if (frames != 32'd0 || refused != 32'd1)
+      fail("a refused start must read FRAMES_STARTED 0 and TRIGGER_REFUSED 1");
+    poll(REG_STATUS, 32'h100, 32'h100, 200000.0, "armed after the refused start", ok);
+    frame_base = reference.sample_now() + 6;
+    first_trigger_sample_time = reference.sample_time(frame_base);
+    fork
+      pulse_trigger(0, frame_base);
+    join_none
+  endtask
+
+  int sram_reset_ops = 0;
+
+  task automatic check_sram_resets();
+`ifndef AMBER_NETLIST
+    $display("sram resets: %0d with the ready flag and the %0d flush requests on one edge, %0d misaligned, %0d writes into full caches",
+             sram_resets_aligned, FLUSH_REQUESTS, sram_alignment_errors, full_cache_writes);
+    if (full_cache_writes > 0)
+      fail($sformatf("%0d writes into full caches", full_cache_writes));
+    if (sram_reset_ops > 0 && sram_resets_aligned + sram_alignment_errors == 0)
+      fail("the case resets sram, but the ready flag never fell");
+`endif
+  endtask
+
+  task automatic check_armed_start();
+    int early;
+    if (armed_start_cycles < 0)
+      return;
+    early = 0;
+    for (int link = 0; link < 4; link++)
+      early = early + tb_pkg::early_words[link];
+    $display("start after armed: %0s, %0d words with data or gate active before the frame start",
+             armed_start_refused ? "refused, then an ordinary start" : "accepted", early);
+    if (early > 0)
+      fail($sformatf("%0d link words carried data or gate active before the first frame start", early));
+  endtask
+
   // block of a domain's registers, for the access checks around its reset
   function automatic logic [19:0] domain_register(input int domain);
     case (domain)
@@ -490,6 +648,123 @@ module tb_top;
         note($sformatf("domain %0d answers %.0f ns after the release reply", domain, $realtime - released));
     end
   endtask
+
+  // +sram_reset_cycle=K: the case's sram resets are applied by forcing
+  // sram_rst_req at the falling sram edge after edge K of the sample, counted
+  // from the first sram edge in it, instead of through DOMAIN_RESET. A sample
+  // holds four sram cycles, so K = 0 to 5 move the reset across every dsp
+  // cycle of a sample. The block must refuse while it is held and answer
+  // again after the release, as for a reset through the host.
+  int sram_reset_cycle = -1;
+
+`ifndef AMBER_NETLIST
+  task automatic sram_reset_forced(input longint samples, input longint at);
+    logic [31:0] value;
+    logic [1:0] status;
+    realtime give_up, released;
+    longint n;
+    n = reference.sample_now();
+    repeat (sram_reset_cycle + 1)
+      @(posedge dut.sram_core_clk);
+    @(negedge dut.sram_core_clk);
+    force dut.sram_rst_req = 1'b1;
+    $display("%t sram reset request forced after sram edge %0d of sample %0d (case sample %0d)", $realtime,
+             sram_reset_cycle, n, at);
+    if (samples > 60) begin
+      #(1000.0);
+      finish_accesses();
+      bus_read(REG_PREFETCH_STATUS, value, status);
+      if (status != 2'd1)
+        fail($sformatf("block 1 returned status %0d while sram was held in reset, expected not ready", status));
+    end
+    wait_for_sample(pins_sample(at + samples), 0.0, "reset release", WRITE_SLACK_NS);
+    @(negedge dut.sram_core_clk);
+    release dut.sram_rst_req;
+    released = $realtime;
+    finish_accesses();
+    give_up = released + 100000.0;
+    do
+      bus_read(REG_PREFETCH_STATUS, value, status);
+    while (status == 2'd1 && $realtime < give_up);
+    if (status != 2'd0)
+      fail($sformatf("block 1 returned status %0d 100 us after the forced sram reset ended", status));
+  endtask
+
+  // where dsp sees the sram reset
+  always @(negedge dut.sram_ready_dsp)
+    if (tb_pkg::collect) begin
+      longint n;
+      n = reference.sample_now();
+      $display("%t sram_ready_dsp fell in dsp cycle %0d of sample %0d", $realtime,
+               int'($floor(($realtime - reference.sample_time(n)) / DSP_CYCLE_NS)), n);
+    end
+`endif
+
+`ifndef AMBER_NETLIST
+  // sram reset alignment and full caches, at every sram edge after bring-up
+  //
+  // When sram resets, the ready flag that feeds the dsp synchronizer must fall
+  // on the same sram edge on which the sixteen caches and the descriptor FIFO
+  // raise their flush request (writer_request), and no request may rise
+  // earlier while the core is in reset. A cache must never be written while
+  // its fill count is 16. The values after each rising edge are taken at the
+  // falling edge. +sram_check_skew=1 takes the ready flag a cycle late and
+  // -1 the requests, and +cache_full_count=N moves the full count, so that
+  // each check can be seen to fail.
+  localparam int FLUSH_REQUESTS = 17;
+
+  int  sram_check_skew = 0;
+  int  cache_full_count = 16;
+  bit  sram_checking = 1'b0;
+  int  sram_resets_aligned = 0;
+  int  sram_alignment_errors = 0;
+  int  full_cache_writes = 0;
+  logic [FLUSH_REQUESTS-1:0] flush_request;
+  logic [15:0] cache_write_full;
+
+  for (genvar t = 0; t < 16; t++) begin : g_cache_check
+    assign flush_request[t] = dut.u_sram.g_cache[t].u_cache.u_fifo.writer_request;
+    assign cache_write_full[t] = dut.u_sram.g_cache[t].u_cache.u_fifo.mem_write &&
+                                 32'(dut.u_sram.g_cache[t].u_cache.u_fifo.wr_count) == cache_full_count;
+  end
+  assign flush_request[16] = dut.u_sram.u_descriptors.u_fifo.writer_request;
+
+  bit ready_before, ready_now, ready_late, ready_delayed;
+  logic [FLUSH_REQUESTS-1:0] request_before, request_now, request_late, request_delayed;
+
+  always @(negedge dut.sram_core_clk) begin
+    ready_late = dut.u_sram.ready;
+    request_late = flush_request;
+    ready_before = ready_now;
+    request_before = request_now;
+    ready_now = sram_check_skew > 0 ? ready_delayed : ready_late;
+    request_now = sram_check_skew < 0 ? request_delayed : request_late;
+    ready_delayed = ready_late;
+    request_delayed = request_late;
+    if (sram_checking) begin
+      if (ready_before && !ready_now) begin
+        if (&request_now) begin
+          sram_resets_aligned = sram_resets_aligned + 1;
+        end else begin
+          fail($sformatf("the sram ready flag fell at %.3f ns without the flush requests 0x%05x (bit 16 the descriptor FIFO)",
+                         $realtime, ~request_now & {FLUSH_REQUESTS{1'b1}}));
+          sram_alignment_errors = sram_alignment_errors + 1;
+        end
+      end
+      if (ready_now && dut.u_sram.u_core.in_reset && (request_now & ~request_before) != '0) begin
+        fail($sformatf("flush requests 0x%05x rose at %.3f ns while sram was in reset and the ready flag was still set",
+                       request_now & ~request_before, $realtime));
+        sram_alignment_errors = sram_alignment_errors + 1;
+      end
+      if (cache_write_full != '0) begin
+        if (full_cache_writes < 8)
+          fail($sformatf("caches 0x%04x written at %.3f ns with a fill count of %0d", cache_write_full, $realtime,
+                         cache_full_count));
+        full_cache_writes = full_cache_writes + 1;
+      end
+    end
+  end
+`endif
 
   // After a restore the first re-arm must be refused, and STATUS must not
   // allow re-arming before the reference has been good for REF_GOOD_NS.
@@ -1096,19 +1371,23 @@ module tb_top;
           if (frame_base >= 0)
             wait_for_sample(dsp_sample(at), 0.0, "write", WRITE_SLACK_NS);
         OP_START: begin
-          if (frame_base < 0) begin
-            poll(REG_STATUS, 32'h100, 32'h100, 200000.0, "armed before the first start", ok);
-            if (latency_start < 0) begin
-              fail("latency_start is not set");
-              return;
+          if (armed_start_cycles >= 0 && start_trigger_times.size() == 0 && !armed_start_refused) begin
+            armed_start(at);
+          end else begin
+            if (frame_base < 0) begin
+              poll(REG_STATUS, 32'h100, 32'h100, 200000.0, "armed before the first start", ok);
+              if (latency_start < 0) begin
+                fail("latency_start is not set");
+                return;
+              end
+              frame_base = reference.sample_now() + 6 - at;
+              first_trigger_sample_time = reference.sample_time(frame_base + at);
+              tb_pkg::collect = 1'b1;
             end
-            frame_base = reference.sample_now() + 6 - at;
-            first_trigger_sample_time = reference.sample_time(frame_base + at);
-            tb_pkg::collect = 1'b1;
+            fork
+              pulse_trigger(0, frame_base + at);
+            join_none
           end
-          fork
-            pulse_trigger(0, frame_base + at);
-          join_none
         end
         OP_TRIGGER: begin
           if (latency_wait < 0) begin
@@ -1123,7 +1402,17 @@ module tb_top;
           wait_for_sample(pins_sample(at), 0.0, "reset", WRITE_SLACK_NS);
           if (arg != 5)
             misalign_allowed = 1'b1;
-          domain_reset_op(arg, data, at);
+          if (arg == 1)
+            sram_reset_ops = sram_reset_ops + 1;
+          if (arg == 1 && sram_reset_cycle >= 0) begin
+`ifdef AMBER_NETLIST
+            fail("+sram_reset_cycle forces sram_rst_req, which the netlist does not show");
+`else
+            sram_reset_forced(data, at);
+`endif
+          end else begin
+            domain_reset_op(arg, data, at);
+          end
         end
         OP_REFERENCE:
           fork
@@ -2253,6 +2542,24 @@ module tb_top;
 
     bring_up();
     tb_pkg::sample_ns = reference.period / 3.0;
+`ifndef AMBER_NETLIST
+    if ($value$plusargs("sram_check_skew=%d", sram_check_skew))
+      $display("sram reset check: the %0s taken a cycle late", sram_check_skew > 0 ? "ready flag" : "flush requests");
+    if ($value$plusargs("cache_full_count=%d", cache_full_count))
+      $display("full-cache check at a fill count of %0d", cache_full_count);
+    sram_checking = 1'b1;
+`endif
+    if ($value$plusargs("sram_reset_cycle=%d", sram_reset_cycle))
+      $display("sram resets forced after sram edge %0d of their sample", sram_reset_cycle);
+    if ($value$plusargs("start_after_armed=%d", armed_start_cycles)) begin
+`ifdef AMBER_NETLIST
+      fail("+start_after_armed watches armed_dsp, which the netlist does not show");
+`else
+      fork
+        watch_armed();
+      join_none
+`endif
+    end
     if (failures == 0)
       run_operations();
 
@@ -2276,7 +2583,9 @@ module tb_top;
       check_readbacks();
       check_trigger_sweep();
       check_markers();
+      check_armed_start();
     end
+    check_sram_resets();
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));
     if (timed_accesses > 0)
