@@ -33,6 +33,7 @@ module sram_pipeline_tb;
   localparam int MIN_SEGMENTS_READ = 10_000;
   localparam int MIN_RESET_IN_BURST = 4;
   localparam int MIN_RESTART_IN_BURST = 8;
+  localparam int MIN_ARMED_EACH_WAY = 10;
 
   // clocks
   logic ctl_clk = 1'b0;
@@ -223,6 +224,7 @@ module sram_pipeline_tb;
   int resets_applied = 0;
   int resets_in_burst = 0;
   int armed_checks = 0;
+  int armed_fetched = 0;
   int segments_read = 0;
   int descriptors_read = 0;
   int underruns = 0;
@@ -300,7 +302,7 @@ module sram_pipeline_tb;
           if (gate_number[i] == gate_number[k]) used[k] = 1;
       end while (used[k] != 0);
 
-      gate_duration[k] = k == 0 ? 700 + random_below(400) : 64 + random_below(200);
+      gate_duration[k] = k == 0 ? 300 + random_below(800) : 64 + random_below(200);
       for (int t = 0; t < TONES; t++) begin
         int mode;
         mode = random_below(10);
@@ -640,17 +642,21 @@ module sram_pipeline_tb;
 
     // armed: every tone fetched to the end of its first gate, or full
     if (armed_sram && !armed_before && armed_check_enabled) begin
+      logic any_full;
       armed_checks++;
+      any_full = 1'b0;
       for (int t = 0; t < TONES; t++) begin
         logic fetched;
         logic full;
         fetched = !in_flight[t] && credit[t] == 0 && granted_since_restart[t] >= first_gate_segments[t];
         full = returned_run[t] && int'(returned_count[t]) + int'(credit[t]) == CACHE_SEGMENTS;
+        if (full && !fetched) any_full = 1'b1;
         if (!fetched && !full)
           error($sformatf("sram cycle %0d tone %0d: armed with %0d of %0d segments granted, in flight %b, credits %0d, returned fill %0d",
                           sram_cycle, t, granted_since_restart[t], first_gate_segments[t], in_flight[t],
                           credit[t], returned_count[t]));
       end
+      if (!any_full) armed_fetched++;
     end
 
     credit_before = credit;
@@ -756,8 +762,8 @@ module sram_pipeline_tb;
              seed_index, passes_played, segments_read, descriptors_read, underruns);
     $display("sram_pipeline_tb: %0d grants, %0d words landed, %0d landings on the same edge as a read",
              grants, words_landed, same_edge);
-    $display("sram_pipeline_tb: %0d invariant checks, %0d return stage checks, %0d landing checks, %0d armed checks",
-             invariant_checks, return_checks, landing_checks, armed_checks);
+    $display("sram_pipeline_tb: %0d invariant checks, %0d return stage checks, %0d landing checks, %0d armed checks (%0d with every tone fetched)",
+             invariant_checks, return_checks, landing_checks, armed_checks, armed_fetched);
     $display("sram_pipeline_tb: %0d restarts (%0d with a burst in flight), %0d resets applied (%0d with a burst in flight)",
              restarts, restarts_in_burst, resets_applied, resets_in_burst);
     $display("sram_pipeline_tb: episodes arm during fetch %0d, clean %0d, repeat %0d, disarm %0d, reader flush %0d, reset in play %0d, reset in fetch %0d, dsp reset %0d",
@@ -776,6 +782,9 @@ module sram_pipeline_tb;
         error($sformatf("%0d resets with a burst in flight, fewer than %0d", resets_in_burst, MIN_RESET_IN_BURST));
       if (restarts_in_burst < MIN_RESTART_IN_BURST)
         error($sformatf("%0d restarts with a burst in flight, fewer than %0d", restarts_in_burst, MIN_RESTART_IN_BURST));
+      if (armed_fetched < MIN_ARMED_EACH_WAY || armed_checks - armed_fetched < MIN_ARMED_EACH_WAY)
+        error($sformatf("%0d armed checks with every tone fetched and %0d with a full tone, fewer than %0d",
+                        armed_fetched, armed_checks - armed_fetched, MIN_ARMED_EACH_WAY));
       for (int k = 0; k < KINDS; k++)
         if (episodes_run[k] < SEEDS) error($sformatf("episode kind %0d ran %0d times", k, episodes_run[k]));
     end
