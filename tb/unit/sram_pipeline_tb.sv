@@ -434,9 +434,9 @@ module sram_pipeline_tb;
   logic [35:0] data_history [HISTORY];
   logic restart_history [HISTORY];
   logic reset_history [HISTORY];
-  logic [TONES-1:0][2:0] credit_before;
   logic restart_before;
   logic reset_before;
+  logic descriptor_run_before;
   logic armed_before;
   int granted_total [TONES];
   int completed_total [TONES];
@@ -579,6 +579,9 @@ module sram_pipeline_tb;
           if (run_history[1][t] && !writer_request[t])
             error($sformatf("sram cycle %0d tone %0d: no flush request three cycles after a restart",
                             sram_cycle, t));
+        if (descriptor_run_before && !descriptor_request)
+          error($sformatf("sram cycle %0d: no descriptor FIFO flush request three cycles after a restart",
+                          sram_cycle));
       end
       if (reset_history[3] && !reset_history[4]) begin
         if (writer_request != '1 || !descriptor_request)
@@ -659,7 +662,7 @@ module sram_pipeline_tb;
       if (!any_full) armed_fetched++;
     end
 
-    credit_before = credit;
+    descriptor_run_before = descriptor_run;
     restart_before = restart;
     reset_before = core_reset;
     armed_before = armed_sram;
