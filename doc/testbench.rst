@@ -1549,6 +1549,12 @@ Bench                          What it checks
                                fast, random and drifting phases, commits, and
                                segments under holds and envelopes from 0 to
                                unity
+``sram_pipeline_tb.sv``        the sram subsystem between the posted command
+                               port, the SRAM model and a reader per tone on
+                               dsp: landing and return stages, credits, cache
+                               room, reset alignment, armed, and every
+                               descriptor and segment read, through arms,
+                               disarms, reader flushes and resets (see below)
 =============================  ==================================================
 
 The flash engine bench cuts the poll limit to 2,000 cycles and gives the
@@ -1715,6 +1721,159 @@ a looped frame with a bad FCS, a runt, a 1604-byte frame, a short preamble,
 a gap of 8 bytes, TXC 0.3 ns after the data, an MDIO write with turnaround
 11, a frame sent with the receive delay off, the transmit delay on, and a
 reply with a UDP checksum each count exactly the expected errors.
+
+SRAM pipeline. ``sram_pipeline_tb.sv`` runs ``sram_subsystem`` with the
+SRAM model on its pins and checks the registered path between the sram core
+and the sixteen caches in the middle of every sram cycle. sram and dsp run at
+120 and 90 MHz with their rising edges together every 33.3 ns, as they leave
+PLL A, sram_rd at 285° and ctl at 50 MHz. The bench writes the posted
+command port one entry per ctl cycle while ``post_room`` is set and
+``post_refused`` clear. The register port is tied off.
+
+Each of twelve seeds plans a sequence of ten gates, uploads it and runs ten
+episodes. The first gate lasts 300 to 1,099 samples, so a pass is armed
+sometimes with full caches and sometimes with every tone fetched, and the
+others last 64 to 263 samples. In each gate a tone has no segment (one in
+ten), one to four segments (two in ten), or segments to the gate end (seven
+in ten), each of 32 to 47 samples. The last of these starts 4 to 8 samples
+before the gate end, or a few more where the rest does not split into such
+segments, and up to three more follow it that must never be fetched. The
+upload is SEG_ADDR and SEG_DATA0 to 4 for the segments, then DIR_DURATION,
+DIR_TONE0 to 15 and DIR_COMMIT for each gate, then the sequence entries.
+
+The reader on dsp starts a pass when ``armed_dsp``, ``sram_ready_dsp`` and
+``desc_valid`` are set and every tone with segments in the first gate shows
+``seg_valid``, which is the condition of ``start_ready``. Frame sample 0 is
+three dsp cycles later, and ``playing_dsp`` stays set to the last sample. The
+reader pops each descriptor at the first sample of its gate and each segment
+at its start sample, 0 to 2 dsp cycles late at random, so a tone takes a
+segment of D samples every 3D dsp cycles on average. Every seed runs each
+kind of episode below once and two more drawn at random, in a random order.
+
+=====================  ==============================================================
+Episode                What happens
+=====================  ==============================================================
+clean                  an arm and a pass played to its end, with eight segments
+                       written again unchanged during it, so host writes compete for
+                       slots; 200 sram cycles after the pass no descriptor and no
+                       segment may be left
+arm during fetch       an arm, 0 to 599 sram cycles later a second arm that must be
+                       refused (no restart within 300 cycles), then a disarm, an arm
+                       and a clean pass
+repeat                 an arm with repeat, the first pass played to its end, the second
+                       started from the caches refilled during the first, and a disarm
+                       at a random sample of it
+disarm                 an arm, play, and ARM with bit 0 clear at a random sample
+reader flush           an arm, play, and a one-cycle ``desc_flush`` at a random sample
+sram reset in play     an arm, play, and ``sram_rst_req`` for 4 to 63 sram cycles at a
+                       random sample
+sram reset in fetch    an arm and ``sram_rst_req`` 0 to 899 sram cycles later
+dsp reset              an arm, play, and ``dsp_rst`` for 4 to 15 dsp cycles at a random
+                       sample
+=====================  ==============================================================
+
+After every episode the reader stops, and the bench waits 300 sram cycles,
+then until sram is out of reset and its ready flag is seen on dsp, and 100
+cycles more. The checks, with n the sram cycle:
+
+=====================  ==============================================================
+Check                  Rule
+=====================  ==============================================================
+landing stages         at every cache ``reset_landed`` in n equals the core's
+                       ``in_reset`` in n − 2, and outside four cycles of a core reset
+                       ``flush_landed`` equals ``restart`` in n − 2 and
+                       ``word_valid_landed`` is set exactly when a word of that tone
+                       left the end of the tag pipeline in n − 2, with its data
+return stages          outside four cycles of a core reset ``returned_count`` and
+                       ``returned_run`` of each tone equal ``wr_count`` and ``wr_run``
+                       of its cache in n − 2
+credit invariant       for each tone whose returned run flag is set, from the first
+                       such cycle after a restart or core reset: returned fill +
+                       ``credit`` = ``wr_count`` in n − 2 + the bursts granted to the
+                       tone before n whose word 3 was not written into the cache
+                       before n − 2
+credits cleared        every ``credit`` is 0 in the cycle after a restart or a cycle
+                       of core reset
+cache room             the arbiter's fill of a tone whose returned run flag is set is
+                       at most 16; a grant goes only to a tone with its returned run
+                       flag set, an arbiter's fill below 16 and no burst between a
+                       grant and its word 3 at the end of the tag pipeline; word 0 is
+                       never written while ``wr_count`` is 16, and ``write_last`` is
+                       set exactly with word 3
+ready flag             ``ready`` in n is the inverse of ``in_reset`` in n − 3, so it
+                       falls and rises three edges after the core reset
+flush requests         three edges after the core reset every cache and the descriptor
+                       FIFO hold ``writer_request``, and three edges after a restart
+                       so does every one whose writer ran an edge earlier
+armed                  when the sram-side armed flag rises after an arm, every tone
+                       either has all its segments of the first gate granted, none in
+                       flight and no credit, or its returned run flag set and an
+                       arbiter's fill of 16
+descriptors, segments  every descriptor popped has its gate's duration, last bit and
+                       16 counts; every segment due is shown (no underrun) and equals
+                       the 144 bits written to its address
+restart recovery       every returned run flag comes back within 4,000 sram cycles of a
+                       restart or core reset
+SRAM timing            the SRAM model reports no setup or hold violation
+=====================  ==============================================================
+
+A landing on the same edge as a read is a cycle in which a cache completes
+a segment and its ``wr_count`` does not rise, because the reader's pointer
+moved on the same edge. The release must then fall although the returned
+fill stays where it was. In steady play this is rare, since the refill of a
+full cache lands about 22 sram cycles after the read that made room, and the
+tone's next read is at least 128 cycles away. The segment cut 4 to 8 samples
+after its start puts a tone's last read in a gate 16 to 35 sram cycles
+before its first read in the next gate, which is where that refill lands.
+The run ends with its counts, and it fails below these minimums:
+
+========================================================  =======  ============
+Count                                                     Minimum  Run
+========================================================  =======  ============
+landings on the same edge as a read                       100      199
+invariant checks                                          1 M      15.7 M
+segments read                                             10,000   59,567
+restarts with a read burst in flight                      8        32
+core resets applied with a read burst in flight           4        19
+passes armed with every tone fetched, with a tone full    10 each  47, 65
+episodes of each kind                                     12       13 to 17
+========================================================  =======  ============
+
+The figures of the last column are those of the bench merged with the RTL
+of commit ed23614, built through ``tb/run_unit.sh``: 45 passes, 790
+descriptors, 77,782 grants, 310,841 words landed, 226 restarts, 31 core
+resets, no underrun and ``UNIT PASS sram_pipeline_tb, 12 seeds`` after 8 ms
+of simulated time in 7.5 s of CPU. The bench carries the line ``// build:
+-MAKEFLAGS OPT_FAST=-O3``, with which the build took 66 s and the run takes
+about a tenth of its time at ``-O0``.
+
+The bench failed, as it should, on copies of that RTL with one fault each:
+
+================================================  ================================================
+Fault                                             First failure
+================================================  ================================================
+credit released a cycle early                     sram cycle 11812 tone 0: returned fill 0 +
+                                                  credits 0 != writer's fill two cycles earlier 0
+                                                  + bursts not yet written 1
+arbiter's fill without the credits                sram cycle 12414 tone 2: grant with returned run
+                                                  1 and arbiter's fill 16
+a tone ready for armed while it holds a credit    sram cycle 98794 tone 15: armed with 12 of 12
+                                                  segments granted, in flight 0, credits 1,
+                                                  returned fill 9 (47 failures, one in each pass
+                                                  armed with every tone fetched)
+descriptor FIFO flush landing a cycle late        sram cycle 11751: no descriptor FIFO flush
+                                                  request three cycles after a restart
+ready flag fed from the reset after one stage     sram cycle 91: ready 1, core reset three cycles
+                                                  earlier 1
+================================================  ================================================
+
+The third fault passed the bench while every first gate lasted 700 samples
+or more, because a tone with fewer than 16 segments in it was then never the
+last to be ready. The first gates now start at 300 samples. The bench does
+not read the SRAM back or compare host writes during play, which rewrite
+segments with their own contents, and it does not model the segment player's
+loads during a ramp. The gate sequencer's own use of ``start_ready`` is
+checked by the ``armed_start`` cases, not here.
 
 Rate run
 ========

@@ -65,6 +65,10 @@ The current rows came from these draws:
       --changed-since ac29d62 --match 'timed_out'
     python3 flow/mutate.py draw --seed 1 --count 1 --files rtl/bus/flash_engine.sv \
       --changed-since ac29d62 --match 'flash_status\[0\]'
+    python3 flow/mutate.py draw --seed 1 --count 1 --changed-since 08f2f74 --files rtl/sram/prefetcher.sv \
+      --match 'credit\[t\] <=|release_valid|release_tone|granted|released'
+    python3 flow/mutate.py draw --seed 1 --count 1 --changed-since 08f2f74 --files rtl/dsp/gate_sequencer.sv \
+      --match 'tone_waiting\[t\] =|start_ready <='
 
 The host port draws take every file of `rtl/host/`. The second replaces M07,
 which is equivalent. The segment block draws take the execute stage and the
@@ -102,6 +106,20 @@ but it fails on the unmutated design since its updates cut short were
 added (a reset at a byte boundary in the preamble page's data leaves a
 preamble in front of an incomplete page, "Testbench and cases", section "Unit
 benches"), and the runner then reports every `sim-unit` row as an error.
+
+The release 1.4 draws take only the lines that release 1.4 added (commit
+08f2f74 is the last one before its RTL), one among the lines of the
+prefetcher that form or release credits (the release pipeline, the grant and
+release decodes and the credit counters) and one among the lines of the gate
+sequencer that form `start_ready`. M20 stops the shift of the release
+pipeline's tone a stage short, so `release_tone[3]` is never written and
+every release takes its credit from tone 0 while the other tones keep
+theirs. Its check is `sim-unit`, because the pipeline unit bench compares
+the returned fill and the credits with the cache in every sram cycle. M21
+turns the tone test of `start_ready` around, so a tone without segments in
+the first gate holds the start off and a tone with segments lets it through
+before its segment is shown. Its check is `sim`, where the `armed_start`
+cases refuse and accept start triggers around the armed edge.
 
 ## Equivalent rows
 
@@ -353,6 +371,28 @@ with `--ids M16 M17 --no-baseline --keep` (`2 passed, 0 failed`, 92 and
 95 s), and the engine bench failed on each long before its cut updates:
 M16 at the program at 0x400000 answered ok, M17 at the slot's last page
 with 249 bytes differing.
+
+### Release 1.4 rows
+
+We ran the two new rows on the tree merged with the release 1.4 RTL (commit
+ed23614) and its cases (commit d251042), with `make mutation
+MUTATION_TABLE=build/mutation14/faults.tsv MUTATION_JOBS=2`, the table
+there holding the header and rows M20 and M21 only. The baselines built
+their own testbench, since the main build had none, and passed: `sim` with
+84 of 84 cases in 400 s and `sim-unit` with 10 of 10 benches in 108 s.
+
+| Row | File | Operator | Check | Result |
+|---|---|---|---|---|
+| M20 | `rtl/sram/prefetcher.sv` | `constant-step` | sim-unit | caught, `sram_pipeline_tb` fails (101 s) |
+| M21 | `rtl/dsp/gate_sequencer.sv` | `equality` | sim | caught, `armed_start_four_00` polls STATUS for bit 8 (armed) after the refused start and reads 0x000000bf for 200 µs (73 s) |
+
+It closed with `2 passed, 0 failed`. The runner does not keep the copy of a
+caught row, so M20 was applied by hand to a copy of the RTL outside the
+tree and the bench run there through `tb/run_unit.sh`. Its first failure
+is in the first pass of the first seed, `sram cycle 11817 tone 0: returned
+fill 1 + credits 7 != writer's fill two cycles earlier 1 + bursts not yet
+written 0`, where tone 0 has given back more credits than it took and its
+3-bit count has wrapped. Whether `sim` would also catch M20 was not tried.
 
 ## The runner fails on a missed fault
 
