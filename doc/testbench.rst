@@ -1774,7 +1774,9 @@ dsp reset              an arm, play, and ``dsp_rst`` for 4 to 15 dsp cycles at a
 
 After every episode the reader stops, and the bench waits 300 sram cycles,
 then until sram is out of reset and its ready flag is seen on dsp, and 100
-cycles more. The checks, with n the sram cycle:
+cycles more. The checks follow "Design specification", sections "Stages
+between the core and the caches" and "Credits and the arbiter's fill", with
+n the sram cycle:
 
 =====================  ==============================================================
 Check                  Rule
@@ -1787,11 +1789,11 @@ landing stages         at every cache ``reset_landed`` in n equals the core's
 return stages          outside four cycles of a core reset ``returned_count`` and
                        ``returned_run`` of each tone equal ``wr_count`` and ``wr_run``
                        of its cache in n − 2
-credit invariant       for each tone whose returned run flag is set, from the first
-                       such cycle after a restart or core reset: returned fill +
-                       ``credit`` = ``wr_count`` in n − 2 + the bursts granted to the
-                       tone before n whose word 3 was not written into the cache
-                       before n − 2
+credit invariant       for each tone whose returned run flag is set, except in the
+                       cycle of a restart or of the first core reset edge and the
+                       four after it: returned fill + ``credit`` = ``wr_count`` in
+                       n − 2 + the bursts granted to the tone before n whose word 3
+                       was not written into the cache before n − 2
 credits cleared        every ``credit`` is 0 in the cycle after a restart or a cycle
                        of core reset
 cache room             the arbiter's fill of a tone whose returned run flag is set is

@@ -425,7 +425,7 @@ module sram_pipeline_tb;
   endtask
 
   // sram side: every check in the middle of every cycle
-  localparam int HISTORY = 5;
+  localparam int HISTORY = 6;
 
   longint sram_cycle = 0;
   logic [TONES-1:0][4:0] count_history [HISTORY];
@@ -446,9 +446,9 @@ module sram_pipeline_tb;
   int granted_since_restart [TONES];
   int word_index [TONES];
   logic [TONES-1:0] in_flight = '0;
-  logic [TONES-1:0] excluded = '1;
+  logic [TONES-1:0] recovering = '1;
   logic [TONES-1:0] seen_low = '0;
-  longint excluded_since [TONES];
+  longint recovering_since [TONES];
   logic armed_check_enabled = 1'b0;
   int check_after_restart = -1;
   int check_after_reset = -1;
@@ -468,7 +468,7 @@ module sram_pipeline_tb;
       baseline[t] = 0;
       granted_since_restart[t] = 0;
       word_index[t] = 0;
-      excluded_since[t] = 0;
+      recovering_since[t] = 0;
       for (int d = 0; d < HISTORY; d++) begin
         completed_history[t][d] = 0;
         baseline_history[t][d] = 0;
@@ -478,6 +478,7 @@ module sram_pipeline_tb;
 
   always @(negedge sram_clk) begin
     logic reset_window;
+    logic quiet;
     logic [TONES-1:0] strobe;
     sram_cycle++;
 
@@ -506,8 +507,13 @@ module sram_pipeline_tb;
       baseline_history[t][0] = baseline[t];
     end
 
+    // the cycle of a restart or of the first reset edge and the four after it
     reset_window = 1'b0;
-    for (int d = 0; d < HISTORY; d++) reset_window |= reset_history[d];
+    quiet = 1'b1;
+    for (int d = 0; d < 5; d++) begin
+      reset_window |= reset_history[d];
+      if (restart_history[d] || (reset_history[d] && !reset_history[d+1])) quiet = 1'b0;
+    end
 
     if (sram_cycle > HISTORY) begin
       // the ready flag falls and rises three edges after the reset
@@ -550,13 +556,15 @@ module sram_pipeline_tb;
           error($sformatf("sram cycle %0d tone %0d: arbiter's fill %0d + %0d above %0d",
                           sram_cycle, t, returned_count[t], credit[t], CACHE_SEGMENTS));
 
-        // credit invariant
-        if (excluded[t] && !returned_run[t]) seen_low[t] = 1'b1;
-        if (excluded[t] && seen_low[t] && returned_run[t] && !restart && !core_reset) excluded[t] = 1'b0;
-        if (excluded[t] && sram_cycle - excluded_since[t] == 4000)
+        // every cache runs again after a restart or reset
+        if (recovering[t] && !returned_run[t]) seen_low[t] = 1'b1;
+        if (recovering[t] && seen_low[t] && returned_run[t] && !restart && !core_reset) recovering[t] = 1'b0;
+        if (recovering[t] && sram_cycle - recovering_since[t] == 4000)
           error($sformatf("sram cycle %0d tone %0d: the returned run flag has not come back 4000 cycles after a restart",
                           sram_cycle, t));
-        if (!excluded[t] && returned_run[t]) begin
+
+        // credit invariant
+        if (quiet && returned_run[t]) begin
           int expected;
           expected = int'(count_history[2][t]) + granted_total[t] - completed_history[t][2]
                      - baseline_history[t][2];
@@ -635,8 +643,8 @@ module sram_pipeline_tb;
     end
     if (restart || core_reset) begin
       for (int t = 0; t < TONES; t++) begin
-        if (!excluded[t]) excluded_since[t] = sram_cycle;
-        excluded[t] = 1'b1;
+        if (!recovering[t]) recovering_since[t] = sram_cycle;
+        recovering[t] = 1'b1;
         seen_low[t] = 1'b0;
         granted_since_restart[t] = 0;
       end
