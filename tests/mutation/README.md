@@ -379,14 +379,15 @@ ed23614) and its cases (commit d251042), with `make mutation
 MUTATION_TABLE=build/mutation14/faults.tsv MUTATION_JOBS=2`, the table
 there holding the header and rows M20 and M21 only. The baselines built
 their own testbench, since the main build had none, and passed: `sim` with
-84 of 84 cases in 400 s and `sim-unit` with 10 of 10 benches in 108 s.
+84 of 84 cases in 357 s and `sim-unit` with 10 of 10 benches in 110 s.
 
 | Row | File | Operator | Check | Result |
 |---|---|---|---|---|
-| M20 | `rtl/sram/prefetcher.sv` | `constant-step` | sim-unit | caught, `sram_pipeline_tb` fails (101 s) |
-| M21 | `rtl/dsp/gate_sequencer.sv` | `equality` | sim | caught, `armed_start_four_00` polls STATUS for bit 8 (armed) after the refused start and reads 0x000000bf for 200 µs (73 s) |
+| M20 | `rtl/sram/prefetcher.sv` | `constant-step` | sim-unit | caught, `sram_pipeline_tb` fails (115 s) |
+| M21 | `rtl/dsp/gate_sequencer.sv` | `equality` | sim | caught, `armed_start_four_00` polls STATUS for bit 8 (armed) after the refused start and reads 0x000000bf for 200 µs (33 s) |
 
-It closed with `2 passed, 0 failed`. The runner does not keep the copy of a
+It closed with `2 passed, 0 failed`, as did a first run of the same rows
+with the bench one commit older. The runner does not keep the copy of a
 caught row, so M20 was applied by hand to a copy of the RTL outside the
 tree and the bench run there through `tb/run_unit.sh`. Its first failure
 is in the first pass of the first seed, `sram cycle 11817 tone 0: returned
