@@ -387,7 +387,7 @@ their own testbench, since the main build had none, and passed: `sim` with
 | M21 | `rtl/dsp/gate_sequencer.sv` | `equality` | sim | caught, `armed_start_four_00` polls STATUS for bit 8 (armed) after the refused start and reads 0x000000bf for 200 µs (33 s) |
 
 It closed with `2 passed, 0 failed`, as did a first run of the same rows
-with the bench one commit older. The runner does not keep the copy of a
+before the last change to the bench. The runner does not keep the copy of a
 caught row, so M20 was applied by hand to a copy of the RTL outside the
 tree and the bench run there through `tb/run_unit.sh`. Its first failure
 is in the first pass of the first seed, `sram cycle 11817 tone 0: returned
