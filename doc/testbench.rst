@@ -1849,7 +1849,8 @@ of simulated time in 7.5 s of CPU. The bench carries the line ``// build:
 -MAKEFLAGS OPT_FAST=-O3``, with which the build took 66 s and the run takes
 about a tenth of its time at ``-O0``.
 
-The bench failed, as it should, on copies of that RTL with one fault each:
+The bench failed, as it should, on copies of that RTL with one fault each,
+each run with the bench as it is here:
 
 ================================================  ================================================
 Fault                                             First failure
@@ -1867,6 +1868,15 @@ descriptor FIFO flush landing a cycle late        sram cycle 11751: no descripto
                                                   request three cycles after a restart
 ready flag fed from the reset after one stage     sram cycle 91: ready 1, core reset three cycles
                                                   earlier 1
+word data landing a cycle after its strobe        sram cycle 11807 tone 0: word landed 000000000,
+                                                  word sent 204ea1c41
+returned fill a stage late at the prefetcher      sram cycle 11813 tone 0: returned fill 0 run 1,
+                                                  cache two cycles earlier 1 run 1
+bit 40 of each segment inverted at the reader     pass 0 tone 8 sample 0: segment daf041b5...
+                                                  read, 0x1ff09 is daf041b5... (the words differ
+                                                  in bit 40)
+read grants only in one sram cycle of 64          pass 0 tone 1: underrun at sample 839, segment
+                                                  0x1ff89, with no credit or landing failure
 ================================================  ================================================
 
 The third fault passed the bench while every first gate lasted 700 samples
