@@ -1856,8 +1856,8 @@ each run with the bench as it is here:
 Fault                                             First failure
 ================================================  ================================================
 credit released a cycle early                     sram cycle 11812 tone 0: returned fill 0 +
-                                                  credits 0 != writer's fill two cycles earlier 0
-                                                  + bursts not yet written 1
+                                                  credits 0 != writer's fill two cycles
+                                                  earlier 0 + bursts not yet written 1
 arbiter's fill without the credits                sram cycle 12414 tone 2: grant with returned run
                                                   1 and arbiter's fill 16
 a tone ready for armed while it holds a credit    sram cycle 98794 tone 15: armed with 12 of 12
