@@ -56,11 +56,11 @@ The test command, which CI runs through `.ci/run`:
 | `lint` | Verilator `-Wall` on every RTL file, waivers in `tb/lint_waivers.vlt` |
 | `model-test` | model unit tests, committed sine tables, short measurement of both precision targets |
 | `client-test` | the host client against a fake controller on a loopback socket, and its segment encoder against the model's |
-| `sim` | every case in `tests/cases/*.case` on the full design under Verilator, register traffic as UDP requests through the host port at the RGMII pins, sample for sample against the model |
+| `sim` | every case in `tests/cases/*.case` on the full design under Verilator, register traffic as UDP requests through the host port at the RGMII pins, sample for sample against the model; in every case the sram reset checks (ready flag and all 17 flush requests on sram edge k + 3, no write into a full cache) |
 | `sim-host` | the protocol cases, segment blocks (malformed, resets of eth, rgmii_rx and sram in mid-block, a full command FIFO, reads held behind it), frame errors, domain resets (DOMAIN_RESET bits 4 and 5 over UDP among them), the host's PHY page across link polls, writes to every read-only register, EEPROM outcomes, a PHY that refuses its clock delay, a 100 Mb/s partner at the RGMII pins, the flash engine against the flash model (page program and read-back, refusals while busy and outside the update slot, a lost reply, an eth reset in mid-fill, JTAG beside the host, a program over old data, a flash held busy past the poll limit) and VERSION and BUILD_ID against the build |
 | `read-only-test` | the generator of the read-only register list of `host_read_only` on the register tables, and its refusal of seven broken copies of them |
 | `client-rtl` | the host client, installed with pip into a fresh venv, in one session through its own sockets against the full design: identity, segment block upload, play, capture of two ions against the model, a dropped request, a dropped reply, an eth reset, and a short image written into the update slot of the flash model and read back |
-| `sim-unit` | unit benches: tone engine against the specification's arithmetic, framer tag rule, JTAG bridge, MAC, network layer, protocol engine, PHY and EEPROM management, PHY model loopback, flash engine with a full-size image, the timed-out state and updates cut short against the flash model |
+| `sim-unit` | unit benches: the SRAM subsystem with its sixteen caches against the credit invariant and every segment read (tones of 32 to 47 samples, restarts, sram and dsp resets), tone engine against the specification's arithmetic, framer tag rule, JTAG bridge, MAC, network layer, protocol engine, PHY and EEPROM management, PHY model loopback, flash engine with a full-size image, the timed-out state and updates cut short against the flash model |
 | `sim-x` | Icarus four-state run: no unknown output after reset |
 | `sim-coverage` | RTL line coverage of the cases, at least 90 % |
 | `netlist-cells-check` | our DP16KD and MULT18X18D simulation models against yosys's own mapping |
@@ -72,6 +72,7 @@ The test command, which CI runs through `.ci/run`:
 | `pack` | nextpnr `--pack-only` for the device and package |
 | `usercode-check` | the USERCODE check on `ecppack` bitstreams of an empty design against the synthesized netlist, passing on the matched set with and without its flash images and failing on twelve broken ones |
 | `flash-image-test` | the factory flash image and slot image generator on a small `ecppack` bitstream, the image check passing on both images and failing on sixteen broken ones |
+| `clock-trace-test` | the bitstream clock trace on a small design's clean bitstream (passes) and on four copies edited and repacked with ecppack (a branch, a centre-mux and an edge-clock connection deleted, a clock-buffer input moved to another PLL output), each failing with the clock named |
 | `global-check-test` | nextpnr's global network allocation repeated on the clock orders of release 1.2 (four clocks left out) and 1.3, the run record's unrouted-clock check on release 1.2's log lines, and nine block RAM clocks through nextpnr: exit 0 with one clock unrouted, named by the post-route list and stopped by the pre-place check |
 | `reset-fanout-check` | the synthesized netlist holds the 49 dsp reset copies apart and no dsp reset net above 1,000 loads |
 | `mutation` | each planted fault of `tests/mutation/faults.tsv` on its own copy, each must be caught; the unmutated baseline takes the main build's testbenches when their content stamp matches, and every step is limited in CPU time, not wall time |
@@ -97,7 +98,7 @@ takes about as long as the place and route.
 | `make build-id` | the committed seed's BUILD_ID (`build/flow/seed-N/build_id`, listing beside it), "Design specification", section "Image identity" |
 | `make crossing-check RUN=dir` | every clock crossing of the clock plan against one routed run |
 | `make sim-netlist` | one case on the synthesized netlist, about half an hour (`runs/netlist/`) |
-| `make rate-run` | sixteen tones of 32-sample segments with segment block uploads at the RGMII pins, SRAM, upload and link rates (`runs/rate/`) |
+| `make rate-run` | sixteen tones of 32-sample segments, and again of 32- to 47-sample segments, with segment block uploads at the RGMII pins, SRAM, upload and link rates (`runs/rate/`) |
 | `make model-figures` | full amplitude-error and spur measurement |
 | `make model` | Murphi models (needs Debian's `rumur`) |
 | `make -f flow/ooc/ooc.mk ooc` and the other `flow/ooc/*.mk` | out-of-context timing of single units |
@@ -409,23 +410,29 @@ Each entry is open in this release, with its reason.
     command. A power loss while the flash writes a page it has wholly
     received is not modelled. The flash unit bench
     takes 77 to 99 s, above the minute it was meant to take.
-18. **Bitstreams of earlier releases lack clock trees.** nextpnr
-    gives a clock that drives block RAM one of global networks 0 to 7, in
-    the order of its cell table, and leaves a clock that finds them taken
-    unrouted without an error. Every log still on this machine (runs 20 to
-    22 and both release 1.2 attempts) routes 8 of 12 clocks, and the
-    textual configuration of release 1.2 selects no slice clock from
-    dsp_clk, eth_clk, sram_core_clk or rx_clk (`runs/pnr-globals/`). The
-    logs of releases 1.0 and 1.1 are gone, but their records show the same
-    12 global buffers, so the same allocation would have left clocks out
-    there too; that was not seen in a log. The release 1.2 bitstreams would
-    leave the dsp, eth, sram and RGMII receive domains without a clock on a
-    device and must not be loaded, also as a fallback image, and those of
-    1.0 and 1.1 must be treated alike. Release 1.3 routes all 12, and a
-    pre-place check, the run record's log check and a post-route list of
-    nets without a wire each fail a run that leaves a clock out. The
-    figures of earlier releases are nextpnr's timing of ideal clocks, which
-    it gives whether or not a clock is routed.
+18. **Bitstreams of earlier releases lack clock trees, and the trace shares
+    the tools' database.** nextpnr gives a clock that drives block RAM one of
+    global networks 0 to 7, in the order of its cell table, and leaves a
+    clock that finds them taken unrouted without an error. The bitstream
+    clock trace of release 1.4 (`flow/clock_trace.py`) follows every load's
+    clock pin through the configured bitstream: on the committed seed of
+    release 1.2 it fails 43,095 loads of dsp_clk, eth_clk, sram_core_clk and
+    rx_clk, every trace ending at the first wire above the load, and on
+    that of release 1.3 it traces all 47,347 loads of 14 clocks to their
+    sources (`runs/clock-trace/`). The release 1.2 bitstreams would leave
+    those four domains without a clock on a device and must not be loaded,
+    also as a fallback image. The logs of releases 1.0 and 1.1 are gone and
+    their bitstreams were not traced, but their records show the same 12
+    global buffers, so they must be treated alike. The trace reads the
+    bitstream with the Trellis database that ecppack wrote it with, so an
+    error in that database (a wrong bit for an arc or a missing fixed
+    connection) would pass both. The joins of the global network that
+    Trellis's routing graph leaves out (branch to tap, tap to spine, spine
+    to centre mux, bank edge clock to its buffer) come from Trellis's own
+    tables, and neither they nor the database have been compared with the
+    vendor's tools or a device. The trace does not read the PLL settings or
+    the delay of a tree, and it takes about 3.7 GB of memory per seed
+    ("Clock and reset plan", section "Clock trees in the bitstream").
 19. **The progress rule near a seed's end rests on few tables.** In run
     23, seed 2 was stopped with 6,531 arcs left, down from 9,064 300 s
     earlier, because the rule asked for 3,000 arcs or none left. A window
