@@ -8,15 +8,15 @@ RTL_SIM_FILES := $(RTL_FILES)
 
 .PHONY: test test-sim test-flow lint model-test sim sim-unit pin-check synth pack pnr model mutation clean
 
-# The CI test command. Under make -j2 the single-threaded flow steps and the
-# four-state run go beside the simulations, which keep their own TB_JOBS, the
-# host testbench's build (about 7 min) goes beside the cases once the flow
-# steps are done, and at the end the coverage run goes beside the planted
-# faults.
-test: test-sim test-flow
+# The CI test command. Under make -j3 the single-threaded flow steps and the
+# four-state run go beside the simulations, which keep their own TB_JOBS, and
+# the planted faults (test-faults, defined below the includes) start as soon
+# as both testbenches are built, beside the cases, the host cases and the
+# coverage run, because they take the longest.
+test: test-sim test-flow test-faults
 
 test-sim: lint model-test read-only-test .WAIT client-test .WAIT sim sim-host-build .WAIT sim-host .WAIT client-rtl sim-unit \
-  .WAIT netlist-cells-check .WAIT pin-check reference-check pnr-watch-test .WAIT sim-coverage mutation
+  .WAIT netlist-cells-check .WAIT pin-check reference-check pnr-watch-test .WAIT sim-coverage
 
 test-flow: build-id-test flash-image-test global-check-test clock-trace-test synth .WAIT pack usercode-check reset-fanout-check .WAIT sim-x
 
@@ -50,6 +50,11 @@ include flow/mutation.mk
 include flow/ooc/ooc.mk
 include flow/release.mk
 include flow/budget.mk
+
+# Planted faults once the main testbenches exist, so that their baseline
+# reuses them
+.PHONY: test-faults
+test-faults: $(TB_SIM) $(TB_HOST_SIM) .WAIT mutation
 
 # out-of-context timing of every unit, each against a third more than its clock
 ooc-all: ooc

@@ -49,7 +49,7 @@ here, because a run found them.
      - ``divider_phase_0.case``, ``divider_phase_1.case`` and
        ``epoch_mismatch.case`` (``make sim``), and ``divcheck_edge_delay.case``
        for a decision taken on late edge clocks. The routed crossing check of
-       run 27, the release 1.3 run's place and route
+       run 31, the release 1.4 run's place and route
        (``runs/pnr/seed-*/crossings.md``), measures the skew between each
        epoch or divcheck net and its sampling clock against bounds of 1.17
        to 5.06 ns on all four seeds, with the
@@ -180,8 +180,8 @@ here, because a run found them.
        ns (assumed) the straight transfer from the capture at 255° to sram
        (2.43 ns) failed on every seed of run 15, so the captured word now
        passes a register on the falling edge of sram_rd and the capture
-       sits at 285°. The routed crossing check of run 27
-       (``runs/pnr/seed-*/crossings.md``) gives 1.41 to 1.65 ns plus the
+       sits at 285°. The routed crossing check of run 31
+       (``runs/pnr/seed-*/crossings.md``) gives 1.11 to 2.49 ns plus the
        term against 5.90 ns on all four seeds.
    * - 12
      - With the usual CLKOP feedback, each epoch divider can settle in any

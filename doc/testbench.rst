@@ -2547,7 +2547,7 @@ fails when any step fails or cannot run.
 =============  ==========================================  =====  =====  ==============================================
 Step           Command                                     Cores  Limit  Figures from
 =============  ==========================================  =====  =====  ==============================================
-test           ``make -j2 --output-sync=target test``      8      3 h    its log: model tests, client tests, cases, host
+test           ``make -j3 --output-sync=target test``      8      3 h    its log: model tests, client tests, cases, host
                ``TB_JOBS=8 MUTATION_JOBS=8``                             cases, unit benches, coverage, four-state run,
                                                                          cell models, pins, synthesis, packing, faults
 pnr-seeds      ``make pnr-seeds PNR_JOBS=4``               4      6 h    ``runs/pnr/seeds.md`` and each seed's

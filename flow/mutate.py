@@ -784,9 +784,11 @@ def run(args):
         baseline_thread = threading.Thread(target=run_baseline)
         baseline_thread.start()
 
-    # The rows run side by side, four jobs each, so that a sim row still runs the
-    # first four cases at once. Results are printed in table order.
-    workers = max(1, min(len(active), args.jobs // 4))
+    # The rows run side by side, two jobs each. Most of a row's time is its
+    # own testbench build, much of it on one thread, so more rows at once
+    # keep the cores busier than more jobs for each. Results are printed in
+    # table order.
+    workers = max(1, min(len(active), args.jobs // 2))
     row_jobs = max(1, args.jobs // workers)
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:

@@ -220,7 +220,7 @@ def figures_murphi(step, context):
 
 def release_steps():
     return [
-        Step('test', ['-j2', '--output-sync=target', 'test', 'TB_JOBS=8', 'MUTATION_JOBS=8'], 8, 3 * HOUR,
+        Step('test', ['-j3', '--output-sync=target', 'test', 'TB_JOBS=8', 'MUTATION_JOBS=8'], 8, 3 * HOUR,
              ['yosys', 'nextpnr-ecp5', 'ecppack', 'ecpmulti', 'verilator', 'iverilog', 'g++'], figures_test),
         Step('pnr-seeds', ['pnr-seeds', 'PNR_JOBS=4'], 4, 6 * HOUR,
              ['yosys', 'nextpnr-ecp5', 'ecppack', 'ecpmulti'], figures_pnr),
