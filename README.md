@@ -116,36 +116,31 @@ on it.
 
 ## Status
 
-This is release 1.3: release 1.2 with every clock routed on a global
-network, every place-and-route seed routing to the end, a factory flash
-image and a slot image built by the flow, a field update that leaves no
-preamble in front of an incomplete image at any cut, and a flash engine
-that stays in a timed-out state until the flash is ready after the poll
-limit. Three findings of this release change what earlier releases can be
-trusted for: no bitstream of release 1.2 carries a clock tree for dsp, eth,
-sram or the RGMII receive domain (known issue 18, `runs/pnr-globals/`), the
-seed 2 stall of release 1.2 came from the dsp reset net
-(`runs/pnr-stall/`), and the update order of release 1.2 could leave a
-preamble in front of an incomplete image when a program was cut inside the
-preamble's page.
+This is release 1.4: release 1.3 with a registered SRAM pipeline between
+the SRAM core and the sixteen caches, so that no sram path crosses the die
+in one cycle, the start trigger decided on dsp from the cache readers
+themselves, the host port meeting 166 MHz out of context, and the clock
+trees traced in every bitstream. For the first time since release 1.0 all
+four place-and-route seeds meet every clock. The bitstream clock trace
+confirms the finding of release 1.3 from the bitstream itself: release
+1.2's committed seed has no clock tree for 43,095 loads of dsp, eth, sram
+and the RGMII receive clock, and release 1.3's traces every load
+(`runs/clock-trace/`, known issue 18).
 
 The figures below come from the release run, `make release` in a clean
-clone of commit 8cefac4 with an empty build folder and an empty HOME
+clone of commit 31c828c with an empty build folder and an empty HOME
 (`runs/release/README.md`, with the step times and each step's figure
-lines), except where a row names another record. Its place and route is run
-27 (`runs/pnr/`), whose netlists are those of run 26. The run passed 6 of
-its 7 steps and failed on one listed known issue: seed 3 misses sram at
-118.33 MHz against 120 (known issue 16), so the pnr-seeds step fails while
-the release rule of the committed seed and one of three others is met with
-seeds 1, 2 and 4. No seed was stopped, by the flow or by hand. The last
-commit that changed an input of BUILD_ID is 7e74d26, before the release
-run's commit, so a build of 8cefac4 or of any later commit gives the
-released BUILD_IDs (seed 1: 0x4a9028ea) and, with the same tools, the
-bitstreams whose SHA-256 the manifests in `runs/pnr/` give. Later commits
-change documents, run records and test steps only. Releases 1.0 to 1.2
-keep their records in `runs/release/1.0/`, `1.1/` and `1.2/`, and their
-place and route (runs 18, 19 and 22) in `runs/pnr-history/`. The CI time
-is that of the commit named in its row.
+lines), except where a row names another record. It passed all 7 steps in
+35 min 31 s. Its place and route is run 31 (`runs/pnr/`), whose placements
+and routes are those of run 30. No seed was stopped, by the flow or by
+hand. The last commit that changed an input of BUILD_ID is 14be874, before
+the release run's commit, so a build of 31c828c or of any later commit
+gives the released BUILD_IDs (seed 1: 0x3e05b489) and, with the same
+tools, the bitstreams whose SHA-256 the manifests in `runs/pnr/` give.
+Later commits change documents, run records and test steps only. Releases
+1.0 to 1.3 keep their records in `runs/release/1.0/` to `1.3/`, and their
+place and route (runs 18, 19, 22 and 27) in `runs/pnr-history/`. The CI
+time is that of the commit named in its row.
 
 ### Met
 
@@ -153,10 +148,13 @@ is that of the commit named in its row.
 |---|---|---|
 | Amplitude error at most 2 output LSBs, every duration 32 to 1424 | 1.946 LSB worst | release run, `model-figures`; `runs/model/figures.md` |
 | Every spur at least 90 dB below one full-scale tone | −93.32 dB worst (DC spur at Nyquist), random tones −104.65 dB; with random phase steps in play −93.32 dB | release run, `model-figures`; `runs/model/figures.md` |
-| Outputs match the model sample for sample | 52 of 52 cases, every ion and sample in their windows and through every ramp, register traffic as UDP requests and segment blocks at the RGMII pins, `flash_during_gate` playing while pages are erased and programmed | release run, `test` (`make sim`) |
-| Image identity | VERSION 0x00010300 and BUILD_ID read over UDP equal to the build's own values (`identity.host`); each seed's bitstream carries its BUILD_ID as USERCODE, checked against the netlist's BUILD_ID LUTs and the manifest (seeds 1 to 4: 0x4a9028ea, 0x1ca2daf3, 0x4000df5d, 0x15d7bc35); the check fails on twelve broken inputs (`make usercode-check`); a changed LPF line, RTL list, `synth_ecp5` option or flash image setting gives a new digest, a changed test target does not (`make build-id-test`) | release run, `test` and `pnr-seeds`; `runs/identity/` |
+| Outputs match the model sample for sample | 79 of 79 cases, every ion and sample in their windows and through every ramp, register traffic as UDP requests and segment blocks at the RGMII pins, `flash_during_gate` playing while pages are erased and programmed | release run, `test` (`make sim`) |
+| A start trigger never plays a cache its reader does not show | the start edge at each dsp cycle from 0 to 12 after armed rises on dsp, with four and with sixteen single-segment tones (`armed_start_*`, 26 cases): every trigger accepted and played sample for sample, never an underrun, also with the PLL start phases of seeds 1 to 8; on release 1.3 the same cases pass too (`runs/trigger-armed/`); the refused path is seen only on a broken copy (known issue 20) | release run, `test` (`make sim`); `runs/trigger-armed/` |
+| sram reset timing of the specification | the ready flag and all 17 flush requests change on sram edge k + 3 in every case, no write into a full cache; `sram_reset_steps` takes the reset in each of the three dsp cycles, sample for sample with UNDERRUN | release run, `test` (`make sim`) |
+| Arbiter credits agree with the caches | `sram_pipeline_tb`: returned fill plus credits equal to the writer's fill two cycles earlier plus the bursts not yet written in 15,705,008 checks, 59,567 segments read whole and in order, 199 landings on the same edge as a read, 226 restarts and 31 sram resets, no underrun, tones of 32 to 47 samples; fails on nine broken copies | release run, `test` (`make sim-unit`) |
+| Image identity | VERSION 0x00010400 and BUILD_ID read over UDP equal to the build's own values (`identity.host`); each seed's bitstream carries its BUILD_ID as USERCODE, checked against the netlist's BUILD_ID LUTs and the manifest (seeds 1 to 4: 0x3e05b489, 0x05bd4649, 0x0c3a227f, 0x485d8914); the check fails on twelve broken inputs (`make usercode-check`); a changed LPF line, RTL list, `synth_ecp5` option or flash image setting gives a new digest, a changed test target does not (`make build-id-test`) | release run, `test` and `pnr-seeds`; `runs/identity/` |
 | Flash engine against a flash model | the unit bench writes and reads back a full-size image, checks every refusal, the timed-out state (refusals, status reads alone at the SPI pins, its end once the flash is ready) and cuts a factory-layout update at 46 points (each program of the preamble page also between BD and B3) with no preamble left in front of an incomplete image; at the RGMII pins 8 flash cases, `flash_timed_out` among them; the four-state run sees the chip select high from configuration on | release run, `test` (`make sim-unit`, `make sim-host`, `make sim-x`) |
-| Flash update from the host client | `update_flash` on the fake controller: a full-size slot image (2,164,413 bytes, 8,455 programs) written and verified with the preamble's BD B3 held back until the last program; a slot image whose size or SHA-256 differs from the manifest, a plain bitstream, another USERCODE and a release-1.1 manifest refused; a poll-limit time-out reported as a flash fault with the update stopped; against the RTL a 782-byte slot image written with pages 1, 2, 3, 1 on the wire and read back equal | release run, `test` (`make client-test`), `client-rtl` |
+| Flash update from the host client | `update_flash` on the fake controller: a full-size slot image (2,164,413 bytes, 8,455 programs) written and verified with the preamble's BD B3 held back until the last program; a slot image whose size or SHA-256 differs from the manifest, a plain bitstream, another USERCODE and a release-1.1 manifest refused; a poll-limit time-out reported as a flash fault with the update stopped; after a program whose outcome is unknown the page read back and programmed again only if it differs, no page programmed more than twice; against the RTL a 782-byte slot image written with pages 1, 2, 3, 1 on the wire and read back equal | release run, `test` (`make client-test`), `client-rtl` |
 | Phase steps at segment boundaries | the eleven `step_*` cases and `steps_directive_hooks`, the client run's echo frame | release run, `test` (`make sim`), `client-rtl` |
 | Host port at the RGMII pins | 35 of 35 host cases: the protocol cases, segment blocks, frame errors, domain resets, the kept PHY page, a write to each of the 56 read-only registers listed from the register tables, EEPROM outcomes, the flash cases (`flash_timed_out` among them) and the identity case | release run, `test` (`make sim-host`) |
 | Capture read-back of any ion | all eight ions, 2048 samples each, equal to the model, also with phase steps | `make sim` (capture cases) |
@@ -165,21 +163,22 @@ is that of the commit named in its row.
 | Ions within one sample of each other | frame-start words 0.000 ns apart on all 16 lanes in simulation; bank 3 leaves 4.58 ns after bank 6 on the bound legs, 5.10 ns with output skew and jitter, against 33.33 ns | `make sim`; "Link output timing budget" |
 | Lost reference: outputs at zero within 2 µs, frame lost, triggers refused | 988 ns for a stopped, 5 MHz or flapping reference and 913 ns for a chattering one | `make sim` (reference cases) |
 | ARM during play has a defined outcome | refused and counted in ARM_REFUSED, checked sample for sample | `arm_during_play`, `repeat_disarm`, `repeat_abort` |
-| Testbench line coverage at least 90 % | 93.2 % (3539 of 3797 lines) | release run, `test` (`make sim-coverage`) |
+| Testbench line coverage at least 90 % | 93.4 % (3619 of 3876 lines) | release run, `test` (`make sim-coverage`) |
 | No unknown output after reset (Icarus, four-state) | passes, RGMII, MDIO, EEPROM, status lights and flash pins included | release run, `test` (`make sim-x`) |
 | Smoke test on the synthesized netlist | `wait_trigger` passes, register traffic through the host port | release run, `sim-netlist`; `runs/netlist/` |
-| Rates in a full-length run | SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s of payload on each link, uploads 4.72 M segments/s while sixteen tones play 32-sample segments (target 2.5 M) and 4.71 M idle | release run, `rate-run`; `runs/rate/` |
+| Rates in a full-length run | 32-sample segments: SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s of payload on each link, uploads 4.72 M segments/s while sixteen tones play (target 2.5 M) and 4.71 M idle; 32- to 47-sample segments: no underrun, every sample equal to the model, reads at the 48.717 M words/s that this play needs and 120.000 M words/s over the fastest 64 words, uploads 4.71 M segments/s while playing (known issue 21) | release run, `rate-run` (the spread run's figures are those of `runs/rate/`, the same to the digit); `runs/rate/` |
 | Host client against the RTL | `amber_host` installed with pip into a fresh venv, one session: identity, segment blocks, play, ions 0 and 1 equal to the model, an echo frame with steps, a dropped request, a dropped reply, an eth reset and the flash step | release run, `client-rtl`; `runs/client-rtl/` |
-| Host client unit tests | 124 tests against a fake controller set up as release 1.0, 1.1 and 1.2, 16 of them on the image check, each test in a process of its own | release run, `test` (`make client-test`) |
-| Planted faults caught | 16 of 16 active rows, M18 (FLASH_ADDR refusal while busy or timed out) and M19 (error at the poll limit) added; M09, M10 and M13 equivalent | release run, `test` (`make mutation`); `tests/mutation/README.md` |
+| Host client unit tests | 128 tests against a fake controller set up as release 1.0, 1.1 and 1.2, 16 of them on the image check and four on lost replies of the preamble page's programs, each test in a process of its own | release run, `test` (`make client-test`) |
+| Planted faults caught | 18 of 18 active rows, M20 (the credit release pipeline, caught by `sram_pipeline_tb`) and M21 (the start readiness, caught by `armed_start_four_00`) added; M09, M10 and M13 equivalent | release run, `test` (`make mutation`); `tests/mutation/README.md` |
 | Register protocol and host pipeline model-checked | protocol, pipeline and its upload configuration clean, ten broken variants caught; the seven protocol cases pass under the model's rules | release run, `model`; `runs/model-check/` |
-| Every port with its pin and I/O standard, release 1.2 pins unchanged | 120 port bits on 120 pins against the LPF, the pin plan and the Trellis database; `git diff 5543b68 8cefac4 -- constraints/amber.lpf` is empty | release run, `test` (`make pin-check`) |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others | seeds 1, 2 and 4 of run 27, no hold violation reported, no allow-fail option (dsp 96.4 MHz worst against 90, sram 121.2 against 120); seed 3 misses sram at 118.33 (known issue 16); every seed routes to the end, in 506 to 634 s of router1 | release run, `pnr-seeds`; `runs/pnr/` |
+| Every port with its pin and I/O standard, release 1.2 pins unchanged | 120 port bits on 120 pins against the LPF, the pin plan and the Trellis database; `git diff 8cefac4 31c828c -- constraints/amber.lpf` is empty | release run, `test` (`make pin-check`) |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others | all four seeds of run 31 pass every clock, no hold violation reported, no allow-fail option (dsp 103.4 MHz worst against 90, sram 140.8 against 120, eth 145.0 against 125); every seed routes to the end, in 492 to 522 s of router1 | release run, `pnr-seeds`; `runs/pnr/` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | every bounded row passes on all four seeds, the divcheck row at 0.22 ns against 1.17 ns with the 0.50 ns skew term (assumed, known issue 3); the divider sequencer runs on the buffered divcheck clock and the crossing table counts it in the divcheck domain | `runs/pnr/seed-*/crossings.md` |
 | Each external interface with a timing budget, assumed figures marked | SRAM, RGMII, links, trigger, markers, reference and the flash port (12.5 MHz SCK, about 30 ns of margin on MOSI and chip select) in their budgets; MDIO and the I2C EEPROM in "Host port"; JTAG as `jtck` | "SRAM I/O timing budget", "RGMII I/O timing budget", "Link output timing budget", "Flash port I/O timing budget", "Host port" |
 | Every clock on a global network | 12 of 12 promoted clocks routed on global networks on every seed, no net with loads left without a wire; `make global-check-test` shows nextpnr leaving a ninth block RAM clock unrouted with exit 0 and both checks catching it | release run, `test` and `pnr-seeds`; `runs/pnr-globals/` |
+| Clock trees traced in the bitstream | on every seed 48,452 loads of 14 clocks traced from their clock pins through the configured bitstream to their PLL, divider, DCCA or pin; `make clock-trace-test` fails four edited copies of a small design's bitstream (branch, centre mux, edge clock, clock-buffer input) naming the clock; release 1.2's committed seed fails naming dsp_clk, eth_clk, sram_core_clk and rx_clk, release 1.3's passes | release run, `pnr-seeds` and `test`; `runs/clock-trace/` |
 | Bitstream packs with a manifest and flash images | ecppack with `--usercode` on all four seeds, 2,164,161 bytes; slot image 2,164,413 bytes and a 16 MB factory image from `flow/flash_image.py`, both passing the image check, their sizes and SHA-256 in `amber.manifest.json`; `make flash-image-test` refuses 16 broken images | `runs/pnr/seed-*/amber.manifest.json`; release run, `test` |
-| Place and route never waits for ever | every seed under a 7,200 s ceiling and a progress rule of 3,000 arcs per 300 s of routing; the release seeds' smallest fall 67,812 arcs; `make pnr-watch-test` stops a recorded stalled table and passes a finished one | release run, `pnr-seeds` and `test`; `runs/pnr-limits/` |
+| Place and route never waits for ever | every seed under a 7,200 s ceiling and a progress rule of 3,000 arcs, or a tenth of those left, per 300 s of routing; the release seeds' smallest fall 69,440 arcs; `make pnr-watch-test` stops a recorded stalled table and passes a finished one and a slow finish | release run, `pnr-seeds` and `test`; `runs/pnr-limits/` |
 | Tone engine out of context at 120 MHz or better | 173.82 and 169.87 MHz (seeds 1 and 2) | `runs/ooc/run6_phase_step.md` |
 | CI green near twenty minutes, no check dropped | `.ci/run` with an empty HOME in a clean clone of commit e2a1182: 23 min 39 s (`make test` 1419 s), every check passing, coverage 93.2 %, 16 of 16 planted faults caught; release 1.2 took 21 min 38 s (known issue 14) | `.ci/run` |
 
@@ -191,7 +190,7 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 | frame unit | 120 | 139.78, 143.64 (seeds 1 and 2, with its reset copies) | `runs/ooc/` (run 7) |
 | mixer and conditioning, one ion | 120 | 133.0 | `runs/ooc/` (run 5) |
 | dsp core control logic | 120 | 177.3 | `runs/ooc-dspcore/` |
-| SRAM subsystem, sram clock | 160 | 164.3, 166.8, 178.6 (seeds 1 to 3, release 1.0 RTL) | `runs/ooc-sram/` |
+| SRAM subsystem with its sixteen caches, sram clock | 160 | 165.34 and 169.00 (seeds 1 and 2, release 1.4 RTL) | `runs/ooc-sram/` |
 | link side | 200 | 236.2, 215.2, 225.9 (seeds 1 to 3, before the ring's tag copies) | `runs/ooc-link/` |
 | reference monitor | 166 | 219.0, 244.5, 247.5 (seeds 1 to 3) | `runs/ooc-link/` |
 | protocol engine, eth and ctl | 166 and 67 | eth 179.15 and 176.93, ctl 163.53 and 166.72 (seeds 1 and 2, RTL of commit 2254924) | `runs/ooc-host/` |
@@ -201,33 +200,35 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 
 ### Full place and route
 
-Run 27 is the place and route step of the release run, on the RTL and flow
-of commit 8cefac4 (static placer, router1, the synchronizers beside their
+Run 31 is the place and route step of the release run, on the RTL and flow
+of commit 31c828c (static placer, router1, the synchronizers beside their
 PLLs, each ion's multipliers on one stretch of a middle multiplier row, the
-holdover LUT and the five reference nets bound, every clock on a global
-network, one netlist per seed with its own BUILD_ID, every seed under the
+SRAM core in a region under its pins, the holdover LUT and the five
+reference nets bound, every clock on a global network and traced in the
+bitstream, one netlist per seed with its own BUILD_ID, every seed under the
 ceiling and progress rule). Record: `runs/pnr/`, with the earlier runs and
-their fixes in `runs/pnr-history/` (runs 23 to 26 led to this one, run 22
-is release 1.2).
+their fixes in `runs/pnr-history/` (runs 28 to 30 led to this one, run 27
+is release 1.3).
 
-| Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | Release 1.2, worst of seeds 1, 3, 4 |
-|---|---:|---:|---:|---:|---:|---:|
-| dsp | 90.00 | 96.4 | 101.7 | 103.5 | 100.4 | 95.68 |
-| sram | 120.00 | 121.2 | 124.4 | 118.3 (FAIL) | 126.4 | 122.29 |
-| sram_rd | 120.00 | 367.9 | 358.2 | 301.2 | 301.8 | 278.24 |
-| link_l | 150.01 | 191.4 | 190.6 | 165.5 | 175.6 | 175.44 |
-| link_r | 150.01 | 156.0 | 162.1 | 171.1 | 165.5 | 157.13 |
-| eth | 125.00 | 136.4 | 146.8 | 144.0 | 142.6 | 128.06 |
-| rgmii_rx | 125.00 | 132.0 | 148.2 | 140.2 | 174.5 | 153.21 |
-| ctl | 50.00 | 110.2 | 113.2 | 120.4 | 116.0 | 104.89 |
+| Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | Release 1.3, seeds 1 to 4 |
+|---|---:|---:|---:|---:|---:|---|
+| dsp | 90.00 | 105.4 | 108.3 | 103.9 | 103.4 | 96.4, 101.7, 103.5, 100.4 |
+| sram | 120.00 | 140.8 | 151.3 | 147.6 | 141.6 | 121.2, 124.4, 118.3 (FAIL), 126.4 |
+| sram_rd | 120.00 | 311.5 | 349.2 | 168.2 | 200.0 | 367.9, 358.2, 301.2, 301.8 |
+| link_l | 150.01 | 190.3 | 167.4 | 183.2 | 178.8 | 191.4, 190.6, 165.5, 175.6 |
+| link_r | 150.01 | 172.4 | 171.9 | 166.2 | 179.0 | 156.0, 162.1, 171.1, 165.5 |
+| eth | 125.00 | 152.1 | 152.5 | 145.0 | 145.1 | 136.4, 146.8, 144.0, 142.6 |
+| rgmii_rx | 125.00 | 164.8 | 167.6 | 163.3 | 178.2 | 132.0, 148.2, 140.2, 174.5 |
+| ctl | 50.00 | 107.2 | 110.2 | 109.5 | 110.9 | 110.2, 113.2, 120.4, 116.0 |
 
-Seeds 1, 2 and 4 pass every clock, every bounded crossing row, the hold
-check, the D and bound-route checks, the USERCODE check, the flash image
-checks and the packing, and seed 3 passes all of them but sram. Seed 1 uses
-42,452 LUT4 and carry cells (50.8 %, 42,466 in release 1.2), 46,371
-flip-flops (46,282), 162 distributed RAM cells (162), 102 of 208 block
-RAMs, 104 of 156 multipliers, 12 global buffers, all four PLLs and 120 I/O
-pins (120). The placement of seed 1 is in `runs/pnr/seed-1/placement.png`.
+Every seed passes every clock, every bounded crossing row, the hold check,
+the D and bound-route checks, the global network checks, the bitstream
+clock trace, the USERCODE check, the flash image checks and the packing.
+Seed 1 uses 42,834 LUT4 and carry cells (51.2 %, 42,452 in release 1.3),
+47,476 flip-flops (46,371), 162 distributed RAM cells (162), 102 of 208
+block RAMs, 104 of 156 multipliers, 12 global buffers, all four PLLs and
+120 I/O pins (120). The placement of seed 1 is in
+`runs/pnr/seed-1/placement.png`.
 
 ### Known issues
 
@@ -367,24 +368,7 @@ Each entry is open in this release, with its reason.
     testbench then fails, it does not skip). Host writes around the same
     events are timed against DSP_STATUS over their arrival window and
     marked `expect either` where the outcome is free.
-16. **Not every seed meets every clock.** The stall of release 1.2 is gone:
-    `runs/pnr-stall/` traced it to the dsp reset (79 % of router1's arc
-    routes in the stall), which now goes out as 49 local copies, and every
-    seed of runs 24 to 26 and of the release run routes to the end in 420
-    to 634 s of router1 where its log was read (runs 24, 26 and 27). Three attempts at all four seeds meeting every
-    clock followed, each from the worst path of the run before: the reset
-    copies (run 24, seeds 1 to 3 pass, seed 4 misses dsp at 88.70 MHz
-    through the frame unit's FTW write decode), a register stage on the
-    frame unit's requests (run 25, dsp passes on every seed, but seeds 1 and
-    2 miss sram and seed 2 rx_clk) and a copy of the receive MAC's writing
-    flop for its FIFO (run 26, seeds 1, 2 and 4 pass, seed 3 misses sram at
-    118.33 MHz against 120). Each fix moves every placement, and sram is
-    the clock that misses most often: the prefetcher's control beside the
-    SRAM controller drives count enables of the 16 caches, which sit beside
-    their tones across the die (`runs/pnr-history/25-frame-request-stage/`).
-    The release netlist is that of run 26 (run 27 in the release run), and the release rule of the
-    committed seed and one of three others holds with seeds 1, 2 and 4.
-17. **The flash update cannot be shown on these machines.** There is no
+16. **The flash update cannot be shown on these machines.** There is no
     flash, no board and no power cycle here, only the testbench's flash
     model and the fake controller, so neither the boot from the update slot
     nor the fall-back to the golden image after a blank or cut slot has been
@@ -410,7 +394,7 @@ Each entry is open in this release, with its reason.
     command. A power loss while the flash writes a page it has wholly
     received is not modelled. The flash unit bench
     takes 77 to 99 s, above the minute it was meant to take.
-18. **Bitstreams of earlier releases lack clock trees, and the trace shares
+17. **Bitstreams of earlier releases lack clock trees, and the trace shares
     the tools' database.** nextpnr gives a clock that drives block RAM one of
     global networks 0 to 7, in the order of its cell table, and leaves a
     clock that finds them taken unrouted without an error. The bitstream
@@ -433,7 +417,7 @@ Each entry is open in this release, with its reason.
     vendor's tools or a device. The trace does not read the PLL settings or
     the delay of a tree, and it takes about 3.7 GB of memory per seed
     ("Clock and reset plan", section "Clock trees in the bitstream").
-19. **The progress rule near a seed's end rests on few tables.** In run
+18. **The progress rule near a seed's end rests on few tables.** In run
     23, seed 2 was stopped with 6,531 arcs left, down from 9,064 300 s
     earlier, because the rule asked for 3,000 arcs or none left. A window
     now also passes when it cuts a tenth of the arcs left at its start. On
@@ -448,7 +432,7 @@ Each entry is open in this release, with its reason.
     bounded by the ceiling alone. Every record gives the smallest fall it
     saw (67,812 arcs or more on the release seeds) so the margin can be
     watched.
-20. **Image checks in `make test` run on a small design.** `make
+19. **Image checks in `make test` run on a small design.** `make
     flash-image-test` builds the factory and slot images from an empty
     design's bitstream with two block RAMs, because `make test` does not
     place and route the whole design. The committed seed's own images are
@@ -458,3 +442,27 @@ Each entry is open in this release, with its reason.
     it with a stand-in that checks the pad, the USERCODE and the multiboot
     bit; the image check itself runs on full-size images in `make
     client-test`.
+20. **The refused start after armed is not seen on the RTL.** The start
+    trigger is accepted only while `start_ready` (armed, the first
+    descriptor and the segment of every tone of the first gate, all on dsp)
+    is set. In the 26 `armed_start_*` cases the last cache reader shows its
+    segment 2 dsp cycles after armed rises on dsp and the first segment is
+    taken 6 or more cycles later, so every trigger from 0 to 12 cycles
+    after armed is accepted, on release 1.3 as on 1.4, and the refused path
+    of those cases was shown only on a copy of the RTL whose sequencer
+    refuses the first start (`runs/trigger-armed/`). Release 1.3 did not
+    play an empty cache in them either: its readers showed the last segment
+    3 or 4 dsp cycles after armed, inside the start latency. Planted fault
+    M21 on the readiness flag is caught by `armed_start_four_00`.
+21. **The spread rate run cannot read 60 M words/s on average.** Sixteen
+    tones of 32- to 47-sample segments need only 48.7 M words/s, so the
+    run with those lengths reads at that rate with no underrun, and its
+    60 M words/s figure is taken over the fastest 64 words after the start
+    (120.000 M words/s). The sustained 60.000 M words/s is that of the
+    32-sample run. The spread run gives its figures in its own folder of the
+    rate run, and the release record lists only the 32-sample run's, so the
+    spread figures in `runs/rate/` were compared with the release run's
+    by hand (the same to the digit). Most of its bursts start in the same
+    sram cycle of a sample, and whether its reads cross every landing
+    offset of the caches was not measured; the unit bench covers the
+    landings on the same edge as a read (199 of them).

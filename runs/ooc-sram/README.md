@@ -412,7 +412,7 @@ on commit ed23614.
 We also placed and routed the whole design of commit ed23614 on seeds 1 and
 3 side by side, with the records kept in the build folder (`make -j2
 pnr-seed-1 pnr-seed-3 PNR_RECORDS=build/pnr-records`), because seed 3 was
-the one that missed sram in the release run (118.33 MHz, known issue 16):
+the one that missed sram in the release run (118.33 MHz, known issue 16 of release 1.3):
 
 | Seed | sram (MHz) | sram slack (ns) | Limit on sram | Other clocks |
 |---:|---:|---:|---|---|

@@ -174,8 +174,9 @@ the mutant. A missed mutant, a row whose text is not found, a baseline that
 fails, and a step over its time limit all count as failed, and the runner
 then exits with status 1. The baseline runs beside the rows with all
 `MUTATION_JOBS`, and a row is judged once both are done. The rows run side by
-side with four jobs each (two rows at a time under the eight jobs of CI), so
-a sim row still starts the first four cases at once. The results are printed
+side with two jobs each (four rows at a time under the eight jobs of CI),
+because most of a row's time is its own testbench build, much of it on one
+thread, so a sim row starts its first two cases at once. The results are printed
 in table order. A copy whose baseline lint failed on a syntax error turned
 the lint row M07, caught on its own, into an error with exit status 1, as it
 should. Sim rows run every case, and
