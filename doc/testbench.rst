@@ -2553,7 +2553,8 @@ test           ``make -j3 --output-sync=target test``      8      3 h    its log
 pnr-seeds      ``make pnr-seeds PNR_JOBS=4``               4      6 h    ``runs/pnr/seeds.md`` and each seed's
                                                                          ``summary.md``
 sim-netlist    ``make sim-netlist TB_JOBS=2``              2      3 h    its log
-rate-run       ``make rate-run TB_JOBS=2``                 2      2 h    ``tb/rate/figures.txt`` of its build folder
+rate-run       ``make rate-run TB_JOBS=2``                 2      2 h    ``tb/rate/figures.txt`` and
+                                                                         ``tb/rate/spread/figures.txt`` of its build folder
 client-rtl     ``make client-rtl TB_JOBS=2``               2      2 h    the pass and fail lines of its log
 model-figures  ``make model-figures``                      1      1 h    ``model/figures.txt`` of its build folder
 model          ``make model``                              3      2 h    ``formal/summary.txt`` of its build folder

@@ -178,13 +178,18 @@ def figures_netlist(step, context):
     return lines
 
 
+# The rate run plays 32-sample segments and then a spread of 32 to 47
+# samples, each with a figures file of its own.
 def figures_rate(step, context):
-    figures = read_record(os.path.join(context['build'], 'tb', 'rate', 'figures.txt'), step.start, step)
-    if figures is None:
-        return []
-    if not any(line.strip() in ('RATE PASS', 'RATE FAIL') for line in figures):
-        step.problems.append('no RATE PASS or RATE FAIL line in figures.txt')
-    return [line.rstrip() for line in figures if line.strip()]
+    lines = []
+    for part in ('', 'spread'):
+        figures = read_record(os.path.join(context['build'], 'tb', 'rate', part, 'figures.txt'), step.start, step)
+        if figures is None:
+            continue
+        if not any(line.strip() in ('RATE PASS', 'RATE FAIL') for line in figures):
+            step.problems.append(f'no RATE PASS or RATE FAIL line in {os.path.join(part, "figures.txt")}')
+        lines += [line.rstrip() for line in figures if line.strip()]
+    return lines
 
 
 # The client run's own output is not fixed yet, so every pass, fail and

@@ -460,9 +460,10 @@ Each entry is open in this release, with its reason.
     60 M words/s figure is taken over the fastest 64 words after the start
     (120.000 M words/s). The sustained 60.000 M words/s is that of the
     32-sample run. The spread run gives its figures in its own folder of the
-    rate run, and the release record lists only the 32-sample run's, so the
-    spread figures in `runs/rate/` were compared with the release run's
-    by hand (the same to the digit). Most of its bursts start in the same
+    rate run, and the release record of this release lists only the
+    32-sample run's, so the spread figures in `runs/rate/` were compared
+    with the release run's by hand (the same to the digit). The release
+    driver now takes both files. Most of its bursts start in the same
     sram cycle of a sample, and whether its reads cross every landing
     offset of the caches was not measured; the unit bench covers the
     landings on the same edge as a read (199 of them).
