@@ -1405,7 +1405,11 @@ Each scenario is written as a list of steps in ``tb/host_flash.svh``, which
 one task then carries out. Verilator inlines a task at every call site, and
 with a call site per access the flash scenarios doubled the C++ of
 ``tb_host`` (28 MB against 13.6 MB) and took its build from about 5 to 28
-minutes. With the steps the file is 15.7 MB.
+minutes. With the steps the file is 15.7 MB, most of it one coroutine of
+about 200,000 lines, and optimizing that one function took about 8 of the
+build's 8.3 minutes. The host testbench is therefore compiled without
+optimization (``OPT_FAST=-O0`` in ``tb/host.mk``), which builds it in about
+70 s on eight jobs and runs the 35 host cases in 140 s instead of 65 s.
 
 =================================  =============================================
 Case                               What it checks
@@ -2108,7 +2112,9 @@ the baseline's ``sim`` over all 52 cases, used at least 395 CPU s beside two
 other Verilator builds, and a cold build of the host testbench in another
 build folder 485 CPU s, so the limit leaves a wide margin. A step that uses less
 than one CPU second in ``MUTATION_STALL`` seconds (600) of wall time is
-stopped as hung. Each case gets ``MUTATION_CASE_CPU`` CPU seconds (120) and a
+stopped as hung. Each case gets ``MUTATION_CASE_CPU`` CPU seconds (300,
+because the host testbench is compiled without optimization and its longest
+case takes about 126 s) and a
 wall-clock limit of ``MUTATION_CASE_TIMEOUT`` (1200 s) against a hang
 without CPU use, and each unit bench 300 CPU seconds and 1200 s. A stopped
 step is an error, and so is a row whose first failing case only reached its

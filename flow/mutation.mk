@@ -5,7 +5,7 @@ MUTATION_OUT ?= $(BUILD)/mutation
 MUTATION_JOBS ?= 3
 MUTATION_CPU_LIMIT ?= 7200
 MUTATION_STALL ?= 600
-MUTATION_CASE_CPU ?= 120
+MUTATION_CASE_CPU ?= 300
 MUTATION_CASE_TIMEOUT ?= 1200
 
 # sim rows run every case; name some here to run fewer

@@ -21,13 +21,19 @@ $(TB_HOST_READ_ONLY): doc/interface.rst tb/read_only_registers.py
 read-only-test:
 	python3 tb/read_only_registers_test.py doc/interface.rst
 
+# The host testbench's scenarios become one coroutine of about 200,000 lines,
+# which g++ takes about 8 minutes to optimize, so the model is compiled
+# without optimization: the build takes about 70 s and the host cases run
+# about twice as long (140 s on eight jobs against 65 s).
+TB_HOST_BUILD_FLAGS := -MAKEFLAGS OPT_FAST=-O0
+
 $(TB_HOST_SIM): $(TB_MODELS) $(RTL_SIM_FILES) $(TB_HOST_SOURCES) tb/latency.svh tb/host_flash.svh $(TB_HOST_READ_ONLY) \
   $(BUILD_ID_FILE)
 	@mkdir -p $(TB_HOST_DIR)
 	@rm -f $@.stamp
 	$(BUILD_ID_KEEP)
 	verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  $(BUILD_ID_GENERIC) \
+	  $(TB_HOST_BUILD_FLAGS) $(BUILD_ID_GENERIC) \
 	  --top-module tb_host -Itb -I$(TB_HOST_GENERATED) -Mdir $(TB_HOST_DIR) $(TB_MODELS) $(RTL_SIM_FILES) $(TB_HOST_SOURCES) \
 	  > $(TB_BUILD)/host-build.log 2>&1 || { tail -40 $(TB_BUILD)/host-build.log; exit 1; }
 	python3 flow/sim_stamp.py write --binary $@ --build $(BUILD) --skip $(BUILD_ID_FILE) $^ \
