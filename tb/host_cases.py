@@ -180,15 +180,17 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run, args.sim, case, args.logs, args.timeout, args.plusarg, args.cpu_limit)
                 for case in args.cases]
-        for job in jobs:
+        # Results are printed as the cases end, so that a planted fault's run
+        # can stop at the first failure.
+        for job in concurrent.futures.as_completed(jobs):
             name, passed, seconds, output, reason = job.result()
-            print(f"{'PASS' if passed else 'FAIL'} {name} ({seconds:.0f} s) {reason}".rstrip())
+            print(f"{'PASS' if passed else 'FAIL'} {name} ({seconds:.0f} s) {reason}".rstrip(), flush=True)
             if not passed:
                 failed += 1
                 lines = [line for line in output.splitlines() if "FAIL" in line or "ERROR" in line]
                 for line in (lines or output.splitlines())[-12:]:
-                    print("    " + line)
-    print(f"{len(args.cases) - failed} passed, {failed} failed")
+                    print("    " + line, flush=True)
+    print(f"{len(args.cases) - failed} passed, {failed} failed", flush=True)
     return 1 if failed else 0
 
 

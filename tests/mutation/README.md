@@ -181,8 +181,9 @@ in table order. A copy whose baseline lint failed on a syntax error turned
 the lint row M07, caught on its own, into an error with exit status 1, as it
 should. Sim rows run every case, and
 `MUTATION_CASES` in `flow/mutation.mk` can name fewer. On a mutant the
-runner stops `sim` and `sim-unit` at the first `FAIL` line, since one failing
-case or bench is enough to catch it. The baseline always runs to the end, so
+runner stops `sim`, `sim-host` and `sim-unit` at the first `FAIL` line, since
+one failing case or bench is enough to catch it. The host cases print each
+result as the case ends, so the stop comes with the first failure. The baseline always runs to the end, so
 a missed mutant still costs a full run.
 
 ## Results
