@@ -180,7 +180,7 @@ time is that of the commit named in its row.
 | Bitstream packs with a manifest and flash images | ecppack with `--usercode` on all four seeds, 2,164,161 bytes; slot image 2,164,413 bytes and a 16 MB factory image from `flow/flash_image.py`, both passing the image check, their sizes and SHA-256 in `amber.manifest.json`; `make flash-image-test` refuses 16 broken images | `runs/pnr/seed-*/amber.manifest.json`; release run, `test` |
 | Place and route never waits for ever | every seed under a 7,200 s ceiling and a progress rule of 3,000 arcs, or a tenth of those left, per 300 s of routing; the release seeds' smallest fall 69,440 arcs; `make pnr-watch-test` stops a recorded stalled table and passes a finished one and a slow finish | release run, `pnr-seeds` and `test`; `runs/pnr-limits/` |
 | Tone engine out of context at 120 MHz or better | 173.82 and 169.87 MHz (seeds 1 and 2) | `runs/ooc/run6_phase_step.md` |
-| CI green near twenty minutes, no check dropped | `.ci/run` with an empty HOME in a clean clone of commit e2a1182: 23 min 39 s (`make test` 1419 s), every check passing, coverage 93.2 %, 16 of 16 planted faults caught; release 1.2 took 21 min 38 s (known issue 14) | `.ci/run` |
+| CI green near twenty minutes, no check dropped | `.ci/run` with an empty HOME in a clean clone of commit e681734: 15 min 50 s (`make test` 949 s), every check passing, coverage 93.4 %, 18 of 18 planted faults caught; release 1.3 took 23 min 39 s | `.ci/run`; `runs/ci/` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
 
@@ -350,15 +350,13 @@ Each entry is open in this release, with its reason.
     table it cannot read. The registers that change by themselves while the
     case runs are named by hand in the generator, so a new read-only
     register that moves must be added there, or the case fails on it.
-14. **CI time.** `.ci/run` took 23 min 39 s on commit e2a1182 on a machine
-    of 15 cores with nothing else running, 3.7 min over the aim of twenty,
-    against 21 min 38 s in release 1.2 and 16 min 51 s in release 1.1.
-    Release 1.3 adds the flash image, global network, reset fan-out and
-    place-and-route watch checks (about half a minute together), the host
-    case `flash_timed_out` (22 s), the longer flash unit bench (77 to 99 s)
-    and planted faults M18 and M19, each of which builds its own host
-    testbench. The client tests, which grew to 128 s, now run side by side
-    in 20 to 26 s. The CI machine's own time is not seen here.
+14. **CI time on the CI machine.** `.ci/run` took 15 min 50 s on commit
+    e681734 on a machine of 15 cores with nothing else running, after the
+    host testbench was compiled without optimization (its build went from
+    497 s to 70 s) and the planted faults were started beside the cases
+    (`runs/ci/`). The CI machine's own time is not seen here, and on a
+    machine with fewer cores the planted faults, which run four rows at a
+    time, would take longer.
 15. **Phase step writes at the register port.** The case lines `on
     sequence_end` and `on dsp_reset_end` write the step registers straight
     at the dsp register port in the first cycle of the event, which the host

@@ -1,4 +1,4 @@
-# CI runs of releases 1.2 and 1.3
+# CI runs of releases 1.2 to 1.4
 
 `.ci/run` in a clean clone with an empty HOME, on a machine of 15 cores with
 nothing else running.
@@ -17,3 +17,55 @@ in the test order, so under `make -j2` it runs beside the cases. On that
 commit the host testbench was ready at 20:03:17, 6 min 26 s after the case
 testbench, and the whole run took 4 min less. No check was dropped or
 shortened.
+
+## Release 1.4
+
+Release 1.4 adds 27 cases (`armed_start_*` and `sram_reset_steps`), the
+SRAM pipeline unit bench, the clock trace test (about 3 min, a small
+design through nextpnr and four repacked copies) and planted faults M20 and
+M21. `.ci/run` now prints each line of `make test` with its second since the
+start, and make prints a step's output when the step ends, so the log shows
+where the time went. Every run below passed every check, with 79 cases, 35
+host cases, 10 unit benches, 128 client tests, 93.4 % coverage and 18 of 18
+planted faults, in a clean clone with an empty HOME on 15 cores.
+
+| Commit | Change | Wall time | `make test` | Host testbench built | Planted faults end |
+|---|---|---:|---:|---:|---:|
+| 6e4f71a | release 1.3's order (`make -j2`), beside the release run | 33 min 35 s | 2015 s | 725 s | 2015 s |
+| f4b7767 | planted faults in a make slot of their own from the testbench builds on (`make -j3`), four rows of two jobs | 27 min 43 s | 1663 s | 680 s | 1663 s |
+| 82521c3 | host testbench compiled without optimization | 22 min 4 s | 1324 s | 285 s | 1324 s |
+| e681734 | host cases print each result as it ends | 15 min 50 s | 949 s | 209 s | 949 s |
+
+The first run shared the machine with the release run and is not a
+measure of CI. On f4b7767, with nothing else running, the host testbench's
+Verilator build took 497 s, 468 s of it in g++: its scenarios become one
+coroutine of about 200,000 lines in one 16 MB file, and optimizing that one
+function holds the build. Every planted fault of the host cases builds the
+same testbench again, and those rows took 575 to 584 s each. Compiled with
+`-O0` the build takes 70 s, and the 35 host cases take 140 s instead of
+65 s on eight jobs, with the longest case at 126 s, so a mutant's cases now
+get 300 CPU s each instead of 120.
+
+On 82521c3 the host fault rows still took 575 to 621 s. The runner stops a
+row at its first `FAIL` line, but `tb/host_cases.py` printed its results in
+case order into a buffered pipe, so M18, whose first case failed after
+18 s, ran every host case first. The host cases now print each result as
+it ends, with a flush.
+
+On 82521c3 the time went as follows (seconds from the start): the model
+tests and the client tests end at 195, the case testbench is built by 192
+and the host testbench by 285, the 79 cases end at 381 and the host cases
+at 638, the unit benches at 853, the coverage run at 1073 and the planted
+faults at 1324. The faults are the last step: they start at 285 and their
+three host rows take 575 to 621 s each.
+
+On e681734 the host fault rows take 61 s (M18, whose first case fails),
+299 s (M11, which fails in the ninth case) and 347 s (M19, which fails in
+the slowest case, `flash_timed_out`), and the faults end at 949 s, 21 s
+after the coverage run (928 s). The case testbench is built by 145 s and
+the host testbench by 209 s, the 79 cases end at 294, the host cases at
+516, the client run against the RTL at 726 and the unit benches at 709. No
+check was dropped or shortened: the cases, host cases, unit benches,
+coverage, four-state run, flow checks and all 18 active planted faults ran
+as on release 1.3, with the new ones beside them. The CI machine's own
+time is not seen here.
