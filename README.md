@@ -120,8 +120,10 @@ This is release 1.4: release 1.3 with a registered SRAM pipeline between
 the SRAM core and the sixteen caches, so that no sram path crosses the die
 in one cycle, the start trigger decided on dsp from the cache readers
 themselves, the host port meeting 166 MHz out of context, and the clock
-trees traced in every bitstream. For the first time since release 1.0 all
-four place-and-route seeds meet every clock. The bitstream clock trace
+trees traced in every bitstream. All four place-and-route seeds meet every
+clock, as they last did in release 1.1 (run 19), and now with every clock
+routed on a global network and traced in the bitstream, which releases 1.0
+to 1.2 did not check (known issue 17). The bitstream clock trace
 confirms the finding of release 1.3 from the bitstream itself: release
 1.2's committed seed has no clock tree for 43,095 loads of dsp, eth, sram
 and the RGMII receive clock, and release 1.3's traces every load

@@ -15,7 +15,9 @@ ends of the transmit select, the link timer and the EEPROM symbol).
 | 3 | 393 | 1,177 | PASS | 103.9 | 145.0 | 147.6 | 163.3 | 183.2 | 166.2 |
 | 4 | 456 | 1,224 | PASS | 103.4 | 145.1 | 141.6 | 178.2 | 178.8 | 179.0 |
 
-Every seed meets every clock, for the first time since run 18: eth goes
+Every seed meets every clock, as last in run 19 of release 1.1, whose
+clock trees were never checked and most likely lacked four domains, as
+release 1.2's did (`runs/pnr-globals/`). eth goes
 from 123.3 and 123.6 MHz on seeds 3 and 4 of run 29 to 145.0 and 145.1.
 Every seed routes to the end in 393 to 456 s of router1, with no hold
 violation, every bounded crossing within its bound, all 12 promoted clocks
