@@ -127,7 +127,7 @@ to 1.2 did not check (known issue 17). The bitstream clock trace
 confirms the finding of release 1.3 from the bitstream itself: release
 1.2's committed seed has no clock tree for 43,095 loads of dsp, eth, sram
 and the RGMII receive clock, and release 1.3's traces every load
-(`runs/clock-trace/`, known issue 18).
+(`runs/clock-trace/`, known issue 17).
 
 The figures below come from the release run, `make release` in a clean
 clone of commit 31c828c with an empty build folder and an empty HOME
@@ -139,7 +139,7 @@ hand. The last commit that changed an input of BUILD_ID is 14be874, before
 the release run's commit, so a build of 31c828c or of any later commit
 gives the released BUILD_IDs (seed 1: 0x3e05b489) and, with the same
 tools, the bitstreams whose SHA-256 the manifests in `runs/pnr/` give.
-Later commits change documents, run records and test steps only. Releases
+Later commits change documents, run records and the test and release scripts only. Releases
 1.0 to 1.3 keep their records in `runs/release/1.0/` to `1.3/`, and their
 place and route (runs 18, 19, 22 and 27) in `runs/pnr-history/`. The CI
 time is that of the commit named in its row.
