@@ -182,7 +182,7 @@ time is that of the commit named in its row.
 | Bitstream packs with a manifest and flash images | ecppack with `--usercode` on all four seeds, 2,164,161 bytes; slot image 2,164,413 bytes and a 16 MB factory image from `flow/flash_image.py`, both passing the image check, their sizes and SHA-256 in `amber.manifest.json`; `make flash-image-test` refuses 16 broken images | `runs/pnr/seed-*/amber.manifest.json`; release run, `test` |
 | Place and route never waits for ever | every seed under a 7,200 s ceiling and a progress rule of 3,000 arcs, or a tenth of those left, per 300 s of routing; the release seeds' smallest fall 69,440 arcs; `make pnr-watch-test` stops a recorded stalled table and passes a finished one and a slow finish | release run, `pnr-seeds` and `test`; `runs/pnr-limits/` |
 | Tone engine out of context at 120 MHz or better | 173.82 and 169.87 MHz (seeds 1 and 2) | `runs/ooc/run6_phase_step.md` |
-| CI green near twenty minutes, no check dropped | `.ci/run` with an empty HOME in a clean clone of commit e681734: 15 min 50 s (`make test` 949 s), every check passing, coverage 93.4 %, 18 of 18 planted faults caught; release 1.3 took 23 min 39 s | `.ci/run`; `runs/ci/` |
+| CI green near twenty minutes, no check dropped | `.ci/run` with an empty HOME in a clean clone of commit e681734: 15 min 50 s (`make test` 949 s), and of 774a81a 16 min 52 s, every check passing, coverage 93.4 %, 18 of 18 planted faults caught; release 1.3 took 23 min 39 s | `.ci/run`; `runs/ci/` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
 

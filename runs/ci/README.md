@@ -69,3 +69,12 @@ check was dropped or shortened: the cases, host cases, unit benches,
 coverage, four-state run, flow checks and all 18 active planted faults ran
 as on release 1.3, with the new ones beside them. The CI machine's own
 time is not seen here.
+
+A run on 774a81a (documents and records only after e681734) failed its
+planted-fault baseline: `tone_engine_tb` could not be built, "cannot write
+PCH file: No space left on device", because the build folders of earlier
+runs had filled the machine's disk, and M03, M16, M17 and M20 were counted
+as errors. With the old build folders removed, the same commit passed every
+check in 16 min 52 s (`make test` 1011 s, 18 of 18 planted faults). CI
+starts from an empty folder, so this does not concern CI itself, but a
+local build folder grows by about 4 GB a run.
