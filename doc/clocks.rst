@@ -447,6 +447,16 @@ synthesis would otherwise merge flip-flops with the same input back into one
 net, ``dsp_rst`` included. The fan-out of each copy after synthesis is
 listed in ``runs/reset-tree/``.
 
+The frame is lost from configuration and from every dsp reset until the host
+re-arms. The gate sequencer's frame-lost and sample-lost flags are set at
+configuration and by the reset, the status delay of the datapath resets to
+lost samples, and the synchronizer that brings the monitor's loss into dsp
+resets to a loss. While dsp searches for its sample phase the status delay
+keeps shifting, and the sequencer marks each of those samples lost. The
+first samples that dsp writes into the rings after configuration, a dsp
+reset or a phase search therefore carry the lost flag, and STATUS bit 6 and
+``led[1]`` stay set while dsp is held in reset.
+
 The sram output is a request, which the sram core applies after its current
 burst. The core sends the applied reset to the caches and the descriptor
 FIFO through a send and a landing register, and the ready flag that dsp

@@ -403,12 +403,18 @@ module dsp_datapath
   end
 
   // status
+  // The delay also shifts while dsp searches for its sample phase, when the
+  // sequencer feeds it lost samples, so it resets to lost samples too. The
+  // constant is written as bits, lost first, because Icarus takes no struct
+  // pattern here.
+  localparam sample_status_t LOST_SAMPLE = 3'b100;
+
   sample_status_t status_delay [LATENCY];
 
   always_ff @(posedge clk) begin
     if (control_rst) begin
       for (int k = 0; k < LATENCY; k++)
-        status_delay[k] <= '0;
+        status_delay[k] <= LOST_SAMPLE;
     end else if (cycle == 2'd2) begin
       status_delay[0] <= status_in;
       for (int k = 1; k < LATENCY; k++)

@@ -111,14 +111,32 @@ module gate_sequencer
   end
 
   // frame lost
+  // The frame is lost from configuration and from every dsp reset until the
+  // host re-arms. led[1] and the STATUS synchronizer read frame_lost before
+  // the first dsp edge, so it starts set, and sample_lost with it.
   logic sram_lost;
 
   assign sram_lost = playing && !sram_ready_dsp;
 
+  initial begin
+    frame_lost = 1'b1;
+    sample_lost = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) frame_lost <= 1'b0;
+    if (rst) frame_lost <= 1'b1;
     else if (reference_loss || sram_lost) frame_lost <= 1'b1;
     else if (rearm) frame_lost <= 1'b0;
+  end
+
+  // lost flag of the sample
+  // The datapath's status delay shifts on while dsp searches for its sample
+  // phase, so a sample without a phase counts as lost. A loss first seen in
+  // the step cycle starts the ramp at this step, so the lost flag must come
+  // with it and not a sample later.
+  always_ff @(posedge clk) begin
+    if (rst || !phase_valid) sample_lost <= 1'b1;
+    else if (step) sample_lost <= frame_lost || reference_loss || sram_lost;
   end
 
   // ramp causes seen in the current sample
@@ -234,7 +252,6 @@ module gate_sequencer
       gate_count <= '0;
       frame_start <= 1'b0;
       gate_active <= 1'b0;
-      sample_lost <= 1'b0;
     end else if (step) begin
       // a descriptor taken at a wait keeps its duration in gate_left
       if (desc_pop) begin
@@ -244,9 +261,6 @@ module gate_sequencer
       end
 
       frame_start <= plan_frame;
-      // A loss first seen in the step cycle starts the ramp at this step, so
-      // the lost flag must come with it and not a sample later.
-      sample_lost <= frame_lost || reference_loss || sram_lost;
 
       if (plan_begin) begin
         state <= GATE;

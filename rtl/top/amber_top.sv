@@ -738,7 +738,8 @@ module amber_top
   sample_status_t ring_status;
   logic [IONS-1:0][SAMPLE_BITS-1:0] ring_i, ring_q;
 
-  sync_bit u_loss_sync (.clk(dsp_clk), .rst(dsp_rst), .d(loss_eth), .q(loss_dsp));
+  // reset to a loss, as the monitor starts in holdover
+  sync_bit #(.RESET_VALUE(1'b1)) u_loss_sync (.clk(dsp_clk), .rst(dsp_rst), .d(loss_eth), .q(loss_dsp));
 
   pulse_sync u_rearm_sync (
     .src_clk(ctl_clk),
