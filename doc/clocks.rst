@@ -381,7 +381,10 @@ second in-order tag would send the last stale sample as data and count a tag
 error every three samples. A stale tag therefore counts as no error, and after
 it, as at start-up when the ring may still hold what dsp wrote before a lock
 loss, data resume only on the third in-order tag, which a stale ring never
-gives. At the switch from holdover to the reference during power-up, dsp
+gives. The in-order tags before the third may be stale slots coming round, so
+they make no in-order run either, and the first tag that dsp writes when it
+starts again counts as no error wherever it falls among the stale slots.
+At the switch from holdover to the reference during power-up, dsp
 stops a sample or two before the link sides do, and before this rule that
 stale read set ERRORS bit 8 after every power-up on most PLL seeds. The words
 are built in cycle 4 and leave the serializers in the next sample. While the

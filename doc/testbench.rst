@@ -1586,9 +1586,12 @@ Bench                          What it checks
                                tags are in order, and data resume with the
                                second, after a jump, a repeat and the tag wrap;
                                at start-up and when dsp stops writing (stale
-                               slots) only the third resumes, the stale slots
-                               never do, and exactly the jump, the repeat and
-                               the wrap count as tag errors
+                               slots) only the third resumes and the stale
+                               slots never do; when dsp writes again, at each
+                               of the three places of the stale slots, data
+                               resume with the second in-order tag, and
+                               exactly the two jumps while data are sent and
+                               the repeat count as tag errors
 ``jtag_bridge_tb.sv``          a write and a read shifted through ER1 reach the
                                bus once each, a scan with go clear reaches it
                                never, and Capture-DR returns done, status and

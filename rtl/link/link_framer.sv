@@ -11,8 +11,10 @@
 // that dsp has stopped writing, which is not an error. Its three slots read in
 // turn look in order, so after a stale slot, and at start-up when the ring
 // may still hold what dsp wrote before it stopped, data resume only on the
-// third in-order tag. While the sample phase is not valid every lane, the
-// frame clock included, stays low.
+// third in-order tag. The tags before that may be the stale slots coming
+// round, so the first new tag that dsp writes breaks no run and is not an
+// error either. While the sample phase is not valid every lane, the frame
+// clock included, stays low.
 //
 // Port                Dir  Domain  Meaning
 // link_clk, rst       in   link    link clock and domain reset
@@ -96,7 +98,7 @@ module link_framer
         in_order_count <= '0;
         tag_misaligned <= 1'b1;
         ring_stale <= tag_stale || !have_tag;
-        tag_error <= have_tag && !tag_stale && (!tag_misaligned || in_order_count != 2'd0);
+        tag_error <= have_tag && !tag_stale && !ring_stale && (!tag_misaligned || in_order_count != 2'd0);
       end else if (tag_misaligned) begin
         in_order_count <= in_order_count + 2'd1;
         if (resume) begin

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 // Tag-order rule of one framer: after an unexpected tag the lanes carry zero
 // words with the lost flag until two consecutive tags are in order, and data
-// resume with the second of them.
+// resume with the second of them. When dsp writes again after its stale slots
+// the first new tag is no error, wherever it falls in the stale cycle.
 module link_framer_tb;
   import amber_pkg::*;
 
@@ -110,19 +111,44 @@ module link_framer_tb;
     sample(8'd55, 1'b0);
     sample(8'd56, 1'b0);
 
-    // wrap of the tag count
+    // dsp writes again in place of the stale slot, then the tag count wraps
     sample(8'd254, 1'b0);
     sample(8'd255, 1'b0);
     sample(8'd0, 1'b1);
     sample(8'd1, 1'b1);
 
-    // the jump, the repeat and the wrap count, the start-up and the stale slots do not
+    // stopped again, and written again after a stale slot
+    sample(8'd2, 1'b1);
+    sample(8'd0, 1'b0);
+    sample(8'd1, 1'b0);
+    sample(8'd2, 1'b0);
+    sample(8'd0, 1'b0);
+    sample(8'd100, 1'b0);
+    sample(8'd101, 1'b0);
+    sample(8'd102, 1'b1);
+
+    // stopped again, and written again after one in-order stale slot
+    sample(8'd103, 1'b1);
+    sample(8'd101, 1'b0);
+    sample(8'd102, 1'b0);
+    sample(8'd200, 1'b0);
+    sample(8'd201, 1'b0);
+    sample(8'd202, 1'b1);
+
+    // a jump while data are sent still counts after all that
+    sample(8'd203, 1'b1);
+    sample(8'd150, 1'b0);
+    sample(8'd151, 1'b0);
+    sample(8'd152, 1'b1);
+
+    // the two jumps and the repeat count, the start-up, the stale slots and
+    // the three restarts of dsp do not
     if (tag_errors != 3) begin
       $display("%0d tag errors counted, expected 3", tag_errors);
       errors++;
     end
 
-    if (errors == 0 && checked == 22) $display("UNIT PASS link_framer_tb, %0d samples", checked);
+    if (errors == 0 && checked == 40) $display("UNIT PASS link_framer_tb, %0d samples", checked);
     else $display("UNIT FAIL link_framer_tb, %0d errors in %0d samples", errors, checked);
     $finish;
   end
