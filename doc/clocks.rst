@@ -715,7 +715,7 @@ four columns are therefore read by the check and follow a fixed form:
      - ``T``
      - ``u_resets.u_*_reset.chain*``
    * - async
-     - ctl, eth, dsp, divcheck
+     - ctl, dsp, divcheck
      - PLL locks
      - two-flop
      - none
@@ -760,10 +760,18 @@ four columns are therefore read by the check and follow a fixed form:
      - eth
      - phase valid
      - two-flop
+     - sync delay
+     - 8.0 (one eth period)
+     - ``T``
+     - ``u_monitor.u_phase_sync.meta*``
+   * - async
+     - eth
+     - PLL A, B and C locks into the reference monitor
+     - two-flop
      - none
+     - none, a PLL lock output is not launched by a clock edge
      - none
-     - none
-     - ``u_monitor.u_status_sync.meta*``
+     - ``u_monitor.u_lock_sync.meta*``
    * - ref pin
      - eth
      - reference, sampled as data

@@ -12,7 +12,7 @@
 // clk, rst                in   eth
 // ref_clk                 in   async   customer reference, sampled as data
 // lock_a, lock_b, lock_c  in   async   PLL locks
-// phase_valid[2:0]        in   async   sample phase found: 0 dsp, 1 link_l, 2 link_r
+// phase_valid[2:0]        in   source  sample phase found, a flop in 0 dsp, 1 link_l, 2 link_r
 // holdover_select         out  eth     to the holdover switch in clock_plls
 // loss                    out  eth     not locked to a good reference, to dsp
 // ref_good                out  eth     period and frequency within limits
@@ -88,12 +88,13 @@ module ref_monitor #(
 
   // Reference edges
   sync_bit u_ref_sync (.clk(clk), .rst(rst), .d(ref_clk), .q(ref_q));
-  sync_bit #(.WIDTH(6)) u_status_sync (
-    .clk(clk),
-    .rst(rst),
-    .d({phase_valid, lock_c, lock_b, lock_a}),
-    .q({phase_sync, lock_sync})
-  );
+
+  // Locks and sample phases
+  // The phase flags leave flops of dsp, link_l and link_r, so their crossing
+  // is bounded in the routed delays. A PLL lock is not launched by a clock
+  // edge and has no bound, so the two take synchronizers of their own.
+  sync_bit #(.WIDTH(3)) u_lock_sync (.clk(clk), .rst(rst), .d({lock_c, lock_b, lock_a}), .q(lock_sync));
+  sync_bit #(.WIDTH(3)) u_phase_sync (.clk(clk), .rst(rst), .d(phase_valid), .q(phase_sync));
 
   always_ff @(posedge clk) begin
     if (rst) ref_prev <= 1'b0;
