@@ -67,9 +67,17 @@ Directive                                              Meaning
                                                        gives the expected bus status (ok by default)
 ``at S force epoch_mismatch|divider_phase P``          test hooks of the clock models
 ``at S expect zero N``                                 from S, N samples of zero words with the lost flag
+``at S expect active N``                               the gate-active flag set in exactly samples S to
+                                                       S + N − 1, clear in the sample before and after
 ``on sequence_end|dsp_reset_end steps T A B [...]``    the two writes of ``steps`` at the dsp register port
                                                        on the first such event after the line before
 =====================================================  =====================================================
+
+An ``expect active`` line states a run of gate-active samples on its own,
+apart from the model's output. The loader refuses the case when the model's
+gate-active flag differs from the run, and the testbench checks the received
+words against it, so the model and the controller must both agree with the
+case.
 
 A write issued ``at S`` reaches the controller within a few microseconds of
 sample S (see "Register traffic" below for the Ethernet figures). Cases only use such writes where the outcome does not depend on the
@@ -623,6 +631,8 @@ on:
   wrong frequency inside the period window, from twice the frequency gate
   plus 2 µs),
 * an ``expect zero`` sample that is not a zero word with the lost flag,
+* an ``expect active`` run whose gate-active flag differs on any ion in any
+  of its samples or in the sample before or after it,
 * an SRAM setup or hold violation, an operation that came too late, or the
   simulation time limit (``+timeout_us``, 20 ms).
 
@@ -1002,6 +1012,13 @@ Case                        What it checks
 ``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
                             DIR_STATUS, old entries kept and played, a 1-sample gate
                             without segments played, no underrun
+``short_gates_run``         400 sequence entries without waits over gates of 2, 1 and 1
+                            samples without segments: the gate active for exactly 534
+                            samples, UNDERRUN 0, ERRORS bit 4 clear, DSP_STATUS idle after
+                            entry 399, every sample compared (written by
+                            ``tb/short_gate_cases.py``, as the next)
+``one_sample_gates``        200 entries of one 1-sample gate without segments: the gate
+                            active for exactly 200 samples, no underrun
 ==========================  ==============================================================
 
 ``arm_during_play`` and ``repeat_disarm`` failed, as they should, on a copy of

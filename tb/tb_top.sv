@@ -29,6 +29,7 @@ module tb_top;
   localparam int OP_CAPTURE = 10;
   localparam int OP_READBACK = 11;
   localparam int OP_HOOK = 12;
+  localparam int OP_CHECK_ACTIVE = 13;
 
   localparam int READ_MODEL = 1;
 
@@ -317,6 +318,8 @@ module tb_top;
   // checks collected while the operations run
   longint  zero_first [$];
   longint  zero_count [$];
+  longint  active_first [$];
+  longint  active_count [$];
   realtime loss_edge [$];
   realtime loss_deadline [$];
   realtime start_trigger_times [$];
@@ -1453,6 +1456,10 @@ module tb_top;
           zero_first.push_back(at);
           zero_count.push_back(longint'(unsigned'(data)));
         end
+        OP_CHECK_ACTIVE: begin
+          active_first.push_back(at);
+          active_count.push_back(longint'(unsigned'(data)));
+        end
         OP_FORCE:
           fork
             force_op(arg, data, at);
@@ -1588,6 +1595,40 @@ module tb_top;
           end
       if (bad > 0)
         fail($sformatf("%0d samples from %0d are not zero words with the lost flag", bad, zero_first[k]));
+    end
+  endtask
+
+  // expect active: the gate-active flag on every ion in exactly the samples
+  // of the run, and clear in the sample before it and the one after
+  task automatic check_active_runs();
+    logic [15:0] got_i, got_q;
+    logic [2:0] got_status;
+    longint run;
+    int bad;
+    for (int k = 0; k < active_first.size(); k++) begin
+      bad = 0;
+      for (longint s = active_first[k] - 1; s <= active_first[k] + active_count[k]; s++) begin
+        bit wanted;
+        if (s < 0)
+          continue;
+        wanted = s >= active_first[k] && s < active_first[k] + active_count[k];
+        for (int ion = 0; ion < 8; ion++)
+          if (!received(ion, s, got_i, got_q, got_status) || got_status[1] != wanted) begin
+            if (bad < 4)
+              $display("sample %0d ion %0d: %0s, expected the gate %0s", s, ion,
+                       !received(ion, s, got_i, got_q, got_status) ? "nothing received" :
+                       got_status[1] ? "gate active" : "gate inactive", wanted ? "active" : "inactive");
+            bad = bad + 1;
+          end
+      end
+      run = 0;
+      while (received(0, active_first[k] + run, got_i, got_q, got_status) && got_status[1])
+        run = run + 1;
+      $display("gate active in %0d samples from sample %0d on ion 0, expected exactly %0d", run, active_first[k],
+               active_count[k]);
+      if (bad > 0)
+        fail($sformatf("the gate-active flag is set for %0d samples from sample %0d, expected exactly %0d (%0d samples of the ions differ)",
+                       run, active_first[k], active_count[k], bad));
     end
   endtask
 
@@ -2604,6 +2645,7 @@ module tb_top;
       check_flags();
       check_links();
       check_zero_runs();
+      check_active_runs();
       check_loss_times();
       check_ramp();
       check_model_reads();

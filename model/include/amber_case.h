@@ -22,8 +22,10 @@ enum amber_op_kind {
   AMBER_OP_FORCE = 9,       /* test hook `arg` (1 epoch mismatch in dsp, 2 CLKDIVF start phase data) */
   AMBER_OP_CAPTURE = 10,    /* CAPTURE_CTRL write `data` that starts capture `arg` */
   AMBER_OP_READBACK = 11,   /* capture buffer read-back `arg`, see amber_case_readback */
-  AMBER_OP_HOOK = 12        /* write addr, data straight at the dsp register port on event `arg`, the first
+  AMBER_OP_HOOK = 12,       /* write addr, data straight at the dsp register port on event `arg`, the first
                                after sample `at`; `mask` holds the model's sample of the event */
+  AMBER_OP_CHECK_ACTIVE = 13  /* the gate-active flag set in exactly the `data` samples from `at` on, clear in
+                                 the sample before and the sample after */
 };
 
 /* events of AMBER_OP_HOOK */

@@ -98,7 +98,7 @@ struct CaseError {
 struct Action {
   enum Kind {
     kSegment, kGate, kSequence, kTone, kCondition, kSteps, kUpdate, kArm, kDisarm, kRearm, kWrite, kAbort,
-    kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback
+    kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback, kExpectActive
   };
   Kind kind;
   int line = 0;
@@ -456,8 +456,8 @@ Action parse_timed(const std::vector<std::string> &t, int line, int64_t at) {
     else if (n == 3 && t[3] == "divider_phase") action.arg = 2, action.value = parse_range(t[4], line, "phase", 0, 1);
     else fail(line, "force needs epoch_mismatch or divider_phase P");
   } else if (name == "expect") {
-    if (n != 3 || t[3] != "zero") fail(line, "expect needs 'zero N'");
-    action.kind = Action::kExpectZero;
+    if (n != 3 || (t[3] != "zero" && t[3] != "active")) fail(line, "expect needs 'zero N' or 'active N'");
+    action.kind = t[3] == "zero" ? Action::kExpectZero : Action::kExpectActive;
     action.value = parse_range(t[4], line, "samples", 1, kMaxLength);
   } else {
     action = parse_directive(t, 2, line);
@@ -612,6 +612,9 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
       break;
     case Action::kExpectZero:
       emit(c, a.at, AMBER_OP_CHECK_ZERO, 0, uint32_t(a.value));
+      break;
+    case Action::kExpectActive:
+      emit(c, a.at, AMBER_OP_CHECK_ACTIVE, 0, uint32_t(a.value));
       break;
     case Action::kCapture: {
       amber_op op{};
@@ -1302,6 +1305,23 @@ void build(amber_case *c, const std::string &path, const std::vector<amber_place
   }
 
   for (const Uncertain &u : uncertain) c->uncertain.push_back({u.first, u.last, u.line});
+
+  // "expect active": the run of gate-active samples must be the model's own
+  for (const Action &a : timed) {
+    if (a.kind != Action::kExpectActive || !checking) continue;
+    int64_t first = std::max<int64_t>(a.at - 1, 0);
+    int64_t last = a.at + a.value;
+    if (last >= c->length) fail(a.line, "the sample after the run, %lld, is past the length", (long long)last);
+    for (const Uncertain &u : uncertain)
+      if (first <= u.last && u.first <= last)
+        fail(a.line, "samples %lld to %lld are made uncertain by line %d", (long long)std::max(first, u.first),
+             (long long)std::min(last, u.last), u.line);
+    for (int64_t s = first; s <= last; ++s) {
+      bool active = s >= a.at && s < a.at + a.value;
+      if (c->samples[size_t(s)].gate_active != active)
+        fail(a.line, "the model has the gate %s at sample %lld", active ? "inactive" : "active", (long long)s);
+    }
+  }
 
   // compare windows
   if (compares.empty()) {

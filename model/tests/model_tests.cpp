@@ -788,6 +788,9 @@ TEST(case_rejects_malformed) {
       {"length 10\narm\nat 0 start\ncompare 5 20\n", "line 4"},
       {"arm\nat 0 start\n", "no length"},
       {"length 10\nsegment 0 1424 131060 0.01 0 0\narm\nat 0 start\n", "line 2"},
+      {"length 10\ngate 0 3\nsequence 0 0 last\narm\nat 0 start\nat 0 expect active 4\n", "line 6"},
+      {"length 10\ngate 0 3\nsequence 0 0 last\narm\nat 0 start\nat 1 expect active 2\n", "line 6"},
+      {"length 3\ngate 0 3\nsequence 0 0 last\narm\nat 0 start\nat 0 expect active 3\n", "line 6"},
   };
   int index = 0;
   for (const Bad &b : bad) {
@@ -800,6 +803,30 @@ TEST(case_rejects_malformed) {
   }
   char err[512];
   CHECK(!amber_case_load("/nonexistent/case", err, sizeof err), "missing file");
+}
+
+// a run of short gates without segments, and the run of the gate-active flag
+TEST(case_expect_active) {
+  std::string path = write_temp("active",
+                                "length 20\n"
+                                "gate 0 2\n"
+                                "gate 1 1\n"
+                                "sequence 0 0\n"
+                                "sequence 1 1\n"
+                                "sequence 2 1 last\n"
+                                "arm\n"
+                                "at 0 start\n"
+                                "at 0 expect active 4\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  amber_op op{};
+  CHECK(amber_case_op(c, amber_case_op_count(c) - 1, &op) == 0 && op.kind == AMBER_OP_CHECK_ACTIVE && op.at == 0 &&
+        op.data == 4, "operation %d at %lld data %u", op.kind, (long long)op.at, op.data);
+  int32_t i, q, status;
+  CHECK(amber_case_expected(c, 3, 0, &i, &q, &status) == 0 && status == 2, "sample 3: status %d", status);
+  CHECK(amber_case_expected(c, 4, 0, &i, &q, &status) == 0 && status == 0, "sample 4: status %d", status);
+  amber_case_free(c);
 }
 
 TEST(case_segment_packing) {
