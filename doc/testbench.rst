@@ -62,13 +62,16 @@ Directive                                              Meaning
 ``at S readback ION|A-B|all [FIRST COUNT]``            read the capture buffer of one ion, a range of ions or
                                                        all eight, addresses FIRST to FIRST + COUNT − 1 (all
                                                        2048 by default), and check it against the model
-``write ADDR VALUE [status S]``                         a write to a flash engine register (0x00010 to
-                                                       0x0007F), which the model does not keep; ``status``
+``write ADDR VALUE [status S]``                         a write to ERRORS (0x00005) or to a flash engine
+                                                       register (0x00010 to 0x0007F), which the model does
+                                                       not keep; ``status``
                                                        gives the expected bus status (ok by default)
 ``at S force epoch_mismatch|divider_phase P``          test hooks of the clock models
 ``at S expect zero N``                                 from S, N samples of zero words with the lost flag
 ``at S expect active N``                               the gate-active flag set in exactly samples S to
                                                        S + N − 1, clear in the sample before and after
+``at S expect led L V``                                status light ``led[L]`` at level V (0 or 1) when
+                                                       sample S is at the pins
 ``on sequence_end|dsp_reset_end steps T A B [...]``    the two writes of ``steps`` at the dsp register port
                                                        on the first such event after the line before
 =====================================================  =====================================================
@@ -607,18 +610,24 @@ that read and 302 samples for the first SEG_ADDR write.
 
 For a domain reset the testbench sets the domain's bit in DOMAIN_RESET and,
 when the reset lasts more than 60 samples, reads a register of the domain's
-block 1 µs later and expects not ready. After the release it reads the block
+block 1 µs later and expects not ready. For such a dsp reset it reads STATUS
+in the same request and expects bit 6 (frame lost) set, and just before the
+release it expects ``led[1]`` lit. After the release it reads the block
 again from the next ctl cycle on. Only not ready and ok may come back there,
-and ok must follow within 100 µs. After a reference restore it writes REARM
+and ok must follow within 100 µs. The reset line holds the case's operations
+until that read returns ok, so a case cannot place its own accesses while a
+domain is held. After a reference restore it writes REARM
 at once and expects an error, then polls STATUS and fails if re-arming
 becomes allowed sooner than the good time.
 
 At the end it reads STATUS, ERRORS, both LINK_STATUS registers and both
-TAG_ERRORS counts. Misalignment in STATUS, ERRORS or LINK_STATUS, or more tag
-errors than at power-up, fails the case unless a loss of some kind happened
-in it (a reference event, an epoch slip or a domain reset), because every
-loss switches the PLLs to the holdover clock and back. The case also fails
-on:
+TAG_ERRORS counts. A misalignment in STATUS, ERRORS or LINK_STATUS fails the
+case unless the flag watch saw it rise inside a holdover stretch (see "Domain
+resets" below). TAG_ERRORS must read as at power-up, or 0 on a side whose
+link domain was reset, and LINK_STATUS bit 3 and ERRORS bit 8 must be clear.
+After a reference event or an epoch slip none of these is checked for the
+rest of the case, because the PLLs then go to the holdover clock and back at
+times that the case does not fix. The case also fails on:
 
 * a sample of any ion inside a compare window that differs from the model or
   did not arrive, or no compared sample at all,
@@ -633,6 +642,10 @@ on:
 * an ``expect zero`` sample that is not a zero word with the lost flag,
 * an ``expect active`` run whose gate-active flag differs on any ion in any
   of its samples or in the sample before or after it,
+* a link word with the lost flag clear on any lane that leaves before the
+  first accepted re-arm after power-up, before the next accepted re-arm from
+  three samples after the rise of a dsp reset, or before the next accepted
+  re-arm from 2 µs after the rise of a link reset,
 * an SRAM setup or hold violation, an operation that came too late, or the
   simulation time limit (``+timeout_us``, 20 ms).
 
@@ -672,6 +685,83 @@ fewer than 17 steps are accepted when the cut ends them. Every word from the
 cut until the next accepted re-arm or start trigger must be a zero word with
 the lost flag. A link that stops anywhere else is not a cut, so a ramp that
 breaks off there still fails.
+
+Domain resets
+-------------
+
+A dsp, link_l or link_r reset drops that domain's sample phase, and the
+reference monitor takes that as a loss ("Clock and reset plan", section
+"Resets"). It switches PLL A, B and C to the holdover clock, selects the
+reference again once it has been good for the good time, and clears its
+loss after the settle wait. At either switch a PLL may slip or lose lock, so
+any domain may then see a phase mismatch. We call the time from the rise of
+the domain's reset to the fall of the monitor's loss (``loss_eth``) the
+holdover stretch of the reset. An sram reset does not reach the monitor and
+has no stretch.
+
+From the end of the bring-up on, the testbench watches the sources of the
+flags in the design: the sticky mismatch of the three phase finders (STATUS
+bits 10 to 12), the misaligned flag of both link blocks (LINK_STATUS bit 2),
+and the tag error of the four framers (TAG_ERRORS, LINK_STATUS bit 3, ERRORS
+bit 8). It fails the case at the first event that the resets before it do
+not allow, with its time and the stretch it fell in or after. The watch also
+sees a flag that lasts too short a time for ctl to latch.
+
+==========  =========================================  ==============================================
+Reset       Allowed                                    Checked
+==========  =========================================  ==============================================
+sram        nothing                                    every flag and the markers, as in a case
+                                                       without a loss
+dsp         inside its stretch, a misalignment or a    no tag error, inside the stretch too, because
+            phase mismatch of any domain, among them   a stale tag is no error; both framers sending
+            the zero words of both link sides for the  data again when the stretch ends; after it,
+            stale ring                                 every flag and the markers; STATUS bit 6 and
+                                                       ``led[1]`` while dsp is held; the lost flag
+                                                       on every word from three samples after the
+                                                       reset to the next accepted re-arm
+link_l,     inside its stretch, a misalignment or a    no tag error on either side, and TAG_ERRORS of
+link_r      phase mismatch of any domain, among them   the reset side counted from 0; both framers
+            the search for the side's own sample       sending data again when the stretch ends;
+            phase                                      after it, every flag and the markers; the lost
+                                                       flag on every word from 2 µs after the reset
+                                                       to the next accepted re-arm
+==========  =========================================  ==============================================
+
+A flag that rose inside a stretch may still be set at the end of the case,
+because ERRORS keeps every misalignment and STATUS and LINK_STATUS keep a
+phase mismatch until its domain is reset. The end-of-case reads accept such
+a bit only when the watch saw its source rise inside a stretch: a phase
+mismatch for STATUS and LINK_STATUS, any misalignment for ERRORS. Several
+resets whose stretches overlap make one stretch.
+
+Inside a stretch the testbench does not check misalignment flags or marker
+edges. Marker edges and link edges whose marker time falls in a stretch are
+left out of the comparison and the counts, and the log gives each stretch.
+A case that ends inside a stretch says so in its log. A reference event or
+an epoch slip lifts the misalignment and tag error checks for the rest of
+the case, and the marker check for the whole case. The netlist shows none of
+the watched nets, so a case with a dsp or link reset fails there.
+
+The frame is lost from power-up until the first re-arm, so the lost-flag
+rule above runs in every case. Each link receiver notes every word with the
+lost flag clear on some lane from power-up on, whether or not the case
+collects words yet. The end of each window is the accepted REARM write at
+the host port's bus master, and in the netlist run the time at which the
+testbench hands the write to the host, which is no later. Three samples
+after a dsp reset cover the samples that dsp wrote before it and that are
+still in the ring and the framers.
+
+Each of these checks failed, as it should, on a bad input.
+``+misaligned_pulse_us=T`` forces the link_l misaligned flag for 1 µs at
+time T and ``+tag_error_pulse_us=T`` a tag error of framer 0 for one link
+cycle. On ``reset_dsp`` a forced misalignment at 170 µs, inside the stretch
+(154 to 185 µs), passed, and one at 200 µs failed. A forced tag error failed
+inside the stretch of ``reset_dsp``, after the stretch of ``reset_link_l``
+and in ``reset_sram``, each also on TAG_ERRORS, LINK_STATUS bit 3 and
+ERRORS bit 8. On ``wait_trigger`` the forced misalignment failed at once and
+on ERRORS bit 2 at the end. The markers of ``reset_dsp`` failed with
+``+marker_lead_ns=45.54``. The lost-flag rule, STATUS bit 6 and ``led[1]``
+failed on the RTL of release 1.4 in every case.
 
 Capture read-back
 =================
@@ -757,12 +847,14 @@ Edge (ns from the sample start)    Window     Outcome
 25.73                              outside    11 samples
 =================================  =========  ====================
 
-In every case without a loss the testbench records both edges of both
-markers and compares them with the frame-start and gate-active bits of the
-link 0 words. Every change of either bit must have its marker edge
-``MARKER_LEAD_NS`` ± 0.1 ns before the word's first bit, and a marker must
-have no other edges. A loss stops the links while dsp runs on, so a case with
-one does not compare the markers and says so in its log.
+In every case the testbench records both edges of both markers and compares
+them with the frame-start and gate-active bits of the link 0 words. Every
+change of either bit must have its marker edge ``MARKER_LEAD_NS`` ± 0.1 ns
+before the word's first bit, and a marker must have no other edges. The
+holdover stretch of a dsp or link reset is left out (see "Domain resets"),
+and a case with a reference event or an epoch slip does not compare the
+markers at all, because a PLL lock loss stops the links while dsp runs on.
+An sram reset is compared throughout. The log gives every stretch left out.
 
 The ramp and cut checks failed, as they should, on a copy of the sequencer
 that sets the lost flag a sample after a loss first seen in the step cycle,

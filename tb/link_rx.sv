@@ -5,7 +5,8 @@
 // edge on time was cut short by a stopped link and is dropped. Words are
 // checked for parity, for a clean frame clock and for equal status bits on
 // the four lanes, and from the first word with the frame-start flag on they
-// are stored by frame sample in tb_pkg.
+// are stored by frame sample in tb_pkg. Words with the lost flag clear are
+// noted from power-up on.
 module link_rx #(
   parameter int LINK = 0
 ) (
@@ -73,6 +74,12 @@ module link_rx #(
   task automatic deliver(input bit [19:0] words [4], input realtime t);
     int gap;
     bit [2:0] status;
+    for (int j = 0; j < 4; j++)
+      if (!words[j][18]) begin
+        tb_pkg::lost_clear_time[LINK].push_back(t);
+        tb_pkg::lost_clear_word[LINK].push_back(words[j]);
+        break;
+      end
     if (!tb_pkg::collect)
       return;
 

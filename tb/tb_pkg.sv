@@ -22,4 +22,8 @@ package tb_pkg;
   // words with data or the gate-active flag before the first frame start
   int          early_words [4];
 
+  // every word with the lost flag clear on some lane, from power-up on
+  realtime     lost_clear_time [4][$];
+  bit   [19:0] lost_clear_word [4][$];
+
 endpackage

@@ -30,6 +30,7 @@ module tb_top;
   localparam int OP_READBACK = 11;
   localparam int OP_HOOK = 12;
   localparam int OP_CHECK_ACTIVE = 13;
+  localparam int OP_CHECK_LED = 14;
 
   localparam int READ_MODEL = 1;
 
@@ -275,8 +276,10 @@ module tb_top;
   int      late_ops = 0;
   logic [31:0] tag_errors_start [2];
 
-  // A loss of any kind switches PLL A, B and C to the holdover clock and
-  // back, so after one every domain may have seen a misalignment.
+  // A reference event or an epoch slip switches PLL A, B and C to the
+  // holdover clock and back, so after one every domain may have seen a
+  // misalignment or a tag error. Domain resets are checked more closely (see
+  // "Flags around domain resets").
   bit      misalign_allowed = 1'b0;
 
   // posted accesses and what each must return, READY_OR_NOT for ok or not
@@ -296,6 +299,8 @@ module tb_top;
   localparam longint NO_SAMPLE = -1;
   longint  expect_sample [$];
   realtime expect_due [$];
+  // when each access was handed to the host, no later than its execution
+  realtime expect_posted [$];
 
   // accesses that passed the host port's bus master, by session, request and position
   realtime     executed_time [longint];
@@ -612,7 +617,9 @@ module tb_top;
   // Hold a domain in reset, check that its block refuses at once while it
   // is held, then release it and access the block again from the first ctl
   // cycle after the release: only not-ready or ok may come back, and ok
-  // must follow within 100 us.
+  // must follow within 100 us. While dsp is held the frame is lost, so
+  // STATUS bit 6 must read set beside the refused read, and led[1] must be
+  // lit just before the release.
   task automatic domain_reset_op(input int domain, input longint samples, input longint at);
     logic [1:0] status;
     logic [31:0] value;
@@ -633,11 +640,18 @@ module tb_top;
     if (has_block && samples > 60) begin
       #(1000.0);
       post_access(1'b0, domain_register(domain), 32'd0, 1, at, set_due + 1000.0);
+      if (domain == 0)
+        post_access(1'b0, REG_STATUS, 32'h40, 0, at, set_due + 1000.0, 1'b1, 32'h40);
     end
 
     // The first read after the release goes in the release's own request,
     // so it reaches the block a few ctl cycles after the release.
     wait_for_sample(pins_sample(at + samples), 0.0, "reset release", WRITE_SLACK_NS);
+    if (domain == 0 && samples > 60) begin
+      $display("%t led[1] is %b at the end of the dsp reset of sample %0d", $realtime, led[1], at);
+      if (led[1] !== 1'b1)
+        fail($sformatf("led[1] is %b while dsp is held in reset, expected lit for the frame lost", led[1]));
+    end
     release_due = reference.sample_time(pins_sample(at + samples));
     domain_reset[domain] = 1'b0;
     post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, at + samples, release_due, 1'b0);
@@ -800,6 +814,223 @@ module tb_top;
   end
 `endif
 
+  // Flags around domain resets
+  //
+  // A dsp, link_l or link_r reset drops that domain's sample phase, which the
+  // reference monitor takes as a loss: PLL A, B and C go to the holdover
+  // clock and come back once the reference has been good again, and loss_eth
+  // falls after the settle wait. From the rise of the reset to that fall (the
+  // holdover stretch) a PLL may slip or relock, so a misalignment of any
+  // domain is allowed there, and the markers are not compared. When the
+  // stretch ends the framers must send data again, and after it every
+  // misalignment fails the case. An sram reset does not reach the monitor and
+  // opens no stretch. A ring tag error fails the case anywhere, inside a
+  // stretch too, because a stale tag is no error. A reference event or an
+  // epoch slip lifts these checks for the rest of the case (loss_from).
+  //
+  // +misaligned_pulse_us=T forces the link_l misaligned flag for 1 us at T,
+  // long enough for ctl to see it, and +tag_error_pulse_us=T a tag error of
+  // framer 0 for one link cycle, so that the checks can be seen to fail.
+  bit       flag_watch = 1'b0;
+  realtime  stretch_first [$];
+  realtime  stretch_last [$];
+  string    stretch_cause [$];
+  realtime  loss_from = -1.0;
+  // per domain (0 dsp, 1 link_l, 2 link_r): a misalignment or a phase
+  // mismatch that rose inside a stretch
+  bit [2:0] stretch_misaligned = '0;
+  bit [2:0] stretch_mismatch = '0;
+  bit [1:0] link_reset_seen = '0;
+  realtime  reset_rises [$];
+  string    reset_domains [$];
+  int       flag_faults = 0;
+
+  function automatic int stretch_at(input realtime t);
+    foreach (stretch_first[k])
+      if (t >= stretch_first[k] && (stretch_last[k] < 0.0 || t <= stretch_last[k]))
+        return k;
+    return -1;
+  endfunction
+
+  function automatic bit stretch_open();
+    return stretch_last.size() > 0 && stretch_last[stretch_last.size() - 1] < 0.0;
+  endfunction
+
+  task automatic open_stretch(input string domain);
+    int last;
+    if (!flag_watch)
+      return;
+    reset_rises.push_back($realtime);
+    reset_domains.push_back(domain);
+    last = stretch_cause.size() - 1;
+    if (stretch_open())
+      stretch_cause[last] = {stretch_cause[last], $sformatf(" and the %0s reset at %.0f ns", domain, $realtime)};
+    else begin
+      stretch_first.push_back($realtime);
+      stretch_last.push_back(-1.0);
+      stretch_cause.push_back($sformatf("the %0s reset at %.0f ns", domain, $realtime));
+    end
+  endtask
+
+  task automatic flag_event(input int domain, input string what, input bit tag, input bit mismatch = 1'b0);
+    int k;
+    string where;
+    if (!flag_watch || (loss_from >= 0.0 && $realtime >= loss_from))
+      return;
+    k = stretch_at($realtime);
+    if (!tag && k >= 0) begin
+      stretch_misaligned[domain] = 1'b1;
+      if (mismatch)
+        stretch_mismatch[domain] = 1'b1;
+      note($sformatf("%0s inside the holdover stretch of %0s", what, stretch_cause[k]));
+      return;
+    end
+    if (k >= 0)
+      where = $sformatf("inside the holdover stretch of %0s", stretch_cause[k]);
+    else if (stretch_first.size() > 0)
+      where = $sformatf("after the holdover stretch of %0s, which ended at %.0f ns",
+                        stretch_cause[stretch_cause.size() - 1], stretch_last[stretch_last.size() - 1]);
+    else
+      where = "with no holdover stretch before it";
+    if (flag_faults < 8)
+      fail($sformatf("%0s %0s", what, where));
+    flag_faults = flag_faults + 1;
+  endtask
+
+`ifndef AMBER_NETLIST
+  always @(posedge dut.dsp_rst) open_stretch("dsp");
+
+  always @(posedge dut.link_l_rst) begin
+    if (flag_watch)
+      link_reset_seen[0] = 1'b1;
+    open_stretch("link_l");
+  end
+
+  always @(posedge dut.link_r_rst) begin
+    if (flag_watch)
+      link_reset_seen[1] = 1'b1;
+    open_stretch("link_r");
+  end
+
+  // The monitor cannot settle while a domain is held, so the first fall of
+  // loss_eth after a stretch opens comes after every release in it. By then
+  // dsp has written the ring for the settle wait, so every framer must have
+  // resumed.
+  always @(negedge dut.loss_eth)
+    if (stretch_open()) begin
+      stretch_last[stretch_last.size() - 1] = $realtime;
+      $display("%t holdover stretch of %0s ends, loss_eth fell", $realtime, stretch_cause[stretch_cause.size() - 1]);
+      if (dut.link_l_phase_valid && dut.tag_misaligned[1:0] != '0 && loss_from < 0.0)
+        fail("the framers of link side 0 still send zero words for tag order when the holdover stretch ends");
+      if (dut.link_r_phase_valid && dut.tag_misaligned[3:2] != '0 && loss_from < 0.0)
+        fail("the framers of link side 1 still send zero words for tag order when the holdover stretch ends");
+    end
+
+  always @(posedge dut.dsp_mismatch) flag_event(0, "dsp phase mismatch (STATUS bit 10)", 1'b0, 1'b1);
+  always @(posedge dut.link_l_mismatch) flag_event(1, "link_l phase mismatch (STATUS bit 11)", 1'b0, 1'b1);
+  always @(posedge dut.link_r_mismatch) flag_event(2, "link_r phase mismatch (STATUS bit 12)", 1'b0, 1'b1);
+  always @(posedge dut.link_l_misaligned) flag_event(1, "link_l misaligned (LINK_STATUS bit 2)", 1'b0);
+  always @(posedge dut.link_r_misaligned) flag_event(2, "link_r misaligned (LINK_STATUS bit 2)", 1'b0);
+  always @(posedge dut.link_l_clk)
+    if (dut.tag_error[1:0] != '0)
+      flag_event(1, "ring tag error on link side 0 (TAG_ERRORS)", 1'b1);
+  always @(posedge dut.link_r_clk)
+    if (dut.tag_error[3:2] != '0)
+      flag_event(2, "ring tag error on link side 1 (TAG_ERRORS)", 1'b1);
+
+  initial begin
+    real at_us;
+    if ($value$plusargs("misaligned_pulse_us=%f", at_us)) begin
+      #(at_us * 1000.0);
+      @(negedge dut.link_l_clk);
+      force dut.link_l_misaligned = 1'b1;
+      #(1000.0);
+      @(negedge dut.link_l_clk);
+      force dut.link_l_misaligned = 1'b0;
+      @(negedge dut.link_l_clk);
+      release dut.link_l_misaligned;
+      $display("%t link_l misaligned forced for 1 us", $realtime);
+    end
+  end
+
+  initial begin
+    real at_us;
+    if ($value$plusargs("tag_error_pulse_us=%f", at_us)) begin
+      #(at_us * 1000.0);
+      // a released register keeps the forced value until the design next
+      // assigns it, so it is forced low for a cycle before the release
+      @(negedge dut.link_l_clk);
+      force dut.u_side_l.u_framer_a.tag_error = 1'b1;
+      @(negedge dut.link_l_clk);
+      force dut.u_side_l.u_framer_a.tag_error = 1'b0;
+      @(negedge dut.link_l_clk);
+      release dut.u_side_l.u_framer_a.tag_error;
+      $display("%t tag error of link_l framer 0 forced for one link cycle", $realtime);
+    end
+  end
+`endif
+
+  task automatic show_stretches();
+    foreach (stretch_first[k])
+      if (stretch_last[k] < 0.0)
+        $display("holdover stretch of %0s still open at the end of the case", stretch_cause[k]);
+      else
+        $display("holdover stretch of %0s: %.0f to %.0f ns", stretch_cause[k], stretch_first[k], stretch_last[k]);
+    if (flag_faults > 0)
+      $display("%0d misalignments or tag errors outside what the resets allow", flag_faults);
+  endtask
+
+  // Lost flag. The frame is lost from power-up, from every dsp reset and
+  // from every link reset until the next accepted re-arm, so every word that
+  // leaves before that re-arm must carry the lost flag. Samples that dsp
+  // wrote before its reset are still in the ring and the framers, and they
+  // leave within LOST_PIPELINE_NS of it. A link reset reaches dsp as the
+  // monitor's loss, which must reach the pins within the loss limit.
+  localparam realtime LOST_PIPELINE_NS = 3 * SAMPLE_NS;
+
+  function automatic realtime rearm_after(input realtime t);
+    realtime found;
+    found = 1.0e18;
+    foreach (rearm_times[k])
+      if (rearm_times[k] > t && rearm_times[k] < found)
+        found = rearm_times[k];
+    return found;
+  endfunction
+
+  task automatic check_lost_words();
+    realtime first [$], last [$];
+    string what [$];
+    int bad, shown;
+    first.push_back(0.0);
+    last.push_back(rearm_after(0.0));
+    what.push_back("power-up");
+    foreach (reset_rises[k]) begin
+      first.push_back(reset_rises[k] + (reset_domains[k] == "dsp" ? LOST_PIPELINE_NS : LOSS_LIMIT_NS));
+      last.push_back(rearm_after(reset_rises[k]));
+      what.push_back($sformatf("the %0s reset at %.0f ns", reset_domains[k], reset_rises[k]));
+    end
+    foreach (first[w]) begin
+      bad = 0;
+      shown = 0;
+      for (int link = 0; link < 4; link++)
+        foreach (tb_pkg::lost_clear_time[link][j])
+          if (tb_pkg::lost_clear_time[link][j] >= first[w] && tb_pkg::lost_clear_time[link][j] < last[w]) begin
+            if (shown < 4)
+              $display("link %0d: word 0x%05x at %.1f ns with the lost flag clear", link,
+                       tb_pkg::lost_clear_word[link][j], tb_pkg::lost_clear_time[link][j]);
+            shown = shown + 1;
+            bad = bad + 1;
+          end
+      if (last[w] < 1.0e17)
+        $display("lost flag from %0s to the re-arm at %.0f ns: %0d words with it clear", what[w], last[w], bad);
+      else
+        $display("lost flag from %0s on, no re-arm after it: %0d words with it clear", what[w], bad);
+      if (bad > 0)
+        fail($sformatf("%0d link words left with the lost flag clear between %0s and the next accepted re-arm",
+                       bad, what[w]));
+    end
+  endtask
+
   // After a restore the first re-arm must be refused, and STATUS must not
   // allow re-arming before the reference has been good for REF_GOOD_NS.
   task automatic watch_rearm(input realtime restored);
@@ -844,6 +1075,8 @@ module tb_top;
     endcase
     if (event_kind != 0 && reference.mode != 0) begin
       misalign_allowed = 1'b1;
+      if (loss_from < 0.0)
+        loss_from = $realtime;
       // A steady wrong frequency inside the period window is only caught by
       // the frequency counter at the end of its gate.
       deadline = LOSS_LIMIT_NS;
@@ -858,11 +1091,20 @@ module tb_top;
     end
   endtask
 
+  task automatic led_op(input int light, input int level, input longint at);
+    wait_for_sample(pins_sample(at), 0.0, "status light check");
+    $display("%t led[%0d] is %0d at sample %0d", $realtime, light, led[light], at);
+    if (led[light] !== 1'(level))
+      fail($sformatf("led[%0d] is %b at sample %0d, expected %0d", light, led[light], at, level));
+  endtask
+
   task automatic force_op(input int hook, input int value, input longint at);
     wait_for_sample(pins_sample(at), 0.0, "force");
     if (hook == 1) begin
       ecp5_sim_hooks::epoch_slip = ecp5_sim_hooks::epoch_slip + 1;
       misalign_allowed = 1'b1;
+      if (loss_from < 0.0)
+        loss_from = $realtime;
     end else if (hook == 2)
       ecp5_sim_hooks::divider_phase = value;
     else
@@ -962,6 +1204,9 @@ module tb_top;
     bus_read(REG_STATUS, value, status);
     if (value[6]) begin
       poll(REG_STATUS, 32'h80, 32'h80, limit, "re-arm allowed after power-up", ok);
+`ifdef AMBER_NETLIST
+      rearm_times.push_back($realtime);
+`endif
       bus_write(REG_REARM, 32'd1, status);
       if (status != 2'd0)
         fail($sformatf("re-arm after power-up returned status %0d", status));
@@ -1120,13 +1365,21 @@ module tb_top;
                        value, expect_data[checked], expect_mask[checked]));
       if (!expect_write[checked] && got == 2'd0 && expect_op[checked] >= 0)
         read_result[expect_op[checked]] = value;
+`ifdef AMBER_NETLIST
+      // The netlist shows no bus master, so an accepted re-arm is timed
+      // where it was handed to the host, which is no later than its effect.
+      if (expect_write[checked] && expect_addr[checked] == REG_REARM && got == 2'd0)
+        rearm_times.push_back(expect_posted[checked]);
+`endif
       checked = checked + 1;
     end
   endtask
 
-  // one access posted on its own, sent at once unless told to wait
+  // one access posted on its own, sent at once unless told to wait; a read
+  // with a mask must return data under it
   task automatic post_access(input bit write, input logic [19:0] addr, input logic [31:0] data, input int status,
-                             input longint sample, input realtime due, input bit send = 1'b1);
+                             input longint sample, input realtime due, input bit send = 1'b1,
+                             input logic [31:0] mask = 32'h0);
     while (bus_locked)
       #(10.0);
     bus_locked = 1'b1;
@@ -1134,11 +1387,12 @@ module tb_top;
     expect_write.push_back(write);
     expect_addr.push_back(addr);
     expect_data.push_back(data);
-    expect_mask.push_back(32'h0);
+    expect_mask.push_back(mask);
     expect_status.push_back(status);
     expect_op.push_back(-1);
     expect_sample.push_back(sample);
     expect_due.push_back(due);
+    expect_posted.push_back($realtime);
     if (send)
       host.post_send();
     bus_locked = 1'b0;
@@ -1170,6 +1424,7 @@ module tb_top;
       expect_mask.push_back(mask);
       expect_status.push_back(status);
       expect_op.push_back(next_operation);
+      expect_posted.push_back($realtime);
       // setup accesses run before the first start and have no sample
       if (frame_base >= 0 && at >= 0) begin
         expect_sample.push_back(at);
@@ -1434,10 +1689,12 @@ module tb_top;
         end
         OP_RESET: begin
           wait_for_sample(pins_sample(at), 0.0, "reset", WRITE_SLACK_NS);
-          if (arg != 5)
-            misalign_allowed = 1'b1;
           if (arg == 1)
             sram_reset_ops = sram_reset_ops + 1;
+`ifdef AMBER_NETLIST
+          if (arg == 0 || arg == 2 || arg == 3)
+            fail("the checks after a dsp or link reset follow the reference monitor, the phase finders and the framers, which the netlist does not show");
+`endif
           if (arg == 1 && sram_reset_cycle >= 0) begin
 `ifdef AMBER_NETLIST
             fail("+sram_reset_cycle forces sram_rst_req, which the netlist does not show");
@@ -1460,6 +1717,10 @@ module tb_top;
           active_first.push_back(at);
           active_count.push_back(longint'(unsigned'(data)));
         end
+        OP_CHECK_LED:
+          fork
+            led_op(arg, data, at);
+          join_none
         OP_FORCE:
           fork
             force_op(arg, data, at);
@@ -1990,14 +2251,31 @@ module tb_top;
     $display("STATUS 0x%08x ERRORS 0x%08x LINK_STATUS 0x%08x 0x%08x",
              status_value, errors, link_status[0], link_status[1]);
     $display("TAG_ERRORS %0d %0d", tag_errors[0], tag_errors[1]);
-    if (!misalign_allowed && (status_value[10] || errors[1]))
+    if (misalign_allowed) begin
+      $display("misalignment and tag errors not checked from %.0f ns: a reference event or an epoch slip", loss_from);
+      return;
+    end
+
+    // A misalignment may be left over from a holdover stretch, where the
+    // flag watch saw it rise: ERRORS keeps every one, and STATUS and
+    // LINK_STATUS keep a phase mismatch until its domain is reset.
+    if ((status_value[10] && !stretch_mismatch[0]) || (errors[1] && !stretch_misaligned[0]))
       fail("unexpected dsp misalignment");
     for (int side = 0; side < 2; side++) begin
-      if (!misalign_allowed && (status_value[11 + side] || errors[2 + side] || link_status[side][2]))
+      logic [31:0] expected;
+      if (((status_value[11 + side] || link_status[side][2]) && !stretch_mismatch[1 + side]) ||
+          (errors[2 + side] && !stretch_misaligned[1 + side]))
         fail($sformatf("unexpected misalignment on link side %0d", side));
-      if (!misalign_allowed && tag_errors[side] != tag_errors_start[side])
-        fail($sformatf("unexpected ring tag errors on link side %0d", side));
+      // a link reset clears the side's count and flag
+      expected = link_reset_seen[side] ? 32'd0 : tag_errors_start[side];
+      if (tag_errors[side] != expected)
+        fail($sformatf("unexpected ring tag errors on link side %0d: TAG_ERRORS %0d, expected %0d", side,
+                       tag_errors[side], expected));
+      if (link_status[side][3])
+        fail($sformatf("LINK_STATUS of link side %0d shows a tag error", side));
     end
+    if (errors[8])
+      fail("ERRORS bit 8 shows a ring tag error");
   endtask
 
   // The flash model's protocol errors, and the programs and erases that a
@@ -2082,6 +2360,7 @@ module tb_top;
       expect_op.push_back(-1);
       expect_sample.push_back(NO_SAMPLE);
       expect_due.push_back(-1.0);
+      expect_posted.push_back($realtime);
     end
     host.post_send();
     host.drain();
@@ -2515,7 +2794,7 @@ module tb_top;
   // bit of the same sample's word at the link pins. Both directions are
   // checked: every link edge has its marker edge and no marker edge is left.
   task automatic check_markers();
-    int edges [2], missing;
+    int edges [2], marker_edges [2], missing;
     bit now_bit, before_bit, before_valid;
     realtime at;
     if (marker_lead_ns < 0) begin
@@ -2523,9 +2802,12 @@ module tb_top;
       return;
     end
     if (misalign_allowed) begin
-      $display("markers not compared: a loss in this case stops the links while dsp runs on");
+      $display("markers not compared: a reference event or an epoch slip in this case stops the links while dsp runs on");
       return;
     end
+    foreach (stretch_first[k])
+      $display("markers not compared from %.0f ns to %0s, the holdover stretch of %0s", stretch_first[k],
+               stretch_last[k] < 0.0 ? "the end" : $sformatf("%.0f ns", stretch_last[k]), stretch_cause[k]);
     missing = 0;
     edges[0] = 0;
     edges[1] = 0;
@@ -2542,7 +2824,8 @@ module tb_top;
         // the first word stored is a frame start, so marker 1 may rise there
         if (s == 0)
           before_valid = 1'b1;
-        if (before_valid && now_bit != before_bit) begin
+        // inside a stretch the bit is followed but its edges not checked
+        if (before_valid && now_bit != before_bit && stretch_at(at) < 0) begin
           edges[bit_index] = edges[bit_index] + 1;
           if (!marker_edge_at(bit_index, now_bit, at)) begin
             if (missing < 6)
@@ -2555,15 +2838,23 @@ module tb_top;
         before_valid = 1'b1;
       end
     end
+    for (int index = 0; index < 2; index++) begin
+      marker_edges[index] = 0;
+      foreach (marker_rise[index][k])
+        if (stretch_at(marker_rise[index][k]) < 0)
+          marker_edges[index] = marker_edges[index] + 1;
+      foreach (marker_fall[index][k])
+        if (stretch_at(marker_fall[index][k]) < 0)
+          marker_edges[index] = marker_edges[index] + 1;
+    end
     $display("markers: %0d frame-start and %0d gate-active edges on link 0, markers %.3f ns ahead; marker edges %0d %0d",
-             edges[0], edges[1], marker_lead_ns, marker_rise[0].size() + marker_fall[0].size(),
-             marker_rise[1].size() + marker_fall[1].size());
+             edges[0], edges[1], marker_lead_ns, marker_edges[0], marker_edges[1]);
     if (missing > 0)
       fail($sformatf("%0d link edges have no marker edge %.3f ns ahead", missing, marker_lead_ns));
-    if (edges[0] != marker_rise[0].size() + marker_fall[0].size())
-      fail($sformatf("marker 0 has %0d edges, link 0 %0d", marker_rise[0].size() + marker_fall[0].size(), edges[0]));
-    if (edges[1] != marker_rise[1].size() + marker_fall[1].size())
-      fail($sformatf("marker 1 has %0d edges, link 0 %0d", marker_rise[1].size() + marker_fall[1].size(), edges[1]));
+    if (edges[0] != marker_edges[0])
+      fail($sformatf("marker 0 has %0d edges, link 0 %0d", marker_edges[0], edges[0]));
+    if (edges[1] != marker_edges[1])
+      fail($sformatf("marker 1 has %0d edges, link 0 %0d", marker_edges[1], edges[1]));
     if (edges[0] == 0)
       fail("no frame-start edge to time the markers against");
   endtask
@@ -2613,6 +2904,7 @@ module tb_top;
     $display("case %s: %0d samples, %0d operations", case_name, length, tb_case_op_count());
 
     bring_up();
+    flag_watch = 1'b1;
     tb_pkg::sample_ns = reference.period / 3.0;
 `ifndef AMBER_NETLIST
     if ($value$plusargs("sram_check_skew=%d", sram_check_skew))
@@ -2658,6 +2950,8 @@ module tb_top;
       check_markers();
       check_armed_start();
     end
+    show_stretches();
+    check_lost_words();
     check_sram_resets();
     if (late_ops > 0)
       fail($sformatf("%0d operations came late; give the case more time between them", late_ops));

@@ -24,8 +24,9 @@ enum amber_op_kind {
   AMBER_OP_READBACK = 11,   /* capture buffer read-back `arg`, see amber_case_readback */
   AMBER_OP_HOOK = 12,       /* write addr, data straight at the dsp register port on event `arg`, the first
                                after sample `at`; `mask` holds the model's sample of the event */
-  AMBER_OP_CHECK_ACTIVE = 13  /* the gate-active flag set in exactly the `data` samples from `at` on, clear in
+  AMBER_OP_CHECK_ACTIVE = 13, /* the gate-active flag set in exactly the `data` samples from `at` on, clear in
                                  the sample before and the sample after */
+  AMBER_OP_CHECK_LED = 14     /* status light `arg` at level `data` when sample `at` is at the pins */
 };
 
 /* events of AMBER_OP_HOOK */

@@ -45,6 +45,7 @@ constexpr int64_t kCaptureDepth = 2048;
 constexpr int64_t kCaptureLead = 8;
 
 // register map
+constexpr uint32_t kErrors = 0x00005;
 constexpr uint32_t kFlashFirst = 0x00010;
 constexpr uint32_t kFlashLast = 0x0007f;
 constexpr uint32_t kSegAddr = 0x10000;
@@ -98,7 +99,8 @@ struct CaseError {
 struct Action {
   enum Kind {
     kSegment, kGate, kSequence, kTone, kCondition, kSteps, kUpdate, kArm, kDisarm, kRearm, kWrite, kAbort,
-    kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback, kExpectActive
+    kStart, kTrigger, kReset, kReference, kForce, kRead, kExpectZero, kCapture, kReadback, kExpectActive,
+    kExpectLed
   };
   Kind kind;
   int line = 0;
@@ -344,12 +346,13 @@ Action parse_directive(const std::vector<std::string> &t, size_t k, int line) {
       }
     }
   } else if (name == "write") {
-    // Only the flash engine's registers, which hold nothing the model plays.
+    // Only ERRORS and the flash engine's registers, which hold nothing the
+    // model plays.
     if (n != 3 && n != 5) fail(line, "write needs ADDR VALUE [status S]");
     action.kind = Action::kWrite;
     action.address = uint32_t(parse_range(t[k + 1], line, "address", 0, 0xfffff));
-    if (action.address < kFlashFirst || action.address > kFlashLast)
-      fail(line, "write reaches only the flash engine registers 0x00010 to 0x0007F");
+    if (action.address != kErrors && (action.address < kFlashFirst || action.address > kFlashLast))
+      fail(line, "write reaches only ERRORS (0x00005) and the flash engine registers 0x00010 to 0x0007F");
     action.value = parse_range(t[k + 2], line, "value", 0, 0xffffffffll);
     if (n == 5) {
       if (t[k + 3] != "status") fail(line, "unexpected '%s' in write", t[k + 3].c_str());
@@ -455,8 +458,12 @@ Action parse_timed(const std::vector<std::string> &t, int line, int64_t at) {
     if (n == 2 && t[3] == "epoch_mismatch") action.arg = 1;
     else if (n == 3 && t[3] == "divider_phase") action.arg = 2, action.value = parse_range(t[4], line, "phase", 0, 1);
     else fail(line, "force needs epoch_mismatch or divider_phase P");
+  } else if (name == "expect" && n == 4 && t[3] == "led") {
+    action.kind = Action::kExpectLed;
+    action.arg = int(parse_range(t[4], line, "light", 0, 3));
+    action.value = parse_range(t[5], line, "level", 0, 1);
   } else if (name == "expect") {
-    if (n != 3 || (t[3] != "zero" && t[3] != "active")) fail(line, "expect needs 'zero N' or 'active N'");
+    if (n != 3 || (t[3] != "zero" && t[3] != "active")) fail(line, "expect needs 'zero N', 'active N' or 'led L V'");
     action.kind = t[3] == "zero" ? Action::kExpectZero : Action::kExpectActive;
     action.value = parse_range(t[4], line, "samples", 1, kMaxLength);
   } else {
@@ -615,6 +622,9 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
       break;
     case Action::kExpectActive:
       emit(c, a.at, AMBER_OP_CHECK_ACTIVE, 0, uint32_t(a.value));
+      break;
+    case Action::kExpectLed:
+      emit(c, a.at, AMBER_OP_CHECK_LED, a.arg, uint32_t(a.value));
       break;
     case Action::kCapture: {
       amber_op op{};

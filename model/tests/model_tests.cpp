@@ -791,6 +791,9 @@ TEST(case_rejects_malformed) {
       {"length 10\ngate 0 3\nsequence 0 0 last\narm\nat 0 start\nat 0 expect active 4\n", "line 6"},
       {"length 10\ngate 0 3\nsequence 0 0 last\narm\nat 0 start\nat 1 expect active 2\n", "line 6"},
       {"length 3\ngate 0 3\nsequence 0 0 last\narm\nat 0 start\nat 0 expect active 3\n", "line 6"},
+      {"length 10\narm\nat 0 start\nat 5 expect led 4 1\n", "line 4"},
+      {"length 10\narm\nat 0 start\nat 5 expect led 1 2\n", "line 4"},
+      {"length 10\narm\nat 0 start\nat 5 write 0x00004 1\n", "line 4"},
   };
   int index = 0;
   for (const Bad &b : bad) {
@@ -826,6 +829,28 @@ TEST(case_expect_active) {
   int32_t i, q, status;
   CHECK(amber_case_expected(c, 3, 0, &i, &q, &status) == 0 && status == 2, "sample 3: status %d", status);
   CHECK(amber_case_expected(c, 4, 0, &i, &q, &status) == 0 && status == 0, "sample 4: status %d", status);
+  amber_case_free(c);
+}
+
+// a status light check and a clear of ERRORS
+TEST(case_led_and_errors) {
+  std::string path = write_temp("led",
+                                "length 20\n"
+                                "gate 0 2\n"
+                                "sequence 0 0 last\n"
+                                "arm\n"
+                                "at 0 start\n"
+                                "at 5 expect led 1 0\n"
+                                "at 6 write 0x00005 0xffffffff\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  int count = amber_case_op_count(c);
+  amber_op led{}, write{};
+  CHECK(amber_case_op(c, count - 3, &led) == 0 && led.kind == AMBER_OP_CHECK_LED && led.at == 5 && led.arg == 1 &&
+        led.data == 0, "light: operation %d at %lld arg %d data %u", led.kind, (long long)led.at, led.arg, led.data);
+  CHECK(amber_case_op(c, count - 1, &write) == 0 && write.kind == AMBER_OP_WRITE && write.addr == 0x00005 &&
+        write.data == 0xffffffffu, "ERRORS: operation %d address 0x%05x data 0x%08x", write.kind, write.addr, write.data);
   amber_case_free(c);
 }
 

@@ -20,6 +20,7 @@ static const char *kind_name(int kind) {
     case AMBER_OP_READBACK: return "readback";
     case AMBER_OP_HOOK: return "hook";
     case AMBER_OP_CHECK_ACTIVE: return "check_active";
+    case AMBER_OP_CHECK_LED: return "check_led";
     default: return "?";
   }
 }
