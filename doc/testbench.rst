@@ -761,7 +761,44 @@ and in ``reset_sram``, each also on TAG_ERRORS, LINK_STATUS bit 3 and
 ERRORS bit 8. On ``wait_trigger`` the forced misalignment failed at once and
 on ERRORS bit 2 at the end. The markers of ``reset_dsp`` failed with
 ``+marker_lead_ns=45.54``. The lost-flag rule, STATUS bit 6 and ``led[1]``
-failed on the RTL of release 1.4 in every case.
+failed on the RTL of release 1.4 (see the cases below).
+
+Two cases drive the rules on purpose:
+
+==========================  ==============================================================
+Case                        What it checks
+==========================  ==============================================================
+``dsp_reset_lost``          dsp held for 1500 samples with nothing playing: STATUS bit 6
+                            and ``led[1]`` while held and after the release until the
+                            re-arm, zero words with the lost flag while held, the lost
+                            flag on every word until the re-arm, a frame after it
+``dsp_reset_tag_errors``    six dsp resets of 3 to 90 samples with nothing playing, each
+                            followed by a re-arm, a clear of ERRORS and reads of both
+                            TAG_ERRORS counts, both LINK_STATUS bits 3 and ERRORS bit 8,
+                            which must all read 0
+==========================  ==============================================================
+
+Both run with ``+seed=9``, which starts PLL D in a phase where PLL A, B and
+C stay locked through both switches of every stretch (``+pll_trace`` shows
+no lock loss after power-up). The link sides then keep running while dsp is
+held and finds its sample phase again, and the samples that dsp writes after
+the release reach the framers and the pins. With ``+seed=1`` the PLLs lose
+lock 1.6 µs after the switch to holdover, the link sides search for their
+phase again, and the first new tags meet a framer that starts afresh, so
+neither fault shows. Of the seeds 1 to 30 on four dsp resets, 9, 16, 24 and
+26 gave the tag errors.
+
+On the RTL of release 1.4 ``dsp_reset_lost`` failed with ``led[1] is 0
+while dsp is held in reset, expected lit for the frame lost``, STATUS read
+0x0000183D while dsp was held, and the five samples that dsp wrote after its
+phase was found left as data words 0x00000, 20 words on the four links. At
+power-up every case failed with ``20 link words left with the lost flag
+clear between power-up and the next accepted re-arm``, the five samples from
+25.74 µs on, when dsp first writes the ring. ``dsp_reset_tag_errors`` failed
+at its first reset with ``ring tag error on link side 0 (TAG_ERRORS) inside
+the holdover stretch of the dsp reset at 120183 ns``, and TAG_ERRORS rose by
+one on both sides at each of the six resets, with LINK_STATUS 0xB and
+ERRORS 0x100 after the clear.
 
 Capture read-back
 =================
