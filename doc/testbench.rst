@@ -737,6 +737,9 @@ resets whose stretches overlap make one stretch.
 Inside a stretch the testbench does not check misalignment flags or marker
 edges. Marker edges and link edges whose marker time falls in a stretch are
 left out of the comparison and the counts, and the log gives each stretch.
+The markers cannot be compared there even when the PLLs hold their lock,
+because a dsp reset holds both markers low from its first cycle while the
+samples already in the ring still leave with their own flags.
 A case that ends inside a stretch says so in its log. A reference event or
 an epoch slip lifts the misalignment and tag error checks for the rest of
 the case, and the marker check for the whole case. The netlist shows none of
