@@ -788,7 +788,7 @@ held and finds its sample phase again, and the samples that dsp writes after
 the release reach the framers and the pins. With ``+seed=1`` the PLLs lose
 lock 1.6 µs after the switch to holdover, the link sides search for their
 phase again, and the first new tags meet a framer that starts afresh, so
-neither fault shows. Of the seeds 1 to 30 on four dsp resets, 9, 16, 24 and
+neither the tag errors nor the data words after the release show. Of the seeds 1 to 30 on four dsp resets, 9, 16, 24 and
 26 gave the tag errors.
 
 On the RTL of release 1.4 ``dsp_reset_lost`` failed with ``led[1] is 0
