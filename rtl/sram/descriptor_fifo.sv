@@ -8,6 +8,7 @@ module descriptor_fifo
   input  logic        push,
   input  descriptor_t push_data,
   output logic        ready,
+  output logic [4:0]  fill,
   output logic        run,
   output logic        reader_flush,
 
@@ -23,7 +24,7 @@ module descriptor_fifo
   localparam int DEPTH_BITS = 4;
 
   // The reset and the flush land here on the same edge as at the caches. The
-  // push is not delayed, because it follows a restart by at least 23 cycles.
+  // push is not delayed, because it follows a restart by at least ten cycles.
   /* verilator lint_off PROCASSINIT */
   (* keep *) logic reset_landed = 1'b1;
   /* verilator lint_on PROCASSINIT */
@@ -34,10 +35,6 @@ module descriptor_fifo
     reset_landed <= sram_rst;
     flush_landed <= flush;
   end
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [DEPTH_BITS:0] count;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   async_fifo #(
     .WIDTH($bits(descriptor_t)),
@@ -52,7 +49,7 @@ module descriptor_fifo
     .wr_data(push_data),
     .wr_ready(ready),
     .wr_run(run),
-    .wr_count(count),
+    .wr_count(fill),
     .wr_reader_flush(reader_flush),
     .rd_clk(dsp_clk),
     .rd_rst(dsp_rst),

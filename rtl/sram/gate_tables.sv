@@ -32,6 +32,7 @@ module gate_tables
   input  logic [11:0]                   tone_index,
   output logic [11:0]                   sequence_entry,
   output logic [GATE_DURATION_BITS-1:0] duration,
+  output logic                          gate_segments,
   output logic [31:0]                   tone_entry
 );
 
@@ -99,7 +100,7 @@ module gate_tables
   logic [11:0] sequence_write_word;
   logic duration_write;
   logic [7:0] duration_write_address;
-  logic [GATE_DURATION_BITS-1:0] duration_write_word;
+  logic [GATE_DURATION_BITS:0] duration_write_word;
   logic tone_write;
   logic [11:0] tone_write_address;
   logic [31:0] tone_write_word;
@@ -121,7 +122,7 @@ module gate_tables
       sequence_write_word = sequence_write_data;
       duration_write = commit_busy && commit_tone == '0;
       duration_write_address = commit_target;
-      duration_write_word = staging_duration;
+      duration_write_word = {|staging_segments, staging_duration};
       tone_write = commit_busy;
       tone_write_address = {commit_target, commit_tone};
       tone_write_word = commit_word;
@@ -132,7 +133,7 @@ module gate_tables
   // below, which drive the table users. A read of an entry in the cycle it is
   // written may return either value, which the table owner rules out.
   logic [11:0] sequence_read;
-  logic [GATE_DURATION_BITS-1:0] duration_read;
+  logic [GATE_DURATION_BITS:0] duration_read;
   logic [31:0] tone_read;
 
   table_ram #(.DEPTH(SEQUENCE_ENTRIES), .WIDTH(12)) u_sequence (
@@ -144,7 +145,8 @@ module gate_tables
     .read_data(sequence_read)
   );
 
-  table_ram #(.DEPTH(GATES), .WIDTH(GATE_DURATION_BITS)) u_duration (
+  // The duration word also keeps whether any tone of the gate has segments.
+  table_ram #(.DEPTH(GATES), .WIDTH(GATE_DURATION_BITS + 1)) u_duration (
     .clk(clk),
     .write(duration_write),
     .write_address(duration_write_address),
@@ -164,7 +166,7 @@ module gate_tables
 
   always_ff @(posedge clk) begin
     sequence_entry <= sequence_read;
-    duration <= duration_read;
+    {gate_segments, duration} <= duration_read;
     tone_entry <= tone_read;
   end
 

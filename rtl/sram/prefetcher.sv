@@ -1,14 +1,17 @@
-// Prefetcher and arbiter. The prefetcher walks the sequence list one gate at a
-// time: it latches the entry and its directory entry, pushes the descriptor
-// and fetches each tone's segments while the segment is below the tone's count
-// and its start time is below the gate duration, reading each duration as the
-// burst returns. The arbiter picks the emptiest eligible cache, round robin
-// among equals, and gives host writes the slots that no cache needs, or every
-// slot while no frame plays. The caches report their fill two cycles late, so
-// the arbiter adds a credit for every burst granted and not yet counted there.
-// An arm with bit 0 set is refused and counted from the arm until the
-// sequence has ended, so a playing frame never loses its caches to a second
-// arm.
+// Prefetcher and arbiter. The gate walk reads the sequence list and the gate
+// durations as a pipeline, one entry a cycle while the descriptor FIFO has
+// room, and pushes the descriptor of a gate without segments straight from
+// it. A gate with segments stops the pipeline: its sixteen tone entries are
+// read, its descriptor pushed, and each tone's segments fetched while the
+// segment is below the tone's count and its start time is below the gate
+// duration, reading each duration as the burst returns. The walk then goes on
+// from the next entry. The arbiter picks the emptiest eligible cache, round
+// robin among equals, and gives host writes the slots that no cache needs, or
+// every slot while no frame plays. The caches report their fill two cycles
+// late, so the arbiter adds a credit for every burst granted and not yet
+// counted there. An arm with bit 0 set is refused and counted from the arm
+// until the sequence has ended, so a playing frame never loses its caches to
+// a second arm.
 module prefetcher
   import amber_pkg::*;
 (
@@ -33,9 +36,11 @@ module prefetcher
   output logic [11:0]                            tone_index,
   input  logic [11:0]                            sequence_entry,
   input  logic [GATE_DURATION_BITS-1:0]          duration,
+  input  logic                                   gate_segments,
   input  logic [31:0]                            tone_entry,
 
   input  logic                                   desc_ready,
+  input  logic [4:0]                             desc_fill,
   output logic                                   desc_push,
   output descriptor_t                            desc_data,
 
@@ -64,9 +69,11 @@ module prefetcher
 
   localparam int ELAPSED_BITS = GATE_DURATION_BITS + 1;
 
+  localparam int DESCRIPTORS = 16;
+
   typedef enum logic [1:0] {
     IDLE,
-    WAIT,
+    WALK,
     LATCH,
     FETCH
   } state_t;
@@ -165,24 +172,126 @@ module prefetcher
     all_done <= !rst && !restart && state == FETCH && &done && in_flight == '0 && credit == '0;
   end
 
-  // table reads: sequence entry at step 0, directory from step 4
-  assign sequence_index = entry;
-  assign duration_gate = gate;
-  assign tone_index = {gate, 4'(step - 5'd4)};
+  // Walk pipeline. A sequence entry read in cycle n comes back in n + 3, its
+  // gate's duration is read in n + 4 and comes back in n + 7, where the gate
+  // is decided. Every stage holds a reservation in the descriptor FIFO, so a
+  // gate without segments is pushed as soon as it is decided.
+  logic [9:0] issue_entry;
+  logic issue_stopped;
+  logic issue;
+  logic refilling;
+  logic [4:0] reserved;
+  logic room;
+  logic [2:0] read_valid;
+  logic [9:0] read_entry [3];
+  logic record_valid;
+  logic [9:0] record_entry;
+  logic [7:0] record_gate;
+  logic record_wait;
+  logic [1:0] record_trigger;
+  logic record_last;
+  logic [2:0] lookup_valid;
+  logic [9:0] lookup_entry [3];
+  logic [7:0] lookup_gate [3];
+  logic lookup_wait [3];
+  logic [1:0] lookup_trigger [3];
+  logic lookup_last [3];
+  logic last_back;
+  logic slow;
+  logic fast;
+  logic fast_push;
+  logic fast_first;
+  logic [GATE_DURATION_BITS+3:0] fast_fields;
 
-  // directory entries land at steps 7 to 22, flagged a step ahead
+  assign slow = lookup_valid[2] && gate_segments;
+  assign fast = lookup_valid[2] && !gate_segments;
+  assign last_back = read_valid[2] && sequence_entry[11] && !slow;
+
+  logic [4:0] fill_seen;
+  logic push_seen;
+
   always_ff @(posedge clk) begin
-    landing <= !rst && !restart && state == LATCH && step >= 5'd6 && step <= 5'd21;
-    landing_tone <= 4'(step - 5'd6);
+    fill_seen <= desc_fill;
+    push_seen <= desc_push;
   end
 
-  // the last step of the latch, flagged a step ahead
+  // Reservations are counted a cycle late, so the walk stops one short of the
+  // depth. A push is counted twice until the fill holds it. The walk starts
+  // again only with four places free, so that the tables go back to the host
+  // between refills of a run of short gates.
   always_ff @(posedge clk) begin
-    latch_end <= !rst && !restart && state == LATCH && step == 5'd22;
+    reserved <= fill_seen + 5'(push_seen) + 5'(read_valid[0]) + 5'(read_valid[1]) + 5'(read_valid[2])
+                + 5'(record_valid) + 5'(lookup_valid[0]) + 5'(lookup_valid[1])
+                + 5'(lookup_valid[2]) + 5'(fast_push);
+    if (rst || restart) refilling <= 1'b1;
+    else if (reserved >= 5'(DESCRIPTORS - 1)) refilling <= 1'b0;
+    else if (reserved <= 5'(DESCRIPTORS - 5)) refilling <= 1'b1;
   end
-  assign latch_request = (state == WAIT && desc_room) || state == LATCH;
 
-  assign desc_push = latch_end;
+  assign room = desc_room && refilling && reserved < 5'(DESCRIPTORS - 1);
+  assign issue = state == WALK && latch_grant && room && !issue_stopped && !last_back && !slow
+                 && !restart;
+
+  assign latch_request = (state == WALK && ((room && !issue_stopped) || read_valid != '0
+                          || record_valid || lookup_valid != '0))
+                         || state == LATCH;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      read_valid <= '0;
+      record_valid <= 1'b0;
+      lookup_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[1] && !last_back && !slow, read_valid[0] && !last_back && !slow, issue};
+      record_valid <= read_valid[2] && !slow;
+      lookup_valid <= {lookup_valid[1] && !slow, lookup_valid[0] && !slow, record_valid && !slow};
+    end
+    read_entry[0] <= issue_entry;
+    read_entry[1] <= read_entry[0];
+    read_entry[2] <= read_entry[1];
+    record_entry <= read_entry[2];
+    record_gate <= sequence_entry[7:0];
+    record_wait <= sequence_entry[8];
+    record_trigger <= sequence_entry[10:9];
+    record_last <= sequence_entry[11];
+    lookup_entry[0] <= record_entry;
+    lookup_gate[0] <= record_gate;
+    lookup_wait[0] <= record_wait;
+    lookup_trigger[0] <= record_trigger;
+    lookup_last[0] <= record_last;
+    for (int i = 1; i < 3; i++) begin
+      lookup_entry[i] <= lookup_entry[i-1];
+      lookup_gate[i] <= lookup_gate[i-1];
+      lookup_wait[i] <= lookup_wait[i-1];
+      lookup_trigger[i] <= lookup_trigger[i-1];
+      lookup_last[i] <= lookup_last[i-1];
+    end
+  end
+
+  assign sequence_index = issue_entry;
+  assign duration_gate = record_gate;
+  assign tone_index = {gate, step[3:0]};
+
+  // tone entries of a gate with segments land at steps 3 to 18, flagged a
+  // step ahead
+  always_ff @(posedge clk) begin
+    landing <= !rst && !restart && state == LATCH && step >= 5'd2 && step <= 5'd17;
+    landing_tone <= 4'(step - 5'd2);
+  end
+
+  // the last step of the tone reads, flagged a step ahead
+  always_ff @(posedge clk) begin
+    latch_end <= !rst && !restart && state == LATCH && step == 5'd18;
+  end
+
+  // Descriptors. The push is a flop of its own, because it reaches the FIFO's
+  // write side across the core.
+  always_ff @(posedge clk) begin
+    fast_push <= !rst && !restart && fast;
+    fast_first <= !rst && !restart && fast && pass_start;
+    fast_fields <= {duration, lookup_wait[2], lookup_trigger[2], lookup_last[2]};
+    desc_push <= !rst && !restart && ((state == LATCH && step == 5'd18) || fast);
+  end
 
   logic [TONES*SEGMENT_COUNT_BITS-1:0] count_bits;
 
@@ -190,39 +299,53 @@ module prefetcher
     assign count_bits[SEGMENT_COUNT_BITS*t +: SEGMENT_COUNT_BITS] = counts[t];
   end
 
-  assign desc_data = {gate_duration, gate_wait, gate_trigger, gate_last, count_bits};
+  assign desc_data = fast_push ? {fast_fields, (TONES*SEGMENT_COUNT_BITS)'(0)}
+                               : {gate_duration, gate_wait, gate_trigger, gate_last, count_bits};
 
   // gate walk
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       entry <= '0;
+      issue_entry <= '0;
+      issue_stopped <= 1'b0;
       repeat_mode <= 1'b0;
       pass_start <= 1'b0;
       step <= '0;
     end else if (restart) begin
-      if (arm_seen && run_seen) state <= WAIT;
+      if (arm_seen && run_seen) state <= WALK;
       else state <= IDLE;
       entry <= '0;
+      issue_entry <= '0;
+      issue_stopped <= 1'b0;
       repeat_mode <= arm_seen && repeat_seen;
       pass_start <= arm_seen && run_seen;
     end else begin
       case (state)
-        WAIT: begin
+        WALK: begin
           step <= '0;
-          if (latch_grant && desc_room) state <= LATCH;
+          if (issue) issue_entry <= issue_entry + 1'b1;
+          if (last_back) begin
+            if (repeat_mode) issue_entry <= '0;
+            else issue_stopped <= 1'b1;
+          end
+
+          if (slow) begin
+            state <= LATCH;
+            entry <= lookup_entry[2];
+            gate <= lookup_gate[2];
+            gate_wait <= lookup_wait[2];
+            gate_trigger <= lookup_trigger[2];
+            gate_last <= lookup_last[2];
+            gate_duration <= duration;
+          end else if (fast) begin
+            entry <= lookup_entry[2];
+            pass_start <= lookup_last[2] && repeat_mode;
+            if (lookup_last[2] && !repeat_mode) state <= IDLE;
+          end
         end
         LATCH: begin
           step <= step + 1'b1;
-          if (step == 5'd3) begin
-            gate <= sequence_entry[7:0];
-            gate_wait <= sequence_entry[8];
-            gate_trigger <= sequence_entry[10:9];
-            gate_last <= sequence_entry[11];
-          end
-          if (step == 5'd7) begin
-            gate_duration <= duration;
-          end
           if (landing) counts[landing_tone] <= tone_entry[SEGMENT_COUNT_BITS-1:0];
           if (latch_end) begin
             state <= FETCH;
@@ -231,13 +354,14 @@ module prefetcher
         end
         FETCH: begin
           if (all_done) begin
+            issue_stopped <= 1'b0;
             if (!gate_last) begin
-              entry <= entry + 1'b1;
-              state <= WAIT;
+              issue_entry <= entry + 1'b1;
+              state <= WALK;
             end else if (repeat_mode) begin
-              entry <= '0;
+              issue_entry <= '0;
               pass_start <= 1'b1;
-              state <= WAIT;
+              state <= WALK;
             end else begin
               state <= IDLE;
             end
@@ -496,9 +620,12 @@ module prefetcher
       passes_ready <= '0;
       passes_started <= '0;
     end else begin
+      // A gate without segments leaves every tone ready as it is pushed.
       if (latch_end && pass_start) pass_pending <= 1'b1;
       else if (pass_pending && fetch_seen && &tone_ready) begin
         pass_pending <= 1'b0;
+        passes_ready <= passes_ready + 1'b1;
+      end else if (fast_first) begin
         passes_ready <= passes_ready + 1'b1;
       end
       if (playing && !playing_before && passes_ready != passes_started)

@@ -30,6 +30,7 @@ module sram_core
   output logic                          armed,
 
   input  logic                          desc_ready,
+  input  logic [4:0]                    desc_fill,
   output logic                          desc_push,
   output descriptor_t                   desc_data,
 
@@ -260,28 +261,46 @@ module sram_core
   // of a latch, and the owner lets them go a cycle after it ends.
   always_ff @(posedge clk) latch_wanted <= !rst && latch_request;
 
-  // table ownership, register reads first
+  // Table ownership, register reads first. After a read or a command the
+  // prefetcher goes first, so a stream of host commands cannot hold up the
+  // walk by more than one of them.
+  logic latch_turn;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       owner <= OWNER_NONE;
       exec_started <= 1'b0;
       read_step <= '0;
+      latch_turn <= 1'b0;
     end else begin
       case (owner)
         OWNER_NONE: begin
           exec_started <= 1'b0;
           read_step <= '0;
-          if (read_wanted && !clearing) owner <= OWNER_READ;
-          else if (exec_wanted) owner <= OWNER_EXEC;
-          else if (latch_wanted && !clearing) owner <= OWNER_LATCH;
+          if (latch_wanted && latch_turn && !clearing) begin
+            owner <= OWNER_LATCH;
+            latch_turn <= 1'b0;
+          end else if (read_wanted && !clearing) begin
+            owner <= OWNER_READ;
+          end else if (exec_wanted) begin
+            owner <= OWNER_EXEC;
+          end else if (latch_wanted && !clearing) begin
+            owner <= OWNER_LATCH;
+          end
         end
         OWNER_READ: begin
           read_step <= read_step + 1'b1;
-          if (read_step == 2'd3) owner <= OWNER_NONE;
+          if (read_step == 2'd3) begin
+            owner <= OWNER_NONE;
+            latch_turn <= 1'b1;
+          end
         end
         OWNER_EXEC: begin
           exec_started <= 1'b1;
-          if (exec_started && !commit_busy && !commit_start) owner <= OWNER_NONE;
+          if (exec_started && !commit_busy && !commit_start) begin
+            owner <= OWNER_NONE;
+            latch_turn <= 1'b1;
+          end
         end
         default: if (!latch_wanted) owner <= OWNER_NONE;
       endcase
@@ -311,6 +330,7 @@ module sram_core
   logic [11:0] prefetch_tone_index;
   logic [11:0] sequence_entry;
   logic [GATE_DURATION_BITS-1:0] duration;
+  logic gate_segments;
   logic [31:0] tone_entry;
   logic [15:0] read_addr;
 
@@ -334,6 +354,7 @@ module sram_core
     .tone_index(owner == OWNER_READ ? read_addr[11:0] : prefetch_tone_index),
     .sequence_entry(sequence_entry),
     .duration(duration),
+    .gate_segments(gate_segments),
     .tone_entry(tone_entry)
   );
 
@@ -374,8 +395,10 @@ module sram_core
     .tone_index(prefetch_tone_index),
     .sequence_entry(sequence_entry),
     .duration(duration),
+    .gate_segments(gate_segments),
     .tone_entry(tone_entry),
     .desc_ready(desc_ready),
+    .desc_fill(desc_fill),
     .desc_push(desc_push),
     .desc_data(desc_data),
     .cache_run(cache_run),

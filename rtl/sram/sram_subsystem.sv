@@ -60,6 +60,7 @@ module sram_subsystem
   logic cache_reset;
   logic cache_flush;
   logic desc_ready;
+  logic [4:0] desc_fill;
   /* verilator lint_off UNUSEDSIGNAL */
   logic desc_run;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -147,6 +148,7 @@ module sram_subsystem
     .playing(playing),
     .armed(armed),
     .desc_ready(desc_ready),
+    .desc_fill(desc_fill),
     .desc_push(desc_push),
     .desc_data(desc_push_data),
     .cache_run(cache_run),
@@ -190,6 +192,7 @@ module sram_subsystem
     .push(desc_push),
     .push_data(desc_push_data),
     .ready(desc_ready),
+    .fill(desc_fill),
     .run(desc_run),
     .reader_flush(desc_reader_flush),
     .dsp_clk(dsp_clk),
