@@ -539,8 +539,11 @@ must not depend on either.
        block 1 writes are posted, so the host reads DIR_STATUS before it
        arms.
    * - Rewrite of a sequence entry or directory entry already latched
-     - Changes only the next pass. The prefetcher latches an entry once per
-       pass, when it starts that gate.
+     - Changes the first pass that the prefetcher latches after the write.
+       The prefetcher runs ahead of play by up to 16 gates (the depth of the
+       descriptor FIFO), across pass boundaries when the repeat bit is set,
+       so which later pass first plays the rewrite is free. A host that
+       needs it in a known pass writes ARM with bit 0 clear and arms again.
    * - Directory commit while the prefetcher latches the same gate
      - The copy of the staging entry and the latch never overlap, so the
        latch sees the whole old entry or the whole new one. Which one is free.
@@ -711,7 +714,8 @@ must not depend on either.
    * - Start trigger while not armed, while playing, or while the frame is
        lost
      - Ignored and counted in TRIGGER_REFUSED. A playing sequence continues
-       unchanged.
+       unchanged. An edge on input 0 that starts an entry waiting for input
+       0 is not counted.
    * - Wait trigger while no entry is waiting for it
      - Ignored. Only an edge seen during the wait starts the gate.
    * - Conditioning register write during play
@@ -760,6 +764,10 @@ must not depend on either.
    * - ABORT while idle
      - Starts the ramp, which has nothing to bring down. The next start
        trigger plays normally.
+   * - ABORT while armed, before the start trigger
+     - Starts the ramp, which has nothing to bring down. The pass stays
+       armed, and the next start trigger plays the frame normally at full
+       envelope.
    * - REARM while re-arming is not allowed
      - Refused with error. The frame stays lost.
    * - Capture buffer read while a capture runs

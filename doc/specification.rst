@@ -198,7 +198,8 @@ Per sample
 For each sample ``n`` the order of operations is:
 
 1. Apply the frame start (``n = 0``): every tone's phase is loaded from its
-   start phase and the frame time is set to 0.
+   start phase and the frame time is set to 0. ftw, Δ and r keep their
+   values.
 2. Apply an update whose commit time is ``n`` (ftw values, Δ and drift rate).
 3. Form every tone's amplitude from ``Y(n)`` and its sin/cos from ``θ(n)``,
    and mix and condition them into the outputs of sample ``n``.
@@ -334,7 +335,8 @@ sample after the cause is seen in dsp, and::
    E(k) = ((16 − k) · 2^17) >>> 4    for 0 ≤ k ≤ 16, and 0 after
 
 so the outputs reach zero 16 samples (533 ns) after the ramp starts. Without a
-ramp ``E = 2^17``. A ramp ends only at the next start trigger after a re-arm.
+ramp ``E = 2^17``. A ramp ends only at the next accepted start trigger, which
+needs the controller armed and, after a loss, a REARM.
 
 A loss marks the frame lost from step 0 of its ramp. An underrun is seen at
 the sample in which a tone finds its cache empty. That tone holds zero from
@@ -502,7 +504,8 @@ at least 1) and, for each tone, the first segment address (18 bits) and a
 segment count (14 bits). The host writes a gate into a staging entry and
 copies it to the directory with a commit write that names the gate. The copy
 is atomic with respect to the prefetcher, which never latches a half-written
-entry.
+entry. Segment ``j`` of a tone is at the first address plus ``j``, modulo
+2^18.
 
 A gate that carries segments (any tone with a nonzero count) must last at
 least 32 samples, the shortest segment. Shorter gates with segments are not
@@ -533,9 +536,15 @@ Prefetching and play
 --------------------
 
 The prefetcher on sram is the only reader of the directory and the sequence
-list. It latches a sequence entry and its directory entry when it starts that
-gate, and passes a descriptor to dsp through the descriptor FIFO. A host write
-to an entry that is already latched changes only the next pass.
+list. It reads the sequence entries and their gate durations as a pipeline,
+one entry per sram cycle, and passes one descriptor per gate to dsp through
+the descriptor FIFO (16 descriptors). A gate without segments is passed on as
+soon as its duration is read, so runs of one-sample gates play back to back.
+A gate with segments stops the pipeline: its sixteen tone entries are
+latched, its descriptor is passed on and its segments are fetched before the
+walk goes on with the next entry. A host write to an entry that is already
+latched changes the first pass latched after it ("Controller interface",
+"Where requests meet").
 
 .. list-table::
    :header-rows: 1
