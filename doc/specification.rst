@@ -850,11 +850,14 @@ All four forward signals take the same two stages, so a cache sees words,
 flushes and the reset in the order in which they left the core. The
 descriptor FIFO's reset and flush take the two stages as well, so that it
 flushes on the same edge as the caches. Its push and data do not, because a
-push follows a restart by at least 23 sram cycles.
+push follows a restart by at least ten sram cycles.
 The prefetcher ignores the descriptor FIFO's ready for the two cycles after a
-restart, so a latch never starts on room that the FIFO had before the flush
-reached it. The descriptor FIFO's reader-flush flag reaches the prefetcher
-without the return stages.
+restart, so a read never starts on room that the FIFO had before the flush
+reached it. The descriptor FIFO's reader-flush flag and its fill reach the
+prefetcher without the return stages. The fill is registered there and
+counted together with every entry in the walk pipeline and every push that
+the fill does not show yet, and the walk reads a new entry only while that
+sum is below 15, so the FIFO never overflows.
 
 Credits and the arbiter's fill
 ------------------------------
