@@ -805,25 +805,31 @@ falling edge that follows:
   one that trails it.
 * No cache may be written (``mem_write`` of its FIFO) while its fill count
   (``wr_count``) is 16. Within a segment the count can only fall, so this is
-  the same as a word 0 written into a full cache.
+  the same as a word 0 written into a full cache. The same holds for the
+  descriptor FIFO, which a run of short gates fills.
 
 At the end the log gives the resets seen aligned and misaligned and the
 writes into full caches, and a case with an sram reset fails when the ready
-flag never fell. Three plusargs give the checks a bad input:
+flag never fell. Four plusargs give the checks a bad input:
 
 ===========================  ===============================================
 Plusarg                      Effect
 ===========================  ===============================================
 ``+sram_check_skew=1``       the ready flag is taken a cycle late
 ``+sram_check_skew=-1``      the flush requests are taken a cycle late
-``+cache_full_count=N``      a write at a fill count of N counts as full
+``+cache_full_count=N``      a cache write at a fill count of N counts as
+                             full
+``+descriptor_full_count=N`` a descriptor push at a fill count of N counts
+                             as full
 ===========================  ===============================================
 
 On ``sram_reset_ramp_exact`` with the release 1.4 RTL, the first failed on
 the seventeen requests rising while the flag was still set, and on the
 edge count, the second on the flag falling without the requests, and
 ``+cache_full_count=15`` failed on the first write into cache 0 at a fill
-of 15. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
+of 15. A case of 200 one-sample gates played with the repeat bit failed
+with ``+descriptor_full_count=15`` on a push at a fill of 15, and passes
+without it. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
 the core applies the reset, so there ``reset_sram`` and
 ``sram_reset_ramp_exact`` failed on the edge count.
 

@@ -725,21 +725,22 @@ module tb_top;
   // on the third sram edge after the core applies the reset, the same edge on
   // which the sixteen caches and the descriptor FIFO raise their flush request
   // (writer_request), and no request may rise earlier while the core is in
-  // reset. A cache must never be written while
-  // its fill count is 16. The values after each rising edge are taken at the
-  // falling edge. +sram_check_skew=1 takes the ready flag a cycle late and
-  // -1 the requests, and +cache_full_count=N moves the full count, so that
-  // each check can be seen to fail.
+  // reset. A cache and the descriptor FIFO must never be written while
+  // their fill count is 16. The values after each rising edge are taken at
+  // the falling edge. +sram_check_skew=1 takes the ready flag a cycle late and
+  // -1 the requests, and +cache_full_count=N and +descriptor_full_count=N
+  // move the full counts, so that each check can be seen to fail.
   localparam int FLUSH_REQUESTS = 17;
 
   int  sram_check_skew = 0;
   int  cache_full_count = 16;
+  int  descriptor_full_count = 16;
   bit  sram_checking = 1'b0;
   int  sram_resets_aligned = 0;
   int  sram_alignment_errors = 0;
   int  full_cache_writes = 0;
   logic [FLUSH_REQUESTS-1:0] flush_request;
-  logic [15:0] cache_write_full;
+  logic [16:0] cache_write_full;
 
   for (genvar t = 0; t < 16; t++) begin : g_cache_check
     assign flush_request[t] = dut.u_sram.g_cache[t].u_cache.u_fifo.writer_request;
@@ -747,6 +748,8 @@ module tb_top;
                                  32'(dut.u_sram.g_cache[t].u_cache.u_fifo.wr_count) == cache_full_count;
   end
   assign flush_request[16] = dut.u_sram.u_descriptors.u_fifo.writer_request;
+  assign cache_write_full[16] = dut.u_sram.u_descriptors.u_fifo.mem_write &&
+                                32'(dut.u_sram.u_descriptors.u_fifo.wr_count) == descriptor_full_count;
 
   bit ready_before, ready_now, ready_late, ready_delayed;
   bit core_reset_before;
@@ -789,8 +792,8 @@ module tb_top;
       end
       if (cache_write_full != '0) begin
         if (full_cache_writes < 8)
-          fail($sformatf("caches 0x%04x written at %.3f ns with a fill count of %0d", cache_write_full, $realtime,
-                         cache_full_count));
+          fail($sformatf("caches 0x%05x (bit 16 the descriptor FIFO) written at %.3f ns with a fill count of %0d or %0d",
+                         cache_write_full, $realtime, cache_full_count, descriptor_full_count));
         full_cache_writes = full_cache_writes + 1;
       end
     end
@@ -2578,6 +2581,8 @@ module tb_top;
       $display("sram reset check: the %0s taken a cycle late", sram_check_skew > 0 ? "ready flag" : "flush requests");
     if ($value$plusargs("cache_full_count=%d", cache_full_count))
       $display("full-cache check at a fill count of %0d", cache_full_count);
+    if ($value$plusargs("descriptor_full_count=%d", descriptor_full_count))
+      $display("full descriptor FIFO check at a fill count of %0d", descriptor_full_count);
     sram_checking = 1'b1;
 `endif
     if ($value$plusargs("sram_reset_cycle=%d", sram_reset_cycle))
