@@ -18,13 +18,12 @@ module pulse_sync (
     else if (src_pulse) toggle <= ~toggle;
   end
 
-  sync_bit u_sync (.clk(dst_clk), .rst(dst_rst), .d(toggle), .q(toggle_sync));
+  // The destination follows the toggle through its own reset, so that a
+  // toggle made before the release never shows as a pulse after it.
+  sync_bit u_sync (.clk(dst_clk), .rst(1'b0), .d(toggle), .q(toggle_sync));
 
-  always_ff @(posedge dst_clk) begin
-    if (dst_rst) toggle_seen <= 1'b0;
-    else toggle_seen <= toggle_sync;
-  end
+  always_ff @(posedge dst_clk) toggle_seen <= toggle_sync;
 
-  assign dst_pulse = toggle_sync ^ toggle_seen;
+  assign dst_pulse = !dst_rst && (toggle_sync ^ toggle_seen);
 
 endmodule
