@@ -969,8 +969,8 @@ On ``sram_reset_ramp_exact`` with the release 1.4 RTL, the first failed on
 the seventeen requests rising while the flag was still set, and on the
 edge count, the second on the flag falling without the requests, and
 ``+cache_full_count=15`` failed on the first write into cache 0 at a fill
-of 15. A case of 200 one-sample gates played with the repeat bit failed
-with ``+descriptor_full_count=15`` on a push at a fill of 15, and passes
+of 15. ``one_sample_gates_repeat`` failed with
+``+descriptor_full_count=15`` on a push at a fill of 15, and passes
 without it. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
 the core applies the reset, so there ``reset_sram`` and
 ``sram_reset_ramp_exact`` failed on the edge count.

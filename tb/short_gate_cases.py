@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write short_gates_run.case and one_sample_gates.case."""
+"""Write short_gates_run.case, one_sample_gates.case and one_sample_gates_repeat.case."""
 import argparse
 import os
 
@@ -52,6 +52,28 @@ def main():
                 "samples from the frame start, nothing underruns, and the sequence",
                 "ends after entry 199 with DSP_STATUS idle."],
                [1], [0] * 200, 400)
+
+    # With the repeat bit the walk goes on into the next pass while the
+    # descriptor FIFO is full, so this case pushes at the FIFO's highest fill.
+    entries = [0] * 200
+    starts = [0, 400, 800]
+    lines = ["# written by tb/short_gate_cases.py"] + ["# " + line for line in
+             ["One gate of one sample without segments, played by 200 sequence",
+              "entries with the repeat bit, three passes started 400 samples apart.",
+              "Each pass sets the gate-active flag for exactly 200 samples, nothing",
+              "underruns, and after the third pass the controller is armed again."]]
+    lines += ["length 1200", "", "gate 0 1"]
+    for index, gate in enumerate(entries):
+        lines.append(f"sequence {index} {gate}" + (" last" if index == len(entries) - 1 else ""))
+    lines += ["arm repeat", ""]
+    for start in starts:
+        lines += [f"at {start} start", f"at {start} expect active {len(entries)}"]
+    lines += [f"at 1100 read 0x{UNDERRUN:05x} 0 mask 0xffff",
+              f"at 1100 read 0x{ERRORS:05x} 0 mask 0x10",
+              f"at 1100 read 0x{DSP_STATUS:05x} 1 mask 0x1f",
+              f"at 1100 read 0x{FRAMES_STARTED:05x} 3"]
+    with open(os.path.join(args.out, "one_sample_gates_repeat.case"), "w") as out:
+        out.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
