@@ -1157,6 +1157,9 @@ Case                        What it checks
                             ``tb/short_gate_cases.py``, as the next)
 ``one_sample_gates``        200 entries of one 1-sample gate without segments: the gate
                             active for exactly 200 samples, no underrun
+``one_sample_gates_repeat`` the same 200 entries with the repeat bit, three passes: each
+                            active for exactly 200 samples, no underrun, armed again
+                            after the third, the descriptor FIFO filled to 15
 ==========================  ==============================================================
 
 ``arm_during_play`` and ``repeat_disarm`` failed, as they should, on a copy of
