@@ -1104,63 +1104,63 @@ cases measure the ramp at the link receivers with the check above. Every referen
 with the lost flag, a refused re-arm just after the reference returns, and no
 re-arm before the good time.
 
-==========================  ==============================================================
-Case                        What it checks
-==========================  ==============================================================
-``reference_stop``          ramp after a stopped reference, zero at 988 ns, STATUS frame
-                            lost, a start trigger refused and counted in TRIGGER_REFUSED
-``reference_chatter``       the same for a chattering input (913 ns)
-``reference_5mhz``          the same for a 5 MHz reference, caught by the period check
-``reference_11mhz``         11 MHz, inside the period limits, outputs cut at the PLL lock loss
-                            1.6 µs after the last good edge, or a ramp when the period check
-                            catches the period of the switch
-``reference_flap``          ramp after the first of several stops, restores and chatter
-``ramp_abort``              ramp after an ABORT write, frame not lost, DSP_STATUS ramp
-                            active, a new arm and start play normally
-``ramp_underrun``           a disarm during play, the even tones underrun at their second
-                            segment and hold zero, the odd tones ramp, UNDERRUN 0x5555,
-                            the gate ended at zero, a new arm and start play normally,
-                            every sample compared
-``repeat_disarm``           a repeating sequence disarmed in its second pass: underrun,
-                            ramp, the sequence ends at zero with no further pass, an arm
-                            during play refused, the next start refused, and after an arm
-                            the sequence plays from entry 0; every sample compared,
-                            ARM_REFUSED, FRAMES_STARTED, TRIGGER_REFUSED, UNDERRUN
-``repeat_abort``            a repeating sequence aborted with the next pass already
-                            prepared: the ramp's zero flushes the caches and the
-                            descriptor FIFO, the next start is refused, and after an arm
-                            the frame plays from entry 0 as the model
-``arm_during_play``         eight ARM writes with bit 0 set while armed, playing or
-                            waiting, at several points of a gate, a segment and a wait,
-                            each refused and counted in ARM_REFUSED; the arm after a
-                            sequence without repeat is taken; a repeat pass armed
-                            before a refused arm plays unchanged; every sample compared
-``sram_reset_ramp_exact``   sram held in reset while sixteen tones play segments
-                            staggered by two samples: the fitted ramp, the tones whose
-                            next segment is due before the zero underrun there,
-                            UNDERRUN read as the model, the lost flag falling at the
-                            re-arm, every sample compared
-``sram_reset_steps``        six rounds of sixteen tones whose first segments end two
-                            samples apart from sample 306, sram reset at 301 with the
-                            request forced one sram cycle later each round: dsp sees
-                            the resets in dsp cycles 1, 2, 0, 0, 1 and 2, the tones
-                            due before the zero underrun, UNDERRUN read as the model
-                            in every round, every sample compared (written by
-                            ``tb/reset_step_cases.py``)
-``gate_too_short``          commits of a 1-sample and a 2-sample gate with segments refused,
-                            DIR_STATUS, old entries kept and played, a 1-sample gate
-                            without segments played, no underrun
-``short_gates_run``         400 sequence entries without waits over gates of 2, 1 and 1
-                            samples without segments: the gate active for exactly 534
-                            samples, UNDERRUN 0, ERRORS bit 4 clear, DSP_STATUS idle after
-                            entry 399, every sample compared (written by
-                            ``tb/short_gate_cases.py``, as the next)
-``one_sample_gates``        200 entries of one 1-sample gate without segments: the gate
-                            active for exactly 200 samples, no underrun
-``one_sample_gates_repeat`` the same 200 entries with the repeat bit, three passes: each
-                            active for exactly 200 samples, no underrun, armed again
-                            after the third, the descriptor FIFO filled to 15
-==========================  ==============================================================
+============================  ==============================================================
+Case                          What it checks
+============================  ==============================================================
+``reference_stop``            ramp after a stopped reference, zero at 988 ns, STATUS frame
+                              lost, a start trigger refused and counted in TRIGGER_REFUSED
+``reference_chatter``         the same for a chattering input (913 ns)
+``reference_5mhz``            the same for a 5 MHz reference, caught by the period check
+``reference_11mhz``           11 MHz, inside the period limits, outputs cut at the PLL lock loss
+                              1.6 µs after the last good edge, or a ramp when the period check
+                              catches the period of the switch
+``reference_flap``            ramp after the first of several stops, restores and chatter
+``ramp_abort``                ramp after an ABORT write, frame not lost, DSP_STATUS ramp
+                              active, a new arm and start play normally
+``ramp_underrun``             a disarm during play, the even tones underrun at their second
+                              segment and hold zero, the odd tones ramp, UNDERRUN 0x5555,
+                              the gate ended at zero, a new arm and start play normally,
+                              every sample compared
+``repeat_disarm``             a repeating sequence disarmed in its second pass: underrun,
+                              ramp, the sequence ends at zero with no further pass, an arm
+                              during play refused, the next start refused, and after an arm
+                              the sequence plays from entry 0; every sample compared,
+                              ARM_REFUSED, FRAMES_STARTED, TRIGGER_REFUSED, UNDERRUN
+``repeat_abort``              a repeating sequence aborted with the next pass already
+                              prepared: the ramp's zero flushes the caches and the
+                              descriptor FIFO, the next start is refused, and after an arm
+                              the frame plays from entry 0 as the model
+``arm_during_play``           eight ARM writes with bit 0 set while armed, playing or
+                              waiting, at several points of a gate, a segment and a wait,
+                              each refused and counted in ARM_REFUSED; the arm after a
+                              sequence without repeat is taken; a repeat pass armed
+                              before a refused arm plays unchanged; every sample compared
+``sram_reset_ramp_exact``     sram held in reset while sixteen tones play segments
+                              staggered by two samples: the fitted ramp, the tones whose
+                              next segment is due before the zero underrun there,
+                              UNDERRUN read as the model, the lost flag falling at the
+                              re-arm, every sample compared
+``sram_reset_steps``          six rounds of sixteen tones whose first segments end two
+                              samples apart from sample 306, sram reset at 301 with the
+                              request forced one sram cycle later each round: dsp sees
+                              the resets in dsp cycles 1, 2, 0, 0, 1 and 2, the tones
+                              due before the zero underrun, UNDERRUN read as the model
+                              in every round, every sample compared (written by
+                              ``tb/reset_step_cases.py``)
+``gate_too_short``            commits of a 1-sample and a 2-sample gate with segments refused,
+                              DIR_STATUS, old entries kept and played, a 1-sample gate
+                              without segments played, no underrun
+``short_gates_run``           400 sequence entries without waits over gates of 2, 1 and 1
+                              samples without segments: the gate active for exactly 534
+                              samples, UNDERRUN 0, ERRORS bit 4 clear, DSP_STATUS idle after
+                              entry 399, every sample compared (written by
+                              ``tb/short_gate_cases.py``, as the next)
+``one_sample_gates``          200 entries of one 1-sample gate without segments: the gate
+                              active for exactly 200 samples, no underrun
+``one_sample_gates_repeat``   the same 200 entries with the repeat bit, three passes: each
+                              active for exactly 200 samples, no underrun, armed again
+                              after the third, the descriptor FIFO filled to 15
+============================  ==============================================================
 
 ``arm_during_play`` and ``repeat_disarm`` failed, as they should, on a copy of
 the prefetcher that takes every arm: the first from sample 300 on, where the
