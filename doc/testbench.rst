@@ -954,16 +954,16 @@ At the end the log gives the resets seen aligned and misaligned and the
 writes into full caches, and a case with an sram reset fails when the ready
 flag never fell. Four plusargs give the checks a bad input:
 
-===========================  ===============================================
-Plusarg                      Effect
-===========================  ===============================================
-``+sram_check_skew=1``       the ready flag is taken a cycle late
-``+sram_check_skew=-1``      the flush requests are taken a cycle late
-``+cache_full_count=N``      a cache write at a fill count of N counts as
-                             full
-``+descriptor_full_count=N`` a descriptor push at a fill count of N counts
-                             as full
-===========================  ===============================================
+==============================  ===============================================
+Plusarg                         Effect
+==============================  ===============================================
+``+sram_check_skew=1``          the ready flag is taken a cycle late
+``+sram_check_skew=-1``         the flush requests are taken a cycle late
+``+cache_full_count=N``         a cache write at a fill count of N counts as
+                                full
+``+descriptor_full_count=N``    a descriptor push at a fill count of N counts
+                                as full
+==============================  ===============================================
 
 On ``sram_reset_ramp_exact`` with the release 1.4 RTL, the first failed on
 the seventeen requests rising while the flag was still set, and on the
