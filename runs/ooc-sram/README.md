@@ -433,3 +433,29 @@ Seed 3 misses rx_clk in the host port's receive MAC, from `verdict` into
 the reset of one `rx_events` flip-flop that the placer put 65 rows away
 (4.84 ns of routing to (34,80)), a path that this change does not touch.
 Seeds 2 and 4 were not run, and these two runs are not a release record.
+
+## Pipelined gate walk (release 1.5)
+
+The walk now reads the sequence list and the gate durations as a pipeline
+and pushes gates without segments as they are decided, with a reservation
+per stage in the descriptor FIFO ("Design specification", section
+"Prefetching and play"). Same make file, seeds 1 and 2 side by side, on the
+RTL of commit 7a3bbea:
+
+    make -f flow/ooc/sram.mk BUILD=<folder>-sN OOC_SRAM_SEED=N ooc-sram
+
+The first version drove the FIFO's write enable from a LUT (`latch_end ||
+fast_push`) and seed 2 missed at 148.57 MHz on that path (run 32 record in
+`runs/pnr-history/32-walk-pipeline/`). With the push as a flop of its own:
+
+| Clock | Target (MHz) | Seed 1, release 1.4 | Seed 1 | Seed 2, release 1.4 | Seed 2 |
+|---|---:|---:|---:|---:|---:|
+| sram | 160 | 165.34 | 182.4 | 169.00 | 174.8 |
+| dsp | 120 | 149.72 | 157.6 | 151.45 | 155.9 |
+| ctl | 67 | 226.86 | 217.2 | 226.24 | 215.1 |
+
+Seed 1 is limited by the walk's own room compare into the issue and the
+entry counter (1.98 ns logic, 3.51 ns routing), seed 2 by the flush through
+the read grant into the arbiter's last stage, as in release 1.4. The
+subsystem takes 4,809 TRELLIS_COMB, 8,957 FF, 87 TRELLIS_RAMW and 29 DP16KD
+on seed 2 (the duration table's segment bit fits the existing block RAM).
