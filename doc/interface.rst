@@ -540,7 +540,7 @@ must not depend on either.
        arms.
    * - Rewrite of a sequence entry or directory entry already latched
      - Changes the first pass that the prefetcher latches after the write.
-       The prefetcher runs ahead of play by up to 16 gates (the depth of the
+       The prefetcher runs ahead of play by up to 512 gates (the depth of the
        descriptor FIFO), across pass boundaries when the repeat bit is set,
        so which later pass first plays the rewrite is free. A host that
        needs it in a known pass writes ARM with bit 0 clear and arms again.

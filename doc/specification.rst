@@ -538,13 +538,22 @@ Prefetching and play
 The prefetcher on sram is the only reader of the directory and the sequence
 list. It reads the sequence entries and their gate durations as a pipeline,
 one entry per sram cycle, and passes one descriptor per gate to dsp through
-the descriptor FIFO (16 descriptors). A gate without segments is passed on as
-soon as its duration is read, so runs of one-sample gates play back to back.
-A gate with segments stops the pipeline: its sixteen tone entries are
-latched, its descriptor is passed on and its segments are fetched before the
-walk goes on with the next entry. A host write to an entry that is already
+the descriptor FIFO, which holds 512 descriptors in block RAM. A gate without
+segments is passed on as soon as its duration is read, so runs of one-sample
+gates play back to back. A gate with segments stops the pipeline: its
+sixteen tone entries are latched, its descriptor is passed on and its
+segments are fetched before the walk goes on with the next entry. The walk
+pauses while a host read or command waits for the tables and gives them up
+once its pipeline is empty. A host write to an entry that is already
 latched changes the first pass latched after it ("Controller interface",
 "Where requests meet").
+
+The walk goes on past a gate with segments once all its segments are
+fetched, which is at the latest when no tone has more than 16 segments
+left to play (a cache's depth), and from there it runs up to 511 gates ahead of play. The
+next gate with segments is therefore latched, and its first segments
+fetched, while the gates before it play. A run of short gates without
+segments ahead of it leaves that fetch one sample per gate, up to 511.
 
 .. list-table::
    :header-rows: 1
@@ -587,11 +596,17 @@ Arming and the start trigger
 
 An arm write (ARM with bit 0 set) flushes every cache and the descriptor FIFO
 and restarts the prefetcher at entry 0. The prefetcher arms the pass on sram
-once the first descriptor is in the descriptor FIFO and every tone is ready.
-A tone is ready when its fetch for the gate is done, no burst of it is in
-flight and it holds no credit, so that every burst has landed in its cache
-and been counted there, or when its returned run flag is set and its
-arbiter's fill is 16 (section "SRAM and prefetch").
+once the first gate of the pass that has segments is latched and every tone
+is ready for it. A tone is ready when its fetch for the gate is done, no
+burst of it is in flight and it holds no credit, so that every burst has
+landed in its cache and been counted there, or when its returned run flag
+is set and its arbiter's fill is 16 (section "SRAM and prefetch"). The gates
+without segments before it are in the descriptor FIFO by then. A pass
+without a gate with segments is armed once its last gate is latched, and a
+pass whose gates without segments fill the descriptor FIFO before one with
+segments is reached is armed then. So a pass that begins with a short gate
+without segments does not start before the caches of the gate after it are
+filled.
 
 Whether a start trigger is accepted is decided on dsp. The gate sequencer
 registers ``start_ready`` in every dsp cycle from three conditions:
@@ -857,7 +872,7 @@ reached it. The descriptor FIFO's reader-flush flag and its fill reach the
 prefetcher without the return stages. The fill is registered there and
 counted together with every entry in the walk pipeline and every push that
 the fill does not show yet, and the walk reads a new entry only while that
-sum is below 15, so the FIFO never overflows.
+sum is below 511, so the FIFO never overflows.
 
 Credits and the arbiter's fill
 ------------------------------

@@ -742,8 +742,8 @@ module tb_top;
   // on the third sram edge after the core applies the reset, the same edge on
   // which the sixteen caches and the descriptor FIFO raise their flush request
   // (writer_request), and no request may rise earlier while the core is in
-  // reset. A cache and the descriptor FIFO must never be written while
-  // their fill count is 16. The values after each rising edge are taken at
+  // reset. A cache must never be written while its fill count is 16, nor
+  // the descriptor FIFO at its depth of 512. The values after each rising edge are taken at
   // the falling edge. +sram_check_skew=1 takes the ready flag a cycle late and
   // -1 the requests, and +cache_full_count=N and +descriptor_full_count=N
   // move the full counts, so that each check can be seen to fail.
@@ -751,7 +751,7 @@ module tb_top;
 
   int  sram_check_skew = 0;
   int  cache_full_count = 16;
-  int  descriptor_full_count = 16;
+  int  descriptor_full_count = 2 ** amber_pkg::DESCRIPTOR_BITS;
   bit  sram_checking = 1'b0;
   int  sram_resets_aligned = 0;
   int  sram_alignment_errors = 0;

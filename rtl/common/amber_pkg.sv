@@ -5,6 +5,7 @@ package amber_pkg;
   localparam int IONS = 8;
   localparam int LINKS = 4;
   localparam int GATES = 256;
+  localparam int DESCRIPTOR_BITS = 9;
   localparam int SEQUENCE_ENTRIES = 1024;
   localparam int CACHE_SEGMENTS = 16;
   localparam int CAPTURE_DEPTH = 2048;

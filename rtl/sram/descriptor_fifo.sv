@@ -8,7 +8,7 @@ module descriptor_fifo
   input  logic        push,
   input  descriptor_t push_data,
   output logic        ready,
-  output logic [4:0]  fill,
+  output logic [DESCRIPTOR_BITS:0] fill,
   output logic        run,
   output logic        reader_flush,
 
@@ -21,7 +21,6 @@ module descriptor_fifo
   input  logic        desc_pop
 );
 
-  localparam int DEPTH_BITS = 4;
 
   // The reset and the flush land here on the same edge as at the caches. The
   // push is not delayed, because it follows a restart by at least ten cycles.
@@ -38,9 +37,9 @@ module descriptor_fifo
 
   async_fifo #(
     .WIDTH($bits(descriptor_t)),
-    .DEPTH_BITS(DEPTH_BITS),
+    .DEPTH_BITS(DESCRIPTOR_BITS),
     .WORDS(1),
-    .BLOCK_RAM(1'b0)
+    .BLOCK_RAM(1'b1)
   ) u_fifo (
     .wr_clk(sram_clk),
     .wr_rst(reset_landed),

@@ -40,7 +40,8 @@ module prefetcher
   input  logic [31:0]                            tone_entry,
 
   input  logic                                   desc_ready,
-  input  logic [4:0]                             desc_fill,
+  input  logic [DESCRIPTOR_BITS:0]               desc_fill,
+  input  logic                                   tables_wanted,
   output logic                                   desc_push,
   output descriptor_t                            desc_data,
 
@@ -69,7 +70,7 @@ module prefetcher
 
   localparam int ELAPSED_BITS = GATE_DURATION_BITS + 1;
 
-  localparam int DESCRIPTORS = 16;
+  localparam int DESCRIPTORS = 2 ** DESCRIPTOR_BITS;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -179,8 +180,7 @@ module prefetcher
   logic [9:0] issue_entry;
   logic issue_stopped;
   logic issue;
-  logic refilling;
-  logic [4:0] reserved;
+  logic [DESCRIPTOR_BITS:0] reserved;
   logic room;
   logic [2:0] read_valid;
   logic [9:0] read_entry [3];
@@ -201,34 +201,37 @@ module prefetcher
   logic fast;
   logic fast_push;
   logic fast_first;
+  logic fast_end;
+  logic walk_full;
   logic [GATE_DURATION_BITS+3:0] fast_fields;
 
   assign slow = lookup_valid[2] && gate_segments;
   assign fast = lookup_valid[2] && !gate_segments;
   assign last_back = read_valid[2] && sequence_entry[11] && !slow;
 
-  logic [4:0] fill_seen;
+  logic [DESCRIPTOR_BITS:0] fill_seen;
   logic push_seen;
+  logic yield;
 
   always_ff @(posedge clk) begin
     fill_seen <= desc_fill;
     push_seen <= desc_push;
+    yield <= tables_wanted;
   end
 
   // Reservations are counted a cycle late, so the walk stops one short of the
-  // depth. A push is counted twice until the fill holds it. The walk starts
-  // again only with four places free, so that the tables go back to the host
-  // between refills of a run of short gates.
+  // depth. A push is counted twice until the fill holds it. The walk also
+  // stops while a host read or command waits for the tables, and lets them
+  // go once its pipeline is empty.
   always_ff @(posedge clk) begin
-    reserved <= fill_seen + 5'(push_seen) + 5'(read_valid[0]) + 5'(read_valid[1]) + 5'(read_valid[2])
-                + 5'(record_valid) + 5'(lookup_valid[0]) + 5'(lookup_valid[1])
-                + 5'(lookup_valid[2]) + 5'(fast_push);
-    if (rst || restart) refilling <= 1'b1;
-    else if (reserved >= 5'(DESCRIPTORS - 1)) refilling <= 1'b0;
-    else if (reserved <= 5'(DESCRIPTORS - 5)) refilling <= 1'b1;
+    reserved <= fill_seen + (DESCRIPTOR_BITS + 1)'(push_seen) + (DESCRIPTOR_BITS + 1)'(read_valid[0])
+                + (DESCRIPTOR_BITS + 1)'(read_valid[1]) + (DESCRIPTOR_BITS + 1)'(read_valid[2])
+                + (DESCRIPTOR_BITS + 1)'(record_valid) + (DESCRIPTOR_BITS + 1)'(lookup_valid[0])
+                + (DESCRIPTOR_BITS + 1)'(lookup_valid[1]) + (DESCRIPTOR_BITS + 1)'(lookup_valid[2])
+                + (DESCRIPTOR_BITS + 1)'(fast_push);
   end
 
-  assign room = desc_room && refilling && reserved < 5'(DESCRIPTORS - 1);
+  assign room = desc_room && !yield && reserved < (DESCRIPTOR_BITS + 1)'(DESCRIPTORS - 1);
   assign issue = state == WALK && latch_grant && room && !issue_stopped && !last_back && !slow
                  && !restart;
 
@@ -289,6 +292,9 @@ module prefetcher
   always_ff @(posedge clk) begin
     fast_push <= !rst && !restart && fast;
     fast_first <= !rst && !restart && fast && pass_start;
+    fast_end <= !rst && !restart && fast && lookup_last[2];
+    walk_full <= !rst && !restart && state == WALK
+                 && reserved >= (DESCRIPTOR_BITS + 1)'(DESCRIPTORS - 1);
     fast_fields <= {duration, lookup_wait[2], lookup_trigger[2], lookup_last[2]};
     desc_push <= !rst && !restart && ((state == LATCH && step == 5'd18) || fast);
   end
@@ -593,14 +599,17 @@ module prefetcher
     end
   end
 
-  // armed: a pass is ready once its first gate is latched and every cache is
-  // full or holds every segment latched for its tone, counted by the cache.
+  // Armed: a pass is ready once its first gate with segments is latched and
+  // every cache is full or holds every segment latched for its tone, counted
+  // by the cache. A pass without such a gate is ready at its last gate, and
+  // one whose gates without segments fill the descriptor FIFO is ready then.
   // The tone flags and the fetch state are taken a cycle late together, so
   // the flags of the gate before never count once the next one is latched.
   logic [TONES-1:0] tone_ready;
   logic fetch_seen;
-  logic [4:0] passes_ready;
-  logic [4:0] passes_started;
+  logic [DESCRIPTOR_BITS:0] passes_ready;
+  logic [DESCRIPTOR_BITS:0] passes_started;
+  logic pass_done;
   logic playing_before;
 
   for (genvar t = 0; t < TONES; t++) begin : g_ready
@@ -614,19 +623,20 @@ module prefetcher
     fetch_seen <= state == FETCH;
   end
 
+  assign pass_done = (pass_pending && fetch_seen && &tone_ready)
+                     || ((pass_pending || fast_first) && (fast_end || walk_full));
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       pass_pending <= 1'b0;
       passes_ready <= '0;
       passes_started <= '0;
     end else begin
-      // A gate without segments leaves every tone ready as it is pushed.
-      if (latch_end && pass_start) pass_pending <= 1'b1;
-      else if (pass_pending && fetch_seen && &tone_ready) begin
+      if (pass_done) begin
         pass_pending <= 1'b0;
         passes_ready <= passes_ready + 1'b1;
-      end else if (fast_first) begin
-        passes_ready <= passes_ready + 1'b1;
+      end else if ((latch_end && pass_start) || fast_first) begin
+        pass_pending <= 1'b1;
       end
       if (playing && !playing_before && passes_ready != passes_started)
         passes_started <= passes_started + 1'b1;

@@ -30,7 +30,7 @@ module sram_core
   output logic                          armed,
 
   input  logic                          desc_ready,
-  input  logic [4:0]                    desc_fill,
+  input  logic [DESCRIPTOR_BITS:0]      desc_fill,
   output logic                          desc_push,
   output descriptor_t                   desc_data,
 
@@ -255,6 +255,10 @@ module sram_core
     end
   end
 
+  logic tables_wanted;
+
+  assign tables_wanted = read_wanted || exec_wanted;
+
   // The prefetcher's request comes from the descriptor FIFO's room through
   // its gate walk, so it is registered before it reaches the owner. The grant
   // needs the registered request too, so the tables stay owned in every cycle
@@ -399,6 +403,7 @@ module sram_core
     .tone_entry(tone_entry),
     .desc_ready(desc_ready),
     .desc_fill(desc_fill),
+    .tables_wanted(tables_wanted),
     .desc_push(desc_push),
     .desc_data(desc_data),
     .cache_run(cache_run),

@@ -60,7 +60,7 @@ module sram_subsystem
   logic cache_reset;
   logic cache_flush;
   logic desc_ready;
-  logic [4:0] desc_fill;
+  logic [DESCRIPTOR_BITS:0] desc_fill;
   /* verilator lint_off UNUSEDSIGNAL */
   logic desc_run;
   /* verilator lint_on UNUSEDSIGNAL */
