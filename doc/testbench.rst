@@ -948,7 +948,8 @@ falling edge that follows:
 * No cache may be written (``mem_write`` of its FIFO) while its fill count
   (``wr_count``) is 16. Within a segment the count can only fall, so this is
   the same as a word 0 written into a full cache. The same holds for the
-  descriptor FIFO, which a run of short gates fills.
+  descriptor FIFO at its depth of 512, which a run of short gates with the
+  repeat bit fills.
 
 At the end the log gives the resets seen aligned and misaligned and the
 writes into full caches, and a case with an sram reset fails when the ready
@@ -970,7 +971,7 @@ the seventeen requests rising while the flag was still set, and on the
 edge count, the second on the flag falling without the requests, and
 ``+cache_full_count=15`` failed on the first write into cache 0 at a fill
 of 15. ``one_sample_gates_repeat`` failed with
-``+descriptor_full_count=15`` on a push at a fill of 15, and passes
+``+descriptor_full_count=511`` on a push at a fill of 511, and passes
 without it. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
 the core applies the reset, so there ``reset_sram`` and
 ``sram_reset_ramp_exact`` failed on the edge count.
@@ -1159,7 +1160,7 @@ Case                          What it checks
                               active for exactly 200 samples, no underrun
 ``one_sample_gates_repeat``   the same 200 entries with the repeat bit, three passes: each
                               active for exactly 200 samples, no underrun, armed again
-                              after the third, the descriptor FIFO filled to 15
+                              after the third, the descriptor FIFO filled to its depth
 ============================  ==============================================================
 
 ``arm_during_play`` and ``repeat_disarm`` failed, as they should, on a copy of
