@@ -382,7 +382,8 @@ Address                    Name               Access  Reset       Fields
 =========================  =================  ======  ==========  ==============================
 
 DSP_STATUS bit 0 (armed) is the gate sequencer's start flag. It is set while
-the pass is armed on sram, the first descriptor is at the descriptor FIFO's
+the pass is armed on sram (its first gate with segments latched and that
+gate's caches filled), the first descriptor is at the descriptor FIFO's
 reader and every tone that the first gate plays shows a segment at its
 cache's reader, and a start trigger is accepted only while it is set. It
 rises a few dsp cycles after PREFETCH_STATUS bit 0, the sram side's armed
