@@ -382,7 +382,8 @@ Address                    Name               Access  Reset       Fields
 =========================  =================  ======  ==========  ==============================
 
 DSP_STATUS bit 0 (armed) is the gate sequencer's start flag. It is set while
-the pass is armed on sram, the first descriptor is at the descriptor FIFO's
+the pass is armed on sram (its first gate with segments latched and that
+gate's caches filled), the first descriptor is at the descriptor FIFO's
 reader and every tone that the first gate plays shows a segment at its
 cache's reader, and a start trigger is accepted only while it is set. It
 rises a few dsp cycles after PREFETCH_STATUS bit 0, the sram side's armed
@@ -540,7 +541,7 @@ must not depend on either.
        arms.
    * - Rewrite of a sequence entry or directory entry already latched
      - Changes the first pass that the prefetcher latches after the write.
-       The prefetcher runs ahead of play by up to 16 gates (the depth of the
+       The prefetcher runs ahead of play by up to 512 gates (the depth of the
        descriptor FIFO), across pass boundaries when the repeat bit is set,
        so which later pass first plays the rewrite is free. A host that
        needs it in a known pass writes ARM with bit 0 clear and arms again.
