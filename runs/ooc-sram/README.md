@@ -459,3 +459,22 @@ entry counter (1.98 ns logic, 3.51 ns routing), seed 2 by the flush through
 the read grant into the arbiter's last stage, as in release 1.4. The
 subsystem takes 4,809 TRELLIS_COMB, 8,957 FF, 87 TRELLIS_RAMW and 29 DP16KD
 on seed 2 (the duration table's segment bit fits the existing block RAM).
+
+The descriptor FIFO then moved to block RAM with 512 entries, the walk
+learned to yield the tables to host reads and commands, and the arm waits
+for the pass's first gate with segments (commit 8c060d2). Same make file and
+seeds:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---:|---:|---:|
+| sram | 160 | 176.7 | 178.0 |
+| dsp | 120 | 152.8 | 147.9 |
+| ctl | 67 | 234.0 | 231.5 |
+
+Seed 1 is limited on sram by the walk's room compare into the entry
+counter again (2.02 ns logic, 3.64 ns routing), seed 2 by the command
+FIFO's block RAM output into its register. On dsp both seeds are limited by
+a cache reader's decoded write pointer into its read pointer enable, a path
+the change does not touch. The subsystem now takes 4,500 TRELLIS_COMB,
+8,777 FF, 24 TRELLIS_RAMW and 36 DP16KD: the descriptor FIFO's 63
+distributed RAM cells became seven block RAMs.
