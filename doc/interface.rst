@@ -383,12 +383,13 @@ Address                    Name               Access  Reset       Fields
 
 DSP_STATUS bit 0 (armed) is the gate sequencer's start flag. It is set while
 the pass is armed on sram (its first gate with segments latched and that
-gate's caches filled), the first descriptor is at the descriptor FIFO's
-reader and every tone that the first gate plays shows a segment at its
-cache's reader, and a start trigger is accepted only while it is set. It
-rises a few dsp cycles after PREFETCH_STATUS bit 0, the sram side's armed
-flag, and at most 100 ns after the last burst of the pass is written
-("Design specification", section "Arming and the start trigger"). STATUS
+gate's caches filled, or its last gate latched if it has none), the first
+descriptor is at the descriptor FIFO's reader and every tone that the
+first gate plays shows a segment at its cache's reader, and a start
+trigger is accepted only while it is set. It rises a few dsp cycles after
+PREFETCH_STATUS bit 0, the sram side's armed flag, and for a pass armed by
+its gate with segments at most 100 ns after the last burst of that gate is
+written ("Design specification", section "Arming and the start trigger"). STATUS
 bit 8 of block 0 shows the same flag.
 
 Every block 2 register returns to its reset value with a dsp reset, and the

@@ -530,7 +530,8 @@ Bits       Field
 31:12      zero
 =========  =====================================================
 
-The start trigger starts entry 0, whose wait bit is ignored.
+The start trigger starts entry 0, whose wait bit is ignored. A list without
+a last bit runs from entry 1023 on to entry 0 as one endless pass.
 
 Prefetching and play
 --------------------
@@ -542,18 +543,23 @@ the descriptor FIFO, which holds 512 descriptors in block RAM. A gate without
 segments is passed on as soon as its duration is read, so runs of one-sample
 gates play back to back. A gate with segments stops the pipeline: its
 sixteen tone entries are latched, its descriptor is passed on and its
-segments are fetched before the walk goes on with the next entry. The walk
-pauses while a host read or command waits for the tables and gives them up
-once its pipeline is empty. A host write to an entry that is already
+segments are fetched before the walk goes on with the next entry. Once the
+walk holds the tables it reads at least 16 entries. It then pauses while a
+host read or command waits for the tables and gives them up once its
+pipeline is empty, and after each host read or command the walk has the
+next turn. A stream of host table writes (a directory commit takes about 20
+sram cycles) therefore leaves the walk at least 16 entries in every 50 sram
+cycles or so, against the one entry in four that one-sample gates need. A host write to an entry that is already
 latched changes the first pass latched after it ("Controller interface",
 "Where requests meet").
 
 The walk goes on past a gate with segments once all its segments are
 fetched, which is at the latest when no tone has more than 16 segments
-left to play (a cache's depth), and from there it runs up to 511 gates ahead of play. The
-next gate with segments is therefore latched, and its first segments
-fetched, while the gates before it play. A run of short gates without
-segments ahead of it leaves that fetch one sample per gate, up to 511.
+left to play (a cache's depth), and from there it runs up to 512 gates
+ahead of play. The next gate with segments is therefore latched, and its
+first segments fetched, while the gates before it play. A run of short
+gates without segments ahead of it leaves that fetch one sample per gate,
+up to 511.
 
 .. list-table::
    :header-rows: 1
@@ -872,7 +878,9 @@ reached it. The descriptor FIFO's reader-flush flag and its fill reach the
 prefetcher without the return stages. The fill is registered there and
 counted together with every entry in the walk pipeline and every push that
 the fill does not show yet, and the walk reads a new entry only while that
-sum is below 511, so the FIFO never overflows.
+sum is below 511. The sum is registered, so it misses the entry read in the
+cycle before, and FIFO and pipeline together reach at most 512, the FIFO's
+depth.
 
 Credits and the arbiter's fill
 ------------------------------

@@ -212,6 +212,8 @@ module prefetcher
   logic [DESCRIPTOR_BITS:0] fill_seen;
   logic push_seen;
   logic yield;
+  logic [4:0] turn_issues;
+  logic turn_over;
 
   always_ff @(posedge clk) begin
     fill_seen <= desc_fill;
@@ -220,9 +222,18 @@ module prefetcher
   end
 
   // Reservations are counted a cycle late, so the walk stops one short of the
-  // depth. A push is counted twice until the fill holds it. The walk also
-  // stops while a host read or command waits for the tables, and lets them
-  // go once its pipeline is empty.
+  // depth. A push is counted until the fill shows it. Once the walk holds
+  // the tables it reads at least 16 entries, and then stops while a host
+  // read or command waits for them and lets them go once its pipeline is
+  // empty. The owner gives the walk the next turn after each read or command,
+  // so host traffic takes at most about half the table cycles.
+  always_ff @(posedge clk) begin
+    if (!latch_grant) turn_issues <= '0;
+    else if (issue && !turn_issues[4]) turn_issues <= turn_issues + 1'b1;
+  end
+
+  assign turn_over = yield && turn_issues[4];
+
   always_ff @(posedge clk) begin
     reserved <= fill_seen + (DESCRIPTOR_BITS + 1)'(push_seen) + (DESCRIPTOR_BITS + 1)'(read_valid[0])
                 + (DESCRIPTOR_BITS + 1)'(read_valid[1]) + (DESCRIPTOR_BITS + 1)'(read_valid[2])
@@ -231,11 +242,11 @@ module prefetcher
                 + (DESCRIPTOR_BITS + 1)'(fast_push);
   end
 
-  assign room = desc_room && !yield && reserved < (DESCRIPTOR_BITS + 1)'(DESCRIPTORS - 1);
-  assign issue = state == WALK && latch_grant && room && !issue_stopped && !last_back && !slow
-                 && !restart;
+  assign room = desc_room && reserved < (DESCRIPTOR_BITS + 1)'(DESCRIPTORS - 1);
+  assign issue = state == WALK && latch_grant && room && !turn_over && !issue_stopped && !last_back
+                 && !slow && !restart;
 
-  assign latch_request = (state == WALK && ((room && !issue_stopped) || read_valid != '0
+  assign latch_request = (state == WALK && ((room && !turn_over && !issue_stopped) || read_valid != '0
                           || record_valid || lookup_valid != '0))
                          || state == LATCH;
 
@@ -653,7 +664,7 @@ module prefetcher
   always_ff @(posedge clk) begin
     if (rst) arm_locked <= 1'b0;
     else arm_locked <= (arm_taken && arm_run) || (restart && arm_seen && run_seen) || pass_start
-                       || pass_pending || passes_ready != passes_started || playing;
+                       || fast_first || pass_pending || passes_ready != passes_started || playing;
   end
 
 endmodule
