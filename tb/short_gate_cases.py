@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write short_gates_run.case, one_sample_gates.case and one_sample_gates_repeat.case."""
+"""Write the cases of short gates without segments, alone and between gates with segments."""
 import argparse
 import os
 
@@ -7,6 +7,13 @@ UNDERRUN = 0x20403
 DSP_STATUS = 0x20401
 FRAMES_STARTED = 0x20406
 ERRORS = 0x00005
+
+TONES = 16
+GATE_SAMPLES = 64
+SHORT_RUNS = [16, 48, 600]
+ARMED_CYCLES = [0, 3]
+REPEAT_SHORT = 40
+REPEAT_STARTS = [0, 300]
 
 
 def write_case(path, comment, gates, entries, tail):
@@ -25,6 +32,47 @@ def write_case(path, comment, gates, entries, tail):
               f"at {read_at} read 0x{ERRORS:05x} 0 mask 0x10",
               f"at {read_at} read 0x{DSP_STATUS:05x} 0 mask 0x1f",
               f"at {read_at} read 0x{FRAMES_STARTED:05x} 1"]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+# Gate 0 gives one 64-sample segment to every tone, gate 1 is one sample
+# without segments. Each tone has its own ftw, start phase and envelope, so
+# a segment played late or from the wrong tone shows in the samples.
+def gate_setup():
+    lines = []
+    for tone in range(TONES):
+        ftw = round((0.8 + 0.41 * tone) / 30.0 * 2 ** 48)
+        phase = 2246822519 * (tone + 3) % 2 ** 32
+        lines.append(f"tone {tone} ftw {ftw} phase {phase} sign {tone % 2}")
+    lines.append("update asap ftw")
+    for tone in range(TONES):
+        lines.append(f"segment {tone} {GATE_SAMPLES} {9000 + 700 * tone} {60 - 8 * tone} 0 0")
+    lines.append(f"gate 0 {GATE_SAMPLES} " + " ".join(f"{tone}:{tone}:1" for tone in range(TONES)))
+    lines.append("gate 1 1")
+    return lines
+
+
+def write_segment_case(path, comment, entries, starts=(0,), sim=None):
+    durations = {0: GATE_SAMPLES, 1: 1}
+    active = sum(durations[gate] for gate in entries)
+    repeat = len(starts) > 1
+    # the decision of a start after armed reads two registers first
+    read_at = starts[-1] + active + (300 if sim else 100)
+    lines = ["# written by tb/short_gate_cases.py"] + ["# " + line for line in comment]
+    if sim:
+        lines.append("# sim: " + sim)
+    lines += [f"length {read_at + 100}", ""]
+    lines += gate_setup()
+    for index, gate in enumerate(entries):
+        lines.append(f"sequence {index} {gate}" + (" last" if index == len(entries) - 1 else ""))
+    lines += ["arm repeat" if repeat else "arm", ""]
+    for start in starts:
+        lines += [f"at {start} start", f"at {start} expect active {active}"]
+    lines += [f"at {read_at} read 0x{UNDERRUN:05x} 0 mask 0xffff",
+              f"at {read_at} read 0x{ERRORS:05x} 0 mask 0x10",
+              f"at {read_at} read 0x{DSP_STATUS:05x} {1 if repeat else 0} mask 0x1f",
+              f"at {read_at} read 0x{FRAMES_STARTED:05x} {len(starts)}"]
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -74,6 +122,41 @@ def main():
               f"at 1100 read 0x{FRAMES_STARTED:05x} 3"]
     with open(os.path.join(args.out, "one_sample_gates_repeat.case"), "w") as out:
         out.write("\n".join(lines) + "\n")
+
+    # The second gate with segments must be latched and fetched while the
+    # short gates ahead of it play, also when they are more than the
+    # descriptor FIFO holds.
+    for count in SHORT_RUNS:
+        write_segment_case(
+            os.path.join(args.out, f"segments_after_short_gates_{count}.case"),
+            [f"Gate 0 with one segment on each of the sixteen tones, then {count} entries",
+             "of a one-sample gate without segments, then gate 0 again as the last",
+             f"entry. The gate-active flag is set for exactly {2 * GATE_SAMPLES + count} samples, every",
+             "sample equals the model and nothing underruns, so the second gate 0",
+             "was latched and its segments fetched while the short gates played."],
+            [0] + [1] * count + [0])
+
+    # Trigger 0 comes N dsp cycles after armed_dsp rises, so gate 0's caches
+    # must be full at the arm, not only the first gate's.
+    for cycles in ARMED_CYCLES:
+        write_segment_case(
+            os.path.join(args.out, f"first_gate_empty_armed_{cycles}.case"),
+            ["Entry 0 is a one-sample gate without segments and entry 1 gate 0 with",
+             "one segment on each of the sixteen tones. Trigger 0 rises",
+             f"{cycles} dsp cycles after armed_dsp, and the trigger must be taken, gate 0",
+             "must play from frame sample 1 equal to the model and nothing may",
+             "underrun, because the pass is armed only once gate 0's caches are full."],
+            [1, 0], sim=f"+start_after_armed={cycles}")
+
+    starts = REPEAT_STARTS
+    write_segment_case(
+        os.path.join(args.out, "segments_after_short_gates_repeat.case"),
+        [f"{REPEAT_SHORT} entries of a one-sample gate without segments, then gate 0 with one",
+         "segment on each of the sixteen tones as the last entry, with the repeat",
+         f"bit, two passes started {starts[1] - starts[0]} samples apart. Both passes play equal to the",
+         "model with no underrun, so the second pass too is armed only with gate",
+         "0's segments in the caches, and the controller is armed again after it."],
+        [1] * REPEAT_SHORT + [0], starts=starts)
 
 
 if __name__ == "__main__":
