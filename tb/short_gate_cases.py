@@ -13,7 +13,6 @@ GATE_SAMPLES = 64
 SHORT_RUNS = [16, 48, 600]
 ARMED_CYCLES = [0, 3]
 REPEAT_SHORT = 40
-REPEAT_STARTS = [0, 300]
 
 
 def write_case(path, comment, gates, entries, tail):
@@ -148,14 +147,20 @@ def main():
              "underrun, because the pass is armed only once gate 0's caches are full."],
             [1, 0], sim=f"+start_after_armed={cycles}")
 
-    starts = REPEAT_STARTS
+    # The second trigger is seen in the last sample of the first pass, the
+    # earliest that the model takes, so the second pass is started as soon
+    # as it can be.
+    active = REPEAT_SHORT + GATE_SAMPLES
+    starts = [0, active + 1]
     write_segment_case(
         os.path.join(args.out, "segments_after_short_gates_repeat.case"),
         [f"{REPEAT_SHORT} entries of a one-sample gate without segments, then gate 0 with one",
          "segment on each of the sixteen tones as the last entry, with the repeat",
-         f"bit, two passes started {starts[1] - starts[0]} samples apart. Both passes play equal to the",
-         "model with no underrun, so the second pass too is armed only with gate",
-         "0's segments in the caches, and the controller is armed again after it."],
+         f"bit. The first pass is active for {active} samples, and the second starts",
+         f"at sample {starts[1]} from a trigger seen in the last sample of the first.",
+         "Both play equal to the model with no underrun, so the second pass too",
+         "is armed only with gate 0's segments in the caches, and the controller",
+         "is armed again after it."],
         [1] * REPEAT_SHORT + [0], starts=starts)
 
 
