@@ -970,8 +970,9 @@ the seventeen requests rising while the flag was still set, and on the
 edge count, the second on the flag falling without the requests, and
 ``+cache_full_count=15`` failed on the first write into cache 0 at a fill
 of 15. ``one_sample_gates_repeat`` failed with
-``+descriptor_full_count=15`` on a push at a fill of 15, and passes
-without it. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
+``+descriptor_full_count=15`` on a push at a fill of 15, and with
+``+descriptor_full_count=511`` on pushes at a fill of 511, and passes
+without them. On the release 1.3 RTL the flag falls on edge k + 1, one edge after
 the core applies the reset, so there ``reset_sram`` and
 ``sram_reset_ramp_exact`` failed on the edge count.
 
@@ -1048,6 +1049,9 @@ accepted start as refused, with cache readers that show their segment 24
 dsp cycles late, it failed on TRIGGER_REFUSED, UNDERRUN and the samples.
 The runs on release 1.3 and on the release 1.4 pipeline are recorded in
 ``runs/trigger-armed/``.
+``first_gate_empty_armed_0`` and ``first_gate_empty_armed_3`` (see "Ramp
+and gate cases") take the plusarg as well, with a 1-sample gate without
+segments ahead of the first gate with segments.
 
 Latencies and monitor times
 ===========================
@@ -1104,63 +1108,76 @@ cases measure the ramp at the link receivers with the check above. Every referen
 with the lost flag, a refused re-arm just after the reference returns, and no
 re-arm before the good time.
 
-============================  ==============================================================
-Case                          What it checks
-============================  ==============================================================
-``reference_stop``            ramp after a stopped reference, zero at 988 ns, STATUS frame
-                              lost, a start trigger refused and counted in TRIGGER_REFUSED
-``reference_chatter``         the same for a chattering input (913 ns)
-``reference_5mhz``            the same for a 5 MHz reference, caught by the period check
-``reference_11mhz``           11 MHz, inside the period limits, outputs cut at the PLL lock loss
-                              1.6 µs after the last good edge, or a ramp when the period check
-                              catches the period of the switch
-``reference_flap``            ramp after the first of several stops, restores and chatter
-``ramp_abort``                ramp after an ABORT write, frame not lost, DSP_STATUS ramp
-                              active, a new arm and start play normally
-``ramp_underrun``             a disarm during play, the even tones underrun at their second
-                              segment and hold zero, the odd tones ramp, UNDERRUN 0x5555,
-                              the gate ended at zero, a new arm and start play normally,
-                              every sample compared
-``repeat_disarm``             a repeating sequence disarmed in its second pass: underrun,
-                              ramp, the sequence ends at zero with no further pass, an arm
-                              during play refused, the next start refused, and after an arm
-                              the sequence plays from entry 0; every sample compared,
-                              ARM_REFUSED, FRAMES_STARTED, TRIGGER_REFUSED, UNDERRUN
-``repeat_abort``              a repeating sequence aborted with the next pass already
-                              prepared: the ramp's zero flushes the caches and the
-                              descriptor FIFO, the next start is refused, and after an arm
-                              the frame plays from entry 0 as the model
-``arm_during_play``           eight ARM writes with bit 0 set while armed, playing or
-                              waiting, at several points of a gate, a segment and a wait,
-                              each refused and counted in ARM_REFUSED; the arm after a
-                              sequence without repeat is taken; a repeat pass armed
-                              before a refused arm plays unchanged; every sample compared
-``sram_reset_ramp_exact``     sram held in reset while sixteen tones play segments
-                              staggered by two samples: the fitted ramp, the tones whose
-                              next segment is due before the zero underrun there,
-                              UNDERRUN read as the model, the lost flag falling at the
-                              re-arm, every sample compared
-``sram_reset_steps``          six rounds of sixteen tones whose first segments end two
-                              samples apart from sample 306, sram reset at 301 with the
-                              request forced one sram cycle later each round: dsp sees
-                              the resets in dsp cycles 1, 2, 0, 0, 1 and 2, the tones
-                              due before the zero underrun, UNDERRUN read as the model
-                              in every round, every sample compared (written by
-                              ``tb/reset_step_cases.py``)
-``gate_too_short``            commits of a 1-sample and a 2-sample gate with segments refused,
-                              DIR_STATUS, old entries kept and played, a 1-sample gate
-                              without segments played, no underrun
-``short_gates_run``           400 sequence entries without waits over gates of 2, 1 and 1
-                              samples without segments: the gate active for exactly 534
-                              samples, UNDERRUN 0, ERRORS bit 4 clear, DSP_STATUS idle after
-                              entry 399, every sample compared (written by
-                              ``tb/short_gate_cases.py``, as the next)
-``one_sample_gates``          200 entries of one 1-sample gate without segments: the gate
-                              active for exactly 200 samples, no underrun
-``one_sample_gates_repeat``   the same 200 entries with the repeat bit, three passes: each
-                              active for exactly 200 samples, no underrun, armed again
-                              after the third, the descriptor FIFO filled to 15
-============================  ==============================================================
+=====================================  ==============================================================
+Case                                   What it checks
+=====================================  ==============================================================
+``reference_stop``                     ramp after a stopped reference, zero at 988 ns, STATUS frame
+                                       lost, a start trigger refused and counted in TRIGGER_REFUSED
+``reference_chatter``                  the same for a chattering input (913 ns)
+``reference_5mhz``                     the same for a 5 MHz reference, caught by the period check
+``reference_11mhz``                    11 MHz, inside the period limits, outputs cut at the PLL lock loss
+                                       1.6 µs after the last good edge, or a ramp when the period check
+                                       catches the period of the switch
+``reference_flap``                     ramp after the first of several stops, restores and chatter
+``ramp_abort``                         ramp after an ABORT write, frame not lost, DSP_STATUS ramp
+                                       active, a new arm and start play normally
+``ramp_underrun``                      a disarm during play, the even tones underrun at their second
+                                       segment and hold zero, the odd tones ramp, UNDERRUN 0x5555,
+                                       the gate ended at zero, a new arm and start play normally,
+                                       every sample compared
+``repeat_disarm``                      a repeating sequence disarmed in its second pass: underrun,
+                                       ramp, the sequence ends at zero with no further pass, an arm
+                                       during play refused, the next start refused, and after an arm
+                                       the sequence plays from entry 0; every sample compared,
+                                       ARM_REFUSED, FRAMES_STARTED, TRIGGER_REFUSED, UNDERRUN
+``repeat_abort``                       a repeating sequence aborted with the next pass already
+                                       prepared: the ramp's zero flushes the caches and the
+                                       descriptor FIFO, the next start is refused, and after an arm
+                                       the frame plays from entry 0 as the model
+``arm_during_play``                    eight ARM writes with bit 0 set while armed, playing or
+                                       waiting, at several points of a gate, a segment and a wait,
+                                       each refused and counted in ARM_REFUSED; the arm after a
+                                       sequence without repeat is taken; a repeat pass armed
+                                       before a refused arm plays unchanged; every sample compared
+``sram_reset_ramp_exact``              sram held in reset while sixteen tones play segments
+                                       staggered by two samples: the fitted ramp, the tones whose
+                                       next segment is due before the zero underrun there,
+                                       UNDERRUN read as the model, the lost flag falling at the
+                                       re-arm, every sample compared
+``sram_reset_steps``                   six rounds of sixteen tones whose first segments end two
+                                       samples apart from sample 306, sram reset at 301 with the
+                                       request forced one sram cycle later each round: dsp sees
+                                       the resets in dsp cycles 1, 2, 0, 0, 1 and 2, the tones
+                                       due before the zero underrun, UNDERRUN read as the model
+                                       in every round, every sample compared (written by
+                                       ``tb/reset_step_cases.py``)
+``gate_too_short``                     commits of a 1-sample and a 2-sample gate with segments refused,
+                                       DIR_STATUS, old entries kept and played, a 1-sample gate
+                                       without segments played, no underrun
+``short_gates_run``                    400 sequence entries without waits over gates of 2, 1 and 1
+                                       samples without segments: the gate active for exactly 534
+                                       samples, UNDERRUN 0, ERRORS bit 4 clear, DSP_STATUS idle after
+                                       entry 399, every sample compared (written by
+                                       ``tb/short_gate_cases.py``, as every case below)
+``one_sample_gates``                   200 entries of one 1-sample gate without segments: the gate
+                                       active for exactly 200 samples, no underrun
+``one_sample_gates_repeat``            the same 200 entries with the repeat bit, three passes: each
+                                       active for exactly 200 samples, no underrun, armed again
+                                       after the third, pushes at a descriptor FIFO fill of 511
+``segments_after_short_gates_N``       gate 0 of 64 samples with one 64-sample segment on each of
+                                       the sixteen tones, N entries of a 1-sample gate without
+                                       segments and gate 0 again, for N = 16, 48 and 600: the gate
+                                       active for exactly 128 + N samples, UNDERRUN 0, ERRORS bit 4
+                                       clear, DSP_STATUS idle, every sample compared
+``first_gate_empty_armed_N``           a 1-sample gate without segments ahead of gate 0, trigger 0
+                                       N = 0 and 3 dsp cycles after ``armed_dsp``
+                                       (``+start_after_armed``): the trigger taken, the gate active
+                                       for exactly 65 samples, no underrun, every sample compared
+``segments_after_short_gates_repeat``  40 entries of the 1-sample gate, then gate 0, with the repeat
+                                       bit, two passes, the second from a trigger seen in the last
+                                       sample of the first: each active for exactly 104 samples, no
+                                       underrun, FRAMES_STARTED 2, armed again after the second
+=====================================  ==============================================================
 
 ``arm_during_play`` and ``repeat_disarm`` failed, as they should, on a copy of
 the prefetcher that takes every arm: the first from sample 300 on, where the
@@ -1168,6 +1185,26 @@ refilled caches gave the wrong segments, and both on ARM_REFUSED.
 ``repeat_abort`` failed on a copy of the sequencer without the flush at the
 ramp's zero, where the start at 3000 played the rest of the aborted pass
 (14,400 samples differed) and the later arm was refused.
+
+The six cases of gate 0 behind 1-sample gates failed on the RTL of commit
+36aa748, whose descriptor FIFO holds 16 descriptors and whose pass was armed
+at its first gate. Each read UNDERRUN 0xffff (0xfffe for N = 48) and ERRORS
+bit 4, and the gate-active run and the samples differed. The first underrun
+line gave dsp sample 81, 113 and 665 of the frame for N = 16, 48 and 600,
+where the second gate 0 starts at frame sample 80, 112 and 664, and dsp
+sample 2 in both ``first_gate_empty_armed`` cases, whose trigger was taken.
+``segments_after_short_gates_repeat`` underran at gate 0 of its first pass
+(dsp sample 41), and no second frame started (FRAMES_STARTED 1). On the RTL
+of release 1.4 the last five underran as well (dsp samples 85, 85, 2, 2 and
+21), but N = 16 played as the model there and failed only on the lost flag
+at power-up, as every case does on that RTL.
+
+The repeat case gives its second trigger as early as the model takes it, but
+the walk reaches the second pass's gate 0 and fetches it before the first
+pass ends, so the second pass is ready long before that trigger. The case
+therefore catches a second pass that is never armed or that plays from empty
+caches, not an arm that rises before gate 0's caches are full, and
+``+start_after_armed`` places only the first start.
 
 Upload ordering cases
 =====================
