@@ -1200,8 +1200,9 @@ of release 1.4 the last five underran as well (dsp samples 85, 85, 2, 2 and
 at power-up, as every case does on that RTL.
 
 The repeat case gives its second trigger as early as the model takes it, but
-the walk reaches the second pass's gate 0 and fetches it before the first
-pass ends, so the second pass is ready long before that trigger. The case
+the walk runs ahead into the later passes and fetches their gate 0 before
+the first pass even starts (a probe of the prefetcher's pass counters on a
+copy of the testbench saw six passes ready at the first trigger). The case
 therefore catches a second pass that is never armed or that plays from empty
 caches, not an arm that rises before gate 0's caches are full, and
 ``+start_after_armed`` places only the first start.

@@ -467,3 +467,14 @@ Each entry is open in this release, with its reason.
     sram cycle of a sample, and whether its reads cross every landing
     offset of the caches was not measured; the unit bench covers the
     landings on the same edge as a read (199 of them).
+22. **The arm of a repeated pass is not timed by a case.**
+    `segments_after_short_gates_repeat` plays 40 one-sample gates and a
+    sixteen-tone gate in two passes, the second from a trigger seen in the
+    last sample of the first, the earliest the model takes. The walk runs
+    ahead and fetches the sixteen-tone gate of later passes before the first
+    pass starts (a probe of the prefetcher's pass counters saw six passes
+    ready at the first trigger), so the case catches a second pass that is
+    never armed or plays from empty caches, but not an arm that rises before
+    that gate's caches are full. `+start_after_armed` places only the first
+    start of a case, which `first_gate_empty_armed_0` and `_3` use for the
+    first pass.
