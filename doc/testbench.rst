@@ -948,7 +948,8 @@ falling edge that follows:
 * No cache may be written (``mem_write`` of its FIFO) while its fill count
   (``wr_count``) is 16. Within a segment the count can only fall, so this is
   the same as a word 0 written into a full cache. The same holds for the
-  descriptor FIFO, which a run of short gates fills.
+  descriptor FIFO at its depth of 512, which a run of short gates with the
+  repeat bit fills.
 
 At the end the log gives the resets seen aligned and misaligned and the
 writes into full caches, and a case with an sram reset fails when the ready
