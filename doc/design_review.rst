@@ -16,7 +16,10 @@ updates) before its RTL was written, and rows 34 to 38 from reading the plan
 of release 1.3 (the factory image, the update order and the place-and-route
 limits) before its code was written, and rows 39 to 42 from reading the
 plan of release 1.4 (the registered SRAM pipeline and the clock trees in
-the bitstream) before its code was written. Two faults of release 1.3 were found by
+the bitstream) before its code was written. Rows 43 to 47 came from reading
+the gate walk and arm rule of release 1.5 with their RTL, before the release
+run; the faults of release 1.4 that release 1.5 mends were found at the pins
+and are in ``runs/faults-1.5/``. Two faults of release 1.3 were found by
 runs, not by reading, and are in their run records: four clocks without a
 global network (``runs/pnr-globals/``) and the cut inside the preamble page
 (``Testbench and cases``, section "Unit benches"). Each fix is in the specification or the documents
@@ -605,3 +608,67 @@ here, because a run found them.
        fails naming dsp_clk, eth_clk, sram_core_clk and rx_clk, release
        1.3's passes), and the clock trace section of every seed's run
        record.
+
+   * - 43
+     - A run of one-sample gates plays while the host writes the sequence
+       list. The walk stops asking for the tables while a host command
+       waits, so when the next command is already staged as the first ends,
+       the owner never sees the walk's request on its turn and gives the
+       tables to the command again. The descriptor FIFO drains by one or two
+       gates for every pair of writes, and a long rewrite can empty it.
+     - medium
+     - The walk asks for the tables whatever waits, and once it holds them
+       it reads at least 16 entries before it stops for a waiting read or
+       command. With the walk's turn after each host access, table traffic
+       leaves it 16 entries in about 50 sram cycles, against one in four for
+       one-sample gates ("Design specification", section "Prefetching and
+       play").
+     - No case. A probe of 499 sequence writes during a run of 1000
+       one-sample gates played without underrun, but the host port
+       delivered the writes about one per 18 sram cycles (71 µs for all of
+       them), too slow to reach the stall; the bound is argued.
+   * - 44
+     - ARM, then entry 0 is a gate without segments. In the cycle after it
+       is decided the pass-start flag is already clear and the pass not yet
+       pending, so the arm lock is low for one cycle and a second ARM taken
+       then restarts the walk without being counted in ARM_REFUSED.
+     - low
+     - The pushed first gate holds the arm lock in that cycle too.
+     - No case; the cycle is one sram cycle wide.
+   * - 45
+     - dsp held in reset (DOMAIN_RESET) while the host posts ARM. The dsp
+       side's reader flush reaches the prefetcher as a restart one cycle
+       after the descriptor FIFO's writer sees it and two cycles later from
+       the caches, and a restart sends the walk to idle unless the arm is
+       seen in that same cycle. An ARM taken within a cycle of the first
+       restart is then lost, neither executed nor counted.
+     - low
+     - None in this release: the restart logic is that of release 1.4, and
+       the case needs a host that arms while holding dsp in reset. It is a
+       known issue in the README.
+     - None.
+   * - 46
+     - A repeat sequence of two one-sample gates without segments, the walk
+       held off before the second gate of pass P + 1. The sram side clears
+       armed as P starts, but the flag reaches dsp 67 to 75 ns later, so a
+       start trigger planned two samples after P's start is accepted for a
+       pass whose last gate has no descriptor yet, which ends in an
+       underrun.
+     - low
+     - None in this release. The case needs the walk to be no further than
+       the pass being started, while it otherwise runs up to 512 gates
+       ahead, and with row 43 mended host traffic can hold it off for
+       only about 50 sram cycles at a time. It is a known issue in the README.
+     - None.
+   * - 47
+     - The documents said the walk runs up to 511 gates ahead and reads
+       while its count is below 511, but the count is registered, so FIFO
+       and pipeline reach 512. The armed flag was bounded at 100 ns after
+       the last burst, which a pass armed at its last gate without segments
+       does not have.
+     - low
+     - The walk is stated to run up to 512 gates ahead with the count's lag,
+       and the armed flag's bound applies to a pass armed by its gate with
+       segments ("Controller interface", DSP_STATUS).
+     - ``one_sample_gates_repeat`` with ``+descriptor_full_count=511``
+       (``make sim``) pushes at a fill of 511 and fails, and passes at 512.

@@ -17,3 +17,13 @@ the 16-entry descriptor FIFO and the arm rule, which changed next (512
 descriptors in block RAM, the arm waiting for the first gate with
 segments), so the run's figures would not have been those of the release.
 Nothing of it was kept.
+
+## Attempt 2, commit 336f2bc (stopped by hand)
+
+The same driver, started 23:46 UTC on the RTL with the 512-entry descriptor
+FIFO and the new arm rule. While it ran, a reading review of the walk
+(design review rows 43 to 47) found that the walk's yield kept it from its
+turn at the tables while host commands queued, and a one-cycle gap in the
+arm lock. Both were mended in the prefetcher, so the run was stopped by
+hand after 24 minutes, with its four seeds still in placement, and nothing
+of it was kept. Attempt 3, on commit 8e2d57b, is the record.
