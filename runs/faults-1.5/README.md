@@ -1,8 +1,10 @@
-# Four faults found at the pins of release 1.4, and their cases
+# Faults of release 1.4 found at the pins, and their cases
 
-Each fault below was found by driving the top-level pins of release 1.4
-(commit 62b610d) with the default and the simulation parameter sets, and
-each has a case that fails on that RTL and passes on release 1.5. The
+Each fault below was found by driving the top-level pins with the default
+and the simulation parameter sets: the first four on release 1.4 (commit
+62b610d), the last two by probes of the first mend (commit 36aa748), and
+they are in release 1.4 as well. Each has a case that fails on the older
+RTL and passes on release 1.5. The
 cases were run on release 1.4's RTL with release 1.5's testbench (the
 `rtl/` folder of 62b610d in a copy of commit 36aa748, `make sim` with
 those cases) and on release 1.5 (`make sim`, 84 of 84 pass on 36aa748).
@@ -13,6 +15,8 @@ those cases) and on release 1.5 (`make sim`, 84 of 84 pass on 36aa748).
 | The lost flag is clear at power-up, after a dsp reset and while dsp is held | `dsp_reset_lost`, and the lost-flag check of every case | FAIL (every case) | PASS |
 | A dsp reset counts a ring tag error about two times in three | `dsp_reset_tag_errors` | FAIL | PASS |
 | The phase-valid crossing into the reference monitor has no routed bound | the crossing check of the release run | row without a bound | bounded, see `runs/pnr/seed-*/crossings.md` |
+| A gate with segments behind a run of short gates underruns at its first sample | `segments_after_short_gates_16`, `_48`, `_600`, `_repeat` | FAIL (36aa748: 16 and more such gates) | PASS |
+| A pass that begins with a short gate without segments is armed before the next gate's caches are filled | `first_gate_empty_armed_0`, `_3` | FAIL | PASS |
 
 ## Short gates
 
@@ -74,3 +78,23 @@ their own, fed straight from the phase finders' flops, whose row is
 bounded at one eth period (8.0 ns with the skew term). The PLL locks keep
 a row without a bound, because a lock output is not launched by a clock
 edge.
+
+## Gates with segments behind short gates
+
+With 16 descriptors the walk could not reach a gate with segments behind
+more than 15 gates without segments until they began to play, and
+sixteen first segments could not be fetched in the samples left. The arm
+covered only the first gate, so a pass that began with a one-sample gate
+without segments was armed before the caches of the gate after it were
+filled. On the RTL of commit 36aa748, with the testbench of release 1.5:
+
+    segments_after_short_gates_16: underrun of tones 0xffff in dsp sample 81 of the frame
+    segments_after_short_gates_16: the gate-active flag is set for 97 samples ..., expected exactly 144
+    first_gate_empty_armed_0: underrun of tones 0xffff in dsp sample 2 of the frame
+
+On release 1.4's RTL the slower walk also fails `_48`, `_600` and `_repeat`
+on their own checks, while `_16` plays correctly there and fails only on
+the lost flag. The descriptor FIFO now holds 512 descriptors in block RAM,
+and a pass is armed once its first gate with segments is latched and its
+caches filled (or at its last gate, or once its gates without segments fill
+the FIFO).
