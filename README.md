@@ -56,7 +56,7 @@ The test command, which CI runs through `.ci/run`:
 | `lint` | Verilator `-Wall` on every RTL file, waivers in `tb/lint_waivers.vlt` |
 | `model-test` | model unit tests, committed sine tables, short measurement of both precision targets |
 | `client-test` | the host client against a fake controller on a loopback socket, and its segment encoder against the model's |
-| `sim` | every case in `tests/cases/*.case` on the full design under Verilator, register traffic as UDP requests through the host port at the RGMII pins, sample for sample against the model; in every case the sram reset checks (ready flag and all 17 flush requests on sram edge k + 3, no write into a full cache) |
+| `sim` | every case in `tests/cases/*.case` on the full design under Verilator, register traffic as UDP requests through the host port at the RGMII pins, sample for sample against the model; in every case the sram reset checks (ready flag and all 17 flush requests on sram edge k + 3, no write into a full cache or a full descriptor FIFO), the lost flag on every link word until the first accepted re-arm and after every dsp reset, and after every domain reset the tag errors, misalignment flags and marker edges outside the reset's holdover stretch |
 | `sim-host` | the protocol cases, segment blocks (malformed, resets of eth, rgmii_rx and sram in mid-block, a full command FIFO, reads held behind it), frame errors, domain resets (DOMAIN_RESET bits 4 and 5 over UDP among them), the host's PHY page across link polls, writes to every read-only register, EEPROM outcomes, a PHY that refuses its clock delay, a 100 Mb/s partner at the RGMII pins, the flash engine against the flash model (page program and read-back, refusals while busy and outside the update slot, a lost reply, an eth reset in mid-fill, JTAG beside the host, a program over old data, a flash held busy past the poll limit) and VERSION and BUILD_ID against the build |
 | `read-only-test` | the generator of the read-only register list of `host_read_only` on the register tables, and its refusal of seven broken copies of them |
 | `client-rtl` | the host client, installed with pip into a fresh venv, in one session through its own sockets against the full design: identity, segment block upload, play, capture of two ions against the model, a dropped request, a dropped reply, an eth reset, and a short image written into the update slot of the flash model and read back |
