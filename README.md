@@ -478,3 +478,50 @@ Each entry is open in this release, with its reason.
     that gate's caches are full. `+start_after_armed` places only the first
     start of a case, which `first_gate_empty_armed_0` and `_3` use for the
     first pass.
+23. **Checks that stay off after some resets and events.** Inside the
+    holdover stretch of a dsp, link_l or link_r reset (from the reset to the
+    fall of the monitor's loss, about 31 µs in `reset_dsp`) the testbench
+    does not check misalignment flags or marker edges, because the PLLs may
+    slip at either holdover switch and a dsp reset holds both markers low
+    while samples already in the ring still leave with their own flags. Tag
+    errors are checked there too. A reference event or an epoch slip still
+    lifts the misalignment and tag error checks for the rest of the case
+    and the marker check for the whole case, as before. The netlist run
+    cannot see the watched nets, so a case with a dsp or link reset fails
+    there ("Testbench and cases", section "Domain resets").
+24. **The dsp reset cases run on another PLL start.** With the default
+    `+seed=1` the PLL models lose lock 1.6 µs after the switch to holdover
+    and the link sides restart, which hides both the ring tag error and
+    the data words with a clear lost flag after a dsp reset. `dsp_reset_lost`
+    and `dsp_reset_tag_errors` therefore run with `+seed=9`, on which the
+    PLLs ride through the switches; of seeds 1 to 30, seeds 9, 16, 24 and
+    26 showed the tag error on release 1.4.
+25. **An ARM next to a dsp-side flush can be lost.** While dsp is held in
+    reset the sram side does not lock the arm, and the dsp side's reader
+    flush restarts the prefetcher once from the descriptor FIFO and again
+    two cycles later from the caches. An ARM taken within a cycle of the
+    first restart is undone by the second, neither executed nor counted in
+    ARM_REFUSED (design review row 45). The restart logic is that of
+    release 1.4, and no case arms while holding dsp in reset.
+26. **A stale armed flag after a start.** The sram side clears armed as it
+    sees a pass start, and the flag reaches dsp 67 to 75 ns later. If the
+    walk were still short of the next pass's last gate at that moment, a
+    start trigger two samples after the first would be accepted for a pass
+    that is not ready and end in an underrun (design review row 46). The
+    walk normally runs up to 512 gates ahead, and host traffic can hold it
+    off for only about 50 sram cycles at a time, so no case reaches it.
+27. **The walk's share of the tables under host traffic is argued, not
+    tested.** Once the walk holds the tables it reads at least 16 entries,
+    and the owner gives it the turn after every host read or command, so a
+    stream of table writes leaves it 16 entries in about 50 sram cycles
+    (design review row 43). A probe of 499 sequence writes during 1000
+    one-sample gates played without underrun, but the host port delivered
+    the writes only about one per 18 sram cycles, so the stall that the
+    rule prevents was not reached by a case.
+28. **One command FIFO ordering failure seen once and not reproduced.** A
+    probe build of release 1.4's RTL with an added print module failed
+    once, with `+seed=4`, on writes that entered the command FIFO after
+    the first entry of a later access (131 µs, in the case set-up). The
+    same case and seed pass on release 1.4's and release 1.5's RTL without
+    the probe, and seeds 2 to 13 pass on release 1.5, so the cause was not
+    found.
