@@ -519,9 +519,10 @@ Each entry is open in this release, with its reason.
     the writes only about one per 18 sram cycles, so the stall that the
     rule prevents was not reached by a case.
 28. **One command FIFO ordering failure seen once and not reproduced.** A
-    probe build of release 1.4's RTL with an added print module failed
-    once, with `+seed=4`, on writes that entered the command FIFO after
-    the first entry of a later access (131 µs, in the case set-up). The
-    same case and seed pass on release 1.4's and release 1.5's RTL without
-    the probe, and seeds 2 to 13 pass on release 1.5, so the cause was not
-    found.
+    probe build of release 1.4's RTL with an added print module failed a
+    scratch case that holds dsp in reset, with `+seed=4`, on four writes
+    that entered the command FIFO after the first entry of a later access
+    (131 µs, in the case set-up). Without the probe the same case and seed
+    showed no ordering failure on release 1.4's RTL (only the lost-flag
+    failure of that release), and with seeds 2 to 13 none on the RTL of
+    commit 36aa748, so the cause was not found.
