@@ -78,3 +78,22 @@ as errors. With the old build folders removed, the same commit passed every
 check in 16 min 52 s (`make test` 1011 s, 18 of 18 planted faults). CI
 starts from an empty folder, so this does not concern CI itself, but a
 local build folder grows by about 4 GB a run.
+
+## Release 1.5
+
+This machine is not the one of release 1.4: 15 cores at 2.0 GHz, on which
+the same cases run about 1.7 times slower. Both runs below are `.ci/run` in
+a clean clone with an empty HOME, with nothing else running, and both pass
+every check.
+
+| Commit | Wall time | Cases end | Host cases end | Client run ends | Unit benches end | Planted faults end | Coverage ends |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| 62b610d (release 1.4) | 25 min 10 s | 515 s | 895 s | 1175 s | 1206 s | 1510 s | 1510 s |
+| 56c3229 (release 1.5) | 26 min 28 s | 558 s | 925 s | 1248 s | 1278 s | 1580 s | 1588 s |
+
+Release 1.5 runs 90 cases instead of 79 (93.5 % coverage), with the lost
+flag and reset checks in every case, and adds 78 s. The order of the steps
+is that of release 1.4, and no check was dropped or shortened. A run of
+62b610d at the start of the session, beside other builds, took 32 min 51 s
+and is not a measure. The aim of twenty minutes is missed on this machine
+(README known issue 14).
