@@ -135,7 +135,7 @@ Block 0, ctl
 Address    Name                 Access  Reset         Fields
 =========  ===================  ======  ============  =================================
 0x0_0000   ID                   R       0x414D5331    "AMS1"
-0x0_0001   VERSION              R       0x00010500    release: major 23:16, minor 15:8,
+0x0_0001   VERSION              R       0x00010501    release: major 23:16, minor 15:8,
                                                       patch 7:0
 0x0_0002   STATUS               R                     see below
 0x0_0003   DOMAIN_RESET         RW      0             1 holds a domain in reset: bit 0
@@ -165,7 +165,7 @@ Address    Name                 Access  Reset         Fields
 0x0_007F                                              4k (bits 7:0) to 4k + 3 (31:24)
 =========  ===================  ======  ============  =================================
 
-VERSION holds the release, 0x00010500 for release 1.5.0. Releases 1.0 and
+VERSION holds the release, 0x00010501 for release 1.5.1. Releases 1.0 and
 1.1 both read 0x00010000, and a host tells them apart by a PHASE_STEP_A
 read, which release 1.0 answers with error. BUILD_ID is set at synthesis
 from the image digest ("Design specification", section "Image identity"),

@@ -1666,7 +1666,7 @@ Case                               What it checks
                                    and leaves error, the read ID after it
                                    clears error, and a program of another page
                                    is read back exact
-``identity``                       VERSION 0x00010500 and BUILD_ID equal to
+``identity``                       VERSION 0x00010501 and BUILD_ID equal to
                                    ``+build_id=<hex>``, the value the
                                    testbench was built with; fails without the
                                    plusarg

@@ -11,7 +11,7 @@
 // to 0x007F) are answered by flash_engine in the request cycle, and the
 // answer is registered here like every other one.
 module ctl_regs #(
-  parameter logic [31:0] VERSION = 32'h0001_0500,
+  parameter logic [31:0] VERSION = 32'h0001_0501,
   parameter logic [31:0] BUILD_ID = 32'h0000_0000,
   parameter int RESET_PULSE_CYCLES = 100
 ) (

@@ -8,13 +8,13 @@
 // words into zero words with the lost flag, and data resume once two
 // consecutive tags are in order. Only a tag that breaks an in-order run is
 // reported as an error. A stale slot, the tag of three samples before, means
-// that dsp has stopped writing, which is not an error. Its three slots read in
-// turn look in order, so after a stale slot, and at start-up when the ring
-// may still hold what dsp wrote before it stopped, data resume only on the
-// third in-order tag. The tags before that may be the stale slots coming
-// round, so the first new tag that dsp writes breaks no run and is not an
-// error either. While the sample phase is not valid every lane, the frame
-// clock included, stays low.
+// that dsp has stopped writing, which is not an error. From a stale slot, and
+// from start-up when the ring may hold anything, the ring counts as stale
+// until data resume: data resume only on the third consecutive in-order tag,
+// which three slots read in turn never give, and no tag counts as an error,
+// since the in-order tags before the third may be slots coming round, old or
+// just written by a dsp that stopped again. While the sample phase is not
+// valid every lane, the frame clock included, stays low.
 //
 // Port                Dir  Domain  Meaning
 // link_clk, rst       in   link    link clock and domain reset
@@ -97,7 +97,8 @@ module link_framer
       if (!tag_in_order) begin
         in_order_count <= '0;
         tag_misaligned <= 1'b1;
-        ring_stale <= tag_stale || !have_tag;
+        // stays set until data resume
+        ring_stale <= ring_stale || tag_stale || !have_tag;
         tag_error <= have_tag && !tag_stale && !ring_stale && (!tag_misaligned || in_order_count != 2'd0);
       end else if (tag_misaligned) begin
         in_order_count <= in_order_count + 2'd1;
