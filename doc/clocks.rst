@@ -369,24 +369,27 @@ from flip-flops, so this path appears in nextpnr's cross-domain report.
 
 The framer checks each copied tag in cycle 3. A tag other than the previous
 one plus one sets ``tag_misaligned`` and turns the sample into zero words
-(data zero, lost flag and parity set). After an unexpected tag ``X``, sample
-``X+1`` is still sent as zero words and data resume with ``X+2`` if both were
-in order. TAG_ERRORS and the tag error flag count only a tag that breaks an
-in-order run.
+(data zero, lost flag and parity set). After an unexpected tag ``X`` in a ring
+that is not stale (below), sample ``X+1`` is still sent as zero words and data
+resume with ``X+2`` if both were in order. TAG_ERRORS and the tag error flag
+count only a tag that breaks an in-order run.
 
 When dsp stops writing (lock loss, phase loss, dsp reset) the link side reads
 stale slots, the first of which carries the tag of three samples before. The
-three stale slots read in turn look in order, so a framer that resumed on the
+three slots read in turn look in order, so a framer that resumed on the
 second in-order tag would send the last stale sample as data and count a tag
-error every three samples. A stale tag therefore counts as no error, and after
-it, as at start-up when the ring may still hold what dsp wrote before a lock
-loss, data resume only on the third in-order tag, which a stale ring never
-gives. The in-order tags before the third may be stale slots coming round, so
-they make no in-order run either, and the first tag that dsp writes when it
-starts again counts as no error wherever it falls among the stale slots.
-At the switch from holdover to the reference during power-up, dsp
-stops a sample or two before the link sides do, and before this rule that
-stale read set ERRORS bit 8 after every power-up on most PLL seeds. The words
+error every three samples. From a stale tag, and from start-up, when the ring
+may hold anything, the ring therefore counts as stale until data resume.
+While it is stale, no tag counts as an error, every tag out of order starts
+the count again, and data resume only on the third consecutive in-order tag.
+Three slots read in turn never give three in-order tags in a row, whatever
+they hold: the three samples dsp wrote last, a ring in which dsp wrote one or
+two samples between two resets and the third slot is older (read in turn as
+``0x9F``, ``0x18``, ``0x19``, for example), or the power-up content. When dsp
+writes again after stale slots, data resume at the latest with ``m+3``, where
+``m`` is the first tag it writes, wherever ``m`` falls among the stale slots.
+At the switch from holdover to the reference during power-up, dsp stops a
+sample or two before the link sides do, and the same rule applies. The words
 are built in cycle 4 and leave the serializers in the next sample. While the
 link phase is not valid, every lane, the frame clock included, stays low.
 

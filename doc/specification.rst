@@ -182,7 +182,8 @@ has then been steady for at least 20 ns and needs no synchronizer. Every slot
 carries an 8-bit tag from a free-running sample count that no trigger resets.
 The framer expects the tag one higher than the previous sample's. On any other
 tag it sends zero words (data zero, lost flag set) and sets its misalignment
-flag, and it resumes when two consecutive tags are in order.
+flag, and it resumes when two consecutive tags are in order, or three after a
+stale slot or start-up ("Clock and reset plan", section "Sample ring").
 
 Datapath arithmetic
 ===================
