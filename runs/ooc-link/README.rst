@@ -183,6 +183,33 @@ request two cycles late, gave the same acknowledges, data and errors as the
 new one over 200,000 cycles of random traffic, apart from the cycles around
 a reset.
 
+Framer tag rule of release 1.5.1
+================================
+
+Release 1.5.1 keeps ``ring_stale`` set from a stale slot or start-up until
+data resume, which adds the flop's own value to its next-state logic.
+``make -f flow/ooc/link.mk ooc-link`` on the RTL of commit 98c3b86, seeds 1
+to 3 side by side, each in a build folder of its own:
+
+==============================  ========================  ========================
+Figure                          RTL of 63cc00a            RTL of 98c3b86
+==============================  ========================  ========================
+link_clk (MHz)                  202.8, 212.6, 209.2       213.5, 212.8, 237.0
+ring path, routed (ns)          2.40, 2.40, 2.54          2.33, 2.58, 2.50
+==============================  ========================  ========================
+
+The left column is the previous ``ooc-link`` run of this record, on RTL
+that has changed in more than the tag rule since (the ring's tag copies for
+each framer among them). The critical path of every seed still starts at a tag copy and
+runs through the tag compare of a framer. Seed 1 uses 1,238 flip-flops and
+838 TRELLIS_COMB cells.
+
+.. code-block:: text
+
+   Info: Max frequency for clock              '$glbnet$link_clk': 213.54 MHz (PASS at 200.00 MHz)
+   Info: Max frequency for clock              '$glbnet$link_clk': 212.81 MHz (PASS at 200.00 MHz)
+   Info: Max frequency for clock              '$glbnet$link_clk': 237.02 MHz (PASS at 200.00 MHz)
+
 PLLs in nextpnr
 ===============
 
