@@ -619,14 +619,23 @@ module tb_top;
   // cycle after the release: only not-ready or ok may come back, and ok
   // must follow within 100 us. While dsp is held the frame is lost, so
   // STATUS bit 6 must read set beside the refused read, and led[1] must be
-  // lit just before the release.
-  task automatic domain_reset_op(input int domain, input longint samples, input longint at);
+  // lit just before the release. With rerun_at above 0, dsp is released
+  // after rerun_at samples and held again in the same request after
+  // rerun_reads reads of ID and rerun_link_reads reads of LINK_STATUS, so
+  // that it runs for a few samples at most. A read of ID takes 6 ctl cycles
+  // on the bus and one of another block 11, so the two counts set the run
+  // in steps of 20 ns.
+  task automatic domain_reset_op(input int domain, input longint samples, input longint at,
+                                 input longint rerun_at = 0, input int rerun_reads = 0,
+                                 input int rerun_link_reads = 0);
     logic [1:0] status;
     logic [31:0] value;
     realtime released, give_up, set_due, release_due;
     bit has_block;
     int first_read;
+    longint first_hold;
     has_block = domain <= 3;
+    first_hold = rerun_at > 0 ? rerun_at : samples;
     if (domain >= 4) begin
       fail($sformatf("domain %0d carries the register requests, so its reset cannot be released", domain));
       return;
@@ -637,11 +646,27 @@ module tb_top;
     set_due = reference.sample_time(pins_sample(at));
     domain_reset[domain] = 1'b1;
     post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, at, set_due);
-    if (has_block && samples > 60) begin
+    if (has_block && first_hold > 60) begin
       #(1000.0);
       post_access(1'b0, domain_register(domain), 32'd0, 1, at, set_due + 1000.0);
       if (domain == 0)
         post_access(1'b0, REG_STATUS, 32'h40, 0, at, set_due + 1000.0, 1'b1, 32'h40);
+    end
+
+    // brief release
+    if (rerun_at > 0) begin
+      wait_for_sample(pins_sample(at + rerun_at), 0.0, "brief release", WRITE_SLACK_NS);
+      release_due = reference.sample_time(pins_sample(at + rerun_at));
+      domain_reset[domain] = 1'b0;
+      post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, at + rerun_at, release_due, 1'b0);
+      repeat (rerun_reads)
+        post_access(1'b0, REG_ID, 32'd0, 0, at + rerun_at, release_due, 1'b0);
+      repeat (rerun_link_reads)
+        post_access(1'b0, REG_LINK_STATUS_L, 32'd0, 0, at + rerun_at, release_due, 1'b0);
+      domain_reset[domain] = 1'b1;
+      post_access(1'b1, REG_DOMAIN_RESET, {26'd0, domain_reset}, 0, at + rerun_at, release_due);
+      $display("%t dsp released and held again in one request after %0d reads of ID and %0d of LINK_STATUS, sample %0d",
+               $realtime, rerun_reads, rerun_link_reads, at + rerun_at);
     end
 
     // The first read after the release goes in the release's own request,
@@ -972,6 +997,68 @@ module tb_top;
     end
   end
 `endif
+
+  // Ring writes of dsp between a release and its next reset. A write is
+  // taken in the dsp cycle before the edge that stores it, so a reset that
+  // rises on that edge still counts it, as the ring does.
+  realtime dsp_release_time = -1.0;
+  realtime dsp_reset_time = -1.0;
+  int      run_writes = 0;
+  string   run_tags = "";
+  int      run_lengths [5] = '{default: 0};
+  int      runs_seen = 0;
+
+`ifndef AMBER_NETLIST
+  always @(negedge dut.dsp_rst)
+    if (flag_watch) begin
+      if (dsp_reset_time >= 0.0)
+        $display("%t dsp released after %.0f ns in reset", $realtime, $realtime - dsp_reset_time);
+      dsp_release_time = $realtime;
+      run_writes = 0;
+      run_tags = "";
+    end
+
+  always @(negedge dut.dsp_clk)
+    if (dsp_release_time >= 0.0 && !dut.dsp_rst && dut.ring_we && dut.ring_slot != 2'd3) begin
+      if (run_writes < 4)
+        run_tags = {run_tags, $sformatf(" 0x%02x:%0d", dut.ring_tag, dut.ring_slot)};
+      run_writes = run_writes + 1;
+    end
+
+  always @(posedge dut.dsp_rst) begin
+    if (flag_watch)
+      dsp_reset_time = $realtime;
+    if (dsp_release_time >= 0.0) begin
+      $display("%t dsp reset %.0f ns after the release: %0d samples written into the ring%s%s", $realtime,
+               $realtime - dsp_release_time, run_writes, run_writes > 0 ? " (tag:slot)" : "",
+               run_writes > 4 ? {run_tags, " ..."} : run_tags);
+      run_lengths[run_writes < 4 ? run_writes : 4] += 1;
+      runs_seen = runs_seen + 1;
+      dsp_release_time = -1.0;
+    end
+  end
+`endif
+
+  // +dsp_runs=DIGITS: the case fails unless dsp wrote each of these numbers
+  // of samples (0 to 3) between a release and its next reset at least once.
+  task automatic show_runs();
+    string needed;
+    int count;
+    if (runs_seen > 0)
+      $display("dsp runs between two resets: %0d of 0 samples, %0d of 1, %0d of 2, %0d of 3, %0d longer",
+               run_lengths[0], run_lengths[1], run_lengths[2], run_lengths[3], run_lengths[4]);
+    if (!$value$plusargs("dsp_runs=%s", needed))
+      return;
+    if (needed.len() == 0)
+      fail("+dsp_runs= names no run length");
+    for (int k = 0; k < needed.len(); k++) begin
+      count = int'(needed[k]) - 48;
+      if (count < 0 || count > 3)
+        fail($sformatf("+dsp_runs=%s: '%s' is not a run length from 0 to 3", needed, needed.substr(k, k)));
+      else if (run_lengths[count] == 0)
+        fail($sformatf("no dsp run of %0d samples between a release and the next reset", count));
+    end
+  endtask
 
   task automatic show_stretches();
     foreach (stretch_first[k])
@@ -1705,7 +1792,7 @@ module tb_top;
             sram_reset_forced(data, at);
 `endif
           end else begin
-            domain_reset_op(arg, data, at);
+            domain_reset_op(arg, data, at, mask, addr & 'hff, (addr >> 8) & 'hff);
           end
         end
         OP_REFERENCE:
@@ -2956,6 +3043,7 @@ module tb_top;
       check_armed_start();
     end
     show_stretches();
+    show_runs();
     check_lost_words();
     check_sram_resets();
     if (late_ops > 0)

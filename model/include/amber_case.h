@@ -15,7 +15,10 @@ enum amber_op_kind {
                                AMBER_READ_MODEL: the value is the model's, see amber_case_read_value */
   AMBER_OP_START = 3,       /* start trigger so that the frame starts at sample `at` */
   AMBER_OP_TRIGGER = 4,     /* trigger input `arg` so that a waiting gate starts at `at` */
-  AMBER_OP_RESET = 5,       /* domain `arg` (DOMAIN_RESET bit) held in reset for `data` samples */
+  AMBER_OP_RESET = 5,       /* domain `arg` (DOMAIN_RESET bit) held in reset for `data` samples; for dsp,
+                               a `mask` above 0 releases it after `mask` samples and holds it again in the
+                               same request after `addr` bits 7:0 reads of ID and bits 15:8 reads of
+                               LINK_STATUS of block 3 */
   AMBER_OP_REFERENCE = 6,   /* reference event `arg`: 0 restore, 1 stop, 2 chatter, 3 frequency data kHz */
   AMBER_OP_WAIT = 7,        /* wait until sample `at` before the next operation */
   AMBER_OP_CHECK_ZERO = 8,  /* from `at` on, for `data` samples, every ion must be zero with the lost flag */

@@ -118,6 +118,12 @@ struct Action {
   bool expect_refused = false;
   bool expect_either = false;
   int hook = 0;   // amber_hook_event of an "on" line
+  // a dsp reset with a brief release: samples from the reset to the release,
+  // and the reads of ID and of LINK_STATUS in its request before dsp is held
+  // again
+  int64_t rerun_at = 0;
+  int rerun_reads = 0;
+  int rerun_link_reads = 0;
   uint32_t mask = 0xffffffffu;
   int status = 0;
   bool from_model = false;
@@ -393,13 +399,23 @@ Action parse_timed(const std::vector<std::string> &t, int line, int64_t at) {
     action.arg = int(parse_range(t[3], line, "trigger", 0, 3));
   } else if (name == "reset") {
     static const char *domains[] = {"dsp", "sram", "link_l", "link_r", "eth", "rgmii_rx"};
-    if (n != 3) fail(line, "reset needs DOMAIN SAMPLES");
+    if (n != 3 && n != 7) fail(line, "reset needs DOMAIN SAMPLES [again READS LINK_READS SAMPLES]");
     action.kind = Action::kReset;
     action.arg = -1;
     for (int d = 0; d < 6; ++d)
       if (t[3] == domains[d]) action.arg = d;
     if (action.arg < 0) fail(line, "unknown domain '%s'", t[3].c_str());
     action.value = parse_range(t[4], line, "reset samples", 1, kMaxLength);
+    // The model takes the whole stretch as one reset. Nothing may play, so
+    // the samples of the brief run leave as zero words with the lost flag.
+    if (n == 7) {
+      if (t[5] != "again") fail(line, "reset needs DOMAIN SAMPLES [again READS LINK_READS SAMPLES]");
+      if (action.arg != 0) fail(line, "only a dsp reset takes again READS LINK_READS SAMPLES");
+      action.rerun_at = action.value;
+      action.rerun_reads = int(parse_range(t[6], line, "reads", 0, 179));
+      action.rerun_link_reads = int(parse_range(t[7], line, "link reads", 0, 179 - action.rerun_reads));
+      action.value += parse_range(t[8], line, "again samples", 1, kMaxLength);
+    }
   } else if (name == "reference") {
     action.kind = Action::kReference;
     if (n == 2 && t[3] == "restore") action.arg = 0;
@@ -610,6 +626,8 @@ void emit_action(amber_case *c, const Action &a, UpdateStatus update_status) {
       break;
     case Action::kReset:
       emit(c, a.at, AMBER_OP_RESET, a.arg, uint32_t(a.value));
+      c->ops.back().addr = uint32_t(a.rerun_reads | a.rerun_link_reads << 8);
+      c->ops.back().mask = uint32_t(a.rerun_at);
       break;
     case Action::kReference:
       emit(c, a.at, AMBER_OP_REFERENCE, a.arg, uint32_t(a.value));
@@ -894,6 +912,7 @@ void build(amber_case *c, const std::string &path, const std::vector<amber_place
   int64_t reset_until = -1;
   int64_t release_until = -1;
   int64_t dsp_reset_at = -1;
+  bool dsp_reset_rerun = false;
   int64_t play_changed = INT64_MIN / 2;
   bool late_end = false;
   std::vector<StepWindow> step_windows;
@@ -1053,6 +1072,8 @@ void build(amber_case *c, const std::string &path, const std::vector<amber_place
           break;
         case Action::kReset:
           if (a.arg == 0) cut_capture(a, s);
+          if (a.rerun_at > 0 && model->playing())
+            fail(a.line, "a dsp reset with a brief release must come while no gate plays");
           if (a.arg == 0) {
             model->dsp_reset(a.value);
             // The testbench holds later operations until the release, which
@@ -1060,8 +1081,13 @@ void build(amber_case *c, const std::string &path, const std::vector<amber_place
             reset_until = std::max(reset_until, s + a.value - 1);
             release_until = std::max(release_until, s + a.value + kWriteWindow + kStatusMargin);
             dsp_reset_at = s;
+            dsp_reset_rerun = a.rerun_at > 0;
             for (Hook &hook : hooks)
-              if (hook.action->hook == AMBER_HOOK_DSP_RESET_END) hook.seen = true;
+              if (hook.action->hook == AMBER_HOOK_DSP_RESET_END) {
+                if (dsp_reset_rerun && hook.event < 0)
+                  fail(hook.action->line, "an 'on dsp_reset_end' line cannot wait for a dsp reset with a brief release");
+                hook.seen = true;
+              }
           } else if (a.arg == 1) {
             free_ramp(s);
             land(a, s);
@@ -1191,6 +1217,8 @@ void build(amber_case *c, const std::string &path, const std::vector<amber_place
           hook.seen = model->playing();
         } else {
           hook.seen = dsp_reset_at == s;
+          if (hook.seen && dsp_reset_rerun)
+            fail(a.line, "an 'on dsp_reset_end' line cannot wait for a dsp reset with a brief release");
           if (checking && !hook.seen && s <= release_until)
             fail(a.line, "an 'on dsp_reset_end' line must come no later than the reset it waits for");
         }

@@ -808,6 +808,59 @@ TEST(case_rejects_malformed) {
   CHECK(!amber_case_load("/nonexistent/case", err, sizeof err), "missing file");
 }
 
+// a dsp reset with a brief release
+TEST(case_reset_again) {
+  std::string path = write_temp("again",
+                                "length 3000\n"
+                                "gate 0 10\n"
+                                "sequence 0 0 last\n"
+                                "arm\n"
+                                "at 0 start\n"
+                                "at 300 reset dsp 20 again 6 2 40\n"
+                                "at 400 reset link_l 5\n");
+  char err[512];
+  amber_case *c = amber_case_load(path.c_str(), err, sizeof err);
+  CHECK(c, "load failed: %s", err);
+  if (!c) return;
+  std::vector<amber_op> resets;
+  for (int k = 0; k < amber_case_op_count(c); ++k) {
+    amber_op op;
+    amber_case_op(c, k, &op);
+    if (op.kind == AMBER_OP_RESET) resets.push_back(op);
+  }
+  CHECK(resets.size() == 2, "resets %zu", resets.size());
+  if (resets.size() == 2) {
+    CHECK(resets[0].at == 300 && resets[0].arg == 0 && resets[0].data == 60 && resets[0].mask == 20 &&
+              resets[0].addr == (6u | 2u << 8),
+          "again: data %u mask %u addr %u", resets[0].data, resets[0].mask, resets[0].addr);
+    CHECK(resets[1].arg == 2 && resets[1].data == 5 && resets[1].mask == 0, "plain: mask %u", resets[1].mask);
+  }
+  amber_case_free(c);
+
+  struct Bad {
+    const char *text;
+    const char *message;
+  };
+  const Bad bad[] = {
+      {"length 3000\narm\nat 0 start\nat 300 reset sram 20 again 6 0 40\n", "only a dsp reset"},
+      {"length 3000\narm\nat 0 start\nat 300 reset dsp 20 twice 6 0 40\n", "again READS LINK_READS SAMPLES"},
+      {"length 3000\narm\nat 0 start\nat 300 reset dsp 20 again 178 2 40\n", "line 4"},
+      {"length 3000\narm\nat 0 start\nat 300 reset dsp 20 again 6 40\n", "line 4"},
+      {"length 3000\ngate 0 1000\nsequence 0 0 last\narm\nat 0 start\nat 300 reset dsp 20 again 6 0 40\n",
+       "no gate plays"},
+      {"length 3000\narm\nat 0 start\nat 300 reset dsp 20 again 6 0 40\non dsp_reset_end steps 0 1 2\n",
+       "brief release"},
+  };
+  int index = 0;
+  for (const Bad &b : bad) {
+    std::string bad_path = write_temp("again_bad" + std::to_string(index++), b.text);
+    amber_case *refused = amber_case_load(bad_path.c_str(), err, sizeof err);
+    if (refused) amber_case_free(refused);
+    CHECK(!refused, "case %d was accepted", index - 1);
+    CHECK(std::strstr(err, b.message), "case %d: message '%s'", index - 1, err);
+  }
+}
+
 // a run of short gates without segments, and the run of the gate-active flag
 TEST(case_expect_active) {
   std::string path = write_temp("active",
