@@ -53,6 +53,10 @@ Directive                                              Meaning
 ``at S trigger K``                                     trigger K so that a waiting gate starts at S
 ``at S <setup directive>``                             a host write issued at about sample S
 ``at S reset DOMAIN SAMPLES``                          hold dsp, sram, link_l, link_r, eth or rgmii_rx in reset
+``at S reset dsp N again R L M``                       hold dsp for N samples, release it and hold it again
+                                                       in one request after R reads of ID and L reads of
+                                                       LINK_STATUS, and release it M samples after the
+                                                       first release; nothing may play
 ``at S reference stop|chatter|restore|freq KHZ``       reference event
 ``at S abort``                                         abort write
 ``at S read ADDR VALUE|model [mask M] [status S]``     read and check a register; ``model`` checks UNDERRUN
@@ -62,7 +66,7 @@ Directive                                              Meaning
 ``at S readback ION|A-B|all [FIRST COUNT]``            read the capture buffer of one ion, a range of ions or
                                                        all eight, addresses FIRST to FIRST + COUNT − 1 (all
                                                        2048 by default), and check it against the model
-``write ADDR VALUE [status S]``                         a write to ERRORS (0x00005) or to a flash engine
+``write ADDR VALUE [status S]``                        a write to ERRORS (0x00005) or to a flash engine
                                                        register (0x00010 to 0x0007F), which the model does
                                                        not keep; ``status``
                                                        gives the expected bus status (ok by default)
@@ -475,7 +479,9 @@ The operations of a case go through the host in four ways:
 * A domain reset posts the DOMAIN_RESET write, 1 µs later the read that
   must be refused, and at the release sample the release together with the
   first read of the block, in one request. Set and release meet the same
-  delay, so the reset lasts the samples the case asks for.
+  delay, so the reset lasts the samples the case asks for. A dsp reset with
+  ``again`` posts the brief release, its reads and the second hold as one
+  more request at sample S + N.
 * Polls, the re-arm watch and the end-of-case reads wait for every posted
   request and then go one request at a time.
 * A capture read-back waits for every posted request and then posts all its
@@ -619,6 +625,32 @@ until that read returns ok, so a case cannot place its own accesses while a
 domain is held. After a reference restore it writes REARM
 at once and expects an error, then polls STATUS and fails if re-arming
 becomes allowed sooner than the good time.
+
+A dsp reset with ``again`` lets dsp run for a few samples between two
+resets. On the bus a read of block 0 takes 6 ctl cycles (120 ns) and a read
+of any other block 11 (220 ns), and a write of block 0 takes as long as a
+read. The second hold therefore reaches dsp about 120 + 120R + 220L ns
+after the release, in steps of 20 ns. The runs of ``dsp_reset_short_runs``
+put the first sample that dsp writes 0.77 to 0.87 µs after the release,
+depending on where the release falls against the reference, so ``again 6 0``
+(840 ns) gave runs of one and of two samples. The read that must be refused
+goes out only when the first hold lasts more than 60 samples, and no ``on
+dsp_reset_end`` line may wait for such a reset.
+At every rise of ``dsp_rst`` the log gives the time since the release before
+it and the samples that dsp wrote into the ring in between, with the tag
+and slot of the first four, and at the end the number of runs of 0, 1, 2, 3
+and more samples, for example::
+
+    dsp reset 833 ns after the release: 2 samples written into the ring (tag:slot) 0x17:1 0x18:2
+    dsp runs between two resets: 6 of 0 samples, 2 of 1, 6 of 2, 2 of 3, 15 longer
+
+``+dsp_runs=DIGITS`` fails the case unless dsp wrote each of the listed
+numbers of samples (0 to 3) in at least one run, so that a case whose
+timing drifts cannot pass without the runs it was written for. With
+``+dsp_runs=4`` on ``dsp_reset_short_runs`` the case failed with "'4' is not
+a run length from 0 to 3", and with ``+dsp_runs=0123`` on a probe without a
+run of 0 samples it failed with "no dsp run of 0 samples between a release
+and the next reset".
 
 At the end it reads STATUS, ERRORS, both LINK_STATUS registers and both
 TAG_ERRORS counts. A misalignment in STATUS, ERRORS or LINK_STATUS fails the
@@ -766,7 +798,7 @@ on ERRORS bit 2 at the end. The markers of ``reset_dsp`` failed with
 ``+marker_lead_ns=45.54``. The lost-flag rule, STATUS bit 6 and ``led[1]``
 failed on the RTL of release 1.4 (see the cases below).
 
-Two cases drive the rules on purpose:
+Three cases drive the rules on purpose:
 
 ==========================  ==============================================================
 Case                        What it checks
@@ -779,9 +811,14 @@ Case                        What it checks
                             followed by a re-arm, a clear of ERRORS and reads of both
                             TAG_ERRORS counts, both LINK_STATUS bits 3 and ERRORS bit 8,
                             which must all read 0
+``dsp_reset_short_runs``    sixteen dsp resets with ``again``, each held again 720 to
+                            920 ns after its release, so that dsp writes 0 to 3 samples
+                            between the two holds (6, 2, 6 and 2 runs of 0, 1, 2 and 3
+                            samples), each followed by the re-arm, the clear and the
+                            reads of ``dsp_reset_tag_errors``; ``+dsp_runs=0123``
 ==========================  ==============================================================
 
-Both run with ``+seed=9``, which starts PLL D in a phase where PLL A, B and
+All three run with ``+seed=9``, which starts PLL D in a phase where PLL A, B and
 C stay locked through both switches of every stretch (``+pll_trace`` shows
 no lock loss after power-up). The link sides then keep running while dsp is
 held and finds its sample phase again, and the samples that dsp writes after
@@ -802,6 +839,15 @@ at its first reset with ``ring tag error on link side 0 (TAG_ERRORS) inside
 the holdover stretch of the dsp reset at 120183 ns``, and TAG_ERRORS rose by
 one on both sides at each of the six resets, with LINK_STATUS 0xB and
 ERRORS 0x100 after the clear.
+
+On the framer of release 1.5 (commit 1a0958a), with this testbench,
+``dsp_reset_short_runs`` failed at its first run of one sample (the third
+repeat) with ``ring tag error on link side 0 (TAG_ERRORS) inside the holdover
+stretch of the dsp reset at 273528 ns and the dsp reset at 275872 ns``.
+TAG_ERRORS rose by 13 or 14 on both sides after every run of one or two
+samples and stayed after the runs of 0 and 3, and read 110 on both sides at
+the end, with LINK_STATUS 0xB and ERRORS 0x100. ``dsp_reset_tag_errors``
+passes on that framer.
 
 Capture read-back
 =================
@@ -1778,17 +1824,22 @@ run by ``make sim-unit``, each ending in ``UNIT PASS`` or ``UNIT FAIL``:
 =============================  ==================================================
 Bench                          What it checks
 =============================  ==================================================
-``link_framer_tb.sv``          after an unexpected tag the framer sends zero
-                               words with the lost flag until two consecutive
-                               tags are in order, and data resume with the
-                               second, after a jump, a repeat and the tag wrap;
-                               at start-up and when dsp stops writing (stale
-                               slots) only the third resumes and the stale
-                               slots never do; when dsp writes again, at each
-                               of the three places of the stale slots, data
-                               resume with the second in-order tag, and
-                               exactly the two jumps while data are sent and
-                               the repeat count as tag errors
+``link_framer_tb.sv``          after an unexpected tag in a ring that is not
+                               stale the framer sends zero words with the lost
+                               flag and data resume with the second in-order
+                               tag; a jump, a repeat and a tag that breaks an
+                               in-order run count as tag errors, a second jump
+                               right after the first does not; from start-up
+                               and from a stale slot data resume only on the
+                               third in-order tag and no tag counts: the
+                               start-up ring 0x4A, 0x4B, 0x4B, the stale slots
+                               of a held dsp, and the rings of a dsp that wrote
+                               two samples (0x9F, 0x18, 0x19 and 0x17, 0x18,
+                               0x19) or one (0x60, 0x43, 0x44) between two
+                               resets, each read in turn for up to 20 rounds,
+                               then dsp writing again after each of them and
+                               across the tag wrap; the tag error count is
+                               checked after every section
 ``jtag_bridge_tb.sv``          a write and a read shifted through ER1 reach the
                                bus once each, a scan with go clear reaches it
                                never, and Capture-DR returns done, status and
