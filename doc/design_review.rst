@@ -19,7 +19,8 @@ plan of release 1.4 (the registered SRAM pipeline and the clock trees in
 the bitstream) before its code was written. Rows 43 to 47 came from reading
 the gate walk and arm rule of release 1.5 with their RTL, before the release
 run; the faults of release 1.4 that release 1.5 mends were found at the pins
-and are in ``runs/faults-1.5/``. Two faults of release 1.3 were found by
+and are in ``runs/faults-1.5/``, and so was the ring tag fault of release 1.5
+that release 1.5.1 mends (``runs/faults-1.5.1/``). Two faults of release 1.3 were found by
 runs, not by reading, and are in their run records: four clocks without a
 global network (``runs/pnr-globals/``) and the cut inside the preamble page
 (``Testbench and cases``, section "Unit benches"). Each fix is in the specification or the documents
