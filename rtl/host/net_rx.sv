@@ -472,24 +472,31 @@ module net_rx (
 
   outcome_t    outcome;
   logic        udp_length_ok, echo_possible;
-  logic        header_error, ip_fragment, echo_request, port_match;
-  logic        length_short, echo_fits;
+  logic        is_arp, is_ipv4, header_fields_bad, header_fold_ok, header_error;
+  logic        ip_fragment, echo_request, udp_request;
+  logic        echo_fits;
   logic [15:0] ip_payload_length;
 
-  // The length arithmetic runs every cycle and is read in FOLD. Its inputs
-  // change only with a byte, so in FOLD it holds the values of the whole
-  // frame, as it did when it was worked out in FOLD itself.
+  // The class flags and the length arithmetic run every cycle and are read
+  // in FOLD. The frame fields change only with a byte and header_sum too, so
+  // from DRAIN on they hold the whole frame, and the flags registered at the
+  // end of DRAIN are final in FOLD. header_fold_ok is taken from header_sum
+  // beside header_fold, which keeps the checksum compare and the class
+  // compares off the outcome path.
   always_ff @(posedge clk) begin
-    length_short <= total_length < {10'd0, ihl, 2'b00};
+    is_arp <= ether_type == ETHERTYPE_ARP;
+    is_ipv4 <= ether_type == ETHERTYPE_IPV4;
+    header_fields_bad <= version != 4'd4 || ihl < 4'd5 || !header_complete
+                         || total_length < {10'd0, ihl, 2'b00} || !datagram_complete;
+    header_fold_ok <= {1'b0, header_sum[15:0]} + {12'd0, header_sum[20:16]} == 17'h0FFFF;
+    ip_fragment <= ihl != 4'd5 || fragment;
+    echo_request <= protocol == PROTOCOL_ICMP && icmp_type == 8'd8 && icmp_code == 8'd0;
+    udp_request <= is_udp && destination_port == HOST_UDP_PORT;
     echo_fits <= total_length >= 16'd28 && total_length <= ECHO_LENGTH_MAX + 16'd20;
     ip_payload_length <= total_length - 16'd20;
   end
 
-  assign header_error = version != 4'd4 || ihl < 4'd5 || !header_complete || header_fold != 17'h0FFFF
-                        || length_short || !datagram_complete;
-  assign ip_fragment = ihl != 4'd5 || fragment;
-  assign echo_request = protocol == PROTOCOL_ICMP && icmp_type == 8'd8 && icmp_code == 8'd0;
-  assign port_match = destination_port == HOST_UDP_PORT;
+  assign header_error = header_fields_bad || !header_fold_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -497,15 +504,15 @@ module net_rx (
       udp_length_ok <= 1'b0;
       echo_possible <= 1'b0;
     end else if (state == FOLD) begin
-      if (ether_type == ETHERTYPE_ARP) begin
+      if (is_arp) begin
         if (arp_match && arp_complete && arp_free) outcome <= OUTCOME_ARP_REPLY;
         else outcome <= OUTCOME_ARP_IGNORED;
-      end else if (ether_type != ETHERTYPE_IPV4) outcome <= OUTCOME_OTHER;
+      end else if (!is_ipv4) outcome <= OUTCOME_OTHER;
       else if (header_error) outcome <= OUTCOME_HEADER_ERROR;
       else if (ip_fragment) outcome <= OUTCOME_FRAGMENT;
       else if (!destination_match) outcome <= OUTCOME_WRONG_ADDRESS;
       else if (echo_request) outcome <= OUTCOME_ECHO;
-      else if (is_udp && port_match) outcome <= OUTCOME_REQUEST;
+      else if (udp_request) outcome <= OUTCOME_REQUEST;
       else outcome <= OUTCOME_OTHER;
 
       udp_length_ok <= udp_length == ip_payload_length;
