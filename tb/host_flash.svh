@@ -591,7 +591,7 @@
       return;
     $display("VERSION 0x%08x, BUILD_ID 0x%08x, expected 0x00010501 and 0x%08x", call_rdata[0], call_rdata[1],
              build_id);
-    if (call_rdata[0] != 32'h0001_0500)
+    if (call_rdata[0] != 32'h0001_0501)
       fail($sformatf("VERSION reads 0x%08x, expected 0x00010501", call_rdata[0]));
     if (call_rdata[1] != build_id)
       fail($sformatf("BUILD_ID reads 0x%08x, the build's digest is 0x%08x", call_rdata[1], build_id));
