@@ -397,3 +397,22 @@ The full place and route and the netlist simulation were not run. In context the
 block RAMs that `net_tx` reads on eth remain: the reply memory and the echo
 buffer give their data 4.26 ns after the clock, and the one-cycle reads of
 their interfaces leave only routing after them.
+
+## Whole host port, release 1.5.1
+
+Run 34 (the full design with the framer's stale-ring rule) missed eth at
+121.91 MHz on the committed seed, on the path from `net_rx`'s header fold
+through seven LUT levels into `outcome`. Commit 8a7816d registers the
+frame's class flags and the header checksum check at the end of DRAIN, so
+FOLD chooses among flops. The same two runs as above on that commit:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Release 1.4 RTL, seeds 1 and 2 |
+|---|---:|---:|---:|---|
+| eth | 166 | 181.2 | 182.8 | 177.78, 182.95 |
+| rgmii_rx | 166 | 188.5 | 194.3 | 190.84, 190.08 |
+| ctl | 67 | 185.6 | 177.0 | 180.96, 185.80 |
+
+The worst eth paths are now the payload fold into `echo_valid` (seed 1,
+5.52 ns, 1.48 ns logic and 4.05 ns routing) and the management step into
+its timer (seed 2, 5.47 ns). Neither starts at the header fold. The port
+takes 5,269 LUT4 and carry cells, 5,038 flip-flops and 7 block RAMs.
