@@ -116,37 +116,37 @@ on it.
 
 ## Status
 
-This is release 1.5: release 1.4 with a gate walk that reads the sequence
-list as a pipeline, one entry per sram cycle, so runs of one-sample gates
-without segments play back to back; a descriptor FIFO of 512 entries in
-block RAM, so a gate with segments is latched and fetched while the short
-gates before it play; a pass armed only once its first gate with segments
-has its caches filled; the lost flag set from power-up, through a dsp reset
-and while dsp is held; no ring tag error counted after a dsp reset; and the
-phase-valid flags on a synchronizer of their own, bounded in the routed
-delays. The testbench checks tag errors, misalignment flags and marker
-edges after every domain reset outside the reset's holdover stretch, and
-the lost flag on every link word in every case. The faults of release 1.4
-that this release mends were found at the pins, each with a case that fails
-on release 1.4's RTL (`runs/faults-1.5/`). All four place-and-route seeds
-meet every clock, as in release 1.4.
+This is release 1.5.1: release 1.5 with the link framer's ring kept stale
+from a stale slot or from start-up until data resume, so that no ring tag
+counts as an error before then, however short the run of dsp between two
+resets. The new case `dsp_reset_short_runs` checks it and fails on release
+1.5's framer (`runs/faults-1.5.1/`). After stale slots, data resume with
+the third in-order tag ("Clock and reset plan", section "Sample ring").
+The frame class of the host port's receive path is registered a cycle
+before the frame is judged, which the layout of this release needed on the
+committed seed (runs 34 and 35 in `runs/pnr-history/`). VERSION is
+0x00010501. The rest is release 1.5: the pipelined gate walk, the
+descriptor FIFO of 512 entries in block RAM, the arm rule, the lost flag
+from power-up and through dsp resets, and the phase-valid synchronizer
+with its bound (`runs/release/1.5/`). All four place-and-route seeds meet
+every clock, as in release 1.5.
 
 The figures below come from the release run, `make release` in a clean
-clone of commit 8e2d57b with an empty build folder and an empty HOME
+clone of commit dd06ee5 with an empty build folder and an empty HOME
 (`runs/release/README.md`, with the step times and each step's figure
 lines), except where a row names another record. It passed all 7 steps in
-46 min 21 s. Its place and route is run 33 (`runs/pnr/`). Two earlier
-attempts were stopped by hand when the RTL changed under them
-(`runs/release/attempts.md`). No seed was stopped, by the flow or by hand.
-The last commit that changed an input of BUILD_ID is b56ca6f, before the
-release run's commit, so a build of 8e2d57b or of any later commit gives
-the released BUILD_IDs (seed 1:
-0x65488284) and, with the same tools, the bitstreams whose SHA-256 the
-manifests in `runs/pnr/` give. Later commits change documents, run records
-and the README only. Releases 1.0 to 1.4 keep their records in
-`runs/release/1.0/` to `1.4/`, and their place and route (runs 18, 19, 22,
-27 and 31) in `runs/pnr-history/`. The CI time is that of the commit named
-in its row.
+54 min 33 s. Its place and route is run 36 (`runs/pnr/`), whose Fmax
+figures and bitstreams (SHA-256) equal those of run 35, the separate place
+and route of the same netlists. One earlier attempt was stopped by hand when run 34 showed
+the eth miss (`runs/release/attempts.md`). No seed was stopped, by the
+flow or by hand. The last commit that changed an input of BUILD_ID is
+8a7816d, before the release run's commit, so a build of dd06ee5 or of any
+later commit gives the released BUILD_IDs (seed 1: 0x1557c571) and, with
+the same tools, the bitstreams whose SHA-256 the manifests in `runs/pnr/`
+give. Later commits change documents, run records and the README only.
+Releases 1.0 to 1.5 keep their records in `runs/release/1.0/` to `1.5/`,
+and their place and route (runs 18, 19, 22, 27, 31 and 33) in
+`runs/pnr-history/`. The CI time is that of the commit named in its row.
 
 ### Met
 
@@ -154,14 +154,14 @@ in its row.
 |---|---|---|
 | Amplitude error at most 2 output LSBs, every duration 32 to 1424 | 1.946 LSB worst | release run, `model-figures`; `runs/model/figures.md` |
 | Every spur at least 90 dB below one full-scale tone | −93.32 dB worst (DC spur at Nyquist), random tones −104.65 dB; with random phase steps in play −93.32 dB | release run, `model-figures`; `runs/model/figures.md` |
-| Outputs match the model sample for sample | 90 of 90 cases, every ion and sample in their windows and through every ramp, register traffic as UDP requests and segment blocks at the RGMII pins, `flash_during_gate` playing while pages are erased and programmed | release run, `test` (`make sim`) |
+| Outputs match the model sample for sample | 91 of 91 cases, every ion and sample in their windows and through every ramp, register traffic as UDP requests and segment blocks at the RGMII pins, `flash_during_gate` playing while pages are erased and programmed | release run, `test` (`make sim`) |
 | Gates without segments as short as one sample, back to back | `short_gates_run` (400 entries of 2, 1 and 1 samples: the gate active for exactly 534 samples), `one_sample_gates` (200 entries), `one_sample_gates_repeat` (three passes): no underrun, every sample equal to the model; `segments_after_short_gates_16`, `_48`, `_600` and `_repeat`: a sixteen-tone gate behind 16 to 600 one-sample gates plays with no underrun; each fails on release 1.4's RTL (`runs/faults-1.5/`) | release run, `test` (`make sim`) |
 | Lost flag on every link word from power-up, a dsp reset and while dsp is held, until the re-arm | checked in every case (no word with the flag clear before the first accepted re-arm), and STATUS bit 6 and `led[1]` while dsp is held (`dsp_reset_lost`); on release 1.4's RTL every case fails this check | release run, `test` (`make sim`) |
-| No ring tag error, misalignment or wrong marker lead after a domain reset | after every dsp, link and sram reset the testbench checks tag errors throughout and misalignment flags and marker edges outside the holdover stretch, to the end of the case; `dsp_reset_tag_errors` (six dsp resets of 3 to 90 samples) reads TAG_ERRORS 0 and LINK_STATUS bit 3 and ERRORS bit 8 clear, and fails on release 1.4's RTL with TAG_ERRORS 1 to 6; what stays unchecked is known issue 23 | release run, `test` (`make sim`) |
+| No ring tag error, misalignment or wrong marker lead after a domain reset | after every dsp, link and sram reset the testbench checks tag errors throughout and misalignment flags and marker edges outside the holdover stretch, to the end of the case; `dsp_reset_tag_errors` (six dsp resets of 3 to 90 samples) reads TAG_ERRORS 0 and LINK_STATUS bit 3 and ERRORS bit 8 clear, and fails on release 1.4's RTL with TAG_ERRORS 1 to 6; `dsp_reset_short_runs` (sixteen dsp resets, each released and held again within 722 to 922 ns, dsp writing 0, 1, 2 or 3 samples in between) reads the same after every repeat and fails on release 1.5's framer with TAG_ERRORS 110 on both sides; the framer's unit bench also checks start-up, one-sample and two-sample rings: no tag error and no data; what stays unchecked is known issues 23 and 29 | release run, `test` (`make sim`) |
 | A start trigger never plays a cache its reader does not show | the start edge at each dsp cycle from 0 to 12 after armed rises on dsp, with four and with sixteen single-segment tones (`armed_start_*`, 26 cases), and at 0 and 3 dsp cycles when the pass begins with a one-sample gate without segments (`first_gate_empty_armed_0`, `_3`, which underrun on the RTL of commit 36aa748): every trigger accepted and played sample for sample, never an underrun; the refused path is seen only on a broken copy (known issue 20) | release run, `test` (`make sim`); `runs/trigger-armed/` |
 | sram reset timing of the specification | the ready flag and all 17 flush requests change on sram edge k + 3 in every case, no write into a full cache or a full descriptor FIFO (seen to fail with `+descriptor_full_count=511` on `one_sample_gates_repeat`); `sram_reset_steps` takes the reset in each of the three dsp cycles, sample for sample with UNDERRUN | release run, `test` (`make sim`) |
 | Arbiter credits agree with the caches | `sram_pipeline_tb`: returned fill plus credits equal to the writer's fill two cycles earlier plus the bursts not yet written in 15,709,456 checks, 59,566 segments read whole and in order, 218 landings on the same edge as a read, 226 restarts and 31 sram resets, no underrun, tones of 32 to 47 samples; fails on nine broken copies | release run, `test` (`make sim-unit`) |
-| Image identity | VERSION 0x00010500 and BUILD_ID read over UDP equal to the build's own values (`identity.host`); each seed's bitstream carries its BUILD_ID as USERCODE, checked against the netlist's BUILD_ID LUTs and the manifest (seeds 1 to 4: 0x65488284, 0x26af391a, 0x6470825c, 0x1f779ed4); the check fails on twelve broken inputs (`make usercode-check`); a changed LPF line, RTL list, `synth_ecp5` option or flash image setting gives a new digest, a changed test target does not (`make build-id-test`) | release run, `test` and `pnr-seeds`; `runs/identity/` |
+| Image identity | VERSION 0x00010501 and BUILD_ID read over UDP equal to the build's own values (`identity.host`); each seed's bitstream carries its BUILD_ID as USERCODE, checked against the netlist's BUILD_ID LUTs and the manifest (seeds 1 to 4: 0x1557c571, 0x1f9b53bd, 0x510378cc, 0x6864d522); the check fails on twelve broken inputs (`make usercode-check`); a changed LPF line, RTL list, `synth_ecp5` option or flash image setting gives a new digest, a changed test target does not (`make build-id-test`) | release run, `test` and `pnr-seeds`; `runs/identity/` |
 | Flash engine against a flash model | the unit bench writes and reads back a full-size image, checks every refusal, the timed-out state (refusals, status reads alone at the SPI pins, its end once the flash is ready) and cuts a factory-layout update at 46 points (each program of the preamble page also between BD and B3) with no preamble left in front of an incomplete image; at the RGMII pins 8 flash cases, `flash_timed_out` among them; the four-state run sees the chip select high from configuration on | release run, `test` (`make sim-unit`, `make sim-host`, `make sim-x`) |
 | Flash update from the host client | `update_flash` on the fake controller: a full-size slot image (2,164,413 bytes, 8,455 programs) written and verified with the preamble's BD B3 held back until the last program; a slot image whose size or SHA-256 differs from the manifest, a plain bitstream, another USERCODE and a release-1.1 manifest refused; a poll-limit time-out reported as a flash fault with the update stopped; after a program whose outcome is unknown the page read back and programmed again only if it differs, no page programmed more than twice; against the RTL a 782-byte slot image written with pages 1, 2, 3, 1 on the wire and read back equal | release run, `test` (`make client-test`), `client-rtl` |
 | Phase steps at segment boundaries | the eleven `step_*` cases and `steps_directive_hooks`, the client run's echo frame | release run, `test` (`make sim`), `client-rtl` |
@@ -172,7 +172,7 @@ in its row.
 | Ions within one sample of each other | frame-start words 0.000 ns apart on all 16 lanes in simulation; bank 3 leaves 4.58 ns after bank 6 on the bound legs, 5.10 ns with output skew and jitter, against 33.33 ns | `make sim`; "Link output timing budget" |
 | Lost reference: outputs at zero within 2 µs, frame lost, triggers refused | 988 ns for a stopped, 5 MHz or flapping reference and 913 ns for a chattering one | `make sim` (reference cases) |
 | ARM during play has a defined outcome | refused and counted in ARM_REFUSED, checked sample for sample | `arm_during_play`, `repeat_disarm`, `repeat_abort` |
-| Testbench line coverage at least 90 % | 93.5 % (3693 of 3950 lines) | release run, `test` (`make sim-coverage`) |
+| Testbench line coverage at least 90 % | 93.5 % (3700 of 3957 lines) | release run, `test` (`make sim-coverage`) |
 | No unknown output after reset (Icarus, four-state) | passes, RGMII, MDIO, EEPROM, status lights and flash pins included | release run, `test` (`make sim-x`) |
 | Smoke test on the synthesized netlist | `wait_trigger` passes, register traffic through the host port | release run, `sim-netlist`; `runs/netlist/` |
 | Rates in a full-length run | 32-sample segments: SRAM reads 60.000 M words/s with no underrun, 1.920 Gb/s of payload on each link, uploads 4.72 M segments/s while sixteen tones play (target 2.5 M) and 4.71 M idle; 32- to 47-sample segments: no underrun, every sample equal to the model, reads at the 48.717 M words/s that this play needs and 120.000 M words/s over the fastest 64 words, uploads 4.71 M segments/s while playing (known issue 21) | release run, `rate-run` (both runs in the record); `runs/rate/` |
@@ -180,14 +180,14 @@ in its row.
 | Host client unit tests | 128 tests against a fake controller set up as release 1.0, 1.1 and 1.2, 16 of them on the image check and four on lost replies of the preamble page's programs, each test in a process of its own | release run, `test` (`make client-test`) |
 | Planted faults caught | 18 of 18 active rows; M09, M10 and M13 equivalent | release run, `test` (`make mutation`); `tests/mutation/README.md` |
 | Register protocol and host pipeline model-checked | protocol, pipeline and its upload configuration clean, ten broken variants caught; the seven protocol cases pass under the model's rules | release run, `model`; `runs/model-check/` |
-| Every port with its pin and I/O standard, release 1.2 pins unchanged | 120 port bits on 120 pins against the LPF, the pin plan and the Trellis database; `git diff 8cefac4 8e2d57b -- constraints/amber.lpf` is empty | release run, `test` (`make pin-check`) |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others | all four seeds of run 33 pass every clock, no hold violation reported, no allow-fail option (dsp 95.6 MHz worst against 90, sram 142.6 against 120, eth 142.4 against 125); every seed routes to the end, in 548 to 929 s of router1 | release run, `pnr-seeds`; `runs/pnr/` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 41 of the 47 rows carry a bound and pass on all four seeds, the phase-valid flags into the reference monitor among them (2.98 to 3.26 ns against 8.0 ns less the 0.50 ns skew term), and the divcheck row is checked against 1.17 ns with the 0.50 ns skew term (assumed, known issue 3). Six rows carry no bound, each with its reason in the table: the capture buffer (a dual-clock block RAM read while capture is stopped, its done flag two-flop), the PLL locks into the resets and into the monitor (no launching clock edge), the reference pin into eth (sampled as data), the holdover select (a LUT on the clock net, a cut period accepted) and the JTAG result (loaded many TCK periods after its done toggle); the MDIO and EEPROM pin inputs are pin synchronizers | `runs/pnr/seed-*/crossings.md` |
+| Every port with its pin and I/O standard, release 1.2 pins unchanged | 120 port bits on 120 pins against the LPF, the pin plan and the Trellis database; `git diff 8cefac4 dd06ee5 -- constraints/amber.lpf` is empty | release run, `test` (`make pin-check`) |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others | all four seeds of run 36 pass every clock, no hold violation reported, no allow-fail option (dsp 99.1 MHz worst against 90, sram 152.0 against 120, eth 146.2 against 125); every seed routes to the end, in 759 to 1,102 s of router1 | release run, `pnr-seeds`; `runs/pnr/` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 41 of the 47 rows carry a bound and pass on all four seeds, the phase-valid flags into the reference monitor among them (2.77 to 3.63 ns against 8.0 ns less the 0.50 ns skew term), and the divcheck row is checked against 1.17 ns with the 0.50 ns skew term (assumed, known issue 3). Six rows carry no bound, each with its reason in the table: the capture buffer (a dual-clock block RAM read while capture is stopped, its done flag two-flop), the PLL locks into the resets and into the monitor (no launching clock edge), the reference pin into eth (sampled as data), the holdover select (a LUT on the clock net, a cut period accepted) and the JTAG result (loaded many TCK periods after its done toggle); the MDIO and EEPROM pin inputs are pin synchronizers | `runs/pnr/seed-*/crossings.md` |
 | Each external interface with a timing budget, assumed figures marked | SRAM, RGMII, links, trigger, markers, reference and the flash port (12.5 MHz SCK, about 30 ns of margin on MOSI and chip select) in their budgets; MDIO and the I2C EEPROM in "Host port"; JTAG as `jtck` | "SRAM I/O timing budget", "RGMII I/O timing budget", "Link output timing budget", "Flash port I/O timing budget", "Host port" |
 | Every clock on a global network | 12 of 12 promoted clocks routed on global networks on every seed, no net with loads left without a wire; `make global-check-test` shows nextpnr leaving a ninth block RAM clock unrouted with exit 0 and both checks catching it | release run, `test` and `pnr-seeds`; `runs/pnr-globals/` |
-| Clock trees traced in the bitstream | on every seed 48,220 loads of 14 clocks traced from their clock pins through the configured bitstream to their PLL, divider, DCCA or pin; `make clock-trace-test` fails four edited copies of a small design's bitstream (branch, centre mux, edge clock, clock-buffer input) naming the clock; release 1.2's committed seed fails naming dsp_clk, eth_clk, sram_core_clk and rx_clk, release 1.3's passes | release run, `pnr-seeds` and `test`; `runs/clock-trace/` |
+| Clock trees traced in the bitstream | on every seed 48,226 loads of 14 clocks traced from their clock pins through the configured bitstream to their PLL, divider, DCCA or pin; `make clock-trace-test` fails four edited copies of a small design's bitstream (branch, centre mux, edge clock, clock-buffer input) naming the clock; release 1.2's committed seed fails naming dsp_clk, eth_clk, sram_core_clk and rx_clk, release 1.3's passes | release run, `pnr-seeds` and `test`; `runs/clock-trace/` |
 | Bitstream packs with a manifest and flash images | ecppack with `--usercode` on all four seeds, 2,180,387 bytes; slot image 2,180,639 bytes and a 16 MB factory image from `flow/flash_image.py`, both passing the image check, their sizes and SHA-256 in `amber.manifest.json`; `make flash-image-test` refuses 16 broken images | `runs/pnr/seed-*/amber.manifest.json`; release run, `test` |
-| Place and route never waits for ever | every seed under a 7,200 s ceiling and a progress rule of 3,000 arcs, or a tenth of those left, per 300 s of routing; the release seeds' smallest fall 6,808 arcs (seed 3, in its last window, known issue 18); `make pnr-watch-test` stops a recorded stalled table and passes a finished one and a slow finish | release run, `pnr-seeds` and `test`; `runs/pnr-limits/` |
+| Place and route never waits for ever | every seed under a 7,200 s ceiling and a progress rule of 3,000 arcs, or a tenth of those left, per 300 s of routing; the release seeds' smallest fall 41,554 arcs (seed 1; known issue 18); `make pnr-watch-test` stops a recorded stalled table and passes a finished one and a slow finish | release run, `pnr-seeds` and `test`; `runs/pnr-limits/` |
 | Tone engine out of context at 120 MHz or better | 173.82 and 169.87 MHz (seeds 1 and 2) | `runs/ooc/run6_phase_step.md` |
 | CI passes well inside 180 minutes, no check dropped (aim twenty minutes) | `.ci/run` with an empty HOME in a clean clone of commit 56c3229: 26 min 28 s (`make test` 1588 s), every check passing, 90 cases, coverage 93.5 %, 18 of 18 planted faults; release 1.4 (62b610d) took 25 min 10 s on the same machine with nothing else running, so the aim is missed on this machine (known issue 14) | `.ci/run`; `runs/ci/` |
 
@@ -200,46 +200,45 @@ Out-of-context unit timing, each against a clock a third faster than its own:
 | mixer and conditioning, one ion | 120 | 133.0 | `runs/ooc/` (run 5) |
 | dsp core control logic | 120 | 177.3 | `runs/ooc-dspcore/` |
 | SRAM subsystem with its sixteen caches, sram clock | 160 | 176.7 and 178.0 (seeds 1 and 2, release 1.5 walk and descriptor FIFO) | `runs/ooc-sram/` |
-| link side | 200 | 236.2, 215.2, 225.9 (seeds 1 to 3, before the ring's tag copies) | `runs/ooc-link/` |
+| link side | 200 | 213.5, 212.8, 237.0 (seeds 1 to 3, release 1.5.1 framer) | `runs/ooc-link/` |
 | reference monitor | 166 | 219.0, 244.5, 247.5 (seeds 1 to 3) | `runs/ooc-link/` |
 | protocol engine, eth and ctl | 166 and 67 | eth 179.15 and 176.93, ctl 163.53 and 166.72 (seeds 1 and 2, RTL of commit 2254924) | `runs/ooc-host/` |
 | PHY and EEPROM management | 166 | 208.51 and 212.81 (seeds 1 and 2, with the kept PHY page) | `runs/ooc-host/` |
-| whole host port, eth, rgmii_rx and ctl | 166, 166 and 67 | eth 177.78 and 182.95, rgmii_rx 190.84 and 190.08, ctl 180.96 and 185.80 (seeds 1 and 2) | `runs/ooc-host/` |
+| whole host port, eth, rgmii_rx and ctl | 166, 166 and 67 | eth 181.2 and 182.8, rgmii_rx 188.5 and 194.3, ctl 185.6 and 177.0 (seeds 1 and 2, release 1.5.1 `net_rx`) | `runs/ooc-host/` |
 | flash engine behind `ctl_regs` | 67 | 132.17 and 134.16 (seeds 1 and 2); 537 LUT4, 25 CCU2C, 176 flip-flops, 32 DPR16X4, no block RAM | `runs/ooc-flash/` |
 
 ### Full place and route
 
-Run 33 is the place and route step of the release run, on the RTL and flow
-of commit 8e2d57b (static placer, router1, the synchronizers beside their
+Run 36 is the place and route step of the release run, on the RTL and flow
+of commit dd06ee5 (static placer, router1, the synchronizers beside their
 PLLs, each ion's multipliers on one stretch of a middle multiplier row, the
 SRAM core in a region under its pins, the holdover LUT and the five
 reference nets bound, every clock on a global network and traced in the
 bitstream, one netlist per seed with its own BUILD_ID, every seed under the
 ceiling and progress rule). Record: `runs/pnr/`, with the earlier runs and
-their fixes in `runs/pnr-history/` (run 32 placed the new walk alone, run
-31 is release 1.4).
+their fixes in `runs/pnr-history/` (run 34 missed eth on the committed
+seed, run 35 placed its fix, run 33 is release 1.5).
 
-| Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | Release 1.4, seeds 1 to 4 |
+| Clock | Constraint (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | Release 1.5, seeds 1 to 4 |
 |---|---:|---:|---:|---:|---:|---|
-| dsp | 90.00 | 102.1 | 95.6 | 102.7 | 98.8 | 105.4, 108.3, 103.9, 103.4 |
-| sram | 120.00 | 146.8 | 151.6 | 146.3 | 142.6 | 140.8, 151.3, 147.6, 141.6 |
-| sram_rd | 120.00 | 167.3 | 279.2 | 319.1 | 275.2 | 311.5, 349.2, 168.2, 200.0 |
-| link_l | 150.01 | 164.9 | 185.5 | 175.2 | 175.8 | 190.3, 167.4, 183.2, 178.8 |
-| link_r | 150.01 | 158.4 | 173.0 | 167.0 | 154.8 | 172.4, 171.9, 166.2, 179.0 |
-| eth | 125.00 | 148.2 | 142.4 | 155.2 | 156.9 | 152.1, 152.5, 145.0, 145.1 |
-| rgmii_rx | 125.00 | 182.3 | 168.9 | 169.8 | 171.6 | 164.8, 167.6, 163.3, 178.2 |
-| ctl | 50.00 | 106.2 | 115.6 | 110.5 | 112.9 | 107.2, 110.2, 109.5, 110.9 |
+| dsp | 90.00 | 106.5 | 99.1 | 101.0 | 104.9 | 102.1, 95.6, 102.7, 98.8 |
+| sram | 120.00 | 152.0 | 153.8 | 153.2 | 152.2 | 146.8, 151.6, 146.3, 142.6 |
+| sram_rd | 120.00 | 334.4 | 264.4 | 293.8 | 234.1 | 167.3, 279.2, 319.1, 275.2 |
+| link_l | 150.01 | 197.9 | 189.1 | 198.4 | 204.4 | 164.9, 185.5, 175.2, 175.8 |
+| link_r | 150.01 | 159.1 | 166.0 | 161.4 | 170.4 | 158.4, 173.0, 167.0, 154.8 |
+| eth | 125.00 | 149.2 | 146.2 | 149.1 | 146.4 | 148.2, 142.4, 155.2, 156.9 |
+| rgmii_rx | 125.00 | 172.6 | 178.5 | 165.9 | 156.5 | 182.3, 168.9, 169.8, 171.6 |
+| ctl | 50.00 | 110.8 | 108.3 | 107.4 | 110.1 | 106.2, 115.6, 110.5, 112.9 |
 
 Every seed passes every clock, every bounded crossing row, the hold check,
 the D and bound-route checks, the global network checks, the bitstream
 clock trace, the USERCODE check, the flash image checks and the packing.
-dsp keeps the least margin, 0.654 ns on seed 2, on the frame start flag's
-way from the sequencer to the frame unit, a path this release does not
-change. Seed 1 uses 42,949 LUT4 and carry cells (51.3 %, 42,834 in release
-1.4), 47,482 flip-flops (47,476), 99 distributed RAM cells (162), 109 of
-208 block RAMs (102: the descriptor FIFO moved to seven block RAMs), 104
-of 156 multipliers, 12 global buffers, all four PLLs and 120 I/O pins. The
-placement of seed 1 is in `runs/pnr/seed-1/placement.png`.
+dsp keeps the least margin, 1.023 ns on seed 2, on a register read of the
+frame unit (3.36 ns of routing on one hop). Seed 1 uses 42,936 LUT4 and
+carry cells (51.3 %, 42,949 in release 1.5), 47,488 flip-flops (47,482),
+99 distributed RAM cells, 109 of 208 block RAMs, 104 of 156 multipliers,
+12 global buffers, all four PLLs and 120 I/O pins. The placement of seed 1
+is in `runs/pnr/seed-1/placement.png`.
 
 ### Known issues
 
@@ -441,9 +440,9 @@ Each entry is open in this release, with its reason.
     finished seeds and one whole table, no seed on record finished slowly,
     and a loop that cuts more than a tenth of its arcs in every window is
     bounded by the ceiling alone. Every record gives the smallest fall it
-    saw so the margin can be watched. In run 33 it was 85,141 arcs or more
-    on three seeds, and 6,808 arcs on seed 3, in its last window, where the
-    tenth of the arcs left passed it.
+    saw so the margin can be watched. In run 36 it was 41,554 arcs or more
+    on every seed. In run 33 (release 1.5) seed 3's was 6,808 arcs, in its
+    last window, where the tenth of the arcs left passed it.
 19. **Image checks in `make test` run on a small design.** `make
     flash-image-test` builds the factory and slot images from an empty
     design's bitstream with two block RAMs, because `make test` does not
@@ -501,10 +500,10 @@ Each entry is open in this release, with its reason.
 24. **The dsp reset cases run on another PLL start.** With the default
     `+seed=1` the PLL models lose lock 1.6 µs after the switch to holdover
     and the link sides restart, which hides both the ring tag error and
-    the data words with a clear lost flag after a dsp reset. `dsp_reset_lost`
-    and `dsp_reset_tag_errors` therefore run with `+seed=9`, on which the
-    PLLs ride through the switches; of seeds 1 to 30, seeds 9, 16, 24 and
-    26 showed the tag error on release 1.4.
+    the data words with a clear lost flag after a dsp reset. `dsp_reset_lost`,
+    `dsp_reset_tag_errors` and `dsp_reset_short_runs` therefore run with
+    `+seed=9`, on which the PLLs ride through the switches; of seeds 1 to
+    30, seeds 9, 16, 24 and 26 showed the tag error on release 1.4.
 25. **An ARM next to a dsp-side flush can be lost.** While dsp is held in
     reset the sram side does not lock the arm, and the dsp side's reader
     flush restarts the prefetcher once from the descriptor FIFO and again
@@ -535,3 +534,14 @@ Each entry is open in this release, with its reason.
     showed no ordering failure on release 1.4's RTL (only the lost-flag
     failure of that release), and with seeds 2 to 13 none on the RTL of
     commit 36aa748, so the cause was not found.
+29. **Short dsp runs are reached on one PLL start, and a random start-up
+    ring only in the unit bench.** `dsp_reset_short_runs` releases dsp and
+    holds it again within 722 to 922 ns, sixteen times, and dsp writes 0,
+    1, 2 and 3 samples between the two resets in 6, 2, 6 and 2 of them on
+    `+seed=9`. Which length a repeat gets depends on where the release
+    falls against the reference, so `+dsp_runs=0123` fails the case if a
+    length is no longer reached. A ring that holds arbitrary content at
+    start-up (read in turn as 0x4A, 0x4B, 0x4B before dsp's first write) is
+    checked only in the framer's unit bench, because the top-level cases do
+    not start the ring's flops at random. The case cannot run on the
+    netlist, like every case with a dsp reset (known issue 23).
