@@ -189,7 +189,7 @@ and their place and route (runs 18, 19, 22, 27, 31 and 33) in
 | Bitstream packs with a manifest and flash images | ecppack with `--usercode` on all four seeds, 2,180,387 bytes; slot image 2,180,639 bytes and a 16 MB factory image from `flow/flash_image.py`, both passing the image check, their sizes and SHA-256 in `amber.manifest.json`; `make flash-image-test` refuses 16 broken images | `runs/pnr/seed-*/amber.manifest.json`; release run, `test` |
 | Place and route never waits for ever | every seed under a 7,200 s ceiling and a progress rule of 3,000 arcs, or a tenth of those left, per 300 s of routing; the release seeds' smallest fall 41,554 arcs (seed 1; known issue 18); `make pnr-watch-test` stops a recorded stalled table and passes a finished one and a slow finish | release run, `pnr-seeds` and `test`; `runs/pnr-limits/` |
 | Tone engine out of context at 120 MHz or better | 173.82 and 169.87 MHz (seeds 1 and 2) | `runs/ooc/run6_phase_step.md` |
-| CI passes well inside 180 minutes, no check dropped (aim twenty minutes) | `.ci/run` with an empty HOME in a clean clone of commit 56c3229: 26 min 28 s (`make test` 1588 s), every check passing, 90 cases, coverage 93.5 %, 18 of 18 planted faults; release 1.4 (62b610d) took 25 min 10 s on the same machine with nothing else running, so the aim is missed on this machine (known issue 14) | `.ci/run`; `runs/ci/` |
+| CI passes well inside 180 minutes, no check dropped (aim twenty minutes) | `.ci/run` with an empty HOME in a clean clone of commit 031ca41, with nothing else running: 30 min 13 s (`make test` 1813 s), every check passing, 91 cases, coverage 93.5 %, 18 of 18 planted faults; release 1.5 (56c3229) took 26 min 28 s on the same machine, so the aim is missed on this machine (known issue 14) | `.ci/run`; `runs/ci/` |
 
 Out-of-context unit timing, each against a clock a third faster than its own:
 
@@ -361,14 +361,16 @@ Each entry is open in this release, with its reason.
     case runs are named by hand in the generator, so a new read-only
     register that moves must be added there, or the case fails on it.
 14. **CI time misses the aim of twenty minutes on this machine.** `.ci/run`
-    took 26 min 28 s on commit 56c3229 on a machine of 15 cores at 2.0 GHz
-    with nothing else running, and release 1.4's commit 62b610d took 25 min
-    10 s on the same machine, so release 1.5 adds about 80 s (11 cases and
-    the checks after resets). Release 1.4 took 15 min 50 s on the machine
-    of its release, whose cores ran the same cases about 1.7 times faster
-    (`runs/ci/`). The CI machine's own time is not seen here, and on a
-    machine with fewer cores the planted faults, which run four rows at a
-    time, would take longer.
+    took 30 min 13 s on commit 031ca41 on a machine of 15 cores at 2.0 GHz
+    with nothing else running, against 26 min 28 s for release 1.5's
+    56c3229 and 25 min 10 s for release 1.4's 62b610d on the same machine.
+    Release 1.5.1's new case adds about 65 s to the cases, and the longest
+    planted-fault rows, which run the cases until their first failure, end
+    233 s later. Release 1.4 took 15 min 50 s on the machine of its release,
+    whose cores ran the same cases about 1.7 times faster (`runs/ci/`). The
+    CI machine's own time is not seen here, and on a machine with fewer
+    cores the planted faults, which run four rows at a time, would take
+    longer.
 15. **Phase step writes at the register port.** The case lines `on
     sequence_end` and `on dsp_reset_end` write the step registers straight
     at the dsp register port in the first cycle of the event, which the host

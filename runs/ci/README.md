@@ -1,4 +1,4 @@
-# CI runs of releases 1.2 to 1.4
+# CI runs of releases 1.2 to 1.5.1
 
 `.ci/run` in a clean clone with an empty HOME, on a machine of 15 cores with
 nothing else running.
@@ -97,3 +97,25 @@ is that of release 1.4, and no check was dropped or shortened. A run of
 62b610d at the start of the session, beside other builds, took 32 min 51 s
 and is not a measure. The aim of twenty minutes is missed on this machine
 (README known issue 14).
+
+## Release 1.5.1
+
+Release 1.5.1 adds the case `dsp_reset_short_runs` (sixteen dsp resets
+with a brief release) and a longer framer unit bench. Both runs below are
+`.ci/run` in a clean clone with an empty HOME on the machine of release
+1.5, and both pass every check: 91 cases, 35 host cases, 10 unit benches,
+128 client tests, 18 of 18 planted faults and 93.5 % coverage.
+
+| Commit | Wall time | Cases end | Host cases end | Client run ends | Unit benches end | Planted faults end | Coverage ends |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| 85d57b8, beside the end of the release run | 29 min 51 s | 749 s | 1127 s | 1412 s | 1433 s | 1673 s | 1791 s |
+| 031ca41, nothing else running | 30 min 13 s | 623 s | 991 s | 1348 s | 1422 s | 1813 s | 1773 s |
+
+The first run shared its first ten minutes with the release run's last
+place-and-route seeds. On the quiet run the cases end 65 s later than on
+release 1.5 (558 s), about the new case's time, and the planted faults
+233 s later (1580 s): the longest rows were M01, M02 and M14 (396 to 657 s),
+which run the top-level cases until their first failure. Against 26 min
+28 s for release 1.5 the quiet run is 3 min 45 s longer. No check was
+dropped or shortened, and the order of the steps is unchanged. The aim of
+twenty minutes is missed on this machine (README known issue 14).
